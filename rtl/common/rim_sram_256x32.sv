@@ -1,0 +1,49 @@
+// ============================================================================
+// rim_sram_256x32.sv
+// Single-port 256x32 SRAM wrapper
+// ============================================================================
+
+module rim_sram_256x32 (
+    input  logic        clk,
+    input  logic        scan_mode,
+    input  logic        req,
+    input  logic        write,
+    input  logic [7:0]  addr,
+    input  logic [31:0] wdata,
+    input  logic [31:0] wmask,
+    output logic [31:0] rdata
+);
+
+    logic              enable;
+    logic [31:0] dout;
+
+    // Held disabled in scan mode
+    assign enable = req & ~scan_mode;
+
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  ('0),
+        .A_BIST_BM   ('0)
+    );
+
+    // Read data register at the macro pins, no logic ahead of it. The macro
+    // holds its output between reads, so the register loads every cycle.
+    always_ff @(posedge clk) begin
+        rdata <= dout;
+    end
+
+endmodule
