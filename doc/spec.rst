@@ -81,8 +81,8 @@ Reset         Effect                                                       Minim
               resources complete with SLVERR from assertion until the
               synchronized core reset state has fallen in the AXI domain.
 ``aresetn``   Clears the AXI slave, the register file (to its reset         4 ``aclk`` cycles
-              values) and the interrupt status. A running search keeps its
-              shadowed configuration and completes.
+              values) and the interrupt status. A running search keeps
+              its shadowed configuration and completes.
 ============  ===========================================================  =======================
 
 The minimum lengths cover the two-flop reset synchronizer, the two-flop
@@ -396,6 +396,8 @@ already written in the same search is not written again. After the last
 record ``STATUS.DONE`` is set, the search count increments, and ``irq``
 rises if ``IRQ_ENABLE.DONE`` is set.
 
+The four words of a record are laid out as follows.
+
 =====  =======  =============================================================
 Word   Bits     Field
 =====  =======  =============================================================
@@ -417,7 +419,8 @@ Word   Bits     Field
 
 Registers are 32 bits wide at 4-byte aligned addresses. Unlisted addresses
 below 0x1000 read 0 and ignore writes with OKAY. Writes honour
-``s_axi_wstrb``. Addresses at 0x2000 and above complete with DECERR.
+``s_axi_wstrb``. Addresses at 0x2000 and above complete with DECERR. The
+register map is given below.
 
 =========  ==============  ======  ==========  =======================================================
 Address    Name            Access  Reset       Fields
@@ -456,6 +459,7 @@ rises while the access is pending, completes with SLVERR and read data 0.
 
 The ports of ``rim_beam`` all lie on one edge. ``cfg_`` and ``seq_bins`` are
 stable from the first window start of a search until its peak list is taken.
+The ports are listed below.
 
 ===================  =====  ======  ===========================================================
 Port                 Dir    Width   Description
@@ -497,7 +501,7 @@ and ignores the rest.
 There are 26 single-port SRAMs of the PDK, each behind a wrapper that ties
 ``A_DLY`` to 1, holds the macro disabled in scan mode and registers the read
 data at the macro's pins, so read data is available two cycles after the
-request.
+request. The macros and their use are listed below.
 
 =================  ================================  =====  ================================
 Memory             Macro                             Count  Use
@@ -508,3 +512,243 @@ Capture buffers    RM_IHPSG13_1P_256x32_c2_bm_bist   8      PSS and SSS symbols 
 FFT store          RM_IHPSG13_1P_256x32_c2_bm_bist   1      in-place FFT
 Peak list          RM_IHPSG13_1P_256x32_c2_bm_bist   1      result ring of 64 records
 =================  ================================  =====  ================================
+
+8 Word widths
+=============
+
+Every register and adder of the datapath is wide enough for the extreme value
+of its quantity, so nothing wraps, and values are clamped only where section 4
+says so. The widths below follow from the ranges of section 4 and are the
+minimum for each quantity.
+
+=================================================  ==========================  ===============
+Quantity                                           Extreme value               Width
+=================================================  ==========================  ===============
+NCO product, such as ``xI * c``                    32,768 x 2,047              27 bits signed
+NCO sum ahead of ``round_11``                      134,152,192                 28 bits signed
+Half-band sum ahead of ``round_5``                 36 x 32,768 = 1,179,648     22 bits signed
+Beam sample ``B``                                  4 x 32,768                  18 bits signed
+Quantizer input ``B + r``                          131,071 + 512               19 bits signed
+Samples ``x`` and ``h``, each of I and Q           -128 to 127                 8 bits signed
+Lane term, such as ``sI * cr + sQ * ci``           -256 to +256                10 bits signed
+Segment sum ``I_k`` or ``Q_k``                     64 x 256 = 16,384           16 bits signed
+Segment energy ``I_k^2 + Q_k^2``                   2^29                        30 bits unsigned
+Segment magnitude, after ``round_14``              32,768                      16 bits unsigned
+Metric sum ahead of the clamp                      4 x 32,768 = 131,072        18 bits unsigned
+Metric ``M`` and max-hold value ``MH``             65,535                      16 bits unsigned
+Shift input ``MH + 2^(a-1)``                       65,599                      17 bits unsigned
+Bin sum ``A + v`` ahead of saturation              131,070                     17 bits unsigned
+Accumulated bin ``A``                              65,535                      16 bits unsigned
+Window sample count (capture window)               8 x 1,024 + 828 = 9,020     14 bits unsigned
+Bin number                                         1,023                       10 bits unsigned
+FFT product sum ahead of ``round_15``              2 x 65,535 x 16,384         32 bits signed
+Channel estimate ``E``                             32,768                      17 bits signed
+Smoothed estimate ``H``                            4 x 32,768 = 131,072        19 bits signed
+Product ``Ys * conj(H)`` ahead of ``round_12``     2 x 32,768 x 131,072        35 bits signed
+``Z``                                              2^21                        23 bits signed
+Hypothesis sum ``SI_h`` or ``SQ_h``                127 x 2^21                  29 bits signed
+``score_h``                                        2 x (127 x 2^21)^2          57 bits unsigned
+=================================================  ==========================  ===============
+
+The lane segment sums set the size of the correlator. A term is at most 256 in
+magnitude, because each of its two products is at most 128 in magnitude, and a
+segment has 64 terms, so a segment sum lies within plus and minus 16,384. A
+15-bit register would hold only up to 16,383, so the lane registers are
+16 bits wide. Squaring and rounding each segment by ``round_14`` before the
+four are added keeps the magnitude path at 16 bits per segment and the metric
+sum at 18 bits.
+
+9 Throughput
+============
+
+A decimated sample, and with it a new position, arrives every 20 core cycles.
+Each position has a whole-sample and a half-sample lag, so each reference must
+complete 100 lags per 1,000 cycles to keep up with the input. A block of
+``K`` positions is streamed as two batches of ``256 + K`` cycles and completes
+``2K`` lags, while the input supplies the same ``K`` positions in ``20K``
+cycles. The engines keep up when ``2(256 + K) <= 20K``, that is from
+``K = 28.44`` on.
+
+The table below gives the rate for the values of ``LAG_ENGINES`` that were
+considered. The nominal value is 32, and 29 or 30 is the fallback if the
+partition area must shrink.
+
+===  =====  ==============  ============  ================  =========================================
+K    Lanes  Block cycles    Input cycles  Lags per 1,000    Result
+                            for K         cycles
+                            positions
+===  =====  ==============  ============  ================  =========================================
+16   48     544             320           58.8              Short. Covers whole-sample lags alone,
+                                                            which need 50.
+28   84     568             560           98.6              Short
+29   87     570             580           101.8             Meets, area fallback
+30   90     572             600           104.9             Meets, area fallback
+32   96     576             640           111.1             Meets, nominal
+40   120    592             800           135.1             Meets
+===  =====  ==============  ============  ================  =========================================
+
+Segment ``s`` of lane ``k`` completes at cycle ``64(s + 1) + k`` of its batch,
+and the next batch completes its first segment 64 cycles after it starts. For
+``K`` up to 64 no two completions of one reference fall into the same cycle,
+so one magnitude unit per reference is enough. The rate is measured in the
+workload runs as the figure ``lags_per_kcycle``, computed from ``sts_lags``
+and ``sts_busy_cycles``.
+
+10 Timing budget
+================
+
+10.1 SRAM access
+----------------
+
+The SRAM read is the longest path of the core domain. The table below gives
+its budget at the slow corner (1.08 V, 125 C), with the macro figures read
+from the PDK's timing libraries of the two macros over their range of clock
+slew and output load, and the register setup read from the standard-cell
+library at its smallest slews.
+
+=============================================  ============
+Item                                           ns
+=============================================  ============
+Clock period                                   6.510
+Read access, ``A_CLK`` to ``A_DOUT``           5.1 to 5.5
+Setup uncertainty                              0.2
+Setup of the read-data register                0.2 to 0.3
+Left for clock skew and the wire to the        about 0.5
+register
+=============================================  ============
+
+The read-data register therefore sits at the macro's output pins with no
+logic ahead of it, and every use of read data starts from that register.
+
+Hold at the macro inputs is long against a flip-flop's clock-to-output delay
+of 0.3 to 0.4 ns. The table below gives the hold requirement at the slow corner
+for clock and signal slews up to 60 ps. The fast corner asks 0.34 to 0.42 ns
+on address, data and mask pins.
+
+==========================  =================  =================
+Pins                        256x64             256x32
+==========================  =================  =================
+``A_ADDR``                  0.85 to 0.90       0.85 to 0.90
+``A_DIN``, ``A_BM``         about 1.05         about 0.91
+``A_MEN``, ``A_WEN``,       0.37 to 0.46       0.37 to 0.46
+``A_REN``
+==========================  =================  =================
+
+Every SRAM input therefore carries hold delay, inserted by hold repair with a
+margin of 0.1 ns.
+
+10.2 Long paths
+---------------
+
+The paths below are the longest of the design by construction. Each is given
+its own register stages so that it closes at the slow corner without
+retiming.
+
+===================================  ===================================================================
+Path                                 Structure
+===================================  ===================================================================
+SRAM read                            Macro output to the read-data register at its pins (10.1)
+History broadcast                    One sample per cycle to the 3K lanes (96 at ``K`` = 32) through two
+                                     register stages, each register driving at most eight loads
+Lane add                             A term of up to 256 in magnitude added into the 16-bit segment sum
+                                     in one cycle
+Pass-through hops                    Three register stages (west pins, centre, east pins), about 1.6 mm
+                                     of wire between stages
+Accumulator read-modify-write        Read data to write data and mask of one 256x64, whose pins are
+                                     spread over 784 um along its lower edge and reached on Metal5
+===================================  ===================================================================
+
+11 Physical design
+==================
+
+11.1 Area and outline
+---------------------
+
+The areas below are estimates made from the RTL structure before synthesis,
+in which every flip-flop is counted as a 63.5 um2 scan flip-flop
+(``sg13g2_sdfrbpq_1``). No synthesis or placement run has measured them yet.
+Utilization is the standard-cell area without fill and decoupling cells,
+divided by the core area less the SRAM area. The target utilization is 62%.
+
+=================================================  ====================
+Item                                               Estimate
+=================================================  ====================
+Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2
+SRAMs of one ``rim_beam`` (four 256x64)            0.37 mm2
+Core area of one ``rim_beam`` at 62%               1.31 to 1.45 mm2
+Top region (ten 256x32, top logic, band, spine)    about 1.38 mm2
+Die                                                6.6 to 7.2 mm2
+=================================================  ====================
+
+The outline of the partitions and the die is fixed from the areas measured at
+the first synthesis and placement of each level, at RTL freeze.
+
+11.2 Floorplan
+--------------
+
+The die is divided into four quadrants, one partition each. A horizontal band
+of about 140 um separates the lower pair of quadrants from the upper pair and
+carries the beam, sequencer and peak-list wiring between the partitions and
+the top. A vertical spine of about 460 um separates the left pair from the
+right pair and holds the ten 256x32 SRAMs, stacked five in the upper half and
+five in the lower half, together with the top logic. The spine is wider than
+one 256x32 (416.64 um) so that the macros need no rotation.
+
+The ports of ``rim_beam`` lie on its north edge in its own coordinates, with
+``clk`` towards the east end of that edge. The partitions are placed so that
+every pin edge faces the band and every clock pin faces the centre of the die,
+as given below.
+
+==========  ==========  ===========  ========  =================
+Instance    Quadrant    Orientation  Pin edge  Clock pin towards
+==========  ==========  ===========  ========  =================
+u_beam0     south-west  R0           north     east
+u_beam1     south-east  MY           north     west
+u_beam2     north-west  MX           south     east
+u_beam3     north-east  R180         south     west
+==========  ==========  ===========  ========  =================
+
+The four 256x64 SRAMs of a partition form one vertical stack (a strip of
+784.48 um by four macro heights). No SRAM is rotated by 90 degrees, in the
+partitions or in the spine, because the macros' supply bars run on Metal4 and
+must cross the horizontal Metal5 straps of the grid.
+
+The ports of ``rim_top`` are placed by interface on the die edges listed
+below.
+
+================================================  ===========================================
+Ports                                             Edge
+================================================  ===========================================
+``smp_in_valid``, ``smp_in_data``,                West, at the band
+``frame_strobe``
+``smp_out_valid``, ``smp_out_data``               East, at the band
+``s_axi_*``, ``irq``                              North, at the spine
+``clk``, ``aclk``, ``rst_n``, ``aresetn``         South, at the spine
+``scan_en``, ``scan_mode``, ``scan_in``,          South, at the spine
+``scan_out``
+================================================  ===========================================
+
+11.3 Clock distribution
+-----------------------
+
+The root of the ``clk`` tree is at the centre of the die, where the band and
+the spine cross, and every partition's clock pin faces it. The top-level tree
+takes each partition's insertion delay from the partition's timing views
+rather than balancing into it. The ``aclk`` tree is balanced against ``clk``
+at the registers that exchange data between the two domains, so the edges
+that coincide at the pins also coincide there, as section 2.1 requires.
+Registers that load under an enable are clocked through the clock gate
+wrapper throughout the design.
+
+11.4 Power
+----------
+
+Each partition has its own grid on Metal5 and TopMetal1. The top-level grid
+uses Metal5, TopMetal1 and TopMetal2 and connects to the partition grids on
+TopMetal1. TopMetal2 straps wider than 5.0 um are spaced at least 5.0 um
+apart where they run in parallel for more than 50 um (rule TM2.bR). Signals
+are routed on Metal1 to Metal5.
+
+The static IR drop budget is 3% per rail from the supply to any cell. Because
+the drop in a partition adds to the drop in the top grid that feeds it, the
+budget is split into 1.5% within a partition and 1.5% in the top-level grid.
