@@ -1,0 +1,111 @@
+// ============================================================================
+// rim_beamformer.sv
+// Four fixed beams, 4-point DFT across antennas
+// ============================================================================
+
+module rim_beamformer (
+    input  logic             clk,
+    input  logic             datapath_clk,
+    input  logic             rst_n,
+    input  logic             in_valid,
+    input  logic [1:0]       in_antenna,
+    input  logic             in_first,
+    input  logic             in_last,
+    input  logic [31:0]      in_data,
+    output logic             beam_valid,
+    output logic             beam_first,
+    output logic             beam_last,
+    output logic [3:0][35:0] beam_data
+);
+
+    // ------------------------------------------------------------------------
+    // Antenna collection
+    // ------------------------------------------------------------------------
+
+    logic [31:0] antenna_0;
+    logic [31:0] antenna_1;
+    logic [31:0] antenna_2;
+    logic        complete;
+
+    always_ff @(posedge datapath_clk) begin
+        if (in_valid) begin
+            case (in_antenna)
+                2'd0:    antenna_0 <= in_data;
+                2'd1:    antenna_1 <= in_data;
+                2'd2:    antenna_2 <= in_data;
+                default: ;
+            endcase
+        end
+    end
+
+    assign complete = in_valid && (in_antenna == 2'd3);
+
+    // ------------------------------------------------------------------------
+    // Butterflies across antenna pairs 0/2 and 1/3
+    // ------------------------------------------------------------------------
+
+    logic signed [15:0] v0_i, v0_q, v1_i, v1_q, v2_i, v2_q, v3_i, v3_q;
+
+    assign v0_i = antenna_0[31:16];
+    assign v0_q = antenna_0[15:0];
+    assign v1_i = antenna_1[31:16];
+    assign v1_q = antenna_1[15:0];
+    assign v2_i = antenna_2[31:16];
+    assign v2_q = antenna_2[15:0];
+    assign v3_i = in_data[31:16];
+    assign v3_q = in_data[15:0];
+
+    logic signed [16:0] sum02_i, sum02_q, diff02_i, diff02_q;
+    logic signed [16:0] sum13_i, sum13_q, diff13_i, diff13_q;
+
+    always_ff @(posedge datapath_clk) begin
+        if (complete) begin
+            sum02_i  <= 17'(v0_i) + 17'(v2_i);
+            sum02_q  <= 17'(v0_q) + 17'(v2_q);
+            diff02_i <= 17'(v0_i) - 17'(v2_i);
+            diff02_q <= 17'(v0_q) - 17'(v2_q);
+            sum13_i  <= 17'(v1_i) + 17'(v3_i);
+            sum13_q  <= 17'(v1_q) + 17'(v3_q);
+            diff13_i <= 17'(v1_i) - 17'(v3_i);
+            diff13_q <= 17'(v1_q) - 17'(v3_q);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Beams
+    // ------------------------------------------------------------------------
+
+    // B1 = d02 - j d13 and B3 = d02 + j d13
+    always_ff @(posedge datapath_clk) begin
+        beam_data[0] <= {18'(sum02_i) + 18'(sum13_i),   18'(sum02_q) + 18'(sum13_q)};
+        beam_data[1] <= {18'(diff02_i) + 18'(diff13_q), 18'(diff02_q) - 18'(diff13_i)};
+        beam_data[2] <= {18'(sum02_i) - 18'(sum13_i),   18'(sum02_q) - 18'(sum13_q)};
+        beam_data[3] <= {18'(diff02_i) - 18'(diff13_q), 18'(diff02_q) + 18'(diff13_i)};
+    end
+
+    // ------------------------------------------------------------------------
+    // Tags
+    // ------------------------------------------------------------------------
+
+    logic [1:0] tag_valid;
+    logic [1:0] tag_first;
+    logic [1:0] tag_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= '0;
+        end else begin
+            tag_valid <= {tag_valid[0], complete};
+        end
+    end
+
+    always_ff @(posedge datapath_clk) begin
+        tag_first <= {tag_first[0], in_first};
+        tag_last  <= {tag_last[0], in_last};
+    end
+
+    assign beam_valid = tag_valid[1];
+    assign beam_first = tag_first[1];
+    assign beam_last  = tag_last[1];
+
+endmodule

@@ -1,0 +1,169 @@
+// ============================================================================
+// rim_merge.sv
+// Merge of the four peak lists into eight candidates
+// ============================================================================
+
+module rim_merge (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              scan_en,
+    input  logic              start,
+    input  logic [31:0][28:0] entries,
+    output logic              done,
+    output logic [3:0]        cand_count,
+    output logic [15:0]       cand_beam,
+    output logic [15:0]       cand_ref,
+    output logic [79:0]       cand_bin,
+    output logic [127:0]      cand_power
+);
+
+    // Each pass scans the 32 entries in index order (beam, then list
+    // position) for the strongest one not yet used, keeping the earlier
+    // entry on equal power. The winner is then taken or dropped.
+
+    typedef enum logic [1:0] {
+        IDLE,
+        SCAN,
+        DECIDE
+    } state_t;
+
+    state_t      state;
+    logic        merge_clk;
+    logic [4:0]  index;
+    logic [31:0] used;
+    logic        found;
+    logic [4:0]  best_index;
+    logic [1:0]  best_ref;
+    logic [9:0]  best_bin;
+    logic [15:0] best_power;
+
+    rim_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (start || done || state != IDLE),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Entry fields
+    // ------------------------------------------------------------------------
+
+    logic [28:0] entry;
+    logic        entry_valid;
+    logic [1:0]  entry_ref;
+    logic [9:0]  entry_bin;
+    logic [15:0] entry_power;
+    logic        entry_better;
+
+    assign entry        = entries[index];
+    assign entry_valid  = entry[28] && !used[index];
+    assign entry_ref    = entry[27:26];
+    assign entry_bin    = entry[25:16];
+    assign entry_power  = entry[15:0];
+    assign entry_better = entry_valid && (!found || entry_power > best_power);
+
+    // ------------------------------------------------------------------------
+    // Conflict with the candidates taken
+    // ------------------------------------------------------------------------
+
+    logic [1:0] best_beam;
+    logic [7:0] conflict;
+
+    assign best_beam = best_index[4:3];
+
+    for (genvar taken = 0; taken < 8; taken++) begin : g_conflict
+        logic [1:0]        taken_beam;
+        logic [1:0]        taken_ref;
+        logic [9:0]        taken_bin;
+        logic signed [10:0] distance;
+
+        assign taken_beam = cand_beam[2 * taken +: 2];
+        assign taken_ref  = cand_ref[2 * taken +: 2];
+        assign taken_bin  = cand_bin[10 * taken +: 10];
+        assign distance   = signed'({1'b0, taken_bin}) - signed'({1'b0, best_bin});
+
+        assign conflict[taken] = (4'(taken) < cand_count)
+                              && (taken_ref == best_ref)
+                              && (taken_beam != best_beam)
+                              && (distance >= -11'sd1)
+                              && (distance <= 11'sd1);
+    end
+
+    // ------------------------------------------------------------------------
+    // Passes
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge merge_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state      <= IDLE;
+            index      <= 5'd0;
+            used       <= 32'd0;
+            found      <= 1'b0;
+            best_index <= 5'd0;
+            best_ref   <= 2'd0;
+            best_bin   <= 10'd0;
+            best_power <= 16'd0;
+            done       <= 1'b0;
+            cand_count <= 4'd0;
+            cand_beam  <= '0;
+            cand_ref   <= '0;
+            cand_bin   <= '0;
+            cand_power <= '0;
+        end else begin
+            done <= 1'b0;
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        state      <= SCAN;
+                        index      <= 5'd0;
+                        used       <= 32'd0;
+                        found      <= 1'b0;
+                        cand_count <= 4'd0;
+                        cand_beam  <= '0;
+                        cand_ref   <= '0;
+                        cand_bin   <= '0;
+                        cand_power <= '0;
+                    end
+                end
+                SCAN: begin
+                    if (entry_better) begin
+                        found      <= 1'b1;
+                        best_index <= index;
+                        best_ref   <= entry_ref;
+                        best_bin   <= entry_bin;
+                        best_power <= entry_power;
+                    end
+                    index <= index + 5'd1;
+                    if (index == 5'd31) begin
+                        state <= DECIDE;
+                    end
+                end
+                DECIDE: begin
+                    found <= 1'b0;
+                    if (!found) begin
+                        state <= IDLE;
+                        done  <= 1'b1;
+                    end else begin
+                        used[best_index] <= 1'b1;
+                        state            <= SCAN;
+                        if (conflict == 8'd0) begin
+                            cand_beam[2 * cand_count +: 2]   <= best_beam;
+                            cand_ref[2 * cand_count +: 2]    <= best_ref;
+                            cand_bin[10 * cand_count +: 10]  <= best_bin;
+                            cand_power[16 * cand_count +: 16] <= best_power;
+                            cand_count                       <= cand_count + 4'd1;
+                            if (cand_count == 4'd7) begin
+                                state <= IDLE;
+                                done  <= 1'b1;
+                            end
+                        end
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule
