@@ -1,0 +1,347 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the partition and top-level test cases
+# ============================================================================
+
+import argparse
+import os
+import pathlib
+import sys
+from dataclasses import dataclass, field
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
+os.environ.setdefault("OMP_NUM_THREADS", "2")
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import numpy as np  # noqa: E402
+
+from rim import hexio, nco, partition, stimulus, top  # noqa: E402
+from rim.stimulus import Cell  # noqa: E402
+
+NOISE_RMS = 2000 * np.sqrt(2)
+ARRIVAL_LAG = stimulus.CYCLIC_PREFIX + 1.5
+
+
+def amplitude(snr_db):
+    """Per-subcarrier amplitude for an SNR per subcarrier and antenna."""
+    return NOISE_RMS * np.sqrt(10 ** (snr_db / 10) / 1024)
+
+
+def delay_for(position):
+    """Cell delay whose PSS correlation peak lies at window position."""
+    return position - ARRIVAL_LAG
+
+
+def describe_cells(cells, snr):
+    parts = []
+    for cell, level in zip(cells, snr):
+        text = (f"N_ID {cell.nid} at direction {cell.direction:g}, correlation peak at position "
+                f"{cell.delay + ARRIVAL_LAG:g} (bin {int((cell.delay + ARRIVAL_LAG) // 8)}), "
+                f"{level:g} dB SNR per subcarrier and antenna")
+        if cell.offset_hz:
+            text += f", {cell.offset_hz / 1e6:g} MHz above the carrier"
+        if cell.sss_phase:
+            text += f", SSS phase step {np.degrees(cell.sss_phase):g} degrees"
+        if cell.periods is not None:
+            text += f", present in TDD periods {', '.join(str(p) for p in cell.periods)}"
+        parts.append(text)
+    return "; ".join(parts) if parts else "no cell"
+
+
+def make_cells(specs):
+    cells, snr = [], []
+    for spec in specs:
+        spec = dict(spec)
+        level = spec.pop("snr")
+        position = spec.pop("position")
+        cells.append(Cell(delay=delay_for(position), amplitude=amplitude(level), **spec))
+        snr.append(level)
+    return cells, snr
+
+
+# ============================================================================
+# Partition cases
+# ============================================================================
+
+@dataclass
+class BeamCase:
+    name: str
+    summary: str
+    bins: int
+    periods: int
+    gain_shift: int
+    acc_shift: int
+    threshold: int
+    cells: list
+    seed: int
+    expect_peaks: list = field(default_factory=list)
+    expect_saturated: bool = False
+
+
+BEAM_CASES = [
+    BeamCase("single", "One cell on the partition's beam, accumulated over two periods.",
+             16, 2, 7, 2, 600,
+             [dict(nid=301, direction=0, position=60, snr=3, phase=0.4)], 11,
+             expect_peaks=[(1, 7)]),
+    BeamCase("multi", "Three cells, one on each PSS reference, two of them at half-sample "
+             "delays, in noise over three periods.",
+             32, 3, 7, 2, 1300,
+             [dict(nid=0, direction=0, position=40, snr=4, phase=1.0),
+              dict(nid=4, direction=0, position=101.5, snr=4, phase=2.0),
+              dict(nid=152, direction=0, position=210.5, snr=4, phase=-1.0)], 12,
+             expect_peaks=[(0, 5), (1, 12), (2, 26)]),
+    BeamCase("edge", "A strong cell whose peak lies between two bins and a weaker cell in "
+             "the last bin of the window.",
+             24, 2, 7, 2, 1100,
+             [dict(nid=500, direction=0, position=87.5, snr=8, phase=0.2),
+              dict(nid=91, direction=0, position=187, snr=5, phase=2.5)], 13,
+             expect_peaks=[(2, 10), (1, 23)]),
+    BeamCase("window1", "A one-bin window with a cell whose peak lies inside the only bin.",
+             1, 2, 7, 2, 600,
+             [dict(nid=33, direction=0, position=3.5, snr=4, phase=0.7)], 14,
+             expect_peaks=[(0, 0)]),
+    BeamCase("sat_shift0", "A strong cell in each of six periods with no accumulation shift, so "
+             "the accumulator saturates.",
+             16, 6, 6, 0, 20000,
+             [dict(nid=100, direction=0, position=70, snr=10, phase=0.1)], 15,
+             expect_peaks=[(1, 8)], expect_saturated=True),
+    BeamCase("sat_shift3", "The stimulus of sat_shift0 with an accumulation shift of 3, so no "
+             "accumulator saturates.",
+             16, 6, 6, 3, 2500,
+             [dict(nid=100, direction=0, position=70, snr=10, phase=0.1)], 15,
+             expect_peaks=[(1, 8)]),
+    BeamCase("workload", "The sustained run: a 64-bin window over four periods with several "
+             "cells and noise.",
+             64, 4, 7, 2, 2000,
+             [dict(nid=17, direction=0, position=35, snr=3, phase=0.3),
+              dict(nid=302, direction=0, position=180.5, snr=3, phase=1.3),
+              dict(nid=44, direction=0, position=300, snr=4, phase=2.3),
+              dict(nid=1000, direction=0, position=420.5, snr=3, phase=-0.3),
+              dict(nid=611, direction=0, position=505, snr=3, phase=-1.3)], 16,
+             expect_peaks=[(2, 4), (2, 22), (2, 37), (1, 52), (2, 63)]),
+    BeamCase("window1024", "The longest window, 1,024 bins in one period, with cells near "
+             "its start, its middle and its last bin.",
+             1024, 1, 7, 2, 250,
+             [dict(nid=12, direction=0, position=20, snr=4, phase=0.5),
+              dict(nid=400, direction=0, position=4100.5, snr=2, phase=1.5),
+              dict(nid=1007, direction=0, position=8190, snr=4, phase=2.5)], 17,
+             expect_peaks=[(0, 2), (1, 512), (2, 1023)]),
+]
+
+
+def beam_windows(case):
+    cells, _ = make_cells(case.cells)
+    win_start = 256
+    input_count = 4 * partition.window_length(case.bins)
+    period = win_start + input_count + 1024
+    samples_i, samples_q, _ = stimulus.build(cells, period, case.periods, win_start, NOISE_RMS, case.seed)
+    windows = []
+    for index in range(case.periods):
+        beam_i, beam_q = top.window_beams(samples_i, samples_q, index * period + win_start, input_count, 0)
+        windows.append((beam_i[0], beam_q[0]))
+    return windows
+
+
+def write_beam_case(case, root):
+    folder = root / "beam" / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    windows = beam_windows(case)
+    result = partition.search(windows, case.bins, case.gain_shift, case.acc_shift, case.threshold)
+
+    length = partition.window_length(case.bins)
+    config = [case.bins, case.periods, case.gain_shift, case.acc_shift, case.threshold, length,
+              int(result.saturated), len(result.peaks)]
+    hexio.write_words(folder / "config.hex", config)
+    words = np.concatenate([hexio.beam_words(beam_i, beam_q) for beam_i, beam_q in windows])
+    hexio.write_words(folder / "bm_in.hex", words, digits=9)
+    hexio.write_words(folder / "pk_expect.hex", result.peak_words())
+
+    cells, snr = make_cells(case.cells)
+    found = ", ".join(f"reference {p.reference} bin {p.bin} power {p.power}" for p in result.peaks) or "none"
+    text = (f"{case.summary} The beam-0 samples of a four-antenna stimulus carry "
+            f"{describe_cells(cells, snr)}, with complex Gaussian noise of {NOISE_RMS:.0f} rms per "
+            f"antenna sample. The window has {case.bins} bins over {case.periods} periods, with gain "
+            f"shift {case.gain_shift}, accumulation shift {case.acc_shift} and threshold "
+            f"{case.threshold}. The expected peak list holds {len(result.peaks)} valid entries "
+            f"({found}) and the saturation flag is {int(result.saturated)}. Generated by "
+            f"model/gen_cases.py with seed {case.seed}.\n")
+    (folder / "README").write_text(wrap(text))
+
+    problems = []
+    listed = {(p.reference, p.bin) for p in result.peaks}
+    for reference, bin_index in case.expect_peaks:
+        if not any(r == reference and abs(b - bin_index) <= 1 for r, b in listed):
+            problems.append(f"no peak for reference {reference} near bin {bin_index}")
+    if result.saturated != case.expect_saturated:
+        problems.append(f"saturation flag {int(result.saturated)}")
+    return result, problems
+
+
+# ============================================================================
+# Top-level cases
+# ============================================================================
+
+@dataclass
+class TopCase:
+    name: str
+    summary: str
+    bins: int
+    periods: int
+    cells: list
+    seed: int
+    threshold: int = 450
+    gain: int = 0x207
+    spacing: int = 1
+    phase: int = 0
+    offset_hz: float = 0.0
+    win_start: int = 128
+    stimulus_periods: int = None
+    expect_nids: list = field(default_factory=list)
+
+
+TOP_CASES = [
+    TopCase("basic", "One cell on beam 1 in a 16-bin window over two search periods.",
+            16, 2, [dict(nid=301, direction=1, position=60, snr=3, phase=0.4)], 21,
+            expect_nids=[301]),
+    TopCase("offset1", "One cell whose SSB lies one raster step (1.44 MHz) above the carrier, "
+            "brought to DC by the NCO.",
+            16, 2, [dict(nid=722, direction=2, position=77.5, snr=3, phase=1.2, offset_hz=1.44e6)], 22,
+            offset_hz=1.44e6, expect_nids=[722]),
+    TopCase("offset3", "Two cells whose SSBs lie three raster steps (4.32 MHz) above the carrier.",
+            16, 2, [dict(nid=35, direction=0, position=30, snr=4, phase=0.3, offset_hz=4.32e6),
+                    dict(nid=868, direction=3, position=101.5, snr=1, phase=2.1, offset_hz=4.32e6)], 23,
+            offset_hz=4.32e6, expect_nids=[35, 868]),
+    TopCase("lowsnr", "A weak cell at low SNR, found by accumulating eight search periods.",
+            8, 8, [dict(nid=514, direction=1, position=37.5, snr=-8, phase=0.9)], 24,
+            threshold=800, gain=0x206, expect_nids=[514]),
+    TopCase("beams", "A strong cell whose peak lies on a bin edge and between beams 0 and 1, "
+            "and a weaker cell of another N_ID_2 one bin later on beam 2.",
+            16, 2, [dict(nid=150, direction=0.5, position=63.5, snr=8, phase=0.6),
+                    dict(nid=253, direction=2, position=72, snr=2, phase=1.7)], 25,
+            expect_nids=[150, 253]),
+    TopCase("ssb_period", "An SSB in every fourth TDD period, searched with SPACING 4 and the "
+            "matching PHASE 1.",
+            16, 2, [dict(nid=909, direction=3, position=50, snr=3, phase=0.5, periods=(1, 5, 9))], 26,
+            spacing=4, phase=1, stimulus_periods=12, expect_nids=[909]),
+    TopCase("ssb_phase_wrong", "The stimulus of ssb_period searched with PHASE 2, so every search "
+            "and capture period holds noise alone.",
+            16, 2, [dict(nid=909, direction=3, position=50, snr=3, phase=0.5, periods=(1, 5, 9))], 26,
+            spacing=4, phase=2, stimulus_periods=12, expect_nids=[]),
+    TopCase("last_bin", "One cell in the last bin of a 16-bin window.",
+            16, 2, [dict(nid=77, direction=1, position=126, snr=3, phase=2.2)], 27,
+            expect_nids=[77]),
+    TopCase("one_bin", "A one-bin window at the smallest WIN_START, with a cell whose PSS "
+            "begins before the window.",
+            1, 2, [dict(nid=1001, direction=2, position=4, snr=4, phase=1.4)], 28,
+            win_start=64, expect_nids=[1001]),
+    TopCase("phase90", "One cell with a carrier phase step of 90 degrees between its PSS and "
+            "SSS symbols.",
+            16, 2, [dict(nid=460, direction=0, position=44.5, snr=3, phase=0.8, sss_phase=np.pi / 2)], 29,
+            expect_nids=[460]),
+]
+
+
+def top_registers(case):
+    period = case.win_start + 32 * case.bins + 4272
+    return {
+        "TDD_PERIOD": period - 1,
+        "WIN_START":  case.win_start,
+        "BINS":       case.bins,
+        "PERIODS":    case.periods,
+        "SPACING":    case.phase << 8 | case.spacing,
+        "NCO_FREQ":   nco.frequency_word(case.offset_hz),
+        "GAIN":       case.gain,
+        "THRESHOLD":  case.threshold,
+        "IRQ_ENABLE": 1,
+    }
+
+
+def write_top_case(case, root):
+    folder = root / "top" / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    registers = top_registers(case)
+    settings = top.Settings.from_registers(registers)
+    _, capture_period = top.schedule(settings)
+    period_count = case.stimulus_periods or capture_period + 2
+
+    cells, snr = make_cells(case.cells)
+    samples_i, samples_q, strobe = stimulus.build(cells, settings.period, period_count, case.win_start,
+                                                  NOISE_RMS, case.seed)
+    result = top.run(samples_i, samples_q, strobe, registers)
+
+    writes = [word for pair in top.register_writes(registers) for word in pair]
+    hexio.write_words(folder / "regs.hex", writes)
+    hexio.write_samples(folder / "smp_in.hex", samples_i, samples_q, strobe)
+    hexio.write_words(folder / "results_expect.hex", [len(result.records)] + result.result_words())
+
+    found = "; ".join(
+        f"N_ID {r.nid} on beam {r.beam} at bin {r.bin}, PSS power {r.pss_power}, ratio {r.ratio}"
+        for r in result.records) or "none"
+    text = (f"{case.summary} The stimulus holds {describe_cells(cells, snr)}, with complex Gaussian "
+            f"noise of {NOISE_RMS:.0f} rms per antenna sample, over {period_count} TDD periods of "
+            f"{settings.period} input samples. The search uses {settings.bins} bins, {settings.periods} "
+            f"search periods (TDD periods {', '.join(str(p) for p in result.search_periods)}) and "
+            f"captures in TDD period {capture_period}, with GAIN 0x{case.gain:03x} and THRESHOLD "
+            f"{case.threshold}. The model gives {len(result.candidates)} candidates and "
+            f"{len(result.records)} records ({found}). Generated by model/gen_cases.py with seed "
+            f"{case.seed}.\n")
+    (folder / "README").write_text(wrap(text))
+
+    problems = []
+    nids = [record.nid for record in result.records]
+    if sorted(nids) != sorted(case.expect_nids):
+        problems.append(f"records {nids}, expected {case.expect_nids}")
+    if len(result.candidates) > 3:
+        problems.append(f"{len(result.candidates)} candidates")
+    return result, problems
+
+
+def wrap(text, width=78):
+    lines, line = [], ""
+    for word in text.split():
+        if line and len(line) + 1 + len(word) > width:
+            lines.append(line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the partition and top-level test cases.")
+    parser.add_argument("--out", type=pathlib.Path,
+                        default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("names", nargs="*", help="cases to write, all when none is given")
+    arguments = parser.parse_args()
+
+    failures = 0
+    for case in BEAM_CASES:
+        if arguments.names and case.name not in arguments.names:
+            continue
+        result, problems = write_beam_case(case, arguments.out)
+        peaks = " ".join(f"{p.reference}/{p.bin}/{p.power}" for p in result.peaks)
+        print(f"beam/{case.name:16s} sat {int(result.saturated)}  peaks {peaks}")
+        for problem in problems:
+            print(f"  FAIL {problem}")
+        failures += len(problems)
+
+    for case in TOP_CASES:
+        if arguments.names and case.name not in arguments.names:
+            continue
+        result, problems = write_top_case(case, arguments.out)
+        candidates = " ".join(f"b{c.beam}/r{c.reference}/{c.bin}/{c.power}" for c in result.candidates)
+        records = " ".join(f"{r.nid}:{r.ratio}" for r in result.records)
+        print(f"top/{case.name:17s} candidates {candidates or '-'}  records {records or '-'}")
+        for problem in problems:
+            print(f"  FAIL {problem}")
+        failures += len(problems)
+
+    if failures:
+        print(f"{failures} case checks failed")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
