@@ -613,8 +613,7 @@ Clock period                                   6.510
 Read access, ``A_CLK`` to ``A_DOUT``           5.1 to 5.5
 Setup uncertainty                              0.2
 Setup of the read-data register                0.2 to 0.3
-Left for clock skew and the wire to the        about 0.5
-register
+Left for clock skew and wire                   about 0.5
 =============================================  ============
 
 The read-data register therefore sits at the macro's output pins with no
@@ -625,14 +624,13 @@ of 0.3 to 0.4 ns. The table below gives the hold requirement at the slow corner
 for clock and signal slews up to 60 ps. The fast corner asks 0.34 to 0.42 ns
 on address, data and mask pins.
 
-==========================  =================  =================
-Pins                        256x64             256x32
-==========================  =================  =================
-``A_ADDR``                  0.85 to 0.90       0.85 to 0.90
-``A_DIN``, ``A_BM``         about 1.05         about 0.91
-``A_MEN``, ``A_WEN``,       0.37 to 0.46       0.37 to 0.46
-``A_REN``
-==========================  =================  =================
+==================================  ============  ============
+Pins                                256x64        256x32
+==================================  ============  ============
+``A_ADDR``                          0.85 to 0.90  0.85 to 0.90
+``A_DIN``, ``A_BM``                 about 1.05    about 0.91
+``A_MEN``, ``A_WEN``, ``A_REN``     0.37 to 0.46  0.37 to 0.46
+==================================  ============  ============
 
 Every SRAM input therefore carries hold delay, inserted by hold repair with a
 margin of 0.1 ns.
@@ -716,17 +714,15 @@ must cross the horizontal Metal5 straps of the grid.
 The ports of ``rim_top`` are placed by interface on the die edges listed
 below.
 
-================================================  ===========================================
-Ports                                             Edge
-================================================  ===========================================
-``smp_in_valid``, ``smp_in_data``,                West, at the band
-``frame_strobe``
-``smp_out_valid``, ``smp_out_data``               East, at the band
-``s_axi_*``, ``irq``                              North, at the spine
-``clk``, ``aclk``, ``rst_n``, ``aresetn``         South, at the spine
-``scan_en``, ``scan_mode``, ``scan_in``,          South, at the spine
-``scan_out``
-================================================  ===========================================
+=================================================================  ====================
+Ports                                                              Edge
+=================================================================  ====================
+``smp_in_valid``, ``smp_in_data``, ``frame_strobe``                West, at the band
+``smp_out_valid``, ``smp_out_data``                                East, at the band
+``s_axi_*``, ``irq``                                               North, at the spine
+``clk``, ``aclk``, ``rst_n``, ``aresetn``                          South, at the spine
+``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``              South, at the spine
+=================================================================  ====================
 
 11.3 Clock distribution
 -----------------------

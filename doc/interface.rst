@@ -1,0 +1,369 @@
+.. ============================================================================
+.. interface.rst
+.. Palembango-RIM ports, registers and access ordering
+.. ============================================================================
+
+=======================================
+Palembango-RIM interface
+=======================================
+
+1 Interfaces
+============
+
+``rim_top`` has four interfaces: the sample stream in the core clock domain,
+the AXI4-Lite slave and the interrupt in the AXI clock domain, and the scan
+ports. Each ``rim_beam`` partition has a beam, sequencer, configuration,
+peak-list and status interface, all in the core clock domain. This document
+gives what a testbench needs to check each of them. The functions behind the
+ports are defined in the specification, to which it refers by section title.
+
+Every input is sampled on the rising edge of its clock and every output
+changes only after a rising edge of its clock. The table below gives the
+clock and the value during reset of each port of ``rim_top``.
+
+===================  ========  ==============================================
+Port                 Clock     Value while its domain is in reset
+===================  ========  ==============================================
+``smp_in_valid``     ``clk``   Ignored
+``smp_in_data``      ``clk``   Ignored
+``frame_strobe``     ``clk``   Ignored
+``smp_out_valid``    ``clk``   0
+``smp_out_data``     ``clk``   0
+``s_axi_awready``    ``aclk``  0
+``s_axi_wready``     ``aclk``  0
+``s_axi_arready``    ``aclk``  0
+``s_axi_bvalid``     ``aclk``  0
+``s_axi_rvalid``     ``aclk``  0
+``s_axi_bresp``      ``aclk``  Don't care while ``s_axi_bvalid`` is low
+``s_axi_rresp``      ``aclk``  Don't care while ``s_axi_rvalid`` is low
+``s_axi_rdata``      ``aclk``  Don't care while ``s_axi_rvalid`` is low
+``irq``              ``aclk``  0
+``scan_out``         none      0 in the RTL (chains are stitched later)
+===================  ========  ==============================================
+
+2 Sample stream
+===============
+
+2.1 Input
+---------
+
+A sample is taken in each ``clk`` cycle in which ``smp_in_valid`` is high.
+The source asserts it in exactly one cycle of every five, and
+``frame_strobe`` is high only in a cycle in which ``smp_in_valid`` is also
+high. ``frame_strobe`` in any other cycle is outside the interface. The
+lanes of ``smp_in_data`` are given below, for antenna ``n`` from 0 to 3.
+
+=========================  ==========================================
+Bits                       Content
+=========================  ==========================================
+``32n + 31 : 32n + 16``    I of antenna ``n``, two's complement
+``32n + 15 : 32n``         Q of antenna ``n``, two's complement
+=========================  ==========================================
+
+2.2 Output
+----------
+
+``smp_out_valid`` and ``smp_out_data`` repeat ``smp_in_valid`` and
+``smp_in_data`` of three ``clk`` cycles before, in every cycle, whatever the
+state of a search. There is no back-pressure, and the sink must accept every
+valid cycle. The first output after core reset appears three cycles after
+the first input that follows the release of the core reset, and the output
+stays 0 until then.
+
+The diagram below shows one sample ``A`` passing through.
+
+::
+
+    clk cycle        0    1    2    3    4    5
+    smp_in_valid     1    0    0    0    0    1
+    smp_in_data      A    .    .    .    .    B
+    smp_out_valid    .    .    .    1    0    0
+    smp_out_data     .    .    .    A    .    .
+
+3 AXI4-Lite slave
+=================
+
+3.1 Transfers
+-------------
+
+The slave follows the AXI4-Lite protocol with 16-bit byte addresses and
+32-bit data. It has no ``AWPROT`` or ``ARPROT`` inputs, and every access is
+treated alike. Each transfer is one data beat. A testbench must not rely on
+the number of cycles between a valid and its ready, or between an address
+handshake and its response, because accesses to core resources pass through
+the handshake between the clock domains and take several ``aclk`` cycles.
+Read data is valid only with ``s_axi_rvalid`` high.
+
+A write takes effect once both its address and data handshakes are complete.
+Its response follows on the B channel. A read returns its data on the R
+channel after its address handshake. The write and read paths are
+independent, so a read can complete while a write is waiting for its data.
+
+The response code of every access is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 28
+
+   * - Access
+     - Response
+     - Read data
+   * - Address below 0x1000 other than a core resource
+     - OKAY
+     - Register value, 0 if unlisted
+   * - Core resource while the core reset state is clear in the AXI domain
+     - OKAY
+     - Current value
+   * - Core resource while the core reset state is set in the AXI domain, or
+       when it rises with the access pending
+     - SLVERR
+     - 0
+   * - Address 0x2000 and above
+     - DECERR
+     - Not checked
+
+The core resources are ``STATUS``, ``LAGS0`` to ``LAGS3``, ``BUSY0`` to
+``BUSY3`` and ``RESULTS``. Software sees a core reset as SLVERR on these
+addresses and can poll ``STATUS`` until it answers OKAY.
+
+Writes honour ``s_axi_wstrb`` byte by byte. A byte whose strobe is low keeps
+its value, and a pulse or clear-on-one bit in a byte whose strobe is low has
+no effect.
+
+3.2 Registers
+-------------
+
+The fields of each register are listed below. Access W means write-only
+pulses that read 0, R read-only, RW read-write, and RW1C a bit that a write of
+1 clears. Bits outside the listed fields read 0 and ignore writes, and writes
+to read-only registers are ignored with the response of the table in 3.1.
+
+=======  ============  =======  =============  ======  ============  ===============================================
+Address  Register      Bits     Field          Access  Reset         Behaviour
+=======  ============  =======  =============  ======  ============  ===============================================
+0x000    CTRL          0        START          W       0             Starts a search when ``STATUS.BUSY`` is clear,
+                                                                     otherwise ignored
+0x000    CTRL          1        ABORT          W       0             Stops a running search at once, otherwise
+                                                                     ignored
+0x004    STATUS        0        BUSY           R       0             Set while a search runs
+0x004    STATUS        1        DONE           R       0             Set when a search has written its records
+0x004    STATUS        2        CORE_RESET     R       0             Core reset state in the AXI domain
+0x004    STATUS        3        SATURATED      R       0             Saturation flag of the search
+0x004    STATUS        21:16    Write pointer  R       0             Record that the next result write uses
+0x004    STATUS        31:24    Search count   R       0             Searches completed, modulo 256
+0x010    TDD_PERIOD    23:0     Period         RW      0x0257FF      TDD period length minus one, input samples
+0x014    WIN_START     23:0     Start          RW      0x000040      Search window start, input samples
+0x018    BINS          10:0     Bins           RW      0x400         Bin window length; 0 acts as 1
+0x01C    PERIODS       7:0      Periods        RW      0x01          Search periods per search; 0 acts as 1
+0x020    SPACING       4:0      SPACING        RW      0x01          TDD periods between search periods; 0 acts
+                                                                     as 1
+0x020    SPACING       11:8     PHASE          RW      0x0           Period of the first search period, modulo
+                                                                     SPACING
+0x024    NCO_FREQ      23:0     Frequency      RW      0x000000      NCO phase step per input sample
+0x028    GAIN          3:0      SHIFT          RW      0x4           Quantizer gain shift; above 10 acts as 10
+0x028    GAIN          10:8     ACC_SHIFT      RW      0x0           Shift ahead of accumulation
+0x02C    THRESHOLD     15:0     Threshold      RW      0x0100        Rank threshold on accumulated bins
+0x030    IRQ_STATUS    0        DONE           RW1C    0             Set when a search completes
+0x034    IRQ_ENABLE    0        DONE           RW      0             Drives ``irq`` from ``IRQ_STATUS.DONE``
+0x040    LAGS0..3      31:0     Lags           R       0             Lag counter of beam 0 to 3, at 0x040 + 4b
+0x050    BUSY0..3      31:0     Busy cycles    R       0             Busy-cycle counter of beam 0 to 3, at 0x050 + 4b
+0x07C    ID            31:0     Identifier     R       0x52494D01    Constant
+0x1000   RESULTS       31:0     Word           R       none          Peak-list SRAM word ``(address - 0x1000) / 4``
+=======  ============  =======  =============  ======  ============  ===============================================
+
+The configuration registers (``TDD_PERIOD`` to ``THRESHOLD``) read back what
+was last written, including values that act as another value. Their meaning
+is defined in the specification sections *Sequencer and windows*,
+*Frequency shift*, *Partition input and history* and *Max-hold, accumulation
+and rank*. The reset column of ``STATUS`` applies after both resets; while
+the core reset state is set, ``STATUS`` answers SLVERR instead.
+
+3.3 Result records
+------------------
+
+``RESULTS`` holds 64 records of four words, record ``n`` at
+``0x1000 + 16n``. Their layout is given in the specification section
+*Results*. The record written last in a search is the one before
+``STATUS`` bits 21:16, modulo 64. Records of a search carry its search count
+in word 2, so software can tell them from older records. The SRAM is not
+cleared by either reset, so words that no search has written read as
+unknown values.
+
+3.4 Clock-domain timing
+-----------------------
+
+``aclk`` rises with every second rising edge of ``clk``, as shown below. A
+request from the AXI domain to the core (an access to a core resource, START
+or ABORT) is a one-cycle ``aclk`` pulse, which the core sees as a level for
+two ``clk`` cycles and detects by its edge. The core answers with a level
+held for at least two ``clk`` cycles, so an ``aclk`` edge always samples it.
+
+::
+
+    clk         _|^|_|^|_|^|_|^|_|^|_|^|_|^|_|^|_
+    aclk        _|^^^|___|^^^|___|^^^|___|^^^|___
+    aclk pulse  _____|^^^^^^^|___________________   one aclk cycle
+    core sees   _____|^^^^^^^|___________________   two clk cycles, edge-detected
+    core answer _____________________|^^^^^^^|___   at least two clk cycles
+    aclk samples                         ^           at the next aclk edge
+
+The number of ``clk`` cycles between a request and its answer is not part of
+the interface.
+
+4 Interrupt
+===========
+
+``irq`` is a level in the ``aclk`` domain. It is high while
+``IRQ_STATUS.DONE`` and ``IRQ_ENABLE.DONE`` are both set. ``IRQ_STATUS.DONE``
+is set when a search completes, and a write of 1 to bit 0 of
+``IRQ_STATUS`` clears it and with it ``irq``. ``aresetn`` clears it. An
+aborted search sets neither.
+
+5 Scan ports
+============
+
+``scan_en`` and ``scan_mode`` are static in functional mode and both low.
+``scan_in`` and ``scan_out`` carry chain ``i`` on bit ``i``. In the RTL,
+``scan_out`` is tied low and ``scan_in`` is unread, and the chains are
+inserted after synthesis as described in the specification section *Scan*.
+
+6 Partition interface
+=====================
+
+6.1 Beam and sequencer inputs
+-----------------------------
+
+All ports of ``rim_beam`` are in the ``clk`` domain. The top drives one
+``bm_valid`` cycle per decimated sample, so at most one in twenty cycles, and
+``bm_data`` is valid in that cycle only. A window is announced by a one-cycle
+``seq_win_start`` pulse at least one cycle before its first ``bm_valid``, and
+``seq_first`` and ``seq_last`` are sampled in the pulse's cycle only. The top
+drives ``seq_win_start`` only while ``sts_ready`` is high. The partition takes
+the first ``8 * seq_bins + 257`` valid samples after the pulse as the window
+and ignores the rest of them.
+
+::
+
+    clk cycle         0    1    2   ...  21   22  ...  41
+    sts_ready         1    0    0         0    0        0
+    seq_win_start     1    0    0         0    0        0
+    seq_first         F    .    .         .    .        .
+    seq_last          L    .    .         .    .        .
+    bm_valid          0    1    0         1    0        1
+    bm_data           .   x0    .        x1    .       x2
+
+``seq_bins`` and the ``cfg_`` inputs are held from the first
+``seq_win_start`` of a search until the last peak-list beat is taken.
+``seq_abort`` is a one-cycle pulse that ends the search in the partition at
+once. After it, ``pk_valid`` stays low, the partition returns to ready, and
+the next ``seq_win_start`` with ``seq_first`` set begins a new search.
+
+6.2 Peak list
+-------------
+
+After the window of a search's last period has been processed and ranked,
+the partition offers eight beats on ``pk_valid`` and ``pk_data`` with
+``pk_last`` high on the eighth. A beat is taken in a cycle in which both
+``pk_valid`` and ``pk_ready`` are high. While ``pk_valid`` is high and the
+beat is not taken, ``pk_data`` and ``pk_last`` hold. The beats come in the
+order of the peak list, and invalid entries are all zero. The fields of
+``pk_data`` are given below.
+
+=======  ========  ==========================================
+Bits     Field     Content
+=======  ========  ==========================================
+28       valid     1 for a candidate
+27:26    ref       N_ID_2 of the reference
+25:16    bin       Delay bin
+15:0     power     Accumulated bin value
+=======  ========  ==========================================
+
+::
+
+    clk cycle      0    1    2    3   ...   8    9
+    pk_valid       1    1    1    1         1    0
+    pk_ready       1    0    1    1         1    .
+    pk_data       P0   P1   P1   P2        P7    .
+    pk_last        0    0    0    0         1    0
+
+6.3 Status outputs
+------------------
+
+``sts_ready`` is high when the partition can take a ``seq_win_start``. It is
+low at least while the lag engines, the rank or the peak list of an earlier
+window are still at work. ``sts_busy`` is
+high from the first window start of a search until its last beat is taken or
+the search is aborted. ``sts_overflow`` is the saturation flag of the current
+search. ``sts_lags`` and
+``sts_busy_cycles`` count as defined in the specification section *Lag engine
+schedule*, change in the ``clk`` domain, and are read through ``LAGS`` and
+``BUSY``.
+
+7 Requests that meet
+====================
+
+Where two requests can reach one register, memory or resource in the same
+cycle, the outcome is fixed as listed below. Where the design prevents the
+meeting, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - AXI read and write of one register completing their address handshakes
+       in one cycle
+     - Both are accepted. The read returns the value before the write.
+   * - AXI access during ``rst_n``
+     - Configuration and interrupt registers and ``ID`` answer as usual. Core
+       resources answer SLVERR with data 0 from the rise of the core
+       reset state in the AXI domain until its fall. An access pending
+       when it rises also answers SLVERR.
+   * - AXI access during ``aresetn``
+     - No ready is given and no response is returned. A transfer in progress
+       when ``aresetn`` falls is dropped, as AXI requires.
+   * - Configuration write during a search
+     - Accepted and readable at once. The running search keeps the values
+       copied at its START, and the next search uses the new ones.
+   * - ``aresetn`` during a search
+     - The search keeps its copied configuration and completes. The register
+       file returns to its reset values, so ``irq`` stays low until
+       ``IRQ_ENABLE`` is written again.
+   * - Rank of one search against the first period of the next
+     - The sequencer opens no window while any partition is not ready. That
+       period is skipped and not counted, and the search uses its next
+       search period.
+   * - History write against the broadcast read
+     - The write takes a cycle in which the broadcast does not read. The
+       sample stream and the broadcast never stall.
+   * - Capture writes against FFT reads
+     - Never at once, because a search cannot start while another is busy.
+   * - Result write against an AXI read of ``RESULTS``
+     - The write takes the cycle. The read returns the word as it stands
+       after every write issued in or before the read's issue cycle in
+       the core domain.
+   * - START while ``STATUS.BUSY`` is set
+     - Ignored, with OKAY. The running search is not disturbed.
+   * - ABORT
+     - Stops the search at once. No record is written, ``STATUS.DONE`` and
+       ``IRQ_STATUS.DONE`` are not set, and ``STATUS.BUSY`` clears.
+
+8 Outcomes not defined
+======================
+
+The specification does not define the outcome of the cases below. A
+testbench must not check them, and software must not use them.
+
+* Accesses from 0x1400 to 0x1FFF.
+* Writes to ``RESULTS``.
+* A value of ``BINS`` above 1024, of ``SPACING`` above 16, or of ``PHASE``
+  equal to or above ``SPACING``.
+* START and ABORT set in one write.
+* START written while the core reset state is set.
+* The clearing of ``STATUS.DONE``.
+* A write of 1 to ``IRQ_STATUS.DONE`` in the cycle in which a search sets it.
+* An address whose bits 1:0 are not zero.
+* A ``frame_strobe`` at a position other than the wrap of ``TDD_PERIOD``.
+* A value of 1 in ``STATUS.CORE_RESET``, which cannot be read because
+  ``STATUS`` answers SLVERR with data 0 while the core reset state is set.
