@@ -156,3 +156,31 @@ def search(windows, bins, gain_shift, acc_shift, threshold):
         accumulator, overflow = accumulate(accumulator, held, acc_shift, index == 0)
         saturated |= overflow
     return PartitionResult(rank(accumulator, threshold), saturated, accumulator, held_list)
+
+
+# ----------------------------------------------------------------------------
+# Lag engine throughput
+# ----------------------------------------------------------------------------
+
+SAMPLE_CYCLES = 20
+REQUIRED_LAG_RATE = 100
+
+
+def lag_rate(lanes):
+    """Lags per 1,000 busy cycles of one reference."""
+    return 1000 * 2 * lanes / (2 * (SYMBOL_LENGTH + lanes))
+
+
+def lag_schedule(bins, lanes):
+    """Blocks, busy cycles and reference-0 lags of one window.
+
+    Every lane of a block that is run counts, including positions of
+    8 * BINS and above that the max-hold drops.
+    """
+    blocks = -(-BIN_POSITIONS * bins // lanes)
+    return blocks, blocks * 2 * (SYMBOL_LENGTH + lanes), blocks * 2 * lanes
+
+
+def keeps_up(lanes):
+    """A block of K positions is done before the input supplies K more."""
+    return 2 * (SYMBOL_LENGTH + lanes) <= lanes * SAMPLE_CYCLES
