@@ -1,0 +1,360 @@
+// ============================================================================
+// rim_axi_slave.sv
+// AXI4-Lite slave, register file and interrupt
+// ============================================================================
+
+module rim_axi_slave (
+    input  logic        aclk,
+    input  logic        axi_rst_n,
+    input  logic        axi_srst,
+    input  logic        core_rst_n,
+    input  logic        core_srst,
+
+    input  logic        s_axi_awvalid,
+    output logic        s_axi_awready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0] s_axi_awaddr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic        s_axi_wvalid,
+    output logic        s_axi_wready,
+    input  logic [31:0] s_axi_wdata,
+    input  logic [3:0]  s_axi_wstrb,
+    output logic        s_axi_bvalid,
+    input  logic        s_axi_bready,
+    output logic [1:0]  s_axi_bresp,
+    input  logic        s_axi_arvalid,
+    output logic        s_axi_arready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0] s_axi_araddr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic        s_axi_rvalid,
+    input  logic        s_axi_rready,
+    output logic [31:0] s_axi_rdata,
+    output logic [1:0]  s_axi_rresp,
+    output logic        irq,
+
+    output logic [23:0] reg_tdd_period,
+    output logic [23:0] reg_win_start,
+    output logic [10:0] reg_bins,
+    output logic [7:0]  reg_periods,
+    output logic [4:0]  reg_spacing,
+    output logic [3:0]  reg_phase,
+    output logic [23:0] reg_nco_freq,
+    output logic [3:0]  reg_gain_shift,
+    output logic [2:0]  reg_acc_shift,
+    output logic [15:0] reg_threshold,
+
+    output logic        ctrl_start,
+    output logic        ctrl_abort,
+    output logic        acc_req,
+    output logic [10:0] acc_addr,
+    input  logic        acc_ack,
+    input  logic [31:0] acc_rdata,
+    input  logic        done_event
+);
+
+    localparam logic [1:0]  RESP_OKAY   = 2'b00;
+    localparam logic [1:0]  RESP_SLVERR = 2'b10;
+    localparam logic [1:0]  RESP_DECERR = 2'b11;
+    localparam logic [31:0] ID_VALUE    = 32'h5249_4D01;
+
+    // ------------------------------------------------------------------------
+    // Core reset state
+    // ------------------------------------------------------------------------
+
+    // Set at once by core_rst_n and held until core_srst has released, so it
+    // never falls while the core response registers are still in reset.
+    logic core_reset_state;
+    logic core_in_reset;
+
+    assign core_reset_state = !core_rst_n || core_srst;
+
+    rim_sync #(
+        .RESET_VALUE (1'b1)
+    ) u_core_reset_sync (
+        .clk      (aclk),
+        .rst_n    (axi_rst_n),
+        .async_in (core_reset_state),
+        .sync_out (core_in_reset)
+    );
+
+    // ------------------------------------------------------------------------
+    // Address decode
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [1:0] {
+        TARGET_LOCAL,
+        TARGET_CORE,
+        TARGET_NONE
+    } target_t;
+
+    function automatic target_t decode(input logic [15:2] address);
+        if (address[15:13] != 3'd0) begin
+            return TARGET_NONE;
+        end
+        if (address[12]) begin
+            return TARGET_CORE;
+        end
+        case (address[11:2])
+            10'h001,
+            10'h010, 10'h011, 10'h012, 10'h013,
+            10'h014, 10'h015, 10'h016, 10'h017: return TARGET_CORE;
+            default:                            return TARGET_LOCAL;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Transfer enable
+    // ------------------------------------------------------------------------
+
+    logic accept_enable;
+
+    always_ff @(posedge aclk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            accept_enable <= 1'b0;
+        end else begin
+            accept_enable <= !axi_srst;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write channels
+    // ------------------------------------------------------------------------
+
+    logic        aw_full;
+    logic [15:2] aw_addr;
+    logic        w_full;
+    logic [31:0] w_data;
+    logic [3:0]  w_strb;
+    logic        write_go;
+    target_t     write_target;
+
+    assign s_axi_awready = accept_enable && !axi_srst && !aw_full && !s_axi_bvalid;
+    assign s_axi_wready  = accept_enable && !axi_srst && !w_full && !s_axi_bvalid;
+    assign write_go      = aw_full && w_full;
+    assign write_target  = decode(aw_addr);
+
+    always_ff @(posedge aclk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            aw_full      <= 1'b0;
+            aw_addr      <= '0;
+            w_full       <= 1'b0;
+            w_data       <= '0;
+            w_strb       <= '0;
+            s_axi_bvalid <= 1'b0;
+            s_axi_bresp  <= RESP_OKAY;
+        end else begin
+            if (s_axi_awvalid && s_axi_awready) begin
+                aw_full <= 1'b1;
+                aw_addr <= s_axi_awaddr[15:2];
+            end
+            if (s_axi_wvalid && s_axi_wready) begin
+                w_full <= 1'b1;
+                w_data <= s_axi_wdata;
+                w_strb <= s_axi_wstrb;
+            end
+
+            if (write_go) begin
+                aw_full      <= 1'b0;
+                w_full       <= 1'b0;
+                s_axi_bvalid <= 1'b1;
+                case (write_target)
+                    TARGET_NONE: s_axi_bresp <= RESP_DECERR;
+                    TARGET_CORE: s_axi_bresp <= core_in_reset ? RESP_SLVERR : RESP_OKAY;
+                    default:     s_axi_bresp <= RESP_OKAY;
+                endcase
+            end else if (s_axi_bvalid && s_axi_bready) begin
+                s_axi_bvalid <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register file
+    // ------------------------------------------------------------------------
+
+    logic [31:0] write_mask;
+    logic [31:0] write_bits;
+    logic        write_local;
+    logic [9:0]  write_word;
+    logic        irq_status_done;
+    logic        irq_enable_done;
+
+    assign write_mask  = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
+    assign write_bits  = w_data & write_mask;
+    assign write_local = write_go && write_target == TARGET_LOCAL;
+    assign write_word  = aw_addr[11:2];
+
+    function automatic logic [31:0] image(input logic [9:0] word);
+        case (word)
+            10'h004: return {8'd0, reg_tdd_period};
+            10'h005: return {8'd0, reg_win_start};
+            10'h006: return {21'd0, reg_bins};
+            10'h007: return {24'd0, reg_periods};
+            10'h008: return {20'd0, reg_phase, 3'd0, reg_spacing};
+            10'h009: return {8'd0, reg_nco_freq};
+            10'h00A: return {21'd0, reg_acc_shift, 4'd0, reg_gain_shift};
+            10'h00B: return {16'd0, reg_threshold};
+            10'h00C: return {31'd0, irq_status_done};
+            10'h00D: return {31'd0, irq_enable_done};
+            10'h01F: return ID_VALUE;
+            default: return 32'd0;
+        endcase
+    endfunction
+
+    logic [23:0] write_value;
+
+    assign write_value = 24'((image(write_word) & ~write_mask) | write_bits);
+
+    // Reset through D only, because the core samples these registers
+    always_ff @(posedge aclk) begin
+        if (axi_srst) begin
+            reg_tdd_period  <= 24'h0257FF;
+            reg_win_start   <= 24'h000040;
+            reg_bins        <= 11'd1024;
+            reg_periods     <= 8'd1;
+            reg_spacing     <= 5'd1;
+            reg_phase       <= 4'd0;
+            reg_nco_freq    <= 24'd0;
+            reg_gain_shift  <= 4'd4;
+            reg_acc_shift   <= 3'd0;
+            reg_threshold   <= 16'h0100;
+            irq_enable_done <= 1'b0;
+            irq_status_done <= 1'b0;
+            ctrl_start      <= 1'b0;
+            ctrl_abort      <= 1'b0;
+        end else begin
+            ctrl_start <= write_local && write_word == 10'h000 && write_bits[0];
+            ctrl_abort <= write_local && write_word == 10'h000 && write_bits[1];
+
+            if (write_local) begin
+                case (write_word)
+                    10'h004: reg_tdd_period  <= write_value[23:0];
+                    10'h005: reg_win_start   <= write_value[23:0];
+                    10'h006: reg_bins        <= write_value[10:0];
+                    10'h007: reg_periods     <= write_value[7:0];
+                    10'h008: begin
+                        reg_spacing <= write_value[4:0];
+                        reg_phase   <= write_value[11:8];
+                    end
+                    10'h009: reg_nco_freq    <= write_value[23:0];
+                    10'h00A: begin
+                        reg_gain_shift <= write_value[3:0];
+                        reg_acc_shift  <= write_value[10:8];
+                    end
+                    10'h00B: reg_threshold   <= write_value[15:0];
+                    10'h00D: irq_enable_done <= write_value[0];
+                    default: ;
+                endcase
+            end
+
+            // A new DONE wins over a clear in the same cycle
+            if (done_event) begin
+                irq_status_done <= 1'b1;
+            end else if (write_local && write_word == 10'h00C && write_bits[0]) begin
+                irq_status_done <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge aclk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            irq <= 1'b0;
+        end else begin
+            irq <= irq_status_done && irq_enable_done;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read channel
+    // ------------------------------------------------------------------------
+
+    logic    read_busy;
+    logic    read_pending;
+    logic    ack_seen;
+    target_t read_target;
+
+    assign s_axi_arready = accept_enable && !axi_srst && !read_busy;
+    assign read_target   = decode(s_axi_araddr[15:2]);
+
+    always_ff @(posedge aclk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            read_busy    <= 1'b0;
+            read_pending <= 1'b0;
+            s_axi_rvalid <= 1'b0;
+            s_axi_rdata  <= '0;
+            s_axi_rresp  <= RESP_OKAY;
+        end else begin
+            if (s_axi_arvalid && s_axi_arready) begin
+                read_busy <= 1'b1;
+                case (read_target)
+                    TARGET_LOCAL: begin
+                        s_axi_rvalid <= 1'b1;
+                        s_axi_rdata  <= image(s_axi_araddr[11:2]);
+                        s_axi_rresp  <= RESP_OKAY;
+                    end
+                    TARGET_NONE: begin
+                        s_axi_rvalid <= 1'b1;
+                        s_axi_rdata  <= '0;
+                        s_axi_rresp  <= RESP_DECERR;
+                    end
+                    default: begin
+                        if (core_in_reset) begin
+                            s_axi_rvalid <= 1'b1;
+                            s_axi_rdata  <= '0;
+                            s_axi_rresp  <= RESP_SLVERR;
+                        end else begin
+                            read_pending <= 1'b1;
+                        end
+                    end
+                endcase
+            end
+
+            if (read_pending) begin
+                if (core_in_reset) begin
+                    read_pending <= 1'b0;
+                    s_axi_rvalid <= 1'b1;
+                    s_axi_rdata  <= '0;
+                    s_axi_rresp  <= RESP_SLVERR;
+                end else if (acc_ack != ack_seen) begin
+                    read_pending <= 1'b0;
+                    s_axi_rvalid <= 1'b1;
+                    s_axi_rdata  <= acc_rdata;
+                    s_axi_rresp  <= RESP_OKAY;
+                end
+            end
+
+            if (s_axi_rvalid && s_axi_rready) begin
+                s_axi_rvalid <= 1'b0;
+                read_busy    <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Core access request
+    // ------------------------------------------------------------------------
+
+    // The acknowledge toggle is tracked whenever no request is raised, so a
+    // late answer after a reset of either side is absorbed, not taken.
+    always_ff @(posedge aclk) begin
+        if (axi_srst) begin
+            acc_req  <= 1'b0;
+            acc_addr <= '0;
+            ack_seen <= acc_ack;
+        end else begin
+            if (!acc_req) begin
+                ack_seen <= acc_ack;
+            end
+
+            if (s_axi_arvalid && s_axi_arready && read_target == TARGET_CORE && !core_in_reset) begin
+                acc_req  <= 1'b1;
+                acc_addr <= s_axi_araddr[12:2];
+            end else if (acc_req && (core_in_reset || acc_ack != ack_seen)) begin
+                acc_req  <= 1'b0;
+                ack_seen <= acc_ack;
+            end
+        end
+    end
+
+endmodule

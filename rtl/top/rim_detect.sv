@@ -1,0 +1,246 @@
+// ============================================================================
+// rim_detect.sv
+// Candidate detection: FFT, identity test and records
+// ============================================================================
+
+module rim_detect (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_mode,
+    input  logic         scan_en,
+
+    input  logic         core_start,
+    input  logic         core_abort,
+    input  logic         core_busy,
+    input  logic         search_saturated,
+
+    input  logic         cand_start,
+    input  logic [3:0]   cand_count,
+    input  logic [15:0]  cand_beam,
+    input  logic [15:0]  cand_ref,
+    input  logic [79:0]  cand_bin,
+    input  logic [127:0] cand_power,
+
+    output logic         cap_rd_req,
+    output logic [2:0]   cap_rd_sel,
+    output logic [7:0]   cap_rd_addr,
+    input  logic [31:0]  cap_rd_data,
+
+    output logic         det_done,
+
+    input  logic         res_rd_req,
+    input  logic [7:0]   res_rd_addr,
+    output logic         res_rd_valid,
+    output logic [31:0]  res_rd_data,
+    output logic         res_done,
+    output logic [5:0]   res_pointer,
+    output logic [15:0]  res_count
+);
+
+    typedef enum logic [2:0] {
+        STATE_IDLE,
+        STATE_PSS,
+        STATE_LOAD,
+        STATE_SSS,
+        STATE_IDENT,
+        STATE_RECORD,
+        STATE_FINISH
+    } state_t;
+
+    state_t      state;
+    logic [3:0]  candidate;
+    logic [1:0]  beam;
+    logic [1:0]  pss_reference;
+    logic [9:0]  delay_bin;
+    logic [15:0] pss_power;
+
+    logic        fft_start;
+    logic        fft_symbol;
+    logic        fft_done;
+    logic        ident_load;
+    logic        ident_run;
+    logic        ident_load_done;
+    logic        ident_run_done;
+    logic        record_write;
+    logic        record_done;
+    logic        finish;
+
+    logic        ext_rd_req;
+    logic [7:0]  ext_rd_addr;
+    logic [31:0] store_rdata;
+    logic [9:0]  nid;
+    logic [15:0] sss_power;
+    logic [7:0]  ratio;
+
+    // ------------------------------------------------------------------------
+    // Candidate sequencing
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= STATE_IDLE;
+            candidate     <= '0;
+            beam          <= '0;
+            pss_reference <= '0;
+            delay_bin     <= '0;
+            pss_power     <= '0;
+            fft_start     <= 1'b0;
+            fft_symbol    <= 1'b0;
+            ident_load    <= 1'b0;
+            ident_run     <= 1'b0;
+            record_write  <= 1'b0;
+            finish        <= 1'b0;
+            det_done      <= 1'b0;
+        end else begin
+            fft_start    <= 1'b0;
+            ident_load   <= 1'b0;
+            ident_run    <= 1'b0;
+            record_write <= 1'b0;
+            finish       <= 1'b0;
+            det_done     <= 1'b0;
+
+            case (state)
+                STATE_IDLE: begin
+                    if (cand_start) begin
+                        candidate <= '0;
+                        state     <= STATE_FINISH;
+                        if (cand_count != 4'd0) begin
+                            state         <= STATE_PSS;
+                            fft_start     <= 1'b1;
+                            fft_symbol    <= 1'b0;
+                            beam          <= cand_beam[1:0];
+                            pss_reference <= cand_ref[1:0];
+                            delay_bin     <= cand_bin[9:0];
+                            pss_power     <= cand_power[15:0];
+                        end
+                    end
+                end
+
+                STATE_PSS: begin
+                    if (fft_done) begin
+                        state      <= STATE_LOAD;
+                        ident_load <= 1'b1;
+                    end
+                end
+
+                STATE_LOAD: begin
+                    if (ident_load_done) begin
+                        state      <= STATE_SSS;
+                        fft_start  <= 1'b1;
+                        fft_symbol <= 1'b1;
+                    end
+                end
+
+                STATE_SSS: begin
+                    if (fft_done) begin
+                        state     <= STATE_IDENT;
+                        ident_run <= 1'b1;
+                    end
+                end
+
+                STATE_IDENT: begin
+                    if (ident_run_done) begin
+                        state        <= STATE_RECORD;
+                        record_write <= 1'b1;
+                    end
+                end
+
+                STATE_RECORD: begin
+                    if (record_done) begin
+                        candidate <= candidate + 4'd1;
+                        if (candidate + 4'd1 == cand_count) begin
+                            state <= STATE_FINISH;
+                        end else begin
+                            state         <= STATE_PSS;
+                            fft_start     <= 1'b1;
+                            fft_symbol    <= 1'b0;
+                            beam          <= cand_beam[2*(candidate+1) +: 2];
+                            pss_reference <= cand_ref[2*(candidate+1) +: 2];
+                            delay_bin     <= cand_bin[10*(candidate+1) +: 10];
+                            pss_power     <= cand_power[16*(candidate+1) +: 16];
+                        end
+                    end
+                end
+
+                default: begin
+                    state    <= STATE_IDLE;
+                    finish   <= 1'b1;
+                    det_done <= 1'b1;
+                end
+            endcase
+
+            // A record already being written completes, so the ring never
+            // holds a partial record
+            if (core_abort) begin
+                state <= STATE_IDLE;
+            end
+        end
+    end
+
+    assign cap_rd_sel = candidate[2:0];
+
+    // ------------------------------------------------------------------------
+    // Units
+    // ------------------------------------------------------------------------
+
+    rim_fft u_fft (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
+        .start       (fft_start),
+        .symbol      (fft_symbol),
+        .cancel      (core_abort),
+        .done        (fft_done),
+        .cap_rd_req  (cap_rd_req),
+        .cap_rd_addr (cap_rd_addr),
+        .cap_rd_data (cap_rd_data),
+        .ext_rd_req  (ext_rd_req),
+        .ext_rd_addr (ext_rd_addr),
+        .store_rdata (store_rdata)
+    );
+
+    rim_ident u_ident (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .load_start    (ident_load),
+        .run_start     (ident_run),
+        .pss_reference (pss_reference),
+        .cancel        (core_abort),
+        .load_done     (ident_load_done),
+        .run_done      (ident_run_done),
+        .store_rd_req  (ext_rd_req),
+        .store_rd_addr (ext_rd_addr),
+        .store_rdata   (store_rdata),
+        .nid           (nid),
+        .sss_power     (sss_power),
+        .ratio         (ratio)
+    );
+
+    rim_results u_results (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_mode    (scan_mode),
+        .search_begin (cand_start),
+        .clear_done   (core_start && !core_busy),
+        .record_write (record_write),
+        .saturated    (search_saturated),
+        .beam         (beam),
+        .delay_bin    (delay_bin),
+        .nid          (nid),
+        .pss_power    (pss_power),
+        .sss_power    (sss_power),
+        .ratio        (ratio),
+        .record_done  (record_done),
+        .finish       (finish),
+        .rd_req       (res_rd_req),
+        .rd_addr      (res_rd_addr),
+        .rd_valid     (res_rd_valid),
+        .rd_data      (res_rd_data),
+        .done_flag    (res_done),
+        .pointer      (res_pointer),
+        .search_count (res_count)
+    );
+
+endmodule
