@@ -1,0 +1,168 @@
+# ============================================================================
+# flow.mk
+# Platform, synthesis, floorplan and placement targets per level
+# ============================================================================
+
+ROOT          ?= $(abspath .)
+BUILD         ?= build
+PYTHON        ?= python3
+FLOW_HOME     ?= /opt/orfs/flow
+
+# Every tool run is pinned to this thread count, so runs repeat exactly
+FLOW_THREADS  ?= 6
+
+FLOW_ROOT     := $(ROOT)
+FLOW_COMMON   := $(ROOT)/flow/common
+FLOW_BUILD    := $(ROOT)/$(BUILD)/flow
+FLOW_STAMPS   := $(FLOW_BUILD)/stamps
+FLOW_PLATFORM := $(ROOT)/$(BUILD)/platform/ihp-sg13g2
+STAMP         := $(PYTHON) $(FLOW_COMMON)/stamp.py
+
+KIT_STDCELL   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+FLOW_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CELL_LISTS    := $(sort $(wildcard $(ROOT)/flow/common/cells/*.txt))
+
+FLOW_COMMON_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/common/*.tcl $(ROOT)/flow/common/*.py)) \
+                       $(ROOT)/flow/common/layer_rc.csv
+
+.PHONY: platform check-floorplan-selftest
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+platform:
+	$(STAMP) --stamp $(FLOW_STAMPS)/platform.stamp \
+	    --input $(FLOW_COMMON)/make_platform.py $(CELL_LISTS) \
+	            $(KIT_STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --value "$(FLOW_SRAMS)" "$(FLOW_HOME)" \
+	    --output $(FLOW_PLATFORM)/config.mk \
+	    -- $(PYTHON) $(FLOW_COMMON)/make_platform.py --out $(FLOW_PLATFORM) \
+	       --cells $(ROOT)/flow/common/cells --sram $(FLOW_SRAMS)
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+include $(ROOT)/flow/rim_beam/rim_beam.mk
+-include $(ROOT)/flow/rim_top/rim_top.mk
+
+# $(1) is the level. A level's .mk gives LEVEL_RTL, _SDC, _SDC_MODES,
+# _MACROS, _BLACKBOXES, _PARAMETERS and _CHECK_ARGS with the level's name
+# in front, as rim_beam.mk does.
+define flow_level
+
+$(1)_BUILD   := $(FLOW_BUILD)/$(1)
+$(1)_STAMPS  := $(FLOW_BUILD)/$(1)/stamps
+$(1)_RESULTS := $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+$(1)_LOGS    := $(FLOW_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
+$(1)_REPORTS := $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+$(1)_NETLIST := $(FLOW_BUILD)/$(1)/synth/$(1).v
+$(1)_SETUP   := $(ROOT)/flow/$(1)/config.mk $(wildcard $(ROOT)/flow/$(1)/*.tcl) $(FLOW_COMMON_SCRIPTS)
+$(1)_LEFS    := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+                $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lef/$$(macro).lef)
+
+$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+    WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
+    PLATFORM_DIR=$(FLOW_PLATFORM) \
+    FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+
+# Layout steps outside the stock flow run in the same tool
+$(1)_PNR = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_COMMON=$(FLOW_COMMON) \
+    LEVEL=$(1) LEVEL_RESULTS=$$($(1)_RESULTS) LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
+    LEVEL_LEFS="$$($(1)_LEFS)" LEVEL_MACROS="$$($(1)_MACROS)" \
+    LEVEL_SDC_MODES="$$($(1)_SDC_MODES)" \
+    $(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) check-floorplan-$(1) early-$(1)
+
+# Synthesis
+synth-$(1): platform
+	$(STAMP) --stamp $$($(1)_STAMPS)/synth.stamp --log $$($(1)_BUILD)/synth/synth.log \
+	    --input $$($(1)_RTL) $(ROOT)/$$($(1)_SDC) $(SYNTH_SCRIPT) $(CELL_LISTS) $(FLOW_STAMPS)/platform.stamp \
+	    --value "$(SYNTH_VERSION)" "$$($(1)_PARAMETERS)" "$$($(1)_BLACKBOXES)" "$(FLOW_THREADS)" \
+	    --output $$($(1)_NETLIST) \
+	    -- env SYNTH_TOP=$(1) \
+	           SYNTH_OUT_DIR=$$($(1)_BUILD)/synth \
+	           SYNTH_THREADS=$(FLOW_THREADS) \
+	           SYNTH_EFFORT=medium \
+	           "SYNTH_SOURCES=$$($(1)_RTL)" \
+	           "SYNTH_BLACKBOXES=$$($(1)_BLACKBOXES)" \
+	           "SYNTH_PARAMETERS=$$($(1)_PARAMETERS)" \
+	           SYNTH_SDC=$(ROOT)/$$($(1)_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	           SYNTH_LIBERTY=$(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	           "SYNTH_MACRO_LIBERTY=$$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lib/$$(macro)_slow_1p08V_125C.lib)" \
+	           SYNTH_TECH_LEF=$(FLOW_PLATFORM)/lef/sg13g2_tech.lef \
+	           "SYNTH_LEFS=$$(filter-out %tech.lef,$$($(1)_LEFS))" \
+	           "SYNTH_DONT_USE=$$(shell cat $(FLOW_PLATFORM)/cells/latch.txt $(FLOW_PLATFORM)/cells/delay.txt | grep -v '^\#')" \
+	           SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
+	           $(SYNTH_RUN)
+	$(PYTHON) $(FLOW_COMMON)/cell_count.py --netlist $$($(1)_NETLIST) --top $(1) \
+	    --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --macros $$($(1)_MACROS) --parameters "$$($(1)_PARAMETERS)" \
+	    --out $(FLOW_BUILD)/cellcount_$(1).txt
+
+# Floorplan: netlist into the database, die, scan flops, pins, macros, grid
+floorplan-$(1): synth-$(1)
+	$(STAMP) --stamp $$($(1)_STAMPS)/floorplan.stamp \
+	    --input $$($(1)_STAMPS)/synth.stamp $$($(1)_SETUP) \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
+	    --output $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.def \
+	    -- bash -c 'set -e; \
+	        mkdir -p $$($(1)_RESULTS); \
+	        rm -f $$($(1)_RESULTS)/[1-9]_*; \
+	        cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v; \
+	        cp $(ROOT)/$$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; \
+	        $$($(1)_ORFS) do-1_synth do-floorplan; \
+	        ODB_FILE=$$($(1)_RESULTS)/2_floorplan.odb DEF_FILE=$$($(1)_RESULTS)/2_floorplan.def \
+	            $$($(1)_PNR) $(FLOW_HOME)/scripts/write_def.tcl'
+
+# Placement, its DEF and its timing
+place-$(1): floorplan-$(1)
+	$(STAMP) --stamp $$($(1)_STAMPS)/place.stamp \
+	    --input $$($(1)_STAMPS)/floorplan.stamp $$($(1)_SETUP) $$(foreach mode,$$($(1)_SDC_MODES),$(ROOT)/sdc/$(1)_$$(mode).sdc) \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
+	    --output $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def $$($(1)_BUILD)/timing_place.json \
+	    -- bash -c 'set -e; \
+	        rm -f $$($(1)_RESULTS)/3_*; \
+	        $$($(1)_ORFS) do-place; \
+	        ODB_FILE=$$($(1)_RESULTS)/3_place.odb DEF_FILE=$$($(1)_RESULTS)/3_place.def \
+	            $$($(1)_PNR) $(FLOW_HOME)/scripts/write_def.tcl; \
+	        $$($(1)_PNR) $(FLOW_COMMON)/report_timing.tcl'
+
+# Picture of the placed layout
+image-$(1): place-$(1)
+	$(STAMP) --stamp $$($(1)_STAMPS)/image.stamp \
+	    --input $$($(1)_STAMPS)/place.stamp $(FLOW_COMMON)/save_image.tcl \
+	    --output $(ROOT)/doc/images/$(1)_place.png \
+	    -- env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_LEFS="$$($(1)_LEFS)" \
+	           DEF_FILE=$$($(1)_RESULTS)/3_place.def IMAGE_FILE=$(ROOT)/doc/images/$(1)_place.png \
+	           $(VIEW_EXE) -gui -no_splash -exit $(FLOW_COMMON)/save_image.tcl
+
+# Floorplan and scan targets held against the placed DEF
+check-floorplan-$(1): place-$(1)
+	$(PYTHON) $(FLOW_COMMON)/check_floorplan.py --def $$($(1)_RESULTS)/3_place.def \
+	    --lef $$($(1)_LEFS) --platform $(FLOW_PLATFORM) --config $(ROOT)/flow/$(1)/config.mk \
+	    $$($(1)_CHECK_ARGS)
+
+# Sign-off's early checks on the placed DEF
+early-$(1): place-$(1)
+	signoff run signoff/$(1).toml --early $$($(1)_RESULTS)/3_place.def
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Floorplan check on a known bad case
+# ----------------------------------------------------------------------------
+
+# The case must fail: the run passes only if the check reports the faults
+# listed in the case's expected file.
+check-floorplan-selftest: platform
+	$(PYTHON) $(FLOW_COMMON)/check_floorplan.py --selftest $(ROOT)/tests/cases/floorplan \
+	    --lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	          $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    --platform $(FLOW_PLATFORM)

@@ -1,0 +1,62 @@
+# ============================================================================
+# config.mk
+# Flow settings of the rim_beam partition
+# ============================================================================
+
+export DESIGN_NAME     = rim_beam
+export DESIGN_NICKNAME = rim_beam
+export PLATFORM        = ihp-sg13g2
+
+LEVEL_DIR = $(FLOW_ROOT)/flow/rim_beam
+SRAM      = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and views
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(FLOW_LEVEL_BUILD)/synth/rim_beam.v
+export SDC_FILE            = $(FLOW_ROOT)/sdc/rim_beam_func.sdc
+
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+export CORNERS = slow fast
+
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export FLOOR_UTILIZATION = 62
+export FLOOR_ASPECT      = 1.0
+export CORE_MARGIN       = 7.56
+
+# The SRAM column is 784.48 um wide and four SRAMs and their channels high
+export FLOOR_MIN_WIDTH   = 900
+export FLOOR_MIN_HEIGHT  = 700
+export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/size_die.tcl
+
+export POST_FLOORPLAN_TCL   = $(LEVEL_DIR)/post_floorplan.tcl
+export PIN_EDGE             = south
+export PIN_LAYER            = Metal2
+export PIN_CORNER_CLEARANCE = 10
+export PIN_GROUPS           = bm_* seq_* cfg_* pk_* sts_* scan_* rst_n clk
+
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macro_place.tcl
+export SRAM_HISTORY_PATTERN = *hist*
+export SRAM_CHANNEL_HEIGHT  = 30
+export SRAM_CHANNEL_DENSITY = 40
+
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.68
+export HOLD_SLACK_MARGIN = 0.1

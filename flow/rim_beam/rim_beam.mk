@@ -1,0 +1,16 @@
+# ============================================================================
+# rim_beam.mk
+# Sources and settings of the rim_beam level
+# ============================================================================
+
+FLOW_LEVELS += rim_beam
+
+rim_beam_RTL        = $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/beam/*.sv))
+rim_beam_SDC        = sdc/rim_beam_func.sdc
+rim_beam_SDC_MODES  = func shift
+rim_beam_MACROS     = RM_IHPSG13_1P_256x64_c2_bm_bist
+rim_beam_BLACKBOXES =
+rim_beam_PARAMETERS =
+
+rim_beam_CHECK_ARGS = --utilization-tolerance 4 --macro-count 4 --macro-corner north-west \
+                      --pin-edge south --pin-last clk
