@@ -33,10 +33,10 @@ defined on their ports with waveforms starting at 0, as below.
     create_clock -name clk  -period 6.510  -waveform {0 3.255} [get_ports clk]
     create_clock -name aclk -period 13.020 -waveform {0 6.510} [get_ports aclk]
 
-The timing views assume that the two edges coincide at the pins. The
-integrator must keep the skew between ``clk`` and ``aclk`` at the pins
-within the clock uncertainty of the views (0.05 ns for hold and 0.2 ns for
-setup).
+The timing views assume that the two edges coincide at the pins. They hold
+no margin for skew between ``clk`` and ``aclk`` at the pins beyond the clock
+uncertainty (0.05 ns for hold and 0.2 ns for setup), and the skew that the
+integrator may allow is not yet specified.
 
 In scan shift both clocks are driven by the same 25 MHz tester clock.
 

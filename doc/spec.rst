@@ -662,7 +662,7 @@ Accumulator read-modify-write        Read data to write data and mask of one 256
 11.1 Area and outline
 ---------------------
 
-The areas below are estimates made from the RTL structure before synthesis,
+The areas below are estimates made from the planned structure before synthesis,
 in which every flip-flop is counted as a 63.5 um2 scan flip-flop
 (``sg13g2_sdfrbpq_1``). No synthesis or placement run has measured them yet.
 Utilization is the standard-cell area without fill and decoupling cells,
@@ -690,7 +690,9 @@ carries the beam, sequencer and peak-list wiring between the partitions and
 the top. A vertical spine of about 460 um separates the left pair from the
 right pair and holds the ten 256x32 SRAMs, stacked five in the upper half and
 five in the lower half, together with the top logic. The spine is wider than
-one 256x32 (416.64 um) so that the macros need no rotation.
+one 256x32 (416.64 um) so that the macros need no rotation. The three
+pass-through stages are placed at the west pins, at the centre and at the
+east pins, so each hop is about 1.6 mm of wire along the band.
 
 The ports of ``rim_beam`` lie on its north edge in its own coordinates, with
 ``clk`` towards the east end of that edge. The partitions are placed so that
