@@ -96,8 +96,8 @@ Read data is valid only with ``s_axi_rvalid`` high.
 
 A write takes effect once both its address and data handshakes are complete.
 Its response follows on the B channel. A read returns its data on the R
-channel after its address handshake. The write and read paths are
-independent, so a read can complete while a write is waiting for its data.
+channel after its address handshake. The order in which a read and a write
+that are in progress together complete is free, except as section 7 states.
 
 The response code of every access is given below.
 
