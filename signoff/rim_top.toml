@@ -1,0 +1,51 @@
+# ============================================================================
+# rim_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/rim_top.limits.toml"
+design  = "designs/rim_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/rim_top/synth/rim_top.v"
+def   = "build/flow/rim_top/orfs/results/ihp-sg13g2/rim_top/base/6_final.def"
+gds   = "build/flow/rim_top/orfs/results/ihp-sg13g2/rim_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "rim_beam"
+lef  = "build/flow/rim_beam/views/rim_beam.lef"
+gds  = "build/flow/rim_beam/orfs/results/ihp-sg13g2/rim_beam/base/6_final.gds"
+lib  = { slow = "build/flow/rim_beam/views/rim_beam_slow.lib", typical = "build/flow/rim_beam/views/rim_beam_typ.lib", fast = "build/flow/rim_beam/views/rim_beam_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/rim_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/rim_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
