@@ -1,0 +1,67 @@
+# ============================================================================
+# config.mk
+# Flow settings of the rim_top level
+# ============================================================================
+
+export DESIGN_NAME     = rim_top
+export DESIGN_NICKNAME = rim_top
+export PLATFORM        = ihp-sg13g2
+
+LEVEL_DIR = $(FLOW_ROOT)/flow/rim_top
+SRAM      = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and views
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(FLOW_LEVEL_BUILD)/synth/rim_top.v
+export SDC_FILE            = $(FLOW_ROOT)/sdc/rim_top_func.sdc
+
+# The partitions are hard blocks. Their views are written by views-rim_top,
+# with Liberty only when they come from the partition's placement.
+RIM_BEAM_LEF      = $(FLOW_LEVEL_BUILD)/views/rim_beam.lef
+RIM_BEAM_SLOW_LIB = $(wildcard $(FLOW_LEVEL_BUILD)/views/rim_beam_slow.lib)
+RIM_BEAM_FAST_LIB = $(wildcard $(FLOW_LEVEL_BUILD)/views/rim_beam_fast.lib)
+
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(RIM_BEAM_LEF)
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(RIM_BEAM_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(RIM_BEAM_FAST_LIB)
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+export CORNERS = slow fast
+
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL     = $(LEVEL_DIR)/outline.tcl
+export RIM_TOP_BAND_HEIGHT   = 140
+export RIM_TOP_SPINE_WIDTH   = 460
+export RIM_TOP_UTILIZATION   = 55
+export RIM_TOP_MARGIN_X      = 10.08
+export RIM_TOP_MARGIN_Y      = 7.56
+export RIM_TOP_DIE_LIMIT_MM2 = 7.0
+
+# Ports are placed with the floorplan, so the flow's own pin step is a copy
+# and no pad views are loaded for it
+export FOOTPRINT_TCL         = $(LEVEL_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+
+export POST_FLOORPLAN_TCL   = $(LEVEL_DIR)/post_floorplan.tcl
+
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
+
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+export PDN_TCL     = $(LEVEL_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.60
+export HOLD_SLACK_MARGIN = 0.1

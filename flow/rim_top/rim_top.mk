@@ -1,0 +1,90 @@
+# ============================================================================
+# rim_top.mk
+# Sources, partition views and checks of the rim_top level
+# ============================================================================
+
+FLOW_LEVELS += rim_top
+
+rim_top_RTL        = $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv)) \
+                     $(ROOT)/rtl/beam/rim_beam.sv
+rim_top_SDC        = sdc/rim_top_func.sdc
+rim_top_SDC_MODES  = func shift
+rim_top_MACROS     = RM_IHPSG13_1P_256x32_c2_bm_bist
+rim_top_BLACKBOXES = rim_beam
+rim_top_PARAMETERS =
+
+rim_top_CHECK_ARGS = --macro-count 14
+
+.PHONY: views-rim_top check-tm2-rim_top check-tm2-selftest
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# placed: LEF and slow and fast Liberty from the partition's placement, each
+# corner in a session of its own. plan: LEF alone, from the partition's
+# floorplan, while its placement is not ready.
+RIM_BEAM_VIEW     ?= placed
+RIM_TOP_VIEWS     := $(FLOW_BUILD)/rim_top/views
+RIM_TOP_VIEW_WORK := $(FLOW_BUILD)/rim_top/views/orfs
+RIM_TOP_VIEW_RUN  := $(RIM_TOP_VIEW_WORK)/results/ihp-sg13g2/rim_beam/base
+
+rim_top_VIEW_LEFS  = $(RIM_TOP_VIEWS)/rim_beam.lef
+rim_top_VIEW_LIBS  = $(if $(filter placed,$(RIM_BEAM_VIEW)),$(RIM_TOP_VIEWS)/rim_beam_slow.lib)
+
+ifeq ($(RIM_BEAM_VIEW),placed)
+RIM_TOP_VIEW_FROM := place-rim_beam
+RIM_TOP_VIEW_STEP  = \
+    mkdir -p $(RIM_TOP_VIEW_RUN); \
+    cp $(rim_beam_RESULTS)/3_place.odb $(RIM_TOP_VIEW_RUN)/3_place.odb; \
+    grep -v "^set_driving_cell" $(rim_beam_RESULTS)/3_place.sdc > $(RIM_TOP_VIEW_RUN)/3_place.sdc; \
+    for corner in slow fast; do \
+        $(rim_beam_ORFS) WORK_HOME=$(RIM_TOP_VIEW_WORK) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract; \
+        cp $(RIM_TOP_VIEW_RUN)/rim_beam_$$corner.lib $(RIM_TOP_VIEWS)/rim_beam_$$corner.lib; \
+    done; \
+    cp $(RIM_TOP_VIEW_RUN)/rim_beam.lef $(RIM_TOP_VIEWS)/rim_beam.lef
+else ifeq ($(RIM_BEAM_VIEW),plan)
+RIM_TOP_VIEW_FROM := floorplan-rim_beam
+RIM_TOP_VIEW_STEP  = \
+    ODB_FILE=$(rim_beam_RESULTS)/2_floorplan.odb LEF_FILE=$(RIM_TOP_VIEWS)/rim_beam.lef \
+        $(rim_beam_PNR) $(ROOT)/flow/rim_top/plan_view.tcl
+else
+$(error RIM_BEAM_VIEW is $(RIM_BEAM_VIEW), not placed or plan)
+endif
+
+# The design itself does not name the views, so new views clear the top's
+# floorplan stamp and every later stage runs again
+views-rim_top: $(RIM_TOP_VIEW_FROM)
+	$(STAMP) --stamp $(rim_top_STAMPS)/views.stamp \
+	    --input $(rim_beam_STAMPS)/$(subst -rim_beam,,$(RIM_TOP_VIEW_FROM)).stamp \
+	            $(ROOT)/flow/rim_top/rim_top.mk $(ROOT)/flow/rim_top/plan_view.tcl \
+	    --value "$(RIM_BEAM_VIEW)" "$(PNR_VERSION)" \
+	    --output $(rim_top_VIEW_LEFS) $(rim_top_VIEW_LIBS) \
+	    -- bash -c 'set -e; \
+	        rm -rf $(RIM_TOP_VIEWS); mkdir -p $(RIM_TOP_VIEWS); \
+	        $(RIM_TOP_VIEW_STEP); \
+	        echo $(RIM_BEAM_VIEW) > $(RIM_TOP_VIEWS)/source.txt; \
+	        rm -f $(rim_top_STAMPS)/floorplan.stamp'
+
+floorplan-rim_top: views-rim_top
+
+# ----------------------------------------------------------------------------
+# TopMetal2 wide-line spacing (TM2.bR)
+# ----------------------------------------------------------------------------
+
+check-tm2-rim_top: place-rim_top
+	$(PYTHON) $(ROOT)/flow/rim_top/check_tm2_spacing.py $(rim_top_RESULTS)/3_place.def \
+	    --lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef \
+	    --report $(rim_top_BUILD)/tm2_spacing.txt
+
+# The bad case has one pair of wide straps 3 um apart over 400 um, and must
+# fail with exactly that violation
+check-tm2-selftest:
+	@mkdir -p $(FLOW_BUILD)/rim_top
+	$(PYTHON) $(ROOT)/flow/rim_top/check_tm2_spacing.py $(ROOT)/tests/cases/tm2/bad_straps.def \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    --report $(FLOW_BUILD)/rim_top/tm2_selftest.txt; \
+	status=$$?; \
+	test $$status -eq 1 && grep -q ", 1 violations$$" $(FLOW_BUILD)/rim_top/tm2_selftest.txt \
+	    || { echo "check-tm2-selftest: the bad case was not caught (exit $$status)"; exit 1; }
+	@echo "check-tm2-selftest: the bad case failed as expected"
