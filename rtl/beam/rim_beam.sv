@@ -58,6 +58,7 @@ module rim_beam #(
     logic [9:0]  bin_final;
     logic        rank_start;
     logic        window_done;
+    logic        metrics_done;
     logic        rank_done;
     logic        overflow;
     logic        busy_cycle;
@@ -74,6 +75,7 @@ module rim_beam #(
         .seq_bins        (seq_bins),
         .seq_abort       (seq_abort),
         .window_done     (window_done),
+        .metrics_done    (metrics_done),
         .rank_done       (rank_done),
         .overflow        (overflow),
         .busy_cycle      (busy_cycle),
@@ -235,6 +237,7 @@ module rim_beam #(
 
     logic             metric_valid;
     logic             metric_half;
+    logic             metric_lane_last;
     logic [2:0][15:0] metric;
 
     rim_beam_magnitude #(
@@ -246,13 +249,15 @@ module rim_beam #(
         .clear        (clear),
         .result_valid (result_valid),
         .result_first (result_first),
-        .result_last  (result_last),
-        .result_half  (result_half),
+        .result_last      (result_last),
+        .result_lane_last (result_lane_last),
+        .result_half      (result_half),
         .group_i      (group_i),
         .group_q      (group_q),
         .metric_valid (metric_valid),
-        .metric_half  (metric_half),
-        .metric       (metric)
+        .metric_half      (metric_half),
+        .metric_lane_last (metric_lane_last),
+        .metric           (metric)
     );
 
     logic             bin_valid;
@@ -271,12 +276,14 @@ module rim_beam #(
         .pos_limit    (pos_limit),
         .bin_final    (bin_final),
         .metric_valid (metric_valid),
-        .metric_half  (metric_half),
-        .metric       (metric),
+        .metric_half      (metric_half),
+        .metric_lane_last (metric_lane_last),
+        .metric           (metric),
         .bin_valid    (bin_valid),
         .bin_last     (bin_last),
         .bin_index    (bin_index),
-        .bin_value    (bin_value)
+        .bin_value    (bin_value),
+        .metrics_done (metrics_done)
     );
 
     // ------------------------------------------------------------------------

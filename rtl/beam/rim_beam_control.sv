@@ -14,6 +14,7 @@ module rim_beam_control #(
     input  logic [10:0] seq_bins,
     input  logic        seq_abort,
     input  logic        window_done,
+    input  logic        metrics_done,
     input  logic        rank_done,
     input  logic        overflow,
     input  logic        busy_cycle,
@@ -68,6 +69,13 @@ module rim_beam_control #(
 
     state_t state;
     logic   last_period;
+    logic   bins_seen;
+    logic   metrics_seen;
+    logic   window_complete;
+
+    // The last block can hold positions past the last bin, so a window ends
+    // when its last bin is written and its last metric has passed.
+    assign window_complete = (bins_seen | window_done) & (metrics_seen | metrics_done);
 
     // A window start outside the idle state is ignored
     assign win_start = start_pulse & (state == IDLE) & ~clear;
@@ -78,11 +86,20 @@ module rim_beam_control #(
             first_period <= 1'b0;
             last_period  <= 1'b0;
             rank_start   <= 1'b0;
+            bins_seen    <= 1'b0;
+            metrics_seen <= 1'b0;
         end else begin
             rank_start <= 1'b0;
             if (clear) begin
                 state <= IDLE;
             end else begin
+                if (win_start) begin
+                    bins_seen    <= 1'b0;
+                    metrics_seen <= 1'b0;
+                end else begin
+                    bins_seen    <= bins_seen | window_done;
+                    metrics_seen <= metrics_seen | metrics_done;
+                end
                 case (state)
                     IDLE: begin
                         if (win_start) begin
@@ -92,7 +109,7 @@ module rim_beam_control #(
                         end
                     end
                     WINDOW: begin
-                        if (window_done) begin
+                        if (window_complete) begin
                             if (last_period) begin
                                 state      <= RANK;
                                 rank_start <= 1'b1;

@@ -13,11 +13,13 @@ module rim_beam_magnitude #(
     input  logic                        result_valid,
     input  logic                        result_first,
     input  logic                        result_last,
+    input  logic                        result_lane_last,
     input  logic                        result_half,
     input  logic [GROUPS-1:0][2:0][15:0] group_i,
     input  logic [GROUPS-1:0][2:0][15:0] group_q,
     output logic                        metric_valid,
     output logic                        metric_half,
+    output logic                        metric_lane_last,
     output logic [2:0][15:0]            metric
 );
 
@@ -33,6 +35,7 @@ module rim_beam_magnitude #(
     logic [DEPTH-1:0] tag_first;
     logic [DEPTH-1:0] tag_last;
     logic [DEPTH-1:0] tag_half;
+    logic [DEPTH-1:0] tag_lane_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -48,6 +51,7 @@ module rim_beam_magnitude #(
         tag_first <= {tag_first[DEPTH-2:0], result_first};
         tag_last  <= {tag_last[DEPTH-2:0], result_last};
         tag_half  <= {tag_half[DEPTH-2:0], result_half};
+        tag_lane_last <= {tag_lane_last[DEPTH-2:0], result_lane_last};
     end
 
     // ------------------------------------------------------------------------
@@ -142,11 +146,13 @@ module rim_beam_magnitude #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            metric_valid <= 1'b0;
-            metric_half  <= 1'b0;
+            metric_valid     <= 1'b0;
+            metric_half      <= 1'b0;
+            metric_lane_last <= 1'b0;
         end else begin
-            metric_valid <= tag_valid[DEPTH-1] & tag_last[DEPTH-1] & ~clear;
-            metric_half  <= tag_half[DEPTH-1];
+            metric_valid     <= tag_valid[DEPTH-1] & tag_last[DEPTH-1] & ~clear;
+            metric_half      <= tag_half[DEPTH-1];
+            metric_lane_last <= tag_lane_last[DEPTH-1];
         end
     end
 

@@ -15,11 +15,13 @@ module rim_beam_maxhold #(
     input  logic [9:0]       bin_final,
     input  logic             metric_valid,
     input  logic             metric_half,
+    input  logic             metric_lane_last,
     input  logic [2:0][15:0] metric,
     output logic             bin_valid,
     output logic             bin_last,
     output logic [9:0]       bin_index,
-    output logic [2:0][15:0] bin_value
+    output logic [2:0][15:0] bin_value,
+    output logic             metrics_done
 );
 
     // ------------------------------------------------------------------------
@@ -60,13 +62,16 @@ module rim_beam_maxhold #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position   <= '0;
-            pair_valid <= 1'b0;
+            position     <= '0;
+            pair_valid   <= 1'b0;
+            metrics_done <= 1'b0;
         end else if (clear | win_start) begin
-            position   <= '0;
-            pair_valid <= 1'b0;
+            position     <= '0;
+            pair_valid   <= 1'b0;
+            metrics_done <= 1'b0;
         end else begin
-            pair_valid <= take;
+            pair_valid   <= take;
+            metrics_done <= take & metric_lane_last & (position + 14'd1 >= pos_limit);
             if (take) begin
                 position <= position + 14'd1;
             end
