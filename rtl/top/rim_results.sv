@@ -51,12 +51,6 @@ module rim_results (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (record_write && !writing && !duplicate) begin
-            cell_id[cell_count] <= nid;
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Record words
     // ------------------------------------------------------------------------
@@ -166,6 +160,13 @@ module rim_results (
                 read_wait   <= rd_req;
                 read_issued <= 1'b1;
             end
+        end
+    end
+
+    // Cell IDs of the current search, no reset needed
+    always_ff @(posedge clk) begin
+        if (record_write && !writing && !duplicate) begin
+            cell_id[cell_count] <= nid;
         end
     end
 
