@@ -1,0 +1,743 @@
+// ============================================================================
+// rim_beam_tb.sv
+// Self-checking testbench of the beam partition
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rim_beam_tb;
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    localparam integer SAMPLE_GAP     = 20;
+    localparam integer MAX_SAMPLES    = 65536;
+    localparam integer READY_TIMEOUT  = 60000;
+    localparam integer LIST_TIMEOUT   = 200000;
+    localparam integer RESET_CYCLES   = 8;
+    localparam integer BUSY_ANY       = 0;
+    localparam integer BUSY_ZERO      = 1;
+    localparam integer BUSY_ONE       = 2;
+    localparam integer FLAG_ANY       = 0;
+    localparam integer FLAG_ZERO      = 1;
+    localparam integer FLAG_STICKY    = 2;
+    localparam integer FLAG_HOLD      = 3;
+    localparam integer CUT_NONE       = 0;
+    localparam integer CUT_ABORT      = 1;
+    localparam integer CUT_RESET      = 2;
+    localparam integer CUT_CLOCK_STOP = 3;
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        bm_valid = 1'b0;
+    logic [35:0] bm_data = '0;
+    logic        seq_win_start = 1'b0;
+    logic        seq_first = 1'b0;
+    logic        seq_last = 1'b0;
+    logic [10:0] seq_bins = 11'd1;
+    logic        seq_abort = 1'b0;
+    logic [3:0]  cfg_gain_shift = '0;
+    logic [2:0]  cfg_acc_shift = '0;
+    logic [15:0] cfg_threshold = '0;
+    logic        pk_valid;
+    logic        pk_ready = 1'b0;
+    logic [28:0] pk_data;
+    logic        pk_last;
+    logic        sts_ready;
+    logic        sts_busy;
+    logic        sts_overflow;
+    logic [31:0] sts_lags;
+    logic [31:0] sts_busy_cycles;
+    logic        scan_en = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic [3:0]  scan_in = '0;
+    logic [3:0]  scan_out;
+
+    rim_beam dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .bm_valid        (bm_valid),
+        .bm_data         (bm_data),
+        .seq_win_start   (seq_win_start),
+        .seq_first       (seq_first),
+        .seq_last        (seq_last),
+        .seq_bins        (seq_bins),
+        .seq_abort       (seq_abort),
+        .cfg_gain_shift  (cfg_gain_shift),
+        .cfg_acc_shift   (cfg_acc_shift),
+        .cfg_threshold   (cfg_threshold),
+        .pk_valid        (pk_valid),
+        .pk_ready        (pk_ready),
+        .pk_data         (pk_data),
+        .pk_last         (pk_last),
+        .sts_ready       (sts_ready),
+        .sts_busy        (sts_busy),
+        .sts_overflow    (sts_overflow),
+        .sts_lags        (sts_lags),
+        .sts_busy_cycles (sts_busy_cycles),
+        .scan_en         (scan_en),
+        .scan_mode       (scan_mode),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Run options
+    // ------------------------------------------------------------------------
+
+    string  test_name = "single";
+    string  case_name = "";
+    string  abort_case_name = "";
+    real    period_ns = 6.510;
+    integer seed = 1;
+    integer ready_percent = 70;
+    integer watchdog_cycles = 2000000;
+    logic   clk_run = 1'b1;
+    integer cycle_count = 0;
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("abort_case=%s", abort_case_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("ready_percent=%d", ready_percent));
+        void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+        void'($value$plusargs("period_ns=%f", period_ns));
+    end
+
+    // ------------------------------------------------------------------------
+    // Clock and watchdog
+    // ------------------------------------------------------------------------
+
+    // The clock stops low while clk_run is cleared, so a stopped clock never
+    // leaves a partial high phase behind.
+    initial begin
+        #0;
+        forever begin
+            #(period_ns / 2.0);
+            if (clk_run)
+                clk = 1'b1;
+            #(period_ns / 2.0);
+            clk = 1'b0;
+        end
+    end
+
+    always @(posedge clk)
+        cycle_count <= cycle_count + 1;
+
+    initial begin
+        #1;
+        #(period_ns * watchdog_cycles);
+        fail($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
+    end
+
+    // ------------------------------------------------------------------------
+    // Verdict
+    // ------------------------------------------------------------------------
+
+    logic  failed = 1'b0;
+    string failure = "";
+
+    // Code after $finish still runs to the end of the time step, so only the
+    // first reason is kept and the closing line is printed by the final block.
+    task automatic fail(input string reason);
+        if (!failed) begin
+            failed = 1'b1;
+            failure = $sformatf("%s (test %s, cycle %0d)", reason, test_name, cycle_count);
+            $display("BENCH FAIL %s", failure);
+        end
+        $finish;
+    endtask
+
+    final begin
+        if (failed)
+            $display("BENCH FAIL %s", failure);
+    end
+
+    // ------------------------------------------------------------------------
+    // Case files
+    // ------------------------------------------------------------------------
+
+    logic [31:0] case_config [0:7];
+    logic [36:0] case_samples [0:MAX_SAMPLES-1];
+    logic [29:0] case_peaks [0:7];
+
+    integer case_bins = 1;
+    integer case_periods = 1;
+    integer case_gain_shift = 0;
+    integer case_acc_shift = 0;
+    integer case_threshold = 0;
+    integer case_period_samples = 265;
+    integer case_flag = 0;
+    integer case_valid_peaks = 0;
+
+    // Every entry is preset with an extra top bit that a loaded line clears,
+    // so a short or missing file is caught before the run starts.
+    task automatic load_case(input string name);
+        string folder;
+        integer total;
+        integer index;
+        integer count;
+
+        folder = {"tests/cases/beam/", name, "/"};
+        for (index = 0; index < 8; index = index + 1) begin
+            case_config[index] = 32'hffffffff;
+            case_peaks[index] = 30'h20000000;
+        end
+        for (index = 0; index < MAX_SAMPLES; index = index + 1)
+            case_samples[index] = 37'h1000000000;
+
+        $readmemh({folder, "config.hex"}, case_config);
+        $readmemh({folder, "pk_expect.hex"}, case_peaks);
+        $readmemh({folder, "bm_in.hex"}, case_samples);
+
+        for (index = 0; index < 8; index = index + 1) begin
+            if ($isunknown(case_config[index]) || case_config[index] == 32'hffffffff)
+                fail({"config.hex of case ", name, " is missing or short"});
+            if ($isunknown(case_peaks[index]) || case_peaks[index][29])
+                fail({"pk_expect.hex of case ", name, " is missing or short"});
+        end
+
+        case_bins           = case_config[0];
+        case_periods        = case_config[1];
+        case_gain_shift     = case_config[2];
+        case_acc_shift      = case_config[3];
+        case_threshold      = case_config[4];
+        case_period_samples = case_config[5];
+        case_flag           = case_config[6];
+        case_valid_peaks    = case_config[7];
+
+        if (case_bins < 1 || case_bins > 1024 || case_periods < 1 || case_periods > 255)
+            fail({"config.hex of case ", name, " holds bins or periods out of range"});
+        if (case_period_samples != 8 * case_bins + 257)
+            fail({"config.hex of case ", name, " has a wrong sample count per period"});
+
+        total = case_periods * case_period_samples;
+        if (total >= MAX_SAMPLES)
+            fail({"case ", name, " is longer than the sample memory"});
+        for (index = 0; index < total; index = index + 1)
+            if ($isunknown(case_samples[index]) || case_samples[index][36])
+                fail($sformatf("bm_in.hex of case %s ends at line %0d of %0d", name, index, total));
+        if (case_samples[total][36] !== 1'b1)
+            fail({"bm_in.hex of case ", name, " is longer than its configuration"});
+
+        count = 0;
+        for (index = 0; index < 8; index = index + 1)
+            if (case_peaks[index][28])
+                count = count + 1;
+        if (count != case_valid_peaks)
+            fail({"pk_expect.hex of case ", name, " disagrees with its valid entry count"});
+
+        $display("case %s: bins %0d, periods %0d, gain shift %0d, acc shift %0d, threshold %0d, flag %0d, peaks %0d",
+                 name, case_bins, case_periods, case_gain_shift, case_acc_shift, case_threshold,
+                 case_flag, case_valid_peaks);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Monitor state
+    // ------------------------------------------------------------------------
+
+    integer      reset_edges = 0;
+    logic        reset_acted = 1'b0;
+    logic        list_open = 1'b0;
+    integer      beat_count = 0;
+    logic [28:0] beats [0:7];
+    logic        stall_pending = 1'b0;
+    logic [29:0] stall_beat = '0;
+    integer      busy_mode = BUSY_ANY;
+    integer      busy_grace = 0;
+    integer      flag_mode = FLAG_ANY;
+    integer      flag_grace = 0;
+    logic        flag_previous = 1'b0;
+    integer      beat_flag = -1;
+    integer      idle_run = 0;
+    logic [31:0] lags_previous = '0;
+    logic [31:0] busy_cycles_previous = '0;
+    logic        counters_known = 1'b0;
+
+    task automatic set_busy_mode(input integer mode, input integer grace);
+        busy_mode = mode;
+        busy_grace = grace;
+    endtask
+
+    task automatic set_flag_mode(input integer mode, input integer grace);
+        flag_mode = mode;
+        flag_grace = grace;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset monitor
+    // ------------------------------------------------------------------------
+
+    // The partition reset is taken as synchronous, so outputs are judged
+    // from the second edge with rst_n low.
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            if (reset_edges >= 1) begin
+                reset_acted = 1'b1;
+                if (pk_valid !== 1'b0)
+                    fail("pk_valid not low in reset");
+                if (sts_busy !== 1'b0)
+                    fail("sts_busy not low in reset");
+                if (sts_overflow !== 1'b0)
+                    fail("sts_overflow not low in reset");
+                if (sts_lags !== 32'd0)
+                    fail("sts_lags not cleared by reset");
+                if (sts_busy_cycles !== 32'd0)
+                    fail("sts_busy_cycles not cleared by reset");
+            end
+            reset_edges = reset_edges + 1;
+        end else begin
+            reset_edges = 0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Peak-list sink
+    // ------------------------------------------------------------------------
+
+    always @(negedge clk) begin
+        if ($urandom_range(99, 0) < ready_percent)
+            pk_ready = 1'b1;
+        else
+            pk_ready = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            beat_count = 0;
+            stall_pending = 1'b0;
+        end else if (reset_acted) begin
+            if ($isunknown(pk_valid))
+                fail("pk_valid unknown");
+            if (stall_pending && (pk_valid !== 1'b1 || {pk_last, pk_data} !== stall_beat))
+                fail("peak-list beat changed while stalled");
+            if (pk_valid === 1'b1 && !list_open)
+                fail("pk_valid outside a peak list");
+            stall_pending = 1'b0;
+            if (pk_valid === 1'b1 && pk_ready === 1'b1) begin
+                if ($isunknown({pk_last, pk_data}))
+                    fail("peak-list beat unknown");
+                if (pk_last !== (beat_count == 7))
+                    fail($sformatf("pk_last is %b on beat %0d", pk_last, beat_count));
+                if (beat_flag >= 0 && sts_overflow !== beat_flag[0])
+                    fail($sformatf("sts_overflow is %b at the peak list, expected %0d", sts_overflow, beat_flag));
+                beats[beat_count] = pk_data;
+                if (beat_count == 7) begin
+                    list_open = 1'b0;
+                    set_busy_mode(BUSY_ZERO, 2);
+                end
+                beat_count = beat_count + 1;
+            end else if (pk_valid === 1'b1) begin
+                stall_pending = 1'b1;
+                stall_beat = {pk_last, pk_data};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Status monitor
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            counters_known = 1'b0;
+            idle_run = 0;
+        end else if (reset_acted) begin
+            if ($isunknown({sts_ready, sts_busy, sts_overflow, sts_lags, sts_busy_cycles, scan_out}))
+                fail("status output unknown");
+            if (scan_out !== 4'b0000)
+                fail("scan_out not tied low");
+
+            if (busy_grace > 0)
+                busy_grace = busy_grace - 1;
+            else if (busy_mode == BUSY_ZERO && sts_busy !== 1'b0)
+                fail("sts_busy high outside a search");
+            else if (busy_mode == BUSY_ONE && sts_busy !== 1'b1)
+                fail("sts_busy low during a search");
+
+            if (flag_grace > 0)
+                flag_grace = flag_grace - 1;
+            else if (flag_mode == FLAG_ZERO && sts_overflow !== 1'b0)
+                fail("sts_overflow set where no sum can saturate");
+            else if (flag_mode == FLAG_STICKY && flag_previous && sts_overflow !== 1'b1)
+                fail("sts_overflow fell during a search");
+            else if (flag_mode == FLAG_HOLD && sts_overflow !== flag_previous)
+                fail("sts_overflow changed after the search");
+            flag_previous = sts_overflow;
+
+            idle_run = (sts_busy === 1'b1) ? 0 : idle_run + 1;
+            if (counters_known) begin
+                if (sts_busy_cycles - busy_cycles_previous > 32'd1)
+                    fail("sts_busy_cycles stepped by more than one");
+                if (idle_run >= 8 && (sts_busy_cycles !== busy_cycles_previous || sts_lags !== lags_previous))
+                    fail("lag counters moved while the partition is idle");
+            end
+            lags_previous = sts_lags;
+            busy_cycles_previous = sts_busy_cycles;
+            counters_known = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stimulus primitives
+    // ------------------------------------------------------------------------
+
+    // Inputs change on the falling edge. Fields that carry no meaning in a
+    // cycle are driven with random values so that a stray read shows.
+    task automatic next_cycle();
+        @(negedge clk);
+        bm_valid      = 1'b0;
+        bm_data       = {4'($urandom), $urandom};
+        seq_win_start = 1'b0;
+        seq_first     = $urandom_range(1, 0);
+        seq_last      = $urandom_range(1, 0);
+        seq_abort     = 1'b0;
+    endtask
+
+    task automatic idle_cycles(input integer count);
+        integer index;
+        for (index = 0; index < count; index = index + 1)
+            next_cycle();
+    endtask
+
+    task automatic drive_junk_config();
+        seq_bins       = 11'($urandom);
+        cfg_gain_shift = 4'($urandom);
+        cfg_acc_shift  = 3'($urandom);
+        cfg_threshold  = 16'($urandom);
+    endtask
+
+    task automatic drive_case_config();
+        seq_bins       = 11'(case_bins);
+        cfg_gain_shift = 4'(case_gain_shift);
+        cfg_acc_shift  = 3'(case_acc_shift);
+        cfg_threshold  = 16'(case_threshold);
+    endtask
+
+    task automatic apply_reset(input integer length);
+        next_cycle();
+        rst_n = 1'b0;
+        list_open = 1'b0;
+        beat_flag = -1;
+        set_busy_mode(BUSY_ZERO, 0);
+        set_flag_mode(FLAG_ZERO, 0);
+        drive_junk_config();
+        idle_cycles(length);
+        rst_n = 1'b1;
+        if (!reset_acted)
+            fail("reset did not act");
+    endtask
+
+    task automatic wait_ready();
+        integer waited;
+        waited = 0;
+        while (sts_ready !== 1'b1) begin
+            next_cycle();
+            waited = waited + 1;
+            if (waited > READY_TIMEOUT)
+                fail("sts_ready did not rise");
+        end
+    endtask
+
+    task automatic junk_samples(input integer count);
+        integer index;
+        for (index = 0; index < count; index = index + 1) begin
+            idle_cycles($urandom_range(SAMPLE_GAP, 1));
+            bm_valid = 1'b1;
+        end
+    endtask
+
+    // Inputs toggle while the clock is stopped low and are restored before it
+    // runs again, so only a path that bypasses the clock can see them.
+    task automatic stop_clock_with_pulses();
+        logic        saved_valid;
+        logic [35:0] saved_data;
+        integer      index;
+
+        saved_valid = bm_valid;
+        saved_data  = bm_data;
+        #(period_ns / 4.0);
+        clk_run = 1'b0;
+        #(period_ns * 3.0);
+        for (index = 0; index < 4; index = index + 1) begin
+            seq_win_start = 1'b1;
+            seq_first     = 1'b1;
+            seq_last      = 1'b1;
+            bm_valid      = 1'b1;
+            bm_data       = {4'($urandom), $urandom};
+            seq_abort     = index[0];
+            #(period_ns * 2.0);
+            seq_win_start = 1'b0;
+            bm_valid      = 1'b0;
+            seq_abort     = 1'b0;
+            #(period_ns * 3.0);
+        end
+        bm_valid = saved_valid;
+        bm_data  = saved_data;
+        #(period_ns * 2.0);
+        clk_run = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Search
+    // ------------------------------------------------------------------------
+
+    integer found_engines = 0;
+    real    lags_per_kcycle = 0.0;
+
+    // Runs the loaded case. A cut at (cut_period, cut_sample) aborts, resets
+    // or stops the clock there; the first two end the search early.
+    task automatic run_search(input integer cut_kind, input integer cut_period,
+                              input integer cut_sample, input logic sustained,
+                              output logic completed);
+        logic [31:0] lags_start;
+        logic [31:0] busy_start;
+        integer      period;
+        integer      sample;
+        integer      base;
+        integer      waited;
+        integer      index;
+        integer      count;
+
+        completed = 1'b0;
+        if (!sustained) begin
+            idle_cycles($urandom_range(40, 1));
+            junk_samples($urandom_range(2, 0));
+        end
+        next_cycle();
+        lags_start = sts_lags;
+        busy_start = sts_busy_cycles;
+
+        for (period = 0; period < case_periods; period = period + 1) begin
+            next_cycle();
+            wait_ready();
+            seq_win_start = 1'b1;
+            seq_first     = (period == 0);
+            seq_last      = (period == case_periods - 1);
+            if (period == 0) begin
+                drive_case_config();
+                beat_count = 0;
+                beat_flag  = -1;
+                set_busy_mode(BUSY_ONE, 2);
+                if (cut_kind == CUT_ABORT || cut_kind == CUT_RESET)
+                    set_flag_mode(FLAG_ANY, 0);
+                else
+                    set_flag_mode(FLAG_ZERO, 4);
+            end else if (period == 1 && case_flag != 0 && flag_mode == FLAG_ZERO) begin
+                set_flag_mode(FLAG_STICKY, 0);
+            end
+            if (period == case_periods - 1) begin
+                list_open = 1'b1;
+                if (cut_kind == CUT_NONE || cut_kind == CUT_CLOCK_STOP)
+                    beat_flag = case_flag;
+            end
+
+            base = period * case_period_samples;
+            idle_cycles($urandom_range(SAMPLE_GAP - 2, 0));
+            for (sample = 0; sample < case_period_samples; sample = sample + 1) begin
+                if (sample > 0)
+                    idle_cycles(SAMPLE_GAP - 1);
+                if (period == cut_period && sample == cut_sample) begin
+                    if (cut_kind == CUT_ABORT) begin
+                        idle_cycles($urandom_range(SAMPLE_GAP - 2, 1));
+                        seq_abort = 1'b1;
+                        list_open = 1'b0;
+                        set_busy_mode(BUSY_ZERO, 4);
+                        next_cycle();
+                        drive_junk_config();
+                        junk_samples(3);
+                        idle_cycles(8);
+                        if (pk_valid !== 1'b0 || sts_busy !== 1'b0)
+                            fail("search still running after seq_abort");
+                        return;
+                    end
+                    if (cut_kind == CUT_RESET) begin
+                        idle_cycles($urandom_range(SAMPLE_GAP - 2, 1));
+                        apply_reset(RESET_CYCLES);
+                        next_cycle();
+                        if (sts_lags !== 32'd0 || sts_busy_cycles !== 32'd0)
+                            fail("lag counters not zero after reset");
+                        return;
+                    end
+                    if (cut_kind == CUT_CLOCK_STOP) begin
+                        idle_cycles(SAMPLE_GAP / 2);
+                        stop_clock_with_pulses();
+                        idle_cycles(SAMPLE_GAP / 2 - 1);
+                    end
+                end
+                next_cycle();
+                bm_valid = 1'b1;
+                bm_data  = case_samples[base + sample][35:0];
+            end
+            if (!sustained) begin
+                junk_samples($urandom_range(2, 0));
+                idle_cycles($urandom_range(60, 0));
+            end
+        end
+
+        waited = 0;
+        while (beat_count < 8) begin
+            next_cycle();
+            waited = waited + 1;
+            if (waited > LIST_TIMEOUT)
+                fail($sformatf("peak list incomplete, %0d of 8 beats", beat_count));
+        end
+        set_flag_mode(FLAG_HOLD, 2);
+        idle_cycles(4);
+        drive_junk_config();
+
+        count = 0;
+        for (index = 0; index < 8; index = index + 1) begin
+            if (beats[index] !== case_peaks[index][28:0]) begin
+                $display("peak %0d: read %08h, expected %08h", index, beats[index], case_peaks[index][28:0]);
+                count = count + 1;
+            end
+        end
+        if (count != 0)
+            fail($sformatf("%0d of 8 peak-list entries differ", count));
+
+        check_counters(sts_lags - lags_start, sts_busy_cycles - busy_start);
+        completed = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Lag counters
+    // ------------------------------------------------------------------------
+
+    // Each block of K positions streams two batches of 256 + K cycles, and
+    // reference 0 counts one lag per position and phase. Lags of positions
+    // at or above 8 * BINS in the last block may be counted or not.
+    task automatic check_counters(input logic [31:0] lags, input logic [31:0] busy);
+        integer engines;
+        integer blocks;
+        integer found;
+        longint positions;
+
+        positions = 8 * case_bins;
+        found = 0;
+        for (engines = 1; engines <= 256 && found == 0; engines = engines + 1) begin
+            blocks = (positions + engines - 1) / engines;
+            if (busy == case_periods * blocks * 2 * (256 + engines)
+                && (lags == case_periods * blocks * 2 * engines || lags == case_periods * 2 * positions))
+                found = engines;
+        end
+        if (found == 0)
+            fail($sformatf("lag counters (%0d lags, %0d busy cycles) fit no lane count", lags, busy));
+        if (found_engines != 0 && found != found_engines)
+            fail($sformatf("lane count %0d differs from %0d of the previous search", found, found_engines));
+        found_engines = found;
+        lags_per_kcycle = 1000.0 * lags / busy;
+        $display("search: %0d lags in %0d busy cycles, LAG_ENGINES %0d", lags, busy, found);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------------
+
+    task automatic test_case(input string name, input logic sustained);
+        logic completed;
+        load_case(name);
+        run_search(CUT_NONE, -1, -1, sustained, completed);
+    endtask
+
+    // An aborted search leaves its accumulators and flag behind, and the next
+    // search must not see either.
+    task automatic test_abort();
+        logic completed;
+        string first_case;
+        string second_case;
+
+        first_case  = (abort_case_name != "") ? abort_case_name : "sat_shift0";
+        second_case = (case_name != "") ? case_name : "sat_shift3";
+
+        next_cycle();
+        seq_abort = 1'b1;
+        idle_cycles(4);
+
+        load_case(first_case);
+        run_search(CUT_ABORT, 0, case_period_samples / 3, 1'b0, completed);
+        run_search(CUT_ABORT, (case_periods > 2) ? 2 : case_periods - 1, case_period_samples / 2, 1'b0, completed);
+        if (completed)
+            fail("aborted search completed");
+
+        load_case(second_case);
+        run_search(CUT_NONE, -1, -1, 1'b0, completed);
+    endtask
+
+    task automatic test_reset();
+        logic completed;
+        string name;
+
+        name = (case_name != "") ? case_name : "multi";
+        load_case(name);
+        run_search(CUT_RESET, 1, case_period_samples / 2, 1'b0, completed);
+        run_search(CUT_NONE, -1, -1, 1'b0, completed);
+    endtask
+
+    task automatic test_clock_stop();
+        logic completed;
+        string name;
+
+        name = (case_name != "") ? case_name : "single";
+        next_cycle();
+        stop_clock_with_pulses();
+        idle_cycles(20);
+        if (sts_busy !== 1'b0 || sts_lags !== 32'd0)
+            fail("input pulses with the clock stopped started a search");
+
+        load_case(name);
+        run_search(CUT_CLOCK_STOP, 0, case_period_samples / 2, 1'b0, completed);
+    endtask
+
+    // A lane count K gives 1000 * K / (256 + K) lags per 1,000 busy cycles,
+    // at least 100 for K from 29 to 40.
+    task automatic test_workload();
+        integer figure;
+        real    relation;
+
+        test_case((case_name != "") ? case_name : "workload", 1'b1);
+        figure = $rtoi(lags_per_kcycle);
+        relation = 1000.0 * found_engines / (256.0 + found_engines);
+        $display("FIGURE lags_per_kcycle %0d", figure);
+        if (lags_per_kcycle < relation - 1.0 || lags_per_kcycle > relation + 1.0)
+            fail($sformatf("lag rate %0d differs from %0d for LAG_ENGINES %0d", figure, $rtoi(relation), found_engines));
+        if (figure < 100)
+            fail($sformatf("lag rate %0d is below 100 per 1,000 busy cycles", figure));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main sequence
+    // ------------------------------------------------------------------------
+
+    initial begin
+        #0;
+        void'($urandom(seed));
+        drive_junk_config();
+        apply_reset(16);
+
+        if (test_name == "abort")
+            test_abort();
+        else if (test_name == "reset")
+            test_reset();
+        else if (test_name == "clock_stop")
+            test_clock_stop();
+        else if (test_name == "workload")
+            test_workload();
+        else
+            test_case((case_name != "") ? case_name : test_name, 1'b0);
+
+        idle_cycles(40);
+        if (!failed) begin
+            $display("FIGURE cycles %0d", cycle_count);
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+endmodule
