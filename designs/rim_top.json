@@ -75,7 +75,8 @@
   "model": "model/run_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "rim_beam"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -210,7 +210,8 @@ The pins of ``rim_top`` lie on the die edges given in the specification
 section *Floorplan*. Along each edge the ports follow the order of the
 specification's port table, and the bits of a bus are in ascending order
 from south to north on the west and east edges and from west to east on the
-north and south edges. ``clk`` and ``aclk`` lie next to each other at the
+south edge, so ``smp_out_data`` leaves in the same bit order as ``smp_in_data``
+enters. ``clk`` and ``aclk`` lie next to each other at the
 south end of the spine, so that both trees start from the same point.
 
 Supply connects to the top-level grid, whose top layer is TopMetal2. Signal

@@ -147,7 +147,7 @@ Address  Register      Bits     Field          Access  Reset         Behaviour
                                                                      ignored
 0x004    STATUS        0        BUSY           R       0             Set while a search runs
 0x004    STATUS        1        DONE           R       0             Set when a search has written its records
-0x004    STATUS        2        CORE_RESET     R       0             Core reset state in the AXI domain
+0x004    STATUS        2        Reserved       R       0             Reads 0; core reset shows as SLVERR   
 0x004    STATUS        3        SATURATED      R       0             Saturation flag of the search
 0x004    STATUS        21:16    Write pointer  R       0             Record that the next result write uses
 0x004    STATUS        31:24    Search count   R       0             Searches completed, modulo 256
@@ -365,5 +365,3 @@ testbench must not check them, and software must not use them.
 * A write of 1 to ``IRQ_STATUS.DONE`` in the cycle in which a search sets it.
 * An address whose bits 1:0 are not zero.
 * A ``frame_strobe`` at a position other than the wrap of ``TDD_PERIOD``.
-* A value of 1 in ``STATUS.CORE_RESET``, which cannot be read because
-  ``STATUS`` answers SLVERR with data 0 while the core reset state is set.

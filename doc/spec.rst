@@ -287,7 +287,10 @@ twice, first from ``x`` (whole-sample batch) and then from ``h``
 to all 3K lanes. Lane k sees coefficient ``c[t - k]`` from a two-bit shift
 chain and completes segment s at cycle ``64(s + 1) + k`` of the batch, so one
 shared magnitude unit per reference serves its lanes in turn. A block starts
-when the samples it needs (up to ``jK + K + 256``) are in the history. Blocks
+when the samples it needs (up to ``jK + K + 256``) are in the history, or
+when every sample of the window (``8 * BINS + 257``) is, whichever comes
+first, because the lanes of positions at ``8 * BINS`` and above read samples
+past the window that are never written and their results are dropped. Blocks
 that hold no position below ``8 * BINS`` are not run.
 
 With K = 32 a reference completes 64 lags (32 positions, both phases) in
@@ -295,8 +298,8 @@ With K = 32 a reference completes 64 lags (32 positions, both phases) in
 640 cycles. The lag rate is ``1000 * 2K / (2 * (256 + K))`` lags per 1,000
 busy cycles, which meets the required 100 for K from 29 to 40.
 
-The partition counts lags of reference 0 (one per position and phase) in
-``sts_lags`` and cycles in which a batch is streaming in ``sts_busy_cycles``.
+The partition counts lags of reference 0 in ``sts_lags``, K for every batch
+that runs, lanes beyond the bin window included, and cycles in which a batch is streaming in ``sts_busy_cycles``.
 Both are 32-bit, cleared by reset only, and wrap.
 
 4.9 Max-hold, accumulation and rank
@@ -426,7 +429,7 @@ register map is given below.
 Address    Name            Access  Reset       Fields
 =========  ==============  ======  ==========  =======================================================
 0x000      CTRL            W       0           bit 0 START, bit 1 ABORT, pulses; read 0
-0x004      STATUS          R       0           bit 0 BUSY, bit 1 DONE, bit 2 CORE_RESET, bit 3 SATURATED,
+0x004      STATUS          R       0           bit 0 BUSY, bit 1 DONE, bit 3 SATURATED, bit 2 reads 0,
                                                bits 21:16 write pointer (record), bits 31:24 search count
 0x010      TDD_PERIOD      RW      0x0257FF    bits 23:0, period length minus one, input samples
 0x014      WIN_START       RW      0x000040    bits 23:0, window start, input samples
@@ -685,27 +688,30 @@ the first synthesis and placement of each level, at RTL freeze.
 --------------
 
 The die is divided into four quadrants, one partition each. A horizontal band
-of about 140 um separates the lower pair of quadrants from the upper pair and
-carries the beam, sequencer and peak-list wiring between the partitions and
-the top. A vertical spine of about 460 um separates the left pair from the
-right pair and holds the ten 256x32 SRAMs, stacked five in the upper half and
-five in the lower half, together with the top logic. The spine is wider than
-one 256x32 (416.64 um) so that the macros need no rotation. The three
-pass-through stages are placed at the west pins, at the centre and at the
-east pins, so each hop is about 1.6 mm of wire along the band.
+of about 140 um separates the upper pair of quadrants from the lower pair and
+runs from the west pins to the east pins. It holds the pass-through, the
+frequency shift and decimators at its west end, the beamformer, the sequencer
+and the merge. A vertical spine of about 460 um separates the left pair from
+the right pair, runs from the north edge to the south pins, and holds the ten
+256x32 SRAMs, five in each half, with the FFT and identity test in the north
+half and the AXI slave, register file and result writer in the south half. The
+spine is wider than one 256x32 (416.64 um) so that the macros need no
+rotation. The three pass-through stages are placed at the west pins, at the
+centre and at the east pins, so each hop is about 1.6 mm of wire along the
+band.
 
-The ports of ``rim_beam`` lie on its north edge in its own coordinates, with
-``clk`` towards the east end of that edge. The partitions are placed so that
-every pin edge faces the band and every clock pin faces the centre of the die,
-as given below.
+The ports of ``rim_beam`` lie on its south edge in its own coordinates, with
+``clk`` at the east end of that edge. The partitions are placed so that every
+pin edge faces the band and every clock pin faces the centre of the die, as
+given below.
 
 ==========  ==========  ===========  ========  =================
 Instance    Quadrant    Orientation  Pin edge  Clock pin towards
 ==========  ==========  ===========  ========  =================
-u_beam0     south-west  R0           north     east
-u_beam1     south-east  MY           north     west
-u_beam2     north-west  MX           south     east
-u_beam3     north-east  R180         south     west
+u_beam0     north-west  R0           south     east
+u_beam1     north-east  MY           south     west
+u_beam2     south-west  MX           north     east
+u_beam3     south-east  R180         north     west
 ==========  ==========  ===========  ========  =================
 
 The four 256x64 SRAMs of a partition form one vertical stack (a strip of
@@ -719,9 +725,9 @@ below.
 =================================================================  ====================
 Ports                                                              Edge
 =================================================================  ====================
-``smp_in_valid``, ``smp_in_data``, ``frame_strobe``                West, at the band
+``smp_in_valid``, ``smp_in_data``                                  West, at the band
 ``smp_out_valid``, ``smp_out_data``                                East, at the band
-``s_axi_*``, ``irq``                                               North, at the spine
+``frame_strobe``, ``s_axi_*``, ``irq``                             South, at the spine
 ``clk``, ``aclk``, ``rst_n``, ``aresetn``                          South, at the spine
 ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``              South, at the spine
 =================================================================  ====================
