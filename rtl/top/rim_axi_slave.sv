@@ -185,26 +185,27 @@ module rim_axi_slave (
     assign write_local = write_go && write_target == TARGET_LOCAL;
     assign write_word  = aw_addr[11:2];
 
-    function automatic logic [31:0] image(input logic [9:0] word);
-        case (word)
-            10'h004: return {8'd0, reg_tdd_period};
-            10'h005: return {8'd0, reg_win_start};
-            10'h006: return {21'd0, reg_bins};
-            10'h007: return {24'd0, reg_periods};
-            10'h008: return {20'd0, reg_phase, 3'd0, reg_spacing};
-            10'h009: return {8'd0, reg_nco_freq};
-            10'h00A: return {21'd0, reg_acc_shift, 4'd0, reg_gain_shift};
-            10'h00B: return {16'd0, reg_threshold};
-            10'h00C: return {31'd0, irq_status_done};
-            10'h00D: return {31'd0, irq_enable_done};
-            10'h01F: return ID_VALUE;
-            default: return 32'd0;
-        endcase
-    endfunction
+    // Register images by word address, 0x000 to 0x07C
+    logic [31:0] image [32];
+
+    always_comb begin
+        image     = '{default: 32'd0};
+        image[4]  = {8'd0, reg_tdd_period};
+        image[5]  = {8'd0, reg_win_start};
+        image[6]  = {21'd0, reg_bins};
+        image[7]  = {24'd0, reg_periods};
+        image[8]  = {20'd0, reg_phase, 3'd0, reg_spacing};
+        image[9]  = {8'd0, reg_nco_freq};
+        image[10] = {21'd0, reg_acc_shift, 4'd0, reg_gain_shift};
+        image[11] = {16'd0, reg_threshold};
+        image[12] = {31'd0, irq_status_done};
+        image[13] = {31'd0, irq_enable_done};
+        image[31] = ID_VALUE;
+    end
 
     logic [23:0] write_value;
 
-    assign write_value = 24'((image(write_word) & ~write_mask) | write_bits);
+    assign write_value = 24'((image[write_word[4:0]] & ~write_mask) | write_bits);
 
     // Reset through D only, because the core samples these registers
     always_ff @(posedge aclk) begin
@@ -290,7 +291,7 @@ module rim_axi_slave (
                 case (read_target)
                     TARGET_LOCAL: begin
                         s_axi_rvalid <= 1'b1;
-                        s_axi_rdata  <= image(s_axi_araddr[11:2]);
+                        s_axi_rdata  <= (s_axi_araddr[11:7] == 5'd0) ? image[s_axi_araddr[6:2]] : 32'd0;
                         s_axi_rresp  <= RESP_OKAY;
                     end
                     TARGET_NONE: begin

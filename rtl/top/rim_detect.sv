@@ -49,6 +49,7 @@ module rim_detect (
 
     state_t      state;
     logic [3:0]  candidate;
+    logic [2:0]  next_candidate;
     logic [1:0]  beam;
     logic [1:0]  pss_reference;
     logic [9:0]  delay_bin;
@@ -75,6 +76,8 @@ module rim_detect (
     // ------------------------------------------------------------------------
     // Candidate sequencing
     // ------------------------------------------------------------------------
+
+    assign next_candidate = 3'(candidate + 4'd1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -154,10 +157,10 @@ module rim_detect (
                             state         <= STATE_PSS;
                             fft_start     <= 1'b1;
                             fft_symbol    <= 1'b0;
-                            beam          <= cand_beam[2*(candidate+1) +: 2];
-                            pss_reference <= cand_ref[2*(candidate+1) +: 2];
-                            delay_bin     <= cand_bin[10*(candidate+1) +: 10];
-                            pss_power     <= cand_power[16*(candidate+1) +: 16];
+                            beam          <= cand_beam[2*next_candidate +: 2];
+                            pss_reference <= cand_ref[2*next_candidate +: 2];
+                            delay_bin     <= cand_bin[10*next_candidate +: 10];
+                            pss_power     <= cand_power[16*next_candidate +: 16];
                         end
                     end
                 end
@@ -222,6 +225,7 @@ module rim_detect (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_mode    (scan_mode),
+        .scan_en      (scan_en),
         .search_begin (cand_start),
         .clear_done   (core_start && !core_busy),
         .record_write (record_write),

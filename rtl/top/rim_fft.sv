@@ -115,23 +115,40 @@ module rim_fft (
     assign b_real   = store_rdata[31:16];
     assign b_imag   = store_rdata[15:0];
 
+    logic hold_clk;
+    logic operand_clk;
+
+    rim_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (state == STATE_STAGES && phase == 2'd2),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    rim_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (state == STATE_STAGES && phase == 2'd3),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        a_hold <= store_rdata;
+    end
+
     // The halved sum always fits in 16 bits, so it needs no saturation
-    always_ff @(posedge gated_clk) begin
-        if (phase == 2'd2) begin
-            a_hold <= store_rdata;
-        end
-        if (phase == 2'd3) begin
-            half_real <= 16'((17'(a_real) + 17'(b_real) + 17'sd1) >>> 1);
-            half_imag <= 16'((17'(a_imag) + 17'(b_imag) + 17'sd1) >>> 1);
-            diff_real <= 17'(a_real) - 17'(b_real);
-            diff_imag <= 17'(a_imag) - 17'(b_imag);
-            w_real    <= twiddle_real;
-            w_imag    <= twiddle_imag;
-        end
+    always_ff @(posedge operand_clk) begin
+        half_real <= 16'((17'(a_real) + 17'(b_real) + 17'sd1) >>> 1);
+        half_imag <= 16'((17'(a_imag) + 17'(b_imag) + 17'sd1) >>> 1);
+        diff_real <= 17'(a_real) - 17'(b_real);
+        diff_imag <= 17'(a_imag) - 17'(b_imag);
+        w_real    <= twiddle_real;
+        w_imag    <= twiddle_imag;
     end
 
     // Complex product in three register stages. The operands hold for the
-    // four cycles of a butterfly slot, so the stages load every cycle.
+    // four cycles of a butterfly slot, so the stages load every cycle. The
+    // rounding constant enters with the low partial products.
     logic signed [25:0] part_rr_low;
     logic signed [24:0] part_rr_high;
     logic signed [25:0] part_ii_low;
@@ -148,11 +165,11 @@ module rim_fft (
     logic signed [34:0] rounded_imag;
 
     always_ff @(posedge gated_clk) begin
-        part_rr_low  <= diff_real * $signed({1'b0, w_real[7:0]});
+        part_rr_low  <= diff_real * $signed({1'b0, w_real[7:0]}) + 26'sd16384;
         part_rr_high <= diff_real * $signed(w_real[15:8]);
         part_ii_low  <= diff_imag * $signed({1'b0, w_imag[7:0]});
         part_ii_high <= diff_imag * $signed(w_imag[15:8]);
-        part_ri_low  <= diff_real * $signed({1'b0, w_imag[7:0]});
+        part_ri_low  <= diff_real * $signed({1'b0, w_imag[7:0]}) + 26'sd16384;
         part_ri_high <= diff_real * $signed(w_imag[15:8]);
         part_ir_low  <= diff_imag * $signed({1'b0, w_real[7:0]});
         part_ir_high <= diff_imag * $signed(w_real[15:8]);
@@ -162,8 +179,8 @@ module rim_fft (
         product_ri <= (33'(part_ri_high) <<< 8) + 33'(part_ri_low);
         product_ir <= (33'(part_ir_high) <<< 8) + 33'(part_ir_low);
 
-        rounded_real <= 35'(product_rr) - 35'(product_ii) + 35'sd16384;
-        rounded_imag <= 35'(product_ri) + 35'(product_ir) + 35'sd16384;
+        rounded_real <= 35'(product_rr) - 35'(product_ii);
+        rounded_imag <= 35'(product_ri) + 35'(product_ir);
     end
 
     function automatic logic [15:0] saturate(input logic signed [19:0] shifted);

@@ -215,7 +215,8 @@ module rim_ident (
         h_imag  <= 19'(lower_imag) + (19'(e1_imag) <<< 1) + 19'(upper_imag);
     end
 
-    // Ys * conj(H) with H split into a signed high and an unsigned low part
+    // Ys * conj(H) with H split into a signed high and an unsigned low part.
+    // The rounding constant enters with the low partial products.
     logic signed [15:0] ys_real;
     logic signed [15:0] ys_imag;
     logic signed [26:0] part_rr_low;
@@ -237,11 +238,11 @@ module rim_ident (
     assign ys_imag = store_rdata[15:0];
 
     always_ff @(posedge datapath_clk) begin
-        part_rr_low  <= ys_real * $signed({1'b0, h_real[9:0]});
+        part_rr_low  <= ys_real * $signed({1'b0, h_real[9:0]}) + 27'sd2048;
         part_rr_high <= ys_real * $signed(h_real[18:10]);
         part_ii_low  <= ys_imag * $signed({1'b0, h_imag[9:0]});
         part_ii_high <= ys_imag * $signed(h_imag[18:10]);
-        part_ir_low  <= ys_imag * $signed({1'b0, h_real[9:0]});
+        part_ir_low  <= ys_imag * $signed({1'b0, h_real[9:0]}) + 27'sd2048;
         part_ir_high <= ys_imag * $signed(h_real[18:10]);
         part_ri_low  <= ys_real * $signed({1'b0, h_imag[9:0]});
         part_ri_high <= ys_real * $signed(h_imag[18:10]);
@@ -251,8 +252,8 @@ module rim_ident (
         product_ir <= (35'(part_ir_high) <<< 10) + 35'(part_ir_low);
         product_ri <= (35'(part_ri_high) <<< 10) + 35'(part_ri_low);
 
-        z_full_real <= product_rr + product_ii + 35'sd2048;
-        z_full_imag <= product_ir - product_ri + 35'sd2048;
+        z_full_real <= product_rr + product_ii;
+        z_full_imag <= product_ir - product_ri;
     end
 
     // ------------------------------------------------------------------------
@@ -289,10 +290,20 @@ module rim_ident (
     always_ff @(posedge datapath_clk) begin
         sum_real <= next_sum_real;
         sum_imag <= next_sum_imag;
-        if (pipe_valid[7] && pipe_last[7]) begin
-            final_real <= next_sum_real;
-            final_imag <= next_sum_imag;
-        end
+    end
+
+    logic final_clk;
+
+    rim_clock_gate u_final_gate (
+        .clk         (clk),
+        .enable      (pipe_valid[7] && pipe_last[7]),
+        .test_enable (scan_en),
+        .gated_clk   (final_clk)
+    );
+
+    always_ff @(posedge final_clk) begin
+        final_real <= next_sum_real;
+        final_imag <= next_sum_imag;
     end
 
     assign final_ready = pipe_valid[8] && pipe_last[8];
@@ -319,7 +330,16 @@ module rim_ident (
                        + (multiplier_imag[0] ? 30'(magnitude_imag) : 30'd0);
     assign score       = {partial_high[28:0], partial_low};
 
-    always_ff @(posedge datapath_clk) begin
+    logic square_clk;
+
+    rim_clock_gate u_square_gate (
+        .clk         (clk),
+        .enable      (final_ready || square_busy),
+        .test_enable (scan_en),
+        .gated_clk   (square_clk)
+    );
+
+    always_ff @(posedge square_clk) begin
         if (final_ready) begin
             magnitude_real  <= 28'(final_real[28] ? -final_real : final_real);
             magnitude_imag  <= 28'(final_imag[28] ? -final_imag : final_imag);
@@ -327,7 +347,7 @@ module rim_ident (
             multiplier_imag <= 28'(final_imag[28] ? -final_imag : final_imag);
             partial_high    <= '0;
             partial_low     <= '0;
-        end else if (square_busy) begin
+        end else begin
             partial_high    <= {1'b0, partial_sum[29:1]};
             partial_low     <= {partial_sum[0], partial_low[27:1]};
             multiplier_real <= multiplier_real >> 1;
@@ -343,20 +363,27 @@ module rim_ident (
     logic [56:0] second;
     logic [8:0]  best_hypothesis;
 
+    logic rank_clk;
+
+    rim_clock_gate u_rank_gate (
+        .clk         (clk),
+        .enable      (score_ready),
+        .test_enable (scan_en),
+        .gated_clk   (rank_clk)
+    );
+
     // A tie with the best leaves the lower hypothesis as best
-    always_ff @(posedge datapath_clk) begin
-        if (score_ready) begin
-            if (score_hypothesis == 9'd0) begin
-                best            <= score;
-                second          <= '0;
-                best_hypothesis <= '0;
-            end else if (score > best) begin
-                best            <= score;
-                second          <= best;
-                best_hypothesis <= score_hypothesis;
-            end else if (score > second) begin
-                second <= score;
-            end
+    always_ff @(posedge rank_clk) begin
+        if (score_hypothesis == 9'd0) begin
+            best            <= score;
+            second          <= '0;
+            best_hypothesis <= '0;
+        end else if (score > best) begin
+            best            <= score;
+            second          <= best;
+            best_hypothesis <= score_hypothesis;
+        end else if (score > second) begin
+            second <= score;
         end
     end
 
@@ -370,7 +397,39 @@ module rim_ident (
     logic [3:0]  divide_step;
     logic        divide_fit;
 
+    logic        divide_clk;
+
     assign divide_fit = {3'd0, remainder} >= divisor;
+
+    rim_clock_gate u_divide_gate (
+        .clk         (clk),
+        .enable      (state == STATE_DIVIDE),
+        .test_enable (scan_en),
+        .gated_clk   (divide_clk)
+    );
+
+    always_ff @(posedge divide_clk) begin
+        if (divide_step == 4'd0) begin
+            remainder <= {best, 4'd0};
+            divisor   <= {second, 7'd0};
+            quotient  <= '0;
+            nid       <= 10'({best_hypothesis, 1'b0} + best_hypothesis) + 10'(pss_reference);
+            sss_power <= (best[56:40] != '0) ? 16'hFFFF : best[39:24];
+        end else begin
+            quotient <= {quotient[6:0], divide_fit};
+            divisor  <= divisor >> 1;
+            if (divide_fit) begin
+                remainder <= remainder - 61'(divisor);
+            end
+        end
+        if (divide_step == 4'd9) begin
+            if (second == '0 || {4'd0, best} >= {second, 4'd0}) begin
+                ratio <= 8'd255;
+            end else begin
+                ratio <= quotient;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Sequencing
@@ -394,13 +453,7 @@ module rim_ident (
             square_step      <= '0;
             score_ready      <= 1'b0;
             score_hypothesis <= '0;
-            remainder        <= '0;
-            divisor          <= '0;
-            quotient         <= '0;
             divide_step      <= '0;
-            nid              <= '0;
-            sss_power        <= '0;
-            ratio            <= '0;
         end else begin
             load_done    <= 1'b0;
             run_done     <= 1'b0;
@@ -480,30 +533,11 @@ module rim_ident (
                 end
 
                 default: begin
-                    if (divide_step == 4'd0) begin
-                        remainder <= {best, 4'd0};
-                        divisor   <= {second, 7'd0};
-                        quotient  <= '0;
-                        nid       <= 10'({best_hypothesis, 1'b0} + best_hypothesis) + 10'(pss_reference);
-                        sss_power <= (best[56:40] != '0) ? 16'hFFFF : best[39:24];
-                    end else begin
-                        quotient <= {quotient[6:0], divide_fit};
-                        divisor  <= divisor >> 1;
-                        if (divide_fit) begin
-                            remainder <= remainder - 61'(divisor);
-                        end
-                    end
                     divide_step <= divide_step + 4'd1;
-
                     if (divide_step == 4'd9) begin
                         state       <= STATE_IDLE;
                         divide_step <= '0;
                         run_done    <= 1'b1;
-                        if (second == '0 || {4'd0, best} >= {second, 4'd0}) begin
-                            ratio <= 8'd255;
-                        end else begin
-                            ratio <= quotient;
-                        end
                     end
                 end
             endcase

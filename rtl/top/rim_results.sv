@@ -7,6 +7,7 @@ module rim_results (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_mode,
+    input  logic        scan_en,
 
     input  logic        search_begin,
     input  logic        clear_done,
@@ -38,18 +39,11 @@ module rim_results (
     // ------------------------------------------------------------------------
 
     logic [CELL_SLOTS-1:0] cell_valid;
-    logic [9:0]            cell_id [CELL_SLOTS];
+    logic [CELL_SLOTS-1:0] cell_match;
     logic [2:0]            cell_count;
     logic                  duplicate;
 
-    always_comb begin
-        duplicate = 1'b0;
-        for (int slot = 0; slot < CELL_SLOTS; slot++) begin
-            if (cell_valid[slot] && cell_id[slot] == nid) begin
-                duplicate = 1'b1;
-            end
-        end
-    end
+    assign duplicate = |cell_match;
 
     // ------------------------------------------------------------------------
     // Record words
@@ -163,10 +157,22 @@ module rim_results (
         end
     end
 
-    // Cell IDs of the current search, no reset needed
-    always_ff @(posedge clk) begin
-        if (record_write && !writing && !duplicate) begin
-            cell_id[cell_count] <= nid;
+    // Cell ID store, one clock gate per entry
+    for (genvar slot = 0; slot < CELL_SLOTS; slot++) begin : g_cell
+        logic       cell_clk;
+        logic [9:0] cell_id;
+
+        assign cell_match[slot] = cell_valid[slot] && cell_id == nid;
+
+        rim_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (record_write && !writing && !duplicate && cell_count == 3'(slot)),
+            .test_enable (scan_en),
+            .gated_clk   (cell_clk)
+        );
+
+        always_ff @(posedge cell_clk) begin
+            cell_id <= nid;
         end
     end
 
