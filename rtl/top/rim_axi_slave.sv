@@ -185,7 +185,7 @@ module rim_axi_slave (
     assign write_local = write_go && write_target == TARGET_LOCAL;
     assign write_word  = aw_addr[11:2];
 
-    // Register images by word address, 0x000 to 0x07C
+    // Register images by word address
     logic [31:0] image [32];
 
     always_comb begin

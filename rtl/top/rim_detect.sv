@@ -1,6 +1,6 @@
 // ============================================================================
 // rim_detect.sv
-// Candidate detection: FFT, identity test and records
+// Detection sequencer over the candidates
 // ============================================================================
 
 module rim_detect (
@@ -11,7 +11,6 @@ module rim_detect (
 
     input  logic         core_start,
     input  logic         core_abort,
-    input  logic         core_busy,
     input  logic         search_saturated,
 
     input  logic         cand_start,
@@ -227,7 +226,7 @@ module rim_detect (
         .scan_mode    (scan_mode),
         .scan_en      (scan_en),
         .search_begin (cand_start),
-        .clear_done   (core_start && !core_busy),
+        .clear_done   (core_start),
         .record_write (record_write),
         .saturated    (search_saturated),
         .beam         (beam),

@@ -55,7 +55,7 @@ module rim_fft (
     logic [7:0] prev2_addr_b;
     logic [6:0] twiddle_index;
 
-    // Pair a has a zero inserted at bit 7 - stage of the butterfly index, b a one
+    // Upper address of a pair, with a zero inserted above the low index bits
     function automatic logic [7:0] pair_a(input logic [6:0] index, input logic [6:0] mask);
         return {index & ~mask, 1'b0} | {1'b0, index & mask};
     endfunction

@@ -309,7 +309,7 @@ module rim_ident (
     assign final_ready = pipe_valid[8] && pipe_last[8];
 
     // ------------------------------------------------------------------------
-    // Score, shift-and-add square of both sums
+    // Score by shift and add
     // ------------------------------------------------------------------------
 
     logic [27:0] magnitude_real;
@@ -388,7 +388,7 @@ module rim_ident (
     end
 
     // ------------------------------------------------------------------------
-    // Ratio, restoring division
+    // Ratio by restoring division
     // ------------------------------------------------------------------------
 
     logic [60:0] remainder;

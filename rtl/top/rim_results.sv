@@ -157,7 +157,7 @@ module rim_results (
         end
     end
 
-    // Cell ID store, one clock gate per entry
+    // Cell ID store
     for (genvar slot = 0; slot < CELL_SLOTS; slot++) begin : g_cell
         logic       cell_clk;
         logic [9:0] cell_id;
