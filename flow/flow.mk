@@ -22,8 +22,8 @@ KIT_STDCELL   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 FLOW_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CELL_LISTS    := $(sort $(wildcard $(ROOT)/flow/common/cells/*.txt))
 
-FLOW_COMMON_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/common/*.tcl $(ROOT)/flow/common/*.py)) \
-                       $(ROOT)/flow/common/layer_rc.csv
+FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/common/,size_die.tcl scan_swap.tcl edge_pins.tcl layer_rc.tcl layer_rc.csv)
+PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/common/,layer_rc.tcl layer_rc.csv report_timing.tcl)
 
 .PHONY: platform check-floorplan-selftest
 
@@ -58,7 +58,7 @@ $(1)_RESULTS := $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_LOGS    := $(FLOW_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
 $(1)_REPORTS := $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 $(1)_NETLIST := $(FLOW_BUILD)/$(1)/synth/$(1).v
-$(1)_SETUP   := $(ROOT)/flow/$(1)/config.mk $(wildcard $(ROOT)/flow/$(1)/*.tcl) $(FLOW_COMMON_SCRIPTS)
+$(1)_SETUP   := $(ROOT)/flow/$(1)/config.mk $(wildcard $(ROOT)/flow/$(1)/*.tcl)
 $(1)_LEFS    := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
                 $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lef/$$(macro).lef)
 
@@ -70,7 +70,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
 # Layout steps outside the stock flow run in the same tool
-$(1)_PNR = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_COMMON=$(FLOW_COMMON) \
+$(1)_PNR = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) \
     LEVEL=$(1) LEVEL_RESULTS=$$($(1)_RESULTS) LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
     LEVEL_LEFS="$$($(1)_LEFS)" LEVEL_MACROS="$$($(1)_MACROS)" \
     LEVEL_SDC_MODES="$$($(1)_SDC_MODES)" \
@@ -107,7 +107,7 @@ synth-$(1): platform
 # Floorplan: netlist into the database, die, scan flops, pins, macros, grid
 floorplan-$(1): synth-$(1)
 	$(STAMP) --stamp $$($(1)_STAMPS)/floorplan.stamp \
-	    --input $$($(1)_STAMPS)/synth.stamp $$($(1)_SETUP) \
+	    --input $$($(1)_STAMPS)/synth.stamp $$($(1)_SETUP) $(FLOOR_SCRIPTS) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
 	    --output $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.def \
 	    -- bash -c 'set -e; \
@@ -122,15 +122,18 @@ floorplan-$(1): synth-$(1)
 # Placement, its DEF and its timing
 place-$(1): floorplan-$(1)
 	$(STAMP) --stamp $$($(1)_STAMPS)/place.stamp \
-	    --input $$($(1)_STAMPS)/floorplan.stamp $$($(1)_SETUP) $$(foreach mode,$$($(1)_SDC_MODES),$(ROOT)/sdc/$(1)_$$(mode).sdc) \
+	    --input $$($(1)_STAMPS)/floorplan.stamp $$($(1)_SETUP) $(PLACE_SCRIPTS) $$(foreach mode,$$($(1)_SDC_MODES),$(ROOT)/sdc/$(1)_$$(mode).sdc) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
-	    --output $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def $$($(1)_BUILD)/timing_place.json \
+	    --output $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def \
+	             $$(foreach mode,$$($(1)_SDC_MODES),$$($(1)_BUILD)/timing_place_$$(mode).json) \
 	    -- bash -c 'set -e; \
 	        rm -f $$($(1)_RESULTS)/3_*; \
 	        $$($(1)_ORFS) do-place; \
 	        ODB_FILE=$$($(1)_RESULTS)/3_place.odb DEF_FILE=$$($(1)_RESULTS)/3_place.def \
 	            $$($(1)_PNR) $(FLOW_HOME)/scripts/write_def.tcl; \
-	        $$($(1)_PNR) $(FLOW_COMMON)/report_timing.tcl'
+	        for mode in $$($(1)_SDC_MODES); do \
+	            TIMING_MODE=$$$$mode $$($(1)_PNR) $(FLOW_COMMON)/report_timing.tcl; \
+	        done'
 
 # Picture of the placed layout
 image-$(1): place-$(1)

@@ -60,11 +60,62 @@ foreach inst [lreverse $column] {
     lappend placed [list [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Read-data registers
+# Each register that A_DOUT drives is fixed in the top two rows of the
+# channel under its pin, above the channel's blockage. Left to the global placer, the registers drifted toward
+# their loads and the read path, already 5.6 ns long, missed by a wire.
+set site_width [[$row getSite] getWidth]
+set row_count  2
+set row_orient [dict create]
+foreach any_row [$block getRows] {
+    dict set row_orient [lindex [$any_row getOrigin] 1] [$any_row getOrient]
+}
+set fixed 0
+foreach inst $column {
+    set box [$inst getBBox]
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin_x [lindex [$iterm getAvgXY] 1]
+        foreach load [[$iterm getNet] getITerms] {
+            set load_inst [$load getInst]
+            if {$load_inst ne $inst && [[$load getMTerm] getName] eq "D"
+                    && [[$load_inst getMaster] isSequential]} {
+                lappend registers [list $pin_x $load_inst]
+            }
+        }
+    }
+    set cursors [lrepeat $row_count [$box xMin]]
+    foreach entry [lsort -integer -index 0 $registers] {
+        lassign $entry pin_x register
+        set width [[$register getMaster] getWidth]
+        set want  [expr {(($pin_x - $width / 2 - [$box xMin]) / $site_width) * $site_width + [$box xMin]}]
+        set best -1
+        for {set index 0} {$index < $row_count} {incr index} {
+            set x [expr {max($want, [lindex $cursors $index])}]
+            if {$best < 0 || $x < $best_x} {
+                set best $index
+                set best_x $x
+            }
+        }
+        set y [expr {[$box yMin] - ($best + 1) * $row_height}]
+        $register setOrient [dict get $row_orient $y]
+        $register setLocation $best_x $y
+        $register setPlacementStatus FIRM
+        lset cursors $best [expr {$best_x + $width}]
+        incr fixed
+    }
+}
+puts "macro_place: $fixed read-data registers fixed in the pin channels"
+
 # Pin channels
 foreach inst $column {
     set box [$inst getBBox]
     set blockage [odb::dbBlockage_create $block \
-                      [$box xMin] [expr {[$box yMin] - $channel}] [$box xMax] [$box yMin]]
+                      [$box xMin] [expr {[$box yMin] - $channel}] \
+                      [$box xMax] [expr {[$box yMin] - $row_count * $row_height}]]
     $blockage setMaxDensity $channel_density
 }
 
