@@ -7,4 +7,3 @@
 
 lint_off -file "*/sg13g2_sram/verilog/*"
 lint_off -rule SYMRSVDWORD -file "*/rim_pss_coef_rom.sv"
-lint_off -rule DECLFILENAME -file "*/sg13g2_slgcp_1.v"

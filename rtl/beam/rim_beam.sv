@@ -244,17 +244,18 @@ module rim_beam #(
         .LAG_ENGINES (LAG_ENGINES),
         .GROUPS      (GROUPS)
     ) u_magnitude (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .clear        (clear),
-        .result_valid (result_valid),
-        .result_first (result_first),
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .clear            (clear),
+        .scan_en          (scan_en),
+        .result_valid     (result_valid),
+        .result_first     (result_first),
         .result_last      (result_last),
         .result_lane_last (result_lane_last),
         .result_half      (result_half),
-        .group_i      (group_i),
-        .group_q      (group_q),
-        .metric_valid (metric_valid),
+        .group_i          (group_i),
+        .group_q          (group_q),
+        .metric_valid     (metric_valid),
         .metric_half      (metric_half),
         .metric_lane_last (metric_lane_last),
         .metric           (metric)
@@ -268,22 +269,22 @@ module rim_beam #(
     rim_beam_maxhold #(
         .LAG_ENGINES (LAG_ENGINES)
     ) u_maxhold (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .clear        (clear),
-        .scan_en      (scan_en),
-        .win_start    (win_start),
-        .pos_limit    (pos_limit),
-        .bin_final    (bin_final),
-        .metric_valid (metric_valid),
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .clear            (clear),
+        .scan_en          (scan_en),
+        .win_start        (win_start),
+        .pos_limit        (pos_limit),
+        .bin_final        (bin_final),
+        .metric_valid     (metric_valid),
         .metric_half      (metric_half),
         .metric_lane_last (metric_lane_last),
         .metric           (metric),
-        .bin_valid    (bin_valid),
-        .bin_last     (bin_last),
-        .bin_index    (bin_index),
-        .bin_value    (bin_value),
-        .metrics_done (metrics_done)
+        .bin_valid        (bin_valid),
+        .bin_last         (bin_last),
+        .bin_index        (bin_index),
+        .bin_value        (bin_value),
+        .metrics_done     (metrics_done)
     );
 
     // ------------------------------------------------------------------------

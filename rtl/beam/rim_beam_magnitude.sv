@@ -10,6 +10,7 @@ module rim_beam_magnitude #(
     input  logic                        clk,
     input  logic                        rst_n,
     input  logic                        clear,
+    input  logic                        scan_en,
     input  logic                        result_valid,
     input  logic                        result_first,
     input  logic                        result_last,
@@ -78,6 +79,19 @@ module rim_beam_magnitude #(
     end
 
     // ------------------------------------------------------------------------
+    // Lane sum clock gate
+    // ------------------------------------------------------------------------
+
+    logic gated_clk;
+
+    rim_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (tag_valid[DEPTH-1]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Datapath per reference
     // ------------------------------------------------------------------------
 
@@ -124,13 +138,11 @@ module rim_beam_magnitude #(
         assign total     = 17'(tag_first[DEPTH-1] ? 16'd0 : lane_sum[0]) + 17'(rounded);
         assign saturated = total[16] ? 16'hFFFF : total[15:0];
 
-        always_ff @(posedge clk) begin
-            if (tag_valid[DEPTH-1]) begin
-                for (int lane = 0; lane < LAG_ENGINES - 1; lane++) begin
-                    lane_sum[lane] <= lane_sum[lane+1];
-                end
-                lane_sum[LAG_ENGINES-1] <= saturated;
+        always_ff @(posedge gated_clk) begin
+            for (int lane = 0; lane < LAG_ENGINES - 1; lane++) begin
+                lane_sum[lane] <= lane_sum[lane+1];
             end
+            lane_sum[LAG_ENGINES-1] <= saturated;
         end
 
         always_ff @(posedge clk) begin

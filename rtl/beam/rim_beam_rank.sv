@@ -78,7 +78,7 @@ module rim_beam_rank (
                 end
                 DRAIN: begin
                     drain_count <= drain_count + 3'd1;
-                    if (drain_count == 3'd5) begin
+                    if (drain_count == 3'd6) begin
                         state <= SEND;
                         beat  <= '0;
                     end
@@ -103,12 +103,15 @@ module rim_beam_rank (
     // Read latency tags
     // ------------------------------------------------------------------------
 
-    logic [2:0] tag_valid;
-    logic [2:0] tag_first;
-    logic [2:0] tag_end;
-    logic [1:0] tag_lane      [3];
-    logic [1:0] tag_reference [3];
-    logic [9:0] tag_bin       [3];
+    // Three stages to the read data, one more for the selected bin
+    localparam int DEPTH = 4;
+
+    logic [DEPTH-1:0] tag_valid;
+    logic [DEPTH-1:0] tag_first;
+    logic [DEPTH-1:0] tag_end;
+    logic [1:0]       tag_lane      [DEPTH];
+    logic [1:0]       tag_reference [DEPTH];
+    logic [9:0]       tag_bin       [DEPTH];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -116,17 +119,17 @@ module rim_beam_rank (
         end else if (clear) begin
             tag_valid <= '0;
         end else begin
-            tag_valid <= {tag_valid[1:0], state == SCAN};
+            tag_valid <= {tag_valid[DEPTH-2:0], state == SCAN};
         end
     end
 
     always_ff @(posedge clk) begin
-        tag_first <= {tag_first[1:0], step == '0};
-        tag_end   <= {tag_end[1:0], step_end};
+        tag_first        <= {tag_first[DEPTH-2:0], step == '0};
+        tag_end          <= {tag_end[DEPTH-2:0], step_end};
         tag_lane[0]      <= step[1:0];
         tag_reference[0] <= rank_reference;
         tag_bin[0]       <= step[9:0];
-        for (int stage = 1; stage < 3; stage++) begin
+        for (int stage = 1; stage < DEPTH; stage++) begin
             tag_lane[stage]      <= tag_lane[stage-1];
             tag_reference[stage] <= tag_reference[stage-1];
             tag_bin[stage]       <= tag_bin[stage-1];
@@ -134,29 +137,45 @@ module rim_beam_rank (
     end
 
     // ------------------------------------------------------------------------
+    // Bin selection
+    // ------------------------------------------------------------------------
+
+    logic [63:0] word;
+    logic [15:0] value;
+
+    always_comb begin
+        case (tag_reference[DEPTH-2])
+            2'd1:    word = rank_rdata[1];
+            2'd2:    word = rank_rdata[2];
+            default: word = rank_rdata[0];
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        value <= word[16*tag_lane[DEPTH-2] +: 16];
+    end
+
+    // ------------------------------------------------------------------------
     // Three-bin window
     // ------------------------------------------------------------------------
 
-    logic [15:0] value;
     logic [15:0] previous;
     logic        previous_lower;
     logic [15:0] current;
     logic [9:0]  current_bin;
     logic        peak;
 
-    assign value = rank_rdata[tag_reference[2]][16*tag_lane[2] +: 16];
-
     // A neighbour outside the window counts as lower
     assign peak = (current > threshold)
                 & (previous_lower | (current > previous))
-                & (tag_end[2] | (current >= value));
+                & (tag_end[DEPTH-1] | (current >= value));
 
     always_ff @(posedge clk) begin
-        if (tag_valid[2]) begin
+        if (tag_valid[DEPTH-1]) begin
             previous       <= current;
-            previous_lower <= tag_first[2];
+            previous_lower <= tag_first[DEPTH-1];
             current        <= value;
-            current_bin    <= tag_bin[2];
+            current_bin    <= tag_bin[DEPTH-1];
         end
     end
 
@@ -169,12 +188,12 @@ module rim_beam_rank (
         if (!rst_n) begin
             candidate_valid <= 1'b0;
         end else begin
-            candidate_valid <= tag_valid[2] & ~tag_first[2] & peak & ~clear;
+            candidate_valid <= tag_valid[DEPTH-1] & ~tag_first[DEPTH-1] & peak & ~clear;
         end
     end
 
     always_ff @(posedge clk) begin
-        candidate_reference <= tag_reference[2];
+        candidate_reference <= tag_reference[DEPTH-1];
         candidate_bin       <= current_bin;
         candidate_power     <= current;
     end
