@@ -65,8 +65,10 @@ module rim_detect (
     logic        record_done;
     logic        finish;
 
-    logic        ext_rd_req;
-    logic [7:0]  ext_rd_addr;
+    logic        ext_req;
+    logic        ext_write;
+    logic [7:0]  ext_addr;
+    logic [31:0] ext_wdata;
     logic [31:0] store_rdata;
     logic [9:0]  nid;
     logic [15:0] sss_power;
@@ -197,8 +199,10 @@ module rim_detect (
         .cap_rd_req  (cap_rd_req),
         .cap_rd_addr (cap_rd_addr),
         .cap_rd_data (cap_rd_data),
-        .ext_rd_req  (ext_rd_req),
-        .ext_rd_addr (ext_rd_addr),
+        .ext_req     (ext_req),
+        .ext_write   (ext_write),
+        .ext_addr    (ext_addr),
+        .ext_wdata   (ext_wdata),
         .store_rdata (store_rdata)
     );
 
@@ -212,8 +216,10 @@ module rim_detect (
         .cancel        (core_abort),
         .load_done     (ident_load_done),
         .run_done      (ident_run_done),
-        .store_rd_req  (ext_rd_req),
-        .store_rd_addr (ext_rd_addr),
+        .store_req     (ext_req),
+        .store_write   (ext_write),
+        .store_addr    (ext_addr),
+        .store_wdata   (ext_wdata),
         .store_rdata   (store_rdata),
         .nid           (nid),
         .sss_power     (sss_power),

@@ -18,8 +18,10 @@ module rim_fft (
     output logic [7:0]  cap_rd_addr,
     input  logic [31:0] cap_rd_data,
 
-    input  logic        ext_rd_req,
-    input  logic [7:0]  ext_rd_addr,
+    input  logic        ext_req,
+    input  logic        ext_write,
+    input  logic [7:0]  ext_addr,
+    input  logic [31:0] ext_wdata,
     output logic [31:0] store_rdata
 );
 
@@ -146,41 +148,65 @@ module rim_fft (
         w_imag    <= twiddle_imag;
     end
 
-    // Complex product in three register stages. The operands hold for the
-    // four cycles of a butterfly slot, so the stages load every cycle. The
-    // rounding constant enters with the low partial products.
-    logic signed [25:0] part_rr_low;
-    logic signed [24:0] part_rr_high;
-    logic signed [25:0] part_ii_low;
-    logic signed [24:0] part_ii_high;
-    logic signed [25:0] part_ri_low;
-    logic signed [24:0] part_ri_high;
-    logic signed [25:0] part_ir_low;
-    logic signed [24:0] part_ir_high;
-    logic signed [32:0] product_rr;
-    logic signed [32:0] product_ii;
-    logic signed [32:0] product_ri;
-    logic signed [32:0] product_ir;
+    // One multiplier takes the four products of a pair in turn: dI * Wr in
+    // phase 0, dQ * Wi in phase 1, dI * Wi in phase 2 and dQ * Wr in phase 3,
+    // while the difference and twiddle hold for the slot. W is split into a
+    // signed high and an unsigned low byte, and the rounding constant enters
+    // with the first product of each sum.
+    logic signed [16:0] operand_d;
+    logic signed [15:0] operand_w;
+    logic               operand_round;
+    logic signed [25:0] part_low;
+    logic signed [24:0] part_high;
+    logic signed [32:0] product;
+    logic signed [32:0] first_product;
     logic signed [34:0] rounded_real;
     logic signed [34:0] rounded_imag;
+    logic               first_clk;
+    logic               real_clk;
+    logic               imag_clk;
+
+    assign operand_d     = phase[0] ? diff_imag : diff_real;
+    assign operand_w     = (phase == 2'd1 || phase == 2'd2) ? w_imag : w_real;
+    assign operand_round = !phase[0];
 
     always_ff @(posedge gated_clk) begin
-        part_rr_low  <= diff_real * $signed({1'b0, w_real[7:0]}) + 26'sd16384;
-        part_rr_high <= diff_real * $signed(w_real[15:8]);
-        part_ii_low  <= diff_imag * $signed({1'b0, w_imag[7:0]});
-        part_ii_high <= diff_imag * $signed(w_imag[15:8]);
-        part_ri_low  <= diff_real * $signed({1'b0, w_imag[7:0]}) + 26'sd16384;
-        part_ri_high <= diff_real * $signed(w_imag[15:8]);
-        part_ir_low  <= diff_imag * $signed({1'b0, w_real[7:0]});
-        part_ir_high <= diff_imag * $signed(w_real[15:8]);
+        part_low  <= operand_d * $signed({1'b0, operand_w[7:0]}) + (operand_round ? 26'sd16384 : 26'sd0);
+        part_high <= operand_d * $signed(operand_w[15:8]);
+        product   <= (33'(part_high) <<< 8) + 33'(part_low);
+    end
 
-        product_rr <= (33'(part_rr_high) <<< 8) + 33'(part_rr_low);
-        product_ii <= (33'(part_ii_high) <<< 8) + 33'(part_ii_low);
-        product_ri <= (33'(part_ri_high) <<< 8) + 33'(part_ri_low);
-        product_ir <= (33'(part_ir_high) <<< 8) + 33'(part_ir_low);
+    rim_clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (state == STATE_STAGES && !phase[0]),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
 
-        rounded_real <= 35'(product_rr) - 35'(product_ii);
-        rounded_imag <= 35'(product_ri) + 35'(product_ir);
+    rim_clock_gate u_real_gate (
+        .clk         (clk),
+        .enable      (state == STATE_STAGES && phase == 2'd3),
+        .test_enable (scan_en),
+        .gated_clk   (real_clk)
+    );
+
+    rim_clock_gate u_imag_gate (
+        .clk         (clk),
+        .enable      (state == STATE_STAGES && phase == 2'd1),
+        .test_enable (scan_en),
+        .gated_clk   (imag_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+        first_product <= product;
+    end
+
+    always_ff @(posedge real_clk) begin
+        rounded_real <= 35'(first_product) - 35'(product);
+    end
+
+    always_ff @(posedge imag_clk) begin
+        rounded_imag <= 35'(first_product) + 35'(product);
     end
 
     function automatic logic [15:0] saturate(input logic signed [19:0] shifted);
@@ -225,12 +251,15 @@ module rim_fft (
 
             case (state)
                 STATE_IDLE: begin
-                    sram_req  <= ext_rd_req;
-                    sram_addr <= ext_rd_addr;
+                    sram_req   <= ext_req;
+                    sram_write <= ext_write;
+                    sram_addr  <= ext_addr;
+                    sram_wdata <= ext_wdata;
                     if (start) begin
                         state      <= STATE_LOAD;
                         load_count <= '0;
                         sram_req   <= 1'b0;
+                        sram_write <= 1'b0;
                     end
                 end
 

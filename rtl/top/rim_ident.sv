@@ -15,8 +15,10 @@ module rim_ident (
     output logic        load_done,
     output logic        run_done,
 
-    output logic        store_rd_req,
-    output logic [7:0]  store_rd_addr,
+    output logic        store_req,
+    output logic        store_write,
+    output logic [7:0]  store_addr,
+    output logic [31:0] store_wdata,
     input  logic [31:0] store_rdata,
 
     output logic [9:0]  nid,
@@ -26,6 +28,7 @@ module rim_ident (
 
     localparam int LAST_SUBCARRIER = 126;
     localparam int LAST_HYPOTHESIS = 335;
+    localparam int LAST_SLOT       = 128;
     localparam int SQUARE_STEPS    = 28;
 
     // Store read data arrives four cycles after the request register is set
@@ -34,7 +37,8 @@ module rim_ident (
     typedef enum logic [2:0] {
         STATE_IDLE,
         STATE_LOAD,
-        STATE_RUN,
+        STATE_COMBINE,
+        STATE_SCORE,
         STATE_DRAIN,
         STATE_DIVIDE
     } state_t;
@@ -42,31 +46,38 @@ module rim_ident (
     state_t state;
 
     // ------------------------------------------------------------------------
-    // Subcarrier and hypothesis counters
+    // Counters
     // ------------------------------------------------------------------------
 
     logic [6:0] subcarrier;
+    logic       part;
+    logic [7:0] slot;
+    logic [1:0] phase;
     logic [1:0] group_high;
     logic [6:0] group_low;
     logic [8:0] hypothesis;
     logic [6:0] x0_index;
     logic [6:0] x1_index;
+    logic [6:0] head_index;
     logic       issue;
     logic       stream_end;
     logic [1:0] next_group_high;
     logic [6:0] next_group_low;
     logic [5:0] next_m0;
+    logic [6:0] combine_write_index;
 
-    assign stream_end      = subcarrier == 7'(LAST_SUBCARRIER) && hypothesis == 9'(LAST_HYPOTHESIS);
-    assign next_group_high = (group_low == 7'd111) ? group_high + 2'd1 : group_high;
-    assign next_group_low  = (group_low == 7'd111) ? 7'd0 : group_low + 7'd1;
-    assign next_m0         = 6'({next_group_high, 4'd0} - next_group_high) + 6'({pss_reference, 2'd0} + pss_reference);
+    assign stream_end          = part && subcarrier == 7'(LAST_SUBCARRIER) && hypothesis == 9'(LAST_HYPOTHESIS);
+    assign next_group_high     = (group_low == 7'd111) ? group_high + 2'd1 : group_high;
+    assign next_group_low      = (group_low == 7'd111) ? 7'd0 : group_low + 7'd1;
+    assign next_m0             = 6'({next_group_high, 4'd0} - next_group_high) + 6'({pss_reference, 2'd0} + pss_reference);
+    assign combine_write_index = 7'(slot - 8'd2);
 
     function automatic logic [6:0] wrap_increment(input logic [6:0] value);
         return (value == 7'd126) ? 7'd0 : value + 7'd1;
     endfunction
 
-    // Bin (m - 64) mod 256 of the FFT sits at its bit-reversed store address
+    // Bin (m - 64) mod 256 of the FFT sits at its bit-reversed store address.
+    // These addresses are 0 or 3 modulo 4, so address ^ 1 is a free word.
     function automatic logic [7:0] bin_address(input logic [6:0] index);
         logic [7:0] bin;
         bin = {1'b0, index} + 8'd192;
@@ -80,7 +91,6 @@ module rim_ident (
     logic x0_bit;
     logic x1_bit;
     logic pss_negative;
-    logic [6:0] head_index;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic x0_unused;
@@ -106,38 +116,34 @@ module rim_ident (
     );
 
     // ------------------------------------------------------------------------
-    // Control pipeline
+    // Read tags
     // ------------------------------------------------------------------------
 
-    logic [8:1] pipe_valid;
-    logic [7:1] pipe_first;
-    logic [8:1] pipe_last;
-    logic [7:1] pipe_negative;
     logic [READ_DELAY:1] load_valid;
-    logic       rotate;
-    logic [6:0] subcarrier_delayed;
-
-    assign rotate     = pipe_valid[1];
-    assign head_index = subcarrier_delayed;
+    logic [READ_DELAY:1] score_valid;
+    logic [READ_DELAY:1] score_part;
+    logic [READ_DELAY:1] score_first;
+    logic [READ_DELAY:1] score_last;
+    logic [READ_DELAY:1] score_negative;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pipe_valid         <= '0;
-            pipe_first         <= '0;
-            pipe_last          <= '0;
-            pipe_negative      <= '0;
-            load_valid         <= '0;
-            subcarrier_delayed <= '0;
+            load_valid     <= '0;
+            score_valid    <= '0;
+            score_part     <= '0;
+            score_first    <= '0;
+            score_last     <= '0;
+            score_negative <= '0;
         end else begin
-            pipe_valid         <= {pipe_valid[7:1], issue && state == STATE_RUN};
-            pipe_first         <= {pipe_first[6:1], subcarrier == 7'd0};
-            pipe_last          <= {pipe_last[7:1], subcarrier == 7'(LAST_SUBCARRIER)};
-            pipe_negative      <= {pipe_negative[6:1], x0_bit ^ x1_bit};
-            load_valid         <= {load_valid[READ_DELAY-1:1], issue && state == STATE_LOAD};
-            subcarrier_delayed <= subcarrier;
+            load_valid     <= {load_valid[READ_DELAY-1:1], issue && state == STATE_LOAD};
+            score_valid    <= {score_valid[READ_DELAY-1:1], issue && state == STATE_SCORE};
+            score_part     <= {score_part[READ_DELAY-1:1], part};
+            score_first    <= {score_first[READ_DELAY-1:1], subcarrier == 7'd0};
+            score_last     <= {score_last[READ_DELAY-1:1], subcarrier == 7'(LAST_SUBCARRIER)};
+            score_negative <= {score_negative[READ_DELAY-1:1], x0_bit ^ x1_bit};
             if (cancel) begin
-                pipe_valid <= '0;
-                load_valid <= '0;
+                load_valid  <= '0;
+                score_valid <= '0;
             end
         end
     end
@@ -146,15 +152,18 @@ module rim_ident (
     // PSS bin bank
     // ------------------------------------------------------------------------
 
-    // Yp[0..126] as a ring of 127 words clocked only when it moves. The ring
-    // turns once per cycle while scoring, so its last word is always the next
-    // bin and no read multiplexer is needed.
+    // Yp[0..126] as a ring of 127 words clocked only when it moves, so its
+    // last word is always the next bin and no read multiplexer is needed
+    logic        turn;
     logic        bank_clk;
     logic [31:0] bank [LAST_SUBCARRIER+1];
 
+    assign turn = (state == STATE_IDLE && run_start)
+               || (state == STATE_COMBINE && phase == 2'd3 && slot <= 8'(LAST_SUBCARRIER));
+
     rim_clock_gate u_bank_gate (
         .clk         (clk),
-        .enable      (load_valid[READ_DELAY] || rotate),
+        .enable      (load_valid[READ_DELAY] || turn),
         .test_enable (scan_en),
         .gated_clk   (bank_clk)
     );
@@ -167,21 +176,12 @@ module rim_ident (
     end
 
     // ------------------------------------------------------------------------
-    // Channel estimate and Z
+    // Channel estimate
     // ------------------------------------------------------------------------
 
-    logic datapath_clk;
-    logic datapath_enable;
-
-    assign datapath_enable = state == STATE_RUN || state == STATE_DRAIN;
-
-    rim_clock_gate u_datapath_gate (
-        .clk         (clk),
-        .enable      (datapath_enable),
-        .test_enable (scan_en),
-        .gated_clk   (datapath_clk)
-    );
-
+    // The window moves with the ring, one bin per slot of four cycles. In
+    // slot m + 1 it holds E[m - 1], E[m] and E[m + 1].
+    logic               window_clk;
     logic signed [15:0] head_real;
     logic signed [15:0] head_imag;
     logic signed [16:0] e0_real;
@@ -194,119 +194,180 @@ module rim_ident (
     logic signed [16:0] lower_imag;
     logic signed [16:0] upper_real;
     logic signed [16:0] upper_imag;
-    logic signed [18:0] h_real;
-    logic signed [18:0] h_imag;
 
     assign head_real  = bank[LAST_SUBCARRIER][31:16];
     assign head_imag  = bank[LAST_SUBCARRIER][15:0];
-    assign lower_real = pipe_first[3] ? 17'sd0 : e0_real;
-    assign lower_imag = pipe_first[3] ? 17'sd0 : e0_imag;
-    assign upper_real = pipe_last[3] ? 17'sd0 : e2_real;
-    assign upper_imag = pipe_last[3] ? 17'sd0 : e2_imag;
+    assign lower_real = (slot == 8'd1) ? 17'sd0 : e0_real;
+    assign lower_imag = (slot == 8'd1) ? 17'sd0 : e0_imag;
+    assign upper_real = (slot == 8'(LAST_SUBCARRIER + 1)) ? 17'sd0 : e2_real;
+    assign upper_imag = (slot == 8'(LAST_SUBCARRIER + 1)) ? 17'sd0 : e2_imag;
 
-    always_ff @(posedge datapath_clk) begin
+    rim_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (turn),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
         e2_real <= pss_negative ? -17'(head_real) : 17'(head_real);
         e2_imag <= pss_negative ? -17'(head_imag) : 17'(head_imag);
         e1_real <= e2_real;
         e1_imag <= e2_imag;
         e0_real <= e1_real;
         e0_imag <= e1_imag;
-        h_real  <= 19'(lower_real) + (19'(e1_real) <<< 1) + 19'(upper_real);
-        h_imag  <= 19'(lower_imag) + (19'(e1_imag) <<< 1) + 19'(upper_imag);
     end
 
-    // Ys * conj(H) with H split into a signed high and an unsigned low part.
-    // The rounding constant enters with the low partial products.
+    // ------------------------------------------------------------------------
+    // Z = round_12(Ys * conj(H))
+    // ------------------------------------------------------------------------
+
+    // One multiplier takes the four products of a bin in turn: YI * HI in
+    // phase 1, YQ * HQ in phase 2, YQ * HI in phase 3 and YI * HQ in phase 0
+    // of the next slot. H is split into a signed high and an unsigned low
+    // part, and the rounding constant enters with the first product of each
+    // sum.
+    logic               combine_clk;
+    logic               ys_clk;
+    logic signed [18:0] h_real;
+    logic signed [18:0] h_imag;
     logic signed [15:0] ys_real;
     logic signed [15:0] ys_imag;
-    logic signed [26:0] part_rr_low;
-    logic signed [24:0] part_rr_high;
-    logic signed [26:0] part_ii_low;
-    logic signed [24:0] part_ii_high;
-    logic signed [26:0] part_ir_low;
-    logic signed [24:0] part_ir_high;
-    logic signed [26:0] part_ri_low;
-    logic signed [24:0] part_ri_high;
-    logic signed [34:0] product_rr;
-    logic signed [34:0] product_ii;
-    logic signed [34:0] product_ir;
-    logic signed [34:0] product_ri;
+    logic signed [15:0] operand_y;
+    logic signed [18:0] operand_h;
+    logic               operand_round;
+    logic signed [26:0] part_low;
+    logic signed [24:0] part_high;
+    logic signed [34:0] product;
+
+    assign operand_round = phase[0];
+    assign operand_y     = (phase == 2'd1 || phase == 2'd0) ? ys_real : ys_imag;
+    assign operand_h     = phase[0] ? h_real : h_imag;
+
+    rim_clock_gate u_combine_gate (
+        .clk         (clk),
+        .enable      (state == STATE_COMBINE),
+        .test_enable (scan_en),
+        .gated_clk   (combine_clk)
+    );
+
+    rim_clock_gate u_ys_gate (
+        .clk         (clk),
+        .enable      (state == STATE_COMBINE && phase == 2'd0),
+        .test_enable (scan_en),
+        .gated_clk   (ys_clk)
+    );
+
+    always_ff @(posedge ys_clk) begin
+        ys_real <= store_rdata[31:16];
+        ys_imag <= store_rdata[15:0];
+    end
+
+    always_ff @(posedge combine_clk) begin
+        h_real    <= 19'(lower_real) + (19'(e1_real) <<< 1) + 19'(upper_real);
+        h_imag    <= 19'(lower_imag) + (19'(e1_imag) <<< 1) + 19'(upper_imag);
+        part_low  <= operand_y * $signed({1'b0, operand_h[9:0]}) + (operand_round ? 27'sd2048 : 27'sd0);
+        part_high <= operand_y * $signed(operand_h[18:10]);
+        product   <= (35'(part_high) <<< 10) + 35'(part_low);
+    end
+
+    // Sums of the products, two cycles behind the multiplier
+    logic               first_clk;
+    logic               z_real_clk;
+    logic               z_imag_clk;
+    logic signed [34:0] first_product;
     logic signed [34:0] z_full_real;
     logic signed [34:0] z_full_imag;
 
-    assign ys_real = store_rdata[31:16];
-    assign ys_imag = store_rdata[15:0];
+    rim_clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (state == STATE_COMBINE && phase[0]),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
 
-    always_ff @(posedge datapath_clk) begin
-        part_rr_low  <= ys_real * $signed({1'b0, h_real[9:0]}) + 27'sd2048;
-        part_rr_high <= ys_real * $signed(h_real[18:10]);
-        part_ii_low  <= ys_imag * $signed({1'b0, h_imag[9:0]});
-        part_ii_high <= ys_imag * $signed(h_imag[18:10]);
-        part_ir_low  <= ys_imag * $signed({1'b0, h_real[9:0]}) + 27'sd2048;
-        part_ir_high <= ys_imag * $signed(h_real[18:10]);
-        part_ri_low  <= ys_real * $signed({1'b0, h_imag[9:0]});
-        part_ri_high <= ys_real * $signed(h_imag[18:10]);
+    rim_clock_gate u_z_real_gate (
+        .clk         (clk),
+        .enable      (state == STATE_COMBINE && phase == 2'd0),
+        .test_enable (scan_en),
+        .gated_clk   (z_real_clk)
+    );
 
-        product_rr <= (35'(part_rr_high) <<< 10) + 35'(part_rr_low);
-        product_ii <= (35'(part_ii_high) <<< 10) + 35'(part_ii_low);
-        product_ir <= (35'(part_ir_high) <<< 10) + 35'(part_ir_low);
-        product_ri <= (35'(part_ri_high) <<< 10) + 35'(part_ri_low);
+    rim_clock_gate u_z_imag_gate (
+        .clk         (clk),
+        .enable      (state == STATE_COMBINE && phase == 2'd2),
+        .test_enable (scan_en),
+        .gated_clk   (z_imag_clk)
+    );
 
-        z_full_real <= product_rr + product_ii;
-        z_full_imag <= product_ir - product_ri;
+    always_ff @(posedge first_clk) begin
+        first_product <= product;
+    end
+
+    always_ff @(posedge z_real_clk) begin
+        z_full_real <= first_product + product;
+    end
+
+    always_ff @(posedge z_imag_clk) begin
+        z_full_imag <= first_product - product;
     end
 
     // ------------------------------------------------------------------------
     // Hypothesis sums
     // ------------------------------------------------------------------------
 
-    logic signed [22:0] z_real;
-    logic signed [22:0] z_imag;
+    // ZI and ZQ of a bin are read on two cycles and summed by one adder
+    logic               sum_real_clk;
+    logic               sum_imag_clk;
+    logic               final_clk;
+    logic signed [22:0] z_value;
     logic signed [28:0] sum_real;
     logic signed [28:0] sum_imag;
-    logic signed [28:0] next_sum_real;
-    logic signed [28:0] next_sum_imag;
-    logic signed [28:0] base_real;
-    logic signed [28:0] base_imag;
+    logic signed [28:0] base;
+    logic signed [28:0] next_sum;
     logic signed [28:0] final_real;
     logic signed [28:0] final_imag;
+    logic               final_load;
     logic               final_ready;
 
-    assign z_real    = 23'(z_full_real >>> 12);
-    assign z_imag    = 23'(z_full_imag >>> 12);
-    assign base_real = pipe_first[7] ? 29'sd0 : sum_real;
-    assign base_imag = pipe_first[7] ? 29'sd0 : sum_imag;
+    assign z_value    = store_rdata[22:0];
+    assign base       = score_first[READ_DELAY] ? 29'sd0 : (score_part[READ_DELAY] ? sum_imag : sum_real);
+    assign next_sum   = score_negative[READ_DELAY] ? base - 29'(z_value) : base + 29'(z_value);
+    assign final_load = score_valid[READ_DELAY] && score_part[READ_DELAY] && score_last[READ_DELAY];
 
-    always_comb begin
-        if (pipe_negative[7]) begin
-            next_sum_real = base_real - 29'(z_real);
-            next_sum_imag = base_imag - 29'(z_imag);
-        end else begin
-            next_sum_real = base_real + 29'(z_real);
-            next_sum_imag = base_imag + 29'(z_imag);
-        end
-    end
+    rim_clock_gate u_sum_real_gate (
+        .clk         (clk),
+        .enable      (score_valid[READ_DELAY] && !score_part[READ_DELAY]),
+        .test_enable (scan_en),
+        .gated_clk   (sum_real_clk)
+    );
 
-    always_ff @(posedge datapath_clk) begin
-        sum_real <= next_sum_real;
-        sum_imag <= next_sum_imag;
-    end
-
-    logic final_clk;
+    rim_clock_gate u_sum_imag_gate (
+        .clk         (clk),
+        .enable      (score_valid[READ_DELAY] && score_part[READ_DELAY]),
+        .test_enable (scan_en),
+        .gated_clk   (sum_imag_clk)
+    );
 
     rim_clock_gate u_final_gate (
         .clk         (clk),
-        .enable      (pipe_valid[7] && pipe_last[7]),
+        .enable      (final_load),
         .test_enable (scan_en),
         .gated_clk   (final_clk)
     );
 
-    always_ff @(posedge final_clk) begin
-        final_real <= next_sum_real;
-        final_imag <= next_sum_imag;
+    always_ff @(posedge sum_real_clk) begin
+        sum_real <= next_sum;
     end
 
-    assign final_ready = pipe_valid[8] && pipe_last[8];
+    always_ff @(posedge sum_imag_clk) begin
+        sum_imag <= next_sum;
+    end
+
+    always_ff @(posedge final_clk) begin
+        final_real <= sum_real;
+        final_imag <= next_sum;
+    end
 
     // ------------------------------------------------------------------------
     // Score by shift and add
@@ -440,42 +501,37 @@ module rim_ident (
             state            <= STATE_IDLE;
             issue            <= 1'b0;
             subcarrier       <= '0;
+            part             <= 1'b0;
+            slot             <= '0;
+            phase            <= '0;
             group_high       <= '0;
             group_low        <= '0;
             hypothesis       <= '0;
             x0_index         <= '0;
             x1_index         <= '0;
-            store_rd_req     <= 1'b0;
-            store_rd_addr    <= '0;
+            head_index       <= '0;
+            store_req        <= 1'b0;
+            store_write      <= 1'b0;
+            store_addr       <= '0;
+            store_wdata      <= '0;
             load_done        <= 1'b0;
             run_done         <= 1'b0;
+            final_ready      <= 1'b0;
             square_busy      <= 1'b0;
             square_step      <= '0;
             score_ready      <= 1'b0;
             score_hypothesis <= '0;
             divide_step      <= '0;
         end else begin
-            load_done    <= 1'b0;
-            run_done     <= 1'b0;
-            score_ready  <= 1'b0;
-            store_rd_req <= issue;
+            load_done   <= 1'b0;
+            run_done    <= 1'b0;
+            score_ready <= 1'b0;
+            final_ready <= final_load;
+            store_req   <= 1'b0;
+            store_write <= 1'b0;
 
-            // Stream counters
-            if (issue) begin
-                store_rd_addr <= bin_address(subcarrier);
-                subcarrier    <= wrap_increment(subcarrier);
-                x0_index      <= wrap_increment(x0_index);
-                x1_index      <= wrap_increment(x1_index);
-                if (subcarrier == 7'(LAST_SUBCARRIER)) begin
-                    hypothesis <= hypothesis + 9'd1;
-                    group_high <= next_group_high;
-                    group_low  <= next_group_low;
-                    x0_index   <= 7'(next_m0);
-                    x1_index   <= next_group_low;
-                    if (state == STATE_LOAD || stream_end) begin
-                        issue <= 1'b0;
-                    end
-                end
+            if (turn) begin
+                head_index <= wrap_increment(head_index);
             end
 
             // Squaring of the finished hypothesis
@@ -495,34 +551,93 @@ module rim_ident (
 
             case (state)
                 STATE_IDLE: begin
-                    if (load_start || run_start) begin
-                        issue      <= 1'b1;
-                        subcarrier <= '0;
-                        hypothesis <= '0;
-                        group_high <= '0;
-                        group_low  <= '0;
-                        x0_index   <= 7'({pss_reference, 2'd0} + pss_reference);
-                        x1_index   <= '0;
-                    end
+                    subcarrier <= '0;
+                    part       <= 1'b0;
+                    slot       <= '0;
+                    phase      <= '0;
                     if (load_start) begin
                         state <= STATE_LOAD;
+                        issue <= 1'b1;
                     end
                     if (run_start) begin
-                        state            <= STATE_RUN;
-                        score_hypothesis <= '0;
+                        state <= STATE_COMBINE;
                     end
                 end
 
+                // Yp[m] into the ring, one read per cycle
                 STATE_LOAD: begin
-                    if (!issue && load_valid == '0) begin
-                        state     <= STATE_IDLE;
-                        load_done <= 1'b1;
+                    if (issue) begin
+                        store_req  <= 1'b1;
+                        store_addr <= bin_address(subcarrier);
+                        subcarrier <= wrap_increment(subcarrier);
+                        if (subcarrier == 7'(LAST_SUBCARRIER)) begin
+                            issue <= 1'b0;
+                        end
+                    end else if (load_valid == '0) begin
+                        state      <= STATE_IDLE;
+                        head_index <= '0;
+                        load_done  <= 1'b1;
                     end
                 end
 
-                STATE_RUN: begin
-                    if (!issue) begin
-                        state <= STATE_DRAIN;
+                // Ys[m] read in phase 0 of slot m, ZI[m - 2] written to the bin's
+                // own word in phase 1 and ZQ[m - 2] to its neighbour in phase 3
+                STATE_COMBINE: begin
+                    phase <= phase + 2'd1;
+                    case (phase)
+                        2'd0: begin
+                            store_req  <= slot <= 8'(LAST_SUBCARRIER);
+                            store_addr <= bin_address(slot[6:0]);
+                        end
+                        2'd1: begin
+                            store_req   <= slot >= 8'd2;
+                            store_write <= 1'b1;
+                            store_addr  <= bin_address(combine_write_index);
+                            store_wdata <= 32'(z_full_real >>> 12);
+                        end
+                        2'd3: begin
+                            store_req   <= slot >= 8'd2;
+                            store_write <= 1'b1;
+                            store_addr  <= bin_address(combine_write_index) ^ 8'd1;
+                            store_wdata <= 32'(z_full_imag >>> 12);
+                            slot        <= slot + 8'd1;
+                            if (slot == 8'(LAST_SLOT)) begin
+                                state      <= STATE_SCORE;
+                                issue      <= 1'b1;
+                                hypothesis <= '0;
+                                group_high <= '0;
+                                group_low  <= '0;
+                                x0_index   <= 7'({pss_reference, 2'd0} + pss_reference);
+                                x1_index   <= '0;
+                                score_hypothesis <= '0;
+                            end
+                        end
+                        default: ;
+                    endcase
+                end
+
+                // ZI[m] and ZQ[m] read on two cycles for each hypothesis
+                STATE_SCORE: begin
+                    if (issue) begin
+                        store_req  <= 1'b1;
+                        store_addr <= bin_address(subcarrier) ^ {7'd0, part};
+                        part       <= !part;
+                        if (part) begin
+                            subcarrier <= wrap_increment(subcarrier);
+                            x0_index   <= wrap_increment(x0_index);
+                            x1_index   <= wrap_increment(x1_index);
+                            if (subcarrier == 7'(LAST_SUBCARRIER)) begin
+                                hypothesis <= hypothesis + 9'd1;
+                                group_high <= next_group_high;
+                                group_low  <= next_group_low;
+                                x0_index   <= 7'(next_m0);
+                                x1_index   <= next_group_low;
+                            end
+                        end
+                        if (stream_end) begin
+                            issue <= 1'b0;
+                            state <= STATE_DRAIN;
+                        end
                     end
                 end
 
@@ -545,6 +660,7 @@ module rim_ident (
             if (cancel) begin
                 state       <= STATE_IDLE;
                 issue       <= 1'b0;
+                store_req   <= 1'b0;
                 square_busy <= 1'b0;
                 divide_step <= '0;
             end
