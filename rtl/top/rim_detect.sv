@@ -173,8 +173,6 @@ module rim_detect (
                 end
             endcase
 
-            // A record already being written completes, so the ring never
-            // holds a partial record
             if (core_abort) begin
                 state <= STATE_IDLE;
             end
@@ -232,6 +230,7 @@ module rim_detect (
         .scan_mode    (scan_mode),
         .scan_en      (scan_en),
         .search_begin (cand_start),
+        .cancel       (core_abort),
         .clear_done   (core_start),
         .record_write (record_write),
         .saturated    (search_saturated),

@@ -10,6 +10,7 @@ module rim_results (
     input  logic        scan_en,
 
     input  logic        search_begin,
+    input  logic        cancel,
     input  logic        clear_done,
     input  logic        record_write,
     input  logic        saturated,
@@ -50,11 +51,14 @@ module rim_results (
     // ------------------------------------------------------------------------
 
     logic        writing;
+    logic [1:0]  word_count;
     logic [1:0]  word;
     logic [15:0] record_count;
     logic [31:0] record_word;
 
+    // Word 0, which holds the valid bit, goes last
     assign record_count = search_count + 16'd1;
+    assign word         = word_count + 2'd1;
 
     always_comb begin
         case (word)
@@ -85,7 +89,7 @@ module rim_results (
             cell_valid   <= '0;
             cell_count   <= '0;
             writing      <= 1'b0;
-            word         <= '0;
+            word_count   <= '0;
             record_done  <= 1'b0;
             pointer      <= '0;
             search_count <= '0;
@@ -126,24 +130,24 @@ module rim_results (
                 read_addr <= rd_addr;
             end
 
-            if (record_write && !writing) begin
+            if (record_write && !writing && !cancel) begin
                 if (duplicate) begin
                     record_done <= 1'b1;
                 end else begin
                     writing                <= 1'b1;
-                    word                   <= '0;
+                    word_count             <= '0;
                     cell_valid[cell_count] <= 1'b1;
                     cell_count             <= cell_count + 3'd1;
                 end
             end
 
-            if (writing) begin
+            if (writing && !cancel) begin
                 sram_req   <= 1'b1;
                 sram_write <= 1'b1;
                 sram_addr  <= {pointer, word};
                 sram_wdata <= record_word;
-                word       <= word + 2'd1;
-                if (word == 2'd3) begin
+                word_count <= word_count + 2'd1;
+                if (word_count == 2'd3) begin
                     writing     <= 1'b0;
                     record_done <= 1'b1;
                     pointer     <= pointer + 6'd1;
@@ -153,6 +157,11 @@ module rim_results (
                 sram_addr   <= read_addr;
                 read_wait   <= rd_req;
                 read_issued <= 1'b1;
+            end
+
+            // An abort drops the rest of a record, and the pointer stays
+            if (cancel) begin
+                writing <= 1'b0;
             end
         end
     end
@@ -166,7 +175,7 @@ module rim_results (
 
         rim_clock_gate u_gate (
             .clk         (clk),
-            .enable      (record_write && !writing && !duplicate && cell_count == 3'(slot)),
+            .enable      (record_write && !writing && !cancel && !duplicate && cell_count == 3'(slot)),
             .test_enable (scan_en),
             .gated_clk   (cell_clk)
         );
