@@ -17,7 +17,8 @@ proc place_fixed {inst x y orient} {
 
 # Each copy is turned so that its pin edge faces the band and its clock pin,
 # at the east end of the pin edge in R0, faces the spine. Copy n is found by
-# its master and the index in its name (u_beam<n> or g_beam[<n>]).
+# its master and the index in its name (u_beam<n> or g_beam[<n>], the
+# bracket escaped or not).
 set beam_x_west  $plan::core_lx
 set beam_x_east  $plan::spine_ux
 set beam_y_south $plan::core_ly
@@ -32,7 +33,7 @@ set beam_places [dict create \
 set beams [dict create]
 foreach inst [$plan::block getInsts] {
     if {[[$inst getMaster] getName] ne "rim_beam"} continue
-    if {![regexp {(?:u_beam|g_beam\[)([0-3])} [$inst getName] -> index] || [dict exists $beams $index]} {
+    if {![regexp {(?:u_beam|g_beam\\?\[)([0-3])} [$inst getName] -> index] || [dict exists $beams $index]} {
         error "macros: cannot tell which partition copy [$inst getName] is"
     }
     dict set beams $index $inst
@@ -69,10 +70,12 @@ if {[llength $captures] != 8 || [llength $fft] != 1 || [llength $peaks] != 1 || 
 }
 
 # North half from the band upwards, south half from the band downwards.
-# Pins lie on each SRAM's south edge, so every SRAM sits at the top of its
-# slot with the pin channel below it.
+# The FFT store reads every capture buffer, so it sits next to the band in
+# the middle of the capture stack. The peak list is lowest, next to the AXI
+# pins. Pins lie on each SRAM's south edge, so every SRAM sits at the top of
+# its slot with the pin channel below it.
 set north [lrange $captures 0 4]
-set south [concat [lrange $captures 5 7] $fft $peaks]
+set south [concat $fft [lrange $captures 5 7] $peaks]
 
 set row_height 3.78
 set site_width 0.48

@@ -25,10 +25,24 @@ if {$beam eq "NULL"} { error "outline: no LEF view of rim_beam is loaded" }
 set beam_w [expr {[$beam getWidth]  / double($outline_dbu)}]
 set beam_h [expr {[$beam getHeight] / double($outline_dbu)}]
 
+# Flops count at the area of the scan twins that replace them after the
+# floorplan
+set scan_twins [dict create]
+set scan_map [open $::env(PLATFORM_DIR)/cells/scan_map.txt]
+while {[gets $scan_map line] >= 0} {
+    if {![regexp {^\s*(#|$)} $line]} {
+        dict set scan_twins [lindex $line 0] [[ord::get_db] findMaster [lindex $line 1]]
+    }
+}
+close $scan_map
+
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$outline_block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [dict get $scan_twins [$master getName]]
+    }
     set area [expr {[$master getWidth] * double([$master getHeight]) / $outline_dbu / $outline_dbu}]
     if {[$master getName] eq "rim_beam"} continue
     if {[$master isBlock]} {
@@ -64,12 +78,16 @@ foreach {name value} [list \
         die_mm2             [format %.3f $die_mm2] \
         aspect              [format %.3f [expr {$die_w / $die_h}]] \
         top_free_area_um2   [format %.1f $free_area] \
-        top_utilization_pct [format %.1f [expr {100 * $cell_area / $free_area}]]] {
+        top_utilization_pct [format %.1f [expr {100 * $cell_area / $free_area}]] \
+        die_limit_mm2       $die_limit \
+        die_limit_met       [expr {$die_mm2 <= $die_limit ? "yes" : "no"}]] {
     puts $outline_report [format "%-20s %s" $name $value]
     puts [format "outline: %-20s %s" $name $value]
 }
 close $outline_report
 
+# An oversized die is still laid out, so the top's own placement and timing
+# can be judged; check-outline-rim_top fails on it.
 if {$die_mm2 > $die_limit} {
-    error [format "outline: die of %.3f mm2 is over the %.1f mm2 limit" $die_mm2 $die_limit]
+    puts [format "outline: die of %.3f mm2 is over the %.1f mm2 limit" $die_mm2 $die_limit]
 }

@@ -15,7 +15,7 @@ rim_top_PARAMETERS =
 
 rim_top_CHECK_ARGS = --macro-count 14
 
-.PHONY: views-rim_top check-tm2-rim_top check-tm2-selftest
+.PHONY: views-rim_top check-outline-rim_top timing-rim_top picture-rim_top check-tm2-rim_top check-tm2-selftest
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -31,6 +31,11 @@ RIM_TOP_VIEW_RUN  := $(RIM_TOP_VIEW_WORK)/results/ihp-sg13g2/rim_beam/base
 
 rim_top_VIEW_LEFS  = $(RIM_TOP_VIEWS)/rim_beam.lef
 rim_top_VIEW_LIBS  = $(if $(filter placed,$(RIM_BEAM_VIEW)),$(RIM_TOP_VIEWS)/rim_beam_slow.lib)
+
+# The partition view is no platform macro, so the floorplan check gets its
+# LEF beside the level's own. Synthesis is left without
+# it, since it runs before the views exist.
+check-floorplan-rim_top: private rim_top_LEFS += $(rim_top_VIEW_LEFS)
 
 ifeq ($(RIM_BEAM_VIEW),placed)
 RIM_TOP_VIEW_FROM := place-rim_beam
@@ -69,6 +74,15 @@ views-rim_top: $(RIM_TOP_VIEW_FROM)
 floorplan-rim_top: views-rim_top
 
 # ----------------------------------------------------------------------------
+# Die outline against its limit
+# ----------------------------------------------------------------------------
+
+check-outline-rim_top: floorplan-rim_top
+	@cat $(rim_top_REPORTS)/floorplan_outline.txt
+	@grep -q "^die_limit_met *yes$$" $(rim_top_REPORTS)/floorplan_outline.txt \
+	    || { echo "check-outline-rim_top: the die is over its area limit"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # TopMetal2 wide-line spacing (TM2.bR)
 # ----------------------------------------------------------------------------
 
@@ -88,3 +102,28 @@ check-tm2-selftest:
 	test $$status -eq 1 && grep -q ", 1 violations$$" $(FLOW_BUILD)/rim_top/tm2_selftest.txt \
 	    || { echo "check-tm2-selftest: the bad case was not caught (exit $$status)"; exit 1; }
 	@echo "check-tm2-selftest: the bad case failed as expected"
+
+# ----------------------------------------------------------------------------
+# Placed timing with the partition views
+# ----------------------------------------------------------------------------
+
+timing-rim_top: place-rim_top views-rim_top
+	for mode in $(rim_top_SDC_MODES); do \
+	    RIM_TOP_VIEW_LIBS="$(rim_top_VIEW_LIBS)" TIMING_MODE=$$mode \
+	        $(rim_top_PNR) $(ROOT)/flow/rim_top/timing_views.tcl || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Picture of the placed layout
+# ----------------------------------------------------------------------------
+
+# Drawn from the DEF by a script of the top's own, which reads the partition
+# view and keeps the file under 300 kB on the larger die
+picture-rim_top: place-rim_top views-rim_top
+	$(STAMP) --stamp $(rim_top_STAMPS)/picture.stamp \
+	    --input $(rim_top_STAMPS)/place.stamp $(rim_top_STAMPS)/views.stamp $(ROOT)/flow/rim_top/save_image.py \
+	    --output $(ROOT)/doc/images/rim_top_place.png \
+	    -- $(PYTHON) $(ROOT)/flow/rim_top/save_image.py --def $(rim_top_RESULTS)/3_place.def \
+	           --lef $(rim_top_LEFS) $(rim_top_VIEW_LEFS) --output $(ROOT)/doc/images/rim_top_place.png
+	@test $$(stat -c %s $(ROOT)/doc/images/rim_top_place.png) -lt 307200 \
+	    || { echo "picture-rim_top: doc/images/rim_top_place.png is 300 kB or more"; exit 1; }
