@@ -35,6 +35,7 @@ platform:
 	$(STAMP) --stamp $(FLOW_STAMPS)/platform.stamp \
 	    --input $(FLOW_COMMON)/make_platform.py $(CELL_LISTS) \
 	            $(KIT_STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	            $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --value "$(FLOW_SRAMS)" "$(FLOW_HOME)" \
 	    --output $(FLOW_PLATFORM)/config.mk \
 	    -- $(PYTHON) $(FLOW_COMMON)/make_platform.py --out $(FLOW_PLATFORM) \

@@ -137,21 +137,19 @@ def copy_platform(flow_home, kit_root, out_dir, cell_dir, sram_names):
     source = flow_home / "platforms" / KIT_NAME
     if out_dir.exists():
         shutil.rmtree(out_dir)
-    shutil.copytree(source, out_dir, ignore=shutil.ignore_patterns("lib", "lef", "gds", "cdl", "verilog"))
+    view_folders = ("lib", "lef", "gds", "cdl", "verilog")
+    shutil.copytree(source, out_dir, ignore=shutil.ignore_patterns(*view_folders))
 
-    # Kit views in place of the platform's
-    for folder in ("lib", "lef", "gds", "cdl", "verilog"):
+    # The platform's own views, which sign-off reads too, and the kit's views
+    # of the SRAMs that the platform lacks
+    for folder in view_folders:
         (out_dir / folder).mkdir()
-    stdcell = kit_root / "libs.ref" / STDCELL_LIB
+        for path in sorted((source / folder).iterdir()):
+            link(path, out_dir / folder)
     sram = kit_root / "libs.ref" / SRAM_LIB
-    for corner in CORNER_FILES.values():
-        link(stdcell / "lib" / f"sg13g2_stdcell_{corner}.lib", out_dir / "lib")
-    link(stdcell / "lef" / "sg13g2_tech.lef", out_dir / "lef")
-    link(stdcell / "lef" / "sg13g2_stdcell.lef", out_dir / "lef")
-    link(stdcell / "gds" / "sg13g2_stdcell.gds", out_dir / "gds")
-    link(stdcell / "cdl" / "sg13g2_stdcell.cdl", out_dir / "cdl")
-    link(stdcell / "verilog" / "sg13g2_stdcell.v", out_dir / "verilog")
     for name in sram_names:
+        if (out_dir / "lef" / f"{name}.lef").exists():
+            continue
         for corner in SRAM_CORNER_FILES.values():
             link(sram / "lib" / f"{name}_{corner}.lib", out_dir / "lib")
         link(sram / "lef" / f"{name}.lef", out_dir / "lef")
@@ -159,8 +157,6 @@ def copy_platform(flow_home, kit_root, out_dir, cell_dir, sram_names):
         cdl = sram / "cdl" / f"{name}.cdl"
         if cdl.exists():
             link(cdl, out_dir / "cdl")
-    for path in sorted(source.glob("gds/bondpad*")) + sorted(source.glob("lef/bondpad*")):
-        link(path, out_dir / path.parent.name)
 
     # Cell lists beside the platform
     shutil.copytree(cell_dir, out_dir / "cells")
@@ -219,6 +215,14 @@ def main():
     if not cells:
         sys.exit(f"error: no cells read from {liberty}")
     lists, problems = classify(cells)
+
+    # The platform's Liberty, which the flow reads, must give the same lists
+    platform_liberty = flow_home / "platforms" / KIT_NAME / "lib" / liberty.name
+    platform_lists, platform_problems = classify(read_liberty_cells(platform_liberty))
+    problems += [f"platform: {problem}" for problem in platform_problems]
+    for name, (entries, _) in lists.items():
+        if platform_lists[name][0] != entries:
+            problems.append(f"{name} differs between the kit and the platform Liberty")
     for problem in problems:
         print(f"error: {problem}", file=sys.stderr)
     if problems:
