@@ -32,6 +32,35 @@ name = "shift"
 sdc  = ["sdc/rim_beam_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Functional inputs against clk, from the band budget in sdc/rim_beam_func.sdc
+[[timing.port]]
+name     = ["bm_*", "seq_*", "cfg_*", "pk_ready", "rst_n", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 1.95]
+
+# Functional outputs against clk
+[[timing.port]]
+name      = ["pk_valid", "pk_data*", "pk_last", "sts_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 1.95]
+
+# Every port in scan shift, as the top's limits give
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drivers and loads, every port and mode
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
