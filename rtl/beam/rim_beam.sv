@@ -198,9 +198,9 @@ module rim_beam #(
     // Lane groups
     // ------------------------------------------------------------------------
 
-    logic [5:0]             chain_coef        [GROUPS+1];
-    logic                   chain_in_range    [GROUPS+1];
-    logic                   chain_segment_end [GROUPS+1];
+    logic [5:0]                   chain_coef        [GROUPS+1];
+    logic                         chain_in_range    [GROUPS+1];
+    logic                         chain_segment_end [GROUPS+1];
     logic [GROUPS-1:0][2:0][15:0] group_i;
     logic [GROUPS-1:0][2:0][15:0] group_q;
 

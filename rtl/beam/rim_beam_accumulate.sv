@@ -33,6 +33,9 @@ module rim_beam_accumulate (
     logic [7:0]       staged_address;
     logic [1:0]       staged_lane;
     logic [2:0][15:0] staged_value;
+    logic [16:0]      rounding;
+
+    assign rounding = (acc_shift == 3'd0) ? 17'd0 : (17'd1 << (acc_shift - 3'd1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -48,11 +51,7 @@ module rim_beam_accumulate (
             staged_address <= bin_index[9:2];
             staged_lane    <= bin_index[1:0];
             for (int reference = 0; reference < 3; reference++) begin
-                if (acc_shift == 3'd0) begin
-                    staged_value[reference] <= bin_value[reference];
-                end else begin
-                    staged_value[reference] <= 16'((17'(bin_value[reference]) + (17'd1 << (acc_shift - 3'd1))) >> acc_shift);
-                end
+                staged_value[reference] <= 16'((17'(bin_value[reference]) + rounding) >> acc_shift);
             end
         end
     end
@@ -66,7 +65,6 @@ module rim_beam_accumulate (
     logic       fresh;
     logic       modify_read;
     logic [2:0] modify_pending;
-    logic       modify_last;
     logic       modify_write;
 
     assign fresh       = staged_valid & first_period;
@@ -83,7 +81,6 @@ module rim_beam_accumulate (
     end
 
     assign modify_write = modify_pending[2];
-    assign modify_last  = staged_last;
 
     // ------------------------------------------------------------------------
     // Accumulator SRAMs
@@ -156,7 +153,7 @@ module rim_beam_accumulate (
             window_done <= 1'b0;
             overflow    <= 1'b0;
         end else begin
-            window_done <= ((fresh | modify_write) & modify_last) & ~clear;
+            window_done <= (fresh | modify_write) & staged_last & ~clear;
             overflow    <= modify_write & (|sums_saturated) & ~clear;
         end
     end

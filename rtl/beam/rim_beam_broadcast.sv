@@ -47,10 +47,12 @@ module rim_beam_broadcast #(
     end
 
     // The upper eight bits of the 9-bit sum are its arithmetic shift by one
-    assign sample_i = stream_half ? 8'(({previous[15], previous[15:8]} + {stream_sample[15], stream_sample[15:8]} + 9'd1) >> 1)
-                                  : stream_sample[15:8];
-    assign sample_q = stream_half ? 8'(({previous[7], previous[7:0]} + {stream_sample[7], stream_sample[7:0]} + 9'd1) >> 1)
-                                  : stream_sample[7:0];
+    function automatic logic [7:0] average(input logic [7:0] first, input logic [7:0] second);
+        return 8'(({first[7], first} + {second[7], second} + 9'd1) >> 1);
+    endfunction
+
+    assign sample_i = stream_half ? average(previous[15:8], stream_sample[15:8]) : stream_sample[15:8];
+    assign sample_q = stream_half ? average(previous[7:0], stream_sample[7:0]) : stream_sample[7:0];
 
     // ------------------------------------------------------------------------
     // First stage

@@ -27,10 +27,10 @@ module rim_beam_history #(
 
     localparam int BATCH = 256 + LAG_ENGINES;
 
-    localparam logic [13:0] ENGINES = 14'(LAG_ENGINES);
-    localparam logic [13:0] REACH   = 14'(LAG_ENGINES + 257);
-    localparam logic [8:0]  WHOLE_LAST = 9'(BATCH - 1);
-    localparam logic [8:0]  HALF_LAST  = 9'(BATCH);
+    localparam logic [13:0] ENGINES      = 14'(LAG_ENGINES);
+    localparam logic [13:0] REACH        = 14'(LAG_ENGINES + 257);
+    localparam logic [8:0]  WHOLE_LAST   = 9'(BATCH - 1);
+    localparam logic [8:0]  HALF_LAST    = 9'(BATCH);
     localparam logic [5:0]  FLUSH_CYCLES = 6'(LAG_ENGINES);
 
     // ------------------------------------------------------------------------
@@ -108,6 +108,7 @@ module rim_beam_history #(
     logic       pop;
     logic [6:0] span;
 
+    // Four buffer entries, counting the reads still on their way
     assign read_issue = read_active & (reserved < 3'd4);
     assign read_final = (read_words == 7'd1);
 
@@ -116,11 +117,11 @@ module rim_beam_history #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_active <= 1'b0;
-            read_half   <= 1'b0;
-            read_first  <= 1'b0;
-            read_offset <= '0;
-            read_words  <= '0;
+            read_active  <= 1'b0;
+            read_half    <= 1'b0;
+            read_first   <= 1'b0;
+            read_offset  <= '0;
+            read_words   <= '0;
             read_address <= '0;
         end else if (clear) begin
             read_active <= 1'b0;
@@ -290,6 +291,9 @@ module rim_beam_history #(
     assign sample_end  = sample_count == (sample_half ? HALF_LAST : WHOLE_LAST);
     assign pop         = stream_active & ((sample_select == 2'd3) | sample_end);
 
+    // An abort can leave a lane with a partial sum and an in-range chain
+    // entry, and lane 0 sees no idle entry ahead of a batch. K idle entries at
+    // every window start restart every lane before the first block.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flush_count <= '0;

@@ -7,21 +7,21 @@ module rim_beam_magnitude #(
     parameter int LAG_ENGINES = 32,
     parameter int GROUPS      = 4
 ) (
-    input  logic                        clk,
-    input  logic                        rst_n,
-    input  logic                        clear,
-    input  logic                        scan_en,
-    input  logic                        result_valid,
-    input  logic                        result_first,
-    input  logic                        result_last,
-    input  logic                        result_lane_last,
-    input  logic                        result_half,
-    input  logic [GROUPS-1:0][2:0][15:0] group_i,
-    input  logic [GROUPS-1:0][2:0][15:0] group_q,
-    output logic                        metric_valid,
-    output logic                        metric_half,
-    output logic                        metric_lane_last,
-    output logic [2:0][15:0]            metric
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic                          clear,
+    input  logic                          scan_en,
+    input  logic                          result_valid,
+    input  logic                          result_first,
+    input  logic                          result_last,
+    input  logic                          result_lane_last,
+    input  logic                          result_half,
+    input  logic [GROUPS-1:0][2:0][15:0]  group_i,
+    input  logic [GROUPS-1:0][2:0][15:0]  group_q,
+    output logic                          metric_valid,
+    output logic                          metric_half,
+    output logic                          metric_lane_last,
+    output logic [2:0][15:0]              metric
 );
 
     // ------------------------------------------------------------------------
@@ -49,9 +49,9 @@ module rim_beam_magnitude #(
     end
 
     always_ff @(posedge clk) begin
-        tag_first <= {tag_first[DEPTH-2:0], result_first};
-        tag_last  <= {tag_last[DEPTH-2:0], result_last};
-        tag_half  <= {tag_half[DEPTH-2:0], result_half};
+        tag_first     <= {tag_first[DEPTH-2:0], result_first};
+        tag_last      <= {tag_last[DEPTH-2:0], result_last};
+        tag_half      <= {tag_half[DEPTH-2:0], result_half};
         tag_lane_last <= {tag_lane_last[DEPTH-2:0], result_lane_last};
     end
 
