@@ -4,7 +4,7 @@
 // ============================================================================
 
 module rim_beam #(
-    parameter int LAG_ENGINES = 32
+    parameter int LAG_ENGINES = 29
 ) (
     input  logic        clk,
     input  logic        rst_n,
