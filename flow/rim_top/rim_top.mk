@@ -104,7 +104,7 @@ check-tm2-selftest:
 	@echo "check-tm2-selftest: the bad case failed as expected"
 
 # ----------------------------------------------------------------------------
-# Placed timing with the partition views
+# Placed timing with the partition views, and use of the band and spine
 # ----------------------------------------------------------------------------
 
 timing-rim_top: place-rim_top views-rim_top
@@ -112,6 +112,7 @@ timing-rim_top: place-rim_top views-rim_top
 	    RIM_TOP_VIEW_LIBS="$(rim_top_VIEW_LIBS)" TIMING_MODE=$$mode \
 	        $(rim_top_PNR) $(ROOT)/flow/rim_top/timing_views.tcl || exit 1; \
 	done
+	$(rim_top_PNR) $(ROOT)/flow/rim_top/region_report.tcl
 
 # ----------------------------------------------------------------------------
 # Picture of the placed layout
