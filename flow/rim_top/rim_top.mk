@@ -57,8 +57,8 @@ else
 $(error RIM_BEAM_VIEW is $(RIM_BEAM_VIEW), not placed or plan)
 endif
 
-# The design itself does not name the views, so new views clear the top's
-# floorplan stamp and every later stage runs again
+# No stage of the shared flow hashes the views, so new views clear the
+# top's stamps from the floorplan on and every later stage runs again
 views-rim_top: $(RIM_TOP_VIEW_FROM)
 	$(STAMP) --stamp $(rim_top_STAMPS)/views.stamp \
 	    --input $(rim_beam_STAMPS)/$(subst -rim_beam,,$(RIM_TOP_VIEW_FROM)).stamp \
@@ -69,7 +69,7 @@ views-rim_top: $(RIM_TOP_VIEW_FROM)
 	        rm -rf $(RIM_TOP_VIEWS); mkdir -p $(RIM_TOP_VIEWS); \
 	        $(RIM_TOP_VIEW_STEP); \
 	        echo $(RIM_BEAM_VIEW) > $(RIM_TOP_VIEWS)/source.txt; \
-	        rm -f $(rim_top_STAMPS)/floorplan.stamp'
+	        find $(rim_top_STAMPS) -name "*.stamp" ! -name synth.stamp ! -name views.stamp -delete'
 
 floorplan-rim_top: views-rim_top
 
