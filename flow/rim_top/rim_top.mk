@@ -15,7 +15,8 @@ rim_top_PARAMETERS =
 
 rim_top_CHECK_ARGS = --macro-count 14
 
-.PHONY: views-rim_top check-outline-rim_top timing-rim_top picture-rim_top check-tm2-rim_top check-tm2-selftest
+.PHONY: views-rim_top check-outline-rim_top check-top-floorplan-rim_top check-top-floorplan-selftest \
+        timing-rim_top picture-rim_top check-tm2-rim_top check-tm2-selftest
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -81,6 +82,34 @@ check-outline-rim_top: floorplan-rim_top
 	@cat $(rim_top_REPORTS)/floorplan_outline.txt
 	@grep -q "^die_limit_met *yes$$" $(rim_top_REPORTS)/floorplan_outline.txt \
 	    || { echo "check-outline-rim_top: the die is over its area limit"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan rules of the top
+# ----------------------------------------------------------------------------
+
+# The shared floorplan check is written for a partition (one pin edge, every
+# macro in R0), so the top is held to rules of its own
+check-top-floorplan-rim_top: place-rim_top views-rim_top
+	$(PYTHON) $(ROOT)/flow/rim_top/check_top_floorplan.py --def $(rim_top_RESULTS)/3_place.def \
+	    --lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(rim_top_VIEW_LEFS) \
+	    --config $(ROOT)/flow/rim_top/config.mk
+
+# The bad case turns one partition and one SRAM wrongly and moves one output
+# bit off its input's row. It must fail on exactly the rules in expected.txt.
+TOP_FLOORPLAN_CASE := $(ROOT)/tests/cases/top_floorplan
+
+check-top-floorplan-selftest:
+	@mkdir -p $(FLOW_BUILD)/rim_top
+	$(PYTHON) $(ROOT)/flow/rim_top/check_top_floorplan.py --def $(TOP_FLOORPLAN_CASE)/bad.def \
+	    --lef $(TOP_FLOORPLAN_CASE)/blocks.lef --config $(TOP_FLOORPLAN_CASE)/settings.mk \
+	    --partition test_block --sram test_sram --srams-per-half 2 \
+	    > $(FLOW_BUILD)/rim_top/top_floorplan_selftest.txt; \
+	status=$$?; \
+	cat $(FLOW_BUILD)/rim_top/top_floorplan_selftest.txt; \
+	grep "^FAIL" $(FLOW_BUILD)/rim_top/top_floorplan_selftest.txt | cut -c7-22 | sed "s/ *$$//" \
+	    | diff - $(TOP_FLOORPLAN_CASE)/expected.txt && test $$status -eq 1 \
+	    || { echo "check-top-floorplan-selftest: the bad case did not fail as expected (exit $$status)"; exit 1; }
+	@echo "check-top-floorplan-selftest: the bad case failed as expected"
 
 # ----------------------------------------------------------------------------
 # TopMetal2 wide-line spacing (TM2.bR)

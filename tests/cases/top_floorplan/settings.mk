@@ -1,0 +1,2 @@
+export RIM_TOP_BAND_HEIGHT = 80
+export RIM_TOP_SPINE_WIDTH = 150
