@@ -44,7 +44,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=single"
+      "+test=single",
+      "+test=multi",
+      "+test=edge",
+      "+test=window1",
+      "+test=sat_shift0",
+      "+test=sat_shift3",
+      "+test=window1024",
+      "+test=abort",
+      "+test=reset",
+      "+test=clock_stop",
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",
