@@ -7,6 +7,7 @@ module rim_beamformer (
     input  logic             clk,
     input  logic             datapath_clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             in_valid,
     input  logic [1:0]       in_antenna,
     input  logic             in_first,
@@ -22,20 +23,25 @@ module rim_beamformer (
     // Antenna collection
     // ------------------------------------------------------------------------
 
+    // Antennas arrive in turn, so antennas 0 to 2 are in the shift register
+    // when antenna 3 arrives
+    logic        collect_clk;
     logic [31:0] antenna_0;
     logic [31:0] antenna_1;
     logic [31:0] antenna_2;
     logic        complete;
 
-    always_ff @(posedge datapath_clk) begin
-        if (in_valid) begin
-            case (in_antenna)
-                2'd0:    antenna_0 <= in_data;
-                2'd1:    antenna_1 <= in_data;
-                2'd2:    antenna_2 <= in_data;
-                default: ;
-            endcase
-        end
+    rim_clock_gate u_collect_gate (
+        .clk         (datapath_clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (collect_clk)
+    );
+
+    always_ff @(posedge collect_clk) begin
+        antenna_0 <= antenna_1;
+        antenna_1 <= antenna_2;
+        antenna_2 <= in_data;
     end
 
     assign complete = in_valid && (in_antenna == 2'd3);
@@ -58,17 +64,24 @@ module rim_beamformer (
     logic signed [16:0] sum02_i, sum02_q, diff02_i, diff02_q;
     logic signed [16:0] sum13_i, sum13_q, diff13_i, diff13_q;
 
-    always_ff @(posedge datapath_clk) begin
-        if (complete) begin
-            sum02_i  <= 17'(v0_i) + 17'(v2_i);
-            sum02_q  <= 17'(v0_q) + 17'(v2_q);
-            diff02_i <= 17'(v0_i) - 17'(v2_i);
-            diff02_q <= 17'(v0_q) - 17'(v2_q);
-            sum13_i  <= 17'(v1_i) + 17'(v3_i);
-            sum13_q  <= 17'(v1_q) + 17'(v3_q);
-            diff13_i <= 17'(v1_i) - 17'(v3_i);
-            diff13_q <= 17'(v1_q) - 17'(v3_q);
-        end
+    logic butterfly_clk;
+
+    rim_clock_gate u_butterfly_gate (
+        .clk         (datapath_clk),
+        .enable      (complete),
+        .test_enable (scan_en),
+        .gated_clk   (butterfly_clk)
+    );
+
+    always_ff @(posedge butterfly_clk) begin
+        sum02_i  <= 17'(v0_i) + 17'(v2_i);
+        sum02_q  <= 17'(v0_q) + 17'(v2_q);
+        diff02_i <= 17'(v0_i) - 17'(v2_i);
+        diff02_q <= 17'(v0_q) - 17'(v2_q);
+        sum13_i  <= 17'(v1_i) + 17'(v3_i);
+        sum13_q  <= 17'(v1_q) + 17'(v3_q);
+        diff13_i <= 17'(v1_i) - 17'(v3_i);
+        diff13_q <= 17'(v1_q) - 17'(v3_q);
     end
 
     // ------------------------------------------------------------------------

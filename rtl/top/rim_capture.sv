@@ -36,30 +36,49 @@ module rim_capture (
     );
 
     // ------------------------------------------------------------------------
-    // Quantization, sat_8((B + r) >>> g)
+    // Sample index
     // ------------------------------------------------------------------------
 
-    logic [18:0] rounding;
-    logic        rounded_valid;
-    logic        rounded_last;
     logic [13:0] sample_count;
     logic [13:0] sample_index;
-    logic [13:0] rounded_index;
-
-    logic signed [18:0] rounded [4][2];
-
-    assign rounding = (gain_shift == 4'd0) ? 19'd0 : 19'd1 << (gain_shift - 4'd1);
 
     always_ff @(posedge capture_clk) begin
         if (beam_valid) begin
-            for (int beam = 0; beam < 4; beam++) begin
-                rounded[beam][0] <= 19'(signed'(beam_data[beam][35:18])) + signed'(rounding);
-                rounded[beam][1] <= 19'(signed'(beam_data[beam][17:0]))  + signed'(rounding);
-            end
-            rounded_index <= beam_first ? 14'd0 : sample_count;
-            sample_count  <= beam_first ? 14'd1 : sample_count + 14'd1;
+            sample_index <= beam_first ? 14'd0 : sample_count;
+            sample_count <= beam_first ? 14'd1 : sample_count + 14'd1;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Candidate steps
+    // ------------------------------------------------------------------------
+
+    // One candidate per cycle after each sample, so one offset subtractor
+    // and one quantizer serve all eight buffers. The beam samples stay in
+    // the beamformer's output registers for 20 cycles.
+    logic               stepping;
+    logic [2:0]         step;
+    logic               step_last;
+    logic [1:0]         step_beam;
+    logic [9:0]         step_bin;
+    logic               offset_valid;
+    logic               offset_last;
+    logic [2:0]         offset_cand;
+    logic signed [14:0] offset;
+    logic [35:0]        selected;
+
+    assign step_beam = cand_beam[2 * step +: 2];
+    assign step_bin  = cand_bin[10 * step +: 10];
+
+    always_ff @(posedge capture_clk) begin
+        offset      <= signed'({1'b0, sample_index}) - signed'({2'b0, step_bin, 3'd7});
+        offset_cand <= step;
+        selected    <= beam_data[step_beam];
+    end
+
+    // ------------------------------------------------------------------------
+    // Quantization, sat_8((B + r) >>> g)
+    // ------------------------------------------------------------------------
 
     function automatic logic [7:0] saturate_8(input logic signed [18:0] value);
         if (value > 19'sd127) begin
@@ -71,45 +90,15 @@ module rim_capture (
         end
     endfunction
 
-    logic [15:0] quantized [4];
-    logic        quantized_valid;
-    logic        quantized_last;
+    logic signed [18:0] rounding;
+    logic signed [18:0] rounded_i;
+    logic signed [18:0] rounded_q;
+    logic [15:0]        sample;
 
-    always_ff @(posedge capture_clk) begin
-        if (rounded_valid) begin
-            for (int beam = 0; beam < 4; beam++) begin
-                quantized[beam] <= {saturate_8(rounded[beam][0] >>> gain_shift),
-                                    saturate_8(rounded[beam][1] >>> gain_shift)};
-            end
-            sample_index <= rounded_index;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Candidate steps
-    // ------------------------------------------------------------------------
-
-    // One candidate per cycle after each sample, so one offset subtractor
-    // serves all eight buffers.
-    logic               stepping;
-    logic [2:0]         step;
-    logic               step_last;
-    logic [1:0]         step_beam;
-    logic [9:0]         step_bin;
-    logic               offset_valid;
-    logic               offset_last;
-    logic [2:0]         offset_cand;
-    logic [1:0]         offset_beam;
-    logic signed [14:0] offset;
-
-    assign step_beam = cand_beam[2 * step +: 2];
-    assign step_bin  = cand_bin[10 * step +: 10];
-
-    always_ff @(posedge capture_clk) begin
-        offset      <= signed'({1'b0, sample_index}) - signed'({2'b0, step_bin, 3'd7});
-        offset_cand <= step;
-        offset_beam <= step_beam;
-    end
+    assign rounding  = (gain_shift == 4'd0) ? 19'sd0 : 19'sd1 <<< (gain_shift - 4'd1);
+    assign rounded_i = 19'(signed'(selected[35:18])) + rounding;
+    assign rounded_q = 19'(signed'(selected[17:0])) + rounding;
+    assign sample    = {saturate_8(rounded_i >>> gain_shift), saturate_8(rounded_q >>> gain_shift)};
 
     // ------------------------------------------------------------------------
     // Word assembly
@@ -118,7 +107,6 @@ module rim_capture (
     logic signed [14:0] sss_offset;
     logic               in_pss;
     logic               in_sss;
-    logic [15:0]        sample;
     logic [15:0]        first_half [8];
     logic [7:0]         write_request;
     logic [7:0]         write_address;
@@ -127,7 +115,6 @@ module rim_capture (
     assign sss_offset = offset - 15'sd548;
     assign in_pss     = (offset >= 15'sd0) && (offset <= 15'sd255);
     assign in_sss     = (sss_offset >= 15'sd0) && (sss_offset <= 15'sd255);
-    assign sample     = quantized[offset_beam];
 
     // Sample pairs start on even offsets, as 548 is even
     always_ff @(posedge capture_clk) begin
@@ -148,10 +135,6 @@ module rim_capture (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active          <= 1'b0;
-            rounded_valid   <= 1'b0;
-            rounded_last    <= 1'b0;
-            quantized_valid <= 1'b0;
-            quantized_last  <= 1'b0;
             stepping        <= 1'b0;
             step            <= 3'd0;
             step_last       <= 1'b0;
@@ -161,22 +144,15 @@ module rim_capture (
             done            <= 1'b0;
         end else if (capture_abort) begin
             active          <= 1'b0;
-            rounded_valid   <= 1'b0;
-            quantized_valid <= 1'b0;
             stepping        <= 1'b0;
             offset_valid    <= 1'b0;
             write_request   <= 8'd0;
             done            <= 1'b0;
         end else begin
-            rounded_valid   <= beam_valid && active;
-            rounded_last    <= beam_valid && beam_last;
-            quantized_valid <= rounded_valid;
-            quantized_last  <= rounded_last;
-
-            if (quantized_valid) begin
+            if (beam_valid && active) begin
                 stepping  <= 1'b1;
                 step      <= 3'd0;
-                step_last <= quantized_last;
+                step_last <= beam_last;
             end else if (stepping) begin
                 step <= step + 3'd1;
                 if (step == 3'd7) begin

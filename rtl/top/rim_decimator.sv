@@ -7,6 +7,7 @@ module rim_decimator (
     input  logic        clk,
     input  logic        datapath_clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [1:0]  in_antenna,
     input  logic        in_first,
@@ -51,54 +52,65 @@ module rim_decimator (
         // Sample age since the window start
         // --------------------------------------------------------------------
 
+        // The tap masks of the next sample are prepared from the saturating
+        // age, so antenna 0 only selects between them and zero.
         logic       valid;
         logic [1:0] antenna;
         logic       first;
+        logic       begins;
         logic [2:0] age;
+        logic [2:0] new_age;
         logic       odd;
-        logic [2:0] current_age;
         logic       current_odd;
+        logic [3:0] mask;
+        logic [3:0] next_mask;
+        logic [3:0] current_mask;
         logic       compute;
+        logic       is_second;
 
         assign valid   = stream_valid[stage];
         assign antenna = stream_antenna[stage];
         assign first   = stream_first[stage];
+        assign begins  = valid && (antenna == 2'd0);
 
-        always_comb begin
-            current_age = age;
-            current_odd = odd;
-            if (antenna == 2'd0) begin
-                if (first) begin
-                    current_age = 3'd0;
-                    current_odd = 1'b0;
-                end else begin
-                    current_age = (age == 3'd7) ? age : age + 3'd1;
-                    current_odd = !odd;
-                end
-            end
-        end
+        assign current_odd  = (antenna != 2'd0) ? odd  : (!first && !odd);
+        assign current_mask = (antenna != 2'd0) ? mask : (first ? 4'd0 : next_mask);
+        assign new_age      = first ? 3'd0 : (age == 3'd7) ? age : age + 3'd1;
+
+        function automatic logic [3:0] tap_mask(input logic [2:0] sample_age);
+            return {sample_age >= 3'd6, sample_age >= 3'd4, sample_age >= 3'd3, sample_age >= 3'd2};
+        endfunction
 
         always_ff @(posedge datapath_clk) begin
-            if (valid && antenna == 2'd0) begin
-                age <= current_age;
-                odd <= current_odd;
+            if (begins) begin
+                age       <= new_age;
+                odd       <= current_odd;
+                mask      <= current_mask;
+                next_mask <= tap_mask((new_age == 3'd7) ? new_age : new_age + 3'd1);
             end
         end
 
-        assign compute = valid && current_odd;
+        assign compute   = valid && current_odd;
+        assign is_second = (antenna != 2'd0) ? (age == 3'd1) : (!first && age == 3'd0);
 
         // --------------------------------------------------------------------
         // Delay line and taps
         // --------------------------------------------------------------------
 
+        logic        delay_clk;
         logic [31:0] delay [24];
 
-        always_ff @(posedge datapath_clk) begin
-            if (valid) begin
-                delay[0] <= stream_data[stage];
-                for (int index = 1; index < 24; index++) begin
-                    delay[index] <= delay[index - 1];
-                end
+        rim_clock_gate u_delay_gate (
+            .clk         (datapath_clk),
+            .enable      (valid),
+            .test_enable (scan_en),
+            .gated_clk   (delay_clk)
+        );
+
+        always_ff @(posedge delay_clk) begin
+            delay[0] <= stream_data[stage];
+            for (int index = 1; index < 24; index++) begin
+                delay[index] <= delay[index - 1];
             end
         end
 
@@ -109,10 +121,10 @@ module rim_decimator (
         logic [31:0] tap_6;
 
         assign tap_0 = stream_data[stage];
-        assign tap_2 = (current_age >= 3'd2) ? delay[7]  : 32'd0;
-        assign tap_3 = (current_age >= 3'd3) ? delay[11] : 32'd0;
-        assign tap_4 = (current_age >= 3'd4) ? delay[15] : 32'd0;
-        assign tap_6 = (current_age >= 3'd6) ? delay[23] : 32'd0;
+        assign tap_2 = current_mask[0] ? delay[7]  : 32'd0;
+        assign tap_3 = current_mask[1] ? delay[11] : 32'd0;
+        assign tap_4 = current_mask[2] ? delay[15] : 32'd0;
+        assign tap_6 = current_mask[3] ? delay[23] : 32'd0;
 
         // --------------------------------------------------------------------
         // Filter arithmetic, h = [-1, 0, 9, 16, 9, 0, -1]
@@ -124,16 +136,22 @@ module rim_decimator (
         logic signed [16:0] outer_q;
         logic signed [15:0] centre_i;
         logic signed [15:0] centre_q;
+        logic               tap_clk;
 
-        always_ff @(posedge datapath_clk) begin
-            if (compute) begin
-                inner_i  <= 17'(signed'(tap_2[31:16])) + 17'(signed'(tap_4[31:16]));
-                inner_q  <= 17'(signed'(tap_2[15:0]))  + 17'(signed'(tap_4[15:0]));
-                outer_i  <= 17'(signed'(tap_0[31:16])) + 17'(signed'(tap_6[31:16]));
-                outer_q  <= 17'(signed'(tap_0[15:0]))  + 17'(signed'(tap_6[15:0]));
-                centre_i <= tap_3[31:16];
-                centre_q <= tap_3[15:0];
-            end
+        rim_clock_gate u_tap_gate (
+            .clk         (datapath_clk),
+            .enable      (compute),
+            .test_enable (scan_en),
+            .gated_clk   (tap_clk)
+        );
+
+        always_ff @(posedge tap_clk) begin
+            inner_i  <= 17'(signed'(tap_2[31:16])) + 17'(signed'(tap_4[31:16]));
+            inner_q  <= 17'(signed'(tap_2[15:0]))  + 17'(signed'(tap_4[15:0]));
+            outer_i  <= 17'(signed'(tap_0[31:16])) + 17'(signed'(tap_6[31:16]));
+            outer_q  <= 17'(signed'(tap_0[15:0]))  + 17'(signed'(tap_6[15:0]));
+            centre_i <= tap_3[31:16];
+            centre_q <= tap_3[15:0];
         end
 
         // Bits 4:0 fall away in the shift
@@ -176,7 +194,7 @@ module rim_decimator (
             tag_antenna[0] <= antenna;
             tag_antenna[1] <= tag_antenna[0];
             tag_antenna[2] <= tag_antenna[1];
-            tag_first      <= {tag_first[1:0], current_age == 3'd1};
+            tag_first      <= {tag_first[1:0], is_second};
             tag_last       <= {tag_last[1:0], stream_last[stage]};
         end
 

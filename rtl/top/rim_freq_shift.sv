@@ -62,11 +62,38 @@ module rim_freq_shift (
         end
     end
 
+    // Only the first quadrant of the table is addressed and the other three
+    // follow from it by symmetry, which the generated values meet exactly,
+    // so synthesis keeps a quarter of the table.
+    logic signed [11:0] quarter_cosine;
+    logic signed [11:0] quarter_sine;
+
     rim_nco_table u_table (
-        .index  (nco_index),
-        .cosine (table_cosine),
-        .sine   (table_sine)
+        .index  ({2'b00, nco_index[7:0]}),
+        .cosine (quarter_cosine),
+        .sine   (quarter_sine)
     );
+
+    always_comb begin
+        case (nco_index[9:8])
+            2'd0: begin
+                table_cosine = quarter_cosine;
+                table_sine   = quarter_sine;
+            end
+            2'd1: begin
+                table_cosine = -quarter_sine;
+                table_sine   = quarter_cosine;
+            end
+            2'd2: begin
+                table_cosine = -quarter_cosine;
+                table_sine   = -quarter_sine;
+            end
+            default: begin
+                table_cosine = quarter_sine;
+                table_sine   = -quarter_cosine;
+            end
+        endcase
+    end
 
     // ------------------------------------------------------------------------
     // Sample slot
@@ -90,11 +117,18 @@ module rim_freq_shift (
     assign product_active = (slot >= 3'd2);
     assign antenna        = 2'(slot - 3'd2);
 
-    always_ff @(posedge datapath_clk) begin
-        if (slot == 3'd1) begin
-            cosine <= table_cosine;
-            sine   <= table_sine;
-        end
+    logic table_clk;
+
+    rim_clock_gate u_table_gate (
+        .clk         (datapath_clk),
+        .enable      (slot == 3'd1),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+        cosine <= table_cosine;
+        sine   <= table_sine;
     end
 
     always_comb begin
@@ -135,17 +169,24 @@ module rim_freq_shift (
     logic signed [22:0] qc_high;
     logic signed [22:0] qc_low;
 
-    always_ff @(posedge datapath_clk) begin
-        if (product_active) begin
-            ic_high <= x_i * cosine_high;
-            ic_low  <= x_i * cosine_low;
-            qs_high <= x_q * sine_high;
-            qs_low  <= x_q * sine_low;
-            is_high <= x_i * sine_high;
-            is_low  <= x_i * sine_low;
-            qc_high <= x_q * cosine_high;
-            qc_low  <= x_q * cosine_low;
-        end
+    logic product_clk;
+
+    rim_clock_gate u_product_gate (
+        .clk         (datapath_clk),
+        .enable      (product_active),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+        ic_high <= x_i * cosine_high;
+        ic_low  <= x_i * cosine_low;
+        qs_high <= x_q * sine_high;
+        qs_low  <= x_q * sine_low;
+        is_high <= x_i * sine_high;
+        is_low  <= x_i * sine_low;
+        qc_high <= x_q * cosine_high;
+        qc_low  <= x_q * cosine_low;
     end
 
     // ------------------------------------------------------------------------

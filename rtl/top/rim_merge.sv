@@ -7,8 +7,9 @@ module rim_merge (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              scan_en,
+    input  logic              load,
+    input  logic [28:0]       load_entry,
     input  logic              start,
-    input  logic [31:0][28:0] entries,
     output logic              done,
     output logic [3:0]        cand_count,
     output logic [15:0]       cand_beam,
@@ -17,9 +18,11 @@ module rim_merge (
     output logic [127:0]      cand_power
 );
 
-    // Each pass scans the 32 entries in index order (beam, then list
-    // position) for the strongest one not yet used, keeping the earlier
-    // entry on equal power. The winner is then taken or dropped.
+    // The four peak lists are loaded in turn into one 32-entry shift
+    // register, so entry 8b + k is beat k of beam b. Each pass rotates it
+    // once, looking at the head only, for the strongest entry not yet used,
+    // and keeps the earlier entry on equal power. The winner is then taken
+    // or dropped.
 
     typedef enum logic [1:0] {
         IDLE,
@@ -45,6 +48,30 @@ module rim_merge (
     );
 
     // ------------------------------------------------------------------------
+    // Entry store
+    // ------------------------------------------------------------------------
+
+    logic        store_clk;
+    logic        rotate;
+    logic [28:0] entries [32];
+
+    assign rotate = (state == SCAN);
+
+    rim_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (load || rotate),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+        entries[31] <= rotate ? entries[0] : load_entry;
+        for (int position = 0; position < 31; position++) begin
+            entries[position] <= entries[position + 1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Entry fields
     // ------------------------------------------------------------------------
 
@@ -55,7 +82,7 @@ module rim_merge (
     logic [15:0] entry_power;
     logic        entry_better;
 
-    assign entry        = entries[index];
+    assign entry        = entries[0];
     assign entry_valid  = entry[28] && !used[index];
     assign entry_ref    = entry[27:26];
     assign entry_bin    = entry[25:16];

@@ -60,8 +60,9 @@ module rim_sequencer (
     output logic [3:0]          pk_ready,
 
     // Merge
+    output logic                merge_load,
+    output logic [28:0]         merge_entry,
     output logic                merge_start,
-    output logic [31:0][28:0]   peak_entries,
     input  logic                merge_done,
     input  logic [3:0]          cand_count
 );
@@ -317,51 +318,30 @@ module rim_sequencer (
     // Peak-list collection
     // ------------------------------------------------------------------------
 
-    logic        list_clk;
-    logic [3:0]  list_done;
-    logic [2:0]  beat [4];
+    // The lists are taken one partition after the other, beam 0 first
+    logic [1:0] collect_beam;
+    logic       collect_last;
 
-    rim_clock_gate u_list_gate (
-        .clk         (clk),
-        .enable      (state == COLLECT),
-        .test_enable (scan_en),
-        .gated_clk   (list_clk)
-    );
-
-    assign pk_ready = (state == COLLECT) ? ~list_done : 4'd0;
-
-    for (genvar beam = 0; beam < 4; beam++) begin : g_collect
-        always_ff @(posedge list_clk) begin
-            if (pk_valid[beam] && pk_ready[beam]) begin
-                peak_entries[8 * beam + int'(beat[beam])] <= pk_data[beam];
-            end
-        end
+    always_comb begin
+        pk_ready               = 4'd0;
+        pk_ready[collect_beam] = (state == COLLECT);
     end
+
+    assign merge_load   = pk_valid[collect_beam] && pk_ready[collect_beam];
+    assign merge_entry  = pk_data[collect_beam];
+    assign collect_last = merge_load && pk_last[collect_beam];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            list_done        <= 4'd0;
+            collect_beam     <= 2'd0;
             search_saturated <= 1'b0;
-            for (int beam = 0; beam < 4; beam++) begin
-                beat[beam] <= 3'd0;
-            end
         end else if (start_accept) begin
-            list_done        <= 4'd0;
+            collect_beam     <= 2'd0;
             search_saturated <= 1'b0;
-            for (int beam = 0; beam < 4; beam++) begin
-                beat[beam] <= 3'd0;
-            end
-        end else begin
-            for (int beam = 0; beam < 4; beam++) begin
-                if (pk_valid[beam] && pk_ready[beam]) begin
-                    beat[beam] <= beat[beam] + 3'd1;
-                    if (pk_last[beam]) begin
-                        list_done[beam] <= 1'b1;
-                        if (beam_overflow[beam]) begin
-                            search_saturated <= 1'b1;
-                        end
-                    end
-                end
+        end else if (collect_last) begin
+            collect_beam <= collect_beam + 2'd1;
+            if (beam_overflow[collect_beam]) begin
+                search_saturated <= 1'b1;
             end
         end
     end
@@ -405,7 +385,7 @@ module rim_sequencer (
                         end
                     end
                     COLLECT: begin
-                        if (&list_done) begin
+                        if (collect_last && collect_beam == 2'd3) begin
                             state       <= MERGE;
                             merge_start <= 1'b1;
                         end

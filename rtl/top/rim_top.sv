@@ -140,9 +140,10 @@ module rim_top (
     logic [3:0]        pk_last;
     logic [3:0]        pk_ready;
 
+    logic              merge_load;
+    logic [28:0]       merge_entry;
     logic              merge_start;
     logic              merge_done;
-    logic [31:0][28:0] peak_entries;
 
     logic              cand_start;
     logic [3:0]        cand_count;
@@ -196,8 +197,9 @@ module rim_top (
         .pk_data          (pk_data),
         .pk_last          (pk_last),
         .pk_ready         (pk_ready),
+        .merge_load       (merge_load),
+        .merge_entry      (merge_entry),
         .merge_start      (merge_start),
-        .peak_entries     (peak_entries),
         .merge_done       (merge_done),
         .cand_count       (cand_count)
     );
@@ -248,6 +250,7 @@ module rim_top (
         .clk          (clk),
         .datapath_clk (datapath_clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .in_valid     (shifted_valid),
         .in_antenna   (shifted_antenna),
         .in_first     (shifted_first),
@@ -269,6 +272,7 @@ module rim_top (
         .clk          (clk),
         .datapath_clk (datapath_clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .in_valid     (decimated_valid),
         .in_antenna   (decimated_antenna),
         .in_first     (decimated_first),
@@ -333,8 +337,9 @@ module rim_top (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .scan_en    (scan_en),
+        .load       (merge_load),
+        .load_entry (merge_entry),
         .start      (merge_start),
-        .entries    (peak_entries),
         .done       (merge_done),
         .cand_count (cand_count),
         .cand_beam  (cand_beam),
