@@ -13,6 +13,8 @@ rim_top_MACROS     = RM_IHPSG13_1P_256x32_c2_bm_bist
 rim_top_BLACKBOXES = rim_beam
 rim_top_PARAMETERS =
 
+# The shared floorplan check is written for a partition; the top's own
+# rules are held by check-top-floorplan-rim_top
 rim_top_CHECK_ARGS = --macro-count 14
 
 .PHONY: views-rim_top check-outline-rim_top check-top-floorplan-rim_top check-top-floorplan-selftest \
@@ -23,29 +25,33 @@ rim_top_CHECK_ARGS = --macro-count 14
 # ----------------------------------------------------------------------------
 
 # placed: LEF and slow and fast Liberty from the partition's placement, each
-# corner in a session of its own. plan: LEF alone, from the partition's
-# floorplan, while its placement is not ready.
-RIM_BEAM_VIEW     ?= placed
+# corner in a session of its own. RIM_BEAM_VIEW_STAGE moves them to the
+# clock-tree database (4_cts) once the partition flow writes one. plan: LEF
+# alone, from the partition's floorplan, while it is not placed.
+RIM_BEAM_VIEW       ?= placed
+RIM_BEAM_VIEW_STAGE ?= 3_place
 RIM_TOP_VIEWS     := $(FLOW_BUILD)/rim_top/views
 RIM_TOP_VIEW_WORK := $(FLOW_BUILD)/rim_top/views/orfs
 RIM_TOP_VIEW_RUN  := $(RIM_TOP_VIEW_WORK)/results/ihp-sg13g2/rim_beam/base
 
 rim_top_VIEW_LEFS  = $(RIM_TOP_VIEWS)/rim_beam.lef
-rim_top_VIEW_LIBS  = $(if $(filter placed,$(RIM_BEAM_VIEW)),$(RIM_TOP_VIEWS)/rim_beam_slow.lib)
+rim_top_VIEW_LIBS  = $(if $(filter placed,$(RIM_BEAM_VIEW)),$(foreach corner,slow fast,$(RIM_TOP_VIEWS)/rim_beam_$(corner).lib))
 
 # The partition view is no platform macro, so the floorplan check gets its
-# LEF beside the level's own. Synthesis is left without
-# it, since it runs before the views exist.
+# LEF beside the level's own. Synthesis stays without it, since it runs
+# before the views exist.
 check-floorplan-rim_top: private rim_top_LEFS += $(rim_top_VIEW_LEFS)
 
 ifeq ($(RIM_BEAM_VIEW),placed)
 RIM_TOP_VIEW_FROM := place-rim_beam
 RIM_TOP_VIEW_STEP  = \
     mkdir -p $(RIM_TOP_VIEW_RUN); \
-    cp $(rim_beam_RESULTS)/3_place.odb $(RIM_TOP_VIEW_RUN)/3_place.odb; \
-    grep -v "^set_driving_cell" $(rim_beam_RESULTS)/3_place.sdc > $(RIM_TOP_VIEW_RUN)/3_place.sdc; \
+    cp $(rim_beam_RESULTS)/$(RIM_BEAM_VIEW_STAGE).odb $(RIM_TOP_VIEW_RUN)/$(RIM_BEAM_VIEW_STAGE).odb; \
+    grep -v "^set_driving_cell" $(rim_beam_RESULTS)/$(RIM_BEAM_VIEW_STAGE).sdc \
+        > $(RIM_TOP_VIEW_RUN)/$(RIM_BEAM_VIEW_STAGE).sdc; \
     for corner in slow fast; do \
-        $(rim_beam_ORFS) WORK_HOME=$(RIM_TOP_VIEW_WORK) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract; \
+        $(rim_beam_ORFS) WORK_HOME=$(RIM_TOP_VIEW_WORK) ABSTRACT_SOURCE=$(RIM_BEAM_VIEW_STAGE) \
+            CORNERS=$$corner do-generate_abstract; \
         cp $(RIM_TOP_VIEW_RUN)/rim_beam_$$corner.lib $(RIM_TOP_VIEWS)/rim_beam_$$corner.lib; \
     done; \
     cp $(RIM_TOP_VIEW_RUN)/rim_beam.lef $(RIM_TOP_VIEWS)/rim_beam.lef
@@ -64,7 +70,7 @@ views-rim_top: $(RIM_TOP_VIEW_FROM)
 	$(STAMP) --stamp $(rim_top_STAMPS)/views.stamp \
 	    --input $(rim_beam_STAMPS)/$(subst -rim_beam,,$(RIM_TOP_VIEW_FROM)).stamp \
 	            $(ROOT)/flow/rim_top/rim_top.mk $(ROOT)/flow/rim_top/plan_view.tcl \
-	    --value "$(RIM_BEAM_VIEW)" "$(PNR_VERSION)" \
+	    --value "$(RIM_BEAM_VIEW)" "$(RIM_BEAM_VIEW_STAGE)" "$(PNR_VERSION)" \
 	    --output $(rim_top_VIEW_LEFS) $(rim_top_VIEW_LIBS) \
 	    -- bash -c 'set -e; \
 	        rm -rf $(RIM_TOP_VIEWS); mkdir -p $(RIM_TOP_VIEWS); \
@@ -138,7 +144,7 @@ check-tm2-selftest:
 
 timing-rim_top: place-rim_top views-rim_top
 	for mode in $(rim_top_SDC_MODES); do \
-	    RIM_TOP_VIEW_LIBS="$(rim_top_VIEW_LIBS)" TIMING_MODE=$$mode \
+	    RIM_TOP_VIEW_LIBS="$(filter %_slow.lib,$(rim_top_VIEW_LIBS))" TIMING_MODE=$$mode \
 	        $(rim_top_PNR) $(ROOT)/flow/rim_top/timing_views.tcl || exit 1; \
 	done
 	$(rim_top_PNR) $(ROOT)/flow/rim_top/region_report.tcl
