@@ -236,16 +236,16 @@ module rim_sequencer (
 
     // The arming flag is registered, so it follows a state change one cycle
     // later, together with the window match of the new open position.
-    logic       armed;
-    logic       slot_now;
-    logic       window_hit;
-    logic       all_ready;
-    logic       open_now;
-    logic       window_open;
+    logic        armed;
+    logic        slot_now;
+    logic        window_hit;
+    logic        all_ready;
+    logic        open_now;
+    logic        window_open;
     logic [15:0] samples_left;
-    logic [5:0] drain;
-    logic [7:0] search_count;
-    logic       last_search;
+    logic [5:0]  drain;
+    logic [7:0]  search_count;
+    logic        last_search;
 
     assign slot_now    = period_begin ? next_slot : slot;
     assign window_hit  = sample_valid && armed && position_hit && slot_now && !window_open;
