@@ -22,11 +22,12 @@ export SDC_FILE            = $(FLOW_ROOT)/sdc/rim_top_func.sdc
 RIM_BEAM_LEF      = $(FLOW_LEVEL_BUILD)/views/rim_beam.lef
 RIM_BEAM_SLOW_LIB = $(wildcard $(FLOW_LEVEL_BUILD)/views/rim_beam_slow.lib)
 RIM_BEAM_FAST_LIB = $(wildcard $(FLOW_LEVEL_BUILD)/views/rim_beam_fast.lib)
+RIM_BEAM_TYP_LIB  = $(wildcard $(FLOW_LEVEL_BUILD)/views/rim_beam_typ.lib)
 
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(RIM_BEAM_LEF)
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(RIM_BEAM_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(RIM_BEAM_FAST_LIB)
-export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(RIM_BEAM_TYP_LIB)
 export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 export CORNERS = slow fast

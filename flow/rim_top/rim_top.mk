@@ -24,10 +24,11 @@ rim_top_CHECK_ARGS = --macro-count 14
 # Partition views
 # ----------------------------------------------------------------------------
 
-# placed: LEF and slow and fast Liberty from the partition's placement, each
-# corner in a session of its own. RIM_BEAM_VIEW_STAGE moves them to the
-# clock-tree database (4_cts) once the partition flow writes one. plan: LEF
-# alone, from the partition's floorplan, while it is not placed.
+# placed: LEF and slow, fast and typical Liberty from the partition's
+# placement, each corner in a session of its own. RIM_BEAM_VIEW_STAGE moves
+# them to the clock-tree database (4_cts) once the partition flow writes
+# one. plan: LEF alone, from the partition's floorplan, while it is not
+# placed.
 RIM_BEAM_VIEW       ?= placed
 RIM_BEAM_VIEW_STAGE ?= 3_place
 RIM_TOP_VIEWS     := $(FLOW_BUILD)/rim_top/views
@@ -35,7 +36,7 @@ RIM_TOP_VIEW_WORK := $(FLOW_BUILD)/rim_top/views/orfs
 RIM_TOP_VIEW_RUN  := $(RIM_TOP_VIEW_WORK)/results/ihp-sg13g2/rim_beam/base
 
 rim_top_VIEW_LEFS  = $(RIM_TOP_VIEWS)/rim_beam.lef
-rim_top_VIEW_LIBS  = $(if $(filter placed,$(RIM_BEAM_VIEW)),$(foreach corner,slow fast,$(RIM_TOP_VIEWS)/rim_beam_$(corner).lib))
+rim_top_VIEW_LIBS  = $(if $(filter placed,$(RIM_BEAM_VIEW)),$(foreach corner,slow fast typ,$(RIM_TOP_VIEWS)/rim_beam_$(corner).lib))
 
 # The partition view is no platform macro, so the floorplan check gets its
 # LEF beside the level's own. Synthesis stays without it, since it runs
@@ -49,7 +50,7 @@ RIM_TOP_VIEW_STEP  = \
     cp $(rim_beam_RESULTS)/$(RIM_BEAM_VIEW_STAGE).odb $(RIM_TOP_VIEW_RUN)/$(RIM_BEAM_VIEW_STAGE).odb; \
     grep -v "^set_driving_cell" $(rim_beam_RESULTS)/$(RIM_BEAM_VIEW_STAGE).sdc \
         > $(RIM_TOP_VIEW_RUN)/$(RIM_BEAM_VIEW_STAGE).sdc; \
-    for corner in slow fast; do \
+    for corner in slow fast typ; do \
         $(rim_beam_ORFS) WORK_HOME=$(RIM_TOP_VIEW_WORK) ABSTRACT_SOURCE=$(RIM_BEAM_VIEW_STAGE) \
             CORNERS=$$corner do-generate_abstract; \
         cp $(RIM_TOP_VIEW_RUN)/rim_beam_$$corner.lib $(RIM_TOP_VIEWS)/rim_beam_$$corner.lib; \
