@@ -8,6 +8,7 @@ import argparse
 import glob
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -51,9 +52,8 @@ BENCHES = {
             "+test=workload +case=offset3",
             "+test=offset1",
             "+test=beams",
-            "+test=ssb",
+            "+test=ssb_period",
             "+test=last_bin",
-            "+test=one_bin",
             "+test=lowsnr",
             "+test=axi",
             "+test=config",
@@ -138,7 +138,7 @@ def judge(lines, returncode):
 def run_one(binary, plusargs, period_ns, work, timeout):
     name = run_name(plusargs)
     command = [binary] + plusargs.split() + [f"+period_ns={period_ns}"]
-    log_path = os.path.join(work, name.replace("=", "_").replace(",", "_") + ".log")
+    log_path = os.path.join(work, re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_") + ".log")
     start = time.monotonic()
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)

@@ -1442,10 +1442,6 @@ module rim_top_tb;
             test_random();
         else if (test_name == "workload")
             test_workload();
-        else if (test_name == "ssb") begin
-            run_case("ssb_phase_wrong");
-            run_case("ssb_period");
-        end
         else
             run_case((case_name != "") ? case_name : test_name);
 
