@@ -5,10 +5,19 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
+# Pitches are whole numbers of routing tracks: two on the sample edges, six
+# at the foot
+proc track_step {layer axis} {
+    set grid [$::plan::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$grid eq "NULL"} { error "pins: no tracks on $layer" }
+    lassign [$grid getGridPattern$axis 0] origin count step
+    expr {$step / double($::plan::dbu)}
+}
+
 set sample_layer Metal3
 set south_layer  Metal2
-set sample_pitch 0.84
-set south_pitch  2.40
+set sample_pitch [expr {2 * [track_step $sample_layer Y]}]
+set south_pitch  [expr {6 * [track_step $south_layer X]}]
 
 proc port_names {pattern} {
     set names {}

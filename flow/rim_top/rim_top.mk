@@ -32,7 +32,8 @@ rim_top_CHECK_ARGS = --macro-count 14
 RIM_BEAM_VIEW       ?= placed
 RIM_BEAM_VIEW_STAGE ?= 3_place
 RIM_TOP_VIEWS     := $(FLOW_BUILD)/rim_top/views
-RIM_TOP_VIEW_WORK := $(FLOW_BUILD)/rim_top/views/orfs
+RIM_TOP_VIEW_NEW  := $(FLOW_BUILD)/rim_top/views.new
+RIM_TOP_VIEW_WORK := $(FLOW_BUILD)/rim_top/views_orfs
 RIM_TOP_VIEW_RUN  := $(RIM_TOP_VIEW_WORK)/results/ihp-sg13g2/rim_beam/base
 
 rim_top_VIEW_LEFS  = $(RIM_TOP_VIEWS)/rim_beam.lef
@@ -53,20 +54,21 @@ RIM_TOP_VIEW_STEP  = \
     for corner in slow fast typ; do \
         $(rim_beam_ORFS) WORK_HOME=$(RIM_TOP_VIEW_WORK) ABSTRACT_SOURCE=$(RIM_BEAM_VIEW_STAGE) \
             CORNERS=$$corner do-generate_abstract; \
-        cp $(RIM_TOP_VIEW_RUN)/rim_beam_$$corner.lib $(RIM_TOP_VIEWS)/rim_beam_$$corner.lib; \
+        cp $(RIM_TOP_VIEW_RUN)/rim_beam_$$corner.lib $(RIM_TOP_VIEW_NEW)/rim_beam_$$corner.lib; \
     done; \
-    cp $(RIM_TOP_VIEW_RUN)/rim_beam.lef $(RIM_TOP_VIEWS)/rim_beam.lef
+    cp $(RIM_TOP_VIEW_RUN)/rim_beam.lef $(RIM_TOP_VIEW_NEW)/rim_beam.lef
 else ifeq ($(RIM_BEAM_VIEW),plan)
 RIM_TOP_VIEW_FROM := floorplan-rim_beam
 RIM_TOP_VIEW_STEP  = \
-    ODB_FILE=$(rim_beam_RESULTS)/2_floorplan.odb LEF_FILE=$(RIM_TOP_VIEWS)/rim_beam.lef \
+    ODB_FILE=$(rim_beam_RESULTS)/2_floorplan.odb LEF_FILE=$(RIM_TOP_VIEW_NEW)/rim_beam.lef \
         $(rim_beam_PNR) $(ROOT)/flow/rim_top/plan_view.tcl
 else
 $(error RIM_BEAM_VIEW is $(RIM_BEAM_VIEW), not placed or plan)
 endif
 
-# No stage of the shared flow hashes the views, so new views clear the
-# top's stamps from the floorplan on and every later stage runs again
+# The views are written aside and replace the old ones only when complete.
+# No stage of the shared flow hashes them, so new views clear the top's
+# stamps from the floorplan on and every later stage runs again.
 views-rim_top: $(RIM_TOP_VIEW_FROM)
 	$(STAMP) --stamp $(rim_top_STAMPS)/views.stamp \
 	    --input $(rim_beam_STAMPS)/$(subst -rim_beam,,$(RIM_TOP_VIEW_FROM)).stamp \
@@ -74,9 +76,10 @@ views-rim_top: $(RIM_TOP_VIEW_FROM)
 	    --value "$(RIM_BEAM_VIEW)" "$(RIM_BEAM_VIEW_STAGE)" "$(PNR_VERSION)" \
 	    --output $(rim_top_VIEW_LEFS) $(rim_top_VIEW_LIBS) \
 	    -- bash -c 'set -e; \
-	        rm -rf $(RIM_TOP_VIEWS); mkdir -p $(RIM_TOP_VIEWS); \
+	        rm -rf $(RIM_TOP_VIEW_NEW) $(RIM_TOP_VIEW_WORK); mkdir -p $(RIM_TOP_VIEW_NEW); \
 	        $(RIM_TOP_VIEW_STEP); \
-	        echo $(RIM_BEAM_VIEW) > $(RIM_TOP_VIEWS)/source.txt; \
+	        echo $(RIM_BEAM_VIEW) > $(RIM_TOP_VIEW_NEW)/source.txt; \
+	        rm -rf $(RIM_TOP_VIEWS); mv $(RIM_TOP_VIEW_NEW) $(RIM_TOP_VIEWS); \
 	        find $(rim_top_STAMPS) -name "*.stamp" ! -name synth.stamp ! -name views.stamp -delete'
 
 floorplan-rim_top: views-rim_top
