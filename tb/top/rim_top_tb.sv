@@ -796,6 +796,10 @@ module rim_top_tb;
         found_engines = found;
         lags_per_kcycle = (1000 * lags) / busy;
         $display("search: %0d lags in %0d busy cycles, LAG_ENGINES %0d", lags, busy, found);
+
+        repeat (200) @(negedge clk);
+        expect_register(LAGS0, lags_after[0]);
+        expect_register(BUSY0 + 16'hc, busy_after[3]);
     endtask
 
     task automatic check_status(input logic [31:0] value, input logic busy, input logic done);
