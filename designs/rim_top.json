@@ -68,7 +68,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=workload +case=offset3",
+      "+test=offset1",
+      "+test=beams",
+      "+test=ssb_period",
+      "+test=last_bin",
+      "+test=lowsnr",
+      "+test=axi",
+      "+test=config",
+      "+test=resets",
+      "+test=random +case=phase90 +seed=7"
     ]
   },
   "spec": "doc/spec.rst",
