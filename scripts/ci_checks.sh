@@ -28,38 +28,38 @@ step() {
     fi
 }
 
-# Signoff verdict lines
-verdict_ok() {
-    local log=$1
-    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+# ----------------------------------------------------------------------------
+# Specification, model, RTL and benches
+# ----------------------------------------------------------------------------
+
+step model-selftest            make model-test
+step rtl-lint                  make lint-rtl
+step function-rim_beam         signoff run signoff/rim_beam.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_rim_beam_function
+step function-rim_top          signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_rim_top_function
+
+# ----------------------------------------------------------------------------
+# Flow through placement, early sign-off, floorplan and slack
+# ----------------------------------------------------------------------------
+
+results() {
+    echo "build/flow/$1/orfs/results/ihp-sg13g2/$1/base"
 }
 
-signoff_step() {
-    local name=$1
-    shift
-    step "$name" bash -c "signoff run $* ; rc=\$?; exit \$rc"
-}
+step flow-rim_beam             make place-rim_beam
+step early-rim_beam            signoff run signoff/rim_beam.toml --early "$(results rim_beam)/3_place.def" --out build/signoff/ci_rim_beam_early
+step floorplan-rim_beam        make check-floorplan-rim_beam
+step slack-rim_beam            python3 scripts/check_placed_slack.py --level rim_beam --report build/flow/rim_beam/timing_place_func.json --bound -0.33
+step flow-rim_top              make place-rim_top
+step early-rim_top             signoff run signoff/rim_top.toml --early "$(results rim_top)/3_place.def" --out build/signoff/ci_rim_top_early
+step floorplan-rim_top         make check-floorplan-rim_top
+step slack-rim_top             python3 scripts/check_placed_slack.py --level rim_top --report build/flow/rim_top/timing_place_func.json --bound -0.33
 
 # ----------------------------------------------------------------------------
-# Specification, model and sources
+# Own checks on known bad inputs
 # ----------------------------------------------------------------------------
 
-step model-selftest   make model-test
-step rtl-lint         make lint-rtl
-signoff_step lock-design-bench-beam "signoff/rim_beam.toml --only lock,design,bench --out build/signoff/ci_beam_function"
-signoff_step lock-design-bench-top  "signoff/rim_top.toml --only lock,design,bench --out build/signoff/ci_top_function"
-
-# ----------------------------------------------------------------------------
-# Flow through placement, early sign-off, floorplan targets
-# ----------------------------------------------------------------------------
-
-step flow-rim_beam    make place-rim_beam
-signoff_step early-rim_beam "signoff/rim_beam.toml --early build/rim_beam/place/rim_beam_placed.def --out build/signoff/ci_beam_early"
-step floorplan-rim_beam make check-floorplan-rim_beam
-step flow-rim_top     make place-rim_top
-signoff_step early-rim_top "signoff/rim_top.toml --early build/rim_top/place/rim_top_placed.def --out build/signoff/ci_top_early"
-step floorplan-rim_top make check-floorplan-rim_top
-step floorplan-selftest make check-floorplan-selftest
+step selftest-floorplan        make check-floorplan-selftest
+step selftest-slack            bash -c '! python3 scripts/check_placed_slack.py --level rim_beam --report tests/cases/slack/placed_failing.json --pending /dev/null'
 
 echo
 if [ "$failed" -gt 0 ]; then
