@@ -50,7 +50,7 @@ module rim_beam #(
 
     logic        clear;
     logic        win_start;
-    logic        first_period;
+    logic [3:0]  first_period;
     logic [13:0] win_length;
     logic [13:0] win_last;
     logic [13:0] pos_limit;
@@ -272,7 +272,6 @@ module rim_beam #(
         .clk              (clk),
         .rst_n            (rst_n),
         .clear            (clear),
-        .scan_en          (scan_en),
         .win_start        (win_start),
         .pos_limit        (pos_limit),
         .bin_final        (bin_final),

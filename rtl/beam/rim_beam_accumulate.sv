@@ -8,7 +8,7 @@ module rim_beam_accumulate (
     input  logic             rst_n,
     input  logic             clear,
     input  logic             scan_mode,
-    input  logic             first_period,
+    input  logic [3:0]       first_period,
     input  logic [2:0]       acc_shift,
     input  logic             bin_valid,
     input  logic             bin_last,
@@ -28,30 +28,41 @@ module rim_beam_accumulate (
 
     // Bins arrive at least eight cycles apart, so the staged bin stays valid
     // through its read-modify-write and needs no copy along the pipeline.
-    logic             staged_valid;
+    logic [3:0]       staged_valid;
     logic             staged_last;
     logic [7:0]       staged_address;
-    logic [1:0]       staged_lane;
+    logic [2:0][3:0]  staged_select;
     logic [2:0][15:0] staged_value;
+    logic [2:0]       shift;
     logic [16:0]      rounding;
 
-    assign rounding = (acc_shift == 3'd0) ? 17'd0 : (17'd1 << (acc_shift - 3'd1));
+    // The shift is stable through a search, so a register at the port adds
+    // no latency that a bin could see.
+    always_ff @(posedge clk) begin
+        shift <= acc_shift;
+    end
+
+    assign rounding = (shift == 3'd0) ? 17'd0 : (17'd1 << (shift - 3'd1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            staged_valid <= 1'b0;
+            staged_valid <= '0;
         end else begin
-            staged_valid <= bin_valid & ~clear;
+            staged_valid <= {4{bin_valid & ~clear}};
         end
     end
 
+    // The lane is kept as a one-hot select per reference, so that no staged
+    // register drives more than a few mask registers.
     always_ff @(posedge clk) begin
         if (bin_valid) begin
             staged_last    <= bin_last;
             staged_address <= bin_index[9:2];
-            staged_lane    <= bin_index[1:0];
             for (int reference = 0; reference < 3; reference++) begin
-                staged_value[reference] <= 16'((17'(bin_value[reference]) + rounding) >> acc_shift);
+                staged_value[reference] <= 16'((17'(bin_value[reference]) + rounding) >> shift);
+                for (int lane = 0; lane < 4; lane++) begin
+                    staged_select[reference][lane] <= bin_index[1:0] == 2'(lane);
+                end
             end
         end
     end
@@ -62,10 +73,14 @@ module rim_beam_accumulate (
 
     // A later period reads the word when the bin is staged and writes it back
     // three cycles later, five cycles before the next bin can read the word.
-    logic       fresh;
-    logic       modify_read;
-    logic [2:0] modify_pending;
-    logic       modify_write;
+    // Each reference has its own copy of the sequence, so that the enables of
+    // its write registers start next to its SRAM, and the completion and
+    // saturation flags have a fourth.
+    logic [3:0]      fresh;
+    logic [3:0]      modify_read;
+    logic [2:0][2:0] modify_pending;
+    logic [2:0]      modify_write;
+    logic [2:0]      flag_pending;
 
     assign fresh       = staged_valid & first_period;
     assign modify_read = staged_valid & ~first_period;
@@ -73,61 +88,85 @@ module rim_beam_accumulate (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             modify_pending <= '0;
+            flag_pending   <= '0;
         end else if (clear) begin
             modify_pending <= '0;
+            flag_pending   <= '0;
         end else begin
-            modify_pending <= {modify_pending[1:0], modify_read};
+            flag_pending <= {flag_pending[1:0], modify_read[3]};
+            for (int reference = 0; reference < 3; reference++) begin
+                modify_pending[reference] <= {modify_pending[reference][1:0], modify_read[reference]};
+            end
         end
     end
 
-    assign modify_write = modify_pending[2];
+    for (genvar reference = 0; reference < 3; reference++) begin : g_write
+        assign modify_write[reference] = modify_pending[reference][2];
+    end
 
     // ------------------------------------------------------------------------
     // Accumulator SRAMs
     // ------------------------------------------------------------------------
 
-    logic [2:0]       sums_saturated;
-    logic [2:0][15:0] lane_value;
+    logic [2:0] sums_saturated;
 
     for (genvar reference = 0; reference < 3; reference++) begin : g_reference
         logic        memory_req;
         logic        memory_write;
         logic [7:0]  memory_address;
         logic [63:0] memory_wdata;
+        logic [7:0]  mask_select;
         logic [63:0] memory_wmask;
         logic [63:0] memory_rdata;
-        logic [16:0] total;
-        logic [15:0] result;
+        logic [63:0] result;
+        logic [3:0]  lane_saturated;
+        logic        write_now;
         logic        rank_select;
 
-        assign lane_value[reference] = memory_rdata[16*staged_lane +: 16];
-        assign total  = 17'(lane_value[reference]) + 17'(staged_value[reference]);
-        assign result = modify_write ? (total[16] ? 16'hFFFF : total[15:0]) : staged_value[reference];
-        assign sums_saturated[reference] = total[16];
+        assign write_now   = modify_write[reference] | fresh[reference];
         assign rank_select = rank_req & (rank_reference == 2'(reference));
+
+        // Every lane of the word is summed under its own pins, which spread
+        // over the SRAM's width, and the mask writes only the staged lane.
+        for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+            logic [16:0] total;
+
+            assign total = 17'(memory_rdata[16*lane +: 16]) + 17'(staged_value[reference]);
+            assign result[16*lane +: 16] = ~modify_write[reference] ? staged_value[reference]
+                                         : total[16]                ? 16'hFFFF
+                                         :                            total[15:0];
+            assign lane_saturated[lane] = total[16];
+        end
+
+        assign sums_saturated[reference] = |(lane_saturated & staged_select[reference]);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 memory_req   <= 1'b0;
                 memory_write <= 1'b0;
             end else begin
-                memory_req   <= (modify_write | fresh | modify_read | rank_select) & ~clear;
-                memory_write <= modify_write | fresh;
+                memory_req   <= (write_now | modify_read[reference] | rank_select) & ~clear;
+                memory_write <= write_now;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (modify_write | fresh) begin
+            if (write_now) begin
                 memory_address <= staged_address;
-                memory_wdata   <= {4{result}};
-                for (int lane = 0; lane < 4; lane++) begin
-                    memory_wmask[16*lane +: 16] <= {16{staged_lane == 2'(lane)}};
+                memory_wdata   <= result;
+                for (int half = 0; half < 8; half++) begin
+                    mask_select[half] <= staged_select[reference][half/2];
                 end
-            end else if (modify_read) begin
+            end else if (modify_read[reference]) begin
                 memory_address <= staged_address;
             end else if (rank_select) begin
                 memory_address <= rank_address;
             end
+        end
+
+        // Each mask register drives the eight mask pins of half a lane
+        for (genvar half = 0; half < 8; half++) begin : g_mask
+            assign memory_wmask[8*half +: 8] = {8{mask_select[half]}};
         end
 
         rim_sram_256x64 u_sram (
@@ -153,8 +192,8 @@ module rim_beam_accumulate (
             window_done <= 1'b0;
             overflow    <= 1'b0;
         end else begin
-            window_done <= (fresh | modify_write) & staged_last & ~clear;
-            overflow    <= modify_write & (|sums_saturated) & ~clear;
+            window_done <= (fresh[3] | flag_pending[2]) & staged_last & ~clear;
+            overflow    <= flag_pending[2] & (|sums_saturated) & ~clear;
         end
     end
 

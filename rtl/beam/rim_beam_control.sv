@@ -21,7 +21,7 @@ module rim_beam_control #(
     input  logic        lag_batch,
     output logic        clear,
     output logic        win_start,
-    output logic        first_period,
+    output logic [3:0]  first_period,
     output logic [13:0] win_length,
     output logic [13:0] win_last,
     output logic [13:0] pos_limit,
@@ -83,7 +83,7 @@ module rim_beam_control #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
-            first_period <= 1'b0;
+            first_period <= '0;
             last_period  <= 1'b0;
             rank_start   <= 1'b0;
             bins_seen    <= 1'b0;
@@ -104,7 +104,7 @@ module rim_beam_control #(
                     IDLE: begin
                         if (win_start) begin
                             state        <= WINDOW;
-                            first_period <= start_first;
+                            first_period <= {4{start_first}};
                             last_period  <= start_last;
                         end
                     end

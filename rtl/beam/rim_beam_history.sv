@@ -160,6 +160,7 @@ module rim_beam_history #(
     logic        memory_write;
     logic [7:0]  memory_address;
     logic [63:0] memory_wdata;
+    logic [7:0]  mask_select;
     logic [63:0] memory_wmask;
     logic [63:0] memory_rdata;
 
@@ -182,10 +183,15 @@ module rim_beam_history #(
         end else if (write_taken) begin
             memory_address <= write_index[9:2];
             memory_wdata   <= {4{write_sample}};
-            for (int lane = 0; lane < 4; lane++) begin
-                memory_wmask[16*lane +: 16] <= {16{write_index[1:0] == 2'(lane)}};
+            for (int half = 0; half < 8; half++) begin
+                mask_select[half] <= write_index[1:0] == 2'(half / 2);
             end
         end
+    end
+
+    // Each mask register drives the eight mask pins of half a lane
+    for (genvar half = 0; half < 8; half++) begin : g_mask
+        assign memory_wmask[8*half +: 8] = {8{mask_select[half]}};
     end
 
     rim_sram_256x64 u_sram (

@@ -9,7 +9,6 @@ module rim_beam_maxhold #(
     input  logic             clk,
     input  logic             rst_n,
     input  logic             clear,
-    input  logic             scan_en,
     input  logic             win_start,
     input  logic [13:0]      pos_limit,
     input  logic [9:0]       bin_final,
@@ -25,40 +24,85 @@ module rim_beam_maxhold #(
 );
 
     // ------------------------------------------------------------------------
-    // Whole-batch metric bank
+    // Whole-batch bin maximum
     // ------------------------------------------------------------------------
 
-    // The bank shifts on every metric, so after the K whole metrics of a
-    // block its head is the whole metric of the half metric now arriving.
-    logic gated_clk;
+    // A block of K positions touches at most SLOTS bins. The whole batch
+    // keeps the maximum of its metrics per touched bin, and each half metric
+    // of the block is paired with the entry of its own bin. The bin maximum is
+    // the same as pairing each position's own two metrics, because every
+    // whole metric of the bin enters the running maximum below.
+    localparam int SLOTS = (LAG_ENGINES + 6) / 8 + 1;
 
-    rim_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (metric_valid),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-    );
+    logic             take;
+    logic             batch_first;
+    logic [2:0]       whole_low;
+    logic [2:0]       slot;
+    logic [2:0]       metric_low;
+    logic             slot_first;
+    logic [SLOTS-1:0] slot_load;
+    logic [2:0][15:0] whole [SLOTS];
+    logic [2:0][15:0] whole_slot;
+    logic [13:0]      position;
 
-    logic [2:0][15:0] whole [LAG_ENGINES];
+    assign take       = metric_valid & metric_half;
+    assign metric_low = metric_half ? position[2:0] : whole_low;
+    assign slot_first = batch_first | (metric_low == 3'd0);
 
-    always_ff @(posedge gated_clk) begin
-        for (int lane = 0; lane < LAG_ENGINES - 1; lane++) begin
-            whole[lane] <= whole[lane+1];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            batch_first <= 1'b1;
+            whole_low   <= '0;
+            slot        <= '0;
+        end else if (clear | win_start) begin
+            batch_first <= 1'b1;
+            whole_low   <= '0;
+            slot        <= '0;
+        end else if (metric_valid) begin
+            batch_first <= metric_lane_last;
+            if (metric_lane_last) begin
+                slot <= '0;
+            end else if (metric_low == 3'd7) begin
+                slot <= slot + 3'd1;
+            end
+            if (take & metric_lane_last) begin
+                whole_low <= position[2:0] + 3'd1;
+            end else if (!metric_half) begin
+                whole_low <= whole_low + 3'd1;
+            end
         end
-        whole[LAG_ENGINES-1] <= metric;
+    end
+
+    for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+        assign slot_load[index] = metric_valid & ~metric_half & (slot == 3'(index));
+
+        always_ff @(posedge clk) begin
+            if (slot_load[index]) begin
+                for (int reference = 0; reference < 3; reference++) begin
+                    if (slot_first || (metric[reference] > whole[index][reference])) begin
+                        whole[index][reference] <= metric[reference];
+                    end
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        whole_slot = whole[0];
+        for (int index = 1; index < SLOTS; index++) begin
+            if (slot == 3'(index)) begin
+                whole_slot = whole[index];
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
     // Position maximum
     // ------------------------------------------------------------------------
 
-    logic             take;
-    logic [13:0]      position;
     logic             pair_valid;
     logic [13:0]      pair_position;
     logic [2:0][15:0] pair_max;
-
-    assign take = metric_valid & metric_half;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -82,8 +126,8 @@ module rim_beam_maxhold #(
         if (take) begin
             pair_position <= position;
             for (int reference = 0; reference < 3; reference++) begin
-                pair_max[reference] <= (metric[reference] > whole[0][reference])
-                                     ? metric[reference] : whole[0][reference];
+                pair_max[reference] <= (metric[reference] > whole_slot[reference])
+                                     ? metric[reference] : whole_slot[reference];
             end
         end
     end

@@ -103,8 +103,9 @@ module rim_beam_rank (
     // Read latency tags
     // ------------------------------------------------------------------------
 
-    // Three stages to the read data, one more for the selected bin
-    localparam int DEPTH = 4;
+    // Three stages to the read data, one for the lane of each reference and
+    // one for the selected bin
+    localparam int DEPTH = 5;
 
     logic [DEPTH-1:0] tag_valid;
     logic [DEPTH-1:0] tag_first;
@@ -140,19 +141,26 @@ module rim_beam_rank (
     // Bin selection
     // ------------------------------------------------------------------------
 
-    logic [63:0] word;
-    logic [15:0] value;
+    // The lane is taken at each SRAM, from a copy of the lane tag of its own,
+    // before the reference is chosen, so that no wide select spans the SRAM
+    // column.
+    logic [2:0][1:0]  lane_pick;
+    logic [2:0][15:0] lane_word;
+    logic [15:0]      value;
 
-    always_comb begin
-        case (tag_reference[DEPTH-2])
-            2'd1:    word = rank_rdata[1];
-            2'd2:    word = rank_rdata[2];
-            default: word = rank_rdata[0];
-        endcase
+    always_ff @(posedge clk) begin
+        for (int reference = 0; reference < 3; reference++) begin
+            lane_pick[reference] <= tag_lane[DEPTH-4];
+            lane_word[reference] <= rank_rdata[reference][16*lane_pick[reference] +: 16];
+        end
     end
 
     always_ff @(posedge clk) begin
-        value <= word[16*tag_lane[DEPTH-2] +: 16];
+        case (tag_reference[DEPTH-2])
+            2'd1:    value <= lane_word[1];
+            2'd2:    value <= lane_word[2];
+            default: value <= lane_word[0];
+        endcase
     end
 
     // ------------------------------------------------------------------------
