@@ -32,7 +32,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # ----------------------------------------------------------------------------
 
 export FLOOR_UTILIZATION = 62
-export FLOOR_ASPECT      = 1.0
+export FLOOR_ASPECT      = 0.714
 export CORE_MARGIN       = 7.56
 
 # The SRAM column is 784.48 um wide and four SRAMs and their channels high
@@ -48,8 +48,10 @@ export PIN_GROUPS           = bm_* seq_* cfg_* pk_* sts_* scan_* rst_n clk
 
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macro_place.tcl
 export SRAM_HISTORY_PATTERN = *hist*
-export SRAM_CHANNEL_HEIGHT  = 30
-export SRAM_CHANNEL_DENSITY = 40
+export SRAM_CHANNEL_HEIGHT  = 60
+export SRAM_INPUT_ROWS      = 3
+export SRAM_CONE_DEPTH      = 24
+export SRAM_JOIN_ROUNDS     = 8
 
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -59,4 +61,9 @@ export MACRO_PLACE_HALO = 2 2
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.68
+
+# The cells' own slew limit is 2.5 ns, and a gate at that slew across a
+# channel cost up to 2 ns of setup, so every repair keeps 60% of each
+# limit in hand (1.0 ns at the cells, 0.24 ns at the SRAM inputs).
+export SLEW_MARGIN = 60
 export HOLD_SLACK_MARGIN = 0.1
