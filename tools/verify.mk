@@ -1,0 +1,47 @@
+# ============================================================================
+# verify.mk
+# Equivalence checks and the four-state reset simulation
+# ============================================================================
+
+VERIFY_BUILD   := $(ROOT)/$(BUILD)/verify
+VERIFY_THREADS ?= 4
+
+.PHONY: eqcheck eqcheck-selftest
+
+# ----------------------------------------------------------------------------
+# Equivalence of the layout netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# EQCHECK_STAGE names the database of the last layout stage. It moves to
+# the routed database once the flow writes one.
+EQCHECK_EXE      ?= eqcheck
+EQCHECK_STAGE    ?= 3_place
+EQCHECK_SETTINGS := $(ROOT)/tools/eqcheck/settings.toml
+
+# The bad case turns the first two-input NAND of the netlist into a NOR
+EQCHECK_BAD_GATE ?= sg13g2_nand2_1 sg13g2_nor2_1
+
+# $(1) is the level, $(2) the target, $(3) the folder, $(4) further options
+define eqcheck_run
+$(2): place-$(1)
+	$(PYTHON) $(ROOT)/tools/eqcheck/run_eqcheck.py --level $(1) --settings $(EQCHECK_SETTINGS) \
+	    --odb $$($(1)_RESULTS)/$(EQCHECK_STAGE).odb --stages $$($(1)_BUILD)/synth/stages \
+	    --sources $$($(1)_RTL) \
+	    --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	              $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lib/$$(macro)_slow_1p08V_125C.lib) \
+	    --blackbox $$($(1)_BLACKBOXES) \
+	    --work $(3) --threads $(VERIFY_THREADS) \
+	    --synth-exe $(SYNTH_EXE) --pnr-exe $(PNR_EXE) --eqcheck-exe $(EQCHECK_EXE) $(4)
+endef
+
+define eqcheck_level
+.PHONY: eqcheck-$(1) eqcheck-selftest-$(1)
+$(call eqcheck_run,$(1),eqcheck-$(1),$(VERIFY_BUILD)/eqcheck/$(1))
+$(call eqcheck_run,$(1),eqcheck-selftest-$(1),$(VERIFY_BUILD)/eqcheck/$(1)_bad,--change-gate $(EQCHECK_BAD_GATE))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call eqcheck_level,$(level))))
+
+eqcheck: $(foreach level,$(FLOW_LEVELS),eqcheck-$(level))
+
+eqcheck-selftest: $(foreach level,$(FLOW_LEVELS),eqcheck-selftest-$(level))
