@@ -294,40 +294,124 @@ module rim_top (
 
     assign bm_valid = beam_valid && search_window;
 
-    for (genvar beam = 0; beam < 4; beam++) begin : g_beam
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic       busy;
-        logic [3:0] chain_out;
-        /* verilator lint_on UNUSEDSIGNAL */
+    // Unused partition outputs: busy is covered by sts_ready, and the scan
+    // outputs are connected when the chains are stitched
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]  beam_busy;
+    logic [15:0] beam_chain_out;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-        rim_beam u_beam (
-            .clk             (clk),
-            .rst_n           (beam_rst_n[beam]),
-            .bm_valid        (bm_valid),
-            .bm_data         (beam_data[beam]),
-            .seq_win_start   (seq_win_start),
-            .seq_first       (seq_first),
-            .seq_last        (seq_last),
-            .seq_bins        (seq_bins),
-            .seq_abort       (seq_abort),
-            .cfg_gain_shift  (gain_shift),
-            .cfg_acc_shift   (cfg_acc_shift),
-            .cfg_threshold   (cfg_threshold),
-            .pk_valid        (pk_valid[beam]),
-            .pk_ready        (pk_ready[beam]),
-            .pk_data         (pk_data[beam]),
-            .pk_last         (pk_last[beam]),
-            .sts_ready       (beam_ready[beam]),
-            .sts_busy        (busy),
-            .sts_overflow    (beam_overflow[beam]),
-            .sts_lags        (beam_lags[32 * beam +: 32]),
-            .sts_busy_cycles (beam_busy_cycles[32 * beam +: 32]),
-            .scan_en         (scan_en),
-            .scan_mode       (scan_mode),
-            .scan_in         (4'd0),
-            .scan_out        (chain_out)
-        );
-    end
+    rim_beam u_beam0 (
+        .clk             (clk),
+        .rst_n           (beam_rst_n[0]),
+        .bm_valid        (bm_valid),
+        .bm_data         (beam_data[0]),
+        .seq_win_start   (seq_win_start),
+        .seq_first       (seq_first),
+        .seq_last        (seq_last),
+        .seq_bins        (seq_bins),
+        .seq_abort       (seq_abort),
+        .cfg_gain_shift  (gain_shift),
+        .cfg_acc_shift   (cfg_acc_shift),
+        .cfg_threshold   (cfg_threshold),
+        .pk_valid        (pk_valid[0]),
+        .pk_ready        (pk_ready[0]),
+        .pk_data         (pk_data[0]),
+        .pk_last         (pk_last[0]),
+        .sts_ready       (beam_ready[0]),
+        .sts_busy        (beam_busy[0]),
+        .sts_overflow    (beam_overflow[0]),
+        .sts_lags        (beam_lags[31:0]),
+        .sts_busy_cycles (beam_busy_cycles[31:0]),
+        .scan_en         (scan_en),
+        .scan_mode       (scan_mode),
+        .scan_in         (4'd0),
+        .scan_out        (beam_chain_out[3:0])
+    );
+
+    rim_beam u_beam1 (
+        .clk             (clk),
+        .rst_n           (beam_rst_n[1]),
+        .bm_valid        (bm_valid),
+        .bm_data         (beam_data[1]),
+        .seq_win_start   (seq_win_start),
+        .seq_first       (seq_first),
+        .seq_last        (seq_last),
+        .seq_bins        (seq_bins),
+        .seq_abort       (seq_abort),
+        .cfg_gain_shift  (gain_shift),
+        .cfg_acc_shift   (cfg_acc_shift),
+        .cfg_threshold   (cfg_threshold),
+        .pk_valid        (pk_valid[1]),
+        .pk_ready        (pk_ready[1]),
+        .pk_data         (pk_data[1]),
+        .pk_last         (pk_last[1]),
+        .sts_ready       (beam_ready[1]),
+        .sts_busy        (beam_busy[1]),
+        .sts_overflow    (beam_overflow[1]),
+        .sts_lags        (beam_lags[63:32]),
+        .sts_busy_cycles (beam_busy_cycles[63:32]),
+        .scan_en         (scan_en),
+        .scan_mode       (scan_mode),
+        .scan_in         (4'd0),
+        .scan_out        (beam_chain_out[7:4])
+    );
+
+    rim_beam u_beam2 (
+        .clk             (clk),
+        .rst_n           (beam_rst_n[2]),
+        .bm_valid        (bm_valid),
+        .bm_data         (beam_data[2]),
+        .seq_win_start   (seq_win_start),
+        .seq_first       (seq_first),
+        .seq_last        (seq_last),
+        .seq_bins        (seq_bins),
+        .seq_abort       (seq_abort),
+        .cfg_gain_shift  (gain_shift),
+        .cfg_acc_shift   (cfg_acc_shift),
+        .cfg_threshold   (cfg_threshold),
+        .pk_valid        (pk_valid[2]),
+        .pk_ready        (pk_ready[2]),
+        .pk_data         (pk_data[2]),
+        .pk_last         (pk_last[2]),
+        .sts_ready       (beam_ready[2]),
+        .sts_busy        (beam_busy[2]),
+        .sts_overflow    (beam_overflow[2]),
+        .sts_lags        (beam_lags[95:64]),
+        .sts_busy_cycles (beam_busy_cycles[95:64]),
+        .scan_en         (scan_en),
+        .scan_mode       (scan_mode),
+        .scan_in         (4'd0),
+        .scan_out        (beam_chain_out[11:8])
+    );
+
+    rim_beam u_beam3 (
+        .clk             (clk),
+        .rst_n           (beam_rst_n[3]),
+        .bm_valid        (bm_valid),
+        .bm_data         (beam_data[3]),
+        .seq_win_start   (seq_win_start),
+        .seq_first       (seq_first),
+        .seq_last        (seq_last),
+        .seq_bins        (seq_bins),
+        .seq_abort       (seq_abort),
+        .cfg_gain_shift  (gain_shift),
+        .cfg_acc_shift   (cfg_acc_shift),
+        .cfg_threshold   (cfg_threshold),
+        .pk_valid        (pk_valid[3]),
+        .pk_ready        (pk_ready[3]),
+        .pk_data         (pk_data[3]),
+        .pk_last         (pk_last[3]),
+        .sts_ready       (beam_ready[3]),
+        .sts_busy        (beam_busy[3]),
+        .sts_overflow    (beam_overflow[3]),
+        .sts_lags        (beam_lags[127:96]),
+        .sts_busy_cycles (beam_busy_cycles[127:96]),
+        .scan_en         (scan_en),
+        .scan_mode       (scan_mode),
+        .scan_in         (4'd0),
+        .scan_out        (beam_chain_out[15:12])
+    );
 
     // ========================================================================
     // Merge and capture
