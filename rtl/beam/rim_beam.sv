@@ -60,7 +60,7 @@ module rim_beam #(
     logic        window_done;
     logic        metrics_done;
     logic        rank_done;
-    logic        overflow;
+    logic [2:0]  overflow;
     logic        busy_cycle;
     logic        lag_batch;
 
@@ -275,6 +275,7 @@ module rim_beam #(
         .win_start        (win_start),
         .pos_limit        (pos_limit),
         .bin_final        (bin_final),
+        .acc_shift        (cfg_acc_shift),
         .metric_valid     (metric_valid),
         .metric_half      (metric_half),
         .metric_lane_last (metric_lane_last),
@@ -301,7 +302,6 @@ module rim_beam #(
         .clear          (clear),
         .scan_mode      (scan_mode),
         .first_period   (first_period),
-        .acc_shift      (cfg_acc_shift),
         .bin_valid      (bin_valid),
         .bin_last       (bin_last),
         .bin_index      (bin_index),

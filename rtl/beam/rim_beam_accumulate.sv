@@ -9,7 +9,6 @@ module rim_beam_accumulate (
     input  logic             clear,
     input  logic             scan_mode,
     input  logic [3:0]       first_period,
-    input  logic [2:0]       acc_shift,
     input  logic             bin_valid,
     input  logic             bin_last,
     input  logic [9:0]       bin_index,
@@ -19,11 +18,11 @@ module rim_beam_accumulate (
     input  logic [7:0]       rank_address,
     output logic [2:0][63:0] rank_rdata,
     output logic             window_done,
-    output logic             overflow
+    output logic [2:0]       overflow
 );
 
     // ------------------------------------------------------------------------
-    // Shift with rounding
+    // Staged bin
     // ------------------------------------------------------------------------
 
     // Bins arrive at least eight cycles apart, so the staged bin stays valid
@@ -33,16 +32,6 @@ module rim_beam_accumulate (
     logic [7:0]       staged_address;
     logic [2:0][3:0]  staged_select;
     logic [2:0][15:0] staged_value;
-    logic [2:0]       shift;
-    logic [16:0]      rounding;
-
-    // The shift is stable through a search, so a register at the port adds
-    // no latency that a bin could see.
-    always_ff @(posedge clk) begin
-        shift <= acc_shift;
-    end
-
-    assign rounding = (shift == 3'd0) ? 17'd0 : (17'd1 << (shift - 3'd1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,7 +48,7 @@ module rim_beam_accumulate (
             staged_last    <= bin_last;
             staged_address <= bin_index[9:2];
             for (int reference = 0; reference < 3; reference++) begin
-                staged_value[reference] <= 16'((17'(bin_value[reference]) + rounding) >> shift);
+                staged_value[reference] <= bin_value[reference];
                 for (int lane = 0; lane < 4; lane++) begin
                     staged_select[reference][lane] <= bin_index[1:0] == 2'(lane);
                 end
@@ -105,6 +94,32 @@ module rim_beam_accumulate (
     end
 
     // ------------------------------------------------------------------------
+    // Rank reads
+    // ------------------------------------------------------------------------
+
+    // A rank read waits one cycle in a register of its own reference, so
+    // that only registers drive the long wires into the SRAM channels. The
+    // rank's tags allow for the cycle.
+    logic [2:0]      rank_pending;
+    logic [2:0][7:0] rank_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rank_pending <= '0;
+        end else begin
+            for (int reference = 0; reference < 3; reference++) begin
+                rank_pending[reference] <= rank_req & (rank_reference == 2'(reference));
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int reference = 0; reference < 3; reference++) begin
+            rank_word[reference] <= rank_address;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Accumulator SRAMs
     // ------------------------------------------------------------------------
 
@@ -121,10 +136,8 @@ module rim_beam_accumulate (
         logic [63:0] result;
         logic [3:0]  lane_saturated;
         logic        write_now;
-        logic        rank_select;
 
-        assign write_now   = modify_write[reference] | fresh[reference];
-        assign rank_select = rank_req & (rank_reference == 2'(reference));
+        assign write_now = modify_write[reference] | fresh[reference];
 
         // Every lane of the word is summed under its own pins, which spread
         // over the SRAM's width, and the mask writes only the staged lane.
@@ -145,7 +158,7 @@ module rim_beam_accumulate (
                 memory_req   <= 1'b0;
                 memory_write <= 1'b0;
             end else begin
-                memory_req   <= (write_now | modify_read[reference] | rank_select) & ~clear;
+                memory_req   <= (write_now | modify_read[reference] | rank_pending[reference]) & ~clear;
                 memory_write <= write_now;
             end
         end
@@ -159,8 +172,8 @@ module rim_beam_accumulate (
                 end
             end else if (modify_read[reference]) begin
                 memory_address <= staged_address;
-            end else if (rank_select) begin
-                memory_address <= rank_address;
+            end else if (rank_pending[reference]) begin
+                memory_address <= rank_word[reference];
             end
         end
 
@@ -190,10 +203,10 @@ module rim_beam_accumulate (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window_done <= 1'b0;
-            overflow    <= 1'b0;
+            overflow    <= '0;
         end else begin
             window_done <= (fresh[3] | flag_pending[2]) & staged_last & ~clear;
-            overflow    <= flag_pending[2] & (|sums_saturated) & ~clear;
+            overflow    <= {3{flag_pending[2] & ~clear}} & sums_saturated;
         end
     end
 

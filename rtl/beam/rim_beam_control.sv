@@ -16,7 +16,7 @@ module rim_beam_control #(
     input  logic        window_done,
     input  logic        metrics_done,
     input  logic        rank_done,
-    input  logic        overflow,
+    input  logic [2:0]  overflow,
     input  logic        busy_cycle,
     input  logic        lag_batch,
     output logic        clear,
@@ -169,7 +169,7 @@ module rim_beam_control #(
             end
             if (win_start & start_first) begin
                 sts_overflow <= 1'b0;
-            end else if (overflow) begin
+            end else if (|overflow) begin
                 sts_overflow <= 1'b1;
             end
         end

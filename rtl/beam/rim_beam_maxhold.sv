@@ -12,6 +12,7 @@ module rim_beam_maxhold #(
     input  logic             win_start,
     input  logic [13:0]      pos_limit,
     input  logic [9:0]       bin_final,
+    input  logic [2:0]       acc_shift,
     input  logic             metric_valid,
     input  logic             metric_half,
     input  logic             metric_lane_last,
@@ -155,13 +156,28 @@ module rim_beam_maxhold #(
         end
     end
 
+    // The accumulation shift is applied as the bin leaves, here among the
+    // other bin logic, and the accumulators take the value as it is. The
+    // shift is stable through a search, so its register at the port adds no
+    // latency that a bin could see.
+    logic [2:0]  shift;
+    logic [16:0] rounding;
+
+    always_ff @(posedge clk) begin
+        shift <= acc_shift;
+    end
+
+    assign rounding = (shift == 3'd0) ? 17'd0 : (17'd1 << (shift - 3'd1));
+
     always_ff @(posedge clk) begin
         if (pair_valid) begin
             running <= running_next;
         end
         if (pair_valid & bin_end) begin
             bin_index <= pair_position[12:3];
-            bin_value <= running_next;
+            for (int reference = 0; reference < 3; reference++) begin
+                bin_value[reference] <= 16'((17'(running_next[reference]) + rounding) >> shift);
+            end
         end
     end
 

@@ -103,9 +103,9 @@ module rim_beam_rank (
     // Read latency tags
     // ------------------------------------------------------------------------
 
-    // Three stages to the read data, one for the lane of each reference and
+    // Four stages to the read data, one for the lane of each reference and
     // one for the selected bin
-    localparam int DEPTH = 5;
+    localparam int DEPTH = 6;
 
     logic [DEPTH-1:0] tag_valid;
     logic [DEPTH-1:0] tag_first;
