@@ -62,6 +62,8 @@ export MACRO_PLACE_HALO = 2 2
 
 export PLACE_DENSITY = 0.68
 
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl
+
 # The cells' own slew limit is 2.5 ns, and a gate at that slew across a
 # channel cost up to 2 ns of setup, so every repair keeps 60% of each
 # limit in hand (1.0 ns at the cells, 0.24 ns at the SRAM inputs).

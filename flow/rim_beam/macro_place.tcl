@@ -164,6 +164,12 @@ foreach inst $column {
         foreach register [driving_registers $net] {
             dict lappend input_pins $register $pin_x
         }
+
+        # The placer put the buffers that timed placement gave these nets far
+        # from both ends. They keep no buffer until hold repair, which frees
+        # the nets marked hold_release.
+        $net setDoNotTouch 1
+        odb::dbBoolProperty_create $net hold_release 1
     }
     set inputs {}
     dict for {register xs} $input_pins {
