@@ -17,4 +17,5 @@ Run    Level     Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overfl
 S1     rim_beam  4c8ed8f   synthesis    n/a        n/a         n/a        n/a       n/a    824,250      rim_beam_first_synthesis.rst
 S2     rim_beam  c8d4942   synthesis    n/a        n/a         n/a        n/a       n/a    766,883      rim_beam_first_synthesis.rst
 P1     rim_beam  b4de4aa   placement    -2.938     -138.0      -0.643     n/a       n/a    960,233      rim_beam_first_placement.rst
+T1     rim_top   4eed739   placement    -0.268     -1.741      -0.501     n/a       n/a    768,446      rim_top_first_placement.rst
 =====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
