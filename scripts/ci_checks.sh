@@ -49,9 +49,10 @@ step flow-rim_beam             make place-rim_beam
 step early-rim_beam            signoff run signoff/rim_beam.toml --early "$(results rim_beam)/3_place.def" --out build/signoff/ci_rim_beam_early
 step floorplan-rim_beam        make check-floorplan-rim_beam
 step slack-rim_beam            python3 scripts/check_placed_slack.py --level rim_beam --report build/flow/rim_beam/timing_place_func.json --bound -0.33
-step flow-rim_top              make place-rim_top
+step flow-rim_top              make place-rim_top timing-rim_top
 step early-rim_top             signoff run signoff/rim_top.toml --early "$(results rim_top)/3_place.def" --out build/signoff/ci_rim_top_early
-step floorplan-rim_top         make check-floorplan-rim_top
+step floorplan-rim_top         make check-top-floorplan-rim_top
+step tm2-rim_top               make check-tm2-rim_top
 step slack-rim_top             python3 scripts/check_placed_slack.py --level rim_top --report build/flow/rim_top/timing_place_func.json --bound -0.33
 
 # ----------------------------------------------------------------------------
@@ -59,6 +60,8 @@ step slack-rim_top             python3 scripts/check_placed_slack.py --level rim
 # ----------------------------------------------------------------------------
 
 step selftest-floorplan        make check-floorplan-selftest
+step selftest-top-floorplan    make check-top-floorplan-selftest
+step selftest-tm2              make check-tm2-selftest
 step selftest-slack            bash -c '! python3 scripts/check_placed_slack.py --level rim_beam --report tests/cases/slack/placed_failing.json --pending /dev/null'
 
 echo
