@@ -6,7 +6,7 @@
 VERIFY_BUILD   := $(ROOT)/$(BUILD)/verify
 VERIFY_THREADS ?= 4
 
-.PHONY: eqcheck eqcheck-selftest
+.PHONY: eqcheck eqcheck-selftest reset-sim reset-sim-selftest
 
 # ----------------------------------------------------------------------------
 # Equivalence of the layout netlist with the RTL
@@ -45,3 +45,36 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eqcheck_level,$(level))))
 eqcheck: $(foreach level,$(FLOW_LEVELS),eqcheck-$(level))
 
 eqcheck-selftest: $(foreach level,$(FLOW_LEVELS),eqcheck-selftest-$(level))
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+RESET_SIM_EXE    ?= poppy
+RESET_SIM_LEVELS := rim_beam rim_top
+
+# Each bad case removes one reset assignment from a copy of the RTL, and
+# every run of it must report an unknown output
+RESET_BAD_FILE_rim_beam := rtl/beam/rim_beam_control.sv
+RESET_BAD_LINE_rim_beam := "            sts_busy     <= 1'b0;"
+RESET_BAD_FILE_rim_top  := rtl/top/rim_axi_slave.sv
+RESET_BAD_LINE_rim_top  := "            s_axi_bvalid <= 1'b0;"
+
+define reset_sim_level
+.PHONY: reset-sim-$(1) reset-sim-selftest-$(1)
+
+reset-sim-$(1):
+	$(PYTHON) $(ROOT)/tools/reset_sim/run_reset_sim.py --design $(1) --poppy-exe $(RESET_SIM_EXE) \
+	    --work $(VERIFY_BUILD)/reset_sim/$(1)
+
+reset-sim-selftest-$(1):
+	$(PYTHON) $(ROOT)/tools/reset_sim/run_reset_sim.py --design $(1) --poppy-exe $(RESET_SIM_EXE) \
+	    --work $(VERIFY_BUILD)/reset_sim/$(1)_bad \
+	    --remove-line $(RESET_BAD_FILE_$(1)) $(RESET_BAD_LINE_$(1))
+endef
+
+$(foreach level,$(RESET_SIM_LEVELS),$(eval $(call reset_sim_level,$(level))))
+
+reset-sim-selftest: $(foreach level,$(RESET_SIM_LEVELS),reset-sim-selftest-$(level))
+
+reset-sim: $(foreach level,$(RESET_SIM_LEVELS),reset-sim-$(level)) reset-sim-selftest
