@@ -130,7 +130,7 @@ module rim_beam_accumulate (
         logic        memory_write;
         logic [7:0]  memory_address;
         logic [63:0] memory_wdata;
-        logic [7:0]  mask_select;
+        logic [15:0] mask_select;
         logic [63:0] memory_wmask;
         logic [63:0] memory_rdata;
         logic [63:0] result;
@@ -167,8 +167,8 @@ module rim_beam_accumulate (
             if (write_now) begin
                 memory_address <= staged_address;
                 memory_wdata   <= result;
-                for (int half = 0; half < 8; half++) begin
-                    mask_select[half] <= staged_select[reference][half/2];
+                for (int quarter = 0; quarter < 16; quarter++) begin
+                    mask_select[quarter] <= staged_select[reference][quarter/4];
                 end
             end else if (modify_read[reference]) begin
                 memory_address <= staged_address;
@@ -177,9 +177,10 @@ module rim_beam_accumulate (
             end
         end
 
-        // Each mask register drives the eight mask pins of half a lane
-        for (genvar half = 0; half < 8; half++) begin : g_mask
-            assign memory_wmask[8*half +: 8] = {8{mask_select[half]}};
+        // Each mask register drives four mask pins and the scan chain, within
+        // the fanout limit of eight
+        for (genvar quarter = 0; quarter < 16; quarter++) begin : g_mask
+            assign memory_wmask[4*quarter +: 4] = {4{mask_select[quarter]}};
         end
 
         rim_sram_256x64 u_sram (

@@ -160,7 +160,7 @@ module rim_beam_history #(
     logic        memory_write;
     logic [7:0]  memory_address;
     logic [63:0] memory_wdata;
-    logic [7:0]  mask_select;
+    logic [15:0] mask_select;
     logic [63:0] memory_wmask;
     logic [63:0] memory_rdata;
 
@@ -183,15 +183,16 @@ module rim_beam_history #(
         end else if (write_taken) begin
             memory_address <= write_index[9:2];
             memory_wdata   <= {4{write_sample}};
-            for (int half = 0; half < 8; half++) begin
-                mask_select[half] <= write_index[1:0] == 2'(half / 2);
+            for (int quarter = 0; quarter < 16; quarter++) begin
+                mask_select[quarter] <= write_index[1:0] == 2'(quarter / 4);
             end
         end
     end
 
-    // Each mask register drives the eight mask pins of half a lane
-    for (genvar half = 0; half < 8; half++) begin : g_mask
-        assign memory_wmask[8*half +: 8] = {8{mask_select[half]}};
+    // Each mask register drives four mask pins and the scan chain, within
+    // the fanout limit of eight
+    for (genvar quarter = 0; quarter < 16; quarter++) begin : g_mask
+        assign memory_wmask[4*quarter +: 4] = {4{mask_select[quarter]}};
     end
 
     rim_sram_256x64 u_sram (

@@ -29,8 +29,8 @@ module rim_beam_magnitude #(
     // ------------------------------------------------------------------------
 
     // Tags enter with the lane inputs and follow the lane register, the group
-    // register, the collection register, the product, square and energy stages.
-    localparam int DEPTH = 6;
+    // register, the product, square and energy stages.
+    localparam int DEPTH = 5;
 
     logic [DEPTH-1:0] tag_valid;
     logic [DEPTH-1:0] tag_first;
@@ -59,23 +59,18 @@ module rim_beam_magnitude #(
     // Collection across groups
     // ------------------------------------------------------------------------
 
-    logic [2:0][15:0] collect_i;
-    logic [2:0][15:0] collect_q;
+    // The groups' registers feed the products through the collection gates
+    // alone, which leave room for the partial products in the same cycle.
     logic [2:0][15:0] total_i;
     logic [2:0][15:0] total_q;
 
     always_comb begin
-        collect_i = '0;
-        collect_q = '0;
+        total_i = '0;
+        total_q = '0;
         for (int group = 0; group < GROUPS; group++) begin
-            collect_i = collect_i | group_i[group];
-            collect_q = collect_q | group_q[group];
+            total_i = total_i | group_i[group];
+            total_q = total_q | group_q[group];
         end
-    end
-
-    always_ff @(posedge clk) begin
-        total_i <= collect_i;
-        total_q <= collect_q;
     end
 
     // ------------------------------------------------------------------------
