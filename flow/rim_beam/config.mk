@@ -62,6 +62,7 @@ export MACRO_PLACE_HALO = 2 2
 
 export PLACE_DENSITY = 0.68
 
+export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl
 
 # The cells' own slew limit is 2.5 ns, and a gate at that slew across a

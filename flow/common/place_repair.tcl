@@ -1,0 +1,13 @@
+# ============================================================================
+# place_repair.tcl
+# Setup repair of the placement ahead of legalisation
+# ============================================================================
+
+# The stock placement repairs slew and load alone, and buffers that timed
+# placement strings along a long net, such as rst_n, stay there until the
+# tree is built. A setup repair here takes them out or resizes them, so
+# the placed timing reads what the layout can reach. Hold waits for the
+# tree, and the delay cells stay barred.
+
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
