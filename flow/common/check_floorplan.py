@@ -60,7 +60,7 @@ def read_cell_list(path):
 def def_sections(text):
     """Split a DEF into its header statements and named sections."""
     sections = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END \1",
+    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|REGIONS|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END \1",
                              text, re.S | re.M):
         sections[match.group(1)] = match.group(2)
     return sections
@@ -121,6 +121,15 @@ def read_def(path):
             x1, y1, x2, y2 = (int(value) / units for value in rect.groups())
             blockages.append({"box": (x1, y1, x2, y2), "density": float(partial.group(1)) if partial else 0.0})
     design["blockages"] = blockages
+
+    regions = []
+    for entry in sections.get("REGIONS", "").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        for rect in re.finditer(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+            regions.append({"name": name.group(1), "box": tuple(int(value) / units for value in rect.groups())})
+    design["regions"] = regions
 
     design["net_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", sections.get("NETS", "")))
     design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", sections.get("SPECIALNETS", "")))
@@ -195,16 +204,23 @@ def check(design, macros_lef, settings, args, flop_plain, latches):
                           f"lowest macro {column[0]['name']}, history pattern {history}")
 
     # Keep-outs
+    # A channel is kept either by a partial blockage or by a region that
+    # holds the SRAM's own logic, across the SRAM's width.
     channel = float(settings.get("SRAM_CHANNEL_HEIGHT", 0))
     density = float(settings.get("SRAM_CHANNEL_DENSITY", 100))
+
+    def within_channel(found, box):
+        return (found[0] <= box[0] + 0.01 and found[2] >= box[2] - 0.01
+                and box[1] - channel - args.row_height <= found[1] < box[1]
+                and found[3] <= box[1] + 0.01)
+
     for name, box in boxes.items():
-        below = [blockage for blockage in design["blockages"]
-                 if blockage["box"][0] <= box[0] + 0.01 and blockage["box"][2] >= box[2] - 0.01
-                 and box[1] - channel - args.row_height <= blockage["box"][1] < box[1]
-                 and blockage["box"][3] <= box[1] + 0.01]
-        fitting = [blockage for blockage in below if blockage["density"] <= density]
-        result.expect("pin channel", bool(fitting),
-                      f"{name}: {len(fitting)} blockages of {density:.0f}% or less within {channel} um below")
+        fitting = [blockage for blockage in design["blockages"]
+                   if within_channel(blockage["box"], box) and blockage["density"] <= density]
+        regions = [region for region in design.get("regions", []) if within_channel(region["box"], box)]
+        result.expect("pin channel", bool(fitting) or bool(regions),
+                      f"{name}: {len(fitting)} blockages of {density:.0f}% or less and "
+                      f"{len(regions)} regions within {channel} um below")
     crossing = [item["name"] for item in cells
                 if any(overlap((item["x"], item["y"],
                                 item["x"] + macros_lef[item["master"]][1],
