@@ -18,9 +18,6 @@ EQCHECK_EXE      ?= eqcheck
 EQCHECK_STAGE    ?= 3_place
 EQCHECK_SETTINGS := $(ROOT)/tools/eqcheck/settings.toml
 
-# The bad case turns the first two-input NAND of the netlist into a NOR
-EQCHECK_BAD_GATE ?= sg13g2_nand2_1 sg13g2_nor2_1
-
 # $(1) is the level, $(2) the target, $(3) the folder, $(4) further options
 define eqcheck_run
 $(2): place-$(1)
@@ -37,7 +34,7 @@ endef
 define eqcheck_level
 .PHONY: eqcheck-$(1) eqcheck-selftest-$(1)
 $(call eqcheck_run,$(1),eqcheck-$(1),$(VERIFY_BUILD)/eqcheck/$(1))
-$(call eqcheck_run,$(1),eqcheck-selftest-$(1),$(VERIFY_BUILD)/eqcheck/$(1)_bad,--change-gate $(EQCHECK_BAD_GATE))
+$(call eqcheck_run,$(1),eqcheck-selftest-$(1),$(VERIFY_BUILD)/eqcheck/$(1)_bad,--bad-case)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eqcheck_level,$(level))))

@@ -63,14 +63,58 @@ def remove_ports(text, top, ports):
     return text
 
 
-def change_gate(text, old_cell, new_cell):
-    pattern = re.compile(rf"^(\s*){re.escape(old_cell)}(\s+)(\S+)", re.M)
-    match = pattern.search(text)
-    if not match:
-        fail(f"no instance of {old_cell} in the netlist")
-    changed = f"instance {match.group(3)} changed from {old_cell} to {new_cell}"
-    text = text[:match.start()] + match.group(1) + new_cell + match.group(2) + match.group(3) + text[match.end():]
-    return text, changed
+# Cells swapped for the bad case, each with the same pins as its partner
+SWAPS = {"nand2": "nor2", "nor2": "nand2", "and2": "or2", "or2": "and2",
+         "nand3": "nor3", "nor3": "nand3", "and3": "or3", "or3": "and3",
+         "a21oi": "o21ai", "o21ai": "a21oi", "nand2b": "nor2b", "nor2b": "nand2b"}
+OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
+
+
+def change_gate(text, port, cells):
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        cell, name = match.group(1), match.group(2)
+        if not cell.startswith("sg13g2_"):
+            continue
+        pins = dict(PIN.findall(match.group(3)))
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (match, cell, name, pins)
+
+    # Back from the port through buffers and one register to the first gate
+    # that has a partner, so the change shows at the port within a cycle
+    # and the search ends quickly.
+    net = port
+    for _ in range(12):
+        if net not in drivers:
+            fail(f"no cell drives {net} on the way back from {port}")
+        match, cell, name, pins = drivers[net]
+        kind = re.sub(r"^sg13g2_|_\d+$", "", cell)
+        if kind.startswith("buf"):
+            net = pins["A"]
+        elif "dfr" in kind:
+            net = pins["D"]
+        elif kind in SWAPS:
+            strength = cell.rsplit("_", 1)[1]
+            new_cell = f"sg13g2_{SWAPS[kind]}_{strength}"
+            if new_cell not in cells:
+                new_cell = f"sg13g2_{SWAPS[kind]}_1"
+            start = match.start(1)
+            changed = f"instance {name} before {port} changed from {cell} to {new_cell}"
+            return text[:start] + new_cell + text[start + len(cell):], changed
+        else:
+            fail(f"{cell} {name} on the way back from {port} has no partner cell")
+    fail(f"no gate with a partner cell within reach of {port}")
+
+
+def liberty_cells(paths):
+    cells = set()
+    for path in paths:
+        with open(path) as handle:
+            cells.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", handle.read(), re.M))
+    return cells
 
 
 # ----------------------------------------------------------------------------
@@ -130,8 +174,8 @@ def main():
     parser.add_argument("--synth-exe", default="gatesyn")
     parser.add_argument("--pnr-exe", default="laypnr")
     parser.add_argument("--eqcheck-exe", default="eqcheck")
-    parser.add_argument("--change-gate", nargs=2, metavar=("OLD", "NEW"),
-                        help="bad case: change one gate and expect exit 1")
+    parser.add_argument("--bad-case", action="store_true",
+                        help="change the gate named by the settings and expect exit 1")
     args = parser.parse_args()
 
     with open(args.settings, "rb") as handle:
@@ -171,8 +215,8 @@ def main():
     if removed:
         text = remove_ports(text, args.level, removed)
     case = "layout netlist"
-    if args.change_gate:
-        text, case = change_gate(text, *args.change_gate)
+    if args.bad_case:
+        text, case = change_gate(text, level["bad_case_port"], liberty_cells(args.liberty))
         case = "bad, " + case
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(text)
@@ -207,7 +251,7 @@ def main():
     except (OSError, ValueError):
         pass
 
-    expected = 1 if args.change_gate else 0
+    expected = 1 if args.bad_case else 0
     passed = status == expected
     summary = [
         f"level        {args.level}",
@@ -226,7 +270,7 @@ def main():
     print("\n".join(summary))
     print(f"logs in {work}")
     if not passed:
-        if args.change_gate:
+        if args.bad_case:
             fail(f"the bad case of {args.level} ended with exit {status} ({verdict}), not 1")
         fail(f"{args.level} ended with exit {status} ({verdict})")
 
