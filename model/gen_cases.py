@@ -7,6 +7,7 @@
 import argparse
 import os
 import pathlib
+import re
 import sys
 from dataclasses import dataclass, field
 
@@ -21,6 +22,7 @@ from rim.stimulus import Cell  # noqa: E402
 
 NOISE_RMS = 2000 * np.sqrt(2)
 ARRIVAL_LAG = stimulus.CYCLIC_PREFIX + 1.5
+ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
 def amplitude(snr_db):
@@ -49,13 +51,13 @@ def describe_cells(cells, snr):
     return "; ".join(parts) if parts else "no cell"
 
 
-def make_cells(specs):
+def make_cells(specs, scale=1.0):
     cells, snr = [], []
     for spec in specs:
         spec = dict(spec)
         level = spec.pop("snr")
         position = spec.pop("position")
-        cells.append(Cell(delay=delay_for(position), amplitude=amplitude(level), **spec))
+        cells.append(Cell(delay=delay_for(position), amplitude=scale * amplitude(level), **spec))
         snr.append(level)
     return cells, snr
 
@@ -77,6 +79,53 @@ class BeamCase:
     seed: int
     expect_peaks: list = field(default_factory=list)
     expect_saturated: bool = False
+    scale: float = 1.0
+    pbch: bool = True
+
+
+# ----------------------------------------------------------------------------
+# Lane sweep
+# ----------------------------------------------------------------------------
+
+# Lane k of a reference serves the positions p with p mod LAG_ENGINES = k, and
+# a reported bin shows a single metric per period, its maximum. A cell that
+# steps through positions 8b to 8b + 7 over eight periods puts the maximum of
+# bin b on eight consecutive lanes, and bins b with 8b mod 29 = 0, 8, 16 and
+# 24 cover all 29 lanes. Two references share each search, four bins each.
+LANE_BINS = ((0, 2, 30, 32), (1, 3, 29, 31))
+LANE_WINDOW = 33
+LANE_PERIODS = 8
+
+
+def lag_engines():
+    text = (ROOT / "rtl" / "beam" / "rim_beam.sv").read_text()
+    return int(re.search(r"parameter\s+int\s+LAG_ENGINES\s*=\s*(\d+)", text).group(1))
+
+
+def lane_cells(references, seed):
+    rng = np.random.default_rng(seed)
+    specs = []
+    for bins, reference in zip(LANE_BINS, references):
+        for bin_index in bins:
+            for period in range(LANE_PERIODS):
+                specs.append(dict(nid=3 * int(rng.integers(0, 336)) + reference, direction=0,
+                                  position=8 * bin_index + period, snr=20,
+                                  phase=float(rng.uniform(-np.pi, np.pi)), periods=(period,)))
+    return specs
+
+
+def lane_case(name, references, gain_shift, seed):
+    summary = (f"Lane sweep of references {references[0]} and {references[1]}. In period t a cell of "
+               f"reference {references[0]} lies at position 8b + t of bins "
+               f"{', '.join(str(b) for b in LANE_BINS[0])} and a cell of reference {references[1]} at "
+               f"8b + t of bins {', '.join(str(b) for b in LANE_BINS[1])}, so the reported maxima come "
+               f"from every lane of both references. The cells carry PSS and SSS without PBCH, and "
+               f"the stimulus is scaled so that gain shift {gain_shift} keeps the beam samples "
+               f"inside 8 bits.")
+    expect = [(references[0], b) for b in LANE_BINS[0]] + [(references[1], b) for b in LANE_BINS[1]]
+    return BeamCase(name, summary, LANE_WINDOW, LANE_PERIODS, gain_shift, 0, 4000,
+                    lane_cells(references, seed), seed, expect_peaks=expect,
+                    scale=0.005 * 2 ** (gain_shift - 3), pbch=False)
 
 
 BEAM_CASES = [
@@ -120,22 +169,57 @@ BEAM_CASES = [
               dict(nid=1000, direction=0, position=420.5, snr=3, phase=-0.3),
               dict(nid=611, direction=0, position=505, snr=3, phase=-1.3)], 16,
              expect_peaks=[(2, 4), (2, 22), (2, 37), (1, 52), (2, 63)]),
-    BeamCase("window1024", "The longest window, 1,024 bins in one period, with cells near "
-             "its start, its middle and its last bin.",
-             1024, 1, 7, 2, 250,
+    BeamCase("window1024", "The longest window, 1,024 bins over two periods, with cells near "
+             "its start, its middle and its last bin. The two periods keep the lanes busy for "
+             "more than 2^18 cycles.",
+             1024, 2, 7, 2, 500,
              [dict(nid=12, direction=0, position=20, snr=4, phase=0.5),
               dict(nid=400, direction=0, position=4100.5, snr=2, phase=1.5),
               dict(nid=1007, direction=0, position=8190, snr=4, phase=2.5)], 17,
              expect_peaks=[(0, 2), (1, 512), (2, 1023)]),
+    BeamCase("strong", "A strong cell of one PSS reference per period, references 0, 1 and 2 in "
+             "turn at 14 dB and then at 23 dB, each half a sample after a position so that the two "
+             "whole-sample metrics around it are close. The metrics and max-hold values reach the "
+             "upper bits of their 16-bit range.",
+             16, 6, 6, 3, 4000,
+             [dict(nid=nid, direction=0, position=position, snr=snr, phase=phase, periods=(period,))
+              for period, (nid, position, phase, snr) in enumerate(
+                  ((9, 42.5, 0.1, 14), (460, 74.5, -0.1, 14), (707, 108.5, 0.05, 14),
+                   (9, 42.5, 0.1, 23), (460, 74.5, -0.1, 23), (707, 108.5, 0.05, 23)))], 18,
+             expect_peaks=[(0, 5), (1, 9), (2, 13)]),
+    lane_case("lanes_gain1", (0, 1), 1, 31),
+    lane_case("lanes_gain3", (2, 0), 3, 32),
+    lane_case("lanes_gain5", (1, 2), 5, 33),
 ]
 
 
+def add_bare_cells(samples_i, samples_q, cells, period, win_start, seed):
+    """Adds cells whose SSB holds the PSS and SSS alone to integer samples."""
+    rng = np.random.default_rng(seed)
+    signal = samples_i + 1j * samples_q
+    for cell in cells:
+        shift = int(round(4 * cell.delay))
+        for index in cell.periods:
+            waveform = stimulus.ssb_waveform(cell.nid1, cell.nid2, rng, pbch=False)
+            start = index * period + win_start + shift
+            stop = min(start + waveform.size, signal.shape[0])
+            arrival = cell.amplitude * np.exp(1j * cell.phase) * waveform[:stop - start]
+            signal[start:stop] += arrival[:, None] * stimulus.steering(cell.direction)[None, :]
+    return (np.clip(np.rint(signal.real), -32768, 32767).astype(np.int64),
+            np.clip(np.rint(signal.imag), -32768, 32767).astype(np.int64))
+
+
 def beam_windows(case):
-    cells, _ = make_cells(case.cells)
+    cells, _ = make_cells(case.cells, case.scale)
     win_start = 256
     input_count = 4 * partition.window_length(case.bins)
     period = win_start + input_count + 1024
-    samples_i, samples_q, _ = stimulus.build(cells, period, case.periods, win_start, NOISE_RMS, case.seed)
+    noise = NOISE_RMS * case.scale
+    if case.pbch:
+        samples_i, samples_q, _ = stimulus.build(cells, period, case.periods, win_start, noise, case.seed)
+    else:
+        samples_i, samples_q, _ = stimulus.build([], period, case.periods, win_start, noise, case.seed)
+        samples_i, samples_q = add_bare_cells(samples_i, samples_q, cells, period, win_start, case.seed)
     windows = []
     for index in range(case.periods):
         beam_i, beam_q = top.window_beams(samples_i, samples_q, index * period + win_start, input_count, 0)
@@ -157,10 +241,11 @@ def write_beam_case(case, root):
     hexio.write_words(folder / "bm_in.hex", words, digits=9)
     hexio.write_words(folder / "pk_expect.hex", result.peak_words())
 
-    cells, snr = make_cells(case.cells)
+    cells, snr = make_cells(case.cells, case.scale)
     found = ", ".join(f"reference {p.reference} bin {p.bin} power {p.power}" for p in result.peaks) or "none"
+    carried = describe_cells(cells, snr) if len(cells) <= 8 else f"{len(cells)} cells placed as above"
     text = (f"{case.summary} The beam-0 samples of a four-antenna stimulus carry "
-            f"{describe_cells(cells, snr)}, with complex Gaussian noise of {NOISE_RMS:.0f} rms per "
+            f"{carried}, with complex Gaussian noise of {NOISE_RMS * case.scale:.0f} rms per "
             f"antenna sample. The window has {case.bins} bins over {case.periods} periods, with gain "
             f"shift {case.gain_shift}, accumulation shift {case.acc_shift} and threshold "
             f"{case.threshold}. The expected peak list holds {len(result.peaks)} valid entries "
@@ -175,7 +260,37 @@ def write_beam_case(case, root):
             problems.append(f"no peak for reference {reference} near bin {bin_index}")
     if result.saturated != case.expect_saturated:
         problems.append(f"saturation flag {int(result.saturated)}")
+    clipped = clipped_fraction(windows, case.bins, case.gain_shift)
+    if case.scale != 1.0 and clipped > 0.01:
+        problems.append(f"{100 * clipped:.1f} % of the quantized samples clipped")
     return result, problems
+
+
+def clipped_fraction(windows, bins, gain_shift):
+    length = partition.window_length(bins)
+    clipped = 0
+    for beam_i, beam_q in windows:
+        quant = np.concatenate(partition.quantize(beam_i[:length], beam_q[:length], gain_shift))
+        clipped += np.count_nonzero((quant == 127) | (quant == -128))
+    return clipped / (2 * length * len(windows))
+
+
+def lane_sources(case, result, engines):
+    """(lane, reference) pairs whose metric alone is the maximum of a reported bin in a period."""
+    sources = set()
+    positions = 8 * case.bins
+    for beam_i, beam_q in beam_windows(case):
+        length = partition.window_length(case.bins)
+        quant_i, quant_q = partition.quantize(beam_i[:length], beam_q[:length], case.gain_shift)
+        whole = partition.metrics(quant_i, quant_q, positions)
+        half = partition.metrics(*partition.half_sample(quant_i, quant_q), positions)
+        for peak in result.peaks:
+            span = slice(8 * peak.bin, 8 * peak.bin + 8)
+            values = np.concatenate([whole[peak.reference, span], half[peak.reference, span]])
+            order = np.argsort(-values, kind="stable")
+            if values[order[0]] > values[order[1]]:
+                sources.add(((8 * peak.bin + order[0] % 8) % engines, peak.reference))
+    return sources
 
 
 # ============================================================================
@@ -317,15 +432,31 @@ def main():
     arguments = parser.parse_args()
 
     failures = 0
+    engines = lag_engines()
+    lanes_seen = set()
+    lane_cases = 0
     for case in BEAM_CASES:
         if arguments.names and case.name not in arguments.names:
             continue
         result, problems = write_beam_case(case, arguments.out)
         peaks = " ".join(f"{p.reference}/{p.bin}/{p.power}" for p in result.peaks)
         print(f"beam/{case.name:16s} sat {int(result.saturated)}  peaks {peaks}")
+        if case.name.startswith("lanes_"):
+            lanes_seen |= lane_sources(case, result, engines)
+            lane_cases += 1
         for problem in problems:
             print(f"  FAIL {problem}")
         failures += len(problems)
+
+    # Every lane of every reference must give a reported maximum in some lane case
+    if lane_cases == sum(case.name.startswith("lanes_") for case in BEAM_CASES):
+        missing = [(lane, reference) for reference in range(3) for lane in range(engines)
+                   if (lane, reference) not in lanes_seen]
+        print(f"lane sweep: {3 * engines - len(missing)} of {3 * engines} lanes give a reported maximum "
+              f"(LAG_ENGINES {engines})")
+        if missing:
+            print(f"  FAIL lanes without a reported maximum: {missing}")
+            failures += 1
 
     for case in TOP_CASES:
         if arguments.names and case.name not in arguments.names:
