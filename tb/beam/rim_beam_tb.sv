@@ -259,6 +259,9 @@ module rim_beam_tb;
     logic [31:0] lags_previous = '0;
     logic [31:0] busy_cycles_previous = '0;
     logic        counters_known = 1'b0;
+    logic [31:0] lags_expected = '0;
+    logic [31:0] busy_expected = '0;
+    logic        counters_based = 1'b0;
 
     task automatic set_busy_mode(input integer mode, input integer grace);
         busy_mode = mode;
@@ -432,6 +435,9 @@ module rim_beam_tb;
         rst_n = 1'b1;
         if (!reset_acted)
             fail("reset did not act");
+        lags_expected  = '0;
+        busy_expected  = '0;
+        counters_based = 1'b1;
     endtask
 
     task automatic wait_ready();
@@ -513,6 +519,11 @@ module rim_beam_tb;
         next_cycle();
         lags_start = sts_lags;
         busy_start = sts_busy_cycles;
+        if (!counters_based) begin
+            lags_expected  = sts_lags;
+            busy_expected  = sts_busy_cycles;
+            counters_based = 1'b1;
+        end
 
         for (period = 0; period < case_periods; period = period + 1) begin
             next_cycle();
@@ -548,11 +559,11 @@ module rim_beam_tb;
                         idle_cycles($urandom_range(SAMPLE_GAP - 2, 1));
                         seq_abort = 1'b1;
                         list_open = 1'b0;
-                        set_busy_mode(BUSY_ZERO, 4);
+                        counters_based = 1'b0;
+                        set_busy_mode(BUSY_ZERO, 2);
                         next_cycle();
                         drive_junk_config();
-                        junk_samples(3);
-                        idle_cycles(8);
+                        idle_cycles(2);
                         if (pk_valid !== 1'b0 || sts_busy !== 1'b0)
                             fail("search still running after seq_abort");
                         return;
@@ -603,6 +614,9 @@ module rim_beam_tb;
             fail($sformatf("%0d of 8 peak-list entries differ", count));
 
         check_counters(sts_lags - lags_start, sts_busy_cycles - busy_start);
+        if (sts_lags !== lags_expected || sts_busy_cycles !== busy_expected)
+            fail($sformatf("lag counters read %0d lags and %0d busy cycles, expected %0d and %0d from the schedule",
+                           sts_lags, sts_busy_cycles, lags_expected, busy_expected));
         completed = 1'b1;
     endtask
 
@@ -610,30 +624,35 @@ module rim_beam_tb;
     // Lag counters
     // ------------------------------------------------------------------------
 
-    // Each block of K positions streams two batches of 256 + K cycles, and
-    // reference 0 counts one lag per position and phase. Lags of positions
-    // at or above 8 * BINS in the last block may be counted or not.
+    // Each window runs ceil(8 * BINS / K) blocks of two batches of 256 + K
+    // cycles, and reference 0 counts K lags per batch, lanes past the bin
+    // window included. The first completed search of a run fixes K, and every
+    // later one must match the schedule exactly, as must the counters since
+    // reset or since the last abort.
     task automatic check_counters(input logic [31:0] lags, input logic [31:0] busy);
         integer engines;
         integer blocks;
         integer found;
-        longint positions;
 
-        positions = 8 * case_bins;
         found = 0;
-        for (engines = 1; engines <= 256 && found == 0; engines = engines + 1) begin
-            blocks = (positions + engines - 1) / engines;
-            if (busy == case_periods * blocks * 2 * (256 + engines)
-                && (lags == case_periods * blocks * 2 * engines || lags == case_periods * 2 * positions))
+        for (engines = 16; engines <= 40 && found == 0; engines = engines + 1) begin
+            blocks = (8 * case_bins + engines - 1) / engines;
+            if (busy == case_periods * blocks * 2 * (256 + engines) && lags == case_periods * blocks * 2 * engines)
                 found = engines;
         end
-        if (found == 0)
+        if (found == 0) begin
             fail($sformatf("lag counters (%0d lags, %0d busy cycles) fit no lane count", lags, busy));
+            return;
+        end
         if (found_engines != 0 && found != found_engines)
             fail($sformatf("lane count %0d differs from %0d of the previous search", found, found_engines));
         found_engines = found;
+        blocks = (8 * case_bins + found - 1) / found;
+        lags_expected = lags_expected + 32'(case_periods * blocks * 2 * found);
+        busy_expected = busy_expected + 32'(case_periods * blocks * 2 * (256 + found));
         lags_per_kcycle = 1000.0 * lags / busy;
-        $display("search: %0d lags in %0d busy cycles, LAG_ENGINES %0d", lags, busy, found);
+        $display("search: %0d lags in %0d busy cycles, LAG_ENGINES %0d, totals %0d and %0d",
+                 lags, busy, found, sts_lags, sts_busy_cycles);
     endtask
 
     // ------------------------------------------------------------------------
@@ -646,28 +665,52 @@ module rim_beam_tb;
         run_search(CUT_NONE, -1, -1, sustained, completed);
     endtask
 
-    // An aborted search leaves its accumulators and flag behind, and the next
-    // search must not see either.
+    // The strong cells and the lane sweeps follow the three-cell case, so that
+    // the reported maxima of one run come from every lane of every reference,
+    // at three gain shifts, and reach the upper bits of the metric.
+    task automatic test_multi();
+        if (case_name != "") begin
+            test_case(case_name, 1'b0);
+        end else begin
+            test_case("multi", 1'b0);
+            test_case("strong", 1'b0);
+            test_case("lanes_gain1", 1'b0);
+            test_case("lanes_gain3", 1'b0);
+            test_case("lanes_gain5", 1'b0);
+        end
+    endtask
+
+    // The first block starts once K + 256 samples are in the history, at
+    // most 296, and batches then stream to the end of the window.
+    function automatic integer batch_sample();
+        if (case_period_samples <= 297)
+            return case_period_samples / 2;
+        return 297 + $urandom_range(case_period_samples - 298, 0);
+    endfunction
+
+    // An abort in the middle of a batch leaves partial sums in the lanes and
+    // the accumulators and flag of the aborted search behind. The next search
+    // starts as soon as sts_ready allows and must see none of them.
     task automatic test_abort();
         logic completed;
         string first_case;
         string second_case;
 
         first_case  = (abort_case_name != "") ? abort_case_name : "sat_shift0";
-        second_case = (case_name != "") ? case_name : "sat_shift3";
+        second_case = (case_name != "") ? case_name : "lanes_gain3";
 
         next_cycle();
         seq_abort = 1'b1;
         idle_cycles(4);
 
         load_case(first_case);
-        run_search(CUT_ABORT, 0, case_period_samples / 3, 1'b0, completed);
-        run_search(CUT_ABORT, (case_periods > 2) ? 2 : case_periods - 1, case_period_samples / 2, 1'b0, completed);
+        run_search(CUT_ABORT, 0, batch_sample(), 1'b0, completed);
+        run_search(CUT_ABORT, (case_periods > 2) ? 2 : case_periods - 1, batch_sample(), 1'b1, completed);
         if (completed)
             fail("aborted search completed");
 
         load_case(second_case);
-        run_search(CUT_NONE, -1, -1, 1'b0, completed);
+        run_search(CUT_NONE, -1, -1, 1'b1, completed);
     endtask
 
     task automatic test_reset();
@@ -676,8 +719,8 @@ module rim_beam_tb;
 
         name = (case_name != "") ? case_name : "multi";
         load_case(name);
-        run_search(CUT_RESET, 1, case_period_samples / 2, 1'b0, completed);
-        run_search(CUT_NONE, -1, -1, 1'b0, completed);
+        run_search(CUT_RESET, 1, batch_sample(), 1'b0, completed);
+        run_search(CUT_NONE, -1, -1, 1'b1, completed);
     endtask
 
     task automatic test_clock_stop();
@@ -729,6 +772,8 @@ module rim_beam_tb;
             test_clock_stop();
         else if (test_name == "workload")
             test_workload();
+        else if (test_name == "multi")
+            test_multi();
         else
             test_case((case_name != "") ? case_name : test_name, 1'b0);
 
