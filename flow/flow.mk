@@ -25,7 +25,16 @@ CELL_LISTS    := $(sort $(wildcard $(ROOT)/flow/common/cells/*.txt))
 FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/common/,size_die.tcl scan_swap.tcl edge_pins.tcl layer_rc.tcl layer_rc.csv)
 PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/common/,layer_rc.tcl layer_rc.csv report_timing.tcl region_adopt.tcl place_repair.tcl)
 
-.PHONY: platform check-floorplan-selftest
+# Timing view corners: the cells' and the SRAMs' Liberty of each
+VIEW_CORNERS      := slow typ fast
+VIEW_CELLS_slow   := sg13g2_stdcell_slow_1p08V_125C
+VIEW_CELLS_typ    := sg13g2_stdcell_typ_1p20V_25C
+VIEW_CELLS_fast   := sg13g2_stdcell_fast_1p32V_m40C
+VIEW_MACROS_slow  := slow_1p08V_125C
+VIEW_MACROS_typ   := typ_1p20V_25C
+VIEW_MACROS_fast  := fast_1p32V_m55C
+
+.PHONY: platform check-floorplan-selftest check-clock-selftest
 
 # ----------------------------------------------------------------------------
 # Technology set-up
@@ -77,7 +86,8 @@ $(1)_PNR = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=
     LEVEL_SDC_MODES="$$($(1)_SDC_MODES)" \
     $(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) check-floorplan-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) check-floorplan-$(1) early-$(1) \
+        views-$(1) check-clock-$(1)
 
 # Synthesis
 synth-$(1): platform
@@ -155,6 +165,38 @@ check-floorplan-$(1): place-$(1)
 early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early $$($(1)_RESULTS)/3_place.def
 
+# Clock nets of the latest DEF held to the kit's clock cells
+check-clock-$(1): place-$(1)
+	def=$$$$(ls $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/3_place.def 2>/dev/null | head -1); \
+	$(PYTHON) $(FLOW_COMMON)/check_clock_cells.py --def $$$$def \
+	    --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	              $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lib/$$(macro)_slow_1p08V_125C.lib) \
+	    --cells $(FLOW_PLATFORM)/cells/clock.txt --clock-ports $$($(1)_CLOCK_PORTS)
+
+# Abstract and timing views of the latest database, one session a corner,
+# from the level's SDC without its set_driving_cell lines
+views-$(1): place-$(1)
+	mkdir -p $$($(1)_BUILD)/views
+	grep -v '^[[:space:]]*set_driving_cell' $(ROOT)/$$($(1)_SDC) > $$($(1)_BUILD)/views/$(1)_views.sdc
+	stage=$$$$(for name in 6_final 5_route 4_cts 3_place; do \
+	    if [ -f $$($(1)_RESULTS)/$$$$name.odb ]; then echo $$$$name; break; fi; done); \
+	for corner in $(VIEW_CORNERS); do \
+	    case $$$$corner in slow) cells=$(VIEW_CELLS_slow); macros=$(VIEW_MACROS_slow);; \
+	        typ) cells=$(VIEW_CELLS_typ); macros=$(VIEW_MACROS_typ);; \
+	        fast) cells=$(VIEW_CELLS_fast); macros=$(VIEW_MACROS_fast);; esac; \
+	    liberty="$(FLOW_PLATFORM)/lib/$$$$cells.lib"; \
+	    for macro in $$($(1)_MACROS); do liberty="$$$$liberty $(FLOW_PLATFORM)/lib/$$$${macro}_$$$$macros.lib"; done; \
+	    VIEW_CORNER=$$$$corner VIEW_STAGE=$$$$stage VIEW_DIR=$$($(1)_BUILD)/views \
+	    VIEW_LIBERTY="$$$$liberty" VIEW_SDC=$$($(1)_BUILD)/views/$(1)_views.sdc \
+	    VIEW_LEF=$$$$([ $$$$corner = slow ] && echo 1 || echo 0) \
+	        $$($(1)_PNR) $(FLOW_COMMON)/write_views.tcl || exit 1; \
+	done
+	$(PYTHON) $(FLOW_COMMON)/check_views.py --lef $$($(1)_BUILD)/views/$(1).lef --cell $(1) \
+	    --liberty $$(foreach corner,$(VIEW_CORNERS),$$($(1)_BUILD)/views/$(1)_$$(corner).lib) \
+	    $$($(1)_VIEW_ARGS)
+	$(PYTHON) $(FLOW_COMMON)/check_views.py --lef $$($(1)_BUILD)/views/$(1).lef --cell $(1) \
+	    $$($(1)_VIEW_ARGS) --selftest
+
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -170,3 +212,13 @@ check-floorplan-selftest: platform
 	    --lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
 	          $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	    --platform $(FLOW_PLATFORM)
+
+# ----------------------------------------------------------------------------
+# Clock cell check on a known bad case
+# ----------------------------------------------------------------------------
+
+# The case must fail at every instance listed in its expected file
+check-clock-selftest: platform
+	$(PYTHON) $(FLOW_COMMON)/check_clock_cells.py --selftest $(FLOW_COMMON)/cases/clock_cells \
+	    --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --cells $(FLOW_PLATFORM)/cells/clock.txt

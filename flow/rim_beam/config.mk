@@ -16,6 +16,7 @@ SRAM      = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 export SYNTH_NETLIST_FILES = $(FLOW_LEVEL_BUILD)/synth/rim_beam.v
 export SDC_FILE            = $(FLOW_ROOT)/sdc/rim_beam_func.sdc
+export LEVEL_SDC           = $(FLOW_ROOT)/sdc/rim_beam_func.sdc
 
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -60,8 +61,7 @@ export MACRO_PLACE_HALO = 2 2
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY = 0.68
-
+export PLACE_DENSITY        = 0.68
 export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl
 
@@ -69,4 +69,14 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl
 # channel cost up to 2 ns of setup, so every repair keeps 60% of each
 # limit in hand (1.0 ns at the cells, 0.24 ns at the SRAM inputs).
 export SLEW_MARGIN = 60
-export HOLD_SLACK_MARGIN = 0.1
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+
+# The cells' fanout limit of eight binds the tree's leaves too
+export CTS_CLUSTER_SIZE       = 8
+export PRE_CTS_TCL            = $(FLOW_COMMON)/region_release.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON)/hold_repair.tcl
+export HOLD_SLACK_MARGIN      = 0.1

@@ -161,7 +161,11 @@ foreach inst $column {
         if {[$iterm getIoType] ne "INPUT" || [string match A_BIST* $pin]} {
             continue
         }
-        foreach register [driving_registers $net] {
+        set registers [driving_registers $net]
+        if {$registers eq {}} {
+            continue
+        }
+        foreach register $registers {
             dict lappend input_pins $register $pin_x
         }
 

@@ -11,6 +11,20 @@ rim_beam_SDC_MODES  = func shift
 rim_beam_MACROS     = RM_IHPSG13_1P_256x64_c2_bm_bist
 rim_beam_BLACKBOXES =
 rim_beam_PARAMETERS =
+rim_beam_CLOCK_PORTS = clk
 
 rim_beam_CHECK_ARGS = --utilization-tolerance 4 --macro-count 4 --macro-corner north-west \
                       --pin-edge south --pin-last clk
+rim_beam_VIEW_ARGS  = --edge south --supply-layer TopMetal1 --last-pin clk
+
+# ----------------------------------------------------------------------------
+# Outline for the top
+# ----------------------------------------------------------------------------
+
+# The top's floorplan sources build/flow/rim_beam/rim_beam_outline.tcl, or
+# includes the .mk beside it, for the partition's die and core.
+.PHONY: outline-rim_beam
+
+outline-rim_beam: floorplan-rim_beam
+	$(PYTHON) $(FLOW_COMMON)/write_outline.py --level rim_beam \
+	    --def $(rim_beam_RESULTS)/2_floorplan.def --out $(rim_beam_BUILD)
