@@ -1,0 +1,73 @@
+# ============================================================================
+# backend_settings.mk
+# Flow settings shared by every level from the clock tree on
+# ============================================================================
+
+# A level's own config_backend.mk includes its config.mk first, then this
+# file, and may override any value below after it.
+
+BACKEND_HOOKS = $(FLOW_COMMON)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters of the technology set-up's clock list alone. The
+# Liberty fanout limit of 8 binds the leaves, and the skew bound keeps the
+# builder from spending skew on timing.
+export CTS_BUF_LIST       = $(filter sg13g2_buf_% sg13g2_inv_%,$(CLOCK_CELLS))
+export CTS_CLUSTER_SIZE  ?= 8
+export CTS_MAX_SKEW      ?= 0.15
+
+# A clock gate drives its few registers alone unless their pins ask for a
+# sharper edge. The registers behind the gates in the SRAM channels stand
+# far apart, so the leaf slew is bounded at the slow corner (ns), about
+# 150 ps at the typical one.
+export CTS_MAX_SINK_SLEW ?= 0.20
+export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                            -buf_list "$(CTS_BUF_LIST)" \
+                            -max_skew $(CTS_MAX_SKEW) \
+                            -max_sink_slew $(CTS_MAX_SINK_SLEW)
+
+export PRE_CTS_TCL  = $(BACKEND_HOOKS)/backend_pre_cts.tcl
+export POST_CTS_TCL = $(BACKEND_HOOKS)/backend_post_cts.tcl
+
+# Port budgets follow the tree, so timing is repaired in the hook after the
+# SDC is read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SRAM inputs need the hold margin. Delay cells stay barred everywhere but
+# in the hold repair of the hook.
+export HOLD_SLACK_MARGIN ?= 0.1
+export HOLD_DELAY_CELLS  ?= sg13g2_dlygate*
+
+# ----------------------------------------------------------------------------
+# Tracks and global routing
+# ----------------------------------------------------------------------------
+
+# Tracks on the cells' grid, 0.48 um across and 0.42 um up, on Metal1 to
+# Metal5. The floorplan keeps the platform's own, so the hook before the
+# tree lays these in their place.
+export BACKEND_TRACKS  = $(BACKEND_HOOKS)/backend_tracks.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(BACKEND_HOOKS)/backend_fastroute.tcl
+export ROUTING_LAYER_ADJUSTMENT ?= 0.3
+
+export POST_GLOBAL_ROUTE_TCL = $(BACKEND_HOOKS)/backend_post_grt.tcl
+
+# Antenna repair runs after global routing and again after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT ?= 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 5
+
+# ----------------------------------------------------------------------------
+# Detailed routing, fill and final
+# ----------------------------------------------------------------------------
+
+# Decap cells break rule M1.b, so fill cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export USE_FILL = 1
+
+export SKIP_REPORT_METRICS ?= 0
