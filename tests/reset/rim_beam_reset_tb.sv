@@ -261,7 +261,7 @@ module rim_beam_reset_tb;
             $display("RESET PASS %s: %0d samples of the outputs up to %0t, %0d peak entries, %0d lags",
                      test_name, checks, $time, peaks, sts_lags);
         else
-            $error("RESET FAIL %s: %0d unknown control outputs", test_name, errors);
+            $error("RESET FAIL %s: %0d faults", test_name, errors);
         $finish;
     end
 

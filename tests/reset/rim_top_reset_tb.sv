@@ -17,8 +17,11 @@ module rim_top_reset_tb;
     localparam integer CHECK_CYCLES  = 400;
     localparam integer AXI_TIMEOUT   = 400;
 
+    localparam logic [15:0] CTRL       = 16'h0000;
     localparam logic [15:0] STATUS     = 16'h0004;
     localparam logic [15:0] IRQ_ENABLE = 16'h0034;
+    localparam logic [15:0] LAGS0      = 16'h0040;
+    localparam logic [15:0] BUSY0      = 16'h0050;
     localparam logic [15:0] ID         = 16'h007c;
     localparam logic [15:0] RESULTS    = 16'h1000;
     localparam logic [31:0] ID_VALUE   = 32'h52494d01;
@@ -135,6 +138,16 @@ module rim_top_reset_tb;
         end
     endtask
 
+    // No port may accept a transfer while the logic behind it is in reset,
+    // which the asynchronous assertion makes true at once
+    task automatic expect_low(input string name, input logic value);
+        if (value !== 1'b0) begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("RESET FAIL %s is %b in reset at %0t in %s", name, value, $time, test_name);
+        end
+    endtask
+
     // Sampled on both clk edges, a quarter period after each, so a value that
     // is unknown for half a cycle is seen too.
     always @(clk) begin
@@ -151,6 +164,13 @@ module rim_top_reset_tb;
             expect_known("s_axi_rresp", 16'(s_axi_rresp));
             expect_known("irq", 16'(irq));
             expect_known("scan_out", scan_out);
+        end
+        if (rst_n === 1'b0)
+            expect_low("smp_out_valid", smp_out_valid);
+        if (aresetn === 1'b0) begin
+            expect_low("s_axi_awready", s_axi_awready);
+            expect_low("s_axi_wready", s_axi_wready);
+            expect_low("s_axi_arready", s_axi_arready);
         end
     end
 
@@ -319,17 +339,27 @@ module rim_top_reset_tb;
         repeat (count) @(negedge clk);
     endtask
 
-    // The identity read shows that the slave answers after the reset
+    // The identity read shows that the slave answers after the reset. The
+    // register file and the core's status and counters must read known,
+    // which catches unknown state that no control output shows yet. The
+    // result memory is not reset, so its read data is not judged.
     task automatic traffic();
         logic [31:0] data;
+        logic [15:0] address;
         streaming = 1'b1;
-        axi_write(IRQ_ENABLE, 32'h1);
         axi_read(ID, data);
         if (data !== ID_VALUE) begin
             errors = errors + 1;
             $display("RESET FAIL ID read %h at %0t in %s", data, $time, test_name);
         end
-        axi_read(STATUS, data);
+        for (address = CTRL; address <= BUSY0 + 16'hc; address = address + 16'h4) begin
+            axi_read(address, data);
+            if ($isunknown(data)) begin
+                errors = errors + 1;
+                $display("RESET FAIL register %h read %h at %0t in %s", address, data, $time, test_name);
+            end
+        end
+        axi_write(IRQ_ENABLE, 32'h1);
         axi_read(RESULTS, data);
         run_cycles(40);
     endtask
@@ -351,6 +381,7 @@ module rim_top_reset_tb;
                 #(PERIOD_NS * 0.6);
                 apply_resets(1'b1, 1'b1);
                 checking = 1'b1;
+                traffic();
                 run_cycles(CHECK_CYCLES);
                 traffic();
             end
@@ -364,6 +395,7 @@ module rim_top_reset_tb;
                 run_cycles(50);
                 apply_resets(1'b1, 1'b1);
                 checking = 1'b1;
+                traffic();
                 run_cycles(CHECK_CYCLES);
                 traffic();
                 axi_read_held(ID);
@@ -410,7 +442,7 @@ module rim_top_reset_tb;
         if (errors == 0)
             $display("RESET PASS %s: %0d samples of the outputs up to %0t", test_name, checks, $time);
         else
-            $error("RESET FAIL %s: %0d unknown control outputs", test_name, errors);
+            $error("RESET FAIL %s: %0d faults", test_name, errors);
         $finish;
     end
 
