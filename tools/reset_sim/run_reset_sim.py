@@ -121,11 +121,14 @@ def main():
         fails = [line for line in lines if "RESET FAIL" in line]
         clean = status == 0 and not fails and any(line.startswith(f"RESET PASS {name}:") for line in lines)
         if args.remove_line:
-            # Only an unknown output counts as caught, not a crash or a time-out
-            caught = status == 1 and any(re.search(r"RESET FAIL \S+ is ", line) for line in fails)
+            # Only a fault the bench names counts as caught, not a crash,
+            # a time-out or a run the bench does not know
+            findings = [line for line in fails
+                        if not re.search(rf"RESET FAIL ({name}:|unknown test)", line)]
+            caught = status == 1 and bool(findings)
             ok = caught
             verdict = "PASS" if ok else "FAIL"
-            detail = fails[0] if fails else f"exit {status}, no unknown output reported"
+            detail = findings[0] if findings else f"exit {status}, no fault reported"
             print(f"{verdict} {args.design} {name:12s} {elapsed:6.2f} s  bad case "
                   f"{'caught' if caught else 'not caught'}: {detail.strip()}")
         else:
