@@ -70,24 +70,15 @@ module rim_beam_lane_group #(
     // Result collection
     // ------------------------------------------------------------------------
 
-    // At most one lane presents a result, the others present zero. The
-    // register runs on the free clock, so a held lane output is qualified by
-    // the result tags downstream.
-    logic [2:0][15:0] collect_i;
-    logic [2:0][15:0] collect_q;
-
+    // At most one lane presents a result, the others present zero. A held
+    // lane output is qualified by the result tags downstream.
     always_comb begin
-        collect_i = '0;
-        collect_q = '0;
+        group_i = '0;
+        group_q = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            collect_i = collect_i | lane_i[lane];
-            collect_q = collect_q | lane_q[lane];
+            group_i = group_i | lane_i[lane];
+            group_q = group_q | lane_q[lane];
         end
-    end
-
-    always_ff @(posedge clk) begin
-        group_i <= collect_i;
-        group_q <= collect_q;
     end
 
 endmodule

@@ -28,9 +28,9 @@ module rim_beam_magnitude #(
     // Result tags
     // ------------------------------------------------------------------------
 
-    // Tags enter with the lane inputs and follow the lane register, the group
-    // register, the product, square and energy stages.
-    localparam int DEPTH = 5;
+    // Tags enter with the lane inputs and follow the lane register, the
+    // product, square and energy stages.
+    localparam int DEPTH = 4;
 
     logic [DEPTH-1:0] tag_valid;
     logic [DEPTH-1:0] tag_first;
@@ -59,7 +59,7 @@ module rim_beam_magnitude #(
     // Collection across groups
     // ------------------------------------------------------------------------
 
-    // The groups' registers feed the products through the collection gates
+    // The lane registers feed the products through the collection gates
     // alone, which leave room for the partial products in the same cycle.
     logic [2:0][15:0] total_i;
     logic [2:0][15:0] total_q;
