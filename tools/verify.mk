@@ -12,17 +12,24 @@ VERIFY_THREADS ?= 4
 # Equivalence of the layout netlist with the RTL
 # ----------------------------------------------------------------------------
 
-# EQCHECK_STAGE names the database of the last layout stage. It moves to
-# the routed database once the flow writes one.
+# EQCHECK_STAGE picks the layout database that is checked: place, or final
+# (routed and filled), which needs the level's back end from flow/backend.mk
 EQCHECK_EXE      ?= eqcheck
-EQCHECK_STAGE    ?= 3_place
+EQCHECK_STAGE    ?= place
 EQCHECK_SETTINGS := $(ROOT)/tools/eqcheck/settings.toml
+
+eqcheck_db_place  = $($(1)_RESULTS)/3_place.odb
+eqcheck_db_final  = $($(1)_BACK_RESULTS)/6_final.odb
+
+ifeq ($(filter place final,$(EQCHECK_STAGE)),)
+$(error EQCHECK_STAGE is $(EQCHECK_STAGE), not place or final)
+endif
 
 # $(1) is the level, $(2) the target, $(3) the folder, $(4) further options
 define eqcheck_run
-$(2): place-$(1)
+$(2): $(EQCHECK_STAGE)-$(1)
 	$(PYTHON) $(ROOT)/tools/eqcheck/run_eqcheck.py --level $(1) --settings $(EQCHECK_SETTINGS) \
-	    --odb $$($(1)_RESULTS)/$(EQCHECK_STAGE).odb --stages $$($(1)_BUILD)/synth/stages \
+	    --odb $$(call eqcheck_db_$(EQCHECK_STAGE),$(1)) --stages $$($(1)_BUILD)/synth/stages \
 	    --sources $$($(1)_RTL) \
 	    --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	              $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lib/$$(macro)_slow_1p08V_125C.lib) \
