@@ -18,4 +18,23 @@ S1     rim_beam  4c8ed8f   synthesis    n/a        n/a         n/a        n/a   
 S2     rim_beam  c8d4942   synthesis    n/a        n/a         n/a        n/a       n/a    766,883      rim_beam_first_synthesis.rst
 P1     rim_beam  b4de4aa   placement    -2.938     -138.0      -0.643     n/a       n/a    960,233      rim_beam_first_placement.rst
 T1     rim_top   4eed739   placement    -0.268     -1.741      -0.501     n/a       n/a    768,446      rim_top_first_placement.rst
+P2     rim_beam  e9a99de   placement    -2.040     -38.2       -0.659     n/a       n/a    941,485      rim_beam_baseline.rst
+P3     rim_beam  e9a99de*  placement    -11.965    -1789.6     -0.693     n/a       n/a    860,822      rim_beam_channels.rst
+P4     rim_beam  e9a99de*  placement    -24.379    -2264.7     -0.693     n/a       n/a    867,247      rim_beam_channels.rst
+P5     rim_beam  e9a99de*  placement    -2.996     -169.3      -0.693     n/a       n/a    865,144      rim_beam_channels.rst
+P6     rim_beam  e9a99de*  placement    -3.481     -136.3      -0.695     n/a       n/a    867,904      rim_beam_channels.rst
+P7     rim_beam  7edadcb   placement    -0.786     -3.9        -0.695     n/a       n/a    869,794      rim_beam_registered.rst
+P8     rim_beam  7edadcb*  placement    -0.599     -4.5        -0.695     n/a       n/a    871,388      rim_beam_registered.rst
+P9     rim_beam  7edadcb*  placement    -1.027     -6.0        -0.695     n/a       n/a    870,983      rim_beam_registered.rst
+P10    rim_beam  0b3692e   placement    +0.002     0.0         -0.695     n/a       n/a    870,983      rim_beam_registered.rst
+P11    rim_beam  0b3692e*  placement    -2.132     -19.5       -0.693     n/a       n/a    864,932      rim_beam_place_repair.rst
+P12    rim_beam  0b3692e*  placement    +0.537     0.0         -0.693     n/a       n/a    862,629      rim_beam_place_repair.rst
+P13    rim_beam  3601b2a   placement    +0.560     0.0         -0.695     n/a       n/a    866,211      rim_beam_place_repair.rst
+P14    rim_beam  49eb667   placement    +0.253     0.0         -0.695     n/a       n/a    848,693      rim_beam_area.rst
+C1     rim_beam  d0cbd36   clock tree   +0.23      0.0         n/a        n/a       n/a    n/a          rim_beam_cts_trial.rst
 =====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
+
+A commit marked with * is the one under a working tree that held the change
+named in the record. Positive WNS figures of placement runs are the worst
+slack where no endpoint fails. Run C1 was timed by the flow's own report,
+with both corners in one session.
