@@ -19,6 +19,8 @@ all: test
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include tools/verify.mk
+-include tests/scan/scan.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)

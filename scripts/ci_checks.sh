@@ -34,6 +34,7 @@ step() {
 
 step model-selftest            make model-test
 step rtl-lint                  make lint-rtl
+step reset-sim                 make reset-sim
 step function-rim_beam         signoff run signoff/rim_beam.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_rim_beam_function
 step function-rim_top          signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_rim_top_function
 
@@ -54,6 +55,8 @@ step early-rim_top             signoff run signoff/rim_top.toml --early "$(resul
 step floorplan-rim_top         make check-top-floorplan-rim_top
 step tm2-rim_top               make check-tm2-rim_top
 step slack-rim_top             python3 scripts/check_placed_slack.py --level rim_top --report build/flow/rim_top/timing_place_func.json --bound -0.33
+step eqcheck-rim_beam          make eqcheck-rim_beam
+step eqcheck-rim_top           make eqcheck-rim_top
 
 # ----------------------------------------------------------------------------
 # Own checks on known bad inputs
