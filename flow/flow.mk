@@ -112,7 +112,7 @@ synth-$(1): platform
 	           $(SYNTH_RUN)
 	$(PYTHON) $(FLOW_COMMON)/cell_count.py --netlist $$($(1)_NETLIST) --top $(1) \
 	    --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --macros $$($(1)_MACROS) --parameters "$$($(1)_PARAMETERS)" \
+	    --macros $$($(1)_MACROS) $$($(1)_BLACKBOXES) --parameters "$$($(1)_PARAMETERS)" \
 	    --out $(FLOW_BUILD)/cellcount_$(1).txt
 
 # Floorplan: netlist into the database, die, scan flops, pins, macros, grid

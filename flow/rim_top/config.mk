@@ -17,12 +17,13 @@ SRAM      = RM_IHPSG13_1P_256x32_c2_bm_bist
 export SYNTH_NETLIST_FILES = $(FLOW_LEVEL_BUILD)/synth/rim_top.v
 export SDC_FILE            = $(FLOW_ROOT)/sdc/rim_top_func.sdc
 
-# The partitions are hard blocks. Their views are written by views-rim_top,
-# with Liberty only when they come from the partition's placement.
-RIM_BEAM_LEF      = $(FLOW_LEVEL_BUILD)/views/rim_beam.lef
-RIM_BEAM_SLOW_LIB = $(wildcard $(FLOW_LEVEL_BUILD)/views/rim_beam_slow.lib)
-RIM_BEAM_FAST_LIB = $(wildcard $(FLOW_LEVEL_BUILD)/views/rim_beam_fast.lib)
-RIM_BEAM_TYP_LIB  = $(wildcard $(FLOW_LEVEL_BUILD)/views/rim_beam_typ.lib)
+# The partitions are hard blocks, read as the views that views-rim_beam
+# writes from the partition's latest database
+RIM_BEAM_VIEWS    = $(dir $(FLOW_LEVEL_BUILD))rim_beam/views
+RIM_BEAM_LEF      = $(RIM_BEAM_VIEWS)/rim_beam.lef
+RIM_BEAM_SLOW_LIB = $(wildcard $(RIM_BEAM_VIEWS)/rim_beam_slow.lib)
+RIM_BEAM_FAST_LIB = $(wildcard $(RIM_BEAM_VIEWS)/rim_beam_fast.lib)
+RIM_BEAM_TYP_LIB  = $(wildcard $(RIM_BEAM_VIEWS)/rim_beam_typ.lib)
 
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(RIM_BEAM_LEF)
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(RIM_BEAM_SLOW_LIB)

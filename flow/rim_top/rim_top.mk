@@ -17,72 +17,33 @@ rim_top_PARAMETERS =
 # rules are held by check-top-floorplan-rim_top
 rim_top_CHECK_ARGS = --macro-count 14
 
-.PHONY: views-rim_top check-outline-rim_top check-top-floorplan-rim_top check-top-floorplan-selftest \
+.PHONY: partition-views-rim_top check-outline-rim_top check-top-floorplan-rim_top check-top-floorplan-selftest \
         timing-rim_top picture-rim_top check-tm2-rim_top check-tm2-selftest
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 
-# placed: LEF and slow, fast and typical Liberty from the partition's
-# placement, each corner in a session of its own. RIM_BEAM_VIEW_STAGE moves
-# them to the clock-tree database (4_cts) once the partition flow writes
-# one. plan: LEF alone, from the partition's floorplan, while it is not
-# placed.
-RIM_BEAM_VIEW       ?= placed
-RIM_BEAM_VIEW_STAGE ?= 3_place
-RIM_TOP_VIEWS     := $(FLOW_BUILD)/rim_top/views
-RIM_TOP_VIEW_NEW  := $(FLOW_BUILD)/rim_top/views.new
-RIM_TOP_VIEW_WORK := $(FLOW_BUILD)/rim_top/views_orfs
-RIM_TOP_VIEW_RUN  := $(RIM_TOP_VIEW_WORK)/results/ihp-sg13g2/rim_beam/base
-
-rim_top_VIEW_LEFS  = $(RIM_TOP_VIEWS)/rim_beam.lef
-rim_top_VIEW_LIBS  = $(if $(filter placed,$(RIM_BEAM_VIEW)),$(foreach corner,slow fast typ,$(RIM_TOP_VIEWS)/rim_beam_$(corner).lib))
+# The top reads the LEF and the slow, typical and fast Liberty that
+# views-rim_beam writes from the partition's latest database, each corner in
+# a session of its own.
+RIM_TOP_VIEWS      := $(FLOW_BUILD)/rim_beam/views
+rim_top_VIEW_LEFS   = $(RIM_TOP_VIEWS)/rim_beam.lef
+rim_top_VIEW_LIBS   = $(foreach corner,slow fast typ,$(RIM_TOP_VIEWS)/rim_beam_$(corner).lib)
 
 # The partition view is no platform macro, so the floorplan check gets its
-# LEF beside the level's own. Synthesis stays without it, since it runs
-# before the views exist.
+# LEF beside the level's own. Synthesis stays without it.
 check-floorplan-rim_top: private rim_top_LEFS += $(rim_top_VIEW_LEFS)
 
-ifeq ($(RIM_BEAM_VIEW),placed)
-RIM_TOP_VIEW_FROM := place-rim_beam
-RIM_TOP_VIEW_STEP  = \
-    mkdir -p $(RIM_TOP_VIEW_RUN); \
-    cp $(rim_beam_RESULTS)/$(RIM_BEAM_VIEW_STAGE).odb $(RIM_TOP_VIEW_RUN)/$(RIM_BEAM_VIEW_STAGE).odb; \
-    grep -v "^set_driving_cell" $(rim_beam_RESULTS)/$(RIM_BEAM_VIEW_STAGE).sdc \
-        > $(RIM_TOP_VIEW_RUN)/$(RIM_BEAM_VIEW_STAGE).sdc; \
-    for corner in slow fast typ; do \
-        $(rim_beam_ORFS) WORK_HOME=$(RIM_TOP_VIEW_WORK) ABSTRACT_SOURCE=$(RIM_BEAM_VIEW_STAGE) \
-            CORNERS=$$corner do-generate_abstract; \
-        cp $(RIM_TOP_VIEW_RUN)/rim_beam_$$corner.lib $(RIM_TOP_VIEW_NEW)/rim_beam_$$corner.lib; \
-    done; \
-    cp $(RIM_TOP_VIEW_RUN)/rim_beam.lef $(RIM_TOP_VIEW_NEW)/rim_beam.lef
-else ifeq ($(RIM_BEAM_VIEW),plan)
-RIM_TOP_VIEW_FROM := floorplan-rim_beam
-RIM_TOP_VIEW_STEP  = \
-    ODB_FILE=$(rim_beam_RESULTS)/2_floorplan.odb LEF_FILE=$(RIM_TOP_VIEW_NEW)/rim_beam.lef \
-        $(rim_beam_PNR) $(ROOT)/flow/rim_top/plan_view.tcl
-else
-$(error RIM_BEAM_VIEW is $(RIM_BEAM_VIEW), not placed or plan)
-endif
-
-# The views are written aside and replace the old ones only when complete.
-# No stage of the shared flow hashes them, so new views clear the top's
+# No stage of the shared flow hashes the views, so new views clear the top's
 # stamps from the floorplan on and every later stage runs again.
-views-rim_top: $(RIM_TOP_VIEW_FROM)
+partition-views-rim_top: views-rim_beam
 	$(STAMP) --stamp $(rim_top_STAMPS)/views.stamp \
-	    --input $(rim_beam_STAMPS)/$(subst -rim_beam,,$(RIM_TOP_VIEW_FROM)).stamp \
-	            $(ROOT)/flow/rim_top/rim_top.mk $(ROOT)/flow/rim_top/plan_view.tcl \
-	    --value "$(RIM_BEAM_VIEW)" "$(RIM_BEAM_VIEW_STAGE)" "$(PNR_VERSION)" \
-	    --output $(rim_top_VIEW_LEFS) $(rim_top_VIEW_LIBS) \
-	    -- bash -c 'set -e; \
-	        rm -rf $(RIM_TOP_VIEW_NEW) $(RIM_TOP_VIEW_WORK); mkdir -p $(RIM_TOP_VIEW_NEW); \
-	        $(RIM_TOP_VIEW_STEP); \
-	        echo $(RIM_BEAM_VIEW) > $(RIM_TOP_VIEW_NEW)/source.txt; \
-	        rm -rf $(RIM_TOP_VIEWS); mv $(RIM_TOP_VIEW_NEW) $(RIM_TOP_VIEWS); \
+	    --input $(rim_top_VIEW_LEFS) $(rim_top_VIEW_LIBS) \
+	    -- bash -c 'mkdir -p $(rim_top_STAMPS); \
 	        find $(rim_top_STAMPS) -name "*.stamp" ! -name synth.stamp ! -name views.stamp -delete'
 
-floorplan-rim_top: views-rim_top
+floorplan-rim_top: partition-views-rim_top
 
 # ----------------------------------------------------------------------------
 # Die outline against its limit
@@ -99,7 +60,7 @@ check-outline-rim_top: floorplan-rim_top
 
 # The shared floorplan check is written for a partition (one pin edge, every
 # macro in R0), so the top is held to rules of its own
-check-top-floorplan-rim_top: place-rim_top views-rim_top
+check-top-floorplan-rim_top: place-rim_top partition-views-rim_top
 	$(PYTHON) $(ROOT)/flow/rim_top/check_top_floorplan.py --def $(rim_top_RESULTS)/3_place.def \
 	    --lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(rim_top_VIEW_LEFS) \
 	    --config $(ROOT)/flow/rim_top/config.mk
@@ -146,7 +107,7 @@ check-tm2-selftest:
 # Placed timing with the partition views, and use of the band and spine
 # ----------------------------------------------------------------------------
 
-timing-rim_top: place-rim_top views-rim_top
+timing-rim_top: place-rim_top partition-views-rim_top
 	for mode in $(rim_top_SDC_MODES); do \
 	    RIM_TOP_VIEW_LIBS="$(filter %_slow.lib,$(rim_top_VIEW_LIBS))" TIMING_MODE=$$mode \
 	        $(rim_top_PNR) $(ROOT)/flow/rim_top/timing_views.tcl || exit 1; \
@@ -159,7 +120,7 @@ timing-rim_top: place-rim_top views-rim_top
 
 # Drawn from the DEF by a script of the top's own, which reads the partition
 # view and keeps the file under 300 kB on the larger die
-picture-rim_top: place-rim_top views-rim_top
+picture-rim_top: place-rim_top partition-views-rim_top
 	$(STAMP) --stamp $(rim_top_STAMPS)/picture.stamp \
 	    --input $(rim_top_STAMPS)/place.stamp $(rim_top_STAMPS)/views.stamp $(ROOT)/flow/rim_top/save_image.py \
 	    --output $(ROOT)/doc/images/rim_top_place.png \
