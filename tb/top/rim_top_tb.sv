@@ -760,9 +760,9 @@ module rim_top_tb;
         end
     endtask
 
-    // Each block of K positions streams two batches of 256 + K cycles, and
-    // reference 0 counts one lag per position and phase. Lags of positions
-    // at or above 8 * BINS in the last block may be counted or not.
+    // Each window runs ceil(8 * BINS / K) blocks of two batches of 256 + K
+    // cycles, and reference 0 counts K lags per batch, lanes past the bin
+    // window included. Every search of a run must fit the same K exactly.
     task automatic check_counters();
         logic [31:0] lags_after [0:3];
         logic [31:0] busy_after [0:3];
@@ -783,10 +783,9 @@ module rim_top_tb;
 
         positions = 8 * case_bins;
         found = 0;
-        for (engines = 1; engines <= 256 && found == 0; engines = engines + 1) begin
+        for (engines = 16; engines <= 40 && found == 0; engines = engines + 1) begin
             blocks = (positions + engines - 1) / engines;
-            if (busy == case_periods * blocks * 2 * (256 + engines)
-                && (lags == case_periods * blocks * 2 * engines || lags == case_periods * 2 * positions))
+            if (busy == case_periods * blocks * 2 * (256 + engines) && lags == case_periods * blocks * 2 * engines)
                 found = engines;
         end
         if (found == 0)
