@@ -32,6 +32,7 @@ P12    rim_beam  0b3692e*  placement    +0.537     0.0         -0.693     n/a   
 P13    rim_beam  3601b2a   placement    +0.560     0.0         -0.695     n/a       n/a    866,211      rim_beam_place_repair.rst
 P14    rim_beam  49eb667   placement    +0.253     0.0         -0.695     n/a       n/a    848,693      rim_beam_area.rst
 C1     rim_beam  d0cbd36   clock tree   +0.23      0.0         n/a        n/a       n/a    n/a          rim_beam_cts_trial.rst
+T2     rim_top   4b509f1   placement    -0.336     -1.260      -0.490     n/a       n/a    n/a          rim_top_first_placement.rst
 =====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -45,3 +45,11 @@ region that held the frequency shift, decimators and beamformer near the
 centre was tried and reverted, because total negative slack doubled. The
 early sign-off run on the placed DEF passed lock, sdc, constrained and
 exceptions (SIGNOFF PARTIAL). Nothing after placement has run.
+
+Run T2 repeated the placement on a clean clone at commit 4b509f1, with the
+partition from run P14 and its views written by ``views-rim_beam``
+(``make place-rim_top timing-rim_top check-top-floorplan-rim_top``, 4
+threads, 70 s wall). Placed func setup on clk was -0.336 ns with a TNS of
+-1.260 ns on 6 of 23,613 endpoints, aclk met, and hold -0.490 ns on 50 SRAM
+data inputs before hold repair. The top floorplan rules all passed. Eight
+endpoints were reported unclocked, which must be explained before sign-off.
