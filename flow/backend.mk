@@ -18,14 +18,26 @@ GRT_SETUP_FLOOR  ?= -0.20
 # Detailed routing that has not converged by then is stopped (s)
 DRT_TIME_LIMIT   ?= 5400
 
+# Setup slack that the ECO on the routed database aims for (ns)
+ECO_SETUP_MARGIN ?= 0.05
+
 BACKEND_CORNERS  := slow typ fast
-BACKEND_CTS_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_tracks.tcl backend_pre_cts.tcl \
+
+# The picture is drawn by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Clock pin slew allowed at sign-off's typical corner (ns), on top of the
+# constraints' and libraries' own limits
+CLOCK_SLEW_LIMITS ?= typ=0.150
+BACKEND_CTS_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_tracks.tcl backend_macro_rows.tcl backend_pre_cts.tcl \
                            backend_post_cts.tcl backend_figures.tcl layer_rc.tcl layer_rc.csv) \
                          $(BACKEND_TOOL_TCL)
 BACKEND_GRT_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_fastroute.tcl backend_post_grt.tcl \
                            backend_figures.tcl layer_rc.tcl layer_rc.csv) \
                          $(BACKEND_TOOL_TCL)
 BACKEND_ROUTE_SCRIPTS := $(FLOW_COMMON)/backend_settings.mk
+BACKEND_ECO_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_eco.tcl backend_figures.tcl)
+BACKEND_FINAL_SCRIPTS := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_post_final.tcl backend_figures.tcl)
 
 # $(1) is the level
 define backend_level
@@ -46,24 +58,28 @@ $(1)_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BACKEND_TOOL_TCL=$(BACKEND_TOOL_TCL) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
-$(1)_BACK_PNR = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) \
-    LEVEL=$(1) LEVEL_LEFS="$$($(1)_LEFS)" LEVEL_MACROS="$$($(1)_MACROS)" \
-    $(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit
+$(1)_BACK_CLOCKS = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_COMMON=$(FLOW_COMMON) LEVEL_MACROS="$$($(1)_MACROS)" \
+    $(PYTHON) $(FLOW_COMMON)/clock_report.py --level $(1) --root $(ROOT) \
+    --modes $$($(1)_SDC_MODES) --corners $(BACKEND_CORNERS) --clock-slew $(CLOCK_SLEW_LIMITS) \
+    --pnr "$(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit"
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)-routed signoff-$(1) \
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)-routed signoff-$(1) \
         clocks-$(1)-cts clocks-$(1)-routed image-$(1)-routed
 
-# Clock tree, from a copy of the placed database
+# Clock tree, from a copy of the placed database and of the netlist that
+# it was placed from, which sign-off compares with the final netlist
 cts-$(1): place-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/cts.stamp --log $$($(1)_BACK)/cts.log \
-	    --input $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $(ROOT)/$$($(1)_SDC) \
+	    --input $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_RESULTS)/1_2_yosys.v \
+	            $(ROOT)/$$($(1)_SDC) \
 	            $$($(1)_BACK_SETUP) $(BACKEND_CTS_SCRIPTS) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
 	    --output $$($(1)_BACK_RESULTS)/4_cts.odb $$($(1)_BACK)/figures_cts.json \
 	    -- bash -c 'set -e; \
 	        mkdir -p $$($(1)_BACK_RESULTS); \
-	        rm -f $$($(1)_BACK_RESULTS)/[3-6]_* $$($(1)_BACK)/figures_*.json; \
-	        cp $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_BACK_RESULTS)/; \
+	        rm -f $$($(1)_BACK_RESULTS)/[1-6]_* $$($(1)_BACK)/figures_*.json; \
+	        cp $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_RESULTS)/1_2_yosys.v \
+	           $$($(1)_BACK_RESULTS)/; \
 	        $$($(1)_BACK_ORFS) do-cts'
 
 # Global routing, antenna repair and the judgement of its result
@@ -78,24 +94,36 @@ grt-$(1): cts-$(1)
 	$(PYTHON) $(FLOW_COMMON)/route_gate.py --figures $$($(1)_BACK)/figures_grt.json \
 	    --log $$($(1)_BACK_LOGS)/5_1_grt.log --corner slow --setup-floor $(GRT_SETUP_FLOOR)
 
-# Detailed routing and fill cells
+# Detailed routing, kept aside as 5_2_route_drt.odb for the ECO stage
 route-$(1): grt-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/route.stamp --log $$($(1)_BACK)/route.log \
 	    --input $$($(1)_BACK_STAMPS)/grt.stamp $$($(1)_BACK_SETUP) $(BACKEND_ROUTE_SCRIPTS) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(DRT_TIME_LIMIT)" \
-	    --output $$($(1)_BACK_RESULTS)/5_route.odb \
+	    --output $$($(1)_BACK_RESULTS)/5_2_route_drt.odb \
 	    -- bash -c 'set -e; \
 	        rm -f $$($(1)_BACK_RESULTS)/5_2_* $$($(1)_BACK_RESULTS)/5_3_* $$($(1)_BACK_RESULTS)/5_route* $$($(1)_BACK_RESULTS)/6_*; \
 	        $$($(1)_BACK_ORFS) \
-	            DETAILED_ROUTE_ARGS="-droute_time_limit $(DRT_TIME_LIMIT) -verbose 1" \
-	            do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+	            DETAILED_ROUTE_ARGS="-droute_time_limit $(DRT_TIME_LIMIT) -verbose 1" do-5_2_route; \
+	        mv $$($(1)_BACK_RESULTS)/5_2_route.odb $$($(1)_BACK_RESULTS)/5_2_route_drt.odb'
+
+# Repair on extracted parasitics, then fill cells
+eco-$(1): route-$(1)
+	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/eco.stamp --log $$($(1)_BACK)/eco.log \
+	    --input $$($(1)_BACK_STAMPS)/route.stamp $$($(1)_BACK_SETUP) $(BACKEND_ECO_SCRIPTS) \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(ECO_SETUP_MARGIN)" \
+	    --output $$($(1)_BACK_RESULTS)/5_route.odb $$($(1)_BACK)/figures_eco.json \
+	    -- bash -c 'set -e; \
+	        rm -f $$($(1)_BACK_RESULTS)/5_2_route.odb $$($(1)_BACK_RESULTS)/5_3_* $$($(1)_BACK_RESULTS)/5_route* $$($(1)_BACK_RESULTS)/6_*; \
+	        $$($(1)_BACK_ORFS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	            RUN_SCRIPT=$(FLOW_COMMON)/backend_eco.tcl RUN_LOG_NAME_STEM=5_2_eco run; \
+	        $$($(1)_BACK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # Metal fill, final database, DEF and netlist, then the GDS with the SRAMs
-final-$(1): route-$(1)
+final-$(1): eco-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/final.stamp --log $$($(1)_BACK)/final.log \
-	    --input $$($(1)_BACK_STAMPS)/route.stamp $$($(1)_BACK_SETUP) $(BACKEND_ROUTE_SCRIPTS) \
+	    --input $$($(1)_BACK_STAMPS)/eco.stamp $$($(1)_BACK_SETUP) $(BACKEND_FINAL_SCRIPTS) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
-	    --output $$(addprefix $$($(1)_BACK_RESULTS)/6_final.,odb def v sdc gds) \
+	    --output $$(addprefix $$($(1)_BACK_RESULTS)/6_final.,odb def v sdc spef gds) $$($(1)_BACK)/figures_final.json \
 	    -- bash -c 'set -e; \
 	        rm -f $$($(1)_BACK_RESULTS)/6_*; \
 	        $$($(1)_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; \
@@ -120,22 +148,19 @@ views-$(1)-routed: final-$(1)
 	        cp $$$$run/$(1).lef $$($(1)_BACK_VIEWS).new/; \
 	        rm -rf $$($(1)_BACK_VIEWS); mv $$($(1)_BACK_VIEWS).new $$($(1)_BACK_VIEWS)'
 
-# Clock tree per corner and mode, after the tree and on the routed database
+# Clock tree per corner and mode, after the tree on estimated wires and on
+# the routed database with its extracted parasitics
 clocks-$(1)-cts: cts-$(1)
-	$(PYTHON) $(FLOW_COMMON)/clock_report.py --level $(1) --stage cts \
-	    --odb $$($(1)_BACK_RESULTS)/4_cts.odb --modes $$($(1)_SDC_MODES) --corners $(BACKEND_CORNERS) \
-	    --pnr "$$($(1)_BACK_PNR)" --out $$($(1)_BACK)/clocks_cts
+	$$($(1)_BACK_CLOCKS) --stage cts --odb $$($(1)_BACK_RESULTS)/4_cts.odb --out $$($(1)_BACK)/clocks_cts
 
 clocks-$(1)-routed: final-$(1)
-	$(PYTHON) $(FLOW_COMMON)/clock_report.py --level $(1) --stage routed \
-	    --odb $$($(1)_BACK_RESULTS)/6_final.odb --modes $$($(1)_SDC_MODES) --corners $(BACKEND_CORNERS) \
-	    --pnr "$$($(1)_BACK_PNR)" --out $$($(1)_BACK)/clocks_routed
+	$$($(1)_BACK_CLOCKS) --stage routed --odb $$($(1)_BACK_RESULTS)/6_final.odb \
+	    --spef $$($(1)_BACK_RESULTS)/6_final.spef --out $$($(1)_BACK)/clocks_routed
 
 # Picture of the routed layout
 image-$(1)-routed: final-$(1)
-	env QT_QPA_PLATFORM=offscreen LEVEL_LEFS="$$($(1)_LEFS)" \
-	    DEF_FILE=$$($(1)_BACK_RESULTS)/6_final.def IMAGE_FILE=$(ROOT)/doc/images/$(1)_route.png \
-	    $(VIEW_EXE) -gui -no_splash -exit $(FLOW_COMMON)/route_image.tcl
+	$(KLAYOUT_PYTHON) $(FLOW_COMMON)/route_image.py --gds $$($(1)_BACK_RESULTS)/6_final.gds \
+	    --output $(ROOT)/doc/images/$(1)_route.png
 
 # Whole sign-off of the level on the final layout
 signoff-$(1): final-$(1) clocks-$(1)-routed

@@ -1,9 +1,10 @@
 # ============================================================================
 # backend_pre_cts.tcl
-# Tracks, clock nets and tool settings ahead of the clock tree
+# Tracks, rails, regions and clock nets ahead of the clock tree
 # ============================================================================
 
 source $::env(BACKEND_TRACKS)
+source $::env(FLOW_COMMON)/backend_macro_rows.tcl
 
 # ----------------------------------------------------------------------------
 # Clock nets

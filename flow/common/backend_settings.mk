@@ -70,4 +70,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export USE_FILL = 1
 
+export POST_FINAL_REPORT_TCL = $(BACKEND_HOOKS)/backend_post_final.tcl
+
 export SKIP_REPORT_METRICS ?= 0

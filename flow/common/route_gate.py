@@ -24,11 +24,13 @@ def main():
     log = Path(args.log)
     if not log.is_file():
         sys.exit(f"route_gate: FAIL, no global-route log {log}")
-    overflows = [int(value) for value in
-                 re.findall(r"Final overflow:\s*(-?\d+)", log.read_text(errors="replace"))]
-    if not overflows:
-        sys.exit(f"route_gate: FAIL, no overflow figure in {log}")
-    overflow = overflows[-1]
+    # The last row of the last congestion table gives the overflow in H, V
+    # and in total
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$",
+                        log.read_text(errors="replace"), re.MULTILINE)
+    if not totals:
+        sys.exit(f"route_gate: FAIL, no congestion table in {log}")
+    overflow = int(totals[-1][2])
 
     # Setup
     figures_file = Path(args.figures)
