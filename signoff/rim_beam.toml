@@ -8,9 +8,9 @@ design  = "designs/rim_beam.json"
 patience = 3
 
 [files]
-synth = "build/flow/rim_beam/synth/rim_beam.v"
-def   = "build/flow/rim_beam/orfs/results/ihp-sg13g2/rim_beam/base/6_final.def"
-gds   = "build/flow/rim_beam/orfs/results/ihp-sg13g2/rim_beam/base/6_final.gds"
+synth = "build/backend/rim_beam/orfs/results/ihp-sg13g2/rim_beam/base/1_2_yosys.v"
+def   = "build/backend/rim_beam/orfs/results/ihp-sg13g2/rim_beam/base/6_final.def"
+gds   = "build/backend/rim_beam/orfs/results/ihp-sg13g2/rim_beam/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
