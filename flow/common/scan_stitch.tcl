@@ -356,8 +356,8 @@ if {$stitch_count == 0 || $stitch_inputs ne $stitch_outputs} {
     error "scan_stitch: scan_in and scan_out ports do not pair up"
 }
 
-# Of bands from 1 to 16 rows high, six gave the least chain wire on the
-# placed databases of both levels (143 mm in rim_beam, 250 mm in rim_top)
+# Of bands from 1 to 16 rows high, six gave the least chain wire at both
+# levels
 set stitch_row_height [[[lindex [$stitch_block getRows] 0] getSite] getHeight]
 set stitch_band [expr {6 * $stitch_row_height}]
 
@@ -414,6 +414,8 @@ if {[llength $stitch_partitions] == 0} {
     set head_count [llength [stitch_flatten $head_units]]
     set main_count [llength [stitch_flatten $main_units]]
     set total [expr {$head_count + $main_count}]
+    puts "scan_stitch: $head_count $head_clock flops head chain [expr {$stitch_count - 1}],\
+          $main_count $main_clock flops fill the segments"
     if {$head_count * $stitch_count <= $total} {
         set sizes [stitch_balance $total $stitch_count]
         lset sizes end [expr {[lindex $sizes end] - $head_count}]
