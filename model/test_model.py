@@ -164,8 +164,13 @@ def run_cases(folders):
 
 
 def test_committed_cases_match_model():
+    sys.path.insert(0, str(MODEL_DIR))
+    import gen_cases
+    expected = {"beam/" + case.name for case in gen_cases.BEAM_CASES}
+    expected |= {"top/" + case.name for case in gen_cases.TOP_CASES}
     folders = sorted(CASES_DIR.glob("beam/*")) + sorted(CASES_DIR.glob("top/*"))
-    assert len(folders) == 18, f"found {len(folders)} case folders"
+    found = {f"{folder.parent.name}/{folder.name}" for folder in folders}
+    assert found == expected, f"case folders differ from the generator's list: {sorted(found ^ expected)}"
     completed = run_cases(folders)
     assert completed.returncode == 0, completed.stdout[-2000:]
 
