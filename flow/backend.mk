@@ -18,8 +18,9 @@ GRT_SETUP_FLOOR  ?= -0.20
 # Detailed routing that has not converged by then is stopped (s)
 DRT_TIME_LIMIT   ?= 5400
 
-# Setup slack that the ECO on the routed database aims for (ns)
-ECO_SETUP_MARGIN ?= 0.05
+# Setup slack that the ECO on the routed database aims for (ns), about
+# what sign-off's 11% higher slow-corner wire RC costs the longest nets
+ECO_SETUP_MARGIN ?= 0.30
 
 BACKEND_CORNERS  := slow typ fast
 

@@ -14,9 +14,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FLOW_COMMON)/backend_figures.tcl
 
+# Sign-off times the slow corner with about 11% more wire RC than these
+# rules give, so the setup margin covers what that costs a long net.
+set eco_design_args {}
+if {[info exists ::env(SLEW_MARGIN)]} {
+    lappend eco_design_args -slew_margin $::env(SLEW_MARGIN)
+}
 repair_routed_timing \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -design_args $eco_design_args \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 check_antennas
