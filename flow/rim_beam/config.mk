@@ -61,6 +61,10 @@ export MACRO_PLACE_HALO = 2 2
 # Placement
 # ----------------------------------------------------------------------------
 
+# Scan chains are stitched by location once global placement has placed
+# the flops, ahead of resizing and legalisation
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
 export PLACE_DENSITY        = 0.68
 export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl
