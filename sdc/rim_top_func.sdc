@@ -90,13 +90,16 @@ set_output_delay {*}$core -min 0.0   [get_ports scan_out*]
 # rst_n clears the core and partition reset synchronizers asynchronously. It
 # is bounded to one clk cycle from the port, whatever the tree adds, and has
 # no removal check because the synchronizers absorb a release near an edge.
-# The zero input delay only gives the port its clock.
+# The zero input delay only gives the port its clock. The bound is set to
+# clk, so it ends at the synchronizer clears alone. Without -to it also ends
+# at the port's inputs of the scan bypass multiplexers, which the case
+# analysis cuts in this mode, and leaves them as unclocked endpoints.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_max_delay  6.510 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay  6.510 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports rst_n]
 
 # aresetn clears the AXI reset synchronizer and is bounded alike to one aclk
 # cycle, without a removal check, for the same reason
 set_input_delay {*}$axi 0.0 [get_ports aresetn]
-set_max_delay 13.020 -ignore_clock_latency -from [get_ports aresetn]
+set_max_delay 13.020 -ignore_clock_latency -from [get_ports aresetn] -to [get_clocks aclk]
 set_false_path -hold -from [get_ports aresetn]

@@ -9,6 +9,7 @@ module rim_axi_slave (
     input  logic        axi_srst,
     input  logic        core_rst_n,
     input  logic        core_srst,
+    input  logic        scan_en,
 
     input  logic        s_axi_awvalid,
     output logic        s_axi_awready,
@@ -129,29 +130,66 @@ module rim_axi_slave (
     logic        write_go;
     target_t     write_target;
 
-    assign s_axi_awready = accept_enable && !axi_srst && !aw_full && !s_axi_bvalid;
-    assign s_axi_wready  = accept_enable && !axi_srst && !w_full && !s_axi_bvalid;
+    // accept_enable is low whenever axi_srst is set, so the readies carry no
+    // term of axi_srst. Such a term gives a path from aresetn to the ports
+    // through the scan bypass, which synthesis merges into the ready logic.
+    assign s_axi_awready = accept_enable && !aw_full && !s_axi_bvalid;
+    assign s_axi_wready  = accept_enable && !w_full && !s_axi_bvalid;
     assign write_go      = aw_full && w_full;
     assign write_target  = decode(aw_addr);
+
+    logic aw_take;
+    logic w_take;
+    logic aw_clk;
+    logic w_clk;
+
+    assign aw_take = s_axi_awvalid && s_axi_awready;
+    assign w_take  = s_axi_wvalid && s_axi_wready;
+
+    rim_clock_gate u_aw_gate (
+        .clk         (aclk),
+        .enable      (aw_take),
+        .test_enable (scan_en),
+        .gated_clk   (aw_clk)
+    );
+
+    rim_clock_gate u_w_gate (
+        .clk         (aclk),
+        .enable      (w_take),
+        .test_enable (scan_en),
+        .gated_clk   (w_clk)
+    );
+
+    always_ff @(posedge aw_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            aw_addr <= '0;
+        end else begin
+            aw_addr <= s_axi_awaddr[15:2];
+        end
+    end
+
+    always_ff @(posedge w_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            w_data <= '0;
+            w_strb <= '0;
+        end else begin
+            w_data <= s_axi_wdata;
+            w_strb <= s_axi_wstrb;
+        end
+    end
 
     always_ff @(posedge aclk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
             aw_full      <= 1'b0;
-            aw_addr      <= '0;
             w_full       <= 1'b0;
-            w_data       <= '0;
-            w_strb       <= '0;
             s_axi_bvalid <= 1'b0;
             s_axi_bresp  <= RESP_OKAY;
         end else begin
-            if (s_axi_awvalid && s_axi_awready) begin
+            if (aw_take) begin
                 aw_full <= 1'b1;
-                aw_addr <= s_axi_awaddr[15:2];
             end
-            if (s_axi_wvalid && s_axi_wready) begin
+            if (w_take) begin
                 w_full <= 1'b1;
-                w_data <= s_axi_wdata;
-                w_strb <= s_axi_wstrb;
             end
 
             if (write_go) begin
@@ -207,19 +245,59 @@ module rim_axi_slave (
 
     assign write_value = 24'((image[write_word[4:0]] & ~write_mask) | write_bits);
 
-    // Reset through D only, because the core samples these registers
+    // Reset through D only, because the core samples these registers. Each
+    // configuration word is clocked through a gate of its own, opened by a
+    // write to the word or by the synchronous reset.
+    localparam int FIRST_WORD = 4;
+    localparam int LAST_WORD  = 11;
+
+    logic [LAST_WORD:FIRST_WORD] word_clk;
+
+    for (genvar word = FIRST_WORD; word <= LAST_WORD; word++) begin : g_word
+        rim_clock_gate u_gate (
+            .clk         (aclk),
+            .enable      (axi_srst || (write_local && write_word == 10'(word))),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk[word])
+        );
+    end
+
+    always_ff @(posedge word_clk[4]) begin
+        reg_tdd_period <= axi_srst ? 24'h0257FF : write_value[23:0];
+    end
+
+    always_ff @(posedge word_clk[5]) begin
+        reg_win_start <= axi_srst ? 24'h000040 : write_value[23:0];
+    end
+
+    always_ff @(posedge word_clk[6]) begin
+        reg_bins <= axi_srst ? 11'd1024 : write_value[10:0];
+    end
+
+    always_ff @(posedge word_clk[7]) begin
+        reg_periods <= axi_srst ? 8'd1 : write_value[7:0];
+    end
+
+    always_ff @(posedge word_clk[8]) begin
+        reg_spacing <= axi_srst ? 5'd1 : write_value[4:0];
+        reg_phase   <= axi_srst ? 4'd0 : write_value[11:8];
+    end
+
+    always_ff @(posedge word_clk[9]) begin
+        reg_nco_freq <= axi_srst ? 24'd0 : write_value[23:0];
+    end
+
+    always_ff @(posedge word_clk[10]) begin
+        reg_gain_shift <= axi_srst ? 4'd4 : write_value[3:0];
+        reg_acc_shift  <= axi_srst ? 3'd0 : write_value[10:8];
+    end
+
+    always_ff @(posedge word_clk[11]) begin
+        reg_threshold <= axi_srst ? 16'h0100 : write_value[15:0];
+    end
+
     always_ff @(posedge aclk) begin
         if (axi_srst) begin
-            reg_tdd_period  <= 24'h0257FF;
-            reg_win_start   <= 24'h000040;
-            reg_bins        <= 11'd1024;
-            reg_periods     <= 8'd1;
-            reg_spacing     <= 5'd1;
-            reg_phase       <= 4'd0;
-            reg_nco_freq    <= 24'd0;
-            reg_gain_shift  <= 4'd4;
-            reg_acc_shift   <= 3'd0;
-            reg_threshold   <= 16'h0100;
             irq_enable_done <= 1'b0;
             irq_status_done <= 1'b0;
             ctrl_start      <= 1'b0;
@@ -228,25 +306,8 @@ module rim_axi_slave (
             ctrl_start <= write_local && write_word == 10'h000 && write_bits[0];
             ctrl_abort <= write_local && write_word == 10'h000 && write_bits[1];
 
-            if (write_local) begin
-                case (write_word)
-                    10'h004: reg_tdd_period  <= write_value[23:0];
-                    10'h005: reg_win_start   <= write_value[23:0];
-                    10'h006: reg_bins        <= write_value[10:0];
-                    10'h007: reg_periods     <= write_value[7:0];
-                    10'h008: begin
-                        reg_spacing <= write_value[4:0];
-                        reg_phase   <= write_value[11:8];
-                    end
-                    10'h009: reg_nco_freq    <= write_value[23:0];
-                    10'h00A: begin
-                        reg_gain_shift <= write_value[3:0];
-                        reg_acc_shift  <= write_value[10:8];
-                    end
-                    10'h00B: reg_threshold   <= write_value[15:0];
-                    10'h00D: irq_enable_done <= write_value[0];
-                    default: ;
-                endcase
+            if (write_local && write_word == 10'h00D) begin
+                irq_enable_done <= write_value[0];
             end
 
             // A new DONE wins over a clear in the same cycle
@@ -270,39 +331,42 @@ module rim_axi_slave (
     // Read channel
     // ------------------------------------------------------------------------
 
-    logic    read_busy;
-    logic    read_pending;
-    logic    ack_seen;
-    target_t read_target;
+    logic        read_busy;
+    logic        read_pending;
+    logic        ack_seen;
+    target_t     read_target;
+    logic        read_take;
+    logic        core_take;
+    logic        rdata_load;
+    logic [31:0] rdata_next;
+    logic        rdata_clk;
 
-    assign s_axi_arready = accept_enable && !axi_srst && !read_busy;
+    assign s_axi_arready = accept_enable && !read_busy;
     assign read_target   = decode(s_axi_araddr[15:2]);
+    assign read_take     = s_axi_arvalid && s_axi_arready;
+    assign core_take     = read_take && read_target == TARGET_CORE && !core_in_reset;
 
     always_ff @(posedge aclk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
             read_busy    <= 1'b0;
             read_pending <= 1'b0;
             s_axi_rvalid <= 1'b0;
-            s_axi_rdata  <= '0;
             s_axi_rresp  <= RESP_OKAY;
         end else begin
-            if (s_axi_arvalid && s_axi_arready) begin
+            if (read_take) begin
                 read_busy <= 1'b1;
                 case (read_target)
                     TARGET_LOCAL: begin
                         s_axi_rvalid <= 1'b1;
-                        s_axi_rdata  <= (s_axi_araddr[11:7] == 5'd0) ? image[s_axi_araddr[6:2]] : 32'd0;
                         s_axi_rresp  <= RESP_OKAY;
                     end
                     TARGET_NONE: begin
                         s_axi_rvalid <= 1'b1;
-                        s_axi_rdata  <= '0;
                         s_axi_rresp  <= RESP_DECERR;
                     end
                     default: begin
                         if (core_in_reset) begin
                             s_axi_rvalid <= 1'b1;
-                            s_axi_rdata  <= '0;
                             s_axi_rresp  <= RESP_SLVERR;
                         end else begin
                             read_pending <= 1'b1;
@@ -315,12 +379,10 @@ module rim_axi_slave (
                 if (core_in_reset) begin
                     read_pending <= 1'b0;
                     s_axi_rvalid <= 1'b1;
-                    s_axi_rdata  <= '0;
                     s_axi_rresp  <= RESP_SLVERR;
                 end else if (acc_ack != ack_seen) begin
                     read_pending <= 1'b0;
                     s_axi_rvalid <= 1'b1;
-                    s_axi_rdata  <= acc_rdata;
                     s_axi_rresp  <= RESP_OKAY;
                 end
             end
@@ -329,6 +391,36 @@ module rim_axi_slave (
                 s_axi_rvalid <= 1'b0;
                 read_busy    <= 1'b0;
             end
+        end
+    end
+
+    // Read data, clock gated: loaded with the response, zero on SLVERR and
+    // DECERR
+    assign rdata_load = (read_take && !core_take) || (read_pending && (core_in_reset || acc_ack != ack_seen));
+
+    always_comb begin
+        rdata_next = '0;
+        if (read_pending) begin
+            if (!core_in_reset) begin
+                rdata_next = acc_rdata;
+            end
+        end else if (read_target == TARGET_LOCAL && s_axi_araddr[11:7] == 5'd0) begin
+            rdata_next = image[s_axi_araddr[6:2]];
+        end
+    end
+
+    rim_clock_gate u_rdata_gate (
+        .clk         (aclk),
+        .enable      (rdata_load),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            s_axi_rdata <= '0;
+        end else begin
+            s_axi_rdata <= rdata_next;
         end
     end
 
@@ -341,21 +433,32 @@ module rim_axi_slave (
     always_ff @(posedge aclk) begin
         if (axi_srst) begin
             acc_req  <= 1'b0;
-            acc_addr <= '0;
             ack_seen <= acc_ack;
         end else begin
             if (!acc_req) begin
                 ack_seen <= acc_ack;
             end
 
-            if (s_axi_arvalid && s_axi_arready && read_target == TARGET_CORE && !core_in_reset) begin
-                acc_req  <= 1'b1;
-                acc_addr <= s_axi_araddr[12:2];
+            if (core_take) begin
+                acc_req <= 1'b1;
             end else if (acc_req && (core_in_reset || acc_ack != ack_seen)) begin
                 acc_req  <= 1'b0;
                 ack_seen <= acc_ack;
             end
         end
+    end
+
+    logic address_clk;
+
+    rim_clock_gate u_address_gate (
+        .clk         (aclk),
+        .enable      (axi_srst || core_take),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+        acc_addr <= axi_srst ? 11'd0 : s_axi_araddr[12:2];
     end
 
 endmodule

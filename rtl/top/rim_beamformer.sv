@@ -23,12 +23,15 @@ module rim_beamformer (
     // Antenna collection
     // ------------------------------------------------------------------------
 
-    // Antennas arrive in turn, so antennas 0 to 2 are in the shift register
-    // when antenna 3 arrives
+    // Antennas arrive in turn and all four are registered here before the
+    // butterflies, because the decimator's output registers lie at the west
+    // end of the band
     logic        collect_clk;
     logic [31:0] antenna_0;
     logic [31:0] antenna_1;
     logic [31:0] antenna_2;
+    logic [31:0] antenna_3;
+    logic        collected;
     logic        complete;
 
     rim_clock_gate u_collect_gate (
@@ -41,10 +44,11 @@ module rim_beamformer (
     always_ff @(posedge collect_clk) begin
         antenna_0 <= antenna_1;
         antenna_1 <= antenna_2;
-        antenna_2 <= in_data;
+        antenna_2 <= antenna_3;
+        antenna_3 <= in_data;
     end
 
-    assign complete = in_valid && (in_antenna == 2'd3);
+    assign collected = in_valid && (in_antenna == 2'd3);
 
     // ------------------------------------------------------------------------
     // Butterflies across antenna pairs 0/2 and 1/3
@@ -58,8 +62,8 @@ module rim_beamformer (
     assign v1_q = antenna_1[15:0];
     assign v2_i = antenna_2[31:16];
     assign v2_q = antenna_2[15:0];
-    assign v3_i = in_data[31:16];
-    assign v3_q = in_data[15:0];
+    assign v3_i = antenna_3[31:16];
+    assign v3_q = antenna_3[15:0];
 
     logic signed [16:0] sum02_i, sum02_q, diff02_i, diff02_q;
     logic signed [16:0] sum13_i, sum13_q, diff13_i, diff13_q;
@@ -100,25 +104,26 @@ module rim_beamformer (
     // Tags
     // ------------------------------------------------------------------------
 
-    logic [1:0] tag_valid;
-    logic [1:0] tag_first;
-    logic [1:0] tag_last;
+    logic [2:0] tag_valid;
+    logic [2:0] tag_first;
+    logic [2:0] tag_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_valid <= '0;
         end else begin
-            tag_valid <= {tag_valid[0], complete};
+            tag_valid <= {tag_valid[1:0], collected};
         end
     end
 
     always_ff @(posedge datapath_clk) begin
-        tag_first <= {tag_first[0], in_first};
-        tag_last  <= {tag_last[0], in_last};
+        tag_first <= {tag_first[1:0], in_first};
+        tag_last  <= {tag_last[1:0], in_last};
     end
 
-    assign beam_valid = tag_valid[1];
-    assign beam_first = tag_first[1];
-    assign beam_last  = tag_last[1];
+    assign complete   = tag_valid[0];
+    assign beam_valid = tag_valid[2];
+    assign beam_first = tag_first[2];
+    assign beam_last  = tag_last[2];
 
 endmodule

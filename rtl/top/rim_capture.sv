@@ -20,6 +20,8 @@ module rim_capture (
     input  logic [79:0]      cand_bin,
     output logic             done,
     input  logic             cap_rd_req,
+    input  logic             cap_wr_req,
+    input  logic [31:0]      cap_wr_data,
     input  logic [2:0]       cap_rd_sel,
     input  logic [7:0]       cap_rd_addr,
     output logic [31:0]      cap_rd_data
@@ -184,21 +186,30 @@ module rim_capture (
 
     // A detector read enables all eight buffers and the data is selected two
     // cycles later, so every macro input stays one gate from a register. The
-    // address follows the writer for the whole capture window.
+    // address follows the writer for the whole capture window. The selected
+    // word is registered once more, because the eight buffers span the spine.
+    // Outside the capture window the detector also writes the selected
+    // buffer, with data from a register of its own. The selection is kept
+    // one-hot in a register, so each buffer's strobe is one gate from flops.
     logic [7:0]  buffer_address;
+    logic [31:0] buffer_wdata;
     logic [31:0] buffer_data [8];
     logic [2:0]  read_select [2];
+    logic [7:0]  write_select;
+    logic [7:0]  detector_write;
 
     assign buffer_address = active ? write_address : cap_rd_addr;
+    assign buffer_wdata   = active ? write_data : cap_wr_data;
+    assign detector_write = {8{cap_wr_req}} & write_select;
 
     for (genvar buffer = 0; buffer < 8; buffer++) begin : g_buffer
         rim_sram_256x32 u_sram (
             .clk       (clk),
             .scan_mode (scan_mode),
-            .req       (write_request[buffer] || cap_rd_req),
-            .write     (write_request[buffer]),
+            .req       (write_request[buffer] || cap_rd_req || detector_write[buffer]),
+            .write     (write_request[buffer] || detector_write[buffer]),
             .addr      (buffer_address),
-            .wdata     (write_data),
+            .wdata     (buffer_wdata),
             .wmask     (32'hFFFF_FFFF),
             .rdata     (buffer_data[buffer])
         );
@@ -207,8 +218,11 @@ module rim_capture (
     always_ff @(posedge clk) begin
         read_select[0] <= cap_rd_sel;
         read_select[1] <= read_select[0];
+        write_select   <= 8'd1 << cap_rd_sel;
     end
 
-    assign cap_rd_data = buffer_data[read_select[1]];
+    always_ff @(posedge clk) begin
+        cap_rd_data <= buffer_data[read_select[1]];
+    end
 
 endmodule

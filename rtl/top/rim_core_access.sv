@@ -7,6 +7,7 @@ module rim_core_access (
     input  logic         clk,
     input  logic         core_rst_n,
     input  logic         core_srst,
+    input  logic         scan_en,
 
     input  logic         ctrl_start,
     input  logic         ctrl_abort,
@@ -60,28 +61,59 @@ module rim_core_access (
     end
 
     // ------------------------------------------------------------------------
+    // Request entry
+    // ------------------------------------------------------------------------
+
+    // The request and address are taken into the core domain before any
+    // decode, so no path from an aclk register crosses the read multiplexer.
+    logic       request;
+    logic       result_access;
+    logic [7:0] address;
+
+    always_ff @(posedge clk) begin
+        result_access <= acc_addr[10];
+        address       <= acc_addr[7:0];
+    end
+
+    // ------------------------------------------------------------------------
     // Resource select
     // ------------------------------------------------------------------------
 
     logic [31:0] status_word;
+    logic [9:0]  select;
     logic [31:0] resource_data;
 
     assign status_word = {res_count[7:0], 2'd0, res_pointer, 12'd0,
                           search_saturated, 1'b0, res_done, core_busy};
 
+    always_ff @(posedge clk) begin
+        select <= '0;
+        if (result_access) begin
+            select[9] <= 1'b1;
+        end else begin
+            case (address[4:0])
+                5'h01:   select[0] <= 1'b1;
+                5'h10:   select[1] <= 1'b1;
+                5'h11:   select[2] <= 1'b1;
+                5'h12:   select[3] <= 1'b1;
+                5'h13:   select[4] <= 1'b1;
+                5'h14:   select[5] <= 1'b1;
+                5'h15:   select[6] <= 1'b1;
+                5'h16:   select[7] <= 1'b1;
+                5'h17:   select[8] <= 1'b1;
+                default: ;
+            endcase
+        end
+    end
+
     always_comb begin
-        case (acc_addr[4:0])
-            5'h01:   resource_data = status_word;
-            5'h10:   resource_data = beam_lags[31:0];
-            5'h11:   resource_data = beam_lags[63:32];
-            5'h12:   resource_data = beam_lags[95:64];
-            5'h13:   resource_data = beam_lags[127:96];
-            5'h14:   resource_data = beam_busy_cycles[31:0];
-            5'h15:   resource_data = beam_busy_cycles[63:32];
-            5'h16:   resource_data = beam_busy_cycles[95:64];
-            5'h17:   resource_data = beam_busy_cycles[127:96];
-            default: resource_data = 32'd0;
-        endcase
+        resource_data = 32'd0;
+        for (int word = 0; word < 4; word++) begin
+            resource_data |= {32{select[word + 1]}} & beam_lags[32*word +: 32];
+            resource_data |= {32{select[word + 5]}} & beam_busy_cycles[32*word +: 32];
+        end
+        resource_data |= {32{select[0]}} & status_word;
+        resource_data |= {32{select[9]}} & res_rd_data;
     end
 
     // ------------------------------------------------------------------------
@@ -91,40 +123,48 @@ module rim_core_access (
     // Served once per raised request. The AXI side drops the request on the
     // toggle and keeps it low for at least one aclk cycle before the next.
     logic answered;
+    logic local_read;
     logic result_wait;
     logic done_hold;
+    logic rdata_load;
+    logic rdata_clk;
+    logic address_load;
+    logic address_clk;
 
     always_ff @(posedge clk) begin
         if (core_srst) begin
+            request     <= 1'b0;
             answered    <= 1'b0;
+            local_read  <= 1'b0;
             result_wait <= 1'b0;
             res_rd_req  <= 1'b0;
-            res_rd_addr <= '0;
             acc_ack     <= 1'b0;
-            acc_rdata   <= '0;
             done_hold   <= 1'b0;
             done_event  <= 1'b0;
         end else begin
+            request    <= acc_req;
             res_rd_req <= 1'b0;
+            local_read <= 1'b0;
 
-            if (!acc_req) begin
+            if (!request) begin
                 answered <= 1'b0;
             end else if (!answered && !result_wait) begin
-                if (acc_addr[10]) begin
+                if (result_access) begin
                     result_wait <= 1'b1;
                     res_rd_req  <= 1'b1;
-                    res_rd_addr <= acc_addr[7:0];
                 end else begin
-                    answered  <= 1'b1;
-                    acc_rdata <= resource_data;
-                    acc_ack   <= !acc_ack;
+                    answered   <= 1'b1;
+                    local_read <= 1'b1;
                 end
+            end
+
+            if (local_read) begin
+                acc_ack <= !acc_ack;
             end
 
             if (result_wait && res_rd_valid) begin
                 result_wait <= 1'b0;
                 answered    <= 1'b1;
-                acc_rdata   <= res_rd_data;
                 acc_ack     <= !acc_ack;
             end
 
@@ -132,6 +172,32 @@ module rim_core_access (
             done_hold  <= det_done;
             done_event <= det_done || done_hold;
         end
+    end
+
+    // Read data and result address, clock gated
+    assign rdata_load   = core_srst || local_read || (result_wait && res_rd_valid);
+    assign address_load = core_srst || (request && !answered && !result_wait && result_access);
+
+    rim_clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (rdata_load),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    rim_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (address_load),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
+        acc_rdata <= core_srst ? 32'd0 : resource_data;
+    end
+
+    always_ff @(posedge address_clk) begin
+        res_rd_addr <= core_srst ? 8'd0 : address;
     end
 
 endmodule

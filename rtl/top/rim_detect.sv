@@ -21,6 +21,8 @@ module rim_detect (
     input  logic [127:0] cand_power,
 
     output logic         cap_rd_req,
+    output logic         cap_wr_req,
+    output logic [31:0]  cap_wr_data,
     output logic [2:0]   cap_rd_sel,
     output logic [7:0]   cap_rd_addr,
     input  logic [31:0]  cap_rd_data,
@@ -70,6 +72,9 @@ module rim_detect (
     logic [7:0]  ext_addr;
     logic [31:0] ext_wdata;
     logic [31:0] store_rdata;
+    logic        buffer_read;
+    logic        buffer_write;
+    logic [7:0]  buffer_addr;
     logic [9:0]  nid;
     logic [15:0] sss_power;
     logic [7:0]  ratio;
@@ -179,29 +184,36 @@ module rim_detect (
         end
     end
 
-    assign cap_rd_sel = candidate[2:0];
+    // The identity test writes the PSS bins from the store's read register
+    // into the candidate's own capture buffer
+    assign cap_rd_sel  = candidate[2:0];
+    assign cap_wr_data = store_rdata;
 
     // ------------------------------------------------------------------------
     // Units
     // ------------------------------------------------------------------------
 
     rim_fft u_fft (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_mode   (scan_mode),
-        .scan_en     (scan_en),
-        .start       (fft_start),
-        .symbol      (fft_symbol),
-        .cancel      (core_abort),
-        .done        (fft_done),
-        .cap_rd_req  (cap_rd_req),
-        .cap_rd_addr (cap_rd_addr),
-        .cap_rd_data (cap_rd_data),
-        .ext_req     (ext_req),
-        .ext_write   (ext_write),
-        .ext_addr    (ext_addr),
-        .ext_wdata   (ext_wdata),
-        .store_rdata (store_rdata)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
+        .start         (fft_start),
+        .symbol        (fft_symbol),
+        .cancel        (core_abort),
+        .done          (fft_done),
+        .cap_rd_req    (cap_rd_req),
+        .cap_wr_req    (cap_wr_req),
+        .cap_rd_addr   (cap_rd_addr),
+        .cap_rd_data   (cap_rd_data),
+        .ext_cap_read  (buffer_read),
+        .ext_cap_write (buffer_write),
+        .ext_cap_addr  (buffer_addr),
+        .ext_req       (ext_req),
+        .ext_write     (ext_write),
+        .ext_addr      (ext_addr),
+        .ext_wdata     (ext_wdata),
+        .store_rdata   (store_rdata)
     );
 
     rim_ident u_ident (
@@ -219,6 +231,10 @@ module rim_detect (
         .store_addr    (ext_addr),
         .store_wdata   (ext_wdata),
         .store_rdata   (store_rdata),
+        .buffer_read   (buffer_read),
+        .buffer_write  (buffer_write),
+        .buffer_addr   (buffer_addr),
+        .buffer_rdata  (cap_rd_data),
         .nid           (nid),
         .sss_power     (sss_power),
         .ratio         (ratio)

@@ -15,8 +15,13 @@ module rim_fft (
     output logic        done,
 
     output logic        cap_rd_req,
+    output logic        cap_wr_req,
     output logic [7:0]  cap_rd_addr,
     input  logic [31:0] cap_rd_data,
+
+    input  logic        ext_cap_read,
+    input  logic        ext_cap_write,
+    input  logic [7:0]  ext_cap_addr,
 
     input  logic        ext_req,
     input  logic        ext_write,
@@ -152,7 +157,9 @@ module rim_fft (
     // phase 0, dQ * Wi in phase 1, dI * Wi in phase 2 and dQ * Wr in phase 3,
     // while the difference and twiddle hold for the slot. W is split into a
     // signed high and an unsigned low byte, and the rounding constant enters
-    // with the first product of each sum.
+    // with the first product of each sum. The operands are registered one
+    // phase ahead, so the multiplier starts from flops, and the phase 0
+    // operands are taken where the difference itself is.
     logic signed [16:0] operand_d;
     logic signed [15:0] operand_w;
     logic               operand_round;
@@ -166,9 +173,30 @@ module rim_fft (
     logic               real_clk;
     logic               imag_clk;
 
-    assign operand_d     = phase[0] ? diff_imag : diff_real;
-    assign operand_w     = (phase == 2'd1 || phase == 2'd2) ? w_imag : w_real;
-    assign operand_round = !phase[0];
+    always_ff @(posedge gated_clk) begin
+        case (phase)
+            2'd0: begin
+                operand_d     <= diff_imag;
+                operand_w     <= w_imag;
+                operand_round <= 1'b0;
+            end
+            2'd1: begin
+                operand_d     <= diff_real;
+                operand_w     <= w_imag;
+                operand_round <= 1'b1;
+            end
+            2'd2: begin
+                operand_d     <= diff_imag;
+                operand_w     <= w_real;
+                operand_round <= 1'b0;
+            end
+            default: begin
+                operand_d     <= 17'(a_real) - 17'(b_real);
+                operand_w     <= twiddle_real;
+                operand_round <= 1'b1;
+            end
+        endcase
+    end
 
     always_ff @(posedge gated_clk) begin
         part_low  <= operand_d * $signed({1'b0, operand_w[7:0]}) + (operand_round ? 26'sd16384 : 26'sd0);
@@ -235,6 +263,7 @@ module rim_fft (
             slot         <= '0;
             phase        <= '0;
             cap_rd_req   <= 1'b0;
+            cap_wr_req   <= 1'b0;
             cap_rd_addr  <= '0;
             sram_req     <= 1'b0;
             sram_write   <= 1'b0;
@@ -246,20 +275,28 @@ module rim_fft (
         end else begin
             done       <= 1'b0;
             cap_rd_req <= 1'b0;
+            cap_wr_req <= 1'b0;
             sram_req   <= 1'b0;
             sram_write <= 1'b0;
 
+            // The store and the capture buffers serve the identity test
+            // while the FFT is idle
             case (state)
                 STATE_IDLE: begin
-                    sram_req   <= ext_req;
-                    sram_write <= ext_write;
-                    sram_addr  <= ext_addr;
-                    sram_wdata <= ext_wdata;
+                    sram_req    <= ext_req;
+                    sram_write  <= ext_write;
+                    sram_addr   <= ext_addr;
+                    sram_wdata  <= ext_wdata;
+                    cap_rd_req  <= ext_cap_read;
+                    cap_wr_req  <= ext_cap_write;
+                    cap_rd_addr <= ext_cap_addr;
                     if (start) begin
                         state      <= STATE_LOAD;
                         load_count <= '0;
                         sram_req   <= 1'b0;
                         sram_write <= 1'b0;
+                        cap_rd_req <= 1'b0;
+                        cap_wr_req <= 1'b0;
                     end
                 end
 
@@ -268,14 +305,14 @@ module rim_fft (
                     cap_rd_req  <= !load_count[8] && !load_count[0];
                     cap_rd_addr <= {symbol, load_count[7:1]};
 
-                    if (load_count >= 9'd3 && load_count <= 9'd258) begin
+                    if (load_count >= 9'd4 && load_count <= 9'd259) begin
                         sram_req   <= 1'b1;
                         sram_write <= 1'b1;
-                        sram_addr  <= 8'(load_count - 9'd3);
-                        sram_wdata <= load_count[0] ? widen(cap_rd_data[15:0]) : widen(cap_rd_data[31:16]);
+                        sram_addr  <= 8'(load_count - 9'd4);
+                        sram_wdata <= load_count[0] ? widen(cap_rd_data[31:16]) : widen(cap_rd_data[15:0]);
                     end
 
-                    if (load_count == 9'd259) begin
+                    if (load_count == 9'd260) begin
                         state     <= STATE_STAGES;
                         stage     <= '0;
                         slot      <= '0;
@@ -328,6 +365,7 @@ module rim_fft (
                 state      <= STATE_IDLE;
                 done       <= 1'b0;
                 cap_rd_req <= 1'b0;
+                cap_wr_req <= 1'b0;
                 sram_req   <= 1'b0;
             end
         end

@@ -131,12 +131,26 @@ module rim_freq_shift (
         sine   <= table_sine;
     end
 
-    always_comb begin
-        case (antenna)
-            2'd0:    antenna_data = held_data[31:0];
-            2'd1:    antenna_data = held_data[63:32];
-            2'd2:    antenna_data = held_data[95:64];
-            default: antenna_data = held_data[127:96];
+    // The antenna of the next slot is registered in slots 1 to 4, so the
+    // multipliers start from flops on both operands
+    logic       operand_clk;
+    logic [1:0] next_antenna;
+
+    assign next_antenna = 2'(slot - 3'd1);
+
+    rim_clock_gate u_operand_gate (
+        .clk         (datapath_clk),
+        .enable      (slot >= 3'd1 && slot <= 3'd4),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        case (next_antenna)
+            2'd0:    antenna_data <= held_data[31:0];
+            2'd1:    antenna_data <= held_data[63:32];
+            2'd2:    antenna_data <= held_data[95:64];
+            default: antenna_data <= held_data[127:96];
         endcase
     end
 
@@ -193,7 +207,21 @@ module rim_freq_shift (
     // Complex sum with rounding constant
     // ------------------------------------------------------------------------
 
-    localparam logic signed [28:0] ROUND_11 = 29'sd1024;
+    // The high and the low parts are summed apart first, so that no cycle
+    // holds more than one carry chain of 29 bits
+    localparam logic signed [23:0] ROUND_11 = 24'sd1024;
+
+    logic signed [23:0] high_i;
+    logic signed [23:0] low_i;
+    logic signed [23:0] high_q;
+    logic signed [23:0] low_q;
+
+    always_ff @(posedge datapath_clk) begin
+        high_i <= 24'(ic_high) - 24'(qs_high);
+        low_i  <= 24'(ic_low) - 24'(qs_low) + ROUND_11;
+        high_q <= 24'(is_high) + 24'(qc_high);
+        low_q  <= 24'(is_low) + 24'(qc_low) + ROUND_11;
+    end
 
     // Bits 10:0 fall away in the shift
     /* verilator lint_off UNUSEDSIGNAL */
@@ -202,8 +230,8 @@ module rim_freq_shift (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge datapath_clk) begin
-        sum_i <= (29'(ic_high) <<< 6) + 29'(ic_low) - (29'(qs_high) <<< 6) - 29'(qs_low) + ROUND_11;
-        sum_q <= (29'(is_high) <<< 6) + 29'(is_low) + (29'(qc_high) <<< 6) + 29'(qc_low) + ROUND_11;
+        sum_i <= (29'(high_i) <<< 6) + 29'(low_i);
+        sum_q <= (29'(high_q) <<< 6) + 29'(low_q);
     end
 
     // ------------------------------------------------------------------------
@@ -234,16 +262,16 @@ module rim_freq_shift (
     // Tags
     // ------------------------------------------------------------------------
 
-    logic [2:0] stage_valid;
-    logic [1:0] stage_antenna [3];
-    logic [2:0] stage_first;
-    logic [2:0] stage_last;
+    logic [3:0] stage_valid;
+    logic [1:0] stage_antenna [4];
+    logic [3:0] stage_first;
+    logic [3:0] stage_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= '0;
         end else begin
-            stage_valid <= {stage_valid[1:0], product_active};
+            stage_valid <= {stage_valid[2:0], product_active};
         end
     end
 
@@ -251,13 +279,14 @@ module rim_freq_shift (
         stage_antenna[0] <= antenna;
         stage_antenna[1] <= stage_antenna[0];
         stage_antenna[2] <= stage_antenna[1];
-        stage_first      <= {stage_first[1:0], held_first};
-        stage_last       <= {stage_last[1:0], held_last};
+        stage_antenna[3] <= stage_antenna[2];
+        stage_first      <= {stage_first[2:0], held_first};
+        stage_last       <= {stage_last[2:0], held_last};
     end
 
-    assign out_valid   = stage_valid[2];
-    assign out_antenna = stage_antenna[2];
-    assign out_first   = stage_first[2];
-    assign out_last    = stage_last[2];
+    assign out_valid   = stage_valid[3];
+    assign out_antenna = stage_antenna[3];
+    assign out_first   = stage_first[3];
+    assign out_last    = stage_last[3];
 
 endmodule

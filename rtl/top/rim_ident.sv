@@ -21,6 +21,11 @@ module rim_ident (
     output logic [31:0] store_wdata,
     input  logic [31:0] store_rdata,
 
+    output logic        buffer_read,
+    output logic        buffer_write,
+    output logic [7:0]  buffer_addr,
+    input  logic [31:0] buffer_rdata,
+
     output logic [9:0]  nid,
     output logic [15:0] sss_power,
     output logic [7:0]  ratio
@@ -31,12 +36,15 @@ module rim_ident (
     localparam int LAST_SLOT       = 128;
     localparam int SQUARE_STEPS    = 28;
 
-    // Store read data arrives four cycles after the request register is set
-    localparam int READ_DELAY = 4;
+    // Store read data arrives four cycles after the request register is set,
+    // capture buffer read data five
+    localparam int READ_DELAY  = 4;
+    localparam int FETCH_DELAY = 5;
 
     typedef enum logic [2:0] {
         STATE_IDLE,
         STATE_LOAD,
+        STATE_FETCH,
         STATE_COMBINE,
         STATE_SCORE,
         STATE_DRAIN,
@@ -149,29 +157,27 @@ module rim_ident (
     end
 
     // ------------------------------------------------------------------------
-    // PSS bin bank
+    // PSS bins in the capture buffer
     // ------------------------------------------------------------------------
 
-    // Yp[0..126] as a ring of 127 words clocked only when it moves, so its
-    // last word is always the next bin and no read multiplexer is needed
-    logic        turn;
-    logic        bank_clk;
-    logic [31:0] bank [LAST_SUBCARRIER+1];
+    // Yp[0..126] is written to words 0 to 126 of the candidate's own capture
+    // buffer, whose PSS half is free once the FFT has loaded it. The store
+    // read data is written as it arrives, so the write is raised two cycles
+    // after the read tag and meets it at the buffer's pins. Yp[k] is read
+    // back one turn ahead of the turn that takes it.
+    logic       turn;
+    logic [2:0] fetch_count;
+    logic [6:0] fetch_index;
 
-    assign turn = (state == STATE_IDLE && run_start)
+    assign turn = (state == STATE_FETCH && fetch_count == 3'(FETCH_DELAY))
                || (state == STATE_COMBINE && phase == 2'd3 && slot <= 8'(LAST_SUBCARRIER));
 
-    rim_clock_gate u_bank_gate (
-        .clk         (clk),
-        .enable      (load_valid[READ_DELAY] || turn),
-        .test_enable (scan_en),
-        .gated_clk   (bank_clk)
-    );
-
-    always_ff @(posedge bank_clk) begin
-        bank[0] <= load_valid[READ_DELAY] ? store_rdata : bank[LAST_SUBCARRIER];
-        for (int index = 1; index <= LAST_SUBCARRIER; index++) begin
-            bank[index] <= bank[index-1];
+    always_comb begin
+        fetch_index = 7'd0;
+        if (state == STATE_FETCH) begin
+            fetch_index = (fetch_count == 3'd0) ? 7'd0 : 7'd1;
+        end else if (slot <= 8'(LAST_SUBCARRIER - 2)) begin
+            fetch_index = 7'(slot + 8'd2);
         end
     end
 
@@ -179,8 +185,8 @@ module rim_ident (
     // Channel estimate
     // ------------------------------------------------------------------------
 
-    // The window moves with the ring, one bin per slot of four cycles. In
-    // slot m + 1 it holds E[m - 1], E[m] and E[m + 1].
+    // The window moves one bin per slot of four cycles. In slot m + 1 it
+    // holds E[m - 1], E[m] and E[m + 1].
     logic               window_clk;
     logic signed [15:0] head_real;
     logic signed [15:0] head_imag;
@@ -195,8 +201,8 @@ module rim_ident (
     logic signed [16:0] upper_real;
     logic signed [16:0] upper_imag;
 
-    assign head_real  = bank[LAST_SUBCARRIER][31:16];
-    assign head_imag  = bank[LAST_SUBCARRIER][15:0];
+    assign head_real  = buffer_rdata[31:16];
+    assign head_imag  = buffer_rdata[15:0];
     assign lower_real = (slot == 8'd1) ? 17'sd0 : e0_real;
     assign lower_imag = (slot == 8'd1) ? 17'sd0 : e0_imag;
     assign upper_real = (slot == 8'(LAST_SUBCARRIER + 1)) ? 17'sd0 : e2_real;
@@ -316,7 +322,9 @@ module rim_ident (
     // Hypothesis sums
     // ------------------------------------------------------------------------
 
-    // ZI and ZQ of a bin are read on two cycles and summed by one adder
+    // ZI and ZQ of a bin are read on two cycles and summed by one adder. The
+    // sum of a part was last written two cycles before its next term arrives,
+    // so the addend is picked a cycle ahead and the adder starts from flops.
     logic               sum_real_clk;
     logic               sum_imag_clk;
     logic               final_clk;
@@ -331,7 +339,6 @@ module rim_ident (
     logic               final_ready;
 
     assign z_value    = store_rdata[22:0];
-    assign base       = score_first[READ_DELAY] ? 29'sd0 : (score_part[READ_DELAY] ? sum_imag : sum_real);
     assign next_sum   = score_negative[READ_DELAY] ? base - 29'(z_value) : base + 29'(z_value);
     assign final_load = score_valid[READ_DELAY] && score_part[READ_DELAY] && score_last[READ_DELAY];
 
@@ -355,6 +362,10 @@ module rim_ident (
         .test_enable (scan_en),
         .gated_clk   (final_clk)
     );
+
+    always_ff @(posedge clk) begin
+        base <= score_first[READ_DELAY-1] ? 29'sd0 : (score_part[READ_DELAY-1] ? sum_imag : sum_real);
+    end
 
     always_ff @(posedge sum_real_clk) begin
         sum_real <= next_sum;
@@ -522,13 +533,19 @@ module rim_ident (
             score_ready      <= 1'b0;
             score_hypothesis <= '0;
             divide_step      <= '0;
+            buffer_read      <= 1'b0;
+            buffer_write     <= 1'b0;
+            buffer_addr      <= '0;
+            fetch_count      <= '0;
         end else begin
-            load_done   <= 1'b0;
-            run_done    <= 1'b0;
-            score_ready <= 1'b0;
-            final_ready <= final_load;
-            store_req   <= 1'b0;
-            store_write <= 1'b0;
+            load_done    <= 1'b0;
+            run_done     <= 1'b0;
+            score_ready  <= 1'b0;
+            final_ready  <= final_load;
+            store_req    <= 1'b0;
+            store_write  <= 1'b0;
+            buffer_read  <= 1'b0;
+            buffer_write <= 1'b0;
 
             if (turn) begin
                 head_index <= wrap_increment(head_index);
@@ -560,12 +577,19 @@ module rim_ident (
                         issue <= 1'b1;
                     end
                     if (run_start) begin
-                        state <= STATE_COMBINE;
+                        state       <= STATE_FETCH;
+                        fetch_count <= '0;
                     end
                 end
 
-                // Yp[m] into the ring, one read per cycle
+                // Yp[m] into the capture buffer, one read per cycle, the slot
+                // counting the writes
                 STATE_LOAD: begin
+                    if (load_valid[READ_DELAY-2]) begin
+                        buffer_write <= 1'b1;
+                        buffer_addr  <= {1'b0, slot[6:0]};
+                        slot         <= slot + 8'd1;
+                    end
                     if (issue) begin
                         store_req  <= 1'b1;
                         store_addr <= bin_address(subcarrier);
@@ -580,8 +604,22 @@ module rim_ident (
                     end
                 end
 
+                // Yp[0] and Yp[1] read back, the first turn as Yp[0] arrives
+                STATE_FETCH: begin
+                    fetch_count <= fetch_count + 3'd1;
+                    if (fetch_count == 3'd0 || fetch_count == 3'(FETCH_DELAY - 1)) begin
+                        buffer_read <= 1'b1;
+                        buffer_addr <= {1'b0, fetch_index};
+                    end
+                    if (fetch_count == 3'(FETCH_DELAY)) begin
+                        state <= STATE_COMBINE;
+                    end
+                end
+
                 // Ys[m] read in phase 0 of slot m, ZI[m - 2] written to the bin's
-                // own word in phase 1 and ZQ[m - 2] to its neighbour in phase 3
+                // own word in phase 1 and ZQ[m - 2] to its neighbour in phase 3.
+                // Yp[m + 2] is read in phase 2, for the turn at the end of
+                // slot m + 1.
                 STATE_COMBINE: begin
                     phase <= phase + 2'd1;
                     case (phase)
@@ -612,7 +650,10 @@ module rim_ident (
                                 score_hypothesis <= '0;
                             end
                         end
-                        default: ;
+                        default: begin
+                            buffer_read <= slot <= 8'(LAST_SUBCARRIER - 1);
+                            buffer_addr <= {1'b0, fetch_index};
+                        end
                     endcase
                 end
 
@@ -658,11 +699,13 @@ module rim_ident (
             endcase
 
             if (cancel) begin
-                state       <= STATE_IDLE;
-                issue       <= 1'b0;
-                store_req   <= 1'b0;
-                square_busy <= 1'b0;
-                divide_step <= '0;
+                state        <= STATE_IDLE;
+                issue        <= 1'b0;
+                store_req    <= 1'b0;
+                buffer_read  <= 1'b0;
+                buffer_write <= 1'b0;
+                square_busy  <= 1'b0;
+                divide_step  <= '0;
             end
         end
     end

@@ -433,6 +433,8 @@ module rim_top (
     );
 
     logic        cap_rd_req;
+    logic        cap_wr_req;
+    logic [31:0] cap_wr_data;
     logic [2:0]  cap_rd_sel;
     logic [7:0]  cap_rd_addr;
     logic [31:0] cap_rd_data;
@@ -454,6 +456,8 @@ module rim_top (
         .cand_bin      (cand_bin),
         .done          (capture_done),
         .cap_rd_req    (cap_rd_req),
+        .cap_wr_req    (cap_wr_req),
+        .cap_wr_data   (cap_wr_data),
         .cap_rd_sel    (cap_rd_sel),
         .cap_rd_addr   (cap_rd_addr),
         .cap_rd_data   (cap_rd_data)
@@ -477,6 +481,7 @@ module rim_top (
         .axi_srst       (axi_srst),
         .core_rst_n     (core_rst_n),
         .core_srst      (core_srst),
+        .scan_en        (scan_en),
         .s_axi_awvalid  (s_axi_awvalid),
         .s_axi_awready  (s_axi_awready),
         .s_axi_awaddr   (s_axi_awaddr),
@@ -526,6 +531,7 @@ module rim_top (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
         .core_srst        (core_srst),
+        .scan_en          (scan_en),
         .ctrl_start       (ctrl_start),
         .ctrl_abort       (ctrl_abort),
         .core_start       (core_start),
@@ -564,6 +570,8 @@ module rim_top (
         .cand_bin         (cand_bin),
         .cand_power       (cand_power),
         .cap_rd_req       (cap_rd_req),
+        .cap_wr_req       (cap_wr_req),
+        .cap_wr_data      (cap_wr_data),
         .cap_rd_sel       (cap_rd_sel),
         .cap_rd_addr      (cap_rd_addr),
         .cap_rd_data      (cap_rd_data),
