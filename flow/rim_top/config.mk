@@ -65,5 +65,9 @@ export PDN_TCL     = $(LEVEL_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY     = 0.60
-export HOLD_SLACK_MARGIN = 0.1
+# The setup repair runs ahead of legalisation, and the cells that it adds
+# inside the pass-through regions join their groups
+export PLACE_DENSITY        = 0.60
+export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl
+export HOLD_SLACK_MARGIN    = 0.1
