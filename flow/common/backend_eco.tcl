@@ -26,6 +26,52 @@ repair_routed_timing \
     -design_args $eco_design_args \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# Cells at whose pins sign-off's rule check finds faults that the router's
+# own check passes are moved two sites east, and their nets, with any that
+# are named, are routed again.
+set eco_block [ord::get_db_block]
+set eco_nets {}
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+    set eco_nets $::env(ECO_REROUTE_NETS)
+}
+set eco_cells {}
+if {[info exists ::env(ECO_MOVE_CELLS)]} {
+    set eco_cells $::env(ECO_MOVE_CELLS)
+}
+if {$eco_nets ne {} || $eco_cells ne {}} {
+    global_route -start_incremental
+    foreach eco_name $eco_cells {
+        set eco_inst [$eco_block findInst $eco_name]
+        if {$eco_inst eq "NULL"} {
+            error "backend_eco: no cell $eco_name to move"
+        }
+        set eco_site [[lindex [$eco_block getRows] 0] getSite]
+        lassign [$eco_inst getLocation] eco_x eco_y
+        $eco_inst setLocation [expr {$eco_x + 2 * [$eco_site getWidth]}] $eco_y
+        foreach eco_iterm [$eco_inst getITerms] {
+            set eco_net [$eco_iterm getNet]
+            if {$eco_net ne "NULL" && ![$eco_net isSpecial]} {
+                lappend eco_nets [$eco_net getName]
+            }
+        }
+    }
+    detailed_placement
+    foreach eco_name [lsort -unique $eco_nets] {
+        set eco_net [$eco_block findNet $eco_name]
+        if {$eco_net eq "NULL"} {
+            error "backend_eco: no net $eco_name to route again"
+        }
+        if {[$eco_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$eco_net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "backend_eco: [llength $eco_cells] cells moved, [llength [lsort -unique $eco_nets]] nets routed again"
+}
+
+# The repair's last extraction drops the router's patches, so the router
+# runs once more over the finished wiring before the database is written.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 check_antennas
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 backend_figures eco $::env(BACKEND_BUILD)/figures_eco.json

@@ -26,14 +26,19 @@ proc backend_slack {delay corner} {
     return [list $worst $total $failing $endpoints]
 }
 
+# report_check_types prints its table rather than returning it, so the
+# table goes through a file.
 proc backend_limit_count {kind} {
-    set text [report_check_types -$kind -violators -no_line_splits]
+    set table [file join $::env(BACKEND_BUILD) limits_$kind.rpt]
+    report_check_types -$kind -violators -no_line_splits > $table
+    set handle [open $table]
     set count 0
-    foreach line [split $text "\n"] {
+    foreach line [split [read $handle] "\n"] {
         if {[regexp {\(VIOLATED\)\s*$} $line]} {
             incr count
         }
     }
+    close $handle
     return $count
 }
 

@@ -34,12 +34,17 @@ if {$::env(CLOCK_SPEF) ne ""} {
 # Broken slew limits
 # ----------------------------------------------------------------------------
 
+# report_check_types prints its table rather than returning it
 set broken [dict create]
-foreach line [split [report_check_types -max_slew -violators -no_line_splits] "\n"] {
+set table $::env(CLOCK_OUT).slew
+report_check_types -max_slew -violators -no_line_splits > $table
+set handle [open $table]
+foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
         dict set broken $pin $limit
     }
 }
+close $handle
 
 # ----------------------------------------------------------------------------
 # Clock network
