@@ -339,6 +339,7 @@ module rim_axi_slave (
     logic        core_take;
     logic        rdata_load;
     logic [31:0] rdata_next;
+    logic [1:0]  rresp_next;
     logic        rdata_clk;
 
     assign s_axi_arready = accept_enable && !read_busy;
@@ -351,40 +352,19 @@ module rim_axi_slave (
             read_busy    <= 1'b0;
             read_pending <= 1'b0;
             s_axi_rvalid <= 1'b0;
-            s_axi_rresp  <= RESP_OKAY;
         end else begin
             if (read_take) begin
                 read_busy <= 1'b1;
-                case (read_target)
-                    TARGET_LOCAL: begin
-                        s_axi_rvalid <= 1'b1;
-                        s_axi_rresp  <= RESP_OKAY;
-                    end
-                    TARGET_NONE: begin
-                        s_axi_rvalid <= 1'b1;
-                        s_axi_rresp  <= RESP_DECERR;
-                    end
-                    default: begin
-                        if (core_in_reset) begin
-                            s_axi_rvalid <= 1'b1;
-                            s_axi_rresp  <= RESP_SLVERR;
-                        end else begin
-                            read_pending <= 1'b1;
-                        end
-                    end
-                endcase
+                if (core_take) begin
+                    read_pending <= 1'b1;
+                end else begin
+                    s_axi_rvalid <= 1'b1;
+                end
             end
 
-            if (read_pending) begin
-                if (core_in_reset) begin
-                    read_pending <= 1'b0;
-                    s_axi_rvalid <= 1'b1;
-                    s_axi_rresp  <= RESP_SLVERR;
-                end else if (acc_ack != ack_seen) begin
-                    read_pending <= 1'b0;
-                    s_axi_rvalid <= 1'b1;
-                    s_axi_rresp  <= RESP_OKAY;
-                end
+            if (read_pending && (core_in_reset || acc_ack != ack_seen)) begin
+                read_pending <= 1'b0;
+                s_axi_rvalid <= 1'b1;
             end
 
             if (s_axi_rvalid && s_axi_rready) begin
@@ -394,18 +374,29 @@ module rim_axi_slave (
         end
     end
 
-    // Read data, clock gated: loaded with the response, zero on SLVERR and
-    // DECERR
+    // Read data and response, clock gated: loaded with the response, data
+    // zero on SLVERR and DECERR
     assign rdata_load = (read_take && !core_take) || (read_pending && (core_in_reset || acc_ack != ack_seen));
 
     always_comb begin
         rdata_next = '0;
+        rresp_next = RESP_OKAY;
         if (read_pending) begin
-            if (!core_in_reset) begin
+            if (core_in_reset) begin
+                rresp_next = RESP_SLVERR;
+            end else begin
                 rdata_next = acc_rdata;
             end
-        end else if (read_target == TARGET_LOCAL && s_axi_araddr[11:7] == 5'd0) begin
-            rdata_next = image[s_axi_araddr[6:2]];
+        end else begin
+            case (read_target)
+                TARGET_LOCAL: begin
+                    if (s_axi_araddr[11:7] == 5'd0) begin
+                        rdata_next = image[s_axi_araddr[6:2]];
+                    end
+                end
+                TARGET_NONE: rresp_next = RESP_DECERR;
+                default:     rresp_next = RESP_SLVERR;
+            endcase
         end
     end
 
@@ -419,8 +410,10 @@ module rim_axi_slave (
     always_ff @(posedge rdata_clk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
             s_axi_rdata <= '0;
+            s_axi_rresp <= RESP_OKAY;
         end else begin
             s_axi_rdata <= rdata_next;
+            s_axi_rresp <= rresp_next;
         end
     end
 
