@@ -42,7 +42,8 @@ def describe_cells(cells, snr):
                 f"{cell.delay + ARRIVAL_LAG:g} (bin {int((cell.delay + ARRIVAL_LAG) // 8)}), "
                 f"{level:g} dB SNR per subcarrier and antenna")
         if cell.offset_hz:
-            text += f", {cell.offset_hz / 1e6:g} MHz above the carrier"
+            side = "above" if cell.offset_hz > 0 else "below"
+            text += f", {abs(cell.offset_hz) / 1e6:g} MHz {side} the carrier"
         if cell.sss_phase:
             text += f", SSS phase step {np.degrees(cell.sss_phase):g} degrees"
         if cell.periods is not None:
@@ -354,6 +355,13 @@ TOP_CASES = [
             "SSS symbols.",
             16, 2, [dict(nid=460, direction=0, position=44.5, snr=3, phase=0.8, sss_phase=np.pi / 2)], 29,
             expect_nids=[460]),
+    TopCase("fine_offset", "One cell 24 kHz below the carrier, received over two paths 53.5 "
+            "samples apart on beam 2. The NCO phase advances by 0.8 table steps per input sample, so "
+            "every window passes every entry of the cosine and sine table. The early path lies in "
+            "bin 1, next to bin 0, and both paths give the same cell ID, which is written once.",
+            16, 2, [dict(nid=582, direction=2, position=12.5, snr=4, phase=-0.7, offset_hz=-24e3),
+                    dict(nid=582, direction=2, position=66, snr=2, phase=1.1, offset_hz=-24e3)], 30,
+            offset_hz=-24e3, expect_nids=[582]),
 ]
 
 

@@ -59,6 +59,7 @@ BENCHES = {
             "+test=config",
             "+test=resets",
             "+test=random +case=phase90 +seed=7",
+            "+test=fine_offset",
         ],
     },
 }
