@@ -109,6 +109,7 @@ E3    d0795bf*  +0.305       0.000      +2.303     -0.467    8          987,636
 E2    c100c34*  +0.327       0.000      +2.684     -0.459    0          737,661
 T11   1e5fa93   +0.327       0.000      +2.684     -0.459    0          737,661
 T12   91851b6   +0.322       0.000      +2.678     -0.455    0          740,644
+E4    5322c19   +0.336       0.000      +3.257     -0.484    0          739,824
 ====  ========  ===========  =========  =========  ========  =========  ==========
 
 Times are in ns. A positive WNS is the worst slack where no endpoint fails.
@@ -119,13 +120,26 @@ that held the change named above. Runs T8 to T10 and E3 used a placement
 density of 0.75, all others 0.60. From run T9 on, and in runs E2 and E3,
 the working tree's ``config.mk`` also stitched the scan chains after global
 placement (``POST_GLOBAL_PLACE_TCL``), a change of the scan work that these
-commits do not contain.
+commits do not contain. Run E4 placed commit 5322c19 without that hook and
+was timed by the placement's own report, which lacks the partition views
+(16,084 ``clk`` endpoints).
 
 In run T12 the worst ``clk`` slack is at the SRAM read registers (+0.322
 ns), 16,393 ``clk`` and 600 ``aclk`` endpoints are timed, and hold fails on
 28 SRAM data inputs by up to 0.455 ns, which hold repair behind the tree is
 to mend. The top floorplan rules all passed on run T11
 (``check-top-floorplan-rim_top``), the pass-through stages included.
+
+Equivalence and reset simulation
+================================
+
+The placed netlist of run E4 is equivalent to the RTL (``make
+eqcheck-rim_top`` in the copy, PASS). The same check on the placed netlist
+of run T12 failed at ``u_beam0.scan_in[3]``, which the stitched chain drives
+and the RTL ties low, so the equivalence settings do not yet cover the
+chains that the working tree's stitching hook inserts. The four-state reset
+simulation of the top passed its four runs and caught its bad case in all
+four (``tools/reset_sim/run_reset_sim.py --design rim_top``).
 
 Not checked
 ===========
