@@ -65,6 +65,10 @@ export PDN_TCL     = $(LEVEL_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# Scan chains are stitched by location once global placement has placed
+# the flops, ahead of resizing and legalisation
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
 # The setup repair runs ahead of legalisation, and the cells that it adds
 # inside the pass-through regions join their groups
 export PLACE_DENSITY        = 0.60
