@@ -63,6 +63,26 @@ def remove_ports(text, top, ports):
     return text
 
 
+def tie_box_pins(text, ties):
+    # Each tie is {cell, pin, width}: the pin of every instance of the cell
+    # is driven by zeros in the copy, as the RTL drives it.
+    for tie in ties:
+        instance = re.compile(rf"^(\s*{re.escape(tie['cell'])}\s+\S+\s*\()(.*?)(\);)", re.S | re.M)
+        pin = re.compile(rf"\.{re.escape(tie['pin'])}\s*\((?:[^()]|\([^()]*\))*\)", re.S)
+        count = 0
+
+        def rewire(match):
+            nonlocal count
+            body, found = pin.subn(f".{tie['pin']}({tie['width']}'b0)", match.group(2))
+            count += found
+            return match.group(1) + body + match.group(3)
+
+        text = instance.sub(rewire, text)
+        if count == 0:
+            fail(f"no pin {tie['pin']} of a {tie['cell']} instance in the netlist")
+    return text
+
+
 # Cells swapped for the bad case, each with the same pins as its partner
 SWAPS = {"nand2": "nor2", "nor2": "nand2", "and2": "or2", "or2": "and2",
          "nand3": "nor3", "nor3": "nand3", "and3": "or3", "or3": "and3",
@@ -214,6 +234,9 @@ def main():
         text = handle.read()
     if removed:
         text = remove_ports(text, args.level, removed)
+    ties = level.get("tied_box_pins", [])
+    if ties:
+        text = tie_box_pins(text, ties)
     case = "layout netlist"
     if args.bad_case:
         text, case = change_gate(text, level["bad_case_port"], liberty_cells(args.liberty))
