@@ -33,6 +33,17 @@ P13    rim_beam  3601b2a   placement    +0.560     0.0         -0.695     n/a   
 P14    rim_beam  49eb667   placement    +0.253     0.0         -0.695     n/a       n/a    848,693      rim_beam_area.rst
 C1     rim_beam  d0cbd36   clock tree   +0.23      0.0         n/a        n/a       n/a    n/a          rim_beam_cts_trial.rst
 T2     rim_top   4b509f1   placement    -0.336     -1.260      -0.490     n/a       n/a    n/a          rim_top_first_placement.rst
+T3     rim_top   d0795bf   placement    -0.336     -1.286      -0.490     n/a       n/a    989,093      rim_top_placed_setup.rst
+T4     rim_top   d0795bf*  placement    -0.583     -2.391      -0.450     n/a       n/a    n/a          rim_top_placed_setup.rst
+T5     rim_top   d0795bf*  placement    +0.160     0.0         -0.386     n/a       n/a    n/a          rim_top_placed_setup.rst
+T6     rim_top   d0795bf*  placement    -0.148     -0.148      -0.539     n/a       n/a    n/a          rim_top_placed_setup.rst
+T7     rim_top   d0795bf*  placement    -0.327     -2.504      -0.492     n/a       n/a    n/a          rim_top_placed_setup.rst
+T8     rim_top   d0795bf*  placement    -0.284     -0.700      -0.430     n/a       n/a    n/a          rim_top_placed_setup.rst
+T9     rim_top   c100c34*  placement    -0.331     -0.376      -0.358     n/a       n/a    n/a          rim_top_placed_setup.rst
+T10    rim_top   c100c34*  placement    +0.353     0.0         -0.386     n/a       n/a    738,566      rim_top_area.rst
+E3     rim_top   d0795bf*  placement    +0.305     0.0         -0.467     n/a       n/a    987,636      rim_top_placed_setup.rst
+T11    rim_top   1e5fa93   placement    +0.327     0.0         -0.459     n/a       n/a    737,661      rim_top_area.rst
+T12    rim_top   91851b6   placement    +0.322     0.0         -0.455     n/a       n/a    740,644      rim_top_area.rst
 =====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
 
 A commit marked with * is the one under a working tree that held the change
