@@ -160,15 +160,53 @@ proc stitch_q_net {block flop} {
     return $net
 }
 
+# Loads of a net: instance inputs and output ports
+proc stitch_load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Frees a net held by a tie cell: its tie drivers are disconnected and
-# removed once they drive nothing else
+# removed once they drive nothing else. Timed placement may have buffered a
+# tie net, so a buffer is followed back to its tie cell and removed with it.
 proc stitch_untie {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {![string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match "sg13g2_buf_*" $master]} {
+            stitch_move $iterm NULL
+            set input [[$inst findITerm A] getNet]
+            set loads 0
+            foreach other [$inst getITerms] {
+                if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL" && [$other isOutputSignal]} {
+                    set loads 1
+                }
+            }
+            if {$loads} {
+                continue
+            }
+            stitch_move [$inst findITerm A] NULL
+            odb::dbInst_destroy $inst
+            if {$input ne "NULL" && [stitch_load_count $input] == 0} {
+                stitch_untie $input
+                odb::dbNet_destroy $input
+            }
+            continue
+        }
+        if {![string match "sg13g2_tie*" $master]} {
             error "scan_stitch: [$net getName] is driven by [$inst getName], not a tie cell"
         }
         stitch_move $iterm NULL
