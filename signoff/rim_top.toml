@@ -41,6 +41,19 @@ name = "shift"
 sdc  = ["sdc/rim_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The scan ports carry no function in func mode, where scan_en holds every
+# flop on its functional input; they keep half a core period there so that
+# no port goes untimed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.255]
+output_ns = [0.0, 3.255]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
