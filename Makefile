@@ -19,6 +19,7 @@ all: test
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/backend.mk
 -include tools/verify.mk
 -include tests/scan/scan.mk
 
