@@ -42,6 +42,42 @@ proc backend_limit_count {kind} {
     return $count
 }
 
+# Buffers and inverters behind a port, and the largest fanout among them
+proc backend_port_tree {port} {
+    set block [ord::get_db_block]
+    set net [$block findNet $port]
+    if {$net eq "NULL"} {
+        error "backend_figures: no net on port $port"
+    }
+    set queue [list $net]
+    set cells 0
+    set sinks 0
+    set widest 0
+    while {$queue ne {}} {
+        set queue [lassign $queue net]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                incr cells
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } else {
+                incr sinks
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    return [list $cells $sinks $widest]
+}
+
 proc backend_figures {stage out_file {extra {}}} {
     set fields [list "\"stage\": \"$stage\""]
 
@@ -64,6 +100,17 @@ proc backend_figures {stage out_file {extra {}}} {
     # Limits
     foreach kind {max_slew max_capacitance max_fanout} {
         lappend fields [format {"%s_violations": %d} $kind [backend_limit_count $kind]]
+    }
+
+    # Trees of the ports that are held constant in the constraints
+    if {[info exists ::env(BACKEND_TREE_PORTS)]} {
+        foreach port $::env(BACKEND_TREE_PORTS) {
+            lassign [backend_port_tree $port] cells sinks widest
+            lappend fields [format {"tree_%s_cells": %d} $port $cells]
+            lappend fields [format {"tree_%s_sinks": %d} $port $sinks]
+            lappend fields [format {"tree_%s_max_fanout": %d} $port $widest]
+            puts "backend_figures: $stage $port tree of $cells cells to $sinks sinks, fanout up to $widest"
+        }
     }
 
     # Area

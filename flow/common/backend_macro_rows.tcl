@@ -5,10 +5,10 @@
 
 # A row that ends exactly at a macro's lower or upper edge leaves its outer
 # rail, and the rail pins of every cell in it, half a rail width inside the
-# macro, where they short with its Metal1. Over the macro's width and one
-# site beyond each side, each such row is taken out together with that rail. Its cells, fixed ones too, are
-# legalised into the rows beside it by the next detailed placement, and the
-# fill cells later keep out of it as well.
+# macro, where they short with its Metal1. Over the macro's width and its
+# halo on each side, each such row is taken out together with that rail.
+# Its cells, fixed ones too, are legalised into the rows beside it by the
+# next detailed placement, and the fill cells later keep out of it as well.
 set macro_rows_block [ord::get_db_block]
 set macro_rows_boxes {}
 foreach macro_rows_inst [$macro_rows_block getInsts] {
@@ -19,6 +19,7 @@ foreach macro_rows_inst [$macro_rows_block getInsts] {
 }
 
 # Rows
+set macro_rows_halo [expr {round($::env(BACKEND_MACRO_HALO) * [$macro_rows_block getDbUnitsPerMicron])}]
 set macro_rows_cut {}
 foreach row [$macro_rows_block getRows] {
     set bbox [$row getBBox]
@@ -30,15 +31,16 @@ foreach row [$macro_rows_block getRows] {
         }
         set edge [expr {$y2 == $my1 ? $y2 : $y1}]
 
-        # The row outside the macro's width, a site clear of its edge
+        # The row outside the macro's width keeps the floorplan's macro halo,
+        # which also keeps the cells' n-wells 1.8 um from the macro's (NW.b1)
         set site [$row getSite]
         set site_width [$site getWidth]
         set name [$row getName]
         set orient [$row getOrient]
         set direction [$row getDirection]
         lassign [$row getOrigin] origin_x origin_y
-        set west [expr {$x1 + (($mx1 - $x1) / $site_width - 1) * $site_width}]
-        set east [expr {$x1 + (($mx2 - $x1 + $site_width - 1) / $site_width + 1) * $site_width}]
+        set west [expr {$x1 + (($mx1 - $macro_rows_halo - $x1) / $site_width) * $site_width}]
+        set east [expr {$x1 + (($mx2 + $macro_rows_halo - $x1 + $site_width - 1) / $site_width) * $site_width}]
 
         # Cells of the row in the cut
         foreach inst [$macro_rows_block getInsts] {

@@ -92,3 +92,12 @@ check_placement -verbose
 
 estimate_parasitics -placement
 backend_figures cts $::env(BACKEND_BUILD)/figures_cts.json
+
+# The scan enable and other ports held constant in the constraints reach
+# every flop, and are timed in no mode, so their trees are checked here.
+foreach post_cts_port $::env(BACKEND_TREE_PORTS) {
+    lassign [backend_port_tree $post_cts_port] post_cts_cells post_cts_sinks post_cts_widest
+    if {$post_cts_widest > $::env(BACKEND_TREE_FANOUT)} {
+        error "backend_post_cts: $post_cts_port drives up to $post_cts_widest loads a net, over $::env(BACKEND_TREE_FANOUT)"
+    }
+}

@@ -8,6 +8,9 @@
 
 BACKEND_HOOKS = $(FLOW_COMMON)
 
+# Rows cut back at a macro's edge keep the floorplan's halo (um)
+export BACKEND_MACRO_HALO ?= $(firstword $(MACRO_PLACE_HALO))
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -35,6 +38,10 @@ export POST_CTS_TCL = $(BACKEND_HOOKS)/backend_post_cts.tcl
 # Port budgets follow the tree, so timing is repaired in the hook after the
 # SDC is read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Ports held constant in the constraints whose buffer trees are checked
+export BACKEND_TREE_PORTS  ?= scan_en
+export BACKEND_TREE_FANOUT ?= 8
 
 # SRAM inputs need the hold margin. Delay cells stay barred everywhere but
 # in the hold repair of the hook.
