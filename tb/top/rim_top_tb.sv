@@ -1212,6 +1212,26 @@ module rim_top_tb;
         expect_register(STATUS, 32'h0);
     endtask
 
+    // In scan mode aresetn reaches the register file past both of its
+    // synchronizer chains, so the file must take writes while aresetn is high
+    // and hold its reset values right after a pulse.
+    task automatic test_scan_mode_resets();
+        axi_align();
+        scan_mode = 1'b1;
+        repeat (4) @(negedge clk);
+        write_word(THRESHOLD, 32'h00001234);
+        write_word(NCO_FREQ, 32'h00a5c3e1);
+        check_register_file();
+        pulse_resets(1'b0, 1'b1);
+        check_register_file();
+        write_word(GAIN, 32'h00000306);
+        check_register_file();
+        axi_align();
+        scan_mode = 1'b0;
+        pulse_resets(1'b1, 1'b1);
+        check_after_both_resets();
+    endtask
+
     task automatic test_axi();
         stream_mode = STREAM_RANDOM;
         mirror_reset();
@@ -1227,15 +1247,19 @@ module rim_top_tb;
         write_word(CTRL, 32'h2);
         expect_register(STATUS, 32'h0);
         check_register_file();
+        $display("cycle %0d: aresetn in scan mode", cycle_count);
+        test_scan_mode_resets();
     endtask
 
     // ------------------------------------------------------------------------
     // Tests: configuration during a search
     // ------------------------------------------------------------------------
 
-    // An aborted search writes nothing and leaves the count; a search that
-    // sees every configuration register rewritten, a second START and an
-    // ABORT while idle must still give the case's records.
+    // One CTRL write of START and ABORT during a search stops it for good,
+    // because START is ignored while busy, and it writes nothing and leaves
+    // the count. A search that sees every configuration register rewritten,
+    // a second START and an ABORT while idle must still give the case's
+    // records.
     task automatic test_config();
         string       name;
         logic [31:0] value;
@@ -1249,7 +1273,7 @@ module rim_top_tb;
         program_case();
         start_case();
         wait_stream(case_tdd_period / 2);
-        write_word(CTRL, 32'h2);
+        write_word(CTRL, 32'h3);
         set_irq_mode(IRQ_ZERO, 0);
         stream_mode = STREAM_IDLE;
         repeat (40) @(negedge clk);
