@@ -78,7 +78,8 @@
       "+test=axi",
       "+test=config",
       "+test=resets",
-      "+test=random +case=phase90 +seed=7"
+      "+test=random +case=phase90 +seed=7",
+      "+test=fine_offset"
     ]
   },
   "spec": "doc/spec.rst",
