@@ -1,0 +1,60 @@
+# ============================================================================
+# config_backend.mk
+# Flow settings of rim_top from the clock tree on
+# ============================================================================
+
+include $(FLOW_ROOT)/flow/rim_top/config.mk
+include $(FLOW_ROOT)/flow/common/backend_settings.mk
+
+LEVEL_DIR = $(FLOW_ROOT)/flow/rim_top
+
+# ----------------------------------------------------------------------------
+# Partition views and layout
+# ----------------------------------------------------------------------------
+
+# Placement read the placed views, which give the partition no clock
+# insertion delay. From the tree on, the partition's routed Liberty is read,
+# so that the tree is balanced against its insertion delay (1.39 to 1.90 ns
+# at the slow corner) and the top is timed as sign-off times it.
+RIM_BEAM_BACKEND  = $(dir $(BACKEND_BUILD))rim_beam
+RIM_BEAM_SLOW_LIB = $(RIM_BEAM_BACKEND)/views/rim_beam_slow.lib
+RIM_BEAM_FAST_LIB = $(RIM_BEAM_BACKEND)/views/rim_beam_fast.lib
+RIM_BEAM_TYP_LIB  = $(RIM_BEAM_BACKEND)/views/rim_beam_typ.lib
+RIM_BEAM_GDS      = $(RIM_BEAM_BACKEND)/orfs/results/ihp-sg13g2/rim_beam/base/6_final.gds
+
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(RIM_BEAM_GDS)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The clk port lies on the south edge. Its tree starts from a buffer at the
+# die centre, which the hook places before the tree is built.
+export RIM_TOP_CLOCK_ROOT      = clk
+export RIM_TOP_CLOCK_ROOT_CELL = sg13g2_buf_16
+export PRE_CTS_TCL             = $(LEVEL_DIR)/backend_clock_root.tcl
+
+# aclk is delayed by a chain of clock buffers until it meets clk at the
+# crossing registers, before the shared repair
+export RIM_TOP_DELAYED_CLOCK    = aclk
+export RIM_TOP_DELAY_CLOCK_CELL = sg13g2_buf_2
+export RIM_TOP_DELAY_CLOCK_MAX  = 24
+export POST_CTS_TCL             = $(LEVEL_DIR)/backend_clock_skew.tcl
+
+# Scan enable left free after the tree, so that shift paths get hold repair
+export BACKEND_FREE_PORTS = scan_en
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# The partition abstracts carry no antenna figures, so every partition
+# input and every gate that a partition drives gets a diode beside it
+export RIM_TOP_DIODE_CELL     = sg13g2_antennanp
+export RIM_TOP_DIODE_BLOCKS   = rim_beam
+export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/backend_block_diodes.tcl
+
+# The band and spine give the top too few upright tracks into the south
+# spine, so global routing keeps its result when it overflows and the gate
+# of grt-rim_top, which allows no overflow, judges it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
