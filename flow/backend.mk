@@ -7,7 +7,7 @@
 # runs in a work folder of its own under build/backend, from a copy of the
 # level's placed database, so that placement can run again beside it.
 
-BACKEND_LEVELS   ?= rim_beam
+BACKEND_LEVELS   ?= rim_beam rim_top
 BACKEND_BUILD    := $(ROOT)/$(BUILD)/backend
 BACKEND_TOOL_TCL ?= $(ROOT)/tools/pnr_backend.tcl
 
