@@ -19,7 +19,7 @@ GRT_SETUP_FLOOR  ?= -0.20
 DRT_TIME_LIMIT   ?= 5400
 
 # Setup slack that the ECO on the routed database aims for (ns), about
-# what sign-off's 11% higher slow-corner wire RC costs the longest nets
+# what sign-off's 12% higher slow-corner wire capacitance costs long nets
 ECO_SETUP_MARGIN ?= 0.30
 
 BACKEND_CORNERS  := slow typ fast
@@ -30,6 +30,11 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Clock pin slew allowed at sign-off's typical corner (ns), on top of the
 # constraints' and libraries' own limits
 CLOCK_SLEW_LIMITS ?= typ=0.150
+# Settings of backend_settings.mk given on make's command line reach the
+# flow through the environment, so their values join the stamps
+BACKEND_OVERRIDES = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SINK_SLEW HOLD_SLACK_MARGIN \
+                      ROUTING_LAYER_ADJUSTMENT BACKEND_MACRO_HALO,$(name)=$($(name)))
+
 BACKEND_CTS_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_tracks.tcl backend_macro_rows.tcl backend_pre_cts.tcl \
                            backend_post_cts.tcl backend_figures.tcl layer_rc.tcl layer_rc.csv) \
                          $(BACKEND_TOOL_TCL)
@@ -74,7 +79,7 @@ cts-$(1): place-$(1)
 	    --input $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_RESULTS)/1_2_yosys.v \
 	            $(ROOT)/$$($(1)_SDC) \
 	            $$($(1)_BACK_SETUP) $(BACKEND_CTS_SCRIPTS) \
-	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(BACKEND_OVERRIDES)" \
 	    --output $$($(1)_BACK_RESULTS)/4_cts.odb $$($(1)_BACK)/figures_cts.json \
 	    -- bash -c 'set -e; \
 	        mkdir -p $$($(1)_BACK_RESULTS); \
@@ -87,7 +92,7 @@ cts-$(1): place-$(1)
 grt-$(1): cts-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/grt.stamp --log $$($(1)_BACK)/grt.log \
 	    --input $$($(1)_BACK_STAMPS)/cts.stamp $$($(1)_BACK_SETUP) $(BACKEND_GRT_SCRIPTS) \
-	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(BACKEND_OVERRIDES)" \
 	    --output $$($(1)_BACK_RESULTS)/5_1_grt.odb $$($(1)_BACK)/figures_grt.json \
 	    -- bash -c 'set -e; \
 	        rm -f $$($(1)_BACK_RESULTS)/[5-6]_* $$($(1)_BACK)/figures_grt.json; \

@@ -51,8 +51,8 @@ passed clocks and electrical and failed setup at one endpoint:
 On that path an ``sg13g2_nand2_1`` drives 0.237 pF of wire and a
 ``sg13g2_buf_1`` behind it 0.272 pF, with slews of 2.2 and 1.4 ns. The flow
 timed the same path at +0.141 ns on its own extraction. The difference is
-the wire RC: sign-off times the slow corner with about 11% more RC than the
-platform's rules, and this path is mostly wire.
+the wire RC: sign-off times the slow corner with 12% more wire capacitance
+than the platform's rules give, and this path is mostly wire.
 
 R4 (commit 0f35652) added the ECO stage, which extracts the routed database,
 repairs setup, hold and limits, and routes the touched nets again before
@@ -83,10 +83,8 @@ Cell area (um2)             887,998    n/a        890,241    890,241     flow
 ==========================  =========  =========  =========  ==========  ==========
 
 R3's area is that of its global route. R6 has 48,685 cells, 2,179,373 um of
-signal wire and 349,686 vias. Its clock report on the extracted layout gave
-insertion delays of 1.18 to 1.54 ns at the slow corner, 0.24 ns of register
-skew at the typical corner and at most 0.102 ns of clock pin slew. The whole
-sign-off of R6 is run F1 (record "Run F1: first sign-off of rim_beam").
+signal wire and 349,848 vias by sign-off's count. The whole sign-off of R6
+is run F1 (record "Run F1: first sign-off of rim_beam").
 
 Left open
 =========

@@ -14,7 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FLOW_COMMON)/backend_figures.tcl
 
-# Sign-off times the slow corner with about 11% more wire RC than these
+# Sign-off times the slow corner with 12% more wire capacitance than these
 # rules give, so the setup margin covers what that costs a long net.
 set eco_design_args {}
 if {[info exists ::env(SLEW_MARGIN)]} {

@@ -27,7 +27,13 @@ export CTS_MAX_SKEW      ?= 0.15
 # far apart, so the leaf slew is bounded at the slow corner (ns), about
 # 150 ps at the typical one.
 export CTS_MAX_SINK_SLEW ?= 0.20
+
+# Clusters wider than this put clock gates on both sides of an SRAM on one
+# leaf net, whose wire across the SRAM gave 0.16 ns of slew at the typical
+# corner at two gates (um)
+export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                            -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                             -buf_list "$(CTS_BUF_LIST)" \
                             -max_skew $(CTS_MAX_SKEW) \
                             -max_sink_slew $(CTS_MAX_SINK_SLEW)
