@@ -174,11 +174,18 @@ module rim_merge (
                         used[best_index] <= 1'b1;
                         state            <= SCAN;
                         if (conflict == 8'd0) begin
-                            cand_beam[2 * cand_count +: 2]   <= best_beam;
-                            cand_ref[2 * cand_count +: 2]    <= best_ref;
-                            cand_bin[10 * cand_count +: 10]  <= best_bin;
-                            cand_power[16 * cand_count +: 16] <= best_power;
-                            cand_count                       <= cand_count + 4'd1;
+                            // Slot writes by constant index: a select by
+                            // cand_count is read back as a shift that runs
+                            // below bit 0, which one simulator zeroes.
+                            for (int slot = 0; slot < 8; slot++) begin
+                                if (cand_count == 4'(slot)) begin
+                                    cand_beam[2 * slot +: 2]    <= best_beam;
+                                    cand_ref[2 * slot +: 2]     <= best_ref;
+                                    cand_bin[10 * slot +: 10]   <= best_bin;
+                                    cand_power[16 * slot +: 16] <= best_power;
+                                end
+                            end
+                            cand_count <= cand_count + 4'd1;
                             if (cand_count == 4'd7) begin
                                 state <= IDLE;
                                 done  <= 1'b1;
