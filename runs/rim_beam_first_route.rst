@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ========================================
-Runs R1 to R6: first routing of rim_beam
+Runs R1 to R7: first routing of rim_beam
 ========================================
 
 ``rim_beam`` was routed from the clock tree of run C2 (record "Runs C1 and
@@ -14,7 +14,7 @@ capacity adjustment of 0.3, repair on global-route wires, antenna repair,
 then detailed routing. The judgement at global routing lets detailed
 routing start only with no overflow and the worst setup slack at the slow
 corner above -0.20 ns. R1 used the placement of 07:38, R2 to R6 that of
-07:53, with the 1567.68 x 1126.44 um die. Every run's global route passed
+07:53 and R7 that of 09:14. Every run's global route passed
 the judgement. Slack below is the flow's own at the stage named, unless it
 is marked as sign-off's.
 
@@ -85,6 +85,36 @@ Cell area (um2)             887,998    n/a        890,241    890,241     flow
 R3's area is that of its global route. R6 has 48,685 cells, 2,179,373 um of
 signal wire and 349,848 vias by sign-off's count. The whole sign-off of R6
 is run F1 (record "Run F1: first sign-off of rim_beam").
+
+R7: the stitched placement
+==========================
+
+The placement flow landed a new placed database at 09:14, with the scan
+chains stitched, and the back end started from it without change to its
+targets. The first tree on it left two clock gates, ``clockgate$_38`` and
+``clockgate$_39``, at 0.161 ns of clock slew at the typical corner in the
+clock report (limit 0.150 ns). Their leaf buffer stood above an SRAM and
+drove gates in the channel below it as well. R7 (commit 5351b95) bounds
+each sink cluster to 60 um across, and the clock report then passed.
+
+==============================  ==========================
+Figure (R7, flow)               Value
+==============================  ==========================
+Setup after the tree, slow      +0.410 ns
+Global-route setup, slow        +0.273 ns
+Global-route overflow           0
+Router markers after the ECO    0
+Final setup, slow               +0.320 ns
+Final hold, fast                met with the 0.1 ns margin
+Cell area                       892,665 um2 (49,510 cells)
+Clock insertion, slow           1.26 to 1.60 ns
+Register skew, typical          0.221 ns
+Clock pin slew, typical         0.114 ns at most
+``scan_en`` tree                1,555 cells, fanout 8 at most
+==============================  ==========================
+
+Sign-off's check of R7's layout is run L3 (record "Run F1: first sign-off
+of rim_beam").
 
 Left open
 =========
