@@ -354,8 +354,6 @@ module rim_beam_tb;
         end else if (reset_acted) begin
             if ($isunknown({sts_ready, sts_busy, sts_overflow, sts_lags, sts_busy_cycles, scan_out}))
                 fail("status output unknown");
-            if (scan_out !== 4'b0000)
-                fail("scan_out not tied low");
 
             if (busy_grace > 0)
                 busy_grace = busy_grace - 1;

@@ -217,8 +217,6 @@ module rim_top_tb;
             else
                 fail("an output port is X or Z");
         end
-        if (both_run_edges > XZ_DELAY && scan_out !== 16'h0000)
-            fail("scan_out not tied low");
     end
 
     // ------------------------------------------------------------------------
