@@ -44,9 +44,21 @@ T10    rim_top   c100c34*  placement    +0.353     0.0         -0.386     n/a   
 E3     rim_top   d0795bf*  placement    +0.305     0.0         -0.467     n/a       n/a    987,636      rim_top_placed_setup.rst
 T11    rim_top   1e5fa93   placement    +0.327     0.0         -0.459     n/a       n/a    737,661      rim_top_area.rst
 T12    rim_top   91851b6   placement    +0.322     0.0         -0.455     n/a       n/a    740,644      rim_top_area.rst
+C2     rim_beam  f7f0786   clock tree   0          0           met        n/a       n/a    901,826      rim_beam_clock_tree.rst
+R1     rim_beam  f7f0786   detail route 0          0           met        0         4      n/a          rim_beam_first_route.rst
+R2     rim_beam  f7f0786*  detail route 0          0           met        0         584    n/a          rim_beam_first_route.rst
+R3     rim_beam  0f35652*  final        -0.126     -0.126      +0.079     0         0      887,998      rim_beam_first_route.rst
+R4     rim_beam  0f35652   final        -0.126     -0.126      +0.115     0         0      n/a          rim_beam_first_route.rst
+R5     rim_beam  a6f999e   final        +0.282     0           +0.117     0         1      890,241      rim_beam_first_route.rst
+F1     rim_beam  dfcf82e   sign-off     +0.282     0           +0.117     0         4      890,241      rim_beam_first_signoff.rst
+L2     rim_beam  6ea9aee   sign-off     +0.241     0           +0.116     0         0      889,678      rim_beam_first_signoff.rst
+L3     rim_beam  5351b95   sign-off     +0.195     0           +0.120     0         0      892,665      rim_beam_first_signoff.rst
 =====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
 
 A commit marked with * is the one under a working tree that held the change
-named in the record. Positive WNS figures of placement runs are the worst
+named in the record. From C2 on, slack is sign-off's own at the slow corner
+with extracted wires where the stage reached a final layout, and the
+router's count in the DRC column is replaced by sign-off's rule check for
+F1, L2 and L3. Positive WNS figures of placement runs are the worst
 slack where no endpoint fails. Run C1 was timed by the flow's own report,
 with both corners in one session.
