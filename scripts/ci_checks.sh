@@ -35,8 +35,8 @@ step() {
 step model-selftest            make model-test
 step rtl-lint                  make lint-rtl
 step reset-sim                 make reset-sim
-step function-rim_beam         signoff run signoff/rim_beam.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_rim_beam_function
-step function-rim_top          signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_rim_top_function
+step function-rim_beam         signoff run signoff/rim_beam.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_rim_beam_function
+step function-rim_top          signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_rim_top_function
 
 # ----------------------------------------------------------------------------
 # Flow through placement, early sign-off, floorplan and slack
@@ -55,8 +55,23 @@ step early-rim_top             signoff run signoff/rim_top.toml --early "$(resul
 step floorplan-rim_top         make check-top-floorplan-rim_top
 step tm2-rim_top               make check-tm2-rim_top
 step slack-rim_top             python3 scripts/check_placed_slack.py --level rim_top --report build/flow/rim_top/timing_place_func.json --bound -0.33
-step eqcheck-rim_beam          make eqcheck-rim_beam
-step eqcheck-rim_top           make eqcheck-rim_top
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and the final layout
+# ----------------------------------------------------------------------------
+
+final() {
+    echo "build/backend/$1/orfs/results/ihp-sg13g2/$1/base"
+}
+
+step route-rim_beam            make final-rim_beam
+step routed-rim_beam           python3 scripts/check_routed.py --level rim_beam --figures build/backend/rim_beam/figures_final.json --drc "$(final rim_beam | sed 's|results|reports|')/5_2_eco_drc.rpt"
+step layout-rim_beam           signoff run signoff/rim_beam.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_beam_layout
+step route-rim_top             make final-rim_top
+step routed-rim_top            python3 scripts/check_routed.py --level rim_top --figures build/backend/rim_top/figures_final.json --drc "$(final rim_top | sed 's|results|reports|')/5_2_eco_drc.rpt"
+step layout-rim_top            signoff run signoff/rim_top.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_top_layout
+step eqcheck-rim_beam          make eqcheck-rim_beam EQCHECK_STAGE=final
+step eqcheck-rim_top           make eqcheck-rim_top EQCHECK_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Own checks on known bad inputs
@@ -65,6 +80,7 @@ step eqcheck-rim_top           make eqcheck-rim_top
 step selftest-floorplan        make check-floorplan-selftest
 step selftest-top-floorplan    make check-top-floorplan-selftest
 step selftest-tm2              make check-tm2-selftest
+step selftest-routed           bash -c '! python3 scripts/check_routed.py --level rim_beam --figures tests/cases/routed/figures_failing.json --drc tests/cases/routed/drc_markers.rpt --pending /dev/null'
 step selftest-slack            bash -c '! python3 scripts/check_placed_slack.py --level rim_beam --report tests/cases/slack/placed_failing.json --pending /dev/null'
 
 echo
