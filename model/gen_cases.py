@@ -316,6 +316,9 @@ class TopCase:
     expect_nids: list = field(default_factory=list)
 
 
+SSB_PERIOD_CELLS = [dict(nid=909, direction=3, position=50, snr=3, phase=0.5, periods=(1, 5, 9)),
+                    dict(nid=517, direction=3, position=106, snr=3, phase=0.8, periods=(1, 5, 9))]
+
 TOP_CASES = [
     TopCase("basic", "One cell on beam 1 in a 16-bin window over two search periods.",
             16, 2, [dict(nid=301, direction=1, position=60, snr=3, phase=0.4)], 21,
@@ -328,21 +331,24 @@ TOP_CASES = [
             16, 2, [dict(nid=35, direction=0, position=30, snr=4, phase=0.3, offset_hz=4.32e6),
                     dict(nid=868, direction=3, position=101.5, snr=1, phase=2.1, offset_hz=4.32e6)], 23,
             offset_hz=4.32e6, expect_nids=[35, 868]),
-    TopCase("lowsnr", "A weak cell at low SNR, found by accumulating eight search periods.",
-            8, 8, [dict(nid=514, direction=1, position=37.5, snr=-8, phase=0.9)], 24,
-            threshold=800, gain=0x206, expect_nids=[514]),
+    TopCase("lowsnr", "A weak cell at low SNR, found by accumulating eight search periods, and a "
+            "weaker cell of the next N_ID_2 in the first bin, both on beam 1.",
+            8, 8, [dict(nid=514, direction=1, position=37.5, snr=-8, phase=0.9),
+                   dict(nid=158, direction=1, position=4, snr=-9, phase=1.0)], 24,
+            threshold=800, gain=0x206, expect_nids=[514, 158]),
     TopCase("beams", "A strong cell whose peak lies on a bin edge and between beams 0 and 1, "
             "and a weaker cell of another N_ID_2 one bin later on beam 2.",
             16, 2, [dict(nid=150, direction=0.5, position=63.5, snr=8, phase=0.6),
                     dict(nid=253, direction=2, position=72, snr=2, phase=1.7)], 25,
             expect_nids=[150, 253]),
-    TopCase("ssb_period", "An SSB in every fourth TDD period, searched with SPACING 4 and the "
-            "matching PHASE 1.",
-            16, 2, [dict(nid=909, direction=3, position=50, snr=3, phase=0.5, periods=(1, 5, 9))], 26,
-            spacing=4, phase=1, stimulus_periods=12, expect_nids=[909]),
+    TopCase("ssb_period", "SSBs of two cells on beam 3 in every fourth TDD period, searched with "
+            "SPACING 4 and the matching PHASE 1. The cell of N_ID_2 1 lies in bin 13, the second bin "
+            "of its accumulator word.",
+            16, 2, SSB_PERIOD_CELLS, 26,
+            spacing=4, phase=1, stimulus_periods=12, expect_nids=[909, 517]),
     TopCase("ssb_phase_wrong", "The stimulus of ssb_period searched with PHASE 2, so every search "
             "and capture period holds noise alone.",
-            16, 2, [dict(nid=909, direction=3, position=50, snr=3, phase=0.5, periods=(1, 5, 9))], 26,
+            16, 2, SSB_PERIOD_CELLS, 26,
             spacing=4, phase=2, stimulus_periods=12, expect_nids=[]),
     TopCase("last_bin", "One cell in the last bin of a 16-bin window.",
             16, 2, [dict(nid=77, direction=1, position=126, snr=3, phase=2.2)], 27,
