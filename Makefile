@@ -10,7 +10,7 @@ JOBS         ?= 4
 
 export ROOT BUILD
 
-.PHONY: all test ci lint model-test bench signoff-fast early check-floorplan-all help
+.PHONY: all test ci signoff help
 
 all: test
 
@@ -34,6 +34,21 @@ test: ci
 
 ci: | $(BUILD)
 	scripts/ci_checks.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# The partition first, since the top reads its views and GDS and its levels
+# check needs the partition's own whole run. The project's own checks follow
+# on the final layouts.
+signoff:
+	$(MAKE) signoff-rim_beam
+	$(MAKE) signoff-rim_top
+	$(MAKE) scan-shift-rim_beam scan-shift-rim_top \
+	    SCAN_DB_rim_beam=$(rim_beam_BACK_RESULTS)/6_final.odb SCAN_DB_rim_top=$(rim_top_BACK_RESULTS)/6_final.odb
+	$(MAKE) reset-sim eqcheck EQCHECK_STAGE=final
+	$(MAKE) check-tm2-rim_top check-clock-rim_beam check-clock-rim_top
 
 help:
 	@echo "make test          landing checks (what CI runs)"
