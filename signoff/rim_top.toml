@@ -8,9 +8,9 @@ design  = "designs/rim_top.json"
 patience = 4
 
 [files]
-synth = "build/flow/rim_top/synth/rim_top.v"
-def   = "build/flow/rim_top/orfs/results/ihp-sg13g2/rim_top/base/6_final.def"
-gds   = "build/flow/rim_top/orfs/results/ihp-sg13g2/rim_top/base/6_final.gds"
+synth = "build/backend/rim_top/orfs/results/ihp-sg13g2/rim_top/base/1_2_yosys.v"
+def   = "build/backend/rim_top/orfs/results/ihp-sg13g2/rim_top/base/6_final.def"
+gds   = "build/backend/rim_top/orfs/results/ihp-sg13g2/rim_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -24,9 +24,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "rim_beam"
-lef  = "build/flow/rim_beam/views/rim_beam.lef"
-gds  = "build/flow/rim_beam/orfs/results/ihp-sg13g2/rim_beam/base/6_final.gds"
-lib  = { slow = "build/flow/rim_beam/views/rim_beam_slow.lib", typical = "build/flow/rim_beam/views/rim_beam_typ.lib", fast = "build/flow/rim_beam/views/rim_beam_fast.lib" }
+lef  = "build/backend/rim_beam/views/rim_beam.lef"
+gds  = "build/backend/rim_beam/orfs/results/ihp-sg13g2/rim_beam/base/6_final.gds"
+lib  = { slow = "build/backend/rim_beam/views/rim_beam_slow.lib", typical = "build/backend/rim_beam/views/rim_beam_typ.lib", fast = "build/backend/rim_beam/views/rim_beam_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
