@@ -3,9 +3,9 @@
 .. First clock tree and routing of the top
 .. ============================================================================
 
-=============================================
+======================================================
 Runs K1 to K4: first clock tree and routing of rim_top
-=============================================
+======================================================
 
 ``rim_top`` was taken from its placed database through the shared back end
 (``make cts-rim_top``, ``grt-rim_top`` and ``route-rim_top``) with the
@@ -37,20 +37,20 @@ lost that time. From run K2 on, ``backend_clock_skew.tcl`` puts clock
 buffers ahead of the aclk tree until the mean arrival at the crossing
 registers comes within one buffer of clk's, before the shared repair.
 
-========================================  ==========  ==========
-Figure (slow corner, placement estimate)  K1          K2
-========================================  ==========  ==========
-clk at top registers, mean (ns)           2.200       2.200
-clk at SRAM clock pins, mean (ns)         2.167       2.167
-Partition clock pins, mean (ns)           0.705       0.705
-Partition registers, pin plus 1.391 ns    2.096       2.096
-aclk at its registers, mean (ns)          1.144       2.204
-Crossings, clk against aclk (ns)          2.204 / 1.140  2.204 / 2.156
-Buffers ahead of aclk                     0           9
-Setup, worst, slow (ns)                   +0.185      +0.182
-Hold, worst, fast (ns)                    +0.100      +0.100
-Cell area (um2)                           n/a         768,484
-========================================  ==========  ==========
+========================================  =============  =============
+Figure (placement estimate)               K1             K2
+========================================  =============  =============
+clk at top registers, mean (ns)           2.200          2.200
+clk at SRAM clock pins, mean (ns)         2.167          2.167
+Partition clock pins, mean (ns)           0.705          0.705
+Partition registers, pin plus 1.391 ns    2.096          2.096
+aclk at its registers, mean (ns)          1.144          2.204
+Crossings, clk and aclk (ns)              2.204, 1.140   2.204, 2.156
+Buffers ahead of aclk                     0              9
+Setup, worst, slow (ns)                   +0.185         +0.182
+Hold, worst, fast (ns)                    +0.100         +0.100
+Cell area (um2)                           n/a            768,484
+========================================  =============  =============
 
 Hold was repaired with the 0.1 ns margin and met it at the fast corner.
 The scan enable tree has 1,552 buffers to 7,532 sinks, at most eight a net.
@@ -133,18 +133,20 @@ the partitions' registers, by their pins and the Liberty's 1.451 ns, at
 top's, just over the skew bound, and no useful skew was added at their
 clock pins yet. aclk reaches its registers at 2.454 ns.
 
-=======================  ==========  ==========
-Figure                   K3 to R3    K4 to R4
-=======================  ==========  ==========
-Buffers ahead of aclk    13          11
-Crossings, clk / aclk    2.351 / 2.382  2.429 / 2.382
-Tree, setup slow (ns)    +0.201      +0.220
-Tree, hold fast (ns)     +0.100      +0.100
-Overflow                 5,078       5,130
-Grt setup slow (ns)      -1.098      +0.046
-Grt hold fast (ns)       -0.145      +0.008
-Router violations        268,381     289,732
-=======================  ==========  ==========
+==========================  =============  =============
+Figure                      K3 to R3       K4 to R4
+==========================  =============  =============
+Buffers ahead of aclk       13             11
+Crossings, clk and aclk     2.351, 2.382   2.429, 2.382
+Tree, setup slow (ns)       +0.201         +0.220
+Tree, hold fast (ns)        +0.100         +0.100
+Overflow                    5,078          5,130
+Global route, setup (ns)    -1.098         +0.046
+Global route, TNS (ns)      -3.024         0.0
+Global route, hold (ns)     -0.145         +0.008
+Cell area (um2)             n/a            792,644
+Router violations           268,381        289,732
+==========================  =============  =============
 
 Partition supply
 ================
