@@ -128,3 +128,11 @@ picture-rim_top: place-rim_top partition-views-rim_top
 	           --lef $(rim_top_LEFS) $(rim_top_VIEW_LEFS) --output $(ROOT)/doc/images/rim_top_place.png
 	@test $$(stat -c %s $(ROOT)/doc/images/rim_top_place.png) -lt 307200 \
 	    || { echo "picture-rim_top: doc/images/rim_top_place.png is 300 kB or more"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Back end
+# ----------------------------------------------------------------------------
+
+# From the clock tree on, the top times the partition by its routed views,
+# and the GDS merge takes the partition's final GDS
+cts-rim_top: views-rim_beam-routed
