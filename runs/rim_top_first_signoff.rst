@@ -1,0 +1,97 @@
+.. ============================================================================
+.. rim_top_first_signoff.rst
+.. First whole sign-off of the top
+.. ============================================================================
+
+=================================
+Run S1: first sign-off of rim_top
+=================================
+
+S1 is the first whole sign-off run of ``rim_top``, on the layout of run R4
+(commit dcf0b9e, record "Runs K1 to K4: first clock tree and routing of
+rim_top"). That layout did not finish routing: global routing overflowed
+and detailed routing stopped with 289,732 violations, so S1 shows what
+else stands between the top and sign-off. The configuration's files were
+the netlist that the layout was placed from, the final DEF written before
+extraction and the GDS merged with the SRAMs and the partition's GDS. The
+partition entry named its routed LEF and Liberty and the GDS of its back
+end, the same GDS as the partition's own whole run (``rim_beam_full2``,
+which said PASS). It was started as
+
+::
+
+    signoff run signoff/rim_top.toml -j 6 --out build/signoff/rim_top_full
+
+Verdict
+=======
+
+The verdict lines of the groups that failed:
+
+::
+
+    FAIL  structure    5 of 6 items passed, 89 s
+            fail unread_input: 13 unread inputs not listed under [[allow]] what = "unread_input": s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1], s_axi_wdata[24] and 8 more
+    FAIL  crossings    1 of 2 items passed, 122 s
+            fail unlisted/func: 189 crossings with no [[crossing]] entry: aresetn (asynchronous) to u_reset_ctrl.u_axi_sync.stage2 (aclk), rst_n (asynchronous) to u_reset_ctrl.u_core_sync.stage2 (clk), u_axi_slave.acc_addr[10] (aclk) to u_core_access.result_access (clk) and 18 more.
+    FAIL  antenna      0 of 1 items passed, 149 s
+            fail nets: 148 nets break an antenna rule: frame_strobe on Metal3 at input8126/A (ratio 222.20, at most 200.00), s_axi_araddr[3] on Metal5 at input8135/A (ratio 248.14, at most 200.00), s_axi_araddr[9] on Metal5 at input8141/A (ratio 404.28, at most 200.00) and 145 more
+    FAIL  electrical   6 of 19 items passed, 371 s
+            fail slew/func/slow_1p08V_125C: 37 pins over; worst _34007_/A 3.253 ns (at most 2.507), rebuffer12751/A 3.172 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 14 pins over; worst rebuffer11902/Y 407.8 fF (at most 300), rebuffer14182/X 400.3 fF (at most 300)
+            fail slew/func/typ_1p20V_25C: 6 pins over; worst u_capture.g_buffer[7].u_sram.u_macro/A_DIN[1] 0.7027 ns (at most 0.476)
+    FAIL  slack        47 of 48 items passed, 373 s
+            fail setup/func/slow_1p08V_125C: -1.4563 ns (at least 0), u_sequencer.strobe$_DFF_PP0_/Q to u_sequencer.search_count[5]$_DFFE_PP0P_/D; 106 of 15748 endpoints miss, by 48.96 ns in all
+    FAIL  equiv        5 of 6 items passed, 388 s
+            fail macros: 16 of 1876 macro inputs differ from the synthesised netlist: u_beam3/scan_in[0], u_beam3/scan_in[1], u_beam3/scan_in[2], u_beam3/scan_in[3], u_beam2/scan_in[0] and 11 more
+    FAIL  rtl          4 of 6 items passed, 975 s
+            error registers: 307 of 7473 registers' next states are undecided, with differences elsewhere: u_decimator.g_stage[0].sum_i[10], u_decimator.g_stage[0].sum_i[11] and 305 more
+            fail macros: 16 of 1876 macro inputs differ from the RTL: u_beam3/scan_in[0], u_beam3/scan_in[1], u_beam3/scan_in[2], u_beam3/scan_in[3], u_beam2/scan_in[0] and 11 more
+    FAIL  lvs          8 of 11 items passed, 1040 s
+            fail macro/RM_IHPSG13_1P_256x32_c2_bm_bist: 9 faults at the macro's edge: a wire touches its inner Metal2 at (1736.64, 1002.30) and 8 more
+            fail macro/rim_beam: 9 faults at the macro's edge: a wire touches its inner Metal2 at (1527.36, 1101.47) and 8 more
+            fail shorts: 118 shorts: VDD [ANTENNA_1/VDD (1812.72, 478.17)] with VSS [ANTENNA_1/VSS (1812.72, 478.17)] with s_axi_araddr[4] [ANTENNA_1/A (1812.72, 478.17)] and 117 more
+    FAIL  routing      4 of 20 items passed, 1221 s
+            fail rules/Metal_Spacing/Metal2: 6808 in routing/violations.txt
+            fail rules/Metal_Spacing/Metal4: 5050 in routing/violations.txt
+            fail rules/Short/Metal2: 4129 in routing/violations.txt
+            (with Cut_Short, Cut_Spacing, Metal_Spacing on Metal3 and Metal5, Min_Width and 4 more rules)
+
+The groups lock, design, size, placement, grid, bench, parasitics,
+corners, macros, clocks, constrained, exceptions, sdc, coverage, power, ir
+and gatesim passed. The groups frozen and rebuilt did not apply. The
+groups drc, levels and the rest had not reported when this record was
+written; the run's log is ``build/signoff/rim_top_full.log``.
+
+Diagnosis
+=========
+
+The routing, LVS shorts, antenna and electrical faults follow from the
+unfinished route. The router rested before its antenna and timing repair,
+and the ECO stage was left out, so the slew and capacitance misses on
+long rebuffered nets were not repaired either. Setup misses by 1.456 ns on
+106 endpoints, on paths that the router led round the crowded spine. Hold
+passed at every corner in both modes. The grid check passed, so each
+partition's supply pins reach the top's grid.
+
+Four failures do not come from the layout:
+
+* The crossings between aclk and clk, and the two resets, have no
+  ``[[crossing]]`` entry, and the configuration does not state that aclk
+  and clk keep a fixed phase (``related_clocks``).
+* Thirteen AXI inputs are unread and not listed under ``[[allow]]``.
+* The scan stitching drives the partitions' ``scan_in`` pins, which the
+  RTL and the synthesized netlist tie low. ``[[inserted]]`` lists the top's
+  scan ports but not these partition pins, so equiv and rtl fail on them.
+* The rtl check left 307 registers of the decimator undecided.
+
+The macros check passed with the partition's routed LEF, although the top
+was placed with the placed LEF, which has no TopMetal2 obstruction. The
+partition's TopMetal2 fill under the top's TopMetal2 straps (18,644 shapes
+overlapping them) is therefore not seen by macros; it is left to drc.
+
+Not checked
+===========
+
+The stricter antenna deck of the kit, the metal density and flat timing
+across the partitions were not run. The top's slack leaves out the paths
+inside the partitions, which are timed by their Liberty.
