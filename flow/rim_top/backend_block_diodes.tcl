@@ -3,7 +3,7 @@
 # Antenna diodes at the hardened partitions' signal pins
 # ============================================================================
 
-# The partition abstracts state no gate or diffusion area, so the router's
+# The placed partition views state no gate or diffusion area, so the router's
 # antenna check cannot judge a net that crosses a partition edge. Each
 # partition input gets a diode beside its pin, and each gate that a
 # partition output drives gets one beside that gate.

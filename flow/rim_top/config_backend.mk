@@ -48,8 +48,9 @@ export BACKEND_FREE_PORTS = scan_en
 # Global routing
 # ----------------------------------------------------------------------------
 
-# The partition abstracts carry no antenna figures, so every partition
-# input and every gate that a partition drives gets a diode beside it
+# The top's database holds the partition as its placed view, which carries
+# no antenna figures, so every partition input and every gate that a
+# partition drives gets a diode beside it
 export RIM_TOP_DIODE_CELL     = sg13g2_antennanp
 export RIM_TOP_DIODE_BLOCKS   = rim_beam
 export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/backend_block_diodes.tcl
