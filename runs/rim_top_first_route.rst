@@ -3,9 +3,9 @@
 .. First clock tree and routing of the top
 .. ============================================================================
 
-======================================================
-Runs K1 to K4: first clock tree and routing of rim_top
-======================================================
+========================================================
+Runs TK1 to TK4: first clock tree and routing of rim_top
+========================================================
 
 ``rim_top`` was taken from its placed database through the shared back end
 (``make cts-rim_top``, ``grt-rim_top`` and ``route-rim_top``) with the
@@ -30,15 +30,15 @@ by about the partition's insertion delay. The clk tree starts from an
 where the tree builder legalised the buffer 217 um to the west
 (1614.72, 1194.48 um).
 
-Run K1 (commit 2c0aa18 with the settings on the working tree) built the
+Run TK1 (commit 2c0aa18 with the settings on the working tree) built the
 aclk tree alone, and aclk reached its crossing registers 1.06 ns before
 clk. The two clocks are timed as synchronous, so a path from clk to aclk
-lost that time. From run K2 on, ``backend_clock_skew.tcl`` puts clock
+lost that time. From run TK2 on, ``backend_clock_skew.tcl`` puts clock
 buffers ahead of the aclk tree until the mean arrival at the crossing
 registers comes within one buffer of clk's, before the shared repair.
 
 ========================================  =============  =============
-Figure (placement estimate)               K1             K2
+Figure (placement estimate)               TK1            TK2
 ========================================  =============  =============
 clk at top registers, mean (ns)           2.200          2.200
 clk at SRAM clock pins, mean (ns)         2.167          2.167
@@ -60,11 +60,11 @@ Global routing
 
 Before global routing, ``backend_block_diodes.tcl`` puts an
 ``sg13g2_antennanp`` beside every partition input and beside every gate
-that a partition output drives (735 diodes in K2), because the placed
+that a partition output drives (735 diodes in TK2), because the placed
 partition views carry no antenna figures. The partition's routed LEF now
 states antenna areas, so the diodes may be more than needed.
 
-Global routing of K2 overflowed on 4,795 gcell edges (run G1) and stopped
+Global routing of TK2 overflowed on 4,795 gcell edges (run TG1) and stopped
 with GRT-0116. The router reported the cause:
 
 ::
@@ -77,22 +77,22 @@ The partitions block Metal1 to TopMetal1, and the FFT store SRAM fills the
 spine just below the band but for two channels of 63 um, so every net into
 the south spine passes upright through those channels. Most overflow lies
 on Metal2 and Metal4 in the spine between 700 and 1,100 um up. A capacity
-adjustment of 0.10 in place of 0.3 (G2) gave the same tracks and the same
-overflow, and was dropped. From G3 on, global routing keeps its result
+adjustment of 0.10 in place of 0.3 (TG2) gave the same tracks and the same
+overflow, and was dropped. From TG3 on, global routing keeps its result
 when it overflows (``-allow_congestion``), and the gate of ``grt-rim_top``
 judges it and fails.
 
 ================  =========  ==========  ==========  =========  ==========
 Run               Overflow   Setup (ns)  TNS (ns)    Hold (ns)  Cell area
 ================  =========  ==========  ==========  =========  ==========
-G1 (K2)           4,795      n/a         n/a         n/a        n/a
-G2 (K2)           4,795      n/a         n/a         n/a        n/a
-G3 (K2)           5,087      -1.770      -2.867      +0.000     787,595
+TG1 (TK2)         4,795      n/a         n/a         n/a        n/a
+TG2 (TK2)         4,795      n/a         n/a         n/a        n/a
+TG3 (TK2)         5,087      -1.770      -2.867      +0.000     787,595
 ================  =========  ==========  ==========  =========  ==========
 
-The worst paths of G3 ran from ``scan_in[7]`` and ``scan_in[1]`` to the
+The worst paths of TG3 ran from ``scan_in[7]`` and ``scan_in[1]`` to the
 heads of their chains, over nets of 0.92 pF that the router led around the
-crowded spine. Probe P1 moved the south SRAM stack 40 um down from the band
+crowded spine. Probe TP1 moved the south SRAM stack 40 um down from the band
 on a scratch copy of the floorplan (``build/backend/rim_top_probe``) and
 placed the top again. It overflowed on 5,288 edges, now across the whole
 spine width in the new gap, so the crowding at the junction of band and
@@ -104,8 +104,8 @@ Detailed routing
 
 Detailed routing was started past the failed gate
 (``make -o grt-rim_top route-rim_top DRT_TIME_LIMIT=420``) so that the
-layout could reach GDS and sign-off. Run R1 was stopped by hand after its
-first passes (742,562 violations after the first iteration). Run R2, with
+layout could reach GDS and sign-off. Run TR1 was stopped by hand after its
+first passes (742,562 violations after the first iteration). Run TR2, with
 the 420 s limit, ended with 120,466 violations, and the router rested.
 
 The ECO stage was left out, since extraction of a layout with shorts
@@ -121,12 +121,12 @@ Rebuild on the newer partition views and RTL
 ============================================
 
 The partition's back end wrote new routed views at 09:31, with an insertion
-delay of 1.451 ns (1.391 before). Runs K3, G4 and R3 (commit 5351b95)
-repeated the chain from the same placement, and K4, G5 and R4 (commit
-dcf0b9e) from a new placement of the merge RTL of commit 7a5168d. R4 is the
-layout of the sign-off run (record "Run S1: first whole sign-off of
+delay of 1.451 ns (1.391 before). Runs TK3, TG4 and TR3 (commit 5351b95)
+repeated the chain from the same placement, and TK4, TG5 and TR4 (commit
+dcf0b9e) from a new placement of the merge RTL of commit 7a5168d. TR4 is the
+layout of the sign-off run (record "Run TS1: first sign-off of
 rim_top"). Its final report stopped at extraction with 4,506 faults. On
-R4's final database with the placement estimate, clk reaches the top's
+TR4's final database with the placement estimate, clk reaches the top's
 registers at 2.420 ns on average (2.359 to 2.500), the SRAMs at 2.409, and
 the partitions' registers, by their pins and the Liberty's 1.451 ns, at
 2.262. The partitions' registers are thus clocked 0.16 ns ahead of the
@@ -134,7 +134,7 @@ top's, just over the skew bound, and no useful skew was added at their
 clock pins yet. aclk reaches its registers at 2.454 ns.
 
 ==========================  =============  =============
-Figure                      K3 to R3       K4 to R4
+Figure                      TK3 to TR3     TK4 to TR4
 ==========================  =============  =============
 Buffers ahead of aclk       13             11
 Crossings, clk and aclk     2.351, 2.382   2.429, 2.382
@@ -158,7 +158,7 @@ the top's TopMetal2 straps by 240 vias on VDD and 273 on VSS.
 The partition's GDS carries metal fill on TopMetal2 (64,664 shapes over the
 four copies), and its routed LEF therefore obstructs TopMetal2 over the
 whole block, while the top runs its TopMetal2 straps across the
-partitions. In R2's GDS 18,644 of those fill shapes overlap a top strap and
+partitions. In TR2's GDS 18,644 of those fill shapes overlap a top strap and
 5,428 more lie within 1.64 um of one. The top was placed with the placed
 LEF, which has no TopMetal2 obstruction.
 

@@ -3,14 +3,14 @@
 .. First whole sign-off of the top
 .. ============================================================================
 
-=================================
-Run S1: first sign-off of rim_top
-=================================
+==================================
+Run TS1: first sign-off of rim_top
+==================================
 
-S1 is the first whole sign-off run of ``rim_top``, on the layout of run R4
-(commit dcf0b9e, record "Runs K1 to K4: first clock tree and routing of
+TS1 is the first whole sign-off run of ``rim_top``, on the layout of run TR4
+(commit dcf0b9e, record "Runs TK1 to TK4: first clock tree and routing of
 rim_top"). That layout did not finish routing: global routing overflowed
-and detailed routing stopped with 289,732 violations, so S1 shows what
+and detailed routing stopped with 289,732 violations, so TS1 shows what
 else stands between the top and sign-off. The configuration's files were
 the netlist that the layout was placed from, the final DEF written before
 extraction and the GDS merged with the SRAMs and the partition's GDS. The
