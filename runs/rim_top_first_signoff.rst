@@ -8,7 +8,8 @@ Run TS1: first sign-off of rim_top
 ==================================
 
 TS1 is the first whole sign-off run of ``rim_top``, on the layout of run TR4
-(commit dcf0b9e, record "Runs TK1 to TK4: first clock tree and routing of
+(commit dcf0b9e, with the configuration's file paths of commit 49bae01 on
+the working tree, record "Runs TK1 to TK4: first clock tree and routing of
 rim_top"). That layout did not finish routing: global routing overflowed
 and detailed routing stopped with 289,732 violations, so TS1 shows what
 else stands between the top and sign-off. The configuration's files were
@@ -55,12 +56,39 @@ The verdict lines of the groups that failed:
             fail rules/Metal_Spacing/Metal4: 5050 in routing/violations.txt
             fail rules/Short/Metal2: 4129 in routing/violations.txt
             (with Cut_Short, Cut_Spacing, Metal_Spacing on Metal3 and Metal5, Min_Width and 4 more rules)
+    FAIL  drc          3 of 10 items passed, 2072 s
+            fail rule/M2.b: 6017 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1736.80, 1072.96) in rim_top and 6016 more
+            fail rule/M3.b: 4796 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 μm.' at (1620.11, 846.08) in rim_top and 4795 more
+            fail rule/M4.b: 6537 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 μm.' at (2168.60, 1261.07) in rim_top and 6536 more
+            fail rule/M5.b: 3270 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (1564.38, 853.44) in rim_top and 3269 more
+            (with M2.a 21, V2.a 3 and V2.b 3)
+            note: black boxes, not checked inside: rim_beam (passed in /var/cache/palembango/build/signoff/rim_beam_full2/report.json)
+    FAIL  mutants      2 of 3 items passed, 2238 s
+            fail pending/*: nothing fails under the pending row rim_top:mutants: remove the row
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL rim_top (not signed off): 19 passed; failed: mutants, equiv, rtl, structure, crossings, routing, antenna, drc, lvs, slack, electrical, record; not applicable: frozen, rebuilt, faults
 
 The groups lock, design, size, placement, grid, bench, parasitics,
-corners, macros, clocks, constrained, exceptions, sdc, coverage, power, ir
-and gatesim passed. The groups frozen and rebuilt did not apply. The
-groups drc, levels and the rest had not reported when this record was
-written; the run's log is ``build/signoff/rim_top_full.log``.
+corners, macros, clocks, constrained, exceptions, sdc, coverage, power,
+ir, gatesim, levels and goals passed, 19 in all. The groups frozen,
+rebuilt and faults did not apply. The run took 38 minutes, most of it in
+the DRC deck. Levels passed because the partition's own whole run
+(``rim_beam_full2``) said PASS on the same GDS and RTL.
+
+=================================  ====================
+Figure (TS1, sign-off)             Value
+=================================  ====================
+Setup, worst (func, slow)          -1.456 ns
+Setup, total (func, slow)          -48.96 ns
+Hold, worst                        +0.036 ns
+Die                                8.7228 mm2
+Standard-cell area                 792,640 um2
+Signal wire                        4,243,100 um
+DRC markers in the top             20,647
+Power on the workload              252.95 mW
+=================================  ====================
 
 Diagnosis
 =========
@@ -83,11 +111,15 @@ Four failures do not come from the layout:
   RTL and the synthesized netlist tie low. ``[[inserted]]`` lists the top's
   scan ports but not these partition pins, so equiv and rtl fail on them.
 * The rtl check left 307 registers of the decimator undecided.
+* The mutation check found a pending row for the top that no longer
+  fails, and the record check has no row for the top, which only a run
+  with ``--record`` writes.
 
 The macros check passed with the partition's routed LEF, although the top
 was placed with the placed LEF, which has no TopMetal2 obstruction. The
 partition's TopMetal2 fill under the top's TopMetal2 straps (18,644 shapes
-overlapping them) is therefore not seen by macros; it is left to drc.
+overlapping them) is therefore not seen by macros, and drc does not see it
+either, since it checks the partition as a black box.
 
 Not checked
 ===========
