@@ -7,6 +7,10 @@ include = "signoff/rim_top.limits.toml"
 design  = "designs/rim_top.json"
 patience = 4
 
+# aclk is clk divided by two outside the block with edges aligned at the
+# pins, so every path between them is a synchronous single-cycle path
+related_clocks = [["clk", "aclk"]]
+
 [files]
 synth = "build/backend/rim_top/orfs/results/ihp-sg13g2/rim_top/base/1_2_yosys.v"
 def   = "build/backend/rim_top/orfs/results/ihp-sg13g2/rim_top/base/6_final.def"
@@ -54,11 +58,43 @@ input_ns  = [0.0, 3.255]
 output_ns = [0.0, 3.255]
 
 # ----------------------------------------------------------------------------
+# Clocks, resets and crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["aresetn"]
+modes  = ["func"]
+reason = "AXI reset pin, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, released through the core and per-partition synchronizers; the core reset state reaches aclk through a two-flop synchronizer for the SLVERR rule"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses every reset synchronizer, so the pins reach the registers directly in shift"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[3]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, so the byte offset is not decoded, and no register field holds the top byte lane, whose data bits and strobe go unread"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_beam*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
