@@ -127,12 +127,12 @@ eco-$(1): route-$(1)
 # Metal fill, final database, DEF and netlist, then the GDS with the SRAMs
 final-$(1): eco-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/final.stamp --log $$($(1)_BACK)/final.log \
-	    --input $$($(1)_BACK_STAMPS)/eco.stamp $$($(1)_BACK_SETUP) $(BACKEND_FINAL_SCRIPTS) \
-	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
+	    --input $$($(1)_BACK_STAMPS)/eco.stamp $$($(1)_BACK_SETUP) $(BACKEND_FINAL_SCRIPTS) $$($(1)_FINAL_INPUTS) \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$$($(1)_FINAL_SETTINGS)" \
 	    --output $$(addprefix $$($(1)_BACK_RESULTS)/6_final.,odb def v sdc spef gds) $$($(1)_BACK)/figures_final.json \
 	    -- bash -c 'set -e; \
 	        rm -f $$($(1)_BACK_RESULTS)/6_*; \
-	        $$($(1)_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; \
+	        $$($(1)_BACK_ORFS) $$($(1)_FINAL_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; \
 	        $$($(1)_BACK_ORFS) do-gds'
 
 # LEF and each corner's Liberty from the routed database, one corner a

@@ -28,3 +28,21 @@ rim_beam_VIEW_ARGS  = --edge south --supply-layer TopMetal1 --last-pin clk
 outline-rim_beam: floorplan-rim_beam
 	$(PYTHON) $(FLOW_COMMON)/write_outline.py --level rim_beam \
 	    --def $(rim_beam_RESULTS)/2_floorplan.def --out $(rim_beam_BUILD)
+
+# ----------------------------------------------------------------------------
+# Metal fill
+# ----------------------------------------------------------------------------
+
+# The top's TopMetal2 straps cross the partition, so its fill stops at
+# TopMetal1
+rim_beam_FILL_CONFIG = $(BACKEND_BUILD)/rim_beam/fill.json
+rim_beam_FINAL_INPUTS   = $(rim_beam_FILL_CONFIG)
+rim_beam_FINAL_SETTINGS = FILL_CONFIG=$(rim_beam_FILL_CONFIG)
+
+.PHONY: fill-config-rim_beam
+
+fill-config-rim_beam: platform
+	$(PYTHON) $(FLOW_COMMON)/fill_layers.py --config $(FLOW_PLATFORM)/fill.json --drop TopMetal2 \
+	    --out $(rim_beam_FILL_CONFIG)
+
+final-rim_beam: fill-config-rim_beam
