@@ -178,7 +178,8 @@ proc stitch_load_count {net} {
 
 # Frees a net held by a tie cell: its tie drivers are disconnected and
 # removed once they drive nothing else. Timed placement may have buffered a
-# tie net, so a buffer is followed back to its tie cell and removed with it.
+# tie net, so a buffer or inverter is followed back to its tie cell and
+# removed with it.
 proc stitch_untie {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -186,7 +187,7 @@ proc stitch_untie {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match "sg13g2_buf_*" $master]} {
+        if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]} {
             stitch_move $iterm NULL
             set input [[$inst findITerm A] getNet]
             set loads 0
