@@ -40,8 +40,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_FLOORPLAN_TCL     = $(LEVEL_DIR)/outline.tcl
-export RIM_TOP_BAND_HEIGHT   = 140
-export RIM_TOP_SPINE_WIDTH   = 460
+export RIM_TOP_BAND_HEIGHT   = 185
+export RIM_TOP_SPINE_WIDTH   = 690
+export RIM_TOP_SOUTH_GAP     = 11.34
 export RIM_TOP_UTILIZATION   = 60
 export RIM_TOP_MARGIN_X      = 10.08
 export RIM_TOP_MARGIN_Y      = 7.56

@@ -55,7 +55,8 @@ export RIM_TOP_DIODE_CELL     = sg13g2_antennanp
 export RIM_TOP_DIODE_BLOCKS   = rim_beam
 export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/backend_block_diodes.tcl
 
-# The band and spine give the top too few upright tracks into the south
-# spine, so global routing keeps its result when it overflows and the gate
-# of grt-rim_top, which allows no overflow, judges it
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The last few crowded edges lie where wires drop from the band to the
+# partitions' pin edges, and take more rip-up passes than the default. Global
+# routing keeps its result when it overflows, and the gate of grt-rim_top,
+# which allows no overflow, judges it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose -allow_congestion

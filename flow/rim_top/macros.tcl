@@ -83,8 +83,12 @@ set sram_w [expr {[[[lindex $srams 0] getMaster] getWidth] / double($plan::dbu)}
 set sram_h [expr {[[[lindex $srams 0] getMaster] getHeight] / double($plan::dbu)}]
 set sram_x [expr {round(($plan::centre_x - $sram_w / 2) / $site_width) * $site_width}]
 
+# The FFT store's write data wraps round its corner to the pins below, so
+# the south stack keeps a gap to the band
+set south_gap  $::env(RIM_TOP_SOUTH_GAP)
+set south_top  [expr {$plan::band_ly - $south_gap}]
 set north_slot [expr {($plan::core_uy - $plan::band_uy) / [llength $north]}]
-set south_slot [expr {($plan::band_ly - $plan::core_ly) / [llength $south]}]
+set south_slot [expr {($south_top - $plan::core_ly) / [llength $south]}]
 if {$north_slot < $sram_h + 40 || $south_slot < $sram_h + 40} {
     error "macros: SRAM slots of $north_slot and $south_slot um leave less than 40 um of pin channel"
 }
@@ -95,7 +99,7 @@ foreach inst $north index [lsearch -all $north *] {
     place_fixed $inst $sram_x $y R0
 }
 foreach inst $south index [lsearch -all $south *] {
-    set top [expr {$plan::band_ly - $index * $south_slot}]
+    set top [expr {$south_top - $index * $south_slot}]
     set y [expr {floor(($top - $sram_h) / $row_height) * $row_height}]
     place_fixed $inst $sram_x $y R0
 }
