@@ -94,7 +94,7 @@ reason = "registers are word aligned, so the byte offset is not decoded, and no 
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_beam*/scan_in*"]
+hold   = { scan_en = 0, scan_mode = 0, "u_beam*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, which moves each partition's scan inputs from their tie cell to the end of a top segment"
