@@ -54,6 +54,8 @@ F1     rim_beam  dfcf82e   sign-off     +0.282     0           +0.117     0     
 L2     rim_beam  6ea9aee   sign-off     +0.241     0           +0.116     0         0      889,678      rim_beam_first_signoff.rst
 L3     rim_beam  5351b95   sign-off     +0.195     0           +0.120     0         0      892,665      rim_beam_first_signoff.rst
 F2     rim_beam  10416a3   sign-off     +0.195     0           +0.120     0         0      892,665      rim_beam_signoff_pass.rst
+RC1    rim_beam  10416a3   RC table     n/a        n/a         n/a        n/a       n/a    n/a          rc_correlation.rst
+SM1    rim_beam  10416a3   margins      +0.195     0           n/a        n/a       n/a    n/a          stage_margins.rst
 =====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
 
 A commit marked with * is the one under a working tree that held the change

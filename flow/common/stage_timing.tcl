@@ -1,0 +1,73 @@
+# ============================================================================
+# stage_timing.tcl
+# Setup slack of every endpoint at one stage
+# ============================================================================
+
+# STAGE_DATABASE is read with the slow libraries in STAGE_LIBERTY and the
+# mode's SDC in STAGE_SDC. STAGE_WIRES is placement, global_routing or
+# spef (STAGE_SPEF), and STAGE_TREE is 1 once the clock tree is built.
+# One line per endpoint goes to STAGE_OUTPUT.
+
+foreach liberty $::env(STAGE_LIBERTY) {
+    read_liberty $liberty
+}
+read_db $::env(STAGE_DATABASE)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built $::env(STAGE_TREE)
+read_sdc $::env(STAGE_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+set wires $::env(STAGE_WIRES)
+switch -- $wires {
+    placement {
+        source $::env(FLOW_COMMON)/layer_rc.tcl
+        estimate_parasitics -placement
+    }
+    global_routing {
+        source $::env(FLOW_COMMON)/layer_rc.tcl
+        estimate_parasitics -global_routing
+    }
+    spef {
+        read_spef $::env(STAGE_SPEF)
+    }
+    default {
+        error "stage_timing: unknown STAGE_WIRES '$wires'"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Endpoints
+# ----------------------------------------------------------------------------
+
+set handle [open $::env(STAGE_OUTPUT) w]
+puts $handle "endpoint\tcheck\tslack_ns\tstartpoint"
+set count 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$path_end is_output_delay]} {
+        set check output
+    } elseif {[$path_end is_check]} {
+        set check [string map {" " _} [$path_end check_role]]
+    } else {
+        set check other
+    }
+    puts $handle [join [list [get_full_name [$path_end endpoint]] $check \
+                            [format %.6f [expr {[$path_end slack] * 1e9}]] \
+                            [get_full_name [$path_end startpoint]]] \t]
+    incr count
+}
+close $handle
+puts "stage_timing: $count endpoints written to $::env(STAGE_OUTPUT)"

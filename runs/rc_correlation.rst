@@ -1,0 +1,112 @@
+.. ============================================================================
+.. rc_correlation.rst
+.. Run RC1, per-layer wire RC against extraction
+.. ============================================================================
+
+================================================
+Run RC1: rim_beam wire RC against extraction
+================================================
+
+1. Run
+======
+
+Run RC1 holds the per-layer resistance and capacitance that the flow uses
+before routing (``flow/common/layer_rc.csv``) against the extraction of the
+passing sign-off run F2 of rim_beam (commit 10416a3). It was made with
+``make -f Makefile -f flow/analysis.mk rc-correlation-rim_beam``, which took
+10 s at 4 threads. The place-and-route tool read the routed length on each
+layer and the cuts of each via layer for every signal and clock net of
+``6_final.odb``, and ``rc_correlate.py`` fitted those to the net totals of
+F2's typical and slow SPEF files. Results are in ``build/analysis/rc_rim_beam``.
+
+The routing of the database matches the layout that F2 extracted, since the
+length on each layer and the via count agree exactly with F2's figures::
+
+    rc_correlate: routing matches sign-off's figures: wire_length_Metal2_um 532395.4,
+        wire_length_Metal3_um 820008.0, wire_length_Metal4_um 447924.3,
+        wire_length_Metal5_um 469030.7, vias 355088.0
+
+2. What is compared
+===================
+
+The capacitance of a net is its wire capacitance alone, ground plus
+coupling, because the SPEF is written without pin capacitance. Coupling is
+counted in full, as the timer does without crosstalk analysis, so the
+extracted figure is the capacitance per micron at this block's own routing
+density. This is the quantity that the flow's figures stand for, since the
+estimate puts all of a wire's capacitance to ground. Every net with routing
+was used (49,841 nets). The fit weights each net by the inverse of its
+length, so that short and long nets count alike per micron. Capacitance is
+fitted per metal with one shared term per via cut, and resistance per metal
+with one term per via layer. As a check, the capacitance of each metal is
+also taken as the median over nets that have at least 90 % of at least
+20 um on that layer.
+
+The typical corner is the reference. F2's slow SPEF is the typical one with
+``*C_UNIT 1.12 PF``, so every slow capacitance is 12 % above typical, and
+its resistance is the same as typical.
+
+3. Results
+==========
+
+The table below gives the flow's value and the fitted one per entry, in
+ohm per micron, ohm per cut and fF per micron. The error is the flow's
+value less the extracted one, over the extracted one.
+
+=============  ======  ======  =======  ======  ======  =======  ======  ========  ======  ==================
+Entry          Flow R  Extr R  Error %  Flow C  C typ   Error %  C slow  Error %   Check   Result
+=============  ======  ======  =======  ======  ======  =======  ======  ========  ======  ==================
+Metal1         8.546   none    none     0.0000  none    none     none    none      none    unchecked
+Metal2         2.535   0.448   +465.9   0.1691  0.1228  +37.7    0.1375  +23.0     0.1280  fail R, C
+Metal3         1.543   0.445   +247.1   0.1828  0.1612  +13.4    0.1805  +1.3      0.1534  fail R, C
+Metal4         0.631   0.433   +45.9    0.1665  0.1306  +27.4    0.1463  +13.8     0.1196  fail R, C
+Metal5         0.684   0.441   +55.0    0.0857  0.1258  -31.8    0.1409  -39.1     0.1142  fail R, C
+Via1 to Via4   2.0     20.0    -90.0                                                       fail R
+TopVia1, 2     0.40    none    none                                                        unchecked
+signal wire    2.073   3.572   -42.0    0.1731  0.1475  +17.3    0.1652  +4.7      none    fail R, C
+clock wire     2.486   3.657   -32.0    0.1448  0.1175  +23.2    0.1316  +10.0     none    fail R, C
+=============  ======  ======  =======  ======  ======  =======  ======  ========  ======  ==================
+
+The four via layers fitted to 20.02 to 20.07 ohm per cut. The signal and
+clock rows are the sum of extracted R or C over the sum of routed length
+of nets of that kind, vias included, which is how the estimate before
+routing prices a micron.
+
+Resistance fits almost exactly, with a residual of 0.4 % rms per net. The
+capacitance fit explains 95 % of the spread of net capacitance (R2 0.954),
+but only 20 % of the spread of capacitance per micron. The residual is
+19.4 % rms per net and 36.4 % at the 95th percentile, and the sum over all
+nets is 1.5 % low. The split between Metal2 and Metal3 depends on how the
+via term is modelled, since nearly every net uses both, and the fitted and
+median figures (Check) differ by up to 10 %. Held against the median
+figures instead, every layer still fails, Metal3 by 19 %.
+
+Sheet resistance is alike on Metal2 to Metal5 (0.43 to 0.45 ohm per um),
+whereas the flow's table falls from 2.5 to 0.63 ohm per um. Vias, at
+20 ohm a cut, carry 87 % of the resistance of all nets, and the flow
+prices them at 2 ohm.
+
+4. Targets
+==========
+
+The target of per-layer R and C within 5 % of extraction is not met.
+Every routed entry fails, in resistance by 32 % to 466 % and in capacitance
+by 13 % to 38 %. ``layer_rc.csv`` was not changed. Values fitted at the
+typical corner are written in the flow's format to
+``build/analysis/rc_rim_beam/layer_rc_proposed.csv``, where the rows
+without routing keep the flow's value. For the slow corner at which the
+flow times, the capacitances would be 12 % higher.
+
+5. Not checked
+==============
+
+- Metal1, TopMetal1, TopMetal2, TopVia1 and TopVia2 carry no routing in
+  rim_beam, so their values could not be correlated.
+- The estimate before routing prices Steiner length, not routed length.
+  The detour between the two was not measured here.
+- Extraction scales resistance with neither corner nor temperature, so the
+  slow corner's resistance was not checked against anything but typical.
+- Capacitance per via cut was fitted as one term for all cut layers.
+- The check's self-test (``make -f Makefile -f flow/analysis.mk
+  analysis-selftest``) fails a case table whose Metal3 capacitance is 20 %
+  high, at that entry alone, on 72 nets taken from this run.

@@ -1,0 +1,119 @@
+.. ============================================================================
+.. stage_margins.rst
+.. Run SM1, setup lost from each stage to sign-off
+.. ============================================================================
+
+==============================================
+Run SM1: rim_beam setup margins by stage
+==============================================
+
+1. Run
+======
+
+Run SM1 times every setup, recovery and output endpoint of rim_beam at the
+slow corner after placement, clock tree and global routing, and holds each
+slack against the slack of the same endpoint in the passing sign-off run F2
+(commit 10416a3). It was made with ``make -f Makefile -f flow/analysis.mk
+stage-margins-rim_beam``, which took 9 s at 4 threads, and its results are
+in ``build/analysis/stages_rim_beam``.
+
+Each stage was timed in the place-and-route tool with the slow libraries,
+the mode's SDC and the wires that the flow sees there:
+
+- placement: the flow's ``3_place.odb``, ideal clocks, wires estimated from
+  the placement with ``layer_rc.csv``
+- clock tree: ``4_cts.odb``, propagated clocks, the same estimate
+- global routing: ``5_1_grt.odb``, propagated clocks, the estimate from the
+  global routes
+
+Sign-off's ``sta.tsv`` of each mode holds the slack of every endpoint, not
+only the worst paths, and was read as it stands. The same 16,604 endpoints
+were found at every stage. The loss at an endpoint is its stage slack less
+its sign-off slack, so a positive loss means that the stage saw more slack
+than sign-off did. It is judged at the 1,196 endpoints of mode func that F2
+finds within 1 ns of failing.
+
+The final database was also timed in the place-and-route tool with F2's
+slow SPEF. At those 1,196 endpoints it differs from F2 by 0.001 ns at the
+median and by -0.058 to +0.0004 ns at the extremes, and its worst slack is
+0.193 ns against F2's 0.195 ns. The losses below therefore come from the
+wires and the clock tree of each stage, not from the difference between
+the two timers.
+
+2. Margins of the flow
+======================
+
+No stage asks for a setup margin. The repairs after placement, after the
+clock tree and after global routing all run ``repair_timing`` with a setup
+margin of 0 (``SETUP_SLACK_MARGIN`` is unset). Placed slack is gated at 0 by
+``check_placed_slack.py``, and global routing at ``GRT_SETUP_FLOOR``
+(-0.20 ns) by ``route_gate.py``. The clock tree has no gate. The only
+margin in the flow, ``ECO_SETUP_MARGIN`` (0.30 ns), is applied on the
+routed database, after the three stages measured here.
+
+3. Results
+==========
+
+The table below gives the loss in mode func in ns. The margin is the
+setup slack that the stage's repair aims for.
+
+==============  ======  =====  ==========  ========  ========  =========  =====  ======
+Stage           Margin  Gate   Worst loss  50th pct  95th pct  Stage WNS  Over   Result
+==============  ======  =====  ==========  ========  ========  =========  =====  ======
+Placement       0       0      +0.928      +0.172    +0.593    +0.356     1164   fail
+Clock tree      0       none   +0.406      +0.003    +0.218    +0.401     628    fail
+Global route    0       -0.20  +0.694      +0.057    +0.371    +0.261     886    fail
+==============  ======  =====  ==========  ========  ========  =========  =====  ======
+
+Over counts the endpoints near failing whose loss exceeds the margin. The
+figures as the run printed them::
+
+    stage   mode   margin  gate    near   worst loss p50     p95     p99     over  all p95
+    place   func   +0.00   +0.00   1196   +0.928     +0.172  +0.593  +0.732  1164  +0.580
+    cts     func   +0.00   none    1196   +0.406     +0.003  +0.218  +0.307  628   +0.145
+    grt     func   +0.00   -0.20   1196   +0.694     +0.057  +0.371  +0.549  886   +0.279
+    final   func   +0.00   none    1196   +0.000     -0.001  +0.000  +0.000  88    +0.000
+    worst loss place func: clockgate$_85/GATE
+    worst loss cts func: u_accumulate.g_reference[1].memory_wdata[50]$_DFFE_PP_/D
+    worst loss grt func: u_accumulate.g_reference[1].memory_wdata[63]$_DFFE_PP_/D
+
+Placement loses most because its clocks are ideal. Its worst endpoint is
+the enable of a clock gate (``clockgate$_85/GATE``), whose slack falls from
+1.61 ns at placement to 0.87 ns once the tree is built, against 0.69 ns at
+sign-off. Global routing loses more than the clock tree, although its wires
+are closer to the final ones. The likely cause is that it prices each layer
+by ``layer_rc.csv``, which puts a via at 2 ohm where extraction finds
+20 ohm, and vias carry 87 % of the extracted resistance (run RC1). This
+cause was inferred and not tested by a run with other values.
+
+4. Targets
+==========
+
+The target that each stage margin is at least the loss measured on this
+block is not met at any stage. The margins that would cover the worst loss
+are 0.93 ns at placement, 0.41 ns at the clock tree and 0.69 ns at global
+routing, or 0.60, 0.22 and 0.38 ns to cover 95 % of the endpoints near
+failing. The block passes sign-off all the same, because every stage left
+more slack than it needed (worst slack of 0.26 to 0.40 ns against 0.195 ns
+at sign-off) and because the ECO on the routed database repairs with its
+0.30 ns margin.
+
+5. Not checked
+==============
+
+- Mode shift was timed the same way, but F2 finds no endpoint of it within
+  1 ns of failing (its worst setup slack is 25.86 ns), so it was not judged.
+  Over all of its endpoints the 95th-percentile loss is 0.35 ns at
+  placement, 0.11 ns at the clock tree and 0.27 ns at global routing.
+- Only the slow corner was timed. Hold was not measured.
+- The stages were timed with the mode's SDC. The flow's own repair after
+  the clock tree frees ``scan_en``, which may be why its figure differs
+  slightly (0.410 ns worst slack against 0.401 ns here).
+- The loss of each stage includes the repairs of the later stages, which
+  changed the netlist around some endpoints. It is not split by cause.
+- The final database had been rewritten with metal fill after F2. Its
+  routing was found unchanged (run RC1), and its netlist lacks F2's nine
+  antenna diodes.
+- The check's self-test (``analysis-selftest``) fails a case whose stage
+  loses 0.12 ns against a 0.10 ns margin, and a case that lacks an
+  endpoint.
