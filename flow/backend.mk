@@ -70,7 +70,7 @@ $(1)_BACK_CLOCKS = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_COMMON=$(FLOW_COMMON) 
     --pnr "$(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit"
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)-routed signoff-$(1) \
-        clocks-$(1)-cts clocks-$(1)-routed image-$(1)-routed
+        clocks-$(1)-cts clocks-$(1)-routed image-$(1)-routed utilization-$(1)
 
 # Clock tree, from a copy of the placed database and of the netlist that
 # it was placed from, which sign-off compares with the final netlist
@@ -168,6 +168,14 @@ image-$(1)-routed: final-$(1)
 	$(KLAYOUT_PYTHON) $(FLOW_COMMON)/route_image.py --gds $$($(1)_BACK_RESULTS)/6_final.gds \
 	    --output $(ROOT)/doc/images/$(1)_route.png
 
+# Standard-cell and SRAM areas and utilization of the final layout, and the
+# outline that the utilization target gives
+utilization-$(1): final-$(1)
+	$(PYTHON) $(FLOW_COMMON)/utilization.py --level $(1) --def $$($(1)_BACK_RESULTS)/6_final.def \
+	    --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lef/$$(macro).lef) \
+	        $$($(1)_UTILIZATION_LEFS) \
+	    $$($(1)_UTILIZATION_ARGS) --out $$($(1)_BACK)/utilization.json
+
 # Whole sign-off of the level on the final layout
 signoff-$(1): final-$(1) clocks-$(1)-routed
 	mkdir -p $(ROOT)/$(BUILD)/signoff
@@ -177,3 +185,17 @@ signoff-$(1): final-$(1) clocks-$(1)-routed
 endef
 
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_level,$(level))))
+
+# The partition is held to its utilization target. The top has none of its
+# own, and its outline at the target takes the partitions at theirs, from
+# the partition's report, which utilization-rim_beam writes even when its
+# check fails.
+rim_beam_UTILIZATION_ARGS = --target 62 --tolerance 1.0
+rim_top_UTILIZATION_LEFS  = $(rim_beam_BACK_VIEWS)/rim_beam.lef
+rim_top_UTILIZATION_ARGS  = --target 62 --measure-only --partition-report $(rim_beam_BACK)/utilization.json
+
+.PHONY: utilization-selftest
+
+utilization-selftest: platform
+	! $(PYTHON) $(FLOW_COMMON)/utilization.py --level dense --def $(ROOT)/tests/cases/utilization/dense.def \
+	    --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --target 62 --out $(BACKEND_BUILD)/utilization_selftest.json
