@@ -22,6 +22,9 @@ all: test
 -include flow/backend.mk
 -include tools/verify.mk
 -include tests/scan/scan.mk
+-include flow/flat_timing.mk
+-include flow/analysis.mk
+-include flow/handoff.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -49,7 +52,11 @@ signoff:
 	    SCAN_DB_rim_beam=$(rim_beam_BACK_RESULTS)/6_final.odb SCAN_DB_rim_top=$(rim_top_BACK_RESULTS)/6_final.odb
 	$(MAKE) reset-sim eqcheck EQCHECK_STAGE=final
 	$(MAKE) check-tm2-rim_top check-clock-rim_beam check-clock-rim_top
+	$(MAKE) -k utilization-rim_beam utilization-rim_top
+	$(MAKE) flat-timing-rim_top rc-correlation-rim_beam stage-margins-rim_beam
+	$(MAKE) handoff
 
 help:
 	@echo "make test          landing checks (what CI runs)"
 	@echo "make signoff       every level from a clean tree to GDS, then sign-off"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
