@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py
+# Flat timing sessions of rim_top and their table
+# ============================================================================
+
+import argparse
+import json
+import os
+import shlex
+import subprocess
+import sys
+import time
+
+PENDING_KEY = "rim_top_flat_timing"
+
+
+def pending_keys(path):
+    keys = set()
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    keys.add(line.split()[0])
+    return keys
+
+
+def parse_corner(text):
+    name, _, libraries = text.partition("=")
+    cells, _, macros = libraries.partition(",")
+    if not name or not cells or not macros:
+        raise argparse.ArgumentTypeError(f"corner '{text}' is not NAME=CELL_LIBRARY,MACRO_SUFFIX")
+    return name, cells, macros
+
+
+def session_inputs(args, mode, corner):
+    name, cells, suffix = corner
+    library_dir = os.path.join(args.platform, "lib")
+    lef_dir = os.path.join(args.platform, "lef")
+    liberty = [os.path.join(library_dir, cells + ".lib")]
+    liberty += [os.path.join(library_dir, f"{macro}_{suffix}.lib") for macro in args.macros]
+    lefs = [os.path.join(lef_dir, "sg13g2_tech.lef"), os.path.join(lef_dir, "sg13g2_stdcell.lef")]
+    lefs += [os.path.join(lef_dir, macro + ".lef") for macro in args.macros]
+    sdc = os.path.join(args.sdc_dir, f"{args.top}_{mode}.sdc")
+    return liberty, lefs, sdc
+
+
+def missing_inputs(args):
+    files = [args.script, args.top_netlist, args.partition_netlist, args.partition_spef]
+    if not args.dev_no_top_spef:
+        files.append(args.top_spef)
+    for mode in args.modes:
+        for corner in args.corner:
+            liberty, lefs, sdc = session_inputs(args, mode, corner)
+            files += liberty + lefs + [sdc]
+    seen = []
+    for path in files:
+        if path is None or not os.path.isfile(path):
+            if path not in seen:
+                seen.append(path)
+    return seen
+
+
+def run_session(args, mode, corner):
+    liberty, lefs, sdc = session_inputs(args, mode, corner)
+    stem = os.path.join(args.out, f"{mode}_{corner[0]}")
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_TOP": args.top,
+        "FLAT_PARTITION": args.partition,
+        "FLAT_INSTANCES": " ".join(args.instances),
+        "FLAT_MODE": mode,
+        "FLAT_CORNER": corner[0],
+        "FLAT_OUT": args.out,
+        "FLAT_LIBERTY": " ".join(liberty),
+        "FLAT_LEFS": " ".join(lefs),
+        "FLAT_SDC": sdc,
+        "FLAT_TOP_NETLIST": args.top_netlist,
+        "FLAT_PARTITION_NETLIST": args.partition_netlist,
+        "FLAT_PARTITION_SPEF": args.partition_spef,
+        "FLAT_TOP_SPEF": "" if args.dev_no_top_spef else args.top_spef,
+        "FLAT_DEV_NO_TOP_SPEF": "1" if args.dev_no_top_spef else "0",
+    })
+    command = shlex.split(args.pnr) + [args.script]
+    started = time.monotonic()
+    with open(stem + ".log", "w") as log:
+        try:
+            result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout)
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
+    return status, time.monotonic() - started
+
+
+def number(value, where):
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise ValueError(f"{where} is not a number")
+    return float(value)
+
+
+def read_summary(path, mode, corner):
+    with open(path) as handle:
+        summary = json.load(handle)
+    if summary.get("complete") is not True:
+        raise ValueError("the session did not mark its summary complete")
+    if summary.get("mode") != mode or summary.get("corner") != corner:
+        raise ValueError(f"summary is of {summary.get('mode')} {summary.get('corner')}")
+    figures = {}
+    for check in ("setup", "hold"):
+        entry = summary["timing"][check]
+        figures[check] = number(entry["worst_slack_ns"], f"timing.{check}.worst_slack_ns")
+        figures[check + "_tns"] = number(entry["tns_ns"], f"timing.{check}.tns_ns")
+        figures[check + "_failing"] = int(number(entry["failing_endpoints"], f"timing.{check}.failing_endpoints"))
+        rows = summary["regions"][check]
+        if not rows:
+            raise ValueError(f"no {check} endpoints in the regions table")
+        region_worst = min(number(row["worst_slack_ns"], f"regions.{check}") for row in rows)
+        if abs(region_worst - figures[check]) > 1e-3:
+            raise ValueError(f"{check} worst slack {figures[check]} disagrees with its endpoints ({region_worst})")
+        crossing = [entry[f"{check}_worst_ns"] for entry in summary["crossings"].values()]
+        if any(value is None for value in crossing):
+            raise ValueError(f"no {check} path crosses a partition boundary")
+        figures[check + "_crossing"] = min(number(value, f"crossings.{check}") for value in crossing)
+    offsets = []
+    for row in summary["latency"].get("clk", []):
+        if row["region"] != "top":
+            offsets.append(number(row["late_mean_from_top_ns"], "latency.clk"))
+    if not offsets:
+        raise ValueError("no clock arrival at the partitions' registers")
+    figures["latency_offset"] = max(offsets, key=abs)
+    return summary, figures
+
+
+def judge(summary, figures, args, listed):
+    """Lines of (status, text); FAIL beats OPEN beats PASS."""
+    lines = []
+    development = summary.get("development") is True
+    for check in ("setup", "hold"):
+        text = (f"{check} WNS {figures[check]:.4f} ns, TNS {figures[check + '_tns']:.4f} ns, "
+                f"{figures[check + '_failing']} failing endpoints")
+        if figures[check] >= 0.0:
+            lines.append(("PASS", text))
+        elif listed:
+            lines.append(("OPEN", text + f" (listed as {PENDING_KEY})"))
+        else:
+            lines.append(("FAIL", text + f" (not listed as {PENDING_KEY} in {args.pending})"))
+
+    for message in summary["sdc_messages"]:
+        lines.append(("FAIL", f"constraints: {message}"))
+
+    parasitics = summary["parasitics"]
+    for region, kinds in parasitics["drivers"].items():
+        if development and region == "top":
+            continue
+        loose = kinds["unannotated_other"] + (0 if development else kinds["partial"])
+        if loose > args.max_unannotated:
+            lines.append(("FAIL", f"{region}: {kinds['unannotated_other']} unannotated and {kinds['partial']} "
+                                  f"partly annotated drivers, more than {args.max_unannotated}"))
+    if not development and parasitics["unjoined_loads"]:
+        lines.append(("FAIL", f"{parasitics['unjoined_loads']} loads not joined to their drivers in the parasitics"))
+    for probe in parasitics["probe_nets"]:
+        if not probe["wire_capacitance"]:
+            lines.append(("FAIL", f"{probe['instance']}: net {probe['net']} has no wire capacitance, "
+                                  "so the partition's parasitics did not reach it"))
+    return lines
+
+
+def write_table(rows, args):
+    header = (f"{'mode':6} {'corner':6} {'setup':>8} {'tns':>10} {'fail':>6} {'hold':>8} {'tns':>10} {'fail':>6} "
+              f"{'x-setup':>8} {'x-hold':>8} {'lat-off':>8} {'time':>6}  status")
+    text = [f"Flat timing of {args.top} with {len(args.instances)} copies of {args.partition} (ns, s)", "", header]
+    for row in rows:
+        figures = row.get("figures")
+        if figures:
+            text.append(f"{row['mode']:6} {row['corner']:6} {figures['setup']:8.4f} {figures['setup_tns']:10.3f} "
+                        f"{figures['setup_failing']:6d} {figures['hold']:8.4f} {figures['hold_tns']:10.3f} "
+                        f"{figures['hold_failing']:6d} {figures['setup_crossing']:8.3f} "
+                        f"{figures['hold_crossing']:8.3f} {figures['latency_offset']:8.3f} "
+                        f"{row['seconds']:6.1f}  {row['status']}")
+        else:
+            text.append(f"{row['mode']:6} {row['corner']:6} {'-':>8} {'-':>10} {'-':>6} {'-':>8} {'-':>10} "
+                        f"{'-':>6} {'-':>8} {'-':>8} {'-':>8} {row['seconds']:6.1f}  {row['status']}")
+    text += ["", "x-setup, x-hold: worst path through a partition boundary. lat-off: mean clk arrival at the",
+             "registers of the copy furthest from the top's, less the top's.", ""]
+    for row in rows:
+        for status, line in row["lines"]:
+            text.append(f"{status} {row['mode']} {row['corner']}: {line}")
+    with open(os.path.join(args.out, "flat_timing.txt"), "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    table = [{key: value for key, value in row.items() if key != "summary"} for row in rows]
+    with open(os.path.join(args.out, "flat_timing.json"), "w") as handle:
+        json.dump({"top": args.top, "development": args.dev_no_top_spef, "sessions": table}, handle, indent=2)
+    return "\n".join(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="rim_top")
+    parser.add_argument("--partition", default="rim_beam")
+    parser.add_argument("--instances", nargs="+", default=["u_beam0", "u_beam1", "u_beam2", "u_beam3"])
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--dev-no-top-spef", action="store_true",
+                        help="development only: time without the top's parasitics")
+    parser.add_argument("--partition-netlist")
+    parser.add_argument("--partition-spef")
+    parser.add_argument("--sdc-dir", default="sdc")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corner", action="append", type=parse_corner, required=True,
+                        help="NAME=CELL_LIBRARY,MACRO_SUFFIX, once a corner")
+    parser.add_argument("--macros", nargs="+", default=[])
+    parser.add_argument("--platform")
+    parser.add_argument("--pnr", help="place-and-route command line, without the script")
+    parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                         "flat_timing.tcl"))
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--timeout", type=float, default=1800)
+    parser.add_argument("--max-unannotated", type=int, default=10,
+                        help="unannotated or partly annotated drivers allowed per region, tie cells aside")
+    parser.add_argument("--summaries-only", action="store_true",
+                        help="judge the summaries already in --out without running a session")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    # Every input first, so that a missing file fails before any session
+    if not args.summaries_only:
+        missing = missing_inputs(args)
+        if missing:
+            for path in missing:
+                print(f"FAIL missing input: {path}")
+            return 1
+        if not args.pnr:
+            print("FAIL no place-and-route command given (--pnr)")
+            return 1
+
+    listed = PENDING_KEY in pending_keys(args.pending)
+    rows = []
+    for mode in args.modes:
+        for corner in args.corner:
+            row = {"mode": mode, "corner": corner[0], "seconds": 0.0, "lines": []}
+            path = os.path.join(args.out, f"{mode}_{corner[0]}.json")
+            if not args.summaries_only:
+                if os.path.exists(path):
+                    os.remove(path)
+                status, row["seconds"] = run_session(args, mode, corner)
+                print(f"{mode} {corner[0]}: session ended ({status}) after {row['seconds']:.1f} s")
+                if status != 0:
+                    row["lines"].append(("FAIL", f"session ended with {status}, see {mode}_{corner[0]}.log"))
+            if not row["lines"]:
+                try:
+                    summary, figures = read_summary(path, mode, corner[0])
+                    row["figures"] = figures
+                    row["summary"] = summary
+                    row["lines"] = judge(summary, figures, args, listed)
+                    if args.summaries_only:
+                        row["seconds"] = float(summary.get("seconds") or 0.0)
+                except FileNotFoundError:
+                    row["lines"].append(("FAIL", f"no summary {path}"))
+                except (ValueError, KeyError, TypeError, AttributeError) as error:
+                    row["lines"].append(("FAIL", f"cannot read {path}: {error!r}"))
+            statuses = [status for status, _ in row["lines"]]
+            row["status"] = "FAIL" if "FAIL" in statuses else "OPEN" if "OPEN" in statuses else "PASS"
+            rows.append(row)
+
+    print(write_table(rows, args))
+    if args.dev_no_top_spef:
+        print("NOTE development run without the top's parasitics: no sign-off figure")
+    return 1 if any(row["status"] == "FAIL" for row in rows) else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
