@@ -11,52 +11,65 @@ Every run that decided something is listed below, with its record. Figures
 are from the run named; slack is at the slow corner in mode ``func`` with
 5% derates and 0.2 ns setup uncertainty, area is standard-cell area.
 
-=====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
-Run    Level     Commit    Stage        WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)   Record
-=====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
-S1     rim_beam  4c8ed8f   synthesis    n/a        n/a         n/a        n/a       n/a    824,250      rim_beam_first_synthesis.rst
-S2     rim_beam  c8d4942   synthesis    n/a        n/a         n/a        n/a       n/a    766,883      rim_beam_first_synthesis.rst
-P1     rim_beam  b4de4aa   placement    -2.938     -138.0      -0.643     n/a       n/a    960,233      rim_beam_first_placement.rst
-T1     rim_top   4eed739   placement    -0.268     -1.741      -0.501     n/a       n/a    768,446      rim_top_first_placement.rst
-P2     rim_beam  e9a99de   placement    -2.040     -38.2       -0.659     n/a       n/a    941,485      rim_beam_baseline.rst
-P3     rim_beam  e9a99de*  placement    -11.965    -1789.6     -0.693     n/a       n/a    860,822      rim_beam_channels.rst
-P4     rim_beam  e9a99de*  placement    -24.379    -2264.7     -0.693     n/a       n/a    867,247      rim_beam_channels.rst
-P5     rim_beam  e9a99de*  placement    -2.996     -169.3      -0.693     n/a       n/a    865,144      rim_beam_channels.rst
-P6     rim_beam  e9a99de*  placement    -3.481     -136.3      -0.695     n/a       n/a    867,904      rim_beam_channels.rst
-P7     rim_beam  7edadcb   placement    -0.786     -3.9        -0.695     n/a       n/a    869,794      rim_beam_registered.rst
-P8     rim_beam  7edadcb*  placement    -0.599     -4.5        -0.695     n/a       n/a    871,388      rim_beam_registered.rst
-P9     rim_beam  7edadcb*  placement    -1.027     -6.0        -0.695     n/a       n/a    870,983      rim_beam_registered.rst
-P10    rim_beam  0b3692e   placement    +0.002     0.0         -0.695     n/a       n/a    870,983      rim_beam_registered.rst
-P11    rim_beam  0b3692e*  placement    -2.132     -19.5       -0.693     n/a       n/a    864,932      rim_beam_place_repair.rst
-P12    rim_beam  0b3692e*  placement    +0.537     0.0         -0.693     n/a       n/a    862,629      rim_beam_place_repair.rst
-P13    rim_beam  3601b2a   placement    +0.560     0.0         -0.695     n/a       n/a    866,211      rim_beam_place_repair.rst
-P14    rim_beam  49eb667   placement    +0.253     0.0         -0.695     n/a       n/a    848,693      rim_beam_area.rst
-C1     rim_beam  d0cbd36   clock tree   +0.23      0.0         n/a        n/a       n/a    n/a          rim_beam_cts_trial.rst
-T2     rim_top   4b509f1   placement    -0.336     -1.260      -0.490     n/a       n/a    n/a          rim_top_first_placement.rst
-T3     rim_top   d0795bf   placement    -0.336     -1.286      -0.490     n/a       n/a    989,093      rim_top_placed_setup.rst
-T4     rim_top   d0795bf*  placement    -0.583     -2.391      -0.450     n/a       n/a    n/a          rim_top_placed_setup.rst
-T5     rim_top   d0795bf*  placement    +0.160     0.0         -0.386     n/a       n/a    n/a          rim_top_placed_setup.rst
-T6     rim_top   d0795bf*  placement    -0.148     -0.148      -0.539     n/a       n/a    n/a          rim_top_placed_setup.rst
-T7     rim_top   d0795bf*  placement    -0.327     -2.504      -0.492     n/a       n/a    n/a          rim_top_placed_setup.rst
-T8     rim_top   d0795bf*  placement    -0.284     -0.700      -0.430     n/a       n/a    n/a          rim_top_placed_setup.rst
-T9     rim_top   c100c34*  placement    -0.331     -0.376      -0.358     n/a       n/a    n/a          rim_top_placed_setup.rst
-T10    rim_top   c100c34*  placement    +0.353     0.0         -0.386     n/a       n/a    738,566      rim_top_area.rst
-E3     rim_top   d0795bf*  placement    +0.305     0.0         -0.467     n/a       n/a    987,636      rim_top_placed_setup.rst
-T11    rim_top   1e5fa93   placement    +0.327     0.0         -0.459     n/a       n/a    737,661      rim_top_area.rst
-T12    rim_top   91851b6   placement    +0.322     0.0         -0.455     n/a       n/a    740,644      rim_top_area.rst
-C2     rim_beam  f7f0786   clock tree   0          0           met        n/a       n/a    901,826      rim_beam_clock_tree.rst
-R1     rim_beam  f7f0786   detail route 0          0           met        0         4      n/a          rim_beam_first_route.rst
-R2     rim_beam  f7f0786*  detail route 0          0           met        0         584    n/a          rim_beam_first_route.rst
-R3     rim_beam  0f35652*  final        -0.126     -0.126      +0.079     0         0      887,998      rim_beam_first_route.rst
-R4     rim_beam  0f35652   final        -0.126     -0.126      +0.115     0         0      n/a          rim_beam_first_route.rst
-R5     rim_beam  a6f999e   final        +0.282     0           +0.117     0         1      890,241      rim_beam_first_route.rst
-F1     rim_beam  dfcf82e   sign-off     +0.282     0           +0.117     0         4      890,241      rim_beam_first_signoff.rst
-L2     rim_beam  6ea9aee   sign-off     +0.241     0           +0.116     0         0      889,678      rim_beam_first_signoff.rst
-L3     rim_beam  5351b95   sign-off     +0.195     0           +0.120     0         0      892,665      rim_beam_first_signoff.rst
-F2     rim_beam  10416a3   sign-off     +0.195     0           +0.120     0         0      892,665      rim_beam_signoff_pass.rst
-RC1    rim_beam  10416a3   RC table     n/a        n/a         n/a        n/a       n/a    n/a          rc_correlation.rst
-SM1    rim_beam  10416a3   margins      +0.195     0           n/a        n/a       n/a    n/a          stage_margins.rst
-=====  ========  ========  ===========  =========  ==========  =========  ========  =====  ===========  ==============================
+====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
+Run   Level     Commit    Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
+====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
+S1    rim_beam  4c8ed8f   synthesis     n/a       n/a       n/a        n/a       n/a      824,250     rim_beam_first_synthesis.rst
+S2    rim_beam  c8d4942   synthesis     n/a       n/a       n/a        n/a       n/a      766,883     rim_beam_first_synthesis.rst
+P1    rim_beam  b4de4aa   placement     -2.938    -138.0    -0.643     n/a       n/a      960,233     rim_beam_first_placement.rst
+T1    rim_top   4eed739   placement     -0.268    -1.741    -0.501     n/a       n/a      768,446     rim_top_first_placement.rst
+P2    rim_beam  e9a99de   placement     -2.040    -38.2     -0.659     n/a       n/a      941,485     rim_beam_baseline.rst
+P3    rim_beam  e9a99de*  placement     -11.965   -1789.6   -0.693     n/a       n/a      860,822     rim_beam_channels.rst
+P4    rim_beam  e9a99de*  placement     -24.379   -2264.7   -0.693     n/a       n/a      867,247     rim_beam_channels.rst
+P5    rim_beam  e9a99de*  placement     -2.996    -169.3    -0.693     n/a       n/a      865,144     rim_beam_channels.rst
+P6    rim_beam  e9a99de*  placement     -3.481    -136.3    -0.695     n/a       n/a      867,904     rim_beam_channels.rst
+P7    rim_beam  7edadcb   placement     -0.786    -3.9      -0.695     n/a       n/a      869,794     rim_beam_registered.rst
+P8    rim_beam  7edadcb*  placement     -0.599    -4.5      -0.695     n/a       n/a      871,388     rim_beam_registered.rst
+P9    rim_beam  7edadcb*  placement     -1.027    -6.0      -0.695     n/a       n/a      870,983     rim_beam_registered.rst
+P10   rim_beam  0b3692e   placement     +0.002    0.0       -0.695     n/a       n/a      870,983     rim_beam_registered.rst
+P11   rim_beam  0b3692e*  placement     -2.132    -19.5     -0.693     n/a       n/a      864,932     rim_beam_place_repair.rst
+P12   rim_beam  0b3692e*  placement     +0.537    0.0       -0.693     n/a       n/a      862,629     rim_beam_place_repair.rst
+P13   rim_beam  3601b2a   placement     +0.560    0.0       -0.695     n/a       n/a      866,211     rim_beam_place_repair.rst
+P14   rim_beam  49eb667   placement     +0.253    0.0       -0.695     n/a       n/a      848,693     rim_beam_area.rst
+C1    rim_beam  d0cbd36   clock tree    +0.23     0.0       n/a        n/a       n/a      n/a         rim_beam_cts_trial.rst
+T2    rim_top   4b509f1   placement     -0.336    -1.260    -0.490     n/a       n/a      n/a         rim_top_first_placement.rst
+T3    rim_top   d0795bf   placement     -0.336    -1.286    -0.490     n/a       n/a      989,093     rim_top_placed_setup.rst
+T4    rim_top   d0795bf*  placement     -0.583    -2.391    -0.450     n/a       n/a      n/a         rim_top_placed_setup.rst
+T5    rim_top   d0795bf*  placement     +0.160    0.0       -0.386     n/a       n/a      n/a         rim_top_placed_setup.rst
+T6    rim_top   d0795bf*  placement     -0.148    -0.148    -0.539     n/a       n/a      n/a         rim_top_placed_setup.rst
+T7    rim_top   d0795bf*  placement     -0.327    -2.504    -0.492     n/a       n/a      n/a         rim_top_placed_setup.rst
+T8    rim_top   d0795bf*  placement     -0.284    -0.700    -0.430     n/a       n/a      n/a         rim_top_placed_setup.rst
+T9    rim_top   c100c34*  placement     -0.331    -0.376    -0.358     n/a       n/a      n/a         rim_top_placed_setup.rst
+T10   rim_top   c100c34*  placement     +0.353    0.0       -0.386     n/a       n/a      738,566     rim_top_area.rst
+E3    rim_top   d0795bf*  placement     +0.305    0.0       -0.467     n/a       n/a      987,636     rim_top_placed_setup.rst
+T11   rim_top   1e5fa93   placement     +0.327    0.0       -0.459     n/a       n/a      737,661     rim_top_area.rst
+T12   rim_top   91851b6   placement     +0.322    0.0       -0.455     n/a       n/a      740,644     rim_top_area.rst
+C2    rim_beam  f7f0786   clock tree    0         0         met        n/a       n/a      901,826     rim_beam_clock_tree.rst
+R1    rim_beam  f7f0786   detail route  0         0         met        0         4        n/a         rim_beam_first_route.rst
+R2    rim_beam  f7f0786*  detail route  0         0         met        0         584      n/a         rim_beam_first_route.rst
+R3    rim_beam  0f35652*  final         -0.126    -0.126    +0.079     0         0        887,998     rim_beam_first_route.rst
+R4    rim_beam  0f35652   final         -0.126    -0.126    +0.115     0         0        n/a         rim_beam_first_route.rst
+R5    rim_beam  a6f999e   final         +0.282    0         +0.117     0         1        890,241     rim_beam_first_route.rst
+F1    rim_beam  dfcf82e   sign-off      +0.282    0         +0.117     0         4        890,241     rim_beam_first_signoff.rst
+L2    rim_beam  6ea9aee   sign-off      +0.241    0         +0.116     0         0        889,678     rim_beam_first_signoff.rst
+L3    rim_beam  5351b95   sign-off      +0.195    0         +0.120     0         0        892,665     rim_beam_first_signoff.rst
+F2    rim_beam  10416a3   sign-off      +0.195    0         +0.120     0         0        892,665     rim_beam_signoff_pass.rst
+RC1   rim_beam  10416a3   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+SM1   rim_beam  10416a3   margins       +0.195    0         n/a        n/a       n/a      n/a         stage_margins.rst
+TK2   rim_top   2c0aa18*  clock tree    +0.182    0.0       +0.100     n/a       n/a      768,484     rim_top_first_route.rst
+TG1   rim_top   2c0aa18*  global route  n/a       n/a       n/a        4,795     n/a      n/a         rim_top_first_route.rst
+TG3   rim_top   2c0aa18*  global route  -1.770    -2.867    +0.000     5,087     n/a      787,595     rim_top_first_route.rst
+TR2   rim_top   2c0aa18*  detail route  n/a       n/a       n/a        5,087     120,466  n/a         rim_top_first_route.rst
+TG5   rim_top   dcf0b9e   global route  +0.046    0.0       +0.008     5,130     n/a      792,644     rim_top_first_route.rst
+TR4   rim_top   dcf0b9e   detail route  n/a       n/a       n/a        5,130     289,732  n/a         rim_top_first_route.rst
+TS1   rim_top   dcf0b9e   sign-off      -1.456    -48.96    +0.036     5,130     20,647   n/a         rim_top_first_signoff.rst
+TG6   rim_top   a430641*  global route  -0.070    -0.070    0.000      636       n/a      n/a         rim_top_routed.rst
+TG7   rim_top   a430641*  global route  +0.104    0.0       0.000      59        n/a      n/a         rim_top_routed.rst
+TG8   rim_top   a430641*  global route  +0.286    0.0       0.000      1         n/a      n/a         rim_top_routed.rst
+TG9   rim_top   a430641*  global route  +0.087    0.0       0.000      3         n/a      n/a         rim_top_routed.rst
+TG10  rim_top   226e5df   global route  +0.087    0.0       0.000      0         n/a      n/a         rim_top_routed.rst
+TR5   rim_top   226e5df   final         +0.283    0.0       met        0         0        793,825     rim_top_routed.rst
+====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
 named in the record. From C2 on, slack is sign-off's own at the slow corner
