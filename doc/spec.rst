@@ -665,40 +665,59 @@ Accumulator read-modify-write        Read data to write data and mask of one 256
 11.1 Area and outline
 ---------------------
 
-The areas below are estimates made from the planned structure before synthesis,
-in which every flip-flop is counted as a 63.5 um2 scan flip-flop
-(``sg13g2_sdfrbpq_1``). No synthesis or placement run has measured them yet.
+The areas below were first estimated from the planned structure, with every
+flip-flop counted as a 63.5 um2 scan flip-flop (``sg13g2_sdfrbpq_1``), and are
+given against the areas measured on the final layouts by the project's own
+utilization script (``make utilization-rim_beam utilization-rim_top``).
 Utilization is the standard-cell area without fill and decoupling cells,
-divided by the core area less the SRAM area. The target utilization is 62%.
+divided by the core area less the SRAM and partition area. The target
+utilization of the partition is 62%.
 
-=================================================  ====================
-Item                                               Estimate
-=================================================  ====================
-Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2
-SRAMs of one ``rim_beam`` (four 256x64)            0.37 mm2
-Core area of one ``rim_beam`` at 62%               1.31 to 1.45 mm2
-Top region (ten 256x32, top logic, band, spine)    about 1.38 mm2
-Die                                                6.6 to 7.2 mm2
-=================================================  ====================
+=================================================  ====================  ======================
+Item                                               Estimate              Measured (F2, TR5)
+=================================================  ====================  ======================
+Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.893 mm2
+SRAMs of one ``rim_beam`` (four 256x64)            0.37 mm2              0.373 mm2
+Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.682 mm2
+Utilization of ``rim_beam``                        62%                   68.17%
+Outline of one ``rim_beam`` at 62%                 n/a                   1.854 mm2
+Standard cells of the top region                   n/a                   0.794 mm2
+SRAMs of the top region (ten 256x32)               n/a                   0.495 mm2
+Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        2.236 mm2
+Die                                                6.6 to 7.2 mm2        9.232 mm2
+Die with every partition at 62%                    n/a                   9.298 mm2
+=================================================  ====================  ======================
 
-The outline of the partitions and the die is fixed from the areas measured at
-the first synthesis and placement of each level, at RTL freeze.
+The partition holds 40,427 cells after synthesis against about 28,000
+planned, and its standard-cell area is 0.89 mm2 against at most 0.67 mm2.
+The four partitions alone therefore take 6.89 mm2 of the 7 mm2 outline. The
+partition's floorplan was sized for 62% before the clock tree, hold and
+repair cells, which bring the final layout to 68.17%.
 
 11.2 Floorplan
 --------------
 
 The die is divided into four quadrants, one partition each. A horizontal band
-of about 140 um separates the upper pair of quadrants from the lower pair and
-runs from the west pins to the east pins. It holds the pass-through, the
+of 185 um separates the upper pair of quadrants from the lower pair and runs
+from the west pins to the east pins. It holds the pass-through, the
 frequency shift and decimators at its west end, the beamformer, the sequencer
-and the merge. A vertical spine of about 460 um separates the left pair from
-the right pair, runs from the north edge to the south pins, and holds the ten
+and the merge. A vertical spine of 690 um separates the left pair from the
+right pair, runs from the north edge to the south pins, and holds the ten
 256x32 SRAMs, five in each half, with the FFT and identity test in the north
-half and the AXI slave, register file and result writer in the south half. The
-spine is wider than one 256x32 (416.64 um) so that the macros need no
-rotation. The three pass-through stages are placed at the west pins, at the
-centre and at the east pins, so each hop is about 1.6 mm of wire along the
-band.
+half and the AXI slave, register file and result writer in the south half.
+The south stack keeps a gap of 11.34 um (three rows) to the band. The three
+pass-through stages are placed at the west pins, at the centre and at the
+east pins, so each hop is about 1.6 mm of wire along the band.
+
+The partitions block every layer up to TopMetal1 and the top's signals end
+at Metal5, so all of the top's wiring runs in the band and spine. The spine
+is sized by its upright tracks. Beside each 416.64 um SRAM a channel of
+136.8 um remains on either side, that is about 1,140 tracks on Metal2 and
+Metal4 at a pitch of 0.48 um, where about 610 nets cross into the south half
+(capture buffers, FFT store, peak list and register file). The band is sized
+by its horizontal tracks on Metal3 and Metal5 where it meets the spine. The
+first floorplan, with a band of 140 um and a spine of 546 um, overflowed on
+5,130 gcell edges, and this one on none (runs TG5 and TG10).
 
 The ports of ``rim_beam`` lie on its south edge in its own coordinates, with
 ``clk`` at the east end of that edge. The partitions are placed so that every
