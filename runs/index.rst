@@ -69,6 +69,7 @@ TG8   rim_top   a430641*  global route  +0.286    0.0       0.000      1        
 TG9   rim_top   a430641*  global route  +0.087    0.0       0.000      3         n/a      n/a         rim_top_routed.rst
 TG10  rim_top   226e5df   global route  +0.087    0.0       0.000      0         n/a      n/a         rim_top_routed.rst
 TR5   rim_top   226e5df   final         +0.283    0.0       met        0         0        793,825     rim_top_routed.rst
+F3    rim_beam  1eb70ed   sign-off      +0.195    0         +0.120     0         0        892,665     rim_beam_signoff_fill.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
