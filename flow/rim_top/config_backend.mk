@@ -53,7 +53,7 @@ export BACKEND_FREE_PORTS = scan_en
 # partition drives gets a diode beside it
 export RIM_TOP_DIODE_CELL     = sg13g2_antennanp
 export RIM_TOP_DIODE_BLOCKS   = rim_beam
-export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/backend_block_diodes.tcl
+export LEVEL_PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/backend_block_diodes.tcl
 
 # The last few crowded edges lie where wires drop from the band to the
 # partitions' pin edges, and take more rip-up passes than the default. Global
