@@ -68,9 +68,9 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(BACKEND_HOOKS)/backend_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_HOOKS)/backend_pre_grt.tcl
 
-# Every layer keeps 5% of its tracks in reserve. Runs up to TR5 and F3 took
-# 0.3 from this file, but it was read at the floorplan alone, so their
-# global routing reserved the tool's own 5%.
+# Every layer keeps 5% of its tracks in reserve. Runs up to TR5 and F3 named
+# 0.3 here, but the flow reads this hook at the floorplan alone, which the
+# back end does not run, so their global routing reserved the tool's own 5%.
 export ROUTING_LAYER_ADJUSTMENT ?= 0.05
 
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_HOOKS)/backend_post_grt.tcl
