@@ -110,3 +110,38 @@ flow times, the capacitances would be 12 % higher.
 - The check's self-test (``make -f Makefile -f flow/analysis.mk
   analysis-selftest``) fails a case table whose Metal3 capacitance is 20 %
   high, at that entry alone, on 72 nets taken from this run.
+
+6. Run RC2: trial of a fitted table
+===================================
+
+Run RC2 rebuilt both levels with a table fitted to F2's extraction at each
+corner, in a separate work tree on commit d0d1c5c. The table held one row a
+corner (R of 0.433 to 0.448 ohm/um on Metal2 to Metal5 and 20.0 to 20.1 ohm
+a via at every corner, C of the slow, typical and fast extraction), and the
+flow applied each corner's rows to its own corner. The partition came out
+as below, against the same commit with the old table.
+
+=================================  ===============  ===============
+Figure (flow's own, slow corner)   Old table        Fitted table
+=================================  ===============  ===============
+Placed setup (ns)                  +0.356           -0.083
+Setup after the tree (ns)          +0.410           +0.419
+Setup after global routing (ns)    +0.273           +0.423
+Final setup (ns)                   +0.321           +0.432
+Final cell area (um2)              892,665          901,187
+=================================  ===============  ===============
+
+The placed miss lies on two recovery checks at flop resets fed from rst_n
+through a chain of buffers, whose last buffer drives 0.095 pF and is now
+priced at 3.57 ohm/um. The top placed with +0.408 ns but its global routing
+overflowed on 17 edges of Metal5 and Metal3 where the band meets the spine,
+against none with the old table. Timing F2's own stage databases with the
+fitted table gave worst losses of 0.86, 0.44 and 0.38 ns at placement,
+clock tree and global routing, against 0.93, 0.41 and 0.69 ns (run SM1).
+
+The fitted table was therefore not taken into the flow yet. Adopting it
+needs the placed recovery miss mended and the top's band to route, and then
+sign-off of both levels on the new layouts. The flow's own extraction, which
+gives the repair on extracted wires, the final report and the partition's
+timing views, prices a via at about 2 ohm against sign-off's 20, and was
+not changed either.
