@@ -545,11 +545,23 @@ foreach chain $stitch_inputs flops $stitch_chains target $stitch_targets {
     if {[regexp {\.stage1(\$.*)?$} [$last getName]]} {
         error "scan_stitch: chain $chain ends on synchronizer stage [$last getName]"
     }
-    set source [[$stitch_block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$stitch_block findBTerm "scan_in\[$chain\]"]
+    set source [$port getNet]
     if {$source eq "NULL"} {
         error "scan_stitch: scan_in\[$chain\] has no net"
     }
-    set end [stitch_chain $stitch_block $flops $source]
+
+    # The port drives a buffer beside it, since no port may meet logic
+    # directly, and the buffer drives the chain. Repair would take an
+    # unmarked buffer out again.
+    set buffer [odb::dbInst_create $stitch_block $stitch_buffer "scan_in_buffer_$chain"]
+    $buffer setLocation [[$port getBBox] xMin] [[$port getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set head [odb::dbNet_create $stitch_block "scan_in_buffered_$chain"]
+    stitch_move [$buffer findITerm A] $source
+    stitch_move [$buffer findITerm X] $head
+    set end [stitch_chain $stitch_block $flops $head]
     set output [stitch_port_net $stitch_block "scan_out\[$chain\]"]
 
     if {[llength $target] == 1} {
