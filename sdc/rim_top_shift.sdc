@@ -74,3 +74,8 @@ set_input_delay  {*}$axi -max 10.0 $axi_inputs
 set_input_delay  {*}$axi -min  0.0 $axi_inputs
 set_output_delay {*}$axi -max 10.0 $axi_outputs
 set_output_delay {*}$axi -min  0.0 $axi_outputs
+
+# The AXI reset synchronizer absorbs a release of aresetn near an aclk edge,
+# as in functional mode, so its two stages have no removal check. The
+# registers that the scan bypass resets from the port keep theirs.
+set_false_path -hold -from [get_ports aresetn] -to [get_pins {u_reset_ctrl.u_axi_sync.stage*/RESET_B}]
