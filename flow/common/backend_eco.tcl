@@ -20,6 +20,9 @@ set eco_design_args {}
 if {[info exists ::env(SLEW_MARGIN)]} {
     lappend eco_design_args -slew_margin $::env(SLEW_MARGIN)
 }
+if {[info exists ::env(CAP_MARGIN)]} {
+    lappend eco_design_args -cap_margin $::env(CAP_MARGIN)
+}
 repair_routed_timing \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) \
