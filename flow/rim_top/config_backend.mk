@@ -55,16 +55,15 @@ export RIM_TOP_DIODE_CELL     = sg13g2_antennanp
 export RIM_TOP_DIODE_BLOCKS   = rim_beam
 export LEVEL_PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/backend_block_diodes.tcl
 
-# The last few crowded edges lie where wires drop from the band to the
-# partitions' pin edges, and take more rip-up passes than the default. Global
-# routing keeps its result when it overflows, and the gate of grt-rim_top,
-# which allows no overflow, judges it
-# The few edges left crowded lie where the band meets the spine and the
-# partitions' corners, on Metal4 and Metal5, whose tracks the detailed
-# router reaches with few vias, so those layers keep no tracks in reserve
+# The few edges left crowded lie where the band meets the spine and at the
+# partitions' corners, on Metal4 and Metal5, so those layers keep no tracks
+# in reserve
 export ROUTING_UPPER_LAYERS     = Metal4 Metal5
 export ROUTING_UPPER_ADJUSTMENT = 0.0
 
+# The last crowded edges take more rip-up passes than the default. Global
+# routing keeps its result when it overflows, and the gate of grt-rim_top,
+# which allows no overflow, judges it
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose -allow_congestion
 
 # Sign-off's slow corner has 12% more wire capacitance than the flow's
