@@ -28,27 +28,6 @@ step() {
     fi
 }
 
-# A step that a listed open item explains: its failure counts as open when
-# the key stands in signoff/pending, and as a failure otherwise
-open_step() {
-    local name=$1
-    local key=$2
-    shift 2
-    local start=$SECONDS
-    if "$@" >"build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
-    elif grep -q "^$key " signoff/pending; then
-        passed=$((passed + 1))
-        echo "OPEN  $name  ($((SECONDS - start)) s), listed as $key"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-        tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
-    fi
-}
-
 # ----------------------------------------------------------------------------
 # Specification, model, RTL and benches
 # ----------------------------------------------------------------------------
@@ -88,16 +67,11 @@ final() {
 step route-rim_beam            make final-rim_beam
 step routed-rim_beam           python3 scripts/check_routed.py --level rim_beam --figures build/backend/rim_beam/figures_final.json --drc "$(final rim_beam | sed 's|results|reports|')/5_2_eco_drc.rpt"
 step layout-rim_beam           signoff run signoff/rim_beam.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_beam_layout
-open_step route-rim_top        rim_top_route_overflow make final-rim_top
-open_step routed-rim_top       rim_top_route_overflow python3 scripts/check_routed.py --level rim_top --figures build/backend/rim_top/figures_final.json --drc "$(final rim_top | sed 's|results|reports|')/5_2_eco_drc.rpt"
-open_step layout-rim_top       rim_top_route_overflow signoff run signoff/rim_top.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_top_layout
+step route-rim_top             make final-rim_top
+step routed-rim_top            python3 scripts/check_routed.py --level rim_top --figures build/backend/rim_top/figures_final.json --drc "$(final rim_top | sed 's|results|reports|')/5_2_eco_drc.rpt"
+step layout-rim_top            signoff run signoff/rim_top.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_top_layout
 step eqcheck-rim_beam          make eqcheck-rim_beam EQCHECK_STAGE=final
-# The top's last netlist is the final one once it routes, else the placed one
-if [ -f "$(final rim_top)/6_final.odb" ]; then
-    step eqcheck-rim_top       make eqcheck-rim_top EQCHECK_STAGE=final
-else
-    step eqcheck-rim_top       make -o final-rim_top eqcheck-rim_top EQCHECK_STAGE=place
-fi
+step eqcheck-rim_top           make eqcheck-rim_top EQCHECK_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Own checks on known bad inputs
@@ -108,6 +82,9 @@ step selftest-top-floorplan    make check-top-floorplan-selftest
 step selftest-tm2              make check-tm2-selftest
 step selftest-routed           bash -c '! python3 scripts/check_routed.py --level rim_beam --figures tests/cases/routed/figures_failing.json --drc tests/cases/routed/drc_markers.rpt --pending /dev/null'
 step selftest-slack            bash -c '! python3 scripts/check_placed_slack.py --level rim_beam --report tests/cases/slack/placed_failing.json --pending /dev/null'
+step selftest-utilization      make utilization-selftest
+step selftest-flat-timing      make flat-timing-selftest
+step selftest-analysis         make analysis-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then
