@@ -56,6 +56,7 @@ L3    rim_beam  5351b95   sign-off      +0.195    0         +0.120     0        
 F2    rim_beam  10416a3   sign-off      +0.195    0         +0.120     0         0        892,665     rim_beam_signoff_pass.rst
 RC1   rim_beam  10416a3   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
 SM1   rim_beam  10416a3   margins       +0.195    0         n/a        n/a       n/a      n/a         stage_margins.rst
+RC2   rim_beam  16e53e5*  RC table      +0.432    0         met        0         0        901,187     rc_correlation.rst
 TK2   rim_top   2c0aa18*  clock tree    +0.182    0.0       +0.100     n/a       n/a      768,484     rim_top_first_route.rst
 TG1   rim_top   2c0aa18*  global route  n/a       n/a       n/a        4,795     n/a      n/a         rim_top_first_route.rst
 TG3   rim_top   2c0aa18*  global route  -1.770    -2.867    +0.000     5,087     n/a      787,595     rim_top_first_route.rst
@@ -70,6 +71,7 @@ TG9   rim_top   a430641*  global route  +0.087    0.0       0.000      3        
 TG10  rim_top   226e5df   global route  +0.087    0.0       0.000      0         n/a      n/a         rim_top_routed.rst
 TR5   rim_top   226e5df   final         +0.283    0.0       met        0         0        793,825     rim_top_routed.rst
 F3    rim_beam  1eb70ed   sign-off      +0.195    0         +0.120     0         0        892,665     rim_beam_signoff_fill.rst
+TS2   rim_top   1351c2a   sign-off      -0.241    -0.241    -0.030     0         0        793,825     rim_top_signoff_routed.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
