@@ -56,7 +56,7 @@ L3    rim_beam  5351b95   sign-off      +0.195    0         +0.120     0        
 F2    rim_beam  10416a3   sign-off      +0.195    0         +0.120     0         0        892,665     rim_beam_signoff_pass.rst
 RC1   rim_beam  10416a3   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
 SM1   rim_beam  10416a3   margins       +0.195    0         n/a        n/a       n/a      n/a         stage_margins.rst
-RC2   rim_beam  16e53e5*  RC table      +0.432    0         met        0         0        901,187     rc_correlation.rst
+RC2   rim_beam  d0d1c5c*  RC table      +0.432    0         met        0         0        901,187     rc_correlation.rst
 TK2   rim_top   2c0aa18*  clock tree    +0.182    0.0       +0.100     n/a       n/a      768,484     rim_top_first_route.rst
 TG1   rim_top   2c0aa18*  global route  n/a       n/a       n/a        4,795     n/a      n/a         rim_top_first_route.rst
 TG3   rim_top   2c0aa18*  global route  -1.770    -2.867    +0.000     5,087     n/a      787,595     rim_top_first_route.rst
