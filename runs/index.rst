@@ -72,6 +72,10 @@ TG10  rim_top   226e5df   global route  +0.087    0.0       0.000      0        
 TR5   rim_top   226e5df   final         +0.283    0.0       met        0         0        793,825     rim_top_routed.rst
 F3    rim_beam  1eb70ed   sign-off      +0.195    0         +0.120     0         0        892,665     rim_beam_signoff_fill.rst
 TS2   rim_top   1351c2a   sign-off      -0.241    -0.241    -0.030     0         0        793,825     rim_top_signoff_routed.rst
+FT1   rim_top   1351c2a   flat timing   +0.283    0         -0.0002    0         0        n/a         rim_top_flat_timing.rst
+R6    rim_beam  e550228   final         +0.268    0         met        0         0        895,782     rim_top_signoff_routed.rst
+TR6   rim_top   e550228   final         +0.323    0         met        0         0        799,893     rim_top_signoff_routed.rst
+FT2   rim_top   e550228   flat timing   +0.268    0         +0.131     0         0        n/a         rim_top_flat_timing.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
