@@ -60,7 +60,8 @@ bench check, and the layout runs are named in the run table.
        reads (4.9 Max-hold, accumulation and rank).
      - Sign-off gate-level simulation from random and all-ones starts,
        partition bench runs abort-then-search and reset-then-search
-     - Bench runs passed in B1; gate-level runs not yet made
+     - Bench runs passed in B1; gate-level runs from random and all-ones
+       starts passed in F3 (partition) and TS2 (top)
    * - DR-04
      - The bin window ends before the lags of its last positions and the SSS
        of its last candidates are complete.
@@ -80,7 +81,8 @@ bench check, and the layout runs are named in the run table.
        Resets, 2.3 Scan).
      - Top-level scan shift simulation through all 16 chains, after scan
        insertion; partition bench run with clk stopped
-     - clock_stop passed in B1; scan simulation not yet run at the top
+     - clock_stop passed in B1; the top's shift simulation passed through
+       all 16 chains on the final layout of TR5
    * - DR-06
      - The ten top-level SRAMs do not fit a 300 um spine, because a 256x32
        measures 416.64 um by 118.78 um.
@@ -88,7 +90,8 @@ bench check, and the layout runs are named in the run table.
      - A spine of about 460 um holds the macros unrotated, five in each half,
        with a band of about 140 um (11.2 Floorplan).
      - First placement of rim_top, its picture and its region utilization
-     - Placed in T1 and T2; the spine had to grow to 712.8 um
+     - Placed in T1 and T2; routing needed a spine of 690 um and a band of
+       185 um (TG10, record "Runs TG6 to TR5")
    * - DR-07
      - The area budget has no margin.
      - High
@@ -98,7 +101,8 @@ bench check, and the layout runs are named in the run table.
        11.1 Area and outline).
      - Cell and area counts at the first synthesis and placement of each level
        (runs/)
-     - Open: cells 43% over the estimate, die 9.34 mm2 (S2, T1)
+     - Open: cells 43% over the estimate, die 9.232 mm2 against 7 mm2 (S2,
+       TR5), listed as rim_top_outline
    * - DR-08
      - A core reset or a configuration change during an access breaks the
        handshake from clk to aclk.
@@ -132,7 +136,8 @@ bench check, and the layout runs are named in the run table.
      - Medium
      - No SRAM is rotated (11.2 Floorplan).
      - Floorplan check of macro orientation, sign-off macro and grid checks
-     - Floorplan checks pass (P14, T2); macro and grid checks not yet run
+     - Floorplan checks pass (P14, T2); sign-off's macro and grid checks pass
+       at both levels (F3, TS2)
 
 2 Further cases
 ===============
