@@ -674,25 +674,25 @@ divided by the core area less the SRAM and partition area. The target
 utilization of the partition is 62%.
 
 =================================================  ====================  ======================
-Item                                               Estimate              Measured (F2, TR5)
+Item                                               Estimate              Measured (R6, TR6)
 =================================================  ====================  ======================
-Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.893 mm2
+Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.896 mm2
 SRAMs of one ``rim_beam`` (four 256x64)            0.37 mm2              0.373 mm2
 Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.682 mm2
-Utilization of ``rim_beam``                        62%                   68.17%
-Outline of one ``rim_beam`` at 62%                 n/a                   1.854 mm2
-Standard cells of the top region                   n/a                   0.794 mm2
+Utilization of ``rim_beam``                        62%                   68.41%
+Outline of one ``rim_beam`` at 62%                 n/a                   1.859 mm2
+Standard cells of the top region                   n/a                   0.800 mm2
 SRAMs of the top region (ten 256x32)               n/a                   0.495 mm2
 Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        2.236 mm2
 Die                                                6.6 to 7.2 mm2        9.232 mm2
-Die with every partition at 62%                    n/a                   9.298 mm2
+Die with every partition at 62%                    n/a                   9.327 mm2
 =================================================  ====================  ======================
 
 The partition holds 40,427 cells after synthesis against about 28,000
-planned, and its standard-cell area is 0.89 mm2 against at most 0.67 mm2.
+planned, and its standard-cell area is 0.90 mm2 against at most 0.67 mm2.
 The four partitions alone therefore take 6.89 mm2 of the 7 mm2 outline. The
 partition's floorplan was sized for 62% before the clock tree, hold and
-repair cells, which bring the final layout to 68.17%.
+repair cells, which bring the final layout to 68.41% (run U1).
 
 11.2 Floorplan
 --------------

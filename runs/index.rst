@@ -76,6 +76,7 @@ FT1   rim_top   1351c2a   flat timing   +0.283    0         -0.0002    0        
 R6    rim_beam  e550228   final         +0.268    0         met        0         0        895,782     rim_top_signoff_routed.rst
 TR6   rim_top   e550228   final         +0.323    0         met        0         0        799,893     rim_top_signoff_routed.rst
 FT2   rim_top   e550228   flat timing   +0.268    0         +0.131     0         0        n/a         rim_top_flat_timing.rst
+U1    both      e550228   areas         n/a       n/a       n/a        n/a       n/a      895,782     areas.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
