@@ -39,7 +39,7 @@ step function-rim_beam         signoff run signoff/rim_beam.toml --only lock,des
 step function-rim_top          signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_rim_top_function
 
 # ----------------------------------------------------------------------------
-# Flow through placement, early sign-off, floorplan and slack
+# Partition through placement, early sign-off, floorplan and slack
 # ----------------------------------------------------------------------------
 
 results() {
@@ -50,14 +50,9 @@ step flow-rim_beam             make place-rim_beam
 step early-rim_beam            signoff run signoff/rim_beam.toml --early "$(results rim_beam)/3_place.def" --out build/signoff/ci_rim_beam_early
 step floorplan-rim_beam        make check-floorplan-rim_beam
 step slack-rim_beam            python3 scripts/check_placed_slack.py --level rim_beam --report build/flow/rim_beam/timing_place_func.json --bound -0.33
-step flow-rim_top              make place-rim_top timing-rim_top
-step early-rim_top             signoff run signoff/rim_top.toml --early "$(results rim_top)/3_place.def" --out build/signoff/ci_rim_top_early
-step floorplan-rim_top         make check-top-floorplan-rim_top
-step tm2-rim_top               make check-tm2-rim_top
-step slack-rim_top             python3 scripts/check_placed_slack.py --level rim_top --report build/flow/rim_top/timing_place_func.json --bound -0.33
 
 # ----------------------------------------------------------------------------
-# Clock tree, routing and the final layout
+# Clock tree, routing and final layout of the partition, then the top
 # ----------------------------------------------------------------------------
 
 final() {
@@ -67,6 +62,14 @@ final() {
 step route-rim_beam            make final-rim_beam
 step routed-rim_beam           python3 scripts/check_routed.py --level rim_beam --figures build/backend/rim_beam/figures_final.json --drc "$(final rim_beam | sed 's|results|reports|')/5_2_eco_drc.rpt"
 step layout-rim_beam           signoff run signoff/rim_beam.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_beam_layout
+
+# The top's early check reads the partition's routed LEF, so the top
+# follows the partition
+step flow-rim_top              make place-rim_top timing-rim_top
+step early-rim_top             signoff run signoff/rim_top.toml --early "$(results rim_top)/3_place.def" --out build/signoff/ci_rim_top_early
+step floorplan-rim_top         make check-top-floorplan-rim_top
+step tm2-rim_top               make check-tm2-rim_top
+step slack-rim_top             python3 scripts/check_placed_slack.py --level rim_top --report build/flow/rim_top/timing_place_func.json --bound -0.33
 step route-rim_top             make final-rim_top
 step routed-rim_top            python3 scripts/check_routed.py --level rim_top --figures build/backend/rim_top/figures_final.json --drc "$(final rim_top | sed 's|results|reports|')/5_2_eco_drc.rpt"
 step layout-rim_top            signoff run signoff/rim_top.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_top_layout
