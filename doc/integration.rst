@@ -236,9 +236,13 @@ functional clock rate is not part of the views.
 8 Hand-off views
 ================
 
-The views below are built by make from the repository, for each of
-``rim_top`` and ``rim_beam``. The make targets are not named yet, and no view
-has been built so far.
+The views below are built by ``make handoff`` from the repository, for each
+of ``rim_top`` and ``rim_beam``, into ``build/handoff/LEVEL`` with a list of
+their SHA-256 sums. The top's netlist and SPEF hold the top alone and name
+each partition as an instance of ``rim_beam``, whose own netlist and SPEF
+complete them. The SDC files source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for the port budgets, so a system that reads them
+needs that file or the budgets written out.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +261,8 @@ has been built so far.
    * - Netlist
      - Gate-level Verilog after routing, with the scan chains stitched.
    * - SPEF
-     - Parasitics of the routed design, one file per extraction corner.
+     - Parasitics of the routed design from the flow's own extraction, one
+       file at nominal RC. Sign-off scales its capacitance by 1.12 at the
+       slow corner and 0.88 at the fast one.
    * - SDC
      - Constraints, one file per mode (``func`` and ``shift``).
