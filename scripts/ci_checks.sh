@@ -59,12 +59,12 @@ final() {
     echo "build/backend/$1/orfs/results/ihp-sg13g2/$1/base"
 }
 
-step route-rim_beam            make final-rim_beam
+step route-rim_beam            make final-rim_beam views-rim_beam-routed
 step routed-rim_beam           python3 scripts/check_routed.py --level rim_beam --figures build/backend/rim_beam/figures_final.json --drc "$(final rim_beam | sed 's|results|reports|')/5_2_eco_drc.rpt"
 step layout-rim_beam           signoff run signoff/rim_beam.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_beam_layout
 
 # The top's early check reads the partition's routed LEF, so the top
-# follows the partition
+# follows the partition's routing and views
 step flow-rim_top              make place-rim_top timing-rim_top
 step early-rim_top             signoff run signoff/rim_top.toml --early "$(results rim_top)/3_place.def" --out build/signoff/ci_rim_top_early
 step floorplan-rim_top         make check-top-floorplan-rim_top
