@@ -70,3 +70,45 @@ and Metal5 keep no tracks in reserve in global routing, which left one to
 seventeen crowded edges as the placement moved (commit c7aaf8e). With these,
 slack and electrical passed (setup +0.074 ns, hold +0.130 ns); the whole
 run on that layout is run TS3.
+
+3. Runs R6, TR6, F4 and TS3: both levels signed off
+===================================================
+
+Both levels were rebuilt from commit e550228 with the fixes above (runs R6
+and TR6, ``make final-rim_top``, 3.5 minutes for both). The partition
+changed too, since the via rows and the scan input buffers are shared. The
+flow's own final figures and the router's counts are these:
+
+==============================  ==========  ==========
+Figure (flow's own)             R6          TR6
+==============================  ==========  ==========
+Global-route overflow           0           0
+Router violations               0           0
+Setup, slow (ns)                +0.268      +0.323
+Hold, slow and fast             met         met
+Cell area (um2)                 895,782     799,893
+==============================  ==========  ==========
+
+The scan shift simulation passed on both final layouts, through 4 chains of
+1,864 flops in the partition and 16 chains of 2,331 to 2,332 flops at the
+top. Run F4 is the partition's whole sign-off at commit e550228 and run TS3
+the top's at commit 3242cf0, both with ``--record``, which wrote their
+figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS rim_beam: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.17441 hold_slack_ns=0.13211 power_mw=54.401
+             cell_area_um2=8.9578e+05 wire_length_um=2.1581e+06
+
+    PASS  drc          3 of 3 items passed, 2087 s
+            note: black boxes, not checked inside: rim_beam (passed in .../rim_beam_full4/report.json)
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rim_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    figures: setup_slack_ns=0.07386 hold_slack_ns=0.12996 power_mw=252.37
+             cell_area_um2=7.9989e+05 die_area_um2=9.2321e+06
+
+The top's static IR drop in TS3 was 0.157% on VDD and 0.189% on VSS, fed
+over the 27 TopMetal2 pin shapes of each rail. Both runs again left out metal
+density and took the SRAMs, and at the top the partitions, as black boxes in
+DRC and LVS. The sign-off command's verdict is PASS at both levels; the
+project's own targets that it does not measure (outline, partition
+utilization, RC table and stage margins) are missed and stay listed.
