@@ -240,7 +240,7 @@ The views below are built by ``make handoff`` from the repository, for each
 of ``rim_top`` and ``rim_beam``, into ``build/handoff/LEVEL`` with a list of
 their SHA-256 sums. The top's netlist and SPEF hold the top alone and name
 each partition as an instance of ``rim_beam``, whose own netlist and SPEF
-complete them. The SDC files source the sign-off command's helper
+complete them. The SDC files source the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for the port budgets, so a system that reads them
 needs that file or the budgets written out.
 
