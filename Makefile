@@ -43,18 +43,19 @@ ci: | $(BUILD)
 # ----------------------------------------------------------------------------
 
 # The partition first, since the top reads its views and GDS and its levels
-# check needs the partition's own whole run. The project's own checks follow
-# on the final layouts.
+# check needs the partition's own whole run. The hand-off views and the
+# project's own checks follow on the final layouts, every check running even
+# when another fails, and any failure fails the target.
 signoff:
 	$(MAKE) signoff-rim_beam
 	$(MAKE) signoff-rim_top
-	$(MAKE) scan-shift-rim_beam scan-shift-rim_top \
-	    SCAN_DB_rim_beam=$(rim_beam_BACK_RESULTS)/6_final.odb SCAN_DB_rim_top=$(rim_top_BACK_RESULTS)/6_final.odb
-	$(MAKE) reset-sim eqcheck EQCHECK_STAGE=final
-	$(MAKE) check-tm2-rim_top check-clock-rim_beam check-clock-rim_top
-	$(MAKE) -k utilization-rim_beam utilization-rim_top
-	$(MAKE) flat-timing-rim_top rc-correlation-rim_beam stage-margins-rim_beam
 	$(MAKE) handoff
+	$(MAKE) -k scan-shift-rim_beam scan-shift-rim_top reset-sim eqcheck \
+	    check-tm2-rim_top check-clock-rim_beam check-clock-rim_top \
+	    utilization-rim_beam utilization-rim_top \
+	    flat-timing-rim_top rc-correlation-rim_beam stage-margins-rim_beam \
+	    SCAN_DB_rim_beam=$(rim_beam_BACK_RESULTS)/6_final.odb SCAN_DB_rim_top=$(rim_top_BACK_RESULTS)/6_final.odb \
+	    EQCHECK_STAGE=final
 
 help:
 	@echo "make test          landing checks (what CI runs)"

@@ -11,8 +11,8 @@ ANALYSIS         := $(ROOT)/$(BUILD)/analysis
 ANALYSIS_THREADS ?= 4
 ANALYSIS_PNR      = $(PNR_EXE) -threads $(ANALYSIS_THREADS) -no_splash -exit
 
-# The passing whole sign-off run of rim_beam
-ANALYSIS_SIGNOFF ?= $(ROOT)/$(BUILD)/signoff/rim_beam_full2
+# The partition's whole sign-off run, as make signoff-rim_beam writes it
+ANALYSIS_SIGNOFF ?= $(ROOT)/$(BUILD)/signoff/rim_beam_full
 
 ANALYSIS_LIBERTY := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(foreach macro,$(rim_beam_MACROS),$(FLOW_PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
