@@ -79,6 +79,8 @@ FT2   rim_top   e550228   flat timing   +0.268    0         +0.131     0        
 U1    both      e550228   areas         n/a       n/a       n/a        n/a       n/a      895,782     areas.rst
 F4    rim_beam  e550228   sign-off      +0.174    0         +0.132     0         0        895,782     rim_top_signoff_routed.rst
 TS3   rim_top   3242cf0   sign-off      +0.074    0         +0.130     0         0        799,893     rim_top_signoff_routed.rst
+RC3   rim_beam  aa38227   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+SM2   rim_beam  aa38227   margins       +0.174    0         n/a        n/a       n/a      n/a         stage_margins.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

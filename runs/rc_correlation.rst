@@ -145,3 +145,18 @@ sign-off of both levels on the new layouts. The flow's own extraction, which
 gives the repair on extracted wires, the final report and the partition's
 timing views, prices a via at about 2 ohm against sign-off's 20, and was
 not changed either.
+
+7. Run RC3: the table against run F4
+====================================
+
+Run RC3 held the table of commit 091421b, whose via rows now hold the
+technology LEF's resistance, against the extraction of the partition's
+sign-off run F4 (``make rc-correlation-rim_beam
+ANALYSIS_SIGNOFF=build/signoff/rim_beam_full4``, commit aa38227). The four
+via layers now pass, and every metal entry still fails::
+
+    via Via1       20.0000  20.0740  -0.4   ...  pass
+    via Via4       20.0000  20.0125  -0.1   ...  pass
+    layer Metal2   2.5352   0.4480   465.9  0.1691   0.1230   37.5  ...  FAIL resistance, capacitance
+    layer Metal5   0.6841   0.4411   55.1   0.0857   0.1265  -32.2  ...  FAIL resistance, capacitance
+    wire signal    2.0726   3.6923   -43.9  0.1731   0.1475   17.4  ...  FAIL resistance, capacitance

@@ -117,3 +117,25 @@ at sign-off) and because the ECO on the routed database repairs with its
 - The check's self-test (``analysis-selftest``) fails a case whose stage
   loses 0.12 ns against a 0.10 ns margin, and a case that lacks an
   endpoint.
+
+6. Run SM2: losses against run F4
+=================================
+
+Run SM2 repeated the measurement on the layouts of runs R6 and F4 (commit
+e550228, with the LEF's via resistance), against F4's sign-off (``make
+stage-margins-rim_beam ANALYSIS_SIGNOFF=build/signoff/rim_beam_full4``). The
+table below gives the worst loss at an endpoint near failing, its 95th
+percentile, and the loss of the worst path (stage WNS less F4's +0.174 ns),
+in ns, in mode func.
+
+==============  ======  ==========  ========  ===============  ======
+Stage           Margin  Worst loss  95th pct  Worst-path loss  Result
+==============  ======  ==========  ========  ===============  ======
+Placement       0       +0.685      +0.520    +0.382           fail
+Clock tree      0       +0.439      +0.310    +0.242           fail
+Global route    0       +0.617      +0.368    +0.201           fail
+==============  ======  ==========  ========  ===============  ======
+
+The via rows lowered the worst losses at placement and global routing
+(0.93 to 0.69 ns and 0.69 to 0.62 ns against SM1), and the flow still
+applies no margin at any of the three stages.
