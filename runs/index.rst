@@ -81,6 +81,7 @@ F4    rim_beam  e550228   sign-off      +0.174    0         +0.132     0        
 TS3   rim_top   3242cf0   sign-off      +0.074    0         +0.130     0         0        799,893     rim_top_signoff_routed.rst
 RC3   rim_beam  aa38227   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
 SM2   rim_beam  aa38227   margins       +0.174    0         n/a        n/a       n/a      n/a         stage_margins.rst
+RC4   both      aa38227*  global route  +0.184    0         0.000      5         n/a      n/a         rc_correlation.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -160,3 +160,19 @@ via layers now pass, and every metal entry still fails::
     layer Metal2   2.5352   0.4480   465.9  0.1691   0.1230   37.5  ...  FAIL resistance, capacitance
     layer Metal5   0.6841   0.4411   55.1   0.0857   0.1265  -32.2  ...  FAIL resistance, capacitance
     wire signal    2.0726   3.6923   -43.9  0.1731   0.1475   17.4  ...  FAIL resistance, capacitance
+
+8. Run RC4: the fitted table with the LEF's vias
+================================================
+
+Run RC4 repeated run RC2 in a separate work tree on commit aa38227, that is
+with the top's routing settings of commit c7aaf8e, and the top vias of the
+fitted table set to the LEF's values. The partition again missed placed
+setup, now by 0.040 ns on two endpoints, and the top's global routing
+overflowed on five Metal3 edges at the west edge of the spine, where the
+band's wires enter it::
+
+    FAIL rim_beam func clk: setup WNS -0.040 ns, TNS -0.080 ns, 2 of 16604 failing
+    route_gate: overflow 5, slow setup 0.184 ns, hold 0.000 / 0.000 ns (slow / fast)
+
+The fitted table therefore stays out of the flow until the band's junctions
+with the spine have more room.
