@@ -167,10 +167,11 @@ early-$(1): place-$(1)
 
 # Clock nets of the latest DEF held to the kit's clock cells
 check-clock-$(1): place-$(1)
-	def=$$$$(ls $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/3_place.def 2>/dev/null | head -1); \
+	def=$$$$(ls $$($(1)_BACK_RESULTS)/6_final.def $$($(1)_RESULTS)/3_place.def 2>/dev/null | head -1); \
 	$(PYTHON) $(FLOW_COMMON)/check_clock_cells.py --def $$$$def \
 	    --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	              $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lib/$$(macro)_slow_1p08V_125C.lib) \
+	              $$($(1)_CLOCK_LIBS) \
 	    --cells $(FLOW_PLATFORM)/cells/clock.txt --clock-ports $$($(1)_CLOCK_PORTS)
 
 # Abstract and timing views of the latest database, one session a corner,

@@ -10,6 +10,8 @@ rim_top_RTL        = $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildca
 rim_top_SDC        = sdc/rim_top_func.sdc
 rim_top_SDC_MODES  = func shift
 rim_top_MACROS     = RM_IHPSG13_1P_256x32_c2_bm_bist
+rim_top_CLOCK_PORTS = clk aclk
+rim_top_CLOCK_LIBS  = $(filter %_slow.lib,$(rim_top_VIEW_LIBS))
 rim_top_BLACKBOXES = rim_beam
 rim_top_PARAMETERS =
 
