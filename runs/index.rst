@@ -82,6 +82,7 @@ TS3   rim_top   3242cf0   sign-off      +0.074    0         +0.130     0        
 RC3   rim_beam  aa38227   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
 SM2   rim_beam  aa38227   margins       +0.174    0         n/a        n/a       n/a      n/a         stage_margins.rst
 RC4   both      aa38227*  global route  +0.184    0         0.000      5         n/a      n/a         rc_correlation.rst
+MS1   both      aa38227   sign-off      +0.074    0         +0.130     0         0        799,893     make_signoff.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
