@@ -24,3 +24,8 @@ name  = ["*"]
 modes = ["shift"]
 period_ns      = 40.0              # 25 MHz
 uncertainty_ns = [0.05, 0.2]
+
+# outline: the partition's die at 62% utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 1859000

@@ -79,3 +79,8 @@ min    = 100
 [[goal]]
 figure = "bench_passthrough_cycles"
 max    = 5
+
+# outline: the die with every partition at 62% utilization, frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 9327000
