@@ -6,30 +6,30 @@
 VERIFY_BUILD   := $(ROOT)/$(BUILD)/verify
 VERIFY_THREADS ?= 4
 
-.PHONY: eqcheck eqcheck-selftest reset-sim reset-sim-selftest
+.PHONY: equivalence equivalence-selftest reset-sim reset-sim-selftest
 
 # ----------------------------------------------------------------------------
 # Equivalence of the layout netlist with the RTL
 # ----------------------------------------------------------------------------
 
-# EQCHECK_STAGE picks the layout database that is checked: place, or final
+# EQUIVALENCE_STAGE picks the layout database that is checked: place, or final
 # (routed and filled), which needs the level's back end from flow/backend.mk
 EQCHECK_EXE      ?= eqcheck
-EQCHECK_STAGE    ?= place
+EQUIVALENCE_STAGE ?= place
 EQCHECK_SETTINGS := $(ROOT)/tools/eqcheck/settings.toml
 
 eqcheck_db_place  = $($(1)_RESULTS)/3_place.odb
 eqcheck_db_final  = $($(1)_BACK_RESULTS)/6_final.odb
 
-ifeq ($(filter place final,$(EQCHECK_STAGE)),)
-$(error EQCHECK_STAGE is $(EQCHECK_STAGE), not place or final)
+ifeq ($(filter place final,$(EQUIVALENCE_STAGE)),)
+$(error EQUIVALENCE_STAGE is $(EQUIVALENCE_STAGE), not place or final)
 endif
 
 # $(1) is the level, $(2) the target, $(3) the folder, $(4) further options
 define eqcheck_run
-$(2): $(EQCHECK_STAGE)-$(1)
+$(2): $(EQUIVALENCE_STAGE)-$(1)
 	$(PYTHON) $(ROOT)/tools/eqcheck/run_eqcheck.py --level $(1) --settings $(EQCHECK_SETTINGS) \
-	    --odb $$(call eqcheck_db_$(EQCHECK_STAGE),$(1)) --stages $$($(1)_BUILD)/synth/stages \
+	    --odb $$(call eqcheck_db_$(EQUIVALENCE_STAGE),$(1)) --stages $$($(1)_BUILD)/synth/stages \
 	    --sources $$($(1)_RTL) \
 	    --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	              $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lib/$$(macro)_slow_1p08V_125C.lib) \
@@ -39,16 +39,16 @@ $(2): $(EQCHECK_STAGE)-$(1)
 endef
 
 define eqcheck_level
-.PHONY: eqcheck-$(1) eqcheck-selftest-$(1)
-$(call eqcheck_run,$(1),eqcheck-$(1),$(VERIFY_BUILD)/eqcheck/$(1))
-$(call eqcheck_run,$(1),eqcheck-selftest-$(1),$(VERIFY_BUILD)/eqcheck/$(1)_bad,--bad-case)
+.PHONY: equivalence-$(1) equivalence-selftest-$(1)
+$(call eqcheck_run,$(1),equivalence-$(1),$(VERIFY_BUILD)/eqcheck/$(1))
+$(call eqcheck_run,$(1),equivalence-selftest-$(1),$(VERIFY_BUILD)/eqcheck/$(1)_bad,--bad-case)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eqcheck_level,$(level))))
 
-eqcheck: $(foreach level,$(FLOW_LEVELS),eqcheck-$(level))
+equivalence: $(foreach level,$(FLOW_LEVELS),equivalence-$(level))
 
-eqcheck-selftest: $(foreach level,$(FLOW_LEVELS),eqcheck-selftest-$(level))
+equivalence-selftest: $(foreach level,$(FLOW_LEVELS),equivalence-selftest-$(level))
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
