@@ -50,12 +50,12 @@ signoff:
 	$(MAKE) signoff-rim_beam
 	$(MAKE) signoff-rim_top
 	$(MAKE) handoff
-	$(MAKE) -k scan-shift-rim_beam scan-shift-rim_top reset-sim eqcheck \
+	$(MAKE) -k scan-shift-rim_beam scan-shift-rim_top reset-sim equivalence \
 	    check-tm2-rim_top check-clock-rim_beam check-clock-rim_top \
 	    utilization-rim_beam utilization-rim_top \
 	    flat-timing-rim_top rc-correlation-rim_beam stage-margins-rim_beam \
 	    SCAN_DB_rim_beam=$(rim_beam_BACK_RESULTS)/6_final.odb SCAN_DB_rim_top=$(rim_top_BACK_RESULTS)/6_final.odb \
-	    EQCHECK_STAGE=final
+	    EQUIVALENCE_STAGE=final
 
 help:
 	@echo "make test          landing checks (what CI runs)"

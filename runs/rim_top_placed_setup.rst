@@ -133,8 +133,8 @@ to mend. The top floorplan rules all passed on run T11
 Equivalence and reset simulation
 ================================
 
-The placed netlist of run E4 is equivalent to the RTL (``make
-eqcheck-rim_top`` in the copy, PASS). The same check on the placed netlist
+The placed netlist of run E4 is equivalent to the RTL (the top's
+equivalence check in the copy, PASS). The same check on the placed netlist
 of run T12 failed at ``u_beam0.scan_in[3]``, which the stitched chain drives
 and the RTL ties low, so the equivalence settings do not yet cover the
 chains that the working tree's stitching hook inserts. The four-state reset

@@ -73,8 +73,8 @@ step slack-rim_top             python3 scripts/check_placed_slack.py --level rim
 step route-rim_top             make final-rim_top
 step routed-rim_top            python3 scripts/check_routed.py --level rim_top --figures build/backend/rim_top/figures_final.json --drc "$(final rim_top | sed 's|results|reports|')/5_2_eco_drc.rpt"
 step layout-rim_top            signoff run signoff/rim_top.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_top_layout
-step eqcheck-rim_beam          make eqcheck-rim_beam EQCHECK_STAGE=final
-step eqcheck-rim_top           make eqcheck-rim_top EQCHECK_STAGE=final
+step equivalence-rim_beam      make equivalence-rim_beam EQUIVALENCE_STAGE=final
+step equivalence-rim_top       make equivalence-rim_top EQUIVALENCE_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Own checks on known bad inputs
