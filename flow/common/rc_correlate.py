@@ -17,6 +17,9 @@ import numpy as np
 
 TOLERANCE_PCT = 5.0
 
+TABLE_HEADER = "corner,kind,name,resistance,capacitance"
+CORNERS = ("slow", "typ", "fast")
+
 # Nets at least this long with this share on one layer check the fit
 DOMINANT_SHARE = 0.9
 DOMINANT_LENGTH = 20.0
@@ -142,24 +145,38 @@ def read_lengths(path):
 
 
 def read_layer_rc(path):
-    """Rows of a layer_rc.csv: (kind, name) to (kohm, pF) per um or per cut."""
+    """Rows of a layer_rc.csv by corner: (kind, name) to (kohm, pF) per um or per cut."""
     table = {}
     header = None
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
             if header is None:
                 header = line
-                if header != "kind,name,resistance,capacitance":
+                if header != TABLE_HEADER:
                     raise ParseError(f"{path}: unexpected header {header}")
                 continue
-            kind, name, resistance, capacitance = line.split(",")
-            table[(kind, name)] = (float(resistance) if resistance else None,
-                                   float(capacitance) if capacitance else None)
+            fields = line.split(",")
+            if len(fields) != 5:
+                raise ParseError(f"{path}:{number}: {len(fields)} fields, not 5")
+            corner, kind, name, resistance, capacitance = fields
+            rows = table.setdefault(corner, {})
+            if (kind, name) in rows:
+                raise ParseError(f"{path}:{number}: {corner} {kind} {name} given twice")
+            rows[(kind, name)] = (value(resistance, f"{path}:{number}") if resistance else None,
+                                  value(capacitance, f"{path}:{number}") if capacitance else None)
     if not table:
         raise ParseError(f"{path}: no rows")
+
+    # Every corner must set the same entries, or some would keep the tool's default
+    entries = {corner: set(rows) for corner, rows in table.items()}
+    first = next(iter(entries.values()))
+    for corner, names in entries.items():
+        if names != first:
+            missing = sorted(f"{kind} {name}" for kind, name in first ^ names)
+            raise ParseError(f"{path}: corner {corner} differs in its entries: {', '.join(missing)}")
     return table
 
 
@@ -246,31 +263,29 @@ def error_pct(flow, extracted):
     return 100.0 * (flow - extracted) / extracted
 
 
-def compare(flow_table, typical, slow, tolerance):
-    """One row per entry of the flow's table and per fitted layer."""
+def corner_order(names):
+    return sorted(names, key=lambda name: (CORNERS.index(name) if name in CORNERS else len(CORNERS), name))
+
+
+def compare(corner, flow_rows, fit, tolerance):
+    """One row per entry of one corner of the flow's table and per fitted layer."""
     rows = []
-    seen = set()
-    order = list(flow_table) + [(v["kind"], k) for k, v in typical["layers"].items()
-                                if (v["kind"], k) not in flow_table]
+    fitted_layers = fit["layers"] if fit else {}
+    order = list(flow_rows) + [(v["kind"], k) for k, v in fitted_layers.items()
+                               if (v["kind"], k) not in flow_rows]
     for kind, name in order:
-        if (kind, name) in seen:
-            continue
-        seen.add((kind, name))
-        flow_res, flow_cap = flow_table.get((kind, name), (None, None))
-        fitted = typical["layers"].get(name)
-        fitted_slow = slow["layers"].get(name) if slow else None
-        row = {"kind": kind, "name": name,
+        flow_res, flow_cap = flow_rows.get((kind, name), (None, None))
+        fitted = fitted_layers.get(name)
+        row = {"corner": corner, "kind": kind, "name": name,
                "flow_res": flow_res * 1e3 if flow_res is not None else None,
                "flow_cap": flow_cap * 1e3 if flow_cap is not None else None,
                "res": fitted["res"] if fitted else None,
                "cap": fitted["cap"] * 1e3 if fitted and fitted["cap"] is not None else None,
-               "cap_slow": fitted_slow["cap"] * 1e3 if fitted_slow and fitted_slow["cap"] is not None else None,
                "dominant_cap": fitted["dominant_cap"] * 1e3 if fitted else math.nan,
                "dominant_nets": fitted["dominant_nets"] if fitted else 0,
                "nets": fitted["nets"] if fitted else 0}
         row["res_error"] = error_pct(row["flow_res"], row["res"])
         row["cap_error"] = error_pct(row["flow_cap"], row["cap"])
-        row["cap_slow_error"] = error_pct(row["flow_cap"], row["cap_slow"])
 
         # A flow value without extraction to hold it against is unchecked
         faults = []
@@ -283,16 +298,18 @@ def compare(flow_table, typical, slow, tolerance):
                 unchecked.append(quantity)
             elif abs(error) > tolerance:
                 faults.append(quantity)
-        if (kind, name) not in flow_table:
+        if (kind, name) not in flow_rows:
             row["result"] = "no flow value"
         elif faults:
             row["result"] = "FAIL " + ", ".join(faults)
+        elif unchecked and not fit:
+            row["result"] = "UNCHECKED, no extraction"
         elif unchecked:
             row["result"] = "UNCHECKED, not routed"
         else:
             row["result"] = "pass"
-        row["faults"] = [f"{name} {quantity}" for quantity in faults]
-        row["unchecked"] = [f"{name} {quantity}" for quantity in unchecked]
+        row["faults"] = [f"{corner} {name} {quantity}" for quantity in faults]
+        row["unchecked"] = [f"{corner} {name} {quantity}" for quantity in unchecked]
         rows.append(row)
     return rows
 
@@ -303,53 +320,92 @@ def number(value, digits):
     return f"{value:.{digits}f}"
 
 
-def table_text(rows, typical, slow, tolerance):
+def table_text(rows, fits, tolerance):
     lines = [f"Wire R in ohm/um, via R in ohm per cut, C in fF/um. Error is flow less "
-             f"extracted, over extracted. Limit {tolerance:.1f} %, held against the typical corner.",
-             ""]
-    columns = ("entry", "flow R", "extr R", "err %", "flow C", "extr C typ", "err %",
-               "extr C slow", "err %", "C check", "nets", "result")
-    widths = (15, 9, 9, 8, 9, 12, 8, 13, 8, 15, 8, 0)
+             f"extracted, over extracted. Limit {tolerance:.1f} %, each corner held "
+             "against its own extraction.", ""]
+    columns = ("corner", "entry", "flow R", "extr R", "err %", "flow C", "extr C", "err %",
+               "C check", "nets", "result")
+    widths = (8, 15, 9, 9, 8, 9, 9, 8, 15, 8, 0)
     lines.append("".join(f"{title:<{width}}" if width else title for title, width in zip(columns, widths)))
     for row in rows:
         check = (f"{number(row['dominant_cap'], 4)} ({row['dominant_nets']})"
                  if row["dominant_nets"] else "-")
-        cells = (f"{row['kind']} {row['name']}", number(row["flow_res"], 4), number(row["res"], 4),
-                 number(row["res_error"], 1), number(row["flow_cap"], 4), number(row["cap"], 4),
-                 number(row["cap_error"], 1), number(row["cap_slow"], 4), number(row["cap_slow_error"], 1),
-                 check, str(row["nets"]), row["result"])
+        cells = (row["corner"], f"{row['kind']} {row['name']}", number(row["flow_res"], 4),
+                 number(row["res"], 4), number(row["res_error"], 1), number(row["flow_cap"], 4),
+                 number(row["cap"], 4), number(row["cap_error"], 1), check, str(row["nets"]),
+                 row["result"])
         lines.append("".join(f"{cell:<{width}}" if width else cell for cell, width in zip(cells, widths)))
     lines.append("")
-    for label, fit in (("typical", typical), ("slow", slow)):
-        if not fit:
-            continue
+    for corner in corner_order(fits):
+        fit = fits[corner]
         for quantity in ("cap", "res"):
             quality = fit[f"{quantity}_quality"]
             lines.append(
-                f"fit {label} {'C' if quantity == 'cap' else 'R'}: {fit['nets']} nets, "
+                f"fit {corner} {'C' if quantity == 'cap' else 'R'}: {fit['nets']} nets, "
                 f"R2 {quality['r2_net']:.4f} per net, {quality['r2']:.4f} per um, residual per net rms {quality['rms_pct']:.1f} %, "
                 f"95th percentile {quality['p95_pct']:.1f} %, sum of nets {quality['total_pct']:+.2f} %")
-        lines.append(f"fit {label} C per cut, all cut layers: {fit['cap_per_cut'] * 1e3:.4f} fF")
+        lines.append(f"fit {corner} C per cut, all cut layers: {fit['cap_per_cut'] * 1e3:.4f} fF")
     lines.append("C check: median over nets with one layer at "
                  f"{DOMINANT_SHARE:.0%} or more of at least {DOMINANT_LENGTH:.0f} um (nets)")
     return "\n".join(lines) + "\n"
 
 
-def write_proposed(path, flow_table, typical, source):
-    lines = ["# " + "=" * 76, f"# {path.name}", "# Per-layer wire and via RC fitted to extraction",
-             "# " + "=" * 76, "#",
-             f"# Written by rc_correlate.py from {source}, typical corner,",
-             "# in kilohm and picofarad per micron or per cut. Rows without routing",
-             "# keep the flow's value.",
-             "kind,name,resistance,capacitance"]
-    for (kind, name), (flow_res, flow_cap) in flow_table.items():
-        fitted = typical["layers"].get(name)
-        res = fitted["res"] * 1e-3 if fitted else flow_res
-        cap = fitted["cap"] if fitted and fitted["cap"] is not None else flow_cap
-        lines.append(",".join([kind, name, f"{res:.5E}" if res is not None else "",
+# ----------------------------------------------------------------------------
+# Fitted table
+# ----------------------------------------------------------------------------
+
+def fitted_rows(flow_table, fits):
+    """The flow's entries per fitted corner, fitted where the layer is routed."""
+    reference = flow_table.get("typ") or next(iter(flow_table.values()))
+    rows = []
+    kept = []
+    for corner in corner_order(fits):
+        flow_rows = flow_table.get(corner, reference)
+        for (kind, name), (flow_res, flow_cap) in flow_rows.items():
+            fitted = fits[corner]["layers"].get(name)
+            if fitted is None and name not in kept:
+                kept.append(name)
+            res = fitted["res"] * 1e-3 if fitted else flow_res
+            cap = fitted["cap"] if fitted and fitted["cap"] is not None else flow_cap
+            rows.append((corner, kind, name, res, cap))
+    return rows, kept
+
+
+def write_table(path, flow_table, fits, spefs, run):
+    rows, kept = fitted_rows(flow_table, fits)
+    sources = ", ".join(f"{Path(spefs[corner]).name}" for corner in corner_order(fits))
+    rule = "# " + "=" * 76
+    comment = (
+        f"Written by rc_correlate.py from the extraction of {run}, one fit per "
+        f"corner to its SPEF ({sources}), as in the record \"Run RC1: rim_beam wire RC "
+        "against extraction\", section 2. Values are in kilohm and picofarad per micron "
+        "or per cut. Layer and via rows are fitted per net, weighted by inverse length. "
+        "Wire rows are extracted R or C over routed length of each kind of net, which is "
+        "how the estimate before routing prices a micron. "
+        + (f"{', '.join(kept)} carry no routing at this level and keep their earlier "
+           "values." if kept else ""))
+    words = comment.split()
+    wrapped = []
+    line = "#"
+    for word in words:
+        if len(line) + 1 + len(word) > 78:
+            wrapped.append(line)
+            line = "#"
+        line += " " + word
+    wrapped.append(line)
+    lines = [rule, f"# {path.name}", "# Per-layer wire and via RC used before routing", rule, "#"]
+    lines += wrapped
+    lines.append(TABLE_HEADER)
+    for corner, kind, name, res, cap in rows:
+        lines.append(",".join([corner, kind, name, f"{res:.5E}" if res is not None else "",
                                f"{cap:.5E}" if cap is not None else ""]))
     path.write_text("\n".join(lines) + "\n")
 
+
+# ----------------------------------------------------------------------------
+# Correlation
+# ----------------------------------------------------------------------------
 
 def same_routing(metals, cuts, lengths, report_path):
     """The routed database must be the layout that sign-off extracted."""
@@ -369,20 +425,33 @@ def same_routing(metals, cuts, lengths, report_path):
     print("rc_correlate: routing matches sign-off's figures: " + ", ".join(lines))
 
 
-def correlate(lengths_path, typical_path, slow_path, layer_rc_path, tolerance, report_path=None):
+def correlate(lengths_path, spefs, layer_rc_path, tolerance, report_path=None):
     metals, cuts, lengths = read_lengths(lengths_path)
     if report_path:
         same_routing(metals, cuts, lengths, report_path)
     flow_table = read_layer_rc(layer_rc_path)
-    typical = fit_corner(metals, cuts, lengths, read_spef(typical_path))
-    slow = fit_corner(metals, cuts, lengths, read_spef(slow_path)) if slow_path else None
-    rows = compare(flow_table, typical, slow, tolerance)
-    return flow_table, typical, slow, rows
+    for corner in spefs:
+        if corner not in flow_table:
+            raise ParseError(f"{layer_rc_path}: no rows for corner {corner}, which has extraction")
+    fits = {corner: fit_corner(metals, cuts, lengths, read_spef(spefs[corner]))
+            for corner in corner_order(spefs)}
+    rows = []
+    for corner in corner_order(flow_table):
+        rows += compare(corner, flow_table[corner], fits.get(corner), tolerance)
+    return flow_table, fits, rows
 
 
 # ----------------------------------------------------------------------------
 # Self-test and its case
 # ----------------------------------------------------------------------------
+
+def case_spefs(case):
+    return {corner: case / f"{corner}.spef" for corner in CORNERS}
+
+
+def failures(rows):
+    return {fault for row in rows for fault in row["faults"] + row["unchecked"]}
+
 
 def selftest(case):
     case = Path(case)
@@ -390,26 +459,63 @@ def selftest(case):
                 if line.strip() and not line.startswith("#")}
     status = 0
 
-    # The case's own fit passes
-    _, typical, _, rows = correlate(case / "lengths.tsv", case / "typ.spef", None,
-                                    case / "layer_rc_good.csv", TOLERANCE_PCT)
-    failed = {fault for row in rows for fault in row["faults"] + row["unchecked"]}
-    print(table_text(rows, typical, None, TOLERANCE_PCT))
+    # The case's own fit passes at every corner
+    _, fits, rows = correlate(case / "lengths.tsv", case_spefs(case), case / "layer_rc_good.csv",
+                              TOLERANCE_PCT)
+    failed = failures(rows)
+    print(table_text(rows, fits, TOLERANCE_PCT))
     if failed:
         print(f"rc_correlate selftest: FAIL, the good table failed at {sorted(failed)}")
         status = 1
 
-    # One value 20 % off fails at that entry alone
-    _, typical, _, rows = correlate(case / "lengths.tsv", case / "typ.spef", None,
-                                    case / "layer_rc_bad.csv", TOLERANCE_PCT)
-    failed = {fault for row in rows for fault in row["faults"] + row["unchecked"]}
-    print(table_text(rows, typical, None, TOLERANCE_PCT))
+    # One value 20 % off at one corner fails at that entry alone
+    _, fits, rows = correlate(case / "lengths.tsv", case_spefs(case), case / "layer_rc_bad.csv",
+                              TOLERANCE_PCT)
+    failed = failures(rows)
+    print(table_text(rows, fits, TOLERANCE_PCT))
     if failed != expected:
         print(f"rc_correlate selftest: FAIL, the bad table failed at {sorted(failed)}, "
               f"expected {sorted(expected)}")
         status = 1
     else:
         print(f"rc_correlate selftest: the bad table failed at {sorted(failed)}, as expected")
+
+    # Each corner is held against its own extraction, so the typical SPEF
+    # given for every corner fails the slow and fast capacitances
+    _, _, rows = correlate(case / "lengths.tsv", {corner: case / "typ.spef" for corner in CORNERS},
+                           case / "layer_rc_good.csv", TOLERANCE_PCT)
+    failed = failures(rows)
+    wrong = sorted(fault for fault in failed
+                   if fault.split()[0] == "typ" or not fault.endswith("capacitance"))
+    if not failed or wrong:
+        print(f"rc_correlate selftest: FAIL, the typical SPEF at every corner failed at {sorted(failed)}")
+        status = 1
+    else:
+        print(f"rc_correlate selftest: the typical SPEF at every corner failed at {len(failed)} "
+              "slow and fast capacitances, as expected")
+
+    # A corner with extraction but no rows, and a table corner without
+    # extraction, both stop the check
+    good_lines = (case / "layer_rc_good.csv").read_text().splitlines(keepends=True)
+    without_fast = "".join(line for line in good_lines if not line.startswith("fast,"))
+    with tempfile.NamedTemporaryFile("w", suffix=".csv") as handle:
+        handle.write(without_fast)
+        handle.flush()
+        try:
+            correlate(case / "lengths.tsv", case_spefs(case), handle.name, TOLERANCE_PCT)
+            print("rc_correlate selftest: FAIL, a table without fast rows was accepted")
+            status = 1
+        except ParseError as error:
+            print(f"rc_correlate selftest: table without fast rows refused ({error})")
+    spefs = case_spefs(case)
+    del spefs["slow"]
+    _, _, rows = correlate(case / "lengths.tsv", spefs, case / "layer_rc_good.csv", TOLERANCE_PCT)
+    unchecked = {item for row in rows for item in row["unchecked"] if item.startswith("slow ")}
+    if not unchecked:
+        print("rc_correlate selftest: FAIL, slow rows without extraction were not reported")
+        status = 1
+    else:
+        print(f"rc_correlate selftest: slow rows without extraction reported unchecked ({len(unchecked)})")
 
     # A line that the reader does not know stops it
     broken = (case / "typ.spef").read_text().replace("*CAP\n", "*CAP\nstray words here\n", 1)
@@ -432,12 +538,12 @@ def banner(mark, name, title, note):
     return f"{rule}\n{mark} {name}\n{mark} {title}\n{rule}\n{mark}\n{mark} {note}.\n"
 
 
-def excerpt(lengths_path, typical_path, case, per_layer, seed):
+def excerpt(lengths_path, spefs, case, per_layer, seed):
     """Writes a case of real nets, a table fitted to them and one 20 % off."""
     case = Path(case)
     case.mkdir(parents=True, exist_ok=True)
     metals, cuts, lengths = read_lengths(lengths_path)
-    spef = read_spef(typical_path)
+    spef = read_spef(spefs["typ"])
     generator = random.Random(seed)
     chosen = []
     for metal in metals:
@@ -453,7 +559,8 @@ def excerpt(lengths_path, typical_path, case, per_layer, seed):
         chosen += generator.sample(pool, min(per_layer, len(pool)))
     chosen = set(chosen)
     note = (f"Excerpt of {len(chosen)} nets written by rc_correlate.py --excerpt "
-            f"from {Path(lengths_path).name} and {Path(typical_path).name}")
+            f"from {Path(lengths_path).name} and "
+            + ", ".join(Path(spefs[corner]).name for corner in CORNERS))
 
     # Lengths
     with open(lengths_path) as handle:
@@ -462,53 +569,60 @@ def excerpt(lengths_path, typical_path, case, per_layer, seed):
     (case / "lengths.tsv").write_text(banner("#", "lengths.tsv", "Routed length per layer of the case's nets", note)
                                       + "".join(kept))
 
-    # SPEF: the header, the names of the chosen nets and their sections
-    out = [banner("//", "typ.spef", "Typical extraction of the case's nets", note)]
-    names = {}
-    section = "header"
-    keep = False
-    with open(typical_path) as handle:
-        for line in handle:
-            words = line.split()
-            if line.startswith("*NAME_MAP"):
-                section = "map"
-                out.append(line)
-                continue
-            if line.startswith("*PORTS"):
-                section = "ports"
-                out.append(line)
-                continue
-            if line.startswith("*D_NET"):
-                section = "nets"
-                keep = plain_name(names.get(words[1], words[1])) in chosen
-            if section == "map" and len(words) == 2:
-                names[words[0]] = words[1]
-                if plain_name(words[1]) in chosen:
+    # SPEF of each corner: the header, the names of the chosen nets and their sections
+    titles = {"slow": "Slow", "typ": "Typical", "fast": "Fast"}
+    for corner in CORNERS:
+        out = [banner("//", f"{corner}.spef", f"{titles[corner]} extraction of the case's nets", note)]
+        names = {}
+        section = "header"
+        keep = False
+        with open(spefs[corner]) as handle:
+            for line in handle:
+                words = line.split()
+                if line.startswith("*NAME_MAP"):
+                    section = "map"
                     out.append(line)
-                continue
-            if section == "ports":
-                continue
-            if section == "header" or keep:
-                out.append(line)
-            if line.startswith("*END"):
-                keep = False
-    (case / "typ.spef").write_text("".join(out))
+                    continue
+                if line.startswith("*PORTS"):
+                    section = "ports"
+                    out.append(line)
+                    continue
+                if line.startswith("*D_NET"):
+                    section = "nets"
+                    keep = plain_name(names.get(words[1], words[1])) in chosen
+                if section == "map" and len(words) == 2:
+                    names[words[0]] = words[1]
+                    if plain_name(words[1]) in chosen:
+                        out.append(line)
+                    continue
+                if section == "ports":
+                    continue
+                if section == "header" or keep:
+                    out.append(line)
+                if line.startswith("*END"):
+                    keep = False
+        (case / f"{corner}.spef").write_text("".join(out))
 
-    # Tables: the case's own fit, and the same with one value 20 % high
-    fit = fit_corner(metals, cuts, read_lengths(case / "lengths.tsv")[2], read_spef(case / "typ.spef"))
+    # Tables: the case's own fit per corner, and the same with the fast
+    # corner's Metal3 capacitance 20 % high
+    case_lengths = read_lengths(case / "lengths.tsv")[2]
     good = []
-    for name, layer in fit["layers"].items():
-        cap = f"{layer['cap']:.6E}" if layer["cap"] is not None else ""
-        good.append(f"{layer['kind']},{name},{layer['res'] * 1e-3:.6E},{cap}")
-    bad = [line if not line.startswith("layer,Metal3,") else
-           "layer,Metal3,{},{:.6E}".format(line.split(",")[2], 1.2 * float(line.split(",")[3]))
-           for line in good]
+    for corner in CORNERS:
+        fit = fit_corner(metals, cuts, case_lengths, read_spef(case / f"{corner}.spef"))
+        for name, layer in fit["layers"].items():
+            cap = f"{layer['cap']:.6E}" if layer["cap"] is not None else ""
+            good.append(f"{corner},{layer['kind']},{name},{layer['res'] * 1e-3:.6E},{cap}")
+    bad = []
+    for line in good:
+        fields = line.split(",")
+        if fields[:3] == ["fast", "layer", "Metal3"]:
+            fields[4] = f"{1.2 * float(fields[4]):.6E}"
+        bad.append(",".join(fields))
     for name, title, rows in (("layer_rc_good.csv", "Case table fitted to its own nets", good),
-                              ("layer_rc_bad.csv", "Case table with Metal3 C 20 % high", bad)):
-        (case / name).write_text(banner("#", name, title, note)
-                                 + "kind,name,resistance,capacitance\n" + "\n".join(rows) + "\n")
+                              ("layer_rc_bad.csv", "Case table with fast Metal3 C 20 % high", bad)):
+        (case / name).write_text(banner("#", name, title, note) + TABLE_HEADER + "\n" + "\n".join(rows) + "\n")
     (case / "expected.txt").write_text(banner("#", "expected.txt", "Faults the check must report on layer_rc_bad.csv",
-                                              note) + "Metal3 capacitance\n")
+                                              note) + "fast Metal3 capacitance\n")
     print(f"rc_correlate: case of {len(chosen)} nets written to {case}")
 
 
@@ -516,14 +630,27 @@ def excerpt(lengths_path, typical_path, case, per_layer, seed):
 # Main
 # ----------------------------------------------------------------------------
 
+def corner_files(pairs):
+    spefs = {}
+    for pair in pairs or []:
+        corner, separator, path = pair.partition("=")
+        if not separator or not corner or not path:
+            raise ParseError(f"--spef takes CORNER=FILE, not '{pair}'")
+        if corner in spefs:
+            raise ParseError(f"--spef gives corner {corner} twice")
+        spefs[corner] = path
+    return spefs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lengths", help="routed lengths per net from rc_correlate.tcl")
-    parser.add_argument("--spef", help="extraction of the reference corner (typical)")
-    parser.add_argument("--spef-slow", help="extraction of the slow corner")
+    parser.add_argument("--spef", action="append", metavar="CORNER=FILE",
+                        help="extraction of one corner of the table; once per corner")
     parser.add_argument("--layer-rc", help="the flow's layer_rc.csv")
     parser.add_argument("--report", help="sign-off's report.json, whose wire lengths must match")
-    parser.add_argument("--out", help="folder for the table and the proposed values")
+    parser.add_argument("--run", help="name of the sign-off run, for the fitted table's comment")
+    parser.add_argument("--out", help="folder for the comparison and the fitted table")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT, help="percent")
     parser.add_argument("--selftest", metavar="CASE")
     parser.add_argument("--excerpt", metavar="CASE", help="write a self-test case from the inputs")
@@ -531,30 +658,33 @@ def main():
     args = parser.parse_args()
 
     try:
+        spefs = corner_files(args.spef)
         if args.selftest:
             return selftest(args.selftest)
         if args.excerpt:
-            excerpt(args.lengths, args.spef, args.excerpt, args.excerpt_nets, seed=1)
+            if set(spefs) != set(CORNERS):
+                parser.error(f"--excerpt needs --spef for each of {', '.join(CORNERS)}")
+            excerpt(args.lengths, spefs, args.excerpt, args.excerpt_nets, seed=1)
             return 0
-        if not (args.lengths and args.spef and args.layer_rc and args.out):
+        if not (args.lengths and spefs and args.layer_rc and args.out):
             parser.error("--lengths, --spef, --layer-rc and --out are required")
-        flow_table, typical, slow, rows = correlate(args.lengths, args.spef, args.spef_slow,
-                                                    args.layer_rc, args.tolerance, args.report)
+        flow_table, fits, rows = correlate(args.lengths, spefs, args.layer_rc, args.tolerance, args.report)
     except (ParseError, OSError, ValueError, KeyError) as error:
         print(f"rc_correlate: FAIL, {error}")
         return 1
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    text = table_text(rows, typical, slow, args.tolerance)
+    text = table_text(rows, fits, args.tolerance)
     (out / "rc_table.txt").write_text(text)
-    fields = ["kind", "name", "flow_res", "res", "res_error", "flow_cap", "cap", "cap_error",
-              "cap_slow", "cap_slow_error", "dominant_cap", "dominant_nets", "nets", "result"]
+    fields = ["corner", "kind", "name", "flow_res", "res", "res_error", "flow_cap", "cap", "cap_error",
+              "dominant_cap", "dominant_nets", "nets", "result"]
     with open(out / "rc_table.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fields, extrasaction="ignore")
         writer.writeheader()
         writer.writerows(rows)
-    write_proposed(out / "layer_rc_proposed.csv", flow_table, typical, Path(args.spef).name)
+    write_table(out / "layer_rc.csv", flow_table, fits, spefs,
+                args.run or Path(next(iter(spefs.values()))).resolve().parent.parent.name)
     print(text, end="")
 
     faults = [fault for row in rows for fault in row["faults"]]
@@ -562,7 +692,7 @@ def main():
     if faults or unchecked:
         print(f"rc_correlate: FAIL, {len(faults)} values beyond {args.tolerance:.1f} %"
               + (f", unchecked: {', '.join(unchecked)}" if unchecked else ""))
-        print(f"rc_correlate: proposed values in {out / 'layer_rc_proposed.csv'}")
+        print(f"rc_correlate: fitted table in {out / 'layer_rc.csv'}")
         return 1
     print("rc_correlate: PASS")
     return 0
