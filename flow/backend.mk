@@ -11,9 +11,10 @@ BACKEND_LEVELS   ?= rim_beam rim_top
 BACKEND_BUILD    := $(ROOT)/$(BUILD)/backend
 BACKEND_TOOL_TCL ?= $(ROOT)/tools/pnr_backend.tcl
 
-# Global routing must end without overflow and with setup this near
-# (ns, slow corner) before detailed routing starts
-GRT_SETUP_FLOOR  ?= -0.20
+# Each stage's setup margin is a level's own (LEVEL_CTS_SETUP_MARGIN and
+# LEVEL_GRT_SETUP_MARGIN in its .mk, ns at the slow corner). The tree's
+# repair aims at its margin, and global routing must end without overflow
+# and with its margin met before detailed routing starts.
 
 # Detailed routing that has not converged by then is stopped (s)
 DRT_TIME_LIMIT   ?= 5400
@@ -33,13 +34,14 @@ CLOCK_SLEW_LIMITS ?= typ=0.150
 # Settings of backend_settings.mk given on make's command line reach the
 # flow through the environment, so their values join the stamps
 BACKEND_OVERRIDES = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SINK_SLEW HOLD_SLACK_MARGIN \
+                      CTS_SETUP_MARGIN GRT_SETUP_MARGIN \
                       ROUTING_LAYER_ADJUSTMENT BACKEND_MACRO_HALO,$(name)=$($(name)))
 
 BACKEND_CTS_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_tracks.tcl backend_macro_rows.tcl backend_pre_cts.tcl \
-                           backend_post_cts.tcl backend_figures.tcl layer_rc.tcl layer_rc.csv) \
+                           backend_post_cts.tcl backend_figures.tcl layer_rc.tcl sram_clock.tcl) \
                          $(BACKEND_TOOL_TCL)
 BACKEND_GRT_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_fastroute.tcl backend_pre_grt.tcl backend_post_grt.tcl \
-                           backend_figures.tcl layer_rc.tcl layer_rc.csv) \
+                           backend_figures.tcl layer_rc.tcl) \
                          $(BACKEND_TOOL_TCL)
 BACKEND_ROUTE_SCRIPTS := $(FLOW_COMMON)/backend_settings.mk
 BACKEND_ECO_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_eco.tcl backend_figures.tcl)
@@ -53,7 +55,7 @@ $(1)_BACK_STAMPS  := $(BACKEND_BUILD)/$(1)/stamps
 $(1)_BACK_RESULTS := $(BACKEND_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_BACK_LOGS    := $(BACKEND_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
 $(1)_BACK_VIEWS   := $(BACKEND_BUILD)/$(1)/views
-$(1)_BACK_SETUP   := $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/$(1)/config_backend.mk
+$(1)_BACK_SETUP   := $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/$(1)/config_backend.mk $(ROOT)/flow/$(1)/layer_rc.csv
 
 $(1)_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/$(1)/config_backend.mk \
@@ -62,6 +64,8 @@ $(1)_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
     BACKEND_BUILD=$(BACKEND_BUILD)/$(1) BACKEND_SDC=$(ROOT)/$$($(1)_SDC) \
     BACKEND_TOOL_TCL=$(BACKEND_TOOL_TCL) \
+    CTS_SETUP_MARGIN=$$($(1)_CTS_SETUP_MARGIN) GRT_SETUP_MARGIN=$$($(1)_GRT_SETUP_MARGIN) \
+    SRAM_CLOCK_LEVEL=$$($(1)_SRAM_CLOCK_LEVEL) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
 $(1)_BACK_CLOCKS = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_COMMON=$(FLOW_COMMON) LEVEL_MACROS="$$($(1)_MACROS)" \
@@ -78,8 +82,8 @@ cts-$(1): place-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/cts.stamp --log $$($(1)_BACK)/cts.log \
 	    --input $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_RESULTS)/1_2_yosys.v \
 	            $(ROOT)/$$($(1)_SDC) \
-	            $$($(1)_BACK_SETUP) $(BACKEND_CTS_SCRIPTS) \
-	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(BACKEND_OVERRIDES)" \
+	            $$($(1)_BACK_SETUP) $(BACKEND_CTS_SCRIPTS) $$($(1)_CTS_INPUTS) \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(BACKEND_OVERRIDES)" "$$($(1)_CTS_SETUP_MARGIN)" "$$($(1)_GRT_SETUP_MARGIN)" "$$($(1)_SRAM_CLOCK_LEVEL)" \
 	    --output $$($(1)_BACK_RESULTS)/4_cts.odb $$($(1)_BACK)/figures_cts.json \
 	    -- bash -c 'set -e; \
 	        mkdir -p $$($(1)_BACK_RESULTS); \
@@ -87,18 +91,20 @@ cts-$(1): place-$(1)
 	        cp $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_RESULTS)/1_2_yosys.v \
 	           $$($(1)_BACK_RESULTS)/; \
 	        $$($(1)_BACK_ORFS) do-cts'
+	$(PYTHON) $(FLOW_COMMON)/route_gate.py --figures $$($(1)_BACK)/figures_cts.json --stage cts \
+	    --corner slow --setup-floor $$($(1)_CTS_SETUP_MARGIN)
 
 # Global routing, antenna repair and the judgement of its result
 grt-$(1): cts-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/grt.stamp --log $$($(1)_BACK)/grt.log \
 	    --input $$($(1)_BACK_STAMPS)/cts.stamp $$($(1)_BACK_SETUP) $(BACKEND_GRT_SCRIPTS) \
-	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(BACKEND_OVERRIDES)" \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(BACKEND_OVERRIDES)" "$$($(1)_GRT_SETUP_MARGIN)" \
 	    --output $$($(1)_BACK_RESULTS)/5_1_grt.odb $$($(1)_BACK)/figures_grt.json \
 	    -- bash -c 'set -e; \
 	        rm -f $$($(1)_BACK_RESULTS)/[5-6]_* $$($(1)_BACK)/figures_grt.json; \
 	        $$($(1)_BACK_ORFS) do-grt'
 	$(PYTHON) $(FLOW_COMMON)/route_gate.py --figures $$($(1)_BACK)/figures_grt.json \
-	    --log $$($(1)_BACK_LOGS)/5_1_grt.log --corner slow --setup-floor $(GRT_SETUP_FLOOR)
+	    --log $$($(1)_BACK_LOGS)/5_1_grt.log --corner slow --setup-floor $$($(1)_GRT_SETUP_MARGIN)
 
 # Detailed routing, kept aside as 5_2_route_drt.odb for the ECO stage
 route-$(1): grt-$(1)
@@ -135,22 +141,39 @@ final-$(1): eco-$(1)
 	        $$($(1)_BACK_ORFS) $$($(1)_FINAL_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; \
 	        $$($(1)_BACK_ORFS) do-gds'
 
-# LEF and each corner's Liberty from the routed database, one corner a
-# session, from an SDC without the driving cells
-views-$(1)-routed: final-$(1)
+# Every corner's extraction of the routed layout by the sign-off command's
+# timing step, whose verdict signoff-LEVEL gives. The timing views read it,
+# since the flow's own extraction is of one corner and put the partition's
+# port arcs up to 0.2 ns off sign-off's.
+$(1)_BACK_EXTRACTION := $(ROOT)/$(BUILD)/signoff/$(1)_extraction
+$(1)_BACK_SPEF        = $$($(1)_BACK_EXTRACTION)/parasitics/$$(VIEW_CELLS_$$(1):sg13g2_stdcell_%=%).spef
+
+extraction-$(1): final-$(1) $$($(1)_EXTRACTION_NEEDS)
+	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/extraction.stamp --log $$($(1)_BACK)/extraction.log \
+	    --input $$($(1)_BACK_STAMPS)/final.stamp $(ROOT)/signoff/$(1).toml $(ROOT)/signoff/$(1).limits.toml \
+	        $$($(1)_EXTRACTION_INPUTS) \
+	    --value "$(FLOW_THREADS)" \
+	    --output $$(foreach corner,$(BACKEND_CORNERS),$$(call $(1)_BACK_SPEF,$$(corner))) \
+	    -- bash -c 'cd $(ROOT); signoff run signoff/$(1).toml --only timing -j $(FLOW_THREADS) \
+	        --out $$($(1)_BACK_EXTRACTION) || echo "extraction-$(1): the timing verdict is left to signoff-$(1)"'
+
+# LEF and each corner's Liberty from the routed database with that
+# corner's extraction, one corner a session, from an SDC without the
+# driving cells
+views-$(1)-routed: extraction-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/views.stamp --log $$($(1)_BACK)/views.log \
-	    --input $$($(1)_BACK_STAMPS)/final.stamp \
+	    --input $$($(1)_BACK_STAMPS)/final.stamp $$($(1)_BACK_STAMPS)/extraction.stamp \
 	    --value "$(PNR_VERSION)" "$(BACKEND_CORNERS)" \
 	    --output $$($(1)_BACK_VIEWS)/$(1).lef $$(foreach corner,$(BACKEND_CORNERS),$$($(1)_BACK_VIEWS)/$(1)_$$(corner).lib) \
 	    -- bash -c 'set -e; \
 	        work=$$($(1)_BACK)/views_orfs; run=$$$$work/results/ihp-sg13g2/$(1)/base; \
 	        rm -rf $$$$work $$($(1)_BACK_VIEWS).new; mkdir -p $$$$run $$($(1)_BACK_VIEWS).new; \
-	        cp $$($(1)_BACK_RESULTS)/6_final.odb $$($(1)_BACK_RESULTS)/6_final.spef $$$$run/; \
+	        cp $$($(1)_BACK_RESULTS)/6_final.odb $$$$run/; \
 	        grep -v "^ *set_driving_cell" $$($(1)_BACK_RESULTS)/6_final.sdc > $$$$run/6_final.sdc; \
-	        for corner in $(BACKEND_CORNERS); do \
-	            $$($(1)_BACK_ORFS) WORK_HOME=$$$$work CORNERS=$$$$corner do-generate_abstract; \
-	            cp $$$$run/$(1)_$$$$corner.lib $$($(1)_BACK_VIEWS).new/; \
-	        done; \
+	        $$(foreach corner,$(BACKEND_CORNERS), \
+	            cp $$(call $(1)_BACK_SPEF,$$(corner)) $$$$run/6_final.spef; \
+	            $$($(1)_BACK_ORFS) WORK_HOME=$$$$work CORNERS=$$(corner) do-generate_abstract; \
+	            cp $$$$run/$(1)_$$(corner).lib $$($(1)_BACK_VIEWS).new/;) \
 	        cp $$$$run/$(1).lef $$($(1)_BACK_VIEWS).new/; \
 	        rm -rf $$($(1)_BACK_VIEWS); mv $$($(1)_BACK_VIEWS).new $$($(1)_BACK_VIEWS)'
 
@@ -184,6 +207,11 @@ signoff-$(1): final-$(1) clocks-$(1)-routed
 
 endef
 
+# The top's tree and timing step read the partition's routed views
+rim_top_CTS_INPUTS        = $(BACKEND_BUILD)/rim_beam/stamps/views.stamp
+rim_top_EXTRACTION_NEEDS  = views-rim_beam-routed
+rim_top_EXTRACTION_INPUTS = $(BACKEND_BUILD)/rim_beam/stamps/views.stamp
+
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_level,$(level))))
 
 # The partition is held to its utilization target. The top has none of its
@@ -191,6 +219,7 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_level,$(level))))
 # the partition's report, which utilization-rim_beam writes even when its
 # check fails.
 rim_beam_UTILIZATION_ARGS = --target 62 --tolerance 1.0
+
 rim_top_UTILIZATION_LEFS  = $(rim_beam_BACK_VIEWS)/rim_beam.lef
 rim_top_UTILIZATION_ARGS  = --target 62 --measure-only --partition-report $(rim_beam_BACK)/utilization.json
 

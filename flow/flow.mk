@@ -22,8 +22,8 @@ KIT_STDCELL   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 FLOW_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CELL_LISTS    := $(sort $(wildcard $(ROOT)/flow/common/cells/*.txt))
 
-FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/common/,size_die.tcl scan_swap.tcl edge_pins.tcl layer_rc.tcl layer_rc.csv)
-PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/common/,layer_rc.tcl layer_rc.csv report_timing.tcl region_adopt.tcl place_repair.tcl scan_stitch.tcl)
+FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/common/,size_die.tcl scan_swap.tcl edge_pins.tcl layer_rc.tcl)
+PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/common/,layer_rc.tcl report_timing.tcl region_adopt.tcl place_repair.tcl scan_stitch.tcl reset_tree.tcl tie_share.tcl clock_gate_latency.tcl)
 
 # Timing view corners: the cells' and the SRAMs' Liberty of each
 VIEW_CORNERS      := slow typ fast
@@ -68,7 +68,7 @@ $(1)_RESULTS := $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_LOGS    := $(FLOW_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
 $(1)_REPORTS := $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 $(1)_NETLIST := $(FLOW_BUILD)/$(1)/synth/$(1).v
-$(1)_SETUP   := $(ROOT)/flow/$(1)/config.mk $(wildcard $(ROOT)/flow/$(1)/*.tcl)
+$(1)_SETUP   := $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/$(1)/layer_rc.csv $(wildcard $(ROOT)/flow/$(1)/*.tcl)
 $(1)_LEFS    := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
                 $$(foreach macro,$$($(1)_MACROS),$(FLOW_PLATFORM)/lef/$$(macro).lef)
 
@@ -77,16 +77,18 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
     PLATFORM_DIR=$(FLOW_PLATFORM) \
     FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+    CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) PLACE_SETUP_MARGIN=$$($(1)_PLACE_SETUP_MARGIN)
 
 # Layout steps outside the stock flow run in the same tool
 $(1)_PNR = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) \
+    CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) \
     LEVEL=$(1) LEVEL_RESULTS=$$($(1)_RESULTS) LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
     LEVEL_LEFS="$$($(1)_LEFS)" LEVEL_MACROS="$$($(1)_MACROS)" \
     LEVEL_SDC_MODES="$$($(1)_SDC_MODES)" \
     $(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) check-floorplan-$(1) early-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) place-gate-$(1) image-$(1) check-floorplan-$(1) early-$(1) \
         views-$(1) check-clock-$(1)
 
 # Synthesis
@@ -134,7 +136,7 @@ floorplan-$(1): synth-$(1)
 place-$(1): floorplan-$(1)
 	$(STAMP) --stamp $$($(1)_STAMPS)/place.stamp \
 	    --input $$($(1)_STAMPS)/floorplan.stamp $$($(1)_SETUP) $(PLACE_SCRIPTS) $$(foreach mode,$$($(1)_SDC_MODES),$(ROOT)/sdc/$(1)_$$(mode).sdc) \
-	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$$($(1)_CLOCK_GATE_LATENCY)" "$$($(1)_PLACE_SETUP_MARGIN)" \
 	    --output $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def \
 	             $$(foreach mode,$$($(1)_SDC_MODES),$$($(1)_BUILD)/timing_place_$$(mode).json) \
 	    -- bash -c 'set -e; \
@@ -145,6 +147,13 @@ place-$(1): floorplan-$(1)
 	        for mode in $$($(1)_SDC_MODES); do \
 	            TIMING_MODE=$$$$mode $$($(1)_PNR) $(FLOW_COMMON)/report_timing.tcl; \
 	        done'
+
+# Placed setup against the placement's margin in every mode
+place-gate-$(1): place-$(1)
+	@for mode in $$($(1)_SDC_MODES); do \
+	    $(PYTHON) $(ROOT)/scripts/check_placed_slack.py --level $(1) --report $$($(1)_BUILD)/timing_place_$$$$mode.json \
+	        --margin $$($(1)_PLACE_SETUP_MARGIN) || exit 1; \
+	done
 
 # Picture of the placed layout
 image-$(1): place-$(1)

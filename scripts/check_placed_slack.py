@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--bound", type=float, default=None,
                         help="worst setup slack allowed even when listed, ns")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="setup slack that every clock must keep, the stage's margin, ns")
     args = parser.parse_args()
 
     # A missing or unreadable report fails
@@ -47,9 +49,11 @@ def main():
     status = 0
     for entry in setups:
         wns = entry["wns_ns"]
-        line = (f"{args.level} {mode} {entry['clock']}: setup WNS {wns:.3f} ns, "
-                f"TNS {entry['tns_ns']:.3f} ns, {entry['failing']} of {entry['endpoints']} failing")
-        if wns >= 0.0:
+        worst = entry.get("worst_ns", wns)
+        line = (f"{args.level} {mode} {entry['clock']}: setup worst {worst:.3f} ns against a margin of "
+                f"{args.margin:.3f} ns, TNS {entry['tns_ns']:.3f} ns, "
+                f"{entry['failing']} of {entry['endpoints']} failing")
+        if wns >= 0.0 and worst >= args.margin:
             print("PASS " + line)
         elif not listed:
             print("FAIL " + line + f" (not listed as {key} in {args.pending})")

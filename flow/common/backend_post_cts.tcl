@@ -41,6 +41,14 @@ foreach post_cts_clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------------
+# Early SRAM clocks
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(SRAM_CLOCK_LEVEL)] && $::env(SRAM_CLOCK_LEVEL) > 0} {
+    source $::env(FLOW_COMMON)/sram_clock.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 
@@ -76,6 +84,9 @@ foreach post_cts_net [$post_cts_block getNets] {
 puts "backend_post_cts: $post_cts_released nets released for repair"
 repair_design_helper
 
+# The tree stage aims at its own setup margin, and global routing, which
+# reads SETUP_SLACK_MARGIN in a session of its own, at another
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper -setup
 
 # Delay cells serve hold repair alone

@@ -38,6 +38,13 @@ export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                             -max_skew $(CTS_MAX_SKEW) \
                             -max_sink_slew $(CTS_MAX_SINK_SLEW)
 
+# Setup margins of the repairs after the tree and after global routing
+# (ns), each at least the setup that the stage loses to sign-off, as the
+# stage-margin record derives them
+export CTS_SETUP_MARGIN ?= 0
+export GRT_SETUP_MARGIN ?= 0
+export SETUP_SLACK_MARGIN = $(GRT_SETUP_MARGIN)
+
 export PRE_CTS_TCL  = $(BACKEND_HOOKS)/backend_pre_cts.tcl
 export POST_CTS_TCL = $(BACKEND_HOOKS)/backend_post_cts.tcl
 

@@ -9,5 +9,6 @@
 # the placed timing reads what the layout can reach. Hold waits for the
 # tree, and the delay cells stay barred.
 
+source $::env(FLOW_COMMON)/clock_gate_latency.tcl
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $::env(PLACE_SETUP_MARGIN)

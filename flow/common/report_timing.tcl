@@ -25,6 +25,7 @@ foreach macro $::env(LEVEL_MACROS) {
 }
 read_db $results/3_place.odb
 read_sdc $::env(FLOW_ROOT)/sdc/${level}_${mode}.sdc
+source $::env(FLOW_COMMON)/clock_gate_latency.tcl
 source $::env(FLOW_COMMON)/layer_rc.tcl
 estimate_parasitics -placement
 
@@ -82,8 +83,8 @@ foreach delay {max min} {
     }
     dict for {clock_name values} $figures {
         lassign $values wns tns endpoints failing
-        lappend clocks_json [format {{"clock": %s, "check": "%s", "wns_ns": %.4f, "tns_ns": %.4f, "endpoints": %d, "failing": %d}} \
-                                 [json_string $clock_name] $kind [expr {min(0.0, $wns)}] $tns $endpoints $failing]
+        lappend clocks_json [format {{"clock": %s, "check": "%s", "worst_ns": %.4f, "wns_ns": %.4f, "tns_ns": %.4f, "endpoints": %d, "failing": %d}} \
+                                 [json_string $clock_name] $kind $wns [expr {min(0.0, $wns)}] $tns $endpoints $failing]
         puts [format "timing: %-6s %-6s %-10s worst %8.3f ns  WNS %8.3f ns  TNS %10.3f ns  %d of %d endpoints failing" \
                   $mode $kind $clock_name $wns [expr {min(0.0, $wns)}] $tns $failing $endpoints]
     }
@@ -105,7 +106,7 @@ puts $handle "  \"level\": [json_string $level],"
 puts $handle "  \"stage\": [json_string $stage],"
 puts $handle "  \"mode\": [json_string $mode],"
 puts $handle "  \"corner\": \"slow_1p08V_125C\","
-puts $handle "  \"parasitics\": \"placement estimate, flow/common/layer_rc.csv\","
+puts $handle "  \"parasitics\": \"placement estimate, the level's layer_rc.csv\","
 puts $handle "  \"clocks\": \[\n    [join $clocks_json ",\n    "]\n  \],"
 puts $handle "  \"worst_setup_paths\": \[\n    [join $paths_json(setup) ",\n    "]\n  \],"
 puts $handle "  \"worst_hold_paths\": \[\n    [join $paths_json(hold) ",\n    "]\n  \]"

@@ -14,23 +14,30 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--figures", required=True, help="figures of the global-route stage")
-    parser.add_argument("--log", required=True, help="log of the global-route stage")
+    parser.add_argument("--log", help="log of the global-route stage")
+    parser.add_argument("--stage", default="grt", help="grt, or cts, which has no overflow to judge")
     parser.add_argument("--corner", default="slow", help="corner whose setup is judged")
     parser.add_argument("--setup-floor", type=float, required=True,
                         help="worst setup slack allowed, ns")
     args = parser.parse_args()
 
     # Overflow
-    log = Path(args.log)
-    if not log.is_file():
-        sys.exit(f"route_gate: FAIL, no global-route log {log}")
-    # The last row of the last congestion table gives the overflow in H, V
-    # and in total
-    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$",
-                        log.read_text(errors="replace"), re.MULTILINE)
-    if not totals:
-        sys.exit(f"route_gate: FAIL, no congestion table in {log}")
-    overflow = int(totals[-1][2])
+    overflow = 0
+    if args.stage == "grt":
+        if args.log is None:
+            sys.exit("route_gate: FAIL, global routing is judged with its log")
+        log = Path(args.log)
+        if not log.is_file():
+            sys.exit(f"route_gate: FAIL, no global-route log {log}")
+        # The last row of the last congestion table gives the overflow in H,
+        # V and in total
+        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$",
+                            log.read_text(errors="replace"), re.MULTILINE)
+        if not totals:
+            sys.exit(f"route_gate: FAIL, no congestion table in {log}")
+        overflow = int(totals[-1][2])
+    elif args.stage != "cts":
+        sys.exit(f"route_gate: FAIL, unknown stage {args.stage}")
 
     # Setup
     figures_file = Path(args.figures)
@@ -47,7 +54,7 @@ def main():
         faults.append(f"overflow {overflow}")
     if setup < args.setup_floor:
         faults.append(f"setup {setup:.3f} ns below {args.setup_floor:.3f} ns")
-    print(f"route_gate: overflow {overflow}, {args.corner} setup {setup:.3f} ns, "
+    print(f"route_gate: {args.stage} overflow {overflow}, {args.corner} setup {setup:.3f} ns, "
           f"hold {figures.get('hold_wns_slow_ns', float('nan')):.3f} / "
           f"{figures.get('hold_wns_fast_ns', float('nan')):.3f} ns (slow / fast)")
     if faults:

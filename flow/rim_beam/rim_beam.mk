@@ -13,6 +13,24 @@ rim_beam_BLACKBOXES =
 rim_beam_PARAMETERS =
 rim_beam_CLOCK_PORTS = clk
 
+# Placement: ideal latency at the clock gates (ns), the median delay from a
+# gate's clock pin to its registers on run F4 at the slow corner, and the
+# setup margin of the placement repair and its gate (ns)
+rim_beam_CLOCK_GATE_LATENCY ?= -0.16
+rim_beam_PLACE_SETUP_MARGIN ?= 0.15
+
+# Setup margins of the repairs after the tree and after global routing
+# (ns), each at least the worst setup that the stage loses to sign-off at
+# an endpoint, as the stage-margin record derives them. Each is the
+# stage's gate too.
+rim_beam_CTS_SETUP_MARGIN ?= 0.10
+rim_beam_GRT_SETUP_MARGIN ?= 0.30
+
+# Clock tree: each SRAM is clocked from this net level below the port (0
+# leaves it on the tree's leaves)
+rim_beam_SRAM_CLOCK_LEVEL ?= 2
+
+
 rim_beam_CHECK_ARGS = --utilization-tolerance 4 --macro-count 4 --macro-corner north-west \
                       --pin-edge south --pin-last clk
 rim_beam_VIEW_ARGS  = --edge south --supply-layer TopMetal1 --last-pin clk

@@ -11,6 +11,23 @@ rim_top_SDC        = sdc/rim_top_func.sdc
 rim_top_SDC_MODES  = func shift
 rim_top_MACROS     = RM_IHPSG13_1P_256x32_c2_bm_bist
 rim_top_CLOCK_PORTS = clk aclk
+
+# Placement: no ideal latency at clock gates, and the setup margin of the
+# placement repair and its gate (ns)
+rim_top_CLOCK_GATE_LATENCY ?= 0
+rim_top_PLACE_SETUP_MARGIN ?= 0.15
+
+# Setup margins of the repairs after the tree and after global routing
+# (ns), each at least the worst setup that the stage loses to sign-off at
+# an endpoint, as the stage-margin record derives them. Each is the
+# stage's gate too.
+rim_top_CTS_SETUP_MARGIN ?= 0.10
+rim_top_GRT_SETUP_MARGIN ?= 0.30
+
+# Clock tree: each SRAM is clocked from this net level below the port (0
+# leaves it on the tree's leaves)
+rim_top_SRAM_CLOCK_LEVEL ?= 0
+
 rim_top_CLOCK_LIBS  = $(filter %_slow.lib,$(rim_top_VIEW_LIBS))
 rim_top_BLACKBOXES = rim_beam
 rim_top_PARAMETERS =
