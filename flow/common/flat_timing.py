@@ -7,6 +7,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -45,10 +46,56 @@ def session_inputs(args, mode, corner):
     return liberty, lefs, sdc
 
 
-def missing_inputs(args):
-    files = [args.script, args.top_netlist, args.partition_netlist, args.partition_spef]
-    if not args.dev_no_top_spef:
-        files.append(args.top_spef)
+def parse_spef(text):
+    name, _, path = text.partition("=")
+    if not name or not path:
+        raise argparse.ArgumentTypeError(f"SPEF '{text}' is not CORNER=FILE")
+    return name, path
+
+
+def levels(args):
+    return ((args.top, args.top_db, args.top_spef), (args.partition, args.partition_db, args.partition_spef))
+
+
+def netlist_files(args, level):
+    return os.path.join(args.netlist_dir, level + ".v"), os.path.join(args.netlist_dir, level + ".json")
+
+
+def spef_design(path):
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            if line.startswith("*DESIGN"):
+                return line.split(None, 1)[1].strip().strip('"')
+            if number > 50:
+                break
+    return None
+
+
+def input_faults(args):
+    """Missing files, corners without a SPEF and SPEFs of another design."""
+    faults = []
+    files = [args.script]
+    corners = [corner[0] for corner in args.corner]
+    for level, database, spefs in levels(args):
+        if args.reuse_netlists:
+            files += netlist_files(args, level)
+        else:
+            files += [args.netlist_script, database]
+        given = dict(spefs)
+        if len(given) != len(spefs):
+            faults.append(f"{level}: a corner is given more than one SPEF")
+        if level == args.top and args.dev_no_top_spef:
+            continue
+        for corner in corners:
+            if corner not in given:
+                faults.append(f"corner {corner}: no SPEF of {level} given")
+        for corner, path in given.items():
+            if corner not in corners:
+                faults.append(f"corner {corner}: SPEF {path} of {level} is for no corner being timed")
+            elif not os.path.isfile(path):
+                files.append(path)
+            elif spef_design(path) != level:
+                faults.append(f"corner {corner}: SPEF {path} is of design {spef_design(path)}, not {level}")
     for mode in args.modes:
         for corner in args.corner:
             liberty, lefs, sdc = session_inputs(args, mode, corner)
@@ -58,7 +105,69 @@ def missing_inputs(args):
         if path is None or not os.path.isfile(path):
             if path not in seen:
                 seen.append(path)
-    return seen
+    return [f"missing input: {path}" for path in seen] + faults
+
+
+# ----------------------------------------------------------------------------
+# Netlists with the antenna diodes
+# ----------------------------------------------------------------------------
+
+INSTANCE = re.compile(r"^ (?!(?:input|output|inout|wire|assign)\b)(\S+) (\\\S+ |\S+) ?\(")
+
+
+def write_netlist(args, level, database):
+    netlist, counts = netlist_files(args, level)
+    os.makedirs(args.netlist_dir, exist_ok=True)
+    for path in (netlist, counts):
+        if os.path.exists(path):
+            os.remove(path)
+    environment = dict(os.environ)
+    environment.update({"FLAT_LEVEL": level, "FLAT_DB": database, "FLAT_NETLIST": netlist, "FLAT_COUNTS": counts})
+    command = shlex.split(args.pnr) + [args.netlist_script]
+    started = time.monotonic()
+    with open(os.path.join(args.netlist_dir, level + ".log"), "w") as log:
+        try:
+            status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
+    return status, time.monotonic() - started
+
+
+def netlist_faults(args, level):
+    """The written netlist against the database's own counts."""
+    netlist, counts = netlist_files(args, level)
+    try:
+        with open(counts) as handle:
+            database = json.load(handle)
+        diode_masters = set(database["diode_masters"])
+        removed_masters = set(database["removed_masters"])
+        expected = int(database["instances"]) - int(database["removed_instances"])
+        diodes = int(database["diodes"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return [f"{level}: cannot read {counts}: {error!r}"], {}
+    written = diode_count = removed_count = 0
+    try:
+        with open(netlist) as handle:
+            for line in handle:
+                match = INSTANCE.match(line)
+                if match:
+                    written += 1
+                    diode_count += match.group(1) in diode_masters
+                    removed_count += match.group(1) in removed_masters
+    except OSError as error:
+        return [f"{level}: cannot read {netlist}: {error!r}"], {}
+    figures = {"database_instances": database["instances"], "written_instances": written,
+               "database_diodes": diodes, "netlist_diodes": diode_count,
+               "removed_masters": sorted(removed_masters)}
+    faults = []
+    if diode_count != diodes:
+        faults.append(f"{level}: {diode_count} antenna diodes in {netlist}, {diodes} in the database")
+    if written != expected:
+        faults.append(f"{level}: {written} instances in {netlist}, {expected} expected from the database")
+    if removed_count:
+        faults.append(f"{level}: {removed_count} instances of the left-out masters in {netlist}")
+    return faults, figures
 
 
 def run_session(args, mode, corner):
@@ -75,10 +184,10 @@ def run_session(args, mode, corner):
         "FLAT_LIBERTY": " ".join(liberty),
         "FLAT_LEFS": " ".join(lefs),
         "FLAT_SDC": sdc,
-        "FLAT_TOP_NETLIST": args.top_netlist,
-        "FLAT_PARTITION_NETLIST": args.partition_netlist,
-        "FLAT_PARTITION_SPEF": args.partition_spef,
-        "FLAT_TOP_SPEF": "" if args.dev_no_top_spef else args.top_spef,
+        "FLAT_TOP_NETLIST": netlist_files(args, args.top)[0],
+        "FLAT_PARTITION_NETLIST": netlist_files(args, args.partition)[0],
+        "FLAT_PARTITION_SPEF": dict(args.partition_spef)[corner[0]],
+        "FLAT_TOP_SPEF": "" if args.dev_no_top_spef else dict(args.top_spef)[corner[0]],
         "FLAT_DEV_NO_TOP_SPEF": "1" if args.dev_no_top_spef else "0",
     })
     command = shlex.split(args.pnr) + [args.script]
@@ -132,6 +241,23 @@ def read_summary(path, mode, corner):
     return summary, figures
 
 
+def spef_faults(files, args, development):
+    """Every warning while a SPEF is read fails, unmatched names first."""
+    lines = []
+    expected = len(args.instances) + (0 if development else 1)
+    if len(files) != expected:
+        lines.append(("FAIL", f"{len(files)} SPEF files read, {expected} expected"))
+    for entry in files:
+        where = entry["file"] + (f" at {entry['path']}" if entry["path"] else "")
+        for kind, text in (("unmatched_nets", "nets not in the netlist"), ("unmatched_pins", "pins not in the netlist"),
+                           ("unmatched_nodes", "nodes left without their pin"), ("other_warnings", "other warnings")):
+            count = int(number(entry[kind], f"parasitics.files.{kind}"))
+            if count:
+                examples = ", ".join(entry["examples"].get(kind, []))
+                lines.append(("FAIL", f"{where}: {count} {text}" + (f" ({examples})" if examples else "")))
+    return lines
+
+
 def judge(summary, figures, args, listed):
     """Lines of (status, text); FAIL beats OPEN beats PASS."""
     lines = []
@@ -150,6 +276,7 @@ def judge(summary, figures, args, listed):
         lines.append(("FAIL", f"constraints: {message}"))
 
     parasitics = summary["parasitics"]
+    lines += spef_faults(parasitics["files"], args, development)
     for region, kinds in parasitics["drivers"].items():
         if development and region == "top":
             continue
@@ -196,15 +323,21 @@ def write_table(rows, args):
 
 def main():
     parser = argparse.ArgumentParser()
+    here = os.path.dirname(os.path.abspath(__file__))
     parser.add_argument("--top", default="rim_top")
     parser.add_argument("--partition", default="rim_beam")
     parser.add_argument("--instances", nargs="+", default=["u_beam0", "u_beam1", "u_beam2", "u_beam3"])
-    parser.add_argument("--top-netlist")
-    parser.add_argument("--top-spef")
+    parser.add_argument("--top-db", help="final database of the top")
+    parser.add_argument("--partition-db", help="final database of the partition")
+    parser.add_argument("--top-spef", action="append", type=parse_spef, default=[],
+                        help="CORNER=FILE, the top's extraction at that corner")
+    parser.add_argument("--partition-spef", action="append", type=parse_spef, default=[],
+                        help="CORNER=FILE, the partition's extraction at that corner")
     parser.add_argument("--dev-no-top-spef", action="store_true",
                         help="development only: time without the top's parasitics")
-    parser.add_argument("--partition-netlist")
-    parser.add_argument("--partition-spef")
+    parser.add_argument("--netlist-dir", help="netlists written from the databases; default OUT/netlists")
+    parser.add_argument("--reuse-netlists", action="store_true",
+                        help="take the netlists and counts in --netlist-dir as they are")
     parser.add_argument("--sdc-dir", default="sdc")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corner", action="append", type=parse_corner, required=True,
@@ -212,8 +345,8 @@ def main():
     parser.add_argument("--macros", nargs="+", default=[])
     parser.add_argument("--platform")
     parser.add_argument("--pnr", help="place-and-route command line, without the script")
-    parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                         "flat_timing.tcl"))
+    parser.add_argument("--script", default=os.path.join(here, "flat_timing.tcl"))
+    parser.add_argument("--netlist-script", default=os.path.join(here, "flat_netlist.tcl"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--timeout", type=float, default=1800)
@@ -223,16 +356,34 @@ def main():
                         help="judge the summaries already in --out without running a session")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    args.netlist_dir = args.netlist_dir or os.path.join(args.out, "netlists")
 
-    # Every input first, so that a missing file fails before any session
+    # Inputs and netlists first, so that a fault there fails before any session
     if not args.summaries_only:
-        missing = missing_inputs(args)
-        if missing:
-            for path in missing:
-                print(f"FAIL missing input: {path}")
-            return 1
+        faults = input_faults(args)
         if not args.pnr:
-            print("FAIL no place-and-route command given (--pnr)")
+            faults.append("no place-and-route command given (--pnr)")
+        if faults:
+            for fault in faults:
+                print(f"FAIL {fault}")
+            return 1
+
+        netlists = {}
+        for level, database, _ in levels(args):
+            if not args.reuse_netlists:
+                status, seconds = write_netlist(args, level, database)
+                print(f"{level}: netlist written ({status}) in {seconds:.1f} s")
+                if status != 0:
+                    faults.append(f"{level}: netlist session ended with {status}, see {args.netlist_dir}/{level}.log")
+                    continue
+            level_faults, netlists[level] = netlist_faults(args, level)
+            faults += level_faults
+            print(f"{level}: {json.dumps(netlists[level])}")
+        with open(os.path.join(args.out, "netlists.json"), "w") as handle:
+            json.dump(netlists, handle, indent=2)
+        if faults:
+            for fault in faults:
+                print(f"FAIL {fault}")
             return 1
 
     listed = PENDING_KEY in pending_keys(args.pending)
@@ -241,13 +392,22 @@ def main():
         for corner in args.corner:
             row = {"mode": mode, "corner": corner[0], "seconds": 0.0, "lines": []}
             path = os.path.join(args.out, f"{mode}_{corner[0]}.json")
+            early = os.path.join(args.out, f"{mode}_{corner[0]}.spef.json")
             if not args.summaries_only:
-                if os.path.exists(path):
-                    os.remove(path)
+                for stale in (path, early):
+                    if os.path.exists(stale):
+                        os.remove(stale)
                 status, row["seconds"] = run_session(args, mode, corner)
                 print(f"{mode} {corner[0]}: session ended ({status}) after {row['seconds']:.1f} s")
                 if status != 0:
                     row["lines"].append(("FAIL", f"session ended with {status}, see {mode}_{corner[0]}.log"))
+                    # The SPEF check is written before the timing, so it
+                    # still tells why a session that stopped later failed
+                    try:
+                        with open(early) as handle:
+                            row["lines"] += spef_faults(json.load(handle)["files"], args, args.dev_no_top_spef)
+                    except (OSError, ValueError, KeyError, TypeError) as error:
+                        row["lines"].append(("FAIL", f"no SPEF check {early}: {error!r}"))
             if not row["lines"]:
                 try:
                     summary, figures = read_summary(path, mode, corner[0])

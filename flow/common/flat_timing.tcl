@@ -16,7 +16,7 @@ set crossing_count 5
 
 set stem $out_dir/${mode}_${corner}
 file mkdir $out_dir
-file delete -force $stem.json
+file delete -force $stem.json $stem.spef.json
 set started [clock milliseconds]
 
 # The top's parasitics may be left out only on a development run
@@ -93,13 +93,54 @@ foreach instance $instances {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-set spef_text ""
+# Each file is read on its own, so that its warnings stay with it
+set spef_reads {}
 if {$top_spef ne ""} {
-    tee -variable spef_text -append [list read_spef $top_spef]
+    lappend spef_reads [list $top_spef ""]
 }
 foreach instance $instances {
-    tee -variable spef_text -append [list read_spef -path $instance $::env(FLAT_PARTITION_SPEF)]
+    lappend spef_reads [list $::env(FLAT_PARTITION_SPEF) $instance]
 }
+set spef_text ""
+set spef_files {}
+foreach read $spef_reads {
+    lassign $read file path
+    set command [expr {$path eq "" ? [list read_spef $file] : [list read_spef -path $path $file]}]
+    tee -variable read_text $command
+    append spef_text $read_text \n
+
+    # A net or pin that the netlist lacks is dropped with a warning, and so
+    # is every node that it leaves unjoined. The timer prints no more than
+    # 1000 warnings of one kind, and its notice of that counts as another
+    # warning, so the run still fails.
+    set found [dict create unmatched_nets {} unmatched_pins {} unmatched_nodes {} other_warnings {}]
+    foreach line [regexp -all -inline -line {^\[WARNING [^\]]*\].*$} $read_text] {
+        if {[regexp {there is no net (\S+)\.$} $line -> name]} {
+            dict lappend found unmatched_nets $name
+        } elseif {[regexp {net \S+ has no pin (\S+)\.$} $line -> name]} {
+            dict lappend found unmatched_pins $name
+        } elseif {[regexp {net \S+ has no node (\S+)\.$} $line -> name]} {
+            dict lappend found unmatched_nodes $name
+        } else {
+            dict lappend found other_warnings $line
+        }
+    }
+    set counts {}
+    set examples {}
+    dict for {kind names} $found {
+        set names [expr {$kind eq "other_warnings" ? $names : [lsort -unique $names]}]
+        lappend counts $kind [llength $names]
+        lappend examples $kind [json_list [lmap name [lrange $names 0 4] {json_string $name}]]
+    }
+    lappend spef_files [json_object [concat [list file [json_string $file] path [json_string $path]] $counts \
+                                         [list examples [json_object $examples "          "]]] "        "]
+}
+
+# Written before the timing, which may stop on a bad read
+set handle [open $stem.spef.json w]
+puts $handle [json_object [list files [json_list $spef_files "    "]]]
+close $handle
+
 # The timer checks the joins of the parasitic networks when it first finds
 # delays, so delays are found here to keep its warnings with the parasitics
 tee -variable annotation_text {report_parasitic_annotation -report_unannotated}
@@ -111,7 +152,6 @@ puts $spef_handle $annotation_text
 close $spef_handle
 
 set spef_warnings [llength [regexp -all -inline -line {^\[WARNING [^\]]*\].*$} $spef_text]]
-set spef_missing_nets [llength [lsort -unique [lmap {match net} [regexp -all -inline -line {net (\S+) has no (?:pin|node)} $spef_text] {set net}]]]
 
 # Unannotated drivers by region and kind, from the listing after each
 # count. Tie cells drive constant nets, which no timing path uses.
@@ -407,7 +447,7 @@ set summary [json_object [list \
     sdc              [json_string $::env(FLAT_SDC)] \
     sdc_messages     [json_list $sdc_json "    "] \
     reference_pins   [json_object $reference_pins "    "] \
-    parasitics       [json_object [list spef_warnings $spef_warnings spef_nets_missing_pins $spef_missing_nets \
+    parasitics       [json_object [list spef_warnings $spef_warnings files [json_list $spef_files "      "] \
                                        unjoined_loads $unjoined_loads \
                                        boundary_nets [dict size $boundary_nets] \
                                        boundary_nets_shared $shared_nets \

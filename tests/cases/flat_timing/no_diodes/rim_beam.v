@@ -1,0 +1,22 @@
+// ============================================================================
+// rim_beam.v
+// Small partition netlist that lost its antenna diode
+// ============================================================================
+module rim_beam (clk,
+    d,
+    q,
+    rst_n);
+ input clk;
+ input d;
+ output q;
+ input rst_n;
+
+ wire net1;
+
+ sg13g2_buf_1 _1_ (.A(d),
+    .X(net1));
+ sg13g2_dfrbpq_1 _2_ (.CLK(clk),
+    .D(net1),
+    .RESET_B(rst_n),
+    .Q(q));
+endmodule
