@@ -1,0 +1,209 @@
+.. ============================================================================
+.. handoff_views.rst
+.. Runs HV1 to HV3, hand-off views read back
+.. ============================================================================
+
+================================================
+Runs HV1 to HV3: hand-off views of both levels
+================================================
+
+1. Run
+======
+
+Run HV1 built the hand-off of both levels (``make handoff``) from the
+frozen copy of the layouts that sign-off runs F4 (rim_beam, commit e550228)
+and TS3 (rim_top, commit 3242cf0) passed, with the work tree on commit
+2db4916 and uncommitted changes, the hand-off files among them. It then read the views back
+(``make handoff-check``) and ran the bad cases (``make handoff-selftest``).
+The make variables pointed ``HANDOFF_BUILD`` at ``build/handoff_h`` and the
+final results, the partition's views and the sign-off extraction of each
+level at the frozen copy. Every tool session ran at 4 threads. The hand-off
+took 5 s, the check 16 s and the bad cases 1 s. Runs HV2 and HV3 of
+section 4.1 took 17 s and 20 s.
+
+Each level's hand-off holds its GDS and final netlist, its LEF, a Liberty
+model and the sign-off extraction for each of the slow, typ and fast
+corners, and the constraints of the func and shift modes. The partition's
+LEF and Liberty are those of the back end's views stage. The top's are
+written by ``flow/common/handoff_views.tcl`` from its final database, one
+session a corner, with the final constraints less their
+``set_driving_cell`` lines, the sign-off extraction of that corner and the
+partition's hand-off Liberty of the same corner. The SRAM Liberty came from
+the platform set-up in the build folder, which is not part of the frozen
+copy.
+
+2. What is checked
+==================
+
+The LEF is read back alone in one session, and the pins that the tool
+reads are held to the ports of the level's hand-off netlist. Every port
+must be stated exactly once, with the netlist's direction, every shape on
+the planned layer, one shape on the planned edge, and no signal pin may be
+extra. The outline must equal the die of the final DEF. The plans are
+these:
+
+==========  ================  ======  ======
+Level       Ports             Edge    Layer
+==========  ================  ======  ======
+rim_beam    all               south   Metal2
+rim_top     ``smp_in_*``      west    Metal3
+rim_top     ``smp_out_*``     east    Metal3
+rim_top     all others        south   Metal2
+==========  ================  ======  ======
+
+Each corner's Liberty is read back in a session of its own, with the
+level's LEF, as the one cell of a wrapper netlist, and timed at its ports.
+Flat timing reads the hand-off netlist with the hand-off SPEF of the same
+corner, and at the top the partition's netlist and SPEF for each of the
+four copies. Both sessions read the same
+constraints: the final SDC of the level without its port delays, loads and
+driving cells, with its 5% derates and exceptions, propagated clocks and
+no uncertainty. Every data input arrives at 0 against each clock in turn,
+so its setup margin is the period less the slack and its hold margin the
+negated slack. Every output is loaded as in the SDC (10 fF), and its late
+and early clock-to-output delay is the arrival. A figure passes where the
+view is within 10 ps or 2% of flat timing, whichever is larger. A figure
+that only one side times fails, and so does every setup, hold or
+clock-to-output arc of the file that the read-back does not time.
+
+3. Results
+==========
+
+The table below gives the figures of run HV1. Every LEF check passed. A
+figure is one port, clock, check and edge, and the worst difference is the
+view less flat timing.
+
+==========  ======  =====  ========  ========  ========  ============================
+Level       Corner  Pins   Figures   Within    Worst ps  At
+==========  ======  =====  ========  ========  ========  ============================
+rim_beam    slow    186    734       572       -127.3    scan_en setup rise
+rim_beam    typ     186    734       114       +128.1    scan_en setup rise
+rim_beam    fast    186    734       44        +214.6    scan_en setup rise
+rim_top     slow    412    1,582     1,580     -2,239.7  aresetn setup rise (aclk)
+rim_top     typ     412    1,582     1,525     -1,388.6  aresetn setup rise (aclk)
+rim_top     fast    412    1,582     1,514     -940.0    rst_n setup rise
+==========  ======  =====  ========  ========  ========  ============================
+
+The partition's 734 figures are 163 setup and 163 hold margins and 204 late
+and 204 early clock-to-output delays. The top's 1,582 are 418, 416, 374 and
+374. Of the timing groups in each file, the 368 (rim_beam) and 792
+(rim_top) setup, hold and clock-to-output groups were all read back and
+timed. The check printed::
+
+    typ      734 figures compared, 114 within tolerance, worst +128.1 ps at scan_en clk setup rise
+    check_handoff rim_beam: FAIL, 1472 faults in 1.6 s
+    slow     1582 figures compared, 1580 within tolerance, worst -2239.7 ps at aresetn aclk setup rise
+    check_handoff rim_top: FAIL, 127 faults in 9.5 s
+
+4. Causes
+=========
+
+4.1 Partition Liberty and the sign-off extraction
+-------------------------------------------------
+
+The back end's views stage writes the partition's Liberty from the flow's
+own extraction, one network read at every corner, while the hand-off
+delivers sign-off's extraction with its own via resistance and its
+capacitance scaled by corner. Against sign-off's extraction the view's
+clock-to-output delays differ by -80 to +15 ps at slow, +26 to +76 ps at
+typ and +47 to +98 ps at fast, and its margins by up to 215 ps on
+``scan_en``, whose nets are long. Two further runs on the same layouts
+separate this from the check itself. Run HV2 put the flow's own extraction
+in the place of sign-off's for both levels (``HANDOFF_PARASITICS_LEVEL`` set
+to a folder that names ``6_final.spef`` for each corner), so the top's
+views were written from it and flat timing read it. Run HV3 wrote the
+partition's views too with ``handoff_views.tcl`` from sign-off's
+extraction (``HANDOFF_OWN_VIEWS="rim_beam rim_top"``).
+
+The table below gives the worst difference of every run at each corner.
+For the top it leaves out the reset inputs of section 4.2.
+
+======  ==========================  ===================  ===================
+Run     Partition views from        rim_beam worst ps    rim_top worst ps
+======  ==========================  ===================  ===================
+HV1     flow's extraction           -127.3 / +128.1 /    -121.2 / +191.6 /
+                                    +214.6               +291.6
+HV2     flow's extraction, and      +4.3 / +4.1 / +2.9   +39.0 / +34.5 /
+        flat timing on it                                +31.0
+HV3     sign-off's extraction       +4.4 / +4.1 / +2.8   +40.9 / +34.2 /
+                                                         +27.8
+======  ==========================  ===================  ===================
+
+Figures are slow / typ / fast. In runs HV2 and HV3 every figure of the
+partition passes, and the top's largest differences are the ``scan_en``
+setup margins of 6 to 8 ns, which are within 2%. Of the top's other
+failures in HV1, 54 of 55 at typ and all 66 at fast are on ``scan_out`` and
+``scan_en``, which pass straight from and to the partitions, so they follow
+from the partition's view. The 55th is the input of section 4.3. Setting
+``HANDOFF_OWN_VIEWS`` to both levels removes them, but the hand-off would
+then carry a partition view other than the one that the top's sign-off run
+TS3 read. That choice is left open, and the default hands on the views
+stage's Liberty.
+
+4.2 Reset inputs of the top
+---------------------------
+
+The top's constraints time ``rst_n`` and ``aresetn`` by ``set_max_delay
+-ignore_clock_latency`` to their clocks, so flat timing counts the reset
+path from the pin without the clock tree. The timing model folds the tree's
+latency into the recovery arc, and the view's margin comes out 0.92 to
+2.24 ns below flat timing at every corner, in all three runs. An integrator
+who times these two pins by the arc is optimistic by that much, so the
+max-delay exception must stay on them at the next level. This is not
+mended here and fails the check.
+
+4.3 One AXI address input
+-------------------------
+
+At typ, ``s_axi_araddr[4]`` setup on a falling input differs by 10.03 ps
+against 10.00 allowed, in all three runs. Its worst flat path ends at
+``u_axi_slave.s_axi_rdata[1]`` inside the top. The cause was not looked
+into.
+
+5. Bad cases
+============
+
+The cases in ``tests/cases/handoff`` are cut from the partition's hand-off
+LEF, typical Liberty and netlist by ``make_cases.py`` (``make
+handoff-cases``) and keep seven pins. The table below gives each case and
+what the check reported.
+
+=============  =========================================  ================================
+Case           Fault                                      Reported
+=============  =========================================  ================================
+good.lef       none                                       no fault
+moved.lef      ``pk_ready`` raised 40 um off its edge     ``pk_ready off-edge``
+missing.lef    ``seq_first`` left out                     ``seq_first missing``
+twice.lef      ``sts_busy`` stated twice                  ``sts_busy duplicate``
+layer.lef      ``bm_valid`` on Metal3                     ``bm_valid layer``
+good.lib       none                                       16 faults of section 4.1
+scaled.lib     ``bm_valid`` setup rise scaled by 1.5      the same 16 and
+                                                          ``bm_valid clk setup rise``
+=============  =========================================  ================================
+
+Since the real view already misses flat timing on sign-off's extraction,
+the Liberty case passes only where the scaled view reports exactly its own
+arc beyond what ``good.lib`` reports, and that arc must pass on
+``good.lib``. Both are read with ``good.lef``. The scaled arc read
+-0.16073 ns against -0.16025 ns flat on ``good.lib`` and -0.24110 ns on
+``scaled.lib``. A later layout on which that arc misses makes the self-test
+fail with its reason.
+
+6. Not checked
+==============
+
+- The GDS is copied and its merge of SRAMs and partitions is not looked at.
+- The hand-off netlists leave out the antenna diodes that the SPEF names
+  (4 in the partition, 743 at the top), so flat timing lacks their pin
+  capacitance and the tool warned 15 and 1,760 times while reading the
+  SPEF.
+- Pins are held to an edge and a layer, not to their order or position
+  along the edge. Supply pins are listed (VDD and VSS at both levels) and
+  not held to the grid. Obstructions and antenna figures are not checked.
+- The views and the check are in func mode only, since the final SDC is.
+  The delivered SDC files of each mode are copied and not read back.
+- Timing is compared at zero input slew and the SDC's load, so the other
+  points of each table are not. Pulse width, period, clock tree path,
+  capacitance and power entries are not compared.
+- The hand-off check and its bad cases are not part of ``make signoff`` or
+  of the landing checks, and the bad cases need a hand-off to run.
