@@ -25,6 +25,8 @@ all: test
 -include flow/flat_timing.mk
 -include flow/analysis.mk
 -include flow/handoff.mk
+-include flow/platform.mk
+-include flow/area.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)

@@ -149,6 +149,13 @@ def copy_platform(flow_home, kit_root, out_dir, cell_dir, sram_names):
     sram = kit_root / "libs.ref" / SRAM_LIB
     for name in sram_names:
         if (out_dir / "lef" / f"{name}.lef").exists():
+            # The platform's copies of the SRAM Liberty give the read-data
+            # pins a max_capacitance of 6.4e-14 pF, which the kit's own
+            # files give as 0.064 pF, so the kit's are taken
+            for corner in SRAM_CORNER_FILES.values():
+                liberty = out_dir / "lib" / f"{name}_{corner}.lib"
+                liberty.unlink()
+                link(sram / "lib" / liberty.name, out_dir / "lib")
             continue
         for corner in SRAM_CORNER_FILES.values():
             link(sram / "lib" / f"{name}_{corner}.lib", out_dir / "lib")
