@@ -32,9 +32,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export FLOOR_UTILIZATION = 62
+export FLOOR_UTILIZATION = 55.8
 export FLOOR_ASPECT      = 0.714
-export CORE_MARGIN       = 7.56
+export CORE_MARGIN       = 3.78
 
 # The SRAM column is 784.48 um wide and four SRAMs and their channels high
 export FLOOR_MIN_WIDTH   = 900
@@ -50,11 +50,13 @@ export PIN_GROUPS           = bm_* seq_* cfg_* pk_* sts_* scan_* rst_n clk
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macro_place.tcl
 export SRAM_HISTORY_PATTERN = *hist*
 export SRAM_CHANNEL_HEIGHT  = 60
+export SRAM_WEST_GAP        = 34.56
 export SRAM_INPUT_ROWS      = 3
 export SRAM_CONE_DEPTH      = 24
 export SRAM_JOIN_ROUNDS     = 8
 
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PRE_PDN_TCL = $(LEVEL_DIR)/pre_pdn.tcl
 export MACRO_PLACE_HALO = 2 2
 
 # ----------------------------------------------------------------------------
@@ -63,7 +65,7 @@ export MACRO_PLACE_HALO = 2 2
 
 # Scan chains are stitched by location once global placement has placed
 # the flops, ahead of resizing and legalisation
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 
 export PLACE_DENSITY        = 0.68
 export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl

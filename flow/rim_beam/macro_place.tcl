@@ -43,9 +43,16 @@ set row_height [[$row getSite] getHeight]
 set row_origin [lindex [$row getOrigin] 1]
 set channel    [expr {int(ceil($channel_height * $dbu / double($row_height))) * $row_height}]
 
-# Column, top down
-set x   [$core xMin]
-set top [$core yMax]
+# Column, top down. The column stands SRAM_WEST_GAP (um, snapped to the
+# site) east of the core's west edge, a strip kept free of cells for the
+# nets that the logic south of the column sends to the pin channels
+# between the SRAMs, which must pass the column at one of its ends. With
+# the column flush or up to 17 um from the edge, global routing overflowed
+# in that strip.
+set site_w [[$row getSite] getWidth]
+set gap    [expr {int(ceil($::env(SRAM_WEST_GAP) * $dbu / double($site_w))) * $site_w}]
+set x      [expr {[$core xMin] + $gap}]
+set top    [$core yMax]
 set placed {}
 foreach inst [lreverse $column] {
     set height [[$inst getMaster] getHeight]
@@ -57,6 +64,7 @@ foreach inst [lreverse $column] {
     set top [expr {$y - $channel}]
     lappend placed [list [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+
 
 # Registers at the pins
 # Each register that A_DOUT drives is fixed in the top two rows of the

@@ -22,7 +22,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_boundary
+# The straps start east of the wiring strip west of the SRAM column, whose
+# Metal2 to Metal5 a strap's via stacks over every row would halve
+set strap_offset [expr {13.60 + $::env(SRAM_WEST_GAP)}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset $strap_offset -extend_to_boundary
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
