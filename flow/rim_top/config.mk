@@ -39,8 +39,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Band and spine carry the nets that crossings.tcl counts: about 700 cross
+# the spine's east edge within the band, and up to 585 pass an SRAM of the
+# south stack upright beside it. At 185 um the band overflowed on 17 Metal3
+# edges at the spine's east edge.
 export PRE_FLOORPLAN_TCL     = $(LEVEL_DIR)/outline.tcl
-export RIM_TOP_BAND_HEIGHT   = 185
+export RIM_TOP_BAND_HEIGHT   = 196
 export RIM_TOP_SPINE_WIDTH   = 690
 export RIM_TOP_SOUTH_GAP     = 11.34
 export RIM_TOP_UTILIZATION   = 60
@@ -71,8 +75,11 @@ export PDN_TCL     = $(LEVEL_DIR)/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
 # The setup repair runs ahead of legalisation, and the cells that it adds
-# inside the pass-through regions join their groups
-export PLACE_DENSITY        = 0.60
+# inside the pass-through regions join their groups. The top's cells fill
+# about 40% of its free area, and at a density of 0.60 they packed into
+# clusters beside the SRAM stacks, where global routing overflowed on
+# Metal2 in the channels the crossing nets need.
+export PLACE_DENSITY        = 0.45
 export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl
 export HOLD_SLACK_MARGIN    = 0.1

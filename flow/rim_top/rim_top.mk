@@ -26,7 +26,7 @@ rim_top_GRT_SETUP_MARGIN ?= 0.30
 
 # Clock tree: each SRAM is clocked from this net level below the port (0
 # leaves it on the tree's leaves)
-rim_top_SRAM_CLOCK_LEVEL ?= 0
+rim_top_SRAM_CLOCK_LEVEL ?= 2
 
 rim_top_CLOCK_LIBS  = $(filter %_slow.lib,$(rim_top_VIEW_LIBS))
 rim_top_BLACKBOXES = rim_beam
