@@ -18,8 +18,13 @@ Palembango-RIM interface
     Port timing, register fields and the outcome of requests that meet, as
     needed by the testbenches.
 
+Palembango-RIM physical flow
+    Technology set-up and its cell lists, the flow's settings by stage, and
+    the check of the set-up against the installed kit.
+
 Palembango-RIM integration guide
-    Clocks, resets, pin timing, programming, scan and the hand-off views.
+    Clocks, resets, port budgets and pins, power and IR drop, programming,
+    scan, SRAMs, keep-outs, antenna and the hand-off views.
 
 Palembango-RIM design review
     Findings against the design, their fixes and the runs that cover them.

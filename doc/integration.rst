@@ -1,6 +1,6 @@
 .. ============================================================================
 .. integration.rst
-.. Palembango-RIM clocks, resets, programming and hand-off views
+.. Palembango-RIM integration into the chip and hand-off views
 .. ============================================================================
 
 =======================================
@@ -18,8 +18,19 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
+The block is delivered as the layout that sign-off run TS3 passed (commit
+3242cf0), with the four partitions of run F4 (commit e550228). It measures
+3810.24 um by 2422.98 um (9.232 mm2) and draws 252.4 mW at the typical
+corner on the workload of run TS3, each partition counted at the 54.4 mW of
+run F4. Every figure below names the run that made it. The block's outline,
+pins and obstructions were read from the LEF of the hand-off of run MS1,
+whose GDS, netlist and parasitics equal those of TS3.
+
 2 Clocks
 ========
+
+2.1 Generation and edge alignment
+---------------------------------
 
 ``clk`` runs at 153.6 MHz (6.510 ns), five times the input sample rate.
 ``aclk`` must be ``clk`` divided by two outside the block, with its rising
@@ -33,12 +44,62 @@ defined on their ports with waveforms starting at 0, as below.
     create_clock -name clk  -period 6.510  -waveform {0 3.255} [get_ports clk]
     create_clock -name aclk -period 13.020 -waveform {0 6.510} [get_ports aclk]
 
-The timing views assume that the two edges coincide at the pins. They hold
-no margin for skew between ``clk`` and ``aclk`` at the pins beyond the clock
-uncertainty (0.05 ns for hold and 0.2 ns for setup), and the skew that the
-integrator may allow is not yet specified.
+Inside the block, ``clk`` is driven from a ``sg13g2_buf_16`` near the die
+centre, and ``aclk`` passes 13 ``sg13g2_buf_2`` ahead of its tree, so that
+its edges reach the crossing registers with those of ``clk`` (run TS3). The
+chip's clock network therefore delivers both clocks to their pins with
+coincident rising edges, within the window of section 2.2. The two pins lie
+2.52 um apart at the foot of the south edge.
 
-In scan shift both clocks are driven by the same 25 MHz tester clock.
+The table below gives the insertion delay from each pin at the sharpest
+input slew of the timing views of run MS1 (``max_clock_tree_path`` and
+``min_clock_tree_path``), and the mean arrival at the registers that
+sign-off run TS3 measured (in ns).
+
+======  ===============  ===============  ===============  ===============
+Corner  ``clk`` late     ``clk`` early    ``aclk`` late    ``aclk`` early
+======  ===============  ===============  ===============  ===============
+slow    2.255 (2.281)    1.852            2.365 (2.380)    2.312
+typ     1.529 (1.477)    1.280            1.516 (1.484)    1.464
+fast    1.164 (1.013)    0.935            1.043 (0.994)    0.994
+======  ===============  ===============  ===============  ===============
+
+Figures in brackets are TS3's mean register arrival. The pin capacitance is
+0.052 pF on ``clk`` and 0.005 pF on ``aclk`` at the slow corner.
+
+2.2 Skew between the pins
+-------------------------
+
+A skew between the two pins adds directly to the paths between the clocks.
+Run IS1 timed those paths on the frozen layout of TS3 in each mode and
+corner, from register to register, with sign-off's extraction of that
+corner, the partitions as their timing views and the block's constraints,
+including the clock uncertainty (0.20 ns setup, 0.05 ns hold) and 5%
+derates. With ``s`` the arrival of ``aclk`` at its pin less that of ``clk``,
+a path from ``clk`` to ``aclk`` gains ``s`` of setup and loses it of hold,
+and a path the other way round the reverse. The table below gives the worst
+slack of each kind (ns) and the window of ``s`` that they allow.
+
+======  =================  =================  =================  =================  ===================
+Corner  clk to aclk setup  clk to aclk hold   aclk to clk setup  aclk to clk hold   Window of ``s``
+======  =================  =================  =================  =================  ===================
+slow    +1.825             +0.565             +3.624             +1.106             -1.106 to +0.565
+typ     +3.489             +0.372             +4.769             +0.618             -0.618 to +0.372
+fast    +4.477             +0.237             +5.385             +0.358             -0.358 to +0.237
+======  =================  =================  =================  =================  ===================
+
+The figures are those of mode ``func``. In mode ``shift`` the hold slacks
+are the same and the setup slacks exceed 37 ns. The binding window is the
+fast corner's, so ``aclk`` may reach its pin at most 0.237 ns after ``clk``
+and at most 0.358 ns before it, beyond the clock uncertainty already in the
+constraints. The worst hold path from ``clk`` to ``aclk`` ends at
+``u_axi_slave.s_axi_rdata[4]``, and the worst the other way at
+``u_core_access.address[3]``, at the fast corner at
+``u_sequencer.tdd_period[3]``. Ports were left out, because their budgets
+count from the block's own clock arrival (section 4).
+
+In scan shift both clocks are driven by the same 25 MHz tester clock, and
+the same window holds.
 
 3 Resets
 ========
@@ -61,7 +122,18 @@ The partitions enter reset as soon as ``rst_n`` falls, without a clock edge.
 After ``rst_n`` rises, the core resources answer SLVERR until the core reset
 state has been released in the AXI domain, so software waits for an OKAY read
 of ``STATUS`` before it starts a search. ``aresetn`` alone does not stop a
-running search.
+running search. Either reset may be released first.
+
+In mode ``func`` the constraints bound each reset from its pin to the clears
+of its synchronizers, ``rst_n`` within 6.510 ns of ``clk`` and ``aresetn``
+within 13.020 ns of ``aclk``, both with ``set_max_delay -ignore_clock_latency``
+and with no removal check. The timing views fold the clock tree into the
+reset arcs and come out 0.94 to 2.24 ns optimistic against flat timing at
+every corner (run HV1, record "Runs HV1 to HV3: hand-off views of both
+levels", section 4.2). The chip's constraints must therefore keep these two
+max-delay bounds on the pins rather than time the resets by the views. In
+scan mode both resets reach the registers through the synchronizers'
+bypass and are timed as tester inputs (section 4).
 
 4 Sample stream and pin timing
 ==============================
@@ -72,41 +144,77 @@ marks the valid that carries the first sample of each TDD period, which the
 block counts as position 0. The output repeats the input three ``clk`` cycles
 later, with no back-pressure.
 
-The timing views expect the external delays below. Every port is driven by
-an ``sg13g2_buf_4`` and loaded with 10 fF in the views.
+The constraints give the port budgets below. Every input is driven by an
+``sg13g2_buf_4`` and every output loaded with 10 fF. Clock uncertainty is
+0.20 ns for setup and 0.05 ns for hold, with 5% derates early and late.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 24 24
+   :widths: 34 10 22 22 12
 
    * - Ports
      - Clock
-     - External delay (ns)
+     - ``func`` delay (ns)
+     - ``shift`` delay (ns)
      - Direction
    * - ``smp_in_valid``, ``smp_in_data``
      - ``clk``
      - 0.0 to 2.6
+     - 0.0 to 10.0
      - Input
    * - ``frame_strobe``
      - ``clk``
      - 0.0 to 3.0
+     - 0.0 to 10.0
      - Input
    * - ``smp_out_valid``, ``smp_out_data``
      - ``clk``
      - 0.0 to 2.9
+     - 0.0 to 10.0
      - Output
    * - ``s_axi_*`` inputs
      - ``aclk``
      - 0.0 to 5.9
+     - 0.0 to 10.0
      - Input
    * - ``s_axi_*`` outputs, ``irq``
      - ``aclk``
      - 0.0 to 5.9
-     - Output
-   * - Every port, scan shift
-     - Both
      - 0.0 to 10.0
-     - Both
+     - Output
+   * - ``scan_in``
+     - ``clk``
+     - 0.0 to 3.255
+     - 0.0 to 10.0
+     - Input
+   * - ``scan_out``
+     - ``clk``
+     - 0.0 to 3.255
+     - 0.0 to 10.0
+     - Output
+   * - ``rst_n``
+     - ``clk``
+     - 6.510 at most, to its synchronizers
+     - 0.0 to 10.0
+     - Input
+   * - ``aresetn``
+     - ``aclk``
+     - 13.020 at most, to its synchronizer
+     - 0.0 to 10.0
+     - Input
+
+In ``shift`` the period of both clocks is 40 ns. ``scan_en`` and
+``scan_mode`` are held by case analysis, at 0 in ``func`` and at 1 in
+``shift``, and have no budget. The delays count from
+the mean arrival of the port's clock at the block's registers, not from the
+clock pin, once the tree is built (``at_mean_arrival`` of the sign-off
+command's SDC procedures). The clock's insertion delay of section 2.1 lies
+between the pin and that reference, so a budget seen from the pins is later
+by about 2.3 ns at the slow corner. The timing views give the same
+requirements against the clock pins, and are the model that the chip is
+timed with. At the slow corner of the views of run MS1, for example,
+``smp_in_valid`` needs up to 1.650 ns of hold, and ``smp_out_valid`` arrives
+up to 4.74 ns after ``clk`` at its pin at the largest load of its table.
 
 5 Programming
 =============
@@ -206,63 +314,232 @@ writes no records.
 6 Pins
 ======
 
-The pins of ``rim_top`` lie on the die edges given in the specification
-section *Floorplan*. Along each edge the ports follow the order of the
-specification's port table, and the bits of a bus are in ascending order
-from south to north on the west and east edges and from west to east on the
-south edge, so ``smp_out_data`` leaves in the same bit order as ``smp_in_data``
-enters. ``clk`` and ``aclk`` lie next to each other at the
-south end of the spine, so that both trees start from the same point.
-
-Supply connects to the top-level grid, whose top layer is TopMetal2. Signal
-pins are on Metal1 to Metal5.
-
-7 Scan
-======
-
-The design has 16 scan chains. ``scan_mode`` is held high for the whole scan
-test and ``scan_en`` is high while shifting. Both clocks are driven at
-25 MHz from one tester clock. In scan mode every reset synchronizer is
-bypassed, so ``rst_n`` and ``aresetn`` reach the registers directly from the
-pins, and every SRAM is held disabled. The SRAMs are therefore not covered by
-scan, and their built-in self-test ports are tied off. Chain ``i`` enters on
-``scan_in[i]``, passes a segment of top-level flip-flops and chain
-``i mod 4`` of partition ``i div 4``, and leaves on ``scan_out[i]``. The
-chain lengths are known once the chains have been stitched.
-
-The timing views have two modes, ``func`` and ``shift``. Capture at the
-functional clock rate is not part of the views.
-
-8 Hand-off views
-================
-
-The views below are built by ``make handoff`` from the repository, for each
-of ``rim_top`` and ``rim_beam``, into ``build/handoff/LEVEL`` with a list of
-their SHA-256 sums. The top's netlist and SPEF hold the top alone and name
-each partition as an instance of ``rim_beam``, whose own netlist and SPEF
-complete them. The SDC files source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``) for the port budgets, so a system that reads them
-needs that file or the budgets written out.
+The pins of ``rim_top`` lie on the west, east and south edges, as listed
+below from the hand-off LEF of run MS1. Every signal pin is a rectangle of
+0.20 um by 0.72 um, on Metal3 at the west and east edges and on Metal2 at
+the south edge, with its long side into the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 10 18 20 40
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Span (um)
+     - Order
+   * - West
+     - Metal3
+     - 0.96
+     - y 1150.08 to 1272.96
+     - From south to north, ``smp_in_valid``, then ``smp_in_data[0]`` to
+       ``smp_in_data[127]``
+   * - East
+     - Metal3
+     - 0.96
+     - y 1150.08 to 1272.96
+     - ``smp_out_valid`` and ``smp_out_data[127:0]`` at the y of their input
+       twin, so each pass-through bit runs straight across
+   * - South
+     - Metal2
+     - 2.52
+     - x 1704.78 to 2090.34
+     - From west to east, ``scan_in[15]`` down to ``scan_in[0]``, the write
+       address, data, strobe and response channels, ``frame_strobe``,
+       ``scan_mode``, ``rst_n``, ``clk``, then ``aclk``, ``aresetn``,
+       ``scan_en``, ``irq``, the read address and data channels, and
+       ``scan_out[0]`` to ``scan_out[15]``
+
+``clk`` and ``aclk`` straddle the die's centre line (x 1905.12 um), at x
+1903.86 um and 1906.38 um. Within each channel the bits run in ascending
+order from west to east. The order is the placement script's, not that of
+the specification's port table.
+
+7 Power
+=======
+
+7.1 Hook-up
+-----------
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. In
+the hand-off LEF of run MS1 both are pins on TopMetal2 only, 27 horizontal
+straps a rail, each 8.00 um wide, 90 um apart and running from x 10.08 um
+to x 3800.16 um, that is across the core and 10.08 um short of the west and
+east edges. The ``VDD`` straps start
+at y 2408.56 um and the ``VSS`` straps at y 2363.56 um, downwards at the
+same pitch, so the two rails alternate 45 um apart. Sign-off fed every
+strap as an ideal supply, so the chip's grid joins every strap of both
+rails, on TopMetal2 at its west and east ends, since no layer lies above
+it. The 10.08 um margins hold no TopMetal2 shape of the block (read from
+the GDS of run TS3). The LEF's obstruction covers them, so a chip tool that
+honours it cannot reach the straps' ends, and the joins must be drawn by
+the chip's grid set-up. No other layer carries supply at the block's
+boundary.
+
+7.2 IR drop
+-----------
+
+The specification gives a static IR drop budget of 3% per rail from the
+supply to any cell, split into 1.5% within a partition and 1.5% in the
+top-level grid. Sign-off measures each level's drop with ideal supplies on
+its own supply pins, at the typical corner and the workload's power. The
+table below gives the figures.
+
+========================================  ===========  ===========  =========
+Drop                                      ``VDD``      ``VSS``      Run
+========================================  ===========  ===========  =========
+Top grid, from the TopMetal2 pins         0.157%       0.189%       TS3
+Partition grid, from its TopMetal1 pins   0.077%       0.086%       F4
+Sum, an upper bound for any cell          0.234%       0.275%       derived
+Left of 3% for the chip's grid            2.766%       2.725%       derived
+========================================  ===========  ===========  =========
+
+The sum is a bound and was not measured as one figure, since the top's
+worst drops lie at its own cells near the west and east edges and not at
+the partition pins. The specification's split assigns the whole 3% to the
+block, measured from its pins, and leaves the chip's grid no share of its
+own. The last row is the
+share that the block leaves unused, which the chip may take if it holds
+the 3% from its supply to every cell. The drop at the slow corner and the
+current density in the straps were not measured.
+
+8 Scan
+======
+
+The design has 16 scan chains, stitched by location after placement.
+Chain ``i`` enters on ``scan_in[i]``, passes a segment of top-level
+flip-flops and chain ``i mod 4`` of partition ``i div 4``, and leaves on
+``scan_out[i]``. The ``aclk`` flip-flops form the head segment of chain 15.
+On the final layout of run TR6 each chain holds 2,331 or 2,332 flip-flops,
+1,864 of them in the partition, and the shift simulation passed through all
+16 chains (runs TR6 and MS1).
+
+The scan pins are used as below.
+
+================  ==========================================================
+Pin               Use
+================  ==========================================================
+``scan_mode``     High for the whole scan test, low in functional mode.
+                  Bypasses every reset synchronizer and holds every SRAM
+                  disabled. Static, with no arc in either timing view.
+``scan_en``       High while shifting. Drives every scan flop's ``SCE`` and
+                  every clock gate's test enable through a buffer tree of at
+                  most eight loads a net.
+``scan_in``       Chain inputs, each into a buffer at the pin.
+``scan_out``      Chain outputs, each from the last flop of its partition's
+                  chain through the top.
+================  ==========================================================
+
+Both clocks are driven at 25 MHz from one tester clock, and every port has
+a budget of 10.0 ns of the 40 ns period in mode ``shift`` (section 4). In
+the functional view of run MS1, ``scan_en`` has a setup of up to 14.4 ns
+against ``clk`` at the slow corner, more than two periods, so it must settle
+before the clocks run at speed. The timing views are written in mode ``func``
+alone, and shift timing at chip level needs the netlist, parasitics and
+``shift`` constraints of section 12. Capture at the functional clock rate
+is not part of either mode.
+
+9 SRAMs, BIST and delay pins
+============================
+
+The block holds 26 single-port SRAMs of the PDK, 16 of
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the partitions and 10 of
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` in the spine. Each wrapper ties
+``A_DLY`` to 1, as the macros' datasheet makes mandatory, and ties
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` to 0. The
+macros are single-port and have no ``B_`` port, so there is no ``B_DLY``.
+No BIST or delay pin reaches the block's boundary, and the block has no
+memory BIST of its own.
+
+The SRAMs are held disabled in scan mode and so are covered neither by scan
+nor by BIST. The peak-list SRAM can be read over AXI at ``RESULTS``. The
+other SRAMs can be reached only through the function. A chip-level memory
+test of the SRAMs is therefore not possible with the block as delivered.
+
+10 Keep-outs and blockages
+==========================
+
+The hand-off LEF (run MS1) obstructs the whole outline, from 0 to 3810.24
+um and from 0 to 2422.98 um, on every metal layer from Metal1 to TopMetal2.
+The chip routes nothing over the block and reaches it only at its pins and
+supply straps. The block's rows, and so its cells, lie inside its core,
+10.08 um from the west and east edges and 7.56 um from the south and north
+edges. No halo round the block is specified, and the chip's n-well spacing
+and fill rules across the block's edge were not checked at chip level.
+
+The GDS holds the block's metal fill, on TopMetal1 and TopMetal2 as well,
+and the chip must add no fill over the outline. Sign-off did not check
+metal density in either run (F4, TS3), and it took the SRAMs, and at the
+top the partitions, as black boxes in DRC and LVS. The chip's density and
+DRC runs must therefore cover the block's GDS as well.
+
+11 Antenna
+==========
+
+Sign-off's antenna check found no net that breaks an antenna rule at either
+level (runs F4 and TS3). The top holds 743 diodes (``sg13g2_antennanp``),
+736 at the partitions' inputs and beside the gates that their outputs
+drive, and 7 from the router's repair (run TS3). The hand-off LEF of run
+MS1 carries the antenna figures of the block's pins, a gate area on 213
+pins and a diffusion area on 194, with the partial metal and cut areas of
+the wiring inside. The chip's antenna check judges a net into the block by
+these figures. The block's inputs meet a buffer at the pin, so a chip net
+into one sees the buffer's gate area. The final netlist leaves the diodes
+out (section 12).
+
+12 Hand-off views
+=================
+
+The views below are built by ``make handoff`` for each of ``rim_top`` and
+``rim_beam``, into ``build/handoff/LEVEL`` with a list of their SHA-256
+sums. The top's netlist and parasitics hold the top alone and name each
+partition as an instance of ``rim_beam``, whose own netlist and
+parasitics complete them. What each view leaves out is given with it. The
+contents were read from the hand-off of run MS1, and the parasitics from
+the sign-off extraction of run TS3, which the hand-off now copies. The
+top's Liberty of the current hand-off is written from its final database
+(run HV1) and was not read here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
 
    * - View
      - Content
+     - Leaves out
    * - GDS
-     - Full layout, with the standard cells and SRAMs merged in and the
-       partitions placed in the top.
+     - Full layout, with the standard cells, the SRAMs and the partitions
+       merged in, fill cells and metal fill.
+     - Seal ring, pads and bumps. Metal density was not checked, and DRC
+       and LVS took the SRAMs and partitions as black boxes.
    * - LEF
-     - Abstract with the outline, pins, obstructions on the routing layers
-       and supply pins.
-   * - Liberty
-     - Timing and power model, one file per timing corner of the sign-off.
+     - Outline, 412 signal pins, the two supply pins on TopMetal2,
+       obstructions over the whole outline on every metal layer, and the
+       pins' antenna figures.
+     - The block's inside, and any pin access other than the pin shapes.
+   * - Liberty, per corner
+     - Timing model of the slow, typ and fast corners in mode ``func``,
+       with setup and hold arcs, clock-to-output arcs, clock insertion
+       delay, minimum period and pulse width.
+     - Power (no internal or leakage power) and mode ``shift``. No arc
+       reaches ``scan_mode`` or the 13 AXI inputs that the design leaves
+       unread (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
+       ``s_axi_wdata[31:24]`` and ``s_axi_wstrb[3]``). Each reset has a
+       setup arc alone, which folds the clock tree in (section 3).
    * - Netlist
-     - Gate-level Verilog after routing, with the scan chains stitched.
-   * - SPEF
-     - Parasitics of the routed design from the flow's own extraction, one
-       file at nominal RC. Sign-off scales its capacitance by 1.12 at the
-       slow corner and 0.88 at the fast one.
-   * - SDC
-     - Constraints, one file per mode (``func`` and ``shift``).
+     - Gate-level Verilog after routing, with the scan chains stitched and
+       the partitions as instances of ``rim_beam``.
+     - Supply connections, fill cells and the antenna diodes, which the
+       layout and the parasitics hold.
+   * - SPEF, per corner
+     - Sign-off's extraction of the routed design, coupling capacitance
+       above 0.1 fF kept, with the capacitance unit scaled by 1.12 at slow,
+       1 at typ and 0.88 at fast.
+     - The partitions' nets, which the partition's SPEF holds. Resistance is
+       not scaled by corner. The project sets no crosstalk limit.
+   * - SDC, per mode
+     - The block's constraints of ``func`` and ``shift``.
+     - The sign-off command's SDC procedures, which the files source
+       (``/opt/signoff/sdc.tcl``) for the port budgets of section 4, and any
+       clock latency or skew at chip level.

@@ -1,0 +1,737 @@
+.. ============================================================================
+.. flow.rst
+.. Palembango-RIM physical flow, set-up and settings
+.. ============================================================================
+
+=======================================
+Palembango-RIM physical flow
+=======================================
+
+1 Design
+========
+
+The flow takes each level of Palembango-RIM from RTL to a GDS on IHP SG13G2,
+which the sign-off command then checks. The partition ``rim_beam`` is built first and hardened, and the
+top ``rim_top`` reads it as a block with its LEF, its Liberty per corner and
+its GDS. Both levels run the OpenROAD flow scripts on one technology set-up,
+which is generated from the installed kit and only tightens it. The
+synthesis and layout tools that run each step, and their versions, are
+given in the document *Tools*.
+
+The flow is timed at three corners and in two modes, as listed below.
+
+============  ===================================  ===================================
+Item          Values                               Use
+============  ===================================  ===================================
+Corners       slow (1.08 V, 125 C), typ (1.20 V,   The SRAM Liberty of the fast corner
+              25 C), fast (1.32 V, -40 C)          is the kit's -55 C file
+Modes         ``func``, ``shift``                  One SDC file each per level
+Clocks        ``clk`` 6.510 ns, ``aclk``           Both 40 ns in ``shift``
+              13.020 ns
+Threads       6 a tool run (``FLOW_THREADS``)      A rerun gives the same layout
+============  ===================================  ===================================
+
+Every stage keeps its database under ``build/``, and reruns only when the
+content of one of its inputs changes. A level takes the flow by giving a
+folder ``flow/LEVEL`` with ``config.mk``, ``config_backend.mk``, ``LEVEL.mk``
+and its hooks, as the document *Physical flow* describes in its section
+*Using the common parts at a level*, and by taking the common settings of
+section 3 unchanged unless its own table lists a value.
+
+2 Technology set-up
+===================
+
+2.1 Generator
+-------------
+
+``flow/common/make_platform.py`` writes the set-up to
+``build/platform/ihp-sg13g2``, and every step of the flow reads it as its
+platform folder. It copies the platform of the OpenROAD flow scripts and
+links its views (Liberty, LEF, GDS, CDL and Verilog), which sign-off reads
+as well. The 256x32 SRAM, which the platform lacks, is linked from the PDK.
+The 256x64 SRAM's Liberty is linked from the PDK too, because the platform's
+copies give its read-data pins a ``max_capacitance`` of 6.4e-14 pF where
+the PDK's own files give 0.064 pF. The generator then appends its own
+settings to the platform's ``config.mk`` and places the cell lists of
+sections 2.2 and 2.3 beside it.
+
+The cell lists are generated from the PDK's slow standard-cell Liberty,
+classed by the Liberty's own groups (``ff``, ``latch``, ``test_cell`` and
+``clock_gating_integrated_cell``) and by name, and committed in
+``flow/common/cells``. The generator fails when a kit cell of a class is not
+caught by its name rule, when a non-scan flop has no scan twin that differs
+by ``SCD`` and ``SCE`` alone, when the platform's Liberty would give other
+lists, and when the committed lists differ from the kit. ``--update``
+rewrites them for review.
+
+2.2 Cells removed from use
+--------------------------
+
+The set-up appends the three generated classes below to the kit's
+``DONT_USE_CELLS`` and keeps the kit's own four entries. The fill list and
+the synthesis dont-use list are the flow's settings and are given in
+section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 20 34
+
+   * - Class
+     - Cells
+     - Barred in
+     - Reason
+   * - Latches
+     - ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``,
+       ``sg13g2_dllr_1``, ``sg13g2_dllrq_1``
+     - Synthesis and every later step
+     - The design holds no latch, and scan has no lockup latches
+       (specification, section *Scan*), so a latch in a netlist is a fault.
+   * - Non-scan flops
+     - ``sg13g2_dfrbp_1``, ``sg13g2_dfrbp_2``, ``sg13g2_dfrbpq_1``,
+       ``sg13g2_dfrbpq_2``
+     - Every step from the floorplan on
+     - Full scan needs a scan flop in every register. Synthesis maps no
+       register onto a scan cell, so the flops are allowed there and swapped
+       for their scan twins (``scan_map.txt``) right after the floorplan.
+   * - Delay cells
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       ``sg13g2_dlygate4sd3_1``
+     - Every step but the hold repair behind the clock tree
+     - The SRAM inputs need 0.37 to 1.05 ns of hold (specification, section
+       *SRAM access*), and no other repair may spend their area and delay.
+       The hold repair releases them for its own call and bars them again.
+   * - Kit entries
+     - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``, ``sg13g2_sighold``,
+       ``sg13g2_dfrbp_2``
+     - Every step of the layout
+     - Kept as the kit gives them. The platform's comment gives only "to
+       ease congestion". The clock gates are placed by synthesis alone
+       (section 3.1), and the entry keeps every repair from adding one.
+
+The PDK's Liberty marks 11 cells ``dont_use`` itself (the antenna diode,
+the fill and decap cells, both clock gates, ``sg13g2_sdfbbp_1`` and
+``sg13g2_sighold``). The flow places the diode ``sg13g2_antennanp`` and
+the fill cells by name, which the mark does not prevent.
+
+2.3 Clock-net cells
+-------------------
+
+Only the cells of ``clock.txt`` may drive or pass a clock. The list holds
+the kit's buffers, inverters and clock gates and nothing else, as classed
+from the PDK's Liberty in run PC1.
+
+===========  ===============================================================
+Kind         Cells
+===========  ===============================================================
+Buffers      ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``, ``_16``
+Inverters    ``sg13g2_inv_1``, ``_2``, ``_4``, ``_8``, ``_16``
+Clock gates  ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``
+===========  ===============================================================
+
+The tree builder takes the buffers and inverters of the list. The top's
+root buffer (``sg13g2_buf_16``) and the buffers that delay ``aclk``
+(``sg13g2_buf_2``) are cells of the list too. The delay cells are buffers
+by function and are left out, so that no clock passes a delay cell.
+``check-clock-LEVEL`` holds every clock net of a layout to this list.
+
+2.4 Routing layers
+------------------
+
+Signals are routed on Metal2 to Metal5 at both levels. The set-up appends
+``MIN_ROUTING_LAYER = Metal2`` and ``MAX_ROUTING_LAYER = Metal5`` as plain
+assignments, which the flow reads after a level's own settings, so no level
+can raise the ceiling. Metal5 is the specification's signal ceiling
+(section *Power*), which leaves TopMetal1 and TopMetal2 to the supply grids
+and the supply pins. Signal pins lie on Metal2 and Metal3.
+
+The set-up keeps the platform's tracks for the floorplan. From the clock
+tree on, a hook of the back end lays every signal layer's tracks on the
+cells' grid, 0.48 um in x and 0.42 um in y, so that the router reaches pins
+without off-track vias. The table below sets these beside the platform's
+tracks and the technology LEF's pitch, as run PC1 read them (pitch in um,
+x and y).
+
+=========  ==========  =================  ==============  ===================
+Layer      Direction   LEF pitch          Platform        Back end
+=========  ==========  =================  ==============  ===================
+Metal1     horizontal  0.42               0.48 / 0.48     0.48 / 0.42
+Metal2     vertical    0.48               0.42 / 0.42     0.48 / 0.42
+Metal3     horizontal  0.42               0.48 / 0.48     0.48 / 0.42
+Metal4     vertical    0.48               0.42 / 0.42     0.48 / 0.42
+Metal5     horizontal  0.42               3.48 / 0.48     0.48 / 0.42
+=========  ==========  =================  ==============  ===================
+
+Every back-end pitch is at least the LEF's pitch in the preferred direction
+and at least a wire's width and spacing (0.41 um, Metal1 0.34 um) across
+it. Metal5 gets upright tracks every 0.48 um, where the platform lays
+them every 3.48 um. The layouts of runs F4 and TS3 were routed on the back
+end's tracks.
+
+2.5 Check of the set-up
+-----------------------
+
+``make platform-check`` (``flow/platform.mk``) holds the generated set-up
+against the installed kit, that is the platform of ``$FLOW_HOME`` and the
+PDK in ``$PDK_ROOT``, and writes its report to
+``build/platform_check/platform_check.txt``. It fails unless the set-up only
+tightens the kit, by the rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Rule
+   * - Dont-use list
+     - Covers every entry of the kit's list, and every latch, non-scan flop
+       and delay cell of the PDK's Liberty.
+   * - Cell lists
+     - Every cell of the cell lists, ``FILL_CELLS``, the tie cells, the
+       buffers and ``CTS_BUF_LIST`` is a cell of both Liberty files and
+       both LEF files of the kit. Fill cells are fillers or decaps, tie
+       ports drive 1 or 0, and every clock-net cell is a buffer, an
+       inverter or a clock gate of the Liberty. A level's tap script names
+       kit cells alone.
+   * - Other settings
+     - Every other value of the kit's ``config.mk`` is unchanged, as
+       evaluated by make, and the set-up adds no setting but its own five.
+   * - Views and files
+     - Every view links to a file of the same name in the kit. A view linked
+       past the platform's own, or copied, is compared value by value when
+       it is Liberty and must be identical otherwise. Every other file
+       equals the platform's.
+   * - Liberty values
+     - A changed limit (``max_capacitance``, ``max_transition``,
+       ``max_fanout`` and their defaults, the minimum limits and
+       ``dont_use``) must be tighter. Any other change, and any loosened
+       limit, needs a line with its reason in a change list
+       (``liberty_changes.txt`` beside the set-up or its cell lists). A
+       listed change that matches nothing fails.
+   * - Tracks and layers
+     - No track pitch is finer than the platform's, and no layer is added.
+       The signal layers lie within the kit's and end at or below Metal5,
+       at the set-up and at each level's settings, and pin layers lie
+       within them. The back end's track hook is held to the LEF.
+   * - Metal5 ceiling
+     - No signal wire, via or pin of the final layouts lies above Metal5.
+
+A file that cannot be read, an evaluation of ``config.mk`` that writes an
+error and a malformed change list fail the check. ``make platform-selftest``
+edits copies of the set-up and must see exactly the faults listed for each
+case in ``tests/cases/platform``. The case ``bad`` drops a dont-use entry
+and a latch, adds a cell that is not in the kit and an AND gate to the
+clock list, raises the signal ceiling, changes a kit setting, narrows a
+track pitch, edits the grid script, links a foreign LEF, loosens and
+changes values of an SRAM Liberty, and gives a level setting, a track hook
+and a DEF that break the rules. The case ``broken`` removes a cell list and
+gives a change list without a reason.
+
+The runs below were made on the work tree of commit f542072, with the
+frozen layouts of runs F4 and TS3 as the DEFs.
+
+====  ======================================================  ============  ======
+Run   Set-up and command                                      Result        Time
+====  ======================================================  ============  ======
+PC1   ``build/platform/ihp-sg13g2`` as written by the work    FAIL,         10.4 s
+      tree's generator, ``make -o platform platform-check``   3 faults
+PC2   A copy written by the generator of commit f542072,      PASS          0.5 s
+      the same check without the DEFs
+PC3   ``make -o platform platform-selftest``                  both cases    1.0 s
+                                                              fail as
+                                                              expected
+====  ======================================================  ============  ======
+
+The three faults of PC1 are the 256x64 SRAM's read-data ``max_capacitance``
+at each corner, which the link to the PDK's Liberty raises from 6.4e-14 to
+0.064 pF and which no change list yet gives a reason for::
+
+    FAIL  liberty_loosened lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+          cell(RM_IHPSG13_1P_256x64_c2_bm_bist)/bus(A_DOUT)/max_capacitance:
+          6.4e-14 -> 0.064, the PDK's own Liberty gives 0.064, and no reason is listed
+
+Every other rule held in PC1. The figures below are from its report.
+
+=============================================  ==================================
+Figure                                         PC1
+=============================================  ==================================
+Kit cells in both Liberty and both LEF files   84
+Dont-use entries, kit and set-up               4 and 15
+Views linked to the kit                        101, of which 3 past the platform
+Liberty values tightened or listed             0
+Standard-cell Liberty revision                 0.1.3 (platform), 0.1.4 (PDK)
+Signal wire segments, rim_beam (F4)            Metal2 243,222, Metal3 118,229,
+                                               Metal4 19,742, Metal5 8,859,
+                                               Metal1, TopMetal1, TopMetal2 none
+Signal wire segments, rim_top (TS3)            Metal2 223,086, Metal3 123,819,
+                                               Metal4 41,861, Metal5 27,501,
+                                               Metal1, TopMetal1, TopMetal2 none
+Signal pins, rim_beam and rim_top              Metal2 186, and Metal2 154 with
+                                               Metal3 258
+=============================================  ==================================
+
+The platform's standard-cell Liberty is an older revision than the PDK's,
+and the flow and sign-off read the platform's. The cell lists are the same
+from both, which the generator checks, but timing tables were not compared.
+PC3 reported 31 faults for ``bad`` and 6 for ``broken``, each as expected.
+
+The check does not judge a change of a timing table, which always needs a
+listed reason, and it compares views only with a file of the same name in
+the kit. It reads the back end's track hook by its three ``set`` lines and
+fails on any other form. The class rules cover the standard cells, not the
+I/O cells, which the flow does not place.
+
+3 Settings by stage
+===================
+
+The tables below give every setting of the flow that differs from the
+OpenROAD flow scripts or the platform, with its value and the reason. They
+are read from ``flow/flow.mk``, ``flow/backend.mk``, ``flow/LEVEL/config*.mk``,
+``flow/LEVEL/LEVEL.mk``, ``flow/common/backend_settings.mk`` and the hooks.
+A setting applies to both levels unless a level is named. A level's
+``config_backend.mk`` reads its ``config.mk`` and then the common back-end
+settings, which replace its clock-tree hooks. A setting named ``LEVEL_X``
+is set in ``LEVEL.mk`` and reaches the flow as ``X``.
+
+3.1 Synthesis
+-------------
+
+Synthesis takes the settings below from ``flow/flow.mk`` and its script in
+the tools folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Setting
+     - Value
+     - Reason
+   * - Liberty
+     - Slow corner, cells and SRAMs
+     - Setup closes at the slow corner.
+   * - Technology and cell LEF
+     - Read
+     - The wire model comes from the LEF rather than the library's wire
+       load model.
+   * - Dont-use list
+     - Latches and delay cells
+     - Section 2.2. The non-scan flops stay allowed.
+   * - Registers
+     - Kept with their names, polarity and count
+     - The RTL structure check and the equivalence check pair every
+       register.
+   * - Clock gating
+     - ``sg13g2_slgcp_1``
+     - The gate with a test enable, which ``scan_en`` drives.
+   * - Effort
+     - ``medium``
+     - No reason is recorded.
+   * - ``rim_top`` black boxes
+     - ``rim_beam``
+     - The partition is hardened and read as its views.
+
+3.2 Floorplan
+-------------
+
+The floorplan takes the settings below, most of them from each level's
+``config.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``CORNERS``
+     - ``slow fast``
+     - The repairs see both ends of the corner range. The typical corner is
+       timed by sign-off and by the views.
+   * - ``LAYER_PARASITICS_FILE``
+     - ``layer_rc.tcl``
+     - Wire and via RC per corner from the level's RC table (section 3.5).
+   * - ``MACRO_PLACE_HALO``
+     - 2 2 um (platform 40 40)
+     - Keeps the cells' n-wells 1.8 um from an SRAM's (rule NW.b1). The
+       platform's 40 um would take two thirds of a 60 um pin channel.
+   * - ``FLOOR_UTILIZATION`` (rim_beam)
+     - 55.8%
+     - Sizes the die from the synthesized netlist, with flops counted at
+       their scan twins. The clock tree, hold and repair cells then bring
+       the final layout to 62.24% on a die of 1607.52 um x 1152.90 um
+       (1.853 mm2), within the 62% target that ``utilization-rim_beam``
+       holds to one point and under the 1.859 mm2 goal (commit 2d3eacb).
+   * - ``FLOOR_ASPECT`` (rim_beam)
+     - 0.714 (height over width)
+     - The 1.40 to 1 outline set in run P7. The record gives no further
+       reason.
+   * - ``FLOOR_MIN_WIDTH``, ``FLOOR_MIN_HEIGHT`` (rim_beam)
+     - 900 um, 700 um
+     - The SRAM column is 784.48 um wide and four SRAMs and their channels
+       high.
+   * - ``CORE_MARGIN`` (rim_beam)
+     - 3.78 um, one row (platform 17.5)
+     - No ring, since the straps run to the die edge and the top feeds them.
+       The same core with the former 7.56 um would give a die of about
+       1.874 mm2, over the goal.
+   * - ``PIN_EDGE``, ``PIN_LAYER``, ``PIN_GROUPS`` (rim_beam)
+     - south, Metal2, ``bm_* seq_* cfg_* pk_* sts_* scan_* rst_n clk``
+     - Every port on the edge that faces the band, ``clk`` last.
+   * - ``PIN_CORNER_CLEARANCE`` (rim_beam)
+     - 10 um
+     - Keeps pins off the corners of the die.
+   * - ``SRAM_CHANNEL_HEIGHT``, ``SRAM_INPUT_ROWS`` (rim_beam)
+     - 60 um, 3 rows
+     - A channel below each SRAM holds its pin registers (2 rows of read
+       registers, 3 of input registers) under their pins.
+   * - ``SRAM_WEST_GAP`` (rim_beam)
+     - 34.56 um, 72 sites
+     - The nets from the logic south of the SRAM column to the pin channels
+       between the SRAMs pass the column at its west end. With the column
+       flush with the core's west edge, or up to 17 um from it, global
+       routing overflowed there by 1 to 13 tracks (commit 2d3eacb). The
+       strip keeps no rows and no TopMetal1 strap, and global routing ends
+       without overflow.
+   * - ``PRE_PDN_TCL`` (rim_beam)
+     - ``pre_pdn.tcl``
+     - Removes the rows in the strip beside the SRAMs and trims the rows
+       along an SRAM edge to start at the column, so that the strip holds
+       wires alone. Rows left there had rails that joined no strap, which
+       the flow's power check found cut off.
+   * - ``SRAM_CONE_DEPTH``, ``SRAM_JOIN_ROUNDS`` (rim_beam)
+     - 24, 8
+     - Depth of the logic cone and rounds of the channel region that keeps
+       an SRAM's own logic in its channel.
+   * - ``RIM_TOP_BAND_HEIGHT``, ``RIM_TOP_SPINE_WIDTH`` (rim_top)
+     - 196 um, 690 um
+     - The spine routed with no overflow at 690 um (run TG10). With the
+       larger partitions of commit 2d3eacb, a band of 185 um overflowed on
+       Metal3 at the spine's east edge, where the band's nets cross into the
+       spine, so the band has more horizontal tracks.
+   * - ``RIM_TOP_SOUTH_GAP`` (rim_top)
+     - 11.34 um, three rows
+     - The FFT store's write data wraps round its corner to the pins below.
+   * - ``RIM_TOP_UTILIZATION`` (rim_top)
+     - 60%
+     - Sizes the spine for the top's cells.
+   * - ``RIM_TOP_MARGIN_X``, ``_Y`` (rim_top)
+     - 10.08 um, 7.56 um
+     - Core margin of the top, 21 sites and two rows. No further reason is
+       recorded.
+   * - ``RIM_TOP_DIE_LIMIT_MM2`` (rim_top)
+     - 7.0
+     - The specification's outline. An oversized die is still laid out and
+       ``check-outline-rim_top`` fails on it.
+   * - ``FOOTPRINT_TCL``, ``LOAD_ADDITIONAL_FILES`` (rim_top)
+     - ``pins.tcl``, 0
+     - Ports are placed with the floorplan and no pad views are loaded.
+   * - ``TAPCELL_TCL`` (rim_top)
+     - ``tapcell.tcl``
+     - The kit has no tap cells. Rows stop 4 um short of every macro, so the
+       rail beside an SRAM still meets a TopMetal1 strap.
+   * - ``PDN_TCL``
+     - The level's ``pdn.tcl``
+     - rim_beam has Metal1 rails, TopMetal1 straps (its supply pins) and
+       Metal5 straps over each SRAM. Its TopMetal1 straps are 2.20 um wide
+       at a 75.60 um pitch, offset 13.60 um plus ``SRAM_WEST_GAP``, so that
+       their via stacks leave the strip's Metal2 to Metal5 free. rim_top
+       adds 8 um TopMetal2 straps at a 90 um pitch a rail (its supply pins),
+       37 um apart, beyond the 5 um of rule TM2.bR.
+   * - ``POST_FLOORPLAN_TCL``
+     - Scan swap, and edge pins at rim_beam
+     - Every non-scan flop becomes its scan twin before the grid is built.
+   * - ``MACRO_PLACEMENT_TCL``
+     - The level's own
+     - SRAM column and pin channels of rim_beam, with the column
+       ``SRAM_WEST_GAP`` east of the core's west edge. Partitions in the
+       quadrants and SRAM stacks in the spine of rim_top.
+   * - ``POST_MACRO_PLACE_TCL`` (rim_top)
+     - ``regions.tcl``
+     - The three pass-through stages are held at the west pins, the centre
+       and the east pins.
+
+3.3 Placement
+-------------
+
+Placement takes the settings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``PLACE_DENSITY``
+     - 0.68 rim_beam, 0.60 rim_top (platform 0.65)
+     - rim_top kept 0.60 after run E2 gave the same result at it. No reason
+       is recorded for rim_beam's value.
+   * - ``POST_GLOBAL_PLACE_TCL``
+     - Reset tree, shared ties and scan stitching at rim_beam
+       (``post_global_place.tcl``), scan stitching at rim_top
+     - Chains are stitched by location once the flops are placed.
+   * - Reset tree (rim_beam)
+     - ``reset_tree.tcl`` on ``rst_n``, at most 8 loads a buffer,
+       repeaters every 350 um, ``sg13g2_buf_4`` leaves, ``sg13g2_buf_16``
+       above
+     - The net is rebuilt by location and kept from the repairs, because
+       the old buffer chain on it missed recovery at placement with a
+       fitted RC table (run RC2). Its nets are marked ``hold_release``, so
+       that hold repair after the tree can still pad the removal checks.
+   * - Shared ties (rim_beam)
+     - ``tie_share.tcl``, 8 tied SRAM pins a tie cell
+     - The SRAM input nets are kept whole, so no repair merges the ties on
+       the BIST pins. Sharing them in order along the SRAM's edge removes
+       492 tie cells (commit eb3c938).
+   * - ``POST_RESIZE_TCL``
+     - ``place_repair.tcl``
+     - A setup repair ahead of legalisation, so that the placed timing reads
+       what the layout can reach before the tree.
+   * - ``LEVEL_PLACE_SETUP_MARGIN``
+     - 0.15 ns
+     - Setup margin of that repair. ``make place-gate-LEVEL`` fails in a
+       mode whose placed setup slack is below it, unless the miss is listed
+       in ``signoff/pending``. It is meant to cover the setup lost from
+       placement to sign-off (section 5).
+   * - ``LEVEL_CLOCK_GATE_LATENCY``
+     - -0.16 ns rim_beam, 0 rim_top
+     - Ideal latency at the clock gates' clock pins
+       (``clock_gate_latency.tcl``), which the placement repair and the
+       placed timing read. The tree reaches a gate before its registers, and
+       run SM1 found placement's worst loss to sign-off at a gate's enable.
+       The value is the median gate-to-register delay of run F4 at the slow
+       corner.
+   * - ``PRE_DETAIL_PLACE_TCL``
+     - ``region_adopt.tcl``
+     - A buffer that stands in a region joins its group, so that
+       legalisation does not push it away from the nets it serves.
+   * - ``SLEW_MARGIN`` (rim_beam)
+     - 60%
+     - A gate at the 2.5 ns slew limit across a channel cost up to 2 ns of
+       setup, so every repair keeps 60% of each limit in hand.
+   * - ``HOLD_SLACK_MARGIN``
+     - 0.1 ns
+     - The SRAM inputs need the hold margin.
+
+3.4 Clock tree
+--------------
+
+The clock tree and the repairs behind it take the settings below, from
+``flow/common/backend_settings.mk``, the levels' ``config_backend.mk`` and
+their ``LEVEL.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``CTS_BUF_LIST``
+     - Buffers and inverters of ``clock.txt``
+     - Section 2.3.
+   * - ``CTS_CLUSTER_SIZE``
+     - 8
+     - The cells' fanout limit of eight binds the tree's leaves too.
+   * - ``CTS_CLUSTER_DIAMETER``
+     - 60 um
+     - Wider clusters put clock gates on both sides of an SRAM on one leaf
+       net, with 0.16 ns of slew at the typical corner.
+   * - ``CTS_MAX_SKEW``
+     - 0.15 ns
+     - Keeps the builder from spending skew on timing.
+   * - ``CTS_MAX_SINK_SLEW``
+     - 0.20 ns at the slow corner
+     - About 150 ps at the typical corner, sign-off's clock-pin limit.
+   * - ``SKIP_CTS_REPAIR_TIMING``
+     - 1
+     - Timing is repaired in the hook, after the SDC is read again with the
+       tree built, so that port budgets count from the mean clock arrival.
+   * - ``PRE_CTS_TCL``
+     - ``backend_pre_cts.tcl``, at rim_top after ``backend_clock_root.tcl``
+     - Lays the back end's tracks, cuts the rows that abut an SRAM edge with
+       their rails, removes the placement regions and frees the clock nets
+       from dont_touch. At rim_top a ``sg13g2_buf_16`` root is put at the die
+       centre for ``clk``.
+   * - ``POST_CTS_TCL``
+     - ``backend_post_cts.tcl``, at rim_top after ``backend_clock_skew.tcl``
+     - Buffers a clock of ten registers or fewer that has no tree, moves
+       the SRAM clock pins to early taps, repairs design rules, setup and
+       hold, and checks the ``scan_en`` tree (at most
+       8 loads a net). At rim_top ``aclk`` is first delayed by up to 24
+       ``sg13g2_buf_2`` until it meets ``clk`` at the crossing registers.
+   * - ``LEVEL_CTS_SETUP_MARGIN``
+     - 0.10 ns
+     - Setup margin of the repair behind the tree. ``cts-LEVEL`` then fails
+       unless setup at the slow corner, on wires estimated from the
+       placement, is at least this margin. It is meant to cover the setup
+       lost from the tree to sign-off (section 5).
+   * - ``LEVEL_SRAM_CLOCK_LEVEL``
+     - 2 (``sram_clock.tcl``)
+     - Each SRAM clock pin leaves its leaf for a ``sg13g2_buf_8`` of its
+       own beside the SRAM, fed from the tree's second net below the clock
+       port. The SRAM is clocked early, so that its input hold can be met
+       without delay chains. Run AC1 found 1,080 hold cells in front of the
+       partition's SRAM inputs, and 4.45 ns or more of input setup slack to
+       give up.
+   * - ``BACKEND_FREE_PORTS``
+     - ``scan_en``
+     - Freed from its case analysis, so that the shift paths get hold
+       repair.
+   * - ``HOLD_DELAY_CELLS``
+     - ``sg13g2_dlygate*``
+     - Released for the hold repair alone (section 2.2).
+   * - ``BACKEND_MACRO_HALO``
+     - The floorplan's halo, 2 um
+     - Cut rows keep it, for the n-well spacing of rule NW.b1.
+
+3.5 Global route
+----------------
+
+Global routing takes the settings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``
+     - Metal2, Metal5
+     - Section 2.4, for signals and clocks alike.
+   * - ``ROUTING_LAYER_ADJUSTMENT``
+     - 0.05 (stock 0.5)
+     - Every layer keeps 5% of its tracks in reserve, as the platform's own
+       routing script does.
+   * - ``ROUTING_UPPER_LAYERS``, ``ROUTING_UPPER_ADJUSTMENT`` (rim_top)
+     - Metal4 Metal5, 0.0
+     - The few edges left crowded lie where the band meets the spine and at
+       the partitions' corners, on these layers, so they keep no tracks in
+       reserve.
+   * - ``GLOBAL_ROUTE_ARGS`` (rim_top)
+     - 100 congestion iterations, overflow allowed
+     - The last crowded edges need more rip-up passes, and the route gate
+       judges the result.
+   * - ``LEVEL_GRT_SETUP_MARGIN``
+     - 0.30 ns
+     - Setup margin of the repair after global routing
+       (``SETUP_SLACK_MARGIN``). ``grt-LEVEL`` then lets detailed routing
+       start only with no overflow and setup at the slow corner at or above
+       this margin. It is meant to cover the setup lost from global routing
+       to sign-off (section 5).
+   * - RC table
+     - ``flow/LEVEL/layer_rc.csv``, rows per corner, read by
+       ``layer_rc.tcl``
+     - Each level's table is fitted per corner to sign-off's extraction of
+       its final layout (rim_beam run F4, rim_top run TS3), because the
+       flow's single table missed that extraction on every metal layer
+       (run RC3). The top's long runs give its Metal4 and Metal5 a fitted
+       capacitance 27% and 42% above the partition's. A session with one
+       corner takes the rows of the corner whose cell library it reads.
+   * - ``LEVEL_PRE_GLOBAL_ROUTE_TCL`` (rim_top)
+     - ``backend_block_diodes.tcl``, ``sg13g2_antennanp``
+     - The partition's placed view carries no antenna figures, so every
+       partition input, and every gate that a partition output drives, gets
+       a diode.
+   * - ``CAP_MARGIN`` (rim_top)
+     - 15%
+     - Sign-off's slow corner has 12% more wire capacitance, and a partition
+       output read 304.7 fF there against its 300 fF limit.
+
+3.6 Detailed route
+------------------
+
+Detailed routing takes the settings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``DRT_TIME_LIMIT``
+     - 5,400 s
+     - A route that has not converged by then is stopped.
+   * - Tracks
+     - 0.48 um in x, 0.42 um in y
+     - Laid before the tree (section 2.4).
+
+3.7 ECO
+-------
+
+The ECO stage repairs the routed design on its extraction, with the
+settings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``ECO_SETUP_MARGIN``
+     - 0.30 ns
+     - About what sign-off's 12% higher slow-corner wire capacitance costs a
+       long net. The repair runs on the routed design's extraction.
+   * - Crosstalk buffering
+     - Off
+     - No limit of the project asks for it, and it costs buffers and tracks
+       round the SRAMs. The setting stands in the tools folder.
+
+3.8 Final and views
+-------------------
+
+The final stage, the GDS and the views take the settings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``FILL_CELLS``
+     - ``sg13g2_fill_1``, ``_2``, ``_4``, ``_8`` (platform adds both decaps)
+     - Decap cells break rule M1.b.
+   * - ``USE_FILL``
+     - 1
+     - Metal fill is drawn.
+   * - ``FILL_CONFIG`` (rim_beam)
+     - The platform's rules without TopMetal2
+     - The top's TopMetal2 straps cross the partition.
+   * - ``ADDITIONAL_GDS`` (rim_top)
+     - The 256x32 SRAM and the partition's final GDS
+     - Merged into the top's GDS.
+   * - Partition views at rim_top
+     - Routed Liberty from the clock tree on
+     - The tree is balanced against the partition's insertion delay (1.39
+       to 1.90 ns at the slow corner), and the top is timed as sign-off
+       times it. New partition views run the top again from the tree on.
+   * - Views (``views-L``)
+     - One corner a session, SDC without ``set_driving_cell``
+     - No view takes another corner's clock-to-output, and the slow
+       library's buffer is bound into no arc.
+   * - Extraction (``extraction-LEVEL``)
+     - Every corner, by the sign-off command's timing step, into
+       ``build/signoff/LEVEL_extraction/parasitics``
+     - The routed views read it. Its timing verdict is left to
+       ``signoff-LEVEL``.
+   * - Routed views (``views-LEVEL-routed``)
+     - Each corner's Liberty from the final database with that corner's
+       extraction, one corner a session, SDC without ``set_driving_cell``
+     - The flow's own extraction is of one corner, and views written from
+       it put the partition's port timing up to 215 ps off sign-off's (run
+       HV1).
+
+4 RC table
+==========
+
+The RC table is given in the run record "Run RC1: rim_beam wire RC against
+extraction".
+
+5 Stage margins
+===============
+
+The stage margins are given in the run record "Run SM1: rim_beam setup
+margins by stage".
