@@ -51,11 +51,12 @@ handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_B
 define handoff_level
 
 # Final results, the folder of the partition's views and the sign-off
-# extraction, by default those that make signoff leaves
+# command's extraction of the final layout, by default those of
+# final-LEVEL, views-LEVEL-routed and extraction-LEVEL
 HANDOFF_FINAL_$(1)       ?= $$($(1)_BACK_RESULTS)
 HANDOFF_DB_$(1)          ?= $$(HANDOFF_FINAL_$(1))/6_final.odb
 HANDOFF_VIEWS_$(1)       ?= $$($(1)_BACK_VIEWS)
-HANDOFF_PARASITICS_$(1)  ?= $(ROOT)/$(BUILD)/signoff/$(1)_full/parasitics
+HANDOFF_PARASITICS_$(1)  ?= $$($(1)_BACK_EXTRACTION)/parasitics
 
 $(1)_HANDOFF_OWN    = $$(filter $(1),$(HANDOFF_OWN_VIEWS))
 $(1)_HANDOFF_INPUTS = $$(addprefix $$(HANDOFF_FINAL_$(1))/6_final.,gds v sdc) \
@@ -71,7 +72,7 @@ $(1)_HANDOFF_VIEWS  = $(1).gds $(1).v $(1).lef \
 # GDS with its SRAMs (and partitions) merged, abstract, timing model and
 # sign-off parasitics per corner, final netlist and the constraints of
 # each mode, with a checksum list
-handoff-$(1): $$(addprefix handoff-,$$($(1)_HANDOFF_BLOCKS))
+handoff-$(1): $$(addprefix handoff-,$$($(1)_HANDOFF_BLOCKS)) $$(if $$(filter command line,$$(origin HANDOFF_FINAL_$(1))),,views-$(1)-routed)
 	@missing=0; for file in $$($(1)_HANDOFF_INPUTS); do \
 	    test -s $$$$file || { echo "handoff-$(1): $$$$file is missing"; missing=1; }; \
 	done; exit $$$$missing

@@ -49,7 +49,7 @@ results() {
 step flow-rim_beam             make place-rim_beam
 step early-rim_beam            signoff run signoff/rim_beam.toml --early "$(results rim_beam)/3_place.def" --out build/signoff/ci_rim_beam_early
 step floorplan-rim_beam        make check-floorplan-rim_beam
-step slack-rim_beam            python3 scripts/check_placed_slack.py --level rim_beam --report build/flow/rim_beam/timing_place_func.json --bound -0.33
+step slack-rim_beam            make place-gate-rim_beam
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final layout of the partition, then the top
@@ -69,10 +69,13 @@ step flow-rim_top              make place-rim_top timing-rim_top
 step early-rim_top             signoff run signoff/rim_top.toml --early "$(results rim_top)/3_place.def" --out build/signoff/ci_rim_top_early
 step floorplan-rim_top         make check-top-floorplan-rim_top
 step tm2-rim_top               make check-tm2-rim_top
-step slack-rim_top             python3 scripts/check_placed_slack.py --level rim_top --report build/flow/rim_top/timing_place_func.json --bound -0.33
+step slack-rim_top             make place-gate-rim_top
 step route-rim_top             make final-rim_top
 step routed-rim_top            python3 scripts/check_routed.py --level rim_top --figures build/backend/rim_top/figures_final.json --drc "$(final rim_top | sed 's|results|reports|')/5_2_eco_drc.rpt"
 step layout-rim_top            signoff run signoff/rim_top.toml --only placement,macros,grid,routing -j 8 --out build/signoff/ci_rim_top_layout
+step handoff                   make handoff
+step handoff-check             make handoff-check
+step platform-check            make platform-check
 step equivalence-rim_beam      make equivalence-rim_beam EQUIVALENCE_STAGE=final
 step equivalence-rim_top       make equivalence-rim_top EQUIVALENCE_STAGE=final
 
@@ -88,6 +91,9 @@ step selftest-slack            bash -c '! python3 scripts/check_placed_slack.py 
 step selftest-utilization      make utilization-selftest
 step selftest-flat-timing      make flat-timing-selftest
 step selftest-analysis         make analysis-selftest
+step selftest-handoff          make handoff-selftest
+step selftest-platform         make platform-selftest
+step selftest-area             make area-classes-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then
