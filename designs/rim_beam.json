@@ -54,7 +54,8 @@
       "+test=abort",
       "+test=reset",
       "+test=clock_stop",
-      "+test=workload"
+      "+test=workload",
+      "+test=sat_lanes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -196,8 +196,8 @@ in this design.
 ==================================
 
 A check of the specification against its own figures found the points below,
-which it leaves unclear. They are not resolved here, and a testbench does not
-check them until the specification decides them.
+which it left unclear. A testbench checks a point only once it is settled,
+and each settled row names where and the bench cases that check it.
 
 .. list-table::
    :header-rows: 1
@@ -227,20 +227,38 @@ check them until the specification decides them.
      - The outcome is not defined for ``PHASE`` at or above ``SPACING`` (no
        period matches), ``SPACING`` from 17 to 31, ``BINS`` from 1025 to
        2047, addresses from 0x1400 to 0x1FFF, writes to ``RESULTS``, START
-       and ABORT in one write, and START during core reset.
+       and ABORT in one write, and START during core reset. Settled in the
+       Palembango-RIM interface, sections 3.5 and 3.6. Checked by the top
+       bench cases ``test_phase_unmatched``, ``test_spacing_wide`` and
+       ``test_bins_clamp`` and the START and ABORT write during a search
+       (run ``config``), ``test_start_abort_idle`` and
+       ``test_start_in_reset`` (run ``axi``), and ``test_result_space`` (run
+       ``fine_offset``). All pass in run B4.
      - 4.2 Sequencer and windows, 5 Registers
    * - O-5
      - The clearing of ``STATUS.DONE`` is not stated, nor whether
        ``IRQ_STATUS.DONE`` is set when ``IRQ_ENABLE.DONE`` is clear, nor
-       which reset clears the search count.
+       which reset clears the search count. Settled in the Palembango-RIM
+       interface, section 3.7, with a clear of ``IRQ_STATUS.DONE`` in the
+       cycle of a new DONE in section 7. Checked by the top bench cases
+       ``test_bins_clamp`` and ``test_irq_collision`` (run ``config``), the
+       ABORT and ``aresetn`` step while idle of run ``resets``, and the DONE
+       check of every top run while a search is busy. All pass in run B4.
      - 4.14 Results, 5 Registers
    * - O-6
      - The period numbering does not say whether the first numbered period
        is 0, nor what a ``frame_strobe`` away from the ``TDD_PERIOD`` wrap
-       does to the position count.
+       does to the position count. Settled in the Palembango-RIM interface,
+       section 2.3. Checked by the top bench case ``test_numbering`` (run
+       ``config``), which passes in run B4.
      - 4.2 Sequencer and windows
    * - O-7
      - Record word 0 bit 30 is 0 when the identity test did not run, but the
        case in which it does not run is not stated, nor whether the
-       once-only rule for a cell ID applies to such records.
+       once-only rule for a cell ID applies to such records. Settled in the
+       Palembango-RIM interface, section 3.8. Every top run checks that each
+       record has bits 31:30 set and that no N_ID repeats within a search.
+       The top bench case ``test_repeat`` (run ``fine_offset``) runs a case
+       whose second candidate carries the N_ID of the first, twice, so the
+       second search writes the cell again. All pass in run B4.
      - 4.14 Results

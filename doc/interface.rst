@@ -80,6 +80,35 @@ The diagram below shows one sample ``A`` passing through.
     smp_out_valid    .    .    .    1    0    0
     smp_out_data     .    .    .    A    .    .
 
+2.3 Period numbering
+--------------------
+
+The core counts the valid input samples of each TDD period in a position
+counter. The counter wraps to 0 after the position held in ``TDD_PERIOD``, and
+the sample that carries ``frame_strobe`` takes position 0 wherever the count
+stands. Both the wrap and a strobe begin a new period, so a strobe that comes
+before the wrap ends the period under way early. A strobe at the wrap begins
+one period, not two.
+
+The periods of a search are numbered from 0. Period 0 is the first period
+that begins after the core has taken START, and every later period begin,
+by wrap or by strobe, adds one. A period that is under way when START is
+taken carries no number and opens no window, even if its position has not
+yet reached ``WIN_START``. A window that is open takes its full count of
+samples, whatever strobes or wraps fall inside it.
+
+The table below gives an example with a period of 1,400 samples and strobes
+at samples 0 and 2,100.
+
+=============  ====================  ===============================
+Sample index   Event                 Period number
+=============  ====================  ===============================
+0              strobe                0
+1,400          wrap                  1
+2,100          strobe                2, and 1 ends after 700 samples
+3,500          wrap                  3
+=============  ====================  ===============================
+
 3 AXI4-Lite slave
 =================
 
@@ -142,33 +171,38 @@ to read-only registers are ignored with the response of the table in 3.1.
 Address  Register      Bits     Field          Access  Reset         Behaviour
 =======  ============  =======  =============  ======  ============  ===============================================
 0x000    CTRL          0        START          W       0             Starts a search when ``STATUS.BUSY`` is clear,
-                                                                     otherwise ignored
+                                                                     otherwise ignored (3.6)
 0x000    CTRL          1        ABORT          W       0             Stops a running search at once, otherwise
-                                                                     ignored
+                                                                     ignored (3.6)
 0x004    STATUS        0        BUSY           R       0             Set while a search runs
-0x004    STATUS        1        DONE           R       0             Set when a search has written its records
+0x004    STATUS        1        DONE           R       0             Set when a search has written its records,
+                                                                     cleared when a search starts (3.7)
 0x004    STATUS        2        Reserved       R       0             Reads 0; core reset shows as SLVERR   
 0x004    STATUS        3        SATURATED      R       0             Saturation flag of the search
 0x004    STATUS        21:16    Write pointer  R       0             Record that the next result write uses
-0x004    STATUS        31:24    Search count   R       0             Searches completed, modulo 256
+0x004    STATUS        31:24    Search count   R       0             Searches completed since ``rst_n``, modulo
+                                                                     256 (3.7)
 0x010    TDD_PERIOD    23:0     Period         RW      0x0257FF      TDD period length minus one, input samples
 0x014    WIN_START     23:0     Start          RW      0x000040      Search window start, input samples
-0x018    BINS          10:0     Bins           RW      0x400         Bin window length; 0 acts as 1
+0x018    BINS          10:0     Bins           RW      0x400         Bin window length; 0 acts as 1, above 1024
+                                                                     as 1024
 0x01C    PERIODS       7:0      Periods        RW      0x01          Search periods per search; 0 acts as 1
-0x020    SPACING       4:0      SPACING        RW      0x01          TDD periods between search periods; 0 acts
-                                                                     as 1
-0x020    SPACING       11:8     PHASE          RW      0x0           Period of the first search period, modulo
-                                                                     SPACING
+0x020    SPACING       4:0      SPACING        RW      0x01          TDD periods between search periods, 1 to 31;
+                                                                     0 acts as 1
+0x020    SPACING       11:8     PHASE          RW      0x0           Number of the first search period; at or
+                                                                     above SPACING no period matches (3.5)
 0x024    NCO_FREQ      23:0     Frequency      RW      0x000000      NCO phase step per input sample
 0x028    GAIN          3:0      SHIFT          RW      0x4           Quantizer gain shift; above 10 acts as 10
 0x028    GAIN          10:8     ACC_SHIFT      RW      0x0           Shift ahead of accumulation
 0x02C    THRESHOLD     15:0     Threshold      RW      0x0100        Rank threshold on accumulated bins
-0x030    IRQ_STATUS    0        DONE           RW1C    0             Set when a search completes
+0x030    IRQ_STATUS    0        DONE           RW1C    0             Set when a search completes, whatever
+                                                                     ``IRQ_ENABLE`` holds (3.7)
 0x034    IRQ_ENABLE    0        DONE           RW      0             Drives ``irq`` from ``IRQ_STATUS.DONE``
 0x040    LAGS0..3      31:0     Lags           R       0             Lag counter of beam 0 to 3, at 0x040 + 4b
 0x050    BUSY0..3      31:0     Busy cycles    R       0             Busy-cycle counter of beam 0 to 3, at 0x050 + 4b
 0x07C    ID            31:0     Identifier     R       0x52494D01    Constant
-0x1000   RESULTS       31:0     Word           R       none          Peak-list SRAM word ``(address - 0x1000) / 4``
+0x1000   RESULTS       31:0     Word           R       none          Peak-list SRAM word ``(address - 0x1000) / 4``,
+                                                                     repeated up to 0x1FFF (3.5)
 =======  ============  =======  =============  ======  ============  ===============================================
 
 The configuration registers (``TDD_PERIOD`` to ``THRESHOLD``) read back what
@@ -210,6 +244,118 @@ held for at least two ``clk`` cycles, so an ``aclk`` edge always samples it.
 The number of ``clk`` cycles between a request and its answer is not part of
 the interface.
 
+3.5 Values outside the register ranges
+--------------------------------------
+
+Every configuration register stores the bits of its fields as written and
+reads them back unchanged. The core acts on the copy that it takes at START,
+with the values outside the documented ranges treated as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Value
+     - Outcome
+   * - ``BINS`` from 1025 to 2047
+     - Acts as 1024. The search window, the lag counts and the capture are
+       those of 1,024 bins.
+   * - ``SPACING`` from 17 to 31
+     - Acts as its value. Period numbers count from 0 to ``SPACING - 1`` and
+       start again, and ``PHASE`` from 0 to 15 selects the first search
+       period among them.
+   * - ``PHASE`` equal to or above ``SPACING`` (``SPACING`` 0 acting as 1)
+     - No period matches. START is taken, ``STATUS.BUSY`` is set and
+       ``STATUS.DONE`` cleared, but no window opens and ``LAGS`` and ``BUSY``
+       do not move. The search stays busy until ABORT or ``rst_n``, and a
+       further START is ignored. ABORT ends it without a record, without
+       DONE and without a change of the search count.
+
+The address space from 0x1000 to 0x1FFF is decoded on address bits 12 and
+9:2 alone. The blocks at 0x1400, 0x1800 and 0x1C00 are therefore copies of
+``RESULTS``, and address ``a`` reads peak-list word
+``((a - 0x1000) / 4) mod 256`` with the response of a core resource (OKAY, or
+SLVERR with data 0 while the core reset state is set).
+
+A write to a read-only register or memory is ignored. This covers ``STATUS``,
+``LAGS0`` to ``LAGS3``, ``BUSY0`` to ``BUSY3``, ``RESULTS`` and its copies,
+and ``ID``. The write answers OKAY, except at a core resource while the core
+reset state is set, where it answers SLVERR.
+
+3.6 Control writes
+------------------
+
+START and ABORT are pulses of one write to ``CTRL``, which the core takes
+within two ``clk`` cycles of the rise of ``s_axi_bvalid``. A write whose
+strobe of byte 0 is low carries neither. The table below gives the outcome
+of each combination, where idle and busy refer to ``STATUS.BUSY`` in the
+core when the pulse arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Write
+     - Outcome
+   * - START, idle
+     - A search starts. ``STATUS.BUSY`` is set, ``STATUS.DONE`` is cleared
+       and the configuration is copied.
+   * - START, busy
+     - Ignored with OKAY. The running search is not disturbed.
+   * - ABORT, idle
+     - Ignored with OKAY.
+   * - ABORT, busy
+     - The search stops at once, as given in section 7.
+   * - START and ABORT in one write
+     - Each bit acts as if written alone on the state before the write.
+       While idle a search starts and ABORT is ignored, and while busy the
+       search stops and no new search starts.
+   * - START with ``rst_n`` low
+     - Lost, with OKAY. The core keeps no trace of it.
+   * - START after the rise of ``rst_n``
+     - Taken when its write response (the rise of ``s_axi_bvalid``) comes at
+       or after the first ``clk`` edge that follows the rise of ``rst_n``, and
+       lost when it comes earlier. Core resources still answer SLVERR for
+       some cycles after that edge, so a START written while ``STATUS``
+       answers SLVERR can start a search. Software that needs a known
+       outcome writes START once ``STATUS`` answers OKAY.
+
+3.7 Search status, interrupt status and counts
+----------------------------------------------
+
+``STATUS.DONE`` is set when a search has written its last record, in the
+same cycle in which ``STATUS.BUSY`` clears and the search count increments.
+It is cleared when the core takes a START, and by ``rst_n``. Reads, ABORT,
+``aresetn`` and writes to ``IRQ_STATUS`` leave it unchanged, so an aborted
+search leaves it clear, because its START cleared it.
+
+``IRQ_STATUS.DONE`` is set when a search completes, whatever
+``IRQ_ENABLE.DONE`` holds, and ``irq`` is high while both are set. Setting
+``IRQ_ENABLE.DONE`` while ``IRQ_STATUS.DONE`` is set therefore raises ``irq``.
+``IRQ_STATUS.DONE`` is cleared by a write of 1 to bit 0 and by ``aresetn``,
+and ``rst_n`` leaves it unchanged. A write of 1 that takes effect in the
+``aclk`` cycle in which a search sets the bit leaves it set, so no
+completion is lost.
+
+The search count in ``STATUS`` bits 31:24 and in word 2 bits 31:16 of every
+record counts the searches completed since ``rst_n``, modulo 256 and 65,536
+respectively. ``rst_n`` clears it, so the first search after ``rst_n``
+carries 1 in its records and leaves 1 in ``STATUS``. ``aresetn`` does not
+change it. An aborted search does not count.
+
+3.8 Identity bit and repeated cell IDs
+--------------------------------------
+
+The identity test runs for every candidate, so word 0 bit 30 of every
+record is 1 and bits 9:0 always hold the full N_ID (``3 * N_ID_1 + N_ID_2``).
+A record with bit 30 clear is never written.
+
+The once-only rule compares these full N_IDs within one search. A candidate
+whose N_ID equals that of a record already written by the same search writes
+nothing, and the write pointer does not advance for it. Candidates with the
+same N_ID_2 and different N_IDs are all written. The next search starts with
+no N_ID written, so it writes a cell again under its own search count.
+
 4 Interrupt
 ===========
 
@@ -217,7 +363,9 @@ the interface.
 ``IRQ_STATUS.DONE`` and ``IRQ_ENABLE.DONE`` are both set. ``IRQ_STATUS.DONE``
 is set when a search completes, and a write of 1 to bit 0 of
 ``IRQ_STATUS`` clears it and with it ``irq``. ``aresetn`` clears it. An
-aborted search sets neither.
+aborted search sets neither. ``irq`` is registered, so it follows a change of
+either bit one ``aclk`` cycle later. Section 3.7 gives the rules for
+``IRQ_STATUS.DONE`` in full.
 
 5 Scan ports
 ============
@@ -345,23 +493,36 @@ meeting, the table says so.
        the core domain.
    * - START while ``STATUS.BUSY`` is set
      - Ignored, with OKAY. The running search is not disturbed.
+   * - START and ABORT in one write
+     - Each acts on the state before the write, as given in section 3.6.
+   * - START around the rise of ``rst_n``
+     - Taken or lost as given in section 3.6.
+   * - START and configuration writes
+     - The core copies the configuration within two ``clk`` cycles of the
+       START write response, before any later write can complete. A write
+       answered before START is used by the search, and one issued after it
+       is not.
    * - ABORT
-     - Stops the search at once. No record is written, ``STATUS.DONE`` and
-       ``IRQ_STATUS.DONE`` are not set, and ``STATUS.BUSY`` clears.
+     - Stops the search at once. No further record is written,
+       ``STATUS.DONE`` and ``IRQ_STATUS.DONE`` are not set, the search count
+       stays, and ``STATUS.BUSY`` clears.
+   * - ABORT while the records are being written
+     - The records completed before ABORT stay in the ring, the write
+       pointer stays after them, and they carry the search count that the
+       next completed search will carry. The record being written is
+       dropped, its word 0 keeps its old value and its words 1 to 3 may hold
+       the dropped record. Software that needs the records of one search
+       reads the write pointer before its START.
+   * - Write of 1 to ``IRQ_STATUS.DONE`` in the cycle in which a search
+       sets it
+     - ``IRQ_STATUS.DONE`` stays set (section 3.7).
 
 8 Outcomes not defined
 ======================
 
-The specification does not define the outcome of the cases below. A
-testbench must not check them, and software must not use them.
+The outcome of the cases below is not defined. A testbench must not check
+them, and software must not use them.
 
-* Accesses from 0x1400 to 0x1FFF.
-* Writes to ``RESULTS``.
-* A value of ``BINS`` above 1024, of ``SPACING`` above 16, or of ``PHASE``
-  equal to or above ``SPACING``.
-* START and ABORT set in one write.
-* START written while the core reset state is set.
-* The clearing of ``STATUS.DONE``.
-* A write of 1 to ``IRQ_STATUS.DONE`` in the cycle in which a search sets it.
 * An address whose bits 1:0 are not zero.
-* A ``frame_strobe`` at a position other than the wrap of ``TDD_PERIOD``.
+* ABORT that the core takes in the last two ``clk`` cycles of a search, after
+  its last record is written.

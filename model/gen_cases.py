@@ -19,6 +19,7 @@ import numpy as np  # noqa: E402
 
 from rim import hexio, nco, partition, stimulus, top  # noqa: E402
 from rim.stimulus import Cell  # noqa: E402
+from rim.tables import PSS_CI, PSS_CR  # noqa: E402
 
 NOISE_RMS = 2000 * np.sqrt(2)
 ARRIVAL_LAG = stimulus.CYCLIC_PREFIX + 1.5
@@ -82,6 +83,10 @@ class BeamCase:
     expect_saturated: bool = False
     scale: float = 1.0
     pbch: bool = True
+    bursts: list = field(default_factory=list)
+    saturating: tuple = None
+    word_guard: bool = False
+    close_whole: bool = False
 
 
 # ----------------------------------------------------------------------------
@@ -115,7 +120,7 @@ def lane_cells(references, seed):
     return specs
 
 
-def lane_case(name, references, gain_shift, seed):
+def lane_sweep_case(name, references, gain_shift, seed):
     summary = (f"Lane sweep of references {references[0]} and {references[1]}. In period t a cell of "
                f"reference {references[0]} lies at position 8b + t of bins "
                f"{', '.join(str(b) for b in LANE_BINS[0])} and a cell of reference {references[1]} at "
@@ -127,6 +132,112 @@ def lane_case(name, references, gain_shift, seed):
     return BeamCase(name, summary, LANE_WINDOW, LANE_PERIODS, gain_shift, 0, 4000,
                     lane_cells(references, seed), seed, expect_peaks=expect,
                     scale=0.005 * 2 ** (gain_shift - 3), pbch=False)
+
+
+# ----------------------------------------------------------------------------
+# Saturation lanes
+# ----------------------------------------------------------------------------
+
+# A burst of 256 beam samples equal to 127 times the coefficient signs of one
+# reference gives that reference a metric of 64,516 at the burst's first
+# position, and a few thousand at most elsewhere. With gain shift 0 and no
+# accumulation shift, two such bursts in one bin saturate it and no other.
+SAT_AMPLITUDE = 127
+SAT_GUARD_AMPLITUDE = 40
+SAT_GUARD_WORDS = (0, 10, 20)
+
+
+def burst_position(bin_index):
+    return 8 * bin_index + 3
+
+
+def saturation_case(reference, lane):
+    summary = (f"Saturation of one lane. A replica burst of reference {reference} in bin {lane} in "
+               f"both periods saturates that bin alone, so the flag must come from lane {lane} of "
+               f"the accumulator word.")
+    bursts = [(period, reference, burst_position(lane), SAT_AMPLITUDE) for period in range(2)]
+    return BeamCase(f"sat_lanes/ref{reference}_lane{lane}", summary, 4, 2, 0, 0, 20000, [], 40,
+                    expect_peaks=[(reference, lane)], expect_saturated=True, bursts=bursts,
+                    saturating=(reference, lane))
+
+
+def guard_case(lane):
+    other = lane ^ 2
+    summary = (f"No saturation beside a full lane. In the first period a replica burst of each "
+               f"reference fills lane {lane} of its own accumulator word to 64,516, and in the "
+               f"second a weaker burst adds about 6,400 to lane {other} of the same word. No bin "
+               f"saturates, but lane {lane} plus the value of lane {other} exceeds 65,535, so a "
+               f"flag taken from every lane of the word would be set.")
+    bursts = []
+    for reference, word in enumerate(SAT_GUARD_WORDS):
+        bursts.append((0, reference, burst_position(4 * word + lane), SAT_AMPLITUDE))
+        bursts.append((1, reference, burst_position(4 * word + other), SAT_GUARD_AMPLITUDE))
+    expect = [(reference, 4 * word + lane) for reference, word in enumerate(SAT_GUARD_WORDS)]
+    return BeamCase(f"sat_lanes/guard_lane{lane}", summary, 4 * SAT_GUARD_WORDS[-1] + 4, 2, 0, 0,
+                    20000, [], 41, expect_peaks=expect, bursts=bursts, word_guard=True)
+
+
+# Two overlapping bursts of reference 0, three positions apart, give whole-
+# sample metrics of 12,833 and 9,269 in bin 3, both above every half-sample
+# metric of the bin. The max-hold must keep the first although the second
+# is larger than the first without its bit 12. Bin 3 is the fourth bin that
+# the first block of positions reaches, so it takes the fourth max-hold slot.
+CLOSE_BIN = 3
+
+CLOSE_CASE = BeamCase(
+    "close_whole", "Two whole-sample metrics of one bin close together, the earlier one larger and "
+    "with bit 12 set.", 4, 1, 0, 0, 5000, [], 42, expect_peaks=[(0, CLOSE_BIN)],
+    bursts=[(0, 0, 8 * CLOSE_BIN, 64), (0, 0, 8 * CLOSE_BIN + 3, 56)], close_whole=True)
+
+
+def close_whole_metrics(case, windows):
+    """The bin's maximum is its first whole-sample metric, with bit 12 set, and a later one lies
+    above it once that bit is cleared."""
+    length = partition.window_length(case.bins)
+    quant_i, quant_q = partition.quantize(windows[0][0][:length], windows[0][1][:length], case.gain_shift)
+    span = slice(8 * CLOSE_BIN, 8 * CLOSE_BIN + 8)
+    whole = partition.metrics(quant_i, quant_q, 8 * case.bins)[0, span]
+    half = partition.metrics(*partition.half_sample(quant_i, quant_q), 8 * case.bins)[0, span]
+    first = int(whole[0])
+    return (first & 0x1000 != 0 and first == whole.max() and half.max() < first
+            and any(int(value) > first & ~0x1000 for value in whole[1:]))
+
+
+def burst_windows(case):
+    length = partition.window_length(case.bins)
+    windows = []
+    for period in range(case.periods):
+        beam_i = np.zeros(length, dtype=np.int64)
+        beam_q = np.zeros(length, dtype=np.int64)
+        for burst_period, reference, position, amplitude in case.bursts:
+            if burst_period == period:
+                beam_i[position:position + 256] += amplitude * PSS_CR[reference]
+                beam_q[position:position + 256] += amplitude * PSS_CI[reference]
+        windows.append((beam_i, beam_q))
+    return windows
+
+
+def lane_totals(held_list, acc_shift):
+    """Bins whose sum saturates, and references where a sum over any lane of the word would.
+
+    Bins are taken in order within a period, so a lane read for a later bin
+    of the same word already holds its own new sum, as in the partition.
+    """
+    references, bins = held_list[0].shape
+    shifted = [held if acc_shift == 0 else (held + (1 << (acc_shift - 1))) >> acc_shift for held in held_list]
+    accumulator = shifted[0].copy()
+    saturating, word_overflow = set(), set()
+    for value in shifted[1:]:
+        for reference in range(references):
+            for bin_index in range(bins):
+                word = slice(bin_index & ~3, (bin_index & ~3) + 4)
+                total = accumulator[reference, bin_index] + value[reference, bin_index]
+                if total > partition.ACCUMULATOR_MAX:
+                    saturating.add((reference, bin_index))
+                if np.any(accumulator[reference, word] + value[reference, bin_index] > partition.ACCUMULATOR_MAX):
+                    word_overflow.add(reference)
+                accumulator[reference, bin_index] = min(partition.ACCUMULATOR_MAX, total)
+    return saturating, word_overflow
 
 
 BEAM_CASES = [
@@ -188,10 +299,11 @@ BEAM_CASES = [
                   ((9, 42.5, 0.1, 14), (460, 74.5, -0.1, 14), (707, 108.5, 0.05, 14),
                    (9, 42.5, 0.1, 23), (460, 74.5, -0.1, 23), (707, 108.5, 0.05, 23)))], 18,
              expect_peaks=[(0, 5), (1, 9), (2, 13)]),
-    lane_case("lanes_gain1", (0, 1), 1, 31),
-    lane_case("lanes_gain3", (2, 0), 3, 32),
-    lane_case("lanes_gain5", (1, 2), 5, 33),
-]
+    lane_sweep_case("lanes_gain1", (0, 1), 1, 31),
+    lane_sweep_case("lanes_gain3", (2, 0), 3, 32),
+    lane_sweep_case("lanes_gain5", (1, 2), 5, 33),
+] + [saturation_case(reference, lane) for reference in range(3) for lane in range(4)] + [
+    guard_case(lane) for lane in range(4)] + [CLOSE_CASE]
 
 
 def add_bare_cells(samples_i, samples_q, cells, period, win_start, seed):
@@ -211,6 +323,8 @@ def add_bare_cells(samples_i, samples_q, cells, period, win_start, seed):
 
 
 def beam_windows(case):
+    if case.bursts:
+        return burst_windows(case)
     cells, _ = make_cells(case.cells, case.scale)
     win_start = 256
     input_count = 4 * partition.window_length(case.bins)
@@ -245,13 +359,18 @@ def write_beam_case(case, root):
     cells, snr = make_cells(case.cells, case.scale)
     found = ", ".join(f"reference {p.reference} bin {p.bin} power {p.power}" for p in result.peaks) or "none"
     carried = describe_cells(cells, snr) if len(cells) <= 8 else f"{len(cells)} cells placed as above"
-    text = (f"{case.summary} The beam-0 samples of a four-antenna stimulus carry "
-            f"{carried}, with complex Gaussian noise of {NOISE_RMS * case.scale:.0f} rms per "
-            f"antenna sample. The window has {case.bins} bins over {case.periods} periods, with gain "
+    if case.bursts:
+        placed = "; ".join(f"reference {reference} at position {position} in period {period}, amplitude "
+                           f"{amplitude}" for period, reference, position, amplitude in case.bursts)
+        source = f"The beam samples are zero apart from replica bursts of 256 samples: {placed}."
+    else:
+        source = (f"The beam-0 samples of a four-antenna stimulus carry {carried}, with complex Gaussian "
+                  f"noise of {NOISE_RMS * case.scale:.0f} rms per antenna sample.")
+    text = (f"{case.summary} {source} The window has {case.bins} bins over {case.periods} periods, with gain "
             f"shift {case.gain_shift}, accumulation shift {case.acc_shift} and threshold "
             f"{case.threshold}. The expected peak list holds {len(result.peaks)} valid entries "
             f"({found}) and the saturation flag is {int(result.saturated)}. Generated by "
-            f"model/gen_cases.py with seed {case.seed}.\n")
+            f"model/gen_cases.py" + ("" if case.bursts else f" with seed {case.seed}") + ".\n")
     (folder / "README").write_text(wrap(text))
 
     problems = []
@@ -261,6 +380,14 @@ def write_beam_case(case, root):
             problems.append(f"no peak for reference {reference} near bin {bin_index}")
     if result.saturated != case.expect_saturated:
         problems.append(f"saturation flag {int(result.saturated)}")
+    if case.bursts:
+        saturating, word_overflow = lane_totals(result.held, case.acc_shift)
+        if case.saturating is not None and saturating != {case.saturating}:
+            problems.append(f"saturating bins {sorted(saturating)}, expected {case.saturating} alone")
+        if case.word_guard and (saturating or word_overflow != {0, 1, 2}):
+            problems.append(f"saturating bins {sorted(saturating)}, word overflow in {sorted(word_overflow)}")
+        if case.close_whole and not close_whole_metrics(case, windows):
+            problems.append(f"the whole-sample metrics of bin {CLOSE_BIN} are not close as planned")
     clipped = clipped_fraction(windows, case.bins, case.gain_shift)
     if case.scale != 1.0 and clipped > 0.01:
         problems.append(f"{100 * clipped:.1f} % of the quantized samples clipped")

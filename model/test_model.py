@@ -152,6 +152,24 @@ def test_schedule():
     settings = top.Settings.from_registers({"SPACING": 2 << 8 | 4, "PERIODS": 3})
     assert top.schedule(settings) == ([2, 6, 10], 14)
     assert top.schedule(top.Settings.from_registers({"SPACING": 0, "PERIODS": 0})) == ([0], 1)
+    assert top.schedule(top.Settings.from_registers({"SPACING": 2 << 8 | 17, "PERIODS": 2})) == ([2, 19], 36)
+    assert top.schedule(top.Settings.from_registers({"SPACING": 2 << 8 | 2})) is None
+    assert top.schedule(top.Settings.from_registers({"SPACING": 15 << 8})) is None
+
+
+def test_register_ranges():
+    assert top.Settings.from_registers({"BINS": 1025}).bins == 1024
+    assert top.Settings.from_registers({"BINS": 2047}).bins == 1024
+    assert top.Settings.from_registers({"BINS": 0}).bins == 1
+    assert top.decode(0x1404) == ("core", 1) and top.decode(0x1FFC) == ("core", 255)
+    assert top.decode(0x0FFC) == ("local", None) and top.decode(0x2000) == ("none", None)
+    assert top.control(False, True, True) and not top.control(True, True, True)
+
+
+def test_period_starts():
+    strobe = np.zeros(5000, dtype=bool)
+    strobe[[0, 2100]] = True
+    assert top.period_starts(strobe, 1400, 5) == [0, 1400, 2100, 3500, 4900]
 
 
 # ----------------------------------------------------------------------------
@@ -168,8 +186,9 @@ def test_committed_cases_match_model():
     import gen_cases
     expected = {"beam/" + case.name for case in gen_cases.BEAM_CASES}
     expected |= {"top/" + case.name for case in gen_cases.TOP_CASES}
-    folders = sorted(CASES_DIR.glob("beam/*")) + sorted(CASES_DIR.glob("top/*"))
-    found = {f"{folder.parent.name}/{folder.name}" for folder in folders}
+    folders = sorted(path.parent for path in CASES_DIR.glob("beam/**/config.hex"))
+    folders += sorted(path.parent for path in CASES_DIR.glob("top/**/regs.hex"))
+    found = {str(folder.relative_to(CASES_DIR)) for folder in folders}
     assert found == expected, f"case folders differ from the generator's list: {sorted(found ^ expected)}"
     completed = run_cases(folders)
     assert completed.returncode == 0, completed.stdout[-2000:]

@@ -40,6 +40,7 @@ BENCHES = {
             "+test=reset",
             "+test=clock_stop",
             "+test=workload",
+            "+test=sat_lanes",
         ],
     },
     "top": {

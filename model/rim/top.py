@@ -87,12 +87,40 @@ def register_writes(registers):
     return [(ADDRESS[name], registers[name]) for name in WRITE_ORDER if name in registers]
 
 
+CORE_WORDS = (0x004, 0x040, 0x044, 0x048, 0x04C, 0x050, 0x054, 0x058, 0x05C)
+
+
+def decode(address):
+    """Target of an AXI address and, for RESULTS, the peak-list word.
+
+    0x1400 to 0x1FFF decode as RESULTS on address bits 9:2 alone.
+    """
+    if address >= 0x2000:
+        return "none", None
+    if address >= 0x1000:
+        return "core", address >> 2 & 0xFF
+    if address & 0xFFC in CORE_WORDS:
+        return "core", None
+    return "local", None
+
+
+def control(busy, start, abort):
+    """Busy state after a CTRL write, each bit acting on the state before it."""
+    if busy:
+        return not abort
+    return start
+
+
 # ----------------------------------------------------------------------------
 # Sequencer schedule
 # ----------------------------------------------------------------------------
 
 def schedule(settings):
-    """Search period numbers and the capture period number, or None."""
+    """Search period numbers and the capture period number, or None.
+
+    Period 0 is the first period that begins after START. With PHASE at or
+    above SPACING no period matches, and the search stays busy until ABORT.
+    """
     if settings.phase >= settings.spacing:
         return None
     search = [settings.phase + index * settings.spacing for index in range(settings.periods)]
@@ -108,7 +136,10 @@ def capture_window_samples(settings):
 
 
 def period_starts(strobe, period, count):
-    """Input sample index of each period start, from the strobes and the wrap."""
+    """Input sample index of each period start, from the strobes and the wrap.
+
+    Every strobe begins a period, also one that comes before the wrap.
+    """
     strobes = list(np.flatnonzero(strobe))
     if not strobes or strobes[0] != 0:
         raise ValueError("the sample stream must begin with a frame strobe")

@@ -665,7 +665,8 @@ module rim_beam_tb;
 
     // The strong cells and the lane sweeps follow the three-cell case, so that
     // the reported maxima of one run come from every lane of every reference,
-    // at three gain shifts, and reach the upper bits of the metric.
+    // at three gain shifts, and reach the upper bits of the metric. The last
+    // case puts a smaller whole-sample metric just after a bin's maximum.
     task automatic test_multi();
         if (case_name != "") begin
             test_case(case_name, 1'b0);
@@ -675,7 +676,21 @@ module rim_beam_tb;
             test_case("lanes_gain1", 1'b0);
             test_case("lanes_gain3", 1'b0);
             test_case("lanes_gain5", 1'b0);
+            test_case("close_whole", 1'b0);
         end
+    endtask
+
+    // Each lane position of each reference saturates alone once, and then a
+    // full lane sits beside a smaller sum of its word in all three
+    // references, where only a flag taken from the staged lane stays low.
+    task automatic test_sat_lanes();
+        integer reference;
+        integer lane;
+        for (reference = 0; reference < 3; reference = reference + 1)
+            for (lane = 0; lane < 4; lane = lane + 1)
+                test_case($sformatf("sat_lanes/ref%0d_lane%0d", reference, lane), 1'b0);
+        for (lane = 0; lane < 4; lane = lane + 1)
+            test_case($sformatf("sat_lanes/guard_lane%0d", lane), 1'b0);
     endtask
 
     // The first block starts once K + 256 samples are in the history, at
@@ -772,6 +787,8 @@ module rim_beam_tb;
             test_workload();
         else if (test_name == "multi")
             test_multi();
+        else if (test_name == "sat_lanes")
+            test_sat_lanes();
         else
             test_case((case_name != "") ? case_name : test_name, 1'b0);
 

@@ -46,6 +46,7 @@ module rim_top_tb;
     localparam integer STREAM_IDLE   = 0;
     localparam integer STREAM_CASE   = 1;
     localparam integer STREAM_RANDOM = 2;
+    localparam integer STREAM_NOISE  = 3;
     localparam integer IRQ_ZERO      = 0;
     localparam integer IRQ_MAY_RISE  = 1;
     localparam integer IRQ_ANY       = 2;
@@ -228,9 +229,27 @@ module rim_top_tb;
     integer       stream_index = 0;
     integer       stream_count = 0;
     integer       stream_phase = 0;
+    integer       noise_strobe = -1;
+    integer       noise_first_aclk = 0;
+    integer       aclk_count = 0;
+
+    logic [63:0]  irq_trace = '0;
+
+    // irq as sampled at each aclk edge, newest in bit 0, counted in the same
+    // process as the edges so a trace position always names one edge
+    always @(posedge aclk) begin
+        aclk_count = aclk_count + 1;
+        irq_trace  = {irq_trace[62:0], irq === 1'b1};
+    end
+
+    function automatic logic irq_at(input integer edge_count);
+        return irq_trace[aclk_count - edge_count];
+    endfunction
 
     // A valid every fifth cycle, random data on the others. frame_strobe is
-    // only raised with a valid.
+    // only raised with a valid. The noise stream strobes its first sample and
+    // one more if asked, and starts only in a cycle that follows an aclk
+    // edge, so searches on it repeat to the cycle.
     always @(negedge clk) begin
         smp_in_valid = 1'b0;
         frame_strobe = 1'b0;
@@ -249,6 +268,12 @@ module rim_top_tb;
             end else if (stream_mode == STREAM_RANDOM) begin
                 smp_in_valid = 1'b1;
                 frame_strobe = ($urandom_range(2047, 0) == 0);
+            end else if (stream_mode == STREAM_NOISE && (stream_index > 0 || aclk === 1'b1)) begin
+                smp_in_valid = 1'b1;
+                frame_strobe = (stream_index == 0 || stream_index == noise_strobe);
+                if (stream_index == 0)
+                    noise_first_aclk = aclk_count;
+                stream_index = stream_index + 1;
             end
         end
     end
@@ -257,6 +282,13 @@ module rim_top_tb;
         stream_index = 0;
         stream_count = count;
         stream_mode  = STREAM_CASE;
+    endtask
+
+    task automatic noise_start(input integer extra_strobe);
+        @(negedge clk);
+        stream_index = 0;
+        noise_strobe = extra_strobe;
+        stream_mode  = STREAM_NOISE;
     endtask
 
     // ------------------------------------------------------------------------
@@ -833,7 +865,7 @@ module rim_top_tb;
         set_irq_mode(irq_enable_bit ? IRQ_MAY_RISE : IRQ_ZERO, 0);
         repeat (16) @(negedge clk);
         read_register(STATUS, value);
-        check_status(value, 1'b1, done_seen ? value[1] : 1'b0);
+        check_status(value, 1'b1, 1'b0);
         stream_start(case_sample_count);
     endtask
 
@@ -861,7 +893,7 @@ module rim_top_tb;
                 if (status_value[0] === 1'b0) begin
                     finished = 1'b1;
                 end else begin
-                    check_status(status_value, 1'b1, done_seen ? status_value[1] : 1'b0);
+                    check_status(status_value, 1'b1, 1'b0);
                     if (irq_before === 1'b1)
                         fail("irq high while STATUS.BUSY is set");
                 end
@@ -877,7 +909,9 @@ module rim_top_tb;
         integer      word;
         integer      errors;
         integer      base;
+        integer      index;
         logic        saturated;
+        logic [9:0]  record_nid [0:63];
 
         base = write_pointer;
         write_pointer = (base + case_record_count) % 64;
@@ -896,6 +930,8 @@ module rim_top_tb;
             fail("irq raised with IRQ_ENABLE.DONE clear");
         end
 
+        // Every record carries the identified bit and a full N_ID, and no
+        // N_ID repeats within one search, whatever the expected file says
         errors = 0;
         for (record = 0; record < case_record_count; record = record + 1) begin
             for (word = 0; word < 4; word = word + 1) begin
@@ -906,6 +942,14 @@ module rim_top_tb;
                 if (value !== expected) begin
                     $display("record %0d word %0d: read %08h, expected %08h", record, word, value, expected);
                     errors = errors + 1;
+                end
+                if (word == 0) begin
+                    if (value[31:30] !== 2'b11)
+                        fail($sformatf("record %0d word 0 is %08h, without the valid and identified bits", record, value));
+                    record_nid[record] = value[9:0];
+                    for (index = 0; index < record; index = index + 1)
+                        if (record_nid[index] == value[9:0])
+                            fail($sformatf("N_ID %0d written twice in one search", value[9:0]));
                 end
             end
             saturated = case_results[1 + 4 * record][29];
@@ -1016,6 +1060,60 @@ module rim_top_tb;
             fail($sformatf("lag rate %0d is below 100 per 1,000 busy cycles", lags_per_kcycle));
     endtask
 
+    // ABORT between two record writes keeps the first record and its step of
+    // the write pointer, and that record carries the search count of the
+    // next completed search
+    task automatic test_abort_records(input string name);
+        logic [31:0] value;
+        integer      base;
+        integer      waited;
+
+        load_case(name);
+        if (case_record_count < 2)
+            fail({"case ", name, " writes fewer than two records"});
+        program_case();
+        start_case();
+        base = write_pointer;
+        pointer_slack = case_record_count;
+        waited = 0;
+        value = 32'(base) << 16;
+        while (value[21:16] == 6'(base)) begin
+            repeat (200) @(negedge clk);
+            waited = waited + 200;
+            if (waited > DONE_TIMEOUT)
+                fail("no record written");
+            read_register(STATUS, value);
+            if (value[0] !== 1'b1)
+                fail("search completed before ABORT could fall between its records");
+        end
+        write_word(CTRL, 32'h2);
+        set_irq_mode(IRQ_ZERO, 0);
+        stream_mode = STREAM_IDLE;
+        repeat (40) @(negedge clk);
+        pointer_slack = 0;
+        write_pointer = (base + 1) % 64;
+        read_register(STATUS, value);
+        check_status(value, 1'b0, 1'b0);
+        read_register(16'(RESULTS + 16 * base + 8), value);
+        if (value[31:16] !== 16'(search_count + 1))
+            fail($sformatf("record kept by ABORT carries count %0d, expected %0d", value[31:16], search_count + 1));
+        repeat (2000) @(negedge clk);
+
+        run_case(name);
+        read_register(16'(RESULTS + 16 * base + 8), value);
+        if (value[31:16] !== 16'(search_count))
+            fail("record kept by ABORT changed by the next search");
+    endtask
+
+    // A cell ID is written once within a search, and the next search writes
+    // it again under its own count
+    task automatic test_repeat(input string name);
+        run_case(name);
+        run_case(name);
+        $display("cycle %0d: RESULTS copies and writes", cycle_count);
+        test_result_space();
+    endtask
+
     // ------------------------------------------------------------------------
     // Tests: register interface
     // ------------------------------------------------------------------------
@@ -1124,6 +1222,8 @@ module rim_top_tb;
         end
         expect_core_error(RESULTS);
         expect_core_error(16'h13fc);
+        expect_core_error(16'h1400);
+        expect_core_error(16'h1ffc);
         axi_write(STATUS, $urandom, 4'hf, response, aborted);
         if (response !== SLVERR)
             fail("write to STATUS in core reset not answered SLVERR");
@@ -1230,6 +1330,109 @@ module rim_top_tb;
         check_after_both_resets();
     endtask
 
+    // RESULTS is decoded on address bits 9:2 alone, so 0x1400 to 0x1FFF are
+    // three more copies of it. Writes there and to STATUS are ignored with
+    // OKAY. The words read are those of the last record written and the last
+    // word of the ring.
+    task automatic test_result_space();
+        integer      index;
+        integer      copy;
+        logic [15:0] address;
+        logic [31:0] value;
+        logic [31:0] alias_value;
+        logic [1:0]  response;
+        logic        aborted;
+        for (index = 0; index < 4; index = index + 1) begin
+            address = 16'(RESULTS + ((index == 3) ? 16'h3fc : 16 * ((write_pointer + 63) % 64) + 4 * index));
+            read_register(address, value);
+            for (copy = 0; copy < 4; copy = copy + 1) begin
+                axi_write(16'(address + 16'h400 * copy), ~value, 4'hf, response, aborted);
+                if (response !== OKAY)
+                    fail($sformatf("write to %04h answered %b, expected OKAY", address + 16'h400 * copy, response));
+            end
+            for (copy = 0; copy < 4; copy = copy + 1) begin
+                read_register(16'(address + 16'h400 * copy), alias_value);
+                if (alias_value !== value)
+                    fail($sformatf("%04h reads %08h, expected %08h as at %04h", address + 16'h400 * copy,
+                                   alias_value, value, address));
+            end
+        end
+        axi_write(STATUS, 32'hffffffff, 4'hf, response, aborted);
+        if (response !== OKAY)
+            fail("write to STATUS answered other than OKAY");
+        read_register(STATUS, value);
+        check_status(value, 1'b0, done_seen);
+    endtask
+
+    // START and ABORT in one write act each as alone on the state before the
+    // write: while idle the search starts and ABORT is ignored
+    task automatic test_start_abort_idle();
+        logic [31:0] value;
+        write_word(CTRL, 32'h3);
+        repeat (16) @(negedge clk);
+        read_register(STATUS, value);
+        check_status(value, 1'b1, 1'b0);
+        write_word(CTRL, 32'h2);
+        repeat (16) @(negedge clk);
+        read_register(STATUS, value);
+        check_status(value, 1'b0, 1'b0);
+    endtask
+
+    // START is written so that its write response rises at each clk cycle
+    // from a few before the rise of rst_n to several after it. It is lost while
+    // rst_n is low and taken from the first clk edge after the rise, though
+    // core resources still answer SLVERR for some cycles.
+    task automatic test_start_in_reset();
+        integer      offset;
+        integer      release_cycle;
+        integer      response_cycle;
+        integer      distance;
+        logic [31:0] value;
+        logic [1:0]  response;
+        logic        aborted;
+        string       outcome;
+
+        axi_random_delays = 1'b0;
+        outcome = "";
+        for (offset = 0; offset < 14; offset = offset + 1) begin
+            axi_align();
+            rst_n = 1'b0;
+            core_reset_bookkeeping();
+            repeat (CORE_RESET) @(negedge clk);
+            fork
+                begin
+                    repeat (2 * (offset / 2)) @(negedge clk);
+                    axi_write(CTRL, 32'h1, 4'hf, response, aborted);
+                    response_cycle = cycle_count - 2;
+                end
+                begin
+                    repeat (8 + offset % 2) @(negedge clk);
+                    rst_n = 1'b1;
+                    release_cycle = cycle_count;
+                end
+            join
+            if (response !== OKAY)
+                fail("START across the rise of rst_n not answered OKAY");
+            distance = response_cycle - release_cycle;
+            wait_core_ready();
+            read_register(STATUS, value);
+            if (distance < 1 && value[0] !== 1'b0)
+                fail($sformatf("START answered %0d cycles before the rise of rst_n started a search", 1 - distance));
+            if (distance >= 1 && value[0] !== 1'b1)
+                fail($sformatf("START answered %0d cycles after the rise of rst_n was lost", distance));
+            check_status(value, value[0], 1'b0);
+            outcome = {outcome, $sformatf(" %0d:%0d", distance, value[0])};
+            if (value[0] === 1'b1) begin
+                write_word(CTRL, 32'h2);
+                repeat (16) @(negedge clk);
+                read_register(STATUS, value);
+                check_status(value, 1'b0, 1'b0);
+            end
+        end
+        $display("START response cycle from the rise of rst_n, and search taken:%s", outcome);
+        axi_random_delays = 1'b1;
+    endtask
+
     task automatic test_axi();
         stream_mode = STREAM_RANDOM;
         mirror_reset();
@@ -1245,6 +1448,10 @@ module rim_top_tb;
         write_word(CTRL, 32'h2);
         expect_register(STATUS, 32'h0);
         check_register_file();
+        $display("cycle %0d: START and ABORT in one write while idle", cycle_count);
+        test_start_abort_idle();
+        $display("cycle %0d: START across the rise of rst_n", cycle_count);
+        test_start_in_reset();
         $display("cycle %0d: aresetn in scan mode", cycle_count);
         test_scan_mode_resets();
     endtask
@@ -1292,6 +1499,301 @@ module rim_top_tb;
         finish_case(status_value);
         wait_stream_end();
         check_register_file();
+        test_noise_searches();
+        check_register_file();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Searches on the noise stream
+    // ------------------------------------------------------------------------
+
+    // No accumulated bin can exceed THRESHOLD 0xFFFF, so these searches find
+    // no candidate, capture nothing and complete right after their last
+    // window. LAGS0 then shows which periods opened a window.
+    localparam integer NOISE_PERIOD = 1400;
+    localparam integer SHORT_PERIOD = 1200;
+    localparam integer NOISE_WAIT   = 400000;
+
+    integer lags_base = 0;
+
+    function automatic integer window_lags(input integer bin_count);
+        return ((8 * bin_count + found_engines - 1) / found_engines) * 2 * found_engines;
+    endfunction
+
+    function automatic integer window_busy(input integer bin_count);
+        return ((8 * bin_count + found_engines - 1) / found_engines) * 2 * (256 + found_engines);
+    endfunction
+
+    task automatic program_noise(input integer period, input integer win_start, input integer bin_count,
+                                 input integer periods, input logic [31:0] spacing);
+        write_word(TDD_PERIOD, 32'(period - 1));
+        write_word(WIN_START, 32'(win_start));
+        write_word(BINS, 32'(bin_count));
+        write_word(PERIODS, 32'(periods));
+        write_word(SPACING, spacing);
+        write_word(NCO_FREQ, 32'h0);
+        write_word(GAIN, 32'h004);
+        write_word(THRESHOLD, 32'hffff);
+        write_word(IRQ_ENABLE, 32'h0);
+    endtask
+
+    task automatic wait_noise(input integer index);
+        while (stream_index < index)
+            @(negedge clk);
+    endtask
+
+    task automatic expect_lags(input integer windows, input integer bin_count, input string where);
+        logic [31:0] value;
+        read_register(LAGS0, value);
+        if (value - 32'(lags_base) !== 32'(windows * window_lags(bin_count)))
+            fail($sformatf("LAGS0 moved by %0d %s, expected %0d windows of %0d bins",
+                           value - 32'(lags_base), where, windows, bin_count));
+    endtask
+
+    // The first sample follows START by at least eight cycles, so the core is
+    // numbering periods when its strobe arrives
+    task automatic start_noise(input integer extra_strobe);
+        logic [31:0] value;
+        read_register(LAGS0, value);
+        lags_base = value;
+        write_word(CTRL, 32'h1);
+        repeat (8) @(negedge clk);
+        noise_start(extra_strobe);
+    endtask
+
+    // Completion with no records: DONE, the next search count, the write
+    // pointer where it was
+    task automatic finish_noise();
+        logic [31:0] value;
+        integer      waited;
+        waited = 0;
+        value = 32'h1;
+        while (value[0] !== 1'b0) begin
+            repeat (1000) @(negedge clk);
+            waited = waited + 1000;
+            if (waited > NOISE_WAIT)
+                fail("noise search did not complete");
+            read_register(STATUS, value);
+        end
+        search_count = search_count + 1;
+        check_status(value, 1'b0, 1'b1);
+        if (value[3] !== 1'b0)
+            fail("STATUS.SATURATED set by a noise search");
+        stream_mode = STREAM_IDLE;
+        repeat (20) @(negedge clk);
+    endtask
+
+    // PHASE at or above SPACING matches no period. The search stays busy and
+    // opens no window until ABORT, which ends it like any other.
+    task automatic test_phase_unmatched();
+        integer      pass;
+        logic [31:0] value;
+        for (pass = 0; pass < 2; pass = pass + 1) begin
+            program_noise(NOISE_PERIOD, 64, 1, 1, (pass == 0) ? 32'h0202 : 32'h0f00);
+            start_noise(-1);
+            wait_noise(3 * NOISE_PERIOD + 200);
+            read_register(STATUS, value);
+            check_status(value, 1'b1, 1'b0);
+            write_word(CTRL, 32'h1);
+            expect_lags(0, 1, "with PHASE at or above SPACING");
+            read_register(STATUS, value);
+            check_status(value, 1'b1, 1'b0);
+            write_word(CTRL, 32'h2);
+            stream_mode = STREAM_IDLE;
+            repeat (40) @(negedge clk);
+            read_register(STATUS, value);
+            check_status(value, 1'b0, 1'b0);
+            expect_register(IRQ_STATUS, 32'h0);
+        end
+    endtask
+
+    // SPACING 17 with PHASE 2 opens windows in periods 2 and 19 alone. Taken
+    // modulo 16 it would open the second in period 3, and clamped to 16 in
+    // period 18, whose window has been counted 1,000 samples into period 19
+    // while the window of period 19 has not.
+    task automatic test_spacing_wide();
+        program_noise(SHORT_PERIOD, 64, 1, 2, 32'h0211);
+        start_noise(-1);
+        wait_noise(2 * SHORT_PERIOD);
+        expect_lags(0, 1, "before period 2");
+        wait_noise(3 * SHORT_PERIOD + 400);
+        expect_lags(1, 1, "after period 2");
+        wait_noise(19 * SHORT_PERIOD + 1000);
+        expect_lags(1, 1, "before the window of period 19 ends");
+        finish_noise();
+        expect_lags(2, 1, "over the search");
+    endtask
+
+    // BINS above 1024 acts as 1024. A window of one bin, as 1025 modulo 1024
+    // would give, has ended and been counted by sample 3000, and 2047 taken
+    // as written would not complete with the counts of 1024 bins.
+    // IRQ_STATUS.DONE is set with IRQ_ENABLE.DONE clear, and irq follows the
+    // enable once it is written.
+    task automatic test_bins_clamp();
+        logic [31:0] value;
+        logic [31:0] busy_start;
+        logic [1:0]  response;
+        logic        aborted;
+
+        program_noise(34000, 64, 1025, 1, 32'h0001);
+        expect_register(BINS, 32'd1025);
+        start_noise(-1);
+        wait_noise(3000);
+        read_register(STATUS, value);
+        check_status(value, 1'b1, 1'b0);
+        read_register(LAGS0, value);
+        if (value - 32'(lags_base) >= 32'(window_lags(1024)) || value - 32'(lags_base) == 32'(window_lags(1)))
+            fail($sformatf("LAGS0 moved by %0d at sample 3000 with BINS 1025", value - 32'(lags_base)));
+        write_word(CTRL, 32'h2);
+        stream_mode = STREAM_IDLE;
+        repeat (40) @(negedge clk);
+
+        program_noise(34000, 64, 2047, 1, 32'h0001);
+        expect_register(BINS, 32'd2047);
+        read_register(BUSY0, busy_start);
+        start_noise(-1);
+        finish_noise();
+        expect_lags(1, 1024, "with BINS 2047");
+        read_register(BUSY0, value);
+        if (value - busy_start !== 32'(window_busy(1024)))
+            fail($sformatf("BUSY0 moved by %0d with BINS 2047, expected %0d", value - busy_start, window_busy(1024)));
+
+        if (irq !== 1'b0)
+            fail("irq high with IRQ_ENABLE.DONE clear");
+        expect_register(IRQ_STATUS, 32'h1);
+
+        // IRQ_ENABLE over a set IRQ_STATUS raises irq
+        set_irq_mode(IRQ_ANY, 0);
+        axi_write(IRQ_ENABLE, 32'h1, 4'hf, response, aborted);
+        repeat (8) @(negedge clk);
+        if (irq !== 1'b1)
+            fail("irq not raised by IRQ_ENABLE.DONE over a set IRQ_STATUS.DONE");
+
+        // rst_n clears DONE and the search count and keeps IRQ_STATUS
+        pulse_resets(1'b1, 1'b0);
+        wait_core_ready();
+        read_register(STATUS, value);
+        check_status(value, 1'b0, 1'b0);
+        expect_register(IRQ_STATUS, 32'h1);
+        if (irq !== 1'b1)
+            fail("irq fell with rst_n");
+
+        // aresetn clears IRQ_STATUS and IRQ_ENABLE
+        pulse_resets(1'b0, 1'b1);
+        expect_register(IRQ_STATUS, 32'h0);
+        expect_register(IRQ_ENABLE, 32'h0);
+        if (irq !== 1'b0)
+            fail("irq high after aresetn");
+    endtask
+
+    // The first period that begins after START is period 0, and a
+    // frame_strobe away from the wrap restarts the position and begins the
+    // next period. With SPACING 2 the windows lie in period 0 and in the
+    // period begun by the strobe at sample 2100, not in the one the wrap
+    // would begin at 2800. A period under way at START is not numbered.
+    task automatic test_numbering();
+        program_noise(NOISE_PERIOD, 64, 1, 2, 32'h0002);
+        start_noise(2100);
+        wait_noise(NOISE_PERIOD - 10);
+        expect_lags(1, 1, "in the first period");
+        wait_noise(3500);
+        expect_lags(2, 1, "after the strobe at sample 2100");
+        finish_noise();
+        expect_lags(2, 1, "over the search");
+
+        program_noise(NOISE_PERIOD, 700, 1, 1, 32'h0001);
+        noise_start(-1);
+        wait_noise(300);
+        start_noise_late();
+        wait_noise(2000);
+        expect_lags(0, 1, "in the period under way at START");
+        finish_noise();
+        expect_lags(1, 1, "over the search");
+    endtask
+
+    task automatic start_noise_late();
+        logic [31:0] value;
+        read_register(LAGS0, value);
+        lags_base = value;
+        write_word(CTRL, 32'h1);
+    endtask
+
+    // A write of 1 to IRQ_STATUS.DONE in the aclk cycle in which a search
+    // sets it leaves it set. The first search finds that cycle from the rise
+    // of irq, the next three place the clear one cycle early, in it and one
+    // cycle late, and only the late clear may leave DONE clear.
+    task automatic test_irq_collision();
+        integer      shift;
+        integer      done_edge;
+        integer      write_edge;
+        integer      waited;
+        logic [1:0]  response;
+        logic        aborted;
+
+        axi_random_delays = 1'b0;
+        program_noise(NOISE_PERIOD, 64, 1, 1, 32'h0001);
+        set_irq_mode(IRQ_ANY, 0);
+        axi_write(IRQ_ENABLE, 32'h1, 4'hf, response, aborted);
+        mirror[IRQ_ENABLE[7:2]] = 32'h1;
+
+        start_noise(-1);
+        waited = 0;
+        while (irq !== 1'b1) begin
+            @(negedge clk);
+            waited = waited + 1;
+            if (waited > NOISE_WAIT)
+                fail("irq did not rise after a noise search");
+        end
+        repeat (4) @(negedge clk);
+        done_edge = aclk_count;
+        while (irq_at(done_edge - 1))
+            done_edge = done_edge - 1;
+        done_edge = done_edge - 2 - noise_first_aclk;
+        finish_noise();
+
+        // irq follows a register-file write by one aclk edge
+        axi_write(IRQ_ENABLE, 32'h0, 4'hf, response, aborted);
+        repeat (4) @(negedge clk);
+        axi_write(IRQ_ENABLE, 32'h1, 4'hf, response, aborted);
+        write_edge = aclk_count;
+        repeat (6) @(negedge clk);
+        if (irq_at(write_edge) !== 1'b0 || irq_at(write_edge + 1) !== 1'b1)
+            fail("irq does not rise one aclk edge after the write response of IRQ_ENABLE");
+        axi_write(IRQ_STATUS, 32'h1, 4'hf, response, aborted);
+
+        for (shift = -1; shift <= 1; shift = shift + 1) begin
+            start_noise(-1);
+            while (stream_index == 0 || !(aclk === 1'b1 && aclk_count - noise_first_aclk == done_edge + shift - 2))
+                @(negedge clk);
+            axi_write(IRQ_STATUS, 32'h1, 4'hf, response, aborted);
+            if (aclk_count - noise_first_aclk != done_edge + shift + 1)
+                fail("clear of IRQ_STATUS not placed on its cycle");
+            repeat (10) @(negedge clk);
+            if (irq !== (shift <= 0))
+                fail($sformatf("irq is %b after a clear %0d aclk cycles from DONE", irq, shift));
+            finish_noise();
+            expect_register(IRQ_STATUS, (shift <= 0) ? 32'h1 : 32'h0);
+            axi_write(IRQ_STATUS, 32'h1, 4'hf, response, aborted);
+            $display("IRQ_STATUS clear %0d aclk cycles from DONE leaves it %0d", shift, shift <= 0);
+        end
+        axi_write(IRQ_ENABLE, 32'h0, 4'hf, response, aborted);
+        mirror[IRQ_ENABLE[7:2]] = 32'h0;
+        irq_enable_bit = 0;
+        set_irq_mode(IRQ_ZERO, 4);
+        axi_random_delays = 1'b1;
+    endtask
+
+    task automatic test_noise_searches();
+        $display("cycle %0d: PHASE at or above SPACING", cycle_count);
+        test_phase_unmatched();
+        $display("cycle %0d: SPACING 17 and PHASE 2", cycle_count);
+        test_spacing_wide();
+        $display("cycle %0d: period numbering", cycle_count);
+        test_numbering();
+        $display("cycle %0d: BINS above 1024 and IRQ_STATUS without IRQ_ENABLE", cycle_count);
+        test_bins_clamp();
+        $display("cycle %0d: IRQ_STATUS clear against DONE", cycle_count);
+        test_irq_collision();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1335,6 +1837,15 @@ module rim_top_tb;
         wait_done(status_value);
         finish_case(status_value);
         wait_stream_end();
+
+        // ABORT and aresetn while idle keep STATUS.DONE and the search count
+        write_word(CTRL, 32'h2);
+        read_register(STATUS, value);
+        check_status(value, 1'b0, 1'b1);
+        pulse_resets(1'b0, 1'b1);
+        read_register(STATUS, value);
+        check_status(value, 1'b0, 1'b1);
+        expect_register(IRQ_STATUS, 32'h0);
 
         // rst_n alone: the register file is kept
         program_case();
@@ -1467,6 +1978,10 @@ module rim_top_tb;
             test_random();
         else if (test_name == "workload")
             test_workload();
+        else if (test_name == "fine_offset")
+            test_repeat("fine_offset");
+        else if (test_name == "beams")
+            test_abort_records("beams");
         else
             run_case((case_name != "") ? case_name : test_name);
 
