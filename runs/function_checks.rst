@@ -30,16 +30,16 @@ F2      rim_beam  10416a3      whole run                                  bench,
                                                                           runs all pass
 M4      rim_beam  256dcb5      ``--only bench,mutants -j 4``              11 runs pass; 27 of 30 caught over all
                                                                           modules, 18 of 20 in control logic
-M5      rim_beam  uncommitted  ``--only bench,mutants -j 4``              12 runs pass in 25 s; 28 of 30 and 18 of
+M5      rim_beam  0241459      ``--only bench,mutants -j 4``              12 runs pass in 25 s; 28 of 30 and 18 of
                                                                           20 caught
 B3      rim_top   256dcb5      ``--only bench -j 4``                      12 runs pass, 2,847,224 cycles
-B4      rim_top   uncommitted  ``--only bench -j 4``                      12 runs pass, 3,694,246 cycles; note that
+B4      rim_top   0241459      ``--only bench -j 4``                      12 runs pass, 3,694,246 cycles; note that
                                                                           the runs took 43 s in all
-B5      rim_beam  uncommitted  ``python3 tb/run_bench.py beam``           12 runs pass in 5.0 s
-B6      rim_top   uncommitted  ``python3 tb/run_bench.py top``            12 runs pass in 41.3 s
-M6      rim_beam  uncommitted  ``tb/run_bench.py beam``, 5 changed        sat_lanes fails on each copy, the other
+B5      rim_beam  0241459      ``python3 tb/run_bench.py beam``           12 runs pass in 5.0 s
+B6      rim_top   0241459      ``python3 tb/run_bench.py top``            12 runs pass in 41.3 s
+M6      rim_beam  0241459      ``tb/run_bench.py beam``, 5 changed        sat_lanes fails on each copy, the other
                                accumulators                               11 runs pass
-M7      rim_top   uncommitted  ``tb/run_bench.py top``, 13 changes        each change fails a run, and the copy
+M7      rim_top   0241459      ``tb/run_bench.py top``, 13 changes        each change fails a run, and the copy
                                                                           without a change passes
 ======  ========  ===========  =========================================  ==========================================
 
