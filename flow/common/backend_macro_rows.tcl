@@ -9,6 +9,10 @@
 # halo on each side, each such row is taken out together with that rail.
 # Its cells, fixed ones too, are legalised into the rows beside it by the
 # next detailed placement, and the fill cells later keep out of it as well.
+# A row that starts less than BACKEND_MACRO_ROW_CLEARANCE above a macro's
+# upper edge goes too: a cell's n-well reaches 0.39 um below its row, and
+# rule NW.b1 wants 1.8 um to the SRAM's own n-well, which an SRAM top edge
+# 2.18 um below the next row boundary missed by 0.01 um.
 set macro_rows_block [ord::get_db_block]
 set macro_rows_boxes {}
 foreach macro_rows_inst [$macro_rows_block getInsts] {
@@ -20,13 +24,14 @@ foreach macro_rows_inst [$macro_rows_block getInsts] {
 
 # Rows
 set macro_rows_halo [expr {round($::env(BACKEND_MACRO_HALO) * [$macro_rows_block getDbUnitsPerMicron])}]
+set macro_rows_clear [expr {round($::env(BACKEND_MACRO_ROW_CLEARANCE) * [$macro_rows_block getDbUnitsPerMicron])}]
 set macro_rows_cut {}
 foreach row [$macro_rows_block getRows] {
     set bbox [$row getBBox]
     lassign [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] x1 y1 x2 y2
     foreach macro $macro_rows_boxes {
         lassign $macro mx1 my1 mx2 my2
-        if {$x2 <= $mx1 || $x1 >= $mx2 || !($y2 == $my1 || $y1 == $my2)} {
+        if {$x2 <= $mx1 || $x1 >= $mx2 || !($y2 == $my1 || ($y1 >= $my2 && $y1 - $my2 < $macro_rows_clear))} {
             continue
         }
         set edge [expr {$y2 == $my1 ? $y2 : $y1}]

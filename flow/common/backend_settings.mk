@@ -11,6 +11,10 @@ BACKEND_HOOKS = $(FLOW_COMMON)
 # Rows cut back at a macro's edge keep the floorplan's halo (um)
 export BACKEND_MACRO_HALO ?= $(firstword $(MACRO_PLACE_HALO))
 
+# Rows starting closer than this above a macro are cut back (um), see
+# backend_macro_rows.tcl
+export BACKEND_MACRO_ROW_CLEARANCE ?= 2.2
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -3,44 +3,30 @@
 # Wiring strip west of the SRAM column
 # ============================================================================
 
-# Rows in the strip between the core's west edge and the SRAM column are
-# removed, so that the strip holds wires only. Left in, the short rows
-# beside each SRAM and the stubs that the back end's row cut leaves at each
-# SRAM edge had rails that joined no strap, which the flow's power check
-# found cut off.
+# No row reaches into the strip between the core's west edge and the SRAM
+# column, from the row under the lowest SRAM up. Rows there, whether
+# beside an SRAM, in a pin channel or left as stubs by the back end's cut
+# at an SRAM edge, had rails that joined no strap, which the flow's power
+# check found cut off.
 set block [ord::get_db_block]
-set srams {}
+set column_x  {}
+set column_lo {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend column_x  [$box xMin]
+        lappend column_lo [$box yMin]
     }
 }
-set column_x  [tcl::mathfunc::min {*}[lmap sram $srams {lindex $sram 0}]]
-set column_lo [tcl::mathfunc::min {*}[lmap sram $srams {lindex $sram 1}]]
+set column_x  [tcl::mathfunc::min {*}$column_x]
+set column_lo [tcl::mathfunc::min {*}$column_lo]
 
 set removed 0
 set trimmed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-
-    # Rows beside an SRAM
-    if {$x2 <= $column_x && $y2 > $column_lo} {
-        odb::dbRow_destroy $row
-        incr removed
-        continue
-    }
-
-    # Rows along an SRAM's lower or upper edge lose their part in the strip
-    set edge 0
-    foreach sram $srams {
-        lassign $sram mx1 my1 mx2 my2
-        if {$x1 < $mx1 && $x2 > $mx1 && ($y2 == $my1 || $y1 == $my2)} {
-            set edge 1
-        }
-    }
-    if {!$edge} {
+    if {$y2 < $column_lo || $x1 >= $column_x} {
         continue
     }
     set site       [$row getSite]
@@ -51,6 +37,10 @@ foreach row [$block getRows] {
     set origin_y   [lindex [$row getOrigin] 1]
     set east       [expr {$x1 + (($column_x - $x1 + $site_width - 1) / $site_width) * $site_width}]
     odb::dbRow_destroy $row
+    if {$x2 <= $east} {
+        incr removed
+        continue
+    }
     odb::dbRow_create $block $name $site $east $origin_y $orient $direction \
         [expr {($x2 - $east) / $site_width}] $site_width
     incr trimmed
