@@ -87,6 +87,7 @@ class BeamCase:
     saturating: tuple = None
     word_guard: bool = False
     close_whole: bool = False
+    first_sample: bool = False
 
 
 # ----------------------------------------------------------------------------
@@ -203,6 +204,29 @@ def close_whole_metrics(case, windows):
             and any(int(value) > first & ~0x1000 for value in whole[1:]))
 
 
+# Replica bursts of reference 0 at position 0 with a different amplitude in
+# each period put the maximum of bin 0 on the window's first sample. A first
+# sample written anywhere but at index 0 leaves the sample of an earlier
+# window there, and bin 0's power changes.
+FIRST_SAMPLE_CASE = BeamCase(
+    "first_sample", "The first sample of each window carries bin 0's maximum and differs from the "
+    "first sample of the window before.", 4, 2, 0, 0, 5000, [], 43, expect_peaks=[(0, 0)],
+    bursts=[(0, 0, 0, 100), (1, 0, 0, 50)], first_sample=True)
+
+
+def first_sample_matters(case, windows):
+    """Each period's first sample replaced by that of the period before changes the peak list."""
+    expected = partition.search(windows, case.bins, case.gain_shift, case.acc_shift, case.threshold)
+    stale = []
+    for period, (beam_i, beam_q) in enumerate(windows):
+        beam_i, beam_q = beam_i.copy(), beam_q.copy()
+        if period > 0:
+            beam_i[0], beam_q[0] = windows[period - 1][0][0], windows[period - 1][1][0]
+        stale.append((beam_i, beam_q))
+    changed = partition.search(stale, case.bins, case.gain_shift, case.acc_shift, case.threshold)
+    return changed.peak_words() != expected.peak_words()
+
+
 def burst_windows(case):
     length = partition.window_length(case.bins)
     windows = []
@@ -303,7 +327,7 @@ BEAM_CASES = [
     lane_sweep_case("lanes_gain3", (2, 0), 3, 32),
     lane_sweep_case("lanes_gain5", (1, 2), 5, 33),
 ] + [saturation_case(reference, lane) for reference in range(3) for lane in range(4)] + [
-    guard_case(lane) for lane in range(4)] + [CLOSE_CASE]
+    guard_case(lane) for lane in range(4)] + [CLOSE_CASE, FIRST_SAMPLE_CASE]
 
 
 def add_bare_cells(samples_i, samples_q, cells, period, win_start, seed):
@@ -388,6 +412,8 @@ def write_beam_case(case, root):
             problems.append(f"saturating bins {sorted(saturating)}, word overflow in {sorted(word_overflow)}")
         if case.close_whole and not close_whole_metrics(case, windows):
             problems.append(f"the whole-sample metrics of bin {CLOSE_BIN} are not close as planned")
+        if case.first_sample and not first_sample_matters(case, windows):
+            problems.append("the peak list does not depend on the first sample of each window")
     clipped = clipped_fraction(windows, case.bins, case.gain_shift)
     if case.scale != 1.0 and clipped > 0.01:
         problems.append(f"{100 * clipped:.1f} % of the quantized samples clipped")

@@ -10,7 +10,8 @@ Runs B1, B2 and M1: benches and mutants
 The benches were run by the sign-off command's function checks, which build
 them in Verilator from the design descriptions in ``designs/`` and judge each
 run by its last line. Runs B5, B6, M6 and M7 used the bench's own runner
-instead, with its work folder in ``build/verif``.
+instead, with its work folder in ``build/verif``, and runs M8 to M10 used
+``build/verif2``.
 
 ======  ========  ===========  =========================================  ==========================================
 Run     Level     Commit       Command                                    Result
@@ -41,6 +42,15 @@ M6      rim_beam  0241459      ``tb/run_bench.py beam``, 5 changed        sat_la
                                accumulators                               11 runs pass
 M7      rim_top   0241459      ``tb/run_bench.py top``, 13 changes        each change fails a run, and the copy
                                                                           without a change passes
+M8      rim_beam  uncommitted  ``tb/run_bench.py beam --no-build``, 4     all 12 runs pass on each copy with the
+                               copies of surviving mutants, bench         committed bench; with case
+                               before and after case ``first_sample``     ``first_sample``, ``multi`` fails on
+                                                                          mutant 90 alone and the RTL passes
+M9      rim_beam  uncommitted  differential simulation of the RTL and     mutants 19, 24 and 94 give the RTL's
+                               the 4 copies, 16 or 24 runs each; SBY      outputs in every run, mutant 90 differs
+                               proof of mutant 19 on the history module   in all 16; mutant 19 proved equivalent
+M10     rim_beam  uncommitted  ``--only bench,mutants -j 3``              12 runs pass, 3.5 s of simulation; 28 of
+                                                                          30 and 19 of 20 caught
 ======  ========  ===========  =========================================  ==========================================
 
 The lag rate follows from the schedule: 29 engines complete 58 lags in
@@ -146,3 +156,156 @@ them in the noise searches of ``config``, the second search of
 noted in B4 that the runs took 43 s in all, above the 40 s over which its
 gate-level and mutant checks slow down. The top's mutant and coverage checks
 were not run.
+
+Window start and the last survivors
+===================================
+
+Runs M8 to M10 answer the four mutants that survived M4 and M5. Each mutant
+was written by hand into a copy of ``rim_beam_history.sv`` or
+``rim_beam_input.sv`` under ``build/verif2/rtl``, and the partition bench
+was built on each copy in Verilator with ``--x-initial unique``, once as
+committed and once with the new case. The table below gives the copies and
+the outcome of run M8.
+
+======  ==================================================  ==============  ============================
+Mutant  Change in the copy                                  Bench before    Bench with ``first_sample``
+======  ==================================================  ==============  ============================
+19      A batch read that starts in the cycle of an abort   12 runs pass    12 runs pass
+        loads ``read_half``
+24      ``sample_select`` left out of the reset             12 runs pass    12 runs pass
+90      ``shifted_index`` loads in cycles without           12 runs pass    ``multi`` fails, 11 pass
+        ``accept`` and holds in cycles with it
+94      Bit 4 of the next ``flush_count`` held at 0, so a   12 runs pass    12 runs pass
+        window start gives 13 flush cycles, not 29
+======  ==================================================  ==============  ============================
+
+Mutant 90 loads the write index from the sample count of the cycle before
+the sample is accepted. The two counts differ only when a window start
+clears the count in that cycle, that is, when the first ``bm_valid``
+follows ``seq_win_start`` in the next cycle. The Palembango-RIM interface
+(section 6.1) allows this spacing and draws it. The window's first sample is
+then written at the index where the window before ended, so sample 0 of the
+window is an older sample, against the history layout of the specification
+(section 4.6). The bench drew one to nineteen cycles from the pulse to the
+first sample at random, and at the runs' default seed no window with a
+one-cycle gap had a reported bin that depended on its sample 0.
+
+Case ``first_sample`` of run ``multi`` answers it. Its windows hold replica
+bursts of reference 0 at position 0, with amplitude 100 in period 0 and 50
+in period 1, so bin 0's maximum in each period is the metric of position 0.
+The generator checks that the expected peak list changes when each window's
+first sample is that of the window before, and this check failed as it
+should on a variant with amplitude 100 in both periods. The bench sends
+every first sample of the case in the cycle after ``seq_win_start``
+(plusarg ``start_gap``, set to 0 for this case only). On the copy the run
+ends as follows.
+
+::
+
+    peak 0: read 1000c1cc, expected 1000c350
+    BENCH FAIL 1 of 8 peak-list entries differ (test multi, cycle 382368)
+
+The RTL passes ``multi`` with seeds 1 to 4, and the copy fails with each.
+The case alone after reset (``+case=first_sample +start_gap=0``) also fails
+on the copy, with a power of 0xc39f. Regenerating every case gave files
+identical to the committed ones apart from the new folder, and the model's
+self-check passed 15 of 15.
+
+Mutants 19, 24 and 94 change nothing at the partition's ports, so no test
+was forced. The specification defines the partition by its peak list, its
+status outputs and its counters (interface, sections 6.2 and 6.3), and
+these follow from the lanes' segment sums of in-range samples (specification,
+sections 4.7 and 4.8).
+
+* Mutant 19 changes ``read_half`` only when an abort falls in the cycle in
+  which a batch read starts. The abort clears ``read_active`` in the same
+  cycle, no read is issued until the next batch read starts and loads
+  ``read_half`` again, and a read tag is pushed only for an issued read. An
+  SBY proof on the history module, with the SRAM read data a free input
+  shared by both copies, passed by k-induction at depth 3. Every register
+  other than ``read_half`` and ``tag_half`` is asserted equal, ``read_half``
+  while a read is active, and ``tag_half`` in every stage that carries a
+  read. The same proof fails at step 1 with mutant 94 in the copy. A proof
+  of the outputs alone by ABC's PDR was stopped undecided after 17 minutes.
+  The equivalence checker of the flow compares netlists and refused both
+  the copies and Yosys's Verilog of them, so SBY stood in for it.
+* Mutant 24 leaves ``sample_select`` as it was before a reset. It is loaded
+  at every batch start before any streamed sample can carry an in-range
+  time, and until then the samples it selects reach the lanes only as flush
+  entries. Those carry time 256, which no lane takes into a sum, and the
+  interpolation register that they load is reloaded by the lead sample of
+  every half-sample batch before it is used.
+* Mutant 94 shortens the flush after a window start from 29 idle entries to
+  13. A lane restarts its sum after an idle entry, and before the first
+  sample of a batch reaches lane ``k`` that lane takes the entries that
+  lanes ``k - 1`` to 0 held when the batch started. The entry of lane 0 is
+  idle after any flush of one entry or more, so every lane starts the batch
+  from zero. Stale entries left deeper in the chain by an abort leave it
+  within 29 cycles, and the first segment result of a batch comes at cycle
+  64. Flush cycles count neither as busy cycles nor as lags, and the first
+  block of a window needs at least 265 samples, 5,300 cycles at one sample
+  in twenty, so the flush never delays a batch.
+
+Run M9 checked the last two by simulation. A probe testbench outside the
+project drove the RTL and each copy with the same random stimulus within the
+partition interface. Bins were mostly 1 to 40 and up to 160, with one to
+three periods, random gain and accumulation shifts, thresholds of 0 to 400
+and a first sample one cycle after ``seq_win_start`` in a quarter of the
+windows. An abort came in 40% of the searches and a reset in 15%, each at a
+random sample. The probe hashed every output in every cycle, and the metric
+and bin-value streams inside the partition, and the log of each copy was
+compared line by line with that of the RTL under the same seed and initial
+state. Eight seeds of 250 searches each ran once from zeros and once from a
+random initial state, and eight more seeds placed each abort in the cycle
+before a batch read starts. The table below gives what one pass of the eight
+random seeds exercised on the RTL.
+
+=================================================================  ==========
+Item                                                               Count
+=================================================================  ==========
+Windows                                                            3,429
+Peak lists                                                         895
+Aborts, of which during a streaming batch                          836, 266
+Window starts with an in-range entry in lanes 0 to 15              251
+Resets, of which with ``sample_select`` not zero                   277, 202
+First samples one cycle after the pulse, after an earlier window   677
+Aborts clearing in a batch-start cycle (the eight further seeds)   733
+=================================================================  ==========
+
+Every run of mutants 19 (24 runs), 24 and 94 (16 runs each) gave the RTL's
+outputs and its metric and bin-value streams in every search. Mutant 90
+differed from the RTL in all 16 of its runs, which shows that the probe sees
+a fault in the window's first sample. The metric stream depends on the
+initial state, because lanes past the bin window read samples that were
+never written (specification, section 4.8), but the outputs do not.
+
+Run M10 repeated the sign-off mutant check on the RTL with the new case. It
+drew the same mutants as M5 and reported the lines below.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 224 s
+            note: survivor 19 (all): rtl/beam/rim_beam_history.sv:127: ...
+            note: survivor 24 (all): rtl/beam/rim_beam_history.sv:316: ...
+            note: survivor 94 (control): rtl/beam/rim_beam_history.sv:310: ...
+
+The table below compares it with M5.
+
+=================================================  ==========  ==========
+Mutants caught                                     M5          M10
+=================================================  ==========  ==========
+Over all modules (26 of 30 needed)                 28          28
+In control logic (14 of 20 needed)                 18          19
+Cycles of run ``multi``                            368,620     382,408
+=================================================  ==========  ==========
+
+Mutant 90 is caught by run ``multi``. The three that remain will stay
+survivors while the draw holds them, because the command's proof does not
+settle them within its minute. Only mutant 19 has a proof. Mutants 24 and 94 rest on
+the reasoning above and on the simulation of M9, which covers random stimulus
+and not every input sequence. The probe testbench and the scripts that built
+the copies are kept in ``build/verif2`` and are not part of the project. The
+history's comment asks for ``LAG_ENGINES`` flush entries, but one is enough,
+so no test can tell a shorter flush from the present one. The bench runs
+took 3.5 s of simulation in all. The top's bench and mutant check were not
+rerun.

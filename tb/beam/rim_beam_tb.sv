@@ -96,6 +96,7 @@ module rim_beam_tb;
     real    period_ns = 6.510;
     integer seed = 1;
     integer ready_percent = 70;
+    integer start_gap = -1;
     integer watchdog_cycles = 2000000;
     logic   clk_run = 1'b1;
     integer cycle_count = 0;
@@ -106,6 +107,7 @@ module rim_beam_tb;
         void'($value$plusargs("abort_case=%s", abort_case_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("ready_percent=%d", ready_percent));
+        void'($value$plusargs("start_gap=%d", start_gap));
         void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
         void'($value$plusargs("period_ns=%f", period_ns));
     end
@@ -548,7 +550,9 @@ module rim_beam_tb;
             end
 
             base = period * case_period_samples;
-            idle_cycles($urandom_range(SAMPLE_GAP - 2, 0));
+
+            // Idle cycles between seq_win_start and the first sample
+            idle_cycles((start_gap >= 0) ? start_gap : $urandom_range(SAMPLE_GAP - 2, 0));
             for (sample = 0; sample < case_period_samples; sample = sample + 1) begin
                 if (sample > 0)
                     idle_cycles(SAMPLE_GAP - 1);
@@ -665,8 +669,11 @@ module rim_beam_tb;
 
     // The strong cells and the lane sweeps follow the three-cell case, so that
     // the reported maxima of one run come from every lane of every reference,
-    // at three gain shifts, and reach the upper bits of the metric. The last
-    // case puts a smaller whole-sample metric just after a bin's maximum.
+    // at three gain shifts, and reach the upper bits of the metric. Case
+    // close_whole puts a smaller whole-sample metric just after a bin's
+    // maximum. Case first_sample sends each window's first sample in the
+    // cycle after seq_win_start, the earliest that the partition interface
+    // allows, after windows that ended at other sample counts.
     task automatic test_multi();
         if (case_name != "") begin
             test_case(case_name, 1'b0);
@@ -677,6 +684,9 @@ module rim_beam_tb;
             test_case("lanes_gain3", 1'b0);
             test_case("lanes_gain5", 1'b0);
             test_case("close_whole", 1'b0);
+            start_gap = 0;
+            test_case("first_sample", 1'b0);
+            start_gap = -1;
         end
     endtask
 
