@@ -42,14 +42,14 @@ M6      rim_beam  0241459      ``tb/run_bench.py beam``, 5 changed        sat_la
                                accumulators                               11 runs pass
 M7      rim_top   0241459      ``tb/run_bench.py top``, 13 changes        each change fails a run, and the copy
                                                                           without a change passes
-M8      rim_beam  uncommitted  ``tb/run_bench.py beam --no-build``, 4     all 12 runs pass on each copy with the
+M8      rim_beam  1867870      ``tb/run_bench.py beam --no-build``, 4     all 12 runs pass on each copy with the
                                copies of surviving mutants, bench         committed bench; with case
                                before and after case ``first_sample``     ``first_sample``, ``multi`` fails on
                                                                           mutant 90 alone and the RTL passes
-M9      rim_beam  uncommitted  differential simulation of the RTL and     mutants 19, 24 and 94 give the RTL's
+M9      rim_beam  1867870      differential simulation of the RTL and     mutants 19, 24 and 94 give the RTL's
                                the 4 copies, 16 or 24 runs each; SBY      outputs in every run, mutant 90 differs
                                proof of mutant 19 on the history module   in all 16; mutant 19 proved equivalent
-M10     rim_beam  uncommitted  ``--only bench,mutants -j 3``              12 runs pass, 3.5 s of simulation; 28 of
+M10     rim_beam  1867870      ``--only bench,mutants -j 3``              12 runs pass, 3.5 s of simulation; 28 of
                                                                           30 and 19 of 20 caught
 ======  ========  ===========  =========================================  ==========================================
 
