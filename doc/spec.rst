@@ -701,23 +701,48 @@ The die is divided into four quadrants, one partition each. A horizontal band
 of 185 um separates the upper pair of quadrants from the lower pair and runs
 from the west pins to the east pins. It holds the pass-through, the
 frequency shift and decimators at its west end, the beamformer, the sequencer
-and the merge. A vertical spine of 690 um separates the left pair from the
-right pair, runs from the north edge to the south pins, and holds the ten
-256x32 SRAMs, five in each half, with the FFT and identity test in the north
-half and the AXI slave, register file and result writer in the south half.
-The south stack keeps a gap of 11.34 um (three rows) to the band. The three
+and the merge. A vertical spine of 533.28 um separates the left pair from the
+right pair and runs from the north edge to the south pins. The three
 pass-through stages are placed at the west pins, at the centre and at the
 east pins, so each hop is about 1.6 mm of wire along the band.
 
+The spine holds the ten 256x32 SRAMs in two stacks of five, one in each
+half, each standing against the die edge with a pin channel of 45.36 um
+(12 rows) below every SRAM. The space between each stack and the band is a
+bay for the top's logic (366.66 um north, 319.70 um south). The order of the
+stacks, counted from the band outwards, is given below. The capture read
+multiplexer joins buffers 0 and 1, 2 and 3, 4 and 5, 6 and 7 in one gate a
+bit, so the two buffers of a pair stand next to each other. The south stack
+holds capture buffers only, because every net between the south pins and
+the core already passes it.
+
+==========  ===============  ===============
+Position    North stack      South stack
+==========  ===============  ===============
+1 (band)    FFT store        capture 3
+2           peak list        capture 4
+3           capture 0        capture 5
+4           capture 1        capture 6
+5 (edge)    capture 2        capture 7
+==========  ===============  ===============
+
+Each SRAM's own logic (its wrapper's registers, the gates that load only
+that SRAM and the pair's read gate) is held by a placement region in its
+pin channel, but for capture 7, whose channel lies along the south pins and
+holds their buffers. No cell is placed in the strips beside the stacks,
+which carry only the nets that pass them. Cells that placement repair puts
+on those strips or on an SRAM go into the nearest pin channel within 100 um.
+
 The partitions block every layer up to TopMetal1 and the top's signals end
 at Metal5, so all of the top's wiring runs in the band and spine. The spine
-is sized by its upright tracks. Beside each 416.64 um SRAM a channel of
-136.8 um remains on either side, that is about 1,140 tracks on Metal2 and
-Metal4 at a pitch of 0.48 um, where about 610 nets cross into the south half
-(capture buffers, FFT store, peak list and register file). The band is sized
-by its horizontal tracks on Metal3 and Metal5 where it meets the spine. The
-first floorplan, with a band of 140 um and a spine of 546 um, overflowed on
-5,130 gcell edges, and this one on none (runs TG5 and TG10).
+is sized by its upright tracks, 4.17 per um on Metal2 and Metal4 at a pitch
+of 0.48 um, and the band by its horizontal tracks on Metal3 and Metal5 where
+it meets the spine. ``flow/rim_top/crossings.tcl`` counts the nets that pass
+each SRAM upright and that cross each spine edge on the placed database.
+With the stacks and regions above, at most 286 nets pass one SRAM, against
+585 in the earlier floorplan with the stacks in the middle of each half.
+The derivation and the runs are in the run record "Runs TO1 to TO5 and TA1
+to TA7: a smaller top outline from the crossing counts".
 
 The ports of ``rim_beam`` lie on its south edge in its own coordinates, with
 ``clk`` at the east end of that edge. The partitions are placed so that every

@@ -66,6 +66,34 @@ foreach sram_clock_inst [$sram_clock_block getInsts] {
     }
     set sram_clock_tap [lindex $sram_clock_path $sram_clock_index]
 
+    # With SRAM_CLOCK_TRUNK_CELL set, the SRAM buffers of a tap hang on a
+    # trunk buffer of that cell beside the tap's driver. At the top, five
+    # SRAM buffers up to 1 mm away loaded a tree net of a sg13g2_buf_1
+    # with 0.5 pF and 3 ns of slew.
+    if {[info exists ::env(SRAM_CLOCK_TRUNK_CELL)] && $::env(SRAM_CLOCK_TRUNK_CELL) ne ""} {
+        set sram_clock_tap_name [$sram_clock_tap getName]
+        if {![info exists ::sram_clock_trunks($sram_clock_tap_name)]} {
+            set trunk_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_TRUNK_CELL)]
+            set trunk_index [array size ::sram_clock_trunks]
+            set trunk_buffer [odb::dbInst_create $sram_clock_block $trunk_master sram_clock_trunk_buffer_$trunk_index]
+            set trunk_net [odb::dbNet_create $sram_clock_block sram_clock_trunk_$trunk_index]
+            $trunk_net setSigType CLOCK
+            set tap_driver [sram_clock_driver $sram_clock_tap]
+            $trunk_buffer setLocation {*}[$tap_driver getLocation]
+            $trunk_buffer setPlacementStatus PLACED
+            foreach iterm [$trunk_buffer getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $sram_clock_tap
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $trunk_net
+                }
+            }
+            set ::sram_clock_trunks($sram_clock_tap_name) $trunk_net
+            puts "sram_clock: trunk $::env(SRAM_CLOCK_TRUNK_CELL) on [$sram_clock_tap getName]"
+        }
+        set sram_clock_tap $::sram_clock_trunks($sram_clock_tap_name)
+    }
+
     # A buffer of the clock list beside the clock pin
     # Names of their own, without the escapes that an SPEF name map refuses
     set sram_clock_name [regsub -all {[^A-Za-z0-9_]+} [$sram_clock_inst getName] _]

@@ -39,14 +39,15 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Band and spine carry the nets that crossings.tcl counts: about 700 cross
-# the spine's east edge within the band, and up to 585 pass an SRAM of the
-# south stack upright beside it. At 185 um the band overflowed on 17 Metal3
-# edges at the spine's east edge.
+# Band and spine carry the nets that crossings.tcl counts. Each SRAM stack
+# stands against the die edge with pin channels of 45.36 um, its own logic
+# is held in its channels and no cell is placed beside it. The spine is
+# sized for the 425 nets that passed the worst SRAM in run TO4 (286 in run
+# TA5), and the band keeps its 185 um.
 export PRE_FLOORPLAN_TCL     = $(LEVEL_DIR)/outline.tcl
-export RIM_TOP_BAND_HEIGHT   = 196
-export RIM_TOP_SPINE_WIDTH   = 690
-export RIM_TOP_SOUTH_GAP     = 11.34
+export RIM_TOP_BAND_HEIGHT   = 185
+export RIM_TOP_SPINE_WIDTH   = 533.28
+export RIM_TOP_PIN_CHANNEL   = 45.36
 export RIM_TOP_UTILIZATION   = 60
 export RIM_TOP_MARGIN_X      = 10.08
 export RIM_TOP_MARGIN_Y      = 7.56
@@ -60,7 +61,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL   = $(LEVEL_DIR)/post_floorplan.tcl
 
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
-export MACRO_PLACE_HALO     = 2 2
+export MACRO_PLACE_HALO     = 8 2
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
@@ -74,12 +75,14 @@ export PDN_TCL     = $(LEVEL_DIR)/pdn.tcl
 # the flops, ahead of resizing and legalisation
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
-# The setup repair runs ahead of legalisation, and the cells that it adds
-# inside the pass-through regions join their groups. The top's cells fill
-# about 40% of its free area, and at a density of 0.60 they packed into
-# clusters beside the SRAM stacks, where global routing overflowed on
-# Metal2 in the channels the crossing nets need.
-export PLACE_DENSITY        = 0.45
-export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl
-export HOLD_SLACK_MARGIN    = 0.1
+# The setup repair runs ahead of legalisation. The cells that it adds
+# inside the pass-through and SRAM regions join their groups, those that
+# took a driver's group outside its region leave it, and those that it
+# puts on the keep-out, an SRAM or its halo go into the nearest pin channel
+# within 100 um instead of the nearest free rows, up to 700 um away.
+export PLACE_DENSITY          = 0.60
+export REGION_RELEASE_OUTSIDE = 1
+export REGION_ADOPT_REACH     = 100
+export POST_RESIZE_TCL        = $(FLOW_COMMON)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_COMMON)/region_adopt.tcl
+export HOLD_SLACK_MARGIN      = 0.1

@@ -70,3 +70,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # extraction, and a partition output into a long band net read 304.7 fF
 # there against its 300 fF limit, so repairs keep 15% of capacitance spare
 export CAP_MARGIN = 15
+
+# The SRAMs' early clock taps each get a trunk buffer of their own
+export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_16

@@ -16,19 +16,12 @@ proc place_fixed {inst x y orient} {
 # ----------------------------------------------------------------------------
 
 # Each copy is turned so that its pin edge faces the band and its clock pin,
-# at the east end of the pin edge in R0, faces the spine. Copy n is found by
-# its master and the index in its name (u_beam<n> or g_beam[<n>], the
-# bracket escaped or not).
-set beam_x_west  $plan::core_lx
-set beam_x_east  $plan::spine_ux
-set beam_y_south $plan::core_ly
-set beam_y_north $plan::band_uy
-
+# at the east end of the pin edge in R0, faces the spine
 set beam_places [dict create \
-    0 [list $beam_x_west $beam_y_north R0] \
-    1 [list $beam_x_east $beam_y_north MY] \
-    2 [list $beam_x_west $beam_y_south MX] \
-    3 [list $beam_x_east $beam_y_south R180]]
+    0 [list $plan::core_lx  $plan::band_uy R0] \
+    1 [list $plan::spine_ux $plan::band_uy MY] \
+    2 [list $plan::core_lx  $plan::core_ly MX] \
+    3 [list $plan::spine_ux $plan::core_ly R180]]
 
 set beams [dict create]
 foreach inst [$plan::block getInsts] {
@@ -69,13 +62,13 @@ if {[llength $captures] != 8 || [llength $fft] != 1 || [llength $peaks] != 1 || 
     error "macros: expected 8 capture, 1 FFT and 1 peak-list SRAMs of 10, found [llength $captures], [llength $fft], [llength $peaks] of [llength $srams]"
 }
 
-# North half from the band upwards, south half from the band downwards.
-# The FFT store reads every capture buffer, so it sits next to the band in
-# the middle of the capture stack. The peak list is lowest, next to the AXI
-# pins. Pins lie on each SRAM's south edge, so every SRAM sits at the top of
-# its slot with the pin channel below it.
-set north [lrange $captures 0 4]
-set south [concat $fft [lrange $captures 5 7] $peaks]
+# The read multiplexer of the capture buffers joins buffers 0 and 1, 2 and
+# 3, 4 and 5, 6 and 7 in one gate each, so the members of a pair stand
+# next to each other. The south stack carries the AXI and scan ports as
+# well, so it holds only capture buffers, and the FFT store and peak list,
+# whose logic lies in the bay, stand nearest the band in the north.
+set north [concat $fft $peaks [lrange $captures 0 2]]
+set south [lrange $captures 3 7]
 
 set row_height 3.78
 set site_width 0.48
@@ -83,25 +76,30 @@ set sram_w [expr {[[[lindex $srams 0] getMaster] getWidth] / double($plan::dbu)}
 set sram_h [expr {[[[lindex $srams 0] getMaster] getHeight] / double($plan::dbu)}]
 set sram_x [expr {round(($plan::centre_x - $sram_w / 2) / $site_width) * $site_width}]
 
-# The FFT store's write data wraps round its corner to the pins below, so
-# the south stack keeps a gap to the band
-set south_gap  $::env(RIM_TOP_SOUTH_GAP)
-set south_top  [expr {$plan::band_ly - $south_gap}]
-set north_slot [expr {($plan::core_uy - $plan::band_uy) / [llength $north]}]
-set south_slot [expr {($south_top - $plan::core_ly) / [llength $south]}]
-if {$north_slot < $sram_h + 40 || $south_slot < $sram_h + 40} {
-    error "macros: SRAM slots of $north_slot and $south_slot um leave less than 40 um of pin channel"
-}
+# Each stack stands against the die edge with pin channels of the least
+# height, which leaves a bay between the stack and the band for the logic
+# that the stack serves
+set channel $::env(RIM_TOP_PIN_CHANNEL)
+if {$channel < 40} { error "macros: pin channel of $channel um is under 40 um" }
 
-foreach inst $north index [lsearch -all $north *] {
-    set top [expr {$plan::band_uy + ($index + 1) * $north_slot}]
+set top $plan::core_uy
+foreach inst [lreverse $north] {
     set y [expr {floor(($top - $sram_h) / $row_height) * $row_height}]
     place_fixed $inst $sram_x $y R0
+    set top [expr {$y - $channel}]
 }
-foreach inst $south index [lsearch -all $south *] {
-    set top [expr {$south_top - $index * $south_slot}]
-    set y [expr {floor(($top - $sram_h) / $row_height) * $row_height}]
+set north_bay [expr {$top + $channel - $plan::band_uy}]
+
+set bottom [expr {$plan::core_ly + $channel}]
+foreach inst [lreverse $south] {
+    set y [expr {ceil($bottom / $row_height) * $row_height}]
     place_fixed $inst $sram_x $y R0
+    set bottom [expr {$y + $sram_h + $channel}]
+}
+set south_bay [expr {$plan::band_ly - ($bottom - $channel)}]
+
+if {$north_bay < $channel || $south_bay < 0} {
+    error [format "macros: stacks leave bays of %.1f and %.1f um" $north_bay $south_bay]
 }
 
 foreach inst [concat $north $south] {
@@ -109,3 +107,4 @@ foreach inst [concat $north $south] {
     puts [format "macros: %-40s %8.2f %8.2f" [$inst getName] \
         [expr {[$box xMin] / double($plan::dbu)}] [expr {[$box yMin] / double($plan::dbu)}]]
 }
+puts [format "macros: bays of %.2f um north and %.2f um south of the band" $north_bay $south_bay]

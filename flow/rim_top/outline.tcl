@@ -55,7 +55,9 @@ foreach inst [$outline_block getInsts] {
 # Spine from the free area the top's cells need
 set core_h     [expr {ceil((2 * $beam_h + $band_height) / $row_height) * $row_height}]
 set spine_need [expr {($cell_area / $utilization + $sram_area - 2 * $beam_w * $band_height) / ($core_h - $band_height)}]
-set spine      [expr {ceil(max($spine_least, $spine_need) / $site_width) * $site_width}]
+# The quotient by the site width is not exact in floating point, so a
+# width already on the site grid is kept, not rounded up a site
+set spine      [expr {ceil(max($spine_least, $spine_need) / $site_width - 1e-6) * $site_width}]
 set core_w     [expr {2 * $beam_w + $spine}]
 set die_w      [expr {$core_w + 2 * $margin_x}]
 set die_h      [expr {$core_h + 2 * $margin_y}]
