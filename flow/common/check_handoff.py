@@ -40,6 +40,19 @@ ARC_CHECKS = {
 CLOCK_ONLY = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
 
 
+def pending_ports(path, level):
+    """Ports listed in the pending file as LEVEL_handoff_PORT."""
+    ports = set()
+    if not path or not Path(path).is_file():
+        return ports
+    prefix = f"{level}_handoff_"
+    for line in Path(path).read_text().splitlines():
+        key = line.split(" ", 1)[0]
+        if key.startswith(prefix):
+            ports.add(key[len(prefix):])
+    return ports
+
+
 class Fault:
     def __init__(self, key, text):
         self.key = key
@@ -564,13 +577,22 @@ def check_level(args):
         report["liberty"][corner] = figures
         faults += [Fault(f"{corner} {fault.key}", fault.text) for fault in corner_faults]
 
+    # Faults at a port listed in signoff/pending as LEVEL_handoff_PORT are
+    # open items, reported but not failed
+    listed = pending_ports(args.pending, args.level)
+    open_items = [fault for fault in faults if len(fault.key.split()) > 1 and fault.key.split()[1] in listed]
+    faults = [fault for fault in faults if fault not in open_items]
+
     report["faults"] = [str(fault) for fault in faults]
+    report["open"] = [str(fault) for fault in open_items]
     report["seconds"] = round(time.time() - started, 1)
     (out / "summary.json").write_text(json.dumps(report, indent=2) + "\n")
 
     lines = []
     for fault in faults[:args.max_listed]:
         lines.append(f"FAIL  {fault}")
+    for fault in open_items:
+        lines.append(f"OPEN  {fault} (listed in {args.pending})")
     if len(faults) > args.max_listed:
         lines.append(f"FAIL  ... {len(faults) - args.max_listed} more in {out / 'summary.json'}")
     figures = report["lef"]
@@ -584,7 +606,8 @@ def check_level(args):
         for kind, count in sorted(figures["arcs_not_compared"].items()):
             lines.append(f"{corner:8s} {count} {kind} arcs of the file not compared")
     verdict = "FAIL" if faults else "PASS"
-    lines.append(f"check_handoff {args.level}: {verdict}, {len(faults)} faults in {report['seconds']} s")
+    lines.append(f"check_handoff {args.level}: {verdict}, {len(faults)} faults and {len(open_items)} open "
+                 f"in {report['seconds']} s")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return not faults
@@ -710,6 +733,7 @@ def main():
     parser.add_argument("--tolerance-pct", type=float, default=2.0)
     parser.add_argument("--max-listed", type=int, default=40)
     parser.add_argument("--selftest", help="case folder whose bad views must fail")
+    parser.add_argument("--pending", help="open items, LEVEL_handoff_PORT keys", default="signoff/pending")
     parser.add_argument("--case-corner", default="typ")
     args = parser.parse_args()
     args.corners = {name: (cells, suffix) for name, cells, suffix in args.corner}
