@@ -23,6 +23,10 @@ rim_top_ANALYSIS_SIGNOFF_RUN  ?= of make signoff
 rim_beam_ANALYSIS_DATABASE ?= $(rim_beam_BACK_RESULTS)/6_final.odb
 rim_top_ANALYSIS_DATABASE  ?= $(rim_top_BACK_RESULTS)/6_final.odb
 
+# Signals are routed on Metal2 to Metal5 (MIN_ROUTING_LAYER and
+# MAX_ROUTING_LAYER), so these rows have nothing to be held against
+ANALYSIS_UNROUTED ?= Metal1 TopVia1 TopVia2
+
 # Extraction of each corner of layer_rc.csv
 analysis_spefs = slow=$(1)/parasitics/slow_1p08V_125C.spef \
                  typ=$(1)/parasitics/typ_1p20V_25C.spef \
@@ -62,7 +66,7 @@ rc-correlation-$(1):
 	$(PYTHON) $(FLOW_COMMON)/rc_correlate.py --lengths $(ANALYSIS)/rc_$(1)/$(1)_lengths.tsv \
 	    $$(addprefix --spef ,$$(call analysis_spefs,$$($(1)_ANALYSIS_SIGNOFF))) \
 	    --report $$($(1)_ANALYSIS_SIGNOFF)/report.json --run "sign-off run $$($(1)_ANALYSIS_SIGNOFF_RUN) of $(1)" \
-	    --layer-rc $(ROOT)/flow/$(1)/layer_rc.csv --out $(ANALYSIS)/rc_$(1)
+	    --layer-rc $(ROOT)/flow/$(1)/layer_rc.csv --unrouted $(ANALYSIS_UNROUTED) --out $(ANALYSIS)/rc_$(1)
 endef
 
 $(foreach level,rim_beam rim_top,$(eval $(call rc_correlation_level,$(level))))

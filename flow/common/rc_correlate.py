@@ -652,6 +652,7 @@ def main():
     parser.add_argument("--run", help="name of the sign-off run, for the fitted table's comment")
     parser.add_argument("--out", help="folder for the comparison and the fitted table")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT, help="percent")
+    parser.add_argument("--unrouted", nargs="*", help="layers and cuts that carry no signal routing")
     parser.add_argument("--selftest", metavar="CASE")
     parser.add_argument("--excerpt", metavar="CASE", help="write a self-test case from the inputs")
     parser.add_argument("--excerpt-nets", type=int, default=12, help="nets per layer and kind")
@@ -687,8 +688,13 @@ def main():
                 args.run or Path(next(iter(spefs.values()))).resolve().parent.parent.name)
     print(text, end="")
 
+    # Rows of layers outside the signal routing range have no extraction
+    # to hold them against by design, and stay listed as unchecked
     faults = [fault for row in rows for fault in row["faults"]]
-    unchecked = [item for row in rows for item in row["unchecked"]]
+    unrouted = [item for row in rows for item in row["unchecked"] if item.split()[1] in (args.unrouted or [])]
+    unchecked = [item for row in rows for item in row["unchecked"] if item not in unrouted]
+    if unrouted:
+        print(f"rc_correlate: unchecked, no signal routing on the layer: {', '.join(unrouted)}")
     if faults or unchecked:
         print(f"rc_correlate: FAIL, {len(faults)} values beyond {args.tolerance:.1f} %"
               + (f", unchecked: {', '.join(unchecked)}" if unchecked else ""))
