@@ -262,3 +262,67 @@ and each settled row names where and the bench cases that check it.
        whose second candidate carries the N_ID of the first, twice, so the
        second search writes the cell again. All pass in run B4.
      - 4.14 Results
+
+4 Review of the changed top floorplan
+=====================================
+
+The top floorplan was changed after the partition reached its 62% outline:
+the SRAM stacks stand against the die edges with their own logic in their
+pin channels (11.2 Floorplan). The changed plan was reviewed as the first
+plan was, against the requirements alone. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 32 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F-1
+     - Capture buffers 2 and 3 share one read gate a bit, but stand in
+       different stacks, capture 2 at the north edge and capture 3 next to
+       the band in the south, so their read data cross the band and at
+       least 32 more nets pass every SRAM between them.
+     - Medium
+     - Not fixed. The order with the FFT store and captures 0 to 3 in the
+       north and the peak list and captures 4 to 7 in the south overflowed
+       on 8 Metal3 edges across the band 280 um west of the spine (run
+       TA9), where the order of run TA5 routes. The split costs crossings
+       but no timing.
+     - Runs TA8 and TA9 in the record "Runs TO1 to TO5 and TA1 to TA12"
+   * - F-2
+     - The area table and the outline still gave the figures of the
+       earlier floorplan, and the plan did not state the miss of the 7 mm2
+       outline.
+     - Medium
+     - Fixed. 11.1 Area and outline gives the measured figures of the
+       current layouts and the miss with its cause.
+     - Utilization runs U2 and U3
+   * - F-3
+     - A cell that placement repair puts more than 100 um from every pin
+       channel, for example on the strip beside capture 3 near the south
+       bay, is not moved into a channel and is left to the legaliser.
+     - Low
+     - Kept. Such cells go to the nearest free rows, and in run TA5 none
+       moved more than 200 um and 32 more than 50 um. The regions are
+       fences for the detailed placer, and the cells that repair adds in
+       a channel join its group.
+     - Run TA5, placement gate of TA8
+   * - F-4
+     - With Metal5 straps of a coarse pitch over the stacks, some SRAMs'
+       array supply (VDDARRAY!, a 73.3 um band of Metal4 bars) could get no
+       via.
+     - Low
+     - Not a fault of this grid: each spine SRAM has a macro grid of its
+       own with Metal5 straps 10 um apart across its whole height.
+     - Sign-off grid, LVS and IR checks of the top
+   * - F-5
+     - The plan does not state the SRAMs' BIST inputs, and no memory test
+       path exists.
+     - Low
+     - Documented. Every BIST input is tied inactive in the SRAM wrappers
+       and the release has no memory test, which the requirements do not
+       ask for (Palembango-RIM integration guide, 9 SRAMs, BIST and delay pins).
+     - Sign-off equivalence and bench checks of both levels

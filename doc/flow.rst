@@ -727,11 +727,87 @@ The final stage, the GDS and the views take the settings below.
 4 RC table
 ==========
 
-The RC table is given in the run record "Run RC1: rim_beam wire RC against
-extraction".
+4.1 Table
+---------
+
+Each level reads its own table, ``flow/rim_beam/layer_rc.csv`` and
+``flow/rim_top/layer_rc.csv``, through ``layer_rc.tcl``, which sets each
+row on the session's corner: ``set_layer_rc`` for Metal2 to Metal5 and the
+vias, ``set_wire_rc`` for signal and clock wire. The estimate before routing
+and the repairs up to global routing use it. The flow's own extraction after
+routing reads the kit's rules file, which prices a via at the LEF's 20 ohm.
+
+``rc_correlate.py`` writes the table. Each metal row is fitted per net to
+sign-off's SPEF of that corner, weighted by inverse length, from the routed
+length of every net on each layer. Each via row is the fitted resistance per
+cut. The wire rows are extracted resistance and capacitance over routed
+length of each kind of net, so they carry the level's mix of layers. The
+table below gives the typical corner of both tables, resistance in ohm per
+um and capacitance in fF per um.
+
+=============  ==================  ==================
+Entry          rim_beam (R, C)     rim_top (R, C)
+=============  ==================  ==================
+Metal2         0.448, 0.122        0.451, 0.131
+Metal3         0.445, 0.151        0.444, 0.177
+Metal4         0.431, 0.123        0.436, 0.166
+Metal5         0.442, 0.116        0.441, 0.185
+Via1 to Via4   20.0 to 20.1 a cut  20.0 to 20.1 a cut
+Signal wire    3.697, 0.138        2.317, 0.180
+Clock wire     3.666, 0.115        3.581, 0.124
+=============  ==================  ==================
+
+The top's long Metal4 and Metal5 runs in the band and spine couple 35% to
+60% more capacitance per um than the partition's, which is why each level
+has its own table.
+
+4.2 Correlation
+---------------
+
+The 5% target is judged as 11.5 RC table and stage margins of the
+specification states, by ``make rc-correlation-LEVEL`` on the level's
+whole sign-off run. The partition's table, fitted to sign-off run F6,
+holds every routed entry of the partition built with it within 1.1% at
+all three corners (run RC7 on F7). The top's table, fitted to the top's
+layout TR8, was held against the top built with it in run RC8 on TS4, as
+given in the run record "Run RC1: rim_beam wire RC against extraction",
+section 9. Metal1, TopVia1 and TopVia2 carry no signal routing and are
+unchecked.
 
 5 Stage margins
 ===============
 
-The stage margins are given in the run record "Run SM1: rim_beam setup
-margins by stage".
+Each repair aims at a setup margin, which is also its stage's gate: 0.15 ns
+at placement (``LEVEL_PLACE_SETUP_MARGIN``, ``make place-gate-LEVEL``),
+0.10 ns after the tree (``LEVEL_CTS_SETUP_MARGIN``) and 0.30 ns after global
+routing (``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired with 0.10 ns
+(``HOLD_SLACK_MARGIN``) and not gated. Placement puts the clock gates'
+measured latency (-0.16 ns in the partition) on their clock pins, which
+took out the placement loss at gate enables. The margins were set from the
+partition's losses in run B2 (0.132, 0.094 and 0.282 ns at the worst
+endpoint).
+
+``make stage-margins-LEVEL`` measures each stage's loss to sign-off as
+11.5 RC table and stage margins of the specification defines it. The table
+below gives the worst loss in ns, mode func, at the slow corner for setup.
+
+======================  =========  =============  =============
+Stage and check         Margin     rim_beam SM3   rim_top SM4
+======================  =========  =============  =============
+Placement, setup        0.15       0.139          0.990
+Tree, setup             0.10       0.169          0.701
+Global route, setup     0.30       0.084          0.122
+Tree, hold, slow        0.10       0.164          1.020
+Tree, hold, fast        0.10       0.481          0.302
+Global route, hold,     0.10       0.120          0.181
+slow
+Global route, hold,     0.10       0.042          0.238
+fast
+======================  =========  =============  =============
+
+Placement and global routing meet their margins in the partition, and
+global routing at the top. The tree's setup margin and the hold margins
+are below the losses at both levels, and the top's placement margin far
+below its loss on the paths that cross the SRAM stacks; the margins that
+the losses ask for were not put into this release. The runs are recorded
+in "Run SM1: rim_beam setup margins by stage", runs SM3 and SM4.

@@ -674,31 +674,36 @@ divided by the core area less the SRAM and partition area. The target
 utilization of the partition is 62%.
 
 =================================================  ====================  ======================
-Item                                               Estimate              Measured (R6, TR6)
+Item                                               Estimate              Measured (BG9, TA12)
 =================================================  ====================  ======================
-Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.896 mm2
+Cells of one ``rim_beam`` after synthesis          about 28,000          40,427
+Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.897 mm2
 SRAMs of one ``rim_beam`` (four 256x64)            0.37 mm2              0.373 mm2
-Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.682 mm2
-Utilization of ``rim_beam``                        62%                   68.41%
-Outline of one ``rim_beam`` at 62%                 n/a                   1.859 mm2
-Standard cells of the top region                   n/a                   0.800 mm2
+Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.832 mm2
+Utilization of ``rim_beam``                        62%                   61.48%
+Outline of one ``rim_beam``                        n/a                   1.853 mm2
+Cells of the top after synthesis                   about 22,000          30,162
+Standard cells of the top region                   n/a                   0.798 mm2
 SRAMs of the top region (ten 256x32)               n/a                   0.495 mm2
-Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        2.236 mm2
-Die                                                6.6 to 7.2 mm2        9.232 mm2
-Die with every partition at 62%                    n/a                   9.327 mm2
+Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        2.009 mm2
+Utilization of the top region                      n/a                   52.73%
+Die                                                6.6 to 7.2 mm2        9.530 mm2
 =================================================  ====================  ======================
 
-The partition holds 40,427 cells after synthesis against about 28,000
-planned, and its standard-cell area is 0.90 mm2 against at most 0.67 mm2.
-The four partitions alone therefore take 6.89 mm2 of the 7 mm2 outline. The
-partition's floorplan was sized for 62% before the clock tree, hold and
-repair cells, which bring the final layout to 68.41% (run U1).
+The measured figures are those of the final layouts of runs BG9 and TA12
+(``make utilization-rim_beam utilization-rim_top``, runs U2 and U3). The
+partition holds 40,427 cells after synthesis against about 28,000 planned,
+and its standard-cell area is 0.90 mm2 against at most 0.67 mm2, so the
+four partitions at 62% take 7.41 mm2 and the die misses the outline of
+7 mm2 of the requirements. The specification's goal for the die with every
+partition at 62%, 9.327 mm2, is missed by 0.203 mm2, since the band and
+spine need the tracks for the nets that cross them (11.2 Floorplan).
 
 11.2 Floorplan
 --------------
 
 The die is divided into four quadrants, one partition each. A horizontal band
-of 185 um separates the upper pair of quadrants from the lower pair and runs
+of 207.9 um separates the upper pair of quadrants from the lower pair and runs
 from the west pins to the east pins. It holds the pass-through, the
 frequency shift and decimators at its west end, the beamformer, the sequencer
 and the merge. A vertical spine of 533.28 um separates the left pair from the
@@ -742,7 +747,7 @@ each SRAM upright and that cross each spine edge on the placed database.
 With the stacks and regions above, at most 286 nets pass one SRAM, against
 585 in the earlier floorplan with the stacks in the middle of each half.
 The derivation and the runs are in the run record "Runs TO1 to TO5 and TA1
-to TA7: a smaller top outline from the crossing counts".
+to TA12: a smaller top outline from the crossing counts".
 
 The ports of ``rim_beam`` lie on its south edge in its own coordinates, with
 ``clk`` at the east end of that edge. The partitions are placed so that every
@@ -800,3 +805,26 @@ are routed on Metal1 to Metal5.
 The static IR drop budget is 3% per rail from the supply to any cell. Because
 the drop in a partition adds to the drop in the top grid that feeds it, the
 budget is split into 1.5% within a partition and 1.5% in the top-level grid.
+
+11.5 RC table and stage margins
+-------------------------------
+
+Each level has its own RC table per corner, fitted to the sign-off
+extraction of its final layout. An entry meets the 5% target when the
+table's value lies within 5% of the coefficient fitted to the extraction of
+every routed net of the level at that corner (resistance and capacitance
+per um of each metal layer, resistance per cut of each via, and the
+resistance and capacitance per um of signal and clock wire over all
+layers). The median of the nets that run 90% or more on one layer is
+reported beside the fit and not judged, because it is drawn from a few
+hundred nets. Metal1, TopVia1 and TopVia2 carry no signal routing and stay
+unchecked.
+
+The loss of a stage is its slack at an endpoint less sign-off's slack at the
+same endpoint, at the slow corner for setup, over the endpoints that sign-off
+finds within 1 ns of failing setup, and at the slow and fast corners for
+hold, from the clock tree on, over those within 0.5 ns of failing hold. Each
+stage's repair margin must be at least the worst such loss, since a single
+endpoint that loses more than the margin fails at sign-off. The 95th
+percentile over the same endpoints, and over every endpoint, is reported
+beside it.

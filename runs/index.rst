@@ -83,6 +83,35 @@ RC3   rim_beam  aa38227   RC table      n/a       n/a       n/a        n/a      
 SM2   rim_beam  aa38227   margins       +0.174    0         n/a        n/a       n/a      n/a         stage_margins.rst
 RC4   both      aa38227*  global route  +0.184    0         0.000      5         n/a      n/a         rc_correlation.rst
 MS1   both      aa38227   sign-off      +0.074    0         +0.130     0         0        799,893     make_signoff.rst
+BG1   rim_beam  256dcb5*  global route  n/a       n/a       n/a        1         n/a      n/a         closure_layouts.rst
+BG2   rim_beam  256dcb5*  global route  +0.488    0         0.000      4         n/a      n/a         closure_layouts.rst
+BG3   rim_beam  256dcb5*  global route  +0.438    0         0.000      2         n/a      n/a         closure_layouts.rst
+BG4   rim_beam  256dcb5*  global route  +0.469    0         0.000      13        n/a      n/a         closure_layouts.rst
+BG5   rim_beam  256dcb5*  global route  +0.524    0         0.000      0         n/a      n/a         closure_layouts.rst
+BG7   rim_beam  2d3eacb   global route  +0.506    0         0.000      0         n/a      908,500     closure_layouts.rst
+F5    rim_beam  2d3eacb   sign-off      +0.746    0         +0.113     0         780      908,500     closure_layouts.rst
+BG8   rim_beam  96a4c41   final         +0.913    0         met        0         0        903,237     closure_layouts.rst
+F6    rim_beam  96a4c41   sign-off      +0.859    0         +0.090     0         0        903,237     closure_layouts.rst
+RC5   rim_beam  96a4c41   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+TG11  rim_top   2d3eacb*  global route  +0.152    0         0.000      17        n/a      n/a         closure_layouts.rst
+TG14  rim_top   de8e515   final         +0.327    0         met        0         0        n/a         closure_layouts.rst
+TG20  rim_top   96a4c41*  global route  +0.264    0         0.000      1         n/a      n/a         closure_layouts.rst
+TO4   rim_top   de8e515*  global route  +0.303    0         0.000      0         n/a      n/a         rim_top_outline.rst
+TO5   rim_top   de8e515*  global route  -0.665    n/a       0.000      263       n/a      n/a         rim_top_outline.rst
+TA5   rim_top   cc9d7a7*  global route  +0.522    0         0.000      0         n/a      n/a         rim_top_outline.rst
+TA8   rim_top   32b7098   global route  +0.478    0         0.000      0         n/a      n/a         rim_top_outline.rst
+RC6   rim_top   32b7098   RC table      +0.318    0         +0.097     n/a       n/a      n/a         rc_correlation.rst
+TA10  rim_top   dd6caad   global route  +0.415    0         0.000      65        n/a      n/a         rim_top_outline.rst
+TA11  rim_top   dd6caad*  global route  +0.465    0         0.000      15        n/a      n/a         rim_top_outline.rst
+BG9   rim_beam  dd6caad   final         +0.800    0         met        0         0        897,324     closure_layouts.rst
+F7    rim_beam  dd6caad   sign-off      +0.777    0         +0.109     0         0        897,324     closure_layouts.rst
+RC7   rim_beam  dd6caad   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+SM3   rim_beam  dd6caad   margins       +0.777    0         +0.109     n/a       n/a      n/a         stage_margins.rst
+AC2   rim_beam  dd6caad   area classes  n/a       n/a       n/a        n/a       n/a      897,324     areas.rst
+U2    rim_beam  dd6caad   areas         n/a       n/a       n/a        n/a       n/a      897,324     areas.rst
+TA12  rim_top   bcc8116   final         +0.861    0         met        0         0        798,396     rim_top_outline.rst
+U3    rim_top   bcc8116   areas         n/a       n/a       n/a        n/a       n/a      798,396     areas.rst
+SM4   rim_top   bcc8116   margins       n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

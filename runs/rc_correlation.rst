@@ -176,3 +176,46 @@ band's wires enter it::
 
 The fitted table therefore stays out of the flow until the band's junctions
 with the spine have more room.
+
+8. Runs RC5 to RC7: tables per level, fitted again
+==================================================
+
+Each level now has a table of its own (``flow/rim_beam/layer_rc.csv`` and
+``flow/rim_top/layer_rc.csv``), and the flow's own extraction prices a via
+at the LEF's 20 ohm. ``make rc-correlation-LEVEL`` compares the level's
+table with sign-off's extraction of its final layout at the slow, typical
+and fast corners, as 11.5 RC table and stage margins of the specification
+states. Run RC5 held the partition's table, fitted to F4, against the
+partition at 62% (sign-off run F6, commit 96a4c41). Run RC6 held the top's
+table, fitted to TS3, against the top's new floorplan (layout TR8 of
+commit 32b7098, sign-off's timing and routing checks). Each then wrote a
+table fitted to its extraction, which commit dd6caad took into the flow.
+Run RC7 held the fitted partition table against the partition built with
+it (sign-off run F7, commit dd6caad).
+
+The table below gives the typical corner in percent, the table's value
+against the fit. The slow and fast corners give the same percentages.
+
+=============  ============  ============  ============  ============
+Entry          RC5 R, C      RC6 R, C      RC7 R, C      Result RC7
+=============  ============  ============  ============  ============
+Metal2         +0.1, +0.8    -0.3, +0.4    -0.2, -0.1    pass
+Metal3         -0.1, +7.8    -0.3, -2.7    +0.2, -0.0    pass
+Metal4         +0.1, +4.1    +0.2, -1.8    -0.2, -1.1    pass
+Metal5         -0.1, +8.7    -0.1, -3.4    -0.0, -0.8    pass
+Via1 to Via4   within 0.1    within 0.1    within 0.2    pass
+Signal wire    -0.1, +6.6    -6.8, -1.9    +0.9, -0.8    pass
+Clock wire     -1.9, +2.2    -10.6, -2.5   +0.5, +0.0    pass
+=============  ============  ============  ============  ============
+
+The partition at 62% is less dense than F4's layout at 68%, so its Metal3
+and Metal5 wires couple less (RC5). The top's floorplan moved wire from
+the spine's long Metal4 and Metal5 runs onto other layers, which changed
+the per-net rows (RC6). RC7 passes every entry, and its wire lengths equal
+sign-off's report of F7::
+
+    rc_correlate: unchecked, no signal routing on the layer: slow Metal1 resistance, ...
+    rc_correlate: PASS
+
+The top's table fitted in RC6 is held against the top built with it in
+run RC8 (section 9).

@@ -139,3 +139,74 @@ Global route    0       +0.617      +0.368    +0.201           fail
 The via rows lowered the worst losses at placement and global routing
 (0.93 to 0.69 ns and 0.69 to 0.62 ns against SM1), and the flow still
 applies no margin at any of the three stages.
+
+Run SM3: rim_beam margins against the losses, with the margins in
+==================================================================
+
+Run SM3 (``make stage-margins-rim_beam`` on sign-off run F7, commit
+dd6caad) measured the losses of a partition built with the stage margins
+in: 0.15 ns at placement with the clock gates' latency, 0.10 ns after the
+tree, 0.30 ns after global routing, and a hold margin of 0.10 ns at every
+repair. The loss is measured as 11.5 RC table and stage margins of the
+specification states. The table below gives mode func, with the margins
+before (SM2, commit aa38227, no margins) and after.
+
+======================  =========  =========  =========  ==========  ========
+Stage and check         Margin     Loss SM2   Loss SM3   Over (SM3)  Result
+======================  =========  =========  =========  ==========  ========
+Placement, setup        0.15       0.685      0.139      0           pass
+Tree, setup             0.10       0.439      0.169      23          FAIL
+Global route, setup     0.30       0.617      0.084      0           pass
+Tree, hold, slow        0.10       n/a        0.164      3           FAIL
+Tree, hold, fast        0.10       n/a        0.481      379         FAIL
+Global route, hold,     0.10       n/a        0.120      5           FAIL
+slow
+Global route, hold,     0.10       n/a        0.042      0           pass
+fast
+======================  =========  =========  =========  ==========  ========
+
+The setup loss at the tree is worst at the read data of reference 0's SRAM
+(``u_accumulate.g_reference[0].u_sram.rdata[10]``), whose early clock tap
+the tree's estimate prices lower than extraction. The tree's hold loss at
+the fast corner is worst at the reset pins of the staged registers
+(``u_accumulate.staged_valid[0]/RESET_B``), whose reset tree is estimated
+before routing; global routing's repair then sees it within 0.042 ns, and
+sign-off's hold is +0.109 ns. Mode shift gives the same hold losses and has
+no setup endpoint within 1 ns.
+
+The margins that the losses ask for are 0.20 ns of setup after the tree
+and 0.50 ns and 0.15 ns of hold after the tree and after global routing.
+They were not put into the flow, since each would rebuild both levels after
+their sign-off; the misses stand in ``signoff/pending``.
+
+Run SM4: rim_top margins against the losses
+===========================================
+
+Run SM4 (``make stage-margins-rim_top`` on the top's whole sign-off run
+TS4, commit bcc8116) measured the top built with the same margins as the
+partition, which were set from the partition's losses and not from the
+top's. The table below gives mode func.
+
+======================  =========  ==========  ==========  ========
+Stage and check         Margin     Worst loss  Over        Result
+======================  =========  ==========  ==========  ========
+Placement, setup        0.15       0.990       11 of 26    FAIL
+Tree, setup             0.10       0.701       10 of 26    FAIL
+Global route, setup     0.30       0.122       0 of 26     pass
+Tree, hold, slow        0.10       1.020       6           FAIL
+Tree, hold, fast        0.10       0.302       46          FAIL
+Global route, hold,     0.10       0.181       2           FAIL
+slow
+Global route, hold,     0.10       0.238       18          FAIL
+fast
+======================  =========  ==========  ==========  ========
+
+Only 26 endpoints of mode func lie within 1 ns of failing setup at
+sign-off. The placement and tree losses are worst in the merge
+(``u_merge.entries[31][28]``) and at the AXI read data
+(``u_core_access.acc_rdata[29]``), paths that cross the SRAM stacks, whose
+repair buffers the estimate before routing places on the keep-out. The
+hold losses after global routing are worst at a partition's data pins
+(``u_beam1/bm_data[3]``), whose timing the partition's view gives. The
+top's margins were not raised to these losses, since that would rebuild
+the top after its sign-off; the misses stand in ``signoff/pending``.
