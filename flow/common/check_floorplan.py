@@ -6,6 +6,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from pathlib import Path
@@ -194,10 +195,14 @@ def check(design, macros_lef, settings, args, flop_plain, latches):
         column = sorted(blocks, key=lambda item: item["y"])
         lefts = {round(boxes[item["name"]][0], 3) for item in column}
         result.expect("macro column", len(lefts) == 1, f"macro left edges {sorted(lefts)}, one column required")
-        result.expect("macro corner", abs(min(lefts) - core[0]) < 0.01 and
+        # The column stands the wiring strip's width (SRAM_WEST_GAP, on the
+        # site grid) east of the core's west edge
+        site = 0.48
+        strip = math.ceil(float(settings.get("SRAM_WEST_GAP", 0)) / site - 1e-6) * site
+        result.expect("macro corner", abs(min(lefts) - core[0] - strip) < 0.01 and
                       core[3] - boxes[column[-1]["name"]][3] < args.row_height,
                       f"column left edge {min(lefts):.2f} and top {boxes[column[-1]['name']][3]:.2f}, "
-                      f"core left {core[0]:.2f} and top {core[3]:.2f}")
+                      f"core left {core[0]:.2f} and top {core[3]:.2f}, strip {strip:.2f}")
         history = settings.get("SRAM_HISTORY_PATTERN")
         if history:
             result.expect("history lowest", fnmatch.fnmatchcase(column[0]["name"], history),
