@@ -769,9 +769,10 @@ specification states, by ``make rc-correlation-LEVEL`` on the level's
 whole sign-off run. The partition's table, fitted to sign-off run F6,
 holds every routed entry of the partition built with it within 1.1% at
 all three corners (run RC7 on F7). The top's table, fitted to the top's
-layout TR8, was held against the top built with it in run RC8 on TS4, as
-given in the run record "Run RC1: rim_beam wire RC against extraction",
-section 9. Metal1, TopVia1 and TopVia2 carry no signal routing and are
+layout TR8, holds every routed entry of the top built with it within 2.8%
+but Metal5 capacitance, which is 5.4% above the fit at every corner (run
+RC8 on TS4, record "Run RC1: rim_beam wire RC against extraction", section
+9), after the band grew from 185 to 207.9 um. Metal1, TopVia1 and TopVia2 carry no signal routing and are
 unchecked.
 
 5 Stage margins

@@ -207,3 +207,24 @@ fail with its reason.
   capacitance and power entries are not compared.
 - The hand-off check and its bad cases are not part of ``make signoff`` or
   of the landing checks, and the bad cases need a hand-off to run.
+
+Run HV4: hand-off of the layouts of commit bcc8116
+==================================================
+
+Run HV4 (``make handoff handoff-check``) wrote both levels' views from
+the final layouts of BG9 and TA12, with each corner's SPEF from the sign-off
+command's timing step on that layout (``make extraction-LEVEL``), and read
+them back. The partition's views now pass: its Liberty views, written from
+the same per-corner extraction, match flat timing at every port within
+tolerance, where the views written from the flow's single-corner
+extraction had been up to 215 ps off (HV1). The top passes but for the
+reset arcs, which the check reports as open since they stand in
+``signoff/pending``::
+
+    check_handoff rim_beam: PASS, 0 faults and 0 open in 3.0 s
+    check_handoff rim_top: PASS, 0 faults and 6 open in 12.8 s
+
+The bad cases of ``tests/cases/handoff`` were cut again from HV4's
+partition views by ``make handoff-cases``, since the cases cut from the
+earlier layout no longer matched the partition's netlist, and fail on
+exactly their faults (``make handoff-selftest``).

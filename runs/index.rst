@@ -112,6 +112,11 @@ U2    rim_beam  dd6caad   areas         n/a       n/a       n/a        n/a      
 TA12  rim_top   bcc8116   final         +0.861    0         met        0         0        798,396     rim_top_outline.rst
 U3    rim_top   bcc8116   areas         n/a       n/a       n/a        n/a       n/a      798,396     areas.rst
 SM4   rim_top   bcc8116   margins       n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
+TS4   rim_top   bcc8116   sign-off      +0.745    0         +0.089     0         0        798,396     rim_top_outline.rst
+RC8   rim_top   bcc8116   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+FT4   rim_top   bcc8116   flat timing   +0.748    0         +0.089     0         0        n/a         rim_top_flat_timing.rst
+HV4   both      bcc8116   hand-off      n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
+OC1   both      bcc8116   own checks    n/a       n/a       n/a        n/a       n/a      n/a         README.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -219,3 +219,30 @@ sign-off's report of F7::
 
 The top's table fitted in RC6 is held against the top built with it in
 run RC8 (section 9).
+
+9. Run RC8: the top's table against the top built with it
+=========================================================
+
+Run RC8 held the top's table, fitted in RC6, against the top built with it
+and the partition of BG9 (whole sign-off run TS4, commit bcc8116). The
+table below gives the typical corner in percent, the table's value
+against the fit.
+
+=============  ============  ========
+Entry          R, C          Result
+=============  ============  ========
+Metal2         +0.2, -0.3    pass
+Metal3         +0.1, +2.3    pass
+Metal4         -0.2, +0.6    pass
+Metal5         +0.2, +5.4    FAIL
+Via1 to Via4   within 0.2    pass
+Signal wire    +0.9, +2.7    pass
+Clock wire     +2.8, +1.3    pass
+=============  ============  ========
+
+The band grew from 185 to 207.9 um between RC6's layout and TS4 (record
+"Runs TO1 to TO5 and TA1 to TA12", TA12), which spaced the Metal5 runs in
+the band, and the table's Metal5 capacitance is 5.4% above the fit at all
+three corners. A table fitted to TS4 was written but not taken into the
+flow, since it would rebuild the top after its sign-off; the miss stands
+in ``signoff/pending``.

@@ -248,3 +248,36 @@ went to each of the two netlists. Its results are in ``build/flat_h/ft3``.
 - The port budget item of section 3 stands.
 - ``make flat-timing-rim_top`` was not run on the default folders of the
   live build, which were being rebuilt.
+
+Run FT4: flat timing of the layouts of commit bcc8116
+=====================================================
+
+Run FT4 (``make flat-timing-rim_top`` after the whole sign-off runs F7 and
+TS4) timed the top's final netlist with the four partitions' netlists, the
+antenna diodes in, each corner with its sign-off extraction. The table
+below gives the results.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup (ns)   Hold (ns)
+=====  ======  ===========  ==========
+func   slow    +0.748       +0.314
+func   typ     +1.693       +0.175
+func   fast    +2.205       +0.109
+shift  slow    +23.645      +0.314
+shift  typ     +25.990      +0.174
+shift  fast    +27.327      +0.089
+=====  ======  ===========  ==========
+
+Setup and hold are met in every mode and corner. The check fails on its
+annotation rule, since the top has 11 drivers without parasitics against
+the 10 that it allows a region::
+
+    FAIL func slow: top: 11 unannotated and 0 partly annotated drivers, more than 10
+
+Besides AXI ports whose nets are joined at the pins, they are the leaf
+buffers of the clock tree that each SRAM left when its clock pin moved to
+an early tap: ten at the top and four in each partition drive a net with
+no load, so the extraction has no wire for them. Those 26 buffers serve
+no function. The SRAM clock step leaves them in place, and removing them
+would rebuild both levels after their sign-off; the miss stands in
+``signoff/pending``.

@@ -493,3 +493,15 @@ Its die of 3768.48 x 2528.82 um (9.530 mm2, 1.49 to 1) is 0.203 mm2
 requirements. TA8 to TA12 were judged at global routing and the final
 layout. TA12's whole sign-off is run TS4 (section 4).
 
+
+4 Sign-off
+==========
+
+Run TS4, the top's whole sign-off run on TA12's layout (commit bcc8116),
+passed every check of the sign-off command but its goal for the die::
+
+    fail die_area_um2: 9.5298e+06 (at most 9.327e+06) [open: ...]
+    SIGNOFF OPEN rim_top (not signed off): 29 passed; open: goals
+
+Setup is +0.745 ns and hold +0.089 ns over every mode and corner, static
+IR drop 0.180% on VDD and 0.135% on VSS, and the rule check and LVS pass.

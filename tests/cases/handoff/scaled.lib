@@ -34,36 +34,36 @@ library (rim_beam) {
   lu_table_template(template_1) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039166,0.0966,0.174,0.3294,0.6408,1.263,2.506626");
-    index_2("0,0.0186,0.039177,0.0966,0.174,0.3294,0.6408,1.263,2.507318");
+    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
+    index_2("0,0.0186,0.039173,0.0966,0.174,0.3294,0.6408,1.263,2.50706");
   }
   lu_table_template(template_2) {
     variable_1 : related_pin_transition;
-    index_1("0,0.0186,0.039166,0.0966,0.174,0.3294,0.6408,1.263,2.506626");
+    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
   }
   lu_table_template(template_3) {
     variable_1 : input_net_transition;
-    index_1("0,0.0186,0.039166,0.0966,0.174,0.3294,0.6408,1.263,2.506626");
+    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
   }
   lu_table_template(template_4) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.506626");
-    index_2("0.0778416,0.18,0.3");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
+    index_2("0.0633075,0.18,0.3");
   }
   lu_table_template(template_5) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0778416,0.108,0.18,0.3");
+    index_1("0.0633075,0.108,0.18,0.3");
   }
   lu_table_template(template_6) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0778416,0.18,0.3");
+    index_1("0.0633075,0.18,0.3");
   }
   lu_table_template(template_7) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039166,0.0966,0.174,0.3294,0.6408,1.263,2.506626");
-    index_2("0,0.0186,0.038577,0.0966,0.174,0.3294,0.6408,1.263,2.46891");
+    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
+    index_2("0,0.0186,0.038876,0.0966,0.174,0.3294,0.6408,1.263,2.488093");
   }
   
   
@@ -73,25 +73,31 @@ library (rim_beam) {
   lu_table_template(template_13) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039166,0.0966,0.174,0.3294,0.6408,1.263,2.506626");
-    index_2("0,0.0186,0.039176,0.0966,0.174,0.3294,0.6408,1.263,2.507294");
+    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
+    index_2("0,0.0186,0.039175,0.0966,0.174,0.3294,0.6408,1.263,2.507226");
   }
   
   
   lu_table_template(template_16) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.506626");
-    index_2("0.0030008,0.0234,0.18,0.3");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
+    index_2("0.0034449,0.0234,0.18,0.3");
   }
   lu_table_template(template_17) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0030008,0.0234,0.039,0.0648,0.18,0.3");
+    index_1("0.0034449,0.0234,0.039,0.0648,0.18,0.3");
   }
   lu_table_template(template_18) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0030008,0.0234,0.039,0.0648,0.108,0.18,0.3");
+    index_1("0.0034449,0.0234,0.039,0.0648,0.108,0.18,0.3");
   }
+  
+  
+  
+  
+  
+  
   
   
   
@@ -573,7 +579,7 @@ library (rim_beam) {
   }
 
   cell ("rim_beam") {
-    area : 1663283.522;
+    area : 1782583.986;
     is_macro_cell : true;
     timing_model_type : extracted;
     pg_pin("VDD") {
@@ -586,122 +592,122 @@ library (rim_beam) {
     }
     pin("bm_valid") {
       direction : input;
-      capacitance : 0.0033;
-      rise_capacitance : 0.003290;
-      rise_capacitance_range (0.003290, 0.003290);
-      fall_capacitance : 0.003232;
-      fall_capacitance_range (0.003232, 0.003232);
-      max_transition : 2.50732;
+      capacitance : 0.0045;
+      rise_capacitance : 0.004470;
+      rise_capacitance_range (0.004470, 0.004470);
+      fall_capacitance : 0.004411;
+      fall_capacitance_range (0.004411, 0.004411);
+      max_transition : 2.50706;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_1) {
- values("0.52054,0.51285,0.50434,0.48061,0.46007,0.42981,0.38586,0.32214,0.22757",\
- "0.5296,0.52191,0.5134,0.48967,0.46913,0.43887,0.39492,0.3312,0.23663",\
- "0.53973,0.53204,0.52353,0.4998,0.47926,0.449,0.40505,0.34133,0.24676",\
- "0.56805,0.56036,0.55185,0.52811,0.50757,0.47732,0.43337,0.36965,0.27508",\
- "0.59518,0.58749,0.57898,0.55524,0.5347,0.50445,0.4605,0.39678,0.30221",\
- "0.6367,0.629,0.6205,0.59676,0.57622,0.54596,0.50202,0.4383,0.34372",\
- "0.69916,0.69147,0.68296,0.65922,0.63868,0.60843,0.56448,0.50076,0.40619",\
- "0.78716,0.77947,0.77096,0.74722,0.72668,0.69643,0.65248,0.58876,0.49419",\
- "0.90432,0.89663,0.88812,0.86439,0.84385,0.81359,0.76964,0.70592,0.61135");
+ values("0.63711,0.6294,0.62088,0.59714,0.57664,0.54628,0.50223,0.43806,0.34328",\
+ "0.64515,0.63744,0.62892,0.60518,0.58469,0.55433,0.51027,0.44611,0.35132",\
+ "0.65401,0.64631,0.63778,0.61405,0.59355,0.56319,0.51913,0.45497,0.36018",\
+ "0.67814,0.67043,0.66191,0.63817,0.61768,0.58732,0.54326,0.4791,0.38431",\
+ "0.7018,0.69409,0.68557,0.66183,0.64133,0.61097,0.56692,0.50275,0.40797",\
+ "0.73748,0.72977,0.72125,0.69751,0.67702,0.64666,0.6026,0.53844,0.44365",\
+ "0.78842,0.78071,0.77219,0.74845,0.72796,0.6976,0.65354,0.58938,0.49459",\
+ "0.86118,0.85348,0.84495,0.82121,0.80072,0.77036,0.7263,0.66214,0.56735",\
+ "0.95669,0.94898,0.94046,0.91672,0.89623,0.86587,0.82181,0.75765,0.66286");
         }
         fall_constraint(template_1) {
- values("0.5343,0.5265,0.51788,0.49381,0.47319,0.44332,0.40201,0.3459,0.26959",\
- "0.54336,0.53556,0.52694,0.50287,0.48225,0.45238,0.41107,0.35496,0.27865",\
- "0.55349,0.54569,0.53706,0.513,0.49238,0.46251,0.4212,0.36509,0.28878",\
- "0.58181,0.57401,0.56538,0.54132,0.52069,0.49082,0.44951,0.3934,0.3171",\
- "0.60894,0.60114,0.59251,0.56845,0.54783,0.51796,0.47664,0.42053,0.34423",\
- "0.65045,0.64266,0.63403,0.60997,0.58934,0.55947,0.51816,0.46205,0.38575",\
- "0.71291,0.70512,0.69649,0.67243,0.6518,0.62193,0.58062,0.52451,0.44821",\
- "0.80092,0.79312,0.78449,0.76043,0.73981,0.70994,0.66862,0.61251,0.53621",\
- "0.91808,0.91028,0.90166,0.87759,0.85697,0.8271,0.78579,0.72968,0.65337");
+ values("0.66176,0.65396,0.64533,0.6213,0.60074,0.57089,0.52947,0.47343,0.39814",\
+ "0.6698,0.662,0.65337,0.62934,0.60878,0.57894,0.53752,0.48148,0.40618",\
+ "0.67866,0.67086,0.66224,0.6382,0.61764,0.5878,0.54638,0.49034,0.41505",\
+ "0.70279,0.69499,0.68636,0.66233,0.64177,0.61193,0.57051,0.51447,0.43918",\
+ "0.72645,0.71865,0.71002,0.68599,0.66543,0.63558,0.59416,0.53812,0.46283",\
+ "0.76213,0.75433,0.7457,0.72167,0.70111,0.67127,0.62985,0.57381,0.49852",\
+ "0.81307,0.80527,0.79664,0.77261,0.75205,0.72221,0.68079,0.62475,0.54945",\
+ "0.88583,0.87803,0.8694,0.84537,0.82481,0.79497,0.75355,0.69751,0.62222",\
+ "0.98134,0.97354,0.96491,0.94088,0.92032,0.89048,0.84906,0.79302,0.71773");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_1) {
- values("-0.24110,-0.22835,-0.21425,-0.17490,-0.14089,-0.09076,-0.01805,0.08718,0.24252",\
- "-0.25339,-0.24064,-0.22654,-0.18720,-0.15318,-0.10306,-0.03033,0.07488,0.23023",\
- "-0.26714,-0.25438,-0.24028,-0.20094,-0.16694,-0.11680,-0.04408,0.06114,0.21648",\
- "-0.30558,-0.29281,-0.27871,-0.23937,-0.20537,-0.15524,-0.08252,0.02269,0.17805",\
- "-0.34239,-0.32964,-0.31554,-0.27619,-0.24218,-0.19206,-0.11932,-0.01411,0.14124",\
- "-0.39875,-0.38599,-0.37188,-0.33254,-0.29853,-0.24840,-0.17568,-0.07047,0.08489",\
- "-0.48351,-0.47076,-0.45664,-0.41730,-0.38329,-0.33318,-0.26045,-0.15524,0.00012",\
- "-0.60294,-0.59019,-0.57608,-0.53673,-0.50272,-0.45261,-0.37987,-0.27466,-0.11931",\
- "-0.76194,-0.74919,-0.73509,-0.69575,-0.66173,-0.61161,-0.53889,-0.43366,-0.27832");
+ values("-0.31545,-0.30268,-0.28856,-0.24921,-0.21528,-0.16500,-0.09213,0.01369,0.16914",\
+ "-0.32637,-0.31361,-0.29947,-0.26013,-0.22619,-0.17591,-0.10304,0.00279,0.15824",\
+ "-0.33840,-0.32562,-0.31150,-0.27215,-0.23822,-0.18794,-0.11507,-0.00924,0.14621",\
+ "-0.37115,-0.35837,-0.34425,-0.30490,-0.27096,-0.22068,-0.14781,-0.04199,0.11346",\
+ "-0.40325,-0.39048,-0.37635,-0.33700,-0.30306,-0.25278,-0.17993,-0.07410,0.08135",\
+ "-0.45168,-0.43890,-0.42478,-0.38543,-0.35150,-0.30122,-0.22835,-0.12252,0.03293",\
+ "-0.52080,-0.50804,-0.49391,-0.45456,-0.42063,-0.37035,-0.29748,-0.19165,-0.03621",\
+ "-0.61956,-0.60678,-0.59265,-0.55330,-0.51938,-0.46910,-0.39622,-0.29040,-0.13495",\
+ "-0.74918,-0.73639,-0.72228,-0.68293,-0.64899,-0.59871,-0.52584,-0.42001,-0.26457");
         }
         fall_constraint(template_1) {
- values("-0.19851,-0.18989,-0.18036,-0.15377,-0.13099,-0.098,-0.05239,0.00949,0.09248",\
- "-0.20671,-0.19809,-0.18855,-0.16196,-0.13919,-0.1062,-0.06059,0.00129,0.08428",\
- "-0.21587,-0.20725,-0.19772,-0.17113,-0.14835,-0.11536,-0.06975,-0.00787,0.07512",\
- "-0.24149,-0.23287,-0.22334,-0.19675,-0.17397,-0.14098,-0.09537,-0.03349,0.0495",\
- "-0.26604,-0.25742,-0.24788,-0.22129,-0.19852,-0.16553,-0.11992,-0.05804,0.02495",\
- "-0.3036,-0.29498,-0.28545,-0.25886,-0.23608,-0.20309,-0.15748,-0.0956,-0.01261",\
- "-0.36011,-0.35149,-0.34196,-0.31537,-0.29259,-0.2596,-0.214,-0.15211,-0.06912",\
- "-0.43973,-0.43111,-0.42158,-0.39499,-0.37221,-0.33922,-0.29362,-0.23173,-0.14874",\
- "-0.54574,-0.53712,-0.52759,-0.501,-0.47822,-0.44523,-0.39962,-0.33774,-0.25475");
+ values("-0.25718,-0.24856,-0.23902,-0.21246,-0.18974,-0.15675,-0.11096,-0.049,0.03427",\
+ "-0.26446,-0.25584,-0.2463,-0.21974,-0.19701,-0.16402,-0.11824,-0.05628,0.02699",\
+ "-0.27248,-0.26385,-0.25432,-0.22776,-0.20503,-0.17204,-0.12625,-0.06429,0.01897",\
+ "-0.29431,-0.28569,-0.27615,-0.24959,-0.22686,-0.19387,-0.14809,-0.08612,-0.00286",\
+ "-0.31571,-0.30709,-0.29755,-0.27099,-0.24827,-0.21527,-0.16949,-0.10753,-0.02426",\
+ "-0.348,-0.33937,-0.32984,-0.30328,-0.28055,-0.24756,-0.20177,-0.13981,-0.05655",\
+ "-0.39408,-0.38546,-0.37593,-0.34936,-0.32664,-0.29365,-0.24786,-0.1859,-0.10263",\
+ "-0.45992,-0.45129,-0.44176,-0.41519,-0.39247,-0.35948,-0.31369,-0.25173,-0.16846",\
+ "-0.54633,-0.53771,-0.52817,-0.50161,-0.47888,-0.44589,-0.40011,-0.33815,-0.25488");
         }
       }
     }
     pin("clk") {
       direction : input;
       clock : true;
-      capacitance : 0.0237;
-      rise_capacitance : 0.023714;
-      rise_capacitance_range (0.023714, 0.023714);
-      fall_capacitance : 0.022911;
-      fall_capacitance_range (0.022911, 0.022911);
-      max_transition : 2.50663;
+      capacitance : 0.0359;
+      rise_capacitance : 0.035942;
+      rise_capacitance_range (0.035942, 0.035942);
+      fall_capacitance : 0.035140;
+      fall_capacitance_range (0.035140, 0.035140);
+      max_transition : 2.50058;
       timing() {
         related_pin : "clk";
         timing_type : min_pulse_width;
         rise_constraint(template_2) {
- values("0.40066,0.40171,0.40297,0.40791,0.41066,0.41355,0.41999,0.4344,0.46113");
+ values("0.40711,0.40809,0.40922,0.41235,0.41481,0.41839,0.425,0.44025,0.46521");
         }
         fall_constraint(template_2) {
- values("0.32898,0.32964,0.33027,0.33049,0.33289,0.33802,0.34343,0.34515,0.3391");
+ values("0.31942,0.31994,0.32048,0.32185,0.32388,0.32707,0.32998,0.32771,0.31928");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : minimum_period;
         rise_constraint(scalar) {
-          values("4.05413");
+          values("3.66284");
         }
         fall_constraint(scalar) {
-          values("4.05413");
+          values("3.66284");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
         cell_rise(template_3) {
- values("0.85565,0.86428,0.87391,0.90085,0.92666,0.96615,1.02557,1.10928,1.22071");
+ values("0.59455,0.60221,0.61065,0.63363,0.65616,0.69015,0.73866,0.80795,0.89892");
         }
         cell_fall(template_3) {
- values("0.83899,0.84742,0.85674,0.88133,0.90697,0.94758,1.00648,1.08385,1.1789");
+ values("0.6017,0.60913,0.61727,0.63937,0.66168,0.69548,0.74214,0.80268,0.87695");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(template_3) {
- values("1.04228,1.05091,1.06056,1.08752,1.11336,1.1529,1.21238,1.29618,1.40775");
+ values("1.13745,1.14511,1.15355,1.17653,1.19907,1.23306,1.28159,1.35091,1.44192");
         }
         cell_fall(template_3) {
- values("1.05119,1.05962,1.06895,1.09355,1.11922,1.15987,1.21884,1.2963,1.39148");
+ values("1.13343,1.14086,1.149,1.17111,1.19342,1.22722,1.27389,1.33444,1.40874");
         }
       }
     }
     pin("pk_last") {
       direction : output;
-      capacitance : 0.0778;
-      rise_capacitance : 0.077842;
-      rise_capacitance_range (0.077842, 0.077842);
-      fall_capacitance : 0.077842;
-      fall_capacitance_range (0.077842, 0.077842);
+      capacitance : 0.0633;
+      rise_capacitance : 0.063308;
+      rise_capacitance_range (0.063308, 0.063308);
+      fall_capacitance : 0.063308;
+      fall_capacitance_range (0.063308, 0.063308);
       max_transition : 2.50740;
       max_capacitance : 0.30000;
       timing() {
@@ -709,117 +715,117 @@ library (rim_beam) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_4) {
- values("1.73332,2.03104,2.37539",\
- "1.77856,2.07628,2.42063",\
- "1.8044,2.10212,2.44647",\
- "1.84394,2.14166,2.48601",\
- "1.90343,2.20115,2.5455",\
- "1.98724,2.28496,2.62931",\
- "2.09882,2.39654,2.7409");
+ values("1.78836,2.12543,2.46854",\
+ "1.82744,2.16451,2.50762",\
+ "1.84997,2.18704,2.53014",\
+ "1.88396,2.22102,2.56413",\
+ "1.93247,2.26954,2.61264",\
+ "2.00177,2.33883,2.68194",\
+ "2.09273,2.42979,2.7729");
         }
         rise_transition(template_5) {
- values("0.32173,0.44457,0.73933,1.23117");
+ values("0.26373,0.44624,0.74119,1.23313");
         }
         cell_fall(template_4) {
- values("1.5858,1.82391,2.09682",\
- "1.63104,1.86916,2.14206",\
- "1.65688,1.895,2.1679",\
- "1.69642,1.93454,2.20744",\
- "1.75591,1.99402,2.26693",\
- "1.83972,2.07783,2.35074",\
- "1.95131,2.18942,2.46232");
+ values("1.63491,1.90363,2.17517",\
+ "1.67399,1.94271,2.21425",\
+ "1.69651,1.96523,2.23678",\
+ "1.7305,1.99922,2.27076",\
+ "1.77901,2.04773,2.31928",\
+ "1.84831,2.11703,2.38857",\
+ "1.93927,2.20799,2.47954");
         }
         fall_transition(template_6) {
- values("0.24619,0.56784,0.94707");
+ values("0.20262,0.57077,0.95004");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_4) {
- values("1.89012,2.18785,2.53219",\
- "1.93536,2.23309,2.57743",\
- "1.9612,2.25893,2.60327",\
- "2.00074,2.29847,2.64281",\
- "2.06023,2.35796,2.7023",\
- "2.14404,2.44177,2.78611",\
- "2.25563,2.55335,2.8977");
+ values("1.9308,2.26787,2.61097",\
+ "1.96988,2.30695,2.65005",\
+ "1.99241,2.32948,2.67258",\
+ "2.02639,2.36346,2.70656",\
+ "2.07491,2.41198,2.75508",\
+ "2.1442,2.48127,2.82437",\
+ "2.23516,2.57224,2.91534");
         }
         rise_transition(template_5) {
- values("0.32173,0.44458,0.73934,1.23119");
+ values("0.26374,0.44625,0.74119,1.23314");
         }
         cell_fall(template_4) {
- values("1.71014,1.94838,2.2212",\
- "1.75538,1.99362,2.26644",\
- "1.78122,2.01946,2.29228",\
- "1.82076,2.059,2.33182",\
- "1.88025,2.11848,2.39131",\
- "1.96406,2.2023,2.47512",\
- "2.07564,2.31388,2.5867");
+ values("1.75786,2.02673,2.29819",\
+ "1.79694,2.06581,2.33727",\
+ "1.81947,2.08834,2.3598",\
+ "1.85345,2.12233,2.39378",\
+ "1.90197,2.17084,2.4423",\
+ "1.97126,2.24014,2.51159",\
+ "2.06222,2.3311,2.60255");
         }
         fall_transition(template_6) {
- values("0.24638,0.56804,0.9474");
+ values("0.20273,0.57089,0.95032");
         }
       }
     }
     pin("pk_ready") {
       direction : input;
-      capacitance : 0.0920;
-      rise_capacitance : 0.091987;
-      rise_capacitance_range (0.091987, 0.091987);
-      fall_capacitance : 0.091928;
-      fall_capacitance_range (0.091928, 0.091928);
-      max_transition : 2.46891;
+      capacitance : 0.0634;
+      rise_capacitance : 0.063349;
+      rise_capacitance_range (0.063349, 0.063349);
+      fall_capacitance : 0.063358;
+      fall_capacitance_range (0.063358, 0.063358);
+      max_transition : 2.48809;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_7) {
- values("0.44844,0.44065,0.43228,0.41367,0.39559,0.36736,0.32596,0.26671,0.18536",\
- "0.4575,0.44971,0.44134,0.42273,0.40465,0.37642,0.33502,0.27577,0.19442",\
- "0.46763,0.45984,0.45147,0.43286,0.41478,0.38655,0.34515,0.28589,0.20455",\
- "0.49595,0.48816,0.47979,0.46118,0.44309,0.41486,0.37346,0.31421,0.23287",\
- "0.52308,0.51529,0.50692,0.48831,0.47022,0.44199,0.40059,0.34134,0.26",\
- "0.5646,0.5568,0.54844,0.52983,0.51174,0.48351,0.44211,0.38286,0.30151",\
- "0.62706,0.61927,0.6109,0.59229,0.5742,0.54597,0.50457,0.44532,0.36397",\
- "0.71506,0.70727,0.6989,0.68029,0.6622,0.63397,0.59258,0.53332,0.45198",\
- "0.83222,0.82443,0.81606,0.79745,0.77937,0.75114,0.70974,0.65049,0.56914");
+ values("0.52451,0.51671,0.50822,0.48689,0.46735,0.43796,0.39565,0.33556,0.25242",\
+ "0.53255,0.52476,0.51626,0.49493,0.4754,0.44601,0.40369,0.34361,0.26046",\
+ "0.54141,0.53362,0.52512,0.50379,0.48426,0.45487,0.41255,0.35247,0.26932",\
+ "0.56554,0.55775,0.54925,0.52792,0.50839,0.479,0.43668,0.3766,0.29345",\
+ "0.5892,0.5814,0.57291,0.55158,0.53204,0.50265,0.46034,0.40025,0.31711",\
+ "0.62488,0.61709,0.60859,0.58726,0.56773,0.53834,0.49602,0.43594,0.35279",\
+ "0.67582,0.66803,0.65953,0.6382,0.61867,0.58928,0.54696,0.48688,0.40373",\
+ "0.74858,0.74079,0.73229,0.71096,0.69143,0.66204,0.61972,0.55964,0.47649",\
+ "0.84409,0.8363,0.8278,0.80647,0.78694,0.75755,0.71523,0.65515,0.572");
         }
         fall_constraint(template_7) {
- values("0.57726,0.56947,0.56111,0.5426,0.52483,0.49748,0.45854,0.40709,0.34276",\
- "0.58632,0.57853,0.57017,0.55167,0.53389,0.50654,0.4676,0.41615,0.35182",\
- "0.59645,0.58866,0.5803,0.56179,0.54402,0.51667,0.47773,0.42628,0.36194",\
- "0.62476,0.61698,0.60861,0.59011,0.57234,0.54499,0.50604,0.4546,0.39026",\
- "0.65189,0.64411,0.63574,0.61724,0.59947,0.57212,0.53317,0.48173,0.41739",\
- "0.69341,0.68563,0.67726,0.65876,0.64098,0.61364,0.57469,0.52325,0.45891",\
- "0.75587,0.74809,0.73972,0.72122,0.70345,0.6761,0.63715,0.58571,0.52137",\
- "0.84387,0.83609,0.82772,0.80922,0.79145,0.7641,0.72515,0.67371,0.60937",\
- "0.96104,0.95325,0.94489,0.92638,0.90861,0.88126,0.84232,0.79087,0.72654");
+ values("0.66041,0.65262,0.64413,0.62285,0.60357,0.57494,0.53489,0.48243,0.41636",\
+ "0.66846,0.66067,0.65217,0.6309,0.61161,0.58298,0.54293,0.49047,0.4244",\
+ "0.67732,0.66953,0.66103,0.63976,0.62047,0.59184,0.55179,0.49933,0.43326",\
+ "0.70145,0.69366,0.68516,0.66389,0.6446,0.61597,0.57592,0.52346,0.45739",\
+ "0.7251,0.71731,0.70882,0.68754,0.66826,0.63963,0.59957,0.54712,0.48104",\
+ "0.76079,0.753,0.7445,0.72323,0.70394,0.67531,0.63526,0.5828,0.51673",\
+ "0.81173,0.80394,0.79544,0.77417,0.75488,0.72625,0.6862,0.63374,0.56767",\
+ "0.88449,0.8767,0.8682,0.84693,0.82764,0.79901,0.75896,0.7065,0.64043",\
+ "0.98,0.97221,0.96371,0.94244,0.92315,0.89452,0.85447,0.80201,0.73594");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_7) {
- values("0.70157,0.71023,0.71953,0.74026,0.76046,0.79207,0.83855,0.90529,0.99735",\
- "0.69338,0.70204,0.71134,0.73206,0.75227,0.78387,0.83036,0.8971,0.98915",\
- "0.68421,0.69287,0.70217,0.7229,0.7431,0.77471,0.82119,0.88793,0.97999",\
- "0.6586,0.66725,0.67655,0.69728,0.71749,0.74909,0.79558,0.86231,0.95437",\
- "0.63405,0.64271,0.65201,0.67274,0.69294,0.72455,0.77103,0.83777,0.92983",\
- "0.59649,0.60515,0.61445,0.63518,0.65538,0.68699,0.73347,0.80021,0.89227",\
- "0.53998,0.54864,0.55794,0.57867,0.59887,0.63048,0.67696,0.7437,0.83576",\
- "0.46037,0.46903,0.47833,0.49905,0.51926,0.55087,0.59735,0.66409,0.75614",\
- "0.35437,0.36303,0.37233,0.39306,0.41326,0.44487,0.49135,0.55809,0.65015");
+ values("0.5989,0.60756,0.617,0.64073,0.66255,0.69545,0.74297,0.81068,0.90472",\
+ "0.59162,0.60028,0.60973,0.63346,0.65527,0.68817,0.73569,0.8034,0.89745",\
+ "0.58361,0.59227,0.60171,0.62544,0.64725,0.68016,0.72768,0.79538,0.88943",\
+ "0.56178,0.57044,0.57988,0.60361,0.62542,0.65833,0.70584,0.77355,0.8676",\
+ "0.54037,0.54903,0.55848,0.58221,0.60402,0.63692,0.68444,0.75215,0.8462",\
+ "0.50809,0.51675,0.52619,0.54992,0.57173,0.60464,0.65216,0.71986,0.81391",\
+ "0.462,0.47066,0.4801,0.50383,0.52565,0.55855,0.60607,0.67378,0.76782",\
+ "0.39617,0.40483,0.41427,0.438,0.45982,0.49272,0.54024,0.60794,0.70199",\
+ "0.30976,0.31842,0.32786,0.35159,0.3734,0.40631,0.45383,0.52153,0.61558");
         }
         fall_constraint(template_7) {
- values("0.72827,0.73684,0.74605,0.76638,0.78588,0.81585,0.85885,0.91582,0.98715",\
- "0.72007,0.72865,0.73786,0.75818,0.77768,0.80766,0.85065,0.90762,0.97896",\
- "0.71091,0.71949,0.72869,0.74902,0.76852,0.7985,0.84149,0.89846,0.96979",\
- "0.68529,0.69387,0.70308,0.7234,0.7429,0.77288,0.81587,0.87284,0.94417",\
- "0.66075,0.66932,0.67853,0.69885,0.71835,0.74833,0.79132,0.8483,0.91963",\
- "0.62319,0.63176,0.64097,0.66129,0.68079,0.71077,0.75376,0.81074,0.88207",\
- "0.56668,0.57525,0.58446,0.60479,0.62428,0.65426,0.69725,0.75423,0.82556",\
- "0.48707,0.49564,0.50485,0.52517,0.54467,0.57465,0.61764,0.67462,0.74595",\
- "0.38107,0.38964,0.39885,0.41918,0.43867,0.46865,0.51164,0.56862,0.63995");
+ values("0.60543,0.61402,0.62339,0.64683,0.66803,0.69946,0.74358,0.80157,0.87466",\
+ "0.59816,0.60675,0.61611,0.63955,0.66076,0.69219,0.7363,0.7943,0.86739",\
+ "0.59014,0.59873,0.60809,0.63154,0.65274,0.68417,0.72828,0.78628,0.85937",\
+ "0.56831,0.5769,0.58626,0.60971,0.63091,0.66234,0.70645,0.76445,0.83754",\
+ "0.54691,0.5555,0.56486,0.5883,0.60951,0.64093,0.68505,0.74305,0.81613",\
+ "0.51462,0.52321,0.53258,0.55602,0.57722,0.60865,0.65276,0.71076,0.78385",\
+ "0.46853,0.47712,0.48649,0.50993,0.53113,0.56256,0.60667,0.66467,0.73776",\
+ "0.4027,0.41129,0.42066,0.4441,0.4653,0.49673,0.54084,0.59884,0.67193",\
+ "0.31629,0.32488,0.33425,0.35769,0.37889,0.41032,0.45443,0.51243,0.58552");
         }
       }
     }
@@ -828,72 +834,72 @@ library (rim_beam) {
     
     pin("scan_mode") {
       direction : input;
-      capacitance : 0.1135;
-      rise_capacitance : 0.113525;
-      rise_capacitance_range (0.113525, 0.113525);
-      fall_capacitance : 0.113505;
-      fall_capacitance_range (0.113505, 0.113505);
-      max_transition : 2.45982;
+      capacitance : 0.0582;
+      rise_capacitance : 0.058202;
+      rise_capacitance_range (0.058202, 0.058202);
+      fall_capacitance : 0.057916;
+      fall_capacitance_range (0.057916, 0.057916);
+      max_transition : 2.49190;
     }
     
     pin("seq_first") {
       direction : input;
-      capacitance : 0.0049;
-      rise_capacitance : 0.004943;
-      rise_capacitance_range (0.004943, 0.004943);
-      fall_capacitance : 0.004885;
-      fall_capacitance_range (0.004885, 0.004885);
-      max_transition : 2.50729;
+      capacitance : 0.0054;
+      rise_capacitance : 0.005415;
+      rise_capacitance_range (0.005415, 0.005415);
+      fall_capacitance : 0.005356;
+      fall_capacitance_range (0.005356, 0.005356);
+      max_transition : 2.50723;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_13) {
- values("0.50168,0.49392,0.48534,0.46141,0.44057,0.40974,0.36496,0.30134,0.21313",\
- "0.51074,0.50298,0.4944,0.47047,0.44963,0.4188,0.37402,0.3104,0.22219",\
- "0.52087,0.51311,0.50453,0.4806,0.45976,0.42893,0.38415,0.32053,0.23232",\
- "0.54918,0.54143,0.53284,0.50891,0.48807,0.45725,0.41246,0.34884,0.26063",\
- "0.57631,0.56855,0.55997,0.53604,0.5152,0.48438,0.43959,0.37597,0.28776",\
- "0.61782,0.61007,0.60149,0.57756,0.55672,0.52589,0.4811,0.41749,0.32928",\
- "0.68028,0.67253,0.66394,0.64001,0.61917,0.58835,0.54356,0.47994,0.39173",\
- "0.76828,0.76052,0.75194,0.72801,0.70717,0.67634,0.63156,0.56794,0.47973",\
- "0.88543,0.87767,0.86909,0.84516,0.82432,0.7935,0.74871,0.68509,0.59688");
+ values("0.68797,0.68014,0.67149,0.64735,0.62624,0.59579,0.55341,0.49472,0.41388",\
+ "0.69601,0.68819,0.67953,0.65539,0.63429,0.60383,0.56146,0.50276,0.42192",\
+ "0.70487,0.69705,0.68839,0.66425,0.64315,0.61269,0.57032,0.51162,0.43078",\
+ "0.729,0.72118,0.71252,0.68838,0.66728,0.63682,0.59445,0.53575,0.45491",\
+ "0.75265,0.74483,0.73618,0.71203,0.69093,0.66048,0.6181,0.55941,0.47857",\
+ "0.78834,0.78052,0.77186,0.74772,0.72662,0.69616,0.65379,0.59509,0.51425",\
+ "0.83928,0.83146,0.8228,0.79866,0.77756,0.7471,0.70473,0.64603,0.56519",\
+ "0.91204,0.90422,0.89556,0.87142,0.85032,0.81986,0.77749,0.71879,0.63795",\
+ "1.00755,0.99973,0.99107,0.96693,0.94583,0.91537,0.873,0.8143,0.73346");
         }
         fall_constraint(template_13) {
- values("0.4953,0.48748,0.47883,0.45471,0.43393,0.40348,0.36118,0.30501,0.23462",\
- "0.50436,0.49654,0.48789,0.46377,0.44299,0.41254,0.37024,0.31407,0.24368",\
- "0.51448,0.50667,0.49802,0.4739,0.45311,0.42267,0.38036,0.3242,0.25381",\
- "0.5428,0.53498,0.52633,0.50222,0.48143,0.45099,0.40868,0.35251,0.28212",\
- "0.56993,0.56211,0.55346,0.52934,0.50856,0.47812,0.43581,0.37964,0.30925",\
- "0.61144,0.60363,0.59498,0.57086,0.55007,0.51963,0.47732,0.42116,0.35077",\
- "0.6739,0.66608,0.65744,0.63332,0.61253,0.58209,0.53978,0.48361,0.41322",\
- "0.7619,0.75408,0.74543,0.72131,0.70053,0.67008,0.62777,0.57161,0.50122",\
- "0.87905,0.87123,0.86258,0.83846,0.81768,0.78724,0.74493,0.68876,0.61837");
+ values("0.67348,0.66572,0.65714,0.63322,0.61261,0.58337,0.54351,0.49277,0.43005",\
+ "0.68152,0.67377,0.66519,0.64127,0.62066,0.59142,0.55156,0.50081,0.43809",\
+ "0.69038,0.68263,0.67405,0.65013,0.62952,0.60028,0.56042,0.50967,0.44696",\
+ "0.71451,0.70676,0.69818,0.67426,0.65365,0.62441,0.58455,0.5338,0.47109",\
+ "0.73817,0.73041,0.72183,0.69791,0.6773,0.64806,0.6082,0.55745,0.49474",\
+ "0.77385,0.7661,0.75752,0.7336,0.71299,0.68375,0.64389,0.59314,0.53043",\
+ "0.82479,0.81704,0.80846,0.78454,0.76393,0.73469,0.69483,0.64408,0.58136",\
+ "0.89755,0.8898,0.88122,0.8573,0.83669,0.80745,0.76759,0.71684,0.65413",\
+ "0.99306,0.98531,0.97673,0.95281,0.9322,0.90296,0.8631,0.81235,0.74963");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_13) {
- values("-0.32661,-0.31804,-0.30855,-0.2821,-0.25907,-0.225,-0.1755,-0.10518,-0.00769",\
- "-0.33481,-0.32623,-0.31675,-0.2903,-0.26726,-0.23319,-0.18369,-0.11338,-0.01588",\
- "-0.34397,-0.3354,-0.32591,-0.29946,-0.27643,-0.24236,-0.19286,-0.12254,-0.02505",\
- "-0.36959,-0.36101,-0.35153,-0.32508,-0.30205,-0.26798,-0.21848,-0.14816,-0.05067",\
- "-0.39413,-0.38556,-0.37608,-0.34963,-0.32659,-0.29252,-0.24302,-0.17271,-0.07521",\
- "-0.43169,-0.42312,-0.41364,-0.38719,-0.36415,-0.33008,-0.28058,-0.21027,-0.11277",\
- "-0.4882,-0.47963,-0.47015,-0.4437,-0.42066,-0.38659,-0.33709,-0.26677,-0.16928",\
- "-0.56782,-0.55924,-0.54976,-0.52331,-0.50027,-0.4662,-0.4167,-0.34639,-0.24889",\
- "-0.67381,-0.66524,-0.65576,-0.62931,-0.60627,-0.5722,-0.5227,-0.45239,-0.35489");
+ values("-0.51894,-0.5103,-0.50073,-0.47405,-0.45072,-0.41706,-0.37022,-0.30535,-0.216",\
+ "-0.52622,-0.51757,-0.50801,-0.48132,-0.458,-0.42434,-0.3775,-0.31263,-0.22328",\
+ "-0.53424,-0.52559,-0.51602,-0.48934,-0.46602,-0.43236,-0.38552,-0.32065,-0.2313",\
+ "-0.55607,-0.54742,-0.53785,-0.51117,-0.48785,-0.45419,-0.40735,-0.34248,-0.25313",\
+ "-0.57747,-0.56882,-0.55926,-0.53257,-0.50925,-0.47559,-0.42875,-0.36388,-0.27453",\
+ "-0.60976,-0.60111,-0.59154,-0.56486,-0.54153,-0.50788,-0.46104,-0.39617,-0.30682",\
+ "-0.65584,-0.6472,-0.63763,-0.61095,-0.58762,-0.55397,-0.50713,-0.44225,-0.3529",\
+ "-0.72168,-0.71303,-0.70346,-0.67678,-0.65345,-0.6198,-0.57296,-0.50808,-0.41874",\
+ "-0.80809,-0.79944,-0.78988,-0.76319,-0.73987,-0.70621,-0.65937,-0.5945,-0.50515");
         }
         fall_constraint(template_13) {
- values("-0.30002,-0.29138,-0.28182,-0.25516,-0.23219,-0.19854,-0.15178,-0.0897,-0.0119",\
- "-0.30822,-0.29958,-0.29002,-0.26336,-0.24039,-0.20674,-0.15998,-0.0979,-0.0201",\
- "-0.31738,-0.30874,-0.29918,-0.27252,-0.24955,-0.2159,-0.16914,-0.10706,-0.02926",\
- "-0.343,-0.33436,-0.3248,-0.29814,-0.27517,-0.24152,-0.19476,-0.13268,-0.05488",\
- "-0.36754,-0.3589,-0.34934,-0.32269,-0.29971,-0.26606,-0.2193,-0.15722,-0.07942",\
- "-0.4051,-0.39646,-0.3869,-0.36025,-0.33727,-0.30363,-0.25686,-0.19478,-0.11698",\
- "-0.46161,-0.45297,-0.44341,-0.41675,-0.39378,-0.36013,-0.31337,-0.25129,-0.17349",\
- "-0.54123,-0.53259,-0.52303,-0.49637,-0.4734,-0.43975,-0.39299,-0.33091,-0.25311",\
- "-0.64722,-0.63858,-0.62902,-0.60237,-0.57939,-0.54574,-0.49898,-0.4369,-0.3591");
+ values("-0.48332,-0.47475,-0.46527,-0.43883,-0.41605,-0.38373,-0.33967,-0.28358,-0.21427",\
+ "-0.49059,-0.48202,-0.47254,-0.44611,-0.42332,-0.39101,-0.34695,-0.29086,-0.22155",\
+ "-0.49861,-0.49004,-0.48056,-0.45412,-0.43134,-0.39902,-0.35497,-0.29888,-0.22956",\
+ "-0.52044,-0.51187,-0.50239,-0.47595,-0.45317,-0.42086,-0.3768,-0.32071,-0.25139",\
+ "-0.54185,-0.53328,-0.52379,-0.49736,-0.47458,-0.44226,-0.3982,-0.34211,-0.2728",\
+ "-0.57413,-0.56556,-0.55608,-0.52964,-0.50686,-0.47454,-0.43049,-0.3744,-0.30508",\
+ "-0.62022,-0.61165,-0.60217,-0.57573,-0.55295,-0.52063,-0.47658,-0.42049,-0.35117",\
+ "-0.68605,-0.67748,-0.668,-0.64156,-0.61878,-0.58646,-0.54241,-0.48632,-0.417",\
+ "-0.77246,-0.76389,-0.75441,-0.72797,-0.70519,-0.67288,-0.62882,-0.57273,-0.50342");
         }
       }
     }
@@ -901,11 +907,11 @@ library (rim_beam) {
     
     pin("sts_busy") {
       direction : output;
-      capacitance : 0.0030;
-      rise_capacitance : 0.003001;
-      rise_capacitance_range (0.003001, 0.003001);
-      fall_capacitance : 0.003001;
-      fall_capacitance_range (0.003001, 0.003001);
+      capacitance : 0.0034;
+      rise_capacitance : 0.003445;
+      rise_capacitance_range (0.003445, 0.003445);
+      fall_capacitance : 0.003445;
+      fall_capacitance_range (0.003445, 0.003445);
       max_transition : 2.50740;
       max_capacitance : 0.30000;
       timing() {
@@ -913,56 +919,56 @@ library (rim_beam) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_16) {
- values("1.49767,1.56161,1.99993,2.33619",\
- "1.54292,1.60686,2.04517,2.38144",\
- "1.56875,1.6327,2.07101,2.40727",\
- "1.6083,1.67224,2.11055,2.44682",\
- "1.66778,1.73172,2.17004,2.5063",\
- "1.75159,1.81553,2.25385,2.59011",\
- "1.86318,1.92712,2.36543,2.7017");
+ values("1.55188,1.61402,2.05252,2.38885",\
+ "1.59096,1.6531,2.0916,2.42793",\
+ "1.61349,1.67563,2.11413,2.45046",\
+ "1.64747,1.70962,2.14812,2.48444",\
+ "1.69599,1.75813,2.19663,2.53296",\
+ "1.76528,1.82743,2.26593,2.60225",\
+ "1.85624,1.91839,2.35689,2.69321");
         }
         rise_transition(template_17) {
- values("0.03454,0.10383,0.16533,0.26875,0.73172,1.21494");
+ values("0.03505,0.10368,0.16529,0.26871,0.73178,1.21509");
         }
         cell_fall(template_16) {
- values("1.45256,1.50745,1.8581,2.12552",\
- "1.4978,1.5527,1.90334,2.17077",\
- "1.52364,1.57854,1.92918,2.19661",\
- "1.56318,1.61808,1.96872,2.23615",\
- "1.62267,1.67756,2.02821,2.29563",\
- "1.70648,1.76138,2.11202,2.37944",\
- "1.81806,1.87296,2.2236,2.49103");
+ values("1.51126,1.56455,1.9152,2.1827",\
+ "1.55034,1.60363,1.95428,2.22178",\
+ "1.57287,1.62616,1.97681,2.24431",\
+ "1.60686,1.66014,2.01079,2.27829",\
+ "1.65537,1.70866,2.05931,2.3268",\
+ "1.72467,1.77795,2.1286,2.3961",\
+ "1.81563,1.86891,2.21957,2.48706");
         }
         fall_transition(template_18) {
- values("0.02847,0.08165,0.1278,0.20572,0.33744,0.55785,0.92352");
+ values("0.02887,0.08143,0.12768,0.20566,0.33744,0.558,0.92377");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_16) {
- values("1.49806,1.56201,2.00032,2.33659",\
- "1.54331,1.60725,2.04556,2.38183",\
- "1.56914,1.63309,2.0714,2.40767",\
- "1.60868,1.67263,2.11094,2.44721",\
- "1.66817,1.73212,2.17043,2.50669",\
- "1.75198,1.81593,2.25424,2.59051",\
- "1.86357,1.92751,2.36582,2.70209");
+ values("1.55246,1.61461,2.05311,2.38943",\
+ "1.59154,1.65369,2.09219,2.42851",\
+ "1.61407,1.67622,2.11472,2.45104",\
+ "1.64805,1.7102,2.1487,2.48503",\
+ "1.69657,1.75872,2.19722,2.53354",\
+ "1.76586,1.82801,2.26651,2.60284",\
+ "1.85682,1.91897,2.35747,2.6938");
         }
         rise_transition(template_17) {
- values("0.03457,0.10384,0.16535,0.26876,0.73173,1.21496");
+ values("0.03508,0.1037,0.16531,0.26873,0.73181,1.21511");
         }
         cell_fall(template_16) {
- values("1.45329,1.50818,1.85883,2.12625",\
- "1.49853,1.55343,1.90407,2.17149",\
- "1.52437,1.57926,1.92991,2.19733",\
- "1.56391,1.61881,1.96945,2.23687",\
- "1.6234,1.67829,2.02894,2.29636",\
- "1.70721,1.7621,2.11275,2.38017",\
- "1.81879,1.87369,2.22433,2.49176");
+ values("1.51221,1.5655,1.91615,2.18364",\
+ "1.55129,1.60458,1.95523,2.22272",\
+ "1.57382,1.6271,1.97776,2.24525",\
+ "1.6078,1.66109,2.01174,2.27924",\
+ "1.65632,1.7096,2.06026,2.32775",\
+ "1.72561,1.7789,2.12955,2.39705",\
+ "1.81657,1.86986,2.22051,2.48801");
         }
         fall_transition(template_18) {
- values("0.02848,0.08165,0.1278,0.20572,0.33744,0.55785,0.92352");
+ values("0.02888,0.08143,0.12768,0.20567,0.33744,0.558,0.92377");
         }
       }
     }
