@@ -18,13 +18,17 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
-The block is delivered as the layout that sign-off run TS3 passed (commit
-3242cf0), with the four partitions of run F4 (commit e550228). It measures
-3810.24 um by 2422.98 um (9.232 mm2) and draws 252.4 mW at the typical
-corner on the workload of run TS3, each partition counted at the 54.4 mW of
-run F4. Every figure below names the run that made it. The block's outline,
-pins and obstructions were read from the LEF of the hand-off of run MS1,
-whose GDS, netlist and parasitics equal those of TS3.
+The block is delivered as the layout of sign-off run TS4 (commit bcc8116),
+with the four partitions of run F7. It measures 3768.48 um by 2528.82 um
+(9.530 mm2) and draws 252.0 mW at the typical corner on the workload of
+run TS4. Every figure below names the run that made it. The clock, skew,
+pin-timing and IR figures of sections 2 to 4 and 6 were measured on the
+earlier layout of run TS3 (commit 3242cf0, 3810.24 um by 2422.98 um),
+whose ports, constraints and clock structure the current layout keeps, and
+were not measured again on TS4's; TS4's own sign-off run holds every port
+budget, the clock skew at the port registers and the IR limits. The
+block's outline, pins and obstructions are read from the LEF of the
+hand-off of run HV4.
 
 2 Clocks
 ========
