@@ -117,6 +117,7 @@ RC8   rim_top   bcc8116   RC table      n/a       n/a       n/a        n/a      
 FT4   rim_top   bcc8116   flat timing   +0.748    0         +0.089     0         0        n/a         rim_top_flat_timing.rst
 HV4   both      bcc8116   hand-off      n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
 OC1   both      bcc8116   own checks    n/a       n/a       n/a        n/a       n/a      n/a         README.rst
+MS2   both      67aa447   sign-off      +0.745    0         +0.089     0         0        798,396     release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

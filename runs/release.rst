@@ -1,0 +1,84 @@
+.. ============================================================================
+.. release.rst
+.. Release 1.0 of Palembango-RIM
+.. ============================================================================
+
+==========================
+Run MS2: release 1.0
+==========================
+
+1. Release
+==========
+
+Release 1.0 is commit 67aa447: the RTL frozen at commit 7a5168d, the
+partition of run BG9 and the top of run TA12, with the flow, the sign-off
+configuration, the hand-off views and the documents of that commit. The
+partition is signed off (SIGNOFF PASS, run F7). The top passes every check
+of the sign-off command but its goal for the die (SIGNOFF OPEN, run TS4),
+and the items of ``signoff/pending`` stay open.
+
+2. Changes since the RTL freeze
+===============================
+
+The RTL has not changed since commit 7a5168d. The changes lie in the
+benches, the flow and the documents:
+
+* Benches and model: the open points O-4 to O-7 settled with a top bench
+  case each, run ``sat_lanes`` and case ``first_sample`` in the partition
+  bench, which kill the saturation-flag and write-index mutants (runs M5
+  to M10).
+* Partition: a floorplan sized for 62% on the final layout, a wiring
+  strip west of the SRAM column, rows kept 2.2 um clear above each SRAM,
+  a planned ``rst_n`` tree, shared tie cells, early SRAM clock taps, the
+  clock gates' latency at placement, and a setup margin and gate at each
+  stage (runs BG1 to BG9, F5 to F7).
+* Top: SRAM stacks against the die edges with their own logic in their
+  pin channels, a spine of 533.28 um and a band of 207.9 um from the
+  crossing counts, trunk buffers at the SRAM clock taps (runs TO1 to TO5,
+  TA1 to TA12, TS4).
+* Both levels: an RC table per level and corner fitted to sign-off's
+  extraction (RC5 to RC8), timing views from every corner's sign-off
+  extraction, one corner a session, the hand-off views with their
+  read-back (HV4), the technology set-up held against the kit, flat timing
+  with each corner's extraction and the antenna diodes (FT4).
+
+3. Release run
+==============
+
+Run MS2 is ``make signoff`` in a clean clone of commit 67aa447 with an
+empty home folder and an empty build folder, on the flow's default of six
+threads.
+It took 5,313 s (88.6 minutes) and ended with exit status 2, since the
+project's own checks below fail as ``signoff/pending`` lists them. The
+table below gives its verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, figures those of F7 (record passes)
+``signoff-rim_top``                              SIGNOFF OPEN, goals (die 9.530 mm2 against 9.327),
+                                                 figures those of TS4 (record passes)
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 6 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 61.48%
+``platform-check``                               PASS
+``flat-timing-rim_top``                          FAIL on the annotation rule, setup and hold met
+``rc-correlation-rim_beam``                      PASS
+``rc-correlation-rim_top``                       FAIL, Metal5 capacitance 5.4% high
+``stage-margins-rim_beam``, ``-rim_top``         FAIL, the misses of SM3 and SM4
+===============================================  ==================================================
+
+Every figure equals that of the runs made in the working build (F7, TS4,
+FT4, RC7, RC8, SM3, SM4, U2, U3, HV4, OC1), so the layouts rebuild exactly
+from the committed files. CI (``.ci/run``) on a clean clone of the same
+commit with an empty home folder passed its 36 steps in 1,843 s.
+
+4. Not run
+==========
+
+``signoff run --release`` was not run at either level, for lack of time
+after the release run; its verdict is not known. The stage margins that
+SM3 and SM4 ask for, the top's RC table fitted to TS4 and the removal of
+the 26 clock leaf buffers that drive no load were not put into the flow,
+since each would rebuild both levels after their sign-off.
