@@ -34,7 +34,44 @@ proc sram_clock_input {inst} {
     return NULL
 }
 
-set sram_clock_moved 0
+# A tree buffer left driving nothing once its SRAM has moved is removed,
+# and so on up the tree while the net above it is left without a load. Such
+# buffers served no function, and their nets had no parasitics at the level
+# above (run FT4).
+proc sram_clock_prune {net} {
+    set removed 0
+    while {$net ne "NULL"} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+            break
+        }
+        set driver [sram_clock_driver $net]
+        if {$driver eq "NULL"
+                || [lsearch -exact $::env(CTS_BUF_LIST) [[$driver getMaster] getName]] < 0} {
+            break
+        }
+        set input [sram_clock_input $driver]
+        set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        puts "sram_clock: [$driver getName] on [$net getName] drives nothing and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $upstream
+    }
+    return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set sram_clock_leaves {}
+set sram_clock_taps [dict create]
 foreach sram_clock_inst [$sram_clock_block getInsts] {
     if {[[$sram_clock_inst getMaster] getType] ne "BLOCK"
             || ![string match "RM_IHPSG13_*" [[$sram_clock_inst getMaster] getName]]} {
@@ -65,21 +102,47 @@ foreach sram_clock_inst [$sram_clock_block getInsts] {
         error "sram_clock: [$sram_clock_inst getName] is $sram_clock_depth nets from its port, too few for level $sram_clock_level"
     }
     set sram_clock_tap [lindex $sram_clock_path $sram_clock_index]
+    lappend sram_clock_leaves [[lindex $sram_clock_path 0] getName]
+    dict lappend sram_clock_taps [$sram_clock_tap getName] \
+        [list $sram_clock_inst [[lindex $sram_clock_path 0] getName] [expr {$sram_clock_depth - 1}]]
+}
 
-    # With SRAM_CLOCK_TRUNK_CELL set, the SRAM buffers of a tap hang on a
-    # trunk buffer of that cell beside the tap's driver. At the top, five
-    # SRAM buffers up to 1 mm away loaded a tree net of a sg13g2_buf_1
-    # with 0.5 pF and 3 ns of slew.
-    if {[info exists ::env(SRAM_CLOCK_TRUNK_CELL)] && $::env(SRAM_CLOCK_TRUNK_CELL) ne ""} {
-        set sram_clock_tap_name [$sram_clock_tap getName]
-        if {![info exists ::sram_clock_trunks($sram_clock_tap_name)]} {
-            set trunk_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_TRUNK_CELL)]
-            set trunk_index [array size ::sram_clock_trunks]
-            set trunk_buffer [odb::dbInst_create $sram_clock_block $trunk_master sram_clock_trunk_buffer_$trunk_index]
-            set trunk_net [odb::dbNet_create $sram_clock_block sram_clock_trunk_$trunk_index]
+# ----------------------------------------------------------------------------
+# SRAM buffers
+# ----------------------------------------------------------------------------
+
+# With SRAM_CLOCK_TRUNK_CELL set, the SRAM buffers of a tap hang on trunk
+# buffers of that cell beside the tap's driver. At the top, five SRAM
+# buffers up to 1 mm away loaded a tree net of a sg13g2_buf_1 with 0.5 pF
+# and 3 ns of slew. A trunk drives at most CTS_CLUSTER_SIZE SRAMs, the
+# cells' fanout limit, and a tap with more gets several trunks, each for
+# the SRAMs next to each other from south to north.
+set sram_clock_trunk_cell ""
+if {[info exists ::env(SRAM_CLOCK_TRUNK_CELL)]} {
+    set sram_clock_trunk_cell $::env(SRAM_CLOCK_TRUNK_CELL)
+}
+set sram_clock_fanout [expr {[info exists ::env(CTS_CLUSTER_SIZE)] ? $::env(CTS_CLUSTER_SIZE) : 8}]
+set sram_clock_trunks 0
+set sram_clock_moved 0
+dict for {sram_clock_tap_name sram_clock_jobs} $sram_clock_taps {
+    set sram_clock_tap [$sram_clock_block findNet $sram_clock_tap_name]
+    set sram_clock_jobs [lsort -command {apply {{first second} {
+        set first_y  [[[lindex $first 0] getBBox] yMin]
+        set second_y [[[lindex $second 0] getBBox] yMin]
+        expr {$first_y < $second_y ? -1 : ($first_y > $second_y ? 1 : 0)}
+    }}} $sram_clock_jobs]
+    set sram_clock_groups [expr {$sram_clock_trunk_cell eq "" ? 1
+                                 : ([llength $sram_clock_jobs] + $sram_clock_fanout - 1) / $sram_clock_fanout}]
+    set sram_clock_size [expr {([llength $sram_clock_jobs] + $sram_clock_groups - 1) / $sram_clock_groups}]
+
+    for {set group 0} {$group < $sram_clock_groups} {incr group} {
+        set sram_clock_source $sram_clock_tap
+        if {$sram_clock_trunk_cell ne ""} {
+            set trunk_master [[ord::get_db] findMaster $sram_clock_trunk_cell]
+            set trunk_buffer [odb::dbInst_create $sram_clock_block $trunk_master sram_clock_trunk_buffer_$sram_clock_trunks]
+            set trunk_net [odb::dbNet_create $sram_clock_block sram_clock_trunk_$sram_clock_trunks]
             $trunk_net setSigType CLOCK
-            set tap_driver [sram_clock_driver $sram_clock_tap]
-            $trunk_buffer setLocation {*}[$tap_driver getLocation]
+            $trunk_buffer setLocation {*}[[sram_clock_driver $sram_clock_tap] getLocation]
             $trunk_buffer setPlacementStatus PLACED
             foreach iterm [$trunk_buffer getITerms] {
                 if {[$iterm isInputSignal]} {
@@ -88,31 +151,46 @@ foreach sram_clock_inst [$sram_clock_block getInsts] {
                     $iterm connect $trunk_net
                 }
             }
-            set ::sram_clock_trunks($sram_clock_tap_name) $trunk_net
-            puts "sram_clock: trunk $::env(SRAM_CLOCK_TRUNK_CELL) on [$sram_clock_tap getName]"
+            incr sram_clock_trunks
+            set sram_clock_source $trunk_net
+            puts "sram_clock: trunk $sram_clock_trunk_cell on $sram_clock_tap_name"
         }
-        set sram_clock_tap $::sram_clock_trunks($sram_clock_tap_name)
-    }
 
-    # A buffer of the clock list beside the clock pin
-    # Names of their own, without the escapes that an SPEF name map refuses
-    set sram_clock_name [regsub -all {[^A-Za-z0-9_]+} [$sram_clock_inst getName] _]
-    set sram_clock_buffer [odb::dbInst_create $sram_clock_block $sram_clock_master sram_clock_buffer_${sram_clock_name}]
-    set sram_clock_net [odb::dbNet_create $sram_clock_block sram_clock_${sram_clock_name}]
-    $sram_clock_net setSigType CLOCK
-    set sram_clock_box [$sram_clock_pin getBBox]
-    $sram_clock_buffer setLocation [$sram_clock_box xMin] [expr {[[$sram_clock_inst getBBox] yMin] - 2 * [$sram_clock_master getHeight]}]
-    $sram_clock_buffer setPlacementStatus PLACED
-    foreach iterm [$sram_clock_buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $sram_clock_tap
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $sram_clock_net
+        # A buffer of the clock list beside the clock pin
+        # Names of their own, without the escapes that an SPEF name map refuses
+        foreach job [lrange $sram_clock_jobs [expr {$group * $sram_clock_size}] \
+                         [expr {($group + 1) * $sram_clock_size - 1}]] {
+            lassign $job sram_clock_inst sram_clock_leaf sram_clock_depth
+            set sram_clock_pin [$sram_clock_inst findITerm A_CLK]
+            set sram_clock_name [regsub -all {[^A-Za-z0-9_]+} [$sram_clock_inst getName] _]
+            set sram_clock_buffer [odb::dbInst_create $sram_clock_block $sram_clock_master sram_clock_buffer_${sram_clock_name}]
+            set sram_clock_net [odb::dbNet_create $sram_clock_block sram_clock_${sram_clock_name}]
+            $sram_clock_net setSigType CLOCK
+            set sram_clock_box [$sram_clock_pin getBBox]
+            $sram_clock_buffer setLocation [$sram_clock_box xMin] [expr {[[$sram_clock_inst getBBox] yMin] - 2 * [$sram_clock_master getHeight]}]
+            $sram_clock_buffer setPlacementStatus PLACED
+            foreach iterm [$sram_clock_buffer getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $sram_clock_source
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $sram_clock_net
+                }
+            }
+            $sram_clock_pin disconnect
+            $sram_clock_pin connect $sram_clock_net
+            incr sram_clock_moved
+            puts "sram_clock: [$sram_clock_inst getName] clocked from [$sram_clock_source getName], $sram_clock_level below the port, instead of $sram_clock_leaf, $sram_clock_depth below"
         }
     }
-    $sram_clock_pin disconnect
-    $sram_clock_pin connect $sram_clock_net
-    incr sram_clock_moved
-    puts "sram_clock: [$sram_clock_inst getName] clocked from [$sram_clock_tap getName], $sram_clock_level below the port, instead of [[lindex $sram_clock_path 0] getName], [expr {$sram_clock_depth - 1}] below"
 }
 puts "sram_clock: $sram_clock_moved SRAMs moved to early taps, each behind a $sram_clock_cell"
+
+# Leaves are looked up by name, as one may already be gone with another
+set sram_clock_removed 0
+foreach sram_clock_leaf [lsort -unique $sram_clock_leaves] {
+    set sram_clock_leaf_net [$sram_clock_block findNet $sram_clock_leaf]
+    if {$sram_clock_leaf_net ne "NULL"} {
+        incr sram_clock_removed [sram_clock_prune $sram_clock_leaf_net]
+    }
+}
+puts "sram_clock: $sram_clock_removed tree buffers without a load removed"
