@@ -10,5 +10,6 @@
 # tree, and the delay cells stay barred.
 
 source $::env(FLOW_COMMON)/clock_gate_latency.tcl
+source $::env(FLOW_COMMON)/port_buffers.tcl
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -setup_margin $::env(PLACE_SETUP_MARGIN)

@@ -1,0 +1,35 @@
+# ============================================================================
+# port_buffers.tcl
+# Port buffers kept from buffer removal
+# ============================================================================
+
+# The setup repairs remove buffers that they find in the way, and in run
+# BG12 the repair at placement took the input buffer of cfg_gain_shift[2],
+# which sign-off asks for at every port. A buffer that stands alone on a
+# port's net is kept from the placement's repair on. Its nets can still be
+# buffered and repaired.
+set port_clock_ports {}
+foreach port_clock [all_clocks] {
+    foreach port_source [get_property $port_clock sources] {
+        lappend port_clock_ports [get_full_name $port_source]
+    }
+}
+
+set port_kept 0
+foreach port_bterm [[ord::get_db_block] getBTerms] {
+    set port_net [$port_bterm getNet]
+    if {$port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"
+            || [$port_bterm getName] in $port_clock_ports} {
+        continue
+    }
+    set port_iterms [$port_net getITerms]
+    if {[llength $port_iterms] != 1} {
+        continue
+    }
+    set port_inst [[lindex $port_iterms 0] getInst]
+    if {[string match "sg13g2_buf_*" [[$port_inst getMaster] getName]]} {
+        $port_inst setDoNotTouch 1
+        incr port_kept
+    }
+}
+puts "port_buffers: $port_kept port buffers kept from removal"
