@@ -32,7 +32,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export FLOOR_UTILIZATION = 55.8
+# Utilization of the synthesized cells at the floorplan (%). The tree, the
+# repairs and the hold cells add about 6 points, and the final layout is
+# to stand at 62% at most.
+export FLOOR_UTILIZATION = 55.7
 export FLOOR_ASPECT      = 0.714
 export CORE_MARGIN       = 3.78
 

@@ -23,7 +23,7 @@ rim_beam_PLACE_SETUP_MARGIN ?= 0.15
 # (ns), each at least the worst setup that the stage loses to sign-off at
 # an endpoint, as the stage-margin record derives them. Each is the
 # stage's gate too.
-rim_beam_CTS_SETUP_MARGIN ?= 0.10
+rim_beam_CTS_SETUP_MARGIN ?= 0.20
 rim_beam_GRT_SETUP_MARGIN ?= 0.30
 
 # Clock tree: each SRAM is clocked from this net level below the port (0
