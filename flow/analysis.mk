@@ -79,16 +79,13 @@ $(foreach level,rim_beam rim_top,$(eval $(call rc_correlation_level,$(level))))
 stage_corner = $(VIEW_CELLS_$(1):sg13g2_stdcell_%=%)
 
 # Libraries of level $(1) at corner $(2). A hard block is timed by its
-# routed view from the tree on and by its placed view at placement, as the
-# level's back end and placement read them. The routed view carries the
-# block's clock insertion delay, which ideal clocks would charge to the
-# placement.
+# routed view at every stage, as the level's placement and back end read
+# it. With ideal clocks the timer takes the view's clock tree path back as
+# latency at the block's clock pin.
 stage_liberty       = $(FLOW_PLATFORM)/lib/$(VIEW_CELLS_$(2)).lib \
                       $(foreach macro,$($(1)_MACROS),$(FLOW_PLATFORM)/lib/$(macro)_$(VIEW_MACROS_$(2)).lib) \
                       $(foreach block,$($(1)_BLACKBOXES),$($(block)_BACK_VIEWS)/$(block)_$(2).lib)
-stage_place_liberty = $(FLOW_PLATFORM)/lib/$(VIEW_CELLS_slow).lib \
-                      $(foreach macro,$($(1)_MACROS),$(FLOW_PLATFORM)/lib/$(macro)_$(VIEW_MACROS_slow).lib) \
-                      $(foreach block,$($(1)_BLACKBOXES),$($(block)_BUILD)/views/$(block)_slow.lib)
+stage_place_liberty = $(call stage_liberty,$(1),slow)
 
 # Hold margin of the back end's repairs, from make's command line or else
 # from the level's config.mk, which sets it ahead of backend_settings.mk
@@ -127,6 +124,7 @@ stage-margins-$(1):
 	mkdir -p $(ANALYSIS)/stages_$(1)
 	cp $$($(1)_STAGE_DATABASES) $(ANALYSIS)/stages_$(1)/
 	cd $(ANALYSIS)/stages_$(1) && md5sum *.odb $$($(1)_STAGE_LIBERTY) $$($(1)_STAGE_SIGNOFF) > inputs.md5
+	CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) \
 	$(PYTHON) $(FLOW_COMMON)/stage_margins.py --level $(1) --pnr "$(ANALYSIS_PNR)" \
 	    --flow-common $(FLOW_COMMON) --sdc-dir $(ROOT)/sdc \
 	    --corner $$(call stage_corner,$(STAGE_SETUP_CORNER)) \
