@@ -17,13 +17,15 @@ SRAM      = RM_IHPSG13_1P_256x32_c2_bm_bist
 export SYNTH_NETLIST_FILES = $(FLOW_LEVEL_BUILD)/synth/rim_top.v
 export SDC_FILE            = $(FLOW_ROOT)/sdc/rim_top_func.sdc
 
-# The partitions are hard blocks, read as the views that views-rim_beam
-# writes from the partition's latest database
+# The partitions are hard blocks, read as the abstract that views-rim_beam
+# writes from the partition's placed database and the timing views that
+# views-rim_beam-routed writes from its routed one
 RIM_BEAM_VIEWS    = $(dir $(FLOW_LEVEL_BUILD))rim_beam/views
+RIM_BEAM_ROUTED   = $(abspath $(FLOW_LEVEL_BUILD)/../../backend/rim_beam/views)
 RIM_BEAM_LEF      = $(RIM_BEAM_VIEWS)/rim_beam.lef
-RIM_BEAM_SLOW_LIB = $(wildcard $(RIM_BEAM_VIEWS)/rim_beam_slow.lib)
-RIM_BEAM_FAST_LIB = $(wildcard $(RIM_BEAM_VIEWS)/rim_beam_fast.lib)
-RIM_BEAM_TYP_LIB  = $(wildcard $(RIM_BEAM_VIEWS)/rim_beam_typ.lib)
+RIM_BEAM_SLOW_LIB = $(wildcard $(RIM_BEAM_ROUTED)/rim_beam_slow.lib)
+RIM_BEAM_FAST_LIB = $(wildcard $(RIM_BEAM_ROUTED)/rim_beam_fast.lib)
+RIM_BEAM_TYP_LIB  = $(wildcard $(RIM_BEAM_ROUTED)/rim_beam_typ.lib)
 
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(RIM_BEAM_LEF)
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(RIM_BEAM_SLOW_LIB)
@@ -89,3 +91,10 @@ export REGION_ADOPT_REACH     = 100
 export POST_RESIZE_TCL        = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_COMMON)/region_adopt.tcl
 export HOLD_SLACK_MARGIN      = 0.1
+
+# The partitions' outputs cross the band and the spine to the merge and
+# the register file, and the estimate before routing draws those nets
+# straight over the SRAM stacks. Driven at 1.1 ns of slew, such a net read
+# up to 0.66 ns slower routed than estimated (run SM5), so every repair
+# keeps 60% of each slew limit in hand, as the partition does.
+export SLEW_MARGIN = 60

@@ -12,10 +12,9 @@ LEVEL_DIR = $(FLOW_ROOT)/flow/rim_top
 # Partition views and layout
 # ----------------------------------------------------------------------------
 
-# Placement read the placed views, which give the partition no clock
-# insertion delay. From the tree on, the partition's routed Liberty is read,
-# so that the tree is balanced against its insertion delay (1.39 to 1.90 ns
-# at the slow corner) and the top is timed as sign-off times it.
+# The partition's routed Liberty, as at placement, so that the tree is
+# balanced against its insertion delay (1.39 to 1.90 ns at the slow corner)
+# and the top is timed as sign-off times it
 RIM_BEAM_BACKEND  = $(dir $(BACKEND_BUILD))rim_beam
 RIM_BEAM_SLOW_LIB = $(RIM_BEAM_BACKEND)/views/rim_beam_slow.lib
 RIM_BEAM_FAST_LIB = $(RIM_BEAM_BACKEND)/views/rim_beam_fast.lib

@@ -18,11 +18,11 @@ rim_top_CLOCK_GATE_LATENCY ?= 0
 rim_top_PLACE_SETUP_MARGIN ?= 0.15
 
 # Setup margins of the repairs after the tree and after global routing
-# (ns), each at least the worst setup that the stage loses to sign-off at
-# an endpoint, as the stage-margin record derives them. Each is the
-# stage's gate too.
-rim_top_CTS_SETUP_MARGIN ?= 0.10
-rim_top_GRT_SETUP_MARGIN ?= 0.30
+# (ns), each the stage's gate too. Global routing's covers the loss of run
+# SM8 (0.402 ns). The tree's repair reached 0.43 ns when asked for the
+# loss of 0.68 ns (run TA16), so its margin stays below that loss.
+rim_top_CTS_SETUP_MARGIN ?= 0.40
+rim_top_GRT_SETUP_MARGIN ?= 0.45
 
 # Clock tree: each SRAM is clocked from this net level below the port (0
 # leaves it on the tree's leaves)
@@ -43,12 +43,16 @@ rim_top_CHECK_ARGS = --macro-count 14
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The top reads the LEF and the slow, typical and fast Liberty that
-# views-rim_beam writes from the partition's latest database, each corner in
-# a session of its own.
+# The top reads the LEF that views-rim_beam writes from the partition's
+# placed database, and the slow, typical and fast Liberty that
+# views-rim_beam-routed writes from its routed database with sign-off's
+# extraction, each corner in a session of its own. With ideal clocks the
+# timer puts the view's clock tree path back on the partition's clock pin
+# as negative latency, so placement sees the routed partition's own paths.
 RIM_TOP_VIEWS      := $(FLOW_BUILD)/rim_beam/views
+RIM_TOP_ROUTED_VIEWS := $(ROOT)/$(BUILD)/backend/rim_beam/views
 rim_top_VIEW_LEFS   = $(RIM_TOP_VIEWS)/rim_beam.lef
-rim_top_VIEW_LIBS   = $(foreach corner,slow fast typ,$(RIM_TOP_VIEWS)/rim_beam_$(corner).lib)
+rim_top_VIEW_LIBS   = $(foreach corner,slow fast typ,$(RIM_TOP_ROUTED_VIEWS)/rim_beam_$(corner).lib)
 
 # The partition view is no platform macro, so the floorplan check gets its
 # LEF beside the level's own. Synthesis stays without it.
@@ -56,7 +60,7 @@ check-floorplan-rim_top: private rim_top_LEFS += $(rim_top_VIEW_LEFS)
 
 # No stage of the shared flow hashes the views, so new views clear the top's
 # stamps from the floorplan on and every later stage runs again.
-partition-views-rim_top: views-rim_beam
+partition-views-rim_top: views-rim_beam views-rim_beam-routed
 	$(STAMP) --stamp $(rim_top_STAMPS)/views.stamp \
 	    --input $(rim_top_VIEW_LEFS) $(rim_top_VIEW_LIBS) \
 	    -- bash -c 'mkdir -p $(rim_top_STAMPS); \
