@@ -18,17 +18,19 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
-The block is delivered as the layout of sign-off run TS4 (commit bcc8116),
-with the four partitions of run F7. It measures 3768.48 um by 2528.82 um
-(9.530 mm2) and draws 252.0 mW at the typical corner on the workload of
-run TS4. Every figure below names the run that made it. The clock, skew,
-pin-timing and IR figures of sections 2 to 4 and 6 were measured on the
-earlier layout of run TS3 (commit 3242cf0, 3810.24 um by 2422.98 um),
-whose ports, constraints and clock structure the current layout keeps, and
-were not measured again on TS4's; TS4's own sign-off run holds every port
-budget, the clock skew at the port registers and the IR limits. The
-block's outline, pins and obstructions are read from the LEF of the
-hand-off of run HV4.
+The block is delivered as the layout of sign-off run TS5 (commit 6bc6c5a),
+with the four partitions of run F8. It measures 3770.40 um by 2528.82 um
+(9.535 mm2) and draws 252.2 mW at the typical corner on the workload of
+run TS5. Every figure below names the run that made it. The clock and skew
+figures of section 2 and the IR figures of section 7 were measured on this
+layout. The pin-timing figures of section 4 and the other figures that
+name runs TS3, TR6, F4 or MS1 were measured on the earlier layouts of
+those runs (TS3 at commit 3242cf0, 3810.24 um by 2422.98 um), whose ports,
+constraints and clock
+structure the current layout keeps, and were not measured again; TS5's own
+sign-off run holds every port budget, the clock skew at the port registers
+and the IR limits. The block's outline, pins and obstructions are read
+from the LEF of the hand-off of run HV5.
 
 2 Clocks
 ========
@@ -49,58 +51,60 @@ defined on their ports with waveforms starting at 0, as below.
     create_clock -name aclk -period 13.020 -waveform {0 6.510} [get_ports aclk]
 
 Inside the block, ``clk`` is driven from a ``sg13g2_buf_16`` near the die
-centre, and ``aclk`` passes 13 ``sg13g2_buf_2`` ahead of its tree, so that
-its edges reach the crossing registers with those of ``clk`` (run TS3). The
+centre, and ``aclk`` passes 14 ``sg13g2_buf_2`` ahead of its tree, so that
+its edges reach the crossing registers with those of ``clk`` (run TA17). The
 chip's clock network therefore delivers both clocks to their pins with
 coincident rising edges, within the window of section 2.2. The two pins lie
 2.52 um apart at the foot of the south edge.
 
 The table below gives the insertion delay from each pin at the sharpest
-input slew of the timing views of run MS1 (``max_clock_tree_path`` and
-``min_clock_tree_path``), and the mean arrival at the registers that
-sign-off run TS3 measured (in ns).
+input slew of the timing views of hand-off run HV5
+(``max_clock_tree_path`` and ``min_clock_tree_path``), and the mean arrival
+at the registers in mode ``func`` from the clock report of layout TA17 (in
+ns). The early ``clk`` figure is the SRAMs' clock, which is taken near the
+root of the tree.
 
 ======  ===============  ===============  ===============  ===============
 Corner  ``clk`` late     ``clk`` early    ``aclk`` late    ``aclk`` early
 ======  ===============  ===============  ===============  ===============
-slow    2.255 (2.281)    1.852            2.365 (2.380)    2.312
-typ     1.529 (1.477)    1.280            1.516 (1.484)    1.464
-fast    1.164 (1.013)    0.935            1.043 (0.994)    0.994
+slow    2.410 (2.322)    1.390            2.466 (2.551)    2.419
+typ     1.646 (1.524)    0.909            1.565 (1.620)    1.515
+fast    1.203 (1.059)    0.637            1.078 (1.109)    1.027
 ======  ===============  ===============  ===============  ===============
 
-Figures in brackets are TS3's mean register arrival. The pin capacitance is
-0.052 pF on ``clk`` and 0.005 pF on ``aclk`` at the slow corner.
+Figures in brackets are the mean register arrival. The pin capacitance is
+0.049 pF on ``clk`` and 0.005 pF on ``aclk`` at the slow corner.
 
 2.2 Skew between the pins
 -------------------------
 
 A skew between the two pins adds directly to the paths between the clocks.
-Run IS1 timed those paths on the frozen layout of TS3 in each mode and
-corner, from register to register, with sign-off's extraction of that
-corner, the partitions as their timing views and the block's constraints,
-including the clock uncertainty (0.20 ns setup, 0.05 ns hold) and 5%
-derates. With ``s`` the arrival of ``aclk`` at its pin less that of ``clk``,
-a path from ``clk`` to ``aclk`` gains ``s`` of setup and loses it of hold,
-and a path the other way round the reverse. The table below gives the worst
-slack of each kind (ns) and the window of ``s`` that they allow.
+Run IS2 (``make clock-window-rim_top``) timed those paths on layout TA17 in
+mode ``func`` at each corner, from register to register, with sign-off's
+extraction of that corner, the partitions as their timing views and the
+block's constraints, including the clock uncertainty (0.20 ns setup, 0.05 ns
+hold) and 5% derates. With ``s`` the arrival of ``aclk`` at its pin less
+that of ``clk``, a path from ``clk`` to ``aclk`` gains ``s`` of setup and
+loses it of hold, and a path the other way round the reverse. The table
+below gives the worst slack of each kind (ns) and the window of ``s`` that
+they allow.
 
 ======  =================  =================  =================  =================  ===================
 Corner  clk to aclk setup  clk to aclk hold   aclk to clk setup  aclk to clk hold   Window of ``s``
 ======  =================  =================  =================  =================  ===================
-slow    +1.825             +0.565             +3.624             +1.106             -1.106 to +0.565
-typ     +3.489             +0.372             +4.769             +0.618             -0.618 to +0.372
-fast    +4.477             +0.237             +5.385             +0.358             -0.358 to +0.237
+slow    +2.942             +0.690             +3.627             +0.716             -0.716 to +0.690
+typ     +4.214             +0.429             +4.801             +0.383             -0.383 to +0.429
+fast    +4.971             +0.255             +5.414             +0.223             -0.223 to +0.255
 ======  =================  =================  =================  =================  ===================
 
-The figures are those of mode ``func``. In mode ``shift`` the hold slacks
-are the same and the setup slacks exceed 37 ns. The binding window is the
-fast corner's, so ``aclk`` may reach its pin at most 0.237 ns after ``clk``
-and at most 0.358 ns before it, beyond the clock uncertainty already in the
-constraints. The worst hold path from ``clk`` to ``aclk`` ends at
-``u_axi_slave.s_axi_rdata[4]``, and the worst the other way at
-``u_core_access.address[3]``, at the fast corner at
-``u_sequencer.tdd_period[3]``. Ports were left out, because their budgets
-count from the block's own clock arrival (section 4).
+The binding window is the fast corner's, so ``aclk`` may reach its pin at
+most 0.255 ns after ``clk`` and at most 0.223 ns before it, beyond the clock
+uncertainty already in the constraints. The worst hold path from ``clk`` to
+``aclk`` ends at ``u_axi_slave.s_axi_rdata[20]``, and the worst the other
+way at ``u_core_access.address[0]``. Ports were left out, because their
+budgets count from the block's own clock arrival (section 4). Mode
+``shift`` was not timed by this run; the earlier layout's run IS1 found its
+hold slacks equal to those of ``func``.
 
 In scan shift both clocks are driven by the same 25 MHz tester clock, and
 the same window holds.
@@ -366,16 +370,16 @@ the specification's port table.
 -----------
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. In
-the hand-off LEF of run MS1 both are pins on TopMetal2 only, 27 horizontal
+the hand-off LEF of run HV5 both are pins on TopMetal2 only, 28 horizontal
 straps a rail, each 8.00 um wide, 90 um apart and running from x 10.08 um
-to x 3800.16 um, that is across the core and 10.08 um short of the west and
+to x 3760.32 um, that is across the core and 10.08 um short of the west and
 east edges. The ``VDD`` straps start
-at y 2408.56 um and the ``VSS`` straps at y 2363.56 um, downwards at the
+at y 2498.56 um and the ``VSS`` straps at y 2453.56 um, downwards at the
 same pitch, so the two rails alternate 45 um apart. Sign-off fed every
 strap as an ideal supply, so the chip's grid joins every strap of both
 rails, on TopMetal2 at its west and east ends, since no layer lies above
-it. The 10.08 um margins hold no TopMetal2 shape of the block (read from
-the GDS of run TS3). The LEF's obstruction covers them, so a chip tool that
+it. The 10.08 um margins held no TopMetal2 shape of the block in the GDS
+of the earlier layout TS3, and were not read again on TS5's. The LEF's obstruction covers them, so a chip tool that
 honours it cannot reach the straps' ends, and the joins must be drawn by
 the chip's grid set-up. No other layer carries supply at the block's
 boundary.
@@ -392,10 +396,10 @@ table below gives the figures.
 ========================================  ===========  ===========  =========
 Drop                                      ``VDD``      ``VSS``      Run
 ========================================  ===========  ===========  =========
-Top grid, from the TopMetal2 pins         0.157%       0.189%       TS3
-Partition grid, from its TopMetal1 pins   0.077%       0.086%       F4
-Sum, an upper bound for any cell          0.234%       0.275%       derived
-Left of 3% for the chip's grid            2.766%       2.725%       derived
+Top grid, from the TopMetal2 pins         0.123%       0.119%       TS5
+Partition grid, from its TopMetal1 pins   0.074%       0.073%       F8
+Sum, an upper bound for any cell          0.197%       0.192%       derived
+Left of 3% for the chip's grid            2.803%       2.808%       derived
 ========================================  ===========  ===========  =========
 
 The sum is a bound and was not measured as one figure, since the top's
@@ -464,8 +468,8 @@ test of the SRAMs is therefore not possible with the block as delivered.
 10 Keep-outs and blockages
 ==========================
 
-The hand-off LEF (run MS1) obstructs the whole outline, from 0 to 3810.24
-um and from 0 to 2422.98 um, on every metal layer from Metal1 to TopMetal2.
+The hand-off LEF (run HV5) obstructs the whole outline, from 0 to 3770.40
+um and from 0 to 2528.82 um, on every metal layer from Metal1 to TopMetal2.
 The chip routes nothing over the block and reaches it only at its pins and
 supply straps. The block's rows, and so its cells, lie inside its core,
 10.08 um from the west and east edges and 7.56 um from the south and north
@@ -482,9 +486,10 @@ DRC runs must therefore cover the block's GDS as well.
 ==========
 
 Sign-off's antenna check found no net that breaks an antenna rule at either
-level (runs F4 and TS3). The top holds 743 diodes (``sg13g2_antennanp``),
+level (runs F8 and TS5). The top holds 742 diodes (``sg13g2_antennanp``),
 736 at the partitions' inputs and beside the gates that their outputs
-drive, and 7 from the router's repair (run TS3). The hand-off LEF of run
+drive, and 6 from the router's repair, and the partition one (layouts
+BG13 and TA17). The hand-off LEF of run
 MS1 carries the antenna figures of the block's pins, a gate area on 213
 pins and a diffusion area on 194, with the partial metal and cut areas of
 the wiring inside. The chip's antenna check judges a net into the block by

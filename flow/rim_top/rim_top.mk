@@ -37,7 +37,7 @@ rim_top_PARAMETERS =
 rim_top_CHECK_ARGS = --macro-count 14
 
 .PHONY: partition-views-rim_top check-outline-rim_top check-top-floorplan-rim_top check-top-floorplan-selftest \
-        timing-rim_top picture-rim_top check-tm2-rim_top check-tm2-selftest
+        timing-rim_top picture-rim_top check-tm2-rim_top check-tm2-selftest clock-window-rim_top
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -159,3 +159,28 @@ picture-rim_top: place-rim_top partition-views-rim_top
 # From the clock tree on, the top times the partition by its routed views,
 # and the GDS merge takes the partition's final GDS
 cts-rim_top: views-rim_beam-routed
+
+# ----------------------------------------------------------------------------
+# Window of skew between clk and aclk
+# ----------------------------------------------------------------------------
+
+# Worst crossings between the clocks at each corner, one session a corner,
+# on the routed top with sign-off's extraction
+CLOCK_WINDOW_OUT ?= $(ROOT)/$(BUILD)/analysis/clock_window_rim_top
+
+clock-window-rim_top: final-rim_top
+	rm -rf $(CLOCK_WINDOW_OUT)
+	mkdir -p $(CLOCK_WINDOW_OUT)
+	for corner in $(BACKEND_CORNERS); do \
+	    case $$corner in slow) cells=$(VIEW_CELLS_slow); macros=$(VIEW_MACROS_slow);; \
+	        typ) cells=$(VIEW_CELLS_typ); macros=$(VIEW_MACROS_typ);; \
+	        fast) cells=$(VIEW_CELLS_fast); macros=$(VIEW_MACROS_fast);; esac; \
+	    spef=$(rim_top_BACK_EXTRACTION)/parasitics/$${cells#sg13g2_stdcell_}.spef; \
+	    [ -f $$spef ] || { echo "clock-window-rim_top: $$spef not found"; exit 1; }; \
+	    WINDOW_CORNER=$$corner WINDOW_SPEF=$$spef WINDOW_SDC=$(ROOT)/$(rim_top_SDC) \
+	    WINDOW_DB=$(rim_top_BACK_RESULTS)/6_final.odb WINDOW_OUT=$(CLOCK_WINDOW_OUT)/$$corner.tsv \
+	    WINDOW_LIBERTY="$(FLOW_PLATFORM)/lib/$$cells.lib $(FLOW_PLATFORM)/lib/$(rim_top_MACROS)_$$macros.lib $(RIM_TOP_ROUTED_VIEWS)/rim_beam_$$corner.lib" \
+	        $(PNR_EXE) -threads 4 -no_splash -exit $(FLOW_COMMON)/clock_window.tcl \
+	        > $(CLOCK_WINDOW_OUT)/$$corner.log 2>&1 || { tail $(CLOCK_WINDOW_OUT)/$$corner.log; exit 1; }; \
+	done
+	cat $(CLOCK_WINDOW_OUT)/*.tsv
