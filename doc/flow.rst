@@ -504,10 +504,22 @@ Placement takes the settings below.
      - ``region_adopt.tcl``
      - A buffer that stands in a region joins its group, so that
        legalisation does not push it away from the nets it serves.
-   * - ``SLEW_MARGIN`` (rim_beam)
+   * - ``SLEW_MARGIN``
      - 60%
      - A gate at the 2.5 ns slew limit across a channel cost up to 2 ns of
-       setup, so every repair keeps 60% of each limit in hand.
+       setup in the partition, so every repair keeps 60% of each limit in
+       hand. At rim_top, partition outputs driven at 1.1 ns of slew across
+       the band read up to 0.66 ns slower routed than estimated (run SM5).
+   * - Port buffers
+     - ``port_buffers.tcl`` ahead of the placement repair
+     - A buffer alone on a port's net is marked dont_touch, because the
+       setup repair removed the input buffer of ``cfg_gain_shift[2]`` in run
+       BG12 and sign-off asks for one at every port.
+   * - Partition views (rim_top)
+     - The partition's routed Liberty, the placed LEF
+     - Placement times the partitions as the back end does. With ideal
+       clocks the timer takes each view's clock tree path back on the
+       partition's clock pin as negative latency.
    * - ``HOLD_SLACK_MARGIN``
      - 0.1 ns
      - The SRAM inputs need the hold margin.
@@ -560,7 +572,7 @@ their ``LEVEL.mk``.
        8 loads a net). At rim_top ``aclk`` is first delayed by up to 24
        ``sg13g2_buf_2`` until it meets ``clk`` at the crossing registers.
    * - ``LEVEL_CTS_SETUP_MARGIN``
-     - 0.10 ns
+     - 0.20 ns rim_beam, 0.40 ns rim_top
      - Setup margin of the repair behind the tree. ``cts-LEVEL`` then fails
        unless setup at the slow corner, on wires estimated from the
        placement, is at least this margin. It is meant to cover the setup
@@ -572,7 +584,9 @@ their ``LEVEL.mk``.
        port. The SRAM is clocked early, so that its input hold can be met
        without delay chains. Run AC1 found 1,080 hold cells in front of the
        partition's SRAM inputs, and 4.45 ns or more of input setup slack to
-       give up.
+       give up. A leaf buffer that is left without a load is removed, and a
+       trunk buffer (``SRAM_CLOCK_TRUNK_CELL``, ``sg13g2_buf_16`` at
+       rim_top) drives at most eight SRAM buffers, the cells' fanout limit.
    * - ``BACKEND_FREE_PORTS``
      - ``scan_en``
      - Freed from its case analysis, so that the shift paths get hold
@@ -613,7 +627,7 @@ Global routing takes the settings below.
      - The last crowded edges need more rip-up passes, and the route gate
        judges the result.
    * - ``LEVEL_GRT_SETUP_MARGIN``
-     - 0.30 ns
+     - 0.30 ns rim_beam, 0.45 ns rim_top
      - Setup margin of the repair after global routing
        (``SETUP_SLACK_MARGIN``). ``grt-LEVEL`` then lets detailed routing
        start only with no overflow and setup at the slow corner at or above
@@ -623,7 +637,7 @@ Global routing takes the settings below.
      - ``flow/LEVEL/layer_rc.csv``, rows per corner, read by
        ``layer_rc.tcl``
      - Each level's table is fitted per corner to sign-off's extraction of
-       its final layout (rim_beam run F4, rim_top run TS3), because the
+       its final layout (rim_beam run F6, rim_top run TS4), because the
        flow's single table missed that extraction on every metal layer
        (run RC3). The top's long runs give its Metal4 and Metal5 a fitted
        capacitance 27% and 42% above the partition's. A session with one
@@ -748,17 +762,17 @@ um and capacitance in fF per um.
 =============  ==================  ==================
 Entry          rim_beam (R, C)     rim_top (R, C)
 =============  ==================  ==================
-Metal2         0.448, 0.122        0.451, 0.131
-Metal3         0.445, 0.151        0.444, 0.177
-Metal4         0.431, 0.123        0.436, 0.166
-Metal5         0.442, 0.116        0.441, 0.185
+Metal2         0.448, 0.122        0.450, 0.131
+Metal3         0.445, 0.151        0.443, 0.173
+Metal4         0.431, 0.123        0.437, 0.165
+Metal5         0.442, 0.116        0.441, 0.176
 Via1 to Via4   20.0 to 20.1 a cut  20.0 to 20.1 a cut
-Signal wire    3.697, 0.138        2.317, 0.180
-Clock wire     3.666, 0.115        3.581, 0.124
+Signal wire    3.697, 0.138        2.296, 0.175
+Clock wire     3.666, 0.115        3.485, 0.122
 =============  ==================  ==================
 
-The top's long Metal4 and Metal5 runs in the band and spine couple 35% to
-60% more capacitance per um than the partition's, which is why each level
+The top's long Metal4 and Metal5 runs in the band and spine couple 34% to
+52% more capacitance per um than the partition's, which is why each level
 has its own table.
 
 4.2 Correlation
@@ -767,48 +781,54 @@ has its own table.
 The 5% target is judged as 11.5 RC table and stage margins of the
 specification states, by ``make rc-correlation-LEVEL`` on the level's
 whole sign-off run. The partition's table, fitted to sign-off run F6,
-holds every routed entry of the partition built with it within 1.1% at
-all three corners (run RC7 on F7). The top's table, fitted to the top's
-layout TR8, holds every routed entry of the top built with it within 2.8%
-but Metal5 capacitance, which is 5.4% above the fit at every corner (run
-RC8 on TS4, record "Run RC1: rim_beam wire RC against extraction", section
-9), after the band grew from 185 to 207.9 um. Metal1, TopVia1 and TopVia2 carry no signal routing and are
-unchecked.
+holds every routed entry of the partition built with it within 2.1% at
+all three corners (run RC9 on F8). The top's table, fitted to the top's
+layout TS4, holds every routed entry of the top built with it within 1.6%
+but Metal5 capacitance, which is 5.7% below the fit at every corner (run
+RC10 on TS5, record "Run RC1: rim_beam wire RC against extraction",
+section 10). The table fitted to the earlier layout had read 5.4% above
+(RC8), so Metal5's coefficient moves by about 6% between layouts of the
+same floorplan. Metal1, TopVia1 and TopVia2 carry no signal routing and
+are unchecked.
 
 5 Stage margins
 ===============
 
-Each repair aims at a setup margin, which is also its stage's gate: 0.15 ns
-at placement (``LEVEL_PLACE_SETUP_MARGIN``, ``make place-gate-LEVEL``),
-0.10 ns after the tree (``LEVEL_CTS_SETUP_MARGIN``) and 0.30 ns after global
-routing (``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired with 0.10 ns
+Each repair aims at a setup margin, which is also its stage's gate: at
+placement (``LEVEL_PLACE_SETUP_MARGIN``, ``make place-gate-LEVEL``), after
+the tree (``LEVEL_CTS_SETUP_MARGIN``) and after global routing
+(``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired with 0.10 ns
 (``HOLD_SLACK_MARGIN``) and not gated. Placement puts the clock gates'
 measured latency (-0.16 ns in the partition) on their clock pins, which
-took out the placement loss at gate enables. The margins were set from the
-partition's losses in run B2 (0.132, 0.094 and 0.282 ns at the worst
-endpoint).
+took out the placement loss at gate enables.
 
 ``make stage-margins-LEVEL`` measures each stage's loss to sign-off as
 11.5 RC table and stage margins of the specification defines it. The table
-below gives the worst loss in ns, mode func, at the slow corner for setup.
+below gives each margin and the worst loss in ns, mode func, at the slow
+corner for setup, on the layouts of commit 6bc6c5a.
 
-======================  =========  =============  =============
-Stage and check         Margin     rim_beam SM3   rim_top SM4
-======================  =========  =============  =============
-Placement, setup        0.15       0.139          0.990
-Tree, setup             0.10       0.169          0.701
-Global route, setup     0.30       0.084          0.122
-Tree, hold, slow        0.10       0.164          1.020
-Tree, hold, fast        0.10       0.481          0.302
-Global route, hold,     0.10       0.120          0.181
+======================  ========  ==============  ========  ==============
+Stage and check         rim_beam  rim_beam SM10   rim_top   rim_top SM11
+                        margin                    margin
+======================  ========  ==============  ========  ==============
+Placement, setup        0.15      -0.105          0.15      0.823
+Tree, setup             0.20      -0.109          0.40      0.679
+Global route, setup     0.30      0.095           0.45      0.530
+Tree, hold, slow        0.10      0.108           0.10      0.057
+Tree, hold, fast        0.10      0.327           0.10      0.293
+Global route, hold,     0.10      0.098           0.10      0.106
 slow
-Global route, hold,     0.10       0.042          0.238
+Global route, hold,     0.10      0.114           0.10      0.138
 fast
-======================  =========  =============  =============
+======================  ========  ==============  ========  ==============
 
-Placement and global routing meet their margins in the partition, and
-global routing at the top. The tree's setup margin and the hold margins
-are below the losses at both levels, and the top's placement margin far
-below its loss on the paths that cross the SRAM stacks; the margins that
-the losses ask for were not put into this release. The runs are recorded
-in "Run SM1: rim_beam setup margins by stage", runs SM3 and SM4.
+The partition's setup margins hold at every stage; its tree margin rose
+from 0.10 ns for the loss of 0.169 ns in run SM3. Its hold losses after
+the tree lie at reset and scan pins whose long nets the estimate from the
+placement prices slow, and the repair after global routing sees them
+within 0.114 ns. A hold margin of 0.13 ns put the partition over 62% and
+was not kept. The top's setup losses all lie at the merge's entry 31
+behind the partitions' outputs and rose with its margins, whose tree
+margin of 0.40 ns is the most its repair reached. The runs are recorded
+in "Run SM1: rim_beam setup margins by stage", runs SM3, SM4, SM10 and
+SM11.

@@ -228,3 +228,20 @@ The bad cases of ``tests/cases/handoff`` were cut again from HV4's
 partition views by ``make handoff-cases``, since the cases cut from the
 earlier layout no longer matched the partition's netlist, and fail on
 exactly their faults (``make handoff-selftest``).
+
+Run HV5: hand-off of the layouts of commit 6bc6c5a
+==================================================
+
+Run HV5 (``make handoff handoff-check``) wrote and read back both levels'
+views from the final layouts of BG13 and TA17, with each corner's SPEF
+from the sign-off command's timing step on that layout. The partition
+passes, and the top passes but for the same reset arcs, now 0.97 to
+2.12 ns (``rst_n``) and 0.98 to 2.30 ns (``aresetn``) below flat timing::
+
+    check_handoff rim_beam: PASS, 0 faults and 0 open in 2.9 s
+    check_handoff rim_top: PASS, 0 faults and 6 open in 14.7 s
+
+Each view carries the layout tool's name and version in its first line,
+so the LEF and Liberty views were not committed for the sign-off command's
+``rebuilt`` check: the project keeps every file that names its tools in
+``tools/``, and generated views do not belong there.

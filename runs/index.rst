@@ -118,6 +118,33 @@ FT4   rim_top   bcc8116   flat timing   +0.748    0         +0.089     0        
 HV4   both      bcc8116   hand-off      n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
 OC1   both      bcc8116   own checks    n/a       n/a       n/a        n/a       n/a      n/a         README.rst
 MS2   both      67aa447   sign-off      +0.745    0         +0.089     0         0        798,396     release.rst
+RL1   both      67aa447   release bars  +0.745    0         +0.089     0         0        798,396     release.rst
+BG10  rim_beam  5a86f82*  final         n/a       n/a       n/a        0         n/a      905,110     closure_margins.rst
+BG11  rim_beam  5a86f82*  final         n/a       n/a       n/a        0         n/a      908,374     closure_margins.rst
+BG12  rim_beam  5a86f82*  timing step   +0.666    0         +0.071     0         n/a      n/a         closure_margins.rst
+TA13  rim_top   5a86f82*  timing step   +0.620    0         +0.115     0         n/a      n/a         closure_margins.rst
+SM5   rim_top   5a86f82*  margins       n/a       n/a       n/a        n/a       n/a      n/a         closure_margins.rst
+SM6   rim_beam  5a86f82*  margins       n/a       n/a       n/a        n/a       n/a      n/a         closure_margins.rst
+TA14  rim_top   5a86f82*  timing step   +0.822    0         +0.108     0         n/a      n/a         closure_margins.rst
+BG13  rim_beam  6bc6c5a   timing step   +0.843    0         +0.108     0         n/a      904,836     closure_margins.rst
+SM7   rim_beam  6bc6c5a   margins       n/a       n/a       n/a        n/a       n/a      n/a         closure_margins.rst
+TA15  rim_top   5a86f82*  timing step   +0.555    0         +0.127     0         n/a      n/a         closure_margins.rst
+SM8   rim_top   5a86f82*  margins       n/a       n/a       n/a        n/a       n/a      n/a         closure_margins.rst
+TA16  rim_top   5a86f82*  clock tree    +0.430    0         n/a        n/a       n/a      n/a         closure_margins.rst
+TA17  rim_top   6bc6c5a   timing step   +0.756    0         +0.112     0         n/a      806,666     closure_margins.rst
+SM9   rim_top   6bc6c5a   margins       n/a       n/a       n/a        n/a       n/a      n/a         closure_margins.rst
+F8    rim_beam  6bc6c5a   sign-off      +0.843    0         +0.108     0         0        904,836     closure_margins.rst
+TS5   rim_top   6bc6c5a   sign-off      +0.756    0         +0.112     0         0        806,666     closure_margins.rst
+U4    rim_beam  6bc6c5a   areas         n/a       n/a       n/a        n/a       n/a      904,836     closure_margins.rst
+U5    rim_top   6bc6c5a   areas         n/a       n/a       n/a        n/a       n/a      806,666     closure_margins.rst
+RC9   rim_beam  6bc6c5a   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+RC10  rim_top   6bc6c5a   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+SM10  rim_beam  6bc6c5a   margins       +0.843    0         +0.108     n/a       n/a      n/a         stage_margins.rst
+SM11  rim_top   6bc6c5a   margins       +0.756    0         +0.112     n/a       n/a      n/a         stage_margins.rst
+FT5   rim_top   6bc6c5a   flat timing   +0.486    0         +0.108     0         0        n/a         rim_top_flat_timing.rst
+HV5   both      6bc6c5a   hand-off      n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
+IS2   rim_top   6bc6c5a   clock window  +1.690    n/a       +0.223     n/a       n/a      n/a         closure_margins.rst
+OC2   both      6bc6c5a   own checks    n/a       n/a       n/a        n/a       n/a      n/a         README.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

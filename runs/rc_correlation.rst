@@ -246,3 +246,32 @@ the band, and the table's Metal5 capacitance is 5.4% above the fit at all
 three corners. A table fitted to TS4 was written but not taken into the
 flow, since it would rebuild the top after its sign-off; the miss stands
 in ``signoff/pending``.
+
+10. Runs RC9 and RC10: both tables against the layouts of commit 6bc6c5a
+========================================================================
+
+Runs RC9 and RC10 (``make rc-correlation-LEVEL`` on the whole sign-off
+runs F8 and TS5) held each level's table against the level built with it.
+The partition's table is still the fit to F6, and the top's is now the fit
+to TS4. The table below gives the typical corner in percent, the table's
+value against the fit; the slow and fast corners give the same figures.
+
+=============  ==============  ========  ==============  ========
+Entry          rim_beam R, C   Result    rim_top R, C    Result
+=============  ==============  ========  ==============  ========
+Metal2         -0.1, +1.3      pass      -0.1, +0.2      pass
+Metal3         -0.1, +0.5      pass      0.0, +1.2       pass
+Metal4         -0.1, +1.7      pass      +0.3, +0.8      pass
+Metal5         +0.1, -2.1      pass      -0.1, -5.7      FAIL
+Via1 to Via4   within 0.1      pass      within 0.1      pass
+Signal wire    -1.9, +0.1      pass      -0.4, -1.6      pass
+Clock wire     +1.3, 0.0       pass      -1.0, -0.4      pass
+=============  ==============  ========  ==============  ========
+
+The top's Metal5 capacitance went from 5.4% above the fit (RC8) to 5.7%
+below it: the fitted coefficient moved from 0.197 fF/um on TS4 to
+0.209 fF/um at the slow corner on TS5. The band and spine are the same in
+both layouts, and TS5 routes 1,237 mm of Metal5 against TS4's 1,219 mm;
+the cause of the change was not traced. A table refitted to TS5 was written
+(``build/analysis/rc_rim_top/layer_rc.csv``) but not run; the miss stands
+in ``signoff/pending``.

@@ -281,3 +281,31 @@ no load, so the extraction has no wire for them. Those 26 buffers serve
 no function. The SRAM clock step leaves them in place, and removing them
 would rebuild both levels after their sign-off; the miss stands in
 ``signoff/pending``.
+
+Run FT5: flat timing of the layouts of commit 6bc6c5a
+=====================================================
+
+Run FT5 (``make flat-timing-rim_top`` after the whole sign-off runs F8
+and TS5) repeated FT4 on the layouts of commit 6bc6c5a, whose SRAM clock
+step removes the leaf buffers that its moves leave without a load. The
+table below gives the results.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup (ns)   Hold (ns)
+=====  ======  ===========  ==========
+func   slow    +0.486       +0.343
+func   typ     +1.529       +0.227
+func   fast    +2.014       +0.108
+shift  slow    +23.820      +0.343
+shift  typ     +26.167      +0.227
+shift  fast    +27.523      +0.108
+=====  ======  ===========  ==========
+
+The check passes in every mode and corner. No driver inside the top or a
+partition lacks parasitics; the 13 drivers without them are AXI input
+ports (``s_axi_araddr[0]`` and twelve more), whose nets are joined at the
+pins and which the annotation rule does not count. Flat setup at the slow
+corner is 0.270 ns below the top's own sign-off (+0.756 ns), which times
+the partitions by their views. Its worst path runs from a register of
+``u_beam1`` (``u_history.reserved[2]``) to the scan output ``scan_out[4]``
+against the port's output budget, and was not traced further.

@@ -210,3 +210,51 @@ hold losses after global routing are worst at a partition's data pins
 (``u_beam1/bm_data[3]``), whose timing the partition's view gives. The
 top's margins were not raised to these losses, since that would rebuild
 the top after its sign-off; the misses stand in ``signoff/pending``.
+
+Runs SM10 and SM11: the margins raised
+======================================
+
+Runs SM10 and SM11 (``make stage-margins-LEVEL`` on the whole sign-off runs
+F8 and TS5, layouts of commit 6bc6c5a) measured both levels after the
+changes of the record "Runs BG10 to BG13 and TA13 to TA17". The partition's
+tree margin rose from 0.10 to 0.20 ns, and the top's tree and global-route
+margins from 0.10 and 0.30 to 0.40 and 0.45 ns. The placement stage now
+reads the clock gates' latency as the placement repair does. The table
+below gives the worst loss in mode func (ns), before (SM3, SM4) and after,
+against each margin after.
+
+======================  ==============  =========  =========  ==============  =========  =========
+Stage and check         rim_beam        SM3        SM10       rim_top         SM4        SM11
+                        margin                                margin
+======================  ==============  =========  =========  ==============  =========  =========
+Placement, setup        0.15            0.139      -0.105     0.15            0.990      0.823
+Tree, setup             0.10 to 0.20    0.169      -0.109     0.10 to 0.40    0.701      0.679
+Global route, setup     0.30            0.084      0.095      0.30 to 0.45    0.122      0.530
+Tree, hold, slow        0.10            0.164      0.108      0.10            1.020      0.057
+Tree, hold, fast        0.10            0.481      0.327      0.10            0.302      0.293
+Global route, hold,     0.10            0.120      0.098      0.10            0.181      0.106
+slow
+Global route, hold,     0.10            0.042      0.114      0.10            0.238      0.138
+fast
+======================  ==============  =========  =========  ==============  =========  =========
+
+Every setup loss of the partition now lies within its margin, with 84
+endpoints of mode func within 1 ns of failing. The partition's hold
+losses after the tree are worst at reset and scan pins whose long nets
+the estimate from the placement prices slower than routing does, so that
+hold looks better there; the repair after global routing sees them within
+0.114 ns. That loss lies at 54 reset removal checks with 0.31 to 0.44 ns
+of sign-off slack, and 0.076 ns of it is the offset between the flow's
+timer and sign-off's on the final layout with sign-off's extraction. A
+hold margin of 0.13 ns put the partition over 62% (runs BG10 and BG11) and
+was not kept.
+
+At the top every setup loss above its margin lies at the merge's entry 31
+(``u_merge.entries[31][*]``) behind the partitions' outputs, 24 endpoints
+of mode func lie within 1 ns of failing, and sign-off's setup is +0.756 ns.
+The losses rose with the margins, since each stage's repair lifts those
+paths to its own margin on an estimate that favours them: in run TA15
+global routing put the clock at the merge's registers 0.41 ns later than
+extraction and at the partition's pin 0.17 ns later. A tree margin of 0.70 ns was
+beyond the repair (0.430 ns, run TA16). The misses stand in
+``signoff/pending``.
