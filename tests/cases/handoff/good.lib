@@ -34,36 +34,36 @@ library (rim_beam) {
   lu_table_template(template_1) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
-    index_2("0,0.0186,0.039173,0.0966,0.174,0.3294,0.6408,1.263,2.50706");
+    index_1("0,0.0186,0.039021,0.0966,0.174,0.3294,0.6408,1.263,2.497335");
+    index_2("0,0.0186,0.039174,0.0966,0.174,0.3294,0.6408,1.263,2.507124");
   }
   lu_table_template(template_2) {
     variable_1 : related_pin_transition;
-    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
+    index_1("0,0.0186,0.039021,0.0966,0.174,0.3294,0.6408,1.263,2.497335");
   }
   lu_table_template(template_3) {
     variable_1 : input_net_transition;
-    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
+    index_1("0,0.0186,0.039021,0.0966,0.174,0.3294,0.6408,1.263,2.497335");
   }
   lu_table_template(template_4) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
-    index_2("0.0633075,0.18,0.3");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.497335");
+    index_2("0.0472713,0.18,0.3");
   }
   lu_table_template(template_5) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0633075,0.108,0.18,0.3");
+    index_1("0.0472713,0.108,0.18,0.3");
   }
   lu_table_template(template_6) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0633075,0.18,0.3");
+    index_1("0.0472713,0.0648,0.108,0.18,0.3");
   }
   lu_table_template(template_7) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
-    index_2("0,0.0186,0.038876,0.0966,0.174,0.3294,0.6408,1.263,2.488093");
+    index_1("0,0.0186,0.039021,0.0966,0.174,0.3294,0.6408,1.263,2.497335");
+    index_2("0,0.0186,0.038876,0.0966,0.174,0.3294,0.6408,1.263,2.488073");
   }
   
   
@@ -73,29 +73,25 @@ library (rim_beam) {
   lu_table_template(template_13) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039072,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
-    index_2("0,0.0186,0.039175,0.0966,0.174,0.3294,0.6408,1.263,2.507226");
+    index_1("0,0.0186,0.039021,0.0966,0.174,0.3294,0.6408,1.263,2.497335");
+    index_2("0,0.0186,0.039177,0.0966,0.174,0.3294,0.6408,1.263,2.507306");
   }
   
   
   lu_table_template(template_16) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.500579");
-    index_2("0.0034449,0.0234,0.18,0.3");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.497335");
+    index_2("0.0029541,0.0234,0.18,0.3");
   }
   lu_table_template(template_17) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0034449,0.0234,0.039,0.0648,0.18,0.3");
+    index_1("0.0029541,0.0234,0.039,0.0648,0.18,0.3");
   }
   lu_table_template(template_18) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0034449,0.0234,0.039,0.0648,0.108,0.18,0.3");
+    index_1("0.0029541,0.0234,0.039,0.0648,0.108,0.18,0.3");
   }
-  
-  
-  
-  
   
   
   
@@ -579,7 +575,7 @@ library (rim_beam) {
   }
 
   cell ("rim_beam") {
-    area : 1782583.986;
+    area : 1783038.191;
     is_macro_cell : true;
     timing_model_type : extracted;
     pg_pin("VDD") {
@@ -592,122 +588,122 @@ library (rim_beam) {
     }
     pin("bm_valid") {
       direction : input;
-      capacitance : 0.0045;
-      rise_capacitance : 0.004470;
-      rise_capacitance_range (0.004470, 0.004470);
-      fall_capacitance : 0.004411;
-      fall_capacitance_range (0.004411, 0.004411);
-      max_transition : 2.50706;
+      capacitance : 0.0041;
+      rise_capacitance : 0.004106;
+      rise_capacitance_range (0.004106, 0.004106);
+      fall_capacitance : 0.004047;
+      fall_capacitance_range (0.004047, 0.004047);
+      max_transition : 2.50712;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_1) {
- values("0.63711,0.6294,0.62088,0.59714,0.57664,0.54628,0.50223,0.43806,0.34328",\
- "0.64515,0.63744,0.62892,0.60518,0.58469,0.55433,0.51027,0.44611,0.35132",\
- "0.65401,0.64631,0.63778,0.61405,0.59355,0.56319,0.51913,0.45497,0.36018",\
- "0.67814,0.67043,0.66191,0.63817,0.61768,0.58732,0.54326,0.4791,0.38431",\
- "0.7018,0.69409,0.68557,0.66183,0.64133,0.61097,0.56692,0.50275,0.40797",\
- "0.73748,0.72977,0.72125,0.69751,0.67702,0.64666,0.6026,0.53844,0.44365",\
- "0.78842,0.78071,0.77219,0.74845,0.72796,0.6976,0.65354,0.58938,0.49459",\
- "0.86118,0.85348,0.84495,0.82121,0.80072,0.77036,0.7263,0.66214,0.56735",\
- "0.95669,0.94898,0.94046,0.91672,0.89623,0.86587,0.82181,0.75765,0.66286");
+ values("0.64432,0.63661,0.62809,0.60436,0.58385,0.55351,0.50947,0.44538,0.35062",\
+ "0.65038,0.64268,0.63416,0.61042,0.58991,0.55957,0.51553,0.45144,0.35668",\
+ "0.65725,0.64955,0.64103,0.61729,0.59678,0.56644,0.5224,0.45831,0.36355",\
+ "0.67609,0.66839,0.65987,0.63613,0.61563,0.58528,0.54125,0.47716,0.3824",\
+ "0.69371,0.68601,0.67749,0.65375,0.63324,0.6029,0.55887,0.49478,0.40002",\
+ "0.72004,0.71234,0.70382,0.68008,0.65957,0.62923,0.5852,0.52111,0.42635",\
+ "0.75813,0.75043,0.74191,0.71817,0.69766,0.66732,0.62329,0.5592,0.46444",\
+ "0.81129,0.80358,0.79506,0.77132,0.75082,0.72048,0.67644,0.61235,0.51759",\
+ "0.88251,0.8748,0.86628,0.84254,0.82204,0.79169,0.74766,0.68357,0.58881");
         }
         fall_constraint(template_1) {
- values("0.66176,0.65396,0.64533,0.6213,0.60074,0.57089,0.52947,0.47343,0.39814",\
- "0.6698,0.662,0.65337,0.62934,0.60878,0.57894,0.53752,0.48148,0.40618",\
- "0.67866,0.67086,0.66224,0.6382,0.61764,0.5878,0.54638,0.49034,0.41505",\
- "0.70279,0.69499,0.68636,0.66233,0.64177,0.61193,0.57051,0.51447,0.43918",\
- "0.72645,0.71865,0.71002,0.68599,0.66543,0.63558,0.59416,0.53812,0.46283",\
- "0.76213,0.75433,0.7457,0.72167,0.70111,0.67127,0.62985,0.57381,0.49852",\
- "0.81307,0.80527,0.79664,0.77261,0.75205,0.72221,0.68079,0.62475,0.54945",\
- "0.88583,0.87803,0.8694,0.84537,0.82481,0.79497,0.75355,0.69751,0.62222",\
- "0.98134,0.97354,0.96491,0.94088,0.92032,0.89048,0.84906,0.79302,0.71773");
+ values("0.65234,0.64454,0.63591,0.61186,0.59127,0.5614,0.51995,0.46375,0.3879",\
+ "0.6584,0.6506,0.64197,0.61792,0.59733,0.56746,0.52601,0.46981,0.39396",\
+ "0.66527,0.65747,0.64884,0.62479,0.6042,0.57433,0.53288,0.47668,0.40083",\
+ "0.68412,0.67631,0.66768,0.64364,0.62305,0.59318,0.55172,0.49552,0.41968",\
+ "0.70173,0.69393,0.6853,0.66125,0.64067,0.6108,0.56934,0.51314,0.43729",\
+ "0.72806,0.72026,0.71163,0.68758,0.667,0.63713,0.59567,0.53947,0.46362",\
+ "0.76615,0.75835,0.74972,0.72567,0.70509,0.67522,0.63376,0.57756,0.50171",\
+ "0.81931,0.81151,0.80287,0.77883,0.75824,0.72837,0.68692,0.63072,0.55487",\
+ "0.89053,0.88272,0.87409,0.85005,0.82946,0.79959,0.75813,0.70193,0.62609");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_1) {
- values("-0.2103,-0.20179,-0.19237,-0.16614,-0.14352,-0.11,-0.06142,0.00913,0.11276",\
- "-0.21758,-0.20907,-0.19965,-0.17342,-0.15079,-0.11727,-0.06869,0.00186,0.10549",\
- "-0.2256,-0.21708,-0.20767,-0.18143,-0.15881,-0.12529,-0.07671,-0.00616,0.09747",\
- "-0.24743,-0.23891,-0.2295,-0.20327,-0.18064,-0.14712,-0.09854,-0.02799,0.07564",\
- "-0.26883,-0.26032,-0.2509,-0.22467,-0.20204,-0.16852,-0.11995,-0.0494,0.05423",\
- "-0.30112,-0.2926,-0.28319,-0.25695,-0.23433,-0.20081,-0.15223,-0.08168,0.02195",\
- "-0.3472,-0.33869,-0.32927,-0.30304,-0.28042,-0.2469,-0.19832,-0.12777,-0.02414",\
- "-0.41304,-0.40452,-0.3951,-0.36887,-0.34625,-0.31273,-0.26415,-0.1936,-0.08997",\
- "-0.49945,-0.49093,-0.48152,-0.45529,-0.43266,-0.39914,-0.35056,-0.28001,-0.17638");
+ values("-0.18831,-0.1798,-0.17038,-0.14415,-0.12151,-0.08801,-0.03945,0.03103,0.13466",\
+ "-0.19379,-0.18528,-0.17587,-0.14963,-0.127,-0.0935,-0.04493,0.02554,0.12917",\
+ "-0.20001,-0.1915,-0.18208,-0.15585,-0.13321,-0.09971,-0.05115,0.01933,0.12296",\
+ "-0.21706,-0.20855,-0.19913,-0.1729,-0.15026,-0.11676,-0.0682,0.00228,0.1059",\
+ "-0.233,-0.22449,-0.21507,-0.18884,-0.16621,-0.1327,-0.08414,-0.01366,0.08996",\
+ "-0.25682,-0.24831,-0.2389,-0.21266,-0.19003,-0.15653,-0.10796,-0.03749,0.06614",\
+ "-0.29129,-0.28277,-0.27336,-0.24713,-0.22449,-0.19099,-0.14243,-0.07195,0.03168",\
+ "-0.33938,-0.33086,-0.32145,-0.29522,-0.27258,-0.23908,-0.19052,-0.12004,-0.01641",\
+ "-0.40381,-0.3953,-0.38589,-0.35965,-0.33702,-0.30352,-0.25495,-0.18447,-0.08085");
         }
         fall_constraint(template_1) {
- values("-0.25718,-0.24856,-0.23902,-0.21246,-0.18974,-0.15675,-0.11096,-0.049,0.03427",\
- "-0.26446,-0.25584,-0.2463,-0.21974,-0.19701,-0.16402,-0.11824,-0.05628,0.02699",\
- "-0.27248,-0.26385,-0.25432,-0.22776,-0.20503,-0.17204,-0.12625,-0.06429,0.01897",\
- "-0.29431,-0.28569,-0.27615,-0.24959,-0.22686,-0.19387,-0.14809,-0.08612,-0.00286",\
- "-0.31571,-0.30709,-0.29755,-0.27099,-0.24827,-0.21527,-0.16949,-0.10753,-0.02426",\
- "-0.348,-0.33937,-0.32984,-0.30328,-0.28055,-0.24756,-0.20177,-0.13981,-0.05655",\
- "-0.39408,-0.38546,-0.37593,-0.34936,-0.32664,-0.29365,-0.24786,-0.1859,-0.10263",\
- "-0.45992,-0.45129,-0.44176,-0.41519,-0.39247,-0.35948,-0.31369,-0.25173,-0.16846",\
- "-0.54633,-0.53771,-0.52817,-0.50161,-0.47888,-0.44589,-0.40011,-0.33815,-0.25488");
+ values("-0.24152,-0.2329,-0.22336,-0.19679,-0.17405,-0.14107,-0.09531,-0.03333,0.0501",\
+ "-0.24701,-0.23838,-0.22885,-0.20227,-0.17954,-0.14655,-0.10079,-0.03882,0.04462",\
+ "-0.25322,-0.2446,-0.23506,-0.20849,-0.18575,-0.15277,-0.10701,-0.04503,0.0384",\
+ "-0.27027,-0.26165,-0.25211,-0.22554,-0.20281,-0.16982,-0.12406,-0.06209,0.02135",\
+ "-0.28621,-0.27759,-0.26806,-0.24148,-0.21875,-0.18576,-0.14,-0.07803,0.00541",\
+ "-0.31004,-0.30141,-0.29188,-0.2653,-0.24257,-0.20958,-0.16382,-0.10185,-0.01841",\
+ "-0.3445,-0.33588,-0.32634,-0.29977,-0.27703,-0.24404,-0.19828,-0.13631,-0.05288",\
+ "-0.39259,-0.38397,-0.37443,-0.34786,-0.32512,-0.29213,-0.24637,-0.1844,-0.10097",\
+ "-0.45703,-0.4484,-0.43887,-0.41229,-0.38956,-0.35657,-0.31081,-0.24884,-0.1654");
         }
       }
     }
     pin("clk") {
       direction : input;
       clock : true;
-      capacitance : 0.0359;
-      rise_capacitance : 0.035942;
-      rise_capacitance_range (0.035942, 0.035942);
-      fall_capacitance : 0.035140;
-      fall_capacitance_range (0.035140, 0.035140);
-      max_transition : 2.50058;
+      capacitance : 0.0477;
+      rise_capacitance : 0.047678;
+      rise_capacitance_range (0.047678, 0.047678);
+      fall_capacitance : 0.046130;
+      fall_capacitance_range (0.046130, 0.046130);
+      max_transition : 2.49733;
       timing() {
         related_pin : "clk";
         timing_type : min_pulse_width;
         rise_constraint(template_2) {
- values("0.40711,0.40809,0.40922,0.41235,0.41481,0.41839,0.425,0.44025,0.46521");
+ values("0.40362,0.40423,0.40495,0.40698,0.40899,0.4117,0.41774,0.43045,0.45403");
         }
         fall_constraint(template_2) {
- values("0.31942,0.31994,0.32048,0.32185,0.32388,0.32707,0.32998,0.32771,0.31928");
+ values("0.36203,0.36257,0.36315,0.36468,0.366,0.36828,0.36924,0.36585,0.35408");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : minimum_period;
         rise_constraint(scalar) {
-          values("3.66284");
+          values("3.58681");
         }
         fall_constraint(scalar) {
-          values("3.66284");
+          values("3.58681");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
         cell_rise(template_3) {
- values("0.59455,0.60221,0.61065,0.63363,0.65616,0.69015,0.73866,0.80795,0.89892");
+ values("0.49217,0.49794,0.50449,0.52243,0.53921,0.56429,0.60057,0.65119,0.71901");
         }
         cell_fall(template_3) {
- values("0.6017,0.60913,0.61727,0.63937,0.66168,0.69548,0.74214,0.80268,0.87695");
+ values("0.49538,0.50112,0.5076,0.52529,0.54172,0.56658,0.60029,0.64286,0.693");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(template_3) {
- values("1.13745,1.14511,1.15355,1.17653,1.19907,1.23306,1.28159,1.35091,1.44192");
+ values("1.15797,1.16374,1.17027,1.18821,1.20498,1.23003,1.26625,1.31679,1.38449");
         }
         cell_fall(template_3) {
- values("1.13343,1.14086,1.149,1.17111,1.19342,1.22722,1.27389,1.33444,1.40874");
+ values("1.14692,1.15266,1.15913,1.17682,1.19326,1.21811,1.25183,1.29439,1.34454");
         }
       }
     }
     pin("pk_last") {
       direction : output;
-      capacitance : 0.0633;
-      rise_capacitance : 0.063308;
-      rise_capacitance_range (0.063308, 0.063308);
-      fall_capacitance : 0.063308;
-      fall_capacitance_range (0.063308, 0.063308);
+      capacitance : 0.0473;
+      rise_capacitance : 0.047271;
+      rise_capacitance_range (0.047271, 0.047271);
+      fall_capacitance : 0.047271;
+      fall_capacitance_range (0.047271, 0.047271);
       max_transition : 2.50740;
       max_capacitance : 0.30000;
       timing() {
@@ -715,117 +711,117 @@ library (rim_beam) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_4) {
- values("1.78836,2.12543,2.46854",\
- "1.82744,2.16451,2.50762",\
- "1.84997,2.18704,2.53014",\
- "1.88396,2.22102,2.56413",\
- "1.93247,2.26954,2.61264",\
- "2.00177,2.33883,2.68194",\
- "2.09273,2.42979,2.7729");
+ values("1.74314,2.12582,2.46846",\
+ "1.77341,2.15609,2.49873",\
+ "1.79019,2.17287,2.51551",\
+ "1.81526,2.19794,2.54059",\
+ "1.85154,2.23422,2.57686",\
+ "1.90216,2.28484,2.62748",\
+ "1.96999,2.35267,2.69531");
         }
         rise_transition(template_5) {
- values("0.26373,0.44624,0.74119,1.23313");
+ values("0.19844,0.44625,0.74107,1.23264");
         }
         cell_fall(template_4) {
- values("1.63491,1.90363,2.17517",\
- "1.67399,1.94271,2.21425",\
- "1.69651,1.96523,2.23678",\
- "1.7305,1.99922,2.27076",\
- "1.77901,2.04773,2.31928",\
- "1.84831,2.11703,2.38857",\
- "1.93927,2.20799,2.47954");
+ values("1.61403,1.91904,2.19018",\
+ "1.6443,1.9493,2.22045",\
+ "1.66108,1.96608,2.23723",\
+ "1.68615,1.99116,2.26231",\
+ "1.72243,2.02743,2.29858",\
+ "1.77305,2.07806,2.3492",\
+ "1.84088,2.14588,2.41703");
         }
         fall_transition(template_6) {
- values("0.20262,0.57077,0.95004");
+ values("0.15269,0.2075,0.34392,0.57086,0.94972");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_4) {
- values("1.9308,2.26787,2.61097",\
- "1.96988,2.30695,2.65005",\
- "1.99241,2.32948,2.67258",\
- "2.02639,2.36346,2.70656",\
- "2.07491,2.41198,2.75508",\
- "2.1442,2.48127,2.82437",\
- "2.23516,2.57224,2.91534");
+ values("1.92124,2.30395,2.64656",\
+ "1.95151,2.33421,2.67682",\
+ "1.96829,2.35099,2.6936",\
+ "1.99337,2.37607,2.71868",\
+ "2.02964,2.41234,2.75496",\
+ "2.08026,2.46297,2.80558",\
+ "2.14809,2.53079,2.8734");
         }
         rise_transition(template_5) {
- values("0.26374,0.44625,0.74119,1.23314");
+ values("0.19864,0.44644,0.74125,1.23284");
         }
         cell_fall(template_4) {
- values("1.75786,2.02673,2.29819",\
- "1.79694,2.06581,2.33727",\
- "1.81947,2.08834,2.3598",\
- "1.85345,2.12233,2.39378",\
- "1.90197,2.17084,2.4423",\
- "1.97126,2.24014,2.51159",\
- "2.06222,2.3311,2.60255");
+ values("1.75001,2.05505,2.32618",\
+ "1.78027,2.08531,2.35644",\
+ "1.79705,2.10209,2.37322",\
+ "1.82213,2.12717,2.3983",\
+ "1.85841,2.16345,2.43457",\
+ "1.90903,2.21407,2.4852",\
+ "1.97685,2.2819,2.55302");
         }
         fall_transition(template_6) {
- values("0.20273,0.57089,0.95032");
+ values("0.15269,0.2075,0.34395,0.57086,0.94976");
         }
       }
     }
     pin("pk_ready") {
       direction : input;
-      capacitance : 0.0634;
-      rise_capacitance : 0.063349;
-      rise_capacitance_range (0.063349, 0.063349);
-      fall_capacitance : 0.063358;
-      fall_capacitance_range (0.063358, 0.063358);
-      max_transition : 2.48809;
+      capacitance : 0.0601;
+      rise_capacitance : 0.060100;
+      rise_capacitance_range (0.060100, 0.060100);
+      fall_capacitance : 0.060109;
+      fall_capacitance_range (0.060109, 0.060109);
+      max_transition : 2.48807;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_7) {
- values("0.52451,0.51671,0.50822,0.48689,0.46735,0.43796,0.39565,0.33556,0.25242",\
- "0.53255,0.52476,0.51626,0.49493,0.4754,0.44601,0.40369,0.34361,0.26046",\
- "0.54141,0.53362,0.52512,0.50379,0.48426,0.45487,0.41255,0.35247,0.26932",\
- "0.56554,0.55775,0.54925,0.52792,0.50839,0.479,0.43668,0.3766,0.29345",\
- "0.5892,0.5814,0.57291,0.55158,0.53204,0.50265,0.46034,0.40025,0.31711",\
- "0.62488,0.61709,0.60859,0.58726,0.56773,0.53834,0.49602,0.43594,0.35279",\
- "0.67582,0.66803,0.65953,0.6382,0.61867,0.58928,0.54696,0.48688,0.40373",\
- "0.74858,0.74079,0.73229,0.71096,0.69143,0.66204,0.61972,0.55964,0.47649",\
- "0.84409,0.8363,0.8278,0.80647,0.78694,0.75755,0.71523,0.65515,0.572");
+ values("0.50641,0.49861,0.4901,0.46873,0.44912,0.41944,0.37633,0.31453,0.22914",\
+ "0.51247,0.50467,0.49616,0.4748,0.45518,0.42551,0.38239,0.32059,0.2352",\
+ "0.51934,0.51154,0.50303,0.48167,0.46205,0.43237,0.38926,0.32746,0.24207",\
+ "0.53819,0.53038,0.52188,0.50051,0.4809,0.45122,0.40811,0.34631,0.26092",\
+ "0.55581,0.548,0.5395,0.51813,0.49852,0.46884,0.42573,0.36392,0.27853",\
+ "0.58214,0.57433,0.56583,0.54446,0.52485,0.49517,0.45206,0.39025,0.30486",\
+ "0.62023,0.61242,0.60392,0.58255,0.56294,0.53326,0.49015,0.42834,0.34295",\
+ "0.67338,0.66558,0.65707,0.6357,0.61609,0.58641,0.5433,0.4815,0.39611",\
+ "0.7446,0.73679,0.72829,0.70692,0.68731,0.65763,0.61452,0.55272,0.46733");
         }
         fall_constraint(template_7) {
- values("0.66041,0.65262,0.64413,0.62285,0.60357,0.57494,0.53489,0.48243,0.41636",\
- "0.66846,0.66067,0.65217,0.6309,0.61161,0.58298,0.54293,0.49047,0.4244",\
- "0.67732,0.66953,0.66103,0.63976,0.62047,0.59184,0.55179,0.49933,0.43326",\
- "0.70145,0.69366,0.68516,0.66389,0.6446,0.61597,0.57592,0.52346,0.45739",\
- "0.7251,0.71731,0.70882,0.68754,0.66826,0.63963,0.59957,0.54712,0.48104",\
- "0.76079,0.753,0.7445,0.72323,0.70394,0.67531,0.63526,0.5828,0.51673",\
- "0.81173,0.80394,0.79544,0.77417,0.75488,0.72625,0.6862,0.63374,0.56767",\
- "0.88449,0.8767,0.8682,0.84693,0.82764,0.79901,0.75896,0.7065,0.64043",\
- "0.98,0.97221,0.96371,0.94244,0.92315,0.89452,0.85447,0.80201,0.73594");
+ values("0.62477,0.61701,0.60856,0.58743,0.56836,0.54001,0.5004,0.4485,0.38328",\
+ "0.63083,0.62308,0.61462,0.59349,0.57442,0.54607,0.50647,0.45456,0.38935",\
+ "0.6377,0.62995,0.62149,0.60036,0.58129,0.55294,0.51334,0.46143,0.39622",\
+ "0.65655,0.64879,0.64034,0.6192,0.60013,0.57179,0.53218,0.48028,0.41506",\
+ "0.67417,0.66641,0.65796,0.63682,0.61775,0.58941,0.5498,0.4979,0.43268",\
+ "0.7005,0.69274,0.68429,0.66315,0.64408,0.61574,0.57613,0.52423,0.45901",\
+ "0.73859,0.73083,0.72238,0.70124,0.68217,0.65383,0.61422,0.56232,0.4971",\
+ "0.79174,0.78398,0.77553,0.7544,0.73533,0.70698,0.66737,0.61547,0.55025",\
+ "0.86296,0.8552,0.84675,0.82562,0.80654,0.7782,0.73859,0.68669,0.62147");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_7) {
- values("0.5989,0.60756,0.617,0.64073,0.66255,0.69545,0.74297,0.81068,0.90472",\
- "0.59162,0.60028,0.60973,0.63346,0.65527,0.68817,0.73569,0.8034,0.89745",\
- "0.58361,0.59227,0.60171,0.62544,0.64725,0.68016,0.72768,0.79538,0.88943",\
- "0.56178,0.57044,0.57988,0.60361,0.62542,0.65833,0.70584,0.77355,0.8676",\
- "0.54037,0.54903,0.55848,0.58221,0.60402,0.63692,0.68444,0.75215,0.8462",\
- "0.50809,0.51675,0.52619,0.54992,0.57173,0.60464,0.65216,0.71986,0.81391",\
- "0.462,0.47066,0.4801,0.50383,0.52565,0.55855,0.60607,0.67378,0.76782",\
- "0.39617,0.40483,0.41427,0.438,0.45982,0.49272,0.54024,0.60794,0.70199",\
- "0.30976,0.31842,0.32786,0.35159,0.3734,0.40631,0.45383,0.52153,0.61558");
+ values("0.68863,0.69721,0.70657,0.73006,0.75156,0.78402,0.83102,0.89817,0.99052",\
+ "0.68314,0.69173,0.70109,0.72458,0.74608,0.77853,0.82554,0.89269,0.98504",\
+ "0.67693,0.68551,0.69487,0.71836,0.73986,0.77232,0.81932,0.88647,0.97882",\
+ "0.65988,0.66846,0.67782,0.70131,0.72281,0.75526,0.80227,0.86942,0.96177",\
+ "0.64393,0.65252,0.66188,0.68537,0.70687,0.73932,0.78633,0.85348,0.94583",\
+ "0.62011,0.6287,0.63806,0.66155,0.68305,0.7155,0.76251,0.82966,0.92201",\
+ "0.58565,0.59424,0.6036,0.62709,0.64859,0.68104,0.72804,0.79519,0.88755",\
+ "0.53756,0.54615,0.55551,0.579,0.6005,0.63295,0.67995,0.7471,0.83946",\
+ "0.47312,0.48171,0.49107,0.51456,0.53606,0.56851,0.61552,0.68267,0.77502");
         }
         fall_constraint(template_7) {
- values("0.60543,0.61402,0.62339,0.64683,0.66803,0.69946,0.74358,0.80157,0.87466",\
- "0.59816,0.60675,0.61611,0.63955,0.66076,0.69219,0.7363,0.7943,0.86739",\
- "0.59014,0.59873,0.60809,0.63154,0.65274,0.68417,0.72828,0.78628,0.85937",\
- "0.56831,0.5769,0.58626,0.60971,0.63091,0.66234,0.70645,0.76445,0.83754",\
- "0.54691,0.5555,0.56486,0.5883,0.60951,0.64093,0.68505,0.74305,0.81613",\
- "0.51462,0.52321,0.53258,0.55602,0.57722,0.60865,0.65276,0.71076,0.78385",\
- "0.46853,0.47712,0.48649,0.50993,0.53113,0.56256,0.60667,0.66467,0.73776",\
- "0.4027,0.41129,0.42066,0.4441,0.4653,0.49673,0.54084,0.59884,0.67193",\
- "0.31629,0.32488,0.33425,0.35769,0.37889,0.41032,0.45443,0.51243,0.58552");
+ values("0.61779,0.62634,0.63567,0.65897,0.67996,0.71113,0.7546,0.81146,0.88267",\
+ "0.6123,0.62086,0.63018,0.65349,0.67448,0.70564,0.74912,0.80598,0.87718",\
+ "0.60609,0.61464,0.62397,0.64727,0.66826,0.69943,0.7429,0.79976,0.87097",\
+ "0.58903,0.59759,0.60692,0.63022,0.65121,0.68238,0.72585,0.78271,0.85392",\
+ "0.57309,0.58165,0.59097,0.61428,0.63527,0.66644,0.70991,0.76677,0.83798",\
+ "0.54927,0.55783,0.56715,0.59046,0.61145,0.64261,0.68609,0.74295,0.81415",\
+ "0.51481,0.52336,0.53269,0.55599,0.57699,0.60815,0.65163,0.70848,0.77969",\
+ "0.46672,0.47527,0.4846,0.5079,0.52889,0.56006,0.60354,0.66039,0.7316",\
+ "0.40228,0.41084,0.42016,0.44347,0.46446,0.49562,0.5391,0.59596,0.66716");
         }
       }
     }
@@ -834,72 +830,72 @@ library (rim_beam) {
     
     pin("scan_mode") {
       direction : input;
-      capacitance : 0.0582;
-      rise_capacitance : 0.058202;
-      rise_capacitance_range (0.058202, 0.058202);
-      fall_capacitance : 0.057916;
-      fall_capacitance_range (0.057916, 0.057916);
-      max_transition : 2.49190;
+      capacitance : 0.1027;
+      rise_capacitance : 0.102739;
+      rise_capacitance_range (0.102739, 0.102739);
+      fall_capacitance : 0.102453;
+      fall_capacitance_range (0.102453, 0.102453);
+      max_transition : 2.46971;
     }
     
     pin("seq_first") {
       direction : input;
-      capacitance : 0.0054;
-      rise_capacitance : 0.005415;
-      rise_capacitance_range (0.005415, 0.005415);
-      fall_capacitance : 0.005356;
-      fall_capacitance_range (0.005356, 0.005356);
-      max_transition : 2.50723;
+      capacitance : 0.0033;
+      rise_capacitance : 0.003313;
+      rise_capacitance_range (0.003313, 0.003313);
+      fall_capacitance : 0.003254;
+      fall_capacitance_range (0.003254, 0.003254);
+      max_transition : 2.50731;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_13) {
- values("0.68797,0.68014,0.67149,0.64735,0.62624,0.59579,0.55341,0.49472,0.41388",\
- "0.69601,0.68819,0.67953,0.65539,0.63429,0.60383,0.56146,0.50276,0.42192",\
- "0.70487,0.69705,0.68839,0.66425,0.64315,0.61269,0.57032,0.51162,0.43078",\
- "0.729,0.72118,0.71252,0.68838,0.66728,0.63682,0.59445,0.53575,0.45491",\
- "0.75265,0.74483,0.73618,0.71203,0.69093,0.66048,0.6181,0.55941,0.47857",\
- "0.78834,0.78052,0.77186,0.74772,0.72662,0.69616,0.65379,0.59509,0.51425",\
- "0.83928,0.83146,0.8228,0.79866,0.77756,0.7471,0.70473,0.64603,0.56519",\
- "0.91204,0.90422,0.89556,0.87142,0.85032,0.81986,0.77749,0.71879,0.63795",\
- "1.00755,0.99973,0.99107,0.96693,0.94583,0.91537,0.873,0.8143,0.73346");
+ values("0.62144,0.61365,0.60504,0.58101,0.56007,0.52954,0.48621,0.42497,0.34049",\
+ "0.6275,0.61971,0.6111,0.58708,0.56614,0.5356,0.49227,0.43103,0.34656",\
+ "0.63437,0.62658,0.61797,0.59395,0.573,0.54247,0.49914,0.4379,0.35343",\
+ "0.65321,0.64543,0.63682,0.61279,0.59185,0.56132,0.51799,0.45675,0.37227",\
+ "0.67083,0.66305,0.65444,0.63041,0.60947,0.57894,0.53561,0.47436,0.38989",\
+ "0.69716,0.68938,0.68076,0.65674,0.6358,0.60527,0.56194,0.50069,0.41622",\
+ "0.73525,0.72747,0.71885,0.69483,0.67389,0.64336,0.60003,0.53878,0.45431",\
+ "0.7884,0.78062,0.77201,0.74798,0.72704,0.69651,0.65318,0.59194,0.50746",\
+ "0.85962,0.85184,0.84323,0.8192,0.79826,0.76773,0.7244,0.66316,0.57868");
         }
         fall_constraint(template_13) {
- values("0.67348,0.66572,0.65714,0.63322,0.61261,0.58337,0.54351,0.49277,0.43005",\
- "0.68152,0.67377,0.66519,0.64127,0.62066,0.59142,0.55156,0.50081,0.43809",\
- "0.69038,0.68263,0.67405,0.65013,0.62952,0.60028,0.56042,0.50967,0.44696",\
- "0.71451,0.70676,0.69818,0.67426,0.65365,0.62441,0.58455,0.5338,0.47109",\
- "0.73817,0.73041,0.72183,0.69791,0.6773,0.64806,0.6082,0.55745,0.49474",\
- "0.77385,0.7661,0.75752,0.7336,0.71299,0.68375,0.64389,0.59314,0.53043",\
- "0.82479,0.81704,0.80846,0.78454,0.76393,0.73469,0.69483,0.64408,0.58136",\
- "0.89755,0.8898,0.88122,0.8573,0.83669,0.80745,0.76759,0.71684,0.65413",\
- "0.99306,0.98531,0.97673,0.95281,0.9322,0.90296,0.8631,0.81235,0.74963");
+ values("0.60954,0.60176,0.59316,0.56918,0.54854,0.51887,0.47808,0.4251,0.35806",\
+ "0.6156,0.60782,0.59923,0.57524,0.55461,0.52493,0.48414,0.43116,0.36412",\
+ "0.62247,0.61469,0.60609,0.58211,0.56147,0.5318,0.49101,0.43803,0.37099",\
+ "0.64131,0.63354,0.62494,0.60095,0.58032,0.55064,0.50985,0.45688,0.38983",\
+ "0.65893,0.65116,0.64256,0.61857,0.59794,0.56826,0.52747,0.4745,0.40745",\
+ "0.68526,0.67749,0.66889,0.6449,0.62427,0.59459,0.5538,0.50083,0.43378",\
+ "0.72335,0.71558,0.70698,0.68299,0.66236,0.63268,0.59189,0.53892,0.47187",\
+ "0.77651,0.76873,0.76013,0.73615,0.71551,0.68584,0.64505,0.59207,0.52503",\
+ "0.84772,0.83995,0.83135,0.80737,0.78673,0.75705,0.71626,0.66329,0.59624");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_13) {
- values("-0.51894,-0.5103,-0.50073,-0.47405,-0.45072,-0.41706,-0.37022,-0.30535,-0.216",\
- "-0.52622,-0.51757,-0.50801,-0.48132,-0.458,-0.42434,-0.3775,-0.31263,-0.22328",\
- "-0.53424,-0.52559,-0.51602,-0.48934,-0.46602,-0.43236,-0.38552,-0.32065,-0.2313",\
- "-0.55607,-0.54742,-0.53785,-0.51117,-0.48785,-0.45419,-0.40735,-0.34248,-0.25313",\
- "-0.57747,-0.56882,-0.55926,-0.53257,-0.50925,-0.47559,-0.42875,-0.36388,-0.27453",\
- "-0.60976,-0.60111,-0.59154,-0.56486,-0.54153,-0.50788,-0.46104,-0.39617,-0.30682",\
- "-0.65584,-0.6472,-0.63763,-0.61095,-0.58762,-0.55397,-0.50713,-0.44225,-0.3529",\
- "-0.72168,-0.71303,-0.70346,-0.67678,-0.65345,-0.6198,-0.57296,-0.50808,-0.41874",\
- "-0.80809,-0.79944,-0.78988,-0.76319,-0.73987,-0.70621,-0.65937,-0.5945,-0.50515");
+ values("-0.44204,-0.43343,-0.42391,-0.39736,-0.37421,-0.34047,-0.29258,-0.22489,-0.13152",\
+ "-0.44752,-0.43892,-0.4294,-0.40285,-0.3797,-0.34595,-0.29806,-0.23037,-0.13701",\
+ "-0.45374,-0.44513,-0.43561,-0.40906,-0.38591,-0.35217,-0.30428,-0.23659,-0.14322",\
+ "-0.47079,-0.46218,-0.45266,-0.42611,-0.40297,-0.36922,-0.32133,-0.25364,-0.16027",\
+ "-0.48673,-0.47812,-0.46861,-0.44205,-0.41891,-0.38516,-0.33727,-0.26958,-0.17621",\
+ "-0.51055,-0.50195,-0.49243,-0.46587,-0.44273,-0.40898,-0.36109,-0.2934,-0.20004",\
+ "-0.54501,-0.53641,-0.52689,-0.50034,-0.47719,-0.44344,-0.39555,-0.32786,-0.2345",\
+ "-0.5931,-0.5845,-0.57498,-0.54843,-0.52528,-0.49154,-0.44365,-0.37596,-0.28259",\
+ "-0.65754,-0.64894,-0.63942,-0.61286,-0.58972,-0.55597,-0.50808,-0.44039,-0.34703");
         }
         fall_constraint(template_13) {
- values("-0.48332,-0.47475,-0.46527,-0.43883,-0.41605,-0.38373,-0.33967,-0.28358,-0.21427",\
- "-0.49059,-0.48202,-0.47254,-0.44611,-0.42332,-0.39101,-0.34695,-0.29086,-0.22155",\
- "-0.49861,-0.49004,-0.48056,-0.45412,-0.43134,-0.39902,-0.35497,-0.29888,-0.22956",\
- "-0.52044,-0.51187,-0.50239,-0.47595,-0.45317,-0.42086,-0.3768,-0.32071,-0.25139",\
- "-0.54185,-0.53328,-0.52379,-0.49736,-0.47458,-0.44226,-0.3982,-0.34211,-0.2728",\
- "-0.57413,-0.56556,-0.55608,-0.52964,-0.50686,-0.47454,-0.43049,-0.3744,-0.30508",\
- "-0.62022,-0.61165,-0.60217,-0.57573,-0.55295,-0.52063,-0.47658,-0.42049,-0.35117",\
- "-0.68605,-0.67748,-0.668,-0.64156,-0.61878,-0.58646,-0.54241,-0.48632,-0.417",\
- "-0.77246,-0.76389,-0.75441,-0.72797,-0.70519,-0.67288,-0.62882,-0.57273,-0.50342");
+ values("-0.40934,-0.40075,-0.39124,-0.36473,-0.34192,-0.30912,-0.26404,-0.20549,-0.13139",\
+ "-0.41482,-0.40623,-0.39673,-0.37022,-0.34741,-0.31461,-0.26953,-0.21098,-0.13687",\
+ "-0.42104,-0.41245,-0.40294,-0.37643,-0.35362,-0.32082,-0.27574,-0.21719,-0.14309",\
+ "-0.43809,-0.4295,-0.41999,-0.39348,-0.37068,-0.33787,-0.29279,-0.23424,-0.16014",\
+ "-0.45403,-0.44544,-0.43593,-0.40942,-0.38662,-0.35382,-0.30873,-0.25018,-0.17608",\
+ "-0.47785,-0.46926,-0.45976,-0.43325,-0.41044,-0.37764,-0.33256,-0.274,-0.1999",\
+ "-0.51232,-0.50372,-0.49422,-0.46771,-0.4449,-0.4121,-0.36702,-0.30847,-0.23436",\
+ "-0.56041,-0.55181,-0.54231,-0.5158,-0.49299,-0.46019,-0.41511,-0.35656,-0.28245",\
+ "-0.62484,-0.61625,-0.60674,-0.58023,-0.55743,-0.52463,-0.47954,-0.42099,-0.34689");
         }
       }
     }
@@ -907,11 +903,11 @@ library (rim_beam) {
     
     pin("sts_busy") {
       direction : output;
-      capacitance : 0.0034;
-      rise_capacitance : 0.003445;
-      rise_capacitance_range (0.003445, 0.003445);
-      fall_capacitance : 0.003445;
-      fall_capacitance_range (0.003445, 0.003445);
+      capacitance : 0.0030;
+      rise_capacitance : 0.002954;
+      rise_capacitance_range (0.002954, 0.002954);
+      fall_capacitance : 0.002954;
+      fall_capacitance_range (0.002954, 0.002954);
       max_transition : 2.50740;
       max_capacitance : 0.30000;
       timing() {
@@ -919,56 +915,56 @@ library (rim_beam) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_16) {
- values("1.55188,1.61402,2.05252,2.38885",\
- "1.59096,1.6531,2.0916,2.42793",\
- "1.61349,1.67563,2.11413,2.45046",\
- "1.64747,1.70962,2.14812,2.48444",\
- "1.69599,1.75813,2.19663,2.53296",\
- "1.76528,1.82743,2.26593,2.60225",\
- "1.85624,1.91839,2.35689,2.69321");
+ values("1.57505,1.63883,2.07715,2.41334",\
+ "1.60532,1.66909,2.10742,2.4436",\
+ "1.6221,1.68587,2.1242,2.46038",\
+ "1.64717,1.71095,2.14927,2.48546",\
+ "1.68345,1.74723,2.18555,2.52174",\
+ "1.73407,1.79785,2.23617,2.57236",\
+ "1.8019,1.86567,2.304,2.64019");
         }
         rise_transition(template_17) {
- values("0.03505,0.10368,0.16529,0.26871,0.73178,1.21509");
+ values("0.03375,0.10372,0.16529,0.2687,0.73168,1.21486");
         }
         cell_fall(template_16) {
- values("1.51126,1.56455,1.9152,2.1827",\
- "1.55034,1.60363,1.95428,2.22178",\
- "1.57287,1.62616,1.97681,2.24431",\
- "1.60686,1.66014,2.01079,2.27829",\
- "1.65537,1.70866,2.05931,2.3268",\
- "1.72467,1.77795,2.1286,2.3961",\
- "1.81563,1.86891,2.21957,2.48706");
+ values("1.53316,1.58786,1.93842,2.20584",\
+ "1.56343,1.61812,1.96868,2.23611",\
+ "1.58021,1.6349,1.98546,2.25289",\
+ "1.60529,1.65998,2.01054,2.27796",\
+ "1.64156,1.69626,2.04682,2.31424",\
+ "1.69218,1.74688,2.09744,2.36486",\
+ "1.76001,1.8147,2.16527,2.43269");
         }
         fall_transition(template_18) {
- values("0.02887,0.08143,0.12768,0.20566,0.33744,0.558,0.92377");
+ values("0.02787,0.08149,0.12769,0.20564,0.33736,0.55782,0.92345");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_16) {
- values("1.55246,1.61461,2.05311,2.38943",\
- "1.59154,1.65369,2.09219,2.42851",\
- "1.61407,1.67622,2.11472,2.45104",\
- "1.64805,1.7102,2.1487,2.48503",\
- "1.69657,1.75872,2.19722,2.53354",\
- "1.76586,1.82801,2.26651,2.60284",\
- "1.85682,1.91897,2.35747,2.6938");
+ values("1.57546,1.63924,2.07756,2.41375",\
+ "1.60572,1.66951,2.10783,2.44401",\
+ "1.6225,1.68629,2.12461,2.4608",\
+ "1.64758,1.71136,2.14968,2.48587",\
+ "1.68386,1.74764,2.18596,2.52215",\
+ "1.73448,1.79826,2.23658,2.57277",\
+ "1.80231,1.86609,2.30441,2.6406");
         }
         rise_transition(template_17) {
- values("0.03508,0.1037,0.16531,0.26873,0.73181,1.21511");
+ values("0.03376,0.10373,0.16529,0.2687,0.73168,1.21487");
         }
         cell_fall(template_16) {
- values("1.51221,1.5655,1.91615,2.18364",\
- "1.55129,1.60458,1.95523,2.22272",\
- "1.57382,1.6271,1.97776,2.24525",\
- "1.6078,1.66109,2.01174,2.27924",\
- "1.65632,1.7096,2.06026,2.32775",\
- "1.72561,1.7789,2.12955,2.39705",\
- "1.81657,1.86986,2.22051,2.48801");
+ values("1.53395,1.58864,1.9392,2.20663",\
+ "1.56421,1.61891,1.96947,2.23689",\
+ "1.58099,1.63569,1.98625,2.25367",\
+ "1.60607,1.66076,2.01132,2.27875",\
+ "1.64234,1.69704,2.0476,2.31502",\
+ "1.69297,1.74766,2.09822,2.36564",\
+ "1.76079,1.81549,2.16605,2.43347");
         }
         fall_transition(template_18) {
- values("0.02888,0.08143,0.12768,0.20567,0.33744,0.558,0.92377");
+ values("0.02788,0.08149,0.12769,0.20564,0.33736,0.55782,0.92345");
         }
       }
     }
