@@ -180,6 +180,13 @@ The hold losses are given with the final runs in the stage-margin record.
 4 Not done
 ==========
 
+Run TA18 rebuilt both levels in a clone of commit 13fd3fa on four threads
+with the top's table refitted to TS5's extraction (RC10), to see whether
+Metal5 would then correlate. It failed the tree's gate (setup 0.344 ns
+against 0.40 ns), so its RC table was not measured and the refit was not
+taken in. The tree's margin of 0.40 ns thus lies close to what the repair
+reaches, and a small change of the top can fail the gate.
+
 The top's placement and tree losses were not brought under their margins.
 A placement margin of 0.82 ns or a tree margin of 0.68 ns is beyond what
 the repairs reached (TA16), and the clock estimate at global routing,

@@ -241,6 +241,11 @@ passes, and the top passes but for the same reset arcs, now 0.97 to
     check_handoff rim_beam: PASS, 0 faults and 0 open in 2.9 s
     check_handoff rim_top: PASS, 0 faults and 6 open in 14.7 s
 
+The bad cases of ``tests/cases/handoff`` were cut again from HV5's
+partition views, since the landing check's selftest failed with the cases
+of HV4 on the new partition (its good Liberty case raised 16 faults of its
+own in CI on commit 6bc6c5a); ``make handoff-selftest`` then passes.
+
 Each view carries the layout tool's name and version in its first line,
 so the LEF and Liberty views were not committed for the sign-off command's
 ``rebuilt`` check: the project keeps every file that names its tools in

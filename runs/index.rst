@@ -145,6 +145,8 @@ FT5   rim_top   6bc6c5a   flat timing   +0.486    0         +0.108     0        
 HV5   both      6bc6c5a   hand-off      n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
 IS2   rim_top   6bc6c5a   clock window  +1.690    n/a       +0.223     n/a       n/a      n/a         closure_margins.rst
 OC2   both      6bc6c5a   own checks    n/a       n/a       n/a        n/a       n/a      n/a         README.rst
+TA18  rim_top   13fd3fa*  clock tree    +0.344    0         n/a        n/a       n/a      n/a         closure_margins.rst
+RL2   both      13fd3fa   release bars  +0.756    0         +0.112     0         0        806,666     release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -74,11 +74,35 @@ FT4, RC7, RC8, SM3, SM4, U2, U3, HV4, OC1), so the layouts rebuild exactly
 from the committed files. CI (``.ci/run``) on a clean clone of the same
 commit with an empty home folder passed its 36 steps in 1,843 s.
 
-4. Not run
+4. Release bars
+===============
+
+Run RL1 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS2, in the same clean clone of commit 67aa447, one level
+after the other. The table below gives its verdicts as they came out.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 29 checks passed                        600 s
+rim_top     SIGNOFF FAIL on goals, die_area_um2 9.5298e+06 (at    1,460 s
+            most 9.327e+06), an open item under the release bars;
+            the other 29 checks passed
+==========  ====================================================  ========
+
+Run RL2 applied the same bars in the working build to the layouts of
+commit 6bc6c5a (those of F8 and TS5), on commit 13fd3fa, whose
+``signoff/pending`` and ``runs/signoff.csv`` hold their figures (the top's
+run began on commit 14d66e1, which changes only the hand-off test cases). The
+partition gave SIGNOFF PASS with 30 checks passed, the record among them
+(707 s), and the top SIGNOFF FAIL on the same open goal for the die
+(9.5347e+06 against 9.327e+06) with the other 30 checks passed (1,458 s).
+
+5. Not run
 ==========
 
-``signoff run --release`` was not run at either level, for lack of time
-after the release run; its verdict is not known. The stage margins that
-SM3 and SM4 ask for, the top's RC table fitted to TS4 and the removal of
-the 26 clock leaf buffers that drive no load were not put into the flow,
-since each would rebuild both levels after their sign-off.
+The release bars were run after MS2 was recorded (RL1). Release 1.0 does
+not hold the stage margins that SM3 and SM4 ask for, the top's RC table
+fitted to TS4 or the removal of the 26 clock leaf buffers that drive no
+load; the layouts of commit 6bc6c5a take them in (record "Runs BG10 to
+BG13 and TA13 to TA17").
