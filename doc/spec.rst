@@ -674,29 +674,29 @@ divided by the core area less the SRAM and partition area. The target
 utilization of the partition is 62%.
 
 =================================================  ====================  ======================
-Item                                               Estimate              Measured (BG9, TA12)
+Item                                               Estimate              Measured (BG13, TA17)
 =================================================  ====================  ======================
 Cells of one ``rim_beam`` after synthesis          about 28,000          40,427
-Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.897 mm2
+Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.905 mm2
 SRAMs of one ``rim_beam`` (four 256x64)            0.37 mm2              0.373 mm2
-Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.832 mm2
-Utilization of ``rim_beam``                        62%                   61.48%
-Outline of one ``rim_beam``                        n/a                   1.853 mm2
+Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.833 mm2
+Utilization of ``rim_beam``                        62%                   61.94%
+Outline of one ``rim_beam``                        n/a                   1.854 mm2
 Cells of the top after synthesis                   about 22,000          30,162
-Standard cells of the top region                   n/a                   0.798 mm2
+Standard cells of the top region                   n/a                   0.807 mm2
 SRAMs of the top region (ten 256x32)               n/a                   0.495 mm2
 Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        2.009 mm2
-Utilization of the top region                      n/a                   52.73%
-Die                                                6.6 to 7.2 mm2        9.530 mm2
+Utilization of the top region                      n/a                   53.27%
+Die                                                6.6 to 7.2 mm2        9.535 mm2
 =================================================  ====================  ======================
 
-The measured figures are those of the final layouts of runs BG9 and TA12
-(``make utilization-rim_beam utilization-rim_top``, runs U2 and U3). The
+The measured figures are those of the final layouts of runs BG13 and TA17
+(``make utilization-rim_beam utilization-rim_top``, runs U4 and U5). The
 partition holds 40,427 cells after synthesis against about 28,000 planned,
 and its standard-cell area is 0.90 mm2 against at most 0.67 mm2, so the
-four partitions at 62% take 7.41 mm2 and the die misses the outline of
+four partitions at 62% take 7.42 mm2 and the die misses the outline of
 7 mm2 of the requirements. The specification's goal for the die with every
-partition at 62%, 9.327 mm2, is missed by 0.203 mm2, since the band and
+partition at 62%, 9.327 mm2, is missed by 0.208 mm2, since the band and
 spine need the tracks for the nets that cross them (11.2 Floorplan).
 
 11.2 Floorplan
