@@ -147,6 +147,8 @@ IS2   rim_top   6bc6c5a   clock window  +1.690    n/a       +0.223     n/a      
 OC2   both      6bc6c5a   own checks    n/a       n/a       n/a        n/a       n/a      n/a         README.rst
 TA18  rim_top   13fd3fa*  clock tree    +0.344    0         n/a        n/a       n/a      n/a         closure_margins.rst
 RL2   both      13fd3fa   release bars  +0.756    0         +0.112     0         0        806,666     release.rst
+MS3   both      bc8da44   sign-off      +0.756    0         +0.112     0         0        806,666     release.rst
+RL3   both      bc8da44   release bars  +0.756    0         +0.112     0         0        806,666     release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.0 of Palembango-RIM
+.. Releases 1.0 and 1.1 of Palembango-RIM
 .. ============================================================================
 
 ==========================
@@ -106,3 +106,94 @@ not hold the stage margins that SM3 and SM4 ask for, the top's RC table
 fitted to TS4 or the removal of the 26 clock leaf buffers that drive no
 load; the layouts of commit 6bc6c5a take them in (record "Runs BG10 to
 BG13 and TA13 to TA17").
+
+
+==========================
+Run MS3: release 1.1
+==========================
+
+6. Release
+==========
+
+Release 1.1 is commit bc8da44: the RTL frozen at commit 7a5168d, the
+partition of run BG13 and the top of run TA17, built by the flow of commit
+6bc6c5a, with the sign-off configuration, records and documents of that
+commit. The partition is signed off (SIGNOFF PASS, runs F8 and MS3, and
+with the release bars in RL2). The top passes every check of the sign-off
+command but its goal for the die (SIGNOFF OPEN, runs TS5 and MS3), and the
+items of ``signoff/pending`` stay open. Later commits change documents and
+records only.
+
+7. Changes since release 1.0
+============================
+
+* The SRAM clock step removes the 26 tree buffers that its moves left
+  without a load, and gives a trunk buffer at most eight SRAMs.
+* Every port buffer is kept from the repairs' buffer removal.
+* Partition: a tree setup margin of 0.20 ns and a floorplan utilization of
+  55.7%.
+* Top: its RC table refitted to TS4, the partition's routed Liberty at
+  placement, a slew margin of 60%, and setup margins of 0.40 ns after the
+  tree and 0.45 ns after global routing.
+* The stage-margin measurement times placement as the flow does, and
+  ``make clock-window-rim_top`` measures the window of skew between the
+  clocks (run IS2).
+
+The runs are in the record "Runs BG10 to BG13 and TA13 to TA17".
+
+8. Release run
+==============
+
+Run MS3 is ``make signoff`` in a clean clone of commit bc8da44 with an
+empty home folder and an empty build folder, on the flow's default of six
+threads, while CI ran on another clone. It took 4,430 s (73.8 minutes)
+and ended with exit status 2, since the project's own checks below fail
+as ``signoff/pending`` lists them. The table below gives its verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, figures those of F8 (record passes)
+``signoff-rim_top``                              SIGNOFF OPEN, goals (die 9.535 mm2 against 9.327),
+                                                 figures those of TS5 (record passes)
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 6 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 61.94%
+``platform-check``                               PASS
+``flat-timing-rim_top``                          PASS, setup +0.486 ns, hold +0.108 ns
+``rc-correlation-rim_beam``                      PASS
+``rc-correlation-rim_top``                       FAIL, Metal5 capacitance 5.7% low
+``stage-margins-rim_beam``, ``-rim_top``         FAIL, the misses of SM10 and SM11
+===============================================  ==================================================
+
+Every figure equals that of the runs made in the working build (F8, TS5,
+FT5, RC9, RC10, SM10, SM11, U4, U5, HV5, OC2), so the layouts rebuild
+exactly from the committed files. CI (``.ci/run``) on a clean clone of the
+same commit with an empty home folder passed its 36 steps in 1,878 s.
+
+9. Release bars
+===============
+
+Run RL3 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS3, in the same clean clone of commit bc8da44, one level
+after the other. The table below gives its verdicts as they came out.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 29 checks passed                        529 s
+rim_top     SIGNOFF FAIL on goals, die_area_um2 9.5347e+06 (at    1,229 s
+            most 9.327e+06), an open item under the release bars;
+            the other 29 checks passed
+==========  ====================================================  ========
+
+10. Not done
+============
+
+The top's die goal, its setup and hold margins, the partition's hold
+margins, the top's Metal5 capacitance and the top's reset arcs stay open
+(``signoff/pending``). A top RC table refitted to TS5 failed the tree's
+gate (run TA18) and was not taken in. The hand-off LEF and Liberty views
+were not committed for the ``rebuilt`` check, since they carry the layout
+tool's name.
