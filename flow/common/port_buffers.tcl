@@ -15,7 +15,13 @@ foreach port_clock [all_clocks] {
     }
 }
 
+# Wire lengths (um) beyond which a kept buffer drives with sg13g2_buf_4
+# and sg13g2_buf_8
+set port_medium_wire 150
+set port_long_wire   400
+
 set port_kept 0
+set port_sized 0
 foreach port_bterm [[ord::get_db_block] getBTerms] {
     set port_net [$port_bterm getNet]
     if {$port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"
@@ -27,9 +33,28 @@ foreach port_bterm [[ord::get_db_block] getBTerms] {
         continue
     }
     set port_inst [[lindex $port_iterms 0] getInst]
-    if {[string match "sg13g2_buf_*" [[$port_inst getMaster] getName]]} {
-        $port_inst setDoNotTouch 1
-        incr port_kept
+    if {![string match "sg13g2_buf_*" [[$port_inst getMaster] getName]]} {
+        continue
     }
+
+    # A kept buffer is never resized, so it gets the drive of its wire now
+    set port_wire $port_net
+    if {[$port_bterm getIoType] eq "INPUT"} {
+        set port_wire [[$port_inst findITerm X] getNet]
+    }
+    set port_box [$port_wire getTermBBox]
+    set port_length [expr {([$port_box dx] + [$port_box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set port_drive ""
+    if {$port_length > $port_long_wire} {
+        set port_drive sg13g2_buf_8
+    } elseif {$port_length > $port_medium_wire} {
+        set port_drive sg13g2_buf_4
+    }
+    if {$port_drive ne "" && ![$port_inst isDoNotTouch] && [[$port_inst getMaster] getName] ni [list $port_drive sg13g2_buf_8 sg13g2_buf_16]} {
+        replace_cell [get_cells -quiet [$port_inst getName]] $port_drive
+        incr port_sized
+    }
+    $port_inst setDoNotTouch 1
+    incr port_kept
 }
-puts "port_buffers: $port_kept port buffers kept from removal"
+puts "port_buffers: $port_kept port buffers kept from removal, $port_sized sized for their wire"
