@@ -35,7 +35,7 @@ CLOCK_SLEW_LIMITS ?= typ=0.150
 # flow through the environment, so their values join the stamps
 BACKEND_OVERRIDES = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SINK_SLEW HOLD_SLACK_MARGIN \
                       CTS_SETUP_MARGIN GRT_SETUP_MARGIN \
-                      ROUTING_LAYER_ADJUSTMENT BACKEND_MACRO_HALO,$(name)=$($(name)))
+                      ROUTING_LAYER_ADJUSTMENT BACKEND_MACRO_HALO MATCH_CELL_FOOTPRINT,$(name)=$($(name)))
 
 BACKEND_CTS_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_tracks.tcl backend_macro_rows.tcl backend_pre_cts.tcl \
                            backend_post_cts.tcl backend_figures.tcl layer_rc.tcl sram_clock.tcl) \
@@ -65,7 +65,7 @@ $(1)_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BACKEND_BUILD=$(BACKEND_BUILD)/$(1) BACKEND_SDC=$(ROOT)/$$($(1)_SDC) \
     BACKEND_TOOL_TCL=$(BACKEND_TOOL_TCL) \
     CTS_SETUP_MARGIN=$$($(1)_CTS_SETUP_MARGIN) GRT_SETUP_MARGIN=$$($(1)_GRT_SETUP_MARGIN) \
-    SRAM_CLOCK_LEVEL=$$($(1)_SRAM_CLOCK_LEVEL) \
+    SRAM_CLOCK_LEVEL=$$($(1)_SRAM_CLOCK_LEVEL) MATCH_CELL_FOOTPRINT=$(MATCH_CELL_FOOTPRINT) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
 $(1)_BACK_CLOCKS = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_COMMON=$(FLOW_COMMON) LEVEL_MACROS="$$($(1)_MACROS)" \

@@ -11,6 +11,12 @@ FLOW_HOME     ?= /opt/orfs/flow
 # Every tool run is pinned to this thread count, so runs repeat exactly
 FLOW_THREADS  ?= 6
 
+# The platform lets a repair swap a cell only for one of the same width,
+# so a weak driver of a long wire could be buffered but never sized up.
+# The platform's setting overrides a level's, so it is given on the flow's
+# command line.
+MATCH_CELL_FOOTPRINT ?= 0
+
 FLOW_ROOT     := $(ROOT)
 FLOW_COMMON   := $(ROOT)/flow/common
 FLOW_BUILD    := $(ROOT)/$(BUILD)/flow
@@ -77,7 +83,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
     PLATFORM_DIR=$(FLOW_PLATFORM) \
     FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) MATCH_CELL_FOOTPRINT=$(MATCH_CELL_FOOTPRINT) \
     CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) PLACE_SETUP_MARGIN=$$($(1)_PLACE_SETUP_MARGIN)
 
 # Layout steps outside the stock flow run in the same tool
@@ -137,6 +143,7 @@ place-$(1): floorplan-$(1)
 	$(STAMP) --stamp $$($(1)_STAMPS)/place.stamp \
 	    --input $$($(1)_STAMPS)/floorplan.stamp $$($(1)_SETUP) $(PLACE_SCRIPTS) $$(foreach mode,$$($(1)_SDC_MODES),$(ROOT)/sdc/$(1)_$$(mode).sdc) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$$($(1)_CLOCK_GATE_LATENCY)" "$$($(1)_PLACE_SETUP_MARGIN)" \
+	            "$(MATCH_CELL_FOOTPRINT)" \
 	    --output $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def \
 	             $$(foreach mode,$$($(1)_SDC_MODES),$$($(1)_BUILD)/timing_place_$$(mode).json) \
 	    -- bash -c 'set -e; \
