@@ -45,17 +45,18 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # stands against the die edge with pin channels of 45.36 um, its own logic
 # is held in its channels and no cell is placed beside it. The spine is
 # sized for the 425 nets that passed the worst SRAM in run TO4 (286 in run
-# TA5). The band carries about 655 nets across the spine's east edge, at
-# 4.76 tracks per um on Metal3 and Metal5; at 185 um (0.74 of its tracks)
-# it overflowed on 65 edges there once the partition and the RC table
-# changed (run TA10), so it has 196 um (0.70).
+# TA5). The band carries about 650 nets across the spine's east edge, at
+# 4.76 tracks per um on Metal3 and Metal5. Global routing left 88 edges
+# over at 166 um (run TB2) and one at 185 um (run TB6), and none at 196 um
+# (0.70 of its tracks, run TB5). The partitions stand one row and six
+# sites from the die's edge, since the top's ports and grid need no ring.
 export PRE_FLOORPLAN_TCL     = $(LEVEL_DIR)/outline.tcl
-export RIM_TOP_BAND_HEIGHT   = 207
+export RIM_TOP_BAND_HEIGHT   = 196
 export RIM_TOP_SPINE_WIDTH   = 533.28
 export RIM_TOP_PIN_CHANNEL   = 45.36
 export RIM_TOP_UTILIZATION   = 60
-export RIM_TOP_MARGIN_X      = 10.08
-export RIM_TOP_MARGIN_Y      = 7.56
+export RIM_TOP_MARGIN_X      = 2.88
+export RIM_TOP_MARGIN_Y      = 3.78
 export RIM_TOP_DIE_LIMIT_MM2 = 7.0
 
 # Ports are placed with the floorplan, so the flow's own pin step is a copy

@@ -18,11 +18,13 @@ rim_top_CLOCK_GATE_LATENCY ?= 0
 rim_top_PLACE_SETUP_MARGIN ?= 0.15
 
 # Setup margins of the repairs after the tree and after global routing
-# (ns), each the stage's gate too. Global routing's covers the loss of run
-# SM8 (0.402 ns). The tree's repair reached 0.43 ns when asked for the
-# loss of 0.68 ns (run TA16), so its margin stays below that loss.
-rim_top_CTS_SETUP_MARGIN ?= 0.40
-rim_top_GRT_SETUP_MARGIN ?= 0.45
+# (ns), each the stage's gate too, and each at least the loss that the
+# stage-margin record measured there (0.679 and 0.530 ns, run SM11). The
+# tree's repair reached only 0.43 ns when asked for 0.70 (run TA16), held
+# back by kept port buffers too weak for their wires, and reaches it now
+# that they are sized for the wire (run TB9).
+rim_top_CTS_SETUP_MARGIN ?= 0.70
+rim_top_GRT_SETUP_MARGIN ?= 0.53
 
 # Clock tree: each SRAM is clocked from this net level below the port (0
 # leaves it on the tree's leaves)
