@@ -44,7 +44,7 @@ BACKEND_GRT_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend
                            backend_figures.tcl layer_rc.tcl) \
                          $(BACKEND_TOOL_TCL)
 BACKEND_ROUTE_SCRIPTS := $(FLOW_COMMON)/backend_settings.mk
-BACKEND_ECO_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_eco.tcl backend_figures.tcl)
+BACKEND_ECO_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_eco.tcl backend_figures.tcl tie_share.tcl)
 BACKEND_FINAL_SCRIPTS := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_post_final.tcl backend_figures.tcl)
 
 # $(1) is the level

@@ -72,6 +72,18 @@ if {$eco_nets ne {} || $eco_cells ne {}} {
     puts "backend_eco: [llength $eco_cells] cells moved, [llength [lsort -unique $eco_nets]] nets routed again"
 }
 
+# Ties that the repairs split are shared again where the level asks
+if {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY)} {
+    global_route -start_incremental
+    source $::env(FLOW_COMMON)/tie_share.tcl
+    foreach eco_net $tie_nets {
+        if {[$eco_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$eco_net getWire]
+        }
+    }
+    global_route -end_incremental
+}
+
 # The repair's last extraction drops the router's patches, so the router
 # runs once more over the finished wiring before the database is written.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1

@@ -88,6 +88,9 @@ repair_design_helper
 # reads SETUP_SLACK_MARGIN in a session of its own, at another
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper -setup
+if {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY)} {
+    repair_timing -recover_power 100 -setup_margin $::env(CTS_SETUP_MARGIN)
+}
 
 # Delay cells serve hold repair alone
 unset_dont_use $::env(HOLD_DELAY_CELLS)

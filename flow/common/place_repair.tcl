@@ -13,3 +13,8 @@ source $::env(FLOW_COMMON)/clock_gate_latency.tcl
 source $::env(FLOW_COMMON)/port_buffers.tcl
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -setup_margin $::env(PLACE_SETUP_MARGIN)
+
+# Slack beyond the margin is given back as area where the level asks
+if {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY)} {
+    repair_timing -recover_power 100 -setup_margin $::env(PLACE_SETUP_MARGIN)
+}

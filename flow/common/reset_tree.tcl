@@ -28,8 +28,14 @@ set reset_spans {80 300 100000}
 # Longest wire from a buffer to a load or to the next repeater (um)
 set reset_reach 350
 set reset_repeaters 0
-set reset_leaf   sg13g2_buf_4
-set reset_root   sg13g2_buf_16
+
+# Cells by level from the leaves up. The last one also serves the higher
+# levels, the repeaters and the root.
+set reset_cells_by_level {sg13g2_buf_4 sg13g2_buf_16}
+if {[info exists ::env(RESET_TREE_CELLS)]} {
+    set reset_cells_by_level $::env(RESET_TREE_CELLS)
+}
+set reset_root [lindex $reset_cells_by_level end]
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -107,22 +113,25 @@ set reset_port [lindex [$reset_net getBTerms] 0]
 set reset_old_cells {}
 set reset_old_nets  {}
 set reset_loads     {}
-set reset_queue     [list $reset_net]
+set reset_queue     [list [list $reset_net 0]]
 while {[llength $reset_queue] > 0} {
-    set net [lindex $reset_queue 0]
+    lassign [lindex $reset_queue 0] net inverted
     set reset_queue [lrange $reset_queue 1 end]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master] && ![$inst isDoNotTouch]} {
             lappend reset_old_cells $inst
             set out [[reset_pin $inst out] getNet]
             if {$out ne "NULL"} {
                 lappend reset_old_nets $out
-                lappend reset_queue $out
+                lappend reset_queue [list $out [expr {$inverted ^ [string match "sg13g2_inv_*" $master]}]]
             }
+        } elseif {$inverted} {
+            error "reset_tree: [$inst getName] takes $reset_name inverted"
         } else {
             lappend reset_loads $iterm
         }
@@ -158,10 +167,12 @@ foreach iterm $reset_loads {
 
 set reset_level  0
 set reset_cells  0
+set reset_masters {}
 set reset_new_cells {}
 set reset_new_nets  {}
 while {[llength $reset_items] > $reset_fanout || $reset_level == 0} {
-    set master [expr {$reset_level == 0 ? $reset_leaf : $reset_root}]
+    set master [lindex $reset_cells_by_level [expr {min($reset_level, [llength $reset_cells_by_level] - 1)}]]
+    lappend reset_masters $master
     set next {}
     set index 0
     set span [lindex $reset_spans [expr {min($reset_level, [llength $reset_spans] - 1)}]]
@@ -236,11 +247,29 @@ foreach item $reset_items {
 lappend reset_new_nets $reset_top_net
 lappend reset_new_cells $reset_top
 
+# Every load sees each level and the root once, so inverters must come in
+# pairs
+set reset_inversions 0
+foreach master [concat $reset_masters [list $reset_root]] {
+    if {[string match "sg13g2_inv_*" $master]} {
+        incr reset_inversions
+    }
+}
+if {$reset_inversions % 2} {
+    error "reset_tree: $reset_name would be inverted by the levels $reset_masters and root $reset_root"
+}
+
 # Nets and cells are marked once every pin is wired, since a marked one
 # refuses new connections
+set reset_release 1
+if {[info exists ::env(RESET_TREE_HOLD_RELEASE)]} {
+    set reset_release $::env(RESET_TREE_HOLD_RELEASE)
+}
 foreach net $reset_new_nets {
     $net setDoNotTouch 1
-    odb::dbBoolProperty_create $net hold_release 1
+    if {$reset_release} {
+        odb::dbBoolProperty_create $net hold_release 1
+    }
 }
 foreach inst $reset_new_cells {
     $inst setDoNotTouch 1

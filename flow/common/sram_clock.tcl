@@ -15,6 +15,11 @@ set sram_clock_block [ord::get_db_block]
 set sram_clock_level $::env(SRAM_CLOCK_LEVEL)
 set sram_clock_cell  [lindex [lsearch -all -inline $::env(CTS_BUF_LIST) sg13g2_buf_*] end]
 set sram_clock_master [[ord::get_db] findMaster $sram_clock_cell]
+set sram_clock_fanout [expr {[info exists ::env(CTS_CLUSTER_SIZE)] ? $::env(CTS_CLUSTER_SIZE) : 8}]
+set sram_clock_trunk_cell ""
+if {[info exists ::env(SRAM_CLOCK_TRUNK_CELL)]} {
+    set sram_clock_trunk_cell $::env(SRAM_CLOCK_TRUNK_CELL)
+}
 
 proc sram_clock_driver {net} {
     foreach iterm [$net getITerms] {
@@ -66,12 +71,27 @@ proc sram_clock_prune {net} {
     return $removed
 }
 
+# Loads on a net, with the SRAM buffers already given to it
+proc sram_clock_loads {net joined} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {[dict exists $joined [$net getName]]} {
+        incr loads [dict get $joined [$net getName]]
+    }
+    return $loads
+}
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
 set sram_clock_leaves {}
 set sram_clock_taps [dict create]
+set sram_clock_joined [dict create]
 foreach sram_clock_inst [$sram_clock_block getInsts] {
     if {[[$sram_clock_inst getMaster] getType] ne "BLOCK"
             || ![string match "RM_IHPSG13_*" [[$sram_clock_inst getMaster] getName]]} {
@@ -101,10 +121,27 @@ foreach sram_clock_inst [$sram_clock_block getInsts] {
     if {$sram_clock_index < 1} {
         error "sram_clock: [$sram_clock_inst getName] is $sram_clock_depth nets from its port, too few for level $sram_clock_level"
     }
+
+    # Without trunks each SRAM buffer is a load of the tap net itself. A tap
+    # at the fanout limit passes the SRAM on to the next net down its path,
+    # since the tree can leave a level's net with all eight loads.
+    if {$sram_clock_trunk_cell eq ""} {
+        while {$sram_clock_index >= 1
+                && [sram_clock_loads [lindex $sram_clock_path $sram_clock_index] $sram_clock_joined] >= $sram_clock_fanout} {
+            incr sram_clock_index -1
+        }
+        if {$sram_clock_index < 1} {
+            puts "sram_clock: [$sram_clock_inst getName] finds no tap with room and stays on its leaf"
+            continue
+        }
+        dict incr sram_clock_joined [[lindex $sram_clock_path $sram_clock_index] getName]
+    }
+
     set sram_clock_tap [lindex $sram_clock_path $sram_clock_index]
     lappend sram_clock_leaves [[lindex $sram_clock_path 0] getName]
     dict lappend sram_clock_taps [$sram_clock_tap getName] \
-        [list $sram_clock_inst [[lindex $sram_clock_path 0] getName] [expr {$sram_clock_depth - 1}]]
+        [list $sram_clock_inst [[lindex $sram_clock_path 0] getName] [expr {$sram_clock_depth - 1}] \
+             [expr {$sram_clock_depth - 1 - $sram_clock_index}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -117,11 +154,6 @@ foreach sram_clock_inst [$sram_clock_block getInsts] {
 # and 3 ns of slew. A trunk drives at most CTS_CLUSTER_SIZE SRAMs, the
 # cells' fanout limit, and a tap with more gets several trunks, each for
 # the SRAMs next to each other from south to north.
-set sram_clock_trunk_cell ""
-if {[info exists ::env(SRAM_CLOCK_TRUNK_CELL)]} {
-    set sram_clock_trunk_cell $::env(SRAM_CLOCK_TRUNK_CELL)
-}
-set sram_clock_fanout [expr {[info exists ::env(CTS_CLUSTER_SIZE)] ? $::env(CTS_CLUSTER_SIZE) : 8}]
 set sram_clock_trunks 0
 set sram_clock_moved 0
 dict for {sram_clock_tap_name sram_clock_jobs} $sram_clock_taps {
@@ -160,7 +192,7 @@ dict for {sram_clock_tap_name sram_clock_jobs} $sram_clock_taps {
         # Names of their own, without the escapes that an SPEF name map refuses
         foreach job [lrange $sram_clock_jobs [expr {$group * $sram_clock_size}] \
                          [expr {($group + 1) * $sram_clock_size - 1}]] {
-            lassign $job sram_clock_inst sram_clock_leaf sram_clock_depth
+            lassign $job sram_clock_inst sram_clock_leaf sram_clock_depth sram_clock_tap_level
             set sram_clock_pin [$sram_clock_inst findITerm A_CLK]
             set sram_clock_name [regsub -all {[^A-Za-z0-9_]+} [$sram_clock_inst getName] _]
             set sram_clock_buffer [odb::dbInst_create $sram_clock_block $sram_clock_master sram_clock_buffer_${sram_clock_name}]
@@ -179,7 +211,7 @@ dict for {sram_clock_tap_name sram_clock_jobs} $sram_clock_taps {
             $sram_clock_pin disconnect
             $sram_clock_pin connect $sram_clock_net
             incr sram_clock_moved
-            puts "sram_clock: [$sram_clock_inst getName] clocked from [$sram_clock_source getName], $sram_clock_level below the port, instead of $sram_clock_leaf, $sram_clock_depth below"
+            puts "sram_clock: [$sram_clock_inst getName] clocked from [$sram_clock_source getName], $sram_clock_tap_level below the port, instead of $sram_clock_leaf, $sram_clock_depth below"
         }
     }
 }

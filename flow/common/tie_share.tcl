@@ -10,6 +10,10 @@
 
 set tie_block  [ord::get_db_block]
 set tie_fanout 8
+set tie_span   1e9
+if {[info exists ::env(TIE_SHARE_SPAN)]} {
+    set tie_span [expr {$::env(TIE_SHARE_SPAN) * [$tie_block getDbUnitsPerMicron]}]
+}
 
 proc tie_driver {net} {
     foreach iterm [$net getITerms] {
@@ -30,6 +34,7 @@ foreach tie_inst [$tie_block getInsts] {
 
 set tie_removed 0
 set tie_kept    0
+set tie_nets    {}
 foreach tie_sram $tie_srams {
 
     # Pins alone on the net of a tie cell, by the tie's kind
@@ -52,22 +57,35 @@ foreach tie_sram $tie_srams {
     }
 
     dict for {kind pins} $tie_pins {
-        set pins [lsort -integer -index 1 $pins]
-        for {set start 0} {$start < [llength $pins]} {incr start $tie_fanout} {
-            set group [lrange $pins $start [expr {$start + $tie_fanout - 1}]]
-            lassign [lindex $group 0] first_pin first_x first_tie first_net
-            set marked [$first_net isDoNotTouch]
-            $first_net setDoNotTouch 0
-            foreach entry [lrange $group 1 end] {
+        set groups {}
+        set group {}
+        foreach entry [lsort -integer -index 1 $pins] {
+            if {[llength $group] == $tie_fanout
+                    || ($group ne {} && [lindex $entry 1] - [lindex $group 0 1] > $tie_span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+        }
+        lappend groups $group
+
+        # The tie of the middle pin stays
+        foreach group $groups {
+            set middle [expr {[llength $group] / 2}]
+            lassign [lindex $group $middle] kept_pin kept_x kept_tie kept_net
+            set marked [$kept_net isDoNotTouch]
+            $kept_net setDoNotTouch 0
+            foreach entry [lreplace $group $middle $middle] {
                 lassign $entry pin x tie net
                 $net setDoNotTouch 0
                 $pin disconnect
-                $pin connect $first_net
+                $pin connect $kept_net
                 odb::dbInst_destroy $tie
                 odb::dbNet_destroy $net
                 incr tie_removed
             }
-            $first_net setDoNotTouch $marked
+            $kept_net setDoNotTouch $marked
+            lappend tie_nets $kept_net
             incr tie_kept
         }
     }

@@ -35,7 +35,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # Utilization of the synthesized cells at the floorplan (%). The tree, the
 # repairs and the hold cells add about 6 points, and the final layout is
 # to stand at 62% at most.
-export FLOOR_UTILIZATION = 55.7
+export FLOOR_UTILIZATION = 56.85
 export FLOOR_ASPECT      = 0.714
 export CORE_MARGIN       = 3.78
 
@@ -69,6 +69,15 @@ export MACRO_PLACE_HALO = 2 2
 # Scan chains are stitched by location once global placement has placed
 # the flops, ahead of resizing and legalisation
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
+
+# Ties are shared by SRAM pins within 40 um, and scan_en gets the planned
+# tree of the reset with inverter pairs below a buffer level
+export TIE_SHARE_SPAN        = 40
+export SCAN_TREE_CELLS       = sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_4
+
+# The partition's outline follows its cell area, so the repairs give the
+# slack beyond each stage's margin back as area
+export AREA_RECOVERY         = 1
 
 export PLACE_DENSITY        = 0.68
 export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl

@@ -28,7 +28,7 @@ rim_beam_GRT_SETUP_MARGIN ?= 0.30
 
 # Clock tree: each SRAM is clocked from this net level below the port (0
 # leaves it on the tree's leaves)
-rim_beam_SRAM_CLOCK_LEVEL ?= 2
+rim_beam_SRAM_CLOCK_LEVEL ?= 1
 
 
 rim_beam_CHECK_ARGS = --utilization-tolerance 4 --macro-count 4 --macro-corner north-west \
