@@ -110,7 +110,7 @@ $(1)_STAGE_SIGNOFF       = $$(foreach corner,$(STAGE_HOLD_CORNERS), \
 # Each stage's setup repair aims at its margin, which is also its gate.
 # The hold repairs aim at HOLD_SLACK_MARGIN, and no stage gates hold.
 $(1)_STAGE_MARGINS      ?= place=$$($(1)_PLACE_SETUP_MARGIN) cts=$$($(1)_CTS_SETUP_MARGIN) grt=$$($(1)_GRT_SETUP_MARGIN)
-$(1)_STAGE_GATES        ?= $$($(1)_STAGE_MARGINS)
+$(1)_STAGE_GATES        ?= place=$$($(1)_PLACE_SETUP_MARGIN) cts=$$($(1)_CTS_SETUP_GATE) grt=$$($(1)_GRT_SETUP_MARGIN)
 $(1)_STAGE_HOLD_MARGINS ?= cts=$$(call stage_hold_margin,$(1)) grt=$$(call stage_hold_margin,$(1))
 $(1)_STAGE_HOLD_GATES   ?= cts=none grt=none
 

@@ -13,8 +13,9 @@ BACKEND_TOOL_TCL ?= $(ROOT)/tools/pnr_backend.tcl
 
 # Each stage's setup margin is a level's own (LEVEL_CTS_SETUP_MARGIN and
 # LEVEL_GRT_SETUP_MARGIN in its .mk, ns at the slow corner). The tree's
-# repair aims at its margin, and global routing must end without overflow
-# and with its margin met before detailed routing starts.
+# repair aims at its margin and is gated there unless the level sets
+# LEVEL_CTS_SETUP_GATE, and global routing must end without overflow and
+# with its margin met before detailed routing starts.
 
 # Detailed routing that has not converged by then is stopped (s)
 DRT_TIME_LIMIT   ?= 5400
@@ -51,6 +52,7 @@ BACKEND_FINAL_SCRIPTS := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend
 define backend_level
 
 $(1)_BACK         := $(BACKEND_BUILD)/$(1)
+$(1)_CTS_SETUP_GATE ?= $$($(1)_CTS_SETUP_MARGIN)
 $(1)_BACK_STAMPS  := $(BACKEND_BUILD)/$(1)/stamps
 $(1)_BACK_RESULTS := $(BACKEND_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_BACK_LOGS    := $(BACKEND_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
@@ -92,7 +94,7 @@ cts-$(1): place-$(1)
 	           $$($(1)_BACK_RESULTS)/; \
 	        $$($(1)_BACK_ORFS) do-cts'
 	$(PYTHON) $(FLOW_COMMON)/route_gate.py --figures $$($(1)_BACK)/figures_cts.json --stage cts \
-	    --corner slow --setup-floor $$($(1)_CTS_SETUP_MARGIN)
+	    --corner slow --setup-floor $$($(1)_CTS_SETUP_GATE)
 
 # Global routing, antenna repair and the judgement of its result
 grt-$(1): cts-$(1)

@@ -45,13 +45,15 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # stands against the die edge with pin channels of 45.36 um, its own logic
 # is held in its channels and no cell is placed beside it. The spine is
 # sized for the 425 nets that passed the worst SRAM in run TO4 (286 in run
-# TA5). The band carries about 650 nets across the spine's east edge, at
-# 4.76 tracks per um on Metal3 and Metal5. Global routing left 88 edges
-# over at 166 um (run TB2) and one at 185 um (run TB6), and none at 196 um
-# (0.70 of its tracks, run TB5). The partitions stand one row and six
-# sites from the die's edge, since the top's ports and grid need no ring.
+# TA5). The band carries 650 to 750 nets across the spine's east edge, at
+# 4.76 tracks per um on Metal3 and Metal5, as many as the placement spills
+# of the merge east of the spine. Global routing left 88 edges over at
+# 166 um (run TB2), one at 185 um (TB6), none and 48 at 196 um (TB5,
+# TB13), and none at 211 um (TB15), so the band keeps 207 um, all that the
+# die goal leaves. The partitions stand one row and six sites from the
+# die's edge, since the top's ports and grid need no ring.
 export PRE_FLOORPLAN_TCL     = $(LEVEL_DIR)/outline.tcl
-export RIM_TOP_BAND_HEIGHT   = 196
+export RIM_TOP_BAND_HEIGHT   = 207
 export RIM_TOP_SPINE_WIDTH   = 533.28
 export RIM_TOP_PIN_CHANNEL   = 45.36
 export RIM_TOP_UTILIZATION   = 60
