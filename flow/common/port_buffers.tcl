@@ -22,6 +22,7 @@ set port_long_wire   400
 
 set port_kept 0
 set port_sized 0
+set port_added 0
 foreach port_bterm [[ord::get_db_block] getBTerms] {
     set port_net [$port_bterm getNet]
     if {$port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"
@@ -29,6 +30,34 @@ foreach port_bterm [[ord::get_db_block] getBTerms] {
         continue
     }
     set port_iterms [$port_net getITerms]
+
+    # A port wired straight to a partition's or SRAM's pin gets a buffer of
+    # its own, beside the pin for an output and beside the port for an
+    # input, since no repair need put one there
+    set port_blocks 1
+    foreach port_iterm $port_iterms {
+        if {![[[$port_iterm getInst] getMaster] isBlock]} {
+            set port_blocks 0
+        }
+    }
+    if {$port_blocks && [llength $port_iterms] > 0} {
+        set port_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        if {[$port_bterm getIoType] eq "INPUT"} {
+            set port_box [$port_bterm getBBox]
+            set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $port_dbu}]
+            set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $port_dbu}]
+        } else {
+            lassign [[lindex $port_iterms 0] getAvgXY] found port_x port_y
+            set port_x [expr {$port_x / double($port_dbu)}]
+            set port_y [expr {$port_y / double($port_dbu)}]
+        }
+        set port_new [insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$port_net getName]] \
+                          -location [list $port_x $port_y] -buffer_name port_buffer]
+        set port_net [$port_bterm getNet]
+        set port_iterms [$port_net getITerms]
+        incr port_added
+    }
+
     if {[llength $port_iterms] != 1} {
         continue
     }
@@ -57,4 +86,4 @@ foreach port_bterm [[ord::get_db_block] getBTerms] {
     $port_inst setDoNotTouch 1
     incr port_kept
 }
-puts "port_buffers: $port_kept port buffers kept from removal, $port_sized sized for their wire"
+puts "port_buffers: $port_added added at partition and SRAM pins, $port_kept kept from removal, $port_sized sized for their wire"
