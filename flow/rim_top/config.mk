@@ -43,18 +43,19 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 
 # Band and spine carry the nets that crossings.tcl counts. Each SRAM stack
 # stands against the die edge with pin channels of 45.36 um, its own logic
-# is held in its channels and no cell is placed beside it. The spine is
-# sized for the 425 nets that passed the worst SRAM in run TO4 (286 in run
-# TA5). The band carries 650 to 750 nets across the spine's east edge, at
-# 4.76 tracks per um on Metal3 and Metal5, as many as the placement spills
-# of the merge east of the spine. Global routing left 88 edges over at
-# 166 um (run TB2), one at 185 um (TB6), none and 48 at 196 um (TB5,
-# TB13), and none at 211 um (TB15), so the band keeps 207 um, all that the
-# die goal leaves. The partitions stand one row and six sites from the
-# die's edge, since the top's ports and grid need no ring.
+# is held in its channels and no cell is placed beside it. The spine was
+# sized for the 425 nets that passed the worst SRAM in run TO4, and about
+# 280 pass it now (runs TA17, TB5), so it gives up 9.6 um of channel to
+# the band. The band carries 650 to 750 nets across the spine's east
+# edge, at 4.76 tracks per um on Metal3 and Metal5, as many as the
+# placement spills of the merge east of the spine. Global routing left 88
+# edges over at 166 um (run TB2), one at 185 um (TB6), none and 48 at
+# 196 um (TB5, TB13), one at 208 um (TB19) and none at 211 um (TB15). The
+# partitions stand one row and six sites from the die's edge, since the
+# top's ports and grid need no ring.
 export PRE_FLOORPLAN_TCL     = $(LEVEL_DIR)/outline.tcl
-export RIM_TOP_BAND_HEIGHT   = 207
-export RIM_TOP_SPINE_WIDTH   = 533.28
+export RIM_TOP_BAND_HEIGHT   = 215
+export RIM_TOP_SPINE_WIDTH   = 523.68
 export RIM_TOP_PIN_CHANNEL   = 45.36
 export RIM_TOP_UTILIZATION   = 60
 export RIM_TOP_MARGIN_X      = 2.88
