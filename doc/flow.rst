@@ -354,12 +354,12 @@ The floorplan takes the settings below, most of them from each level's
      - Keeps the cells' n-wells 1.8 um from an SRAM's (rule NW.b1). The
        platform's 40 um would take two thirds of a 60 um pin channel.
    * - ``FLOOR_UTILIZATION`` (rim_beam)
-     - 55.8%
+     - 56.85%
      - Sizes the die from the synthesized netlist, with flops counted at
        their scan twins. The clock tree, hold and repair cells then bring
-       the final layout to 62.24% on a die of 1607.52 um x 1152.90 um
-       (1.853 mm2), within the 62% target that ``utilization-rim_beam``
-       holds to one point and under the 1.859 mm2 goal (commit 2d3eacb).
+       the final layout to 61.91% on a die of 1595.52 um x 1141.56 um
+       (1.821 mm2), under the 62% target and the 1.859 mm2 goal (run
+       BG14). At 56.9% the same flow gave 62.16%.
    * - ``FLOOR_ASPECT`` (rim_beam)
      - 0.714 (height over width)
      - The 1.40 to 1 outline set in run P7. The record gives no further
@@ -402,11 +402,12 @@ The floorplan takes the settings below, most of them from each level's
      - Depth of the logic cone and rounds of the channel region that keeps
        an SRAM's own logic in its channel.
    * - ``RIM_TOP_BAND_HEIGHT``, ``RIM_TOP_SPINE_WIDTH`` (rim_top)
-     - 196 um, 690 um
-     - The spine routed with no overflow at 690 um (run TG10). With the
-       larger partitions of commit 2d3eacb, a band of 185 um overflowed on
-       Metal3 at the spine's east edge, where the band's nets cross into the
-       spine, so the band has more horizontal tracks.
+     - 215 um, 523.68 um
+     - About 280 nets pass the spine's worst SRAM, on 107 um of channel,
+       and 650 to 750 cross the spine's east edge in the band, where global
+       routing overflowed at 196 and 207.9 um (runs TB13, TB19). The
+       floorplan gives the band what the die goal of 9.327 mm2 leaves: a
+       die of 3720.48 um x 2506.14 um (9.324 mm2, run TB20).
    * - ``RIM_TOP_SOUTH_GAP`` (rim_top)
      - 11.34 um, three rows
      - The FFT store's write data wraps round its corner to the pins below.
@@ -414,9 +415,10 @@ The floorplan takes the settings below, most of them from each level's
      - 60%
      - Sizes the spine for the top's cells.
    * - ``RIM_TOP_MARGIN_X``, ``_Y`` (rim_top)
-     - 10.08 um, 7.56 um
-     - Core margin of the top, 21 sites and two rows. No further reason is
-       recorded.
+     - 2.88 um, 3.78 um
+     - Gap from the partitions to the die edge, six sites and one row. The
+       top's ports sit on the band's ends and the spine's foot, and its grid
+       needs no ring.
    * - ``RIM_TOP_DIE_LIMIT_MM2`` (rim_top)
      - 7.0
      - The specification's outline. An oversized die is still laid out and
@@ -477,11 +479,31 @@ Placement takes the settings below.
        the old buffer chain on it missed recovery at placement with a
        fitted RC table (run RC2). Its nets are marked ``hold_release``, so
        that hold repair after the tree can still pad the removal checks.
+   * - Scan-enable tree (rim_beam)
+     - ``reset_tree.tcl`` on ``scan_en``, ``SCAN_TREE_CELLS``
+       ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_buf_4`` by level
+     - The same planned tree once the stitch has joined every scan enable
+       to it: 1,206 cells for 7,845 loads, where the repairs had left
+       1,558 (run BG14). The two inverter levels cancel, which the script
+       checks.
    * - Shared ties (rim_beam)
-     - ``tie_share.tcl``, 8 tied SRAM pins a tie cell
+     - ``tie_share.tcl``, 8 tied SRAM pins a tie cell within 40 um
+       (``TIE_SHARE_SPAN``), and again after the ECO's repair
      - The SRAM input nets are kept whole, so no repair merges the ties on
-       the BIST pins. Sharing them in order along the SRAM's edge removes
-       492 tie cells (commit eb3c938).
+       the BIST pins. The tie of the middle pin of each group stays. The
+       ties fell from 1,575 (run BG13) to 1,065 (run BG14).
+   * - ``AREA_RECOVERY`` (rim_beam)
+     - 1
+     - The partition's outline follows its cell area, so the repairs after
+       placement, after the tree and after global routing give the slack
+       beyond their stage's margin back as area (``repair_timing
+       -recover_power 100``). At rim_top, whose die the band and spine set,
+       it left global routing 108 edges over (run TB14).
+   * - ``MATCH_CELL_FOOTPRINT``
+     - 0 (platform 1), on the flow's command line
+     - The platform lets a repair swap a cell only for one of the same
+       width, so a weak driver could be buffered but never sized up. Its
+       setting overrides a level's.
    * - ``POST_RESIZE_TCL``
      - ``place_repair.tcl``
      - A setup repair ahead of legalisation, so that the placed timing reads
@@ -514,7 +536,12 @@ Placement takes the settings below.
      - ``port_buffers.tcl`` ahead of the placement repair
      - A buffer alone on a port's net is marked dont_touch, because the
        setup repair removed the input buffer of ``cfg_gain_shift[2]`` in run
-       BG12 and sign-off asks for one at every port.
+       BG12 and sign-off asks for one at every port. A port wired straight
+       to a partition or SRAM pin first gets a buffer of its own. Each kept
+       buffer is sized for its wire first, ``sg13g2_buf_4`` beyond 150 um
+       and ``sg13g2_buf_8`` beyond 400 um, since no later repair may size
+       it. The partition's scan outputs reach the top's foot past the
+       south SRAM stack, where no repeater can stand (run TB8).
    * - Partition views (rim_top)
      - The partition's routed Liberty, the placed LEF
      - Placement times the partitions as the back end does. With ideal
@@ -571,17 +598,20 @@ their ``LEVEL.mk``.
        hold, and checks the ``scan_en`` tree (at most
        8 loads a net). At rim_top ``aclk`` is first delayed by up to 24
        ``sg13g2_buf_2`` until it meets ``clk`` at the crossing registers.
-   * - ``LEVEL_CTS_SETUP_MARGIN``
-     - 0.20 ns rim_beam, 0.40 ns rim_top
+   * - ``LEVEL_CTS_SETUP_MARGIN``, ``LEVEL_CTS_SETUP_GATE``
+     - 0.20 ns rim_beam; 0.70 ns rim_top, gated at 0.60 ns
      - Setup margin of the repair behind the tree. ``cts-LEVEL`` then fails
        unless setup at the slow corner, on wires estimated from the
-       placement, is at least this margin. It is meant to cover the setup
-       lost from the tree to sign-off (section 5).
+       placement, is at least the gate, which is the margin unless the level
+       sets it apart. The margin is meant to cover the setup lost from the
+       tree to sign-off (section 5). At rim_top the repair reached 0.627 to
+       0.79 ns when asked for 0.70 ns (runs TB9, TB16, TB20).
    * - ``LEVEL_SRAM_CLOCK_LEVEL``
-     - 2 (``sram_clock.tcl``)
+     - 1 rim_beam, 2 rim_top (``sram_clock.tcl``)
      - Each SRAM clock pin leaves its leaf for a ``sg13g2_buf_8`` of its
-       own beside the SRAM, fed from the tree's second net below the clock
-       port. The SRAM is clocked early, so that its input hold can be met
+       own beside the SRAM, fed from the tree's net at this level below the
+       clock port, or from the next net down where that one has no room
+       under the fanout limit. The SRAM is clocked early, so that its input hold can be met
        without delay chains. Run AC1 found 1,080 hold cells in front of the
        partition's SRAM inputs, and 4.45 ns or more of input setup slack to
        give up. A leaf buffer that is left without a load is removed, and a
@@ -627,7 +657,7 @@ Global routing takes the settings below.
      - The last crowded edges need more rip-up passes, and the route gate
        judges the result.
    * - ``LEVEL_GRT_SETUP_MARGIN``
-     - 0.30 ns rim_beam, 0.45 ns rim_top
+     - 0.30 ns rim_beam, 0.53 ns rim_top
      - Setup margin of the repair after global routing
        (``SETUP_SLACK_MARGIN``). ``grt-LEVEL`` then lets detailed routing
        start only with no overflow and setup at the slow corner at or above
@@ -781,15 +811,15 @@ has its own table.
 The 5% target is judged as 11.5 RC table and stage margins of the
 specification states, by ``make rc-correlation-LEVEL`` on the level's
 whole sign-off run. The partition's table, fitted to sign-off run F6,
-holds every routed entry of the partition built with it within 2.1% at
-all three corners (run RC9 on F8). The top's table, fitted to the top's
-layout TS4, holds every routed entry of the top built with it within 1.6%
-but Metal5 capacitance, which is 5.7% below the fit at every corner (run
-RC10 on TS5, record "Run RC1: rim_beam wire RC against extraction",
-section 10). The table fitted to the earlier layout had read 5.4% above
-(RC8), so Metal5's coefficient moves by about 6% between layouts of the
-same floorplan. Metal1, TopVia1 and TopVia2 carry no signal routing and
-are unchecked.
+holds every routed entry of the partition built with it within 3.1% at
+all three corners (run RC11 on F9). The top's table, fitted to the top's
+layout TS4, holds every routed entry of the top built with it within 3.6%,
+Metal5 capacitance the farthest (run RC12 on TS6, record "Run RC1:
+rim_beam wire RC against extraction", section 11). Against the earlier
+layouts Metal5 read 5.4% above the fit (RC8) and 5.7% below it (RC10), so
+its coefficient moves by about 6% between layouts of one floorplan, and
+the top's table holds it only as long as the layout does. Metal1, TopVia1
+and TopVia2 carry no signal routing and are unchecked.
 
 5 Stage margins
 ===============
@@ -805,30 +835,33 @@ took out the placement loss at gate enables.
 ``make stage-margins-LEVEL`` measures each stage's loss to sign-off as
 11.5 RC table and stage margins of the specification defines it. The table
 below gives each margin and the worst loss in ns, mode func, at the slow
-corner for setup, on the layouts of commit 6bc6c5a.
+corner for setup, on the layouts of commit a17a486. The top's tree is gated
+at 0.60 ns, below its margin of 0.70 ns.
 
 ======================  ========  ==============  ========  ==============
-Stage and check         rim_beam  rim_beam SM10   rim_top   rim_top SM11
+Stage and check         rim_beam  rim_beam SM12   rim_top   rim_top SM13
                         margin                    margin
 ======================  ========  ==============  ========  ==============
-Placement, setup        0.15      -0.105          0.15      0.823
-Tree, setup             0.20      -0.109          0.40      0.679
-Global route, setup     0.30      0.095           0.45      0.530
-Tree, hold, slow        0.10      0.108           0.10      0.057
-Tree, hold, fast        0.10      0.327           0.10      0.293
-Global route, hold,     0.10      0.098           0.10      0.106
+Placement, setup        0.15      0.259           0.15      0.140
+Tree, setup             0.20      0.356           0.70      -0.062
+Global route, setup     0.30      0.280           0.53      -0.042
+Tree, hold, slow        0.10      0.224           0.10      0.096
+Tree, hold, fast        0.10      0.594           0.10      0.277
+Global route, hold,     0.10      0.041           0.10      0.111
 slow
-Global route, hold,     0.10      0.114           0.10      0.138
+Global route, hold,     0.10      0.028           0.10      0.152
 fast
 ======================  ========  ==============  ========  ==============
 
-The partition's setup margins hold at every stage; its tree margin rose
-from 0.10 ns for the loss of 0.169 ns in run SM3. Its hold losses after
-the tree lie at reset and scan pins whose long nets the estimate from the
-placement prices slow, and the repair after global routing sees them
-within 0.114 ns. A hold margin of 0.13 ns put the partition over 62% and
-was not kept. The top's setup losses all lie at the merge's entry 31
-behind the partitions' outputs and rose with its margins, whose tree
-margin of 0.40 ns is the most its repair reached. The runs are recorded
-in "Run SM1: rim_beam setup margins by stage", runs SM3, SM4, SM10 and
-SM11.
+The top's setup margins hold at every stage since its port buffers are
+sized for their wire, which let its tree's repair reach the loss of run
+SM11. The partition's setup losses at placement and after the tree exceed
+their margins at 7 and 4 SRAM write-data registers of the accumulators,
+which the area recovery leaves within 1 ns of failing (474 endpoints
+against 84 in run SM10, where every setup loss lay within its margin).
+Hold losses after the tree exceed 0.10 ns at both levels, at reset and
+scan pins whose long nets the estimate from the placement prices slow,
+and at the top also after global routing, at the partitions' data pins. A
+higher hold margin in the partition costs area that the die goal leaves no
+room for. The runs are recorded in "Run SM1: rim_beam setup margins by
+stage", runs SM3, SM4 and SM10 to SM13.

@@ -18,19 +18,28 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
-The block is delivered as the layout of sign-off run TS5 (commit 6bc6c5a),
-with the four partitions of run F8. It measures 3770.40 um by 2528.82 um
-(9.535 mm2) and draws 252.2 mW at the typical corner on the workload of
-run TS5. Every figure below names the run that made it. The clock and skew
-figures of section 2 and the IR figures of section 7 were measured on this
-layout. The pin-timing figures of section 4 and the other figures that
-name runs TS3, TR6, F4 or MS1 were measured on the earlier layouts of
-those runs (TS3 at commit 3242cf0, 3810.24 um by 2422.98 um), whose ports,
-constraints and clock
-structure the current layout keeps, and were not measured again; TS5's own
-sign-off run holds every port budget, the clock skew at the port registers
-and the IR limits. The block's outline, pins and obstructions are read
-from the LEF of the hand-off of run HV5.
+The block is delivered as layout TB20 (commit a17a486), with the four
+partitions of layout BG14. It measures 3720.48 um by 2506.14 um
+(9.324 mm2) and draws 250.1 mW at the typical corner on the workload of
+sign-off run TS6. Every figure below names the run that made it. The
+outline, pins, supply straps and obstructions are read from the LEF and GDS
+of hand-off run HV6, the timing-view figures of sections 2, 4 and 8 from
+its Liberty views, and the clock window of section 2.2 from run IS3 on
+layout TB20.
+
+The whole sign-off passed on the partition in run F9. On the top, run TS6
+passed 29 checks, among them every port budget, the clock skew at the port
+registers and the IR limits, and failed one, goals. The die meets its area
+goal of 9.327 mm2, and sign-off fails the waiver row for that goal, which is
+still listed as pending. The top's sign-off verdict is therefore FAIL,
+although no figure of the layout missed its limit.
+
+One result was not obtained again on these layouts and keeps the run that
+made it: the hold slacks of mode ``shift`` between the clocks come from run
+IS1 on layout TS3 (commit 3242cf0, 3810.24 um by 2422.98 um), whose ports,
+constraints and clock structure the current layout keeps. The shift
+simulation through every scan chain passed on layouts BG14 and TB20 (run
+OC3).
 
 2 Clocks
 ========
@@ -51,35 +60,36 @@ defined on their ports with waveforms starting at 0, as below.
     create_clock -name aclk -period 13.020 -waveform {0 6.510} [get_ports aclk]
 
 Inside the block, ``clk`` is driven from a ``sg13g2_buf_16`` near the die
-centre, and ``aclk`` passes 14 ``sg13g2_buf_2`` ahead of its tree, so that
-its edges reach the crossing registers with those of ``clk`` (run TA17). The
-chip's clock network therefore delivers both clocks to their pins with
+centre, and ``aclk`` passes 11 ``sg13g2_buf_2`` ahead of its tree, so that
+its edges reach the crossing registers with those of ``clk`` (layout TB20).
+The chip's clock network therefore delivers both clocks to their pins with
 coincident rising edges, within the window of section 2.2. The two pins lie
 2.52 um apart at the foot of the south edge.
 
 The table below gives the insertion delay from each pin at the sharpest
-input slew of the timing views of hand-off run HV5
-(``max_clock_tree_path`` and ``min_clock_tree_path``), and the mean arrival
-at the registers in mode ``func`` from the clock report of layout TA17 (in
-ns). The early ``clk`` figure is the SRAMs' clock, which is taken near the
-root of the tree.
+input slew of the timing views of hand-off run HV6
+(``max_clock_tree_path`` and ``min_clock_tree_path``, rising edge), and
+the mean arrival at the registers in mode ``func`` that sign-off run TS6
+timed (in ns). The early ``clk`` figure is the SRAMs' clock, which is
+taken near the root of the tree.
 
 ======  ===============  ===============  ===============  ===============
 Corner  ``clk`` late     ``clk`` early    ``aclk`` late    ``aclk`` early
 ======  ===============  ===============  ===============  ===============
-slow    2.410 (2.322)    1.390            2.466 (2.551)    2.419
-typ     1.646 (1.524)    0.909            1.565 (1.620)    1.515
-fast    1.203 (1.059)    0.637            1.078 (1.109)    1.027
+slow    2.187 (2.163)    1.399            2.244 (2.257)    2.216
+typ     1.469 (1.417)    0.933            1.440 (1.445)    1.416
+fast    1.059 (0.989)    0.658            1.001 (0.998)    0.976
 ======  ===============  ===============  ===============  ===============
 
-Figures in brackets are the mean register arrival. The pin capacitance is
-0.049 pF on ``clk`` and 0.005 pF on ``aclk`` at the slow corner.
+Figures in brackets are the mean register arrival, from which the port
+budgets of section 4 count. The pin capacitance is 0.045 pF on ``clk`` and
+0.007 pF on ``aclk`` at the slow corner.
 
 2.2 Skew between the pins
 -------------------------
 
 A skew between the two pins adds directly to the paths between the clocks.
-Run IS2 (``make clock-window-rim_top``) timed those paths on layout TA17 in
+Run IS3 (``make clock-window-rim_top``) timed those paths on layout TB20 in
 mode ``func`` at each corner, from register to register, with sign-off's
 extraction of that corner, the partitions as their timing views and the
 block's constraints, including the clock uncertainty (0.20 ns setup, 0.05 ns
@@ -92,22 +102,23 @@ they allow.
 ======  =================  =================  =================  =================  ===================
 Corner  clk to aclk setup  clk to aclk hold   aclk to clk setup  aclk to clk hold   Window of ``s``
 ======  =================  =================  =================  =================  ===================
-slow    +2.942             +0.690             +3.627             +0.716             -0.716 to +0.690
-typ     +4.214             +0.429             +4.801             +0.383             -0.383 to +0.429
-fast    +4.971             +0.255             +5.414             +0.223             -0.223 to +0.255
+slow    +2.815             +0.610             +3.688             +0.561             -0.561 to +0.610
+typ     +4.154             +0.361             +4.768             +0.316             -0.316 to +0.361
+fast    +4.924             +0.211             +5.355             +0.183             -0.183 to +0.211
 ======  =================  =================  =================  =================  ===================
 
 The binding window is the fast corner's, so ``aclk`` may reach its pin at
-most 0.255 ns after ``clk`` and at most 0.223 ns before it, beyond the clock
-uncertainty already in the constraints. The worst hold path from ``clk`` to
-``aclk`` ends at ``u_axi_slave.s_axi_rdata[20]``, and the worst the other
-way at ``u_core_access.address[0]``. Ports were left out, because their
-budgets count from the block's own clock arrival (section 4). Mode
-``shift`` was not timed by this run; the earlier layout's run IS1 found its
-hold slacks equal to those of ``func``.
+most 0.211 ns after ``clk`` and at most 0.183 ns before it, beyond the clock
+uncertainty already in the constraints. At the fast corner the worst hold
+path from ``clk`` to ``aclk`` ends at ``u_axi_slave.s_axi_rdata[17]``, and
+at every corner the worst the other way ends at
+``u_core_access.address[7]``. Ports were left out, because their budgets
+count from the block's own clock arrival (section 4).
 
-In scan shift both clocks are driven by the same 25 MHz tester clock, and
-the same window holds.
+In scan shift both clocks are driven by the same 25 MHz tester clock. Run
+IS3 did not time mode ``shift``. The same window is assumed to hold there,
+because on the earlier layout TS3 run IS1 found the hold slacks of
+``shift`` equal to those of ``func``.
 
 3 Resets
 ========
@@ -136,11 +147,11 @@ In mode ``func`` the constraints bound each reset from its pin to the clears
 of its synchronizers, ``rst_n`` within 6.510 ns of ``clk`` and ``aresetn``
 within 13.020 ns of ``aclk``, both with ``set_max_delay -ignore_clock_latency``
 and with no removal check. The timing views fold the clock tree into the
-reset arcs and come out 0.94 to 2.24 ns optimistic against flat timing at
-every corner (run HV1, record "Runs HV1 to HV3: hand-off views of both
-levels", section 4.2). The chip's constraints must therefore keep these two
-max-delay bounds on the pins rather than time the resets by the views. In
-scan mode both resets reach the registers through the synchronizers'
+reset arcs and come out optimistic against flat timing at every corner, by
+0.89 to 1.97 ns on ``rst_n`` and 0.94 to 2.12 ns on ``aresetn`` (read-back
+check of hand-off run HV6). The chip's constraints must therefore keep these
+two max-delay bounds on the pins rather than time the resets by the views.
+In scan mode both resets reach the registers through the synchronizers'
 bypass and are timed as tester inputs (section 4).
 
 4 Sample stream and pin timing
@@ -218,11 +229,12 @@ the mean arrival of the port's clock at the block's registers, not from the
 clock pin, once the tree is built (``at_mean_arrival`` of the sign-off
 command's SDC procedures). The clock's insertion delay of section 2.1 lies
 between the pin and that reference, so a budget seen from the pins is later
-by about 2.3 ns at the slow corner. The timing views give the same
+by about 2.2 ns at the slow corner. The timing views give the same
 requirements against the clock pins, and are the model that the chip is
-timed with. At the slow corner of the views of run MS1, for example,
-``smp_in_valid`` needs up to 1.650 ns of hold, and ``smp_out_valid`` arrives
-up to 4.74 ns after ``clk`` at its pin at the largest load of its table.
+timed with. At the slow corner of the views of hand-off run HV6, for
+example, ``smp_in_valid`` needs up to 1.715 ns of hold, and
+``smp_out_valid`` arrives up to 4.46 ns after ``clk`` at its pin at the
+largest load and clock slew of its table.
 
 5 Programming
 =============
@@ -323,7 +335,7 @@ writes no records.
 ======
 
 The pins of ``rim_top`` lie on the west, east and south edges, as listed
-below from the hand-off LEF of run MS1. Every signal pin is a rectangle of
+below from the hand-off LEF of run HV6. Every signal pin is a rectangle of
 0.20 um by 0.72 um, on Metal3 at the west and east edges and on Metal2 at
 the south edge, with its long side into the block.
 
@@ -339,27 +351,27 @@ the south edge, with its long side into the block.
    * - West
      - Metal3
      - 0.96
-     - y 1150.08 to 1272.96
+     - y 1191.84 to 1314.72
      - From south to north, ``smp_in_valid``, then ``smp_in_data[0]`` to
        ``smp_in_data[127]``
    * - East
      - Metal3
      - 0.96
-     - y 1150.08 to 1272.96
+     - y 1191.84 to 1314.72
      - ``smp_out_valid`` and ``smp_out_data[127:0]`` at the y of their input
        twin, so each pass-through bit runs straight across
    * - South
      - Metal2
      - 2.52
-     - x 1704.78 to 2090.34
+     - x 1659.84 to 2045.40
      - From west to east, ``scan_in[15]`` down to ``scan_in[0]``, the write
        address, data, strobe and response channels, ``frame_strobe``,
        ``scan_mode``, ``rst_n``, ``clk``, then ``aclk``, ``aresetn``,
        ``scan_en``, ``irq``, the read address and data channels, and
        ``scan_out[0]`` to ``scan_out[15]``
 
-``clk`` and ``aclk`` straddle the die's centre line (x 1905.12 um), at x
-1903.86 um and 1906.38 um. Within each channel the bits run in ascending
+``clk`` and ``aclk`` straddle the die's centre line (x 1860.24 um), at x
+1858.92 um and 1861.44 um. Within each channel the bits run in ascending
 order from west to east. The order is the placement script's, not that of
 the specification's port table.
 
@@ -370,19 +382,19 @@ the specification's port table.
 -----------
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. In
-the hand-off LEF of run HV5 both are pins on TopMetal2 only, 28 horizontal
-straps a rail, each 8.00 um wide, 90 um apart and running from x 10.08 um
-to x 3760.32 um, that is across the core and 10.08 um short of the west and
-east edges. The ``VDD`` straps start
-at y 2498.56 um and the ``VSS`` straps at y 2453.56 um, downwards at the
-same pitch, so the two rails alternate 45 um apart. Sign-off fed every
-strap as an ideal supply, so the chip's grid joins every strap of both
-rails, on TopMetal2 at its west and east ends, since no layer lies above
-it. The 10.08 um margins held no TopMetal2 shape of the block in the GDS
-of the earlier layout TS3, and were not read again on TS5's. The LEF's obstruction covers them, so a chip tool that
-honours it cannot reach the straps' ends, and the joins must be drawn by
-the chip's grid set-up. No other layer carries supply at the block's
-boundary.
+the hand-off LEF of run HV6 both are pins on TopMetal2 only, 28 horizontal
+straps a rail, each 8.00 um wide, 90 um apart and running from x 2.88 um
+to x 3717.60 um, that is across the core and 2.88 um short of the west and
+east edges. The top ``VDD`` strap is centred at y 2498.78 um and the top
+``VSS`` strap at y 2453.78 um, and both rails step downwards at the same
+pitch, so the two rails alternate 45 um apart. Sign-off fed every strap as
+an ideal supply, so the chip's grid joins every strap of both rails, on
+TopMetal2 at its west and east ends, since no layer lies above it. In
+the GDS of hand-off run HV6 the 2.88 um margins hold no TopMetal2 shape of
+the block (drawn, pin or fill). The LEF's obstruction covers them, so a
+chip tool that honours it cannot reach the straps' ends, and the joins must
+be drawn by the chip's grid set-up. No other layer carries supply at the
+block's boundary.
 
 7.2 IR drop
 -----------
@@ -396,20 +408,19 @@ table below gives the figures.
 ========================================  ===========  ===========  =========
 Drop                                      ``VDD``      ``VSS``      Run
 ========================================  ===========  ===========  =========
-Top grid, from the TopMetal2 pins         0.123%       0.119%       TS5
-Partition grid, from its TopMetal1 pins   0.074%       0.073%       F8
-Sum, an upper bound for any cell          0.197%       0.192%       derived
-Left of 3% for the chip's grid            2.803%       2.808%       derived
+Top grid, from the TopMetal2 pins         0.126%       0.150%       TS6
+Partition grid, from its TopMetal1 pins   0.086%       0.097%       F9
+Sum, an upper bound for any cell          0.212%       0.247%       derived
+Left of 3% for the chip's grid            2.788%       2.753%       derived
 ========================================  ===========  ===========  =========
 
-The sum is a bound and was not measured as one figure, since the top's
-worst drops lie at its own cells near the west and east edges and not at
-the partition pins. The specification's split assigns the whole 3% to the
-block, measured from its pins, and leaves the chip's grid no share of its
-own. The last row is the
-share that the block leaves unused, which the chip may take if it holds
-the 3% from its supply to every cell. The drop at the slow corner and the
-current density in the straps were not measured.
+The sum is a bound and was not measured as one figure, since the top's worst
+drops lie at its own cells near the west and east edges and not at the
+partition pins. The specification's split assigns the whole 3% to the block,
+measured from its pins, and leaves the chip's grid no share of its own. The
+last row is the share that the block leaves unused, which the chip may take
+if it holds the 3% from its supply to every cell. The drop at the slow
+corner and the current density in the straps were not measured.
 
 8 Scan
 ======
@@ -418,9 +429,11 @@ The design has 16 scan chains, stitched by location after placement.
 Chain ``i`` enters on ``scan_in[i]``, passes a segment of top-level
 flip-flops and chain ``i mod 4`` of partition ``i div 4``, and leaves on
 ``scan_out[i]``. The ``aclk`` flip-flops form the head segment of chain 15.
-On the final layout of run TR6 each chain holds 2,331 or 2,332 flip-flops,
-1,864 of them in the partition, and the shift simulation passed through all
-16 chains (runs TR6 and MS1).
+On the final layouts TB20 and BG14 chain 0 holds 2,332 flip-flops and
+every other chain 2,331, of which 1,864 lie in the partition (traced
+through the final DEF of each level). The shift simulation passed through
+all 16 chains of the top and the four of the partition on these layouts
+(run OC3).
 
 The scan pins are used as below.
 
@@ -435,17 +448,17 @@ Pin               Use
                   most eight loads a net.
 ``scan_in``       Chain inputs, each into a buffer at the pin.
 ``scan_out``      Chain outputs, each from the last flop of its partition's
-                  chain through the top.
+                  chain through a ``sg13g2_buf_8`` of its own in the top.
 ================  ==========================================================
 
-Both clocks are driven at 25 MHz from one tester clock, and every port has
-a budget of 10.0 ns of the 40 ns period in mode ``shift`` (section 4). In
-the functional view of run MS1, ``scan_en`` has a setup of up to 14.4 ns
-against ``clk`` at the slow corner, more than two periods, so it must settle
-before the clocks run at speed. The timing views are written in mode ``func``
-alone, and shift timing at chip level needs the netlist, parasitics and
-``shift`` constraints of section 12. Capture at the functional clock rate
-is not part of either mode.
+Both clocks are driven at 25 MHz from one tester clock, and every port has a
+budget of 10.0 ns of the 40 ns period in mode ``shift`` (section 4). In the
+functional view of hand-off run HV6, ``scan_en`` has a setup of up to
+15.6 ns against ``clk`` at the slow corner, more than two periods, so it must
+settle before the clocks run at speed. The timing views are written in mode
+``func`` alone, and shift timing at chip level needs the netlist, parasitics
+and ``shift`` constraints of section 12. Capture at the functional clock
+rate is not part of either mode.
 
 9 SRAMs, BIST and delay pins
 ============================
@@ -468,17 +481,18 @@ test of the SRAMs is therefore not possible with the block as delivered.
 10 Keep-outs and blockages
 ==========================
 
-The hand-off LEF (run HV5) obstructs the whole outline, from 0 to 3770.40
-um and from 0 to 2528.82 um, on every metal layer from Metal1 to TopMetal2.
+The hand-off LEF (run HV6) obstructs the whole outline, from 0 to 3720.48
+um and from 0 to 2506.14 um, on every metal layer from Metal1 to TopMetal2.
 The chip routes nothing over the block and reaches it only at its pins and
-supply straps. The block's rows, and so its cells, lie inside its core,
-10.08 um from the west and east edges and 7.56 um from the south and north
-edges. No halo round the block is specified, and the chip's n-well spacing
-and fill rules across the block's edge were not checked at chip level.
+supply straps. The block's rows, and so its cells and partitions, lie
+inside its core, 2.88 um from the west and east edges and 3.78 um from the
+south and north edges (layout TB20). No halo round the block is specified,
+and the chip's n-well spacing and fill rules across the block's edge were
+not checked at chip level.
 
 The GDS holds the block's metal fill, on TopMetal1 and TopMetal2 as well,
 and the chip must add no fill over the outline. Sign-off did not check
-metal density in either run (F4, TS3), and it took the SRAMs, and at the
+metal density in either run (F9, TS6), and it took the SRAMs, and at the
 top the partitions, as black boxes in DRC and LVS. The chip's density and
 DRC runs must therefore cover the block's GDS as well.
 
@@ -486,12 +500,12 @@ DRC runs must therefore cover the block's GDS as well.
 ==========
 
 Sign-off's antenna check found no net that breaks an antenna rule at either
-level (runs F8 and TS5). The top holds 742 diodes (``sg13g2_antennanp``),
-736 at the partitions' inputs and beside the gates that their outputs
-drive, and 6 from the router's repair, and the partition one (layouts
-BG13 and TA17). The hand-off LEF of run
-MS1 carries the antenna figures of the block's pins, a gate area on 213
-pins and a diffusion area on 194, with the partial metal and cut areas of
+level (runs F9 and TS6). The top holds 740 diodes (``sg13g2_antennanp``),
+736 at the partitions' inputs and beside the gates that their outputs drive,
+and 4 from the router's repair. Each partition holds one more, from the
+router's repair (final DEFs of layouts TB20 and BG14). The hand-off LEF of
+run HV6 carries the antenna figures of the block's pins, a gate area on 212
+pins and a diffusion area on 187, with the partial metal and cut areas of
 the wiring inside. The chip's antenna check judges a net into the block by
 these figures. The block's inputs meet a buffer at the pin, so a chip net
 into one sees the buffer's gate area. The final netlist leaves the diodes
@@ -505,10 +519,10 @@ The views below are built by ``make handoff`` for each of ``rim_top`` and
 sums. The top's netlist and parasitics hold the top alone and name each
 partition as an instance of ``rim_beam``, whose own netlist and
 parasitics complete them. What each view leaves out is given with it. The
-contents were read from the hand-off of run MS1, and the parasitics from
-the sign-off extraction of run TS3, which the hand-off now copies. The
-top's Liberty of the current hand-off is written from its final database
-(run HV1) and was not read here.
+contents were read from the top's hand-off of run HV6, whose parasitics
+are copies of the sign-off command's extraction of layout TB20. The
+partition's views were checked only by the hand-off's read-back, which
+passed with no open figure (run HV6).
 
 .. list-table::
    :header-rows: 1

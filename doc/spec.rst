@@ -674,39 +674,39 @@ divided by the core area less the SRAM and partition area. The target
 utilization of the partition is 62%.
 
 =================================================  ====================  ======================
-Item                                               Estimate              Measured (BG13, TA17)
+Item                                               Estimate              Measured (BG14, TB20)
 =================================================  ====================  ======================
 Cells of one ``rim_beam`` after synthesis          about 28,000          40,427
-Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.905 mm2
+Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.884 mm2
 SRAMs of one ``rim_beam`` (four 256x64)            0.37 mm2              0.373 mm2
-Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.833 mm2
-Utilization of ``rim_beam``                        62%                   61.94%
-Outline of one ``rim_beam``                        n/a                   1.854 mm2
+Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.801 mm2
+Utilization of ``rim_beam``                        62%                   61.91%
+Outline of one ``rim_beam``                        n/a                   1.821 mm2
 Cells of the top after synthesis                   about 22,000          30,162
-Standard cells of the top region                   n/a                   0.807 mm2
+Standard cells of the top region                   n/a                   0.801 mm2
 SRAMs of the top region (ten 256x32)               n/a                   0.495 mm2
-Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        2.009 mm2
-Utilization of the top region                      n/a                   53.27%
-Die                                                6.6 to 7.2 mm2        9.535 mm2
+Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        1.996 mm2
+Utilization of the top region                      n/a                   53.39%
+Die                                                6.6 to 7.2 mm2        9.324 mm2
 =================================================  ====================  ======================
 
-The measured figures are those of the final layouts of runs BG13 and TA17
-(``make utilization-rim_beam utilization-rim_top``, runs U4 and U5). The
+The measured figures are those of the final layouts of runs BG14 and TB20
+(``make utilization-rim_beam utilization-rim_top``, runs U6 and U7). The
 partition holds 40,427 cells after synthesis against about 28,000 planned,
-and its standard-cell area is 0.90 mm2 against at most 0.67 mm2, so the
-four partitions at 62% take 7.42 mm2 and the die misses the outline of
-7 mm2 of the requirements. The specification's goal for the die with every
-partition at 62%, 9.327 mm2, is missed by 0.208 mm2, since the band and
-spine need the tracks for the nets that cross them (11.2 Floorplan).
+and its standard-cell area is 0.88 mm2 against at most 0.67 mm2, so the
+four partitions at 62% take 7.29 mm2 and the die misses the outline of
+7 mm2 of the requirements. The die meets the specification's goal for the
+die with every partition at 62%, 9.327 mm2, by 0.003 mm2, since the band
+and spine take what the nets that cross them need (11.2 Floorplan).
 
 11.2 Floorplan
 --------------
 
 The die is divided into four quadrants, one partition each. A horizontal band
-of 207.9 um separates the upper pair of quadrants from the lower pair and runs
+of 215.46 um separates the upper pair of quadrants from the lower pair and runs
 from the west pins to the east pins. It holds the pass-through, the
 frequency shift and decimators at its west end, the beamformer, the sequencer
-and the merge. A vertical spine of 533.28 um separates the left pair from the
+and the merge. A vertical spine of 523.68 um separates the left pair from the
 right pair and runs from the north edge to the south pins. The three
 pass-through stages are placed at the west pins, at the centre and at the
 east pins, so each hop is about 1.6 mm of wire along the band.
@@ -714,7 +714,7 @@ east pins, so each hop is about 1.6 mm of wire along the band.
 The spine holds the ten 256x32 SRAMs in two stacks of five, one in each
 half, each standing against the die edge with a pin channel of 45.36 um
 (12 rows) below every SRAM. The space between each stack and the band is a
-bay for the top's logic (366.66 um north, 319.70 um south). The order of the
+bay for the top's logic (355.32 um north, 312.14 um south). The order of the
 stacks, counted from the band outwards, is given below. The capture read
 multiplexer joins buffers 0 and 1, 2 and 3, 4 and 5, 6 and 7 in one gate a
 bit, so the two buffers of a pair stand next to each other. The south stack
@@ -746,8 +746,13 @@ it meets the spine. ``flow/rim_top/crossings.tcl`` counts the nets that pass
 each SRAM upright and that cross each spine edge on the placed database.
 With the stacks and regions above, at most 286 nets pass one SRAM, against
 585 in the earlier floorplan with the stacks in the middle of each half.
-The derivation and the runs are in the run record "Runs TO1 to TO5 and TA1
-to TA12: a smaller top outline from the crossing counts".
+In the final placement (run TB20) 278 nets pass the worst SRAM, capture 3,
+and 741 and 619 cross the spine's east and west edges in the band, which
+gives 0.62 of the spine's upright tracks beside that SRAM and 0.72 of the
+band's horizontal tracks. The derivation and the runs are in the run
+records "Runs TO1 to TO5 and TA1 to TA12: a smaller top outline from the
+crossing counts" and "Runs AR1 to AR12, TB1 to TB20 and BG14: the die
+goals of both levels".
 
 The ports of ``rim_beam`` lie on its south edge in its own coordinates, with
 ``clk`` at the east end of that edge. The partitions are placed so that every

@@ -250,3 +250,20 @@ Each view carries the layout tool's name and version in its first line,
 so the LEF and Liberty views were not committed for the sign-off command's
 ``rebuilt`` check: the project keeps every file that names its tools in
 ``tools/``, and generated views do not belong there.
+
+Run HV6: the layouts of commit a17a486
+======================================
+
+Run HV6 (``make handoff handoff-check``) wrote and read back both levels'
+views of runs BG14 and TB20. The partition passes with no open item. The
+top passes with the six listed reset arcs open, each the setup arc of a
+reset port below flat timing::
+
+    OPEN  slow aresetn aclk setup rise: view -1.68598 ns, flat 0.43068 ns, -2116.7 ps
+    OPEN  slow rst_n clk setup rise: view 0.18611 ns, flat 2.15295 ns, -1966.8 ps
+    slow     1582 figures compared, 1580 within tolerance
+    check_handoff rim_top: PASS, 0 faults and 6 open in 15.4 s
+
+The bad cases of ``make handoff-selftest`` were cut again from the
+partition's new views (``make handoff-cases``), since the self-test times
+them against the partition's own netlist and extraction; it then passes.

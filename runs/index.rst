@@ -149,6 +149,33 @@ TA18  rim_top   13fd3fa*  clock tree    +0.344    0         n/a        n/a      
 RL2   both      13fd3fa   release bars  +0.756    0         +0.112     0         0        806,666     release.rst
 MS3   both      bc8da44   sign-off      +0.756    0         +0.112     0         0        806,666     release.rst
 RL3   both      bc8da44   release bars  +0.756    0         +0.112     0         0        806,666     release.rst
+AR1   rim_beam  da7f4ff*  timing step   +0.709    0         +0.107     0         n/a      896,691     die_goals.rst
+AR4   rim_beam  da7f4ff*  timing step   +0.675    0         +0.112     0         n/a      896,288     die_goals.rst
+AR10  rim_beam  da7f4ff*  timing step   +0.498    0         +0.085     0         n/a      888,260     die_goals.rst
+AR16  rim_beam  da7f4ff*  timing step   +0.631    0         +0.119     0         n/a      884,498     die_goals.rst
+AR19  rim_beam  da7f4ff*  sign-off      +0.628    0         +0.068     0         0        879,220     die_goals.rst
+TB2   rim_top   da7f4ff*  global route  +0.511    n/a       n/a        88        n/a      n/a         die_goals.rst
+TB5   rim_top   da7f4ff*  global route  +0.554    n/a       n/a        0         n/a      n/a         die_goals.rst
+TB8   rim_top   da7f4ff*  global route  +0.621    n/a       n/a        0         n/a      n/a         die_goals.rst
+TB12  rim_top   da7f4ff*  global route  +0.614    n/a       n/a        0         n/a      n/a         die_goals.rst
+TB13  rim_top   2c69f3c*  global route  +0.625    n/a       n/a        48        n/a      n/a         die_goals.rst
+TB18  rim_top   86d88dd   timing step   n/a       n/a       n/a        0         n/a      n/a         die_goals.rst
+TB19  rim_top   86d88dd*  global route  +0.697    n/a       n/a        1         n/a      n/a         die_goals.rst
+BG14  rim_beam  a17a486   timing step   +0.669    0         +0.104     0         n/a      883,954     die_goals.rst
+TB20  rim_top   a17a486   timing step   +0.897    0         +0.119     0         n/a      801,390     die_goals.rst
+MS4   rim_beam  a17a486   sign-off      +0.669    0         +0.104     0         0        883,950     release.rst
+F9    rim_beam  a17a486   sign-off      +0.669    0         +0.104     0         0        883,954     die_goals.rst
+TS6   rim_top   a17a486   sign-off      +0.897    0         +0.119     0         0        801,390     die_goals.rst
+RC11  rim_beam  a17a486   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+RC12  rim_top   a17a486   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
+SM12  rim_beam  a17a486   margins       +0.669    0         +0.104     n/a       n/a      n/a         stage_margins.rst
+SM13  rim_top   a17a486   margins       +0.897    0         +0.119     n/a       n/a      n/a         stage_margins.rst
+FT6   rim_top   a17a486   flat timing   +0.669    0         +0.104     n/a       n/a      n/a         rim_top_flat_timing.rst
+HV6   both      a17a486   views         n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
+IS3   rim_top   a17a486   clock window  +2.815    n/a       +0.183     n/a       n/a      n/a         die_goals.rst
+U6    rim_beam  a17a486   utilization   n/a       n/a       n/a        n/a       n/a      883,954     die_goals.rst
+U7    rim_top   a17a486   utilization   n/a       n/a       n/a        n/a       n/a      801,390     die_goals.rst
+OC3   both      a17a486   own checks    n/a       n/a       n/a        n/a       n/a      n/a         README.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -275,3 +275,30 @@ both layouts, and TS5 routes 1,237 mm of Metal5 against TS4's 1,219 mm;
 the cause of the change was not traced. A table refitted to TS5 was written
 (``build/analysis/rc_rim_top/layer_rc.csv``) but not run; the miss stands
 in ``signoff/pending``.
+
+11. Runs RC11 and RC12: both tables against the layouts of commit a17a486
+=========================================================================
+
+Runs RC11 and RC12 (``make rc-correlation-LEVEL``) held each level's table,
+unchanged since release 1.1, against sign-off's extraction of the layouts
+of commit a17a486 (whole runs F9 and TS6). Both pass. The gaps of the
+capacitance and wire entries are given below, in percent of the fitted
+coefficient at the slow corner. Every resistance and via entry lies within
+0.3%.
+
+=============  ========================  ========================
+Entry          rim_beam (RC11)           rim_top (RC12)
+=============  ========================  ========================
+Metal2 C       +1.8                      +0.3
+Metal3 C       +0.8                      +0.9
+Metal4 C       +0.7                      +0.4
+Metal5 C       -3.1                      -3.6
+Signal wire    R -0.9, C -0.3            R -0.7, C -0.7
+Clock wire     R -0.6, C -0.7            R +1.3, C -0.4
+=============  ========================  ========================
+
+The top's Metal5 capacitance, 5.7% low against TS5 (RC10), is 3.6% low
+against TS6: the fitted coefficient fell from 0.209 to 0.204 fF/um at the
+slow corner, with a narrower spine and a wider band than TS5. The table
+was not refitted. Each run's full table is in
+``build/analysis/rc_LEVEL/rc_table.txt``.

@@ -197,3 +197,24 @@ margins, the top's Metal5 capacitance and the top's reset arcs stay open
 gate (run TA18) and was not taken in. The hand-off LEF and Liberty views
 were not committed for the ``rebuilt`` check, since they carry the layout
 tool's name.
+
+11. Clean-clone run of commit a17a486
+=====================================
+
+Run MS4 was ``make signoff`` in a clean clone of commit a17a486 (the
+layouts of runs BG14 and TB20) with an empty home folder, while CI ran on
+another clone. It rebuilt the partition to GDS and ran its whole sign-off,
+which gave the same layout as the working build (cell area 883,950 um2,
+setup +0.669 ns, hold +0.104 ns) and passed every check but ``record``::
+
+    FAIL  record       14 of 16 items passed, 0 s
+            fail cell_area_um2: 8.8395e+05, recorded as 9.0484e+05 (within 1.81e+04)
+            fail setup_slack_ns: 0.66929, recorded as 0.84279 (within 0.13)
+    SIGNOFF FAIL rim_beam (not signed off): 28 passed; failed: record; ...
+
+``runs/signoff.csv`` still held the figures of run F8, so the make run
+stopped there and the top was not built or signed off in the clone. The
+figures were then recorded by the whole sign-off runs F9 and TS6 in the
+working build (``signoff run ... --record``). No clean-clone run and no
+run with the release bars was made after that, so no release was named
+for commit a17a486 or later.

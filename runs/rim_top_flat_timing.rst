@@ -309,3 +309,26 @@ corner is 0.270 ns below the top's own sign-off (+0.756 ns), which times
 the partitions by their views. Its worst path runs from a register of
 ``u_beam1`` (``u_history.reserved[2]``) to the scan output ``scan_out[4]``
 against the port's output budget, and was not traced further.
+
+Run FT6: the layouts of commit a17a486
+======================================
+
+Run FT6 (``make flat-timing-rim_top``) timed the top of run TB20 with the
+four partitions of run BG14 in place, each level with its own sign-off
+extraction (runs TS6 and F9). It passes in every mode and corner. The
+table below gives the worst slack (ns).
+
+=====  ======  =========  =========
+Mode   Corner  Setup      Hold
+=====  ======  =========  =========
+func   slow    +0.669     +0.319
+func   typ     +1.659     +0.214
+func   fast    +2.054     +0.104
+shift  slow    +23.521    +0.369
+shift  typ     +25.998    +0.217
+shift  fast    +27.383    +0.104
+=====  ======  =========  =========
+
+Flat setup at the slow corner is 0.228 ns below the top's own sign-off
+(+0.897 ns), which times the partitions by their views, and flat hold at
+the fast corner 0.015 ns below it (+0.119 ns). The paths were not traced.

@@ -258,3 +258,46 @@ global routing put the clock at the merge's registers 0.41 ns later than
 extraction and at the partition's pin 0.17 ns later. A tree margin of 0.70 ns was
 beyond the repair (0.430 ns, run TA16). The misses stand in
 ``signoff/pending``.
+
+Runs SM12 and SM13: the layouts of commit a17a486
+=================================================
+
+Runs SM12 and SM13 (``make stage-margins-LEVEL``) measured both levels on
+the whole sign-off runs F9 and TS6. The partition now gives slack beyond
+each stage's margin back as area, the top's tree margin rose to 0.70 ns
+with its gate at 0.60 ns, and its global routing margin to 0.53 ns
+(record "Runs AR1 to AR22, TB1 to TB20 and BG14: the die goals of both
+levels"). The table below gives the worst loss in mode func (ns) against
+each margin.
+
+======================  ========  =========  =========  ========  =========  =========
+Stage and check         rim_beam  SM10       SM12       rim_top   SM11       SM13
+                        margin                          margin
+======================  ========  =========  =========  ========  =========  =========
+Placement, setup        0.15      -0.105     0.259      0.15      0.823      0.140
+Tree, setup             0.20      -0.109     0.356      0.70      0.679      -0.062
+Global route, setup     0.30      0.095      0.280      0.53      0.530      -0.042
+Tree, hold, slow        0.10      0.108      0.224      0.10      0.057      0.096
+Tree, hold, fast        0.10      0.327      0.594      0.10      0.293      0.277
+Global route, hold,     0.10      0.098      0.041      0.10      0.106      0.111
+slow
+Global route, hold,     0.10      0.114      0.028      0.10      0.138      0.152
+fast
+======================  ========  =========  =========  ========  =========  =========
+
+Every setup loss of the top now lies within its margin, 20 endpoints of
+mode func lie within 1 ns of failing, and sign-off's setup is +0.897 ns.
+With the port buffers sized for their wire, the merge's paths no longer
+bind, and the worst losses lie at the capture buffers' read registers
+(``u_capture.g_buffer[7].u_sram.rdata[12]``). The top's hold losses still
+exceed the margin, after the tree at the datapath's scan inputs
+(``u_freq_shift.held_data[5]``) and after global routing at a partition's
+data pin (``u_beam1/bm_data[14]``).
+
+The partition's setup losses at placement and after the tree exceed their
+margins at 7 and 4 of 474 endpoints near failing, all SRAM write-data
+registers of the accumulators (``u_accumulate.g_reference[0].memory_wdata[53]``),
+since the recovery left many more endpoints within 1 ns of failing (474
+against 84). Its hold losses after global routing now lie within the
+margin, and after the tree they grew to 0.224 and 0.594 ns, at scan and
+reset pins. The misses stand in ``signoff/pending``.
