@@ -27,12 +27,11 @@ of hand-off run HV6, the timing-view figures of sections 2, 4 and 8 from
 its Liberty views, and the clock window of section 2.2 from run IS3 on
 layout TB20.
 
-The whole sign-off passed on the partition in run F9. On the top, run TS6
-passed 29 checks, among them every port budget, the clock skew at the port
-registers and the IR limits, and failed one, goals. The die meets its area
-goal of 9.327 mm2, and sign-off fails the waiver row for that goal, which is
-still listed as pending. The top's sign-off verdict is therefore FAIL,
-although no figure of the layout missed its limit.
+The whole sign-off passed on the partition in run F9 and on the top in run
+TS7, which holds every port budget, the clock skew at the port registers
+and the IR limits. The figures quoted from run TS6 are those of the same
+layout, whose run failed only the pending row of the die goal that it
+found met.
 
 One result was not obtained again on these layouts and keeps the run that
 made it: the hold slacks of mode ``shift`` between the clocks come from run

@@ -282,7 +282,9 @@ item alone, the pending row of the die goal, which the die now meets::
     SIGNOFF FAIL rim_top (not signed off): 29 passed; failed: goals; ...
 
 With the row removed, run TS7 repeated the top's whole run on the same
-layout: @TS7@
+layout: SIGNOFF PASS, every check passed, in 2,341 s::
+
+    SIGNOFF PASS rim_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The table below gives the final figures of both levels against release
 1.1 (runs F8 and TS5).

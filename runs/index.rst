@@ -166,6 +166,7 @@ TB20  rim_top   a17a486   timing step   +0.897    0         +0.119     0        
 MS4   rim_beam  a17a486   sign-off      +0.669    0         +0.104     0         0        883,950     release.rst
 F9    rim_beam  a17a486   sign-off      +0.669    0         +0.104     0         0        883,954     die_goals.rst
 TS6   rim_top   a17a486   sign-off      +0.897    0         +0.119     0         0        801,390     die_goals.rst
+TS7   rim_top   a17a486   sign-off      +0.897    0         +0.119     0         0        801,390     die_goals.rst
 RC11  rim_beam  a17a486   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
 RC12  rim_top   a17a486   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rc_correlation.rst
 SM12  rim_beam  a17a486   margins       +0.669    0         +0.104     n/a       n/a      n/a         stage_margins.rst

@@ -33,8 +33,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # ----------------------------------------------------------------------------
 
 # Utilization of the synthesized cells at the floorplan (%). The tree, the
-# repairs and the hold cells add about 6 points, and the final layout is
-# to stand at 62% at most.
+# repairs and the hold cells add about 5 points, and the final layout is
+# to stand at 62% at most: 56.9 gave 62.16% (run BG14a).
 export FLOOR_UTILIZATION = 56.85
 export FLOOR_ASPECT      = 0.714
 export CORE_MARGIN       = 3.78
