@@ -86,8 +86,8 @@ Level       Verdict                                               Time
 ==========  ====================================================  ========
 rim_beam    SIGNOFF PASS, 29 checks passed                        600 s
 rim_top     SIGNOFF FAIL on goals, die_area_um2 9.5298e+06 (at    1,460 s
-            most 9.327e+06), an open item under the release bars;
-            the other 29 checks passed
+            most 9.327e+06), an open item under the release
+            bars; the other 29 checks passed
 ==========  ====================================================  ========
 
 Run RL2 applied the same bars in the working build to the layouts of
@@ -184,8 +184,8 @@ Level       Verdict                                               Time
 ==========  ====================================================  ========
 rim_beam    SIGNOFF PASS, 29 checks passed                        529 s
 rim_top     SIGNOFF FAIL on goals, die_area_um2 9.5347e+06 (at    1,229 s
-            most 9.327e+06), an open item under the release bars;
-            the other 29 checks passed
+            most 9.327e+06), an open item under the release
+            bars; the other 29 checks passed
 ==========  ====================================================  ========
 
 10. Not done
