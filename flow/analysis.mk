@@ -108,10 +108,13 @@ $(1)_STAGE_SIGNOFF       = $$(foreach corner,$(STAGE_HOLD_CORNERS), \
                                    $$($(1)_ANALYSIS_SIGNOFF)/timing/$$(mode)/$$(call stage_corner,$$(corner))/sta.tsv))
 
 # Each stage's setup repair aims at its margin, which is also its gate.
-# The hold repairs aim at HOLD_SLACK_MARGIN, and no stage gates hold.
+# The hold repair after global routing aims at HOLD_SLACK_MARGIN and that
+# after the tree at LEVEL_CTS_HOLD_MARGIN, and no stage gates hold. Where
+# the tree stage repairs no hold (none), its hold loss is reported and not
+# judged.
 $(1)_STAGE_MARGINS      ?= place=$$($(1)_PLACE_SETUP_MARGIN) cts=$$($(1)_CTS_SETUP_MARGIN) grt=$$($(1)_GRT_SETUP_MARGIN)
 $(1)_STAGE_GATES        ?= place=$$($(1)_PLACE_SETUP_MARGIN) cts=$$($(1)_CTS_SETUP_GATE) grt=$$($(1)_GRT_SETUP_MARGIN)
-$(1)_STAGE_HOLD_MARGINS ?= cts=$$(call stage_hold_margin,$(1)) grt=$$(call stage_hold_margin,$(1))
+$(1)_STAGE_HOLD_MARGINS ?= cts=$$($(1)_CTS_HOLD_MARGIN) grt=$$(call stage_hold_margin,$(1))
 $(1)_STAGE_HOLD_GATES   ?= cts=none grt=none
 
 .PHONY: stage-margins-$(1)

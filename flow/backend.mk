@@ -53,6 +53,15 @@ define backend_level
 
 $(1)_BACK         := $(BACKEND_BUILD)/$(1)
 $(1)_CTS_SETUP_GATE ?= $$($(1)_CTS_SETUP_MARGIN)
+# Hold repair by stage, a level's own: the margin after the tree (ns, or
+# none for no hold repair there), delay cells in the repair after global
+# routing (1) or buffers alone (0), and the margin on the routed database.
+# Both levels keep the flow's stock order, each repair at
+# HOLD_SLACK_MARGIN; the others were tried in runs BH1 to BH5 and TH1 to
+# TH7 (record "Runs BH1 to BH5 and TH1 to TH7: hold by stage").
+$(1)_CTS_HOLD_MARGIN      ?= $$(call stage_hold_margin,$(1))
+$(1)_GRT_HOLD_DELAY_CELLS ?= 0
+$(1)_ECO_HOLD_MARGIN      ?= $$(call stage_hold_margin,$(1))
 $(1)_BACK_STAMPS  := $(BACKEND_BUILD)/$(1)/stamps
 $(1)_BACK_RESULTS := $(BACKEND_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_BACK_LOGS    := $(BACKEND_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
@@ -67,6 +76,8 @@ $(1)_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BACKEND_BUILD=$(BACKEND_BUILD)/$(1) BACKEND_SDC=$(ROOT)/$$($(1)_SDC) \
     BACKEND_TOOL_TCL=$(BACKEND_TOOL_TCL) \
     CTS_SETUP_MARGIN=$$($(1)_CTS_SETUP_MARGIN) GRT_SETUP_MARGIN=$$($(1)_GRT_SETUP_MARGIN) \
+    CTS_HOLD_MARGIN=$$($(1)_CTS_HOLD_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) \
+    GRT_HOLD_DELAY_CELLS=$$($(1)_GRT_HOLD_DELAY_CELLS) \
     SRAM_CLOCK_LEVEL=$$($(1)_SRAM_CLOCK_LEVEL) MATCH_CELL_FOOTPRINT=$(MATCH_CELL_FOOTPRINT) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
@@ -86,6 +97,7 @@ cts-$(1): place-$(1)
 	            $(ROOT)/$$($(1)_SDC) \
 	            $$($(1)_BACK_SETUP) $(BACKEND_CTS_SCRIPTS) $$($(1)_CTS_INPUTS) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(BACKEND_OVERRIDES)" "$$($(1)_CTS_SETUP_MARGIN)" "$$($(1)_GRT_SETUP_MARGIN)" "$$($(1)_SRAM_CLOCK_LEVEL)" \
+	            "$$($(1)_CTS_HOLD_MARGIN)" "$$($(1)_ECO_HOLD_MARGIN)" "$$($(1)_GRT_HOLD_DELAY_CELLS)" \
 	    --output $$($(1)_BACK_RESULTS)/4_cts.odb $$($(1)_BACK)/figures_cts.json \
 	    -- bash -c 'set -e; \
 	        mkdir -p $$($(1)_BACK_RESULTS); \

@@ -25,7 +25,7 @@ if {[info exists ::env(CAP_MARGIN)]} {
 }
 repair_routed_timing \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_MARGIN) \
     -design_args $eco_design_args \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 

@@ -92,10 +92,17 @@ if {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY)} {
     repair_timing -recover_power 100 -setup_margin $::env(CTS_SETUP_MARGIN)
 }
 
-# Delay cells serve hold repair alone
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing_helper -hold
-set_dont_use $::env(HOLD_DELAY_CELLS)
+# Delay cells serve hold repair alone. Hold is repaired here only where
+# the level gives the tree stage a hold margin (CTS_HOLD_MARGIN), and
+# otherwise after global routing alone.
+if {$::env(CTS_HOLD_MARGIN) ne "none"} {
+    set post_cts_hold_margin $::env(HOLD_SLACK_MARGIN)
+    set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_MARGIN)
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing_helper -hold
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+    set ::env(HOLD_SLACK_MARGIN) $post_cts_hold_margin
+}
 
 # ----------------------------------------------------------------------------
 # Legalisation

@@ -61,9 +61,16 @@ export BACKEND_TREE_PORTS  ?= scan_en
 export BACKEND_TREE_FANOUT ?= 8
 
 # SRAM inputs need the hold margin. Delay cells stay barred everywhere but
-# in the hold repair of the hook.
+# in the hold repairs of the hooks.
 export HOLD_SLACK_MARGIN ?= 0.1
 export HOLD_DELAY_CELLS  ?= sg13g2_dlygate*
+
+# Hold margins of the repair after the tree (ns, or none for no hold
+# repair there) and of the routed repair, each a level's own from the back
+# end's make file (LEVEL_CTS_HOLD_MARGIN, LEVEL_ECO_HOLD_MARGIN), and by
+# default HOLD_SLACK_MARGIN
+export CTS_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
+export ECO_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Tracks and global routing
@@ -85,6 +92,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_HOOKS)/backend_pre_grt.tcl
 export ROUTING_LAYER_ADJUSTMENT ?= 0.05
 
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_HOOKS)/backend_post_grt.tcl
+
+# Hold repair after global routing with the delay cells (1), run with the
+# stage's other repairs in the hook after global routing in place of the
+# stock repairs, which find the delay cells barred; or with buffers alone
+# in the stock repairs (0). A level's own, from the back end's make file
+# (LEVEL_GRT_HOLD_DELAY_CELLS).
+export GRT_HOLD_DELAY_CELLS ?= 0
+export SKIP_INCREMENTAL_REPAIR = $(GRT_HOLD_DELAY_CELLS)
 
 # Antenna repair runs after global routing and again after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT ?= 5

@@ -27,7 +27,9 @@ STAGES = (
     ("grt", "grt_db", "global_routing", 1),
 )
 
-# Hold means little on ideal clocks, so it is measured from the tree on
+# Hold means little on ideal clocks, so it is measured from the tree on.
+# A stage may leave hold to a later one (a hold margin of none), but the
+# last stage before routing must repair it.
 HOLD_STAGES = ("cts", "grt")
 
 
@@ -277,8 +279,11 @@ def measure(args):
         if margins.get(name) is None:
             raise InputError(f"no setup margin given for {name}")
     for name in HOLD_STAGES:
-        if hold_margins.get(name) is None:
+        if name not in hold_margins:
             raise InputError(f"no hold margin given for {name}")
+    if hold_margins[HOLD_STAGES[-1]] is None:
+        raise InputError(f"{HOLD_STAGES[-1]} is the last stage before routing and must repair hold")
+    unrepaired = {name for name in HOLD_STAGES if hold_margins[name] is None}
     hold_corners = {corner: liberty for corner, *liberty in args.hold_corner}
     if any(not liberty for liberty in hold_corners.values()):
         raise InputError("--hold-corner needs a corner and its libraries")
@@ -305,10 +310,13 @@ def measure(args):
         else:
             margin, gate, near = hold_margins.get(name, 0.0), hold_gates.get(name), NEAR_FAILING_HOLD
             losses = out / f"loss_hold_{name}_{mode}_{corner}.tsv"
-        row = judge(stage, signoff, margin, near=near)
+        row = judge(stage, signoff, math.inf if margin is None else margin, near=near)
         row.update(check=check, stage=name, mode=mode, corner=corner, gate=gate)
         if name == "final":
             row.update(gate=None, result="timer offset, not judged")
+        elif check == "hold" and name in unrepaired:
+            row.update(margin=None, gate=None, over=0,
+                       result="no hold repair at this stage, reported, not judged")
         rows.append(row)
         write_losses(losses, stage, signoff)
 
@@ -323,12 +331,13 @@ def measure(args):
 
     judged = [row for row in rows if row["stage"] != "final" and
               ((row["check"] == "setup" and row["mode"] == args.judged_mode) or
-               (row["check"] == "hold" and row["mode"] in args.hold_judged_modes))]
+               (row["check"] == "hold" and row["mode"] in args.hold_judged_modes and
+                row["stage"] not in unrepaired))]
     failed = [row for row in judged if row["result"] != "pass"]
 
     # A row that was never made is no pass either
     wanted = {("setup", name, args.judged_mode, args.corner) for name, *_ in STAGES}
-    wanted |= {("hold", name, mode, corner) for name in HOLD_STAGES
+    wanted |= {("hold", name, mode, corner) for name in HOLD_STAGES if name not in unrepaired
                for mode in args.hold_judged_modes for corner in hold_corners}
     absent = wanted - {(row["check"], row["stage"], row["mode"], row["corner"]) for row in judged}
     if failed or absent:
@@ -344,7 +353,7 @@ def measure(args):
 # Self-test
 # ----------------------------------------------------------------------------
 
-def whole_case(case, bad_hold, work):
+def whole_case(case, bad_hold, work, hold_margins=("cts=0.10", "grt=0.10")):
     """The whole measurement on the case tables, the timing sessions stood in for."""
     def tables(args, name, database, wires, tree, mode, liberty, corner, setup=True, hold=False,
                spef=None):
@@ -361,11 +370,14 @@ def whole_case(case, bad_hold, work):
         place_liberty=None, corner="slow", hold_corner=[["slow", "slow.lib"], ["fast", "fast.lib"]],
         modes=["func"], judged_mode="func", hold_judged_modes=["func"],
         margins=["place=0.13", "cts=0.13", "grt=0.13"], gates=[],
-        hold_margins=["cts=0.10", "grt=0.10"], hold_gates=[])
+        hold_margins=list(hold_margins), hold_gates=[])
     timer = globals()["run_stage"]
     globals()["run_stage"] = tables
     try:
         return measure(args)
+    except InputError as error:
+        print(f"stage_margins: FAIL, {error}")
+        return 1
     finally:
         globals()["run_stage"] = timer
 
@@ -379,6 +391,20 @@ def selftest(case):
         with tempfile.TemporaryDirectory() as work:
             seen = whole_case(case, bad_hold, Path(work))
         label = "clean case" if bad_hold is None else f"hold_bad.tsv at {' '.join(bad_hold)}"
+        print(f"stage_margins selftest: whole measurement, {label}: exit {seen}")
+        if seen != expected:
+            print(f"stage_margins selftest: FAIL, {label} ended with {seen}, expected {expected}")
+            status = 1
+
+    # A stage that leaves hold to the next is reported, not judged; the last
+    # stage must repair hold, and its loss is judged
+    for hold_margins, bad_hold, expected in ((("cts=none", "grt=0.10"), ("cts", "fast"), 0),
+                                             (("cts=none", "grt=0.10"), ("grt", "fast"), 1),
+                                             (("cts=0.10", "grt=none"), None, 1)):
+        with tempfile.TemporaryDirectory() as work:
+            seen = whole_case(case, bad_hold, Path(work), hold_margins)
+        label = (f"hold margins {' '.join(hold_margins)}, "
+                 f"{'hold_bad.tsv at ' + ' '.join(bad_hold) if bad_hold else 'clean'}")
         print(f"stage_margins selftest: whole measurement, {label}: exit {seen}")
         if seen != expected:
             print(f"stage_margins selftest: FAIL, {label} ended with {seen}, expected {expected}")
