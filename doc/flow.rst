@@ -624,6 +624,11 @@ their ``LEVEL.mk``.
    * - ``HOLD_DELAY_CELLS``
      - ``sg13g2_dlygate*``
      - Released for the hold repair alone (section 2.2).
+   * - ``LEVEL_CTS_HOLD_MARGIN``
+     - ``HOLD_SLACK_MARGIN`` at both levels
+     - Hold margin of the repair behind the tree, or ``none`` for no hold
+       repair there. Leaving hold to global routing closed the partition's
+       hold margins but cost the top its setup margins (runs BH2, TH6).
    * - ``BACKEND_MACRO_HALO``
      - The floorplan's halo, 2 um
      - Cut rows keep it, for the n-well spacing of rule NW.b1.
@@ -663,6 +668,13 @@ Global routing takes the settings below.
        start only with no overflow and setup at the slow corner at or above
        this margin. It is meant to cover the setup lost from global routing
        to sign-off (section 5).
+   * - ``LEVEL_GRT_HOLD_DELAY_CELLS``
+     - 0 at both levels
+     - With 1, the stage's repairs run in ``backend_post_grt.tcl`` in place
+       of the stock ones (``SKIP_INCREMENTAL_REPAIR``), and its hold repair
+       may take the delay cells, which the stock repair finds barred: run
+       BH2 met the partition's hold with 683 cells there, where buffers
+       alone took 2,535 (run BH1).
    * - RC table
      - ``flow/LEVEL/layer_rc.csv``, rows per corner, read by
        ``layer_rc.tcl``
@@ -718,6 +730,10 @@ settings below.
      - 0.30 ns
      - About what sign-off's 12% higher slow-corner wire capacitance costs a
        long net. The repair runs on the routed design's extraction.
+   * - ``LEVEL_ECO_HOLD_MARGIN``
+     - ``HOLD_SLACK_MARGIN`` at both levels
+     - Hold margin on the extraction, which sign-off's loses nothing to, so
+       a higher margin before routing need not be carried here (run TH5).
    * - Crosstalk buffering
      - Off
      - No limit of the project asks for it, and it costs buffers and tracks
@@ -865,3 +881,16 @@ and at the top also after global routing, at the partitions' data pins. A
 higher hold margin in the partition costs area that the die goal leaves no
 room for. The runs are recorded in "Run SM1: rim_beam setup margins by
 stage", runs SM3, SM4 and SM10 to SM13.
+
+Runs BH1 to BH5 and TH1 to TH7 tried other arrangements of the hold repair
+and higher setup margins in the partition. With no hold repair behind the
+tree, hold repaired after global routing with the delay cells, and setup
+margins of 0.30, 0.40 and 0.35 ns, the partition met every stage margin
+(run BH2, setup +0.752 ns, hold +0.109 ns at sign-off's timing) at 62.34%
+utilization, 0.34 points over its target in the same outline. On that
+partition the top's setup margins at placement and after the tree failed
+(1.767 and 0.925 ns, run TH6), at merge registers fed through the band,
+whose nets global routing drew a third to a half longer in capacitance
+than the estimate from the placement. No arrangement closed both levels
+in the die goal, so the settings above stand (record "Runs BH1 to BH5 and
+TH1 to TH7: hold by stage").

@@ -832,4 +832,6 @@ hold, from the clock tree on, over those within 0.5 ns of failing hold. Each
 stage's repair margin must be at least the worst such loss, since a single
 endpoint that loses more than the margin fails at sign-off. The 95th
 percentile over the same endpoints, and over every endpoint, is reported
-beside it.
+beside it. A stage that repairs no hold has no hold margin, and its hold
+loss is reported and not judged; the last stage before routing must repair
+hold.

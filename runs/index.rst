@@ -177,6 +177,18 @@ IS3   rim_top   a17a486   clock window  +2.815    n/a       +0.183     n/a      
 U6    rim_beam  a17a486   utilization   n/a       n/a       n/a        n/a       n/a      883,954     die_goals.rst
 U7    rim_top   a17a486   utilization   n/a       n/a       n/a        n/a       n/a      801,390     die_goals.rst
 OC3   both      a17a486   own checks    n/a       n/a       n/a        n/a       n/a      n/a         README.rst
+BH1   rim_beam  98a5869*  timing step   n/a       n/a       n/a        0         n/a      n/a         stage_margins.rst
+BH2   rim_beam  98a5869*  timing step   +0.752    0         +0.109     0         n/a      890,127     stage_margins.rst
+BH3   rim_beam  98a5869*  timing step   +0.461    0         +0.092     0         n/a      887,908     stage_margins.rst
+BH4   rim_beam  98a5869*  timing step   +0.628    0         +0.088     0         n/a      888,229     stage_margins.rst
+BH5   rim_beam  98a5869*  timing step   +0.743    0         +0.103     0         n/a      894,087     stage_margins.rst
+TH1   rim_top   98a5869*  timing step   +0.666    0         +0.194     0         n/a      862,167     stage_margins.rst
+TH2   rim_top   98a5869*  timing step   +0.795    0         +0.119     0         n/a      800,042     stage_margins.rst
+TH3   rim_top   98a5869*  timing step   +0.790    0         +0.158     0         n/a      812,002     stage_margins.rst
+TH4   rim_top   98a5869*  timing step   +0.737    0         +0.126     0         n/a      n/a         stage_margins.rst
+TH5   rim_top   98a5869*  timing step   +0.711    0         +0.212     0         n/a      909,165     stage_margins.rst
+TH6   rim_top   98a5869*  timing step   +0.725    0         +0.122     0         n/a      806,820     stage_margins.rst
+TH7   rim_top   98a5869*  global route  n/a       n/a       n/a        52        n/a      n/a         stage_margins.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

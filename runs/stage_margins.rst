@@ -301,3 +301,117 @@ since the recovery left many more endpoints within 1 ns of failing (474
 against 84). Its hold losses after global routing now lie within the
 margin, and after the tree they grew to 0.224 and 0.594 ns, at scan and
 reset pins. The misses stand in ``signoff/pending``.
+
+=======================================================
+Runs BH1 to BH5 and TH1 to TH7: hold by stage
+=======================================================
+
+1. Runs
+=======
+
+Runs BH1 to BH5 (partition) and TH1 to TH7 (top) tried to close the stage
+margins that runs SM12 and SM13 missed, each built to a final layout in a
+working tree of commit 98a5869 that held the change named, at six threads,
+with sign-off's extraction and timing (``signoff run ... --only timing``)
+and ``make stage-margins-LEVEL`` on it. They were probes: no whole sign-off
+run was made on any of them, and none was adopted. The flow's options that
+they used (a level's hold margin after the tree, ``none`` for no hold
+repair there; delay cells in the hold repair after global routing; a hold
+margin of its own on the routed database) stand in ``flow/backend.mk``,
+each at the setting of runs F9 and TS7, and a stage that repairs no hold
+is reported, not judged, by the stage-margin check. The partition's causes
+came from reading the worst paths of SM12 at each stage:
+
+- Setup: the loss of 0.28 ns at ``u_accumulate.g_reference[0].memory_wdata[53]``
+  came between global routing and sign-off, on one net of 180 um driven by
+  a ``sg13g2_a21oi_1``, whose extracted capacitance was 0.046 pF against
+  0.032 pF estimated, two thirds of it coupling to its neighbours. The
+  area recovery leaves such weak drivers on long nets wherever slack
+  allows.
+- Hold after the tree: the removal checks of the reset tree lost up to
+  0.594 ns at the fast corner (``u_accumulate.modify_pending[2]``), since
+  the estimate from the placement gave the tree's long nets up to three
+  times the wire delay of the global routes (0.472 against 0.184 ns at the
+  last ``rst_n`` buffer).
+
+2. Results
+==========
+
+Setup and hold losses are the worst in ns, mode func, as in record SM12;
+n.j. marks a loss that is reported and not judged, since that stage
+repairs no hold. Utilization is that of ``make utilization-LEVEL``.
+
+=====  ==================================================  ======  ======  =====  =====  =====  ===========  ===========  ======
+Run    Change against F9 (BH) or TS7 on BH2 (TH)          Setup   Hold    Place  Tree   GRT    Hold tree    Hold GRT     Util.
+                                                           (ns)    (ns)    loss   loss   loss   slow/fast    slow/fast    (%)
+=====  ==================================================  ======  ======  =====  =====  =====  ===========  ===========  ======
+BH1    No hold repair after the tree, stock repair after   n/a     n/a     n/a    n/a    n/a    n/a          n/a          62.89
+       global routing; setup margins 0.30/0.40/0.35
+BH2    As BH1, hold repaired after global routing with     +0.752  +0.109  0.132  0.047  0.077  n.j.         0.071/0.036  62.34
+       the delay cells
+BH3    As BH2, setup margins 0.30/0.30/0.30                +0.461  +0.092  2.269  0.820  0.984  n.j.         0.065/0.035  62.18
+BH4    As BH2, setup margins 0.20/0.30/0.30                +0.628  +0.088  0.840  0.805  0.328  n.j.         0.169/0.105  62.21
+BH5    As BH2, partition 8.16 um wider (FLOOR_UTILIZATION  +0.743  +0.103  n/a    n/a    n/a    n/a          n/a          62.21
+       56.461, FLOOR_ASPECT 0.710508)
+TH1    No hold repair after the tree, delay cells after    +0.666  +0.194  1.077  0.989  0.236  n.j.         -/0.168      57.44
+       global routing, hold margin 0.20 there and routed
+TH2    As TH1, hold margin 0.10                            +0.795  +0.119  0.948  0.860  0.224  n.j.         0.077/0.170  53.30
+TH3    As TH1, hold margin 0.15                            +0.790  +0.158  1.743  0.865  0.110  n.j.         0.033/0.162  54.09
+TH4    Tree hold 0.10, delay cells after global routing    +0.737  +0.126  0.919  0.820  0.189  0.091/0.277  0.136/0.157  53.25
+TH5    Tree hold 0.30, delay cells and 0.20 after global   +0.711  +0.212  1.552  0.850  0.117  -/0.242      -/0.208      60.57
+       routing, 0.10 on the routed database
+TH6    None: the top's flow of TS7 on partition BH2        +0.725  +0.122  1.767  0.925  0.159  0.064/0.302  0.133/0.143  53.75
+TH7    BH5 with a spine 16.32 um narrower (507.36 um)      n/a     n/a     n/a    n/a    n/a    n/a          n/a          n/a
+=====  ==================================================  ======  ======  =====  =====  =====  ===========  ===========  ======
+
+The setup margins of BH2 to BH4 are those of placement, the tree and
+global routing; the partitions of TH1 to TH7 are BH2's. A dash marks a
+corner where no endpoint lay within 0.5 ns of failing hold, which the
+check counts as no pass.
+
+- BH1 repaired hold after global routing with buffers alone, since the
+  stage's stock repair finds the delay cells barred: 2,535 hold buffers.
+  Its loss was not measured.
+- BH2 met every stage margin of the partition: its hold repair after
+  global routing put in 683 cells, and its setup losses lay far inside
+  margins of 0.30, 0.40 and 0.35 ns. It took 890,127 um2 of cells, 6,173
+  um2 more than F9, which puts the partition at 62.34%, 0.34 points over
+  its target, in the same outline.
+- BH3 and BH4, with lower setup margins, each lost up to 2.27 and 0.84 ns
+  at a single endpoint (``u_rank.lane_word[31]``, ``u_control.bin_final[8]``):
+  on BH3's path, weak cells (``sg13g2_nand3_1``, two ``sg13g2_inv_1``)
+  drive nets whose extracted capacitance was 46 to 89% above the global
+  routes' estimate (0.070 against 0.037 pF). The margins that BH2 met are
+  therefore not shown to hold on another layout.
+- BH5 sized the partition for BH2's area at 62%, and its own layout came
+  out larger (894,087 um2, 62.21%); the top around it (TH7) needs a spine
+  16.32 um narrower to keep its die goal, and its global routing then
+  overflowed 52 edges.
+- At the top, every arrangement missed its setup margins at placement and
+  after the tree on BH2's partition, at the merge's registers fed through
+  the band (``u_merge.entries[31][8]`` from ``u_beam3/pk_data[8]``): their
+  sign-off slack fell from 1.84 ns (TS7) to 0.95 ns, within 1 ns of
+  failing, so that their losses now count. On TH6, that path lost 0.675 ns
+  from the tree to global routing, with no hold cell on it: the global
+  routes gave the band's nets 33 to 50% more capacitance than the estimate
+  from the placement (0.363 against 0.273 pF at the partition's pin, 0.161
+  against 0.107 pF behind a ``sg13g2_inv_2`` repeater). BH2's partition
+  outputs are 0.106 ns slower at the slow corner (median of its Liberty
+  view against F9's).
+- A hold margin at the top high enough for its losses (0.20 ns after
+  global routing, TH1; 0.30 ns after the tree, TH5) took 9,026 and 7,905
+  hold cells and 4 to 7 points of the top's utilization, and still missed
+  the loss after global routing at the fast corner in TH5.
+
+3. Outcome
+==========
+
+No arrangement closed the stage margins of both levels in the die goal:
+the one that closed the partition's (BH2) takes it 0.34 points over its
+62% target and opens the top's setup margins. The layouts of F9 and TS7
+stand, with the misses of SM12 and SM13 in ``signoff/pending``. What the
+runs point to, and what was not tried: a stricter slew or capacitance
+bound for weak drivers after the area recovery, so that a long net's
+estimate error costs less; the top's estimate before routing on the
+global routes rather than on the placement, for the band's nets; and the
+partition's outputs timed against a budget that leaves the merge 1 ns.
