@@ -56,9 +56,10 @@ $(1)_CTS_SETUP_GATE ?= $$($(1)_CTS_SETUP_MARGIN)
 # Hold repair by stage, a level's own: the margin after the tree (ns, or
 # none for no hold repair there), delay cells in the repair after global
 # routing (1) or buffers alone (0), and the margin on the routed database.
-# Both levels keep the flow's stock order, each repair at
-# HOLD_SLACK_MARGIN; the others were tried in runs BH1 to BH5 and TH1 to
-# TH7 (record "Runs BH1 to BH5 and TH1 to TH7: hold by stage").
+# By default each repair is at HOLD_SLACK_MARGIN, in the flow's stock
+# order, as the partition keeps it; the top sets its own (rim_top.mk). The
+# arrangements were tried in runs BH1 to BH5 and TH1 to TH11 (record "Runs
+# BH1 to BH5 and TH1 to TH11: hold by stage").
 $(1)_CTS_HOLD_MARGIN      ?= $$(call stage_hold_margin,$(1))
 $(1)_GRT_HOLD_DELAY_CELLS ?= 0
 $(1)_ECO_HOLD_MARGIN      ?= $$(call stage_hold_margin,$(1))

@@ -94,7 +94,13 @@ export REGION_RELEASE_OUTSIDE = 1
 export REGION_ADOPT_REACH     = 100
 export POST_RESIZE_TCL        = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_COMMON)/region_adopt.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+
+# Hold margin of the repair after global routing (ns): its estimate read
+# hold up to 0.199 ns better than sign-off at the slow corner, at scan
+# inputs, and 0.152 ns at the fast corner, at the partitions' data pins
+# (runs TH8, TH9); 0.25 ns put in 7,336 cells and lost 0.338 ns at the
+# slow corner (run TH10)
+export HOLD_SLACK_MARGIN      = 0.22
 
 # The partitions' outputs cross the band and the spine to the merge and
 # the register file, and the estimate before routing draws those nets

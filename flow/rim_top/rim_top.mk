@@ -13,9 +13,11 @@ rim_top_MACROS     = RM_IHPSG13_1P_256x32_c2_bm_bist
 rim_top_CLOCK_PORTS = clk aclk
 
 # Placement: no ideal latency at clock gates, and the setup margin of the
-# placement repair and its gate (ns)
+# placement repair and its gate (ns). With hold repaired after global
+# routing alone, placement lost up to 0.207 ns to sign-off (run TH9), and
+# its repair reaches 0.54 ns unasked.
 rim_top_CLOCK_GATE_LATENCY ?= 0
-rim_top_PLACE_SETUP_MARGIN ?= 0.15
+rim_top_PLACE_SETUP_MARGIN ?= 0.30
 
 # Setup margins of the repairs after the tree and after global routing
 # (ns), each the stage's gate too. Global routing's is at least the loss
@@ -29,6 +31,16 @@ rim_top_PLACE_SETUP_MARGIN ?= 0.15
 rim_top_CTS_SETUP_MARGIN ?= 0.70
 rim_top_CTS_SETUP_GATE   ?= 0.60
 rim_top_GRT_SETUP_MARGIN ?= 0.53
+
+# Hold is repaired after global routing alone, with the delay cells, at
+# HOLD_SLACK_MARGIN (config.mk), and on the routed database at 0.10 ns.
+# The estimate from the placement lost up to 0.302 ns of hold at the fast
+# corner to sign-off (run TH6), and a hold margin after the tree that
+# covers it took 7,905 cells (run TH5); the routed repair works on the
+# extraction, which sign-off's loses nothing to.
+rim_top_CTS_HOLD_MARGIN      ?= none
+rim_top_GRT_HOLD_DELAY_CELLS ?= 1
+rim_top_ECO_HOLD_MARGIN      ?= 0.10
 
 # Clock tree: each SRAM is clocked from this net level below the port (0
 # leaves it on the tree's leaves)
