@@ -189,6 +189,23 @@ TH4   rim_top   98a5869*  timing step   +0.737    0         +0.126     0        
 TH5   rim_top   98a5869*  timing step   +0.711    0         +0.212     0         n/a      909,165     stage_margins.rst
 TH6   rim_top   98a5869*  timing step   +0.725    0         +0.122     0         n/a      806,820     stage_margins.rst
 TH7   rim_top   98a5869*  global route  n/a       n/a       n/a        52        n/a      n/a         stage_margins.rst
+TH8   rim_top   7a43013*  timing step   +0.727    0         +0.102     0         n/a      n/a         stage_margins.rst
+TH9   rim_top   7a43013*  timing step   +0.761    0         +0.108     0         n/a      n/a         stage_margins.rst
+TH10  rim_top   7a43013*  timing step   +0.779    0         +0.098     0         n/a      892,260     stage_margins.rst
+TH11  rim_top   7a43013*  timing step   +0.831    0         +0.109     0         n/a      868,258     stage_margins.rst
+MS5   both      98a5869   sign-off      +0.897    0         +0.119     0         0        801,390     release.rst
+RL4   both      98a5869   release bars  +0.897    0         +0.119     0         0        801,390     release.rst
+TB21  rim_top   518cae0   timing step   +0.831    0         +0.109     0         n/a      868,258     stage_margins.rst
+TS8   rim_top   518cae0   sign-off      n/a       n/a       n/a        0         n/a      868,258     stage_margins.rst
+F10   rim_beam  518cae0   sign-off      +0.669    0         +0.104     0         0        883,954     stage_margins.rst
+TS9   rim_top   518cae0   sign-off      +0.831    0         +0.109     0         0        868,258     stage_margins.rst
+SM14  rim_top   518cae0   margins       +0.831    0         +0.109     n/a       n/a      n/a         stage_margins.rst
+RC13  rim_top   518cae0   RC table      n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
+FT7   rim_top   518cae0   flat timing   +0.669    0         +0.104     n/a       n/a      n/a         stage_margins.rst
+HV7   both      518cae0   views         n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
+IS4   rim_top   518cae0   clock window  +2.634    n/a       +0.247     n/a       n/a      n/a         stage_margins.rst
+U8    rim_top   518cae0   utilization   n/a       n/a       n/a        n/a       n/a      868,258     stage_margins.rst
+OC4   rim_top   518cae0   own checks    n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.0 and 1.1 of Palembango-RIM
+.. Releases 1.0, 1.1 and 1.2 of Palembango-RIM
 .. ============================================================================
 
 ==========================
@@ -218,3 +218,92 @@ figures were then recorded by the whole sign-off runs F9 and TS6 in the
 working build (``signoff run ... --record``). No clean-clone run and no
 run with the release bars was made after that, so no release was named
 for commit a17a486 or later.
+
+==========================
+Run MS5: release 1.2
+==========================
+
+12. Release
+===========
+
+Release 1.2 is commit 98a5869: the RTL frozen at commit 7a5168d, the
+partition of run BG14 and the top of run TB20, built by the flow of commit
+a17a486, with the sign-off configuration, records and documents of that
+commit. Both levels are signed off: SIGNOFF PASS at each in runs F9 and
+TS7, again in the clean clone of run MS5, and with the release bars in run
+RL4. The project's own stage-margin checks fail at both levels, as
+``signoff/pending`` of that commit lists, and the outline of 7 mm2 and the
+top's two reset arcs stay open there too.
+
+13. Changes since release 1.1
+=============================
+
+* Port buffers are sized for their wire before they are kept, and a port
+  wired straight to a partition or SRAM pin gets a buffer of its own.
+* Repairs may size a cell into another footprint.
+* Partition: slack beyond each stage's margin is given back as area, ties
+  are shared within the fanout limit, the scan-enable tree is planned,
+  and the floorplan is sized for 62% (61.91% final).
+* Top: the partitions stand one row from the die edge, the band is 215 um
+  and the spine 523.68 um, the tree's setup margin is 0.70 ns gated at
+  0.60 ns, and global routing's 0.53 ns. The die is 9.324 mm2, inside the
+  specification's goal of 9.327 mm2.
+
+The runs are in the record "Runs AR1 to AR22, TB1 to TB20 and BG14: the
+die goals of both levels".
+
+14. Release run
+===============
+
+Run MS5 is ``make signoff`` in a clean clone of commit 98a5869 with an
+empty home folder and an empty build folder, on the flow's default of six
+threads, while other layouts were built beside it. It took 4,504 s (75.1
+minutes) and ended with exit status 2, since the stage-margin checks fail
+as ``signoff/pending`` lists them. The table below gives its verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, 29 checks, figures those of F9
+                                                 (record passes)
+``signoff-rim_top``                              SIGNOFF PASS, 30 checks, figures those of TS7
+                                                 (record passes)
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 6 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 61.91%
+``platform-check``                               PASS
+``flat-timing-rim_top``                          PASS, setup +0.669 ns, hold +0.104 ns
+``rc-correlation-rim_beam``, ``-rim_top``        PASS
+``stage-margins-rim_beam``, ``-rim_top``         FAIL, the misses of SM12 and SM13
+===============================================  ==================================================
+
+Every figure equals that of the runs made in the working build (F9, TS7,
+FT6, RC11, RC12, SM12, SM13, U6, U7, HV6), so the layouts rebuild exactly
+from the committed files. CI was not run on commit 98a5869; it last ran
+on commit e2a7926 (run CI6), and the later commits up to 98a5869 change
+documents, records and a comment of the partition's settings.
+
+15. Release bars
+================
+
+Run RL4 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS5, in the same clean clone of commit 98a5869, one level
+after the other. The table below gives its verdicts as they came out.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 29 checks passed                        489 s
+rim_top     SIGNOFF PASS, 30 checks passed                        1,129 s
+==========  ====================================================  ========
+
+16. Not done
+============
+
+The stage margins of both levels, the outline of 7 mm2 and the top's
+reset arcs in its own timing view stay open at commit 98a5869
+(``signoff/pending``). The hand-off LEF and Liberty views were not
+committed for the ``rebuilt`` check, since they carry the layout tool's
+name. Later commits change the top's hold repair (run TH11), which the
+release does not hold.

@@ -16,16 +16,16 @@ rim_beam,wire_length_um,2.19146e+06
 rim_top,bench_cycles,259201
 rim_top,bench_lags_per_kcycle,101
 rim_top,bench_passthrough_cycles,3
-rim_top,cell_area_um2,801390
+rim_top,cell_area_um2,868258
 rim_top,core_area_um2,9.28153e+06
 rim_top,die_area_um2,9.32404e+06
 rim_top,excepted_endpoints,26
 rim_top,exceptions,9
-rim_top,hold_slack_ns,0.118847
+rim_top,hold_slack_ns,0.109454
 rim_top,max_delays_ns,19.53
 rim_top,period_ns,6.51
-rim_top,power_mw,250.059
-rim_top,setup_slack_ns,0.897236
+rim_top,power_mw,250.275
+rim_top,setup_slack_ns,0.831374
 rim_top,synth_cells,30162
 rim_top,timed_endpoints,33620
-rim_top,wire_length_um,3.42011e+06
+rim_top,wire_length_um,3.52423e+06

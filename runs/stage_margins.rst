@@ -302,24 +302,26 @@ against 84). Its hold losses after global routing now lie within the
 margin, and after the tree they grew to 0.224 and 0.594 ns, at scan and
 reset pins. The misses stand in ``signoff/pending``.
 
-=======================================================
-Runs BH1 to BH5 and TH1 to TH7: hold by stage
-=======================================================
+========================================================
+Runs BH1 to BH5 and TH1 to TH11: hold by stage
+========================================================
 
 1. Runs
 =======
 
-Runs BH1 to BH5 (partition) and TH1 to TH7 (top) tried to close the stage
-margins that runs SM12 and SM13 missed, each built to a final layout in a
-working tree of commit 98a5869 that held the change named, at six threads,
-with sign-off's extraction and timing (``signoff run ... --only timing``)
-and ``make stage-margins-LEVEL`` on it. They were probes: no whole sign-off
-run was made on any of them, and none was adopted. The flow's options that
-they used (a level's hold margin after the tree, ``none`` for no hold
-repair there; delay cells in the hold repair after global routing; a hold
-margin of its own on the routed database) stand in ``flow/backend.mk``,
-each at the setting of runs F9 and TS7, and a stage that repairs no hold
-is reported, not judged, by the stage-margin check. The partition's causes
+Runs BH1 to BH5 (partition) and TH1 to TH11 (top) tried to close the
+stage margins that runs SM12 and SM13 missed, each built to a final layout
+in a working tree of commit 98a5869 (BH1 to BH5, TH1 to TH7) or 7a43013
+(TH8 to TH11) that held the change named, at six threads, with sign-off's
+extraction and timing (``signoff run ... --only timing``) and ``make
+stage-margins-LEVEL`` on it. They were probes: no whole sign-off run was
+made on any of them. The flow's options that they used (a level's hold
+margin after the tree, ``none`` for no hold repair there; delay cells in
+the hold repair after global routing; a hold margin of its own on the
+routed database) stand in ``flow/backend.mk``, and a stage that repairs no
+hold is reported, not judged, by the stage-margin check. The top's
+settings of TH11 were adopted (layout TB21); the partition's stand as in
+F9. The partition's causes
 came from reading the worst paths of SM12 at each stage:
 
 - Setup: the loss of 0.28 ns at ``u_accumulate.g_reference[0].memory_wdata[53]``
@@ -342,7 +344,7 @@ n.j. marks a loss that is reported and not judged, since that stage
 repairs no hold. Utilization is that of ``make utilization-LEVEL``.
 
 =====  ==================================================  ======  ======  =====  =====  =====  ===========  ===========  ======
-Run    Change against F9 (BH) or TS7 on BH2 (TH)          Setup   Hold    Place  Tree   GRT    Hold tree    Hold GRT     Util.
+Run    Change against F9 (BH) or TS7 on BH2 (TH)           Setup   Hold    Place  Tree   GRT    Hold tree    Hold GRT     Util.
                                                            (ns)    (ns)    loss   loss   loss   slow/fast    slow/fast    (%)
 =====  ==================================================  ======  ======  =====  =====  =====  ===========  ===========  ======
 BH1    No hold repair after the tree, stock repair after   n/a     n/a     n/a    n/a    n/a    n/a          n/a          62.89
@@ -362,10 +364,18 @@ TH5    Tree hold 0.30, delay cells and 0.20 after global   +0.711  +0.212  1.552
        routing, 0.10 on the routed database
 TH6    None: the top's flow of TS7 on partition BH2        +0.725  +0.122  1.767  0.925  0.159  0.064/0.302  0.133/0.143  53.75
 TH7    BH5 with a spine 16.32 um narrower (507.36 um)      n/a     n/a     n/a    n/a    n/a    n/a          n/a          n/a
+TH8    On F9: no hold repair after the tree, buffers       +0.727  +0.102  0.273  0.069  0.217  n.j.         0.199/0.148  54.73
+       after global routing at 0.18, 0.10 routed
+TH9    As TH8, delay cells after global routing            +0.761  +0.108  0.207  0.019  0.161  n.j.         0.196/0.152  54.27
+TH10   As TH9, placement margin 0.30, hold 0.25 after      +0.779  +0.098  0.252  0.203  0.258  n.j.         0.338/0.211  59.44
+       global routing
+TH11   As TH10, hold 0.22 after global routing             +0.831  +0.109  0.198  0.149  0.259  n.j.         0.162/0.206  57.84
 =====  ==================================================  ======  ======  =====  =====  =====  ===========  ===========  ======
 
 The setup margins of BH2 to BH4 are those of placement, the tree and
-global routing; the partitions of TH1 to TH7 are BH2's. A dash marks a
+global routing; the partitions of TH1 to TH7 are BH2's, those of TH8 to
+TH11 F9's, and the top's setup margins are those of TS7 (0.15, 0.70 gated
+at 0.60, 0.53 ns) unless named. A dash marks a
 corner where no endpoint lay within 0.5 ns of failing hold, which the
 check counts as no pass.
 
@@ -403,15 +413,105 @@ check counts as no pass.
   hold cells and 4 to 7 points of the top's utilization, and still missed
   the loss after global routing at the fast corner in TH5.
 
+- On F9's partition, the top with no hold repair after the tree met its
+  setup margins after the tree and after global routing (TH8, TH9); its
+  placement lost 0.207 to 0.273 ns at one scan input
+  (``u_capture.g_buffer[2].u_sram.rdata[31]``), and its hold after global
+  routing 0.196 to 0.199 ns at the slow corner, at scan inputs of the
+  frequency shifter. TH11, with a placement margin of 0.30 ns (its repair
+  reached 0.54 ns unasked) and 0.22 ns of hold after global routing, met
+  every stage margin of the top: 6,633 hold cells there, 83 on the routed
+  database. TH10's 0.25 ns put in 7,336 cells and lost 0.338 ns at 10 of
+  the 19 endpoints near failing hold at the slow corner.
+
 3. Outcome
 ==========
 
-No arrangement closed the stage margins of both levels in the die goal:
-the one that closed the partition's (BH2) takes it 0.34 points over its
-62% target and opens the top's setup margins. The layouts of F9 and TS7
-stand, with the misses of SM12 and SM13 in ``signoff/pending``. What the
-runs point to, and what was not tried: a stricter slew or capacitance
-bound for weak drivers after the area recovery, so that a long net's
-estimate error costs less; the top's estimate before routing on the
-global routes rather than on the placement, for the band's nets; and the
-partition's outputs timed against a budget that leaves the merge 1 ns.
+The top takes TH11's settings: placement margin 0.30 ns, no hold repair
+after the tree, hold after global routing at 0.22 ns with the delay
+cells, and 0.10 ns on the routed database. Its layout is TB21, signed off
+and measured in record "Runs TB21, F10, TS9 and SM14: the top with hold
+after global routing". No arrangement closed the partition's stage margins in
+the die goal without opening the top's: the one that closed them (BH2)
+takes the partition 0.34 points over its 62% target and slows its outputs
+into the merge. The partition of F9 stands, with the misses of SM12 in
+``signoff/pending``. What the runs point to, and what was not tried: a
+stricter slew or capacitance bound for weak drivers after the area
+recovery, so that a long net's estimate error costs less; the top's
+estimate before routing on the global routes rather than on the
+placement, for the band's nets; and the partition's outputs timed against
+a budget that leaves the merge 1 ns.
+
+====================================================================
+Runs TB21, F10, TS9 and SM14: the top with hold after global routing
+====================================================================
+
+1. Layout and sign-off
+======================
+
+Layout TB21 is the top of commit 518cae0, built in the project on six
+threads around the partition of F9: TH11's settings, the floorplan of
+TB20. It repeats TH11 to the last digit (setup +0.83137 ns, hold +0.10945
+ns at sign-off's timing, 868,258 um2 of cells), and gave the figures below
+in its project checks: 16 scan chains of 2,331 to 2,332 flip-flops shifted
+through, each final netlist equivalent to the RTL, the TM2 spacing, clock
+and floorplan checks passed (18 of 18 rules), utilization 57.84% (run U8).
+
+The first whole run on TB21, TS8, found the partition not signed off: the
+rebuild of commit a3425c0 had written the partition's GDS again, with the
+same layout but a new file, so no whole run of the partition matched it.
+Its ``lvs`` check stopped on that, and its rule check went on inside the
+partition's SRAMs; TS8 was stopped after 3,517 s and is not counted. Run
+F10 repeated the partition's whole run on the new file: SIGNOFF PASS in
+1,069 s, with F9's figures to the last digit. Run TS9 then repeated the
+top's whole run with ``--record``:
+
+``SIGNOFF PASS rim_top: 30 passed; not applicable: frozen, rebuilt,
+faults, record`` in 1,983 s, with the partition read as a black box that
+passed in F10. Its figures against TS7 on TB20:
+
+==================================  ============  ============
+Figure                              TS7 (TB20)    TS9 (TB21)
+==================================  ============  ============
+Standard-cell area (um2)            801,390       868,258
+Hold cells                          1,933         6,724
+Utilization of the top region       53.39%        57.84%
+Setup, worst corner (ns)            +0.897        +0.831
+Hold, worst corner (ns)             +0.119        +0.109
+Static IR drop, VDD / VSS           0.126% /      0.151% /
+                                    0.150%        0.107%
+Power, typical corner (mW)          250.1         250.3
+Wire length (mm)                    3,420         3,524
+==================================  ============  ============
+
+2. Project checks
+=================
+
+=====  ============================================  =================================================
+Run    Check                                         Result
+=====  ============================================  =================================================
+SM14   ``stage-margins-rim_top`` on TS9              PASS: setup losses 0.198, 0.149 and 0.259 ns
+                                                     against 0.30, 0.70 (gate 0.60) and 0.53 ns; hold
+                                                     after global routing 0.162 ns slow and 0.206 ns
+                                                     fast against 0.22 ns; the tree's hold losses
+                                                     (0.003 and 0.246 ns) reported, not judged
+RC13   ``rc-correlation-rim_top`` on TS9             PASS, Metal5 capacitance 3.9% low, the rest
+                                                     within 1.3%
+FT7    ``flat-timing-rim_top`` on F10 and TS9        PASS at every corner and mode: setup +0.669 ns,
+                                                     hold +0.104 ns (inside the partition)
+HV7    ``handoff`` and ``handoff-check``             PASS, the partition with no open item, the top
+                                                     with its 6 listed reset arcs (0.95 to 2.27 ns)
+IS4    ``clock-window-rim_top``                      aclk within -0.254 to +0.247 ns of clk (fast)
+U8     ``utilization-rim_top``                       57.84%, die 9.324 mm2
+OC4    scan shift, equivalence, TM2 spacing, clock   all PASS: 16 chains of 2,331 to 2,332 flops
+       cells, top floorplan                          shifted through, both netlists equivalent,
+                                                     18 of 18 floorplan rules
+=====  ============================================  =================================================
+
+The top's stage margins now hold at every stage. The hold cells after
+global routing cost 66,868 um2 and 4.45 points of the top region's
+utilization in the same die, and 0.066 ns of the top's setup; power rose
+by 0.2 mW. The partition is F9's layout, signed off again in F10 on its
+rebuilt GDS, and its stage margins stay as SM12 measured them.
+``make signoff`` was not run in a clean clone of a commit with TB21, and
+``signoff run --release`` was not run on it.
