@@ -509,7 +509,7 @@ Placement takes the settings below.
      - A setup repair ahead of legalisation, so that the placed timing reads
        what the layout can reach before the tree.
    * - ``LEVEL_PLACE_SETUP_MARGIN``
-     - 0.15 ns
+     - 0.15 ns rim_beam, 0.30 ns rim_top
      - Setup margin of that repair. ``make place-gate-LEVEL`` fails in a
        mode whose placed setup slack is below it, unless the miss is listed
        in ``signoff/pending``. It is meant to cover the setup lost from
@@ -548,8 +548,9 @@ Placement takes the settings below.
        clocks the timer takes each view's clock tree path back on the
        partition's clock pin as negative latency.
    * - ``HOLD_SLACK_MARGIN``
-     - 0.1 ns
-     - The SRAM inputs need the hold margin.
+     - 0.1 ns rim_beam, 0.22 ns rim_top
+     - The SRAM inputs need the hold margin. The top's repair after global
+       routing covers what its estimate loses to sign-off (section 5).
 
 3.4 Clock tree
 --------------
@@ -625,10 +626,13 @@ their ``LEVEL.mk``.
      - ``sg13g2_dlygate*``
      - Released for the hold repair alone (section 2.2).
    * - ``LEVEL_CTS_HOLD_MARGIN``
-     - ``HOLD_SLACK_MARGIN`` at both levels
+     - ``HOLD_SLACK_MARGIN`` rim_beam, ``none`` rim_top
      - Hold margin of the repair behind the tree, or ``none`` for no hold
-       repair there. Leaving hold to global routing closed the partition's
-       hold margins but cost the top its setup margins (runs BH2, TH6).
+       repair there. The estimate from the placement lost up to 0.30 ns of
+       the top's hold at the fast corner (run TH6), and a tree margin that
+       covers it took 7,905 cells (run TH5), so the top repairs hold after
+       global routing alone. In the partition that cost the top its setup
+       margins (runs BH2, TH6).
    * - ``BACKEND_MACRO_HALO``
      - The floorplan's halo, 2 um
      - Cut rows keep it, for the n-well spacing of rule NW.b1.
@@ -669,7 +673,7 @@ Global routing takes the settings below.
        this margin. It is meant to cover the setup lost from global routing
        to sign-off (section 5).
    * - ``LEVEL_GRT_HOLD_DELAY_CELLS``
-     - 0 at both levels
+     - 0 rim_beam, 1 rim_top
      - With 1, the stage's repairs run in ``backend_post_grt.tcl`` in place
        of the stock ones (``SKIP_INCREMENTAL_REPAIR``), and its hold repair
        may take the delay cells, which the stock repair finds barred: run
@@ -731,9 +735,10 @@ settings below.
      - About what sign-off's 12% higher slow-corner wire capacitance costs a
        long net. The repair runs on the routed design's extraction.
    * - ``LEVEL_ECO_HOLD_MARGIN``
-     - ``HOLD_SLACK_MARGIN`` at both levels
+     - ``HOLD_SLACK_MARGIN`` rim_beam, 0.10 ns rim_top
      - Hold margin on the extraction, which sign-off's loses nothing to, so
-       a higher margin before routing need not be carried here (run TH5).
+       the top's higher margin before routing is not carried here: with it,
+       the routed repair put in 3,729 cells more (run TH1).
    * - Crosstalk buffering
      - Off
      - No limit of the project asks for it, and it costs buffers and tracks
@@ -829,9 +834,10 @@ specification states, by ``make rc-correlation-LEVEL`` on the level's
 whole sign-off run. The partition's table, fitted to sign-off run F6,
 holds every routed entry of the partition built with it within 3.1% at
 all three corners (run RC11 on F9). The top's table, fitted to the top's
-layout TS4, holds every routed entry of the top built with it within 3.6%,
-Metal5 capacitance the farthest (run RC12 on TS6, record "Run RC1:
-rim_beam wire RC against extraction", section 11). Against the earlier
+layout TS4, holds every routed entry of the top built with it within 3.9%,
+Metal5 capacitance the farthest (run RC13 on TS9, layout TB21; 3.6% in
+run RC12 on TS6, record "Run RC1: rim_beam wire RC against extraction",
+section 11). Against the earlier
 layouts Metal5 read 5.4% above the fit (RC8) and 5.7% below it (RC10), so
 its coefficient moves by about 6% between layouts of one floorplan, and
 the top's table holds it only as long as the layout does. Metal1, TopVia1
@@ -843,54 +849,60 @@ and TopVia2 carry no signal routing and are unchecked.
 Each repair aims at a setup margin, which is also its stage's gate: at
 placement (``LEVEL_PLACE_SETUP_MARGIN``, ``make place-gate-LEVEL``), after
 the tree (``LEVEL_CTS_SETUP_MARGIN``) and after global routing
-(``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired with 0.10 ns
-(``HOLD_SLACK_MARGIN``) and not gated. Placement puts the clock gates'
+(``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired at ``HOLD_SLACK_MARGIN``
+(0.10 ns in the partition, after the tree and after global routing; 0.22
+ns at the top, after global routing alone) and on the routed database at
+0.10 ns, and not gated. Placement puts the clock gates'
 measured latency (-0.16 ns in the partition) on their clock pins, which
 took out the placement loss at gate enables.
 
 ``make stage-margins-LEVEL`` measures each stage's loss to sign-off as
 11.5 RC table and stage margins of the specification defines it. The table
 below gives each margin and the worst loss in ns, mode func, at the slow
-corner for setup, on the layouts of commit a17a486. The top's tree is gated
-at 0.60 ns, below its margin of 0.70 ns.
+corner for setup, on the partition of commit a17a486 (run SM12 on F9) and
+the top of commit 518cae0 (run SM14 on TS9). The top's tree is gated at
+0.60 ns, below its margin of 0.70 ns, and the top repairs no hold after
+the tree, so its losses there are reported and not judged (n.j.).
 
 ======================  ========  ==============  ========  ==============
-Stage and check         rim_beam  rim_beam SM12   rim_top   rim_top SM13
+Stage and check         rim_beam  rim_beam SM12   rim_top   rim_top SM14
                         margin                    margin
 ======================  ========  ==============  ========  ==============
-Placement, setup        0.15      0.259           0.15      0.140
-Tree, setup             0.20      0.356           0.70      -0.062
-Global route, setup     0.30      0.280           0.53      -0.042
-Tree, hold, slow        0.10      0.224           0.10      0.096
-Tree, hold, fast        0.10      0.594           0.10      0.277
-Global route, hold,     0.10      0.041           0.10      0.111
+Placement, setup        0.15      0.259           0.30      0.198
+Tree, setup             0.20      0.356           0.70      0.149
+Global route, setup     0.30      0.280           0.53      0.259
+Tree, hold, slow        0.10      0.224           none      0.003 (n.j.)
+Tree, hold, fast        0.10      0.594           none      0.246 (n.j.)
+Global route, hold,     0.10      0.041           0.22      0.162
 slow
-Global route, hold,     0.10      0.028           0.10      0.152
+Global route, hold,     0.10      0.028           0.22      0.206
 fast
 ======================  ========  ==============  ========  ==============
 
-The top's setup margins hold at every stage since its port buffers are
-sized for their wire, which let its tree's repair reach the loss of run
-SM11. The partition's setup losses at placement and after the tree exceed
-their margins at 7 and 4 SRAM write-data registers of the accumulators,
-which the area recovery leaves within 1 ns of failing (474 endpoints
-against 84 in run SM10, where every setup loss lay within its margin).
-Hold losses after the tree exceed 0.10 ns at both levels, at reset and
-scan pins whose long nets the estimate from the placement prices slow,
-and at the top also after global routing, at the partitions' data pins. A
-higher hold margin in the partition costs area that the die goal leaves no
-room for. The runs are recorded in "Run SM1: rim_beam setup margins by
-stage", runs SM3, SM4 and SM10 to SM13.
+Every stage margin of the top holds. Its estimate from the placement
+lost up to 0.302 ns of hold at the fast corner to sign-off (run TH6), at
+the datapath's scan inputs, and its global routing up to 0.199 ns at the
+slow corner (runs TH8, TH9), so the top repairs hold after global routing
+alone, at 0.22 ns with the delay cells, and its placement aims at 0.30 ns
+(runs TH10, TH11). That took 6,724 hold cells against 1,933 and 0.066 ns
+of setup at sign-off, in the same die. The partition's setup losses at
+placement and after the tree exceed their margins at 7 and 4 SRAM
+write-data registers of the accumulators, which the area recovery leaves
+within 1 ns of failing (474 endpoints against 84 in run SM10, where every
+setup loss lay within its margin), and its hold losses after the tree
+exceed 0.10 ns at reset and scan pins, whose long nets the estimate from
+the placement prices slow. The runs are recorded in "Run SM1: rim_beam
+setup margins by stage", runs SM3, SM4 and SM10 to SM14.
 
-Runs BH1 to BH5 and TH1 to TH7 tried other arrangements of the hold repair
-and higher setup margins in the partition. With no hold repair behind the
-tree, hold repaired after global routing with the delay cells, and setup
-margins of 0.30, 0.40 and 0.35 ns, the partition met every stage margin
-(run BH2, setup +0.752 ns, hold +0.109 ns at sign-off's timing) at 62.34%
-utilization, 0.34 points over its target in the same outline. On that
-partition the top's setup margins at placement and after the tree failed
-(1.767 and 0.925 ns, run TH6), at merge registers fed through the band,
-whose nets global routing drew a third to a half longer in capacitance
-than the estimate from the placement. No arrangement closed both levels
-in the die goal, so the settings above stand (record "Runs BH1 to BH5 and
-TH1 to TH7: hold by stage").
+Runs BH1 to BH5 and TH1 to TH11 tried other arrangements of the hold
+repair, and higher setup margins in the partition. With no hold repair
+behind the tree, hold repaired after global routing with the delay cells,
+and setup margins of 0.30, 0.40 and 0.35 ns, the partition met every
+stage margin (run BH2, setup +0.752 ns, hold +0.109 ns at sign-off's
+timing) at 62.34% utilization, 0.34 points over its target in the same
+outline. On that partition the top's setup margins at placement and after
+the tree failed (1.767 and 0.925 ns, run TH6), at merge registers fed
+through the band, whose nets global routing drew a third to a half longer
+in capacitance than the estimate from the placement. So the partition
+keeps its settings (record "Runs BH1 to BH5 and TH1 to TH11: hold by
+stage").

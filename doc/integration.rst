@@ -18,27 +18,24 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
-The block is delivered as layout TB20 (commit a17a486), with the four
+The block is delivered as layout TB21 (commit 518cae0), with the four
 partitions of layout BG14. It measures 3720.48 um by 2506.14 um
-(9.324 mm2) and draws 250.1 mW at the typical corner on the workload of
-sign-off run TS6. Every figure below names the run that made it. The
-outline, pins, supply straps and obstructions are read from the LEF and GDS
-of hand-off run HV6, the timing-view figures of sections 2, 4 and 8 from
-its Liberty views, and the clock window of section 2.2 from run IS3 on
-layout TB20.
+(9.324 mm2), the die and floorplan of the previous layout TB20. Every
+figure below names the run that made it. The outline, pins, supply straps
+and obstructions are read from the LEF and GDS of hand-off run HV7, the
+timing-view figures of sections 2, 4 and 8 from its Liberty views, and the
+clock window of section 2.2 from run IS4 on layout TB21.
 
-The whole sign-off passed on the partition in run F9 and on the top in run
-TS7, which holds every port budget, the clock skew at the port registers
-and the IR limits. The figures quoted from run TS6 are those of the same
-layout, whose run failed only the pending row of the die goal that it
-found met.
-
-One result was not obtained again on these layouts and keeps the run that
-made it: the hold slacks of mode ``shift`` between the clocks come from run
-IS1 on layout TS3 (commit 3242cf0, 3810.24 um by 2422.98 um), whose ports,
-constraints and clock structure the current layout keeps. The shift
-simulation through every scan chain passed on layouts BG14 and TB20 (run
-OC3).
+The whole sign-off passed on the partition in run F10 and on the top in
+run TS9, which holds every port budget, the clock skew at the port
+registers and the IR limits; the top draws 250.3 mW at the typical corner
+on the workload of TS9. Run F10 repeated F9 on the partition's GDS as the
+rebuild of commit a3425c0 wrote it again, with the same layout and F9's
+figures to the last digit. TB21 holds 6,724 hold cells against 1,933 in
+TB20 (final DEF of each layout). The shift simulation through every scan
+chain passed on layouts BG14 and TB21 (run OC4). The hold slacks of mode ``shift`` between the clocks
+come from run IS1 on layout TS3 (commit 3242cf0, 3810.24 um by 2422.98 um),
+whose ports, constraints and clock structure the current layout keeps.
 
 2 Clocks
 ========
@@ -59,36 +56,37 @@ defined on their ports with waveforms starting at 0, as below.
     create_clock -name aclk -period 13.020 -waveform {0 6.510} [get_ports aclk]
 
 Inside the block, ``clk`` is driven from a ``sg13g2_buf_16`` near the die
-centre, and ``aclk`` passes 11 ``sg13g2_buf_2`` ahead of its tree, so that
-its edges reach the crossing registers with those of ``clk`` (layout TB20).
+centre, and ``aclk`` passes 13 ``sg13g2_buf_2`` ahead of its tree, so that
+its edges reach the crossing registers with those of ``clk`` (layout TB21).
 The chip's clock network therefore delivers both clocks to their pins with
 coincident rising edges, within the window of section 2.2. The two pins lie
 2.52 um apart at the foot of the south edge.
 
 The table below gives the insertion delay from each pin at the sharpest
-input slew of the timing views of hand-off run HV6
-(``max_clock_tree_path`` and ``min_clock_tree_path``, rising edge), and
-the mean arrival at the registers in mode ``func`` that sign-off run TS6
-timed (in ns). The early ``clk`` figure is the SRAMs' clock, which is
-taken near the root of the tree.
+input slew of the timing views of hand-off run HV7
+(``max_clock_tree_path`` and ``min_clock_tree_path``, rising edge, in ns).
+The early ``clk`` figure is the SRAMs' clock, which is taken near the root
+of the tree.
 
 ======  ===============  ===============  ===============  ===============
 Corner  ``clk`` late     ``clk`` early    ``aclk`` late    ``aclk`` early
 ======  ===============  ===============  ===============  ===============
-slow    2.187 (2.163)    1.399            2.244 (2.257)    2.216
-typ     1.469 (1.417)    0.933            1.440 (1.445)    1.416
-fast    1.059 (0.989)    0.658            1.001 (0.998)    0.976
+slow    2.339            1.486            2.429            2.387
+typ     1.559            1.012            1.556            1.504
+fast    1.127            0.726            1.082            1.022
 ======  ===============  ===============  ===============  ===============
 
-Figures in brackets are the mean register arrival, from which the port
-budgets of section 4 count. The pin capacitance is 0.045 pF on ``clk`` and
-0.007 pF on ``aclk`` at the slow corner.
+The port budgets of section 4 count from the mean arrival of the clock at
+the registers, which sign-off run TS9 found at 2.358, 1.541 and 1.066 ns
+on ``clk`` and 2.434, 1.542 and 1.055 ns on ``aclk`` at the slow, typical
+and fast corners, within 0.07 ns of the late insertion delay above. The pin capacitance
+is 0.056 pF on ``clk`` and 0.007 pF on ``aclk`` at the slow corner.
 
 2.2 Skew between the pins
 -------------------------
 
 A skew between the two pins adds directly to the paths between the clocks.
-Run IS3 (``make clock-window-rim_top``) timed those paths on layout TB20 in
+Run IS4 (``make clock-window-rim_top``) timed those paths on layout TB21 in
 mode ``func`` at each corner, from register to register, with sign-off's
 extraction of that corner, the partitions as their timing views and the
 block's constraints, including the clock uncertainty (0.20 ns setup, 0.05 ns
@@ -101,21 +99,22 @@ they allow.
 ======  =================  =================  =================  =================  ===================
 Corner  clk to aclk setup  clk to aclk hold   aclk to clk setup  aclk to clk hold   Window of ``s``
 ======  =================  =================  =================  =================  ===================
-slow    +2.815             +0.610             +3.688             +0.561             -0.561 to +0.610
-typ     +4.154             +0.361             +4.768             +0.316             -0.316 to +0.361
-fast    +4.924             +0.211             +5.355             +0.183             -0.183 to +0.211
+slow    +2.634             +0.706             +4.046             +0.792             -0.792 to +0.706
+typ     +4.006             +0.440             +4.993             +0.434             -0.434 to +0.440
+fast    +4.824             +0.247             +5.473             +0.254             -0.254 to +0.247
 ======  =================  =================  =================  =================  ===================
 
 The binding window is the fast corner's, so ``aclk`` may reach its pin at
-most 0.211 ns after ``clk`` and at most 0.183 ns before it, beyond the clock
+most 0.247 ns after ``clk`` and at most 0.254 ns before it, beyond the clock
 uncertainty already in the constraints. At the fast corner the worst hold
-path from ``clk`` to ``aclk`` ends at ``u_axi_slave.s_axi_rdata[17]``, and
-at every corner the worst the other way ends at
-``u_core_access.address[7]``. Ports were left out, because their budgets
+path from ``clk`` to ``aclk`` ends at ``u_axi_slave.irq_status_done``, and
+the worst the other way at ``u_core_access.request``. At the slow and
+typical corners the worst hold path from ``aclk`` to ``clk`` ends at
+``u_sequencer.win_start[12]``. Ports were left out, because their budgets
 count from the block's own clock arrival (section 4).
 
 In scan shift both clocks are driven by the same 25 MHz tester clock. Run
-IS3 did not time mode ``shift``. The same window is assumed to hold there,
+IS4 did not time mode ``shift``. The same window is assumed to hold there,
 because on the earlier layout TS3 run IS1 found the hold slacks of
 ``shift`` equal to those of ``func``.
 
@@ -147,8 +146,8 @@ of its synchronizers, ``rst_n`` within 6.510 ns of ``clk`` and ``aresetn``
 within 13.020 ns of ``aclk``, both with ``set_max_delay -ignore_clock_latency``
 and with no removal check. The timing views fold the clock tree into the
 reset arcs and come out optimistic against flat timing at every corner, by
-0.89 to 1.97 ns on ``rst_n`` and 0.94 to 2.12 ns on ``aresetn`` (read-back
-check of hand-off run HV6). The chip's constraints must therefore keep these
+0.95 to 2.14 ns on ``rst_n`` and 1.00 to 2.27 ns on ``aresetn`` (read-back
+check of hand-off run HV7). The chip's constraints must therefore keep these
 two max-delay bounds on the pins rather than time the resets by the views.
 In scan mode both resets reach the registers through the synchronizers'
 bypass and are timed as tester inputs (section 4).
@@ -228,12 +227,13 @@ the mean arrival of the port's clock at the block's registers, not from the
 clock pin, once the tree is built (``at_mean_arrival`` of the sign-off
 command's SDC procedures). The clock's insertion delay of section 2.1 lies
 between the pin and that reference, so a budget seen from the pins is later
-by about 2.2 ns at the slow corner. The timing views give the same
-requirements against the clock pins, and are the model that the chip is
-timed with. At the slow corner of the views of hand-off run HV6, for
-example, ``smp_in_valid`` needs up to 1.715 ns of hold, and
-``smp_out_valid`` arrives up to 4.46 ns after ``clk`` at its pin at the
-largest load and clock slew of its table.
+by about the late insertion delay, 2.34 ns for ``clk`` and 2.43 ns for
+``aclk`` at the slow corner. The timing views give the same requirements
+against the clock pins, and are the model that the chip is timed with. At
+the slow corner of the views of hand-off run HV7, for example,
+``smp_in_valid`` needs up to 1.839 ns of hold, and ``smp_out_valid``
+arrives up to 4.96 ns after ``clk`` at its pin at the largest load and
+clock slew of its table.
 
 5 Programming
 =============
@@ -334,7 +334,7 @@ writes no records.
 ======
 
 The pins of ``rim_top`` lie on the west, east and south edges, as listed
-below from the hand-off LEF of run HV6. Every signal pin is a rectangle of
+below from the hand-off LEF of run HV7. Every signal pin is a rectangle of
 0.20 um by 0.72 um, on Metal3 at the west and east edges and on Metal2 at
 the south edge, with its long side into the block.
 
@@ -381,7 +381,7 @@ the specification's port table.
 -----------
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. In
-the hand-off LEF of run HV6 both are pins on TopMetal2 only, 28 horizontal
+the hand-off LEF of run HV7 both are pins on TopMetal2 only, 28 horizontal
 straps a rail, each 8.00 um wide, 90 um apart and running from x 2.88 um
 to x 3717.60 um, that is across the core and 2.88 um short of the west and
 east edges. The top ``VDD`` strap is centred at y 2498.78 um and the top
@@ -389,7 +389,7 @@ east edges. The top ``VDD`` strap is centred at y 2498.78 um and the top
 pitch, so the two rails alternate 45 um apart. Sign-off fed every strap as
 an ideal supply, so the chip's grid joins every strap of both rails, on
 TopMetal2 at its west and east ends, since no layer lies above it. In
-the GDS of hand-off run HV6 the 2.88 um margins hold no TopMetal2 shape of
+the GDS of hand-off run HV7 the 2.88 um margins hold no TopMetal2 shape of
 the block (drawn, pin or fill). The LEF's obstruction covers them, so a
 chip tool that honours it cannot reach the straps' ends, and the joins must
 be drawn by the chip's grid set-up. No other layer carries supply at the
@@ -407,19 +407,21 @@ table below gives the figures.
 ========================================  ===========  ===========  =========
 Drop                                      ``VDD``      ``VSS``      Run
 ========================================  ===========  ===========  =========
-Top grid, from the TopMetal2 pins         0.126%       0.150%       TS6
-Partition grid, from its TopMetal1 pins   0.086%       0.097%       F9
-Sum, an upper bound for any cell          0.212%       0.247%       derived
-Left of 3% for the chip's grid            2.788%       2.753%       derived
+Top grid, from the TopMetal2 pins         0.151%       0.107%       TS9
+Partition grid, from its TopMetal1 pins   0.086%       0.097%       F10
+Sum, an upper bound for any cell          0.237%       0.204%       derived
+Left of 3% for the chip's grid            2.763%       2.796%       derived
 ========================================  ===========  ===========  =========
 
-The sum is a bound and was not measured as one figure, since the top's worst
-drops lie at its own cells near the west and east edges and not at the
-partition pins. The specification's split assigns the whole 3% to the block,
-measured from its pins, and leaves the chip's grid no share of its own. The
-last row is the share that the block leaves unused, which the chip may take
-if it holds the 3% from its supply to every cell. The drop at the slow
-corner and the current density in the straps were not measured.
+In run TS9 the worst drops lay at a hold cell near the west edge on
+``VDD`` and at an output buffer near the east edge on ``VSS``. The sum is a
+bound and was not measured as one figure, since the
+top's worst drops lay at its own cells near the west and east edges and not
+at the partition pins. The specification's split assigns the whole 3% to the
+block, measured from its pins, and leaves the chip's grid no share of its
+own. The last row is the share that the block leaves unused, which the chip
+may take if it holds the 3% from its supply to every cell. The drop at the
+slow corner and the current density in the straps were not measured.
 
 8 Scan
 ======
@@ -428,11 +430,11 @@ The design has 16 scan chains, stitched by location after placement.
 Chain ``i`` enters on ``scan_in[i]``, passes a segment of top-level
 flip-flops and chain ``i mod 4`` of partition ``i div 4``, and leaves on
 ``scan_out[i]``. The ``aclk`` flip-flops form the head segment of chain 15.
-On the final layouts TB20 and BG14 chain 0 holds 2,332 flip-flops and
+On the final layouts TB21 and BG14 chain 0 holds 2,332 flip-flops and
 every other chain 2,331, of which 1,864 lie in the partition (traced
 through the final DEF of each level). The shift simulation passed through
-all 16 chains of the top and the four of the partition on these layouts
-(run OC3).
+all 16 chains of the top on layout TB21 (run OC4) and the four of the
+partition on layout BG14 (run OC3).
 
 The scan pins are used as below.
 
@@ -452,8 +454,8 @@ Pin               Use
 
 Both clocks are driven at 25 MHz from one tester clock, and every port has a
 budget of 10.0 ns of the 40 ns period in mode ``shift`` (section 4). In the
-functional view of hand-off run HV6, ``scan_en`` has a setup of up to
-15.6 ns against ``clk`` at the slow corner, more than two periods, so it must
+functional view of hand-off run HV7, ``scan_en`` has a setup of up to
+10.8 ns against ``clk`` at the slow corner, more than one period, so it must
 settle before the clocks run at speed. The timing views are written in mode
 ``func`` alone, and shift timing at chip level needs the netlist, parasitics
 and ``shift`` constraints of section 12. Capture at the functional clock
@@ -480,30 +482,30 @@ test of the SRAMs is therefore not possible with the block as delivered.
 10 Keep-outs and blockages
 ==========================
 
-The hand-off LEF (run HV6) obstructs the whole outline, from 0 to 3720.48
+The hand-off LEF (run HV7) obstructs the whole outline, from 0 to 3720.48
 um and from 0 to 2506.14 um, on every metal layer from Metal1 to TopMetal2.
 The chip routes nothing over the block and reaches it only at its pins and
 supply straps. The block's rows, and so its cells and partitions, lie
 inside its core, 2.88 um from the west and east edges and 3.78 um from the
-south and north edges (layout TB20). No halo round the block is specified,
+south and north edges (layout TB21). No halo round the block is specified,
 and the chip's n-well spacing and fill rules across the block's edge were
 not checked at chip level.
 
 The GDS holds the block's metal fill, on TopMetal1 and TopMetal2 as well,
-and the chip must add no fill over the outline. Sign-off did not check
-metal density in either run (F9, TS6), and it took the SRAMs, and at the
-top the partitions, as black boxes in DRC and LVS. The chip's density and
-DRC runs must therefore cover the block's GDS as well.
+and the chip must add no fill over the outline. The sign-off command
+checks no metal density, and it takes the SRAMs, and at the top the
+partitions, as black boxes in DRC and LVS (runs F10 and TS9). The chip's density and DRC runs must therefore cover the
+block's GDS as well.
 
 11 Antenna
 ==========
 
 Sign-off's antenna check found no net that breaks an antenna rule at either
-level (runs F9 and TS6). The top holds 740 diodes (``sg13g2_antennanp``),
+level (runs F10 and TS9). The top holds 738 diodes (``sg13g2_antennanp``),
 736 at the partitions' inputs and beside the gates that their outputs drive,
-and 4 from the router's repair. Each partition holds one more, from the
-router's repair (final DEFs of layouts TB20 and BG14). The hand-off LEF of
-run HV6 carries the antenna figures of the block's pins, a gate area on 212
+and 2 from the router's repair. Each partition holds one more, from the
+router's repair (final DEFs of layouts TB21 and BG14). The hand-off LEF of
+run HV7 carries the antenna figures of the block's pins, a gate area on 212
 pins and a diffusion area on 187, with the partial metal and cut areas of
 the wiring inside. The chip's antenna check judges a net into the block by
 these figures. The block's inputs meet a buffer at the pin, so a chip net
@@ -518,10 +520,11 @@ The views below are built by ``make handoff`` for each of ``rim_top`` and
 sums. The top's netlist and parasitics hold the top alone and name each
 partition as an instance of ``rim_beam``, whose own netlist and
 parasitics complete them. What each view leaves out is given with it. The
-contents were read from the top's hand-off of run HV6, whose parasitics
-are copies of the sign-off command's extraction of layout TB20. The
+contents were read from the top's hand-off of run HV7, whose parasitics
+are copies of the sign-off command's extraction of layout TB21. The
 partition's views were checked only by the hand-off's read-back, which
-passed with no open figure (run HV6).
+passed with no open figure (run HV7). The partition's GDS of HV7 is the
+file that run F10 signed off.
 
 .. list-table::
    :header-rows: 1

@@ -674,7 +674,7 @@ divided by the core area less the SRAM and partition area. The target
 utilization of the partition is 62%.
 
 =================================================  ====================  ======================
-Item                                               Estimate              Measured (BG14, TB20)
+Item                                               Estimate              Measured (BG14, TB21)
 =================================================  ====================  ======================
 Cells of one ``rim_beam`` after synthesis          about 28,000          40,427
 Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.884 mm2
@@ -683,15 +683,17 @@ Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.801 m
 Utilization of ``rim_beam``                        62%                   61.91%
 Outline of one ``rim_beam``                        n/a                   1.821 mm2
 Cells of the top after synthesis                   about 22,000          30,162
-Standard cells of the top region                   n/a                   0.801 mm2
+Standard cells of the top region                   n/a                   0.868 mm2
 SRAMs of the top region (ten 256x32)               n/a                   0.495 mm2
 Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        1.996 mm2
-Utilization of the top region                      n/a                   53.39%
+Utilization of the top region                      n/a                   57.84%
 Die                                                6.6 to 7.2 mm2        9.324 mm2
 =================================================  ====================  ======================
 
-The measured figures are those of the final layouts of runs BG14 and TB20
-(``make utilization-rim_beam utilization-rim_top``, runs U6 and U7). The
+The measured figures are those of the final layouts of runs BG14 and TB21
+(``make utilization-rim_beam utilization-rim_top``, runs U6 and U8); the
+top's layout TB21 has the floorplan of TB20 and 6,724 hold cells against
+1,933. The
 partition holds 40,427 cells after synthesis against about 28,000 planned,
 and its standard-cell area is 0.88 mm2 against at most 0.67 mm2, so the
 four partitions at 62% take 7.29 mm2 and the die misses the outline of
