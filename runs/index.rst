@@ -206,6 +206,8 @@ HV7   both      518cae0   views         n/a       n/a       n/a        n/a      
 IS4   rim_top   518cae0   clock window  +2.634    n/a       +0.247     n/a       n/a      n/a         stage_margins.rst
 U8    rim_top   518cae0   utilization   n/a       n/a       n/a        n/a       n/a      868,258     stage_margins.rst
 OC4   rim_top   518cae0   own checks    n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
+MS6   both      bb497c0   sign-off      +0.831    0         +0.109     0         0        868,258     release.rst
+RL5   both      bb497c0   release bars  +0.831    0         +0.109     0         0        868,258     release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.0, 1.1 and 1.2 of Palembango-RIM
+.. Releases 1.0 to 1.3 of Palembango-RIM
 .. ============================================================================
 
 ==========================
@@ -307,3 +307,89 @@ reset arcs in its own timing view stay open at commit 98a5869
 committed for the ``rebuilt`` check, since they carry the layout tool's
 name. Later commits change the top's hold repair (run TH11), which the
 release does not hold.
+
+==========================
+Run MS6: release 1.3
+==========================
+
+17. Release
+===========
+
+Release 1.3 is commit bb497c0: the RTL frozen at commit 7a5168d, the
+partition of layout BG14 and the top of layout TB21, built by the flow of
+commit 518cae0, with the sign-off configuration, records and documents of
+that commit. Both levels are signed off: SIGNOFF PASS in runs F10 and TS9,
+again in the clean clone of run MS6, and with the release bars in run RL5.
+The partition's stage-margin check fails, as ``signoff/pending`` lists,
+and the outline of 7 mm2 and the top's two reset arcs stay open.
+
+18. Changes since release 1.2
+=============================
+
+* The flow sets each level's hold repair by stage: a margin after the
+  tree or none, delay cells in the repair after global routing, and a
+  margin on the routed database. The partition keeps the stock order.
+* Top: no hold repair after the tree, hold after global routing at 0.22 ns
+  with the delay cells, 0.10 ns on the routed database, and a placement
+  margin of 0.30 ns (layout TB21). Every stage margin of the top holds.
+* The stage-margin check reports, and does not judge, the hold loss of a
+  stage that repairs no hold.
+
+The runs are in the record "Runs BH1 to BH5 and TH1 to TH11: hold by
+stage" and "Runs TB21, F10, TS9 and SM14: the top with hold after global
+routing".
+
+19. Release run
+===============
+
+Run MS6 is ``make signoff`` in a clean clone of commit bb497c0 with an
+empty home folder and an empty build folder, on the flow's default of six
+threads, while CI ran on another clone. It took 4,024 s (67.1 minutes)
+and ended with exit status 2, since the partition's stage-margin check
+fails as ``signoff/pending`` lists it. The table below gives its verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, 29 checks, figures those of F10
+                                                 (record passes)
+``signoff-rim_top``                              SIGNOFF PASS, 30 checks, figures those of TS9
+                                                 (record passes)
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 6 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 61.91% (top 57.84%, measured only)
+``platform-check``                               PASS
+``flat-timing-rim_top``                          PASS, setup +0.669 ns, hold +0.104 ns
+``rc-correlation-rim_beam``, ``-rim_top``        PASS
+``stage-margins-rim_top``                        PASS, the figures of SM14
+``stage-margins-rim_beam``                       FAIL, the misses of SM12
+===============================================  ==================================================
+
+Every figure equals that of the runs made in the working build (F10, TS9,
+FT7, RC11, RC13, SM12, SM14, U6, U8, HV7), so the layouts rebuild exactly
+from the committed files. CI (``.ci/run``) on a clean clone of the same
+commit with an empty home folder passed its 36 steps in 1,502 s (run
+CI7).
+
+20. Release bars
+================
+
+Run RL5 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS6, in the same clean clone of commit bb497c0, one level
+after the other. The table below gives its verdicts as they came out.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 29 checks passed                        451 s
+rim_top     SIGNOFF PASS, 30 checks passed                        1,122 s
+==========  ====================================================  ========
+
+21. Not done
+============
+
+The partition's stage margins, the outline of 7 mm2 and the top's reset
+arcs in its own timing view stay open (``signoff/pending``). The hand-off
+LEF and Liberty views were not committed for the ``rebuilt`` check, since
+they carry the layout tool's name.

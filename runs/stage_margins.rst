@@ -513,5 +513,6 @@ global routing cost 66,868 um2 and 4.45 points of the top region's
 utilization in the same die, and 0.066 ns of the top's setup; power rose
 by 0.2 mW. The partition is F9's layout, signed off again in F10 on its
 rebuilt GDS, and its stage margins stay as SM12 measured them.
-``make signoff`` was not run in a clean clone of a commit with TB21, and
-``signoff run --release`` was not run on it.
+``make signoff`` in a clean clone of commit bb497c0 rebuilt both levels
+with the same figures and signed them off again, and the release bars
+passed on them (release 1.3, record "Run MS6: release 1.3").
