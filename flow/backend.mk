@@ -39,10 +39,10 @@ BACKEND_OVERRIDES = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX
                       ROUTING_LAYER_ADJUSTMENT BACKEND_MACRO_HALO MATCH_CELL_FOOTPRINT,$(name)=$($(name)))
 
 BACKEND_CTS_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_tracks.tcl backend_macro_rows.tcl backend_pre_cts.tcl \
-                           backend_post_cts.tcl backend_figures.tcl layer_rc.tcl sram_clock.tcl) \
+                           backend_post_cts.tcl backend_figures.tcl layer_rc.tcl sram_clock.tcl long_net_drivers.tcl recovery_margin.tcl) \
                          $(BACKEND_TOOL_TCL)
 BACKEND_GRT_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_fastroute.tcl backend_pre_grt.tcl backend_post_grt.tcl \
-                           backend_figures.tcl layer_rc.tcl) \
+                           backend_figures.tcl layer_rc.tcl long_net_drivers.tcl recovery_margin.tcl) \
                          $(BACKEND_TOOL_TCL)
 BACKEND_ROUTE_SCRIPTS := $(FLOW_COMMON)/backend_settings.mk
 BACKEND_ECO_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_eco.tcl backend_figures.tcl tie_share.tcl)

@@ -29,7 +29,7 @@ FLOW_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CELL_LISTS    := $(sort $(wildcard $(ROOT)/flow/common/cells/*.txt))
 
 FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/common/,size_die.tcl scan_swap.tcl edge_pins.tcl layer_rc.tcl)
-PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/common/,layer_rc.tcl report_timing.tcl region_adopt.tcl place_repair.tcl scan_stitch.tcl reset_tree.tcl tie_share.tcl clock_gate_latency.tcl port_buffers.tcl)
+PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/common/,layer_rc.tcl report_timing.tcl region_adopt.tcl place_repair.tcl scan_stitch.tcl reset_tree.tcl tie_share.tcl clock_gate_latency.tcl port_buffers.tcl long_net_drivers.tcl)
 
 # Timing view corners: the cells' and the SRAMs' Liberty of each
 VIEW_CORNERS      := slow typ fast

@@ -4,6 +4,8 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)/backend_figures.tcl
+source $::env(FLOW_COMMON)/recovery_margin.tcl
+source $::env(FLOW_COMMON)/long_net_drivers.tcl
 
 # ----------------------------------------------------------------------------
 # Clocks without a tree
@@ -89,8 +91,11 @@ repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper -setup
 if {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY)} {
-    repair_timing -recover_power 100 -setup_margin $::env(CTS_SETUP_MARGIN)
+    repair_timing -recover_power 100 -setup_margin [recovery_margin $::env(CTS_SETUP_MARGIN)]
 }
+
+# Drive-1 cells on long nets near the margin
+long_net_drivers
 
 # Delay cells serve hold repair alone. Hold is repaired here only where
 # the level gives the tree stage a hold margin (CTS_HOLD_MARGIN), and

@@ -4,6 +4,8 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)/backend_figures.tcl
+source $::env(FLOW_COMMON)/recovery_margin.tcl
+source $::env(FLOW_COMMON)/long_net_drivers.tcl
 
 # ----------------------------------------------------------------------------
 # Repairs on the global-routing estimate
@@ -34,7 +36,8 @@ if {$::env(GRT_HOLD_DELAY_CELLS)} {
 # Slack beyond the margin is given back as area where the level asks
 if {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY)} {
     global_route -start_incremental
-    repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -recover_power 100 -setup_margin [recovery_margin $::env(SETUP_SLACK_MARGIN)]
+    long_net_drivers
     detailed_placement
     global_route -end_incremental
 }

@@ -8,10 +8,32 @@
 # placement sees. The gates' clock pins take CLOCK_GATE_LATENCY (ns, from
 # the routed layout's gate-to-register delay) as ideal latency, which no
 # later stage reads once the clocks are propagated.
+#
+# Ideal latency set on a pin carries to every pin behind it, which would
+# clock the gated registers early too, while the tree balances them with
+# the rest. The pins that the gates clock therefore take 0 ns.
 if {[info exists ::env(CLOCK_GATE_LATENCY)] && $::env(CLOCK_GATE_LATENCY) != 0} {
     set latency_gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]
+    set latency_sinks {}
     if {[llength $latency_gates] > 0} {
         set_clock_latency $::env(CLOCK_GATE_LATENCY) [get_pins -of_objects $latency_gates -filter "name == CLK"]
+
+        set latency_block [ord::get_db_block]
+        foreach latency_gate $latency_gates {
+            set latency_net [[[$latency_block findInst [get_full_name $latency_gate]] findITerm GCLK] getNet]
+            if {$latency_net eq "NULL"} {
+                continue
+            }
+            foreach latency_iterm [$latency_net getITerms] {
+                if {![$latency_iterm isOutputSignal]} {
+                    lappend latency_sinks [$latency_iterm getName]
+                }
+            }
+        }
+        if {[llength $latency_sinks] > 0} {
+            set_clock_latency 0 [get_pins $latency_sinks]
+        }
     }
-    puts "clock_gate_latency: $::env(CLOCK_GATE_LATENCY) ns at [llength $latency_gates] clock gates"
+    puts "clock_gate_latency: $::env(CLOCK_GATE_LATENCY) ns at [llength $latency_gates] clock gates,\
+          0 ns at the [llength $latency_sinks] pins behind them"
 }

@@ -11,6 +11,7 @@
 
 source $::env(FLOW_COMMON)/clock_gate_latency.tcl
 source $::env(FLOW_COMMON)/port_buffers.tcl
+source $::env(FLOW_COMMON)/long_net_drivers.tcl
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -setup_margin $::env(PLACE_SETUP_MARGIN)
 
@@ -18,3 +19,6 @@ repair_timing -setup -skip_last_gasp -setup_margin $::env(PLACE_SETUP_MARGIN)
 if {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY)} {
     repair_timing -recover_power 100 -setup_margin $::env(PLACE_SETUP_MARGIN)
 }
+
+# Drive-1 cells on long nets near the margin
+long_net_drivers

@@ -79,6 +79,15 @@ export SCAN_TREE_CELLS       = sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_4
 # slack beyond each stage's margin back as area
 export AREA_RECOVERY         = 1
 
+# The recovery after placement keeps every path 1.3 ns from failing, above
+# the stage-margin check's window of 1 ns and the loss of global routing,
+# so that it spends no slack that placement has already judged. A drive-1
+# cell on 0.025 pF of wire or more within 1.5 ns of failing takes its
+# drive-2 twin after each stage's recovery.
+export RECOVERY_SETUP_FLOOR  = 1.3
+export LONG_NET_DRIVER_CAP   = 0.025
+export LONG_NET_DRIVER_SLACK = 1.5
+
 export PLACE_DENSITY        = 0.68
 export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/region_adopt.tcl

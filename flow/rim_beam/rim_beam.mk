@@ -17,14 +17,22 @@ rim_beam_CLOCK_PORTS = clk
 # gate's clock pin to its registers on run F4 at the slow corner, and the
 # setup margin of the placement repair and its gate (ns)
 rim_beam_CLOCK_GATE_LATENCY ?= -0.16
-rim_beam_PLACE_SETUP_MARGIN ?= 0.15
+rim_beam_PLACE_SETUP_MARGIN ?= 0.55
 
 # Setup margins of the repairs after the tree and after global routing
 # (ns), each at least the worst setup that the stage loses to sign-off at
 # an endpoint, as the stage-margin record derives them. Each is the
-# stage's gate too.
-rim_beam_CTS_SETUP_MARGIN ?= 0.20
+# stage's gate too. Placement loses the tree's skew between gated branches
+# (0.22 ns in run BH11) besides the estimate's error.
+rim_beam_CTS_SETUP_MARGIN ?= 0.35
 rim_beam_GRT_SETUP_MARGIN ?= 0.30
+
+# Hold is repaired after global routing with the delay cells, at
+# HOLD_SLACK_MARGIN (config.mk), and again on the routed database, but not
+# after the tree, whose placement estimate read the reset tree's long wires
+# up to 0.594 ns slower than extraction at the fast corner (run SM12).
+rim_beam_CTS_HOLD_MARGIN      ?= none
+rim_beam_GRT_HOLD_DELAY_CELLS ?= 1
 
 # Clock tree: each SRAM is clocked from this net level below the port (0
 # leaves it on the tree's leaves)

@@ -1,0 +1,62 @@
+# ============================================================================
+# long_net_drivers.tcl
+# Drive-2 cells for weak drivers of long nets
+# ============================================================================
+
+# The layer RC table prices a wire by its layers alone, and a long net in
+# a crowded region couples to its neighbours beyond that average, so a
+# drive-1 cell turns the estimate's error into setup lost at sign-off
+# (0.28 ns on one 180 um net in run SM12). Where the area recovery has left
+# a drive-1 cell on a net of at least LONG_NET_DRIVER_CAP (pF) of estimated
+# wire, on a path within LONG_NET_DRIVER_SLACK (ns) of failing, the cell
+# takes its drive-2 twin. The caller legalises.
+proc long_net_drivers {} {
+    if {![info exists ::env(LONG_NET_DRIVER_CAP)] || $::env(LONG_NET_DRIVER_CAP) eq "none"} {
+        return
+    }
+    set min_cap [expr {$::env(LONG_NET_DRIVER_CAP) * 1e-12}]
+    set max_slack $::env(LONG_NET_DRIVER_SLACK)
+    set corner [sta::cmd_corner]
+    set block [ord::get_db_block]
+    set changed 0
+    set examined 0
+
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {![regexp {^(sg13g2_.*)_1$} $master -> base]} {
+            continue
+        }
+
+        # Flops, clock gates, delay cells, ties, diodes and fill keep their cells
+        if {[regexp {sdfr|dfr|dly|tie|antenna|fill|decap|lgcp|dll|sighold} $base]} {
+            continue
+        }
+        set twin [get_lib_cells -quiet */${base}_2]
+        if {[llength $twin] == 0 || [get_property [lindex $twin 0] dont_use]} {
+            continue
+        }
+        set db_inst [$block findInst [get_full_name $inst]]
+        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} {
+            continue
+        }
+
+        foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 0} {
+                continue
+            }
+            incr examined
+            if {[$net wire_capacitance $corner max] < $min_cap} {
+                continue
+            }
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF" || $slack >= $max_slack} {
+                continue
+            }
+            replace_cell [get_full_name $inst] [get_name [lindex $twin 0]]
+            incr changed
+            break
+        }
+    }
+    puts "long_net_drivers: $changed of $examined drive-1 outputs took the drive-2 cell"
+}
