@@ -27,6 +27,7 @@ all: test
 -include flow/handoff.mk
 -include flow/platform.mk
 -include flow/area.mk
+-include flow/antenna.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -56,7 +57,7 @@ signoff:
 	    check-tm2-rim_top check-clock-rim_beam check-clock-rim_top \
 	    utilization-rim_beam utilization-rim_top platform-check handoff-check \
 	    flat-timing-rim_top rc-correlation-rim_beam rc-correlation-rim_top \
-	    stage-margins-rim_beam stage-margins-rim_top \
+	    stage-margins-rim_beam stage-margins-rim_top antenna-rim_top \
 	    SCAN_DB_rim_beam=$(rim_beam_BACK_RESULTS)/6_final.odb SCAN_DB_rim_top=$(rim_top_BACK_RESULTS)/6_final.odb \
 	    EQUIVALENCE_STAGE=final
 

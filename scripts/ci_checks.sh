@@ -94,6 +94,7 @@ step selftest-analysis         make analysis-selftest
 step selftest-handoff          make handoff-selftest
 step selftest-platform         make platform-selftest
 step selftest-area             make area-classes-selftest
+step selftest-antenna          make antenna-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then
