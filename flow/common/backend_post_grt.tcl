@@ -40,6 +40,13 @@ if {[info exists ::env(AREA_RECOVERY)] && $::env(AREA_RECOVERY)} {
     long_net_drivers
     detailed_placement
     global_route -end_incremental
+} elseif {[info exists ::env(LONG_NET_DRIVER_CAP)] && $::env(LONG_NET_DRIVER_CAP) ne "none"} {
+    # Long-net drivers where the level recovers no area
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    long_net_drivers
+    detailed_placement
+    global_route -end_incremental
 }
 
 estimate_parasitics -global_routing

@@ -1,20 +1,25 @@
 # ============================================================================
 # long_net_drivers.tcl
-# Drive-2 cells for weak drivers of long nets
+# Stronger cells for weak drivers of long nets
 # ============================================================================
 
 # The layer RC table prices a wire by its layers alone, and a long net in
 # a crowded region couples to its neighbours beyond that average, so a
-# drive-1 cell turns the estimate's error into setup lost at sign-off
-# (0.28 ns on one 180 um net in run SM12). Where the area recovery has left
-# a drive-1 cell on a net of at least LONG_NET_DRIVER_CAP (pF) of estimated
-# wire, on a path within LONG_NET_DRIVER_SLACK (ns) of failing, the cell
-# takes its drive-2 twin. The caller legalises.
+# weak cell turns the estimate's error into setup lost at sign-off (0.28 ns
+# on one 180 um net in run SM12). A cell of drive d up to
+# LONG_NET_DRIVER_MAX_DRIVE (1 unless set) on at least d times
+# LONG_NET_DRIVER_CAP (pF) of estimated wire, on a path within
+# LONG_NET_DRIVER_SLACK (ns) of failing, takes the cell of drive 2d. The
+# caller legalises.
 proc long_net_drivers {} {
     if {![info exists ::env(LONG_NET_DRIVER_CAP)] || $::env(LONG_NET_DRIVER_CAP) eq "none"} {
         return
     }
     set min_cap [expr {$::env(LONG_NET_DRIVER_CAP) * 1e-12}]
+    set max_drive 1
+    if {[info exists ::env(LONG_NET_DRIVER_MAX_DRIVE)]} {
+        set max_drive $::env(LONG_NET_DRIVER_MAX_DRIVE)
+    }
     set max_slack $::env(LONG_NET_DRIVER_SLACK)
     set corner [sta::cmd_corner]
     set block [ord::get_db_block]
@@ -23,7 +28,7 @@ proc long_net_drivers {} {
 
     foreach inst [get_cells *] {
         set master [get_property $inst ref_name]
-        if {![regexp {^(sg13g2_.*)_1$} $master -> base]} {
+        if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base drive] || $drive > $max_drive} {
             continue
         }
 
@@ -31,7 +36,7 @@ proc long_net_drivers {} {
         if {[regexp {sdfr|dfr|dly|tie|antenna|fill|decap|lgcp|dll|sighold} $base]} {
             continue
         }
-        set twin [get_lib_cells -quiet */${base}_2]
+        set twin [get_lib_cells -quiet */${base}_[expr {2 * $drive}]]
         if {[llength $twin] == 0 || [get_property [lindex $twin 0] dont_use]} {
             continue
         }
@@ -46,7 +51,7 @@ proc long_net_drivers {} {
                 continue
             }
             incr examined
-            if {[$net wire_capacitance $corner max] < $min_cap} {
+            if {[$net wire_capacitance $corner max] < $drive * $min_cap} {
                 continue
             }
             set slack [get_property $pin slack_max]
@@ -58,5 +63,5 @@ proc long_net_drivers {} {
             break
         }
     }
-    puts "long_net_drivers: $changed of $examined drive-1 outputs took the drive-2 cell"
+    puts "long_net_drivers: $changed of $examined outputs took the next drive"
 }

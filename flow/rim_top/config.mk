@@ -98,9 +98,11 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_COMMON)/region_adopt.tcl
 # Hold margin of the repair after global routing (ns): its estimate read
 # hold up to 0.199 ns better than sign-off at the slow corner, at scan
 # inputs, and 0.152 ns at the fast corner, at the partitions' data pins
-# (runs TH8, TH9); 0.25 ns put in 7,336 cells and lost 0.338 ns at the
-# slow corner (run TH10)
-export HOLD_SLACK_MARGIN      = 0.22
+# (runs TH8, TH9). With the long-net drivers below, 0.22 ns lost 0.271 ns
+# at the AXI read registers behind the clock crossing, whose clk tree the
+# estimate read 0.38 ns slower than extraction, and 0.25 ns met it (runs
+# TH12, TH14).
+export HOLD_SLACK_MARGIN      = 0.25
 
 # The partitions' outputs cross the band and the spine to the merge and
 # the register file, and the estimate before routing draws those nets
@@ -108,3 +110,12 @@ export HOLD_SLACK_MARGIN      = 0.22
 # up to 0.66 ns slower routed than estimated (run SM5), so every repair
 # keeps 60% of each slew limit in hand, as the partition does.
 export SLEW_MARGIN = 60
+
+# The band's repeaters drive up to 0.25 pF, a third more on the global
+# routes than on the placement's estimate, and the repair after global
+# routing sized one such inverter down (run TB22). After each stage's
+# repairs a cell of drive 1 or 2 on at least 0.025 pF of wire per unit of
+# drive, within 2 ns of failing, takes the next drive (long_net_drivers.tcl).
+export LONG_NET_DRIVER_CAP       = 0.025
+export LONG_NET_DRIVER_SLACK     = 2.0
+export LONG_NET_DRIVER_MAX_DRIVE = 2
