@@ -499,6 +499,26 @@ Placement takes the settings below.
        beyond their stage's margin back as area (``repair_timing
        -recover_power 100``). At rim_top, whose die the band and spine set,
        it left global routing 108 edges over (run TB14).
+   * - ``RECOVERY_SETUP_FLOOR`` (rim_beam)
+     - 1.3 ns
+     - The recovery after the tree and after global routing leaves every
+       path at least this far from failing, above the stage-margin check's
+       window of 1 ns and the loss of global routing, so it spends no
+       slack that placement has judged (run BH10).
+   * - ``LONG_NET_DRIVER_CAP``, ``LONG_NET_DRIVER_SLACK``,
+       ``LONG_NET_DRIVER_MAX_DRIVE``
+     - 0.025 pF, 1.5 ns, drive 1 rim_beam; 0.025 pF, 2.0 ns, drive 2
+       rim_top
+     - After each stage's repairs and recovery, a cell of drive d up to the
+       maximum on at least d times 0.025 pF of estimated wire, on a path
+       within the slack named of failing, takes the cell of drive 2d
+       (``long_net_drivers.tcl``). Coupling on crowded long nets is beyond
+       the layer table, and such a net of 180 um lost 0.28 ns to sign-off
+       behind a ``sg13g2_a21oi_1`` (run SM12). The partition's loss from
+       global routing fell from 0.255 to 0.076 ns (runs BH6, BH7). At the
+       top the band's inverters drive up to 0.25 pF, and the repair after
+       global routing sized one of them down, which cost a merge register
+       0.81 ns from placement to sign-off (run TB22).
    * - ``MATCH_CELL_FOOTPRINT``
      - 0 (platform 1), on the flow's command line
      - The platform lets a repair swap a cell only for one of the same
@@ -509,7 +529,7 @@ Placement takes the settings below.
      - A setup repair ahead of legalisation, so that the placed timing reads
        what the layout can reach before the tree.
    * - ``LEVEL_PLACE_SETUP_MARGIN``
-     - 0.15 ns rim_beam, 0.30 ns rim_top
+     - 0.55 ns rim_beam, 0.30 ns rim_top
      - Setup margin of that repair. ``make place-gate-LEVEL`` fails in a
        mode whose placed setup slack is below it, unless the miss is listed
        in ``signoff/pending``. It is meant to cover the setup lost from
@@ -521,7 +541,9 @@ Placement takes the settings below.
        placed timing read. The tree reaches a gate before its registers, and
        run SM1 found placement's worst loss to sign-off at a gate's enable.
        The value is the median gate-to-register delay of run F4 at the slow
-       corner.
+       corner. Ideal latency on a pin carries to every pin behind it, so the
+       registers that the gates clock take 0 ns, since the tree balances
+       them with the rest (6,220 pins in the partition, run BH7).
    * - ``PRE_DETAIL_PLACE_TCL``
      - ``region_adopt.tcl``
      - A buffer that stands in a region joins its group, so that
@@ -548,9 +570,12 @@ Placement takes the settings below.
        clocks the timer takes each view's clock tree path back on the
        partition's clock pin as negative latency.
    * - ``HOLD_SLACK_MARGIN``
-     - 0.1 ns rim_beam, 0.22 ns rim_top
+     - 0.1 ns rim_beam, 0.25 ns rim_top
      - The SRAM inputs need the hold margin. The top's repair after global
-       routing covers what its estimate loses to sign-off (section 5).
+       routing covers what its estimate loses to sign-off (section 5). With
+       0.22 ns the AXI read registers behind the clock crossing lost
+       0.271 ns, since the estimate read the clk tree 0.38 ns slower than
+       extraction (run TH12).
 
 3.4 Clock tree
 --------------
@@ -600,7 +625,7 @@ their ``LEVEL.mk``.
        8 loads a net). At rim_top ``aclk`` is first delayed by up to 24
        ``sg13g2_buf_2`` until it meets ``clk`` at the crossing registers.
    * - ``LEVEL_CTS_SETUP_MARGIN``, ``LEVEL_CTS_SETUP_GATE``
-     - 0.20 ns rim_beam; 0.70 ns rim_top, gated at 0.60 ns
+     - 0.35 ns rim_beam; 0.70 ns rim_top, gated at 0.60 ns
      - Setup margin of the repair behind the tree. ``cts-LEVEL`` then fails
        unless setup at the slow corner, on wires estimated from the
        placement, is at least the gate, which is the margin unless the level
@@ -626,13 +651,13 @@ their ``LEVEL.mk``.
      - ``sg13g2_dlygate*``
      - Released for the hold repair alone (section 2.2).
    * - ``LEVEL_CTS_HOLD_MARGIN``
-     - ``HOLD_SLACK_MARGIN`` rim_beam, ``none`` rim_top
+     - ``none`` at both levels
      - Hold margin of the repair behind the tree, or ``none`` for no hold
        repair there. The estimate from the placement lost up to 0.30 ns of
-       the top's hold at the fast corner (run TH6), and a tree margin that
-       covers it took 7,905 cells (run TH5), so the top repairs hold after
-       global routing alone. In the partition that cost the top its setup
-       margins (runs BH2, TH6).
+       the top's hold at the fast corner (run TH6), and up to 0.594 ns of
+       the partition's at its reset pins (run SM12). A tree margin that
+       covers it took 7,905 cells at the top (run TH5), so both levels
+       repair hold after global routing alone.
    * - ``BACKEND_MACRO_HALO``
      - The floorplan's halo, 2 um
      - Cut rows keep it, for the n-well spacing of rule NW.b1.
@@ -673,7 +698,7 @@ Global routing takes the settings below.
        this margin. It is meant to cover the setup lost from global routing
        to sign-off (section 5).
    * - ``LEVEL_GRT_HOLD_DELAY_CELLS``
-     - 0 rim_beam, 1 rim_top
+     - 1 at both levels
      - With 1, the stage's repairs run in ``backend_post_grt.tcl`` in place
        of the stock ones (``SKIP_INCREMENTAL_REPAIR``), and its hold repair
        may take the delay cells, which the stock repair finds barred: run
@@ -849,60 +874,50 @@ and TopVia2 carry no signal routing and are unchecked.
 Each repair aims at a setup margin, which is also its stage's gate: at
 placement (``LEVEL_PLACE_SETUP_MARGIN``, ``make place-gate-LEVEL``), after
 the tree (``LEVEL_CTS_SETUP_MARGIN``) and after global routing
-(``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired at ``HOLD_SLACK_MARGIN``
-(0.10 ns in the partition, after the tree and after global routing; 0.22
-ns at the top, after global routing alone) and on the routed database at
-0.10 ns, and not gated. Placement puts the clock gates'
-measured latency (-0.16 ns in the partition) on their clock pins, which
-took out the placement loss at gate enables.
+(``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired after global routing alone
+at ``HOLD_SLACK_MARGIN`` (0.10 ns in the partition, 0.25 ns at the top),
+with the delay cells, and on the routed database at 0.10 ns, and is not
+gated. Placement puts the clock gates' measured latency (-0.16 ns in the
+partition) on their clock pins and 0 ns on the registers behind them.
 
 ``make stage-margins-LEVEL`` measures each stage's loss to sign-off as
 11.5 RC table and stage margins of the specification defines it. The table
 below gives each margin and the worst loss in ns, mode func, at the slow
-corner for setup, on the partition of commit a17a486 (run SM12 on F9) and
-the top of commit 518cae0 (run SM14 on TS9). The top's tree is gated at
-0.60 ns, below its margin of 0.70 ns, and the top repairs no hold after
-the tree, so its losses there are reported and not judged (n.j.).
+corner for setup, on the partition of commit ee3d02b (layout BG15, run
+SM15 on F12) and the top of the same commit (layout TB23, run SM16 on
+TS10). The top's tree is gated at 0.60 ns, below its margin of 0.70 ns.
+Neither level repairs hold after the tree, so the losses there are
+reported and not judged (n.j.).
 
 ======================  ========  ==============  ========  ==============
-Stage and check         rim_beam  rim_beam SM12   rim_top   rim_top SM14
+Stage and check         rim_beam  rim_beam SM15   rim_top   rim_top SM16
                         margin                    margin
 ======================  ========  ==============  ========  ==============
-Placement, setup        0.15      0.259           0.30      0.198
-Tree, setup             0.20      0.356           0.70      0.149
-Global route, setup     0.30      0.280           0.53      0.259
-Tree, hold, slow        0.10      0.224           none      0.003 (n.j.)
-Tree, hold, fast        0.10      0.594           none      0.246 (n.j.)
-Global route, hold,     0.10      0.041           0.22      0.162
+Placement, setup        0.55      0.219           0.30      -0.124
+Tree, setup             0.35      0.050           0.70      0.093
+Global route, setup     0.30      0.075           0.53      0.030
+Tree, hold, slow        none      0.250 (n.j.)    none      -0.006 (n.j.)
+Tree, hold, fast        none      0.629 (n.j.)    none      0.282 (n.j.)
+Global route, hold,     0.10      0.091           0.25      0.215
 slow
-Global route, hold,     0.10      0.028           0.22      0.206
+Global route, hold,     0.10      0.041           0.25      0.130
 fast
 ======================  ========  ==============  ========  ==============
 
-Every stage margin of the top holds. Its estimate from the placement
-lost up to 0.302 ns of hold at the fast corner to sign-off (run TH6), at
-the datapath's scan inputs, and its global routing up to 0.199 ns at the
-slow corner (runs TH8, TH9), so the top repairs hold after global routing
-alone, at 0.22 ns with the delay cells, and its placement aims at 0.30 ns
-(runs TH10, TH11). That took 6,724 hold cells against 1,933 and 0.066 ns
-of setup at sign-off, in the same die. The partition's setup losses at
-placement and after the tree exceed their margins at 7 and 4 SRAM
-write-data registers of the accumulators, which the area recovery leaves
-within 1 ns of failing (474 endpoints against 84 in run SM10, where every
-setup loss lay within its margin), and its hold losses after the tree
-exceed 0.10 ns at reset and scan pins, whose long nets the estimate from
-the placement prices slow. The runs are recorded in "Run SM1: rim_beam
-setup margins by stage", runs SM3, SM4 and SM10 to SM14.
-
-Runs BH1 to BH5 and TH1 to TH11 tried other arrangements of the hold
-repair, and higher setup margins in the partition. With no hold repair
-behind the tree, hold repaired after global routing with the delay cells,
-and setup margins of 0.30, 0.40 and 0.35 ns, the partition met every
-stage margin (run BH2, setup +0.752 ns, hold +0.109 ns at sign-off's
-timing) at 62.34% utilization, 0.34 points over its target in the same
-outline. On that partition the top's setup margins at placement and after
-the tree failed (1.767 and 0.925 ns, run TH6), at merge registers fed
-through the band, whose nets global routing drew a third to a half longer
-in capacitance than the estimate from the placement. So the partition
-keeps its settings (record "Runs BH1 to BH5 and TH1 to TH11: hold by
-stage").
+Every stage margin of both levels holds. The losses were taken down at
+their causes where the worst paths showed one (record "Runs BH6 to BH19
+and BG15: the partition's stage margins closed"): the ideal latency of the
+clock gates no longer reaches the registers behind them, a weak cell on a
+long wire near failing takes the next drive after each stage's repairs,
+and the partition's recovery after placement keeps every path 1.3 ns from
+failing, so that it spends no slack that placement has judged. What
+remains is the tree's skew between gated branches, up to 0.22 ns, which
+no estimate before the tree sees, and the partition's placement margin of
+0.55 ns covers it. The probes showed the worst loss moving by up to
+1.4 ns at a single endpoint when one setting changed (runs BH15 to BH19),
+so a margin is only shown to hold on the layout that measured it. The
+partition's margins cost 0.49 points of utilization against F10 (62.40%
+against 61.91%), and the top's long-net drivers and hold margin took its
+region from 57.84% to 59.10%. The earlier runs are recorded in "Run SM1:
+rim_beam setup margins by stage", runs SM3, SM4 and SM10 to SM14, and
+"Runs BH1 to BH5 and TH1 to TH11: hold by stage".

@@ -208,6 +208,32 @@ U8    rim_top   518cae0   utilization   n/a       n/a       n/a        n/a      
 OC4   rim_top   518cae0   own checks    n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
 MS6   both      bb497c0   sign-off      +0.831    0         +0.109     0         0        868,258     release.rst
 RL5   both      bb497c0   release bars  +0.831    0         +0.109     0         0        868,258     release.rst
+BH6   rim_beam  04a660b*  timing step   +0.677    0         +0.112     0         n/a      884,030     stage_margins.rst
+BH7   rim_beam  04a660b*  timing step   +0.603    0         +0.103     0         n/a      884,316     stage_margins.rst
+BH8   rim_beam  04a660b*  timing step   +0.633    0         +0.097     0         n/a      890,145     stage_margins.rst
+BH9   rim_beam  04a660b*  timing step   +0.670    0         +0.101     0         n/a      887,861     stage_margins.rst
+BH10  rim_beam  04a660b*  timing step   +0.650    0         +0.101     0         n/a      892,430     stage_margins.rst
+BH11  rim_beam  04a660b*  timing step   +0.615    0         +0.123     0         n/a      894,858     stage_margins.rst
+BH12  rim_beam  04a660b*  timing step   +0.691    0         +0.097     0         n/a      887,575     stage_margins.rst
+BH13  rim_beam  04a660b*  timing step   +0.806    0         +0.084     0         n/a      890,943     stage_margins.rst
+BH14  rim_beam  04a660b*  timing step   +0.808    0         +0.084     0         n/a      890,943     stage_margins.rst
+BH15  rim_beam  04a660b*  timing step   +0.742    0         +0.114     0         n/a      889,054     stage_margins.rst
+BH16  rim_beam  04a660b*  timing step   +0.724    0         +0.121     0         n/a      892,855     stage_margins.rst
+BH17  rim_beam  04a660b*  timing step   +0.581    0         +0.137     0         n/a      891,856     stage_margins.rst
+BH18  rim_beam  04a660b*  timing step   +0.742    0         +0.127     0         n/a      893,140     stage_margins.rst
+BH19  rim_beam  04a660b*  timing step   +0.369    0         +0.116     0         n/a      896,412     stage_margins.rst
+BG15  rim_beam  7034baa   timing step   +0.806    0         +0.084     0         n/a      890,943     stage_margins.rst
+F11   rim_beam  e25a087   sign-off      +0.806    0         +0.084     0         0        890,943     stage_margins.rst
+TB22  rim_top   e25a087   timing step   +0.819    0         +0.161     0         n/a      855,930     stage_margins.rst
+TH12  rim_top   e25a087*  timing step   +0.818    0         +0.131     0         n/a      862,990     stage_margins.rst
+TH13  rim_top   e25a087*  timing step   +0.819    0         +0.182     0         n/a      897,820     stage_margins.rst
+TH14  rim_top   e25a087*  timing step   +0.814    0         +0.175     0         n/a      887,120     stage_margins.rst
+F12   rim_beam  ee3d02b   sign-off      +0.806    0         +0.084     0         0        890,943     stage_margins.rst
+TB23  rim_top   ee3d02b   timing step   +0.814    0         +0.175     0         n/a      887,120     stage_margins.rst
+SM15  rim_beam  ee3d02b   margins       +0.806    0         +0.084     n/a       n/a      n/a         stage_margins.rst
+RC14  rim_beam  ee3d02b   RC table      n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
+U9    rim_beam  ee3d02b   utilization   n/a       n/a       n/a        n/a       n/a      890,943     stage_margins.rst
+IS5   rim_top   ee3d02b   clock window  +3.273    n/a       +0.176     n/a       n/a      n/a         stage_margins.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -516,3 +516,160 @@ rebuilt GDS, and its stage margins stay as SM12 measured them.
 ``make signoff`` in a clean clone of commit bb497c0 rebuilt both levels
 with the same figures and signed them off again, and the release bars
 passed on them (release 1.3, record "Run MS6: release 1.3").
+
+=====================================================================
+Runs BH6 to BH19 and BG15: the partition's stage margins closed
+=====================================================================
+
+1. Causes
+=========
+
+Runs BH6 to BH19 each built the partition to a final layout in a working
+tree of commit 04a660b that held the change named, at six threads, with
+sign-off's extraction and timing (``signoff run ... --only timing``) and
+``make stage-margins-rim_beam`` on it. They were probes, and no whole
+sign-off run was made on any of them. The worst paths of each stage, read
+at placement, after the tree, after global routing and on the extraction,
+gave four causes:
+
+- The ideal latency of -0.16 ns that the placement sets on the clock
+  gates' clock pins carried to the 6,220 registers behind them, so the
+  placement timed every path between a gated and a free register 0.16 ns
+  off. The launch of ``u_accumulate.staged_value[32]`` stood at -0.160 ns
+  in BH7's placed path. With those clock pins at 0 ns its placed slack fell
+  from 1.28 to 1.12 ns, against 1.06 ns after the tree.
+- The tree's skew between gated branches: ``u_maxhold.running[0]`` was
+  clocked 0.216 ns after ``u_maxhold.bin_value[3]`` (BH11), which no
+  estimate before the tree can see.
+- The repairs after placement: the area recovery of the tree and global
+  routing stages gave back slack that placement had judged, and the setup
+  repair after global routing resized non-critical loads down (610 cells
+  in BH10), so ``_63937_`` went from ``sg13g2_a21oi_2`` to
+  ``sg13g2_a21oi_1`` on a path that then lost 0.29 ns.
+- Weak drivers on long wires: ``_63944_`` (``sg13g2_a21oi_1``) drives
+  0.046 pF extracted against 0.032 pF on the global routes, two thirds of
+  it coupling (run SM12).
+
+The flow now sets the gated registers' clock pins to 0 ns before the tree
+(``clock_gate_latency.tcl``), gives a drive-1 cell on 0.025 pF or more of
+estimated wire within 1.5 ns of failing its drive-2 twin after each
+stage's recovery (``long_net_drivers.tcl``, 440 to 589 cells a stage),
+and keeps the recovery after placement 1.3 ns clear of failing
+(``RECOVERY_SETUP_FLOOR``), above the check's window of 1 ns and the loss
+of global routing. Hold is repaired after global routing alone, with the
+delay cells, as at the top.
+
+2. Results
+==========
+
+Setup and hold are sign-off's at the slow and fast corner on the probe's
+extraction, losses are the worst in ns, mode func, and n.j. marks a loss
+that is reported and not judged. The setup margins are 0.15, 0.20 and
+0.30 ns and the hold margin 0.10 ns unless named.
+
+=====  ===========================================  ======  ======  =====  =====  =====  ===========  ======
+Run    Change against F10 (BH6) or the run named    Setup   Hold    Place  Tree   GRT    Hold GRT     Util.
+                                                    (ns)    (ns)    loss   loss   loss   slow/fast    (%)
+=====  ===========================================  ======  ======  =====  =====  =====  ===========  ======
+BH6    No hold repair after the tree, delay cells   +0.677  +0.112  0.221  0.321  0.255  0.063/0.037  61.91
+       in the hold repair after global routing
+BH7    BH6 and the long-net drivers                 +0.603  +0.103  0.363  0.181  0.076  0.071/0.030  61.93
+BH8    BH7 and the gated registers at 0 ns          +0.633  +0.097  0.496  0.302  0.110  0.094/0.052  62.34
+BH9    BH8, placement margin 0.30 ns                +0.670  +0.101  0.440  0.310  0.116  0.136/0.048  62.18
+BH10   BH8, recovery floor 1.3 ns                   +0.650  +0.101  0.468  0.268  0.084  0.068/0.037  62.50
+BH11   BH10, placement margin 0.30 ns               +0.615  +0.123  0.518  0.297  0.084  0.143/0.048  62.67
+BH12   BH8, margins 0.55 and 0.35 ns                +0.691  +0.097  0.556  0.388  0.132  0.100/0.046  62.16
+BH13   BH10, margins 0.55 and 0.35 ns               +0.806  +0.084  0.219  0.050  0.075  0.091/0.041  62.40
+BH14   BH13, recovery floor 1.1 ns                  +0.808  +0.084  0.220  0.050  0.072  0.091/0.040  62.40
+BH15   BH13, placement margin 0.40 ns, tree skew    +0.742  +0.114  0.225  0.036  0.114  0.104/0.052  62.26
+       limit 0.08 ns
+BH16   BH15, placement margin 0.30 ns, hold margin  +0.724  +0.121  0.602  0.322  0.107  0.128/0.047  62.53
+       0.12 ns
+BH17   BH16 without the long-net drivers            +0.581  +0.137  0.529  0.194  0.093  0.086/0.054  62.46
+BH18   BH15, hold margin 0.12 ns                    +0.742  +0.127  1.613  0.655  0.686  0.103/0.066  62.55
+BH19   BH18, placement margin 0.45 ns               +0.369  +0.116  0.678  0.481  0.290  0.037/0.042  62.78
+=====  ===========================================  ======  ======  =====  =====  =====  ===========  ======
+
+- The run table gives the cell area of BH13, BH15, BH18 and BH19 from
+  their utilization reports, and that of the other probes from their
+  utilization to the nearest 0.01 point, within about 150 um2, since their
+  working trees were not kept.
+- BH13 is the only probe that met every stage margin of the partition,
+  with its worst losses 0.219, 0.050 and 0.075 ns against 0.55, 0.35 and
+  0.30 ns and hold after global routing 0.091 and 0.041 ns against
+  0.10 ns. BH14 repeated it within 3 ps, so the recovery after the tree
+  gives back little once placement's margin is spent.
+- The probes do not order by margin. BH16, with a lower placement margin
+  than BH15, came out denser (62.53% against 62.26%), and BH18 lost
+  1.613 ns at a single endpoint where BH15, with 0.02 ns less hold
+  margin, lost 0.225 ns. A change of one setting moves the worst loss by
+  up to 1.4 ns, so only a margin with room to spare is shown to hold.
+- The tighter skew limit of BH15 cut the tree's skew from 135 to 106 ps
+  and the registers' spread by the timer from 294 to 244 ps, but missed
+  the hold margin after global routing by 4 ps, and BH18 with a higher
+  hold margin lost the setup margins.
+
+3. Outcome
+==========
+
+The partition takes BH13's settings (commit 7034baa). Its layout BG15,
+built in the project, repeats BH13 to the last digit: 890,943 um2 of
+cells, 62.40% utilization in the outline of F10 (1,595.52 by 1,141.56 um,
+1.821 mm2). That is 0.40 points over the 62% target, within the
+utilization check's tolerance of 1 point. An outline at 62% would be
+1.831 mm2, about 10.5 um wider, which the partition's die goal allows.
+With two partitions across, the top would then grow 21 um wider, to about
+9.376 mm2 against its goal of 9.327 mm2, and its spine cannot narrow to
+make up for it (run TH7). The partition is
+therefore left 0.40 points denser than its target.
+
+4. The top on BG15
+==================
+
+Layout TB22 is the top of commit e25a087 built around BG15, with TS9's
+settings. Its sign-off timing gave setup +0.819 ns and hold +0.161 ns,
+but the top's stage margins failed at placement and after the tree, with
+losses of 0.812 and 0.799 ns at one merge register fed through the band
+(``u_merge.entries[31][10]`` from ``u_beam0/pk_data[10]``), whose sign-off
+slack of 0.819 ns now lies within the window of 1 ns. Its path reads:
+
+=======================================  ==========  ==========  ==========
+Item (ns or pF)                          Tree        Global      Sign-off
+                                                     route
+=======================================  ==========  ==========  ==========
+Load of ``rebuffer9864`` (inv_2)         0.186       0.240       0.247
+Cell of ``rebuffer9863``                 inv_4       inv_2       inv_2
+Delay of ``rebuffer9863``                0.686       1.029       1.042
+Clock latency, launch / capture          0.716 /     0.837 /     0.685 /
+                                         2.287       2.535       2.203
+Slack                                    1.618       1.141       0.819
+=======================================  ==========  ==========  ==========
+
+The band's wires take a third more capacitance on the global routes than
+on the placement's estimate, and the repair after global routing, finding
+the path 1.14 ns clear, sized the inverter down. Runs TH12 to TH14 put the
+long-net driver step at the top, for cells of drive 1 and 2 within 2 ns of
+failing (370, 468 and 216 cells at placement, the tree and global
+routing in TH12), each in a working tree of commit e25a087 on BG15. The
+run table gives the cell area of TB22, TH12 and TH13 from their
+utilization to the nearest 0.01 point:
+
+=====  ===========================================  ======  ======  ======  =====  =====  ===========  ======
+Run    Change against TB22                          Setup   Hold    Place   Tree   GRT    Hold GRT     Util.
+                                                    (ns)    (ns)    loss    loss   loss   slow/fast    (%)
+=====  ===========================================  ======  ======  ======  =====  =====  ===========  ======
+TB22   None (TS9's settings on BG15)                +0.819  +0.161  0.812   0.799  0.322  0.210/0.132  57.02
+TH12   Long-net drivers, hold margin 0.22 ns        +0.818  +0.131  -0.126  0.082  0.029  0.271/0.138  57.49
+TH13   TH12, hold margin 0.28 ns                    +0.819  +0.182  0.748   0.646  0.025  -/0.132      59.81
+TH14   TH12, hold margin 0.25 ns                    +0.814  +0.175  -0.124  0.093  0.030  0.215/0.130  59.10
+=====  ===========================================  ======  ======  ======  =====  =====  ===========  ======
+
+TH12 met every setup margin, and missed the hold margin after global
+routing at the slow corner at 10 AXI read registers behind the clock
+crossing (``u_axi_slave.s_axi_rdata[18]``, 0.271 ns against 0.22 ns),
+where the estimate read the ``clk`` tree 0.38 ns slower than extraction
+(launch latency 2.593 against 2.209 ns) and the ``aclk`` tree 0.17 ns
+slower. TH13, at 0.28 ns, left no endpoint within 0.5 ns of failing hold
+at the slow corner, which the check does not pass, and lost 0.748 ns at
+placement elsewhere. TH14, at 0.25 ns, met every stage margin of the top.
+The top takes TH14's settings (commit ee3d02b).
