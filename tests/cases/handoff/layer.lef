@@ -35,20 +35,21 @@ MACRO rim_beam
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.175775 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 4.764900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.984900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 140.969000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 11.388900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 145.594000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.873000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 21.618000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.608000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 634.900500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 51.426000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 655.353000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 195.917839 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 882.413152 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 201.780811 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 908.300249 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal2 ;
@@ -58,16 +59,13 @@ MACRO rim_beam
   PIN bm_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.943900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.923500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 1.494000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.903000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 3.367451 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 15.832804 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.229498 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 16.514653 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 71.382784 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal3 ;
         RECT  305.24 0 305.44 0.72 ;
@@ -76,22 +74,22 @@ MACRO rim_beam
   PIN pk_ready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.787900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 2.364900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 8.220900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 107.086000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.577500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.818000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 37.170000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 482.067000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.199775 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.268900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 10.392900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 109.390000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.927000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.386000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 46.944000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 492.435000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 606.436359 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 2732.844494 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 611.416990 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 2755.257333 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal2 ;
@@ -101,15 +99,15 @@ MACRO rim_beam
   PIN seq_first
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.859900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.545500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.187900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.521500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 5.563088 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 26.967350 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.094356 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 29.358053 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -119,14 +117,14 @@ MACRO rim_beam
   PIN pk_last
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.199775 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.283900 LAYER Metal2 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 91.385000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.927000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 75.706000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.309500 LAYER Metal2 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 411.592500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 340.857000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
@@ -140,9 +138,9 @@ MACRO rim_beam
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 5.626000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.362000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 25.497000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.809000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT

@@ -35,7 +35,7 @@ library (rim_beam) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
     index_1("0,0.0186,0.039142,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0,0.0186,0.039171,0.0966,0.174,0.3294,0.6408,1.263,2.506959");
+    index_2("0,0.0186,0.039177,0.0966,0.174,0.3294,0.6408,1.263,2.507339");
   }
   lu_table_template(template_2) {
     variable_1 : related_pin_transition;
@@ -49,27 +49,27 @@ library (rim_beam) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0.0785936,0.312,0.864,1.4400001,2.4000001");
+    index_2("0.0698016,0.1872,0.5184,1.4400001,2.4000001");
   }
   lu_table_template(template_5) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0785936,0.1872,0.312,0.5184,1.4400001,2.4000001");
+    index_1("0.0698016,0.1872,0.312,0.5184,0.864,1.4400001,2.4000001");
   }
   lu_table_template(template_6) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0.0785936,0.312,1.4400001,2.4000001");
+    index_2("0.0698016,0.312,1.4400001,2.4000001");
   }
   lu_table_template(template_7) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0785936,0.1872,0.312,0.5184,0.864,1.4400001,2.4000001");
+    index_1("0.0698016,0.1872,0.312,0.5184,1.4400001,2.4000001");
   }
   lu_table_template(template_8) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
     index_1("0,0.0186,0.039142,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0,0.0186,0.038911,0.0966,0.174,0.3294,0.6408,1.263,2.490324");
+    index_2("0,0.0186,0.038881,0.0966,0.174,0.3294,0.6408,1.263,2.488381");
   }
   
   
@@ -77,47 +77,24 @@ library (rim_beam) {
   
   
   
-  
-  lu_table_template(template_16) {
+  lu_table_template(template_15) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
     index_1("0,0.0186,0.039142,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0,0.0186,0.039173,0.0966,0.174,0.3294,0.6408,1.263,2.507104");
+    index_2("0,0.0186,0.039174,0.0966,0.174,0.3294,0.6408,1.263,2.507162");
   }
   
   
-  lu_table_template(template_19) {
+  lu_table_template(template_18) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0.0027555,0.0234,0.18,0.3");
+    index_2("0.0013844,0.0234,0.18,0.3");
   }
-  lu_table_template(template_20) {
+  lu_table_template(template_19) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0027555,0.0234,0.039,0.0648,0.18,0.3");
+    index_1("0.0013844,0.0234,0.039,0.0648,0.108,0.18,0.3");
   }
-  lu_table_template(template_21) {
-    variable_1 : total_output_net_capacitance;
-    index_1("0.0027555,0.0234,0.039,0.0648,0.108,0.18,0.3");
-  }
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
-  
   
   
   
@@ -569,7 +546,7 @@ library (rim_beam) {
   }
 
   cell ("rim_beam") {
-    area : 1749107.287;
+    area : 1750173.813;
     is_macro_cell : true;
     timing_model_type : extracted;
     pg_pin("VDD") {
@@ -582,62 +559,62 @@ library (rim_beam) {
     }
     pin("bm_valid") {
       direction : input;
-      capacitance : 0.0058;
-      rise_capacitance : 0.005816;
-      rise_capacitance_range (0.005816, 0.005816);
-      fall_capacitance : 0.005502;
-      fall_capacitance_range (0.005502, 0.005502);
-      max_transition : 2.50696;
+      capacitance : 0.0022;
+      rise_capacitance : 0.002193;
+      rise_capacitance_range (0.002193, 0.002193);
+      fall_capacitance : 0.002221;
+      fall_capacitance_range (0.002221, 0.002221);
+      max_transition : 2.50734;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_1) {
- values("0.57092,0.56117,0.55038,0.52031,0.48988,0.44308,0.3734,0.26881,0.11775",\
- "0.57921,0.56945,0.55866,0.5286,0.49817,0.45136,0.38169,0.27709,0.12604",\
- "0.58847,0.57871,0.56792,0.53786,0.50743,0.46062,0.39095,0.28635,0.1353",\
- "0.61442,0.60466,0.59387,0.56381,0.53338,0.48657,0.4169,0.3123,0.16125",\
- "0.63975,0.63,0.61921,0.58914,0.55871,0.51191,0.44223,0.33763,0.18658",\
- "0.67643,0.66668,0.65589,0.62583,0.5954,0.54859,0.47892,0.37432,0.22326",\
- "0.73293,0.72317,0.71239,0.68232,0.65189,0.60509,0.53541,0.43081,0.27976",\
- "0.81172,0.80196,0.79117,0.76111,0.73068,0.68387,0.6142,0.5096,0.35855",\
- "0.91557,0.90581,0.89502,0.86496,0.83453,0.78772,0.71805,0.61345,0.4624");
+ values("0.53982,0.53208,0.5235,0.49959,0.47914,0.45013,0.41185,0.36362,0.31243",\
+ "0.54808,0.54033,0.53176,0.50785,0.48739,0.45839,0.42011,0.37188,0.32068",\
+ "0.55728,0.54953,0.54096,0.51705,0.49659,0.46759,0.42931,0.38108,0.32988",\
+ "0.58299,0.57524,0.56667,0.54275,0.5223,0.49329,0.45501,0.40678,0.35559",\
+ "0.6085,0.60075,0.59218,0.56827,0.54781,0.51881,0.48052,0.4323,0.3811",\
+ "0.64477,0.63702,0.62845,0.60453,0.58408,0.55508,0.51679,0.46856,0.41737",\
+ "0.70006,0.69231,0.68374,0.65982,0.63937,0.61036,0.57208,0.52385,0.47266",\
+ "0.77702,0.76927,0.7607,0.73678,0.71633,0.68733,0.64904,0.60081,0.54962",\
+ "0.87885,0.8711,0.86252,0.83861,0.81816,0.78915,0.75087,0.70264,0.65145");
         }
         fall_constraint(template_1) {
- values("0.56987,0.56111,0.55141,0.52439,0.49874,0.46046,0.40709,0.34054,0.26432",\
- "0.57816,0.56939,0.5597,0.53268,0.50703,0.46875,0.41538,0.34883,0.2726",\
- "0.58742,0.57865,0.56896,0.54194,0.51629,0.47801,0.42463,0.35809,0.28186",\
- "0.61337,0.6046,0.59491,0.56789,0.54224,0.50396,0.45059,0.38404,0.30781",\
- "0.6387,0.62994,0.62024,0.59322,0.56757,0.52929,0.47592,0.40937,0.33315",\
- "0.67538,0.66662,0.65692,0.6299,0.60426,0.56598,0.5126,0.44605,0.36983",\
- "0.73188,0.72312,0.71342,0.6864,0.66075,0.62247,0.5691,0.50255,0.42633",\
- "0.81067,0.8019,0.79221,0.76519,0.73954,0.70126,0.64789,0.58134,0.50511",\
- "0.91452,0.90575,0.89606,0.86904,0.84339,0.80511,0.75174,0.68519,0.60896");
+ values("0.5576,0.54873,0.53891,0.51153,0.48511,0.44519,0.38633,0.30589,0.19214",\
+ "0.56586,0.55698,0.54717,0.51979,0.49336,0.45345,0.39459,0.31414,0.2004",\
+ "0.57506,0.56618,0.55637,0.52899,0.50256,0.46265,0.40379,0.32334,0.2096",\
+ "0.60076,0.59189,0.58207,0.55469,0.52827,0.48835,0.4295,0.34905,0.2353",\
+ "0.62627,0.6174,0.60759,0.5802,0.55378,0.51387,0.45501,0.37456,0.26081",\
+ "0.66254,0.65367,0.64385,0.61647,0.59005,0.55013,0.49128,0.41083,0.29708",\
+ "0.71783,0.70896,0.69914,0.67176,0.64534,0.60542,0.54657,0.46612,0.35237",\
+ "0.79479,0.78592,0.77611,0.74872,0.7223,0.68238,0.62353,0.54308,0.42933",\
+ "0.89662,0.88775,0.87793,0.85055,0.82413,0.78421,0.72535,0.64491,0.53116");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_1) {
- values("-0.36891,-0.35263,-0.33465,-0.28451,-0.23336,-0.15435,-0.03850,0.13500,0.38559",\
- "-0.38016,-0.36389,-0.34588,-0.29575,-0.24460,-0.16560,-0.04974,0.12377,0.37434",\
- "-0.39273,-0.37646,-0.35845,-0.30831,-0.25716,-0.17817,-0.06231,0.11120,0.36177",\
- "-0.42795,-0.41168,-0.39367,-0.34353,-0.29238,-0.21339,-0.09753,0.07598,0.32655",\
- "-0.46233,-0.44606,-0.42806,-0.37793,-0.32676,-0.24777,-0.13191,0.04160,0.29217",\
- "-0.51211,-0.49584,-0.47784,-0.42769,-0.37654,-0.29756,-0.18169,-0.00819,0.24239",\
- "-0.58878,-0.57251,-0.55452,-0.50438,-0.45322,-0.37422,-0.25837,-0.08487,0.16572",\
- "-0.69571,-0.67944,-0.66144,-0.61130,-0.56015,-0.48115,-0.36529,-0.19179,0.05879",\
- "-0.83665,-0.82038,-0.80238,-0.75225,-0.70109,-0.62209,-0.50623,-0.33273,-0.08216");
+ values("-0.23451,-0.22166,-0.20745,-0.16780,-0.13389,-0.08580,-0.02234,0.05761,0.14250",\
+ "-0.24572,-0.23286,-0.21866,-0.17901,-0.14510,-0.09701,-0.03354,0.04641,0.13129",\
+ "-0.25820,-0.24535,-0.23114,-0.19149,-0.15758,-0.10950,-0.04602,0.03393,0.11882",\
+ "-0.29309,-0.28023,-0.26603,-0.22638,-0.19246,-0.14438,-0.08091,-0.00096,0.08392",\
+ "-0.32771,-0.31485,-0.30064,-0.26100,-0.22708,-0.17901,-0.11553,-0.03558,0.04931",\
+ "-0.37692,-0.36408,-0.34986,-0.31023,-0.27632,-0.22823,-0.16476,-0.08479,0.00008",\
+ "-0.45197,-0.43911,-0.42491,-0.38526,-0.35135,-0.30325,-0.23979,-0.15984,-0.07495",\
+ "-0.55641,-0.54356,-0.52935,-0.48970,-0.45579,-0.40771,-0.34424,-0.26428,-0.17940",\
+ "-0.69460,-0.68175,-0.66754,-0.62790,-0.59398,-0.54591,-0.48243,-0.40248,-0.31760");
         }
         fall_constraint(template_1) {
- values("-0.25677,-0.24703,-0.23625,-0.20623,-0.17751,-0.13438,-0.07385,0.00068,0.08424",\
- "-0.26426,-0.25452,-0.24375,-0.21373,-0.185,-0.14188,-0.08135,-0.00682,0.07674",\
- "-0.27264,-0.2629,-0.25213,-0.2221,-0.19338,-0.15025,-0.08973,-0.0152,0.06836",\
- "-0.29612,-0.28638,-0.27561,-0.24558,-0.21686,-0.17373,-0.11321,-0.03868,0.04488",\
- "-0.31904,-0.3093,-0.29853,-0.2685,-0.23978,-0.19665,-0.13613,-0.0616,0.02196",\
- "-0.35223,-0.34249,-0.33172,-0.30169,-0.27297,-0.22984,-0.16932,-0.09479,-0.01123",\
- "-0.40335,-0.39361,-0.38284,-0.35281,-0.32409,-0.28096,-0.22043,-0.1459,-0.06234",\
- "-0.47463,-0.46489,-0.45412,-0.42409,-0.39537,-0.35224,-0.29172,-0.21719,-0.13363",\
- "-0.56859,-0.55885,-0.54808,-0.51805,-0.48933,-0.4462,-0.38568,-0.31115,-0.22759");
+ values("-0.16,-0.15019,-0.13934,-0.10908,-0.07988,-0.03576,0.02929,0.11821,0.24393",\
+ "-0.16747,-0.15766,-0.14682,-0.11655,-0.08735,-0.04323,0.02182,0.11074,0.23646",\
+ "-0.17579,-0.16599,-0.15514,-0.12487,-0.09567,-0.05155,0.0135,0.10241,0.22813",\
+ "-0.19905,-0.18924,-0.1784,-0.14813,-0.11893,-0.07481,-0.00976,0.07916,0.20488",\
+ "-0.22213,-0.21233,-0.20148,-0.17121,-0.14201,-0.09789,-0.03284,0.05608,0.1818",\
+ "-0.25495,-0.24514,-0.23429,-0.20403,-0.17482,-0.13071,-0.06565,0.02326,0.14898",\
+ "-0.30497,-0.29516,-0.28432,-0.25405,-0.22485,-0.18073,-0.11568,-0.02676,0.09896",\
+ "-0.3746,-0.3648,-0.35395,-0.32368,-0.29448,-0.25036,-0.18531,-0.09639,0.02933",\
+ "-0.46673,-0.45693,-0.44608,-0.41581,-0.38661,-0.34249,-0.27744,-0.18852,-0.0628");
         }
       }
     }
@@ -654,50 +631,50 @@ library (rim_beam) {
         related_pin : "clk";
         timing_type : min_pulse_width;
         rise_constraint(template_2) {
- values("0.41853,0.41946,0.42059,0.424,0.42754,0.43027,0.43641,0.451,0.47602");
+ values("0.56827,0.56924,0.57039,0.57384,0.57721,0.5802,0.58595,0.60093,0.62565");
         }
         fall_constraint(template_2) {
- values("0.32107,0.32171,0.32231,0.32375,0.32491,0.32925,0.33379,0.33346,0.32663");
+ values("0.51853,0.51912,0.51969,0.52103,0.52242,0.52638,0.53112,0.52999,0.52309");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : minimum_period;
         rise_constraint(scalar) {
-          values("3.68946");
+          values("3.62931");
         }
         fall_constraint(scalar) {
-          values("3.68946");
+          values("3.62931");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
         cell_rise(template_3) {
- values("0.53445,0.54234,0.55116,0.57588,0.6,0.63494,0.68874,0.76378,0.86269");
+ values("0.43049,0.43835,0.44711,0.47159,0.49589,0.53044,0.5831,0.6564,0.75339");
         }
         cell_fall(template_3) {
- values("0.54514,0.55288,0.56144,0.58517,0.60811,0.64384,0.69686,0.76443,0.84742");
+ values("0.43656,0.44424,0.45271,0.47613,0.49944,0.53447,0.58663,0.65187,0.73306");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(template_3) {
- values("1.01821,1.0261,1.03492,1.05964,1.08376,1.1187,1.17251,1.24755,1.34646");
+ values("1.16266,1.17052,1.17929,1.20377,1.22807,1.26261,1.31528,1.38859,1.48558");
         }
         cell_fall(template_3) {
- values("1.01228,1.02003,1.02858,1.05231,1.07525,1.11099,1.16401,1.23158,1.31457");
+ values("1.16765,1.17532,1.18379,1.20722,1.23053,1.26556,1.31772,1.38297,1.46416");
         }
       }
     }
     pin("pk_last") {
       direction : output;
-      capacitance : 0.0786;
-      rise_capacitance : 0.078594;
-      rise_capacitance_range (0.078594, 0.078594);
-      fall_capacitance : 0.078594;
-      fall_capacitance_range (0.078594, 0.078594);
+      capacitance : 0.0698;
+      rise_capacitance : 0.069802;
+      rise_capacitance_range (0.069802, 0.069802);
+      fall_capacitance : 0.069802;
+      fall_capacitance_range (0.069802, 0.069802);
       max_transition : 2.50740;
       max_capacitance : 2.40000;
       timing() {
@@ -705,117 +682,117 @@ library (rim_beam) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_4) {
- values("1.68764,1.79802,2.04499,2.29877,2.71892",\
- "1.72907,1.83944,2.08641,2.3402,2.76035",\
- "1.75319,1.86357,2.11054,2.36432,2.78448",\
- "1.78813,1.89851,2.14547,2.39926,2.81941",\
- "1.84194,1.95231,2.19928,2.45307,2.87322",\
- "1.91697,2.02735,2.27432,2.5281,2.94826",\
- "2.01588,2.12626,2.37322,2.62701,3.04716");
+ values("1.82675,1.88277,2.0262,2.40784,2.80117",\
+ "1.86785,1.92387,2.06731,2.44895,2.84228",\
+ "1.89215,1.94817,2.0916,2.47325,2.86658",\
+ "1.92669,1.98271,2.12615,2.50779,2.90112",\
+ "1.97935,2.03537,2.1788,2.56044,2.95378",\
+ "2.05264,2.10867,2.2521,2.63374,3.02707",\
+ "2.14962,2.20564,2.34908,2.73072,3.12405");
         }
         rise_transition(template_5) {
- values("0.07017,0.15172,0.25579,0.43395,1.23563,2.07143");
+ values("0.06345,0.14406,0.23914,0.40203,0.67952,1.14308,1.9152");
         }
         cell_fall(template_6) {
- values("1.48756,1.5862,2.04316,2.43015",\
- "1.52898,1.62762,2.08459,2.47157",\
- "1.55311,1.65175,2.10872,2.4957",\
- "1.58804,1.68669,2.14365,2.53064",\
- "1.64185,1.74049,2.19746,2.58444",\
- "1.71689,1.81553,2.27249,2.65948",\
- "1.81579,1.91444,2.3714,2.75839");
+ values("1.60479,1.70164,2.1244,2.48055",\
+ "1.64589,1.74275,2.16551,2.52166",\
+ "1.67019,1.76705,2.18981,2.54595",\
+ "1.70473,1.80159,2.22435,2.58049",\
+ "1.75739,1.85424,2.277,2.63315",\
+ "1.83068,1.92754,2.3503,2.70645",\
+ "1.92766,2.02452,2.44728,2.80343");
         }
         fall_transition(template_7) {
- values("0.05994,0.1372,0.2355,0.40124,0.67924,1.14286,1.91599");
+ values("0.05212,0.12822,0.21729,0.36914,1.04982,1.75937");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_4) {
- values("1.84305,1.95348,2.20048,2.45427,2.87444",\
- "1.88448,1.99491,2.2419,2.4957,2.91587",\
- "1.90861,2.01903,2.26603,2.51983,2.93999",\
- "1.94354,2.05397,2.30097,2.55476,2.97493",\
- "1.99735,2.10778,2.35477,2.60857,3.02874",\
- "2.07238,2.18281,2.42981,2.6836,3.10377",\
- "2.17129,2.28172,2.52871,2.78251,3.20268");
+ values("1.97834,2.03438,2.17783,2.55949,2.95281",\
+ "2.01945,2.07549,2.21893,2.60059,2.99392",\
+ "2.04375,2.09978,2.24323,2.62489,3.01821",\
+ "2.07829,2.13432,2.27777,2.65943,3.05276",\
+ "2.13095,2.18698,2.33043,2.71209,3.10541",\
+ "2.20424,2.26028,2.40373,2.78538,3.17871",\
+ "2.30122,2.35726,2.50071,2.88236,3.27569");
         }
         rise_transition(template_5) {
- values("0.07027,0.1518,0.25585,0.43401,1.2357,2.0715");
+ values("0.06347,0.14406,0.23914,0.40203,0.67953,1.14317,1.9152");
         }
         cell_fall(template_6) {
- values("1.61175,1.71053,2.16757,2.55462",\
- "1.65318,1.75196,2.20899,2.59605",\
- "1.67731,1.77608,2.23312,2.62017",\
- "1.71224,1.81102,2.26806,2.65511",\
- "1.76605,1.86483,2.32186,2.70892",\
- "1.84108,1.93986,2.3969,2.78395",\
- "1.93999,2.03877,2.4958,2.88286");
+ values("1.72742,1.82443,2.24733,2.60352",\
+ "1.76853,1.86554,2.28844,2.64462",\
+ "1.79283,1.88983,2.31274,2.66892",\
+ "1.82737,1.92437,2.34728,2.70346",\
+ "1.88003,1.97703,2.39993,2.75612",\
+ "1.95332,2.05033,2.47323,2.82942",\
+ "2.0503,2.14731,2.57021,2.92639");
         }
         fall_transition(template_7) {
- values("0.06005,0.13724,0.2355,0.40125,0.67925,1.14318,1.916");
+ values("0.0523,0.12832,0.21736,0.3692,1.04988,1.75944");
         }
       }
     }
     pin("pk_ready") {
       direction : input;
-      capacitance : 0.0615;
-      rise_capacitance : 0.061485;
-      rise_capacitance_range (0.061485, 0.061485);
-      fall_capacitance : 0.061493;
-      fall_capacitance_range (0.061493, 0.061493);
-      max_transition : 2.49032;
+      capacitance : 0.0684;
+      rise_capacitance : 0.068362;
+      rise_capacitance_range (0.068362, 0.068362);
+      fall_capacitance : 0.068371;
+      fall_capacitance_range (0.068371, 0.068371);
+      max_transition : 2.48838;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_8) {
- values("0.42933,0.42153,0.41302,0.39138,0.37169,0.34226,0.30016,0.24068,0.15848",\
- "0.43761,0.42982,0.42131,0.39966,0.37997,0.35055,0.30844,0.24896,0.16677",\
- "0.44687,0.43908,0.43057,0.40892,0.38923,0.35981,0.3177,0.25822,0.17603",\
- "0.47282,0.46503,0.45652,0.43488,0.41519,0.38576,0.34365,0.28417,0.20198",\
- "0.49815,0.49036,0.48185,0.46021,0.44052,0.41109,0.36899,0.30951,0.22731",\
- "0.53484,0.52705,0.51854,0.49689,0.4772,0.44777,0.40567,0.34619,0.26399",\
- "0.59133,0.58354,0.57503,0.55339,0.5337,0.50427,0.46217,0.40269,0.32049",\
- "0.67012,0.66233,0.65382,0.63218,0.61249,0.58306,0.54095,0.48147,0.39928",\
- "0.77397,0.76618,0.75767,0.73603,0.71634,0.68691,0.6448,0.58532,0.50313");
+ values("0.45939,0.45159,0.44308,0.42169,0.40211,0.3727,0.33049,0.2707,0.18819",\
+ "0.46764,0.45984,0.45134,0.42994,0.41036,0.38096,0.33874,0.27896,0.19645",\
+ "0.47684,0.46904,0.46054,0.43914,0.41956,0.39016,0.34794,0.28816,0.20565",\
+ "0.50255,0.49475,0.48624,0.46485,0.44527,0.41587,0.37365,0.31386,0.23135",\
+ "0.52806,0.52026,0.51175,0.49036,0.47078,0.44138,0.39916,0.33937,0.25686",\
+ "0.56433,0.55653,0.54802,0.52663,0.50705,0.47765,0.43543,0.37564,0.29313",\
+ "0.61962,0.61182,0.60331,0.58192,0.56234,0.53294,0.49072,0.43093,0.34842",\
+ "0.69658,0.68878,0.68027,0.65888,0.6393,0.6099,0.56768,0.50789,0.42538",\
+ "0.79841,0.79061,0.7821,0.76071,0.74113,0.71172,0.66951,0.60972,0.52721");
         }
         fall_constraint(template_8) {
- values("0.55057,0.54279,0.53429,0.51273,0.49332,0.46471,0.42484,0.37292,0.30799",\
- "0.55885,0.55107,0.54258,0.52101,0.5016,0.473,0.43313,0.38121,0.31628",\
- "0.56811,0.56033,0.55184,0.53027,0.51086,0.48225,0.44239,0.39047,0.32554",\
- "0.59406,0.58628,0.57779,0.55622,0.53681,0.50821,0.46834,0.41642,0.35149",\
- "0.6194,0.61162,0.60312,0.58156,0.56215,0.53354,0.49367,0.44175,0.37682",\
- "0.65608,0.6483,0.6398,0.61824,0.59883,0.57022,0.53036,0.47843,0.4135",\
- "0.71258,0.7048,0.6963,0.67474,0.65533,0.62672,0.58685,0.53493,0.47",\
- "0.79136,0.78358,0.77509,0.75352,0.73411,0.70551,0.66564,0.61372,0.54879",\
- "0.89522,0.88744,0.87894,0.85738,0.83797,0.80936,0.76949,0.71757,0.65264");
+ values("0.58878,0.58104,0.5726,0.55147,0.53245,0.50437,0.46533,0.41465,0.35162",\
+ "0.59703,0.58929,0.58086,0.55973,0.54071,0.51263,0.47359,0.42291,0.35988",\
+ "0.60623,0.59849,0.59006,0.56893,0.54991,0.52183,0.48279,0.43211,0.36908",\
+ "0.63194,0.6242,0.61576,0.59463,0.57561,0.54754,0.50849,0.45781,0.39478",\
+ "0.65745,0.64971,0.64127,0.62014,0.60112,0.57305,0.53401,0.48332,0.42029",\
+ "0.69372,0.68598,0.67754,0.65641,0.63739,0.60932,0.57028,0.51959,0.45656",\
+ "0.74901,0.74127,0.73283,0.7117,0.69268,0.66461,0.62556,0.57488,0.51185",\
+ "0.82597,0.81823,0.80979,0.78866,0.76964,0.74157,0.70253,0.65184,0.58881",\
+ "0.9278,0.92006,0.91162,0.89049,0.87147,0.84339,0.80435,0.75367,0.69064");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_8) {
- values("0.75718,0.76583,0.77528,0.79932,0.82125,0.8541,0.9012,0.96788,1.06031",\
- "0.74968,0.75833,0.76778,0.79182,0.81376,0.8466,0.8937,0.96038,1.05282",\
- "0.74131,0.74996,0.7594,0.78344,0.80538,0.83822,0.88532,0.95201,1.04444",\
- "0.71783,0.72648,0.73592,0.75996,0.7819,0.81474,0.86184,0.92853,1.02096",\
- "0.69491,0.70356,0.713,0.73704,0.75898,0.79182,0.83892,0.90561,0.99804",\
- "0.66172,0.67037,0.67981,0.70385,0.72579,0.75863,0.80573,0.87242,0.96485",\
- "0.6106,0.61925,0.6287,0.65274,0.67467,0.70752,0.75462,0.8213,0.91373",\
- "0.53932,0.54797,0.55741,0.58146,0.60339,0.63624,0.68333,0.75002,0.84245",\
- "0.44536,0.45401,0.46345,0.4875,0.50943,0.54228,0.58937,0.65606,0.74849");
+ values("0.66161,0.67028,0.67973,0.70352,0.72537,0.75825,0.80559,0.87283,0.96608",\
+ "0.65414,0.66281,0.67226,0.69605,0.7179,0.75078,0.79812,0.86535,0.95861",\
+ "0.64582,0.65448,0.66393,0.68772,0.70957,0.74246,0.7898,0.85703,0.95029",\
+ "0.62256,0.63123,0.64068,0.66447,0.68632,0.7192,0.76654,0.83377,0.92703",\
+ "0.59948,0.60815,0.6176,0.64139,0.66323,0.69612,0.74346,0.81069,0.90395",\
+ "0.56667,0.57533,0.58478,0.60857,0.63042,0.6633,0.71064,0.77788,0.87114",\
+ "0.51664,0.52531,0.53476,0.55855,0.5804,0.61328,0.66062,0.72785,0.82111",\
+ "0.44701,0.45568,0.46513,0.48892,0.51076,0.54365,0.59099,0.65822,0.75148",\
+ "0.35488,0.36355,0.373,0.39679,0.41863,0.45152,0.49886,0.56609,0.65935");
         }
         fall_constraint(template_8) {
- values("0.77502,0.7836,0.79297,0.81673,0.83808,0.8695,0.91321,0.97001,1.04098",\
- "0.76752,0.7761,0.78547,0.80924,0.83058,0.862,0.90571,0.96251,1.03348",\
- "0.75914,0.76772,0.77709,0.80086,0.8222,0.85362,0.89733,0.95414,1.0251",\
- "0.73566,0.74424,0.75361,0.77738,0.79872,0.83014,0.87385,0.93066,1.00162",\
- "0.71274,0.72132,0.73069,0.75446,0.7758,0.80722,0.85093,0.90774,0.9787",\
- "0.67956,0.68813,0.6975,0.72127,0.74261,0.77403,0.81774,0.87455,0.94551",\
- "0.62844,0.63702,0.64639,0.67015,0.6915,0.72292,0.76663,0.82343,0.8944",\
- "0.55716,0.56574,0.5751,0.59887,0.62022,0.65163,0.69534,0.75215,0.82311",\
- "0.4632,0.47178,0.48114,0.50491,0.52626,0.55768,0.60138,0.65819,0.72915");
+ values("0.64148,0.65008,0.65946,0.68299,0.70429,0.73582,0.77987,0.83738,0.90956",\
+ "0.63401,0.64261,0.65199,0.67552,0.69681,0.72835,0.7724,0.82991,0.90209",\
+ "0.62568,0.63428,0.64366,0.66719,0.68849,0.72003,0.76408,0.82159,0.89376",\
+ "0.60243,0.61103,0.62041,0.64394,0.66523,0.69677,0.74082,0.79833,0.87051",\
+ "0.57934,0.58795,0.59733,0.62085,0.64215,0.67369,0.71774,0.77525,0.84742",\
+ "0.54653,0.55513,0.56451,0.58804,0.60934,0.64087,0.68493,0.74244,0.81461",\
+ "0.49651,0.50511,0.51449,0.53802,0.55931,0.59085,0.6349,0.69241,0.76459",\
+ "0.42687,0.43548,0.44486,0.46839,0.48968,0.52122,0.56527,0.62278,0.69495",\
+ "0.33474,0.34335,0.35273,0.37626,0.39755,0.42909,0.47314,0.53065,0.60283");
         }
       }
     }
@@ -824,72 +801,72 @@ library (rim_beam) {
     
     pin("scan_mode") {
       direction : input;
-      capacitance : 0.0996;
-      rise_capacitance : 0.099565;
-      rise_capacitance_range (0.099565, 0.099565);
-      fall_capacitance : 0.099279;
-      fall_capacitance_range (0.099279, 0.099279);
-      max_transition : 2.46455;
+      capacitance : 0.0955;
+      rise_capacitance : 0.095455;
+      rise_capacitance_range (0.095455, 0.095455);
+      fall_capacitance : 0.095236;
+      fall_capacitance_range (0.095236, 0.095236);
+      max_transition : 2.47234;
     }
     
     pin("seq_first") {
       direction : input;
-      capacitance : 0.0042;
-      rise_capacitance : 0.004249;
-      rise_capacitance_range (0.004249, 0.004249);
-      fall_capacitance : 0.004190;
-      fall_capacitance_range (0.004190, 0.004190);
-      max_transition : 2.50710;
+      capacitance : 0.0034;
+      rise_capacitance : 0.003370;
+      rise_capacitance_range (0.003370, 0.003370);
+      fall_capacitance : 0.003311;
+      fall_capacitance_range (0.003311, 0.003311);
+      max_transition : 2.50716;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
-        rise_constraint(template_16) {
- values("0.54937,0.54155,0.5329,0.50878,0.4877,0.45726,0.41481,0.35595,0.27479",\
- "0.55766,0.54984,0.54118,0.51707,0.49599,0.46554,0.4231,0.36423,0.28308",\
- "0.56692,0.5591,0.55044,0.52633,0.50525,0.4748,0.43236,0.37349,0.29234",\
- "0.59287,0.58505,0.57639,0.55228,0.5312,0.50075,0.45831,0.39944,0.31829",\
- "0.6182,0.61038,0.60173,0.57761,0.55653,0.52609,0.48364,0.42478,0.34362",\
- "0.65488,0.64706,0.63841,0.6143,0.59321,0.56277,0.52032,0.46146,0.38031",\
- "0.71138,0.70356,0.69491,0.67079,0.64971,0.61927,0.57682,0.51796,0.4368",\
- "0.79017,0.78235,0.7737,0.74958,0.7285,0.69805,0.65561,0.59674,0.51559",\
- "0.89402,0.8862,0.87755,0.85343,0.83235,0.8019,0.75946,0.7006,0.61944");
+        rise_constraint(template_15) {
+ values("0.54521,0.53737,0.52869,0.5045,0.48333,0.45273,0.41013,0.35109,0.26971",\
+ "0.55346,0.54562,0.53695,0.51276,0.49158,0.46099,0.41838,0.35934,0.27796",\
+ "0.56266,0.55482,0.54615,0.52196,0.50078,0.47019,0.42758,0.36854,0.28716",\
+ "0.58837,0.58053,0.57185,0.54767,0.52649,0.4959,0.45329,0.39425,0.31287",\
+ "0.61388,0.60604,0.59736,0.57318,0.552,0.52141,0.4788,0.41976,0.33838",\
+ "0.65015,0.64231,0.63363,0.60945,0.58827,0.55768,0.51507,0.45603,0.37465",\
+ "0.70544,0.6976,0.68892,0.66474,0.64356,0.61297,0.57036,0.51132,0.42994",\
+ "0.7824,0.77456,0.76588,0.7417,0.72052,0.68993,0.64732,0.58828,0.5069",\
+ "0.88423,0.87639,0.86771,0.84352,0.82235,0.79175,0.74915,0.69011,0.60873");
         }
-        fall_constraint(template_16) {
- values("0.53452,0.52676,0.51818,0.49428,0.47368,0.44443,0.4045,0.3536,0.29059",\
- "0.5428,0.53505,0.52647,0.50256,0.48196,0.45271,0.41279,0.36188,0.29887",\
- "0.55206,0.54431,0.53573,0.51182,0.49122,0.46197,0.42205,0.37114,0.30813",\
- "0.57801,0.57026,0.56168,0.53777,0.51717,0.48792,0.448,0.39709,0.33408",\
- "0.60335,0.59559,0.58701,0.56311,0.54251,0.51325,0.47333,0.42243,0.35942",\
- "0.64003,0.63227,0.6237,0.59979,0.57919,0.54994,0.51001,0.45911,0.3961",\
- "0.69653,0.68877,0.68019,0.65629,0.63569,0.60643,0.56651,0.51561,0.4526",\
- "0.77531,0.76756,0.75898,0.73507,0.71447,0.68522,0.6453,0.59439,0.53138",\
- "0.87916,0.87141,0.86283,0.83893,0.81833,0.78907,0.74915,0.69825,0.63524");
+        fall_constraint(template_15) {
+ values("0.52594,0.51817,0.50958,0.48562,0.46494,0.43557,0.39547,0.34437,0.28109",\
+ "0.5342,0.52643,0.51784,0.49388,0.47319,0.44382,0.40373,0.35262,0.28935",\
+ "0.5434,0.53563,0.52704,0.50308,0.48239,0.45302,0.41293,0.36182,0.29855",\
+ "0.5691,0.56133,0.55274,0.52878,0.5081,0.47873,0.43863,0.38753,0.32425",\
+ "0.59462,0.58685,0.57825,0.5543,0.53361,0.50424,0.46414,0.41304,0.34976",\
+ "0.63088,0.62312,0.61452,0.59056,0.56988,0.54051,0.50041,0.44931,0.38603",\
+ "0.68617,0.67841,0.66981,0.64585,0.62517,0.5958,0.5557,0.5046,0.44132",\
+ "0.76313,0.75537,0.74677,0.72282,0.70213,0.67276,0.63266,0.58156,0.51828",\
+ "0.86496,0.85719,0.8486,0.82464,0.80396,0.77459,0.73449,0.68339,0.62011");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
-        rise_constraint(template_16) {
- values("-0.3927,-0.38406,-0.3745,-0.34784,-0.32454,-0.29089,-0.24398,-0.17892,-0.08923",\
- "-0.4002,-0.39156,-0.38199,-0.35534,-0.33204,-0.29839,-0.25148,-0.18642,-0.09672",\
- "-0.40858,-0.39993,-0.39037,-0.36372,-0.34042,-0.30677,-0.25985,-0.1948,-0.1051",\
- "-0.43206,-0.42342,-0.41385,-0.3872,-0.3639,-0.33025,-0.28333,-0.21828,-0.12858",\
- "-0.45498,-0.44634,-0.43677,-0.41012,-0.38682,-0.35317,-0.30626,-0.2412,-0.1515",\
- "-0.48817,-0.47952,-0.46996,-0.44331,-0.42001,-0.38636,-0.33944,-0.27439,-0.18469",\
- "-0.53928,-0.53064,-0.52108,-0.49442,-0.47112,-0.43747,-0.39056,-0.3255,-0.23581",\
- "-0.61057,-0.60193,-0.59236,-0.56571,-0.54241,-0.50876,-0.46184,-0.39679,-0.30709",\
- "-0.70453,-0.69589,-0.68632,-0.65967,-0.63637,-0.60272,-0.55581,-0.49075,-0.40105");
+        rise_constraint(template_15) {
+ values("-0.36822,-0.35955,-0.34996,-0.32323,-0.29982,-0.26601,-0.21892,-0.15366,-0.06372",\
+ "-0.37569,-0.36702,-0.35743,-0.3307,-0.30729,-0.27348,-0.22639,-0.16113,-0.07119",\
+ "-0.38401,-0.37534,-0.36576,-0.33902,-0.31562,-0.2818,-0.23471,-0.16946,-0.07951",\
+ "-0.40727,-0.3986,-0.38901,-0.36228,-0.33887,-0.30506,-0.25797,-0.19271,-0.10277",\
+ "-0.43035,-0.42168,-0.4121,-0.38536,-0.36196,-0.32814,-0.28105,-0.2158,-0.12585",\
+ "-0.46316,-0.4545,-0.44491,-0.41818,-0.39477,-0.36096,-0.31387,-0.24861,-0.15866",\
+ "-0.51319,-0.50452,-0.49493,-0.4682,-0.44479,-0.41098,-0.36389,-0.29863,-0.20869",\
+ "-0.58282,-0.57415,-0.56457,-0.53783,-0.51443,-0.48061,-0.43352,-0.36827,-0.27832",\
+ "-0.67495,-0.66628,-0.65669,-0.62996,-0.60655,-0.57274,-0.52565,-0.4604,-0.37045");
         }
-        fall_constraint(template_16) {
- values("-0.35673,-0.34816,-0.33868,-0.31226,-0.28949,-0.25716,-0.21303,-0.15677,-0.08713",\
- "-0.36423,-0.35566,-0.34618,-0.31976,-0.29699,-0.26466,-0.22053,-0.16427,-0.09462",\
- "-0.37261,-0.36404,-0.35456,-0.32813,-0.30536,-0.27303,-0.22891,-0.17264,-0.103",\
- "-0.39609,-0.38752,-0.37804,-0.35161,-0.32884,-0.29651,-0.25239,-0.19612,-0.12648",\
- "-0.41901,-0.41044,-0.40096,-0.37453,-0.35177,-0.31943,-0.27531,-0.21905,-0.1494",\
- "-0.4522,-0.44363,-0.43415,-0.40772,-0.38495,-0.35262,-0.3085,-0.25223,-0.18259",\
- "-0.50331,-0.49474,-0.48526,-0.45884,-0.43607,-0.40374,-0.35961,-0.30335,-0.23371",\
- "-0.5746,-0.56603,-0.55655,-0.53012,-0.50735,-0.47502,-0.4309,-0.37463,-0.30499",\
- "-0.66856,-0.65999,-0.65051,-0.62408,-0.60132,-0.56898,-0.52486,-0.4686,-0.39895");
+        fall_constraint(template_15) {
+ values("-0.32733,-0.31874,-0.30924,-0.28276,-0.2599,-0.22744,-0.18312,-0.12664,-0.0567",\
+ "-0.3348,-0.32621,-0.31671,-0.29023,-0.26737,-0.23491,-0.19059,-0.13411,-0.06417",\
+ "-0.34312,-0.33453,-0.32504,-0.29856,-0.27569,-0.24323,-0.19891,-0.14243,-0.07249",\
+ "-0.36638,-0.35779,-0.34829,-0.32181,-0.29895,-0.26649,-0.22217,-0.16569,-0.09575",\
+ "-0.38946,-0.38087,-0.37137,-0.3449,-0.32203,-0.28957,-0.24525,-0.18877,-0.11883",\
+ "-0.42227,-0.41369,-0.40419,-0.37771,-0.35485,-0.32238,-0.27807,-0.22158,-0.15165",\
+ "-0.4723,-0.46371,-0.45421,-0.42773,-0.40487,-0.37241,-0.32809,-0.27161,-0.20167",\
+ "-0.54193,-0.53334,-0.52384,-0.49737,-0.4745,-0.44204,-0.39772,-0.34124,-0.2713",\
+ "-0.63406,-0.62547,-0.61597,-0.58949,-0.56663,-0.53417,-0.48985,-0.43337,-0.36343");
         }
       }
     }
@@ -897,68 +874,68 @@ library (rim_beam) {
     
     pin("sts_busy") {
       direction : output;
-      capacitance : 0.0028;
-      rise_capacitance : 0.002755;
-      rise_capacitance_range (0.002755, 0.002755);
-      fall_capacitance : 0.002755;
-      fall_capacitance_range (0.002755, 0.002755);
+      capacitance : 0.0014;
+      rise_capacitance : 0.001384;
+      rise_capacitance_range (0.001384, 0.001384);
+      fall_capacitance : 0.001384;
+      fall_capacitance_range (0.001384, 0.001384);
       max_transition : 2.50740;
       max_capacitance : 0.30000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         sdf_cond : "1'b1";
-        cell_rise(template_19) {
- values("1.49705,1.56313,2.00121,2.33738",\
- "1.53848,1.60456,2.04264,2.37881",\
- "1.5626,1.62868,2.06676,2.40293",\
- "1.59754,1.66362,2.1017,2.43787",\
- "1.65135,1.71743,2.15551,2.49168",\
- "1.72638,1.79246,2.23054,2.56671",\
- "1.82529,1.89137,2.32945,2.66562");
+        cell_rise(template_18) {
+ values("1.51135,1.58024,2.0185,2.35425",\
+ "1.55245,1.62134,2.05961,2.39535",\
+ "1.57675,1.64564,2.0839,2.41965",\
+ "1.61129,1.68018,2.11845,2.45419",\
+ "1.66395,1.73284,2.1711,2.50685",\
+ "1.73725,1.80613,2.2444,2.58014",\
+ "1.83422,1.90311,2.34138,2.67712");
         }
-        rise_transition(template_20) {
- values("0.03578,0.10446,0.1656,0.2688,0.7317,1.21479");
+        rise_transition(template_19) {
+ values("0.02904,0.10377,0.16529,0.26868,0.44209,0.73168,1.21449");
         }
-        cell_fall(template_19) {
- values("1.44314,1.49983,1.85054,2.11788",\
- "1.48457,1.54126,1.89196,2.15931",\
- "1.50869,1.56539,1.91609,2.18344",\
- "1.54363,1.60032,1.95103,2.21837",\
- "1.59744,1.65413,2.00483,2.27218",\
- "1.67247,1.72916,2.07987,2.34721",\
- "1.77138,1.82807,2.17877,2.44612");
+        cell_fall(template_18) {
+ values("1.46807,1.5272,1.87796,2.14549",\
+ "1.50917,1.56831,1.91906,2.1866",\
+ "1.53347,1.5926,1.94336,2.21089",\
+ "1.56801,1.62714,1.9779,2.24544",\
+ "1.62067,1.6798,2.03056,2.29809",\
+ "1.69396,1.7531,2.10386,2.37139",\
+ "1.79094,1.85008,2.20083,2.46837");
         }
-        fall_transition(template_21) {
- values("0.02981,0.08242,0.12825,0.20602,0.33769,0.55782,0.92343");
+        fall_transition(template_19) {
+ values("0.02433,0.08155,0.1277,0.20558,0.33722,0.55776,0.92333");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
-        cell_rise(template_19) {
- values("1.49743,1.56351,2.00159,2.33776",\
- "1.53885,1.60493,2.04301,2.37918",\
- "1.56298,1.62906,2.06714,2.40331",\
- "1.59792,1.664,2.10208,2.43825",\
- "1.65172,1.7178,2.15588,2.49205",\
- "1.72676,1.79284,2.23092,2.56709",\
- "1.82566,1.89175,2.32983,2.66599");
+        cell_rise(template_18) {
+ values("1.51178,1.58067,2.01893,2.35468",\
+ "1.55288,1.62177,2.06004,2.39578",\
+ "1.57718,1.64607,2.08434,2.42008",\
+ "1.61172,1.68061,2.11888,2.45462",\
+ "1.66438,1.73327,2.17153,2.50728",\
+ "1.73767,1.80657,2.24483,2.58057",\
+ "1.83465,1.90354,2.34181,2.67755");
         }
-        rise_transition(template_20) {
- values("0.03587,0.10456,0.1657,0.2689,0.73179,1.21488");
+        rise_transition(template_19) {
+ values("0.02904,0.10377,0.16529,0.26868,0.44209,0.73168,1.21449");
         }
-        cell_fall(template_19) {
- values("1.44388,1.50057,1.85127,2.11862",\
- "1.4853,1.54199,1.8927,2.16005",\
- "1.50943,1.56612,1.91683,2.18417",\
- "1.54436,1.60106,1.95176,2.21911",\
- "1.59817,1.65486,2.00557,2.27291",\
- "1.67321,1.7299,2.08061,2.34795",\
- "1.77211,1.82881,2.17951,2.44686");
+        cell_fall(template_18) {
+ values("1.46867,1.52781,1.87856,2.1461",\
+ "1.50977,1.56891,1.91967,2.1872",\
+ "1.53407,1.59321,1.94397,2.2115",\
+ "1.56861,1.62775,1.97851,2.24604",\
+ "1.62127,1.68041,2.03116,2.2987",\
+ "1.69457,1.7537,2.10446,2.37199",\
+ "1.79155,1.85068,2.20144,2.46897");
         }
-        fall_transition(template_21) {
- values("0.02981,0.08242,0.12825,0.20602,0.33769,0.55782,0.92343");
+        fall_transition(template_19) {
+ values("0.02433,0.08155,0.1277,0.20558,0.33722,0.55776,0.92333");
         }
       }
     }
