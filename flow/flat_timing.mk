@@ -64,9 +64,10 @@ flat-timing-rim_top:
 # Bad cases that must fail: a summary with negative setup slack (which must
 # pass as open once its key is listed), a summary without its hold slack,
 # missing files, a corner without its SPEFs, a netlist without the
-# database's diodes, and a SPEF with names that the netlist lacks. The
-# last three take the small netlists of the case folder, and a session on
-# those with their own SPEFs must pass.
+# database's diodes, a SPEF with names that the netlist lacks, and a SPEF
+# that enters one net twice. These take the small netlists of the case
+# folder, and a session on those with their own SPEFs must pass, as must
+# one whose top net feeds two ports of the partition.
 
 FLAT_SELFTEST        = $(FLAT_TIMING_OUT)/selftest
 FLAT_SELFTEST_SMALL  = --top rim_top --partition rim_beam --instances u_beam0 --modes func \
@@ -140,4 +141,20 @@ flat-timing-selftest:
 	    > $(FLAT_SELFTEST)/small.txt; \
 	$(call FLAT_SELFTEST_EXPECT,small,^func   slow .* PASS$$,0)
 
-	@echo "flat-timing-selftest: every bad case failed as expected and the small case passed"
+	$(PYTHON) $(FLAT_TIMING_SCRIPT) $(FLAT_SELFTEST_SMALL) \
+	    --partition-spef slow=$(FLAT_TIMING_CASE)/summed/rim_beam.spef \
+	    --netlist-dir $(FLAT_TIMING_CASE)/small --out $(FLAT_SELFTEST)/summed \
+	    > $(FLAT_SELFTEST)/summed.txt; \
+	$(call FLAT_SELFTEST_EXPECT,summed,^FAIL func slow: .*summed/rim_beam.spef at u_beam0: 1 other warnings,1)
+
+	$(PYTHON) $(FLAT_TIMING_SCRIPT) --top rim_top --partition rim_beam --instances u_beam0 --modes func \
+	    --sdc-dir $(FLAT_TIMING_CASE)/port_pair --platform $(FLOW_PLATFORM) \
+	    --corner slow=$(VIEW_CELLS_slow),$(VIEW_MACROS_slow) --reuse-netlists \
+	    --top-spef slow=$(FLAT_TIMING_CASE)/port_pair/rim_top.spef \
+	    --partition-spef slow=$(FLAT_TIMING_CASE)/port_pair/rim_beam.spef \
+	    --pnr "$(FLAT_TIMING_PNR)" --pending $(FLAT_SELFTEST)/pending \
+	    --netlist-dir $(FLAT_TIMING_CASE)/port_pair --out $(FLAT_SELFTEST)/port_pair \
+	    > $(FLAT_SELFTEST)/port_pair.txt; \
+	$(call FLAT_SELFTEST_EXPECT,port_pair,^PASS func slow: .*port_pair/rim_beam.spef at u_beam0: 1 nets feed two or more ports,0)
+
+	@echo "flat-timing-selftest: every bad case failed as expected and the small cases passed"

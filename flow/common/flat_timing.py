@@ -255,6 +255,11 @@ def spef_faults(files, args, development):
             if count:
                 examples = ", ".join(entry["examples"].get(kind, []))
                 lines.append(("FAIL", f"{where}: {count} {text}" + (f" ({examples})" if examples else "")))
+        summed = int(number(entry.get("summed_port_nets", 0), "parasitics.files.summed_port_nets"))
+        if summed:
+            examples = ", ".join(entry["examples"].get("summed_port_nets", []))
+            lines.append(("PASS", f"{where}: {summed} nets feed two or more ports of the partition, "
+                                  f"their port nets summed ({examples})"))
     return lines
 
 

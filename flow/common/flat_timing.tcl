@@ -93,6 +93,26 @@ foreach instance $instances {
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# A top net that feeds two ports of one partition copy, such as a scan
+# input that is also a data bit, takes the entries of both port nets of
+# the partition's SPEF, and the timer sums them with a warning. That sum
+# is the net's load, so the warning is counted apart. Any other summed net
+# stays a fault.
+proc partition_port_pins {net_name path} {
+    if {$path eq ""} {
+        return {}
+    }
+    set ports {}
+    foreach pin [get_pins -quiet $path/*] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            if {[get_full_name $net] eq $net_name} {
+                lappend ports [get_full_name $pin]
+            }
+        }
+    }
+    return $ports
+}
+
 # Each file is read on its own, so that its warnings stay with it
 set spef_reads {}
 if {$top_spef ne ""} {
@@ -113,9 +133,13 @@ foreach read $spef_reads {
     # is every node that it leaves unjoined. The timer prints no more than
     # 1000 warnings of one kind, and its notice of that counts as another
     # warning, so the run still fails.
-    set found [dict create unmatched_nets {} unmatched_pins {} unmatched_nodes {} other_warnings {}]
+    set found [dict create unmatched_nets {} unmatched_pins {} unmatched_nodes {} summed_port_nets {} \
+                   other_warnings {}]
     foreach line [regexp -all -inline -line {^\[WARNING [^\]]*\].*$} $read_text] {
-        if {[regexp {there is no net (\S+)\.$} $line -> name]} {
+        if {[regexp {several entries for (\S+) are summed\.$} $line -> name]
+            && [llength [partition_port_pins $name $path]] > 1} {
+            dict lappend found summed_port_nets $name
+        } elseif {[regexp {there is no net (\S+)\.$} $line -> name]} {
             dict lappend found unmatched_nets $name
         } elseif {[regexp {net \S+ has no pin (\S+)\.$} $line -> name]} {
             dict lappend found unmatched_pins $name
