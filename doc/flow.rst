@@ -857,16 +857,18 @@ has its own table.
 The 5% target is judged as 11.5 RC table and stage margins of the
 specification states, by ``make rc-correlation-LEVEL`` on the level's
 whole sign-off run. The partition's table, fitted to sign-off run F6,
-holds every routed entry of the partition built with it within 3.1% at
-all three corners (run RC11 on F9). The top's table, fitted to the top's
-layout TS4, holds every routed entry of the top built with it within 3.9%,
-Metal5 capacitance the farthest (run RC13 on TS9, layout TB21; 3.6% in
-run RC12 on TS6, record "Run RC1: rim_beam wire RC against extraction",
-section 11). Against the earlier
-layouts Metal5 read 5.4% above the fit (RC8) and 5.7% below it (RC10), so
-its coefficient moves by about 6% between layouts of one floorplan, and
-the top's table holds it only as long as the layout does. Metal1, TopVia1
-and TopVia2 carry no signal routing and are unchecked.
+holds every routed entry of the partition built with it within 3.8% at
+all three corners (run RC14 on F12, layout BG15; 3.1% in run RC11 on F9).
+The top's table, fitted to the top's layout TS4, held every routed entry
+within 3.9% on layout TB21 (run RC13 on TS9; 3.6% in run RC12 on TS6,
+record "Run RC1: rim_beam wire RC against extraction", section 11), and
+on the final layout TB23 its Metal5 capacitance lies 6.4% below the
+extraction at every corner, the rest within 2.5% (run RC15 on TS10).
+Against the earlier layouts Metal5 read 5.4% above the fit (RC8) and 5.7%
+below it (RC10), so its coefficient moves by about 6% between layouts of
+one floorplan, and the top's table holds it only as long as the layout
+does. The miss of RC15 stands in ``signoff/pending``. Metal1, TopVia1 and
+TopVia2 carry no signal routing and are unchecked.
 
 5 Stage margins
 ===============

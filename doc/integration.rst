@@ -18,24 +18,32 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
-The block is delivered as layout TB21 (commit 518cae0), with the four
-partitions of layout BG14. It measures 3720.48 um by 2506.14 um
-(9.324 mm2), the die and floorplan of the previous layout TB20. Every
-figure below names the run that made it. The outline, pins, supply straps
-and obstructions are read from the LEF and GDS of hand-off run HV7, the
+The block is delivered as layout TB23 (commit ee3d02b), with the four
+partitions of layout BG15. It measures 3720.48 um by 2506.14 um
+(9.324 mm2), the die and floorplan of layout TB20. Every figure below
+names the run that made it. The outline, pins, supply straps and
+obstructions are read from the LEF and GDS of hand-off run HV7, the
 timing-view figures of sections 2, 4 and 8 from its Liberty views, and the
-clock window of section 2.2 from run IS4 on layout TB21.
+clock window of section 2.2 from run IS5 on layout TB23. Run HV7 wrote the
+views of the earlier layout TB21, and run HV8 those of TB23, which it read
+back against flat timing and the pin plan (record "Runs BH6 to BH19 and
+BG15", section 5). The pins and supply straps of TB23's final DEF match
+those of the HV7 LEF in layer and position. The timing-view figures quoted
+from HV7 were not read again from HV8's Liberty views.
 
-The whole sign-off passed on the partition in run F10 and on the top in
-run TS9, which holds every port budget, the clock skew at the port
-registers and the IR limits; the top draws 250.3 mW at the typical corner
-on the workload of TS9. Run F10 repeated F9 on the partition's GDS as the
-rebuild of commit a3425c0 wrote it again, with the same layout and F9's
-figures to the last digit. TB21 holds 6,724 hold cells against 1,933 in
-TB20 (final DEF of each layout). The shift simulation through every scan
-chain passed on layouts BG14 and TB21 (run OC4). The hold slacks of mode ``shift`` between the clocks
-come from run IS1 on layout TS3 (commit 3242cf0, 3810.24 um by 2422.98 um),
-whose ports, constraints and clock structure the current layout keeps.
+The whole sign-off passed on the partition in run F12 and on the top in
+run TS10, which holds every port budget, the clock skew at the port
+registers and the IR limits; the top draws 249.8 mW at the typical corner
+on the workload of TS10, with each partition counted at the 53.73 mW of
+F12. Run F12 signed off the partition's GDS as the rebuild of commit
+ee3d02b wrote it. Run F11 was made on the same layout BG15 with an earlier
+GDS file, of commit e25a087. TB23 holds 7,250 hold cells against 1,933 in
+TB20 (final DEF of each layout), 7,248 of them from the repair after
+global routing. The shift simulation through every scan chain passed on
+layouts BG15 and TB23 (run OC5). The hold slacks of mode ``shift`` between
+the clocks come from run IS1 on layout TS3 (commit 3242cf0, 3810.24 um by
+2422.98 um), whose ports, constraints and clock structure the current
+layout keeps.
 
 2 Clocks
 ========
@@ -57,7 +65,7 @@ defined on their ports with waveforms starting at 0, as below.
 
 Inside the block, ``clk`` is driven from a ``sg13g2_buf_16`` near the die
 centre, and ``aclk`` passes 13 ``sg13g2_buf_2`` ahead of its tree, so that
-its edges reach the crossing registers with those of ``clk`` (layout TB21).
+its edges reach the crossing registers with those of ``clk`` (layout TB23).
 The chip's clock network therefore delivers both clocks to their pins with
 coincident rising edges, within the window of section 2.2. The two pins lie
 2.52 um apart at the foot of the south edge.
@@ -77,16 +85,17 @@ fast    1.127            0.726            1.082            1.022
 ======  ===============  ===============  ===============  ===============
 
 The port budgets of section 4 count from the mean arrival of the clock at
-the registers, which sign-off run TS9 found at 2.358, 1.541 and 1.066 ns
-on ``clk`` and 2.434, 1.542 and 1.055 ns on ``aclk`` at the slow, typical
-and fast corners, within 0.07 ns of the late insertion delay above. The pin capacitance
-is 0.056 pF on ``clk`` and 0.007 pF on ``aclk`` at the slow corner.
+the registers, which sign-off run TS10 found at 2.310, 1.510 and 1.044 ns
+on ``clk`` and 2.478, 1.587 and 1.099 ns on ``aclk`` at the slow, typical
+and fast corners, within 0.09 ns of the late insertion delay above. The pin
+capacitance is 0.056 pF on ``clk`` and 0.007 pF on ``aclk`` at the slow
+corner.
 
 2.2 Skew between the pins
 -------------------------
 
 A skew between the two pins adds directly to the paths between the clocks.
-Run IS4 (``make clock-window-rim_top``) timed those paths on layout TB21 in
+Run IS5 (``make clock-window-rim_top``) timed those paths on layout TB23 in
 mode ``func`` at each corner, from register to register, with sign-off's
 extraction of that corner, the partitions as their timing views and the
 block's constraints, including the clock uncertainty (0.20 ns setup, 0.05 ns
@@ -99,22 +108,23 @@ they allow.
 ======  =================  =================  =================  =================  ===================
 Corner  clk to aclk setup  clk to aclk hold   aclk to clk setup  aclk to clk hold   Window of ``s``
 ======  =================  =================  =================  =================  ===================
-slow    +2.634             +0.706             +4.046             +0.792             -0.792 to +0.706
-typ     +4.006             +0.440             +4.993             +0.434             -0.434 to +0.440
-fast    +4.824             +0.247             +5.473             +0.254             -0.254 to +0.247
+slow    +3.273             +0.545             +3.700             +0.922             -0.922 to +0.545
+typ     +4.415             +0.322             +4.777             +0.512             -0.512 to +0.322
+fast    +5.086             +0.176             +5.333             +0.315             -0.315 to +0.176
 ======  =================  =================  =================  =================  ===================
 
 The binding window is the fast corner's, so ``aclk`` may reach its pin at
-most 0.247 ns after ``clk`` and at most 0.254 ns before it, beyond the clock
-uncertainty already in the constraints. At the fast corner the worst hold
-path from ``clk`` to ``aclk`` ends at ``u_axi_slave.irq_status_done``, and
-the worst the other way at ``u_core_access.request``. At the slow and
-typical corners the worst hold path from ``aclk`` to ``clk`` ends at
-``u_sequencer.win_start[12]``. Ports were left out, because their budgets
+most 0.176 ns after ``clk`` and at most 0.315 ns before it, beyond the clock
+uncertainty already in the constraints. The worst hold path from ``clk`` to
+``aclk`` ends at ``u_axi_slave.s_axi_rdata[14]`` at the fast corner, at
+``u_axi_slave.s_axi_rdata[8]`` at the typical corner and at
+``u_axi_slave.irq_status_done`` at the slow corner. At every corner the
+worst hold path from ``aclk`` to ``clk`` ends at
+``u_sequencer.nco_freq[19]``. Ports were left out, because their budgets
 count from the block's own clock arrival (section 4).
 
 In scan shift both clocks are driven by the same 25 MHz tester clock. Run
-IS4 did not time mode ``shift``. The same window is assumed to hold there,
+IS5 did not time mode ``shift``. The same window is assumed to hold there,
 because on the earlier layout TS3 run IS1 found the hold slacks of
 ``shift`` equal to those of ``func``.
 
@@ -407,21 +417,21 @@ table below gives the figures.
 ========================================  ===========  ===========  =========
 Drop                                      ``VDD``      ``VSS``      Run
 ========================================  ===========  ===========  =========
-Top grid, from the TopMetal2 pins         0.151%       0.107%       TS9
-Partition grid, from its TopMetal1 pins   0.086%       0.097%       F10
-Sum, an upper bound for any cell          0.237%       0.204%       derived
-Left of 3% for the chip's grid            2.763%       2.796%       derived
+Top grid, from the TopMetal2 pins         0.124%       0.115%       TS10
+Partition grid, from its TopMetal1 pins   0.089%       0.121%       F12
+Sum, an upper bound for any cell          0.214%       0.236%       derived
+Left of 3% for the chip's grid            2.786%       2.764%       derived
 ========================================  ===========  ===========  =========
 
-In run TS9 the worst drops lay at a hold cell near the west edge on
-``VDD`` and at an output buffer near the east edge on ``VSS``. The sum is a
-bound and was not measured as one figure, since the
-top's worst drops lay at its own cells near the west and east edges and not
-at the partition pins. The specification's split assigns the whole 3% to the
-block, measured from its pins, and leaves the chip's grid no share of its
-own. The last row is the share that the block leaves unused, which the chip
-may take if it holds the 3% from its supply to every cell. The drop at the
-slow corner and the current density in the straps were not measured.
+In run TS10 the worst drops lay at an output buffer near the east edge on
+``VDD`` and at a hold cell near the east edge on ``VSS``. The sum is a
+bound and was not measured as one figure, since the top's worst drops lay
+at its own cells near the east edge and not at the partition pins. The
+specification's split assigns the whole 3% to the block, measured from its
+pins, and leaves the chip's grid no share of its own. The last row is the
+share that the block leaves unused, which the chip may take if it holds the
+3% from its supply to every cell. The drop at the slow corner and the
+current density in the straps were not measured.
 
 8 Scan
 ======
@@ -430,11 +440,11 @@ The design has 16 scan chains, stitched by location after placement.
 Chain ``i`` enters on ``scan_in[i]``, passes a segment of top-level
 flip-flops and chain ``i mod 4`` of partition ``i div 4``, and leaves on
 ``scan_out[i]``. The ``aclk`` flip-flops form the head segment of chain 15.
-On the final layouts TB21 and BG14 chain 0 holds 2,332 flip-flops and
+On the final layouts TB23 and BG15 chain 0 holds 2,332 flip-flops and
 every other chain 2,331, of which 1,864 lie in the partition (traced
-through the final DEF of each level). The shift simulation passed through
-all 16 chains of the top on layout TB21 (run OC4) and the four of the
-partition on layout BG14 (run OC3).
+through the final netlist of each level). The shift simulation passed
+through all 16 chains of the top on layout TB23 and the four of the
+partition on layout BG15 (run OC5).
 
 The scan pins are used as below.
 
@@ -487,24 +497,28 @@ um and from 0 to 2506.14 um, on every metal layer from Metal1 to TopMetal2.
 The chip routes nothing over the block and reaches it only at its pins and
 supply straps. The block's rows, and so its cells and partitions, lie
 inside its core, 2.88 um from the west and east edges and 3.78 um from the
-south and north edges (layout TB21). No halo round the block is specified,
+south and north edges (layout TB23). No halo round the block is specified,
 and the chip's n-well spacing and fill rules across the block's edge were
 not checked at chip level.
 
 The GDS holds the block's metal fill, on TopMetal1 and TopMetal2 as well,
 and the chip must add no fill over the outline. The sign-off command
 checks no metal density, and it takes the SRAMs, and at the top the
-partitions, as black boxes in DRC and LVS (runs F10 and TS9). The chip's density and DRC runs must therefore cover the
-block's GDS as well.
+partitions, as black boxes in DRC and LVS (runs F12 and TS10). The chip's
+density and DRC runs must therefore cover the block's GDS as well.
 
 11 Antenna
 ==========
 
 Sign-off's antenna check found no net that breaks an antenna rule at either
-level (runs F10 and TS9). The top holds 738 diodes (``sg13g2_antennanp``),
+level (runs F12 and TS10). The top holds 741 diodes (``sg13g2_antennanp``),
 736 at the partitions' inputs and beside the gates that their outputs drive,
-and 2 from the router's repair. Each partition holds one more, from the
-router's repair (final DEFs of layouts TB21 and BG14). The hand-off LEF of
+and 5 from the router's repair. Each partition holds three more, from the
+router's repair (final DEFs of layouts TB23 and BG15). The project's
+stricter antenna check (``make antenna-rim_top``), a stricter form of the
+PDK's antenna deck, holds every net to the limit without a diode on the
+layers below the one that joins its diode. Run AN1 ran it on the top's
+final GDS, and its result is stated in the run record. The hand-off LEF of
 run HV7 carries the antenna figures of the block's pins, a gate area on 212
 pins and a diffusion area on 187, with the partial metal and cut areas of
 the wiring inside. The chip's antenna check judges a net into the block by

@@ -234,6 +234,15 @@ SM15  rim_beam  ee3d02b   margins       +0.806    0         +0.084     n/a      
 RC14  rim_beam  ee3d02b   RC table      n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
 U9    rim_beam  ee3d02b   utilization   n/a       n/a       n/a        n/a       n/a      890,943     stage_margins.rst
 IS5   rim_top   ee3d02b   clock window  +3.273    n/a       +0.176     n/a       n/a      n/a         stage_margins.rst
+TS10  rim_top   ee3d02b   sign-off      +0.814    0         +0.175     0         0        887,120     stage_margins.rst
+SM16  rim_top   ee3d02b   margins       +0.814    0         +0.175     n/a       n/a      n/a         stage_margins.rst
+RC15  rim_top   ee3d02b   RC table      n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
+FT8   rim_top   1c2016a   flat timing   +0.807    0         +0.084     n/a       n/a      n/a         stage_margins.rst
+HV8   both      1c2016a   views         n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
+U10   rim_top   ee3d02b   utilization   n/a       n/a       n/a        n/a       n/a      887,120     stage_margins.rst
+AN1   rim_top   ee3d02b   antenna       n/a       n/a       n/a        n/a       0        n/a         stage_margins.rst
+AN2   rim_beam  ee3d02b   antenna       n/a       n/a       n/a        n/a       0        n/a         stage_margins.rst
+OC5   both      ee3d02b   own checks    n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
