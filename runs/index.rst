@@ -243,6 +243,7 @@ U10   rim_top   ee3d02b   utilization   n/a       n/a       n/a        n/a      
 AN1   rim_top   ee3d02b   antenna       n/a       n/a       n/a        n/a       0        n/a         stage_margins.rst
 AN2   rim_beam  ee3d02b   antenna       n/a       n/a       n/a        n/a       0        n/a         stage_margins.rst
 OC5   both      ee3d02b   own checks    n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
+TH15  rim_top   e25a087*  timing step   +0.853    0         +0.174     0         n/a      882,733     stage_margins.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -750,8 +750,15 @@ a net entered twice that must still fail.
 
 RC15 misses: the top's Metal5 coefficient, fitted to TS4, moved with
 TB23's long-net drivers and hold cells, as it moved by 5 to 6% between
-earlier layouts of the same floorplan (runs RC8, RC10). A refit would
-rebuild the top and move the coefficient again, and was not made. The
+earlier layouts of the same floorplan (runs RC8, RC10). Probe TH15 built
+the top again in a working tree of commit e25a087 with TH14's settings
+and the whole table fitted to TS10 (Metal5 capacitance 6.8% higher, the
+other entries within 2.6%). Its setup at sign-off's timing rose to
++0.853 ns and hold was +0.174 ns, but placement lost 0.627 ns against its
+margin of 0.30 ns at two beamformer registers
+(``u_beamformer.sum02_i[15]``), and its correlation could not be judged,
+since the extraction run alone gives no via figures to hold the routing
+against. The table fitted to TS4 therefore stays, with its miss listed. The
 four ``s_axi_araddr`` arcs of HV8 were within tolerance on TB21 (run HV7),
 and the view now gives them up to 16 ps more setup than flat timing,
 which errs on the safe side.
