@@ -717,7 +717,11 @@ Global routing takes the settings below.
      - ``backend_block_diodes.tcl``, ``sg13g2_antennanp``
      - The partition's placed view carries no antenna figures, so every
        partition input, and every gate that a partition output drives, gets
-       a diode.
+       a diode. ``make antenna-rim_top`` holds the merged GDS to a stricter
+       form of the PDK's antenna deck, built from the installed deck at each
+       run, in which a diode protects only the layers from the one that
+       joins it upwards. It found no marker on layout TB23 (run AN1) nor on
+       the partition's BG15 (run AN2).
    * - ``CAP_MARGIN`` (rim_top)
      - 15%
      - Sign-off's slow corner has 12% more wire capacitance, and a partition
