@@ -244,6 +244,9 @@ AN1   rim_top   ee3d02b   antenna       n/a       n/a       n/a        n/a      
 AN2   rim_beam  ee3d02b   antenna       n/a       n/a       n/a        n/a       0        n/a         stage_margins.rst
 OC5   both      ee3d02b   own checks    n/a       n/a       n/a        n/a       n/a      n/a         stage_margins.rst
 TH15  rim_top   e25a087*  timing step   +0.853    0         +0.174     0         n/a      882,733     stage_margins.rst
+MS7   both      1c2016a   sign-off      +0.806    0         +0.084     0         0        890,943     release.rst
+RL6   both      1c2016a   release bars  +0.806    0         +0.084     0         0        890,943     release.rst
+CI9   both      915358f   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

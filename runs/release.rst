@@ -393,3 +393,97 @@ The partition's stage margins, the outline of 7 mm2 and the top's reset
 arcs in its own timing view stay open (``signoff/pending``). The hand-off
 LEF and Liberty views were not committed for the ``rebuilt`` check, since
 they carry the layout tool's name.
+
+==========================
+Run MS7: release 1.4
+==========================
+
+22. Release
+===========
+
+Release 1.4 is commit 1c2016a: the RTL frozen at commit 7a5168d, the
+partition of layout BG15 and the top of layout TB23, built by the flow of
+commit ee3d02b, with the flat-timing check, sign-off configuration,
+records and documents of commit 1c2016a. Both levels are signed off:
+SIGNOFF PASS in runs F12 and TS10, again in the clean clone of run MS7,
+and with the release bars in run RL6. Every stage margin of both levels
+holds. The outline of 7 mm2, the top's Metal5 RC entry and the top's
+listed hand-off arcs stay open.
+
+23. Changes since release 1.3
+=============================
+
+* Placement puts the clock gates' ideal latency on the gates alone and
+  0 ns on the registers behind them.
+* A weak cell on a long wire near failing takes the next drive after each
+  stage's repairs (drive 1 in the partition, drive 1 and 2 at the top).
+* The partition's recovery after placement keeps every path 1.3 ns from
+  failing, its setup margins are 0.55, 0.35 and 0.30 ns, and it repairs
+  hold after global routing alone, with the delay cells (layout BG15).
+* The top's hold margin after global routing is 0.25 ns (layout TB23).
+* The project checks the top's merged GDS with a stricter form of the
+  PDK's antenna deck (``make antenna-rim_top``), and flat timing counts a
+  top net on two ports of one partition copy as a summed load.
+
+The runs are in the record "Runs BH6 to BH19 and BG15: the partition's
+stage margins closed".
+
+24. Release run
+===============
+
+Run MS7 is ``make signoff`` in a clean clone of commit 1c2016a with an
+empty home folder and an empty build folder, on the flow's default of six
+threads, while CI ran on another clone for part of the time. It took
+5,458 s (91.0 minutes) and ended with exit status 2, since the top's
+RC-table check fails as ``signoff/pending`` lists it. The table below
+gives its verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, 29 checks, figures those of F12
+``signoff-rim_top``                              SIGNOFF PASS, 30 checks, figures those of TS10
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 11 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 62.40% (top 59.10%, measured only)
+``platform-check``                               PASS
+``flat-timing-rim_top``                          PASS, setup +0.807 ns, hold +0.084 ns
+``rc-correlation-rim_beam``                      PASS
+``rc-correlation-rim_top``                       FAIL, Metal5 capacitance 6.4% low, as RC15
+``stage-margins-rim_beam``, ``-rim_top``         PASS, the figures of SM15 and SM16
+``antenna-rim_top``                              PASS, 0 markers in 31 rules
+===============================================  ==================================================
+
+The final databases of both levels are identical to the byte to those of
+the working build (F12, TS10), and every figure equals that of the runs
+made there, so the layouts rebuild exactly from the committed files. CI
+(``.ci/run``) on a clean clone of commit 915358f with an empty home folder
+passed its 37 steps in 1,688 s (run CI9); the later commits change records,
+documents and pictures only.
+
+25. Release bars
+================
+
+Run RL6 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS7, in the same clean clone of commit 1c2016a, one level
+after the other. The table below gives its verdicts as they came out. The
+lock check does not apply in the clone, which has no lock folder beside
+it; F12 and TS10 in the working build held the lock.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 29 checks passed                        468 s
+rim_top     SIGNOFF PASS, 30 checks passed                        1,259 s
+==========  ====================================================  ========
+
+26. Not done
+============
+
+The outline of 7 mm2, the top's Metal5 capacitance against its RC table
+(run RC15), and the top's reset arcs and four AXI address arcs in its own
+timing view (run HV8) stay open (``signoff/pending``). The partition is
+0.40 points denser than its 62% target. The hand-off LEF and Liberty views
+were not committed for the ``rebuilt`` check, since they carry the layout
+tool's name.
