@@ -893,7 +893,9 @@ corner for setup, on the partition of commit ee3d02b (layout BG15, run
 SM15 on F12) and the top of the same commit (layout TB23, run SM16 on
 TS10). The top's tree is gated at 0.60 ns, below its margin of 0.70 ns.
 Neither level repairs hold after the tree, so the losses there are
-reported and not judged (n.j.).
+reported and not judged (n.j.). The setup repair after the top's tree
+still put in two hold buffers, where its own moves would have broken
+hold (layout TB23).
 
 ======================  ========  ==============  ========  ==============
 Stage and check         rim_beam  rim_beam SM15   rim_top   rim_top SM16
