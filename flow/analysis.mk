@@ -27,6 +27,11 @@ rim_top_ANALYSIS_DATABASE  ?= $(rim_top_BACK_RESULTS)/6_final.odb
 # MAX_ROUTING_LAYER), so these rows have nothing to be held against
 ANALYSIS_UNROUTED ?= Metal1 TopVia1 TopVia2
 
+# Entries that the fitted table in the analysis folder takes from this
+# extraction, the rest kept from the flow's table; empty fits every entry
+rim_beam_RC_REFIT ?=
+rim_top_RC_REFIT  ?=
+
 # Extraction of each corner of layer_rc.csv
 analysis_spefs = slow=$(1)/parasitics/slow_1p08V_125C.spef \
                  typ=$(1)/parasitics/typ_1p20V_25C.spef \
@@ -66,7 +71,8 @@ rc-correlation-$(1):
 	$(PYTHON) $(FLOW_COMMON)/rc_correlate.py --lengths $(ANALYSIS)/rc_$(1)/$(1)_lengths.tsv \
 	    $$(addprefix --spef ,$$(call analysis_spefs,$$($(1)_ANALYSIS_SIGNOFF))) \
 	    --report $$($(1)_ANALYSIS_SIGNOFF)/report.json --run "sign-off run $$($(1)_ANALYSIS_SIGNOFF_RUN) of $(1)" \
-	    --layer-rc $(ROOT)/flow/$(1)/layer_rc.csv --unrouted $(ANALYSIS_UNROUTED) --out $(ANALYSIS)/rc_$(1)
+	    --layer-rc $(ROOT)/flow/$(1)/layer_rc.csv --unrouted $(ANALYSIS_UNROUTED) --out $(ANALYSIS)/rc_$(1) \
+	    $$(if $$($(1)_RC_REFIT),--refit $$($(1)_RC_REFIT))
 endef
 
 $(foreach level,rim_beam rim_top,$(eval $(call rc_correlation_level,$(level))))

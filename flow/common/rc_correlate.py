@@ -9,6 +9,7 @@ import csv
 import json
 import math
 import random
+import re
 import sys
 import tempfile
 from pathlib import Path
@@ -355,8 +356,10 @@ def table_text(rows, fits, tolerance):
 # Fitted table
 # ----------------------------------------------------------------------------
 
-def fitted_rows(flow_table, fits):
-    """The flow's entries per fitted corner, fitted where the layer is routed."""
+def fitted_rows(flow_table, fits, refit=None):
+    """The flow's entries per fitted corner, fitted where the layer is routed.
+    With refit, only the entries named there are fitted and every other
+    entry keeps the flow's value."""
     reference = flow_table.get("typ") or next(iter(flow_table.values()))
     rows = []
     kept = []
@@ -364,6 +367,9 @@ def fitted_rows(flow_table, fits):
         flow_rows = flow_table.get(corner, reference)
         for (kind, name), (flow_res, flow_cap) in flow_rows.items():
             fitted = fits[corner]["layers"].get(name)
+            if refit is not None and name not in refit:
+                rows.append((corner, kind, name, flow_res, flow_cap))
+                continue
             if fitted is None and name not in kept:
                 kept.append(name)
             res = fitted["res"] * 1e-3 if fitted else flow_res
@@ -372,14 +378,30 @@ def fitted_rows(flow_table, fits):
     return rows, kept
 
 
-def write_table(path, flow_table, fits, spefs, run):
-    rows, kept = fitted_rows(flow_table, fits)
+def earlier_source(layer_rc_path):
+    """The run named in the comment of the table that a partial refit keeps."""
+    text = " ".join(line.lstrip("#").strip() for line in Path(layer_rc_path).read_text().splitlines()
+                    if line.startswith("#"))
+    found = re.search(r"from the extraction of (.+?), one fit per corner", text)
+    return found.group(1) if found else None
+
+
+def write_table(path, flow_table, fits, spefs, run, refit=None, layer_rc_path=None):
+    rows, kept = fitted_rows(flow_table, fits, refit)
     sources = ", ".join(f"{Path(spefs[corner]).name}" for corner in corner_order(fits))
     rule = "# " + "=" * 76
+    if refit is None:
+        scope = ""
+    else:
+        earlier = earlier_source(layer_rc_path) if layer_rc_path else None
+        scope = (f"Only the rows of {', '.join(refit)} are fitted here; every other row keeps "
+                 "the value of the table that this one replaced"
+                 + (f", which was fitted to the extraction of {earlier}. " if earlier else ". "))
     comment = (
         f"Written by rc_correlate.py from the extraction of {run}, one fit per "
         f"corner to its SPEF ({sources}), as in the record \"Run RC1: rim_beam wire RC "
-        "against extraction\", section 2. Values are in kilohm and picofarad per micron "
+        "against extraction\", section 2. " + scope +
+        "Values are in kilohm and picofarad per micron "
         "or per cut. Layer and via rows are fitted per net, weighted by inverse length. "
         "Wire rows are extracted R or C over routed length of each kind of net, which is "
         "how the estimate before routing prices a micron. "
@@ -653,6 +675,9 @@ def main():
     parser.add_argument("--out", help="folder for the comparison and the fitted table")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT, help="percent")
     parser.add_argument("--unrouted", nargs="*", help="layers and cuts that carry no signal routing")
+    parser.add_argument("--refit", nargs="+", metavar="ENTRY",
+                        help="fit only these entries (a layer, a cut, signal or clock) in the "
+                             "written table and keep the others from --layer-rc")
     parser.add_argument("--selftest", metavar="CASE")
     parser.add_argument("--excerpt", metavar="CASE", help="write a self-test case from the inputs")
     parser.add_argument("--excerpt-nets", type=int, default=12, help="nets per layer and kind")
@@ -670,6 +695,10 @@ def main():
         if not (args.lengths and spefs and args.layer_rc and args.out):
             parser.error("--lengths, --spef, --layer-rc and --out are required")
         flow_table, fits, rows = correlate(args.lengths, spefs, args.layer_rc, args.tolerance, args.report)
+        names = {name for corner_rows in flow_table.values() for (_, name) in corner_rows}
+        unknown = sorted(set(args.refit or []) - names)
+        if unknown:
+            raise ParseError(f"--refit names {', '.join(unknown)}, which {args.layer_rc} has no row for")
     except (ParseError, OSError, ValueError, KeyError) as error:
         print(f"rc_correlate: FAIL, {error}")
         return 1
@@ -685,7 +714,8 @@ def main():
         writer.writeheader()
         writer.writerows(rows)
     write_table(out / "layer_rc.csv", flow_table, fits, spefs,
-                args.run or Path(next(iter(spefs.values()))).resolve().parent.parent.name)
+                args.run or Path(next(iter(spefs.values()))).resolve().parent.parent.name,
+                args.refit, args.layer_rc)
     print(text, end="")
 
     # Rows of layers outside the signal routing range have no extraction
