@@ -18,5 +18,18 @@ SYNTH_SDC_DIR  ?= /opt/signoff
 PNR_EXE        ?= /usr/local/bin/laypnr
 PNR_VERSION    := $(shell $(PNR_EXE) -version 2>/dev/null | head -1)
 
+# laypnr hooks of the back end: its settings from the clock tree on, its
+# options in the back end's make run and its repair of the routed design
+BACKEND_TOOL_TCL ?= $(ROOT)/tools/pnr_backend.tcl
+BACKEND_TOOL_MK  ?= $(ROOT)/tools/pnr_backend.mk
+ECO_TOOL_TCL     ?= $(ROOT)/tools/pnr_eco.tcl
+
+# Detailed routing stops after DRT_TIME_LIMIT (flow/backend.mk), an option
+# that laypnr alone has
+PNR_ROUTE_ARGS  = -droute_time_limit $(DRT_TIME_LIMIT)
+
+# Warning texts of laypnr's timer that the flat timing sorts by kind
+FLAT_TOOL_TCL  ?= $(ROOT)/tools/pnr_messages.tcl
+
 # Pictures: laypnr draws none, so openroad's GUI renders a DEF offscreen
 VIEW_EXE       ?= openroad
