@@ -9,7 +9,6 @@
 
 BACKEND_LEVELS   ?= rim_beam rim_top
 BACKEND_BUILD    := $(ROOT)/$(BUILD)/backend
-BACKEND_TOOL_TCL ?= $(ROOT)/tools/pnr_backend.tcl
 
 # Each stage's setup margin is a level's own (LEVEL_CTS_SETUP_MARGIN and
 # LEVEL_GRT_SETUP_MARGIN in its .mk, ns at the slow corner). The tree's
@@ -40,12 +39,13 @@ BACKEND_OVERRIDES = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX
 
 BACKEND_CTS_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_tracks.tcl backend_macro_rows.tcl backend_pre_cts.tcl \
                            backend_post_cts.tcl backend_figures.tcl layer_rc.tcl sram_clock.tcl long_net_drivers.tcl recovery_margin.tcl) \
-                         $(BACKEND_TOOL_TCL)
+                         $(BACKEND_TOOL_TCL) $(BACKEND_TOOL_MK)
 BACKEND_GRT_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_fastroute.tcl backend_pre_grt.tcl backend_post_grt.tcl \
                            backend_figures.tcl layer_rc.tcl long_net_drivers.tcl recovery_margin.tcl) \
                          $(BACKEND_TOOL_TCL)
 BACKEND_ROUTE_SCRIPTS := $(FLOW_COMMON)/backend_settings.mk
-BACKEND_ECO_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_eco.tcl backend_figures.tcl tie_share.tcl)
+BACKEND_ECO_SCRIPTS   := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_eco.tcl backend_figures.tcl tie_share.tcl) \
+                         $(ECO_TOOL_TCL)
 BACKEND_FINAL_SCRIPTS := $(addprefix $(FLOW_COMMON)/,backend_settings.mk backend_post_final.tcl backend_figures.tcl)
 
 # $(1) is the level
@@ -75,7 +75,7 @@ $(1)_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     PLATFORM_DIR=$(FLOW_PLATFORM) \
     FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
     BACKEND_BUILD=$(BACKEND_BUILD)/$(1) BACKEND_SDC=$(ROOT)/$$($(1)_SDC) \
-    BACKEND_TOOL_TCL=$(BACKEND_TOOL_TCL) \
+    BACKEND_TOOL_TCL=$(BACKEND_TOOL_TCL) BACKEND_TOOL_MK=$(BACKEND_TOOL_MK) ECO_TOOL_TCL=$(ECO_TOOL_TCL) \
     CTS_SETUP_MARGIN=$$($(1)_CTS_SETUP_MARGIN) GRT_SETUP_MARGIN=$$($(1)_GRT_SETUP_MARGIN) \
     CTS_HOLD_MARGIN=$$($(1)_CTS_HOLD_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) \
     GRT_HOLD_DELAY_CELLS=$$($(1)_GRT_HOLD_DELAY_CELLS) \
@@ -125,12 +125,12 @@ grt-$(1): cts-$(1)
 route-$(1): grt-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/route.stamp --log $$($(1)_BACK)/route.log \
 	    --input $$($(1)_BACK_STAMPS)/grt.stamp $$($(1)_BACK_SETUP) $(BACKEND_ROUTE_SCRIPTS) \
-	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(DRT_TIME_LIMIT)" \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(PNR_ROUTE_ARGS)" \
 	    --output $$($(1)_BACK_RESULTS)/5_2_route_drt.odb \
 	    -- bash -c 'set -e; \
 	        rm -f $$($(1)_BACK_RESULTS)/5_2_* $$($(1)_BACK_RESULTS)/5_3_* $$($(1)_BACK_RESULTS)/5_route* $$($(1)_BACK_RESULTS)/6_*; \
 	        $$($(1)_BACK_ORFS) \
-	            DETAILED_ROUTE_ARGS="-droute_time_limit $(DRT_TIME_LIMIT) -verbose 1" do-5_2_route; \
+	            DETAILED_ROUTE_ARGS="$(PNR_ROUTE_ARGS) -verbose 1" do-5_2_route; \
 	        mv $$($(1)_BACK_RESULTS)/5_2_route.odb $$($(1)_BACK_RESULTS)/5_2_route_drt.odb'
 
 # Repair on extracted parasitics, then fill cells

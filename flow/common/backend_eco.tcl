@@ -14,20 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FLOW_COMMON)/backend_figures.tcl
 
-# Sign-off times the slow corner with 12% more wire capacitance than these
-# rules give, so the setup margin covers what that costs a long net.
-set eco_design_args {}
-if {[info exists ::env(SLEW_MARGIN)]} {
-    lappend eco_design_args -slew_margin $::env(SLEW_MARGIN)
-}
-if {[info exists ::env(CAP_MARGIN)]} {
-    lappend eco_design_args -cap_margin $::env(CAP_MARGIN)
-}
-repair_routed_timing \
-    -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -design_args $eco_design_args \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Repair on the extraction, a command of the layout tool's own, from its
+# hook in the tools folder
+source $::env(ECO_TOOL_TCL)
 
 # Cells at whose pins sign-off's rule check finds faults that the router's
 # own check passes are moved two sites east, and their nets, with any that

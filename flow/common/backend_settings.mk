@@ -36,11 +36,14 @@ export CTS_MAX_SINK_SLEW ?= 0.20
 # leaf net, whose wire across the SRAM gave 0.16 ns of slew at the typical
 # corner at two gates (um)
 export CTS_CLUSTER_DIAMETER ?= 60
+
+# The skew and leaf slew limits pass as the layout tool's own options
+# (PNR_CTS_ARGS), which its hook in the tools folder spells
+include $(BACKEND_TOOL_MK)
 export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                             -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                             -buf_list "$(CTS_BUF_LIST)" \
-                            -max_skew $(CTS_MAX_SKEW) \
-                            -max_sink_slew $(CTS_MAX_SINK_SLEW)
+                            $(PNR_CTS_ARGS)
 
 # Setup margins of the repairs after the tree and after global routing
 # (ns), each at least the setup that the stage loses to sign-off, as the
