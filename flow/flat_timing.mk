@@ -42,6 +42,9 @@ FLAT_TIMING_LEVELS   = --top-db $(FLAT_DB_rim_top) --partition-db $(FLAT_DB_rim_
 
 FLAT_TIMING_PNR      = $(PNR_EXE) -threads $(FLOW_THREADS) -no_splash -exit
 
+# The sessions sort the timer's warnings by the tool's own texts
+export FLAT_TOOL_TCL
+
 .PHONY: flat-timing-rim_top flat-timing-selftest
 
 # ----------------------------------------------------------------------------

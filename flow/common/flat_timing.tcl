@@ -14,6 +14,9 @@ set dev_run    [expr {[info exists ::env(FLAT_DEV_NO_TOP_SPEF)] && $::env(FLAT_D
 set path_count     10
 set crossing_count 5
 
+# Warning texts of the timer, which differ between tools
+source $::env(FLAT_TOOL_TCL)
+
 set stem $out_dir/${mode}_${corner}
 file mkdir $out_dir
 file delete -force $stem.json $stem.spef.json
@@ -132,22 +135,22 @@ foreach read $spef_reads {
     # A net or pin that the netlist lacks is dropped with a warning, and so
     # is every node that it leaves unjoined. The timer prints no more than
     # 1000 warnings of one kind, and its notice of that counts as another
-    # warning, so the run still fails.
+    # warning, so the run still fails. Summed entries pass only for a net on
+    # several ports of the partition.
     set found [dict create unmatched_nets {} unmatched_pins {} unmatched_nodes {} summed_port_nets {} \
                    other_warnings {}]
     foreach line [regexp -all -inline -line {^\[WARNING [^\]]*\].*$} $read_text] {
-        if {[regexp {several entries for (\S+) are summed\.$} $line -> name]
-            && [llength [partition_port_pins $name $path]] > 1} {
-            dict lappend found summed_port_nets $name
-        } elseif {[regexp {there is no net (\S+)\.$} $line -> name]} {
-            dict lappend found unmatched_nets $name
-        } elseif {[regexp {net \S+ has no pin (\S+)\.$} $line -> name]} {
-            dict lappend found unmatched_pins $name
-        } elseif {[regexp {net \S+ has no node (\S+)\.$} $line -> name]} {
-            dict lappend found unmatched_nodes $name
-        } else {
-            dict lappend found other_warnings $line
+        set kind other_warnings
+        foreach {pattern_kind pattern} $spef_warning_patterns {
+            if {[regexp $pattern $line -> name]} {
+                set kind $pattern_kind
+                break
+            }
         }
+        if {$kind eq "summed_port_nets" && [llength [partition_port_pins $name $path]] <= 1} {
+            set kind other_warnings
+        }
+        dict lappend found $kind [expr {$kind eq "other_warnings" ? $line : $name}]
     }
     set counts {}
     set examples {}
@@ -192,7 +195,7 @@ foreach line [split $annotation_text \n] {
         set section partial
     } elseif {[regexp {^Found (\d+) unannotated drivers} $line]} {
         set section unannotated
-    } elseif {[regexp {(\d+) loads of \d+ nets are not joined} $line -> loads]} {
+    } elseif {[regexp $unjoined_loads_pattern $line -> loads]} {
         incr unjoined_loads $loads
     } elseif {$section ne "" && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
         set kind $section
