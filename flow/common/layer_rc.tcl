@@ -51,7 +51,7 @@ close $rc_handle
 # ----------------------------------------------------------------------------
 
 set rc_applied 0
-foreach rc_scene [sta::corners] {
+foreach rc_scene [sta::scenes] {
     set rc_corner [$rc_scene name]
     set rc_source $rc_corner
 

@@ -21,7 +21,7 @@ proc long_net_drivers {} {
         set max_drive $::env(LONG_NET_DRIVER_MAX_DRIVE)
     }
     set max_slack $::env(LONG_NET_DRIVER_SLACK)
-    set corner [sta::cmd_corner]
+    set corner [sta::cmd_scene]
     set block [ord::get_db_block]
     set changed 0
     set examined 0
