@@ -582,7 +582,8 @@ Placement takes the settings below.
 
 The clock tree and the repairs behind it take the settings below, from
 ``flow/common/backend_settings.mk``, the levels' ``config_backend.mk`` and
-their ``LEVEL.mk``.
+their ``LEVEL.mk``. The skew and leaf slew limits reach the tree builder
+as options of the layout tool's own, which stand in the tools folder.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +742,8 @@ Detailed routing takes the settings below.
      - Reason
    * - ``DRT_TIME_LIMIT``
      - 5,400 s
-     - A route that has not converged by then is stopped.
+     - A route that has not converged by then is stopped. The option that
+       passes it is the layout tool's own and stands in the tools folder.
    * - Tracks
      - 0.48 um in x, 0.42 um in y
      - Laid before the tree (section 2.4).
@@ -750,7 +752,8 @@ Detailed routing takes the settings below.
 -------
 
 The ECO stage repairs the routed design on its extraction, with the
-settings below.
+settings below. The repair is a command of the layout tool's own, which
+the stage sources from its hook in the tools folder.
 
 .. list-table::
    :header-rows: 1

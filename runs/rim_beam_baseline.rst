@@ -40,8 +40,9 @@ Diagnosis
 
 The platform's Liberty of the 256x64 SRAM limits ``A_DOUT`` to
 ``"6.4e-14"`` pF, where the kit's own file gives 0.064 pF. No wire meets that
-limit, so timed placement and repair put a buffer on every read net (RSZ-9601
-on 256 drivers), and the placer moved it away from the fixed read register.
+limit, so timed placement and repair put a buffer on every read net (the
+repair reported the limit still unmet at 256 drivers), and the placer moved
+it away from the fixed read register.
 
 The slew faults stayed for three reasons. The registers and the buffers of
 timed placement that drive the SRAM inputs stood far from the pins, so the

@@ -68,8 +68,8 @@ Standard-cell area after repair                901,826 um2
 =============================================  ==================
 
 The ``clk`` tree of every later run was built this way, and from run R7 on
-with sink clusters at most 60 um across. The skew bound of
-``-max_skew`` did not act in either run (the builder reported 2.1 ns of skew
+with sink clusters at most 60 um across. The tree builder's skew bound
+did not act in either run (the builder reported 2.1 ns of skew
 as passing it), so the skew comes from the tree's own balance and is watched
 by the clock report, which has no skew limit of its own. Sign-off's clock
 check was first run on run R3's layout (record "Runs R1 to R7: first routing

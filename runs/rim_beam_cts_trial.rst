@@ -16,9 +16,9 @@ hold repair alone. It ran the flow's ``do-cts`` step by hand in
 ``POST_CTS_TCL`` hold repair). No make target runs this step yet.
 
 A first attempt built no tree: the floorplan had marked the ``clk`` net
-``dont_touch`` with the other nets into SRAM inputs (CTS-9354), and the clock
-reached 7,849 sinks with slews of 33 ns. The floorplan now marks only the
-nets that a pin register drives. The second attempt built the tree and
+``dont_touch`` with the other nets into SRAM inputs, the tree builder left
+such a net as it was, and the clock reached 7,849 sinks with slews of
+33 ns. The floorplan now marks only the nets that a pin register drives. The second attempt built the tree and
 repaired as below, read from the step's log and its final report, which
 time both corners in one session.
 

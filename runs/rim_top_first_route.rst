@@ -65,22 +65,19 @@ partition views carry no antenna figures. The partition's routed LEF now
 states antenna areas, so the diodes may be more than needed.
 
 Global routing of TK2 overflowed on 4,795 gcell edges (run TG1) and stopped
-with GRT-0116. The router reported the cause:
-
-::
-
-    [WARNING GRT-1285] 611 nets must cross the edge of the area from (14.4, 0.0) to (2109.6, 1108.8) um,
-    but at these settings the router counts 538 tracks across it, so the route can't finish.
-
-That area is the south-west partition and the south half of the spine.
-The partitions block Metal1 to TopMetal1, and the FFT store SRAM fills the
-spine just below the band but for two channels of 63 um, so every net into
-the south spine passes upright through those channels. Most overflow lies
-on Metal2 and Metal4 in the spine between 700 and 1,100 um up. A capacity
-adjustment of 0.10 in place of 0.3 (TG2) gave the same tracks and the same
-overflow, and was dropped. From TG3 on, global routing keeps its result
-when it overflows (``-allow_congestion``), and the gate of ``grt-rim_top``
-judges it and fails.
+with GRT-0116. The router gave the cause, which the layout tool's log
+excerpt in ``tools/`` quotes: 611 nets had to cross the edge of the area
+from (14.4, 0.0) to (2109.6, 1108.8) um, which has 538 tracks across it at
+these settings, so the route could not finish. That area is the south-west
+partition and the south half of the spine. The partitions block Metal1 to
+TopMetal1, and the FFT store SRAM fills the spine just below the band but
+for two channels of 63 um, so every net into the south spine passes upright
+through those channels. Most overflow lies on Metal2 and Metal4 in the
+spine between 700 and 1,100 um up. A capacity adjustment of 0.10 in place
+of 0.3 (TG2) gave the same tracks and the same overflow, and was dropped.
+From TG3 on, global routing keeps its result when it overflows
+(``-allow_congestion``), and the gate of ``grt-rim_top`` judges it and
+fails.
 
 ================  =========  ==========  ==========  =========  ==========
 Run               Overflow   Setup (ns)  TNS (ns)    Hold (ns)  Cell area
@@ -112,9 +109,9 @@ The ECO stage was left out, since extraction of a layout with shorts
 fails. The fill and final steps were run with the back end's own command
 (``do-5_3_fillcell do-5_route do-5_route.sdc``, then ``do-6_1_fill
 do-6_1_fill.sdc do-6_final.sdc do-6_report`` and ``do-gds``) on the
-detailed router's database. The final report stopped at extraction
-(RCX-0577, 3,642 faults, no parasitics kept) after the database, DEF and
-netlist were written. The GDS was merged with the SRAM and the partition's
+detailed router's database. The final report stopped at extraction, on
+3,642 faults of the layout and with no parasitics kept, after the database,
+DEF and netlist were written. The GDS was merged with the SRAM and the partition's
 GDS.
 
 Rebuild on the newer partition views and RTL
