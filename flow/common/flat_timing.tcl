@@ -286,7 +286,9 @@ foreach {check delay} {setup max hold min} {
     foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10000000 \
                           -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set slack [expr {[$path_end slack] * 1e9}]
-        set key "[region_of [get_full_name [$path_end startpoint]]] -> [region_of [get_full_name [$path_end endpoint]]]"
+        set start_region [region_of [get_full_name [get_property $path_end startpoint]]]
+        set end_region   [region_of [get_full_name [get_property $path_end endpoint]]]
+        set key "$start_region -> $end_region"
         if {![dict exists $matrix $key]} {
             dict set matrix $key [list 1e30 0 0]
         }
@@ -350,8 +352,8 @@ foreach instance $instances {
         set ends [find_timing_paths -path_delay $delay -through $boundary -group_path_count $crossing_count \
                       -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
         foreach path_end [lrange $ends 0 [expr {$crossing_count - 1}]] {
-            set start [get_full_name [$path_end startpoint]]
-            set end   [get_full_name [$path_end endpoint]]
+            set start [get_full_name [get_property $path_end startpoint]]
+            set end   [get_full_name [get_property $path_end endpoint]]
             set slack [expr {[$path_end slack] * 1e9}]
             if {$worst eq ""} {
                 set worst $slack
@@ -359,10 +361,10 @@ foreach instance $instances {
             set from [region_of $start]
             set to   [region_of $end]
             set direction [expr {$from eq $instance ? ($to eq $instance ? "through" : "out") : "in"}]
-            set clock [$path_end endpoint_clock]
+            set clock [get_property $path_end endpoint_clock]
             lappend rows [json_object [list startpoint [json_string $start] endpoint [json_string $end] \
                                            direction [json_string $direction] \
-                                           clock [json_string [expr {$clock eq "NULL" ? "" : [get_name $clock]}]] \
+                                           clock [json_string [expr {$clock in {"" NULL} ? "" : [get_name $clock]}]] \
                                            slack_ns [json_number $slack]] "          "]
         }
         lappend entry ${check}_worst_ns [json_number $worst] ${check}_paths [json_list $rows "        "]

@@ -50,10 +50,10 @@ proc json_string {text} {
 
 proc path_summary {path_end} {
     set path [$path_end path]
-    set start [get_full_name [$path_end startpoint]]
-    set end   [get_full_name [$path_end endpoint]]
-    set clock [$path_end endpoint_clock]
-    set clock_name [expr {$clock eq "NULL" ? "" : [get_name $clock]}]
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end   [get_full_name [get_property $path_end endpoint]]
+    set clock [get_property $path_end endpoint_clock]
+    set clock_name [expr {$clock in {"" NULL} ? "" : [get_name $clock]}]
     return [list $start $end $clock_name [expr {[$path_end slack] * 1e9}]]
 }
 

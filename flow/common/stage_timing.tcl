@@ -68,9 +68,9 @@ proc write_endpoints {delay file_name} {
         } else {
             set check other
         }
-        puts $handle [join [list [get_full_name [$path_end endpoint]] $check \
+        puts $handle [join [list [get_full_name [get_property $path_end endpoint]] $check \
                                 [format %.6f [expr {[$path_end slack] * 1e9}]] \
-                                [get_full_name [$path_end startpoint]]] \t]
+                                [get_full_name [get_property $path_end startpoint]]] \t]
         incr count
     }
     close $handle
