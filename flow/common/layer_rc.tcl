@@ -52,7 +52,11 @@ close $rc_handle
 
 set rc_applied 0
 foreach rc_scene [sta::scenes] {
-    set rc_corner [$rc_scene name]
+    # A scene is an object with a name in some timers and a plain name in
+    # others
+    if {[catch {$rc_scene name} rc_corner]} {
+        set rc_corner $rc_scene
+    }
     set rc_source $rc_corner
 
     # A session without define_corners has one corner, named default. It
