@@ -16,16 +16,16 @@ rim_beam,wire_length_um,2.1712e+06
 rim_top,bench_cycles,259201
 rim_top,bench_lags_per_kcycle,101
 rim_top,bench_passthrough_cycles,3
-rim_top,cell_area_um2,887120
+rim_top,cell_area_um2,883344
 rim_top,core_area_um2,9.28153e+06
 rim_top,die_area_um2,9.32404e+06
 rim_top,excepted_endpoints,26
 rim_top,exceptions,9
-rim_top,hold_slack_ns,0.175439
+rim_top,hold_slack_ns,0.153816
 rim_top,max_delays_ns,19.53
 rim_top,period_ns,6.51
-rim_top,power_mw,249.793
-rim_top,setup_slack_ns,0.814292
+rim_top,power_mw,249.584
+rim_top,setup_slack_ns,0.941967
 rim_top,synth_cells,30162
 rim_top,timed_endpoints,33620
-rim_top,wire_length_um,3.59898e+06
+rim_top,wire_length_um,3.55816e+06
