@@ -247,6 +247,24 @@ TH15  rim_top   e25a087*  timing step   +0.853    0         +0.174     0        
 MS7   both      1c2016a   sign-off      +0.806    0         +0.084     0         0        890,943     release.rst
 RL6   both      1c2016a   release bars  +0.806    0         +0.084     0         0        890,943     release.rst
 CI9   both      915358f   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
+TH16  rim_top   5db8b46*  timing step   +0.942    0         +0.154     0         n/a      883,344     top_rc_refit.rst
+BH20  rim_beam  3b5832d*  timing step   +0.806    0         +0.085     0         n/a      888,307     rim_beam_routed_hold.rst
+TH17  rim_top   3b5832d*  global route  +0.490    0         n/a        0         n/a      879,868     rim_beam_routed_hold.rst
+F13   rim_beam  20e2149   sign-off      +0.806    0         +0.084     0         0        890,943     top_rc_refit.rst
+TB24  rim_top   20e2149   timing step   +0.942    0         +0.154     0         n/a      883,344     top_rc_refit.rst
+TS11  rim_top   20e2149   sign-off      +0.942    0         +0.154     0         0        883,344     top_rc_refit.rst
+SM17  rim_beam  20e2149   margins       +0.806    0         +0.084     n/a       n/a      n/a         top_rc_refit.rst
+SM18  rim_top   20e2149   margins       +0.942    0         +0.154     n/a       n/a      n/a         top_rc_refit.rst
+RC16  rim_beam  20e2149   RC table      n/a       n/a       n/a        n/a       n/a      n/a         top_rc_refit.rst
+RC17  rim_top   20e2149   RC table      n/a       n/a       n/a        n/a       n/a      n/a         top_rc_refit.rst
+FT9   rim_top   20e2149   flat timing   +0.807    0         +0.084     n/a       n/a      n/a         top_rc_refit.rst
+HV9   both      20e2149   views         n/a       n/a       n/a        n/a       n/a      n/a         top_rc_refit.rst
+IS6   rim_top   20e2149   clock window  +3.287    n/a       +0.241     n/a       n/a      n/a         top_rc_refit.rst
+U11   rim_beam  20e2149   utilization   n/a       n/a       n/a        n/a       n/a      890,943     top_rc_refit.rst
+U12   rim_top   20e2149   utilization   n/a       n/a       n/a        n/a       n/a      883,344     top_rc_refit.rst
+AN3   rim_top   20e2149   antenna       n/a       n/a       n/a        n/a       0        n/a         top_rc_refit.rst
+AN4   rim_beam  20e2149   antenna       n/a       n/a       n/a        n/a       0        n/a         top_rc_refit.rst
+OC6   both      20e2149   own checks    n/a       n/a       n/a        n/a       n/a      n/a         top_rc_refit.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
