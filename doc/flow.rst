@@ -709,9 +709,9 @@ Global routing takes the settings below.
      - ``flow/LEVEL/layer_rc.csv``, rows per corner, read by
        ``layer_rc.tcl``
      - Each level's table is fitted per corner to sign-off's extraction of
-       its final layout (rim_beam run F6, rim_top run TS4), because the
-       flow's single table missed that extraction on every metal layer
-       (run RC3). The top's long runs give its Metal4 and Metal5 a fitted
+       its final layout (rim_beam run F6, rim_top run TS4, with the top's
+       Metal5 rows refitted to run TS10), because the flow's single table
+       missed that extraction on every metal layer (run RC3). The top's long runs give its Metal4 and Metal5 a fitted
        capacitance 27% and 42% above the partition's. A session with one
        corner takes the rows of the corner whose cell library it reads.
    * - ``LEVEL_PRE_GLOBAL_ROUTE_TCL`` (rim_top)
@@ -721,8 +721,9 @@ Global routing takes the settings below.
        a diode. ``make antenna-rim_top`` holds the merged GDS to a stricter
        form of the PDK's antenna deck, built from the installed deck at each
        run, in which a diode protects only the layers from the one that
-       joins it upwards. It found no marker on layout TB23 (run AN1) nor on
-       the partition's BG15 (run AN2).
+       joins it upwards. It found no marker on layout TB23 (run AN1), on
+       the final TB24 (run AN3) nor on the partition's BG15 (runs AN2 and
+       AN4).
    * - ``CAP_MARGIN`` (rim_top)
      - 15%
      - Sign-off's slow corner has 12% more wire capacitance, and a partition
@@ -848,15 +849,19 @@ Entry          rim_beam (R, C)     rim_top (R, C)
 Metal2         0.448, 0.122        0.450, 0.131
 Metal3         0.445, 0.151        0.443, 0.173
 Metal4         0.431, 0.123        0.437, 0.165
-Metal5         0.442, 0.116        0.441, 0.176
+Metal5         0.442, 0.116        0.441, 0.188
 Via1 to Via4   20.0 to 20.1 a cut  20.0 to 20.1 a cut
 Signal wire    3.697, 0.138        2.296, 0.175
 Clock wire     3.666, 0.115        3.485, 0.122
 =============  ==================  ==================
 
 The top's long Metal4 and Metal5 runs in the band and spine couple 34% to
-52% more capacitance per um than the partition's, which is why each level
-has its own table.
+62% more capacitance per um than the partition's, which is why each level
+has its own table. ``make rc-correlation-LEVEL`` writes a fitted table
+beside its comparison, and with ``LEVEL_RC_REFIT`` set to a list of entries
+it fits those alone and keeps the rest of the level's table. The top's
+Metal5 rows were refitted so to run TS10, and its other rows are still the
+fit to TS4.
 
 4.2 Correlation
 ---------------
@@ -865,17 +870,17 @@ The 5% target is judged as 11.5 RC table and stage margins of the
 specification states, by ``make rc-correlation-LEVEL`` on the level's
 whole sign-off run. The partition's table, fitted to sign-off run F6,
 holds every routed entry of the partition built with it within 3.8% at
-all three corners (run RC14 on F12, layout BG15; 3.1% in run RC11 on F9).
-The top's table, fitted to the top's layout TS4, held every routed entry
-within 3.9% on layout TB21 (run RC13 on TS9; 3.6% in run RC12 on TS6,
-record "Run RC1: rim_beam wire RC against extraction", section 11), and
-on the final layout TB23 its Metal5 capacitance lies 6.4% below the
-extraction at every corner, the rest within 2.5% (run RC15 on TS10).
-Against the earlier layouts Metal5 read 5.4% above the fit (RC8) and 5.7%
-below it (RC10), so its coefficient moves by about 6% between layouts of
-one floorplan, and the top's table holds it only as long as the layout
-does. The miss of RC15 stands in ``signoff/pending``. Metal1, TopVia1 and
-TopVia2 carry no signal routing and are unchecked.
+all three corners (run RC16 on F13, layout BG15; the same in RC14 on F12,
+3.1% in run RC11 on F9). The top's table, fitted to the top's layout TS4,
+held every routed entry within 3.9% on layout TB21 (run RC13 on TS9), but
+on layout TB23 its Metal5 capacitance lay 6.4% below the extraction at
+every corner, the rest within 2.5% (run RC15 on TS10). Its Metal5 rows
+were then refitted to TS10 alone, and on the final layout TB24 every routed
+entry lies within 2.7%, Metal5 at -0.8% (run RC17 on TS11). Against the
+earlier layouts Metal5 read 5.4% above the fit (RC8) and 5.7% below it
+(RC10), so its coefficient moves by about 6% between layouts of one
+floorplan, and the top's table holds it only as long as the layout does.
+Metal1, TopVia1 and TopVia2 carry no signal routing and are unchecked.
 
 5 Stage margins
 ===============
@@ -892,26 +897,26 @@ partition) on their clock pins and 0 ns on the registers behind them.
 ``make stage-margins-LEVEL`` measures each stage's loss to sign-off as
 11.5 RC table and stage margins of the specification defines it. The table
 below gives each margin and the worst loss in ns, mode func, at the slow
-corner for setup, on the partition of commit ee3d02b (layout BG15, run
-SM15 on F12) and the top of the same commit (layout TB23, run SM16 on
-TS10). The top's tree is gated at 0.60 ns, below its margin of 0.70 ns.
+corner for setup, on the partition of commit 20e2149 (layout BG15, run
+SM17 on F13) and the top of the same commit (layout TB24, run SM18 on
+TS11). The top's tree is gated at 0.60 ns, below its margin of 0.70 ns.
 Neither level repairs hold after the tree, so the losses there are
 reported and not judged (n.j.). The setup repair after the top's tree
 still put in two hold buffers, where its own moves would have broken
-hold (layout TB23).
+hold (layouts TB23 and TB24).
 
 ======================  ========  ==============  ========  ==============
-Stage and check         rim_beam  rim_beam SM15   rim_top   rim_top SM16
+Stage and check         rim_beam  rim_beam SM17   rim_top   rim_top SM18
                         margin                    margin
 ======================  ========  ==============  ========  ==============
-Placement, setup        0.55      0.219           0.30      -0.124
-Tree, setup             0.35      0.050           0.70      0.093
-Global route, setup     0.30      0.075           0.53      0.030
-Tree, hold, slow        none      0.250 (n.j.)    none      -0.006 (n.j.)
-Tree, hold, fast        none      0.629 (n.j.)    none      0.282 (n.j.)
-Global route, hold,     0.10      0.091           0.25      0.215
+Placement, setup        0.55      0.219           0.30      0.211
+Tree, setup             0.35      0.050           0.70      0.055
+Global route, setup     0.30      0.075           0.53      -0.037
+Tree, hold, slow        none      0.250 (n.j.)    none      -0.022 (n.j.)
+Tree, hold, fast        none      0.629 (n.j.)    none      0.267 (n.j.)
+Global route, hold,     0.10      0.091           0.25      0.158
 slow
-Global route, hold,     0.10      0.041           0.25      0.130
+Global route, hold,     0.10      0.041           0.25      0.139
 fast
 ======================  ========  ==============  ========  ==============
 
@@ -927,6 +932,10 @@ no estimate before the tree sees, and the partition's placement margin of
 0.55 ns covers it. The probes showed the worst loss moving by up to
 1.4 ns at a single endpoint when one setting changed (runs BH15 to BH19),
 so a margin is only shown to hold on the layout that measured it. The
+top's placement loss rose from -0.124 ns on TB23 (run SM16) to 0.211 ns on
+TB24, at one endpoint (``u_beamformer.beam_data[85]``), with its
+placement and tree unchanged: the loss moved because the refitted Metal5
+rows changed the routed layout and with it sign-off's slack there. The
 partition's margins cost 0.49 points of utilization against F10 (62.40%
 against 61.91%), and the top's long-net drivers and hold margin took its
 region from 57.84% to 59.10%. The earlier runs are recorded in "Run SM1:

@@ -674,7 +674,7 @@ divided by the core area less the SRAM and partition area. The target
 utilization of the partition is 62%.
 
 =================================================  ====================  ======================
-Item                                               Estimate              Measured (BG15, TB23)
+Item                                               Estimate              Measured (BG15, TB24)
 =================================================  ====================  ======================
 Cells of one ``rim_beam`` after synthesis          about 28,000          40,427
 Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.891 mm2
@@ -683,27 +683,29 @@ Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.801 m
 Utilization of ``rim_beam``                        62%                   62.40%
 Outline of one ``rim_beam``                        n/a                   1.821 mm2
 Cells of the top after synthesis                   about 22,000          30,162
-Standard cells of the top region                   n/a                   0.887 mm2
+Standard cells of the top region                   n/a                   0.883 mm2
 SRAMs of the top region (ten 256x32)               n/a                   0.495 mm2
 Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        1.996 mm2
-Utilization of the top region                      n/a                   59.10%
+Utilization of the top region                      n/a                   58.85%
 Die                                                6.6 to 7.2 mm2        9.324 mm2
 =================================================  ====================  ======================
 
-The measured figures are those of the final layouts of runs BG15 and TB23
-(``make utilization-rim_beam utilization-rim_top``, runs U9 and U10). The
-top's layout TB23 has the floorplan of TB20 and 7,250 hold cells against
+The measured figures are those of the final layouts BG15 and TB24
+(``make utilization-rim_beam utilization-rim_top``, runs U11 and U12). The
+top's layout TB24 has the floorplan of TB20 and 7,250 hold cells against
 1,933. The partition holds 40,427 cells after synthesis against about
 28,000 planned, and its standard-cell area is 0.89 mm2 against at most
 0.67 mm2, so the four partitions take 7.29 mm2 and the die misses the
 outline of 7 mm2 of the requirements. The partition's utilization lies
 0.40 points above its target, within the utilization check's tolerance of
-1 point. An outline at 62% would take 1.831 mm2 and push the die to about
+1 point, and stands in ``signoff/pending`` as missed. An outline at 62% would take 1.831 mm2 and push the die to about
 9.376 mm2, past the specification's goal for the die of 9.327 mm2, which
 was set with every partition at 62%. The outline of 1.821 mm2 was
 therefore kept (run record "Runs BH6 to BH19 and BG15: the partition's
-stage margins closed", section 3). The die meets that goal by 0.003 mm2
-(run TS10), since the band and spine take what the nets that cross them
+stage margins closed", section 3). Delay cells in the routed hold repair
+took the partition to 62.21%, but the top built on it missed a stage gate
+(run record "Runs AC3, BH20, AC4 and TH17: delay cells in the routed
+repair"). The die meets that goal by 0.003 mm2 (run TS11), since the band and spine take what the nets that cross them
 need (11.2 Floorplan).
 
 11.2 Floorplan
@@ -753,7 +755,7 @@ it meets the spine. ``flow/rim_top/crossings.tcl`` counts the nets that pass
 each SRAM upright and that cross each spine edge on the placed database.
 With the stacks and regions above, at most 286 nets pass one SRAM, against
 585 in the earlier floorplan with the stacks in the middle of each half.
-In the placement of run TB20, whose floorplan the final layout TB23 keeps,
+In the placement of run TB20, whose floorplan the final layout TB24 keeps,
 278 nets pass the worst SRAM, capture 3, and 741 and 619 cross the spine's
 east and west edges in the band, which gives 0.62 of the spine's upright
 tracks beside that SRAM and 0.72 of the band's horizontal tracks. The derivation and the runs are in the run
