@@ -265,6 +265,11 @@ U12   rim_top   20e2149   utilization   n/a       n/a       n/a        n/a      
 AN3   rim_top   20e2149   antenna       n/a       n/a       n/a        n/a       0        n/a         top_rc_refit.rst
 AN4   rim_beam  20e2149   antenna       n/a       n/a       n/a        n/a       0        n/a         top_rc_refit.rst
 OC6   both      20e2149   own checks    n/a       n/a       n/a        n/a       n/a      n/a         top_rc_refit.rst
+CI10  both      5db8b46   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
+CI11  both      db120cb   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
+MS8   both      eccd9a5   sign-off      +0.806    0         +0.084     0         0        890,943     release.rst
+RL7   both      eccd9a5   release bars  +0.806    0         +0.084     0         0        890,943     release.rst
+CI12  both      b1c9d49   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

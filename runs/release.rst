@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.0 to 1.3 of Palembango-RIM
+.. Releases 1.0 to 1.5 of Palembango-RIM
 .. ============================================================================
 
 ==========================
@@ -487,3 +487,96 @@ timing view (run HV8) stay open (``signoff/pending``). The partition is
 0.40 points denser than its 62% target. The hand-off LEF and Liberty views
 were not committed for the ``rebuilt`` check, since they carry the layout
 tool's name.
+
+==========================
+Run MS8: release 1.5
+==========================
+
+27. Release
+===========
+
+Release 1.5 is commit eccd9a5: the RTL frozen at commit 7a5168d, the
+partition of layout BG15 and the top of layout TB24, built by the flow of
+commit 20e2149, with the sign-off configuration, pending list and sign-off
+record of commit eccd9a5. Both levels are signed off: SIGNOFF PASS in runs
+F13 and TS11, again in the clean clone of run MS8, and with the release
+bars in run RL7. Every project check passes, the RC tables of both levels
+included. The outline of 7 mm2, the partition's utilization of 62.40%
+against 62% and the top's listed hand-off arcs stay open.
+
+28. Changes since release 1.4
+=============================
+
+* The top's Metal5 rows of its RC table are refitted to sign-off run TS10,
+  and ``rc_correlate.py`` can refit named entries alone
+  (``LEVEL_RC_REFIT``). Layout TB24 follows from global routing on.
+* The layout tool's own commands, options and warning texts stand in
+  ``tools/`` as hooks, and the flow's scripts keep to OpenROAD's commands.
+  The partition's databases, and the top's on TB24, are unchanged by it.
+* ``signoff/pending`` lists the partition's utilization and a fifth AXI
+  address arc of the top's timing view.
+
+The runs are in the record "Runs TH16, TB24, F13 and TS11: the top's
+Metal5 capacitance refitted".
+
+29. Release run
+===============
+
+Run MS8 is ``make signoff`` in a clean clone of commit eccd9a5 with an
+empty home folder and an empty build folder, on the flow's default of six
+threads, while CI ran on other clones for part of the time. It took
+5,427 s (90.5 minutes) and ended with exit status 0. The table below
+gives its verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, 29 checks, figures those of F13
+``signoff-rim_top``                              SIGNOFF PASS, 30 checks, figures those of TS11
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 12 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 62.40% (top 58.85%, measured only)
+``platform-check``                               PASS
+``flat-timing-rim_top``                          PASS, setup +0.807 ns, hold +0.084 ns
+``rc-correlation-rim_beam``, ``-rim_top``        PASS, both
+``stage-margins-rim_beam``, ``-rim_top``         PASS, the figures of SM17 and SM18
+``antenna-rim_top``                              PASS, 0 markers in 31 rules
+===============================================  ==================================================
+
+The final databases of both levels are identical to the byte to those of
+the working build (F13, TS11), and the sign-off figures equal those of the
+runs made there, so the layouts rebuild exactly from the committed files.
+CI (``.ci/run``) on clean clones with an empty home folder passed its 37
+steps on commit db120cb in 1,642 s (run CI11) and on commit b1c9d49 in
+1,640 s (run CI12), as it had on commit 5db8b46 of release 1.4's records in
+1,646 s (run CI10). Commit eccd9a5 between them changes only the sign-off
+record, and CI12 ran with it; the commits after b1c9d49 change records and
+documents only.
+
+30. Release bars
+================
+
+Run RL7 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS8, in the same clean clone of commit eccd9a5, one level
+after the other. The table below gives its verdicts as they came out. The
+lock check does not apply in the clone, which has no lock folder beside
+it; F13 and TS11 in the working build held the lock.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 29 checks passed                        490 s
+rim_top     SIGNOFF PASS, 30 checks passed                        1,228 s
+==========  ====================================================  ========
+
+31. Not done
+============
+
+The outline of 7 mm2, the partition's utilization (62.40% against 62%)
+and the top's reset arcs and five AXI address arcs in its own timing view
+(run HV9) stay open (``signoff/pending``). Probe BH20 showed the partition
+at 62.21% with delay cells in the routed hold repair, but the top on it
+missed a stage gate, and it was not adopted. The hand-off LEF and Liberty
+views were not committed for the ``rebuilt`` check, since they carry the
+layout tool's name.
