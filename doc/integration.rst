@@ -572,7 +572,11 @@ signed off.
        reaches ``scan_mode`` or the 13 AXI inputs that the design leaves
        unread (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
        ``s_axi_wdata[31:24]`` and ``s_axi_wstrb[3]``). Each reset has a
-       setup arc alone, which folds the clock tree in (section 3).
+       setup arc alone, which folds the clock tree in (section 3). An
+       input's setup arcs hold every other input at its largest tabulated
+       slew, and keep the port wire's delay at its zero-slew value, so a
+       slowly driven input reads optimistic, by up to 39 ps at
+       ``s_axi_araddr[4]`` at the slow corner (run HV10).
    * - Netlist
      - Gate-level Verilog after routing, with the scan chains stitched and
        the partitions as instances of ``rim_beam``.

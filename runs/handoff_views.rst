@@ -267,3 +267,58 @@ reset port below flat timing::
 The bad cases of ``make handoff-selftest`` were cut again from the
 partition's new views (``make handoff-cases``), since the self-test times
 them against the partition's own netlist and extraction; it then passes.
+
+Run HV10: side slews at the top's address inputs
+================================================
+
+Runs HV7 to HV9 left five setup arcs of ``s_axi_araddr`` open, the top's
+view 11.6 to 14.9 ps above flat timing. The timing model states each
+input's setup arcs with every other data input at the largest slew of its
+own tables, its ``max_transition`` (2.31 to 2.51 ns at the slow corner),
+while the check's flat session drove every input at zero slew. The address
+bits share decode gates (``s_axi_araddr[4]`` and ``[5]`` meet in one NOR2),
+and a neighbour's late slew reaches the tested bit's path there. With every
+other data input at its ``max_transition``, flat timing gave the view's ten
+setup figures of bits 4, 5, 7, 10 and 11 at the slow corner to 0.01 ps. The
+last 1.3 ps at bit 4 is the antenna diode that the hand-off netlist leaves
+out (section 6).
+
+The table below gives ``s_axi_araddr[4]`` at the slow corner with a
+falling input, on layout TB24.
+
+=========================================  ===========
+Figure                                     Setup (ns)
+=========================================  ===========
+View, first table entry                    0.37073
+Flat, other inputs at zero slew            0.35584
+Flat, other inputs at ``max_transition``   0.36945
+=========================================  ===========
+
+The check now reads each data input's ``max_transition`` from the view
+under test and passes it to both sessions. The flat session holds the late
+slew of every other data input there while the input under test is at
+zero. Early slews stay at zero, since the hold arcs already matched, and a
+view input without ``max_transition`` stops the check (seen on a copy of
+the top's view with that entry of ``s_axi_araddr[4]`` removed). Run HV10
+(``make handoff-check-rim_beam handoff-check-rim_top`` on the views of
+HV9) gave::
+
+    slow     734 figures compared, 734 within tolerance, worst +3.1 ps at pk_data[8] clk clock_out_max rise
+    check_handoff rim_beam: PASS, 0 faults and 0 open in 2.3 s
+    slow     1582 figures compared, 1580 within tolerance, worst -2266.3 ps at aresetn aclk setup rise
+    check_handoff rim_top: PASS, 0 faults and 6 open in 11.2 s
+
+At the top only the setup figures of ``s_axi_araddr[2]`` to ``[15]``
+moved, each toward the view, and the six reset arcs stay open. The
+partition's worst difference fell from 12.9 to 3.1 ps at the slow corner.
+The rows of the five address bits left ``signoff/pending``.
+
+The check still compares at zero input slew alone. Away from zero, the
+top's table for ``s_axi_araddr[4]`` at the slow corner lies below flat
+timing, with the other inputs held as the model holds them, by 0.35, 1.3,
+9.3, 23.0, 33.9, 38.3, 38.8 and 38.8 ps at the input-slew breakpoints from
+0.0186 to 2.34 ns. The gap equals the growth of the 0.27 pF port wire's
+delay with input slew in flat timing (0.0877 to 0.1265 ns), which the
+model keeps at its zero-slew value. An integrator who drives this pin with
+a slow edge is optimistic by up to 39 ps. It was measured for this input at
+the slow corner only, and stands in ``signoff/pending``.

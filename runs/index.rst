@@ -270,6 +270,7 @@ CI11  both      db120cb   CI            n/a       n/a       n/a        n/a      
 MS8   both      eccd9a5   sign-off      +0.806    0         +0.084     0         0        890,943     release.rst
 RL7   both      eccd9a5   release bars  +0.806    0         +0.084     0         0        890,943     release.rst
 CI12  both      b1c9d49   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
+HV10  both      20e2149*  views         n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -364,6 +364,23 @@ def liberty_arcs(text, pins):
     return arcs, directions
 
 
+def side_slews(text, pins, directions, clock_ports):
+    """Each data input's max_transition, the largest slew of its tables."""
+    slews = {}
+    for name, group in pins.items():
+        if directions[name] != "input" or name in clock_ports:
+            continue
+        found = re.search(r"\bmax_transition\s*:\s*([-0-9.eE+]+)", own_text(text, group))
+        if not found:
+            raise ValueError(f"input {name} has no max_transition")
+        slews[name] = float(found.group(1))
+    return slews
+
+
+def write_side_slews(path, slews):
+    Path(path).write_text("".join(f"{name}\t{slew}\n" for name, slew in sorted(slews.items())))
+
+
 # ----------------------------------------------------------------------------
 # Tool sessions
 # ----------------------------------------------------------------------------
@@ -563,10 +580,14 @@ def check_level(args):
         _, cell = find_cell(text, liberty_tree(text), args.level)
         pins, repeated = liberty_pins(cell)
         arcs, directions = liberty_arcs(text, pins)
+        slews = out / f"{corner}_side_slews.tsv"
+        write_side_slews(slews, side_slews(text, pins, directions, set(clock_names)))
         view, view_warnings, view_seconds = timing_session(
-            args, out, f"{corner}_view", view_environment(args, lef, liberty, wrapper, ports, sdc, clocks))
+            args, out, f"{corner}_view",
+            {**view_environment(args, lef, liberty, wrapper, ports, sdc, clocks), "HANDOFF_SIDE_SLEWS": str(slews)})
         flat, flat_warnings, flat_seconds = timing_session(
-            args, out, f"{corner}_flat", flat_environment(args, corner, ports, sdc, clocks))
+            args, out, f"{corner}_flat",
+            {**flat_environment(args, corner, ports, sdc, clocks), "HANDOFF_SIDE_SLEWS": str(slews)})
         corner_faults, figures = compare_timing(view, flat, arcs, directions, bits, clock_names, args)
         corner_faults += [Fault(f"{name} liberty-duplicate", "pin stated twice") for name in sorted(repeated)]
         for line in view_warnings:

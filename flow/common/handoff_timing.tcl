@@ -95,6 +95,17 @@ proc worst_path {arguments} {
 
 set results {}
 
+# One data input a line: name and the largest slew of its tables (ns)
+set side_slews [dict create]
+if {[info exists ::env(HANDOFF_SIDE_SLEWS)]} {
+    set handle [open $::env(HANDOFF_SIDE_SLEWS)]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign [split $line \t] name slew
+        dict set side_slews $name $slew
+    }
+    close $handle
+}
+
 # ----------------------------------------------------------------------------
 # Inputs against each clock
 # ----------------------------------------------------------------------------
@@ -103,11 +114,22 @@ set results {}
 # clock's captures count. The setup margin is then the period less the
 # slack and the hold margin the negated slack, as a timing model states
 # them.
+#
+# The timing model states each input's setup arcs with every other data
+# input at the largest slew of its own tables, and late slews merge where
+# paths meet, so flat timing holds the others' late slews there while the
+# input under test is at 0. Its hold arcs match the others' early slews at 0.
+dict for {name slew} $side_slews {
+    set_input_transition -max $slew [get_ports $name]
+}
 foreach clock [expr {[llength $inputs] ? $clocks : {}}] {
     set period [get_property [get_clocks $clock] period]
     set ports [get_ports $inputs]
     set_input_delay 0 -clock $clock $ports
     foreach port $inputs {
+        if {[dict exists $side_slews $port]} {
+            set_input_transition -max 0 [get_ports $port]
+        }
         foreach edge {rise fall} {
             set path [worst_path [list -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay max]]
             lappend results [list $port $clock setup $edge \
@@ -116,8 +138,14 @@ foreach clock [expr {[llength $inputs] ? $clocks : {}}] {
             lappend results [list $port $clock hold $edge \
                 [expr {[llength $path] ? [format %.5f [expr {-[lindex $path 2]}]] : "none"}]]
         }
+        if {[dict exists $side_slews $port]} {
+            set_input_transition -max [dict get $side_slews $port] [get_ports $port]
+        }
     }
     unset_input_delay -clock $clock $ports
+}
+dict for {name slew} $side_slews {
+    set_input_transition -max 0 [get_ports $name]
 }
 
 # ----------------------------------------------------------------------------
