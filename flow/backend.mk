@@ -55,7 +55,8 @@ $(1)_BACK         := $(BACKEND_BUILD)/$(1)
 $(1)_CTS_SETUP_GATE ?= $$($(1)_CTS_SETUP_MARGIN)
 # Hold repair by stage, a level's own: the margin after the tree (ns, or
 # none for no hold repair there), delay cells in the repair after global
-# routing (1) or buffers alone (0), and the margin on the routed database.
+# routing (1) or buffers alone (0), the margin on the routed database, and
+# delay cells in the routed repair (1) or buffers alone (0).
 # By default each repair is at HOLD_SLACK_MARGIN, in the flow's stock
 # order, as the partition keeps it; the top sets its own (rim_top.mk). The
 # arrangements were tried in runs BH1 to BH5 and TH1 to TH11 (record "Runs
@@ -63,6 +64,7 @@ $(1)_CTS_SETUP_GATE ?= $$($(1)_CTS_SETUP_MARGIN)
 $(1)_CTS_HOLD_MARGIN      ?= $$(call stage_hold_margin,$(1))
 $(1)_GRT_HOLD_DELAY_CELLS ?= 0
 $(1)_ECO_HOLD_MARGIN      ?= $$(call stage_hold_margin,$(1))
+$(1)_ECO_HOLD_DELAY_CELLS ?= 0
 $(1)_BACK_STAMPS  := $(BACKEND_BUILD)/$(1)/stamps
 $(1)_BACK_RESULTS := $(BACKEND_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_BACK_LOGS    := $(BACKEND_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
@@ -78,7 +80,7 @@ $(1)_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BACKEND_TOOL_TCL=$(BACKEND_TOOL_TCL) BACKEND_TOOL_MK=$(BACKEND_TOOL_MK) ECO_TOOL_TCL=$(ECO_TOOL_TCL) \
     CTS_SETUP_MARGIN=$$($(1)_CTS_SETUP_MARGIN) GRT_SETUP_MARGIN=$$($(1)_GRT_SETUP_MARGIN) \
     CTS_HOLD_MARGIN=$$($(1)_CTS_HOLD_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) \
-    GRT_HOLD_DELAY_CELLS=$$($(1)_GRT_HOLD_DELAY_CELLS) \
+    GRT_HOLD_DELAY_CELLS=$$($(1)_GRT_HOLD_DELAY_CELLS) ECO_HOLD_DELAY_CELLS=$$($(1)_ECO_HOLD_DELAY_CELLS) \
     SRAM_CLOCK_LEVEL=$$($(1)_SRAM_CLOCK_LEVEL) MATCH_CELL_FOOTPRINT=$(MATCH_CELL_FOOTPRINT) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
@@ -137,7 +139,7 @@ route-$(1): grt-$(1)
 eco-$(1): route-$(1)
 	$(STAMP) --stamp $$($(1)_BACK_STAMPS)/eco.stamp --log $$($(1)_BACK)/eco.log \
 	    --input $$($(1)_BACK_STAMPS)/route.stamp $$($(1)_BACK_SETUP) $(BACKEND_ECO_SCRIPTS) \
-	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(ECO_SETUP_MARGIN)" \
+	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$(ECO_SETUP_MARGIN)" "$$($(1)_ECO_HOLD_DELAY_CELLS)" \
 	    --output $$($(1)_BACK_RESULTS)/5_route.odb $$($(1)_BACK)/figures_eco.json \
 	    -- bash -c 'set -e; \
 	        rm -f $$($(1)_BACK_RESULTS)/5_2_route.odb $$($(1)_BACK_RESULTS)/5_3_* $$($(1)_BACK_RESULTS)/5_route* $$($(1)_BACK_RESULTS)/6_*; \

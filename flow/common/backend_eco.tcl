@@ -15,8 +15,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_COMMON)/backend_figures.tcl
 
 # Repair on the extraction, a command of the layout tool's own, from its
-# hook in the tools folder
+# hook in the tools folder. Where the level asks, its hold repair may use
+# the delay cells, which are barred again after it.
+if {$::env(ECO_HOLD_DELAY_CELLS)} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 source $::env(ECO_TOOL_TCL)
+if {$::env(ECO_HOLD_DELAY_CELLS)} {
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 
 # Cells at whose pins sign-off's rule check finds faults that the router's
 # own check passes are moved two sites east, and their nets, with any that

@@ -104,6 +104,10 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_HOOKS)/backend_post_grt.tcl
 export GRT_HOLD_DELAY_CELLS ?= 0
 export SKIP_INCREMENTAL_REPAIR = $(GRT_HOLD_DELAY_CELLS)
 
+# Hold repair on the routed database with the delay cells (1) or with
+# buffers alone (0), a level's own (LEVEL_ECO_HOLD_DELAY_CELLS)
+export ECO_HOLD_DELAY_CELLS ?= 0
+
 # Antenna repair runs after global routing and again after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT ?= 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 5

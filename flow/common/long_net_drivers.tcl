@@ -9,8 +9,9 @@
 # on one 180 um net in run SM12). A cell of drive d up to
 # LONG_NET_DRIVER_MAX_DRIVE (1 unless set) on at least d times
 # LONG_NET_DRIVER_CAP (pF) of estimated wire, on a path within
-# LONG_NET_DRIVER_SLACK (ns) of failing, takes the cell of drive 2d. The
-# caller legalises.
+# LONG_NET_DRIVER_SLACK (ns) of failing, takes the cell of drive 2d. One
+# without that twin (an XNOR, say) gets a LONG_NET_DRIVER_BUFFER after it
+# where the level names one. The caller legalises.
 proc long_net_drivers {} {
     if {![info exists ::env(LONG_NET_DRIVER_CAP)] || $::env(LONG_NET_DRIVER_CAP) eq "none"} {
         return
@@ -24,7 +25,15 @@ proc long_net_drivers {} {
     set corner [sta::cmd_scene]
     set block [ord::get_db_block]
     set changed 0
+    set buffered 0
     set examined 0
+
+    # A cell without a stronger twin gets a buffer beside it where the
+    # level names one
+    set buffer ""
+    if {[info exists ::env(LONG_NET_DRIVER_BUFFER)]} {
+        set buffer $::env(LONG_NET_DRIVER_BUFFER)
+    }
 
     foreach inst [get_cells *] {
         set master [get_property $inst ref_name]
@@ -38,7 +47,10 @@ proc long_net_drivers {} {
         }
         set twin [get_lib_cells -quiet */${base}_[expr {2 * $drive}]]
         if {[llength $twin] == 0 || [get_property [lindex $twin 0] dont_use]} {
-            continue
+            set twin {}
+            if {$buffer eq ""} {
+                continue
+            }
         }
         set db_inst [$block findInst [get_full_name $inst]]
         if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} {
@@ -58,10 +70,18 @@ proc long_net_drivers {} {
             if {$slack eq "" || $slack eq "INF" || $slack >= $max_slack} {
                 continue
             }
+            if {$twin eq {}} {
+                lassign [$db_inst getLocation] buffer_x buffer_y
+                set buffer_dbu [$block getDbUnitsPerMicron]
+                insert_buffer -buffer_cell $buffer -net [get_full_name $net] -buffer_name long_net_buffer \
+                    -location [list [expr {double($buffer_x) / $buffer_dbu}] [expr {double($buffer_y) / $buffer_dbu}]]
+                incr buffered
+                continue
+            }
             replace_cell [get_full_name $inst] [get_name [lindex $twin 0]]
             incr changed
             break
         }
     }
-    puts "long_net_drivers: $changed of $examined outputs took the next drive"
+    puts "long_net_drivers: $changed of $examined outputs took the next drive, $buffered took a buffer"
 }

@@ -76,6 +76,14 @@ set margin_y    [expr {ceil($size_margin / $site_height) * $site_height}]
 set die_width   [expr {$core_width  + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
+# The die is sized with CORE_MARGIN on every side. Where CORE_MARGIN_X is
+# set, the rows then reach that close to the die's east and west edges, so
+# that the die keeps its size and the rows take the margin.
+if {[info exists ::env(CORE_MARGIN_X)]} {
+    set margin_x   [expr {ceil($::env(CORE_MARGIN_X) / $site_width - 1e-6) * $site_width}]
+    set core_width [expr {$die_width - 2 * $margin_x}]
+}
+
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
                           [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -20,6 +20,9 @@ import numpy as np
 NEAR_FAILING = 1.0
 NEAR_FAILING_HOLD = 0.5
 
+# Where no endpoint lies that near, this many nearest failing are judged
+NEAREST = 10
+
 # Stage, database option, wires, clock tree built
 STAGES = (
     ("place", "place_db", "placement", 0),
@@ -85,13 +88,20 @@ def read_signoff(path, delay="max"):
 # Loss
 # ----------------------------------------------------------------------------
 
-def judge(stage, signoff, margin, near=NEAR_FAILING):
+def judge(stage, signoff, margin, near=NEAR_FAILING, nearest=NEAREST):
     """Loss (stage slack less sign-off slack) at the endpoints near failing."""
     near_ends = sorted(end for end, (_, slack) in signoff.items() if slack < near)
+
+    # A corner whose every endpoint stands clear of the window is still
+    # measured, at the endpoints nearest failing, so that a check never
+    # passes for want of endpoints
+    widened = not near_ends
+    if widened:
+        near_ends = sorted(sorted(signoff, key=lambda end: signoff[end][1])[:nearest])
     missing = [end for end in near_ends if end not in stage]
     losses = np.array([stage[end][1] - signoff[end][1] for end in near_ends if end in stage])
     every = np.array([stage[end][1] - signoff[end][1] for end in signoff if end in stage])
-    result = {"near": len(near_ends), "matched": int(losses.size), "missing": missing,
+    result = {"near": len(near_ends), "widened": widened, "matched": int(losses.size), "missing": missing,
               "margin": margin, "stage_worst": min(slack for _, slack in stage.values()),
               "signoff_worst": min(slack for _, slack in signoff.values()),
               "all_matched": int(every.size),
@@ -109,7 +119,7 @@ def judge(stage, signoff, margin, near=NEAR_FAILING):
 
     # Nothing to judge, or an endpoint not found, is no pass
     if not near_ends:
-        result["result"] = f"UNJUDGED, no endpoint within {near:g} ns"
+        result["result"] = "UNJUDGED, no endpoint"
     elif missing:
         result["result"] = f"FAIL, {len(missing)} endpoints not found"
     elif result["worst"] > margin:
@@ -135,7 +145,7 @@ def table_rows(rows, columns, widths, cells_of):
 
 def common_cells(row):
     return (number(row["margin"], 2), number(row["gate"], 2) if row["gate"] is not None else "none",
-            str(row["near"]), number(row["worst"]), number(row["p50"]), number(row["p95"]),
+            f"{row['near']}{'*' if row.get('widened') else ''}", number(row["worst"]), number(row["p50"]), number(row["p95"]),
             number(row["p99"]), str(row["over"]), number(row["all_p95"]),
             number(row["stage_worst"]), row["result"])
 
@@ -146,7 +156,8 @@ def table_text(rows):
     lines = ["Slack in ns at the slow corner. Loss is stage slack less sign-off slack, over the "
              f"endpoints that sign-off finds within {NEAR_FAILING:.1f} ns of failing (near). "
              "Over counts those whose loss exceeds the margin, and all p95 is taken over every "
-             "endpoint.", ""]
+             f"endpoint. A near count marked * is the {NEAREST} endpoints nearest failing, where "
+             "none lies within the window.", ""]
     lines += table_rows(setup, ("stage", "mode", "margin", "gate", "near", "worst loss", "p50", "p95",
                                 "p99", "over", "all p95", "stage WNS", "result"),
                         (8, 7, 8, 8, 7, 11, 8, 8, 8, 6, 9, 10, 0),
@@ -415,11 +426,16 @@ def selftest(case):
              ("stage_missing.tsv", "max", NEAR_FAILING, "FAIL"),
              ("hold_good.tsv", "min", NEAR_FAILING_HOLD, "pass"),
              ("hold_bad.tsv", "min", NEAR_FAILING_HOLD, "FAIL"))
-    for name, delay, near, expected in cases:
+    # A window that holds no endpoint judges the three nearest failing
+    # instead, b_reg among them
+    cases = tuple(case_row + (NEAREST,) for case_row in cases)
+    cases += (("hold_good.tsv", "min", 0.0, "pass", 3),
+              ("hold_bad.tsv", "min", 0.0, "FAIL", 3))
+    for name, delay, near, expected, nearest in cases:
         signoff = read_signoff(case / "signoff_sta.tsv", delay)
-        row = judge(read_stage(case / name), signoff, 0.10, near=near)
+        row = judge(read_stage(case / name), signoff, 0.10, near=near, nearest=nearest)
         seen = row["result"].split(",")[0]
-        print(f"stage_margins selftest: {name}: {row['near']} near, worst loss "
+        print(f"stage_margins selftest: {name}: {row['near']} {'nearest' if row['widened'] else 'near'}, worst loss "
               f"{number(row['worst'])} ns against 0.10 ns, {row['result']}")
         if seen != expected:
             print(f"stage_margins selftest: FAIL, {name} gave {row['result']}, expected {expected}")

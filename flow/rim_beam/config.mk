@@ -32,12 +32,21 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Utilization of the synthesized cells at the floorplan (%). The tree, the
-# repairs and the hold cells add about 5 points, and the final layout is
-# to stand at 62% at most: 56.9 gave 62.16% (run BG14a).
-export FLOOR_UTILIZATION = 56.85
-export FLOOR_ASPECT      = 0.714
+# Utilization of the synthesized cells at the floorplan (%) and aspect
+# (height over width), which give a die of 1624.32 um x 1122.66 um. With
+# the band and the spine held, the top's die shrinks as the partitions
+# widen at the same area, so this die is wider and lower than the 1.40 to 1
+# of layout BG15 and leaves the top inside its goal. The tree, the repairs
+# and the hold cells add about 5 points: the final layout stood at 61.88%
+# (probe BH34).
+export FLOOR_UTILIZATION = 56.89
+export FLOOR_ASPECT      = 0.6885
 export CORE_MARGIN       = 3.78
+
+# The die is sized as above, and the rows then run to one site from its
+# east and west edges, which carry no pins. The rails stop short of the
+# edge, so that the abstract's supply pins stay on TopMetal1 alone.
+export CORE_MARGIN_X     = 0.48
 
 # The SRAM column is 784.48 um wide and four SRAMs and their channels high
 export FLOOR_MIN_WIDTH   = 900
@@ -83,10 +92,13 @@ export AREA_RECOVERY         = 1
 # the stage-margin check's window of 1 ns and the loss of global routing,
 # so that it spends no slack that placement has already judged. A drive-1
 # cell on 0.025 pF of wire or more within 1.5 ns of failing takes its
-# drive-2 twin after each stage's recovery.
-export RECOVERY_SETUP_FLOOR  = 1.3
-export LONG_NET_DRIVER_CAP   = 0.025
-export LONG_NET_DRIVER_SLACK = 1.5
+# drive-2 twin after each stage's recovery, or a buffer where it has none:
+# an XNOR on 425 um lost 0.54 ns from global routing to sign-off, its wire
+# 0.059 pF estimated and 0.102 pF extracted (probe BH22).
+export RECOVERY_SETUP_FLOOR   = 1.3
+export LONG_NET_DRIVER_CAP    = 0.025
+export LONG_NET_DRIVER_SLACK  = 1.5
+export LONG_NET_DRIVER_BUFFER = sg13g2_buf_2
 
 export PLACE_DENSITY        = 0.68
 export POST_RESIZE_TCL      = $(FLOW_COMMON)/place_repair.tcl
@@ -106,4 +118,9 @@ export CTS_CLUSTER_SIZE       = 8
 export PRE_CTS_TCL            = $(FLOW_COMMON)/region_release.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/hold_repair.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+
+# Global routing's estimate lost up to 0.111 and 0.144 ns of hold at the
+# slow corner (probes BH21, BH25), and 0.155 ns once (BH31), while a margin
+# of 0.20 ns took 45,000 um2 more (BH32). The stage-margin check judges each
+# layout against this margin.
+export HOLD_SLACK_MARGIN      = 0.15

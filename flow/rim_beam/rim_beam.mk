@@ -34,6 +34,12 @@ rim_beam_GRT_SETUP_MARGIN ?= 0.30
 rim_beam_CTS_HOLD_MARGIN      ?= none
 rim_beam_GRT_HOLD_DELAY_CELLS ?= 1
 
+# The routed repair uses the delay cells too: with buffers alone, the 274
+# endpoints that extraction put below the hold margin took 935 buffers,
+# and with the delay cells 502 cells, for 2,636 um2 less (probe BH20)
+rim_beam_ECO_HOLD_DELAY_CELLS ?= 1
+rim_beam_ECO_HOLD_MARGIN      ?= 0.10
+
 # Clock tree: each SRAM is clocked from this net level below the port (0
 # leaves it on the tree's leaves)
 rim_beam_SRAM_CLOCK_LEVEL ?= 1

@@ -14,10 +14,12 @@ rim_top_CLOCK_PORTS = clk aclk
 
 # Placement: no ideal latency at clock gates, and the setup margin of the
 # placement repair and its gate (ns). With hold repaired after global
-# routing alone, placement lost up to 0.207 ns to sign-off (run TH9), and
-# its repair reaches 0.54 ns unasked.
+# routing alone, placement lost up to 0.207 ns to sign-off (run TH9). On
+# the wider partitions it lost 0.330 ns at a scan input with a margin of
+# 0.30 ns (probe TH24), 0.743 ns at the sequencer's state with 0.33 ns
+# (TH26) and 0.012 ns with 0.40 ns (TH27).
 rim_top_CLOCK_GATE_LATENCY ?= 0
-rim_top_PLACE_SETUP_MARGIN ?= 0.30
+rim_top_PLACE_SETUP_MARGIN ?= 0.40
 
 # Setup margins of the repairs after the tree and after global routing
 # (ns), each the stage's gate too. Global routing's is at least the loss
