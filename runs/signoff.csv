@@ -1,31 +1,31 @@
 name,figure,value
 rim_beam,bench_cycles,64873
 rim_beam,bench_lags_per_kcycle,101
-rim_beam,cell_area_um2,890943
-rim_beam,core_area_um2,1.80061e+06
-rim_beam,die_area_um2,1.82138e+06
+rim_beam,cell_area_um2,889548
+rim_beam,core_area_um2,1.81021e+06
+rim_beam,die_area_um2,1.82356e+06
 rim_beam,excepted_endpoints,0
 rim_beam,exceptions,4
-rim_beam,hold_slack_ns,0.083583
+rim_beam,hold_slack_ns,0.118354
 rim_beam,period_ns,6.51
-rim_beam,power_mw,53.7276
-rim_beam,setup_slack_ns,0.806484
+rim_beam,power_mw,54.3057
+rim_beam,setup_slack_ns,0.708945
 rim_beam,synth_cells,40427
 rim_beam,timed_endpoints,32652
-rim_beam,wire_length_um,2.1712e+06
+rim_beam,wire_length_um,2.16647e+06
 rim_top,bench_cycles,259201
 rim_top,bench_lags_per_kcycle,101
 rim_top,bench_passthrough_cycles,3
-rim_top,cell_area_um2,883344
-rim_top,core_area_um2,9.28153e+06
-rim_top,die_area_um2,9.32404e+06
+rim_top,cell_area_um2,884799
+rim_top,core_area_um2,9.28285e+06
+rim_top,die_area_um2,9.32559e+06
 rim_top,excepted_endpoints,26
 rim_top,exceptions,9
-rim_top,hold_slack_ns,0.153816
+rim_top,hold_slack_ns,0.178416
 rim_top,max_delays_ns,19.53
 rim_top,period_ns,6.51
-rim_top,power_mw,249.584
-rim_top,setup_slack_ns,0.941967
+rim_top,power_mw,252.781
+rim_top,setup_slack_ns,0.872122
 rim_top,synth_cells,30162
 rim_top,timed_endpoints,33620
-rim_top,wire_length_um,3.55816e+06
+rim_top,wire_length_um,3.59737e+06
