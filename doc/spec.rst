@@ -635,8 +635,9 @@ Pins                                256x64        256x32
 ``A_MEN``, ``A_WEN``, ``A_REN``     0.37 to 0.46  0.37 to 0.46
 ==================================  ============  ============
 
-Every SRAM input therefore carries hold delay, inserted by hold repair with a
-margin of 0.10 ns in the partition and 0.25 ns at the top.
+Every SRAM input therefore carries hold delay, inserted by hold repair after
+global routing with a margin of 0.15 ns in the partition and 0.25 ns at the
+top, and on the routed layout with 0.10 ns at both levels.
 
 10.2 Long paths
 ---------------
@@ -674,39 +675,41 @@ divided by the core area less the SRAM and partition area. The target
 utilization of the partition is 62%.
 
 =================================================  ====================  ======================
-Item                                               Estimate              Measured (BG15, TB24)
+Item                                               Estimate              Measured (BG16, TB25)
 =================================================  ====================  ======================
 Cells of one ``rim_beam`` after synthesis          about 28,000          40,427
-Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.891 mm2
+Standard cells of one ``rim_beam``                 0.58 to 0.67 mm2      0.890 mm2
 SRAMs of one ``rim_beam`` (four 256x64)            0.37 mm2              0.373 mm2
-Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.801 mm2
-Utilization of ``rim_beam``                        62%                   62.40%
-Outline of one ``rim_beam``                        n/a                   1.821 mm2
+Core area of one ``rim_beam``                      1.31 to 1.45 mm2      1.810 mm2
+Utilization of ``rim_beam``                        62%                   61.88%
+Outline of one ``rim_beam``                        n/a                   1.824 mm2
 Cells of the top after synthesis                   about 22,000          30,162
-Standard cells of the top region                   n/a                   0.883 mm2
+Standard cells of the top region                   n/a                   0.885 mm2
 SRAMs of the top region (ten 256x32)               n/a                   0.495 mm2
-Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        1.996 mm2
-Utilization of the top region                      n/a                   58.85%
-Die                                                6.6 to 7.2 mm2        9.324 mm2
+Top region (top logic, SRAMs, band, spine)         about 1.38 mm2        1.989 mm2
+Utilization of the top region                      n/a                   59.23%
+Die                                                6.6 to 7.2 mm2        9.326 mm2
 =================================================  ====================  ======================
 
-The measured figures are those of the final layouts BG15 and TB24
-(``make utilization-rim_beam utilization-rim_top``, runs U11 and U12). The
-top's layout TB24 has the floorplan of TB20 and 7,250 hold cells against
-1,933. The partition holds 40,427 cells after synthesis against about
-28,000 planned, and its standard-cell area is 0.89 mm2 against at most
-0.67 mm2, so the four partitions take 7.29 mm2 and the die misses the
-outline of 7 mm2 of the requirements. The partition's utilization lies
-0.40 points above its target, within the utilization check's tolerance of
-1 point, and stands in ``signoff/pending`` as missed. An outline at 62% would take 1.831 mm2 and push the die to about
-9.376 mm2, past the specification's goal for the die of 9.327 mm2, which
-was set with every partition at 62%. The outline of 1.821 mm2 was
-therefore kept (run record "Runs BH6 to BH19 and BG15: the partition's
-stage margins closed", section 3). Delay cells in the routed hold repair
-took the partition to 62.21%, but the top built on it missed a stage gate
-(run record "Runs AC3, BH20, AC4 and TH17: delay cells in the routed
-repair"). The die meets that goal by 0.003 mm2 (run TS11), since the band and spine take what the nets that cross them
-need (11.2 Floorplan).
+The measured figures are those of the final layouts BG16 and TB25 of
+commit 7acb3bb (``make utilization-rim_beam utilization-rim_top``, runs
+U13 and U14). The partition's outline is 1624.32 um by 1122.66 um, and
+its core 1623.36 um by 1115.10 um, since its rows run to one site from
+the east and west edges. The partition holds 40,427 cells after synthesis
+against about 28,000 planned, and its standard-cell area is 0.89 mm2
+against at most 0.67 mm2, so the four partitions take 7.29 mm2 and the
+die misses the outline of 7 mm2 of the requirements. The partition's
+utilization lies 0.12 points below its target. The die of 9.326 mm2 at
+1.53 to 1 meets the specification's goal for the die of 9.327 mm2, which
+was set with every partition at 62%, by about 0.001 mm2 (run U14), and
+sign-off run TS12 holds the die to that goal. The
+band and spine take what the nets that cross them need, and the
+partitions are wider and lower than before, which makes the die smaller
+at the same partition area (11.2 Floorplan). On the former outline of
+1595.52 um by 1141.56 um (1.821 mm2, layout BG15) the partition stood at
+62.40%, and an outline at 62% of that shape would have pushed the die to
+about 9.376 mm2 (run record "Runs BH6 to BH19 and BG15: the partition's
+stage margins closed", section 3).
 
 11.2 Floorplan
 --------------
@@ -720,13 +723,30 @@ right pair and runs from the north edge to the south pins. The three
 pass-through stages are placed at the west pins, at the centre and at the
 east pins, so each hop is about 1.6 mm of wire along the band.
 
+Each partition is 1624.32 um wide and 1122.66 um high (1.824 mm2, 1.447
+to 1). The die is two partitions, the spine and a margin of 2.88 um on
+each side wide, and two partitions, the band and a margin of 3.78 um on
+each side high::
+
+    W = 2 x 1624.32 + 523.68 + 2 x 2.88 = 3778.08 um
+    H = 2 x 1122.66 + 215.46 + 2 x 3.78 = 2468.34 um
+
+which gives 9.326 mm2 at 1.53 to 1. For a partition of area ``a`` and
+width ``w`` the die area is ``(2w + 529.44)(2a/w + 223.02)``, whose slope
+``2 x 223.02 - 2 x 529.44 x a / w^2`` is negative for ``w`` below about
+2,080 um at ``a`` = 1.824 mm2. With the band and spine held, a wider and
+lower partition therefore gives a smaller die at the same area. At that
+area the former width of 1595.52 um would give 9.334 mm2, past the goal
+of section 11.1. A still wider outline of 1630.08 um by 1118.88 um missed
+the partition's placement margin and the top's tree gate (probe BH35).
+
 The spine holds the ten 256x32 SRAMs in two stacks of five, one in each
 half, each standing against the die edge with a pin channel of 45.36 um
 (12 rows) below every SRAM. The space between each stack and the band is a
-bay for the top's logic (355.32 um north, 312.14 um south). The order of the
-stacks, counted from the band outwards, is given below. The capture read
-multiplexer joins buffers 0 and 1, 2 and 3, 4 and 5, 6 and 7 in one gate a
-bit, so the two buffers of a pair stand next to each other. The south stack
+bay for the top's logic (336.42 um north, 293.24 um south, final DEF of
+layout TB25). The order of the stacks, counted from the band outwards, is
+given below. The capture read multiplexer joins buffers 0 and 1, 2 and 3,
+4 and 5, 6 and 7 in one gate a bit, so the two buffers of a pair stand next to each other. The south stack
 holds capture buffers only, because every net between the south pins and
 the core already passes it.
 
@@ -755,10 +775,12 @@ it meets the spine. ``flow/rim_top/crossings.tcl`` counts the nets that pass
 each SRAM upright and that cross each spine edge on the placed database.
 With the stacks and regions above, at most 286 nets pass one SRAM, against
 585 in the earlier floorplan with the stacks in the middle of each half.
-In the placement of run TB20, whose floorplan the final layout TB24 keeps,
-278 nets pass the worst SRAM, capture 3, and 741 and 619 cross the spine's
-east and west edges in the band, which gives 0.62 of the spine's upright
-tracks beside that SRAM and 0.72 of the band's horizontal tracks. The derivation and the runs are in the run
+In the placement of run TB20, the floorplan of layout TB24 on the
+partitions of BG15, 278 nets pass the worst SRAM, capture 3, and 741 and
+619 cross the spine's east and west edges in the band, which gives 0.62 of
+the spine's upright tracks beside that SRAM and 0.72 of the band's
+horizontal tracks. Layout TB25 keeps the band and the spine, and its
+crossings were not counted. The derivation and the runs are in the run
 records "Runs TO1 to TO5 and TA1 to TA12: a smaller top outline from the
 crossing counts" and "Runs AR1 to AR22, TB1 to TB20 and BG14: the die
 goals of both levels".
@@ -837,10 +859,12 @@ unchecked.
 The loss of a stage is its slack at an endpoint less sign-off's slack at the
 same endpoint, at the slow corner for setup, over the endpoints that sign-off
 finds within 1 ns of failing setup, and at the slow and fast corners for
-hold, from the clock tree on, over those within 0.5 ns of failing hold. Each
-stage's repair margin must be at least the worst such loss, since a single
-endpoint that loses more than the margin fails at sign-off. The 95th
-percentile over the same endpoints, and over every endpoint, is reported
-beside it. A stage that repairs no hold has no hold margin, and its hold
+hold, from the clock tree on, over those within 0.5 ns of failing hold.
+Where sign-off finds no endpoint of a mode and corner within that window,
+the 10 endpoints nearest failing are taken in its place, so that no check
+passes for want of endpoints. Each stage's repair margin must be at least
+the worst such loss, since a single endpoint that loses more than the
+margin fails at sign-off. The 95th percentile over the same endpoints, and
+over every endpoint, is reported beside it. A stage that repairs no hold has no hold margin, and its hold
 loss is reported and not judged; the last stage before routing must repair
 hold.

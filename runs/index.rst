@@ -271,6 +271,47 @@ MS8   both      eccd9a5   sign-off      +0.806    0         +0.084     0        
 RL7   both      eccd9a5   release bars  +0.806    0         +0.084     0         0        890,943     release.rst
 CI12  both      b1c9d49   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
 HV10  both      20e2149*  views         n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
+BH21  rim_beam  ec8a2d8*  timing step   +0.701    0         +0.111     0         n/a      892,336     rim_beam_utilization.rst
+BH22  rim_beam  ec8a2d8*  timing step   +0.729    0         +0.117     0         n/a      893,454     rim_beam_utilization.rst
+BH23  rim_beam  ec8a2d8*  timing step   +0.361    0         +0.114     0         n/a      888,731     rim_beam_utilization.rst
+BH24  rim_beam  ec8a2d8*  timing step   +0.628    0         +0.099     0         n/a      n/a         rim_beam_utilization.rst
+BH25  rim_beam  ec8a2d8*  timing step   +0.677    0         +0.110     0         n/a      n/a         rim_beam_utilization.rst
+BH26  rim_beam  ec8a2d8*  clock tree    +0.229    n/a       n/a        0         n/a      n/a         rim_beam_utilization.rst
+BH27  rim_beam  ec8a2d8*  timing step   +0.476    0         +0.135     0         n/a      n/a         rim_beam_utilization.rst
+BH28  rim_beam  ec8a2d8*  timing step   +0.678    0         +0.121     0         n/a      n/a         rim_beam_utilization.rst
+BH29  rim_beam  ec8a2d8*  timing step   +0.668    0         +0.110     0         n/a      n/a         rim_beam_utilization.rst
+BH30  rim_beam  ec8a2d8*  timing step   +0.652    0         +0.117     0         n/a      890,217     rim_beam_utilization.rst
+BH31  rim_beam  ec8a2d8*  timing step   +0.622    0         +0.108     0         n/a      891,128     rim_beam_utilization.rst
+BH32  rim_beam  ec8a2d8*  timing step   +0.627    0         +0.168     0         n/a      935,265     rim_beam_utilization.rst
+BH33  rim_beam  ec8a2d8*  timing step   +0.757    0         +0.173     0         n/a      935,835     rim_beam_utilization.rst
+BH34  rim_beam  ec8a2d8*  timing step   +0.709    0         +0.118     0         n/a      889,548     rim_beam_utilization.rst
+BH35  rim_beam  ec8a2d8*  timing step   +0.614    0         +0.115     0         n/a      n/a         rim_beam_utilization.rst
+TH18  rim_top   ec8a2d8*  clock tree    +0.536    0         n/a        0         n/a      n/a         rim_beam_utilization.rst
+TH19  rim_top   ec8a2d8*  global route  +0.547    0         n/a        1         n/a      n/a         rim_beam_utilization.rst
+TH20  rim_top   ec8a2d8*  clock tree    +0.567    0         n/a        0         n/a      n/a         rim_beam_utilization.rst
+TH21  rim_top   ec8a2d8*  global route  +0.667    0         n/a        25        n/a      n/a         rim_beam_utilization.rst
+TH22  rim_top   ec8a2d8*  timing step   +0.753    0         +0.183     0         n/a      n/a         rim_beam_utilization.rst
+TH23  rim_top   ec8a2d8*  timing step   +0.904    0         +0.156     0         n/a      n/a         rim_beam_utilization.rst
+TH24  rim_top   ec8a2d8*  timing step   +0.907    0         +0.188     0         n/a      n/a         rim_beam_utilization.rst
+TH25  rim_top   ec8a2d8*  clock tree    +0.588    0         n/a        0         n/a      n/a         rim_beam_utilization.rst
+TH26  rim_top   ec8a2d8*  timing step   +0.906    0         +0.192     0         n/a      n/a         rim_beam_utilization.rst
+TH27  rim_top   ec8a2d8*  timing step   +0.872    0         +0.178     0         n/a      n/a         rim_beam_utilization.rst
+BG16  rim_beam  7acb3bb   timing step   +0.709    0         +0.118     0         n/a      889,548     rim_beam_utilization.rst
+TB25  rim_top   7acb3bb   timing step   +0.872    0         +0.178     0         n/a      884,799     rim_beam_utilization.rst
+F14   rim_beam  7acb3bb   sign-off      +0.709    0         +0.118     0         0        889,548     rim_beam_utilization.rst
+TS12  rim_top   7acb3bb   sign-off      +0.872    0         +0.178     0         0        884,799     rim_beam_utilization.rst
+SM19  rim_beam  7acb3bb   margins       +0.709    0         +0.118     n/a       n/a      n/a         rim_beam_utilization.rst
+SM20  rim_top   7acb3bb   margins       +0.872    0         +0.178     n/a       n/a      n/a         rim_beam_utilization.rst
+RC18  rim_beam  7acb3bb   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
+RC19  rim_top   7acb3bb   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
+FT10  rim_top   7acb3bb   flat timing   +0.773    0         +0.119     n/a       n/a      n/a         rim_beam_utilization.rst
+HV11  both      7acb3bb   views         n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
+IS7   rim_top   7acb3bb   clock window  n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
+U13   rim_beam  7acb3bb   utilization   n/a       n/a       n/a        n/a       n/a      889,548     rim_beam_utilization.rst
+U14   rim_top   7acb3bb   utilization   n/a       n/a       n/a        n/a       n/a      884,799     rim_beam_utilization.rst
+AN5   rim_top   7acb3bb   antenna       n/a       n/a       n/a        n/a       0        n/a         rim_beam_utilization.rst
+AN6   rim_beam  7acb3bb   antenna       n/a       n/a       n/a        n/a       0        n/a         rim_beam_utilization.rst
+OC7   both      7acb3bb   own checks    n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
