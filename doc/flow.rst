@@ -96,10 +96,12 @@ section 3.
    * - Delay cells
      - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
        ``sg13g2_dlygate4sd3_1``
-     - Every step but the hold repair behind the clock tree
+     - Every step but the hold repairs after global routing and, in
+       rim_beam, on the routed database
      - The SRAM inputs need 0.37 to 1.05 ns of hold (specification, section
        *SRAM access*), and no other repair may spend their area and delay.
-       The hold repair releases them for its own call and bars them again.
+       Each of these hold repairs releases them for its own call and bars
+       them again.
    * - Kit entries
      - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``, ``sg13g2_sighold``,
        ``sg13g2_dfrbp_2``
@@ -354,16 +356,20 @@ The floorplan takes the settings below, most of them from each level's
      - Keeps the cells' n-wells 1.8 um from an SRAM's (rule NW.b1). The
        platform's 40 um would take two thirds of a 60 um pin channel.
    * - ``FLOOR_UTILIZATION`` (rim_beam)
-     - 56.85%
+     - 56.89%
      - Sizes the die from the synthesized netlist, with flops counted at
        their scan twins. The clock tree, hold and repair cells then bring
-       the final layout to 61.91% on a die of 1595.52 um x 1141.56 um
-       (1.821 mm2), under the 62% target and the 1.859 mm2 goal (run
-       BG14). At 56.9% the same flow gave 62.16%.
+       the final layout to 61.88% on a die of 1624.32 um x 1122.66 um
+       (1.824 mm2), under the 62% target and the 1.859 mm2 goal (layout
+       BG16, run U13, as in probe BH34).
    * - ``FLOOR_ASPECT`` (rim_beam)
-     - 0.714 (height over width)
-     - The 1.40 to 1 outline set in run P7. The record gives no further
-       reason.
+     - 0.6885 (height over width)
+     - A die of 1.447 to 1, wider and lower than the 1.40 to 1 (0.714) of
+       layout BG15. With the band and the spine held, the top's die shrinks
+       as the partitions widen at the same area, so the partition's outline
+       could grow to what 62% needs while the top stays inside its goal of
+       9.327 mm2 (probes BH34, TH27). The specification derives the top's
+       die in section *Floorplan*.
    * - ``FLOOR_MIN_WIDTH``, ``FLOOR_MIN_HEIGHT`` (rim_beam)
      - 900 um, 700 um
      - The SRAM column is 784.48 um wide and four SRAMs and their channels
@@ -373,6 +379,14 @@ The floorplan takes the settings below, most of them from each level's
      - No ring, since the straps run to the die edge and the top feeds them.
        The same core with the former 7.56 um would give a die of about
        1.874 mm2, over the goal.
+   * - ``CORE_MARGIN_X`` (rim_beam)
+     - 0.48 um, one site
+     - The die is still sized with ``CORE_MARGIN`` on every side, which
+       rounds to 3.84 um (eight sites) across, and the rows then run to
+       one site from its east and west edges, which carry no pins. This
+       gives the rows 6.72 um more width at the same die. With 0 the Metal1
+       rails reached the edge and the abstract LEF got Metal1 supply pins,
+       which the views check refuses (probe BH22).
    * - ``PIN_EDGE``, ``PIN_LAYER``, ``PIN_GROUPS`` (rim_beam)
      - south, Metal2, ``bm_* seq_* cfg_* pk_* sts_* scan_* rst_n clk``
      - Every port on the edge that faces the band, ``clk`` last.
@@ -406,8 +420,10 @@ The floorplan takes the settings below, most of them from each level's
      - About 280 nets pass the spine's worst SRAM, on 107 um of channel,
        and 650 to 750 cross the spine's east edge in the band, where global
        routing overflowed at 196 and 207.9 um (runs TB13, TB19). The
-       floorplan gives the band what the die goal of 9.327 mm2 leaves: a
-       die of 3720.48 um x 2506.14 um (9.324 mm2, run TB20).
+       floorplan gives the band what the die goal of 9.327 mm2 leaves.
+       Around the partitions of layout BG16 the die is 3778.08 um x
+       2468.34 um (9.326 mm2, layout TB25, run U14), and it was 3720.48 um
+       x 2506.14 um (9.324 mm2, run TB20) around those of BG15.
    * - ``RIM_TOP_SOUTH_GAP`` (rim_top)
      - 11.34 um, three rows
      - The FFT store's write data wraps round its corner to the pins below.
@@ -519,6 +535,13 @@ Placement takes the settings below.
        top the band's inverters drive up to 0.25 pF, and the repair after
        global routing sized one of them down, which cost a merge register
        0.81 ns from placement to sign-off (run TB22).
+   * - ``LONG_NET_DRIVER_BUFFER`` (rim_beam)
+     - ``sg13g2_buf_2``
+     - A driver that the rule above picks but that has no twin of drive 2d
+       (an XNOR or XOR gate, for example) gets this buffer after it
+       instead. Such an XNOR on 425 um lost 0.54 ns from global routing to
+       sign-off, its wire 0.059 pF estimated and 0.102 pF extracted (probe
+       BH22). rim_top names no buffer, so such a driver is left as it is.
    * - ``MATCH_CELL_FOOTPRINT``
      - 0 (platform 1), on the flow's command line
      - The platform lets a repair swap a cell only for one of the same
@@ -529,11 +552,14 @@ Placement takes the settings below.
      - A setup repair ahead of legalisation, so that the placed timing reads
        what the layout can reach before the tree.
    * - ``LEVEL_PLACE_SETUP_MARGIN``
-     - 0.55 ns rim_beam, 0.30 ns rim_top
+     - 0.55 ns rim_beam, 0.40 ns rim_top
      - Setup margin of that repair. ``make place-gate-LEVEL`` fails in a
        mode whose placed setup slack is below it, unless the miss is listed
        in ``signoff/pending``. It is meant to cover the setup lost from
-       placement to sign-off (section 5).
+       placement to sign-off (section 5). On the wider partitions the top's
+       placement lost 0.330 ns at a scan input with a margin of 0.30 ns
+       (probe TH24), 0.743 ns at the sequencer's state with 0.33 ns (TH26)
+       and 0.012 ns with 0.40 ns (TH27).
    * - ``LEVEL_CLOCK_GATE_LATENCY``
      - -0.16 ns rim_beam, 0 rim_top
      - Ideal latency at the clock gates' clock pins
@@ -570,12 +596,15 @@ Placement takes the settings below.
        clocks the timer takes each view's clock tree path back on the
        partition's clock pin as negative latency.
    * - ``HOLD_SLACK_MARGIN``
-     - 0.1 ns rim_beam, 0.25 ns rim_top
-     - The SRAM inputs need the hold margin. The top's repair after global
-       routing covers what its estimate loses to sign-off (section 5). With
-       0.22 ns the AXI read registers behind the clock crossing lost
-       0.271 ns, since the estimate read the clk tree 0.38 ns slower than
-       extraction (run TH12).
+     - 0.15 ns rim_beam, 0.25 ns rim_top
+     - The SRAM inputs need the hold margin, and each level's repair after
+       global routing covers what its estimate loses to sign-off (section
+       5). In the partition that loss reached 0.111 and 0.144 ns at the
+       slow corner (probes BH21, BH25), and 0.155 ns once, above this
+       margin (BH31), while a margin of 0.20 ns took 45,000 um2 more
+       (BH32). At the top, with 0.22 ns the AXI read registers behind the
+       clock crossing lost 0.271 ns, since the estimate read the clk tree
+       0.38 ns slower than extraction (run TH12).
 
 3.4 Clock tree
 --------------
@@ -721,9 +750,10 @@ Global routing takes the settings below.
        a diode. ``make antenna-rim_top`` holds the merged GDS to a stricter
        form of the PDK's antenna deck, built from the installed deck at each
        run, in which a diode protects only the layers from the one that
-       joins it upwards. It found no marker on layout TB23 (run AN1), on
-       the final TB24 (run AN3) nor on the partition's BG15 (runs AN2 and
-       AN4).
+       joins it upwards. On the final layouts it found no marker in any of
+       its 31 rules, on TB25 (run AN5) and on the partition's BG16 (run
+       AN6, ``make antenna-rim_beam``). The earlier layouts TB23, TB24 and
+       BG15 were clean as well (runs AN1, AN3, AN2 and AN4).
    * - ``CAP_MARGIN`` (rim_top)
      - 15%
      - Sign-off's slow corner has 12% more wire capacitance, and a partition
@@ -768,10 +798,17 @@ the stage sources from its hook in the tools folder.
      - About what sign-off's 12% higher slow-corner wire capacitance costs a
        long net. The repair runs on the routed design's extraction.
    * - ``LEVEL_ECO_HOLD_MARGIN``
-     - ``HOLD_SLACK_MARGIN`` rim_beam, 0.10 ns rim_top
+     - 0.10 ns at both levels
      - Hold margin on the extraction, which sign-off's loses nothing to, so
-       the top's higher margin before routing is not carried here: with it,
-       the routed repair put in 3,729 cells more (run TH1).
+       the higher margins before routing are not carried here. With the
+       top's, the routed repair put in 3,729 cells more (run TH1).
+   * - ``LEVEL_ECO_HOLD_DELAY_CELLS``
+     - 1 rim_beam, 0 rim_top
+     - With 1 the routed hold repair may take the delay cells, which are
+       barred again after it. In the partition the 274 endpoints that
+       extraction put below the hold margin took 935 buffers alone, and
+       502 cells with the delay cells, 2,636 um2 less (probe BH20). rim_top
+       repairs with buffers alone, the default.
    * - Crosstalk buffering
      - Off
      - No limit of the project asks for it, and it costs buffers and tracks
@@ -868,18 +905,28 @@ fit to TS4.
 
 The 5% target is judged as 11.5 RC table and stage margins of the
 specification states, by ``make rc-correlation-LEVEL`` on the level's
-whole sign-off run. The partition's table, fitted to sign-off run F6,
-holds every routed entry of the partition built with it within 3.8% at
-all three corners (run RC16 on F13, layout BG15; the same in RC14 on F12,
-3.1% in run RC11 on F9). The top's table, fitted to the top's layout TS4,
-held every routed entry within 3.9% on layout TB21 (run RC13 on TS9), but
-on layout TB23 its Metal5 capacitance lay 6.4% below the extraction at
-every corner, the rest within 2.5% (run RC15 on TS10). Its Metal5 rows
-were then refitted to TS10 alone, and on the final layout TB24 every routed
-entry lies within 2.7%, Metal5 at -0.8% (run RC17 on TS11). Against the
+whole sign-off run. The table below gives the worst routed entry of each
+level on its final layout, the same at all three corners.
+
+=========  ======  ==============  ===============================  =======
+Level      Layout  Sign-off run    Worst entry                      Run
+=========  ======  ==============  ===============================  =======
+rim_beam   BG16    F14             Metal5 capacitance, -4.7%        RC18
+rim_top    TB25    TS12            Signal wire capacitance, -2.7%   RC19
+=========  ======  ==============  ===============================  =======
+
+Both runs passed. The partition's table, fitted to sign-off run F6, held
+every routed entry within 3.8% on layout BG15 (run RC16 on F13), and on
+the wider and lower BG16 its Metal5 capacitance reads 4.7% below the
+extraction, close to the 5% target. The top's table, fitted to the top's
+layout TS4, held every routed entry within 3.9% on layout TB21 (run RC13
+on TS9), but on layout TB23 its Metal5 capacitance lay 6.4% below the
+extraction at every corner, the rest within 2.5% (run RC15 on TS10). Its
+Metal5 rows were then refitted to TS10 alone. On TB24 Metal5 read -0.8%
+(run RC17 on TS11) and on TB25 it reads -0.5% (run RC19). Against the
 earlier layouts Metal5 read 5.4% above the fit (RC8) and 5.7% below it
 (RC10), so its coefficient moves by about 6% between layouts of one
-floorplan, and the top's table holds it only as long as the layout does.
+floorplan, and each table holds it only as long as the layout does.
 Metal1, TopVia1 and TopVia2 carry no signal routing and are unchecked.
 
 5 Stage margins
@@ -889,40 +936,55 @@ Each repair aims at a setup margin, which is also its stage's gate: at
 placement (``LEVEL_PLACE_SETUP_MARGIN``, ``make place-gate-LEVEL``), after
 the tree (``LEVEL_CTS_SETUP_MARGIN``) and after global routing
 (``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired after global routing alone
-at ``HOLD_SLACK_MARGIN`` (0.10 ns in the partition, 0.25 ns at the top),
-with the delay cells, and on the routed database at 0.10 ns, and is not
+at ``HOLD_SLACK_MARGIN`` (0.15 ns in the partition, 0.25 ns at the top),
+with the delay cells, and on the routed database at 0.10 ns, with the
+delay cells in the partition and buffers alone at the top, and is not
 gated. Placement puts the clock gates' measured latency (-0.16 ns in the
 partition) on their clock pins and 0 ns on the registers behind them.
 
 ``make stage-margins-LEVEL`` measures each stage's loss to sign-off as
-11.5 RC table and stage margins of the specification defines it. The table
-below gives each margin and the worst loss in ns, mode func, at the slow
-corner for setup, on the partition of commit 20e2149 (layout BG15, run
-SM17 on F13) and the top of the same commit (layout TB24, run SM18 on
-TS11). The top's tree is gated at 0.60 ns, below its margin of 0.70 ns.
-Neither level repairs hold after the tree, so the losses there are
-reported and not judged (n.j.). The setup repair after the top's tree
-still put in two hold buffers, where its own moves would have broken
-hold (layouts TB23 and TB24).
+section *RC table and stage margins* of the specification defines it, and
+judges setup in mode func and hold in both modes. Where sign-off finds no
+endpoint of a mode and corner within the window, the endpoints nearest
+failing are judged instead, as that section gives, and the check's table
+marks their count with ``*``. Before commit 7acb3bb such a row was
+unjudged and failed. The table below gives each margin and the worst loss
+in ns, mode func, at the slow corner for setup, on the partition of
+commit 7acb3bb (layout BG16, run SM19) and the top of the same commit
+(layout TB25, run SM20), each against sign-off's timing of the layout
+from ``extraction-LEVEL``. The top's tree is gated at 0.60 ns, below its
+margin of 0.70 ns. Neither level repairs hold after the tree, so the
+losses there are reported and not judged (n.j.). The setup repair after
+the top's tree still put in two hold buffers, where its own moves would
+have broken hold (layouts TB23 and TB24).
 
 ======================  ========  ==============  ========  ==============
-Stage and check         rim_beam  rim_beam SM17   rim_top   rim_top SM18
+Stage and check         rim_beam  rim_beam SM19   rim_top   rim_top SM20
                         margin                    margin
 ======================  ========  ==============  ========  ==============
-Placement, setup        0.55      0.219           0.30      0.211
-Tree, setup             0.35      0.050           0.70      0.055
-Global route, setup     0.30      0.075           0.53      -0.037
-Tree, hold, slow        none      0.250 (n.j.)    none      -0.022 (n.j.)
-Tree, hold, fast        none      0.629 (n.j.)    none      0.267 (n.j.)
-Global route, hold,     0.10      0.091           0.25      0.158
+Placement, setup        0.55      0.295           0.40      0.012
+Tree, setup             0.35      0.078           0.70      -0.103
+Global route, setup     0.30      0.067           0.53      -0.020
+Tree, hold, slow        none      0.091 (n.j.)    none      0.059 (n.j.)
+Tree, hold, fast        none      0.486 (n.j.)    none      0.283 (n.j.)
+Global route, hold,     0.15      0.067           0.25      0.179
 slow
-Global route, hold,     0.10      0.041           0.25      0.139
+Global route, hold,     0.15      0.036           0.25      0.186
 fast
 ======================  ========  ==============  ========  ==============
 
-Every stage margin of both levels holds. The losses were taken down at
-their causes where the worst paths showed one (record "Runs BH6 to BH19
-and BG15: the partition's stage margins closed"): the ideal latency of the
+Every judged stage margin of both levels holds, and both runs end in
+PASS. In the top's slow-corner hold rows sign-off finds three endpoints
+within the window. In the setup rows of mode shift it finds none at
+either level, so those rows are taken over the nearest ten. They are
+reported and not judged. The top's placement row of mode shift reads a
+loss of 1.660 ns there, at recovery checks on the reset pins of
+``u_axi_slave.aw_addr``, and is printed as FAIL, while sign-off leaves
+those endpoints about 21 ns of slack in the 40 ns period (SM20).
+
+The losses were taken down at their causes where the worst paths showed
+one (record "Runs BH6 to BH19 and BG15: the partition's stage margins
+closed"): the ideal latency of the
 clock gates no longer reaches the registers behind them, a weak cell on a
 long wire near failing takes the next drive after each stage's repairs,
 and the partition's recovery after placement keeps every path 1.3 ns from
@@ -935,9 +997,12 @@ so a margin is only shown to hold on the layout that measured it. The
 top's placement loss rose from -0.124 ns on TB23 (run SM16) to 0.211 ns on
 TB24, at one endpoint (``u_beamformer.beam_data[85]``), with its
 placement and tree unchanged: the loss moved because the refitted Metal5
-rows changed the routed layout and with it sign-off's slack there. The
-partition's margins cost 0.49 points of utilization against F10 (62.40%
-against 61.91%), and the top's long-net drivers and hold margin took its
-region from 57.84% to 59.10%. The earlier runs are recorded in "Run SM1:
-rim_beam setup margins by stage", runs SM3, SM4 and SM10 to SM14, and
+rows changed the routed layout and with it sign-off's slack there. On the
+wider partitions the top's placement margin was raised to 0.40 ns (section
+3.3), and its loss on TB25 is 0.012 ns. The partition's margins cost 0.49
+points of utilization against F10 (62.40% against 61.91%), and the top's
+long-net drivers and hold margin took its region from 57.84% to 59.10%.
+On the wider die of BG16 the partition stands at 61.88% (run U13) and the
+top's region at 59.23% (run U14). The earlier runs are recorded in "Run
+SM1: rim_beam setup margins by stage", runs SM3, SM4 and SM10 to SM14, and
 "Runs BH1 to BH5 and TH1 to TH11: hold by stage".

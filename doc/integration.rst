@@ -18,33 +18,38 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
-The block is delivered as layout TB24 (commit 20e2149), with the four
-partitions of layout BG15. It measures 3720.48 um by 2506.14 um (9.324 mm2),
-the die and floorplan of layout TB20. TB24 was built with the top's refitted
-RC table and otherwise as layout TB23 (commit ee3d02b), so its placement and
-clock tree are TB23's, while everything from global routing on differs
-slightly. Every figure below names the run that made it. The outline, pins,
-supply straps and obstructions are read from the LEF and GDS of hand-off run
-HV9, the timing-view figures of sections 2, 3, 4 and 8 from its Liberty
-views and their read-back check, and the clock window of section 2.2 from
-run IS6, all on layout TB24. The pins and supply straps of TB24's final DEF
-match those of the HV9 LEF in layer and position.
+The block is delivered as layout TB25 (commit 7acb3bb), with the four
+partitions of layout BG16, each 1624.32 um by 1122.66 um. It measures
+3778.08 um by 2468.34 um (9.326 mm2, 1.53 to 1, run U14). TB25 keeps the
+band and spine of the former layout TB24 (3720.48 um by 2506.14 um, on the
+partitions of BG15) around wider and lower partitions, and was built as
+probe TH27. Every figure below names the run that made it. The outline,
+pins, rows and supply straps of TB25 are read from its final DEF. The
+obstructions, the pins' antenna figures and the timing-view figures of
+sections 2 to 4, 7, 8, 10 and 11 are read from the LEF, GDS and Liberty
+views of hand-off run HV11 on layouts TB25 and BG16 and from their
+read-back check, and the clock window of section 2.2 comes from run IS7
+on TB25.
 
-The whole sign-off passed on the partition in run F13 and on the top in run
-TS11 on layout TB24, which holds every port budget, the clock skew at the
-port registers and the IR limits. The top draws 249.6 mW at the typical
-corner on the workload of TS11, with each partition counted at the 53.73 mW
-of F13. Run F13 signed off the partition's GDS as the build of commit
-20e2149 wrote it, from a database that is byte for byte that of layout BG15
-in runs F11 and F12. TB24 holds 7,250 hold cells against
-1,933 in TB20 (final DEF of each layout, every instance named ``holdN`` or
-of a delay-cell master). Of them, 7,245 are ``holdN`` cells that TB24's
-database after the tree does not hold, so the repairs after global routing
-put them in. The shift simulation through every scan chain passed on layouts
-BG15 and TB24 (run OC6). The hold slacks of mode ``shift`` between the
-clocks come from run IS1 on layout TS3 (commit 3242cf0, 3810.24 um by
-2422.98 um), whose ports, constraints and clock structure the current layout
-keeps.
+The whole sign-off passed on the partition of layout BG16 in run F14, with
+a worst setup slack of 0.709 ns at the slow corner, a worst hold slack of
+0.118 ns at the fast corner and 54.31 mW at the typical corner on the
+partition's workload. Run F14 signed off the GDS and DEF of BG16 as the
+build of commit 7acb3bb wrote them. On the top the whole sign-off passed
+in run TS12 on layout TB25, which holds every port budget, the clock skew
+at the port registers, the IR limits and the die goal of 9.327 mm2, with a
+worst setup slack of 0.872 ns at the slow corner and a worst hold slack of
+0.178 ns at the fast corner. The top draws 252.8 mW at the typical corner
+on the workload of TS12, with each partition counted at the 54.31 mW of
+F14. Layout TB25 holds 7,226 hold cells, against 7,250 in the former
+layout TB24 and 1,933 in TB20 (final DEF of each layout, every instance
+named ``holdN`` or of a delay-cell master). Of them, 7,222 are ``holdN``
+cells absent from TB25's database after the tree, which the hold repairs
+after global routing and on the routed layout put in. The shift simulation through every scan
+chain passed on layouts BG16 and TB25 (run OC7). The hold slacks of mode
+``shift`` between the clocks come from run IS1 on layout TS3 (commit
+3242cf0, 3810.24 um by 2422.98 um), whose ports, constraints and clock
+structure the current layout keeps.
 
 2 Clocks
 ========
@@ -64,15 +69,15 @@ defined on their ports with waveforms starting at 0, as below.
     create_clock -name clk  -period 6.510  -waveform {0 3.255} [get_ports clk]
     create_clock -name aclk -period 13.020 -waveform {0 6.510} [get_ports aclk]
 
-Inside the block, ``clk`` is driven from a ``sg13g2_buf_16`` near the die
-centre, and ``aclk`` passes 12 ``sg13g2_buf_2`` ahead of its tree, so that
-its edges reach the crossing registers with those of ``clk`` (layout TB24).
-The chip's clock network therefore delivers both clocks to their pins with
-coincident rising edges, within the window of section 2.2. The two pins lie
-2.52 um apart at the foot of the south edge.
+Inside the block, ``clk`` passes an ``sg13g2_inv_16`` and an
+``sg13g2_inv_8`` to a root ``sg13g2_buf_16`` near the die centre, and ``aclk`` passes 13 ``sg13g2_buf_2`` ahead of its tree, so that
+its edges reach the crossing registers with those of ``clk`` (final DEF of
+layout TB25). The chip's clock network therefore delivers both clocks to
+their pins with coincident rising edges, within the window of section 2.2.
+The two pins lie 2.52 um apart at the foot of the south edge.
 
 The table below gives the insertion delay from each pin at the sharpest
-input slew of the timing views of hand-off run HV9
+input slew of the timing views of hand-off run HV11 on layout TB25
 (``max_clock_tree_path`` and ``min_clock_tree_path``, rising edge, in ns).
 The early ``clk`` figure is the SRAMs' clock, which is taken near the root
 of the tree.
@@ -80,23 +85,23 @@ of the tree.
 ======  ===============  ===============  ===============  ===============
 Corner  ``clk`` late     ``clk`` early    ``aclk`` late    ``aclk`` early
 ======  ===============  ===============  ===============  ===============
-slow    2.382            1.110            2.418            2.380
-typ     1.633            0.761            1.552            1.519
-fast    1.194            0.554            1.082            1.035
+slow    2.361            1.099            2.550            2.496
+typ     1.577            0.750            1.631            1.600
+fast    1.128            0.542            1.138            1.096
 ======  ===============  ===============  ===============  ===============
 
 The port budgets of section 4 count from the mean arrival of the clock at
-the port registers, which sign-off run TS11 found on layout TB24 at 2.341,
-1.539 and 1.074 ns on ``clk`` and 2.442, 1.559 and 1.076 ns on ``aclk`` at
-the slow, typical and fast corners, within 0.12 ns of the late insertion
-delay above. The pin capacitance is
-0.050 pF on ``clk`` and 0.008 pF on ``aclk`` at the slow corner (run HV9).
+the port registers, which sign-off run TS12 found on layout TB25 at 2.374,
+1.540 and 1.061 ns on ``clk`` and 2.558, 1.635 and 1.128 ns on ``aclk`` at
+the slow, typical and fast corners, within 0.07 ns of the late insertion
+delay above. The pin capacitance is 0.050 pF on ``clk`` and 0.006 pF on
+``aclk`` at the slow corner (run HV11).
 
 2.2 Skew between the pins
 -------------------------
 
 A skew between the two pins adds directly to the paths between the clocks.
-Run IS6 (``make clock-window-rim_top``) timed those paths on layout TB24 in
+Run IS7 (``make clock-window-rim_top``) timed those paths on layout TB25 in
 mode ``func`` at each corner, from register to register, with sign-off's
 extraction of that corner, the partitions as their timing views and the
 block's constraints, including the clock uncertainty (0.20 ns setup, 0.05 ns
@@ -109,21 +114,23 @@ they allow.
 ======  =================  =================  =================  =================  ===================
 Corner  clk to aclk setup  clk to aclk hold   aclk to clk setup  aclk to clk hold   Window of ``s``
 ======  =================  =================  =================  =================  ===================
-slow    +3.287             +0.683             +3.554             +0.788             -0.788 to +0.683
-typ     +4.431             +0.434             +4.694             +0.418             -0.418 to +0.434
-fast    +5.092             +0.263             +5.296             +0.241             -0.241 to +0.263
+slow    +3.075             +0.611             +3.624             +0.819             -0.819 to +0.611
+typ     +4.335             +0.364             +4.729             +0.492             -0.492 to +0.364
+fast    +5.058             +0.203             +5.335             +0.329             -0.329 to +0.203
 ======  =================  =================  =================  =================  ===================
 
 The binding window is the fast corner's, so ``aclk`` may reach its pin at
-most 0.263 ns after ``clk`` and at most 0.241 ns before it, beyond the clock
-uncertainty already in the constraints. At every corner the worst hold path
-from ``clk`` to ``aclk`` ends at ``u_axi_slave.irq_status_done``, and the
-worst hold path from ``aclk`` to ``clk`` at ``u_sequencer.spacing[1]``.
-Ports were left out, because their budgets count from the block's own clock
-arrival (section 4).
+most 0.203 ns after ``clk`` and at most 0.329 ns before it, beyond the clock
+uncertainty already in the constraints (0.263 ns and 0.241 ns on layout
+TB24, run IS6). At every corner the worst hold path
+from ``clk`` to ``aclk`` ends at ``u_axi_slave.read_pending``. The worst
+hold path from ``aclk`` to ``clk`` ends at ``u_sequencer.win_start[22]`` at
+the slow and typical corners and at ``u_core_access.abort_seen`` at the
+fast corner. Ports were left out, because their budgets count from the
+block's own clock arrival (section 4).
 
 In scan shift both clocks are driven by the same 25 MHz tester clock. Run
-IS6 did not time mode ``shift``. The same window is assumed to hold there,
+IS7 did not time mode ``shift``. The same window is assumed to hold there,
 because on the earlier layout TS3 run IS1 found the hold slacks of
 ``shift`` equal to those of ``func``.
 
@@ -155,9 +162,10 @@ of its synchronizers, ``rst_n`` within 6.510 ns of ``clk`` and ``aresetn``
 within 13.020 ns of ``aclk``, both with ``set_max_delay -ignore_clock_latency``
 and with no removal check. The timing views fold the clock tree into the
 reset arcs and come out optimistic against flat timing at every corner, by
-0.98 to 2.10 ns on ``rst_n`` and 1.01 to 2.27 ns on ``aresetn`` (read-back
-check of hand-off run HV9). The chip's constraints must therefore keep these
-two max-delay bounds on the pins rather than time the resets by the views.
+0.97 to 2.20 ns on ``rst_n`` and 1.05 to 2.40 ns on ``aresetn``, the larger
+figure at the slow corner (read-back check of hand-off run HV11 on layout
+TB25). The chip's constraints must therefore keep these two max-delay
+bounds on the pins rather than time the resets by the views.
 In scan mode both resets reach the registers through the synchronizers'
 bypass and are timed as tester inputs (section 4).
 
@@ -236,11 +244,11 @@ the mean arrival of the port's clock at the block's registers, not from the
 clock pin, once the tree is built (``at_mean_arrival`` of the sign-off
 command's SDC procedures). The clock's insertion delay of section 2.1 lies
 between the pin and that reference, so a budget seen from the pins is later
-by about the late insertion delay, 2.38 ns for ``clk`` and 2.42 ns for
+by about the late insertion delay, 2.36 ns for ``clk`` and 2.55 ns for
 ``aclk`` at the slow corner. The timing views give the same requirements
 against the clock pins, and are the model that the chip is timed with. At
-the slow corner of the views of hand-off run HV9, for example,
-``smp_in_valid`` needs up to 1.767 ns of hold, and ``smp_out_valid``
+the slow corner of the views of hand-off run HV11, for example,
+``smp_in_valid`` needs up to 1.737 ns of hold, and ``smp_out_valid``
 arrives up to 5.03 ns after ``clk`` at its pin at the largest load and
 clock slew of its table.
 
@@ -343,7 +351,7 @@ writes no records.
 ======
 
 The pins of ``rim_top`` lie on the west, east and south edges, as listed
-below from the hand-off LEF of run HV9. Every signal pin is a rectangle of
+below from the final DEF of layout TB25. Every signal pin is a rectangle of
 0.20 um by 0.72 um, on Metal3 at the west and east edges and on Metal2 at
 the south edge, with its long side into the block.
 
@@ -359,29 +367,30 @@ the south edge, with its long side into the block.
    * - West
      - Metal3
      - 0.96
-     - y 1191.84 to 1314.72
+     - y 1172.64 to 1295.52
      - From south to north, ``smp_in_valid``, then ``smp_in_data[0]`` to
        ``smp_in_data[127]``
    * - East
      - Metal3
      - 0.96
-     - y 1191.84 to 1314.72
+     - y 1172.64 to 1295.52
      - ``smp_out_valid`` and ``smp_out_data[127:0]`` at the y of their input
        twin, so each pass-through bit runs straight across
    * - South
      - Metal2
      - 2.52
-     - x 1659.84 to 2045.40
+     - x 1688.82 to 2074.38
      - From west to east, ``scan_in[15]`` down to ``scan_in[0]``, the write
        address, data, strobe and response channels, ``frame_strobe``,
        ``scan_mode``, ``rst_n``, ``clk``, then ``aclk``, ``aresetn``,
        ``scan_en``, ``irq``, the read address and data channels, and
        ``scan_out[0]`` to ``scan_out[15]``
 
-``clk`` and ``aclk`` straddle the die's centre line (x 1860.24 um), at x
-1858.92 um and 1861.44 um. Within each channel the bits run in ascending
-order from west to east. The order is the placement script's, not that of
-the specification's port table.
+``clk`` and ``aclk`` straddle the die's centre line (x 1889.04 um), at x
+1887.90 um and 1890.42 um. Spans and positions are those of the pins'
+centres. Within each channel the bits run in ascending order from west to
+east. The order is the placement script's, not that of the
+specification's port table.
 
 7 Power
 =======
@@ -390,16 +399,19 @@ the specification's port table.
 -----------
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. In
-the hand-off LEF of run HV9 both are pins on TopMetal2 only, 28 horizontal
-straps a rail, each 8.00 um wide, 90 um apart and running from x 2.88 um
-to x 3717.60 um, that is across the core and 2.88 um short of the west and
-east edges. The top ``VDD`` strap is centred at y 2498.78 um and the top
-``VSS`` strap at y 2453.78 um, and both rails step downwards at the same
-pitch, so the two rails alternate 45 um apart. Sign-off fed every strap as
-an ideal supply, so the chip's grid joins every strap of both rails, on
-TopMetal2 at its west and east ends, since no layer lies above it. In
-the GDS of hand-off run HV9 the 2.88 um margins hold no TopMetal2 shape of
-the block (drawn, pin or fill). The LEF's obstruction covers them, so a
+the final DEF of layout TB25 both are pins on TopMetal2 only, on horizontal
+straps, 27 of ``VDD`` and 28 of ``VSS``, each 8.00 um wide, 90 um apart
+and running from x 2.88 um to x 3775.20 um, that is across the core and
+2.88 um short of the west and east edges. The top ``VSS`` strap is
+centred at y 2453.78 um and the top ``VDD`` strap at y 2408.78 um, and
+both rails step downwards at the same pitch to ``VDD`` at y 68.78 um and
+``VSS`` at y 23.78 um, so the two rails alternate 45 um apart. On layout
+TB24 each rail had 28 straps, with ``VDD`` on top. Sign-off fed every
+strap as an ideal supply (run TS12), so the chip's grid joins every strap
+of both rails, on TopMetal2 at its west and east ends, since no layer lies above it. In
+the GDS of hand-off run HV11 the 2.88 um margins hold no TopMetal2 shape of
+the block (drawn, pin or fill), and the straps' drawn and pin shapes end
+at x 2.88 um and x 3775.20 um. The LEF's obstruction covers them, so a
 chip tool that honours it cannot reach the straps' ends, and the joins must
 be drawn by the chip's grid set-up. No other layer carries supply at the
 block's boundary.
@@ -416,16 +428,16 @@ table below gives the figures.
 ========================================  ===========  ===========  =========
 Drop                                      ``VDD``      ``VSS``      Run
 ========================================  ===========  ===========  =========
-Top grid, from the TopMetal2 pins         0.132%       0.099%       TS11
-Partition grid, from its TopMetal1 pins   0.089%       0.121%       F13
-Sum, an upper bound for any cell          0.221%       0.220%       derived
-Left of 3% for the chip's grid            2.779%       2.780%       derived
+Top grid, from the TopMetal2 pins         0.126%       0.097%       TS12
+Partition grid, from its TopMetal1 pins   0.077%       0.103%       F14
+Sum, an upper bound for any cell          0.202%       0.200%       derived
+Left of 3% for the chip's grid            2.798%       2.800%       derived
 ========================================  ===========  ===========  =========
 
-In run TS11 the worst drops lay at two hold cells near the west edge, on
-both rails. The sum is a bound and was not measured as one figure, since
-the top's worst drops lay at its own cells near the west edge and not at
-the partition pins. The
+In run TS12 the worst drops lay near the west edge in the band, at a hold
+cell on ``VDD`` and at a clock buffer on ``VSS``. The sum is a bound and
+was not measured as one figure, since the top's worst drops lay at its own
+cells near the west edge and not at the partition pins. The
 specification's split assigns the whole 3% to the block, measured from its
 pins, and leaves the chip's grid no share of its own. The last row is the
 share that the block leaves unused, which the chip may take if it holds the
@@ -439,11 +451,12 @@ The design has 16 scan chains, stitched by location after placement.
 Chain ``i`` enters on ``scan_in[i]``, passes a segment of top-level
 flip-flops and chain ``i mod 4`` of partition ``i div 4``, and leaves on
 ``scan_out[i]``. The ``aclk`` flip-flops form the head segment of chain 15.
-On the final layouts TB24 and BG15 chain 0 holds 2,332 flip-flops and
+On the final layouts TB25 and BG16 chain 0 holds 2,332 flip-flops and
 every other chain 2,331, of which 1,864 lie in the partition (measured
 through the final netlist of each level by the shift simulation of run
-OC6). The shift simulation passed through all 16 chains of the top on
-layout TB24 and the four of the partition on layout BG15 (run OC6).
+OC7). The shift simulation passed through all 16 chains of the top on
+layout TB25 and the four of the partition on layout BG16, with no
+mismatch (run OC7).
 
 The scan pins are used as below.
 
@@ -463,9 +476,10 @@ Pin               Use
 
 Both clocks are driven at 25 MHz from one tester clock, and every port has a
 budget of 10.0 ns of the 40 ns period in mode ``shift`` (section 4). In the
-functional view of hand-off run HV9, ``scan_en`` has a setup of up to
-10.6 ns against ``clk`` at the slow corner, more than one period, so it must
-settle before the clocks run at speed. The timing views are written in mode
+functional view of hand-off run HV11, ``scan_en`` has a setup of up to
+16.8 ns against ``clk`` at the slow corner (10.6 ns in the views of run HV9
+on layout TB24), more than two periods, so it must settle before the
+clocks run at speed. The timing views are written in mode
 ``func`` alone, and shift timing at chip level needs the netlist, parasitics
 and ``shift`` constraints of section 12. Capture at the functional clock
 rate is not part of either mode.
@@ -491,46 +505,47 @@ test of the SRAMs is therefore not possible with the block as delivered.
 10 Keep-outs and blockages
 ==========================
 
-The hand-off LEF (run HV9) obstructs the whole outline, from 0 to 3720.48
-um and from 0 to 2506.14 um, on every metal layer from Metal1 to TopMetal2.
-The chip routes nothing over the block and reaches it only at its pins and
-supply straps. The block's rows, and so its cells and partitions, lie
-inside its core, 2.88 um from the west and east edges and 3.78 um from the
-south and north edges (layout TB24). No halo round the block is specified,
-and the chip's n-well spacing and fill rules across the block's edge were
+The hand-off LEF obstructs the whole outline, from 0 to 3778.08 um and
+from 0 to 2468.34 um, on every metal layer from Metal1 to TopMetal2 (run
+HV11, on layout TB25). The chip routes nothing over the block and
+reaches it only at its pins and supply straps. The block's rows, and so
+its cells and partitions, lie inside its core, 2.88 um from the west and
+east edges and 3.78 um from the south and north edges (final DEF of
+layout TB25). No halo round the block is specified, and the chip's n-well
+spacing and fill rules across the block's edge were
 not checked at chip level.
 
 The GDS holds the block's metal fill, on TopMetal1 and TopMetal2 as well,
 and the chip must add no fill over the outline. The sign-off command
 checks no metal density, and it takes the SRAMs, and at the top the
-partitions, as black boxes in DRC and LVS (runs F13 and TS11). The chip's
+partitions, as black boxes in DRC and LVS (runs F14 and TS12). The chip's
 density and DRC runs must therefore cover the block's GDS as well.
 
 11 Antenna
 ==========
 
 Sign-off's antenna check found no net that breaks an antenna rule at either
-level (runs F13 and TS11, on layouts BG15 and TB24). The top holds 741 diodes (``sg13g2_antennanp``), 736 at
-the partitions' inputs and beside the gates that their outputs drive, and 5
-from the router's repair. Each partition holds three more, from the router's
-repair (final DEFs of layouts TB24 and BG15). The project's stricter antenna
+level (runs F14 and TS12, on layouts BG16 and TB25). The top of layout
+TB25 holds 743 diodes (``sg13g2_antennanp``), 736 at the partitions'
+inputs and beside the gates that their outputs drive, and 7 from the
+router's repair. Each partition holds three more, from the router's repair
+(final DEFs of layouts TB25 and BG16). The project's stricter antenna
 check (``make antenna-rim_top``), a stricter form of the PDK's antenna deck,
 holds every net to the limit without a diode on the layers below the one
 that joins its diode. It found no marker in any of its 31 rules on the
-final GDS of TB24 (run AN3) and of BG15 (run AN4). The
-hand-off LEF of run HV9 carries the antenna figures of the block's pins, a
+final GDS of TB25 (run AN5) and of BG16 (run AN6). The
+hand-off LEF of run HV11 carries the antenna figures of the block's pins, a
 gate area on 212 pins and a diffusion area on 191, with the partial metal
 and cut areas of the wiring inside. The diffusion areas are those of the 187
-outputs and of ``s_axi_araddr[3]`` to ``s_axi_araddr[6]``, whose nets each
-carry a diode of the router's repair. The chip's antenna check judges a net
-into the block by these figures. Most of the block's inputs meet a buffer at
-the pin. Eight meet a hold delay cell (``s_axi_awaddr[5]``,
-``s_axi_rready``, ``s_axi_wstrb[2]`` and ``smp_in_data[18]``, ``[42]``,
-``[54]``, ``[76]`` and ``[77]``), ``clk`` and ``scan_en`` meet an
-inverter, and ``scan_mode`` drives two gates (final DEF of layout TB24). A
-chip net into the block therefore sees the gate area of one cell, or of
-two at ``scan_mode``. The final netlist
-leaves the diodes out (section 12).
+outputs and of ``s_axi_araddr[2]``, ``[3]``, ``[4]`` and ``[12]``, whose
+nets each carry a diode of the router's repair. The chip's antenna check
+judges a net into the block by these figures. Every input that the design
+reads meets a buffer at the pin, except ``clk`` and ``scan_en``, which
+meet an inverter, and ``scan_mode``, which drives two gates (final DEF of
+layout TB25). No input meets a hold delay cell, where eight did on layout
+TB24. A chip net into the block therefore sees the gate area of one cell,
+or of two at ``scan_mode``. The final netlist leaves the diodes out
+(section 12).
 
 12 Hand-off views
 =================
@@ -540,12 +555,14 @@ The views below are built by ``make handoff`` for each of ``rim_top`` and
 sums. The top's netlist and parasitics hold the top alone and name each
 partition as an instance of ``rim_beam``, whose own netlist and
 parasitics complete them. What each view leaves out is given with it. The
-contents were read from the top's hand-off of run HV9, whose parasitics
-are copies of the sign-off command's extraction of layout TB24. The
-partition's views were checked only by the hand-off's read-back, which
-passed with no open figure (run HV9). The partition's GDS of HV9 was
-written from layout BG15 by the build of commit 20e2149, which run F13
-signed off.
+contents were read from the top's hand-off of run HV11, whose parasitics
+are copies of the sign-off command's extraction of layout TB25. The
+top's read-back passed with no fault and six open figures, the two reset
+arcs at each corner (section 3). The partition's views were checked only
+by the hand-off's read-back, which passed with no open figure, the worst
+3.6 ps off at the slow corner (run HV11). The GDS of each level in HV11
+was written by the build of commit 7acb3bb and has the SHA-256 sum that
+sign-off runs TS12 and F14 recorded for it.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +593,8 @@ signed off.
        input's setup arcs hold every other input at its largest tabulated
        slew, and keep the port wire's delay at its zero-slew value, so a
        slowly driven input reads optimistic, by up to 39 ps at
-       ``s_axi_araddr[4]`` at the slow corner (run HV10).
+       ``s_axi_araddr[4]`` at the slow corner (run HV10, on layout TB24).
+       This figure was not measured again on TB25.
    * - Netlist
      - Gate-level Verilog after routing, with the scan chains stitched and
        the partitions as instances of ``rim_beam``.

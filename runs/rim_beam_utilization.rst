@@ -27,7 +27,7 @@ sign-off timing step, then of the top on it.
 - **Rows to the side edges.** The partition's east and west edges carry no
   pins, and the top keeps its cells 8 um from them. The die is still sized
   with a margin of 3.78 um on every side, and the rows now run to one site
-  from the side edges (``CORE_MARGIN_X`` 0.48), 7.2 um more row width at
+  from the side edges (``CORE_MARGIN_X`` 0.48), 6.72 um more row width at
   the same die. With no margin at all (probes BH22, BH23) the Metal1 rails
   reached the edge and the abstract carried Metal1 supply pins, which the
   views check refuses.
