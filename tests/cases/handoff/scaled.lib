@@ -34,66 +34,68 @@ library (rim_beam) {
   lu_table_template(template_1) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039142,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0,0.0186,0.039177,0.0966,0.174,0.3294,0.6408,1.263,2.507339");
+    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
+    index_2("0,0.0186,0.039173,0.0966,0.174,0.3294,0.6408,1.263,2.50709");
   }
   lu_table_template(template_2) {
     variable_1 : related_pin_transition;
-    index_1("0,0.0186,0.039142,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
+    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
   }
   lu_table_template(template_3) {
     variable_1 : input_net_transition;
-    index_1("0,0.0186,0.039142,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
+    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
   }
   lu_table_template(template_4) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0.0698016,0.1872,0.5184,1.4400001,2.4000001");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
+    index_2("0.0549406,0.1872,0.5184,1.4400001,2.4000001");
   }
   lu_table_template(template_5) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0698016,0.1872,0.312,0.5184,0.864,1.4400001,2.4000001");
+    index_1("0.0549406,0.1872,0.312,0.5184,0.864,1.4400001,2.4000001");
   }
   lu_table_template(template_6) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0.0698016,0.312,1.4400001,2.4000001");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
+    index_2("0.0549406,0.1872,0.864,1.4400001,2.4000001");
   }
   lu_table_template(template_7) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0698016,0.1872,0.312,0.5184,1.4400001,2.4000001");
+    index_1("0.0549406,0.1872,0.312,0.5184,1.4400001,2.4000001");
   }
   lu_table_template(template_8) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039142,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0,0.0186,0.038881,0.0966,0.174,0.3294,0.6408,1.263,2.488381");
+    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
+    index_2("0,0.0186,0.038703,0.0966,0.174,0.3294,0.6408,1.263,2.476967");
   }
   
   
   
   
   
-  
-  lu_table_template(template_15) {
+  lu_table_template(template_14) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039142,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0,0.0186,0.039174,0.0966,0.174,0.3294,0.6408,1.263,2.507162");
+    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
+    index_2("0,0.0186,0.039177,0.0966,0.174,0.3294,0.6408,1.263,2.507301");
   }
   
-  
-  lu_table_template(template_18) {
+  lu_table_template(template_16) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.505108");
-    index_2("0.0013844,0.0234,0.18,0.3");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
+    index_2("0.004573,0.0234,0.18,0.3");
   }
-  lu_table_template(template_19) {
+  lu_table_template(template_17) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0013844,0.0234,0.039,0.0648,0.108,0.18,0.3");
+    index_1("0.004573,0.0234,0.039,0.108,0.18,0.3");
+  }
+  lu_table_template(template_18) {
+    variable_1 : total_output_net_capacitance;
+    index_1("0.004573,0.0234,0.039,0.0648,0.108,0.18,0.3");
   }
   
   
@@ -546,7 +548,7 @@ library (rim_beam) {
   }
 
   cell ("rim_beam") {
-    area : 1750173.813;
+    area : 1759895.330;
     is_macro_cell : true;
     timing_model_type : extracted;
     pg_pin("VDD") {
@@ -559,122 +561,122 @@ library (rim_beam) {
     }
     pin("bm_valid") {
       direction : input;
-      capacitance : 0.0022;
-      rise_capacitance : 0.002193;
-      rise_capacitance_range (0.002193, 0.002193);
-      fall_capacitance : 0.002221;
-      fall_capacitance_range (0.002221, 0.002221);
-      max_transition : 2.50734;
+      capacitance : 0.0042;
+      rise_capacitance : 0.004178;
+      rise_capacitance_range (0.004178, 0.004178);
+      fall_capacitance : 0.004208;
+      fall_capacitance_range (0.004208, 0.004208);
+      max_transition : 2.50709;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_1) {
- values("0.53982,0.53208,0.5235,0.49959,0.47914,0.45013,0.41185,0.36362,0.31243",\
- "0.54808,0.54033,0.53176,0.50785,0.48739,0.45839,0.42011,0.37188,0.32068",\
- "0.55728,0.54953,0.54096,0.51705,0.49659,0.46759,0.42931,0.38108,0.32988",\
- "0.58299,0.57524,0.56667,0.54275,0.5223,0.49329,0.45501,0.40678,0.35559",\
- "0.6085,0.60075,0.59218,0.56827,0.54781,0.51881,0.48052,0.4323,0.3811",\
- "0.64477,0.63702,0.62845,0.60453,0.58408,0.55508,0.51679,0.46856,0.41737",\
- "0.70006,0.69231,0.68374,0.65982,0.63937,0.61036,0.57208,0.52385,0.47266",\
- "0.77702,0.76927,0.7607,0.73678,0.71633,0.68733,0.64904,0.60081,0.54962",\
- "0.87885,0.8711,0.86252,0.83861,0.81816,0.78915,0.75087,0.70264,0.65145");
+ values("0.5558,0.54755,0.53843,0.513,0.48984,0.4561,0.40884,0.34665,0.27567",\
+ "0.56411,0.55586,0.54674,0.52131,0.49814,0.46441,0.41714,0.35495,0.28398",\
+ "0.57338,0.56513,0.55601,0.53058,0.50741,0.47368,0.42641,0.36422,0.29325",\
+ "0.59944,0.59119,0.58207,0.55664,0.53347,0.49974,0.45247,0.39028,0.31931",\
+ "0.62519,0.61694,0.60782,0.58239,0.55923,0.52549,0.47823,0.41604,0.34506",\
+ "0.66147,0.65322,0.6441,0.61867,0.59551,0.56177,0.51451,0.45232,0.38134",\
+ "0.71683,0.70858,0.69945,0.67403,0.65086,0.61713,0.56986,0.50767,0.43669",\
+ "0.79376,0.78551,0.77639,0.75096,0.7278,0.69406,0.6468,0.58461,0.51363",\
+ "0.89661,0.88836,0.87924,0.85381,0.83065,0.79691,0.74965,0.68746,0.61648");
         }
         fall_constraint(template_1) {
- values("0.5576,0.54873,0.53891,0.51153,0.48511,0.44519,0.38633,0.30589,0.19214",\
- "0.56586,0.55698,0.54717,0.51979,0.49336,0.45345,0.39459,0.31414,0.2004",\
- "0.57506,0.56618,0.55637,0.52899,0.50256,0.46265,0.40379,0.32334,0.2096",\
- "0.60076,0.59189,0.58207,0.55469,0.52827,0.48835,0.4295,0.34905,0.2353",\
- "0.62627,0.6174,0.60759,0.5802,0.55378,0.51387,0.45501,0.37456,0.26081",\
- "0.66254,0.65367,0.64385,0.61647,0.59005,0.55013,0.49128,0.41083,0.29708",\
- "0.71783,0.70896,0.69914,0.67176,0.64534,0.60542,0.54657,0.46612,0.35237",\
- "0.79479,0.78592,0.77611,0.74872,0.7223,0.68238,0.62353,0.54308,0.42933",\
- "0.89662,0.88775,0.87793,0.85055,0.82413,0.78421,0.72535,0.64491,0.53116");
+ values("0.5586,0.54924,0.53888,0.50999,0.48024,0.43341,0.36371,0.26849,0.13911",\
+ "0.56691,0.55754,0.54718,0.5183,0.48855,0.44171,0.37201,0.27679,0.14742",\
+ "0.57618,0.56681,0.55645,0.52757,0.49782,0.45098,0.38128,0.28606,0.15669",\
+ "0.60224,0.59287,0.58251,0.55363,0.52388,0.47704,0.40734,0.31212,0.18275",\
+ "0.62799,0.61863,0.60827,0.57938,0.54963,0.5028,0.4331,0.33788,0.2085",\
+ "0.66427,0.65491,0.64454,0.61566,0.58591,0.53907,0.46938,0.37416,0.24478",\
+ "0.71963,0.71026,0.6999,0.67102,0.64126,0.59443,0.52473,0.42951,0.30014",\
+ "0.79656,0.7872,0.77683,0.74795,0.7182,0.67137,0.60167,0.50645,0.37707",\
+ "0.89941,0.89005,0.87969,0.8508,0.82105,0.77422,0.70452,0.6093,0.47992");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_1) {
- values("-0.23451,-0.22166,-0.20745,-0.16780,-0.13389,-0.08580,-0.02234,0.05761,0.14250",\
- "-0.24572,-0.23286,-0.21866,-0.17901,-0.14510,-0.09701,-0.03354,0.04641,0.13129",\
- "-0.25820,-0.24535,-0.23114,-0.19149,-0.15758,-0.10950,-0.04602,0.03393,0.11882",\
- "-0.29309,-0.28023,-0.26603,-0.22638,-0.19246,-0.14438,-0.08091,-0.00096,0.08392",\
- "-0.32771,-0.31485,-0.30064,-0.26100,-0.22708,-0.17901,-0.11553,-0.03558,0.04931",\
- "-0.37692,-0.36408,-0.34986,-0.31023,-0.27632,-0.22823,-0.16476,-0.08479,0.00008",\
- "-0.45197,-0.43911,-0.42491,-0.38526,-0.35135,-0.30325,-0.23979,-0.15984,-0.07495",\
- "-0.55641,-0.54356,-0.52935,-0.48970,-0.45579,-0.40771,-0.34424,-0.26428,-0.17940",\
- "-0.69460,-0.68175,-0.66754,-0.62790,-0.59398,-0.54591,-0.48243,-0.40248,-0.31760");
+ values("-0.11753,-0.10384,-0.08872,-0.04658,-0.00816,0.04776,0.12613,0.22923,0.34691",\
+ "-0.12881,-0.11513,-0.09999,-0.05784,-0.01944,0.03649,0.11485,0.21796,0.33564",\
+ "-0.14138,-0.12771,-0.11258,-0.07043,-0.03201,0.02391,0.10227,0.20538,0.32305",\
+ "-0.17675,-0.16307,-0.14794,-0.10580,-0.06738,-0.01146,0.06692,0.17001,0.28768",\
+ "-0.21170,-0.19803,-0.18290,-0.14075,-0.10233,-0.04641,0.03195,0.13506,0.25273",\
+ "-0.26094,-0.24726,-0.23212,-0.18998,-0.15158,-0.09564,-0.01728,0.08583,0.20351",\
+ "-0.33606,-0.32238,-0.30726,-0.26509,-0.22669,-0.17076,-0.09240,0.01071,0.12838",\
+ "-0.44048,-0.42680,-0.41166,-0.36951,-0.33111,-0.27518,-0.19681,-0.09370,0.02397",\
+ "-0.58005,-0.56638,-0.55125,-0.50910,-0.47069,-0.41476,-0.33641,-0.23330,-0.11562");
         }
         fall_constraint(template_1) {
- values("-0.16,-0.15019,-0.13934,-0.10908,-0.07988,-0.03576,0.02929,0.11821,0.24393",\
- "-0.16747,-0.15766,-0.14682,-0.11655,-0.08735,-0.04323,0.02182,0.11074,0.23646",\
- "-0.17579,-0.16599,-0.15514,-0.12487,-0.09567,-0.05155,0.0135,0.10241,0.22813",\
- "-0.19905,-0.18924,-0.1784,-0.14813,-0.11893,-0.07481,-0.00976,0.07916,0.20488",\
- "-0.22213,-0.21233,-0.20148,-0.17121,-0.14201,-0.09789,-0.03284,0.05608,0.1818",\
- "-0.25495,-0.24514,-0.23429,-0.20403,-0.17482,-0.13071,-0.06565,0.02326,0.14898",\
- "-0.30497,-0.29516,-0.28432,-0.25405,-0.22485,-0.18073,-0.11568,-0.02676,0.09896",\
- "-0.3746,-0.3648,-0.35395,-0.32368,-0.29448,-0.25036,-0.18531,-0.09639,0.02933",\
- "-0.46673,-0.45693,-0.44608,-0.41581,-0.38661,-0.34249,-0.27744,-0.18852,-0.0628");
+ values("-0.07718,-0.06683,-0.05538,-0.02346,0.00943,0.06119,0.13823,0.24347,0.38647",\
+ "-0.0847,-0.07435,-0.0629,-0.03097,0.00191,0.05368,0.13071,0.23596,0.37895",\
+ "-0.09309,-0.08273,-0.07128,-0.03936,-0.00647,0.04529,0.12233,0.22757,0.37056",\
+ "-0.11666,-0.10631,-0.09486,-0.06294,-0.03005,0.02171,0.09875,0.20399,0.34699",\
+ "-0.13997,-0.12961,-0.11816,-0.08624,-0.05335,-0.00159,0.07545,0.18069,0.32368",\
+ "-0.17279,-0.16244,-0.15098,-0.11906,-0.08618,-0.03441,0.04262,0.14787,0.29086",\
+ "-0.22287,-0.21252,-0.20107,-0.16914,-0.13626,-0.0845,-0.00746,0.09778,0.24078",\
+ "-0.29248,-0.28213,-0.27068,-0.23875,-0.20587,-0.1541,-0.07707,0.02818,0.17117",\
+ "-0.38554,-0.37518,-0.36373,-0.33181,-0.29892,-0.24716,-0.17012,-0.06488,0.07812");
         }
       }
     }
     pin("clk") {
       direction : input;
       clock : true;
-      capacitance : 0.0252;
-      rise_capacitance : 0.025219;
-      rise_capacitance_range (0.025219, 0.025219);
-      fall_capacitance : 0.024416;
-      fall_capacitance_range (0.024416, 0.024416);
-      max_transition : 2.50511;
+      capacitance : 0.0234;
+      rise_capacitance : 0.023378;
+      rise_capacitance_range (0.023378, 0.023378);
+      fall_capacitance : 0.022575;
+      fall_capacitance_range (0.022575, 0.022575);
+      max_transition : 2.50668;
       timing() {
         related_pin : "clk";
         timing_type : min_pulse_width;
         rise_constraint(template_2) {
- values("0.56827,0.56924,0.57039,0.57384,0.57721,0.5802,0.58595,0.60093,0.62565");
+ values("0.37574,0.37671,0.37788,0.38138,0.38476,0.38732,0.39307,0.40788,0.43345");
         }
         fall_constraint(template_2) {
- values("0.51853,0.51912,0.51969,0.52103,0.52242,0.52638,0.53112,0.52999,0.52309");
+ values("0.36179,0.36239,0.36295,0.3643,0.36573,0.37017,0.3749,0.37395,0.3663");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : minimum_period;
         rise_constraint(scalar) {
-          values("3.62931");
+          values("3.63362");
         }
         fall_constraint(scalar) {
-          values("3.62931");
+          values("3.63362");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
         cell_rise(template_3) {
- values("0.43049,0.43835,0.44711,0.47159,0.49589,0.53044,0.5831,0.6564,0.75339");
+ values("0.52794,0.53585,0.54467,0.56949,0.59402,0.62857,0.68128,0.75455,0.8525");
         }
         cell_fall(template_3) {
- values("0.43656,0.44424,0.45271,0.47613,0.49944,0.53447,0.58663,0.65187,0.73306");
+ values("0.54126,0.54899,0.55752,0.58126,0.60481,0.64031,0.69251,0.75791,0.83925");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(template_3) {
- values("1.16266,1.17052,1.17929,1.20377,1.22807,1.26261,1.31528,1.38859,1.48558");
+ values("1.10123,1.10914,1.11796,1.14277,1.16729,1.20182,1.25451,1.32774,1.42563");
         }
         cell_fall(template_3) {
- values("1.16765,1.17532,1.18379,1.20722,1.23053,1.26556,1.31772,1.38297,1.46416");
+ values("1.10002,1.10775,1.11627,1.14,1.16354,1.19902,1.2512,1.31655,1.39782");
         }
       }
     }
     pin("pk_last") {
       direction : output;
-      capacitance : 0.0698;
-      rise_capacitance : 0.069802;
-      rise_capacitance_range (0.069802, 0.069802);
-      fall_capacitance : 0.069802;
-      fall_capacitance_range (0.069802, 0.069802);
+      capacitance : 0.0549;
+      rise_capacitance : 0.054941;
+      rise_capacitance_range (0.054941, 0.054941);
+      fall_capacitance : 0.054941;
+      fall_capacitance_range (0.054941, 0.054941);
       max_transition : 2.50740;
       max_capacitance : 2.40000;
       timing() {
@@ -682,117 +684,117 @@ library (rim_beam) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_4) {
- values("1.82675,1.88277,2.0262,2.40784,2.80117",\
- "1.86785,1.92387,2.06731,2.44895,2.84228",\
- "1.89215,1.94817,2.0916,2.47325,2.86658",\
- "1.92669,1.98271,2.12615,2.50779,2.90112",\
- "1.97935,2.03537,2.1788,2.56044,2.95378",\
- "2.05264,2.10867,2.2521,2.63374,3.02707",\
- "2.14962,2.20564,2.34908,2.73072,3.12405");
+ values("1.69362,1.75846,1.90213,2.28477,2.67934",\
+ "1.73518,1.80002,1.94369,2.32633,2.7209",\
+ "1.75971,1.82455,1.96822,2.35086,2.74542",\
+ "1.79426,1.8591,2.00277,2.38541,2.77997",\
+ "1.84698,1.91182,2.05549,2.43813,2.83269",\
+ "1.92025,1.98509,2.12876,2.5114,2.90596",\
+ "2.0182,2.08304,2.22671,2.60935,3.00392");
         }
         rise_transition(template_5) {
- values("0.06345,0.14406,0.23914,0.40203,0.67952,1.14308,1.9152");
+ values("0.05203,0.14279,0.23823,0.40152,0.67994,1.14471,1.91921");
         }
         cell_fall(template_6) {
- values("1.60479,1.70164,2.1244,2.48055",\
- "1.64589,1.74275,2.16551,2.52166",\
- "1.67019,1.76705,2.18981,2.54595",\
- "1.70473,1.80159,2.22435,2.58049",\
- "1.75739,1.85424,2.277,2.63315",\
- "1.83068,1.92754,2.3503,2.70645",\
- "1.92766,2.02452,2.44728,2.80343");
+ values("1.48771,1.54372,1.8012,2.0165,2.37389",\
+ "1.52927,1.58528,1.84275,2.05806,2.41545",\
+ "1.5538,1.6098,1.86728,2.08258,2.43998",\
+ "1.58835,1.64435,1.90183,2.11713,2.47453",\
+ "1.64107,1.69707,1.95455,2.16985,2.52725",\
+ "1.71434,1.77034,2.02782,2.24312,2.60052",\
+ "1.81229,1.8683,2.12578,2.34108,2.69847");
         }
-        fall_transition(template_7) {
- values("0.05212,0.12822,0.21729,0.36914,1.04982,1.75937");
+        fall_transition(template_5) {
+ values("0.04152,0.12712,0.21635,0.36868,0.62469,1.05166,1.76366");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_4) {
- values("1.97834,2.03438,2.17783,2.55949,2.95281",\
- "2.01945,2.07549,2.21893,2.60059,2.99392",\
- "2.04375,2.09978,2.24323,2.62489,3.01821",\
- "2.07829,2.13432,2.27777,2.65943,3.05276",\
- "2.13095,2.18698,2.33043,2.71209,3.10541",\
- "2.20424,2.26028,2.40373,2.78538,3.17871",\
- "2.30122,2.35726,2.50071,2.88236,3.27569");
+ values("1.8404,1.90526,2.04896,2.43165,2.82617",\
+ "1.88196,1.94682,2.09052,2.47321,2.86773",\
+ "1.90649,1.97135,2.11505,2.49774,2.89226",\
+ "1.94104,2.0059,2.1496,2.53229,2.92681",\
+ "1.99376,2.05862,2.20232,2.58501,2.97953",\
+ "2.06703,2.13189,2.27559,2.65828,3.0528",\
+ "2.16498,2.22984,2.37354,2.75623,3.15075");
         }
         rise_transition(template_5) {
- values("0.06347,0.14406,0.23914,0.40203,0.67953,1.14317,1.9152");
+ values("0.05207,0.1428,0.23823,0.40153,0.67994,1.14479,1.91921");
         }
         cell_fall(template_6) {
- values("1.72742,1.82443,2.24733,2.60352",\
- "1.76853,1.86554,2.28844,2.64462",\
- "1.79283,1.88983,2.31274,2.66892",\
- "1.82737,1.92437,2.34728,2.70346",\
- "1.88003,1.97703,2.39993,2.75612",\
- "1.95332,2.05033,2.47323,2.82942",\
- "2.0503,2.14731,2.57021,2.92639");
+ values("1.60519,1.66131,1.91897,2.13429,2.49172",\
+ "1.64675,1.70286,1.96052,2.17585,2.53328",\
+ "1.67128,1.72739,1.98505,2.20038,2.55781",\
+ "1.70583,1.76194,2.0196,2.23493,2.59236",\
+ "1.75855,1.81466,2.07232,2.28765,2.64508",\
+ "1.83182,1.88793,2.14559,2.36092,2.71835",\
+ "1.92977,1.98589,2.24355,2.45887,2.81631");
         }
         fall_transition(template_7) {
- values("0.0523,0.12832,0.21736,0.3692,1.04988,1.75944");
+ values("0.04166,0.12717,0.21636,0.36869,1.05166,1.76368");
         }
       }
     }
     pin("pk_ready") {
       direction : input;
-      capacitance : 0.0684;
-      rise_capacitance : 0.068362;
-      rise_capacitance_range (0.068362, 0.068362);
-      fall_capacitance : 0.068371;
-      fall_capacitance_range (0.068371, 0.068371);
-      max_transition : 2.48838;
+      capacitance : 0.0677;
+      rise_capacitance : 0.067700;
+      rise_capacitance_range (0.067700, 0.067700);
+      fall_capacitance : 0.067612;
+      fall_capacitance_range (0.067612, 0.067612);
+      max_transition : 2.47697;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_8) {
- values("0.45939,0.45159,0.44308,0.42169,0.40211,0.3727,0.33049,0.2707,0.18819",\
- "0.46764,0.45984,0.45134,0.42994,0.41036,0.38096,0.33874,0.27896,0.19645",\
- "0.47684,0.46904,0.46054,0.43914,0.41956,0.39016,0.34794,0.28816,0.20565",\
- "0.50255,0.49475,0.48624,0.46485,0.44527,0.41587,0.37365,0.31386,0.23135",\
- "0.52806,0.52026,0.51175,0.49036,0.47078,0.44138,0.39916,0.33937,0.25686",\
- "0.56433,0.55653,0.54802,0.52663,0.50705,0.47765,0.43543,0.37564,0.29313",\
- "0.61962,0.61182,0.60331,0.58192,0.56234,0.53294,0.49072,0.43093,0.34842",\
- "0.69658,0.68878,0.68027,0.65888,0.6393,0.6099,0.56768,0.50789,0.42538",\
- "0.79841,0.79061,0.7821,0.76071,0.74113,0.71172,0.66951,0.60972,0.52721");
+ values("0.39252,0.38372,0.37421,0.35146,0.32901,0.29326,0.23939,0.16317,0.05738",\
+ "0.40083,0.39203,0.38252,0.35976,0.33731,0.30157,0.2477,0.17147,0.06568",\
+ "0.4101,0.4013,0.39179,0.36903,0.34658,0.31084,0.25697,0.18074,0.07495",\
+ "0.43616,0.42736,0.41785,0.39509,0.37264,0.3369,0.28303,0.2068,0.10101",\
+ "0.46191,0.45311,0.4436,0.42085,0.3984,0.36265,0.30878,0.23256,0.12677",\
+ "0.49819,0.48939,0.47988,0.45712,0.43468,0.39893,0.34506,0.26883,0.16305",\
+ "0.55355,0.54475,0.53524,0.51248,0.49003,0.45429,0.40041,0.32419,0.2184",\
+ "0.63048,0.62168,0.61217,0.58941,0.56697,0.53122,0.47735,0.40112,0.29534",\
+ "0.73333,0.72453,0.71502,0.69226,0.66982,0.63407,0.5802,0.50398,0.39819");
         }
         fall_constraint(template_8) {
- values("0.58878,0.58104,0.5726,0.55147,0.53245,0.50437,0.46533,0.41465,0.35162",\
- "0.59703,0.58929,0.58086,0.55973,0.54071,0.51263,0.47359,0.42291,0.35988",\
- "0.60623,0.59849,0.59006,0.56893,0.54991,0.52183,0.48279,0.43211,0.36908",\
- "0.63194,0.6242,0.61576,0.59463,0.57561,0.54754,0.50849,0.45781,0.39478",\
- "0.65745,0.64971,0.64127,0.62014,0.60112,0.57305,0.53401,0.48332,0.42029",\
- "0.69372,0.68598,0.67754,0.65641,0.63739,0.60932,0.57028,0.51959,0.45656",\
- "0.74901,0.74127,0.73283,0.7117,0.69268,0.66461,0.62556,0.57488,0.51185",\
- "0.82597,0.81823,0.80979,0.78866,0.76964,0.74157,0.70253,0.65184,0.58881",\
- "0.9278,0.92006,0.91162,0.89049,0.87147,0.84339,0.80435,0.75367,0.69064");
+ values("0.51342,0.50482,0.49552,0.47292,0.45028,0.41482,0.36311,0.29446,0.20843",\
+ "0.52173,0.51313,0.50383,0.48123,0.45859,0.42313,0.37142,0.30277,0.21674",\
+ "0.531,0.5224,0.5131,0.4905,0.46785,0.4324,0.38069,0.31204,0.22601",\
+ "0.55706,0.54846,0.53916,0.51656,0.49391,0.45846,0.40675,0.3381,0.25207",\
+ "0.58282,0.57421,0.56492,0.54231,0.51967,0.48421,0.4325,0.36385,0.27782",\
+ "0.61909,0.61049,0.60119,0.57859,0.55595,0.52049,0.46878,0.40013,0.3141",\
+ "0.67445,0.66585,0.65655,0.63394,0.6113,0.57585,0.52413,0.45549,0.36946",\
+ "0.75138,0.74278,0.73348,0.71088,0.68824,0.65278,0.60107,0.53242,0.44639",\
+ "0.85423,0.84563,0.83633,0.81373,0.79109,0.75563,0.70392,0.63527,0.54924");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_8) {
- values("0.66161,0.67028,0.67973,0.70352,0.72537,0.75825,0.80559,0.87283,0.96608",\
- "0.65414,0.66281,0.67226,0.69605,0.7179,0.75078,0.79812,0.86535,0.95861",\
- "0.64582,0.65448,0.66393,0.68772,0.70957,0.74246,0.7898,0.85703,0.95029",\
- "0.62256,0.63123,0.64068,0.66447,0.68632,0.7192,0.76654,0.83377,0.92703",\
- "0.59948,0.60815,0.6176,0.64139,0.66323,0.69612,0.74346,0.81069,0.90395",\
- "0.56667,0.57533,0.58478,0.60857,0.63042,0.6633,0.71064,0.77788,0.87114",\
- "0.51664,0.52531,0.53476,0.55855,0.5804,0.61328,0.66062,0.72785,0.82111",\
- "0.44701,0.45568,0.46513,0.48892,0.51076,0.54365,0.59099,0.65822,0.75148",\
- "0.35488,0.36355,0.373,0.39679,0.41863,0.45152,0.49886,0.56609,0.65935");
+ values("0.77345,0.7832,0.79374,0.81899,0.84394,0.88373,0.94396,1.02938,1.15053",\
+ "0.76594,0.77569,0.78623,0.81147,0.83642,0.87622,0.93645,1.02187,1.14302",\
+ "0.75755,0.7673,0.77784,0.80309,0.82804,0.86783,0.92806,1.01348,1.13463",\
+ "0.73398,0.74373,0.75427,0.77951,0.80446,0.84425,0.90448,0.9899,1.11105",\
+ "0.71067,0.72043,0.73096,0.75621,0.78116,0.82095,0.88118,0.9666,1.08775",\
+ "0.67785,0.6876,0.69814,0.72339,0.74834,0.78813,0.84836,0.93378,1.05493",\
+ "0.62777,0.63752,0.64806,0.67331,0.69826,0.73805,0.79828,0.8837,1.00485",\
+ "0.55817,0.56792,0.57846,0.6037,0.62865,0.66845,0.72868,0.8141,0.93525",\
+ "0.46512,0.47487,0.48541,0.51065,0.53561,0.5754,0.63563,0.72105,0.8422");
         }
         fall_constraint(template_8) {
- values("0.64148,0.65008,0.65946,0.68299,0.70429,0.73582,0.77987,0.83738,0.90956",\
- "0.63401,0.64261,0.65199,0.67552,0.69681,0.72835,0.7724,0.82991,0.90209",\
- "0.62568,0.63428,0.64366,0.66719,0.68849,0.72003,0.76408,0.82159,0.89376",\
- "0.60243,0.61103,0.62041,0.64394,0.66523,0.69677,0.74082,0.79833,0.87051",\
- "0.57934,0.58795,0.59733,0.62085,0.64215,0.67369,0.71774,0.77525,0.84742",\
- "0.54653,0.55513,0.56451,0.58804,0.60934,0.64087,0.68493,0.74244,0.81461",\
- "0.49651,0.50511,0.51449,0.53802,0.55931,0.59085,0.6349,0.69241,0.76459",\
- "0.42687,0.43548,0.44486,0.46839,0.48968,0.52122,0.56527,0.62278,0.69495",\
- "0.33474,0.34335,0.35273,0.37626,0.39755,0.42909,0.47314,0.53065,0.60283");
+ values("0.85739,0.86685,0.87708,0.90188,0.92661,0.96528,1.02149,1.09571,1.1907",\
+ "0.84987,0.85934,0.86956,0.89437,0.9191,0.95777,1.01397,1.08819,1.18318",\
+ "0.84148,0.85095,0.86118,0.88598,0.91071,0.94938,1.00559,1.07981,1.1748",\
+ "0.81791,0.82737,0.8376,0.86241,0.88714,0.9258,0.98201,1.05623,1.15122",\
+ "0.79461,0.80407,0.8143,0.83911,0.86384,0.9025,0.95871,1.03293,1.12792",\
+ "0.76179,0.77125,0.78148,0.80628,0.83101,0.86968,0.92589,1.00011,1.0951",\
+ "0.7117,0.72117,0.7314,0.7562,0.78093,0.8196,0.87581,0.95003,1.04502",\
+ "0.6421,0.65157,0.66179,0.6866,0.71133,0.75,0.8062,0.88042,0.97542",\
+ "0.54905,0.55852,0.56875,0.59355,0.61828,0.65695,0.71315,0.78737,0.88237");
         }
       }
     }
@@ -801,72 +803,72 @@ library (rim_beam) {
     
     pin("scan_mode") {
       direction : input;
-      capacitance : 0.0955;
-      rise_capacitance : 0.095455;
-      rise_capacitance_range (0.095455, 0.095455);
-      fall_capacitance : 0.095236;
-      fall_capacitance_range (0.095236, 0.095236);
-      max_transition : 2.47234;
+      capacitance : 0.1867;
+      rise_capacitance : 0.186743;
+      rise_capacitance_range (0.186743, 0.186743);
+      fall_capacitance : 0.186309;
+      fall_capacitance_range (0.186309, 0.186309);
+      max_transition : 2.38342;
     }
     
     pin("seq_first") {
       direction : input;
-      capacitance : 0.0034;
-      rise_capacitance : 0.003370;
-      rise_capacitance_range (0.003370, 0.003370);
-      fall_capacitance : 0.003311;
-      fall_capacitance_range (0.003311, 0.003311);
-      max_transition : 2.50716;
+      capacitance : 0.0035;
+      rise_capacitance : 0.003464;
+      rise_capacitance_range (0.003464, 0.003464);
+      fall_capacitance : 0.003405;
+      fall_capacitance_range (0.003405, 0.003405);
+      max_transition : 2.50730;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
-        rise_constraint(template_15) {
- values("0.54521,0.53737,0.52869,0.5045,0.48333,0.45273,0.41013,0.35109,0.26971",\
- "0.55346,0.54562,0.53695,0.51276,0.49158,0.46099,0.41838,0.35934,0.27796",\
- "0.56266,0.55482,0.54615,0.52196,0.50078,0.47019,0.42758,0.36854,0.28716",\
- "0.58837,0.58053,0.57185,0.54767,0.52649,0.4959,0.45329,0.39425,0.31287",\
- "0.61388,0.60604,0.59736,0.57318,0.552,0.52141,0.4788,0.41976,0.33838",\
- "0.65015,0.64231,0.63363,0.60945,0.58827,0.55768,0.51507,0.45603,0.37465",\
- "0.70544,0.6976,0.68892,0.66474,0.64356,0.61297,0.57036,0.51132,0.42994",\
- "0.7824,0.77456,0.76588,0.7417,0.72052,0.68993,0.64732,0.58828,0.5069",\
- "0.88423,0.87639,0.86771,0.84352,0.82235,0.79175,0.74915,0.69011,0.60873");
+        rise_constraint(template_14) {
+ values("0.57308,0.56523,0.55654,0.5323,0.51107,0.48047,0.43798,0.37928,0.29856",\
+ "0.58139,0.57354,0.56485,0.54061,0.51938,0.48878,0.44629,0.38758,0.30687",\
+ "0.59066,0.58281,0.57412,0.54988,0.52865,0.49805,0.45556,0.39685,0.31614",\
+ "0.61672,0.60887,0.60018,0.57594,0.55471,0.52411,0.48162,0.42291,0.3422",\
+ "0.64247,0.63462,0.62593,0.60169,0.58046,0.54986,0.50737,0.44867,0.36795",\
+ "0.67875,0.6709,0.66221,0.63797,0.61674,0.58614,0.54365,0.48494,0.40423",\
+ "0.7341,0.72625,0.71757,0.69333,0.6721,0.64149,0.599,0.5403,0.45958",\
+ "0.81104,0.80319,0.7945,0.77026,0.74903,0.71843,0.67594,0.61724,0.53652",\
+ "0.91389,0.90604,0.89735,0.87311,0.85188,0.82128,0.77879,0.72009,0.63937");
         }
-        fall_constraint(template_15) {
- values("0.52594,0.51817,0.50958,0.48562,0.46494,0.43557,0.39547,0.34437,0.28109",\
- "0.5342,0.52643,0.51784,0.49388,0.47319,0.44382,0.40373,0.35262,0.28935",\
- "0.5434,0.53563,0.52704,0.50308,0.48239,0.45302,0.41293,0.36182,0.29855",\
- "0.5691,0.56133,0.55274,0.52878,0.5081,0.47873,0.43863,0.38753,0.32425",\
- "0.59462,0.58685,0.57825,0.5543,0.53361,0.50424,0.46414,0.41304,0.34976",\
- "0.63088,0.62312,0.61452,0.59056,0.56988,0.54051,0.50041,0.44931,0.38603",\
- "0.68617,0.67841,0.66981,0.64585,0.62517,0.5958,0.5557,0.5046,0.44132",\
- "0.76313,0.75537,0.74677,0.72282,0.70213,0.67276,0.63266,0.58156,0.51828",\
- "0.86496,0.85719,0.8486,0.82464,0.80396,0.77459,0.73449,0.68339,0.62011");
+        fall_constraint(template_14) {
+ values("0.55475,0.54698,0.53839,0.5144,0.49369,0.46434,0.42437,0.37357,0.31092",\
+ "0.56306,0.55529,0.54669,0.52271,0.50199,0.47264,0.43268,0.38188,0.31923",\
+ "0.57233,0.56456,0.55596,0.53198,0.51126,0.48191,0.44194,0.39115,0.3285",\
+ "0.59839,0.59062,0.58202,0.55804,0.53732,0.50797,0.468,0.41721,0.35456",\
+ "0.62414,0.61637,0.60778,0.58379,0.56308,0.53373,0.49376,0.44296,0.38031",\
+ "0.66042,0.65265,0.64405,0.62007,0.59935,0.57001,0.53004,0.47924,0.41659",\
+ "0.71578,0.70801,0.69941,0.67543,0.65471,0.62536,0.58539,0.5346,0.47195",\
+ "0.79271,0.78494,0.77634,0.75236,0.73164,0.7023,0.66233,0.61153,0.54888",\
+ "0.89556,0.88779,0.8792,0.85521,0.8345,0.80515,0.76518,0.71438,0.65173");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
-        rise_constraint(template_15) {
- values("-0.36822,-0.35955,-0.34996,-0.32323,-0.29982,-0.26601,-0.21892,-0.15366,-0.06372",\
- "-0.37569,-0.36702,-0.35743,-0.3307,-0.30729,-0.27348,-0.22639,-0.16113,-0.07119",\
- "-0.38401,-0.37534,-0.36576,-0.33902,-0.31562,-0.2818,-0.23471,-0.16946,-0.07951",\
- "-0.40727,-0.3986,-0.38901,-0.36228,-0.33887,-0.30506,-0.25797,-0.19271,-0.10277",\
- "-0.43035,-0.42168,-0.4121,-0.38536,-0.36196,-0.32814,-0.28105,-0.2158,-0.12585",\
- "-0.46316,-0.4545,-0.44491,-0.41818,-0.39477,-0.36096,-0.31387,-0.24861,-0.15866",\
- "-0.51319,-0.50452,-0.49493,-0.4682,-0.44479,-0.41098,-0.36389,-0.29863,-0.20869",\
- "-0.58282,-0.57415,-0.56457,-0.53783,-0.51443,-0.48061,-0.43352,-0.36827,-0.27832",\
- "-0.67495,-0.66628,-0.65669,-0.62996,-0.60655,-0.57274,-0.52565,-0.4604,-0.37045");
+        rise_constraint(template_14) {
+ values("-0.41635,-0.40767,-0.39807,-0.37128,-0.34782,-0.31399,-0.26703,-0.20215,-0.11293",\
+ "-0.42387,-0.41519,-0.40559,-0.3788,-0.35533,-0.32151,-0.27455,-0.20966,-0.12045",\
+ "-0.43225,-0.42358,-0.41397,-0.38718,-0.36372,-0.32989,-0.28293,-0.21805,-0.12884",\
+ "-0.45583,-0.44715,-0.43755,-0.41076,-0.3873,-0.35347,-0.30651,-0.24163,-0.15241",\
+ "-0.47913,-0.47045,-0.46085,-0.43406,-0.4106,-0.37677,-0.32981,-0.26493,-0.17571",\
+ "-0.51195,-0.50328,-0.49368,-0.46689,-0.44342,-0.4096,-0.36263,-0.29775,-0.20854",\
+ "-0.56204,-0.55336,-0.54376,-0.51697,-0.4935,-0.45968,-0.41272,-0.34783,-0.25862",\
+ "-0.63165,-0.62297,-0.61337,-0.58658,-0.56311,-0.52929,-0.48233,-0.41744,-0.32823",\
+ "-0.7247,-0.71602,-0.70642,-0.67963,-0.65617,-0.62234,-0.57538,-0.5105,-0.42128");
         }
-        fall_constraint(template_15) {
- values("-0.32733,-0.31874,-0.30924,-0.28276,-0.2599,-0.22744,-0.18312,-0.12664,-0.0567",\
- "-0.3348,-0.32621,-0.31671,-0.29023,-0.26737,-0.23491,-0.19059,-0.13411,-0.06417",\
- "-0.34312,-0.33453,-0.32504,-0.29856,-0.27569,-0.24323,-0.19891,-0.14243,-0.07249",\
- "-0.36638,-0.35779,-0.34829,-0.32181,-0.29895,-0.26649,-0.22217,-0.16569,-0.09575",\
- "-0.38946,-0.38087,-0.37137,-0.3449,-0.32203,-0.28957,-0.24525,-0.18877,-0.11883",\
- "-0.42227,-0.41369,-0.40419,-0.37771,-0.35485,-0.32238,-0.27807,-0.22158,-0.15165",\
- "-0.4723,-0.46371,-0.45421,-0.42773,-0.40487,-0.37241,-0.32809,-0.27161,-0.20167",\
- "-0.54193,-0.53334,-0.52384,-0.49737,-0.4745,-0.44204,-0.39772,-0.34124,-0.2713",\
- "-0.63406,-0.62547,-0.61597,-0.58949,-0.56663,-0.53417,-0.48985,-0.43337,-0.36343");
+        fall_constraint(template_14) {
+ values("-0.37656,-0.36797,-0.35847,-0.33196,-0.30906,-0.27663,-0.23245,-0.17631,-0.10706",\
+ "-0.38408,-0.37549,-0.36599,-0.33948,-0.31658,-0.28414,-0.23997,-0.18382,-0.11458",\
+ "-0.39246,-0.38387,-0.37437,-0.34786,-0.32497,-0.29253,-0.24835,-0.19221,-0.12296",\
+ "-0.41604,-0.40745,-0.39795,-0.37144,-0.34854,-0.31611,-0.27193,-0.21579,-0.14654",\
+ "-0.43934,-0.43075,-0.42125,-0.39474,-0.37185,-0.33941,-0.29523,-0.23909,-0.16984",\
+ "-0.47216,-0.46358,-0.45407,-0.42757,-0.40467,-0.37223,-0.32805,-0.27191,-0.20267",\
+ "-0.52225,-0.51366,-0.50416,-0.47765,-0.45475,-0.42231,-0.37814,-0.322,-0.25275",\
+ "-0.59186,-0.58327,-0.57377,-0.54726,-0.52436,-0.49192,-0.44775,-0.3916,-0.32236",\
+ "-0.68491,-0.67632,-0.66682,-0.64031,-0.61742,-0.58498,-0.5408,-0.48466,-0.41541");
         }
       }
     }
@@ -874,68 +876,68 @@ library (rim_beam) {
     
     pin("sts_busy") {
       direction : output;
-      capacitance : 0.0014;
-      rise_capacitance : 0.001384;
-      rise_capacitance_range (0.001384, 0.001384);
-      fall_capacitance : 0.001384;
-      fall_capacitance_range (0.001384, 0.001384);
+      capacitance : 0.0046;
+      rise_capacitance : 0.004573;
+      rise_capacitance_range (0.004573, 0.004573);
+      fall_capacitance : 0.004573;
+      fall_capacitance_range (0.004573, 0.004573);
       max_transition : 2.50740;
       max_capacitance : 0.30000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         sdf_cond : "1'b1";
-        cell_rise(template_18) {
- values("1.51135,1.58024,2.0185,2.35425",\
- "1.55245,1.62134,2.05961,2.39535",\
- "1.57675,1.64564,2.0839,2.41965",\
- "1.61129,1.68018,2.11845,2.45419",\
- "1.66395,1.73284,2.1711,2.50685",\
- "1.73725,1.80613,2.2444,2.58014",\
- "1.83422,1.90311,2.34138,2.67712");
+        cell_rise(template_16) {
+ values("1.39532,1.45339,1.8921,2.2284",\
+ "1.43688,1.49494,1.93366,2.26996",\
+ "1.4614,1.51947,1.95818,2.29449",\
+ "1.49595,1.55402,1.99274,2.32904",\
+ "1.54867,1.60674,2.04545,2.38176",\
+ "1.62195,1.68001,2.11873,2.45503",\
+ "1.7199,1.77797,2.21668,2.55298");
         }
-        rise_transition(template_19) {
- values("0.02904,0.10377,0.16529,0.26868,0.44209,0.73168,1.21449");
+        rise_transition(template_17) {
+ values("0.03737,0.10332,0.1651,0.44213,0.7317,1.21502");
         }
-        cell_fall(template_18) {
- values("1.46807,1.5272,1.87796,2.14549",\
- "1.50917,1.56831,1.91906,2.1866",\
- "1.53347,1.5926,1.94336,2.21089",\
- "1.56801,1.62714,1.9779,2.24544",\
- "1.62067,1.6798,2.03056,2.29809",\
- "1.69396,1.7531,2.10386,2.37139",\
- "1.79094,1.85008,2.20083,2.46837");
+        cell_fall(template_16) {
+ values("1.36085,1.41052,1.76119,2.02874",\
+ "1.40241,1.45208,1.80275,2.0703",\
+ "1.42694,1.47661,1.82727,2.09482",\
+ "1.46149,1.51116,1.86182,2.12937",\
+ "1.51421,1.56388,1.91454,2.18209",\
+ "1.58748,1.63715,1.98782,2.25536",\
+ "1.68543,1.7351,2.08577,2.35332");
         }
-        fall_transition(template_19) {
- values("0.02433,0.08155,0.1277,0.20558,0.33722,0.55776,0.92333");
+        fall_transition(template_18) {
+ values("0.03068,0.08105,0.12748,0.20553,0.33735,0.55807,0.92389");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
-        cell_rise(template_18) {
- values("1.51178,1.58067,2.01893,2.35468",\
- "1.55288,1.62177,2.06004,2.39578",\
- "1.57718,1.64607,2.08434,2.42008",\
- "1.61172,1.68061,2.11888,2.45462",\
- "1.66438,1.73327,2.17153,2.50728",\
- "1.73767,1.80657,2.24483,2.58057",\
- "1.83465,1.90354,2.34181,2.67755");
+        cell_rise(template_16) {
+ values("1.39576,1.45383,1.89255,2.22885",\
+ "1.43732,1.49539,1.9341,2.27041",\
+ "1.46185,1.51992,1.95863,2.29494",\
+ "1.4964,1.55447,1.99318,2.32949",\
+ "1.54912,1.60719,2.0459,2.38221",\
+ "1.62239,1.68046,2.11917,2.45548",\
+ "1.72034,1.77842,2.21713,2.55343");
         }
-        rise_transition(template_19) {
- values("0.02904,0.10377,0.16529,0.26868,0.44209,0.73168,1.21449");
+        rise_transition(template_17) {
+ values("0.03746,0.10339,0.16518,0.44221,0.73177,1.2151");
         }
-        cell_fall(template_18) {
- values("1.46867,1.52781,1.87856,2.1461",\
- "1.50977,1.56891,1.91967,2.1872",\
- "1.53407,1.59321,1.94397,2.2115",\
- "1.56861,1.62775,1.97851,2.24604",\
- "1.62127,1.68041,2.03116,2.2987",\
- "1.69457,1.7537,2.10446,2.37199",\
- "1.79155,1.85068,2.20144,2.46897");
+        cell_fall(template_16) {
+ values("1.36164,1.41131,1.76197,2.02952",\
+ "1.4032,1.45287,1.80353,2.07108",\
+ "1.42772,1.4774,1.82806,2.09561",\
+ "1.46227,1.51195,1.86261,2.13016",\
+ "1.51499,1.56467,1.91533,2.18288",\
+ "1.58827,1.63794,1.9886,2.25615",\
+ "1.68622,1.73589,2.08655,2.3541");
         }
-        fall_transition(template_19) {
- values("0.02433,0.08155,0.1277,0.20558,0.33722,0.55776,0.92333");
+        fall_transition(template_18) {
+ values("0.03068,0.08105,0.12748,0.20553,0.33735,0.55807,0.92389");
         }
       }
     }
