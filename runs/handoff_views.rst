@@ -322,3 +322,22 @@ delay with input slew in flat timing (0.0877 to 0.1265 ns), which the
 model keeps at its zero-slew value. An integrator who drives this pin with
 a slow edge is optimistic by up to 39 ps. It was measured for this input at
 the slow corner only, and stands in ``signoff/pending``.
+
+Run HV11: the layouts of commit 7acb3bb
+=======================================
+
+Run HV11 (``make handoff handoff-check``) wrote and read back both levels'
+views of layouts BG16 and TB25. The partition passes with no open item,
+its worst difference 3.6 ps at the slow corner. The top passes with the
+six reset arcs open, now 0.97 to 2.20 ns (``rst_n``) and 1.05 to 2.40 ns
+(``aresetn``) below flat timing::
+
+    check_handoff rim_beam: PASS, 0 faults and 0 open in 2.6 s
+    slow     1582 figures compared, 1580 within tolerance, worst -2399.9 ps at aresetn aclk setup rise
+    check_handoff rim_top: PASS, 0 faults and 6 open in 13.4 s
+
+CI on commit 0e6efe2 (run CI13) failed the hand-off self-test, since its
+cases were still those cut from BG15's views and were timed against
+BG16's. They were cut again from HV11's views (``make handoff-cases``,
+commit 89495f6), and ``make handoff-selftest`` then passes. The optimism
+of a slowly driven input found in HV10 was not measured again on TB25.

@@ -305,13 +305,15 @@ SM20  rim_top   7acb3bb   margins       +0.872    0         +0.178     n/a      
 RC18  rim_beam  7acb3bb   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
 RC19  rim_top   7acb3bb   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
 FT10  rim_top   7acb3bb   flat timing   +0.773    0         +0.119     n/a       n/a      n/a         rim_beam_utilization.rst
-HV11  both      7acb3bb   views         n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
+HV11  both      7acb3bb   views         n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
 IS7   rim_top   7acb3bb   clock window  n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
 U13   rim_beam  7acb3bb   utilization   n/a       n/a       n/a        n/a       n/a      889,548     rim_beam_utilization.rst
 U14   rim_top   7acb3bb   utilization   n/a       n/a       n/a        n/a       n/a      884,799     rim_beam_utilization.rst
 AN5   rim_top   7acb3bb   antenna       n/a       n/a       n/a        n/a       0        n/a         rim_beam_utilization.rst
 AN6   rim_beam  7acb3bb   antenna       n/a       n/a       n/a        n/a       0        n/a         rim_beam_utilization.rst
 OC7   both      7acb3bb   own checks    n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
+CI13  both      0e6efe2   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
+CI14  both      89495f6   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change
