@@ -314,6 +314,8 @@ AN6   rim_beam  7acb3bb   antenna       n/a       n/a       n/a        n/a      
 OC7   both      7acb3bb   own checks    n/a       n/a       n/a        n/a       n/a      n/a         rim_beam_utilization.rst
 CI13  both      0e6efe2   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
 CI14  both      89495f6   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
+MS9   both      0e6efe2   sign-off      +0.709    0         +0.118     0         0        889,548     release.rst
+RL8   both      0e6efe2   release bars  +0.709    0         +0.118     0         0        889,548     release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

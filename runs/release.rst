@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.0 to 1.5 of Palembango-RIM
+.. Releases 1.0 to 1.6 of Palembango-RIM
 .. ============================================================================
 
 ==========================
@@ -580,3 +580,96 @@ at 62.21% with delay cells in the routed hold repair, but the top on it
 missed a stage gate, and it was not adopted. The hand-off LEF and Liberty
 views were not committed for the ``rebuilt`` check, since they carry the
 layout tool's name.
+
+==========================
+Run MS9: release 1.6
+==========================
+
+32. Release
+===========
+
+Release 1.6 is commit 0e6efe2: the RTL frozen at commit 7a5168d, the
+partition of layout BG16 and the top of layout TB25, built by the flow of
+commit 7acb3bb, with the sign-off configuration, pending list and sign-off
+record of commit 0e6efe2. Both levels are signed off: SIGNOFF PASS in runs
+F14 and TS12, again in the clean clone of run MS9, and with the release
+bars in run RL8. Every project check passes in MS9. The partition stands
+at 61.88% utilization against its target of 62%. The outline of 7 mm2 and
+the top's reset arcs in its own timing view stay open.
+
+33. Changes since release 1.5
+=============================
+
+* The partition's die is 1624.32 um x 1122.66 um, wider and lower than
+  before at nearly the same area, and its rows run to one site from its
+  side edges. The top's die is 9.326 mm2 at 1.53 to 1 with the band and
+  spine unchanged.
+* The partition's routed hold repair uses the delay cells, its hold margin
+  after global routing is 0.15 ns, and a long-net driver without a stronger
+  twin gets a buffer. The top's placement margin is 0.40 ns.
+* The stage-margin check judges the ten endpoints nearest failing where no
+  endpoint lies within its window.
+* The hand-off check holds the other inputs at the timing model's slews,
+  and the top's five AXI address arcs leave the open list (run HV10).
+
+The runs are in the records "Runs BH21 to BH35, TH18 to TH27, BG16 and
+TB25: the partition at 62%" and "Runs HV1 to HV3: hand-off views of both
+levels", sections on runs HV10 and HV11.
+
+34. Release run
+===============
+
+Run MS9 is ``make signoff`` in a clean clone of commit 0e6efe2 with an
+empty home folder and an empty build folder, on the flow's default of six
+threads, while CI ran on other clones for part of the time. It took
+5,857 s (97.6 minutes) and ended with exit status 0. The table below gives its verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, 29 checks, figures those of F14
+``signoff-rim_top``                              SIGNOFF PASS, 30 checks, figures those of TS12
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 6 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 61.88% (top 59.23%, measured only)
+``platform-check``                               PASS
+``flat-timing-rim_top``                          PASS, setup +0.773 ns, hold +0.119 ns
+``rc-correlation-rim_beam``, ``-rim_top``        PASS, both
+``stage-margins-rim_beam``, ``-rim_top``         PASS, the figures of SM19 and SM20
+``antenna-rim_top``                              PASS, 0 markers in 31 rules
+===============================================  ==================================================
+
+The final databases of both levels are identical to the byte to those of
+the working build (F14, TS12), and the sign-off figures equal those of the
+runs made there, so the layouts rebuild exactly from the committed files. CI (``.ci/run``) on a
+clean clone of commit 0e6efe2 (run CI13) failed one of its 37 steps, the
+hand-off self-test, whose cases were still cut from layout BG15's views.
+Commit 89495f6 cut them again from BG16's, and CI on it passed its 37
+steps in 1,770 s (run CI14). The commits after 0e6efe2 change records,
+documents and those test cases only.
+
+35. Release bars
+================
+
+Run RL8 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS9, in the same clean clone of commit 0e6efe2, one level
+after the other. The table below gives its verdicts as they came out. The
+lock check does not apply in the clone, which has no lock folder beside
+it; F14 and TS12 in the working build held the lock.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 29 checks passed                        529 s
+rim_top     SIGNOFF PASS, 30 checks passed                        1,273 s
+==========  ====================================================  ========
+
+36. Not done
+============
+
+The outline of 7 mm2 and the top's reset arcs in its own timing view (run
+HV11) stay open (``signoff/pending``), with the timing view's optimism at
+a slowly driven input, measured on TB24 only (run HV10). The hand-off LEF
+and Liberty views were not committed for the ``rebuilt`` check, since they
+carry the layout tool's name.
