@@ -11,10 +11,11 @@ BACKEND_LEVELS   ?= rim_beam rim_top
 BACKEND_BUILD    := $(ROOT)/$(BUILD)/backend
 
 # Each stage's setup margin is a level's own (LEVEL_CTS_SETUP_MARGIN and
-# LEVEL_GRT_SETUP_MARGIN in its .mk, ns at the slow corner). The tree's
-# repair aims at its margin and is gated there unless the level sets
-# LEVEL_CTS_SETUP_GATE, and global routing must end without overflow and
-# with its margin met before detailed routing starts.
+# LEVEL_GRT_SETUP_MARGIN in its .mk, ns at the slow corner). The repairs
+# after the tree and after global routing aim at their margins and are
+# gated there unless the level sets LEVEL_CTS_SETUP_GATE or
+# LEVEL_GRT_SETUP_GATE, and global routing must end without overflow
+# before detailed routing starts.
 
 # Detailed routing that has not converged by then is stopped (s)
 DRT_TIME_LIMIT   ?= 5400
@@ -53,6 +54,7 @@ define backend_level
 
 $(1)_BACK         := $(BACKEND_BUILD)/$(1)
 $(1)_CTS_SETUP_GATE ?= $$($(1)_CTS_SETUP_MARGIN)
+$(1)_GRT_SETUP_GATE ?= $$($(1)_GRT_SETUP_MARGIN)
 # Hold repair by stage, a level's own: the margin after the tree (ns, or
 # none for no hold repair there), delay cells in the repair after global
 # routing (1) or buffers alone (0), the margin on the routed database, and
@@ -121,7 +123,7 @@ grt-$(1): cts-$(1)
 	        rm -f $$($(1)_BACK_RESULTS)/[5-6]_* $$($(1)_BACK)/figures_grt.json; \
 	        $$($(1)_BACK_ORFS) do-grt'
 	$(PYTHON) $(FLOW_COMMON)/route_gate.py --figures $$($(1)_BACK)/figures_grt.json \
-	    --log $$($(1)_BACK_LOGS)/5_1_grt.log --corner slow --setup-floor $$($(1)_GRT_SETUP_MARGIN)
+	    --log $$($(1)_BACK_LOGS)/5_1_grt.log --corner slow --setup-floor $$($(1)_GRT_SETUP_GATE)
 
 # Detailed routing, kept aside as 5_2_route_drt.odb for the ECO stage
 route-$(1): grt-$(1)

@@ -59,6 +59,10 @@ export LEVEL_PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/backend_block_diodes.tcl
 # in reserve
 export ROUTING_UPPER_LAYERS     = Metal4 Metal5
 export ROUTING_UPPER_ADJUSTMENT = 0.0
+# The lower layers keep none either. With 5% kept, ten edges in the band
+# where it meets the east partitions each took one track over the reserve
+# with free tracks left on every one (probe TH30)
+export ROUTING_LAYER_ADJUSTMENT = 0.0
 
 # The last crowded edges take more rip-up passes than the default. Global
 # routing keeps its result when it overflows, and the gate of grt-rim_top,
