@@ -28,6 +28,7 @@ all: test
 -include flow/platform.mk
 -include flow/area.mk
 -include flow/antenna.mk
+-include flow/kept_macros.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)

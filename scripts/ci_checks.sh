@@ -34,6 +34,7 @@ step() {
 
 step model-selftest            make model-test
 step rtl-lint                  make lint-rtl
+step kept-macros               make check-kept-macros
 step reset-sim                 make reset-sim
 step function-rim_beam         signoff run signoff/rim_beam.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_rim_beam_function
 step function-rim_top          signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_rim_top_function
@@ -95,6 +96,7 @@ step selftest-handoff          make handoff-selftest
 step selftest-platform         make platform-selftest
 step selftest-area             make area-classes-selftest
 step selftest-antenna          make antenna-selftest
+step selftest-kept-macros      make check-kept-macros-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -159,7 +159,7 @@ module rim_beam_control #(
             sts_busy     <= 1'b0;
             sts_overflow <= 1'b0;
         end else begin
-            sts_ready <= (state == IDLE) & ~start_pulse;
+            sts_ready <= (state == IDLE) & ~seq_win_start & ~start_pulse;
             if (clear) begin
                 sts_busy <= 1'b0;
             end else if (win_start & start_first) begin

@@ -290,7 +290,8 @@ module rim_beam_rank (
     // Peak output
     // ------------------------------------------------------------------------
 
-    assign pk_valid = (state == SEND);
+    // The state leaves SEND a cycle after seq_abort, so clear masks that cycle
+    assign pk_valid = (state == SEND) & ~clear;
     assign pk_last  = pk_valid & (beat == 3'd7);
     assign pk_data  = {entry_valid[0], entry_reference[0], entry_bin[0], entry_power[0]};
     assign done     = take & (beat == 3'd7);

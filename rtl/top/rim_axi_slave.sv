@@ -333,7 +333,7 @@ module rim_axi_slave (
 
     logic        read_busy;
     logic        read_pending;
-    logic        ack_seen;
+    logic        core_answer;
     target_t     read_target;
     logic        read_take;
     logic        core_take;
@@ -346,6 +346,7 @@ module rim_axi_slave (
     assign read_target   = decode(s_axi_araddr[15:2]);
     assign read_take     = s_axi_arvalid && s_axi_arready;
     assign core_take     = read_take && read_target == TARGET_CORE && !core_in_reset;
+    assign core_answer   = read_pending && (core_in_reset || (acc_req && acc_ack));
 
     always_ff @(posedge aclk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
@@ -362,7 +363,7 @@ module rim_axi_slave (
                 end
             end
 
-            if (read_pending && (core_in_reset || acc_ack != ack_seen)) begin
+            if (core_answer) begin
                 read_pending <= 1'b0;
                 s_axi_rvalid <= 1'b1;
             end
@@ -376,7 +377,7 @@ module rim_axi_slave (
 
     // Read data and response, clock gated: loaded with the response, data
     // zero on SLVERR and DECERR
-    assign rdata_load = (read_take && !core_take) || (read_pending && (core_in_reset || acc_ack != ack_seen));
+    assign rdata_load = (read_take && !core_take) || core_answer;
 
     always_comb begin
         rdata_next = '0;
@@ -421,23 +422,15 @@ module rim_axi_slave (
     // Core access request
     // ------------------------------------------------------------------------
 
-    // The acknowledge toggle is tracked whenever no request is raised, so a
-    // late answer after a reset of either side is absorbed, not taken.
+    // A request is raised once the answer to the one before has fallen, and
+    // held until its own answer or the core reset state ends it.
     always_ff @(posedge aclk) begin
         if (axi_srst) begin
-            acc_req  <= 1'b0;
-            ack_seen <= acc_ack;
-        end else begin
-            if (!acc_req) begin
-                ack_seen <= acc_ack;
-            end
-
-            if (core_take) begin
-                acc_req <= 1'b1;
-            end else if (acc_req && (core_in_reset || acc_ack != ack_seen)) begin
-                acc_req  <= 1'b0;
-                ack_seen <= acc_ack;
-            end
+            acc_req <= 1'b0;
+        end else if (core_answer) begin
+            acc_req <= 1'b0;
+        end else if ((core_take || read_pending) && !acc_ack) begin
+            acc_req <= 1'b1;
         end
     end
 

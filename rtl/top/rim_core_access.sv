@@ -120,8 +120,9 @@ module rim_core_access (
     // Request service
     // ------------------------------------------------------------------------
 
-    // Served once per raised request. The AXI side drops the request on the
-    // toggle and keeps it low for at least one aclk cycle before the next.
+    // Served once per raised request. The answer is a level, raised with its
+    // data and held until the request falls, so the reset that clears it
+    // never reads as an answer on the AXI side.
     logic answered;
     logic local_read;
     logic result_wait;
@@ -148,6 +149,7 @@ module rim_core_access (
 
             if (!request) begin
                 answered <= 1'b0;
+                acc_ack  <= 1'b0;
             end else if (!answered && !result_wait) begin
                 if (result_access) begin
                     result_wait <= 1'b1;
@@ -158,14 +160,14 @@ module rim_core_access (
                 end
             end
 
-            if (local_read) begin
-                acc_ack <= !acc_ack;
+            if (local_read && request) begin
+                acc_ack <= 1'b1;
             end
 
             if (result_wait && res_rd_valid) begin
                 result_wait <= 1'b0;
                 answered    <= 1'b1;
-                acc_ack     <= !acc_ack;
+                acc_ack     <= request;
             end
 
             // Two cycles, so the AXI side samples it whatever the phase

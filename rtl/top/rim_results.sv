@@ -94,10 +94,6 @@ module rim_results (
             pointer      <= '0;
             search_count <= '0;
             done_flag    <= 1'b0;
-            sram_req     <= 1'b0;
-            sram_write   <= 1'b0;
-            sram_addr    <= '0;
-            sram_wdata   <= '0;
             read_wait    <= 1'b0;
             read_addr    <= '0;
             read_issued  <= 1'b0;
@@ -105,8 +101,6 @@ module rim_results (
             rd_valid     <= 1'b0;
         end else begin
             record_done <= 1'b0;
-            sram_req    <= 1'b0;
-            sram_write  <= 1'b0;
             read_issued <= 1'b0;
             read_flight <= read_issued;
             rd_valid    <= read_flight;
@@ -142,10 +136,6 @@ module rim_results (
             end
 
             if (writing && !cancel) begin
-                sram_req   <= 1'b1;
-                sram_write <= 1'b1;
-                sram_addr  <= {pointer, word};
-                sram_wdata <= record_word;
                 word_count <= word_count + 2'd1;
                 if (word_count == 2'd3) begin
                     writing     <= 1'b0;
@@ -153,8 +143,6 @@ module rim_results (
                     pointer     <= pointer + 6'd1;
                 end
             end else if (read_wait) begin
-                sram_req    <= 1'b1;
-                sram_addr   <= read_addr;
                 read_wait   <= rd_req;
                 read_issued <= 1'b1;
             end
@@ -163,6 +151,23 @@ module rim_results (
             if (cancel) begin
                 writing <= 1'b0;
             end
+        end
+    end
+
+    // The macro keeps its contents through rst_n, so its inputs come from
+    // registers without the asynchronous clear. rst_n clears the write and
+    // read state, which takes the request low at the next edge.
+    always_ff @(posedge clk) begin
+        sram_req   <= 1'b0;
+        sram_write <= 1'b0;
+        if (writing && !cancel) begin
+            sram_req   <= 1'b1;
+            sram_write <= 1'b1;
+            sram_addr  <= {pointer, word};
+            sram_wdata <= record_word;
+        end else if (read_wait) begin
+            sram_req  <= 1'b1;
+            sram_addr <= read_addr;
         end
     end
 

@@ -27,6 +27,7 @@ module rim_beam_tb;
     localparam integer CUT_ABORT      = 1;
     localparam integer CUT_RESET      = 2;
     localparam integer CUT_CLOCK_STOP = 3;
+    localparam integer CUT_LIST_ABORT = 4;
 
     // ------------------------------------------------------------------------
     // Device under test
@@ -98,6 +99,8 @@ module rim_beam_tb;
     integer ready_percent = 70;
     integer start_gap = -1;
     integer watchdog_cycles = 2000000;
+    integer ready_check = 1;
+    integer abort_ready = -1;
     logic   clk_run = 1'b1;
     integer cycle_count = 0;
 
@@ -109,6 +112,8 @@ module rim_beam_tb;
         void'($value$plusargs("ready_percent=%d", ready_percent));
         void'($value$plusargs("start_gap=%d", start_gap));
         void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+        void'($value$plusargs("ready_check=%d", ready_check));
+        void'($value$plusargs("abort_ready=%d", abort_ready));
         void'($value$plusargs("period_ns=%f", period_ns));
     end
 
@@ -264,6 +269,8 @@ module rim_beam_tb;
     logic [31:0] lags_expected = '0;
     logic [31:0] busy_expected = '0;
     logic        counters_based = 1'b0;
+    logic        start_previous = 1'b0;
+    logic        abort_quiet = 1'b0;
 
     task automatic set_busy_mode(input integer mode, input integer grace);
         busy_mode = mode;
@@ -306,20 +313,52 @@ module rim_beam_tb;
     // Peak-list sink
     // ------------------------------------------------------------------------
 
+    logic pk_ready_forced = 1'b0;
+    logic pk_ready_value = 1'b0;
+
     always @(negedge clk) begin
-        if ($urandom_range(99, 0) < ready_percent)
+        if (pk_ready_forced)
+            pk_ready = pk_ready_value;
+        else if ($urandom_range(99, 0) < ready_percent)
             pk_ready = 1'b1;
         else
             pk_ready = 1'b0;
     end
 
+    // The sink drives pk_ready on the falling edge, so these act a quarter
+    // period later to leave no race with it. hold_ready sets the current
+    // cycle and those after it, plan_ready only those after it.
+    task automatic hold_ready(input logic value);
+        #(period_ns / 4.0);
+        pk_ready_forced = 1'b1;
+        pk_ready_value  = value;
+        pk_ready        = value;
+    endtask
+
+    task automatic plan_ready(input logic value);
+        #(period_ns / 4.0);
+        pk_ready_forced = 1'b1;
+        pk_ready_value  = value;
+    endtask
+
+    task automatic release_ready();
+        #(period_ns / 4.0);
+        pk_ready_forced = 1'b0;
+    endtask
+
+    // From the cycle after seq_abort until the next search begins, pk_valid
+    // stays low and no beat can be taken. A held beat is released by the
+    // abort in its own cycle.
     always @(posedge clk) begin
         if (rst_n !== 1'b1) begin
             beat_count = 0;
             stall_pending = 1'b0;
+            abort_quiet = 1'b0;
         end else if (reset_acted) begin
             if ($isunknown(pk_valid))
                 fail("pk_valid unknown");
+            if (abort_quiet && pk_valid === 1'b1)
+                fail((pk_ready === 1'b1) ? "peak-list beat taken after seq_abort" : "pk_valid high after seq_abort");
             if (stall_pending && (pk_valid !== 1'b1 || {pk_last, pk_data} !== stall_beat))
                 fail("peak-list beat changed while stalled");
             if (pk_valid === 1'b1 && !list_open)
@@ -338,10 +377,14 @@ module rim_beam_tb;
                     set_busy_mode(BUSY_ZERO, 2);
                 end
                 beat_count = beat_count + 1;
-            end else if (pk_valid === 1'b1) begin
+            end else if (pk_valid === 1'b1 && seq_abort !== 1'b1) begin
                 stall_pending = 1'b1;
                 stall_beat = {pk_last, pk_data};
             end
+            if (seq_abort === 1'b1)
+                abort_quiet = 1'b1;
+            else if (seq_win_start === 1'b1 && seq_first === 1'b1)
+                abort_quiet = 1'b0;
         end
     end
 
@@ -353,9 +396,19 @@ module rim_beam_tb;
         if (rst_n !== 1'b1) begin
             counters_known = 1'b0;
             idle_run = 0;
+            start_previous = 1'b0;
         end else if (reset_acted) begin
             if ($isunknown({sts_ready, sts_busy, sts_overflow, sts_lags, sts_busy_cycles, scan_out}))
                 fail("status output unknown");
+
+            // A window start is taken only with sts_ready high, and the
+            // partition cannot take another in the next cycle. The second
+            // rule can be turned off with +ready_check=0 to look past it.
+            if (ready_check != 0 && start_previous && sts_ready !== 1'b0)
+                fail("sts_ready high in the cycle after seq_win_start");
+            if (seq_win_start === 1'b1 && sts_ready !== 1'b1)
+                fail("seq_win_start driven with sts_ready low");
+            start_previous = (seq_win_start === 1'b1);
 
             if (busy_grace > 0)
                 busy_grace = busy_grace - 1;
@@ -497,8 +550,60 @@ module rim_beam_tb;
     integer found_engines = 0;
     real    lags_per_kcycle = 0.0;
 
+    logic abort_ready_after = 1'b0;
+
+    // seq_abort in a cycle in which a beat is offered and held, after
+    // beats_first beats have been taken, with abort_ready_after on pk_ready
+    // in the cycles after it
+    task automatic abort_list(input integer beats_first);
+        integer waited;
+        integer index;
+        integer taken;
+
+        waited = 0;
+        if (beats_first > 0) begin
+            hold_ready(1'b1);
+            while (beat_count < beats_first) begin
+                next_cycle();
+                waited = waited + 1;
+                if (waited > LIST_TIMEOUT)
+                    fail($sformatf("peak list stopped at %0d of %0d beats before the abort", beat_count, beats_first));
+            end
+            hold_ready(1'b0);
+        end
+        next_cycle();
+        while (pk_valid !== 1'b1) begin
+            next_cycle();
+            waited = waited + 1;
+            if (waited > LIST_TIMEOUT)
+                fail("peak list not offered before the abort");
+        end
+
+        taken = beat_count;
+        seq_abort = 1'b1;
+        counters_based = 1'b0;
+        set_busy_mode(BUSY_ZERO, 2);
+        set_flag_mode(FLAG_ANY, 0);
+        plan_ready(abort_ready_after);
+        next_cycle();
+        list_open = 1'b0;
+        drive_junk_config();
+        idle_cycles(2);
+        if (pk_valid !== 1'b0 || sts_busy !== 1'b0)
+            fail("search still running after seq_abort");
+        idle_cycles(8);
+        if (beat_count != taken)
+            fail($sformatf("%0d peak-list beats taken after seq_abort", beat_count - taken));
+        for (index = 0; index < taken; index = index + 1)
+            if (beats[index] !== case_peaks[index][28:0])
+                fail($sformatf("peak %0d before the abort is %08h, expected %08h", index, beats[index],
+                               case_peaks[index][28:0]));
+        release_ready();
+    endtask
+
     // Runs the loaded case. A cut at (cut_period, cut_sample) aborts, resets
-    // or stops the clock there; the first two end the search early.
+    // or stops the clock there; the first two end the search early. A list
+    // abort cuts the peak list after cut_sample beats.
     task automatic run_search(input integer cut_kind, input integer cut_period,
                               input integer cut_sample, input logic sustained,
                               output logic completed);
@@ -545,7 +650,7 @@ module rim_beam_tb;
             end
             if (period == case_periods - 1) begin
                 list_open = 1'b1;
-                if (cut_kind == CUT_NONE || cut_kind == CUT_CLOCK_STOP)
+                if (cut_kind == CUT_NONE || cut_kind == CUT_CLOCK_STOP || cut_kind == CUT_LIST_ABORT)
                     beat_flag = case_flag;
             end
 
@@ -592,6 +697,11 @@ module rim_beam_tb;
                 junk_samples($urandom_range(2, 0));
                 idle_cycles($urandom_range(60, 0));
             end
+        end
+
+        if (cut_kind == CUT_LIST_ABORT) begin
+            abort_list(cut_sample);
+            return;
         end
 
         waited = 0;
@@ -761,6 +871,60 @@ module rim_beam_tb;
         run_search(CUT_CLOCK_STOP, 0, case_period_samples / 2, 1'b0, completed);
     endtask
 
+    // One window start with no samples after it, ended by seq_abort
+    task automatic probe_start();
+        next_cycle();
+        wait_ready();
+        seq_win_start = 1'b1;
+        seq_first     = 1'b1;
+        seq_last      = 1'b1;
+        seq_bins      = 11'd1;
+        set_busy_mode(BUSY_ONE, 2);
+        set_flag_mode(FLAG_ZERO, 4);
+        idle_cycles(SAMPLE_GAP);
+        seq_abort = 1'b1;
+        counters_based = 1'b0;
+        set_busy_mode(BUSY_ZERO, 2);
+        next_cycle();
+        drive_junk_config();
+        idle_cycles(2);
+    endtask
+
+    // Window starts at the first cycle that sts_ready allows: on the idle
+    // partition after reset, after an abort, in the second period of a case
+    // and after a completed search. The status monitor checks each.
+    task automatic test_ready_start();
+        logic completed;
+
+        probe_start();
+        probe_start();
+        load_case((case_name != "") ? case_name : "window1");
+        start_gap = 0;
+        run_search(CUT_NONE, -1, -1, 1'b1, completed);
+        probe_start();
+        run_search(CUT_NONE, -1, -1, 1'b1, completed);
+        start_gap = -1;
+    endtask
+
+    // seq_abort while a beat is offered and held, on the first beat and on
+    // the fourth, with pk_ready low and high in the next cycle (or only one
+    // of them with +abort_ready). The next search must then run as usual.
+    task automatic test_abort_valid();
+        logic   completed;
+        integer variant;
+
+        load_case((case_name != "") ? case_name : "close_whole");
+        for (variant = 0; variant < 4; variant = variant + 1) begin
+            abort_ready_after = variant[0];
+            if (abort_ready < 0 || abort_ready == variant[0]) begin
+                next_cycle();
+                hold_ready(1'b0);
+                run_search(CUT_LIST_ABORT, -1, (variant < 2) ? 0 : 3, 1'b1, completed);
+            end
+        end
+        run_search(CUT_NONE, -1, -1, 1'b1, completed);
+    endtask
+
     // A lane count K gives 1000 * K / (256 + K) lags per 1,000 busy cycles,
     // at least 100 for K from 29 to 40.
     task automatic test_workload();
@@ -787,10 +951,16 @@ module rim_beam_tb;
         drive_junk_config();
         apply_reset(16);
 
-        if (test_name == "abort")
+        // The sign-off bench takes twelve runs at most, so the runs abort
+        // and reset go on with the abort of an offered beat and the window
+        // starts at the first cycle that sts_ready allows
+        if (test_name == "abort") begin
             test_abort();
-        else if (test_name == "reset")
+            test_abort_valid();
+        end else if (test_name == "reset") begin
             test_reset();
+            test_ready_start();
+        end
         else if (test_name == "clock_stop")
             test_clock_stop();
         else if (test_name == "workload")
@@ -799,6 +969,10 @@ module rim_beam_tb;
             test_multi();
         else if (test_name == "sat_lanes")
             test_sat_lanes();
+        else if (test_name == "ready_start")
+            test_ready_start();
+        else if (test_name == "abort_valid")
+            test_abort_valid();
         else
             test_case((case_name != "") ? case_name : test_name, 1'b0);
 

@@ -20,6 +20,8 @@ module rim_top_tb;
     localparam integer AXI_RESET     = 8;
     localparam integer XZ_DELAY      = 20;
     localparam integer RESET_LEAD    = 12;
+    localparam integer READ_LEAD     = 20;
+    localparam integer READ_ANSWERS  = 60;
 
     localparam logic [1:0] OKAY   = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
@@ -1890,6 +1892,265 @@ module rim_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Tests: rst_n against reads of core resources
+    // ------------------------------------------------------------------------
+
+    real reset_fall_time = 0.0;
+    real reset_edge_time = 0.0;
+    real rvalid_rise_time = 0.0;
+
+    // Fall of rst_n and first aclk edge after it
+    always @(negedge rst_n) begin
+        reset_fall_time = $realtime;
+        @(posedge aclk);
+        reset_edge_time = $realtime;
+    end
+
+    always @(posedge s_axi_rvalid)
+        rvalid_rise_time = $realtime;
+
+    // rvalid rises in the time step of the aclk edge that launches it, so the
+    // edge is found from the times rather than from aclk_count. Edge 0 stands
+    // for an answer ahead of the fall.
+    function automatic integer edge_after_fall(input real answer_time);
+        if (answer_time < reset_fall_time)
+            return 0;
+        return $rtoi((answer_time - reset_edge_time) / (2.0 * period_ns) + 1.5);
+    endfunction
+
+    // Phase 0 is the falling clk edge. Phase 1 is a quarter period after the
+    // next rising edge, while the clock gate latches are closed.
+    task automatic wait_reset_phase(input integer phase);
+        if (phase == 1) begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+        end
+    endtask
+
+    function automatic string response_name(input logic [1:0] response);
+        if (response === OKAY)
+            return "OKAY";
+        if (response === SLVERR)
+            return "SLVERR";
+        return $sformatf("%b", response);
+    endfunction
+
+    task automatic check_reset_answer(input logic [15:0] address, input logic [1:0] response,
+                                      input logic [31:0] value, input integer edge_number,
+                                      input logic in_reset, input logic [31:0] value_before,
+                                      input logic [31:0] value_after);
+        logic  error_zero;
+        logic  legal;
+        string okay_values;
+        string expected;
+
+        error_zero = (response === SLVERR && value === 32'h0);
+        okay_values = (value_before === value_after) ? $sformatf("%08h", value_after)
+                                                     : $sformatf("%08h or %08h", value_before, value_after);
+        if (edge_number == 0) begin
+            legal = (response === OKAY && value === value_before);
+            expected = $sformatf("OKAY with %08h", value_before);
+        end else if (edge_number <= 2) begin
+            legal = error_zero || (response === OKAY && (value === value_before || value === value_after));
+            expected = {"SLVERR with 0 or OKAY with ", okay_values};
+        end else if (in_reset) begin
+            legal = error_zero;
+            expected = "SLVERR with 0 in the core reset state";
+        end else begin
+            legal = error_zero || (response === OKAY && value === value_after);
+            expected = $sformatf("SLVERR with 0 or OKAY with %08h", value_after);
+        end
+        if (!legal)
+            fail($sformatf("read of %04h answered %s with %08h, rvalid at aclk edge %0d after the fall of rst_n, expected %s",
+                           address, response_name(response), value, edge_number, expected));
+    endtask
+
+    // rst_n falls in each clk cycle from READ_LEAD cycles ahead of a read of
+    // RESULTS or STATUS to past its response, at both reset phases, and
+    // STATUS is polled after the read until it answers OKAY after the
+    // release. READ_LEAD is long enough for the first reads of a sweep to
+    // come after the core reset state has fallen. From the third edge on, an
+    // answer is taken to fall in the core reset state while rst_n is low or
+    // when a later answer of the poll is still SLVERR. The second sweep of
+    // each phase makes one more core access after each reset, so the count
+    // of accesses answered since the core reset is odd in one of the two.
+    task automatic test_reset_read();
+        string       name;
+        logic [31:0] kept [0:3];
+        logic [31:0] status_now;
+        logic [31:0] value;
+        logic [1:0]  response;
+        logic        aborted;
+        logic        polled;
+        logic [15:0] address;
+        logic [15:0] read_address;
+        logic [15:0] answer_address [0:READ_ANSWERS-1];
+        logic [1:0]  answer_response [0:READ_ANSWERS-1];
+        logic [31:0] answer_value [0:READ_ANSWERS-1];
+        real         answer_time [0:READ_ANSWERS-1];
+        logic        answer_in_reset [0:READ_ANSWERS-1];
+        integer      answer_edge [0:READ_ANSWERS-1];
+        logic        later_error;
+        logic [31:0] value_before;
+        logic [31:0] value_after;
+        real         release_time;
+        integer      answers;
+        integer      base;
+        integer      target;
+        integer      phase;
+        integer      extra;
+        integer      offset;
+        integer      index;
+        integer      start_cycle;
+        integer      duration;
+        integer      ahead;
+        integer      early_okay;
+        integer      early_error;
+        integer      late_okay;
+        integer      late_error;
+        integer      late_released;
+        integer      late_unproven;
+        string       outcome;
+
+        name = (case_name != "") ? case_name : "one_bin";
+        run_case(name);
+        if (case_record_count < 1)
+            fail({"case ", name, " writes no record"});
+        base = (write_pointer + 64 - case_record_count) % 64;
+        for (index = 0; index < 4; index = index + 1)
+            read_register(16'(RESULTS + 16 * base + 4 * index), kept[index]);
+        read_register(STATUS, status_now);
+        $display("record %0d at %04h: %08h %08h %08h %08h, STATUS %08h", base, RESULTS + 16 * base,
+                 kept[0], kept[1], kept[2], kept[3], status_now);
+
+        ahead = 0;
+        early_okay = 0;
+        early_error = 0;
+        late_okay = 0;
+        late_error = 0;
+        late_released = 0;
+        late_unproven = 0;
+        stream_mode = STREAM_RANDOM;
+        axi_random_delays = 1'b0;
+        for (target = 0; target < 2; target = target + 1) begin
+            address = (target == 0) ? 16'(RESULTS + 16 * base) : STATUS;
+            axi_align();
+            start_cycle = cycle_count;
+            axi_read(address, value, response, aborted);
+            duration = cycle_count - start_cycle;
+            for (phase = 0; phase < 2; phase = phase + 1) begin
+                for (extra = 0; extra < 2; extra = extra + 1) begin
+                    outcome = "";
+                    for (offset = -READ_LEAD; offset <= duration + 1; offset = offset + 1) begin
+                        for (index = 0; index < extra; index = index + 1)
+                            read_register(STATUS, value);
+
+                        // A search under way sets STATUS.BUSY, so STATUS
+                        // differs between before the fall and after the reset.
+                        write_word(CTRL, 32'h1);
+                        read_register(STATUS, status_now);
+                        if (status_now[0] !== 1'b1)
+                            fail($sformatf("STATUS %08h after START, expected BUSY set", status_now));
+
+                        // Read, poll and reset
+                        answers = 0;
+                        release_time = 1.0e30;
+                        axi_align();
+                        fork
+                            begin
+                                repeat (READ_LEAD) @(negedge clk);
+                                read_address = address;
+                                polled = 1'b0;
+                                while (!polled) begin
+                                    axi_read(read_address, value, response, aborted);
+                                    if (aborted)
+                                        fail($sformatf("read of %04h across rst_n aborted", read_address));
+                                    if (answers >= READ_ANSWERS)
+                                        fail($sformatf("STATUS still answers SLVERR %0d reads after the fall of rst_n", answers));
+                                    answer_address[answers]  = read_address;
+                                    answer_response[answers] = response;
+                                    answer_value[answers]    = value;
+                                    answer_time[answers]     = rvalid_rise_time;
+                                    answers = answers + 1;
+                                    polled = (response === OKAY && rvalid_rise_time > release_time);
+                                    read_address = STATUS;
+                                end
+                            end
+                            begin
+                                repeat (offset + READ_LEAD) @(negedge clk);
+                                wait_reset_phase(phase);
+                                rst_n = 1'b0;
+                                repeat (CORE_RESET) @(negedge clk);
+                                wait_reset_phase(phase);
+                                rst_n = 1'b1;
+                                release_time = $realtime;
+                            end
+                        join
+                        core_reset_bookkeeping();
+
+                        // Edge and reset state of each answer
+                        later_error = 1'b0;
+                        for (index = answers - 1; index >= 0; index = index - 1) begin
+                            answer_edge[index] = edge_after_fall(answer_time[index]);
+                            answer_in_reset[index] = later_error || answer_time[index] < release_time;
+                            if (answer_edge[index] >= 3 && answer_response[index] === SLVERR)
+                                later_error = 1'b1;
+                        end
+
+                        // Answers against the response table
+                        for (index = 0; index < answers; index = index + 1) begin
+                            value_before = (answer_address[index] == STATUS) ? status_now : kept[0];
+                            value_after  = (answer_address[index] == STATUS) ? 32'h0 : kept[0];
+                            check_reset_answer(answer_address[index], answer_response[index],
+                                               answer_value[index], answer_edge[index],
+                                               answer_in_reset[index], value_before, value_after);
+                        end
+
+                        // Tally of the read under test
+                        if (answer_edge[0] == 0)
+                            ahead = ahead + 1;
+                        else if (answer_edge[0] <= 2 && answer_response[0] === OKAY)
+                            early_okay = early_okay + 1;
+                        else if (answer_edge[0] <= 2)
+                            early_error = early_error + 1;
+                        else if (answer_response[0] === OKAY)
+                            late_okay = late_okay + 1;
+                        else
+                            late_error = late_error + 1;
+                        if (answer_edge[0] >= 3 && answer_time[0] > release_time)
+                            late_released = late_released + 1;
+                        if (answer_edge[0] >= 3 && !answer_in_reset[0])
+                            late_unproven = late_unproven + 1;
+                        outcome = {outcome, $sformatf(" %0d:%s", answer_edge[0], response_name(answer_response[0]))};
+                        if (answer_edge[0] >= 1 && answer_edge[0] <= 2 && answer_response[0] === OKAY)
+                            outcome = {outcome, $sformatf("=%08h", answer_value[0])};
+
+                        read_register(16'(RESULTS + 16 * base), value);
+                        if (value !== kept[0])
+                            fail($sformatf("record %0d word 0 reads %08h after rst_n, expected %08h", base, value, kept[0]));
+                    end
+                    $display("read of %04h, reset phase %0d, %0d more accesses: aclk edge of the answer after the fall of rst_n, and response:%s",
+                             address, phase, extra, outcome);
+                end
+            end
+        end
+        axi_random_delays = 1'b1;
+        $display("reads across rst_n: %0d answered ahead of the fall, %0d OKAY and %0d SLVERR at edge 1 or 2, %0d OKAY and %0d SLVERR from edge 3",
+                 ahead, early_okay, early_error, late_okay, late_error);
+        $display("reads across rst_n from edge 3: %0d answered after the release of rst_n, %0d with no later SLVERR to show the core reset state",
+                 late_released, late_unproven);
+
+        for (index = 0; index < 4; index = index + 1) begin
+            read_register(16'(RESULTS + 16 * base + 4 * index), value);
+            if (value !== kept[index])
+                fail($sformatf("record %0d word %0d reads %08h after the resets, expected %08h",
+                               base, index, value, kept[index]));
+        end
+        read_register(STATUS, value);
+        check_status(value, 1'b0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Tests: random traffic ahead of a search
     // ------------------------------------------------------------------------
 
@@ -1972,8 +2233,12 @@ module rim_top_tb;
             test_axi();
         else if (test_name == "config")
             test_config();
-        else if (test_name == "resets")
+        // The sign-off bench takes twelve runs at most, so the run resets
+        // goes on with the reads of RESULTS and STATUS across rst_n
+        else if (test_name == "resets") begin
             test_resets();
+            test_reset_read();
+        end
         else if (test_name == "random")
             test_random();
         else if (test_name == "workload")
@@ -1982,6 +2247,8 @@ module rim_top_tb;
             test_repeat("fine_offset");
         else if (test_name == "beams")
             test_abort_records("beams");
+        else if (test_name == "reset_read")
+            test_reset_read();
         else
             run_case((case_name != "") ? case_name : test_name);
 

@@ -1,0 +1,7 @@
+{
+  "top": "kept_bad",
+  "files": [
+    "tests/cases/kept_macros/kept_stub.sv",
+    "tests/cases/kept_macros/kept_writer.sv"
+  ]
+}
