@@ -21,14 +21,14 @@ Every input is sampled on the rising edge of its clock and every output
 changes only after a rising edge of its clock. The table below gives the
 clock and the value during reset of each port of ``rim_top``.
 
-===================  ========  ==============================================
+===================  ========  ==================================================
 Port                 Clock     Value while its domain is in reset
-===================  ========  ==============================================
+===================  ========  ==================================================
 ``smp_in_valid``     ``clk``   Ignored
 ``smp_in_data``      ``clk``   Ignored
 ``frame_strobe``     ``clk``   Ignored
 ``smp_out_valid``    ``clk``   0
-``smp_out_data``     ``clk``   0
+``smp_out_data``     ``clk``   Not reset, ``smp_in_data`` of three cycles before
 ``s_axi_awready``    ``aclk``  0
 ``s_axi_wready``     ``aclk``  0
 ``s_axi_arready``    ``aclk``  0
@@ -39,7 +39,7 @@ Port                 Clock     Value while its domain is in reset
 ``s_axi_rdata``      ``aclk``  Don't care while ``s_axi_rvalid`` is low
 ``irq``              ``aclk``  0
 ``scan_out``         none      0 in the RTL (chains are stitched later)
-===================  ========  ==============================================
+===================  ========  ==================================================
 
 2 Sample stream
 ===============
@@ -67,8 +67,8 @@ Bits                       Content
 ``smp_in_data`` of three ``clk`` cycles before, in every cycle, whatever the
 state of a search. There is no back-pressure, and the sink must accept every
 valid cycle. The first output after core reset appears three cycles after
-the first input that follows the release of the core reset, and the output
-stays 0 until then.
+the first input that follows the release of the core reset, and
+``smp_out_valid`` stays 0 until then.
 
 The diagram below shows one sample ``A`` passing through.
 
@@ -84,18 +84,24 @@ The diagram below shows one sample ``A`` passing through.
 --------------------
 
 The core counts the valid input samples of each TDD period in a position
-counter. The counter wraps to 0 after the position held in ``TDD_PERIOD``, and
-the sample that carries ``frame_strobe`` takes position 0 wherever the count
-stands. Both the wrap and a strobe begin a new period, so a strobe that comes
-before the wrap ends the period under way early. A strobe at the wrap begins
-one period, not two.
+counter. The counter wraps to 0 after the position given by a copy of
+``TDD_PERIOD``, and the sample that carries ``frame_strobe`` takes position 0
+wherever the count stands. Both the wrap and a strobe begin a new period, so a
+strobe that comes before the wrap ends the period under way early. A strobe at
+the wrap begins one period, not two.
+
+While no search runs, the count wraps at the ``TDD_PERIOD`` copied by the last
+START, or at 0x0257FF after ``rst_n``. From a START on it wraps at the new
+copy. ``rst_n`` clears the count, and the first sample after the release of
+the core reset takes position 1. Periods follow the frame from the first
+``frame_strobe`` after ``rst_n``.
 
 The periods of a search are numbered from 0. Period 0 is the first period
-that begins after the core has taken START, and every later period begin,
-by wrap or by strobe, adds one. A period that is under way when START is
-taken carries no number and opens no window, even if its position has not
-yet reached ``WIN_START``. A window that is open takes its full count of
-samples, whatever strobes or wraps fall inside it.
+whose first sample is taken at the pins after the core has taken START, and
+every later period begin, by wrap or by strobe, adds one. A period that is
+under way when START is taken carries no number and opens no window, even if
+its position has not yet reached ``WIN_START``. A window that is open takes
+its full count of samples, whatever strobes or wraps fall inside it.
 
 The table below gives an example with a period of 1,400 samples and strobes
 at samples 0 and 2,100.
@@ -123,10 +129,10 @@ handshake and its response, because accesses to core resources pass through
 the handshake between the clock domains and take several ``aclk`` cycles.
 Read data is valid only with ``s_axi_rvalid`` high.
 
-A write takes effect once both its address and data handshakes are complete.
-Its response follows on the B channel. A read returns its data on the R
-channel after its address handshake. The order in which a read and a write
-that are in progress together complete is free, except as section 7 states.
+A write takes effect at the ``aclk`` edge at which its ``s_axi_bvalid``
+rises. A read returns its data on the R channel after its address handshake.
+The order in which a read and a write that are in progress together complete
+is free, except as section 7 states.
 
 The response code of every access is given below.
 
@@ -140,11 +146,19 @@ The response code of every access is given below.
    * - Address below 0x1000 other than a core resource
      - OKAY
      - Register value, 0 if unlisted
-   * - Core resource while the core reset state is clear in the AXI domain
+   * - Core resource, answered before the fall of ``rst_n`` or after the
+       core reset state has fallen in the AXI domain
      - OKAY
      - Current value
-   * - Core resource while the core reset state is set in the AXI domain, or
-       when it rises with the access pending
+   * - Core resource, answered at the first or second ``aclk`` edge after the
+       fall of ``rst_n``
+     - OKAY or SLVERR
+     - With OKAY the value from before the fall or after the reset (0 for
+       ``STATUS``, ``LAGS`` and ``BUSY``, the kept word for ``RESULTS``),
+       with SLVERR 0
+   * - Core resource, answered at the third ``aclk`` edge after the fall of
+       ``rst_n`` or later, until the core reset state has fallen in the AXI
+       domain
      - SLVERR
      - 0
    * - Address 0x2000 and above
@@ -178,7 +192,8 @@ Address  Register      Bits     Field          Access  Reset         Behaviour
 0x004    STATUS        1        DONE           R       0             Set when a search has written its records,
                                                                      cleared when a search starts (3.7)
 0x004    STATUS        2        Reserved       R       0             Reads 0; core reset shows as SLVERR   
-0x004    STATUS        3        SATURATED      R       0             Saturation flag of the search
+0x004    STATUS        3        SATURATED      R       0             Saturation flag, cleared when a search starts,
+                                                                     held after it ends or is aborted
 0x004    STATUS        21:16    Write pointer  R       0             Record that the next result write uses
 0x004    STATUS        31:24    Search count   R       0             Searches completed since ``rst_n``, modulo
                                                                      256 (3.7)
@@ -209,8 +224,8 @@ The configuration registers (``TDD_PERIOD`` to ``THRESHOLD``) read back what
 was last written, including values that act as another value. Their meaning
 is defined in the specification sections *Sequencer and windows*,
 *Frequency shift*, *Partition input and history* and *Max-hold, accumulation
-and rank*. The reset column of ``STATUS`` applies after both resets; while
-the core reset state is set, ``STATUS`` answers SLVERR instead.
+and rank*. The reset column of ``STATUS`` applies after both resets, and
+around a core reset ``STATUS`` answers as the table in 3.1 gives.
 
 3.3 Result records
 ------------------
@@ -226,20 +241,24 @@ unknown values.
 3.4 Clock-domain timing
 -----------------------
 
-``aclk`` rises with every second rising edge of ``clk``, as shown below. A
-request from the AXI domain to the core (an access to a core resource, START
-or ABORT) is a one-cycle ``aclk`` pulse, which the core sees as a level for
-two ``clk`` cycles and detects by its edge. The core answers with a level
-held for at least two ``clk`` cycles, so an ``aclk`` edge always samples it.
+``aclk`` rises with every second rising edge of ``clk``, as shown below.
+START and ABORT are one-cycle ``aclk`` pulses, which the core sees as a level
+for two ``clk`` cycles and detects by its edge. An access to a core resource
+raises a request level, which is held until its answer or until a core reset
+ends the access. The core answers with a level that rises together with the
+read data and is held until the request falls, and the next request is raised
+only after that answer has fallen. A core reset clears the answer, and that
+clearing is never taken as an answer.
 
 ::
 
-    clk         _|^|_|^|_|^|_|^|_|^|_|^|_|^|_|^|_
-    aclk        _|^^^|___|^^^|___|^^^|___|^^^|___
-    aclk pulse  _____|^^^^^^^|___________________   one aclk cycle
-    core sees   _____|^^^^^^^|___________________   two clk cycles, edge-detected
-    core answer _____________________|^^^^^^^|___   at least two clk cycles
-    aclk samples                         ^           at the next aclk edge
+    clk          _|^|_|^|_|^|_|^|_|^|_|^|_|^|_|^|_|^|_|^|_
+    aclk         _|^^^|___|^^^|___|^^^|___|^^^|___|^^^|___
+    aclk pulse   _________|^^^^^^^|________________________   START or ABORT, one aclk cycle
+    core sees    _________|^^^^^^^|________________________   two clk cycles, edge-detected
+    request      _________|^^^^^^^^^^^^^^^|________________   access, held until the answer
+    core answer  _____________________|^^^^^^^^^^^|________   held until the request falls
+    aclk samples                          ^                   at the next aclk edge
 
 The number of ``clk`` cycles between a request and its answer is not part of
 the interface.
@@ -274,22 +293,21 @@ with the values outside the documented ranges treated as listed below.
 The address space from 0x1000 to 0x1FFF is decoded on address bits 12 and
 9:2 alone. The blocks at 0x1400, 0x1800 and 0x1C00 are therefore copies of
 ``RESULTS``, and address ``a`` reads peak-list word
-``((a - 0x1000) / 4) mod 256`` with the response of a core resource (OKAY, or
-SLVERR with data 0 while the core reset state is set).
+``((a - 0x1000) / 4) mod 256`` with the response of a core resource (3.1).
 
 A write to a read-only register or memory is ignored. This covers ``STATUS``,
 ``LAGS0`` to ``LAGS3``, ``BUSY0`` to ``BUSY3``, ``RESULTS`` and its copies,
-and ``ID``. The write answers OKAY, except at a core resource while the core
-reset state is set, where it answers SLVERR.
+and ``ID``. The write answers OKAY, except at a core resource around a core
+reset, where it answers as the table in 3.1 gives.
 
 3.6 Control writes
 ------------------
 
 START and ABORT are pulses of one write to ``CTRL``, which the core takes
-within two ``clk`` cycles of the rise of ``s_axi_bvalid``. A write whose
-strobe of byte 0 is low carries neither. The table below gives the outcome
-of each combination, where idle and busy refer to ``STATUS.BUSY`` in the
-core when the pulse arrives.
+at the second ``clk`` edge after the one at which ``s_axi_bvalid`` rises. A
+write whose strobe of byte 0 is low carries neither. The table below gives
+the outcome of each combination, where idle and busy refer to
+``STATUS.BUSY`` in the core when the pulse arrives.
 
 .. list-table::
    :header-rows: 1
@@ -316,24 +334,29 @@ core when the pulse arrives.
      - Taken when its write response (the rise of ``s_axi_bvalid``) comes at
        or after the first ``clk`` edge that follows the rise of ``rst_n``, and
        lost when it comes earlier. Core resources still answer SLVERR for
-       some cycles after that edge, so a START written while ``STATUS``
-       answers SLVERR can start a search. Software that needs a known
-       outcome writes START once ``STATUS`` answers OKAY.
+       at most four ``aclk`` cycles after the rise of ``rst_n``, so a START
+       written while ``STATUS`` answers SLVERR can start a search. An access
+       whose address handshake comes at the fifth ``aclk`` edge after the
+       rise or later answers OKAY. Software that needs a known outcome
+       writes START once ``STATUS`` answers OKAY.
 
 3.7 Search status, interrupt status and counts
 ----------------------------------------------
 
 ``STATUS.DONE`` is set when a search has written its last record, in the
 same cycle in which ``STATUS.BUSY`` clears and the search count increments.
-It is cleared when the core takes a START, and by ``rst_n``. Reads, ABORT,
-``aresetn`` and writes to ``IRQ_STATUS`` leave it unchanged, so an aborted
-search leaves it clear, because its START cleared it.
+A search whose merge has no candidate writes no record and completes after
+the merge, without a capture period. ``STATUS.DONE`` is cleared when the core
+takes a START, and by ``rst_n``. Reads, ABORT, ``aresetn`` and writes to
+``IRQ_STATUS`` leave it unchanged, so an aborted search leaves it clear,
+because its START cleared it.
 
 ``IRQ_STATUS.DONE`` is set when a search completes, whatever
-``IRQ_ENABLE.DONE`` holds, and ``irq`` is high while both are set. Setting
-``IRQ_ENABLE.DONE`` while ``IRQ_STATUS.DONE`` is set therefore raises ``irq``.
-``IRQ_STATUS.DONE`` is cleared by a write of 1 to bit 0 and by ``aresetn``,
-and ``rst_n`` leaves it unchanged. A write of 1 that takes effect in the
+``IRQ_ENABLE.DONE`` holds, and no later than the first ``STATUS`` read that
+returns DONE. ``irq`` is high while both are set. Setting ``IRQ_ENABLE.DONE``
+while ``IRQ_STATUS.DONE`` is set therefore raises ``irq``. ``IRQ_STATUS.DONE``
+is cleared by a write of 1 to bit 0 and by ``aresetn``, and ``rst_n`` leaves
+it unchanged. A write of 1 that takes effect in the
 ``aclk`` cycle in which a search sets the bit leaves it set, so no
 completion is lost.
 
@@ -403,8 +426,9 @@ and ignores the rest of them.
 ``seq_bins`` and the ``cfg_`` inputs are held from the first
 ``seq_win_start`` of a search until the last peak-list beat is taken.
 ``seq_abort`` is a one-cycle pulse that ends the search in the partition at
-once. After it, ``pk_valid`` stays low, the partition returns to ready, and
-the next ``seq_win_start`` with ``seq_first`` set begins a new search.
+once. From the cycle after it ``pk_valid`` is low, the partition returns to
+ready, and the next ``seq_win_start`` with ``seq_first`` set begins a new
+search.
 
 6.2 Peak list
 -------------
@@ -438,14 +462,15 @@ Bits     Field     Content
 ------------------
 
 ``sts_ready`` is high when the partition can take a ``seq_win_start``. It is
-low at least while the lag engines, the rank or the peak list of an earlier
-window are still at work. ``sts_busy`` is
-high from the first window start of a search until its last beat is taken or
-the search is aborted. ``sts_overflow`` is the saturation flag of the current
-search. ``sts_lags`` and
-``sts_busy_cycles`` count as defined in the specification section *Lag engine
-schedule*, change in the ``clk`` domain, and are read through ``LAGS`` and
-``BUSY``.
+low in the cycle after every ``seq_win_start``, and at least while the lag
+engines, the rank or the peak list of an earlier window are still at work.
+``sts_busy`` rises in the second cycle after the ``seq_win_start`` that
+carries ``seq_first``, and falls in the cycle after the last beat is taken, or
+by the second cycle after ``seq_abort``. ``sts_overflow`` is the saturation
+flag of the current search and holds until the first window start of the
+next search. ``sts_lags`` and ``sts_busy_cycles`` count as defined in the
+specification section *Lag engine schedule*, change in the ``clk`` domain,
+and are read through ``LAGS`` and ``BUSY``.
 
 7 Requests that meet
 ====================
@@ -465,9 +490,7 @@ meeting, the table says so.
      - Both are accepted. The read returns the value before the write.
    * - AXI access during ``rst_n``
      - Configuration and interrupt registers and ``ID`` answer as usual. Core
-       resources answer SLVERR with data 0 from the rise of the core
-       reset state in the AXI domain until its fall. An access pending
-       when it rises also answers SLVERR.
+       resources answer as the table in section 3.1 gives.
    * - AXI access during ``aresetn``
      - No ready is given and no response is returned. A transfer in progress
        when ``aresetn`` falls is dropped, as AXI requires.
@@ -498,10 +521,9 @@ meeting, the table says so.
    * - START around the rise of ``rst_n``
      - Taken or lost as given in section 3.6.
    * - START and configuration writes
-     - The core copies the configuration within two ``clk`` cycles of the
-       START write response, before any later write can complete. A write
-       answered before START is used by the search, and one issued after it
-       is not.
+     - The core copies the configuration when it takes START (section 3.6),
+       before any later write can complete. A write answered before START is
+       used by the search, and one issued after it is not.
    * - ABORT
      - Stops the search at once. No further record is written,
        ``STATUS.DONE`` and ``IRQ_STATUS.DONE`` are not set, the search count

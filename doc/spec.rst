@@ -74,12 +74,12 @@ The table below states what each reset does alone.
 ============  ===========================================================  =======================
 Reset         Effect                                                       Minimum length
 ============  ===========================================================  =======================
-``rst_n``     Clears the pass-through, the datapath, the sequencer, the    8 ``clk`` cycles
-              partitions, the FFT and identity test, the result writer     (4 ``aclk`` cycles)
-              and the result write pointer. The register file, interrupt
-              status and the SRAM contents are kept. AXI accesses to core
-              resources complete with SLVERR from assertion until the
-              synchronized core reset state has fallen in the AXI domain.
+``rst_n``     Clears the valid stages of the pass-through, the datapath,   8 ``clk`` cycles
+              the sequencer, the partitions, the FFT and identity test,    (4 ``aclk`` cycles)
+              the result writer and the result write pointer. The
+              register file, interrupt status and the SRAM contents are
+              kept. AXI accesses to core resources answer as given in
+              the Palembango-RIM interface, section 3.1.
 ``aresetn``   Clears the AXI slave, the register file (to its reset         4 ``aclk`` cycles
               values) and the interrupt status. A running search keeps
               its shadowed configuration and completes.
@@ -193,7 +193,10 @@ samples is ``BINS = floor((P - WIN_START - 4272) / 32)``, 1,024 bins for the
 
 A search period's window is opened only when every partition reports ready;
 otherwise the sequencer waits for the next search period and does not count
-the skipped one.
+the skipped one. A partition is ready again within 800 input samples after the
+last sample of a search window, so only a window that opens sooner, after a
+strobe that ends a period early, can be skipped. Inside that time the outcome
+is free.
 
 4.3 Frequency shift
 -------------------
@@ -325,17 +328,17 @@ reference r is a candidate when ``A_r[b] > THRESHOLD``, ``A_r[b] > A_r[b-1]``
 and ``A_r[b] >= A_r[b+1]``, where a neighbour outside the window counts as
 lower. The earlier of two equal neighbours therefore wins, and neighbours
 within one bin of a candidate are suppressed. Candidates of all three
-references are ordered by power, then by reference, then by bin, and the
-first eight form the peak list.
+references are ordered by power, highest first, then by reference and by bin,
+lowest first, and the first eight form the peak list.
 
 4.10 Merge
 ----------
 
-The top orders the valid entries of the four peak lists by power, then by
-beam, then by list position. It takes them in that order and drops an entry
-when an entry already taken has the same N_ID_2, another beam and a bin that
-differs by at most one. The first eight taken are the candidates, numbered 0
-to 7 in that order.
+The top orders the valid entries of the four peak lists by power, highest
+first, then by beam and by list position, lowest first. It takes them in that
+order and drops an entry when an entry already taken has the same N_ID_2,
+another beam and a bin that differs by at most one. The first eight taken are
+the candidates, numbered 0 to 7 in that order.
 
 4.11 Capture
 ------------
@@ -453,9 +456,8 @@ until its results are written, so neither a write nor ``aresetn`` changes a
 running search. START while ``STATUS.BUSY`` is set is ignored. ABORT stops a
 running search at once; no record is written and DONE is not set.
 
-STATUS, LAGS, BUSY and RESULTS are core resources. An access to one of them
-while the synchronized core reset state is set in the AXI domain, or when it
-rises while the access is pending, completes with SLVERR and read data 0.
+STATUS, LAGS, BUSY and RESULTS are core resources. Their response around a
+core reset is given in the Palembango-RIM interface, section 3.1.
 
 6 Partition ports
 =================
