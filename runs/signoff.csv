@@ -1,18 +1,18 @@
 name,figure,value
 rim_beam,bench_cycles,64873
 rim_beam,bench_lags_per_kcycle,101
-rim_beam,cell_area_um2,889548
-rim_beam,core_area_um2,1.81021e+06
-rim_beam,die_area_um2,1.82356e+06
+rim_beam,cell_area_um2,893400
+rim_beam,core_area_um2,1.80967e+06
+rim_beam,die_area_um2,1.82302e+06
 rim_beam,excepted_endpoints,0
 rim_beam,exceptions,4
-rim_beam,hold_slack_ns,0.118354
+rim_beam,hold_slack_ns,0.103762
 rim_beam,period_ns,6.51
-rim_beam,power_mw,54.3057
-rim_beam,setup_slack_ns,0.708945
-rim_beam,synth_cells,40427
+rim_beam,power_mw,54.469
+rim_beam,setup_slack_ns,0.68662
+rim_beam,synth_cells,40329
 rim_beam,timed_endpoints,32652
-rim_beam,wire_length_um,2.16647e+06
+rim_beam,wire_length_um,2.14801e+06
 rim_top,bench_cycles,259201
 rim_top,bench_lags_per_kcycle,101
 rim_top,bench_passthrough_cycles,3

@@ -34,43 +34,40 @@ library (rim_beam) {
   lu_table_template(template_1) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
-    index_2("0,0.0186,0.039173,0.0966,0.174,0.3294,0.6408,1.263,2.50709");
+    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0,0.0186,0.039163,0.0966,0.174,0.3294,0.6408,1.263,2.506422");
   }
   lu_table_template(template_2) {
     variable_1 : related_pin_transition;
-    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
+    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
   }
   lu_table_template(template_3) {
     variable_1 : input_net_transition;
-    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
+    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
   }
   lu_table_template(template_4) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
-    index_2("0.0549406,0.1872,0.5184,1.4400001,2.4000001");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0.0707687,0.312,1.4400001,2.4000001");
   }
   lu_table_template(template_5) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0549406,0.1872,0.312,0.5184,0.864,1.4400001,2.4000001");
+    index_1("0.0707687,0.1872,0.312,0.5184,0.864,1.4400001,2.4000001");
   }
   lu_table_template(template_6) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
-    index_2("0.0549406,0.1872,0.864,1.4400001,2.4000001");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0.0707687,0.5184,1.4400001,2.4000001");
   }
   lu_table_template(template_7) {
-    variable_1 : total_output_net_capacitance;
-    index_1("0.0549406,0.1872,0.312,0.5184,1.4400001,2.4000001");
-  }
-  lu_table_template(template_8) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
-    index_2("0,0.0186,0.038703,0.0966,0.174,0.3294,0.6408,1.263,2.476967");
+    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0,0.0186,0.03874,0.0966,0.174,0.3294,0.6408,1.263,2.479367");
   }
+  
   
   
   
@@ -79,25 +76,25 @@ library (rim_beam) {
   lu_table_template(template_14) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039167,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
-    index_2("0,0.0186,0.039177,0.0966,0.174,0.3294,0.6408,1.263,2.507301");
+    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0,0.0186,0.039168,0.0966,0.174,0.3294,0.6408,1.263,2.506763");
   }
   
-  lu_table_template(template_16) {
+  
+  lu_table_template(template_17) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
-    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.506679");
-    index_2("0.004573,0.0234,0.18,0.3");
-  }
-  lu_table_template(template_17) {
-    variable_1 : total_output_net_capacitance;
-    index_1("0.004573,0.0234,0.039,0.108,0.18,0.3");
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0.0031982,0.0234,0.18,0.3");
   }
   lu_table_template(template_18) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.004573,0.0234,0.039,0.0648,0.108,0.18,0.3");
+    index_1("0.0031982,0.0234,0.039,0.0648,0.18,0.3");
   }
-  
+  lu_table_template(template_19) {
+    variable_1 : total_output_net_capacitance;
+    index_1("0.0031982,0.0234,0.039,0.0648,0.108,0.18,0.3");
+  }
   
   
   
@@ -548,7 +545,7 @@ library (rim_beam) {
   }
 
   cell ("rim_beam") {
-    area : 1759895.330;
+    area : 1759703.532;
     is_macro_cell : true;
     timing_model_type : extracted;
     pg_pin("VDD") {
@@ -561,122 +558,122 @@ library (rim_beam) {
     }
     pin("bm_valid") {
       direction : input;
-      capacitance : 0.0042;
-      rise_capacitance : 0.004178;
-      rise_capacitance_range (0.004178, 0.004178);
-      fall_capacitance : 0.004208;
-      fall_capacitance_range (0.004208, 0.004208);
-      max_transition : 2.50709;
+      capacitance : 0.0112;
+      rise_capacitance : 0.011176;
+      rise_capacitance_range (0.011176, 0.011176);
+      fall_capacitance : 0.010890;
+      fall_capacitance_range (0.010890, 0.010890);
+      max_transition : 2.50642;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_1) {
- values("0.5558,0.54755,0.53843,0.513,0.48984,0.4561,0.40884,0.34665,0.27567",\
- "0.56411,0.55586,0.54674,0.52131,0.49814,0.46441,0.41714,0.35495,0.28398",\
- "0.57338,0.56513,0.55601,0.53058,0.50741,0.47368,0.42641,0.36422,0.29325",\
- "0.59944,0.59119,0.58207,0.55664,0.53347,0.49974,0.45247,0.39028,0.31931",\
- "0.62519,0.61694,0.60782,0.58239,0.55923,0.52549,0.47823,0.41604,0.34506",\
- "0.66147,0.65322,0.6441,0.61867,0.59551,0.56177,0.51451,0.45232,0.38134",\
- "0.71683,0.70858,0.69945,0.67403,0.65086,0.61713,0.56986,0.50767,0.43669",\
- "0.79376,0.78551,0.77639,0.75096,0.7278,0.69406,0.6468,0.58461,0.51363",\
- "0.89661,0.88836,0.87924,0.85381,0.83065,0.79691,0.74965,0.68746,0.61648");
+ values("0.58304,0.57401,0.56404,0.53634,0.51081,0.47273,0.41822,0.34113,0.23872",\
+ "0.58991,0.58088,0.5709,0.54321,0.51768,0.4796,0.42509,0.348,0.24559",\
+ "0.59757,0.58854,0.57857,0.55088,0.52534,0.48726,0.43275,0.35566,0.25325",\
+ "0.61926,0.61023,0.60025,0.57256,0.54702,0.50894,0.45443,0.37735,0.27494",\
+ "0.63919,0.63016,0.62018,0.59249,0.56696,0.52888,0.47437,0.39728,0.29487",\
+ "0.66867,0.65964,0.64966,0.62197,0.59643,0.55836,0.50385,0.42676,0.32435",\
+ "0.71496,0.70593,0.69595,0.66826,0.64272,0.60465,0.55013,0.47305,0.37064",\
+ "0.7821,0.77307,0.7631,0.7354,0.70987,0.67179,0.61728,0.54019,0.43778",\
+ "0.8716,0.86257,0.85259,0.8249,0.79936,0.76128,0.70677,0.62968,0.52727");
         }
         fall_constraint(template_1) {
- values("0.5586,0.54924,0.53888,0.50999,0.48024,0.43341,0.36371,0.26849,0.13911",\
- "0.56691,0.55754,0.54718,0.5183,0.48855,0.44171,0.37201,0.27679,0.14742",\
- "0.57618,0.56681,0.55645,0.52757,0.49782,0.45098,0.38128,0.28606,0.15669",\
- "0.60224,0.59287,0.58251,0.55363,0.52388,0.47704,0.40734,0.31212,0.18275",\
- "0.62799,0.61863,0.60827,0.57938,0.54963,0.5028,0.4331,0.33788,0.2085",\
- "0.66427,0.65491,0.64454,0.61566,0.58591,0.53907,0.46938,0.37416,0.24478",\
- "0.71963,0.71026,0.6999,0.67102,0.64126,0.59443,0.52473,0.42951,0.30014",\
- "0.79656,0.7872,0.77683,0.74795,0.7182,0.67137,0.60167,0.50645,0.37707",\
- "0.89941,0.89005,0.87969,0.8508,0.82105,0.77422,0.70452,0.6093,0.47992");
+ values("0.55446,0.54564,0.5359,0.50883,0.48292,0.4439,0.38851,0.31652,0.22366",\
+ "0.56133,0.55251,0.54277,0.5157,0.48979,0.45077,0.39538,0.32339,0.23053",\
+ "0.56899,0.56018,0.55043,0.52336,0.49745,0.45843,0.40305,0.33105,0.23819",\
+ "0.59068,0.58186,0.57212,0.54505,0.51914,0.48012,0.42473,0.35274,0.25988",\
+ "0.61061,0.60179,0.59205,0.56498,0.53907,0.50005,0.44466,0.37267,0.27981",\
+ "0.64009,0.63127,0.62153,0.59446,0.56855,0.52953,0.47414,0.40215,0.30929",\
+ "0.68638,0.67756,0.66782,0.64075,0.61484,0.57582,0.52043,0.44844,0.35558",\
+ "0.75352,0.7447,0.73496,0.70789,0.68198,0.64296,0.58757,0.51558,0.42272",\
+ "0.84302,0.8342,0.82445,0.79738,0.77147,0.73246,0.67707,0.60508,0.51222");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_1) {
- values("-0.07835,-0.06923,-0.05915,-0.03105,-0.00544,0.03184,0.08409,0.15282,0.23127",\
- "-0.08587,-0.07675,-0.06666,-0.03856,-0.01296,0.02433,0.07657,0.14531,0.22376",\
- "-0.09425,-0.08514,-0.07505,-0.04695,-0.02134,0.01594,0.06818,0.13692,0.21537",\
- "-0.11783,-0.10871,-0.09863,-0.07053,-0.04492,-0.00764,0.04461,0.11334,0.19179",\
- "-0.14113,-0.13202,-0.12193,-0.09383,-0.06822,-0.03094,0.0213,0.09004,0.16849",\
- "-0.17396,-0.16484,-0.15475,-0.12665,-0.10105,-0.06376,-0.01152,0.05722,0.13567",\
- "-0.22404,-0.21492,-0.20484,-0.17673,-0.15113,-0.11384,-0.0616,0.00714,0.08559",\
- "-0.29365,-0.28453,-0.27444,-0.24634,-0.22074,-0.18345,-0.13121,-0.06247,0.01598",\
- "-0.3867,-0.37759,-0.3675,-0.3394,-0.31379,-0.27651,-0.22427,-0.15553,-0.07708");
+ values("-0.24822,-0.23824,-0.22721,-0.1966,-0.16838,-0.12629,-0.06604,0.01916,0.13235",\
+ "-0.25443,-0.24445,-0.23342,-0.20282,-0.17459,-0.13251,-0.07226,0.01295,0.12613",\
+ "-0.26137,-0.25139,-0.24036,-0.20975,-0.18153,-0.13944,-0.07919,0.00601,0.1192",\
+ "-0.28099,-0.27101,-0.25998,-0.22938,-0.20115,-0.15907,-0.09882,-0.01361,0.09958",\
+ "-0.29904,-0.28906,-0.27803,-0.24742,-0.2192,-0.17711,-0.11686,-0.03166,0.08153",\
+ "-0.32573,-0.31575,-0.30472,-0.27412,-0.24589,-0.2038,-0.14355,-0.05835,0.05484",\
+ "-0.36765,-0.35767,-0.34664,-0.31603,-0.28781,-0.24572,-0.18547,-0.10027,0.01292",\
+ "-0.42846,-0.41848,-0.40746,-0.37685,-0.34862,-0.30654,-0.24629,-0.16109,-0.0479",\
+ "-0.50957,-0.49959,-0.48856,-0.45796,-0.42973,-0.38764,-0.32739,-0.24219,-0.129");
         }
         fall_constraint(template_1) {
- values("-0.07718,-0.06683,-0.05538,-0.02346,0.00943,0.06119,0.13823,0.24347,0.38647",\
- "-0.0847,-0.07435,-0.0629,-0.03097,0.00191,0.05368,0.13071,0.23596,0.37895",\
- "-0.09309,-0.08273,-0.07128,-0.03936,-0.00647,0.04529,0.12233,0.22757,0.37056",\
- "-0.11666,-0.10631,-0.09486,-0.06294,-0.03005,0.02171,0.09875,0.20399,0.34699",\
- "-0.13997,-0.12961,-0.11816,-0.08624,-0.05335,-0.00159,0.07545,0.18069,0.32368",\
- "-0.17279,-0.16244,-0.15098,-0.11906,-0.08618,-0.03441,0.04262,0.14787,0.29086",\
- "-0.22287,-0.21252,-0.20107,-0.16914,-0.13626,-0.0845,-0.00746,0.09778,0.24078",\
- "-0.29248,-0.28213,-0.27068,-0.23875,-0.20587,-0.1541,-0.07707,0.02818,0.17117",\
- "-0.38554,-0.37518,-0.36373,-0.33181,-0.29892,-0.24716,-0.17012,-0.06488,0.07812");
+ values("-0.19548,-0.18574,-0.17497,-0.14505,-0.11641,-0.07328,-0.01207,0.0675,0.17014",\
+ "-0.2017,-0.19195,-0.18118,-0.15126,-0.12263,-0.0795,-0.01828,0.06129,0.16392",\
+ "-0.20863,-0.19889,-0.18812,-0.1582,-0.12956,-0.08644,-0.02522,0.05435,0.15699",\
+ "-0.22826,-0.21851,-0.20774,-0.17782,-0.14919,-0.10606,-0.04484,0.03473,0.13736",\
+ "-0.2463,-0.23656,-0.22579,-0.19587,-0.16723,-0.12411,-0.06289,0.01668,0.11932",\
+ "-0.27299,-0.26325,-0.25248,-0.22256,-0.19392,-0.1508,-0.08958,-0.01001,0.09263",\
+ "-0.31491,-0.30517,-0.2944,-0.26448,-0.23584,-0.19272,-0.1315,-0.05193,0.05071",\
+ "-0.37573,-0.36598,-0.35521,-0.32529,-0.29666,-0.25353,-0.19231,-0.11274,-0.01011",\
+ "-0.45683,-0.44709,-0.43632,-0.4064,-0.37776,-0.33464,-0.27342,-0.19385,-0.09121");
         }
       }
     }
     pin("clk") {
       direction : input;
       clock : true;
-      capacitance : 0.0234;
-      rise_capacitance : 0.023378;
-      rise_capacitance_range (0.023378, 0.023378);
-      fall_capacitance : 0.022575;
-      fall_capacitance_range (0.022575, 0.022575);
-      max_transition : 2.50668;
+      capacitance : 0.0452;
+      rise_capacitance : 0.045230;
+      rise_capacitance_range (0.045230, 0.045230);
+      fall_capacitance : 0.043682;
+      fall_capacitance_range (0.043682, 0.043682);
+      max_transition : 2.50339;
       timing() {
         related_pin : "clk";
         timing_type : min_pulse_width;
         rise_constraint(template_2) {
- values("0.37574,0.37671,0.37788,0.38138,0.38476,0.38732,0.39307,0.40788,0.43345");
+ values("0.43001,0.43091,0.43183,0.4347,0.43748,0.44023,0.44617,0.46124,0.48529");
         }
         fall_constraint(template_2) {
- values("0.36179,0.36239,0.36295,0.3643,0.36573,0.37017,0.3749,0.37395,0.3663");
+ values("0.34023,0.34061,0.34113,0.34231,0.34324,0.3461,0.34882,0.34562,0.33698");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : minimum_period;
         rise_constraint(scalar) {
-          values("3.63362");
+          values("3.65476");
         }
         fall_constraint(scalar) {
-          values("3.63362");
+          values("3.65476");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
         cell_rise(template_3) {
- values("0.52794,0.53585,0.54467,0.56949,0.59402,0.62857,0.68128,0.75455,0.8525");
+ values("0.53718,0.54372,0.55102,0.57169,0.59069,0.61881,0.66297,0.72705,0.81255");
         }
         cell_fall(template_3) {
- values("0.54126,0.54899,0.55752,0.58126,0.60481,0.64031,0.69251,0.75791,0.83925");
+ values("0.53505,0.54134,0.54843,0.56826,0.58635,0.61452,0.65708,0.71203,0.78117");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(template_3) {
- values("1.10123,1.10914,1.11796,1.14277,1.16729,1.20182,1.25451,1.32774,1.42563");
+ values("1.16866,1.17521,1.1825,1.20316,1.22214,1.25021,1.2943,1.35824,1.44348");
         }
         cell_fall(template_3) {
- values("1.10002,1.10775,1.11627,1.14,1.16354,1.19902,1.2512,1.31655,1.39782");
+ values("1.17349,1.17978,1.18687,1.20668,1.22474,1.25287,1.29535,1.35016,1.41905");
         }
       }
     }
     pin("pk_last") {
       direction : output;
-      capacitance : 0.0549;
-      rise_capacitance : 0.054941;
-      rise_capacitance_range (0.054941, 0.054941);
-      fall_capacitance : 0.054941;
-      fall_capacitance_range (0.054941, 0.054941);
+      capacitance : 0.0708;
+      rise_capacitance : 0.070769;
+      rise_capacitance_range (0.070769, 0.070769);
+      fall_capacitance : 0.070769;
+      fall_capacitance_range (0.070769, 0.070769);
       max_transition : 2.50740;
       max_capacitance : 2.40000;
       timing() {
@@ -684,117 +681,117 @@ library (rim_beam) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_4) {
- values("1.69362,1.75846,1.90213,2.28477,2.67934",\
- "1.73518,1.80002,1.94369,2.32633,2.7209",\
- "1.75971,1.82455,1.96822,2.35086,2.74542",\
- "1.79426,1.8591,2.00277,2.38541,2.77997",\
- "1.84698,1.91182,2.05549,2.43813,2.83269",\
- "1.92025,1.98509,2.12876,2.5114,2.90596",\
- "2.0182,2.08304,2.22671,2.60935,3.00392");
+ values("1.62505,1.74449,2.27646,2.72619",\
+ "1.65955,1.77899,2.31096,2.76069",\
+ "1.67854,1.79799,2.32996,2.77968",\
+ "1.70664,1.82609,2.35805,2.80778",\
+ "1.75076,1.87021,2.40218,2.8519",\
+ "1.81478,1.93423,2.4662,2.91592",\
+ "1.90015,2.0196,2.55157,3.00129");
         }
         rise_transition(template_5) {
- values("0.05203,0.14279,0.23823,0.40152,0.67994,1.14471,1.91921");
+ values("0.05928,0.15581,0.26937,0.4617,0.7848,1.32246,2.21969");
         }
-        cell_fall(template_6) {
- values("1.48771,1.54372,1.8012,2.0165,2.37389",\
- "1.52927,1.58528,1.84275,2.05806,2.41545",\
- "1.5538,1.6098,1.86728,2.08258,2.43998",\
- "1.58835,1.64435,1.90183,2.11713,2.47453",\
- "1.64107,1.69707,1.95455,2.16985,2.52725",\
- "1.71434,1.77034,2.02782,2.24312,2.60052",\
- "1.81229,1.8683,2.12578,2.34108,2.69847");
+        cell_fall(template_4) {
+ values("1.50388,1.61302,2.10502,2.52277",\
+ "1.53838,1.64752,2.13953,2.55728",\
+ "1.55738,1.66652,2.15852,2.57627",\
+ "1.58547,1.69462,2.18662,2.60437",\
+ "1.6296,1.73874,2.23074,2.64849",\
+ "1.69362,1.80276,2.29476,2.71251",\
+ "1.77899,1.88813,2.38013,2.79788");
         }
         fall_transition(template_5) {
- values("0.04152,0.12712,0.21635,0.36868,0.62469,1.05166,1.76366");
+ values("0.05316,0.14302,0.24967,0.4287,0.72891,1.22969,2.06465");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_4) {
- values("1.8404,1.90526,2.04896,2.43165,2.82617",\
- "1.88196,1.94682,2.09052,2.47321,2.86773",\
- "1.90649,1.97135,2.11505,2.49774,2.89226",\
- "1.94104,2.0059,2.1496,2.53229,2.92681",\
- "1.99376,2.05862,2.20232,2.58501,2.97953",\
- "2.06703,2.13189,2.27559,2.65828,3.0528",\
- "2.16498,2.22984,2.37354,2.75623,3.15075");
+ values("2.4922,2.61175,3.1438,3.59355",\
+ "2.5267,2.64625,3.1783,3.62805",\
+ "2.5457,2.66525,3.1973,3.64704",\
+ "2.57379,2.69334,3.2254,3.67514",\
+ "2.61792,2.73747,3.26952,3.71926",\
+ "2.68194,2.80148,3.33354,3.78328",\
+ "2.76731,2.88686,3.41891,3.86865");
         }
         rise_transition(template_5) {
- values("0.05207,0.1428,0.23823,0.40153,0.67994,1.14479,1.91921");
+ values("0.05937,0.15584,0.26938,0.46172,0.78481,1.32247,2.21971");
         }
         cell_fall(template_6) {
- values("1.60519,1.66131,1.91897,2.13429,2.49172",\
- "1.64675,1.70286,1.96052,2.17585,2.53328",\
- "1.67128,1.72739,1.98505,2.20038,2.55781",\
- "1.70583,1.76194,2.0196,2.23493,2.59236",\
- "1.75855,1.81466,2.07232,2.28765,2.64508",\
- "1.83182,1.88793,2.14559,2.36092,2.71835",\
- "1.92977,1.98589,2.24355,2.45887,2.81631");
+ values("2.24588,2.44551,2.84711,3.26486",\
+ "2.28038,2.48001,2.88161,3.29936",\
+ "2.29938,2.499,2.9006,3.31836",\
+ "2.32747,2.5271,2.9287,3.34645",\
+ "2.3716,2.57122,2.97282,3.39058",\
+ "2.43562,2.63524,3.03684,3.45459",\
+ "2.52099,2.72061,3.12221,3.53997");
         }
-        fall_transition(template_7) {
- values("0.04166,0.12717,0.21636,0.36869,1.05166,1.76368");
+        fall_transition(template_5) {
+ values("0.0532,0.14304,0.24968,0.4287,0.72893,1.22969,2.06466");
         }
       }
     }
     pin("pk_ready") {
       direction : input;
-      capacitance : 0.0677;
-      rise_capacitance : 0.067700;
-      rise_capacitance_range (0.067700, 0.067700);
-      fall_capacitance : 0.067612;
-      fall_capacitance_range (0.067612, 0.067612);
-      max_transition : 2.47697;
+      capacitance : 0.0752;
+      rise_capacitance : 0.075204;
+      rise_capacitance_range (0.075204, 0.075204);
+      fall_capacitance : 0.075213;
+      fall_capacitance_range (0.075213, 0.075213);
+      max_transition : 2.47937;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
-        rise_constraint(template_8) {
- values("0.39252,0.38372,0.37421,0.35146,0.32901,0.29326,0.23939,0.16317,0.05738",\
- "0.40083,0.39203,0.38252,0.35976,0.33731,0.30157,0.2477,0.17147,0.06568",\
- "0.4101,0.4013,0.39179,0.36903,0.34658,0.31084,0.25697,0.18074,0.07495",\
- "0.43616,0.42736,0.41785,0.39509,0.37264,0.3369,0.28303,0.2068,0.10101",\
- "0.46191,0.45311,0.4436,0.42085,0.3984,0.36265,0.30878,0.23256,0.12677",\
- "0.49819,0.48939,0.47988,0.45712,0.43468,0.39893,0.34506,0.26883,0.16305",\
- "0.55355,0.54475,0.53524,0.51248,0.49003,0.45429,0.40041,0.32419,0.2184",\
- "0.63048,0.62168,0.61217,0.58941,0.56697,0.53122,0.47735,0.40112,0.29534",\
- "0.73333,0.72453,0.71502,0.69226,0.66982,0.63407,0.5802,0.50398,0.39819");
+        rise_constraint(template_7) {
+ values("0.45812,0.45031,0.44185,0.42169,0.40279,0.37416,0.33328,0.27602,0.19802",\
+ "0.46499,0.45718,0.44872,0.42856,0.40966,0.38103,0.34015,0.28289,0.20489",\
+ "0.47266,0.46484,0.45638,0.43622,0.41732,0.3887,0.34782,0.29055,0.21255",\
+ "0.49435,0.48654,0.47807,0.45791,0.43901,0.41039,0.36951,0.31224,0.23424",\
+ "0.51429,0.50648,0.49802,0.47786,0.45896,0.43033,0.38945,0.33219,0.25419",\
+ "0.54379,0.53598,0.52752,0.50736,0.48846,0.45983,0.41895,0.36169,0.28369",\
+ "0.59012,0.58231,0.57385,0.55369,0.53479,0.50616,0.46528,0.40802,0.33002",\
+ "0.65734,0.64953,0.64107,0.62091,0.60201,0.57338,0.5325,0.47524,0.39724",\
+ "0.74698,0.73917,0.73071,0.71055,0.69165,0.66302,0.62214,0.56488,0.48688");
         }
-        fall_constraint(template_8) {
- values("0.51342,0.50482,0.49552,0.47292,0.45028,0.41482,0.36311,0.29446,0.20843",\
- "0.52173,0.51313,0.50383,0.48123,0.45859,0.42313,0.37142,0.30277,0.21674",\
- "0.531,0.5224,0.5131,0.4905,0.46785,0.4324,0.38069,0.31204,0.22601",\
- "0.55706,0.54846,0.53916,0.51656,0.49391,0.45846,0.40675,0.3381,0.25207",\
- "0.58282,0.57421,0.56492,0.54231,0.51967,0.48421,0.4325,0.36385,0.27782",\
- "0.61909,0.61049,0.60119,0.57859,0.55595,0.52049,0.46878,0.40013,0.3141",\
- "0.67445,0.66585,0.65655,0.63394,0.6113,0.57585,0.52413,0.45549,0.36946",\
- "0.75138,0.74278,0.73348,0.71088,0.68824,0.65278,0.60107,0.53242,0.44639",\
- "0.85423,0.84563,0.83633,0.81373,0.79109,0.75563,0.70392,0.63527,0.54924");
+        fall_constraint(template_7) {
+ values("0.46546,0.45772,0.44934,0.42947,0.41109,0.38369,0.34546,0.29622,0.23601",\
+ "0.47234,0.46459,0.45621,0.43634,0.41796,0.39056,0.35234,0.30309,0.24288",\
+ "0.48,0.47226,0.46387,0.444,0.42563,0.39823,0.36,0.31075,0.25055",\
+ "0.50169,0.49395,0.48556,0.46569,0.44732,0.41992,0.38169,0.33244,0.27224",\
+ "0.52164,0.51389,0.50551,0.48564,0.46726,0.43986,0.40164,0.35239,0.29218",\
+ "0.55114,0.54339,0.53501,0.51514,0.49676,0.46937,0.43114,0.38189,0.32168",\
+ "0.59747,0.58972,0.58134,0.56147,0.54309,0.5157,0.47747,0.42822,0.36801",\
+ "0.66469,0.65694,0.64856,0.62869,0.61031,0.58292,0.54469,0.49544,0.43523",\
+ "0.75433,0.74658,0.7382,0.71833,0.69995,0.67256,0.63433,0.58508,0.52487");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
-        rise_constraint(template_8) {
- values("0.77345,0.7832,0.79374,0.81899,0.84394,0.88373,0.94396,1.02938,1.15053",\
- "0.76594,0.77569,0.78623,0.81147,0.83642,0.87622,0.93645,1.02187,1.14302",\
- "0.75755,0.7673,0.77784,0.80309,0.82804,0.86783,0.92806,1.01348,1.13463",\
- "0.73398,0.74373,0.75427,0.77951,0.80446,0.84425,0.90448,0.9899,1.11105",\
- "0.71067,0.72043,0.73096,0.75621,0.78116,0.82095,0.88118,0.9666,1.08775",\
- "0.67785,0.6876,0.69814,0.72339,0.74834,0.78813,0.84836,0.93378,1.05493",\
- "0.62777,0.63752,0.64806,0.67331,0.69826,0.73805,0.79828,0.8837,1.00485",\
- "0.55817,0.56792,0.57846,0.6037,0.62865,0.66845,0.72868,0.8141,0.93525",\
- "0.46512,0.47487,0.48541,0.51065,0.53561,0.5754,0.63563,0.72105,0.8422");
+        rise_constraint(template_7) {
+ values("0.58354,0.59217,0.60152,0.62378,0.64464,0.67623,0.72134,0.7845,0.87051",\
+ "0.57733,0.58596,0.5953,0.61757,0.63843,0.67002,0.71512,0.77829,0.8643",\
+ "0.5704,0.57903,0.58837,0.61063,0.6315,0.66309,0.70819,0.77135,0.85737",\
+ "0.55078,0.5594,0.56875,0.59101,0.61188,0.64346,0.68857,0.75173,0.83775",\
+ "0.53274,0.54137,0.55071,0.57298,0.59384,0.62543,0.67053,0.7337,0.81971",\
+ "0.50606,0.51469,0.52404,0.5463,0.56716,0.59875,0.64386,0.70702,0.79303",\
+ "0.46418,0.47281,0.48215,0.50441,0.52528,0.55687,0.60197,0.66513,0.75115",\
+ "0.40342,0.41205,0.42139,0.44365,0.46452,0.49611,0.54121,0.60438,0.69039",\
+ "0.32242,0.33105,0.3404,0.36266,0.38352,0.41511,0.46022,0.52338,0.60939");
         }
-        fall_constraint(template_8) {
- values("0.85739,0.86685,0.87708,0.90188,0.92661,0.96528,1.02149,1.09571,1.1907",\
- "0.84987,0.85934,0.86956,0.89437,0.9191,0.95777,1.01397,1.08819,1.18318",\
- "0.84148,0.85095,0.86118,0.88598,0.91071,0.94938,1.00559,1.07981,1.1748",\
- "0.81791,0.82737,0.8376,0.86241,0.88714,0.9258,0.98201,1.05623,1.15122",\
- "0.79461,0.80407,0.8143,0.83911,0.86384,0.9025,0.95871,1.03293,1.12792",\
- "0.76179,0.77125,0.78148,0.80628,0.83101,0.86968,0.92589,1.00011,1.0951",\
- "0.7117,0.72117,0.7314,0.7562,0.78093,0.8196,0.87581,0.95003,1.04502",\
- "0.6421,0.65157,0.66179,0.6866,0.71133,0.75,0.8062,0.88042,0.97542",\
- "0.54905,0.55852,0.56875,0.59355,0.61828,0.65695,0.71315,0.78737,0.88237");
+        fall_constraint(template_7) {
+ values("0.65225,0.66081,0.67007,0.692,0.71227,0.74248,0.78461,0.83885,0.90508",\
+ "0.64604,0.65459,0.66385,0.68579,0.70605,0.73626,0.77839,0.83263,0.89887",\
+ "0.63911,0.64766,0.65692,0.67885,0.69912,0.72933,0.77146,0.8257,0.89194",\
+ "0.61949,0.62804,0.6373,0.65923,0.6795,0.70971,0.75184,0.80608,0.87232",\
+ "0.60145,0.61,0.61926,0.64119,0.66146,0.69167,0.7338,0.78804,0.85428",\
+ "0.57477,0.58333,0.59259,0.61452,0.63479,0.665,0.70713,0.76137,0.8276",\
+ "0.53289,0.54144,0.5507,0.57263,0.5929,0.62311,0.66524,0.71948,0.78572",\
+ "0.47213,0.48068,0.48994,0.51187,0.53214,0.56235,0.60448,0.65872,0.72496",\
+ "0.39113,0.39968,0.40894,0.43088,0.45114,0.48136,0.52349,0.57773,0.64396");
         }
       }
     }
@@ -803,72 +800,72 @@ library (rim_beam) {
     
     pin("scan_mode") {
       direction : input;
-      capacitance : 0.1867;
-      rise_capacitance : 0.186743;
-      rise_capacitance_range (0.186743, 0.186743);
-      fall_capacitance : 0.186309;
-      fall_capacitance_range (0.186309, 0.186309);
-      max_transition : 2.38342;
+      capacitance : 0.0578;
+      rise_capacitance : 0.057792;
+      rise_capacitance_range (0.057792, 0.057792);
+      fall_capacitance : 0.057506;
+      fall_capacitance_range (0.057506, 0.057506);
+      max_transition : 2.49364;
     }
     
     pin("seq_first") {
       direction : input;
-      capacitance : 0.0035;
-      rise_capacitance : 0.003464;
-      rise_capacitance_range (0.003464, 0.003464);
-      fall_capacitance : 0.003405;
-      fall_capacitance_range (0.003405, 0.003405);
-      max_transition : 2.50730;
+      capacitance : 0.0079;
+      rise_capacitance : 0.007859;
+      rise_capacitance_range (0.007859, 0.007859);
+      fall_capacitance : 0.007801;
+      fall_capacitance_range (0.007801, 0.007801);
+      max_transition : 2.50676;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_14) {
- values("0.57308,0.56523,0.55654,0.5323,0.51107,0.48047,0.43798,0.37928,0.29856",\
- "0.58139,0.57354,0.56485,0.54061,0.51938,0.48878,0.44629,0.38758,0.30687",\
- "0.59066,0.58281,0.57412,0.54988,0.52865,0.49805,0.45556,0.39685,0.31614",\
- "0.61672,0.60887,0.60018,0.57594,0.55471,0.52411,0.48162,0.42291,0.3422",\
- "0.64247,0.63462,0.62593,0.60169,0.58046,0.54986,0.50737,0.44867,0.36795",\
- "0.67875,0.6709,0.66221,0.63797,0.61674,0.58614,0.54365,0.48494,0.40423",\
- "0.7341,0.72625,0.71757,0.69333,0.6721,0.64149,0.599,0.5403,0.45958",\
- "0.81104,0.80319,0.7945,0.77026,0.74903,0.71843,0.67594,0.61724,0.53652",\
- "0.91389,0.90604,0.89735,0.87311,0.85188,0.82128,0.77879,0.72009,0.63937");
+ values("0.58903,0.58123,0.57262,0.54864,0.5277,0.49708,0.45351,0.39176,0.30652",\
+ "0.5959,0.58811,0.57949,0.55551,0.53457,0.50395,0.46038,0.39863,0.31339",\
+ "0.60356,0.59577,0.58715,0.56318,0.54223,0.51162,0.46805,0.4063,0.32106",\
+ "0.62525,0.61746,0.60884,0.58487,0.56392,0.53331,0.48974,0.42799,0.34275",\
+ "0.6452,0.6374,0.62879,0.60481,0.58387,0.55325,0.50968,0.44793,0.36269",\
+ "0.6747,0.66691,0.65829,0.63431,0.61337,0.58275,0.53918,0.47743,0.39219",\
+ "0.72103,0.71324,0.70462,0.68064,0.6597,0.62908,0.58551,0.52376,0.43852",\
+ "0.78825,0.78046,0.77184,0.74786,0.72692,0.6963,0.65273,0.59098,0.50574",\
+ "0.87789,0.8701,0.86148,0.8375,0.81656,0.78594,0.74237,0.68062,0.59538");
         }
         fall_constraint(template_14) {
- values("0.55475,0.54698,0.53839,0.5144,0.49369,0.46434,0.42437,0.37357,0.31092",\
- "0.56306,0.55529,0.54669,0.52271,0.50199,0.47264,0.43268,0.38188,0.31923",\
- "0.57233,0.56456,0.55596,0.53198,0.51126,0.48191,0.44194,0.39115,0.3285",\
- "0.59839,0.59062,0.58202,0.55804,0.53732,0.50797,0.468,0.41721,0.35456",\
- "0.62414,0.61637,0.60778,0.58379,0.56308,0.53373,0.49376,0.44296,0.38031",\
- "0.66042,0.65265,0.64405,0.62007,0.59935,0.57001,0.53004,0.47924,0.41659",\
- "0.71578,0.70801,0.69941,0.67543,0.65471,0.62536,0.58539,0.5346,0.47195",\
- "0.79271,0.78494,0.77634,0.75236,0.73164,0.7023,0.66233,0.61153,0.54888",\
- "0.89556,0.88779,0.8792,0.85521,0.8345,0.80515,0.76518,0.71438,0.65173");
+ values("0.5729,0.56512,0.55651,0.53256,0.5119,0.48211,0.44107,0.3876,0.31967",\
+ "0.57978,0.57199,0.56338,0.53943,0.51878,0.48898,0.44794,0.39447,0.32654",\
+ "0.58744,0.57965,0.57104,0.5471,0.52644,0.49664,0.4556,0.40213,0.33421",\
+ "0.60913,0.60134,0.59274,0.56879,0.54813,0.51834,0.47729,0.42382,0.3559",\
+ "0.62907,0.62129,0.61268,0.58873,0.56807,0.53828,0.49724,0.44377,0.37584",\
+ "0.65858,0.65079,0.64218,0.61823,0.59758,0.56778,0.52674,0.47327,0.40534",\
+ "0.70491,0.69712,0.68851,0.66456,0.64391,0.61411,0.57307,0.5196,0.45167",\
+ "0.77213,0.76434,0.75573,0.73178,0.71113,0.68133,0.64029,0.58682,0.51889",\
+ "0.86177,0.85398,0.84537,0.82142,0.80077,0.77097,0.72993,0.67646,0.60853");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_14) {
- values("-0.41635,-0.40767,-0.39807,-0.37128,-0.34782,-0.31399,-0.26703,-0.20215,-0.11293",\
- "-0.42387,-0.41519,-0.40559,-0.3788,-0.35533,-0.32151,-0.27455,-0.20966,-0.12045",\
- "-0.43225,-0.42358,-0.41397,-0.38718,-0.36372,-0.32989,-0.28293,-0.21805,-0.12884",\
- "-0.45583,-0.44715,-0.43755,-0.41076,-0.3873,-0.35347,-0.30651,-0.24163,-0.15241",\
- "-0.47913,-0.47045,-0.46085,-0.43406,-0.4106,-0.37677,-0.32981,-0.26493,-0.17571",\
- "-0.51195,-0.50328,-0.49368,-0.46689,-0.44342,-0.4096,-0.36263,-0.29775,-0.20854",\
- "-0.56204,-0.55336,-0.54376,-0.51697,-0.4935,-0.45968,-0.41272,-0.34783,-0.25862",\
- "-0.63165,-0.62297,-0.61337,-0.58658,-0.56311,-0.52929,-0.48233,-0.41744,-0.32823",\
- "-0.7247,-0.71602,-0.70642,-0.67963,-0.65617,-0.62234,-0.57538,-0.5105,-0.42128");
+ values("-0.42431,-0.41569,-0.40617,-0.37967,-0.35652,-0.32268,-0.27453,-0.20628,-0.11206",\
+ "-0.43053,-0.42191,-0.41239,-0.38589,-0.36274,-0.3289,-0.28074,-0.21249,-0.11828",\
+ "-0.43746,-0.42885,-0.41932,-0.39282,-0.36967,-0.33584,-0.28768,-0.21943,-0.12522",\
+ "-0.45709,-0.44847,-0.43895,-0.41245,-0.3893,-0.35546,-0.3073,-0.23905,-0.14484",\
+ "-0.47513,-0.46652,-0.45699,-0.43049,-0.40734,-0.3735,-0.32535,-0.2571,-0.16289",\
+ "-0.50182,-0.49321,-0.48368,-0.45718,-0.43403,-0.4002,-0.35204,-0.28379,-0.18958",\
+ "-0.54374,-0.53513,-0.5256,-0.4991,-0.47595,-0.44211,-0.39396,-0.32571,-0.2315",\
+ "-0.60456,-0.59594,-0.58642,-0.55992,-0.53677,-0.50293,-0.45478,-0.38653,-0.29231",\
+ "-0.68566,-0.67705,-0.66752,-0.64102,-0.61787,-0.58404,-0.53588,-0.46763,-0.37342");
         }
         fall_constraint(template_14) {
- values("-0.37656,-0.36797,-0.35847,-0.33196,-0.30906,-0.27663,-0.23245,-0.17631,-0.10706",\
- "-0.38408,-0.37549,-0.36599,-0.33948,-0.31658,-0.28414,-0.23997,-0.18382,-0.11458",\
- "-0.39246,-0.38387,-0.37437,-0.34786,-0.32497,-0.29253,-0.24835,-0.19221,-0.12296",\
- "-0.41604,-0.40745,-0.39795,-0.37144,-0.34854,-0.31611,-0.27193,-0.21579,-0.14654",\
- "-0.43934,-0.43075,-0.42125,-0.39474,-0.37185,-0.33941,-0.29523,-0.23909,-0.16984",\
- "-0.47216,-0.46358,-0.45407,-0.42757,-0.40467,-0.37223,-0.32805,-0.27191,-0.20267",\
- "-0.52225,-0.51366,-0.50416,-0.47765,-0.45475,-0.42231,-0.37814,-0.322,-0.25275",\
- "-0.59186,-0.58327,-0.57377,-0.54726,-0.52436,-0.49192,-0.44775,-0.3916,-0.32236",\
- "-0.68491,-0.67632,-0.66682,-0.64031,-0.61742,-0.58498,-0.5408,-0.48466,-0.41541");
+ values("-0.3871,-0.3785,-0.36898,-0.34251,-0.31968,-0.28675,-0.24139,-0.18229,-0.10721",\
+ "-0.39332,-0.38471,-0.3752,-0.34873,-0.3259,-0.29297,-0.2476,-0.1885,-0.11343",\
+ "-0.40025,-0.39165,-0.38213,-0.35566,-0.33283,-0.2999,-0.25454,-0.19544,-0.12036",\
+ "-0.41988,-0.41127,-0.40176,-0.37529,-0.35246,-0.31953,-0.27416,-0.21506,-0.13999",\
+ "-0.43792,-0.42932,-0.4198,-0.39333,-0.3705,-0.33757,-0.29221,-0.23311,-0.15803",\
+ "-0.46462,-0.45601,-0.44649,-0.42003,-0.39719,-0.36426,-0.3189,-0.2598,-0.18473",\
+ "-0.50653,-0.49793,-0.48841,-0.46194,-0.43911,-0.40618,-0.36082,-0.30172,-0.22664",\
+ "-0.56735,-0.55874,-0.54923,-0.52276,-0.49993,-0.467,-0.42163,-0.36254,-0.28746",\
+ "-0.64845,-0.63985,-0.63033,-0.60387,-0.58103,-0.5481,-0.50274,-0.44364,-0.36856");
         }
       }
     }
@@ -876,68 +873,68 @@ library (rim_beam) {
     
     pin("sts_busy") {
       direction : output;
-      capacitance : 0.0046;
-      rise_capacitance : 0.004573;
-      rise_capacitance_range (0.004573, 0.004573);
-      fall_capacitance : 0.004573;
-      fall_capacitance_range (0.004573, 0.004573);
+      capacitance : 0.0032;
+      rise_capacitance : 0.003198;
+      rise_capacitance_range (0.003198, 0.003198);
+      fall_capacitance : 0.003198;
+      fall_capacitance_range (0.003198, 0.003198);
       max_transition : 2.50740;
       max_capacitance : 0.30000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         sdf_cond : "1'b1";
-        cell_rise(template_16) {
- values("1.39532,1.45339,1.8921,2.2284",\
- "1.43688,1.49494,1.93366,2.26996",\
- "1.4614,1.51947,1.95818,2.29449",\
- "1.49595,1.55402,1.99274,2.32904",\
- "1.54867,1.60674,2.04545,2.38176",\
- "1.62195,1.68001,2.11873,2.45503",\
- "1.7199,1.77797,2.21668,2.55298");
+        cell_rise(template_17) {
+ values("1.40391,1.46524,1.90412,2.24019",\
+ "1.43841,1.49974,1.93862,2.27469",\
+ "1.4574,1.51874,1.95762,2.29369",\
+ "1.4855,1.54683,1.98572,2.32178",\
+ "1.52962,1.59096,2.02984,2.36591",\
+ "1.59364,1.65498,2.09386,2.42993",\
+ "1.67901,1.74035,2.17923,2.5153");
         }
-        rise_transition(template_17) {
- values("0.03737,0.10332,0.1651,0.44213,0.7317,1.21502");
+        rise_transition(template_18) {
+ values("0.03055,0.10285,0.16493,0.26834,0.73156,1.21477");
         }
-        cell_fall(template_16) {
- values("1.36085,1.41052,1.76119,2.02874",\
- "1.40241,1.45208,1.80275,2.0703",\
- "1.42694,1.47661,1.82727,2.09482",\
- "1.46149,1.51116,1.86182,2.12937",\
- "1.51421,1.56388,1.91454,2.18209",\
- "1.58748,1.63715,1.98782,2.25536",\
- "1.68543,1.7351,2.08577,2.35332");
+        cell_fall(template_17) {
+ values("1.38607,1.43854,1.78918,2.05661",\
+ "1.42057,1.47304,1.82368,2.09111",\
+ "1.43956,1.49204,1.84268,2.1101",\
+ "1.46766,1.52014,1.87077,2.1382",\
+ "1.51178,1.56426,1.9149,2.18233",\
+ "1.5758,1.62828,1.97892,2.24634",\
+ "1.66118,1.71365,2.06429,2.33172");
         }
-        fall_transition(template_18) {
- values("0.03068,0.08105,0.12748,0.20553,0.33735,0.55807,0.92389");
+        fall_transition(template_19) {
+ values("0.02577,0.08045,0.1271,0.20525,0.33716,0.55786,0.92355");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
-        cell_rise(template_16) {
- values("1.39576,1.45383,1.89255,2.22885",\
- "1.43732,1.49539,1.9341,2.27041",\
- "1.46185,1.51992,1.95863,2.29494",\
- "1.4964,1.55447,1.99318,2.32949",\
- "1.54912,1.60719,2.0459,2.38221",\
- "1.62239,1.68046,2.11917,2.45548",\
- "1.72034,1.77842,2.21713,2.55343");
+        cell_rise(template_17) {
+ values("1.40432,1.46565,1.90453,2.2406",\
+ "1.43882,1.50015,1.93904,2.2751",\
+ "1.45781,1.51915,1.95803,2.2941",\
+ "1.48591,1.54725,1.98613,2.3222",\
+ "1.53003,1.59137,2.03025,2.36632",\
+ "1.59405,1.65539,2.09427,2.43034",\
+ "1.67942,1.74076,2.17964,2.51571");
         }
-        rise_transition(template_17) {
- values("0.03746,0.10339,0.16518,0.44221,0.73177,1.2151");
+        rise_transition(template_18) {
+ values("0.03058,0.10288,0.16496,0.26836,0.73159,1.2148");
         }
-        cell_fall(template_16) {
- values("1.36164,1.41131,1.76197,2.02952",\
- "1.4032,1.45287,1.80353,2.07108",\
- "1.42772,1.4774,1.82806,2.09561",\
- "1.46227,1.51195,1.86261,2.13016",\
- "1.51499,1.56467,1.91533,2.18288",\
- "1.58827,1.63794,1.9886,2.25615",\
- "1.68622,1.73589,2.08655,2.3541");
+        cell_fall(template_17) {
+ values("1.38693,1.43941,1.79005,2.05748",\
+ "1.42144,1.47391,1.82455,2.09198",\
+ "1.44043,1.49291,1.84354,2.11097",\
+ "1.46853,1.521,1.87164,2.13907",\
+ "1.51265,1.56513,1.91576,2.18319",\
+ "1.57667,1.62914,1.97978,2.24721",\
+ "1.66204,1.71452,2.06515,2.33258");
         }
-        fall_transition(template_18) {
- values("0.03068,0.08105,0.12748,0.20553,0.33735,0.55807,0.92389");
+        fall_transition(template_19) {
+ values("0.02577,0.08045,0.1271,0.20525,0.33716,0.55786,0.92355");
         }
       }
     }
