@@ -18,38 +18,37 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
-The block is delivered as layout TB25 (commit 7acb3bb), with the four
-partitions of layout BG16, each 1624.32 um by 1122.66 um. It measures
-3778.08 um by 2468.34 um (9.326 mm2, 1.53 to 1, run U14). TB25 keeps the
-band and spine of the former layout TB24 (3720.48 um by 2506.14 um, on the
-partitions of BG15) around wider and lower partitions, and was built as
-probe TH27. Every figure below names the run that made it. The outline,
-pins, rows and supply straps of TB25 are read from its final DEF. The
-obstructions, the pins' antenna figures and the timing-view figures of
-sections 2 to 4, 7, 8, 10 and 11 are read from the LEF, GDS and Liberty
-views of hand-off run HV11 on layouts TB25 and BG16 and from their
-read-back check, and the clock window of section 2.2 comes from run IS7
-on TB25.
+The block is delivered as layout TB27 (commit 9c76755), with the four
+partitions of layout BG17, each 1623.84 um by 1122.66 um. It measures
+3777.12 um by 2468.34 um (9.323 mm2, 1.53 to 1, run U16). TB27 keeps the
+band and spine of the former layout TB25 (3778.08 um by 2468.34 um, on the
+partitions of BG16) around partitions 0.48 um narrower. Every figure below
+names the run that made it. The outline, pins, rows and supply straps of
+TB27 are read from its final DEF. The obstructions, the pins' antenna
+figures and the timing-view figures of sections 2 to 4, 7, 8, 10 and 11
+are read from the LEF, GDS and Liberty views of hand-off run HV12 on
+layouts TB27 and BG17 and from their read-back check, and the clock window
+of section 2.2 comes from run IS8 on TB27.
 
-The whole sign-off passed on the partition of layout BG16 in run F14, with
-a worst setup slack of 0.709 ns at the slow corner, a worst hold slack of
-0.118 ns at the fast corner and 54.31 mW at the typical corner on the
-partition's workload. Run F14 signed off the GDS and DEF of BG16 as the
-build of commit 7acb3bb wrote them. On the top the whole sign-off passed
-in run TS12 on layout TB25, which holds every port budget, the clock skew
+The whole sign-off passed on the partition of layout BG17 in run F16, with
+a worst setup slack of 0.687 ns at the slow corner, a worst hold slack of
+0.104 ns at the fast corner and 54.47 mW at the typical corner on the
+partition's workload. Run F16 signed off the GDS and DEF of BG17 as the
+build of commit 9c76755 wrote them. On the top the whole sign-off passed
+in run TS13 on layout TB27, which holds every port budget, the clock skew
 at the port registers, the IR limits and the die goal of 9.327 mm2, with a
-worst setup slack of 0.872 ns at the slow corner and a worst hold slack of
-0.178 ns at the fast corner. The top draws 252.8 mW at the typical corner
-on the workload of TS12, with each partition counted at the 54.31 mW of
-F14. Layout TB25 holds 7,226 hold cells, against 7,250 in the former
-layout TB24 and 1,933 in TB20 (final DEF of each layout, every instance
-named ``holdN`` or of a delay-cell master). Of them, 7,222 are ``holdN``
-cells absent from TB25's database after the tree, which the hold repairs
-after global routing and on the routed layout put in. The shift simulation through every scan
-chain passed on layouts BG16 and TB25 (run OC7). The hold slacks of mode
-``shift`` between the clocks come from run IS1 on layout TS3 (commit
-3242cf0, 3810.24 um by 2422.98 um), whose ports, constraints and clock
-structure the current layout keeps.
+worst setup slack of 0.743 ns at the slow corner and a worst hold slack of
+0.155 ns at the fast corner. The top draws 253.1 mW at the typical corner
+on the workload of TS13, with each partition counted at the 54.47 mW of
+F16. Layout TB27 holds 7,259 hold cells, against 7,226 in the former
+layout TB25 and 1,933 in TB20 (final DEF of each layout, every instance
+named ``holdN`` or of a delay-cell master). Of them, 6,957 are ``holdN``
+cells absent from TB27's database after the tree, which the hold repairs
+after global routing and on the routed layout put in. The shift simulation
+through every scan chain passed on layouts BG17 and TB27 (run OC8). The
+hold slacks of mode ``shift`` between the clocks come from run IS1 on
+layout TS3 (commit 3242cf0, 3810.24 um by 2422.98 um), whose ports,
+constraints and clock structure the current layout keeps.
 
 2 Clocks
 ========
@@ -69,15 +68,16 @@ defined on their ports with waveforms starting at 0, as below.
     create_clock -name clk  -period 6.510  -waveform {0 3.255} [get_ports clk]
     create_clock -name aclk -period 13.020 -waveform {0 6.510} [get_ports aclk]
 
-Inside the block, ``clk`` passes an ``sg13g2_inv_16`` and an
-``sg13g2_inv_8`` to a root ``sg13g2_buf_16`` near the die centre, and ``aclk`` passes 13 ``sg13g2_buf_2`` ahead of its tree, so that
-its edges reach the crossing registers with those of ``clk`` (final DEF of
-layout TB25). The chip's clock network therefore delivers both clocks to
-their pins with coincident rising edges, within the window of section 2.2.
-The two pins lie 2.52 um apart at the foot of the south edge.
+Inside the block, ``clk`` passes two ``sg13g2_inv_16`` to a root
+``sg13g2_buf_16`` near the die centre, and ``aclk`` passes 11
+``sg13g2_buf_2`` ahead of its tree, so that its edges reach the crossing
+registers with those of ``clk`` (final DEF of layout TB27). The chip's
+clock network therefore delivers both clocks to their pins with coincident
+rising edges, within the window of section 2.2. The two pins lie 2.52 um
+apart at the foot of the south edge.
 
 The table below gives the insertion delay from each pin at the sharpest
-input slew of the timing views of hand-off run HV11 on layout TB25
+input slew of the timing views of hand-off run HV12 on layout TB27
 (``max_clock_tree_path`` and ``min_clock_tree_path``, rising edge, in ns).
 The early ``clk`` figure is the SRAMs' clock, which is taken near the root
 of the tree.
@@ -85,23 +85,23 @@ of the tree.
 ======  ===============  ===============  ===============  ===============
 Corner  ``clk`` late     ``clk`` early    ``aclk`` late    ``aclk`` early
 ======  ===============  ===============  ===============  ===============
-slow    2.361            1.099            2.550            2.496
-typ     1.577            0.750            1.631            1.600
-fast    1.128            0.542            1.138            1.096
+slow    2.373            1.060            2.412            2.371
+typ     1.593            0.725            1.548            1.508
+fast    1.163            0.527            1.068            1.032
 ======  ===============  ===============  ===============  ===============
 
 The port budgets of section 4 count from the mean arrival of the clock at
-the port registers, which sign-off run TS12 found on layout TB25 at 2.374,
-1.540 and 1.061 ns on ``clk`` and 2.558, 1.635 and 1.128 ns on ``aclk`` at
-the slow, typical and fast corners, within 0.07 ns of the late insertion
-delay above. The pin capacitance is 0.050 pF on ``clk`` and 0.006 pF on
-``aclk`` at the slow corner (run HV11).
+the port registers, which sign-off run TS13 found on layout TB27 at 2.378,
+1.554 and 1.081 ns on ``clk`` and 2.421, 1.547 and 1.061 ns on ``aclk`` at
+the slow, typical and fast corners, within 0.09 ns of the late insertion
+delay above. The pin capacitance is 0.047 pF on ``clk`` and 0.0044 pF on
+``aclk`` at the slow corner (run HV12).
 
 2.2 Skew between the pins
 -------------------------
 
 A skew between the two pins adds directly to the paths between the clocks.
-Run IS7 (``make clock-window-rim_top``) timed those paths on layout TB25 in
+Run IS8 (``make clock-window-rim_top``) timed those paths on layout TB27 in
 mode ``func`` at each corner, from register to register, with sign-off's
 extraction of that corner, the partitions as their timing views and the
 block's constraints, including the clock uncertainty (0.20 ns setup, 0.05 ns
@@ -114,23 +114,23 @@ they allow.
 ======  =================  =================  =================  =================  ===================
 Corner  clk to aclk setup  clk to aclk hold   aclk to clk setup  aclk to clk hold   Window of ``s``
 ======  =================  =================  =================  =================  ===================
-slow    +3.075             +0.611             +3.624             +0.819             -0.819 to +0.611
-typ     +4.335             +0.364             +4.729             +0.492             -0.492 to +0.364
-fast    +5.058             +0.203             +5.335             +0.329             -0.329 to +0.203
+slow    +2.842             +0.608             +3.208             +0.981             -0.981 to +0.608
+typ     +4.133             +0.382             +4.462             +0.539             -0.539 to +0.382
+fast    +4.881             +0.238             +5.140             +0.304             -0.304 to +0.238
 ======  =================  =================  =================  =================  ===================
 
 The binding window is the fast corner's, so ``aclk`` may reach its pin at
-most 0.203 ns after ``clk`` and at most 0.329 ns before it, beyond the clock
-uncertainty already in the constraints (0.263 ns and 0.241 ns on layout
-TB24, run IS6). At every corner the worst hold path
-from ``clk`` to ``aclk`` ends at ``u_axi_slave.read_pending``. The worst
-hold path from ``aclk`` to ``clk`` ends at ``u_sequencer.win_start[22]`` at
-the slow and typical corners and at ``u_core_access.abort_seen`` at the
-fast corner. Ports were left out, because their budgets count from the
-block's own clock arrival (section 4).
+most 0.238 ns after ``clk`` and at most 0.304 ns before it, beyond the
+clock uncertainty already in the constraints (0.203 ns and 0.329 ns on
+layout TB25, run IS7). At every corner the worst hold path from ``clk`` to
+``aclk`` ends at ``u_axi_slave.irq_status_done``. The worst hold path from
+``aclk`` to ``clk`` ends at ``u_core_access.address[2]`` at the slow and
+typical corners and at ``u_sequencer.bin_count[10]`` at the fast corner.
+Ports were left out, because their budgets count from the block's own clock
+arrival (section 4).
 
 In scan shift both clocks are driven by the same 25 MHz tester clock. Run
-IS7 did not time mode ``shift``. The same window is assumed to hold there,
+IS8 did not time mode ``shift``. The same window is assumed to hold there,
 because on the earlier layout TS3 run IS1 found the hold slacks of
 ``shift`` equal to those of ``func``.
 
@@ -162,9 +162,9 @@ of its synchronizers, ``rst_n`` within 6.510 ns of ``clk`` and ``aresetn``
 within 13.020 ns of ``aclk``, both with ``set_max_delay -ignore_clock_latency``
 and with no removal check. The timing views fold the clock tree into the
 reset arcs and come out optimistic against flat timing at every corner, by
-0.97 to 2.20 ns on ``rst_n`` and 1.05 to 2.40 ns on ``aresetn``, the larger
-figure at the slow corner (read-back check of hand-off run HV11 on layout
-TB25). The chip's constraints must therefore keep these two max-delay
+0.97 to 2.16 ns on ``rst_n`` and 0.98 to 2.26 ns on ``aresetn``, the larger
+figure at the slow corner (read-back check of hand-off run HV12 on layout
+TB27). The chip's constraints must therefore keep these two max-delay
 bounds on the pins rather than time the resets by the views.
 In scan mode both resets reach the registers through the synchronizers'
 bypass and are timed as tester inputs (section 4).
@@ -244,12 +244,12 @@ the mean arrival of the port's clock at the block's registers, not from the
 clock pin, once the tree is built (``at_mean_arrival`` of the sign-off
 command's SDC procedures). The clock's insertion delay of section 2.1 lies
 between the pin and that reference, so a budget seen from the pins is later
-by about the late insertion delay, 2.36 ns for ``clk`` and 2.55 ns for
+by about the late insertion delay, 2.37 ns for ``clk`` and 2.41 ns for
 ``aclk`` at the slow corner. The timing views give the same requirements
 against the clock pins, and are the model that the chip is timed with. At
-the slow corner of the views of hand-off run HV11, for example,
-``smp_in_valid`` needs up to 1.737 ns of hold, and ``smp_out_valid``
-arrives up to 5.03 ns after ``clk`` at its pin at the largest load and
+the slow corner of the views of hand-off run HV12, for example,
+``smp_in_valid`` needs up to 1.884 ns of hold, and ``smp_out_valid``
+arrives up to 5.01 ns after ``clk`` at its pin at the largest load and
 clock slew of its table.
 
 5 Programming
@@ -351,7 +351,7 @@ writes no records.
 ======
 
 The pins of ``rim_top`` lie on the west, east and south edges, as listed
-below from the final DEF of layout TB25. Every signal pin is a rectangle of
+below from the final DEF of layout TB27. Every signal pin is a rectangle of
 0.20 um by 0.72 um, on Metal3 at the west and east edges and on Metal2 at
 the south edge, with its long side into the block.
 
@@ -379,15 +379,15 @@ the south edge, with its long side into the block.
    * - South
      - Metal2
      - 2.52
-     - x 1688.82 to 2074.38
+     - x 1688.40 to 2073.96
      - From west to east, ``scan_in[15]`` down to ``scan_in[0]``, the write
        address, data, strobe and response channels, ``frame_strobe``,
        ``scan_mode``, ``rst_n``, ``clk``, then ``aclk``, ``aresetn``,
        ``scan_en``, ``irq``, the read address and data channels, and
        ``scan_out[0]`` to ``scan_out[15]``
 
-``clk`` and ``aclk`` straddle the die's centre line (x 1889.04 um), at x
-1887.90 um and 1890.42 um. Spans and positions are those of the pins'
+``clk`` and ``aclk`` straddle the die's centre line (x 1888.56 um), at x
+1887.48 um and 1890.00 um. Spans and positions are those of the pins'
 centres. Within each channel the bits run in ascending order from west to
 east. The order is the placement script's, not that of the
 specification's port table.
@@ -399,22 +399,22 @@ specification's port table.
 -----------
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. In
-the final DEF of layout TB25 both are pins on TopMetal2 only, on horizontal
-straps, 27 of ``VDD`` and 28 of ``VSS``, each 8.00 um wide, 90 um apart
-and running from x 2.88 um to x 3775.20 um, that is across the core and
-2.88 um short of the west and east edges. The top ``VSS`` strap is
-centred at y 2453.78 um and the top ``VDD`` strap at y 2408.78 um, and
-both rails step downwards at the same pitch to ``VDD`` at y 68.78 um and
-``VSS`` at y 23.78 um, so the two rails alternate 45 um apart. On layout
-TB24 each rail had 28 straps, with ``VDD`` on top. Sign-off fed every
-strap as an ideal supply (run TS12), so the chip's grid joins every strap
-of both rails, on TopMetal2 at its west and east ends, since no layer lies above it. In
-the GDS of hand-off run HV11 the 2.88 um margins hold no TopMetal2 shape of
-the block (drawn, pin or fill), and the straps' drawn and pin shapes end
-at x 2.88 um and x 3775.20 um. The LEF's obstruction covers them, so a
-chip tool that honours it cannot reach the straps' ends, and the joins must
-be drawn by the chip's grid set-up. No other layer carries supply at the
-block's boundary.
+the final DEF of layout TB27 both are pins on TopMetal2 only, on horizontal
+straps, 27 of ``VDD`` and 28 of ``VSS``, each 8.00 um wide, 90 um apart and
+running from x 2.88 um to x 3774.24 um, that is across the core and 2.88 um
+short of the west and east edges. The top ``VSS`` strap is centred at y
+2453.78 um and the top ``VDD`` strap at y 2408.78 um, and both rails step
+downwards at the same pitch to ``VDD`` at y 68.78 um and ``VSS`` at y
+23.78 um, so the two rails alternate 45 um apart. On layout TB24 each rail had 28
+straps, with ``VDD`` on top. Sign-off fed every strap as an ideal supply
+(run TS13), so the chip's grid joins every strap of both rails, on
+TopMetal2 at its west and east ends, since no layer lies above it. In the
+GDS of hand-off run HV12 the 2.88 um margins hold no TopMetal2 shape of the
+block (drawn, pin or fill), and the straps' drawn and pin shapes end at x
+2.88 um and x 3774.24 um. The LEF's obstruction covers them, so a chip tool
+that honours it cannot reach the straps' ends, and the joins must be drawn
+by the chip's grid set-up. No other layer carries supply at the block's
+boundary.
 
 7.2 IR drop
 -----------
@@ -428,14 +428,14 @@ table below gives the figures.
 ========================================  ===========  ===========  =========
 Drop                                      ``VDD``      ``VSS``      Run
 ========================================  ===========  ===========  =========
-Top grid, from the TopMetal2 pins         0.126%       0.097%       TS12
-Partition grid, from its TopMetal1 pins   0.077%       0.103%       F14
-Sum, an upper bound for any cell          0.202%       0.200%       derived
-Left of 3% for the chip's grid            2.798%       2.800%       derived
+Top grid, from the TopMetal2 pins         0.178%       0.114%       TS13
+Partition grid, from its TopMetal1 pins   0.093%       0.099%       F16
+Sum, an upper bound for any cell          0.271%       0.213%       derived
+Left of 3% for the chip's grid            2.729%       2.787%       derived
 ========================================  ===========  ===========  =========
 
-In run TS12 the worst drops lay near the west edge in the band, at a hold
-cell on ``VDD`` and at a clock buffer on ``VSS``. The sum is a bound and
+In run TS13 the worst drops lay near the west edge in the band, at a clock
+buffer on ``VDD`` and at a hold cell on ``VSS``. The sum is a bound and
 was not measured as one figure, since the top's worst drops lay at its own
 cells near the west edge and not at the partition pins. The
 specification's split assigns the whole 3% to the block, measured from its
@@ -451,12 +451,11 @@ The design has 16 scan chains, stitched by location after placement.
 Chain ``i`` enters on ``scan_in[i]``, passes a segment of top-level
 flip-flops and chain ``i mod 4`` of partition ``i div 4``, and leaves on
 ``scan_out[i]``. The ``aclk`` flip-flops form the head segment of chain 15.
-On the final layouts TB25 and BG16 chain 0 holds 2,332 flip-flops and
-every other chain 2,331, of which 1,864 lie in the partition (measured
-through the final netlist of each level by the shift simulation of run
-OC7). The shift simulation passed through all 16 chains of the top on
-layout TB25 and the four of the partition on layout BG16, with no
-mismatch (run OC7).
+On the final layouts TB27 and BG17 every chain holds 2,331 flip-flops, of
+which 1,864 lie in the partition (measured through the final netlist of
+each level by the shift simulation of run OC8). The shift simulation
+passed through all 16 chains of the top on layout TB27 and the four of the
+partition on layout BG17, with no mismatch (run OC8).
 
 The scan pins are used as below.
 
@@ -476,9 +475,9 @@ Pin               Use
 
 Both clocks are driven at 25 MHz from one tester clock, and every port has a
 budget of 10.0 ns of the 40 ns period in mode ``shift`` (section 4). In the
-functional view of hand-off run HV11, ``scan_en`` has a setup of up to
-16.8 ns against ``clk`` at the slow corner (10.6 ns in the views of run HV9
-on layout TB24), more than two periods, so it must settle before the
+functional view of hand-off run HV12, ``scan_en`` has a setup of up to
+13.3 ns against ``clk`` at the slow corner (16.8 ns in the views of run
+HV11 on layout TB25), more than two periods, so it must settle before the
 clocks run at speed. The timing views are written in mode
 ``func`` alone, and shift timing at chip level needs the netlist, parasitics
 and ``shift`` constraints of section 12. Capture at the functional clock
@@ -505,47 +504,46 @@ test of the SRAMs is therefore not possible with the block as delivered.
 10 Keep-outs and blockages
 ==========================
 
-The hand-off LEF obstructs the whole outline, from 0 to 3778.08 um and
+The hand-off LEF obstructs the whole outline, from 0 to 3777.12 um and
 from 0 to 2468.34 um, on every metal layer from Metal1 to TopMetal2 (run
-HV11, on layout TB25). The chip routes nothing over the block and
+HV12, on layout TB27). The chip routes nothing over the block and
 reaches it only at its pins and supply straps. The block's rows, and so
 its cells and partitions, lie inside its core, 2.88 um from the west and
 east edges and 3.78 um from the south and north edges (final DEF of
-layout TB25). No halo round the block is specified, and the chip's n-well
+layout TB27). No halo round the block is specified, and the chip's n-well
 spacing and fill rules across the block's edge were
 not checked at chip level.
 
 The GDS holds the block's metal fill, on TopMetal1 and TopMetal2 as well,
 and the chip must add no fill over the outline. The sign-off command
 checks no metal density, and it takes the SRAMs, and at the top the
-partitions, as black boxes in DRC and LVS (runs F14 and TS12). The chip's
+partitions, as black boxes in DRC and LVS (runs F16 and TS13). The chip's
 density and DRC runs must therefore cover the block's GDS as well.
 
 11 Antenna
 ==========
 
 Sign-off's antenna check found no net that breaks an antenna rule at either
-level (runs F14 and TS12, on layouts BG16 and TB25). The top of layout
-TB25 holds 743 diodes (``sg13g2_antennanp``), 736 at the partitions'
-inputs and beside the gates that their outputs drive, and 7 from the
-router's repair. Each partition holds three more, from the router's repair
-(final DEFs of layouts TB25 and BG16). The project's stricter antenna
-check (``make antenna-rim_top``), a stricter form of the PDK's antenna deck,
-holds every net to the limit without a diode on the layers below the one
-that joins its diode. It found no marker in any of its 31 rules on the
-final GDS of TB25 (run AN5) and of BG16 (run AN6). The
-hand-off LEF of run HV11 carries the antenna figures of the block's pins, a
-gate area on 212 pins and a diffusion area on 191, with the partial metal
-and cut areas of the wiring inside. The diffusion areas are those of the 187
-outputs and of ``s_axi_araddr[2]``, ``[3]``, ``[4]`` and ``[12]``, whose
-nets each carry a diode of the router's repair. The chip's antenna check
-judges a net into the block by these figures. Every input that the design
-reads meets a buffer at the pin, except ``clk`` and ``scan_en``, which
-meet an inverter, and ``scan_mode``, which drives two gates (final DEF of
-layout TB25). No input meets a hold delay cell, where eight did on layout
-TB24. A chip net into the block therefore sees the gate area of one cell,
-or of two at ``scan_mode``. The final netlist leaves the diodes out
-(section 12).
+level (runs F16 and TS13, on layouts BG17 and TB27). The top of layout TB27
+holds 743 diodes (``sg13g2_antennanp``), 736 at the partitions' inputs and
+beside the gates that their outputs drive, and 7 from the router's repair.
+Each partition holds six more, from the router's repair (final DEFs of
+layouts TB27 and BG17). The project's stricter antenna check
+(``make antenna-rim_top``), a stricter form of the PDK's antenna deck, holds every
+net to the limit without a diode on the layers below the one that joins its
+diode. It found no marker in any of its 31 rules on the final GDS of TB27
+(run AN7) and of BG17 (run AN8). The hand-off LEF of run HV12 carries the
+antenna figures of the block's pins, a gate area on 212 pins and a
+diffusion area on 189, with the partial metal and cut areas of the wiring
+inside. The diffusion areas are those of the 187 outputs and of
+``s_axi_araddr[2]`` and ``[6]``, whose nets each carry a diode of the
+router's repair. The chip's antenna check judges a net into the block by
+these figures. Every input that the design reads meets a buffer at the pin,
+except ``clk`` and ``scan_en``, which meet an inverter, and ``scan_mode``,
+which drives four gates (final DEF of layout TB27). No input meets a hold
+delay cell, where eight did on layout TB24. A chip net into the block
+therefore sees the gate area of one cell, or of four at ``scan_mode``. The
+final netlist leaves the diodes out (section 12).
 
 12 Hand-off views
 =================
@@ -555,14 +553,14 @@ The views below are built by ``make handoff`` for each of ``rim_top`` and
 sums. The top's netlist and parasitics hold the top alone and name each
 partition as an instance of ``rim_beam``, whose own netlist and
 parasitics complete them. What each view leaves out is given with it. The
-contents were read from the top's hand-off of run HV11, whose parasitics
-are copies of the sign-off command's extraction of layout TB25. The
+contents were read from the top's hand-off of run HV12, whose parasitics
+are copies of the sign-off command's extraction of layout TB27. The
 top's read-back passed with no fault and six open figures, the two reset
 arcs at each corner (section 3). The partition's views were checked only
 by the hand-off's read-back, which passed with no open figure, the worst
-3.6 ps off at the slow corner (run HV11). The GDS of each level in HV11
-was written by the build of commit 7acb3bb and has the SHA-256 sum that
-sign-off runs TS12 and F14 recorded for it.
+6.5 ps off at the slow corner (run HV12). The GDS of each level in HV12
+was written by the build of commit 9c76755 and has the SHA-256 sum that
+sign-off runs TS13 and F16 recorded for it.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +592,7 @@ sign-off runs TS12 and F14 recorded for it.
        slew, and keep the port wire's delay at its zero-slew value, so a
        slowly driven input reads optimistic, by up to 39 ps at
        ``s_axi_araddr[4]`` at the slow corner (run HV10, on layout TB24).
-       This figure was not measured again on TB25.
+       This figure was not measured again on TB25 or TB27.
    * - Netlist
      - Gate-level Verilog after routing, with the scan chains stitched and
        the partitions as instances of ``rim_beam``.
