@@ -109,11 +109,15 @@ bench check, and the layout runs are named in the run table.
      - Medium
      - The core reset state is synchronized into the AXI domain and core
        resources answer SLVERR, the configuration is copied at search start,
-       and rst_n has a minimum length (2.2 Resets, 5 Registers).
+       and rst_n has a minimum length (2.2 Resets, 5 Registers). The core's
+       answer is a level that a reset clears and the AXI side never takes
+       as an answer (interface, 3.4).
      - Top bench runs asserting rst_n in each core cycle of an AXI read and of
-       an AXI write, and runs with aresetn and configuration writes during a
-       search
-     - Passed in B2 (resets, config, axi)
+       an AXI write, reads of RESULTS and STATUS with rst_n falling in each
+       clk cycle around them at two phases, and runs with aresetn and
+       configuration writes during a search
+     - Passed in B2 (resets, config, axi) and B10 (resets); the reads across
+       rst_n failed on the toggled answer before commit 9c76755 (B8)
    * - DR-09
      - The rank and the merge keep several entries for one strong cell.
      - Medium

@@ -51,7 +51,23 @@ M9      rim_beam  1867870      differential simulation of the RTL and     mutant
                                proof of mutant 19 on the history module   in all 16; mutant 19 proved equivalent
 M10     rim_beam  1867870      ``--only bench,mutants -j 3``              12 runs pass, 3.5 s of simulation; 28 of
                                                                           30 and 19 of 20 caught
+B7      rim_beam  c1ee58e*     ``tb/run_bench.py beam``, benches of       every run fails on ``sts_ready`` after
+                               9c76755                                    ``seq_win_start``; ``abort`` fails on
+                                                                          ``pk_valid`` after ``seq_abort`` with that
+                                                                          check off
+B8      rim_top   c1ee58e*     ``tb/run_bench.py top``, run ``resets``    fails: a RESULTS read answered OKAY with
+                               of 9c76755                                 0 at the second aclk edge after the fall
+                                                                          of ``rst_n``
+B9      rim_beam  9c76755      ``tb/run_bench.py beam``                   12 runs pass in 5.2 s
+B10     rim_top   9c76755      ``tb/run_bench.py top``                    12 runs pass in 51.2 s
+M11     rim_beam  9c76755      whole run F16                              12 runs pass; 28 of 30 and 19 of 20
+                                                                          caught, mutant 98 of the new ``pk_valid``
+                                                                          mask among them
 ======  ========  ===========  =========================================  ==========================================
+
+Runs B7 and B8 ran the benches of commit 9c76755 on a work tree of commit
+c1ee58e, the RTL before the four mends of the record "Runs B7 to B10,
+KM1, KM2, BG17, TB26, TB27, F16 and TS13: four RTL mends".
 
 The lag rate follows from the schedule: 29 engines complete 58 lags in
 2 x (256 + 29) = 570 busy cycles, 101.75 per 1,000. The pass-through figure is

@@ -341,3 +341,20 @@ cases were still those cut from BG15's views and were timed against
 BG16's. They were cut again from HV11's views (``make handoff-cases``,
 commit 89495f6), and ``make handoff-selftest`` then passes. The optimism
 of a slowly driven input found in HV10 was not measured again on TB25.
+
+Run HV12: the layouts of commit 9c76755
+=======================================
+
+Run HV12 (``make handoff handoff-check``) wrote and read back both levels'
+views of layouts BG17 and TB27, after the RTL mends. The partition passes
+with no open item, its worst difference 6.5 ps at the slow corner. The top passes with the six reset arcs open, 0.97 to
+2.16 ns (``rst_n``) and 0.98 to 2.26 ns (``aresetn``) below flat timing::
+
+    check_handoff rim_beam: PASS, 0 faults and 0 open in 4.7 s
+    slow     1582 figures compared, 1580 within tolerance, worst -2255.9 ps at aresetn aclk setup rise
+    check_handoff rim_top: PASS, 0 faults and 6 open in 25.7 s
+
+The self-test's cases were cut again from HV12's views (``make
+handoff-cases``, commit 4e011c9), and ``make handoff-selftest`` passes on
+them. The optimism of a slowly driven input found in HV10 was not measured
+again on TB27.

@@ -316,6 +316,34 @@ CI13  both      0e6efe2   CI            n/a       n/a       n/a        n/a      
 CI14  both      89495f6   CI            n/a       n/a       n/a        n/a       n/a      n/a         release.rst
 MS9   both      0e6efe2   sign-off      +0.709    0         +0.118     0         0        889,548     release.rst
 RL8   both      0e6efe2   release bars  +0.709    0         +0.118     0         0        889,548     release.rst
+B7    rim_beam  c1ee58e*  bench         n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+B8    rim_top   c1ee58e*  bench         n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+B9    rim_beam  9c76755   bench         n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+B10   rim_top   9c76755   bench         n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+KM1   rim_top   c1ee58e*  kept SRAM     n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
+KM2   rim_top   9c76755   kept SRAM     n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
+BG17  rim_beam  9c76755   final         +0.716    0         met        0         0        893,400     rtl_mends.rst
+TB26  rim_top   c1ee58e*  clock tree    +0.345    0         met        n/a       n/a      n/a         rtl_mends.rst
+TH28  rim_top   c1ee58e*  clock tree    +0.292    0         met        n/a       n/a      n/a         rtl_mends.rst
+TH29  rim_top   c1ee58e*  global route  +0.532    0         met        14        n/a      n/a         rtl_mends.rst
+TH30  rim_top   c1ee58e*  global route  +0.447    0         met        10        n/a      n/a         rtl_mends.rst
+TB27  rim_top   9c76755   final         +0.818    0         met        0         0        884,531     rtl_mends.rst
+F15   rim_beam  c1ee58e*  sign-off      +0.687    0         +0.104     0         0        893,400     rtl_mends.rst
+F16   rim_beam  9c76755   sign-off      +0.687    0         +0.104     0         0        893,400     rtl_mends.rst
+TS13  rim_top   9c76755   sign-off      +0.743    0         +0.155     0         0        884,531     rtl_mends.rst
+M11   rim_beam  9c76755   mutants       n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+U15   rim_beam  9c76755   utilization   n/a       n/a       n/a        n/a       n/a      893,400     rtl_mends.rst
+U16   rim_top   9c76755   utilization   n/a       n/a       n/a        n/a       n/a      884,531     rtl_mends.rst
+RC20  rim_beam  9c76755   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
+RC21  rim_top   9c76755   RC table      n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
+FT11  rim_top   9c76755   flat timing   +0.744    0         +0.104     n/a       n/a      n/a         rtl_mends.rst
+IS8   rim_top   9c76755   clock window  n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
+HV12  both      9c76755   views         n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
+AN7   rim_top   9c76755   antenna       n/a       n/a       n/a        n/a       0        n/a         rtl_mends.rst
+AN8   rim_beam  9c76755   antenna       n/a       n/a       n/a        n/a       0        n/a         rtl_mends.rst
+OC8   both      9c76755   own checks    n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
+SM21  rim_beam  9c76755   margins       +0.687    0         +0.104     n/a       n/a      n/a         rtl_mends.rst
+SM22  rim_top   9c76755   margins       +0.743    0         +0.155     n/a       n/a      n/a         rtl_mends.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -16,16 +16,16 @@ rim_beam,wire_length_um,2.14801e+06
 rim_top,bench_cycles,259201
 rim_top,bench_lags_per_kcycle,101
 rim_top,bench_passthrough_cycles,3
-rim_top,cell_area_um2,884799
-rim_top,core_area_um2,9.28285e+06
-rim_top,die_area_um2,9.32559e+06
+rim_top,cell_area_um2,884531
+rim_top,core_area_um2,9.28049e+06
+rim_top,die_area_um2,9.32322e+06
 rim_top,excepted_endpoints,26
 rim_top,exceptions,9
-rim_top,hold_slack_ns,0.178416
+rim_top,hold_slack_ns,0.154879
 rim_top,max_delays_ns,19.53
 rim_top,period_ns,6.51
-rim_top,power_mw,252.781
-rim_top,setup_slack_ns,0.872122
-rim_top,synth_cells,30162
-rim_top,timed_endpoints,33620
-rim_top,wire_length_um,3.59737e+06
+rim_top,power_mw,253.131
+rim_top,setup_slack_ns,0.742675
+rim_top,synth_cells,30272
+rim_top,timed_endpoints,33532
+rim_top,wire_length_um,3.62217e+06
