@@ -344,6 +344,7 @@ AN8   rim_beam  9c76755   antenna       n/a       n/a       n/a        n/a      
 OC8   both      9c76755   own checks    n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
 SM21  rim_beam  9c76755   margins       +0.687    0         +0.104     n/a       n/a      n/a         rtl_mends.rst
 SM22  rim_top   9c76755   margins       +0.743    0         +0.155     n/a       n/a      n/a         rtl_mends.rst
+CI15  both      4e011c9   CI            n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

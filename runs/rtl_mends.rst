@@ -231,6 +231,11 @@ partition's hold repair after global routing without the largest delay
 cell, or with a setup margin of its own, and time the top's placement
 against a partition view that carries the clock insertion delay.
 
+CI (``.ci/run``) on a clean clone of commit 4e011c9 passed its 39 steps,
+the kept-SRAM check and its self-test among them, in 3,039 s (run CI15).
+It rebuilt both layouts from the committed files and passed every gate of
+the flow on them.
+
 Not run on these layouts: the input-slew comparison of run HV10 (up to
 39 ps optimistic at ``s_axi_araddr[4]``), the count of crossings of the
 band and spine, and a release run (``make signoff`` in a clean clone and
