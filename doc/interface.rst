@@ -535,6 +535,11 @@ meeting, the table says so.
        dropped, its word 0 keeps its old value and its words 1 to 3 may hold
        the dropped record. Software that needs the records of one search
        reads the write pointer before its START.
+   * - ``rst_n`` while the records are being written
+     - The write stops at a ``clk`` edge at most three cycles after the
+       fall, and the record being written is dropped as for ABORT. Every
+       word written holds the values of one record, and the records
+       before it keep their contents.
    * - Write of 1 to ``IRQ_STATUS.DONE`` in the cycle in which a search
        sets it
      - ``IRQ_STATUS.DONE`` stays set (section 3.7).

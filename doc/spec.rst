@@ -69,6 +69,13 @@ register file and interrupt status on the ``aclk`` side, and the core's
 access response and handshake registers on the ``clk`` side. A register that
 the other domain samples therefore never changes between clock edges.
 
+The peak-list SRAM keeps its contents through ``rst_n``, so its input
+registers have no reset, and every register that feeds them takes the core's
+synchronous reset through D in the same way: the result writer, the record
+fields of the detection sequencer, the saturation flag and the ABORT pulse.
+A fall of ``rst_n`` therefore stops a record write at a ``clk`` edge, at most
+three cycles later, and every word written comes whole from one record.
+
 The table below states what each reset does alone.
 
 ============  ===========================================================  =======================

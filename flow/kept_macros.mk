@@ -1,12 +1,17 @@
 # ============================================================================
 # kept_macros.mk
-# Inputs of the kept SRAM against asynchronous resets
+# Kept SRAM inputs, two registers deep, against async resets
 # ============================================================================
 
 # rst_n keeps the peak-list SRAM, and it asserts at any time, so no input of
 # that macro may come from a register that rst_n clears or sets at once.
-# The check elaborates the RTL of rim_top, flattens it and walks back from
-# each input pin of the macro through combinational cells to the registers.
+# The registers that load its input registers must not have such a clear
+# either, because each clear reaches their inputs at its own time and an
+# edge could then load a write with a partly cleared address or data word.
+# The check elaborates the RTL of rim_top, flattens it and walks back two
+# registers deep, from each input pin of the macro through combinational
+# cells to its input registers and from every input of those but the clock
+# to the registers that load them.
 
 KEPT_BUILD     := $(ROOT)/$(BUILD)/kept_macros
 KEPT_CASES     := $(ROOT)/tests/cases/kept_macros
@@ -29,8 +34,10 @@ check-kept-macros:
 # ----------------------------------------------------------------------------
 
 # kept_bad clears the address register of its macro at once, which must be
-# named with its pin. kept_good differs only there and must pass, and an
-# instance that is not in the design must fail.
+# named with its pin. kept_deep_bad clears the write count that loads the
+# data register at once, which must be named behind that register.
+# kept_good has neither and must pass, and an instance that is not in the
+# design must fail.
 check-kept-macros-selftest:
 	@mkdir -p $(KEPT_BUILD)/selftest
 	@$(KEPT_CHECK) --design $(KEPT_CASES)/design.json --top kept_bad --kept $(KEPT_MACROS) \
@@ -40,6 +47,16 @@ check-kept-macros-selftest:
 	    || { cat $(KEPT_BUILD)/selftest/bad.txt; \
 	         echo "check-kept-macros-selftest: kept_bad was not refused on A_ADDR (exit $$status)"; exit 1; }
 	@echo "check-kept-macros-selftest: kept_bad refused: $$(grep '^FAIL' $(KEPT_BUILD)/selftest/bad.txt | head -n 1)"
+	@$(KEPT_CHECK) --design $(KEPT_CASES)/design.json --top kept_deep_bad --kept $(KEPT_MACROS) \
+	    --work $(KEPT_BUILD)/selftest/deep_bad > $(KEPT_BUILD)/selftest/deep_bad.txt 2>&1; \
+	status=$$?; \
+	test $$status -eq 1 && grep -q "reaches register u_writer.data_q, which loads from register u_writer.count_q" \
+	    $(KEPT_BUILD)/selftest/deep_bad.txt \
+	    || { cat $(KEPT_BUILD)/selftest/deep_bad.txt; \
+	         echo "check-kept-macros-selftest: kept_deep_bad was not refused on u_writer.count_q (exit $$status)"; \
+	         exit 1; }
+	@echo "check-kept-macros-selftest: kept_deep_bad refused:" \
+	    "$$(grep '^FAIL' $(KEPT_BUILD)/selftest/deep_bad.txt | head -n 1)"
 	@$(KEPT_CHECK) --design $(KEPT_CASES)/design.json --top kept_good --kept $(KEPT_MACROS) \
 	    --work $(KEPT_BUILD)/selftest/good > $(KEPT_BUILD)/selftest/good.txt 2>&1 \
 	    || { cat $(KEPT_BUILD)/selftest/good.txt; echo "check-kept-macros-selftest: kept_good was refused"; exit 1; }

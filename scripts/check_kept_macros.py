@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_kept_macros.py
-# Kept SRAM inputs against asynchronously reset registers
+# Kept SRAM inputs, two registers deep, against async resets
 # ============================================================================
 
 import argparse
@@ -45,6 +45,7 @@ COMBINATIONAL_GATE = re.compile(r"^\$_(BUF|NOT|AND|NAND|OR|NOR|XOR|XNOR|ANDNOT|O
 
 # The clock pins come from the clock tree, so the walk leaves them out
 CLOCK_PIN = re.compile(r"CLK$")
+CLOCK_PORTS = {"CLK", "C"}
 
 
 class CheckError(Exception):
@@ -119,58 +120,127 @@ def net_names(module):
     return {bit: value[0] for bit, value in names.items()}
 
 
-def check_macro(name, cell, drivers, port_bits, names):
+def net_aliases(module):
+    aliases = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                aliases.setdefault(bit, set()).add(name)
+    return aliases
+
+
+# The output net of a register also carries the names of the ports it leaves
+# through (res_pointer for u_detect.u_results.pointer), so the name its cell
+# was made from is preferred.
+def register_name(register, cell, netlist):
+    names, aliases = netlist[2], netlist[3]
+    q_bits = [b for b in cell["connections"].get("Q", []) if isinstance(b, int)]
+    for bit in q_bits:
+        own = sorted(a for a in aliases.get(bit, ()) if register.endswith("$" + a) or register == a)
+        if own:
+            return own[0]
+    return next((names[b] for b in q_bits if b in names), "?")
+
+
+def register_controls(cell, names):
+    controls = []
+    for port in ("ARST", "SET", "CLR", "ALOAD", "L", "R", "S"):
+        control = cell["connections"].get(port)
+        if control:
+            controls.append(f"{port} {names.get(control[0], control[0])}")
+    return ", ".join(controls) or "asynchronous control"
+
+
+def walk(start, where, netlist):
+    """Registers met from the start bits through combinational cells, with the Q bits met."""
+    drivers, port_bits, names = netlist[:3]
+    registers = {}
+    seen = set()
+    stack = list(start)
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if bit in port_bits:
+            continue
+        if bit not in drivers:
+            raise CheckError(f"{where} reaches net {names.get(bit, bit)}, which nothing drives")
+        driver, driver_cell, port, index = drivers[bit]
+        if register_kind(driver_cell["type"]):
+            if port != "Q":
+                raise CheckError(f"{where} reaches port {port} of register {driver}, which the walk cannot follow")
+            registers.setdefault(driver, (driver_cell, set()))[1].add(index)
+        elif is_combinational(driver_cell["type"]):
+            for input_port, direction in driver_cell["port_directions"].items():
+                if direction == "input":
+                    stack.extend(b for b in driver_cell["connections"][input_port] if isinstance(b, int))
+        else:
+            raise CheckError(f"{where} reaches cell {driver} of type {driver_cell['type']}, "
+                             "which the walk cannot follow")
+    return registers
+
+
+def register_inputs(name, cell, q_indices):
+    """Bits that load the given Q bits: their D bits and every other input but the clock."""
+    bits = []
+    for port, direction in sorted(cell["port_directions"].items()):
+        if direction != "input" or port in CLOCK_PORTS:
+            continue
+        connection = cell["connections"][port]
+        if port == "D":
+            if len(connection) != len(cell["connections"].get("Q", [])):
+                raise CheckError(f"register {name} has D and Q of different widths")
+            connection = [connection[i] for i in sorted(q_indices)]
+        for bit in connection:
+            if not isinstance(bit, int) and bit not in ("0", "1"):
+                raise CheckError(f"register {name} has an undriven bit ({bit}) on {port}")
+        bits += [b for b in connection if isinstance(b, int)]
+    return bits
+
+
+def check_macro(name, cell, netlist):
+    names = netlist[2]
     directions = cell.get("port_directions")
     if not directions:
         raise CheckError(f"{name}: no port directions for cell type {cell['type']}")
     problems = []
-    reached = set()
+    first = {}
+    second = {}
     checked_bits = 0
     pins = sorted(p for p, d in directions.items() if d == "input" and not CLOCK_PIN.search(p))
     for pin in pins:
         bits = cell["connections"].get(pin)
         if bits is None:
             raise CheckError(f"{name}: pin {pin} has no connection")
-        found = {}
-        seen = set()
-        stack = [b for b in bits if isinstance(b, int)]
         checked_bits += len(bits)
         for bit in bits:
             if not isinstance(bit, int) and bit not in ("0", "1"):
                 raise CheckError(f"{name}: pin {pin} has an undriven bit ({bit})")
-        while stack:
-            bit = stack.pop()
-            if bit in seen:
+
+        # Level 1, the input registers
+        reached = walk([b for b in bits if isinstance(b, int)], f"{name}: pin {pin}", netlist)
+        for register, (register_cell, _) in sorted(reached.items()):
+            first[register] = register_cell
+            if register_kind(register_cell["type"]) == "async":
+                problems.append(f"{name} pin {pin} comes from register "
+                                f"{register_name(register, register_cell, netlist)} (cell {register}, "
+                                f"{register_cell['type']}, {register_controls(register_cell, names)})")
+
+        # Level 2, the registers that load them
+        for register, (register_cell, q_indices) in sorted(reached.items()):
+            if register_kind(register_cell["type"]) == "async":
                 continue
-            seen.add(bit)
-            if bit in port_bits:
-                continue
-            if bit not in drivers:
-                raise CheckError(f"{name}: pin {pin} reaches net {names.get(bit, bit)}, which nothing drives")
-            driver, driver_cell = drivers[bit]
-            kind = register_kind(driver_cell["type"])
-            if kind == "async":
-                found.setdefault(driver, driver_cell)
-            elif kind == "sync":
-                reached.add(driver)
-            elif is_combinational(driver_cell["type"]):
-                for port, direction in driver_cell["port_directions"].items():
-                    if direction == "input":
-                        stack.extend(b for b in driver_cell["connections"][port] if isinstance(b, int))
-            else:
-                raise CheckError(f"{name}: pin {pin} reaches cell {driver} of type {driver_cell['type']}, "
-                                 "which the walk cannot follow")
-        for register, register_cell in sorted(found.items()):
-            q_bits = register_cell["connections"].get("Q", [])
-            q_name = next((names[b] for b in q_bits if b in names), "?")
-            controls = []
-            for port in ("ARST", "SET", "CLR", "ALOAD", "R", "S"):
-                control = register_cell["connections"].get(port)
-                if control:
-                    controls.append(f"{port} {names.get(control[0], control[0])}")
-            problems.append(f"{name} pin {pin} comes from register {q_name} (cell {register}, "
-                            f"{register_cell['type']}, {', '.join(controls) or 'asynchronous control'})")
-    return problems, len(pins), checked_bits, sorted(reached)
+            first_name = register_name(register, register_cell, netlist)
+            loads = walk(register_inputs(register, register_cell, q_indices),
+                         f"{name}: pin {pin} through register {first_name}", netlist)
+            for source, (source_cell, _) in sorted(loads.items()):
+                second[source] = source_cell
+                if register_kind(source_cell["type"]) == "async":
+                    problems.append(f"{name} pin {pin} reaches register {first_name}, which loads from register "
+                                    f"{register_name(source, source_cell, netlist)} (cell {source}, "
+                                    f"{source_cell['type']}, {register_controls(source_cell, names)})")
+    return problems, len(pins), checked_bits, first, second
 
 
 # ----------------------------------------------------------------------------
@@ -178,8 +248,8 @@ def check_macro(name, cell, drivers, port_bits, names):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Fails if an input of a kept macro comes from a register "
-                                                 "with an asynchronous clear or set.")
+    parser = argparse.ArgumentParser(description="Fails if an input of a kept macro comes, two registers deep, "
+                                                 "from a register with an asynchronous clear, set or load.")
     parser.add_argument("--design", required=True, help="design description (top and RTL files)")
     parser.add_argument("--top", help="top module, instead of the description's")
     parser.add_argument("--kept", action="append", required=True, metavar="TYPE:INSTANCE",
@@ -212,28 +282,40 @@ def main():
         drivers = {}
         for name, cell in module["cells"].items():
             for port in output_ports(cell, modules):
-                for bit in cell["connections"].get(port, []):
+                for index, bit in enumerate(cell["connections"].get(port, [])):
                     if isinstance(bit, int):
-                        drivers[bit] = (name, cell)
+                        drivers[bit] = (name, cell, port, index)
         port_bits = set()
         for port in module["ports"].values():
             if port["direction"] in ("input", "inout"):
                 port_bits.update(b for b in port["bits"] if isinstance(b, int))
-        names = net_names(module)
+        netlist = (drivers, port_bits, net_names(module), net_aliases(module))
 
         failures = []
+        first_total = set()
+        second_total = set()
         for cell_type, instance in kept:
             matches = [n for n, c in module["cells"].items()
                        if c["type"] == cell_type and instance in re.split(r"[./]", n)]
             if len(matches) != 1:
                 raise CheckError(f"{len(matches)} cells of type {cell_type} under an instance {instance}, expected one")
             name = matches[0]
-            problems, pins, bits, reached = check_macro(name, module["cells"][name], drivers, port_bits, names)
-            print(f"{name} ({cell_type}): {pins} input pins, {bits} bits, {len(problems)} pins from "
-                  f"asynchronously reset registers, {len(reached)} other registers reached:")
-            for register in reached:
-                print(f"    {register} ({module['cells'][register]['type']})")
+            problems, pins, bits, first, second = check_macro(name, module["cells"][name], netlist)
+            first_async = sum(1 for c in first.values() if register_kind(c["type"]) == "async")
+            second_async = sum(1 for c in second.values() if register_kind(c["type"]) == "async")
+            print(f"{name} ({cell_type}): {pins} input pins, {bits} bits, registers examined: "
+                  f"{len(first)} at level 1 ({first_async} asynchronous), "
+                  f"{len(second)} at level 2 ({second_async} asynchronous); level-1 registers:")
+            for register, register_cell in sorted(first.items()):
+                print(f"    {register} ({register_cell['type']})")
             failures += problems
+            first_total.update(first)
+            second_total.update(second)
+
+        # A walk that met no register has checked nothing
+        if not first_total or not second_total:
+            raise CheckError(f"{len(first_total)} level-1 and {len(second_total)} level-2 registers examined, "
+                             "expected some at both levels")
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"FAIL kept macros: {error}")
         return 1
@@ -242,7 +324,8 @@ def main():
         print(f"FAIL {line}")
     if failures:
         return 1
-    print("PASS kept macros: no input comes from an asynchronously reset register")
+    print(f"PASS kept macros: no input comes from an asynchronously reset register within two registers "
+          f"({len(first_total)} level-1, {len(second_total)} level-2 registers examined)")
     return 0
 
 

@@ -49,13 +49,21 @@ module rim_core_access (
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             start_seen <= 1'b0;
-            abort_seen <= 1'b0;
             core_start <= 1'b0;
-            core_abort <= 1'b0;
         end else begin
             start_seen <= ctrl_start;
-            abort_seen <= ctrl_abort;
             core_start <= ctrl_start && !start_seen;
+        end
+    end
+
+    // The abort pulse cancels the peak-list writer, which loads the macro's
+    // input registers from it, so it takes the core reset through D
+    always_ff @(posedge clk) begin
+        if (core_srst) begin
+            abort_seen <= 1'b0;
+            core_abort <= 1'b0;
+        end else begin
+            abort_seen <= ctrl_abort;
             core_abort <= ctrl_abort && !abort_seen;
         end
     end

@@ -6,6 +6,7 @@
 module rim_detect (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         core_srst,
     input  logic         scan_mode,
     input  logic         scan_en,
 
@@ -89,10 +90,7 @@ module rim_detect (
         if (!rst_n) begin
             state         <= STATE_IDLE;
             candidate     <= '0;
-            beam          <= '0;
             pss_reference <= '0;
-            delay_bin     <= '0;
-            pss_power     <= '0;
             fft_start     <= 1'b0;
             fft_symbol    <= 1'b0;
             ident_load    <= 1'b0;
@@ -117,10 +115,7 @@ module rim_detect (
                             state         <= STATE_PSS;
                             fft_start     <= 1'b1;
                             fft_symbol    <= 1'b0;
-                            beam          <= cand_beam[1:0];
                             pss_reference <= cand_ref[1:0];
-                            delay_bin     <= cand_bin[9:0];
-                            pss_power     <= cand_power[15:0];
                         end
                     end
                 end
@@ -163,10 +158,7 @@ module rim_detect (
                             state         <= STATE_PSS;
                             fft_start     <= 1'b1;
                             fft_symbol    <= 1'b0;
-                            beam          <= cand_beam[2*next_candidate +: 2];
                             pss_reference <= cand_ref[2*next_candidate +: 2];
-                            delay_bin     <= cand_bin[10*next_candidate +: 10];
-                            pss_power     <= cand_power[16*next_candidate +: 16];
                         end
                     end
                 end
@@ -181,6 +173,36 @@ module rim_detect (
             if (core_abort) begin
                 state <= STATE_IDLE;
             end
+        end
+    end
+
+    // Record fields
+    // The record writer loads them into the peak-list macro's input
+    // registers, so they take the core reset through D and change on clock
+    // edges alone.
+    logic       field_load;
+    logic [2:0] field_index;
+
+    always_comb begin
+        field_load  = 1'b0;
+        field_index = '0;
+        if (state == STATE_IDLE && cand_start && cand_count != 4'd0) begin
+            field_load = 1'b1;
+        end else if (state == STATE_RECORD && record_done && candidate + 4'd1 != cand_count) begin
+            field_load  = 1'b1;
+            field_index = next_candidate;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_srst) begin
+            beam      <= '0;
+            delay_bin <= '0;
+            pss_power <= '0;
+        end else if (field_load) begin
+            beam      <= cand_beam[2*field_index +: 2];
+            delay_bin <= cand_bin[10*field_index +: 10];
+            pss_power <= cand_power[16*field_index +: 16];
         end
     end
 
@@ -242,7 +264,7 @@ module rim_detect (
 
     rim_results u_results (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .srst         (core_srst),
         .scan_mode    (scan_mode),
         .scan_en      (scan_en),
         .search_begin (cand_start),

@@ -5,7 +5,7 @@
 
 module rim_results (
     input  logic        clk,
-    input  logic        rst_n,
+    input  logic        srst,
     input  logic        scan_mode,
     input  logic        scan_en,
 
@@ -84,8 +84,11 @@ module rim_results (
     logic        read_issued;
     logic        read_flight;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The macro keeps its contents through rst_n, and every register that
+    // feeds its input registers takes the core reset through D, so that no
+    // edge loads a write from values on both sides of a reset.
+    always_ff @(posedge clk) begin
+        if (srst) begin
             cell_valid   <= '0;
             cell_count   <= '0;
             writing      <= 1'b0;
@@ -154,9 +157,7 @@ module rim_results (
         end
     end
 
-    // The macro keeps its contents through rst_n, so its inputs come from
-    // registers without the asynchronous clear. rst_n clears the write and
-    // read state, which takes the request low at the next edge.
+    // Macro inputs
     always_ff @(posedge clk) begin
         sram_req   <= 1'b0;
         sram_write <= 1'b0;

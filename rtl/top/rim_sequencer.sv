@@ -6,6 +6,7 @@
 module rim_sequencer (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                core_srst,
     input  logic                scan_en,
 
     // Input samples
@@ -333,16 +334,21 @@ module rim_sequencer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            collect_beam     <= 2'd0;
-            search_saturated <= 1'b0;
+            collect_beam <= 2'd0;
         end else if (start_accept) begin
-            collect_beam     <= 2'd0;
-            search_saturated <= 1'b0;
+            collect_beam <= 2'd0;
         end else if (collect_last) begin
             collect_beam <= collect_beam + 2'd1;
-            if (beam_overflow[collect_beam]) begin
-                search_saturated <= 1'b1;
-            end
+        end
+    end
+
+    // The saturation flag goes into the peak-list records, so it takes the
+    // core reset through D and changes on clock edges alone
+    always_ff @(posedge clk) begin
+        if (core_srst || start_accept) begin
+            search_saturated <= 1'b0;
+        end else if (collect_last && beam_overflow[collect_beam]) begin
+            search_saturated <= 1'b1;
         end
     end
 

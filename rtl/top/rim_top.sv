@@ -155,6 +155,7 @@ module rim_top (
     rim_sequencer u_sequencer (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .core_srst        (core_srst),
         .scan_en          (scan_en),
         .sample_valid     (west_valid),
         .frame_strobe     (frame_strobe),
@@ -558,6 +559,7 @@ module rim_top (
     rim_detect u_detect (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .core_srst        (core_srst),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
         .core_start       (core_start),

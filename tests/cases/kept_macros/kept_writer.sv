@@ -1,10 +1,11 @@
 // ============================================================================
 // kept_writer.sv
-// Writer of a kept SRAM, with and without an async register
+// Writer of a kept SRAM, with and without async registers
 // ============================================================================
 
 module kept_writer #(
-    parameter bit ASYNC_ADDRESS = 1'b0
+    parameter bit ASYNC_ADDRESS = 1'b0,
+    parameter bit ASYNC_COUNT   = 1'b0
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -19,6 +20,7 @@ module kept_writer #(
     logic        write_q;
     logic [7:0]  address_q;
     logic [31:0] data_q;
+    logic [7:0]  count_q;
 
     // Request, write and data
     always_ff @(posedge clk) begin
@@ -29,7 +31,22 @@ module kept_writer #(
             request_q <= write | read;
             write_q   <= write;
         end
-        data_q <= data;
+        data_q <= {data[31:8], data[7:0] ^ count_q};
+    end
+
+    // Write count, cleared at once by rst_n in the deep bad case
+    if (ASYNC_COUNT) begin : g_async_count
+        always_ff @(posedge clk or negedge rst_n)
+            if (!rst_n)
+                count_q <= '0;
+            else if (write)
+                count_q <= count_q + 8'd1;
+    end else begin : g_sync_count
+        always_ff @(posedge clk)
+            if (!rst_n)
+                count_q <= '0;
+            else if (write)
+                count_q <= count_q + 8'd1;
     end
 
     // Address, cleared at once by rst_n in the bad case
@@ -75,7 +92,7 @@ module kept_bad (
     input  logic [31:0] data,
     output logic [31:0] read_data
 );
-    kept_writer #(.ASYNC_ADDRESS(1'b1)) u_writer (.*);
+    kept_writer #(.ASYNC_ADDRESS(1'b1), .ASYNC_COUNT(1'b0)) u_writer (.*);
 endmodule
 
 module kept_good (
@@ -87,5 +104,17 @@ module kept_good (
     input  logic [31:0] data,
     output logic [31:0] read_data
 );
-    kept_writer #(.ASYNC_ADDRESS(1'b0)) u_writer (.*);
+    kept_writer #(.ASYNC_ADDRESS(1'b0), .ASYNC_COUNT(1'b0)) u_writer (.*);
+endmodule
+
+module kept_deep_bad (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        write,
+    input  logic        read,
+    input  logic [7:0]  address,
+    input  logic [31:0] data,
+    output logic [31:0] read_data
+);
+    kept_writer #(.ASYNC_ADDRESS(1'b0), .ASYNC_COUNT(1'b1)) u_writer (.*);
 endmodule
