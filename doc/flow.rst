@@ -571,6 +571,18 @@ Placement takes the settings below.
        corner. Ideal latency on a pin carries to every pin behind it, so the
        registers that the gates clock take 0 ns, since the tree balances
        them with the rest (6,220 pins in the partition, run BH7).
+   * - ``LEVEL_BLOCK_CLOCK_LATENCY``
+     - none rim_beam, -1.11 ns rim_top
+     - Early ideal latency at the partitions' clock pins, on top of the
+       view's shortest clock tree path (``clock_gate_latency.tcl``), read by
+       the placement repair, the placed timing and the stage-margin check.
+       With ideal clocks the timer clocks a partition's captures early by
+       that path (0.811 ns, slow), while the tree balances the partition's
+       latest registers with the top's. On layout TB27 ``u_beam2/clk`` was
+       clocked 0.637 ns after the port and the register driving its
+       ``pk_ready`` 2.559 ns after it, 1.922 ns apart, so placement read the
+       partition inputs up to 0.867 ns optimistic (run SM22). Launches from
+       the partition keep the view's longest path.
    * - ``PRE_DETAIL_PLACE_TCL``
      - ``region_adopt.tcl``
      - A buffer that stands in a region joins its group, so that
@@ -682,8 +694,13 @@ as options of the layout tool's own, which stand in the tools folder.
      - Freed from its case analysis, so that the shift paths get hold
        repair.
    * - ``HOLD_DELAY_CELLS``
-     - ``sg13g2_dlygate*``
-     - Released for the hold repair alone (section 2.2).
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
+     - Released for the hold repair alone (section 2.2). The repair takes
+       the cell of most delay for its area, and with the largest delay cell
+       free it put an ``sg13g2_dlygate4sd3_1`` (0.73 ns slow, 0.29 ns fast)
+       on a D pin that a path of 0.88 ns setup slack shares, where 0.11 ns
+       of fast-corner hold was missing (layout BG17). That cell stays
+       barred.
    * - ``LEVEL_CTS_HOLD_MARGIN``
      - ``none`` at both levels
      - Hold margin of the repair behind the tree, or ``none`` for no hold
@@ -959,53 +976,55 @@ endpoint of a mode and corner within the window, the endpoints nearest
 failing are judged instead, as that section gives, and the check's table
 marks their count with ``*``. Before commit 7acb3bb such a row was
 unjudged and failed. The table below gives each margin and the worst loss
-in ns, mode func, at the slow corner for setup, on the partition of
-commit 9c76755 (layout BG17, run SM21) and the top of the same commit
-(layout TB27, run SM22), each against sign-off's timing of the layout
-from ``extraction-LEVEL``. The top's tree is gated at 0.30 ns and its
+in ns, mode func, at the slow corner for setup, on the partition's layout
+BG18 (run SM23) and the top's layout TB28 (run SM24), both of the RTL of
+commit b849c57, each against sign-off's timing of the layout (``signoff
+run --only parasitics,slack``). The top's tree is gated at 0.30 ns and its
 global routing at 0.40 ns, below their margins of 0.70 and 0.53 ns. The
 check's own table prints the top's global-route gate as 0.53 ns, because
 ``flow/analysis.mk`` passes the margin as that gate, a known discrepancy
 of the table against the flow's gate of 0.40 ns. Neither level repairs
 hold after the tree, so the losses there are reported and not judged
-(n.j.). The setup repair after the top's tree still put in two hold
-buffers, where its own moves would have broken hold (layouts TB23 and
-TB24).
+(n.j.).
 
 ======================  ========  ==============  ========  ==============
-Stage and check         rim_beam  rim_beam SM21   rim_top   rim_top SM22
+Stage and check         rim_beam  rim_beam SM23   rim_top   rim_top SM24
                         margin                    margin
 ======================  ========  ==============  ========  ==============
-Placement, setup        0.55      0.893 (fails)   0.40      0.867 (fails)
-Tree, setup             0.35      0.858 (fails)   0.70      0.304
-Global route, setup     0.30      0.097           0.53      -0.010
-Tree, hold, slow        none      0.113 (n.j.)    none      0.039 (n.j.)
-Tree, hold, fast        none      0.547 (n.j.)    none      0.244 (n.j.)
-Global route, hold,     0.15      0.076           0.25      0.087
+Placement, setup        0.55      0.232           0.40      -0.108
+Tree, setup             0.35      0.116           0.70      0.053
+Global route, setup     0.30      0.080           0.53      -0.159
+Tree, hold, slow        none      0.147 (n.j.)    none      0.157 (n.j.)
+Tree, hold, fast        none      0.561 (n.j.)    none      0.367 (n.j.)
+Global route, hold,     0.15      0.085           0.25      0.052
 slow
-Global route, hold,     0.15      0.076           0.25      0.151
+Global route, hold,     0.15      0.081           0.25      0.126
 fast
 ======================  ========  ==============  ========  ==============
 
-Both runs end in FAIL, and the misses stand on these layouts. In the
-partition, placement lost 0.893 ns and the tree 0.858 ns at one register,
-``u_accumulate.g_reference[0].memory_wdata[32]``, against margins of
-0.55 ns and 0.35 ns. The hold repair after global routing put an
-``sg13g2_dlygate4sd3_1`` of 0.73 ns on its D pin, which those stages do
-not see. Every other judged row of the partition passes. At the top,
-placement lost 0.867 ns at ``u_beam2/pk_ready`` against its margin of
-0.40 ns, and nine endpoints lie over it. The placed partition view, timed
-with an ideal clock, gives ``pk_ready`` a setup arc of 2.59 ns, and the
-routed view, which carries the partition's clock insertion, 1.08 to
-1.20 ns, while the top's launch is clocked later once its tree is built.
-The top's tree and global-route rows pass. The record "Runs B7 to B10,
-KM1, KM2, BG17, TB26, TB27, F16 and TS13: four RTL mends", section
-*Project checks*, gives what the next layout can change for each.
+Both checks pass. On the layouts before them (BG17 and TB27, runs SM21 and
+SM22) both failed at placement. In the partition, placement lost 0.893 ns
+and the tree 0.858 ns at ``u_accumulate.g_reference[0].memory_wdata[32]``,
+where the hold repair after global routing had put an
+``sg13g2_dlygate4sd3_1`` of 0.73 ns on a D pin shared with a path of
+0.88 ns setup slack. With that cell barred (``HOLD_DELAY_CELLS``, section
+3.4) the repair puts an ``sg13g2_buf_1`` and an ``sg13g2_dlygate4sd2_1``
+there, and the register still loses 0.693 ns from placement to sign-off,
+but at 1.042 ns of sign-off slack it lies just outside the judged window.
+The cause is the clock skew at the fast corner between the register and
+``staged_value``, which drives its short path (0.608 and 0.902 ns of
+insertion on layout BG18), and is not mended. At the top, placement lost
+0.867 ns at ``u_beam2/pk_ready`` on TB27, because the ideal clock reached
+the partitions' captures 1.11 ns earlier than the tree did.
+``LEVEL_BLOCK_CLOCK_LATENCY`` (section 3.3) puts that back. Timed so,
+the placement of TB27 read ``pk_ready``, ``seq_bins[0]`` and
+``cfg_gain_shift[0]`` 0.23 to 0.53 ns below their sign-off slack.
 
-In the top's slow-corner hold rows of mode func sign-off finds no endpoint
-within the window, so the nearest ten are judged. In the setup rows of
-mode shift it finds none at either level, so those rows are taken over the
-nearest ten. They are reported and not judged.
+In the setup rows of mode shift sign-off finds no endpoint within the
+window at either level, so those rows are taken over the nearest ten. They
+are reported and not judged. At the top the placement row of mode shift
+prints FAIL, a loss of 0.631 ns at recovery checks of ``u_merge``
+registers that have 24 ns of slack.
 
 The losses were taken down at their causes where the worst paths showed
 one (record "Runs BH6 to BH19 and BG15: the partition's stage margins
@@ -1028,7 +1047,6 @@ wider partitions the top's placement margin was raised to 0.40 ns
 0.867 ns on TB27 given above. The partition's margins cost 0.49 points of
 utilization against F10 (62.40% against 61.91%), and the top's long-net
 drivers and hold margin took its region from 57.84% to 59.10%. On layout
-BG17 the partition stands at 62.17% (run U15) and the top's region on TB27
-at 59.22% (run U16). The earlier runs are recorded in "Run SM1: rim_beam
+BG18 the partition stands at 62.33% (run U17). The earlier runs are recorded in "Run SM1: rim_beam
 setup margins by stage", runs SM3, SM4 and SM10 to SM14, and "Runs BH1 to
 BH5 and TH1 to TH11: hold by stage".

@@ -133,7 +133,7 @@ stage-margins-$(1):
 	mkdir -p $(ANALYSIS)/stages_$(1)
 	cp $$($(1)_STAGE_DATABASES) $(ANALYSIS)/stages_$(1)/
 	cd $(ANALYSIS)/stages_$(1) && md5sum *.odb $$($(1)_STAGE_LIBERTY) $$($(1)_STAGE_SIGNOFF) > inputs.md5
-	CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) \
+	CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) $$($(1)_BLOCK_LATENCY_ENV) \
 	$(PYTHON) $(FLOW_COMMON)/stage_margins.py --level $(1) --pnr "$(ANALYSIS_PNR)" \
 	    --flow-common $(FLOW_COMMON) --sdc-dir $(ROOT)/sdc \
 	    --corner $$(call stage_corner,$(STAGE_SETUP_CORNER)) \

@@ -221,7 +221,7 @@ utilization-$(1): final-$(1)
 # Whole sign-off of the level on the final layout
 signoff-$(1): final-$(1) clocks-$(1)-routed
 	mkdir -p $(ROOT)/$(BUILD)/signoff
-	signoff run signoff/$(1).toml -j $(FLOW_THREADS) --out $(ROOT)/$(BUILD)/signoff/$(1)_full \
+	signoff run signoff/$(1).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(ROOT)/$(BUILD)/signoff/$(1)_full \
 	    2>&1 | tee $(ROOT)/$(BUILD)/signoff/$(1)_full.log; exit $$$${PIPESTATUS[0]}
 
 endef

@@ -73,6 +73,12 @@ $(1)_STAMPS  := $(FLOW_BUILD)/$(1)/stamps
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_LOGS    := $(FLOW_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
 $(1)_REPORTS := $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+
+# Early latency at the hard blocks' clock pins before the tree (ns), where
+# the level sets LEVEL_BLOCK_CLOCK_LATENCY
+$(1)_BLOCK_LATENCY_ENV = $$(if $$(filter-out 0,$$(or $$($(1)_BLOCK_CLOCK_LATENCY),0)), \
+    BLOCK_CLOCK_LATENCY=$$($(1)_BLOCK_CLOCK_LATENCY) BLOCK_CELLS="$$($(1)_BLACKBOXES)" \
+    BLOCK_CLOCK_PORTS="$$(sort $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_CLOCK_PORTS)))")
 $(1)_NETLIST := $(FLOW_BUILD)/$(1)/synth/$(1).v
 $(1)_SETUP   := $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/$(1)/layer_rc.csv $(wildcard $(ROOT)/flow/$(1)/*.tcl)
 $(1)_LEFS    := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -84,11 +90,12 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     PLATFORM_DIR=$(FLOW_PLATFORM) \
     FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) MATCH_CELL_FOOTPRINT=$(MATCH_CELL_FOOTPRINT) \
-    CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) PLACE_SETUP_MARGIN=$$($(1)_PLACE_SETUP_MARGIN)
+    CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) PLACE_SETUP_MARGIN=$$($(1)_PLACE_SETUP_MARGIN) \
+    $$($(1)_BLOCK_LATENCY_ENV)
 
 # Layout steps outside the stock flow run in the same tool
 $(1)_PNR = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) \
-    CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) \
+    CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) $$($(1)_BLOCK_LATENCY_ENV) \
     LEVEL=$(1) LEVEL_RESULTS=$$($(1)_RESULTS) LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
     LEVEL_LEFS="$$($(1)_LEFS)" LEVEL_MACROS="$$($(1)_MACROS)" \
     LEVEL_SDC_MODES="$$($(1)_SDC_MODES)" \
@@ -143,6 +150,7 @@ place-$(1): floorplan-$(1)
 	$(STAMP) --stamp $$($(1)_STAMPS)/place.stamp \
 	    --input $$($(1)_STAMPS)/floorplan.stamp $$($(1)_SETUP) $(PLACE_SCRIPTS) $$(foreach mode,$$($(1)_SDC_MODES),$(ROOT)/sdc/$(1)_$$(mode).sdc) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$$($(1)_CLOCK_GATE_LATENCY)" "$$($(1)_PLACE_SETUP_MARGIN)" \
+	            "$$($(1)_BLOCK_CLOCK_LATENCY)" \
 	            "$(MATCH_CELL_FOOTPRINT)" \
 	    --output $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def \
 	             $$(foreach mode,$$($(1)_SDC_MODES),$$($(1)_BUILD)/timing_place_$$(mode).json) \

@@ -64,9 +64,13 @@ export BACKEND_TREE_PORTS  ?= scan_en
 export BACKEND_TREE_FANOUT ?= 8
 
 # SRAM inputs need the hold margin. Delay cells stay barred everywhere but
-# in the hold repairs of the hooks.
+# in the hold repairs of the hooks, and the largest of them (0.73 ns slow,
+# 0.29 ns fast) stays barred there too. The repair takes the cell of most
+# delay for its area, and on layout BG17 it put that one on a D pin shared
+# with a path of 0.88 ns setup slack where 0.11 ns of fast-corner hold was
+# missing.
 export HOLD_SLACK_MARGIN ?= 0.1
-export HOLD_DELAY_CELLS  ?= sg13g2_dlygate*
+export HOLD_DELAY_CELLS  ?= sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 
 # Hold margins of the repair after the tree (ns, or none for no hold
 # repair there) and of the routed repair, each a level's own from the back

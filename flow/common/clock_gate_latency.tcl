@@ -37,3 +37,31 @@ if {[info exists ::env(CLOCK_GATE_LATENCY)] && $::env(CLOCK_GATE_LATENCY) != 0} 
     puts "clock_gate_latency: $::env(CLOCK_GATE_LATENCY) ns at [llength $latency_gates] clock gates,\
           0 ns at the [llength $latency_sinks] pins behind them"
 }
+
+# ----------------------------------------------------------------------------
+# Hard-block clock pins
+# ----------------------------------------------------------------------------
+
+# With ideal clocks the timer clocks a hard block's captures early by the
+# view's shortest clock tree path, while the tree balances the block's
+# latest registers with the level's own, so inputs into the block read
+# optimistic until the tree is built. The block's clock pins take
+# BLOCK_CLOCK_LATENCY (ns) as early latency on top of that path. Launches
+# from the block keep the view's longest path.
+if {[info exists ::env(BLOCK_CLOCK_LATENCY)] && $::env(BLOCK_CLOCK_LATENCY) != 0} {
+    set latency_pins {}
+    foreach latency_block $::env(BLOCK_CELLS) {
+        foreach latency_port $::env(BLOCK_CLOCK_PORTS) {
+            foreach latency_pin [get_pins -quiet -of_objects \
+                                     [get_cells -quiet -hierarchical -filter "ref_name == $latency_block"] \
+                                     -filter "name == $latency_port"] {
+                lappend latency_pins $latency_pin
+            }
+        }
+    }
+    if {[llength $latency_pins] == 0} {
+        error "clock_gate_latency: no clock pin of $::env(BLOCK_CELLS) for BLOCK_CLOCK_LATENCY"
+    }
+    set_clock_latency -min $::env(BLOCK_CLOCK_LATENCY) $latency_pins
+    puts "clock_gate_latency: $::env(BLOCK_CLOCK_LATENCY) ns early latency at [llength $latency_pins] hard-block clock pins"
+}

@@ -21,6 +21,13 @@ rim_top_CLOCK_PORTS = clk aclk
 rim_top_CLOCK_GATE_LATENCY ?= 0
 rim_top_PLACE_SETUP_MARGIN ?= 0.40
 
+# Early latency at the partitions' clock pins before the tree (ns), on top
+# of the view's shortest clock tree path (0.811 ns, slow). On layout TB27
+# at the slow corner u_beam2/clk was clocked 0.637 ns after the port and
+# the sequencer register that drives its pk_ready 2.559 ns after it, which
+# is 1.922 ns in all, where placement had taken 0.811 ns.
+rim_top_BLOCK_CLOCK_LATENCY ?= -1.11
+
 # Setup margins of the repairs after the tree and after global routing
 # (ns), and their gates. Global routing's margin is at least the loss that
 # the stage-margin record measured there (0.530 ns, run SM11). The tree's
