@@ -35,7 +35,7 @@ library (rim_beam) {
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
     index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
-    index_2("0,0.0186,0.039163,0.0966,0.174,0.3294,0.6408,1.263,2.506422");
+    index_2("0,0.0186,0.039163,0.0966,0.174,0.3294,0.6408,1.263,2.506423");
   }
   lu_table_template(template_2) {
     variable_1 : related_pin_transition;
@@ -49,52 +49,74 @@ library (rim_beam) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
-    index_2("0.0707687,0.312,1.4400001,2.4000001");
+    index_2("0.0660086,0.312,0.864,1.4400001,2.4000001");
   }
   lu_table_template(template_5) {
     variable_1 : total_output_net_capacitance;
-    index_1("0.0707687,0.1872,0.312,0.5184,0.864,1.4400001,2.4000001");
+    index_1("0.0660086,0.1872,0.312,0.5184,0.864,1.4400001,2.4000001");
   }
   lu_table_template(template_6) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
-    index_2("0.0707687,0.5184,1.4400001,2.4000001");
+    index_2("0.0660086,0.312,1.4400001,2.4000001");
   }
   lu_table_template(template_7) {
-    variable_1 : related_pin_transition;
-    variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
-    index_2("0,0.0186,0.03874,0.0966,0.174,0.3294,0.6408,1.263,2.479367");
-  }
-  
-  
-  
-  
-  
-  
-  lu_table_template(template_14) {
-    variable_1 : related_pin_transition;
-    variable_2 : constrained_pin_transition;
-    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
-    index_2("0,0.0186,0.039168,0.0966,0.174,0.3294,0.6408,1.263,2.506763");
-  }
-  
-  
-  lu_table_template(template_17) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
-    index_2("0.0031982,0.0234,0.18,0.3");
+    index_2("0.0660086,0.5184,1.4400001,2.4000001");
   }
-  lu_table_template(template_18) {
-    variable_1 : total_output_net_capacitance;
-    index_1("0.0031982,0.0234,0.039,0.0648,0.18,0.3");
+  lu_table_template(template_8) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0,0.0186,0.038737,0.0966,0.174,0.3294,0.6408,1.263,2.47914");
   }
+  
+  
+  
+  
+  
+  
+  
+  lu_table_template(template_16) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("0,0.0186,0.039115,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0,0.0186,0.039168,0.0966,0.174,0.3294,0.6408,1.263,2.506767");
+  }
+  
+  
   lu_table_template(template_19) {
-    variable_1 : total_output_net_capacitance;
-    index_1("0.0031982,0.0234,0.039,0.0648,0.108,0.18,0.3");
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1("0,0.0966,0.174,0.3294,0.6408,1.263,2.503392");
+    index_2("0.0032092,0.0234,0.18,0.3");
   }
+  lu_table_template(template_20) {
+    variable_1 : total_output_net_capacitance;
+    index_1("0.0032092,0.0234,0.039,0.0648,0.18,0.3");
+  }
+  lu_table_template(template_21) {
+    variable_1 : total_output_net_capacitance;
+    index_1("0.0032092,0.0234,0.039,0.0648,0.108,0.18,0.3");
+  }
+  
+  
+  
+  
+  
+  
+  
+  
+  
+  
+  
+  
+  
+  
+  
   
   
   
@@ -559,61 +581,61 @@ library (rim_beam) {
     pin("bm_valid") {
       direction : input;
       capacitance : 0.0112;
-      rise_capacitance : 0.011176;
-      rise_capacitance_range (0.011176, 0.011176);
-      fall_capacitance : 0.010890;
-      fall_capacitance_range (0.010890, 0.010890);
+      rise_capacitance : 0.011170;
+      rise_capacitance_range (0.011170, 0.011170);
+      fall_capacitance : 0.010883;
+      fall_capacitance_range (0.010883, 0.010883);
       max_transition : 2.50642;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_1) {
- values("0.58304,0.57401,0.56404,0.53634,0.51081,0.47273,0.41822,0.34113,0.23872",\
- "0.58991,0.58088,0.5709,0.54321,0.51768,0.4796,0.42509,0.348,0.24559",\
- "0.59757,0.58854,0.57857,0.55088,0.52534,0.48726,0.43275,0.35566,0.25325",\
- "0.61926,0.61023,0.60025,0.57256,0.54702,0.50894,0.45443,0.37735,0.27494",\
- "0.63919,0.63016,0.62018,0.59249,0.56696,0.52888,0.47437,0.39728,0.29487",\
- "0.66867,0.65964,0.64966,0.62197,0.59643,0.55836,0.50385,0.42676,0.32435",\
- "0.71496,0.70593,0.69595,0.66826,0.64272,0.60465,0.55013,0.47305,0.37064",\
- "0.7821,0.77307,0.7631,0.7354,0.70987,0.67179,0.61728,0.54019,0.43778",\
- "0.8716,0.86257,0.85259,0.8249,0.79936,0.76128,0.70677,0.62968,0.52727");
+ values("0.59145,0.58242,0.57244,0.54475,0.51922,0.48117,0.42675,0.34987,0.24755",\
+ "0.59833,0.58929,0.57932,0.55162,0.52609,0.48805,0.43363,0.35675,0.25443",\
+ "0.60599,0.59696,0.58698,0.55929,0.53376,0.49572,0.4413,0.36441,0.26209",\
+ "0.62769,0.61866,0.60868,0.58099,0.55546,0.51741,0.46299,0.38611,0.28379",\
+ "0.64761,0.63858,0.6286,0.6009,0.57538,0.53733,0.48291,0.40603,0.30371",\
+ "0.67711,0.66808,0.6581,0.63041,0.60488,0.56683,0.51242,0.43553,0.33321",\
+ "0.72344,0.71441,0.70443,0.67674,0.65121,0.61317,0.55875,0.48186,0.37954",\
+ "0.79064,0.78161,0.77163,0.74394,0.71841,0.68037,0.62595,0.54906,0.44674",\
+ "0.88025,0.87122,0.86124,0.83354,0.80802,0.76997,0.71555,0.63867,0.53635");
         }
         fall_constraint(template_1) {
- values("0.55446,0.54564,0.5359,0.50883,0.48292,0.4439,0.38851,0.31652,0.22366",\
- "0.56133,0.55251,0.54277,0.5157,0.48979,0.45077,0.39538,0.32339,0.23053",\
- "0.56899,0.56018,0.55043,0.52336,0.49745,0.45843,0.40305,0.33105,0.23819",\
- "0.59068,0.58186,0.57212,0.54505,0.51914,0.48012,0.42473,0.35274,0.25988",\
- "0.61061,0.60179,0.59205,0.56498,0.53907,0.50005,0.44466,0.37267,0.27981",\
- "0.64009,0.63127,0.62153,0.59446,0.56855,0.52953,0.47414,0.40215,0.30929",\
- "0.68638,0.67756,0.66782,0.64075,0.61484,0.57582,0.52043,0.44844,0.35558",\
- "0.75352,0.7447,0.73496,0.70789,0.68198,0.64296,0.58757,0.51558,0.42272",\
- "0.84302,0.8342,0.82445,0.79738,0.77147,0.73246,0.67707,0.60508,0.51222");
+ values("0.56173,0.55291,0.54317,0.5161,0.49021,0.45124,0.39595,0.32411,0.23138",\
+ "0.5686,0.55979,0.55004,0.52298,0.49709,0.45811,0.40283,0.33099,0.23826",\
+ "0.57627,0.56745,0.55771,0.53065,0.50476,0.46578,0.4105,0.33865,0.24592",\
+ "0.59797,0.58915,0.57941,0.55234,0.52645,0.48748,0.43219,0.36035,0.26762",\
+ "0.61788,0.60907,0.59933,0.57226,0.54637,0.5074,0.45211,0.38027,0.28754",\
+ "0.64739,0.63857,0.62883,0.60176,0.57588,0.5369,0.48162,0.40977,0.31704",\
+ "0.69372,0.6849,0.67516,0.6481,0.62221,0.58323,0.52795,0.4561,0.36337",\
+ "0.76092,0.7521,0.74236,0.7153,0.68941,0.65043,0.59515,0.5233,0.43057",\
+ "0.85052,0.84171,0.83197,0.8049,0.77901,0.74004,0.68475,0.61291,0.52018");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_1) {
- values("-0.24822,-0.23824,-0.22721,-0.1966,-0.16838,-0.12629,-0.06604,0.01916,0.13235",\
- "-0.25443,-0.24445,-0.23342,-0.20282,-0.17459,-0.13251,-0.07226,0.01295,0.12613",\
- "-0.26137,-0.25139,-0.24036,-0.20975,-0.18153,-0.13944,-0.07919,0.00601,0.1192",\
- "-0.28099,-0.27101,-0.25998,-0.22938,-0.20115,-0.15907,-0.09882,-0.01361,0.09958",\
- "-0.29904,-0.28906,-0.27803,-0.24742,-0.2192,-0.17711,-0.11686,-0.03166,0.08153",\
- "-0.32573,-0.31575,-0.30472,-0.27412,-0.24589,-0.2038,-0.14355,-0.05835,0.05484",\
- "-0.36765,-0.35767,-0.34664,-0.31603,-0.28781,-0.24572,-0.18547,-0.10027,0.01292",\
- "-0.42846,-0.41848,-0.40746,-0.37685,-0.34862,-0.30654,-0.24629,-0.16109,-0.0479",\
- "-0.50957,-0.49959,-0.48856,-0.45796,-0.42973,-0.38764,-0.32739,-0.24219,-0.129");
+ values("-0.25761,-0.24763,-0.2366,-0.20599,-0.17777,-0.13572,-0.07557,0.0094,0.12249",\
+ "-0.26383,-0.25385,-0.24282,-0.21221,-0.18399,-0.14194,-0.0818,0.00318,0.11627",\
+ "-0.27077,-0.26079,-0.24976,-0.21915,-0.19093,-0.14888,-0.08874,-0.00376,0.10933",\
+ "-0.2904,-0.28042,-0.26939,-0.23879,-0.21057,-0.16852,-0.10837,-0.0234,0.08969",\
+ "-0.30844,-0.29845,-0.28743,-0.25682,-0.2286,-0.18655,-0.1264,-0.04143,0.07166",\
+ "-0.33515,-0.32517,-0.31414,-0.28353,-0.25532,-0.21326,-0.15312,-0.06814,0.04495",\
+ "-0.37711,-0.36712,-0.3561,-0.32549,-0.29727,-0.25522,-0.19507,-0.1101,0.00299",\
+ "-0.43798,-0.42799,-0.41697,-0.38636,-0.35814,-0.31609,-0.25594,-0.17097,-0.05788",\
+ "-0.51918,-0.5092,-0.49817,-0.46756,-0.43934,-0.39729,-0.33715,-0.25217,-0.13908");
         }
         fall_constraint(template_1) {
- values("-0.19548,-0.18574,-0.17497,-0.14505,-0.11641,-0.07328,-0.01207,0.0675,0.17014",\
- "-0.2017,-0.19195,-0.18118,-0.15126,-0.12263,-0.0795,-0.01828,0.06129,0.16392",\
- "-0.20863,-0.19889,-0.18812,-0.1582,-0.12956,-0.08644,-0.02522,0.05435,0.15699",\
- "-0.22826,-0.21851,-0.20774,-0.17782,-0.14919,-0.10606,-0.04484,0.03473,0.13736",\
- "-0.2463,-0.23656,-0.22579,-0.19587,-0.16723,-0.12411,-0.06289,0.01668,0.11932",\
- "-0.27299,-0.26325,-0.25248,-0.22256,-0.19392,-0.1508,-0.08958,-0.01001,0.09263",\
- "-0.31491,-0.30517,-0.2944,-0.26448,-0.23584,-0.19272,-0.1315,-0.05193,0.05071",\
- "-0.37573,-0.36598,-0.35521,-0.32529,-0.29666,-0.25353,-0.19231,-0.11274,-0.01011",\
- "-0.45683,-0.44709,-0.43632,-0.4064,-0.37776,-0.33464,-0.27342,-0.19385,-0.09121");
+ values("-0.20349,-0.19375,-0.18298,-0.15306,-0.12445,-0.08137,-0.02027,0.05914,0.16163",\
+ "-0.20971,-0.19997,-0.1892,-0.15928,-0.13067,-0.08759,-0.02649,0.05292,0.15541",\
+ "-0.21665,-0.20691,-0.19614,-0.16622,-0.13761,-0.09453,-0.03343,0.04598,0.14847",\
+ "-0.23629,-0.22654,-0.21577,-0.18586,-0.15724,-0.11417,-0.05306,0.02634,0.12883",\
+ "-0.25432,-0.24457,-0.23381,-0.20389,-0.17528,-0.1322,-0.07109,0.00831,0.1108",\
+ "-0.28103,-0.27129,-0.26052,-0.23061,-0.20199,-0.15892,-0.09781,-0.0184,0.08409",\
+ "-0.32299,-0.31324,-0.30248,-0.27256,-0.24395,-0.20087,-0.13976,-0.06036,0.04213",\
+ "-0.38386,-0.37411,-0.36335,-0.33343,-0.30482,-0.26174,-0.20063,-0.12123,-0.01874",\
+ "-0.46506,-0.45532,-0.44455,-0.41463,-0.38602,-0.34294,-0.28184,-0.20243,-0.09994");
         }
       }
     }
@@ -630,50 +652,50 @@ library (rim_beam) {
         related_pin : "clk";
         timing_type : min_pulse_width;
         rise_constraint(template_2) {
- values("0.43001,0.43091,0.43183,0.4347,0.43748,0.44023,0.44617,0.46124,0.48529");
+ values("0.4265,0.4274,0.42833,0.43122,0.43397,0.43673,0.44266,0.45774,0.4818");
         }
         fall_constraint(template_2) {
- values("0.34023,0.34061,0.34113,0.34231,0.34324,0.3461,0.34882,0.34562,0.33698");
+ values("0.3353,0.33569,0.33621,0.33735,0.33831,0.34118,0.34391,0.34072,0.33209");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : minimum_period;
         rise_constraint(scalar) {
-          values("3.65476");
+          values("3.66220");
         }
         fall_constraint(scalar) {
-          values("3.65476");
+          values("3.66220");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
         cell_rise(template_3) {
- values("0.53718,0.54372,0.55102,0.57169,0.59069,0.61881,0.66297,0.72705,0.81255");
+ values("0.52896,0.53551,0.54282,0.5635,0.58249,0.61064,0.65486,0.71902,0.80466");
         }
         cell_fall(template_3) {
- values("0.53505,0.54134,0.54843,0.56826,0.58635,0.61452,0.65708,0.71203,0.78117");
+ values("0.52707,0.53336,0.54047,0.56028,0.57838,0.6066,0.64922,0.70425,0.77351");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(template_3) {
- values("1.16866,1.17521,1.1825,1.20316,1.22214,1.25021,1.2943,1.35824,1.44348");
+ values("1.16878,1.17533,1.18263,1.2033,1.22226,1.25036,1.29449,1.35849,1.44383");
         }
         cell_fall(template_3) {
- values("1.17349,1.17978,1.18687,1.20668,1.22474,1.25287,1.29535,1.35016,1.41905");
+ values("1.17348,1.17977,1.18687,1.20666,1.22473,1.25289,1.29541,1.35028,1.41927");
         }
       }
     }
     pin("pk_last") {
       direction : output;
-      capacitance : 0.0708;
-      rise_capacitance : 0.070769;
-      rise_capacitance_range (0.070769, 0.070769);
-      fall_capacitance : 0.070769;
-      fall_capacitance_range (0.070769, 0.070769);
+      capacitance : 0.0660;
+      rise_capacitance : 0.066009;
+      rise_capacitance_range (0.066009, 0.066009);
+      fall_capacitance : 0.066009;
+      fall_capacitance_range (0.066009, 0.066009);
       max_transition : 2.50740;
       max_capacitance : 2.40000;
       timing() {
@@ -681,117 +703,117 @@ library (rim_beam) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_4) {
- values("1.62505,1.74449,2.27646,2.72619",\
- "1.65955,1.77899,2.31096,2.76069",\
- "1.67854,1.79799,2.32996,2.77968",\
- "1.70664,1.82609,2.35805,2.80778",\
- "1.75076,1.87021,2.40218,2.8519",\
- "1.81478,1.93423,2.4662,2.91592",\
- "1.90015,2.0196,2.55157,3.00129");
+ values("1.62778,1.74378,1.99185,2.24713,2.67069",\
+ "1.6623,1.7783,2.02637,2.28165,2.70521",\
+ "1.68128,1.79728,2.04535,2.30063,2.72419",\
+ "1.7094,1.8254,2.07347,2.32875,2.75232",\
+ "1.75357,1.86957,2.11763,2.37292,2.79648",\
+ "1.81764,1.93364,2.18171,2.43699,2.86055",\
+ "1.90312,2.01912,2.26718,2.52247,2.94603");
         }
         rise_transition(template_5) {
- values("0.05928,0.15581,0.26937,0.4617,0.7848,1.32246,2.21969");
+ values("0.0557,0.15069,0.25699,0.43736,0.74081,1.24565,2.08813");
         }
-        cell_fall(template_4) {
- values("1.50388,1.61302,2.10502,2.52277",\
- "1.53838,1.64752,2.13953,2.55728",\
- "1.55738,1.66652,2.15852,2.57627",\
- "1.58547,1.69462,2.18662,2.60437",\
- "1.6296,1.73874,2.23074,2.64849",\
- "1.69362,1.80276,2.29476,2.71251",\
- "1.77899,1.88813,2.38013,2.79788");
+        cell_fall(template_6) {
+ values("1.50519,1.61026,2.07132,2.46194",\
+ "1.53971,1.64478,2.10584,2.49646",\
+ "1.55869,1.66376,2.12482,2.51544",\
+ "1.58681,1.69188,2.15294,2.54356",\
+ "1.63098,1.73604,2.19711,2.58772",\
+ "1.69505,1.80012,2.26118,2.6518",\
+ "1.78053,1.88559,2.34666,2.73728");
         }
         fall_transition(template_5) {
- values("0.05316,0.14302,0.24967,0.4287,0.72891,1.22969,2.06465");
+ values("0.04988,0.13758,0.23691,0.40427,0.68483,1.15276,1.93297");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
-        cell_rise(template_4) {
- values("2.4922,2.61175,3.1438,3.59355",\
- "2.5267,2.64625,3.1783,3.62805",\
- "2.5457,2.66525,3.1973,3.64704",\
- "2.57379,2.69334,3.2254,3.67514",\
- "2.61792,2.73747,3.26952,3.71926",\
- "2.68194,2.80148,3.33354,3.78328",\
- "2.76731,2.88686,3.41891,3.86865");
+        cell_rise(template_6) {
+ values("2.48808,2.60416,3.10756,3.53115",\
+ "2.52261,2.63869,3.14209,3.56568",\
+ "2.54159,2.65767,3.16107,3.58466",\
+ "2.56971,2.68579,3.18919,3.61278",\
+ "2.61387,2.72995,3.23335,3.65694",\
+ "2.67795,2.79403,3.29743,3.72102",\
+ "2.76342,2.8795,3.3829,3.80649");
         }
         rise_transition(template_5) {
- values("0.05937,0.15584,0.26938,0.46172,0.78481,1.32247,2.21971");
+ values("0.05577,0.15071,0.257,0.43737,0.74082,1.24565,2.08814");
         }
-        cell_fall(template_6) {
- values("2.24588,2.44551,2.84711,3.26486",\
- "2.28038,2.48001,2.88161,3.29936",\
- "2.29938,2.499,2.9006,3.31836",\
- "2.32747,2.5271,2.9287,3.34645",\
- "2.3716,2.57122,2.97282,3.39058",\
- "2.43562,2.63524,3.03684,3.45459",\
- "2.52099,2.72061,3.12221,3.53997");
+        cell_fall(template_7) {
+ values("2.24089,2.43099,2.80708,3.19771",\
+ "2.27542,2.46552,2.84161,3.23223",\
+ "2.2944,2.4845,2.86059,3.25121",\
+ "2.32252,2.51262,2.88871,3.27933",\
+ "2.36668,2.55678,2.93287,3.32349",\
+ "2.43076,2.62086,2.99694,3.38757",\
+ "2.51623,2.70633,3.08242,3.47304");
         }
         fall_transition(template_5) {
- values("0.0532,0.14304,0.24968,0.4287,0.72893,1.22969,2.06466");
+ values("0.04991,0.13759,0.23692,0.40427,0.68484,1.15277,1.93297");
         }
       }
     }
     pin("pk_ready") {
       direction : input;
-      capacitance : 0.0752;
-      rise_capacitance : 0.075204;
-      rise_capacitance_range (0.075204, 0.075204);
-      fall_capacitance : 0.075213;
-      fall_capacitance_range (0.075213, 0.075213);
-      max_transition : 2.47937;
+      capacitance : 0.0767;
+      rise_capacitance : 0.076713;
+      rise_capacitance_range (0.076713, 0.076713);
+      fall_capacitance : 0.076722;
+      fall_capacitance_range (0.076722, 0.076722);
+      max_transition : 2.47914;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
-        rise_constraint(template_7) {
- values("0.45812,0.45031,0.44185,0.42169,0.40279,0.37416,0.33328,0.27602,0.19802",\
- "0.46499,0.45718,0.44872,0.42856,0.40966,0.38103,0.34015,0.28289,0.20489",\
- "0.47266,0.46484,0.45638,0.43622,0.41732,0.3887,0.34782,0.29055,0.21255",\
- "0.49435,0.48654,0.47807,0.45791,0.43901,0.41039,0.36951,0.31224,0.23424",\
- "0.51429,0.50648,0.49802,0.47786,0.45896,0.43033,0.38945,0.33219,0.25419",\
- "0.54379,0.53598,0.52752,0.50736,0.48846,0.45983,0.41895,0.36169,0.28369",\
- "0.59012,0.58231,0.57385,0.55369,0.53479,0.50616,0.46528,0.40802,0.33002",\
- "0.65734,0.64953,0.64107,0.62091,0.60201,0.57338,0.5325,0.47524,0.39724",\
- "0.74698,0.73917,0.73071,0.71055,0.69165,0.66302,0.62214,0.56488,0.48688");
+        rise_constraint(template_8) {
+ values("0.48121,0.47339,0.46493,0.44481,0.42592,0.39731,0.35644,0.29918,0.2212",\
+ "0.48808,0.48027,0.47181,0.45168,0.4328,0.40419,0.36332,0.30606,0.22808",\
+ "0.49575,0.48794,0.47948,0.45935,0.44047,0.41186,0.37099,0.31373,0.23575",\
+ "0.51746,0.50964,0.50118,0.48106,0.46217,0.43356,0.39269,0.33543,0.25745",\
+ "0.53739,0.52957,0.52111,0.50099,0.4821,0.45349,0.41262,0.35536,0.27738",\
+ "0.56691,0.5591,0.55064,0.53051,0.51163,0.48302,0.44215,0.38489,0.30691",\
+ "0.61328,0.60547,0.59701,0.57689,0.558,0.52939,0.48852,0.43126,0.35328",\
+ "0.68056,0.67275,0.66429,0.64416,0.62528,0.59667,0.5558,0.49854,0.42056",\
+ "0.77031,0.7625,0.75404,0.73391,0.71503,0.68642,0.64555,0.58829,0.51031");
         }
-        fall_constraint(template_7) {
- values("0.46546,0.45772,0.44934,0.42947,0.41109,0.38369,0.34546,0.29622,0.23601",\
- "0.47234,0.46459,0.45621,0.43634,0.41796,0.39056,0.35234,0.30309,0.24288",\
- "0.48,0.47226,0.46387,0.444,0.42563,0.39823,0.36,0.31075,0.25055",\
- "0.50169,0.49395,0.48556,0.46569,0.44732,0.41992,0.38169,0.33244,0.27224",\
- "0.52164,0.51389,0.50551,0.48564,0.46726,0.43986,0.40164,0.35239,0.29218",\
- "0.55114,0.54339,0.53501,0.51514,0.49676,0.46937,0.43114,0.38189,0.32168",\
- "0.59747,0.58972,0.58134,0.56147,0.54309,0.5157,0.47747,0.42822,0.36801",\
- "0.66469,0.65694,0.64856,0.62869,0.61031,0.58292,0.54469,0.49544,0.43523",\
- "0.75433,0.74658,0.7382,0.71833,0.69995,0.67256,0.63433,0.58508,0.52487");
+        fall_constraint(template_8) {
+ values("0.48574,0.478,0.46961,0.44978,0.43142,0.40404,0.36583,0.3166,0.25642",\
+ "0.49262,0.48487,0.47649,0.45665,0.4383,0.41092,0.37271,0.32348,0.2633",\
+ "0.50029,0.49254,0.48416,0.46432,0.44597,0.41859,0.38038,0.33115,0.27097",\
+ "0.52199,0.51425,0.50586,0.48603,0.46767,0.44029,0.40208,0.35285,0.29267",\
+ "0.54192,0.53417,0.52579,0.50595,0.4876,0.46022,0.42201,0.37278,0.3126",\
+ "0.57145,0.5637,0.55532,0.53548,0.51713,0.48975,0.45154,0.40231,0.34213",\
+ "0.61782,0.61007,0.60169,0.58185,0.5635,0.53612,0.49791,0.44868,0.3885",\
+ "0.68509,0.67735,0.66897,0.64913,0.63078,0.6034,0.56519,0.51596,0.45578",\
+ "0.77485,0.7671,0.75872,0.73888,0.72053,0.69315,0.65494,0.60571,0.54553");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
-        rise_constraint(template_7) {
- values("0.58354,0.59217,0.60152,0.62378,0.64464,0.67623,0.72134,0.7845,0.87051",\
- "0.57733,0.58596,0.5953,0.61757,0.63843,0.67002,0.71512,0.77829,0.8643",\
- "0.5704,0.57903,0.58837,0.61063,0.6315,0.66309,0.70819,0.77135,0.85737",\
- "0.55078,0.5594,0.56875,0.59101,0.61188,0.64346,0.68857,0.75173,0.83775",\
- "0.53274,0.54137,0.55071,0.57298,0.59384,0.62543,0.67053,0.7337,0.81971",\
- "0.50606,0.51469,0.52404,0.5463,0.56716,0.59875,0.64386,0.70702,0.79303",\
- "0.46418,0.47281,0.48215,0.50441,0.52528,0.55687,0.60197,0.66513,0.75115",\
- "0.40342,0.41205,0.42139,0.44365,0.46452,0.49611,0.54121,0.60438,0.69039",\
- "0.32242,0.33105,0.3404,0.36266,0.38352,0.41511,0.46022,0.52338,0.60939");
+        rise_constraint(template_8) {
+ values("0.57714,0.58577,0.59512,0.61734,0.63819,0.66976,0.71486,0.77801,0.86401",\
+ "0.57092,0.57955,0.5889,0.61112,0.63197,0.66354,0.70864,0.77179,0.85779",\
+ "0.56399,0.57262,0.58196,0.60419,0.62503,0.6566,0.7017,0.76485,0.85085",\
+ "0.54435,0.55298,0.56233,0.58455,0.6054,0.63697,0.68207,0.74522,0.83122",\
+ "0.52633,0.53496,0.54431,0.56653,0.58738,0.61895,0.66404,0.7272,0.8132",\
+ "0.49963,0.50826,0.51761,0.53983,0.56068,0.59225,0.63734,0.7005,0.7865",\
+ "0.45771,0.46634,0.47568,0.49791,0.51875,0.55033,0.59542,0.65858,0.74457",\
+ "0.3969,0.40553,0.41487,0.4371,0.45794,0.48952,0.53461,0.59777,0.68376",\
+ "0.3158,0.32443,0.33378,0.356,0.37685,0.40842,0.45352,0.51667,0.60267");
         }
-        fall_constraint(template_7) {
- values("0.65225,0.66081,0.67007,0.692,0.71227,0.74248,0.78461,0.83885,0.90508",\
- "0.64604,0.65459,0.66385,0.68579,0.70605,0.73626,0.77839,0.83263,0.89887",\
- "0.63911,0.64766,0.65692,0.67885,0.69912,0.72933,0.77146,0.8257,0.89194",\
- "0.61949,0.62804,0.6373,0.65923,0.6795,0.70971,0.75184,0.80608,0.87232",\
- "0.60145,0.61,0.61926,0.64119,0.66146,0.69167,0.7338,0.78804,0.85428",\
- "0.57477,0.58333,0.59259,0.61452,0.63479,0.665,0.70713,0.76137,0.8276",\
- "0.53289,0.54144,0.5507,0.57263,0.5929,0.62311,0.66524,0.71948,0.78572",\
- "0.47213,0.48068,0.48994,0.51187,0.53214,0.56235,0.60448,0.65872,0.72496",\
- "0.39113,0.39968,0.40894,0.43088,0.45114,0.48136,0.52349,0.57773,0.64396");
+        fall_constraint(template_8) {
+ values("0.66414,0.67269,0.68195,0.70385,0.72409,0.75429,0.79641,0.85064,0.91686",\
+ "0.65792,0.66647,0.67573,0.69763,0.71787,0.74807,0.79019,0.84442,0.91064",\
+ "0.65098,0.65953,0.66879,0.69069,0.71093,0.74113,0.78325,0.83748,0.90371",\
+ "0.63135,0.6399,0.64916,0.67106,0.6913,0.7215,0.76362,0.81785,0.88407",\
+ "0.61333,0.62188,0.63114,0.65303,0.67328,0.70348,0.74559,0.79983,0.86605",\
+ "0.58663,0.59518,0.60444,0.62634,0.64658,0.67678,0.7189,0.77313,0.83935",\
+ "0.5447,0.55325,0.56251,0.58441,0.60466,0.63485,0.67697,0.7312,0.79743",\
+ "0.48389,0.49244,0.5017,0.5236,0.54384,0.57404,0.61616,0.67039,0.73662",\
+ "0.4028,0.41135,0.42061,0.44251,0.46275,0.49295,0.53507,0.5893,0.65552");
         }
       }
     }
@@ -800,72 +822,72 @@ library (rim_beam) {
     
     pin("scan_mode") {
       direction : input;
-      capacitance : 0.0578;
-      rise_capacitance : 0.057792;
-      rise_capacitance_range (0.057792, 0.057792);
-      fall_capacitance : 0.057506;
-      fall_capacitance_range (0.057506, 0.057506);
-      max_transition : 2.49364;
+      capacitance : 0.0521;
+      rise_capacitance : 0.052144;
+      rise_capacitance_range (0.052144, 0.052144);
+      fall_capacitance : 0.051857;
+      fall_capacitance_range (0.051857, 0.051857);
+      max_transition : 2.49484;
     }
     
     pin("seq_first") {
       direction : input;
-      capacitance : 0.0079;
-      rise_capacitance : 0.007859;
-      rise_capacitance_range (0.007859, 0.007859);
-      fall_capacitance : 0.007801;
-      fall_capacitance_range (0.007801, 0.007801);
-      max_transition : 2.50676;
+      capacitance : 0.0078;
+      rise_capacitance : 0.007801;
+      rise_capacitance_range (0.007801, 0.007801);
+      fall_capacitance : 0.007742;
+      fall_capacitance_range (0.007742, 0.007742);
+      max_transition : 2.50677;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
-        rise_constraint(template_14) {
- values("0.58903,0.58123,0.57262,0.54864,0.5277,0.49708,0.45351,0.39176,0.30652",\
- "0.5959,0.58811,0.57949,0.55551,0.53457,0.50395,0.46038,0.39863,0.31339",\
- "0.60356,0.59577,0.58715,0.56318,0.54223,0.51162,0.46805,0.4063,0.32106",\
- "0.62525,0.61746,0.60884,0.58487,0.56392,0.53331,0.48974,0.42799,0.34275",\
- "0.6452,0.6374,0.62879,0.60481,0.58387,0.55325,0.50968,0.44793,0.36269",\
- "0.6747,0.66691,0.65829,0.63431,0.61337,0.58275,0.53918,0.47743,0.39219",\
- "0.72103,0.71324,0.70462,0.68064,0.6597,0.62908,0.58551,0.52376,0.43852",\
- "0.78825,0.78046,0.77184,0.74786,0.72692,0.6963,0.65273,0.59098,0.50574",\
- "0.87789,0.8701,0.86148,0.8375,0.81656,0.78594,0.74237,0.68062,0.59538");
+        rise_constraint(template_16) {
+ values("0.58815,0.58035,0.57173,0.54776,0.52681,0.4962,0.45263,0.39088,0.30563",\
+ "0.59502,0.58723,0.57861,0.55464,0.53369,0.50308,0.45951,0.39775,0.31251",\
+ "0.60269,0.5949,0.58628,0.56231,0.54136,0.51075,0.46718,0.40542,0.32018",\
+ "0.6244,0.6166,0.60798,0.58401,0.56306,0.53245,0.48888,0.42713,0.34188",\
+ "0.64433,0.63653,0.62791,0.60394,0.58299,0.55238,0.50881,0.44706,0.36181",\
+ "0.67385,0.66606,0.65744,0.63347,0.61252,0.58191,0.53834,0.47658,0.39134",\
+ "0.72022,0.71243,0.70381,0.67984,0.65889,0.62828,0.58471,0.52295,0.43771",\
+ "0.7875,0.77971,0.77109,0.74712,0.72617,0.69556,0.65198,0.59023,0.50499",\
+ "0.87725,0.86946,0.86084,0.83687,0.81592,0.78531,0.74173,0.67998,0.59474");
         }
-        fall_constraint(template_14) {
- values("0.5729,0.56512,0.55651,0.53256,0.5119,0.48211,0.44107,0.3876,0.31967",\
- "0.57978,0.57199,0.56338,0.53943,0.51878,0.48898,0.44794,0.39447,0.32654",\
- "0.58744,0.57965,0.57104,0.5471,0.52644,0.49664,0.4556,0.40213,0.33421",\
- "0.60913,0.60134,0.59274,0.56879,0.54813,0.51834,0.47729,0.42382,0.3559",\
- "0.62907,0.62129,0.61268,0.58873,0.56807,0.53828,0.49724,0.44377,0.37584",\
- "0.65858,0.65079,0.64218,0.61823,0.59758,0.56778,0.52674,0.47327,0.40534",\
- "0.70491,0.69712,0.68851,0.66456,0.64391,0.61411,0.57307,0.5196,0.45167",\
- "0.77213,0.76434,0.75573,0.73178,0.71113,0.68133,0.64029,0.58682,0.51889",\
- "0.86177,0.85398,0.84537,0.82142,0.80077,0.77097,0.72993,0.67646,0.60853");
+        fall_constraint(template_16) {
+ values("0.57201,0.56422,0.55561,0.53167,0.51101,0.48121,0.44017,0.3867,0.31877",\
+ "0.57889,0.5711,0.56249,0.53854,0.51788,0.48809,0.44704,0.39357,0.32564",\
+ "0.58656,0.57877,0.57016,0.54621,0.52556,0.49576,0.45471,0.40124,0.33332",\
+ "0.60826,0.60047,0.59186,0.56792,0.54726,0.51746,0.47642,0.42295,0.35502",\
+ "0.62819,0.6204,0.61179,0.58785,0.56719,0.53739,0.49635,0.44288,0.37495",\
+ "0.65772,0.64993,0.64132,0.61737,0.59671,0.56692,0.52587,0.4724,0.40447",\
+ "0.70409,0.6963,0.68769,0.66374,0.64309,0.61329,0.57225,0.51877,0.45085",\
+ "0.77136,0.76358,0.75497,0.73102,0.71036,0.68057,0.63952,0.58605,0.51812",\
+ "0.86112,0.85333,0.84472,0.82077,0.80011,0.77032,0.72927,0.6758,0.60787");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
-        rise_constraint(template_14) {
- values("-0.42431,-0.41569,-0.40617,-0.37967,-0.35652,-0.32268,-0.27453,-0.20628,-0.11206",\
- "-0.43053,-0.42191,-0.41239,-0.38589,-0.36274,-0.3289,-0.28074,-0.21249,-0.11828",\
- "-0.43746,-0.42885,-0.41932,-0.39282,-0.36967,-0.33584,-0.28768,-0.21943,-0.12522",\
- "-0.45709,-0.44847,-0.43895,-0.41245,-0.3893,-0.35546,-0.3073,-0.23905,-0.14484",\
- "-0.47513,-0.46652,-0.45699,-0.43049,-0.40734,-0.3735,-0.32535,-0.2571,-0.16289",\
- "-0.50182,-0.49321,-0.48368,-0.45718,-0.43403,-0.4002,-0.35204,-0.28379,-0.18958",\
- "-0.54374,-0.53513,-0.5256,-0.4991,-0.47595,-0.44211,-0.39396,-0.32571,-0.2315",\
- "-0.60456,-0.59594,-0.58642,-0.55992,-0.53677,-0.50293,-0.45478,-0.38653,-0.29231",\
- "-0.68566,-0.67705,-0.66752,-0.64102,-0.61787,-0.58404,-0.53588,-0.46763,-0.37342");
+        rise_constraint(template_16) {
+ values("-0.4235,-0.41489,-0.40536,-0.37886,-0.35571,-0.32188,-0.27372,-0.20547,-0.11125",\
+ "-0.42972,-0.42111,-0.41158,-0.38509,-0.36194,-0.3281,-0.27994,-0.21169,-0.11747",\
+ "-0.43666,-0.42805,-0.41852,-0.39203,-0.36888,-0.33504,-0.28688,-0.21863,-0.12441",\
+ "-0.4563,-0.44769,-0.43816,-0.41166,-0.38851,-0.35467,-0.30652,-0.23826,-0.14405",\
+ "-0.47433,-0.46572,-0.45619,-0.42969,-0.40654,-0.37271,-0.32455,-0.2563,-0.16208",\
+ "-0.50105,-0.49243,-0.48291,-0.45641,-0.43326,-0.39942,-0.35126,-0.28301,-0.1888",\
+ "-0.543,-0.53439,-0.52486,-0.49836,-0.47521,-0.44138,-0.39322,-0.32497,-0.23075",\
+ "-0.60387,-0.59526,-0.58573,-0.55923,-0.53608,-0.50225,-0.45409,-0.38584,-0.29162",\
+ "-0.68507,-0.67646,-0.66693,-0.64044,-0.61729,-0.58345,-0.53529,-0.46704,-0.37282");
         }
-        fall_constraint(template_14) {
- values("-0.3871,-0.3785,-0.36898,-0.34251,-0.31968,-0.28675,-0.24139,-0.18229,-0.10721",\
- "-0.39332,-0.38471,-0.3752,-0.34873,-0.3259,-0.29297,-0.2476,-0.1885,-0.11343",\
- "-0.40025,-0.39165,-0.38213,-0.35566,-0.33283,-0.2999,-0.25454,-0.19544,-0.12036",\
- "-0.41988,-0.41127,-0.40176,-0.37529,-0.35246,-0.31953,-0.27416,-0.21506,-0.13999",\
- "-0.43792,-0.42932,-0.4198,-0.39333,-0.3705,-0.33757,-0.29221,-0.23311,-0.15803",\
- "-0.46462,-0.45601,-0.44649,-0.42003,-0.39719,-0.36426,-0.3189,-0.2598,-0.18473",\
- "-0.50653,-0.49793,-0.48841,-0.46194,-0.43911,-0.40618,-0.36082,-0.30172,-0.22664",\
- "-0.56735,-0.55874,-0.54923,-0.52276,-0.49993,-0.467,-0.42163,-0.36254,-0.28746",\
- "-0.64845,-0.63985,-0.63033,-0.60387,-0.58103,-0.5481,-0.50274,-0.44364,-0.36856");
+        fall_constraint(template_16) {
+ values("-0.38628,-0.37768,-0.36816,-0.34169,-0.31886,-0.28593,-0.24056,-0.18146,-0.10638",\
+ "-0.3925,-0.3839,-0.37438,-0.34791,-0.32508,-0.29215,-0.24678,-0.18768,-0.1126",\
+ "-0.39944,-0.39084,-0.38132,-0.35485,-0.33202,-0.29909,-0.25372,-0.19462,-0.11955",\
+ "-0.41908,-0.41047,-0.40096,-0.37449,-0.35166,-0.31872,-0.27336,-0.21426,-0.13918",\
+ "-0.43711,-0.4285,-0.41899,-0.39252,-0.36969,-0.33676,-0.29139,-0.23229,-0.15721",\
+ "-0.46383,-0.45522,-0.4457,-0.41924,-0.3964,-0.36347,-0.31811,-0.25901,-0.18393",\
+ "-0.50578,-0.49717,-0.48766,-0.46119,-0.43836,-0.40543,-0.36006,-0.30096,-0.22588",\
+ "-0.56665,-0.55805,-0.54853,-0.52206,-0.49923,-0.4663,-0.42093,-0.36183,-0.28675",\
+ "-0.64785,-0.63925,-0.62973,-0.60326,-0.58043,-0.5475,-0.50213,-0.44303,-0.36796");
         }
       }
     }
@@ -874,67 +896,67 @@ library (rim_beam) {
     pin("sts_busy") {
       direction : output;
       capacitance : 0.0032;
-      rise_capacitance : 0.003198;
-      rise_capacitance_range (0.003198, 0.003198);
-      fall_capacitance : 0.003198;
-      fall_capacitance_range (0.003198, 0.003198);
+      rise_capacitance : 0.003209;
+      rise_capacitance_range (0.003209, 0.003209);
+      fall_capacitance : 0.003209;
+      fall_capacitance_range (0.003209, 0.003209);
       max_transition : 2.50740;
       max_capacitance : 0.30000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         sdf_cond : "1'b1";
-        cell_rise(template_17) {
- values("1.40391,1.46524,1.90412,2.24019",\
- "1.43841,1.49974,1.93862,2.27469",\
- "1.4574,1.51874,1.95762,2.29369",\
- "1.4855,1.54683,1.98572,2.32178",\
- "1.52962,1.59096,2.02984,2.36591",\
- "1.59364,1.65498,2.09386,2.42993",\
- "1.67901,1.74035,2.17923,2.5153");
+        cell_rise(template_19) {
+ values("1.4137,1.47516,1.914,2.25009",\
+ "1.44823,1.50969,1.94852,2.28461",\
+ "1.46721,1.52867,1.9675,2.30359",\
+ "1.49533,1.55679,1.99562,2.33171",\
+ "1.53949,1.60095,2.03979,2.37587",\
+ "1.60357,1.66502,2.10386,2.43995",\
+ "1.68904,1.7505,2.18934,2.52542");
         }
-        rise_transition(template_18) {
- values("0.03055,0.10285,0.16493,0.26834,0.73156,1.21477");
+        rise_transition(template_20) {
+ values("0.03095,0.10292,0.16495,0.26836,0.73157,1.21478");
         }
-        cell_fall(template_17) {
- values("1.38607,1.43854,1.78918,2.05661",\
- "1.42057,1.47304,1.82368,2.09111",\
- "1.43956,1.49204,1.84268,2.1101",\
- "1.46766,1.52014,1.87077,2.1382",\
- "1.51178,1.56426,1.9149,2.18233",\
- "1.5758,1.62828,1.97892,2.24634",\
- "1.66118,1.71365,2.06429,2.33172");
+        cell_fall(template_19) {
+ values("1.39482,1.44739,1.79793,2.06547",\
+ "1.42934,1.48192,1.83245,2.09999",\
+ "1.44832,1.5009,1.85143,2.11897",\
+ "1.47644,1.52902,1.87955,2.1471",\
+ "1.5206,1.57318,1.92372,2.19126",\
+ "1.58468,1.63726,1.98779,2.25533",\
+ "1.67016,1.72273,2.07327,2.34081");
         }
-        fall_transition(template_19) {
- values("0.02577,0.08045,0.1271,0.20525,0.33716,0.55786,0.92355");
+        fall_transition(template_21) {
+ values("0.02614,0.08056,0.12717,0.20529,0.33711,0.55794,0.92368");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
-        cell_rise(template_17) {
- values("1.40432,1.46565,1.90453,2.2406",\
- "1.43882,1.50015,1.93904,2.2751",\
- "1.45781,1.51915,1.95803,2.2941",\
- "1.48591,1.54725,1.98613,2.3222",\
- "1.53003,1.59137,2.03025,2.36632",\
- "1.59405,1.65539,2.09427,2.43034",\
- "1.67942,1.74076,2.17964,2.51571");
+        cell_rise(template_19) {
+ values("1.4141,1.47556,1.9144,2.25048",\
+ "1.44863,1.51008,1.94892,2.28501",\
+ "1.4676,1.52906,1.9679,2.30399",\
+ "1.49573,1.55719,1.99602,2.33211",\
+ "1.53989,1.60135,2.04019,2.37627",\
+ "1.60396,1.66542,2.10426,2.44035",\
+ "1.68944,1.7509,2.18974,2.52582");
         }
-        rise_transition(template_18) {
- values("0.03058,0.10288,0.16496,0.26836,0.73159,1.2148");
+        rise_transition(template_20) {
+ values("0.03099,0.10296,0.16499,0.2684,0.7316,1.21481");
         }
-        cell_fall(template_17) {
- values("1.38693,1.43941,1.79005,2.05748",\
- "1.42144,1.47391,1.82455,2.09198",\
- "1.44043,1.49291,1.84354,2.11097",\
- "1.46853,1.521,1.87164,2.13907",\
- "1.51265,1.56513,1.91576,2.18319",\
- "1.57667,1.62914,1.97978,2.24721",\
- "1.66204,1.71452,2.06515,2.33258");
+        cell_fall(template_19) {
+ values("1.39573,1.44831,1.79885,2.06639",\
+ "1.43026,1.48283,1.83337,2.10091",\
+ "1.44923,1.50181,1.85235,2.11989",\
+ "1.47736,1.52994,1.88047,2.14801",\
+ "1.52152,1.5741,1.92463,2.19217",\
+ "1.58559,1.63817,1.98871,2.25625",\
+ "1.67107,1.72365,2.07418,2.34172");
         }
-        fall_transition(template_19) {
- values("0.02577,0.08045,0.1271,0.20525,0.33716,0.55786,0.92355");
+        fall_transition(template_21) {
+ values("0.02614,0.08056,0.12717,0.20529,0.33711,0.55794,0.92368");
         }
       }
     }

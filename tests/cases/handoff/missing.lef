@@ -76,13 +76,13 @@ MACRO rim_beam
   PIN pk_ready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.583900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.499900 LAYER Metal2 ;
     ANTENNAPARTIALMETALAREA 0.924900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 5.436900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 5.520900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 129.894000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.303500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.925500 LAYER Metal2 ;
     ANTENNAPARTIALMETALSIDEAREA 4.338000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 24.642000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 25.020000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 585.063000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
@@ -101,14 +101,14 @@ MACRO rim_beam
   PIN pk_last
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.139900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 3.084900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 104.432000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.805500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 4.848900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 105.274000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 14.058000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 470.304000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 21.996000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 473.913000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
