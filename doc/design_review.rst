@@ -116,8 +116,8 @@ bench check, and the layout runs are named in the run table.
        an AXI write, reads of RESULTS and STATUS with rst_n falling in each
        clk cycle around them at two phases, and runs with aresetn and
        configuration writes during a search
-     - Passed in B2 (resets, config, axi) and B10 (resets); the reads across
-       rst_n failed on the toggled answer before commit 9c76755 (B8)
+     - Passed in B2 (resets, config, axi), B10 and B11 (resets); the reads
+       across rst_n failed on the toggled answer before commit 9c76755 (B8)
    * - DR-09
      - The rank and the merge keep several entries for one strong cell.
      - Medium

@@ -359,12 +359,12 @@ The floorplan takes the settings below, most of them from each level's
      - 56.89%
      - Sizes the die from the synthesized netlist, with flops counted at
        their scan twins. The clock tree, hold and repair cells then bring
-       the final layout to 62.17% on a die of 1623.84 um x 1122.66 um
+       the final layout to 62.33% on a die of 1623.84 um x 1122.66 um
        (1.823 mm2), within 1% of the 62% target and under the 1.859 mm2
-       goal (layout BG17, run U15).
+       goal (layout BG18, run U17).
    * - ``FLOOR_ASPECT`` (rim_beam)
      - 0.6885 (height over width)
-     - A die of 1.446 to 1 (layout BG17), wider and lower than the 1.40 to
+     - A die of 1.446 to 1 (layout BG18), wider and lower than the 1.40 to
        1 (0.714) of layout BG15. With the band and the spine held, the top's
        die shrinks as the partitions widen at the same area, so the
        partition's outline could grow to what 62% needs while the top stays
@@ -421,8 +421,8 @@ The floorplan takes the settings below, most of them from each level's
        and 650 to 750 cross the spine's east edge in the band, where global
        routing overflowed at 196 and 207.9 um (runs TB13, TB19). The
        floorplan gives the band what the die goal of 9.327 mm2 leaves.
-       Around the partitions of layout BG17 the die is 3777.12 um x
-       2468.34 um (9.323 mm2, layout TB27, run U16). It was 3778.08 um x
+       Around the partitions of layout BG18 the die is 3777.12 um x
+       2468.34 um (9.323 mm2, layout TB28, run U18). It was 3778.08 um x
        2468.34 um (9.326 mm2, layout TB25, run U14) around those of BG16 and
        3720.48 um x 2506.14 um (9.324 mm2, run TB20) around those of BG15.
    * - ``RIM_TOP_SOUTH_GAP`` (rim_top)
@@ -776,9 +776,9 @@ Global routing takes the settings below.
        form of the PDK's antenna deck, built from the installed deck at each
        run, in which a diode protects only the layers from the one that
        joins it upwards. On the final layouts it found no marker in any of
-       its 31 rules, on TB27 (run AN7) and on the partition's BG17 (run
-       AN8, ``make antenna-rim_beam``). The earlier layouts TB23 to TB25,
-       BG15 and BG16 were clean as well (runs AN1 to AN6).
+       its 31 rules, on TB28 (run AN9). The earlier layouts TB23 to TB27,
+       and the partitions BG15 to BG17 (``make antenna-rim_beam``), were
+       clean as well (runs AN1 to AN8).
    * - ``CAP_MARGIN`` (rim_top)
      - 15%
      - Sign-off's slow corner has 12% more wire capacitance, and a partition
@@ -936,11 +936,16 @@ level on its final layout, the same at all three corners.
 =========  ======  ==============  ===============================  =======
 Level      Layout  Sign-off run    Worst entry                      Run
 =========  ======  ==============  ===============================  =======
-rim_beam   BG17    F16             Clock wire resistance, +2.4%     RC20
-rim_top    TB27    TS13            Signal wire capacitance, -3.5%   RC21
+rim_beam   BG18    F17             Clock wire resistance, +2.4%     RC22
+rim_top    TB28    TS14            Metal4 capacitance, -5.3%        RC23
 =========  ======  ==============  ===============================  =======
 
-Both runs passed. The partition's table, fitted to sign-off run F6, held
+The partition's run passed. The top's run fails on its Metal4
+capacitance, 5.3% below the extraction at every corner (0.1850 fF/um in
+the table against a fit of 0.1953 fF/um at the slow corner), with every
+other routed entry within 4.0%. Its Metal4 rows are those fitted to TS4,
+and the table was not refitted, since a new table changes the layout it
+is judged on. The partition's table, fitted to sign-off run F6, held
 every routed entry within 3.8% on layout BG15 (run RC16 on F13), and on
 the wider and lower BG16 its Metal5 capacitance read 4.7% below the
 extraction, close to the 5% target (run RC18 on F14). On BG17, of nearly
@@ -950,7 +955,8 @@ within 3.9% on layout TB21 (run RC13 on TS9), but on layout TB23 its
 Metal5 capacitance lay 6.4% below the extraction at every corner, the rest
 within 2.5% (run RC15 on TS10). Its Metal5 rows were then refitted to TS10
 alone. Metal5 read -0.8% on TB24 (run RC17 on TS11) and -0.5% on TB25
-(run RC19 on TS12), and it reads -1.5% on TB27 (run RC21). Against the
+(run RC19 on TS12), -1.5% on TB27 (run RC21) and -2.4% on TB28 (run
+RC23). Against the
 earlier layouts Metal5 read 5.4% above the fit (RC8) and 5.7% below it
 (RC10), so its coefficient moves by about 6% between layouts of one
 floorplan, and each table holds it only as long as the layout does.
@@ -1002,23 +1008,15 @@ Global route, hold,     0.15      0.081           0.25      0.126
 fast
 ======================  ========  ==============  ========  ==============
 
-Both checks pass. On the layouts before them (BG17 and TB27, runs SM21 and
-SM22) both failed at placement. In the partition, placement lost 0.893 ns
-and the tree 0.858 ns at ``u_accumulate.g_reference[0].memory_wdata[32]``,
-where the hold repair after global routing had put an
-``sg13g2_dlygate4sd3_1`` of 0.73 ns on a D pin shared with a path of
-0.88 ns setup slack. With that cell barred (``HOLD_DELAY_CELLS``, section
-3.4) the repair puts an ``sg13g2_buf_1`` and an ``sg13g2_dlygate4sd2_1``
-there, and the register still loses 0.693 ns from placement to sign-off,
-but at 1.042 ns of sign-off slack it lies just outside the judged window.
-The cause is the clock skew at the fast corner between the register and
-``staged_value``, which drives its short path (0.608 and 0.902 ns of
-insertion on layout BG18), and is not mended. At the top, placement lost
-0.867 ns at ``u_beam2/pk_ready`` on TB27, because the ideal clock reached
-the partitions' captures 1.11 ns earlier than the tree did.
-``LEVEL_BLOCK_CLOCK_LATENCY`` (section 3.3) puts that back. Timed so,
-the placement of TB27 read ``pk_ready``, ``seq_bins[0]`` and
-``cfg_gain_shift[0]`` 0.23 to 0.53 ns below their sign-off slack.
+Both checks pass. One register of the partition,
+``u_accumulate.g_reference[0].memory_wdata[32]``, loses 0.693 ns from
+placement to sign-off, where the hold repair after global routing puts an
+``sg13g2_buf_1`` and an ``sg13g2_dlygate4sd2_1`` on its D pin, and at
+1.042 ns of sign-off slack it lies just outside the judged window. Its
+short path starts at ``u_accumulate.staged_value[0]``, which the tree
+clocks 0.29 ns earlier at the fast corner (0.608 against 0.902 ns), and
+that skew is not mended. The record "Runs B11, KM3, KM4, BG18, TB28, SM23, SM24, U17, MS10, RL9 and CI16: peak-list write and stage margins" gives the misses of the layouts before
+these and what changed.
 
 In the setup rows of mode shift sign-off finds no endpoint within the
 window at either level, so those rows are taken over the nearest ten. They
@@ -1043,10 +1041,12 @@ TB24, at one endpoint (``u_beamformer.beam_data[85]``), with its
 placement and tree unchanged: the loss moved because the refitted Metal5
 rows changed the routed layout and with it sign-off's slack there. On the
 wider partitions the top's placement margin was raised to 0.40 ns
-(section 3.3), and its loss was 0.012 ns on TB25 (run SM20), against the
-0.867 ns on TB27 given above. The partition's margins cost 0.49 points of
-utilization against F10 (62.40% against 61.91%), and the top's long-net
-drivers and hold margin took its region from 57.84% to 59.10%. On layout
-BG18 the partition stands at 62.33% (run U17). The earlier runs are recorded in "Run SM1: rim_beam
-setup margins by stage", runs SM3, SM4 and SM10 to SM14, and "Runs BH1 to
-BH5 and TH1 to TH11: hold by stage".
+(section 3.3), and its loss was 0.012 ns on TB25 (run SM20) and 0.867 ns on
+TB27 (run SM22), which the early latency at the partitions' clock pins
+(section 3.3) took to -0.108 ns on TB28 (run SM24). The partition's
+margins cost 0.49 points of utilization against F10 (62.40% against
+61.91%), and the top's long-net drivers and hold margin took its region
+from 57.84% to 59.10%. On layout BG18 the partition stands at 62.33% (run
+U17). The earlier runs are recorded in "Run SM1: rim_beam setup margins by
+stage", runs SM3, SM4 and SM10 to SM14, and "Runs BH1 to BH5 and TH1 to
+TH11: hold by stage".

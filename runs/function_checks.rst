@@ -63,6 +63,11 @@ B10     rim_top   9c76755      ``tb/run_bench.py top``                    12 run
 M11     rim_beam  9c76755      whole run F16                              12 runs pass; 28 of 30 and 19 of 20
                                                                           caught, mutant 98 of the new ``pk_valid``
                                                                           mask among them
+B11     rim_top   b849c57      ``--only design,bench -j 3``               12 runs pass, 78.2 s of simulation
+M12     rim_beam  c3384a1      whole run F17 (release run MS10)           12 runs pass; 28 of 30 and 19 of 20
+                                                                          caught, survivors 19, 24 and 94
+M13     rim_top   c3384a1      whole run TS14 (release run MS10)          12 runs pass; 28 of 30 and 19 of 20
+                                                                          caught, survivors 3, 5 and 102
 ======  ========  ===========  =========================================  ==========================================
 
 Runs B7 and B8 ran the benches of commit 9c76755 on a work tree of commit

@@ -358,3 +358,21 @@ The self-test's cases were cut again from HV12's views (``make
 handoff-cases``, commit 4e011c9), and ``make handoff-selftest`` passes on
 them. The optimism of a slowly driven input found in HV10 was not measured
 again on TB27.
+
+Run HV13: the layouts of commit c3384a1
+=======================================
+
+Run HV13 (``make handoff handoff-check`` inside the release run MS10) wrote
+and read back both levels' views of layouts BG18 and TB28. The partition
+passes with no open item, its worst difference 6.3 ps at the slow corner.
+The top passes with the six reset arcs open, 0.97 to 2.11 ns (``rst_n``)
+and 1.03 to 2.37 ns (``aresetn``) below flat timing::
+
+    check_handoff rim_beam: PASS, 0 faults and 0 open in 3.7 s
+    slow     1582 figures compared, 1580 within tolerance, worst -2366.5 ps at aresetn aclk setup rise
+    check_handoff rim_top: PASS, 0 faults and 6 open in 20.1 s
+
+The self-test's cases were cut again from BG18's views in the working
+build (``make handoff-cases``, commit c3384a1), and ``make
+handoff-selftest`` passes on them. The optimism of a slowly driven input
+found in HV10 was not measured again on TB28.

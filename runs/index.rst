@@ -345,6 +345,29 @@ OC8   both      9c76755   own checks    n/a       n/a       n/a        n/a      
 SM21  rim_beam  9c76755   margins       +0.687    0         +0.104     n/a       n/a      n/a         rtl_mends.rst
 SM22  rim_top   9c76755   margins       +0.743    0         +0.155     n/a       n/a      n/a         rtl_mends.rst
 CI15  both      4e011c9   CI            n/a       n/a       n/a        n/a       n/a      n/a         rtl_mends.rst
+B11   rim_top   b849c57   bench         n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+KM3   rim_top   1ac43a4   kept SRAM     n/a       n/a       n/a        n/a       n/a      n/a         reset_write_margins.rst
+KM4   rim_top   b849c57   kept SRAM     n/a       n/a       n/a        n/a       n/a      n/a         reset_write_margins.rst
+BG18  rim_beam  b849c57*  final         +0.712    0         met        0         0        895,619     reset_write_margins.rst
+TB28  rim_top   b849c57*  final         +0.914    0         met        0         0        872,647     reset_write_margins.rst
+SM23  rim_beam  b849c57*  margins       +0.683    0         +0.100     n/a       n/a      n/a         reset_write_margins.rst
+SM24  rim_top   b849c57*  margins       +0.876    0         +0.156     n/a       n/a      n/a         reset_write_margins.rst
+U17   rim_beam  b849c57*  utilization   n/a       n/a       n/a        n/a       n/a      895,619     reset_write_margins.rst
+CI16  both      c3384a1   CI            n/a       n/a       n/a        n/a       n/a      n/a         reset_write_margins.rst
+F17   rim_beam  c3384a1   sign-off      +0.683    0         +0.100     0         0        895,619     reset_write_margins.rst
+TS14  rim_top   c3384a1   sign-off      +0.876    0         +0.156     0         0        872,647     reset_write_margins.rst
+M12   rim_beam  c3384a1   mutants       n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+M13   rim_top   c3384a1   mutants       n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+U18   rim_top   c3384a1   utilization   n/a       n/a       n/a        n/a       n/a      872,647     reset_write_margins.rst
+RC22  rim_beam  c3384a1   RC table      n/a       n/a       n/a        n/a       n/a      n/a         reset_write_margins.rst
+RC23  rim_top   c3384a1   RC table      n/a       n/a       n/a        n/a       n/a      n/a         reset_write_margins.rst
+FT12  rim_top   c3384a1   flat timing   +0.772    0         +0.101     n/a       n/a      n/a         reset_write_margins.rst
+IS9   rim_top   c3384a1   clock window  n/a       n/a       n/a        n/a       n/a      n/a         reset_write_margins.rst
+HV13  both      c3384a1   views         n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
+AN9   rim_top   c3384a1   antenna       n/a       n/a       n/a        n/a       0        n/a         reset_write_margins.rst
+OC9   both      c3384a1   own checks    n/a       n/a       n/a        n/a       n/a      n/a         reset_write_margins.rst
+MS10  both      c3384a1   sign-off      +0.683    0         +0.100     0         0        895,619     release.rst
+RL9   both      c3384a1   release bars  +0.683    0         +0.100     0         0        895,619     release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.0 to 1.6 of Palembango-RIM
+.. Releases 1.0 to 1.7 of Palembango-RIM
 .. ============================================================================
 
 ==========================
@@ -672,4 +672,96 @@ The outline of 7 mm2 and the top's reset arcs in its own timing view (run
 HV11) stay open (``signoff/pending``), with the timing view's optimism at
 a slowly driven input, measured on TB24 only (run HV10). The hand-off LEF
 and Liberty views were not committed for the ``rebuilt`` check, since they
+carry the layout tool's name.
+
+
+==========================
+Run MS10: release 1.7
+==========================
+
+37. Release
+===========
+
+Release 1.7 is commit c3384a1: the RTL of commit b849c57, the partition
+of layout BG18 and the top of layout TB28, built by the flow of commit
+86d0c07, with the sign-off configuration and pending list of commit
+c3384a1. Both levels are signed off: SIGNOFF PASS in runs F17 and TS14
+inside run MS10, with the lock held, and with the release bars in run
+RL9. The sign-off record that MS10 wrote was committed after the release
+commit, with the records. The partition stands at 62.33% utilization
+against its target of 62%. The outline of 7 mm2, the top's RC table
+(Metal4 capacitance 5.3% low, run RC23) and the top's reset arcs in its
+own timing view stay open.
+
+38. Changes since release 1.6
+=============================
+
+* The RTL of the four mends of commit 9c76755, and the registers that
+  feed the peak-list SRAM's input registers reset through D (commit
+  b849c57). The kept-macro check looks two registers deep.
+* Hold repair frees the two smaller delay cells alone, and the top's
+  placement puts -1.11 ns of early latency on the partitions' clock pins.
+* ``make signoff-LEVEL`` passes ``SIGNOFF_ARGS`` to the sign-off command.
+
+The runs are in the records "Runs B7 to B10, KM1, KM2, BG17, TB26, TB27,
+F16 and TS13: four RTL mends" and "Runs B11, KM3, KM4, BG18, TB28, SM23, SM24, U17, MS10, RL9 and CI16: peak-list write and stage margins".
+
+39. Release run
+===============
+
+Run MS10 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit c3384a1 with an empty home folder and an empty build folder, on
+the flow's default of six threads. The clone stood beside the project's
+lock folder, so the lock check applied, and CI ran on another clone for
+the first 58 minutes. It took 12,175 s (3.4 hours) and ended with exit status 2,
+since the top's RC table fails its check. The table below gives its
+verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, 29 checks (run F17), figures recorded
+``signoff-rim_top``                              SIGNOFF PASS, 30 checks (run TS14), figures
+                                                 recorded
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 6 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 62.33% (top 58.43%, measured only)
+``platform-check``                               PASS
+``flat-timing-rim_top``                          PASS, setup +0.772 ns, hold +0.101 ns
+``rc-correlation-rim_beam``                      PASS
+``rc-correlation-rim_top``                       FAIL, Metal4 capacitance 5.3% low (run RC23)
+``stage-margins-rim_beam``, ``-rim_top``         PASS, the figures of SM23 and SM24
+``antenna-rim_top``                              PASS, 0 markers in 31 rules
+===============================================  ==================================================
+
+The final databases of both levels are identical to the byte to those of
+the working build. CI (``.ci/run``) on a clean clone of commit c3384a1
+passed its 39 steps in 3,467 s (run CI16). The commits after c3384a1
+change records, documents and pictures only.
+
+40. Release bars
+================
+
+Run RL9 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS10, in the same clean clone, whose sign-off record
+MS10 had just written, one level after the other. The partition's run
+began while MS10's antenna check still ran. The table below gives its
+verdicts as they came out.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 30 checks passed, record among them     1,448 s
+rim_top     SIGNOFF PASS, 31 checks passed, record among them     2,613 s
+==========  ====================================================  ========
+
+41. Not done
+============
+
+The outline of 7 mm2 and the top's reset arcs in its own timing view (run
+HV13) stay open (``signoff/pending``), with the timing view's optimism at
+a slowly driven input, measured on TB24 only (run HV10). The top's RC
+table misses its target on Metal4 (run RC23). The hand-off LEF and
+Liberty views were not committed for the ``rebuilt`` check, since they
 carry the layout tool's name.
