@@ -378,12 +378,54 @@ def fitted_rows(flow_table, fits, refit=None):
     return rows, kept
 
 
-def earlier_source(layer_rc_path):
-    """The run named in the comment of the table that a partial refit keeps."""
+def earlier_sources(layer_rc_path):
+    """The runs that the rows of the table a partial refit replaces were
+    fitted to, as (entries, run) pairs from its comment; entries None
+    stands for every row not named before it."""
     text = " ".join(line.lstrip("#").strip() for line in Path(layer_rc_path).read_text().splitlines()
                     if line.startswith("#"))
     found = re.search(r"from the extraction of (.+?), one fit per corner", text)
-    return found.group(1) if found else None
+    if not found:
+        return []
+    run = found.group(1)
+    partial = re.search(r"Only the rows of (.+?) are fitted here", text)
+    if not partial:
+        return [(None, run)]
+    sources = [(partial.group(1).split(", "), run)]
+    kept = re.search(r"the rows of the table that this one replaced: (.+?)\. ", text)
+    if kept:
+        for part in kept.group(1).split("; "):
+            named = re.fullmatch(r"(?:the rows of )?(.+?) (?:were fitted )?to the extraction of (.+)", part)
+            if named and named.group(1) in ("every other row", "every other row was fitted"):
+                sources.append((None, named.group(2)))
+            elif named:
+                sources.append((named.group(1).split(", "), named.group(2)))
+        return sources
+    older = re.search(r"the value of the table that this one replaced, which was fitted to the "
+                      r"extraction of (.+?)\. ", text)
+    if older:
+        sources.append((None, older.group(1)))
+    return sources
+
+
+def kept_sources(layer_rc_path, refit):
+    """The sentence naming the run of each row that a partial refit keeps."""
+    parts = []
+    for entries, run in earlier_sources(layer_rc_path):
+        if entries is None:
+            parts.append(f"every other row was fitted to the extraction of {run}" if parts
+                         else f"every row was fitted to the extraction of {run}")
+            break
+        entries = [entry for entry in entries if entry not in refit]
+        if entries:
+            parts.append(f"the rows of {', '.join(entries)} were fitted to the extraction of {run}")
+    if not parts:
+        return "every other row keeps the value of the table that this one replaced. "
+    if len(parts) == 1 and parts[0].startswith("every row"):
+        return ("every other row keeps the value of the table that this one replaced, which was "
+                f"fitted to the extraction of {parts[0].split('extraction of ', 1)[1]}. ")
+    return ("every other row keeps the value of the rows of the table that this one replaced: "
+            + "; ".join(parts) + ". ")
 
 
 def write_table(path, flow_table, fits, spefs, run, refit=None, layer_rc_path=None):
@@ -393,10 +435,9 @@ def write_table(path, flow_table, fits, spefs, run, refit=None, layer_rc_path=No
     if refit is None:
         scope = ""
     else:
-        earlier = earlier_source(layer_rc_path) if layer_rc_path else None
-        scope = (f"Only the rows of {', '.join(refit)} are fitted here; every other row keeps "
-                 "the value of the table that this one replaced"
-                 + (f", which was fitted to the extraction of {earlier}. " if earlier else ". "))
+        scope = (f"Only the rows of {', '.join(refit)} are fitted here; "
+                 + (kept_sources(layer_rc_path, refit) if layer_rc_path else
+                    "every other row keeps the value of the table that this one replaced. "))
     comment = (
         f"Written by rc_correlate.py from the extraction of {run}, one fit per "
         f"corner to its SPEF ({sources}), as in the record \"Run RC1: rim_beam wire RC "
