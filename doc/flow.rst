@@ -562,15 +562,28 @@ Placement takes the settings below.
        (probe TH24), 0.743 ns at the sequencer's state with 0.33 ns (TH26)
        and 0.012 ns with 0.40 ns (TH27).
    * - ``LEVEL_CLOCK_GATE_LATENCY``
-     - -0.16 ns rim_beam, 0 rim_top
+     - -0.16 ns rim_beam, -0.75 ns rim_top
      - Ideal latency at the clock gates' clock pins
        (``clock_gate_latency.tcl``), which the placement repair and the
        placed timing read. The tree reaches a gate before its registers, and
        run SM1 found placement's worst loss to sign-off at a gate's enable.
-       The value is the median gate-to-register delay of run F4 at the slow
-       corner. Ideal latency on a pin carries to every pin behind it, so the
-       registers that the gates clock take 0 ns, since the tree balances
-       them with the rest (6,220 pins in the partition, run BH7).
+       The partition's value is the median gate-to-register delay of run F4
+       at the slow corner. The top's is that of layout TB29 at the median
+       register (0.75 ns; 0.50 ns at the median gate), since its largest
+       gates clock most registers. Ideal latency on a pin carries to every
+       pin behind it, so the registers that the gates clock take 0 ns, since
+       the tree balances them with the rest (6,220 pins in the partition,
+       run BH7).
+   * - ``LEVEL_CLOCK_GATE_PLACE``
+     - 0 rim_beam, 1 rim_top
+     - With 1, each clock gate moves to the centre of the cells on its gated
+       clock net ahead of the placement repair
+       (``clock_gate_place.tcl``), and legalisation gives it a site. The
+       placer weighs no clock net and leaves a gate beside its enable's
+       logic; the tree then moves it to its registers. On the top's layout
+       TB29 the tree moved ``u_merge.u_store_gate`` 499 um, and its enable
+       lost 1.47 ns from placement to sign-off, against the placement's
+       margin of 0.40 ns.
    * - ``LEVEL_BLOCK_CLOCK_LATENCY``
      - none rim_beam, -1.11 ns rim_top
      - Early ideal latency at the partitions' clock pins, on top of the

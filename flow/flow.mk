@@ -29,7 +29,7 @@ FLOW_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CELL_LISTS    := $(sort $(wildcard $(ROOT)/flow/common/cells/*.txt))
 
 FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/common/,size_die.tcl scan_swap.tcl edge_pins.tcl layer_rc.tcl)
-PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/common/,layer_rc.tcl report_timing.tcl region_adopt.tcl place_repair.tcl scan_stitch.tcl reset_tree.tcl tie_share.tcl clock_gate_latency.tcl port_buffers.tcl long_net_drivers.tcl)
+PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/common/,layer_rc.tcl report_timing.tcl region_adopt.tcl place_repair.tcl scan_stitch.tcl reset_tree.tcl tie_share.tcl clock_gate_latency.tcl clock_gate_place.tcl port_buffers.tcl long_net_drivers.tcl)
 
 # Timing view corners: the cells' and the SRAMs' Liberty of each
 VIEW_CORNERS      := slow typ fast
@@ -91,7 +91,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) MATCH_CELL_FOOTPRINT=$(MATCH_CELL_FOOTPRINT) \
     CLOCK_GATE_LATENCY=$$($(1)_CLOCK_GATE_LATENCY) PLACE_SETUP_MARGIN=$$($(1)_PLACE_SETUP_MARGIN) \
-    $$($(1)_BLOCK_LATENCY_ENV)
+    CLOCK_GATE_PLACE=$$(or $$($(1)_CLOCK_GATE_PLACE),0) $$($(1)_BLOCK_LATENCY_ENV)
 
 # Layout steps outside the stock flow run in the same tool
 $(1)_PNR = env PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_ROOT=$(FLOW_ROOT) FLOW_COMMON=$(FLOW_COMMON) \
@@ -150,7 +150,7 @@ place-$(1): floorplan-$(1)
 	$(STAMP) --stamp $$($(1)_STAMPS)/place.stamp \
 	    --input $$($(1)_STAMPS)/floorplan.stamp $$($(1)_SETUP) $(PLACE_SCRIPTS) $$(foreach mode,$$($(1)_SDC_MODES),$(ROOT)/sdc/$(1)_$$(mode).sdc) \
 	    --value "$(PNR_VERSION)" "$(FLOW_THREADS)" "$$($(1)_CLOCK_GATE_LATENCY)" "$$($(1)_PLACE_SETUP_MARGIN)" \
-	            "$$($(1)_BLOCK_CLOCK_LATENCY)" \
+	            "$$($(1)_BLOCK_CLOCK_LATENCY)" "$$(or $$($(1)_CLOCK_GATE_PLACE),0)" \
 	            "$(MATCH_CELL_FOOTPRINT)" \
 	    --output $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.def \
 	             $$(foreach mode,$$($(1)_SDC_MODES),$$($(1)_BUILD)/timing_place_$$(mode).json) \

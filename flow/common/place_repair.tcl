@@ -9,6 +9,7 @@
 # the placed timing reads what the layout can reach. Hold waits for the
 # tree, and the delay cells stay barred.
 
+source $::env(FLOW_COMMON)/clock_gate_place.tcl
 source $::env(FLOW_COMMON)/clock_gate_latency.tcl
 source $::env(FLOW_COMMON)/port_buffers.tcl
 source $::env(FLOW_COMMON)/long_net_drivers.tcl

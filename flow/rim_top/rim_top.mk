@@ -12,13 +12,20 @@ rim_top_SDC_MODES  = func shift
 rim_top_MACROS     = RM_IHPSG13_1P_256x32_c2_bm_bist
 rim_top_CLOCK_PORTS = clk aclk
 
-# Placement: no ideal latency at clock gates, and the setup margin of the
-# placement repair and its gate (ns). With hold repaired after global
-# routing alone, placement lost up to 0.207 ns to sign-off (run TH9). On
-# the wider partitions it lost 0.330 ns at a scan input with a margin of
-# 0.30 ns (probe TH24), 0.743 ns at the sequencer's state with 0.33 ns
-# (TH26) and 0.012 ns with 0.40 ns (TH27).
-rim_top_CLOCK_GATE_LATENCY ?= 0
+# Placement: clock gates moved to their registers ahead of the placement
+# repair, ideal latency at the gates' clock pins (ns), and the setup margin
+# of the placement repair and its gate (ns). The tree moves a gate to its
+# registers and clocks it ahead of them: on layout TB29 it moved
+# u_merge.u_store_gate 499 um, and the gate's enable lost 1.47 ns from
+# placement to sign-off. The latency is the gates' delay to their registers
+# at the slow corner on TB29, 0.75 ns at the median register (0.50 ns at
+# the median gate). With hold repaired after global routing alone,
+# placement lost up to 0.207 ns to sign-off (run TH9). On the wider
+# partitions it lost 0.330 ns at a scan input with a margin of 0.30 ns
+# (probe TH24), 0.743 ns at the sequencer's state with 0.33 ns (TH26) and
+# 0.012 ns with 0.40 ns (TH27).
+rim_top_CLOCK_GATE_PLACE   ?= 1
+rim_top_CLOCK_GATE_LATENCY ?= -0.75
 rim_top_PLACE_SETUP_MARGIN ?= 0.40
 
 # Early latency at the partitions' clock pins before the tree (ns), on top
