@@ -422,7 +422,7 @@ The floorplan takes the settings below, most of them from each level's
        routing overflowed at 196 and 207.9 um (runs TB13, TB19). The
        floorplan gives the band what the die goal of 9.327 mm2 leaves.
        Around the partitions of layout BG18 the die is 3777.12 um x
-       2468.34 um (9.323 mm2, layout TB28, run U18). It was 3778.08 um x
+       2468.34 um (9.323 mm2, layout TB30, run U20). It was 3778.08 um x
        2468.34 um (9.326 mm2, layout TB25, run U14) around those of BG16 and
        3720.48 um x 2506.14 um (9.324 mm2, run TB20) around those of BG15.
    * - ``RIM_TOP_SOUTH_GAP`` (rim_top)
@@ -789,9 +789,9 @@ Global routing takes the settings below.
        form of the PDK's antenna deck, built from the installed deck at each
        run, in which a diode protects only the layers from the one that
        joins it upwards. On the final layouts it found no marker in any of
-       its 31 rules, on TB28 (run AN9). The earlier layouts TB23 to TB27,
+       its 31 rules, on TB30 (run AN10). The earlier layouts TB23 to TB28,
        and the partitions BG15 to BG17 (``make antenna-rim_beam``), were
-       clean as well (runs AN1 to AN8).
+       clean as well (runs AN1 to AN9).
    * - ``CAP_MARGIN`` (rim_top)
      - 15%
      - Sign-off's slow corner has 12% more wire capacitance, and a partition
@@ -935,8 +935,8 @@ The top's long Metal4 and Metal5 runs in the band and spine couple 34% to
 has its own table. ``make rc-correlation-LEVEL`` writes a fitted table
 beside its comparison, and with ``LEVEL_RC_REFIT`` set to a list of entries
 it fits those alone and keeps the rest of the level's table. The top's
-Metal5 rows were refitted so to run TS10, and its other rows are still the
-fit to TS4.
+Metal5 rows were refitted so to run TS10 and its Metal4 rows to run TS14,
+and its other rows are still the fit to TS4.
 
 4.2 Correlation
 ---------------
@@ -949,16 +949,14 @@ level on its final layout, the same at all three corners.
 =========  ======  ==============  ===============================  =======
 Level      Layout  Sign-off run    Worst entry                      Run
 =========  ======  ==============  ===============================  =======
-rim_beam   BG18    F17             Clock wire resistance, +2.4%     RC22
-rim_top    TB28    TS14            Metal4 capacitance, -5.3%        RC23
+rim_beam   BG18    F18             Clock wire resistance, +2.4%     RC26
+rim_top    TB30    TS15            Signal wire capacitance, -3.8%   RC27
 =========  ======  ==============  ===============================  =======
 
-The partition's run passed. The top's run fails on its Metal4
-capacitance, 5.3% below the extraction at every corner (0.1850 fF/um in
-the table against a fit of 0.1953 fF/um at the slow corner), with every
-other routed entry within 4.0%. Its Metal4 rows are those fitted to TS4,
-and the table was not refitted, since a new table changes the layout it
-is judged on. The partition's table, fitted to sign-off run F6, held
+Both runs pass. On layout TB28 the top's Metal4 capacitance, still the
+fit to TS4, read 5.3% below the extraction at every corner (run RC23).
+Refitted to TS14, it reads 0.4% above it on TB30 (run RC27), built with
+the new rows. The partition's table, fitted to sign-off run F6, held
 every routed entry within 3.8% on layout BG15 (run RC16 on F13), and on
 the wider and lower BG16 its Metal5 capacitance read 4.7% below the
 extraction, close to the 5% target (run RC18 on F14). On BG17, of nearly
@@ -968,8 +966,8 @@ within 3.9% on layout TB21 (run RC13 on TS9), but on layout TB23 its
 Metal5 capacitance lay 6.4% below the extraction at every corner, the rest
 within 2.5% (run RC15 on TS10). Its Metal5 rows were then refitted to TS10
 alone. Metal5 read -0.8% on TB24 (run RC17 on TS11) and -0.5% on TB25
-(run RC19 on TS12), -1.5% on TB27 (run RC21) and -2.4% on TB28 (run
-RC23). Against the
+(run RC19 on TS12), -1.5% on TB27 (run RC21), -2.4% on TB28 (run
+RC23) and -1.6% on TB30 (run RC27). Against the
 earlier layouts Metal5 read 5.4% above the fit (RC8) and 5.7% below it
 (RC10), so its coefficient moves by about 6% between layouts of one
 floorplan, and each table holds it only as long as the layout does.
@@ -985,8 +983,10 @@ and after global routing (``LEVEL_GRT_SETUP_MARGIN``). Hold is repaired
 after global routing alone at ``HOLD_SLACK_MARGIN`` (0.15 ns in the
 partition, 0.25 ns at the top), with the delay cells, and on the routed
 database at 0.10 ns, with the delay cells in the partition and buffers
-alone at the top, and is not gated. Placement puts the clock gates' measured latency (-0.16 ns in the
-partition) on their clock pins and 0 ns on the registers behind them.
+alone at the top, and is not gated. Placement puts the clock gates'
+measured latency (-0.16 ns in the partition, -0.75 ns at the top) on their
+clock pins and 0 ns on the registers behind them, and at the top it first
+moves each gate to its registers, where the tree puts it.
 
 ``make stage-margins-LEVEL`` measures each stage's loss to sign-off as
 section *RC table and stage margins* of the specification defines it, and
@@ -996,9 +996,8 @@ failing are judged instead, as that section gives, and the check's table
 marks their count with ``*``. Before commit 7acb3bb such a row was
 unjudged and failed. The table below gives each margin and the worst loss
 in ns, mode func, at the slow corner for setup, on the partition's layout
-BG18 (run SM23) and the top's layout TB28 (run SM24), both of the RTL of
-commit b849c57, each against sign-off's timing of the layout (``signoff
-run --only parasitics,slack``). The top's tree is gated at 0.30 ns and its
+BG18 (run SM27) and the top's layout TB30 (run SM28), both in the release
+run MS11 against the whole sign-off runs F18 and TS15. The top's tree is gated at 0.30 ns and its
 global routing at 0.40 ns, below their margins of 0.70 and 0.53 ns. The
 check's own table prints the top's global-route gate as 0.53 ns, because
 ``flow/analysis.mk`` passes the margin as that gate, a known discrepancy
@@ -1007,21 +1006,32 @@ hold after the tree, so the losses there are reported and not judged
 (n.j.).
 
 ======================  ========  ==============  ========  ==============
-Stage and check         rim_beam  rim_beam SM23   rim_top   rim_top SM24
+Stage and check         rim_beam  rim_beam SM27   rim_top   rim_top SM28
                         margin                    margin
 ======================  ========  ==============  ========  ==============
-Placement, setup        0.55      0.232           0.40      -0.108
-Tree, setup             0.35      0.116           0.70      0.053
-Global route, setup     0.30      0.080           0.53      -0.159
-Tree, hold, slow        none      0.147 (n.j.)    none      0.157 (n.j.)
-Tree, hold, fast        none      0.561 (n.j.)    none      0.367 (n.j.)
-Global route, hold,     0.15      0.085           0.25      0.052
+Placement, setup        0.55      0.232           0.40      **0.696**
+Tree, setup             0.35      0.116           0.70      0.413
+Global route, setup     0.30      0.080           0.53      -0.132
+Tree, hold, slow        none      0.147 (n.j.)    none      0.103 (n.j.)
+Tree, hold, fast        none      0.561 (n.j.)    none      0.272 (n.j.)
+Global route, hold,     0.15      0.085           0.25      0.195
 slow
-Global route, hold,     0.15      0.081           0.25      0.126
+Global route, hold,     0.15      0.081           0.25      0.200
 fast
 ======================  ========  ==============  ========  ==============
 
-Both checks pass. One register of the partition,
+The partition's check passes, and the top's fails at placement. No
+endpoint of the top lies within 1.0 ns of failing at sign-off (+1.009 ns),
+so its ten nearest are judged, and the nearest is a scan input. The scan
+inputs' delay is taken against the register clocked nearest the mean
+arrival of ``clk``, while the tree clocks a chain's first register up to
+1 ns earlier or later, which placement's ideal clocks cannot see. At
+``u_decimator.g_stage[1].outer_i[0]`` (``scan_in[10]``) the register is
+clocked 0.25 ns before the reference, and the hold repair after global
+routing turned the input's buffer into a delay cell, so placement loses
+0.696 ns. ``scan_in[8]``, the fifteenth endpoint from failing, loses
+1.493 ns at 1.091 ns of sign-off slack.
+This is not mended. One register of the partition,
 ``u_accumulate.g_reference[0].memory_wdata[32]``, loses 0.693 ns from
 placement to sign-off, where the hold repair after global routing puts an
 ``sg13g2_buf_1`` and an ``sg13g2_dlygate4sd2_1`` on its D pin, and at
@@ -1033,9 +1043,7 @@ these and what changed.
 
 In the setup rows of mode shift sign-off finds no endpoint within the
 window at either level, so those rows are taken over the nearest ten. They
-are reported and not judged. At the top the placement row of mode shift
-prints FAIL, a loss of 0.631 ns at recovery checks of ``u_merge``
-registers that have 24 ns of slack.
+are reported and not judged.
 
 The losses were taken down at their causes where the worst paths showed
 one (record "Runs BH6 to BH19 and BG15: the partition's stage margins
@@ -1056,7 +1064,10 @@ rows changed the routed layout and with it sign-off's slack there. On the
 wider partitions the top's placement margin was raised to 0.40 ns
 (section 3.3), and its loss was 0.012 ns on TB25 (run SM20) and 0.867 ns on
 TB27 (run SM22), which the early latency at the partitions' clock pins
-(section 3.3) took to -0.108 ns on TB28 (run SM24). The partition's
+(section 3.3) took to -0.108 ns on TB28 (run SM24). On TB29 the tree
+moved a clock gate 499 um to its registers, and the gate's enable lost
+1.468 ns (run SM25), which placing the gates at their registers and their
+latency of -0.75 ns took away on TB30. The partition's
 margins cost 0.49 points of utilization against F10 (62.40% against
 61.91%), and the top's long-net drivers and hold margin took its region
 from 57.84% to 59.10%. On layout BG18 the partition stands at 62.33% (run

@@ -18,34 +18,34 @@ AXI4-Lite bus starts a search, takes the interrupt and reads the result
 records. Ports, registers and protocol are given in the interface document,
 and the functions in the specification.
 
-The block is delivered as layout TB28 (commit c3384a1), with the four
+The block is delivered as layout TB30 (commit 40d6535), with the four
 partitions of layout BG18, each 1623.84 um by 1122.66 um. It measures
-3777.12 um by 2468.34 um (9.323 mm2, 1.53 to 1, run U18). Its outline,
-pins and supply straps are those of layout TB27. Every figure below names
-the run that made it. The outline, pins, rows and supply straps of TB28
+3777.12 um by 2468.34 um (9.323 mm2, 1.53 to 1, run U20). Its outline,
+pins and supply straps are those of layout TB28. Every figure below names
+the run that made it. The outline, pins, rows and supply straps of TB30
 are read from its final DEF. The obstructions, the pins' antenna
 figures and the timing-view figures of sections 2 to 4, 7, 8, 10 and 11
-are read from the LEF, GDS and Liberty views of hand-off run HV13 on
-layouts TB28 and BG18 and from their read-back check, and the clock window
-of section 2.2 comes from run IS9 on TB28.
+are read from the LEF, GDS and Liberty views of hand-off run HV14 on
+layouts TB30 and BG18 and from their read-back check, and the clock window
+of section 2.2 comes from run IS10 on TB30.
 
-The whole sign-off passed on the partition of layout BG18 in run F17, with
+The whole sign-off passed on the partition of layout BG18 in run F18, with
 a worst setup slack of 0.683 ns at the slow corner, a worst hold slack of
 0.100 ns at the fast corner and 54.46 mW at the typical corner on the
-partition's workload. Run F17 signed off the GDS and DEF of BG18 as the
-build of commit c3384a1 wrote them. On the top the whole sign-off passed
-in run TS14 on layout TB28, which holds every port budget, the clock skew
+partition's workload. Run F18 signed off the GDS and DEF of BG18 as the
+build of commit 40d6535 wrote them. On the top the whole sign-off passed
+in run TS15 on layout TB30, which holds every port budget, the clock skew
 at the port registers, the IR limits and the die goal of 9.327 mm2, with a
-worst setup slack of 0.876 ns at the slow corner and a worst hold slack of
-0.156 ns at the fast corner. The top draws 253.3 mW at the typical corner
-on the workload of TS14, with each partition counted at the 54.46 mW of
-F17. Layout TB28 holds 8,355 hold cells, against 7,259 in the former
-layout TB27 and 1,933 in TB20 (final DEF of each layout, every instance
-named ``holdN`` or of a delay-cell master). Of them, 8,333 are ``holdN``
-cells absent from TB28's database after the tree, which the hold repairs
-after global routing and on the routed layout put in. The shift simulation
-through every scan chain passed on layouts BG18 and TB28 (run OC9). The
-hold slacks of mode ``shift`` between the clocks come from run IS1 on
+worst setup slack of 1.009 ns at the slow corner and a worst hold slack of
+0.136 ns at the fast corner. The top draws 253.3 mW at the typical corner
+on the workload of TS15, with each partition counted at the 54.46 mW of
+F18. Layout TB30 holds 8,343 hold cells, against 8,355 in the former
+layout TB28 and 1,933 in TB20 (final DEF of each layout, every instance
+named ``holdN`` or of a delay-cell master). Of them, 8,328 are ``holdN``
+cells absent from TB30's database after the tree, which the hold repair
+after global routing put in. The shift simulation through every scan
+chain passed on layouts BG18 and TB30 (run OC10). The hold slacks of
+mode ``shift`` between the clocks come from run IS1 on
 layout TS3 (commit 3242cf0, 3810.24 um by 2422.98 um), whose ports,
 constraints and clock structure the current layout keeps.
 
@@ -67,16 +67,16 @@ defined on their ports with waveforms starting at 0, as below.
     create_clock -name clk  -period 6.510  -waveform {0 3.255} [get_ports clk]
     create_clock -name aclk -period 13.020 -waveform {0 6.510} [get_ports aclk]
 
-Inside the block, ``clk`` passes two ``sg13g2_inv_16`` to a root
-``sg13g2_buf_16`` near the die centre, and ``aclk`` passes 14
-``sg13g2_buf_2`` ahead of its tree, so that its edges reach the crossing
-registers with those of ``clk`` (final DEF of layout TB28). The chip's
-clock network therefore delivers both clocks to their pins with coincident
-rising edges, within the window of section 2.2. The two pins lie 2.52 um
-apart at the foot of the south edge.
+Inside the block, ``clk`` passes an ``sg13g2_inv_16`` and an
+``sg13g2_inv_8`` to a root ``sg13g2_buf_16`` near the die centre, and
+``aclk`` passes 12 ``sg13g2_buf_2`` ahead of its tree, so that its edges
+reach the crossing registers with those of ``clk`` (final DEF of layout
+TB30). The chip's clock network therefore delivers both clocks to their
+pins with coincident rising edges, within the window of section 2.2. The
+two pins lie 2.52 um apart at the foot of the south edge.
 
 The table below gives the insertion delay from each pin at the sharpest
-input slew of the timing views of hand-off run HV13 on layout TB28
+input slew of the timing views of hand-off run HV14 on layout TB30
 (``max_clock_tree_path`` and ``min_clock_tree_path``, rising edge, in ns).
 The early ``clk`` figure is the SRAMs' clock, which is taken near the root
 of the tree.
@@ -84,23 +84,23 @@ of the tree.
 ======  ===============  ===============  ===============  ===============
 Corner  ``clk`` late     ``clk`` early    ``aclk`` late    ``aclk`` early
 ======  ===============  ===============  ===============  ===============
-slow    2.370            1.409            2.511            2.471
-typ     1.630            0.961            1.604            1.564
-fast    1.201            0.708            1.104            1.065
+slow    2.449            1.275            2.579            2.509
+typ     1.651            0.841            1.652            1.608
+fast    1.208            0.598            1.136            1.088
 ======  ===============  ===============  ===============  ===============
 
 The port budgets of section 4 count from the mean arrival of the clock at
-the port registers, which sign-off run TS14 found on layout TB28 at 2.324,
-1.534 and 1.083 ns on ``clk`` and 2.527, 1.604 and 1.101 ns on ``aclk`` at
-the slow, typical and fast corners, within 0.12 ns of the late insertion
-delay above. The pin capacitance is 0.051 pF on ``clk`` and 0.0063 pF on
-``aclk`` at the slow corner (run HV13).
+the port registers, which sign-off run TS15 found on layout TB30 at 2.473,
+1.602 and 1.109 ns on ``clk`` and 2.584, 1.648 and 1.128 ns on ``aclk`` at
+the slow, typical and fast corners, within 0.10 ns of the late insertion
+delay above. The pin capacitance is 0.066 pF on ``clk`` and 0.0047 pF on
+``aclk`` at the slow corner (run HV14).
 
 2.2 Skew between the pins
 -------------------------
 
 A skew between the two pins adds directly to the paths between the clocks.
-Run IS9 (``make clock-window-rim_top``) timed those paths on layout TB28 in
+Run IS10 (``make clock-window-rim_top``) timed those paths on layout TB30 in
 mode ``func`` at each corner, from register to register, with sign-off's
 extraction of that corner, the partitions as their timing views and the
 block's constraints, including the clock uncertainty (0.20 ns setup, 0.05 ns
@@ -113,22 +113,24 @@ they allow.
 ======  =================  =================  =================  =================  ===================
 Corner  clk to aclk setup  clk to aclk hold   aclk to clk setup  aclk to clk hold   Window of ``s``
 ======  =================  =================  =================  =================  ===================
-slow    +3.733             +0.555             +4.020             +0.733             -0.733 to +0.555
-typ     +4.715             +0.354             +4.943             +0.367             -0.367 to +0.354
-fast    +5.282             +0.215             +5.450             +0.198             -0.198 to +0.215
+slow    +3.017             +0.508             +3.702             +1.024             -1.024 to +0.508
+typ     +4.272             +0.312             +4.795             +0.568             -0.568 to +0.312
+fast    +4.994             +0.181             +5.386             +0.322             -0.322 to +0.181
 ======  =================  =================  =================  =================  ===================
 
 The binding window is the fast corner's, so ``aclk`` may reach its pin at
-most 0.215 ns after ``clk`` and at most 0.198 ns before it, beyond the
-clock uncertainty already in the constraints (0.238 ns and 0.304 ns on
-layout TB27, run IS8). At every corner the worst hold path from ``clk`` to
-``aclk`` ends at ``u_axi_slave.irq_status_done``, and the worst hold path
-from ``aclk`` to ``clk`` at ``u_sequencer.periods[0]``.
+most 0.181 ns after ``clk`` and at most 0.322 ns before it, beyond the
+clock uncertainty already in the constraints (0.215 ns and 0.198 ns on
+layout TB28, run IS9). The worst hold path from ``clk`` to ``aclk`` ends
+at ``u_axi_slave.irq_status_done`` at the typical and fast corners and at
+``u_axi_slave.s_axi_rdata[27]`` at the slow corner. The worst hold path
+from ``aclk`` to ``clk`` ends at ``u_core_access.start_seen`` at the slow
+and typical corners and at ``u_core_access.request`` at the fast corner.
 Ports were left out, because their budgets count from the block's own clock
 arrival (section 4).
 
 In scan shift both clocks are driven by the same 25 MHz tester clock. Run
-IS9 did not time mode ``shift``. The same window is assumed to hold there,
+IS10 did not time mode ``shift``. The same window is assumed to hold there,
 because on the earlier layout TS3 run IS1 found the hold slacks of
 ``shift`` equal to those of ``func``.
 
@@ -160,9 +162,9 @@ of its synchronizers, ``rst_n`` within 6.510 ns of ``clk`` and ``aresetn``
 within 13.020 ns of ``aclk``, both with ``set_max_delay -ignore_clock_latency``
 and with no removal check. The timing views fold the clock tree into the
 reset arcs and come out optimistic against flat timing at every corner, by
-0.97 to 2.11 ns on ``rst_n`` and 1.03 to 2.37 ns on ``aresetn``, the larger
-figure at the slow corner (read-back check of hand-off run HV13 on layout
-TB28). The chip's constraints must therefore keep these two max-delay
+1.01 to 2.25 ns on ``rst_n`` and 1.06 to 2.38 ns on ``aresetn``, the larger
+figure at the slow corner (read-back check of hand-off run HV14 on layout
+TB30). The chip's constraints must therefore keep these two max-delay
 bounds on the pins rather than time the resets by the views.
 In scan mode both resets reach the registers through the synchronizers'
 bypass and are timed as tester inputs (section 4).
@@ -242,12 +244,12 @@ the mean arrival of the port's clock at the block's registers, not from the
 clock pin, once the tree is built (``at_mean_arrival`` of the sign-off
 command's SDC procedures). The clock's insertion delay of section 2.1 lies
 between the pin and that reference, so a budget seen from the pins is later
-by about the late insertion delay, 2.37 ns for ``clk`` and 2.51 ns for
+by about the late insertion delay, 2.45 ns for ``clk`` and 2.58 ns for
 ``aclk`` at the slow corner. The timing views give the same requirements
 against the clock pins, and are the model that the chip is timed with. At
-the slow corner of the views of hand-off run HV13, for example,
-``smp_in_valid`` needs up to 1.707 ns of hold, and ``smp_out_valid``
-arrives up to 4.82 ns after ``clk`` at its pin at the largest load and
+the slow corner of the views of hand-off run HV14, for example,
+``smp_in_valid`` needs up to 1.901 ns of hold, and ``smp_out_valid``
+arrives up to 4.95 ns after ``clk`` at its pin at the largest load and
 clock slew of its table.
 
 5 Programming
@@ -349,7 +351,7 @@ writes no records.
 ======
 
 The pins of ``rim_top`` lie on the west, east and south edges, as listed
-below from the final DEF of layout TB28. Every signal pin is a rectangle of
+below from the final DEF of layout TB30. Every signal pin is a rectangle of
 0.20 um by 0.72 um, on Metal3 at the west and east edges and on Metal2 at
 the south edge, with its long side into the block.
 
@@ -397,7 +399,7 @@ specification's port table.
 -----------
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. In
-the final DEF of layout TB28 both are pins on TopMetal2 only, on horizontal
+the final DEF of layout TB30 both are pins on TopMetal2 only, on horizontal
 straps, 27 of ``VDD`` and 28 of ``VSS``, each 8.00 um wide, 90 um apart and
 running from x 2.88 um to x 3774.24 um, that is across the core and 2.88 um
 short of the west and east edges. The top ``VSS`` strap is centred at y
@@ -405,9 +407,9 @@ short of the west and east edges. The top ``VSS`` strap is centred at y
 downwards at the same pitch to ``VDD`` at y 68.78 um and ``VSS`` at y
 23.78 um, so the two rails alternate 45 um apart. On layout TB24 each rail had 28
 straps, with ``VDD`` on top. Sign-off fed every strap as an ideal supply
-(run TS14), so the chip's grid joins every strap of both rails, on
+(run TS15), so the chip's grid joins every strap of both rails, on
 TopMetal2 at its west and east ends, since no layer lies above it. In the
-GDS of hand-off run HV13 the 2.88 um margins hold no TopMetal2 shape of the
+GDS of hand-off run HV14 the 2.88 um margins hold no TopMetal2 shape of the
 block (drawn, pin or fill), and the straps' drawn and pin shapes end at x
 2.88 um and x 3774.24 um. The LEF's obstruction covers them, so a chip tool
 that honours it cannot reach the straps' ends, and the joins must be drawn
@@ -426,16 +428,16 @@ table below gives the figures.
 ========================================  ===========  ===========  =========
 Drop                                      ``VDD``      ``VSS``      Run
 ========================================  ===========  ===========  =========
-Top grid, from the TopMetal2 pins         0.149%       0.127%       TS14
-Partition grid, from its TopMetal1 pins   0.092%       0.099%       F17
-Sum, an upper bound for any cell          0.241%       0.226%       derived
-Left of 3% for the chip's grid            2.759%       2.774%       derived
+Top grid, from the TopMetal2 pins         0.141%       0.096%       TS15
+Partition grid, from its TopMetal1 pins   0.092%       0.099%       F18
+Sum, an upper bound for any cell          0.233%       0.195%       derived
+Left of 3% for the chip's grid            2.767%       2.805%       derived
 ========================================  ===========  ===========  =========
 
-In run TS14 the worst drops lay in the band, at a hold cell at the west
-edge on ``VDD`` and at a buffer beside the spine on ``VSS``. The sum is a
-bound and was not measured as one figure, since the top's worst drops lay
-at its own cells in the band and not at the partition pins. The
+In run TS15 the worst drops lay in the band, at hold cells at the west
+edge on ``VDD`` and at the east edge on ``VSS``. The sum is a bound and
+was not measured as one figure, since the top's worst drops lay at its own
+cells in the band and not at the partition pins. The
 specification's split assigns the whole 3% to the block, measured from its
 pins, and leaves the chip's grid no share of its own. The last row is the
 share that the block leaves unused, which the chip may take if it holds the
@@ -449,11 +451,11 @@ The design has 16 scan chains, stitched by location after placement.
 Chain ``i`` enters on ``scan_in[i]``, passes a segment of top-level
 flip-flops and chain ``i mod 4`` of partition ``i div 4``, and leaves on
 ``scan_out[i]``. The ``aclk`` flip-flops form the head segment of chain 15.
-On the final layouts TB28 and BG18 every chain holds 2,331 flip-flops, of
+On the final layouts TB30 and BG18 every chain holds 2,331 flip-flops, of
 which 1,864 lie in the partition (measured through the final netlist of
-each level by the shift simulation of run OC9). The shift simulation
-passed through all 16 chains of the top on layout TB28 and the four of the
-partition on layout BG18, with no mismatch (run OC9).
+each level by the shift simulation of run OC10). The shift simulation
+passed through all 16 chains of the top on layout TB30 and the four of the
+partition on layout BG18, with no mismatch (run OC10).
 
 The scan pins are used as below.
 
@@ -473,9 +475,9 @@ Pin               Use
 
 Both clocks are driven at 25 MHz from one tester clock, and every port has a
 budget of 10.0 ns of the 40 ns period in mode ``shift`` (section 4). In the
-functional view of hand-off run HV13, ``scan_en`` has a setup of up to
-14.6 ns against ``clk`` at the slow corner (13.3 ns in the views of run
-HV12 on layout TB27), more than two periods, so it must settle before the
+functional view of hand-off run HV14, ``scan_en`` has a setup of up to
+13.4 ns against ``clk`` at the slow corner (14.6 ns in the views of run
+HV13 on layout TB28), more than two periods, so it must settle before the
 clocks run at speed. The timing views are written in mode
 ``func`` alone, and shift timing at chip level needs the netlist, parasitics
 and ``shift`` constraints of section 12. Capture at the functional clock
@@ -504,46 +506,47 @@ test of the SRAMs is therefore not possible with the block as delivered.
 
 The hand-off LEF obstructs the whole outline, from 0 to 3777.12 um and
 from 0 to 2468.34 um, on every metal layer from Metal1 to TopMetal2 (run
-HV13, on layout TB28). The chip routes nothing over the block and
+HV14, on layout TB30). The chip routes nothing over the block and
 reaches it only at its pins and supply straps. The block's rows, and so
 its cells and partitions, lie inside its core, 2.88 um from the west and
 east edges and 3.78 um from the south and north edges (final DEF of
-layout TB28). No halo round the block is specified, and the chip's n-well
+layout TB30). No halo round the block is specified, and the chip's n-well
 spacing and fill rules across the block's edge were
 not checked at chip level.
 
 The GDS holds the block's metal fill, on TopMetal1 and TopMetal2 as well,
 and the chip must add no fill over the outline. The sign-off command
 checks no metal density, and it takes the SRAMs, and at the top the
-partitions, as black boxes in DRC and LVS (runs F17 and TS14). The chip's
+partitions, as black boxes in DRC and LVS (runs F18 and TS15). The chip's
 density and DRC runs must therefore cover the block's GDS as well.
 
 11 Antenna
 ==========
 
 Sign-off's antenna check found no net that breaks an antenna rule at either
-level (runs F17 and TS14, on layouts BG18 and TB28). The top of layout TB28
+level (runs F18 and TS15, on layouts BG18 and TB30). The top of layout TB30
 holds 743 diodes (``sg13g2_antennanp``), 736 at the partitions' inputs and
 beside the gates that their outputs drive, and 7 from the router's repair.
 Each partition holds six more, from the router's repair (final DEFs of
-layouts TB28 and BG18). The project's stricter antenna check
+layouts TB30 and BG18). The project's stricter antenna check
 (``make antenna-rim_top``), a stricter form of the PDK's antenna deck, holds every
 net to the limit without a diode on the layers below the one that joins its
-diode. It found no marker in any of its 31 rules on the final GDS of TB28
-(run AN9). Its run on the partition alone (``make antenna-rim_beam``) was
-not made on BG18. The hand-off LEF of run HV13 carries the
+diode. It found no marker in any of its 31 rules on the final GDS of TB30
+(run AN10). Its run on the partition alone (``make antenna-rim_beam``) was
+not made on BG18. The hand-off LEF of run HV14 carries the
 antenna figures of the block's pins, a gate area on 212 pins and a
-diffusion area on 189, with the partial metal and cut areas of the wiring
+diffusion area on 191, with the partial metal and cut areas of the wiring
 inside. The diffusion areas are those of the 187 outputs and of
-``s_axi_araddr[3]`` and ``[4]``, whose nets each carry a diode of the
-router's repair. The chip's antenna check judges a net into the block by
-these figures. Every input that the design reads meets a buffer at the pin,
-except ``clk`` and ``scan_en``, which meet an inverter, ``scan_mode``,
-which drives three gates, and 30 inputs (29 bits of ``smp_in_data`` and
-``s_axi_rready``), which meet an ``sg13g2_dlygate4sd2_1`` of the hold
-repair (final DEF of layout TB28). A chip net into the block therefore
-sees the gate area of one cell, or of three at ``scan_mode``. The final
-netlist leaves the diodes out (section 12).
+``s_axi_araddr[2]``, ``[3]``, ``[4]`` and ``[6]``, whose nets each carry a
+diode of the router's repair. The chip's antenna check judges a net into
+the block by these figures. Every input that the design reads meets a
+buffer at the pin, except ``clk``, which meets an inverter, ``scan_mode``,
+which drives three gates, ``scan_en``, which drives seven cells (an
+inverter, two buffers and the scan enables of four flip-flops), and
+``s_axi_rready``, which meets an ``sg13g2_dlygate4sd2_1`` of the hold
+repair (final DEF of layout TB30). A chip net into the block therefore
+sees the gate area of one cell, of three at ``scan_mode`` or of seven at
+``scan_en``. The final netlist leaves the diodes out (section 12).
 
 12 Hand-off views
 =================
@@ -553,14 +556,14 @@ The views below are built by ``make handoff`` for each of ``rim_top`` and
 sums. The top's netlist and parasitics hold the top alone and name each
 partition as an instance of ``rim_beam``, whose own netlist and
 parasitics complete them. What each view leaves out is given with it. The
-contents were read from the top's hand-off of run HV13, whose parasitics
-are copies of the sign-off command's extraction of layout TB28. The
+contents were read from the top's hand-off of run HV14, whose parasitics
+are copies of the sign-off command's extraction of layout TB30. The
 top's read-back passed with no fault and six open figures, the two reset
 arcs at each corner (section 3). The partition's views were checked only
 by the hand-off's read-back, which passed with no open figure, the worst
-6.3 ps off at the slow corner (run HV13). The GDS of each level in HV13
-was written by the build of commit c3384a1 and has the SHA-256 sum that
-sign-off runs TS14 and F17 recorded for it.
+6.3 ps off at the slow corner (run HV14). The GDS of each level in HV14
+was written by the build of commit 40d6535 and has the SHA-256 sum that
+sign-off runs TS15 and F18 recorded for it.
 
 .. list-table::
    :header-rows: 1

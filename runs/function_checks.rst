@@ -68,6 +68,10 @@ M12     rim_beam  c3384a1      whole run F17 (release run MS10)           12 run
                                                                           caught, survivors 19, 24 and 94
 M13     rim_top   c3384a1      whole run TS14 (release run MS10)          12 runs pass; 28 of 30 and 19 of 20
                                                                           caught, survivors 3, 5 and 102
+M14     rim_beam  40d6535      whole run F18 (release run MS11)           12 runs pass; 28 of 30 and 19 of 20
+                                                                          caught, survivors 19, 24 and 94
+M15     rim_top   40d6535      whole run TS15 (release run MS11)          12 runs pass; 28 of 30 and 19 of 20
+                                                                          caught, survivors 3, 5 and 102
 ======  ========  ===========  =========================================  ==========================================
 
 Runs B7 and B8 ran the benches of commit 9c76755 on a work tree of commit

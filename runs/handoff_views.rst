@@ -376,3 +376,21 @@ The self-test's cases were cut again from BG18's views in the working
 build (``make handoff-cases``, commit c3384a1), and ``make
 handoff-selftest`` passes on them. The optimism of a slowly driven input
 found in HV10 was not measured again on TB28.
+
+Run HV14: the layouts of commit 40d6535
+=======================================
+
+Run HV14 (``make handoff handoff-check`` inside the release run MS11) wrote
+and read back both levels' views of layouts BG18 and TB30. The partition's
+layout is that of HV13, and it passes with no open item, its worst
+difference 6.3 ps at the slow corner. The top passes with the six reset
+arcs open, 1.01 to 2.25 ns (``rst_n``) and 1.06 to 2.38 ns (``aresetn``)
+below flat timing::
+
+    check_handoff rim_beam: PASS, 0 faults and 0 open in 4.3 s
+    slow     1582 figures compared, 1580 within tolerance, worst -2383.6 ps at aresetn aclk setup rise
+    check_handoff rim_top: PASS, 0 faults and 6 open in 23.4 s
+
+The self-test's cases, cut from BG18's views, stand, since the partition
+was not laid out again. The optimism of a slowly driven input found in
+HV10 was not measured again on TB30.

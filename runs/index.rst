@@ -368,6 +368,31 @@ AN9   rim_top   c3384a1   antenna       n/a       n/a       n/a        n/a      
 OC9   both      c3384a1   own checks    n/a       n/a       n/a        n/a       n/a      n/a         reset_write_margins.rst
 MS10  both      c3384a1   sign-off      +0.683    0         +0.100     0         0        895,619     release.rst
 RL9   both      c3384a1   release bars  +0.683    0         +0.100     0         0        895,619     release.rst
+TB29  rim_top   cd55b64*  final         +0.989    0         met        0         0        n/a         top_metal4_refit.rst
+TH31  rim_top   cd55b64*  clock gates   n/a       n/a       n/a        n/a       n/a      n/a         top_metal4_refit.rst
+RC24  rim_top   cd55b64*  RC table      n/a       n/a       n/a        n/a       n/a      n/a         top_metal4_refit.rst
+SM25  rim_top   cd55b64*  margins       +0.901    0         +0.089     n/a       n/a      n/a         top_metal4_refit.rst
+TB30  rim_top   40d6535   final         +1.022    0         met        0         0        873,171     top_metal4_refit.rst
+RC25  rim_top   40d6535   RC table      n/a       n/a       n/a        n/a       n/a      n/a         top_metal4_refit.rst
+SM26  rim_top   40d6535   margins       +1.009    0         +0.136     n/a       n/a      n/a         top_metal4_refit.rst
+F18   rim_beam  40d6535   sign-off      +0.683    0         +0.100     0         0        895,619     top_metal4_refit.rst
+TS15  rim_top   40d6535   sign-off      +1.009    0         +0.136     0         0        873,171     top_metal4_refit.rst
+M14   rim_beam  40d6535   mutants       n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+M15   rim_top   40d6535   mutants       n/a       n/a       n/a        n/a       n/a      n/a         function_checks.rst
+U19   rim_beam  40d6535   utilization   n/a       n/a       n/a        n/a       n/a      895,619     top_metal4_refit.rst
+U20   rim_top   40d6535   utilization   n/a       n/a       n/a        n/a       n/a      873,171     top_metal4_refit.rst
+RC26  rim_beam  40d6535   RC table      n/a       n/a       n/a        n/a       n/a      n/a         top_metal4_refit.rst
+RC27  rim_top   40d6535   RC table      n/a       n/a       n/a        n/a       n/a      n/a         top_metal4_refit.rst
+SM27  rim_beam  40d6535   margins       +0.683    0         +0.100     n/a       n/a      n/a         top_metal4_refit.rst
+SM28  rim_top   40d6535   margins       +1.009    0         +0.136     n/a       n/a      n/a         top_metal4_refit.rst
+FT13  rim_top   40d6535   flat timing   +0.772    0         +0.101     n/a       n/a      n/a         top_metal4_refit.rst
+IS10  rim_top   40d6535   clock window  n/a       n/a       n/a        n/a       n/a      n/a         top_metal4_refit.rst
+HV14  both      40d6535   views         n/a       n/a       n/a        n/a       n/a      n/a         handoff_views.rst
+AN10  rim_top   40d6535   antenna       n/a       n/a       n/a        n/a       0        n/a         top_metal4_refit.rst
+OC10  both      40d6535   own checks    n/a       n/a       n/a        n/a       n/a      n/a         top_metal4_refit.rst
+CI17  both      40d6535   CI            n/a       n/a       n/a        n/a       n/a      n/a         top_metal4_refit.rst
+MS11  both      40d6535   sign-off      +0.683    0         +0.100     0         0        895,619     release.rst
+RL10  both      40d6535   release bars  +0.683    0         +0.100     0         0        895,619     release.rst
 ====  ========  ========  ============  ========  ========  =========  ========  =======  ==========  ============================
 
 A commit marked with * is the one under a working tree that held the change

@@ -765,3 +765,96 @@ a slowly driven input, measured on TB24 only (run HV10). The top's RC
 table misses its target on Metal4 (run RC23). The hand-off LEF and
 Liberty views were not committed for the ``rebuilt`` check, since they
 carry the layout tool's name.
+
+
+==========================
+Run MS11: release 1.8
+==========================
+
+42. Release
+===========
+
+Release 1.8 is commit 40d6535: the RTL of commit b849c57, the partition
+of layout BG18 and the top of layout TB30, built by the flow of commit
+40d6535, with the sign-off configuration and pending list of that commit.
+Both levels are signed off: SIGNOFF PASS in runs F18 and TS15 inside run
+MS11, with the lock held, and with the release bars in run RL10. The
+sign-off record that MS11 wrote was committed after the release commit,
+with the records, and the pending list's figures were brought to runs
+HV14 and TB30 there. The top's RC table now meets its target (run RC27).
+The top's placement misses its stage margin at scan inputs (run SM28),
+and the outline of 7 mm2 and the top's reset arcs in its own timing view
+stay open.
+
+43. Changes since release 1.7
+=============================
+
+* The top's Metal4 rows of its RC table are fitted to run TS14 (commit
+  cd55b64).
+* The top's placement moves each clock gate to its registers ahead of the
+  placement repair, and puts -0.75 ns of ideal latency on the gates' clock
+  pins (commit 40d6535).
+
+The runs are in the record "Runs TB29, TB30, TH31, RC24 to RC27, SM25 to
+SM28, MS11, RL10 and CI17: the top's Metal4 refitted".
+
+44. Release run
+===============
+
+Run MS11 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 40d6535 with an empty home folder and an empty build folder, on
+the flow's default of six threads. The clone stood beside the project's
+lock folder, so the lock check applied, and CI ran on another clone for
+the first 58 minutes. It took 11,406 s (3.2 hours) and ended with exit status 2, since
+the top's stage-margin check fails at placement. The table below gives
+its verdicts.
+
+===============================================  ==================================================
+Step                                             Result
+===============================================  ==================================================
+``signoff-rim_beam``                             SIGNOFF PASS, 29 checks (run F18), figures recorded
+``signoff-rim_top``                              SIGNOFF PASS, 30 checks (run TS15), figures
+                                                 recorded
+``make handoff``, ``handoff-check``              written; partition PASS, top PASS with 6 open
+Scan shift, both levels                          PASS, 4 and 16 chains
+Reset simulation, equivalence, clock cells, TM2  PASS
+``utilization-rim_beam``                         PASS, 62.33% (top 58.46%, measured only)
+``platform-check``                               PASS
+``flat-timing-rim_top``                          PASS, setup +0.772 ns, hold +0.101 ns
+``rc-correlation-rim_beam``, ``-rim_top``        PASS, both (runs RC26 and RC27)
+``stage-margins-rim_beam``                       PASS, the figures of SM23 (run SM27)
+``stage-margins-rim_top``                        FAIL, placement loses 0.696 ns against 0.40 ns
+                                                 (run SM28)
+``antenna-rim_top``                              PASS, 0 markers in 31 rules (run AN10)
+===============================================  ==================================================
+
+The final databases of both levels are identical to the byte to those of
+the working build. CI (``.ci/run``) on a clean clone of commit 40d6535
+passed its 39 steps in 3,334 s (run CI17). The commits after 40d6535
+change records, documents, pictures and the pending list's figures only.
+
+45. Release bars
+================
+
+Run RL10 is ``signoff run signoff/LEVEL.toml --release`` at both levels on
+the build of run MS11, in the same clean clone, whose sign-off record
+MS11 had just written, one level after the other. Both began while MS11's
+antenna check still ran. The table below gives its verdicts as they came
+out.
+
+==========  ====================================================  ========
+Level       Verdict                                               Time
+==========  ====================================================  ========
+rim_beam    SIGNOFF PASS, 30 checks passed, record among them     1,175 s
+rim_top     SIGNOFF PASS, 31 checks passed, record among them     2,771 s
+==========  ====================================================  ========
+
+46. Not done
+============
+
+The top's placement loses 0.696 ns at a scan input against its margin of
+0.40 ns (run SM28). The outline of 7 mm2 and the top's reset arcs in its
+own timing view (run HV14) stay open (``signoff/pending``), with the
+timing view's optimism at a slowly driven input, measured on TB24 only
+(run HV10). The hand-off LEF and Liberty views were not committed for the
+``rebuilt`` check, since they carry the layout tool's name.
